@@ -1,0 +1,214 @@
+graupel-pte specification
+=========================
+
+graupel-pte is the pulse-parameter template test engine of one receive channel of a radar pulse analyzer. It is
+hardened in IHP SG13G2 as an arrayable macro (``graupel_pte``) that runs at 125 MHz, and four copies stack in a
+column that passes reports from north to south. ``graupel_pair`` abuts two copies for chain closure and for the
+comparison of model-based against flat timing. What is seen at the ports and registers is given in the note
+*graupel-pte interface*. This note gives the structure behind it, the schedule, and the boundaries between the
+units. The floorplan, clocking and power plan are in *graupel-pte physical design*.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - top module
+     - content
+   * - graupel_pte
+     - ``graupel_pte``
+     - the macro, with parameter ``LANES`` (2; 1 is legal)
+   * - graupel_pair
+     - ``graupel_pair``
+     - ``u_ch0`` above ``u_ch1``, abutted, with the sample, register and scan ports of each prefixed ``ch0_`` or
+       ``ch1_``, and shared clocks, resets, ``scan_en`` and ``test_mode``
+
+Clocks are ``clk_core`` and ``clk_reg``, and the SDC clock names equal the ports. The modes are ``func`` and
+``shift`` (``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 25 MHz).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``pte_sample_in``
+     - registers the sample port at the west pins
+   * - ``pte_envelope``
+     - two lanes of I\ :sup:`2` + Q\ :sup:`2`, multipliers over two pipeline stages, shift and saturation
+   * - ``pte_detector``
+     - detector state, buffer ownership, capture and history writes, peak, guarded sum and count, pulse and drop
+       counters, and the engine's read port into the buffer it owns
+   * - ``pte_measure``
+     - top division, levels, the rescan for crossings, fractions, rise time, width, droop and overshoot; it runs
+       the engine and starts the alignment
+   * - ``pte_align``
+     - ``LANES`` interpolation and mask lanes, window counters, and the template store port, which it shares with
+       register accesses between passes
+   * - ``pte_record``
+     - record assembly, ring writes, slot pointer, ``SEQ``, the unsent count and the ring port arbiter (writer,
+       reporter, register read)
+   * - ``pte_chain``
+     - reporter, chain input register and 8-beat buffer, record merge, output register, credits on both links
+   * - ``pte_regif``
+     - the four-phase port on ``clk_reg``, the crossing into ``clk_core``, the register file and status
+   * - ``pte_sram_512x32``, ``pte_sram_512x64``, ``pte_sram_256x32``
+     - SRAM wrappers, each with its read data register at the macro pins
+   * - ``pte_clock_gate``, ``pte_sync``, ``pte_reset_sync``
+     - the only places where a clock-gate cell or a synchronizer is built
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - instance
+     - macro
+     - use
+   * - ``u_cap0``, ``u_cap1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - capture buffers, word n holds samples 2n (bits 15:0) and 2n+1 (bits 31:16) of the stream
+   * - ``u_tmpl``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - template store, mask sample m in word m div 2, half m mod 2 (half 0 in bits 31:0)
+   * - ``u_ring0`` to ``u_ring3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ring, word w of slot s in bank w mod 4 at address 5 s + w div 4
+
+The macro sits inside its wrapper as ``u_macro``. A wrapper has ports ``clk``, ``scan_en``, ``enable``,
+``write``, ``addr``, ``wdata`` and ``rdata`` (``pte_sram_512x64`` adds ``wmask[1:0]``, one bit per 32-bit half).
+A request presented in cycle c is taken at the end of c, and its read data stands in the wrapper register from
+cycle c+2 until the next read. ``scan_en`` forces the macro off. The bit masks of the capture and ring macros are
+tied, the BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+Capture buffer addresses wrap at 512. A capture may start at any word, because history is written into a free
+buffer continuously, so the detector hands the engine the first word and the number of pairs.
+
+Unit boundaries
+---------------
+
+All signals are on ``clk_core`` and active high unless noted. Every unit takes ``clk``, the synchronized core
+reset ``rst_n`` and ``scan_en`` (for its clock gates). Multi-word fields are packed arrays.
+
+Configuration, from ``pte_regif``:
+``cfg_capture_enable``, ``cfg_report_enable``, ``cfg_channel[1:0]``, ``cfg_shift[3:0]``,
+``cfg_open_threshold[15:0]``, ``cfg_close_threshold[15:0]``, ``cfg_pretrigger[4:0]``, ``cfg_tail[4:0]``,
+``cfg_template_select[1:0]``, ``cfg_template_base[3:0][9:0]``, ``cfg_template_length[3:0][10:0]``,
+``cfg_template_edge[3:0][9:0]``.
+
+Status, into ``pte_regif``:
+``sts_capture_open``, ``sts_buffer_busy[1:0]``, ``sts_pulse_count[15:0]``, ``sts_drop_count[15:0]`` (detector),
+``sts_engine_busy`` (measure), ``sts_report_busy`` (chain), ``sts_next_slot[5:0]``, ``sts_unsent[5:0]``,
+``sts_next_seq[7:0]`` (record).
+
+Detector to engine, one capture at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - signal
+     - dir
+     - meaning
+   * - ``job_valid``
+     - det to eng
+     - a closed capture waits; held until ``job_ready``
+   * - ``job_ready``
+     - eng to det
+     - the engine takes it in this clock
+   * - ``job_buffer``
+     - det to eng
+     - buffer of the capture
+   * - ``job_start[8:0]``, ``job_pairs[9:0]``
+     - det to eng
+     - first word and number of words (1 to 512)
+   * - ``job_pretrigger[5:0]``
+     - det to eng
+     - history samples captured
+   * - ``job_sum[25:0]``, ``job_count[10:0]``
+     - det to eng
+     - guarded sum and count (count 0 for a short body)
+   * - ``job_peak[15:0]``
+     - det to eng
+     - peak of the body
+   * - ``job_flags[2:0]``
+     - det to eng
+     - bit 0 truncated, 1 short, 2 cut
+   * - ``eng_read_en``, ``eng_read_addr[8:0]``
+     - eng to det
+     - read of the buffer that the engine owns
+   * - ``eng_read_data[31:0]``
+     - det to eng
+     - its data, two clocks later, as the wrapper gives it
+   * - ``eng_release``
+     - eng to det
+     - one clock: the engine has read the buffer for the last time
+
+Engine to record: ``rec_valid`` is raised with the fields below and held, with the fields, until ``rec_done``
+(one clock, from ``pte_record``, once all 20 words are in the ring). Fields: ``rec_flags[8:0]``,
+``rec_length[10:0]``, ``rec_pretrigger[7:0]``, ``rec_template[1:0]``, ``rec_top[15:0]``, ``rec_rise[15:0]``,
+``rec_width[15:0]``, ``rec_droop[9:0]``, ``rec_overshoot[9:0]``, ``rec_first_window[5:0]``,
+``rec_last_window[5:0]``, ``rec_windows[63:0][4:0]``. ``pte_record`` adds ``SEQ`` and ``CHANNEL``.
+
+Register port to template store, held by ``pte_regif`` until done: ``tmpl_req``, ``tmpl_we``,
+``tmpl_addr[9:0]`` (mask sample), ``tmpl_wdata[31:0]``; ``tmpl_done`` (one clock) and ``tmpl_rdata[31:0]`` from
+``pte_align``, which serves it only between passes.
+
+Register port to ring, inside the ``pte_regif``, ``pte_record`` and ``pte_chain`` group: ``ring_req``,
+``ring_addr[10:0]`` (slot and word as in the register map), ``ring_done``, ``ring_rdata[31:0]``.
+
+Engine schedule
+---------------
+
+The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - clocks
+   * - sample register, envelope and detector, to capture close
+     - 5
+   * - top division (radix 4, 26-bit sum over 11-bit count) and levels
+     - 12
+   * - measurement rescan, ``LANES`` samples a clock
+     - L/LANES + 4
+   * - leading 50% fraction, which the alignment needs
+     - 6
+   * - alignment pass, ``LANES`` samples a clock, other fractions beneath it
+     - L/LANES + 8
+   * - record complete in the ring, reporter read and output register
+     - 7
+   * - first report beat on ``cho_`` with the chain idle
+     - about L + 42, against L + 72
+
+The engine is released about L + 37 clocks after capture close, against 2L/LANES + 88. The alignment pass reads
+template samples 0 to T-1 and is cut to the range in which k + d lies inside the capture, so it never runs longer
+than the capture.
+
+Reset and crossings
+-------------------
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through ``pte_reset_sync`` in their own
+domain, which ``test_mode`` bypasses. Request and acknowledge cross through two-flop ``pte_sync`` stages; address,
+write data and read data cross as held words qualified by them and have no reset. Each reset reaches the other
+domain's half of the crossing through a synchronizer that synchronizes both its assertion and its release, and
+clears that half synchronously, so a write strobe already started completes. The ``clk_reg`` half remembers a
+request that fell before its acknowledge, winds that crossing up without raising ``reg_ack``, and starts the next
+request only after the core acknowledge has returned low.
+
+Clock gating and scan
+---------------------
+
+Every register group that holds its value while idle sits behind a ``pte_clock_gate`` (``sg13g2_slgcp_1``, test
+enable on ``scan_en``). Every register becomes a scan flop after the floorplan, and eight chains are stitched by
+location after the first global placement, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``.
