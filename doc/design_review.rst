@@ -1,0 +1,130 @@
+graupel-pte design review
+=========================
+
+The plan was read against the requirements by reviewers who had no part in it. Each finding below came with a
+case that fails, and the plan was fixed before the RTL was written. A second reading of the plan gave the cases
+S1 to S6, which were settled in the specification before the units that they touch were written.
+
+Bench runs are named by their plusargs (``test=workload``), and model cases by their file in the test cases
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first-beat budget left out the front end and the pre-trigger history, so a 512-sample pulse with 24
+       history samples reported at 596 clocks against 584.
+     - high
+     - L counts history, body and tail, pulse end is the last captured pair at the port, the top divider is radix
+       4, and the alignment starts once the leading 50% fraction is ready.
+     - ``test=workload`` (``first_beat_cycles``), ``test=random`` with the largest ``PRETRIGGER`` and ``TAIL``
+   * - R2
+     - A reset of one domain alone during a register access let ``reg_ack`` rise over lost data, and a repeated
+       access then paired every later read with the previous one's data.
+     - high
+     - Either reset clears both halves of the crossing, an acknowledge in flight is discarded, and an aborted
+       access is done once or not at all.
+     - ``test=resets``
+   * - R3
+     - A withheld credit let the ring writer lap the reporter, so a torn record went out and 47 were lost
+       uncounted.
+     - high
+     - With reports enabled the writer never overwrites an unsent record; the engine waits and later pulses are
+       dropped and counted. ``SEQ`` stands in words 0 and 19.
+     - ``test=chain`` (long credit stop)
+   * - R4
+     - The north macro row needed 1,797.76 um with halos in a 1,745 um core.
+     - high
+     - Capture buffers and ring pair N on the north edge, template and ring pair S on the south edge, chain
+       channel between them.
+     - floorplan check in CI, placed layout picture
+   * - R5
+     - graupel_pair had no room for its chain port buffers at the north and south edges.
+     - high
+     - The pair has a margin on all four sides.
+     - graupel_pair electrical sign-off (not run yet)
+   * - R6
+     - A 1,500-sample pulse wrapped the buffer, the count and the sum, and reopened a capture without a leading
+       edge.
+     - medium
+     - Capture closes at 1,024 samples, flags the record as truncated, and re-arms only below the close
+       threshold.
+     - ``test=lengths``
+   * - R7
+     - Alignment read the next template's masks past T and stale words for negative k + d.
+     - medium
+     - Each template has a base, a length and an edge, and only k < T with k + d inside the capture is tested.
+       The record gives the tested window range.
+     - ``test=random`` (four templates, d of both signs)
+   * - R8
+     - A crossing fraction could reach 64/64, which 6 bits store as 0.
+     - low
+     - The bracket is e[k] <= V < e[k+1], mirrored on the falling edge.
+     - model cases with samples on a level
+   * - R9
+     - Two ends of a link released a clock apart could lose the first credits.
+     - medium
+     - A receiver grants 4 clocks after its own release, and the chip's receiver shares ``rst_core_n``.
+     - graupel_pair bench, releases a clock apart
+   * - R10
+     - About 590 SRAM inputs missed hold at the fast corner, and the insertion targets put the SRAMs on the 1.9 ns
+       floor.
+     - medium
+     - Registers aimed at 2.45 ns, SRAM clock pins at 2.0 to 2.2 ns, a delay cell budgeted on each SRAM address
+       and data input, bit masks tied.
+     - sign-off hold at fast and slow, insertion-window script (not run yet)
+   * - R11
+     - Model-based chain timing at the pair differed from flat by about 0.13 ns.
+     - medium
+     - Views written one corner a session, without driving cells, with the derates inside the macro.
+     - model-versus-flat script at graupel_pair (not run yet)
+   * - R12
+     - A ring pair put 372 pins into a 50 um channel with no room for the read registers.
+     - medium
+     - Both banks of a pair face the same way, and one bank's pins face a 100 um channel.
+     - global route overflow of the first placement
+   * - R13
+     - A pulse with a top below twice the close threshold had no falling 50% crossing inside the capture.
+     - medium
+     - A tail of ``TAIL`` pairs is captured after close.
+     - ``test=random`` (top just above the open threshold)
+   * - S1
+     - Four channels share a chain, and nothing in a record said which channel sent it.
+     - medium
+     - ``CHANNEL`` register, carried in bits 23:22 of word 0.
+     - ``test=registers``, graupel_pair bench
+   * - S2
+     - A reset of the other domain ended a write strobe asynchronously, so a threshold could load half its
+       bits.
+     - high
+     - The other domain's reset is synchronized on assertion too, and clears that half at a clock edge.
+     - ``test=resets``, crossings sign-off
+   * - S3
+     - Noise above 10% in the pre-trigger history was taken as the 10% crossing, giving a rise time of 29 samples
+       instead of 3.
+     - high
+     - R10 is the last 10% crossing before R50 and R90 the first after it, mirrored on the falling edge.
+     - model case with history noise, ``test=random``
+   * - S4
+     - A pulse starting in the previous capture's tail was either measured without a leading edge or lost
+       without a count.
+     - medium
+     - A high pair in the tail closes that capture (flag cut) and opens one in the other buffer with its own
+       history, or is a counted drop.
+     - ``test=lengths``
+   * - S5
+     - Clearing ``REPORT_ENABLE`` in the middle of a record could tear it or block the chain below.
+     - medium
+     - The change takes effect at a record boundary, the record in flight is finished and its slot protected.
+     - ``test=chain``
+   * - S6
+     - After a core reset, a repeated access could acknowledge the host's next request with the old data.
+     - high
+     - The ``clk_reg`` half winds up a request that fell before its acknowledge without raising ``reg_ack``.
+     - ``test=resets`` (host holding ``reg_req`` across a core reset)
