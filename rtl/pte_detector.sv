@@ -1,0 +1,458 @@
+// Pulse detector, capture buffer owner and capture statistics.
+`default_nettype none
+
+module pte_detector (
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               scan_en,
+
+  input  wire               cfg_capture_enable,
+  input  wire  [3:0]        cfg_shift,
+  input  wire  [15:0]       cfg_open_threshold,
+  input  wire  [15:0]       cfg_close_threshold,
+  input  wire  [4:0]        cfg_pretrigger,
+  input  wire  [4:0]        cfg_tail,
+
+  input  wire  [1:0][23:0]  power,
+  input  wire               env_valid,
+  input  wire  [1:0][15:0]  env,
+
+  output logic              sts_capture_open,
+  output logic [1:0]        sts_buffer_busy,
+  output logic [15:0]       sts_pulse_count,
+  output logic [15:0]       sts_drop_count,
+
+  output logic              job_valid,
+  input  wire               job_ready,
+  output logic              job_buffer,
+  output logic [8:0]        job_start,
+  output logic [9:0]        job_pairs,
+  output logic [5:0]        job_pretrigger,
+  output logic [25:0]       job_sum,
+  output logic [10:0]       job_count,
+  output logic [15:0]       job_peak,
+  output logic [2:0]        job_flags,
+
+  input  wire               eng_read_en,
+  input  wire  [8:0]        eng_read_addr,
+  output logic [31:0]       eng_read_data,
+  input  wire               eng_release,
+
+  output logic [1:0]        cap_enable,
+  output logic [1:0]        cap_write,
+  output logic [1:0][8:0]   cap_addr,
+  output logic [1:0][31:0]  cap_wdata,
+  input  wire  [1:0][31:0]  cap_rdata
+);
+
+  typedef enum logic [1:0] {
+    ARMED,
+    BODY,
+    TAIL,
+    BLOCKED
+  } detector_state_t;
+
+  typedef enum logic [1:0] {
+    FREE,
+    FILL,      // written by the open capture
+    WAIT,      // closed, job offered to the engine
+    ENGINE     // owned by the engine until eng_release
+  } buffer_state_t;
+
+  detector_state_t detector_state;
+  buffer_state_t   buffer_state [2];
+
+  // THRESHOLDS
+  // The unshifted power is compared against the thresholds shifted left, which gives the same result as comparing
+  // the saturated envelope but one clock earlier.
+  logic [3:0]  shift_amount;
+  logic [23:0] open_level;
+  logic [23:0] close_level;
+
+  assign shift_amount = (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+
+  always_ff @(posedge clk) begin
+    open_level  <= {8'd0, cfg_open_threshold} << shift_amount;
+    close_level <= {8'd0, cfg_close_threshold} << shift_amount;
+  end
+
+  // PAIR CLASSIFICATION
+  logic pair_high;
+  logic pair_low;
+  logic first_larger;
+
+  always_ff @(posedge clk) begin
+    pair_high    <= (power[0] >= open_level) | (power[1] >= open_level);
+    pair_low     <= (power[0] < close_level) & (power[1] < close_level);
+    first_larger <= power[0] >= power[1];
+  end
+
+  logic [15:0] pair_max;
+  logic [16:0] pair_sum;
+
+  assign pair_max = first_larger ? env[0] : env[1];
+  assign pair_sum = {1'b0, env[0]} + {1'b0, env[1]};
+
+  // DETECTOR DECISIONS
+  logic       next_buffer;    // buffer for the next capture
+  logic       job_head;       // buffer of the oldest closed capture
+  logic [4:0] tail_left;
+  logic [9:0] capture_pairs;
+  logic       next_free;
+  logic       in_body;
+  logic       in_tail;
+  logic       body_pair;
+  logic       tail_first;
+  logic       tail_pair;
+  logic       capture_pair;
+  logic       tail_end;
+  logic       low_close;
+  logic       truncate;
+  logic       cut;
+  logic       close_capture;
+  logic       armed_pair;
+  logic       open_capture;
+  logic       drop_pulse;
+
+  assign next_free = buffer_state[next_buffer] == FREE;
+  assign in_body   = detector_state == BODY;
+  assign in_tail   = detector_state == TAIL;
+
+  assign body_pair    = env_valid & in_body & ~pair_low;
+  assign tail_first   = env_valid & in_body & pair_low & (tail_left != 5'd0);
+  assign tail_pair    = env_valid & in_tail & ~pair_high;
+  assign capture_pair = body_pair | tail_first | tail_pair;
+  assign tail_end     = (tail_first | tail_pair) & (tail_left == 5'd1);
+  assign low_close    = env_valid & in_body & pair_low & (tail_left == 5'd0);
+  assign truncate     = capture_pair & (capture_pairs == 10'd511);
+  assign cut          = env_valid & in_tail & pair_high;
+
+  assign close_capture = low_close | tail_end | truncate | cut;
+
+  // A high pair that cuts a tail is handled as in armed in the same clock
+  assign armed_pair   = (env_valid & (detector_state == ARMED)) | cut;
+  assign open_capture = armed_pair & pair_high & cfg_capture_enable & next_free;
+  assign drop_pulse   = armed_pair & pair_high & cfg_capture_enable & ~next_free;
+
+  // DETECTOR STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      detector_state <= ARMED;
+    else if (truncate | drop_pulse)
+      detector_state <= BLOCKED;
+    else if (open_capture)
+      detector_state <= BODY;
+    else if (low_close | tail_end | cut)
+      detector_state <= ARMED;
+    else if (tail_first)
+      detector_state <= TAIL;
+    else if (env_valid & (detector_state == BLOCKED) & pair_low)
+      detector_state <= ARMED;
+  end
+
+  assign sts_capture_open = in_body | in_tail;
+
+  // BUFFER OWNERSHIP
+  logic job_take;
+
+  assign job_valid  = buffer_state[job_head] == WAIT;
+  assign job_take   = job_valid & job_ready;
+  assign job_buffer = job_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_buffer <= 1'b0;
+      job_head    <= 1'b0;
+    end else begin
+      if (open_capture)
+        next_buffer <= ~next_buffer;
+      if (job_take)
+        job_head <= ~job_head;
+    end
+  end
+
+  // Captures alternate between the buffers and the engine frees them in the order they closed, so the buffer
+  // being filled is always the one after next_buffer, and jobs leave in the same alternation
+  for (genvar b = 0; b < 2; b++) begin : g_state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        buffer_state[b] <= FREE;
+      else begin
+        case (buffer_state[b])
+          FREE:
+            if (open_capture & (next_buffer == b))
+              buffer_state[b] <= FILL;
+          FILL:
+            if (close_capture)
+              buffer_state[b] <= WAIT;
+          WAIT:
+            if (job_take & (job_head == b))
+              buffer_state[b] <= ENGINE;
+          ENGINE:
+            if (eng_release)
+              buffer_state[b] <= FREE;
+        endcase
+      end
+    end
+
+    assign sts_buffer_busy[b] = buffer_state[b] != FREE;
+  end
+
+  // WRITE ADDRESS
+  logic [8:0] pair_address;
+  logic       address_clk;
+
+  pte_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (env_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      pair_address <= 9'd0;
+    else
+      pair_address <= pair_address + 9'd1;
+  end
+
+  // HISTORY
+  // Every free buffer takes each pair while captures are enabled, so the buffer that opens next already holds the
+  // pairs before the opening pair
+  logic [1:0][4:0] history_pairs;
+  logic [1:0]      history_write;
+  logic [4:0]      history_ready;
+  logic [4:0]      pretrigger_pairs;
+
+  for (genvar b = 0; b < 2; b++) begin : g_history
+    assign history_write[b] = env_valid & cfg_capture_enable & (buffer_state[b] == FREE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        history_pairs[b] <= 5'd0;
+      else if (!cfg_capture_enable | (buffer_state[b] != FREE))
+        history_pairs[b] <= 5'd0;
+      else if (history_write[b] & (history_pairs[b] != 5'd31))
+        history_pairs[b] <= history_pairs[b] + 5'd1;
+    end
+  end
+
+  assign history_ready    = history_pairs[next_buffer];
+  assign pretrigger_pairs = (cfg_pretrigger < history_ready) ? cfg_pretrigger : history_ready;
+
+  // CAPTURE BUFFER WRITES
+  logic [1:0] write_pending;
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic buffer_write;
+    logic write_clk;
+
+    assign buffer_write = history_write[b] | (capture_pair & (buffer_state[b] == FILL));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        write_pending[b] <= 1'b0;
+      else
+        write_pending[b] <= buffer_write;
+    end
+
+    pte_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (buffer_write),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    logic [8:0]  write_addr;
+    logic [31:0] write_data;
+
+    always_ff @(posedge write_clk) begin
+      write_addr <= pair_address;
+      write_data <= {env[1], env[0]};
+    end
+
+    // The engine reads only a buffer it owns, which is never written in the same clock
+    assign cap_enable[b] = write_pending[b] | (eng_read_en & (buffer_state[b] == ENGINE));
+    assign cap_write[b]  = write_pending[b];
+    assign cap_addr[b]   = write_pending[b] ? write_addr : eng_read_addr;
+    assign cap_wdata[b]  = write_data;
+  end
+
+  // ENGINE READ DATA
+  logic [1:0] read_buffer;    // owner at the read, one and two clocks back
+
+  always_ff @(posedge clk)
+    read_buffer <= {read_buffer[0], buffer_state[1] == ENGINE};
+
+  assign eng_read_data = cap_rdata[read_buffer[1]];
+
+  // CAPTURE STATISTICS
+  logic        capture_clk;
+  logic [2:0]  guard_fill;    // body pairs seen, up to 4
+  logic [16:0] delay_near;    // pair sums of the two latest body pairs
+  logic [16:0] delay_far;
+  logic [15:0] peak;
+  logic [25:0] sum;
+  logic [8:0]  added;         // pairs in the guarded sum
+  logic        add_pair;
+  logic [15:0] peak_update;
+  logic [25:0] sum_update;
+  logic [8:0]  added_update;
+  logic [9:0]  pairs_update;
+
+  pte_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (open_capture | capture_pair),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // A body pair enters the guarded sum once two more body pairs have followed it, so the last 4 samples of the body
+  // never reach it
+  assign add_pair     = body_pair & (guard_fill == 3'd4);
+  assign peak_update  = (body_pair & (pair_max > peak)) ? pair_max : peak;
+  assign sum_update   = add_pair ? sum + 26'(delay_far) : sum;
+  assign added_update = added + 9'(add_pair);
+  assign pairs_update = capture_pairs + 10'(capture_pair);
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pairs <= 10'd0;
+      tail_left     <= 5'd0;
+      guard_fill    <= 3'd0;
+    end else if (open_capture) begin
+      capture_pairs <= 10'(pretrigger_pairs) + 10'd1;
+      tail_left     <= cfg_tail;
+      guard_fill    <= 3'd1;
+    end else begin
+      capture_pairs <= pairs_update;
+      if (tail_first | tail_pair)
+        tail_left <= tail_left - 5'd1;
+      if (body_pair & (guard_fill != 3'd4))
+        guard_fill <= guard_fill + 3'd1;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (open_capture) begin
+      peak       <= pair_max;
+      sum        <= 26'd0;
+      added      <= 9'd0;
+      delay_near <= pair_sum;
+    end else begin
+      peak  <= peak_update;
+      sum   <= sum_update;
+      added <= added_update;
+      if (body_pair) begin
+        delay_near <= pair_sum;
+        delay_far  <= delay_near;
+      end
+    end
+  end
+
+  // JOB SLOTS
+  // One slot per buffer, because a capture can close while the previous one still waits for the engine
+  logic [1:0][8:0]  slot_start;
+  logic [1:0][4:0]  slot_pretrigger;
+  logic [1:0][9:0]  slot_pairs;
+  logic [1:0][25:0] slot_sum;
+  logic [1:0][8:0]  slot_added;
+  logic [1:0][15:0] slot_peak;
+  logic [1:0][2:0]  slot_flags;
+
+  for (genvar b = 0; b < 2; b++) begin : g_slot
+    logic open_here;
+    logic close_here;
+    logic open_clk;
+    logic close_clk;
+
+    assign open_here  = open_capture & (next_buffer == b);
+    assign close_here = close_capture & (next_buffer != b);
+
+    pte_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (open_here),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk)
+    );
+
+    pte_clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (close_here),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
+
+    logic [8:0]  held_start;
+    logic [4:0]  held_pretrigger;
+    logic [9:0]  held_pairs;
+    logic [25:0] held_sum;
+    logic [8:0]  held_added;
+    logic [15:0] held_peak;
+    logic [2:0]  held_flags;
+
+    always_ff @(posedge open_clk) begin
+      held_start      <= pair_address - 9'(pretrigger_pairs);
+      held_pretrigger <= pretrigger_pairs;
+    end
+
+    always_ff @(posedge close_clk) begin
+      held_pairs <= pairs_update;
+      held_sum   <= sum_update;
+      held_added <= added_update;
+      held_peak  <= peak_update;
+      held_flags <= {cut, added_update == 9'd0, truncate};
+    end
+
+    assign slot_start[b]      = held_start;
+    assign slot_pretrigger[b] = held_pretrigger;
+    assign slot_pairs[b]      = held_pairs;
+    assign slot_sum[b]        = held_sum;
+    assign slot_added[b]      = held_added;
+    assign slot_peak[b]       = held_peak;
+    assign slot_flags[b]      = held_flags;
+  end
+
+  assign job_start      = slot_start[job_head];
+  assign job_pairs      = slot_pairs[job_head];
+  assign job_pretrigger = {slot_pretrigger[job_head], 1'b0};
+  assign job_sum        = slot_sum[job_head];
+  assign job_count      = {1'b0, slot_added[job_head], 1'b0};
+  assign job_peak       = slot_peak[job_head];
+  assign job_flags      = slot_flags[job_head];
+
+  // COUNTERS
+  logic pulse_clk;
+  logic drop_clk;
+
+  pte_clock_gate u_pulse_gate (
+    .clk         (clk),
+    .enable      (open_capture),
+    .test_enable (scan_en),
+    .gated_clk   (pulse_clk)
+  );
+
+  pte_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_pulse & (sts_drop_count != 16'hFFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n)
+      sts_pulse_count <= 16'd0;
+    else
+      sts_pulse_count <= sts_pulse_count + 16'd1;
+  end
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n)
+      sts_drop_count <= 16'd0;
+    else
+      sts_drop_count <= sts_drop_count + 16'd1;
+  end
+
+endmodule
+
+`default_nettype wire

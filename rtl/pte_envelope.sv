@@ -1,0 +1,110 @@
+// Envelope of two samples a clock: I^2 + Q^2, shifted right and saturated to 16 bits.
+`default_nettype none
+
+module pte_envelope (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                scan_en,
+
+  input  wire  [3:0]         cfg_shift,
+
+  input  wire                sample_valid,
+  input  wire  signed [11:0] sample_i0,
+  input  wire  signed [11:0] sample_q0,
+  input  wire  signed [11:0] sample_i1,
+  input  wire  signed [11:0] sample_q1,
+
+  output logic [1:0][23:0]   power,        // I^2 + Q^2 per lane, one clock ahead of env
+  output logic               env_valid,
+  output logic [1:0][15:0]   env
+);
+
+  logic product_valid;
+  logic power_valid;
+  logic product_clk;
+  logic power_clk;
+  logic env_clk;
+  logic [3:0] shift_amount;
+
+  // VALID PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      power_valid   <= 1'b0;
+      env_valid     <= 1'b0;
+    end else begin
+      product_valid <= sample_valid;
+      power_valid   <= product_valid;
+      env_valid     <= power_valid;
+    end
+  end
+
+  // SHIFT
+  // Registered here so that the saturating shift and the detector's scaled thresholds change on the same pair
+  always_ff @(posedge clk)
+    shift_amount <= (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+
+  pte_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  pte_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  pte_clock_gate u_env_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (env_clk)
+  );
+
+  // LANES
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic signed [11:0] in_i;
+    logic signed [11:0] in_q;
+    logic [10:0]        high_square_i;   // upper half squared
+    logic [10:0]        high_square_q;
+    logic signed [11:0] cross_i;         // upper half times lower half
+    logic signed [11:0] cross_q;
+    logic [11:0]        low_square_i;    // lower half squared
+    logic [11:0]        low_square_q;
+    logic [23:0]        shifted;
+
+    assign in_i = (lane == 0) ? sample_i0 : sample_i1;
+    assign in_q = (lane == 0) ? sample_q0 : sample_q1;
+
+    // Stage 1: each 12-bit input is split into a signed upper and an unsigned lower 6 bits, and the three small
+    // products of x^2 = 4096 h^2 + 128 h l + l^2 are formed
+    always_ff @(posedge product_clk) begin
+      high_square_i <= 11'($signed(in_i[11:6]) * $signed(in_i[11:6]));
+      high_square_q <= 11'($signed(in_q[11:6]) * $signed(in_q[11:6]));
+      cross_i       <= 12'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}));
+      cross_q       <= 12'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
+      low_square_i  <= 12'(in_i[5:0] * in_i[5:0]);
+      low_square_q  <= 12'(in_q[5:0] * in_q[5:0]);
+    end
+
+    // Stage 2: the sum is exact modulo 2^24 and lies in 0 to 2^23
+    always_ff @(posedge power_clk)
+      power[lane] <= {1'b0, high_square_i, low_square_i}
+                   + {1'b0, high_square_q, low_square_q}
+                   + {{5{cross_i[11]}}, cross_i, 7'd0}
+                   + {{5{cross_q[11]}}, cross_q, 7'd0};
+
+    // Stage 3: shift and saturate
+    assign shifted = power[lane] >> shift_amount;
+
+    always_ff @(posedge env_clk)
+      env[lane] <= (|shifted[23:16]) ? 16'hFFFF : shifted[15:0];
+  end
+
+endmodule
+
+`default_nettype wire
