@@ -156,16 +156,23 @@ The detector works on sample pairs (e0 earlier, e1 later). A pair is *high* when
    * - blocked
      - A low pair returns the detector to armed from the next pair on.
 
+A capture that reaches 1,024 samples in its tail also closes there with the flag *truncated*, and the detector goes
+to blocked, so a capture of 1,024 samples always carries that flag. When ``CLOSE_THRESHOLD`` is above
+``OPEN_THRESHOLD`` a pair can be both high and low. Body and blocked then take it as low, armed and tail as high.
+
 A capture contains, in order, the pre-trigger history, the body (from the opening pair up to the pair before the
 first low pair) and the tail. Its length L, in samples, is at most 1,024. The pre-trigger history holds the
-2 x ``PRETRIGGER`` samples before the opening pair, or fewer when the buffer that takes the capture became free
-less than that many samples earlier (the record gives the count). Pulse end is the clock in which the last
-captured pair is on the sample port. ``PRETRIGGER`` and ``TAIL`` are taken when the capture opens, thresholds and
-``SHIFT`` from the next pair that reaches the detector after a write.
+2 x ``PRETRIGGER`` samples before the opening pair, or fewer when the buffer that takes the capture became free,
+or ``CAPTURE_ENABLE`` was set, less than that many samples earlier (the record gives the count). History is written
+only while ``CAPTURE_ENABLE`` is 1. Pulse end is the clock in which the last captured pair is on the sample port.
+``PRETRIGGER`` and ``TAIL`` are taken when the capture opens, thresholds and ``SHIFT`` from the next pair that
+reaches the detector after a write.
 
-The two buffers alternate: a capture goes to the buffer that the previous capture did not use, or to the other
-one when that one is busy. A buffer is busy from its capture's open until the engine releases it. ``PULSE_COUNT``
-counts captures opened. ``CAPTURE_ENABLE`` = 0 stops new captures and lets an open one close normally.
+The two buffers alternate: a capture goes to the buffer that the previous capture did not use. A buffer is busy
+from its capture's open until the engine releases it. Because the engine releases the buffers in the order in
+which their captures closed, the buffer due next is busy only when both are, and the pulse is then dropped.
+``PULSE_COUNT`` counts captures opened. ``CAPTURE_ENABLE`` = 0 stops new captures and lets an open one close
+normally.
 
 Peak and top
 ~~~~~~~~~~~~

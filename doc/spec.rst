@@ -144,13 +144,14 @@ Detector to engine, one capture at a time:
      - bit 0 truncated, 1 short, 2 cut
    * - ``eng_read_en``, ``eng_read_addr[8:0]``
      - eng to det
-     - read of the buffer that the engine owns
+     - read of the buffer that the engine owns, from the clock after it took the job
    * - ``eng_read_data[31:0]``
      - det to eng
      - its data, two clocks later, as the wrapper gives it
    * - ``eng_release``
      - eng to det
-     - one clock: the engine has read the buffer for the last time
+     - one clock: the engine has read the buffer for the last time and frees it. The engine takes the next job in
+       this clock or later, so it owns one buffer at a time
 
 Engine to record: ``rec_valid`` is raised with the fields below and held, with the fields, until ``rec_done``
 (one clock, from ``pte_record``, once all 20 words are in the ring). Fields: ``rec_flags[8:0]``,
