@@ -190,9 +190,10 @@ V90 = floor(top x 90 / 100).
 
 - A rising crossing of level V lies at k when e[k] <= V < e[k+1]. Its fraction is
   floor(64 x (V - e[k]) / (e[k+1] - e[k])).
-- A falling crossing of level V lies at k when e[k] > V >= e[k+1]. Its fraction is
+- A falling crossing of level V lies at k when e[k] >= V > e[k+1]. Its fraction is
   floor(64 x (e[k] - V) / (e[k] - e[k+1])).
-- A position is 64 k + fraction, in 1/64 of a sample, so a fraction always lies in 0 to 63.
+- A position is 64 k + fraction, in 1/64 of a sample, so a fraction always lies in 0 to 63. A sample equal to
+  the level is the crossing itself (fraction 0) on both edges.
 
 The crossings used are:
 
@@ -222,6 +223,7 @@ Taking R10 and R90 around R50 keeps noise in the pre-trigger history from being 
 - overshoot = min(1023, floor(1024 x (peak - top) / top)).
 
 A value whose crossings are missing, or whose divisor top is 0, is 0, and the flags say which crossing was missing.
+Without R50 there is no R10 or R90, and without F50 there is no F90, so their flags are set as well.
 
 Alignment and mask test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +331,7 @@ Each capture gives one 20-word record. Word 0 goes first on the chain.
      - F90 missing
    * - 7
      - none tested
-     - no template sample was tested (first and last window read 0)
+     - no template sample was tested (first and last window read 0), which includes every record without R50
    * - 8
      - cut
      - a new pulse closed the tail early
