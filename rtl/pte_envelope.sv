@@ -69,34 +69,30 @@ module pte_envelope (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [11:0] in_i;
     logic signed [11:0] in_q;
-    logic [10:0]        high_square_i;   // upper half squared
-    logic [10:0]        high_square_q;
-    logic signed [11:0] cross_i;         // upper half times lower half
-    logic signed [11:0] cross_q;
-    logic [11:0]        low_square_i;    // lower half squared
-    logic [11:0]        low_square_q;
+    logic [11:0]        high_squares;    // sum of the upper halves squared
+    logic signed [12:0] cross_products;  // sum of upper times lower half
+    logic [12:0]        low_squares;     // sum of the lower halves squared
     logic [23:0]        shifted;
 
     assign in_i = (lane == 0) ? sample_i0 : sample_i1;
     assign in_q = (lane == 0) ? sample_q0 : sample_q1;
 
-    // Stage 1: each 12-bit input is split into a signed upper and an unsigned lower 6 bits, and the three small
-    // products of x^2 = 4096 h^2 + 128 h l + l^2 are formed
+    // Stage 1: each input is split into a signed upper and an unsigned lower 6 bits, so that
+    // x^2 = 4096 h^2 + 128 h l + l^2, and the small products of I and Q are summed term by term
     always_ff @(posedge product_clk) begin
-      high_square_i <= 11'($signed(in_i[11:6]) * $signed(in_i[11:6]));
-      high_square_q <= 11'($signed(in_q[11:6]) * $signed(in_q[11:6]));
-      cross_i       <= 12'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}));
-      cross_q       <= 12'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
-      low_square_i  <= 12'(in_i[5:0] * in_i[5:0]);
-      low_square_q  <= 12'(in_q[5:0] * in_q[5:0]);
+      high_squares   <= 12'($signed(in_i[11:6]) * $signed(in_i[11:6]))
+                      + 12'($signed(in_q[11:6]) * $signed(in_q[11:6]));
+      cross_products <= 13'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}))
+                      + 13'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
+      low_squares    <= 13'(in_i[5:0] * in_i[5:0])
+                      + 13'(in_q[5:0] * in_q[5:0]);
     end
 
-    // Stage 2: the sum is exact modulo 2^24 and lies in 0 to 2^23
+    // Stage 2: the sum lies in 0 to 2^23
     always_ff @(posedge power_clk)
-      power[lane] <= {1'b0, high_square_i, low_square_i}
-                   + {1'b0, high_square_q, low_square_q}
-                   + {{5{cross_i[11]}}, cross_i, 7'd0}
-                   + {{5{cross_q[11]}}, cross_q, 7'd0};
+      power[lane] <= {high_squares, 12'd0}
+                   + {{4{cross_products[12]}}, cross_products, 7'd0}
+                   + {11'd0, low_squares};
 
     // Stage 3: shift and saturate
     assign shifted = power[lane] >> shift_amount;
