@@ -1,0 +1,110 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan grid gplace place image counts early clean FORCE
+
+include tools/tools.mk
+
+TOP = graupel_pte
+LANES ?= 2
+BUILD ?= build/$(TOP)
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+
+# The outline stays free until RTL freeze, when DIE_SIZE takes its width and height.
+DIE_SIZE ?=
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	2>/dev/null || ls rtl/*.sv)
+SDC_FUNC = constraints/$(TOP).func.sdc
+SDC_FILES = $(wildcard constraints/$(TOP).*.sdc)
+
+# KIT VIEWS
+# A macro's views come from the flow's platform where it has them, else from the kit's SRAM folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach m,$(MACROS),$(call view,lef/$(m).lef))
+LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib))
+export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW DIE_SIZE THREADS TOP
+export RESULTS_DIR = $(BUILD)
+export REPORTS_DIR = $(REPORTS)
+export FLOW_HOOKS = $(PNR_HOOKS)
+export SDC_FUNC
+
+# STAGE SUMS
+# A stage runs again only when the sum over its inputs' contents and settings changes. The sum file keeps
+# its date otherwise, so a touched but unchanged input does not rerun anything.
+define sum
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo '$(strip $(1))'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FILES) $(PNR_HOOKS) tools/tools.mk $(LIB_SLOW)
+
+all: place
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+$(BUILD)/synth.sum: FORCE
+	$(call sum,$(TOP) $(LANES) $(RTL_FILES),$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS) tools/tools.mk $(LIB_SLOW))
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	PTE_TEST_PORTS_FREE=1 $(SYNTH) $(TOP) $(LANES) $(SDC_FUNC) $@ $(REPORTS) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+floorplan: $(BUILD)/2_1_floorplan.odb
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.v FORCE
+	$(call sum,$(DIE_SIZE),$(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
+	NETLIST=$(BUILD)/1_synth.v $(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+scan: $(BUILD)/2_2_scan.odb
+$(BUILD)/scan.sum: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call sum,,$(BUILD)/2_1_floorplan.def $(FLOW_COMMON) flow/scan_swap.tcl)
+$(BUILD)/2_2_scan.odb: $(BUILD)/scan.sum
+	$(PNR) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
+
+grid: $(BUILD)/2_3_grid.odb
+$(BUILD)/grid.sum: $(BUILD)/2_2_scan.odb FORCE
+	$(call sum,,$(BUILD)/2_2_scan.def $(FLOW_COMMON) flow/grid.tcl)
+$(BUILD)/2_3_grid.odb: $(BUILD)/grid.sum
+	$(PNR) flow/grid.tcl 2>&1 | tee $(LOGS)/2_3_grid.log
+
+# PLACEMENT
+gplace: $(BUILD)/3_1_gplace.odb
+$(BUILD)/gplace.sum: $(BUILD)/2_3_grid.odb FORCE
+	$(call sum,,$(BUILD)/2_3_grid.def $(FLOW_COMMON) flow/gplace.tcl flow/scan_stitch.tcl)
+$(BUILD)/3_1_gplace.odb: $(BUILD)/gplace.sum
+	$(PNR) flow/gplace.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
+
+place: $(BUILD)/3_2_place.odb
+$(BUILD)/place.sum: $(BUILD)/3_1_gplace.odb FORCE
+	$(call sum,,$(BUILD)/3_1_gplace.def $(FLOW_COMMON) flow/place.tcl flow/checks.tcl)
+$(BUILD)/3_2_place.odb: $(BUILD)/place.sum
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log
+
+# PICTURE
+image: doc/$(TOP)_placed.png
+doc/$(TOP)_placed.png: $(BUILD)/3_2_place.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/3_2_place.def IMAGE_PNG=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# CELL COUNTS
+# Synthesis at both accepted lane counts, for the size of the engine.
+counts: $(BUILD)/lanes1/1_synth.v $(BUILD)/lanes2/1_synth.v
+	@for n in 1 2; do echo "LANES=$$n: $$(grep -E '^(cells|registers|area)' $(BUILD)/lanes$$n/reports/synth_results.txt | tr '\n' ' ')"; done
+$(BUILD)/lanes%/1_synth.v: FORCE
+	$(MAKE) --no-print-directory synth LANES=$* BUILD=$(BUILD)/lanes$*
+
+# SIGN-OFF CONSTRAINTS ON THE PLACED LAYOUT
+early: $(BUILD)/3_2_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/3_2_place.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,117 @@
+# CHECKS
+# Each check adds to the list of failures, and the stage stops after all have run.
+set failures {}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# unconstrained endpoints, unclocked registers, loops
+with_output_to_variable setup_text { check_setup -verbose }
+set channel [open $reports/check_setup.txt w]
+puts -nonewline $channel $setup_text
+close $channel
+if {[string trim $setup_text] ne ""} {
+    lappend failures "check_setup reports [llength [split [string trim $setup_text] \n]] lines, see check_setup.txt"
+}
+
+# macros: fixed, inside the core, on the grid, apart by two halos, no cell in a halo
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set grid [expr {round(0.005 * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED}} { lappend failures "macro $name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+        || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "macro $name is off the manufacturing grid" }
+    if {[$macro getOrient] ni {R0 MX}} { lappend failures "macro $name is turned [$macro getOrient]" }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set o [$other getBBox]
+        set gap [expr {max([$o xMin] - [$box xMax], [$box xMin] - [$o xMax], [$o yMin] - [$box yMax],
+            [$box yMin] - [$o yMax])}]
+        if {$gap < 2 * $halo} { lappend failures "macro $name is [expr {$gap / double($dbu)}] um from [$other getName]" }
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$b xMax] > [$m xMin] - $halo && [$b xMin] < [$m xMax] + $halo
+            && [$b yMax] > [$m yMin] - $halo && [$b yMin] < [$m yMax] + $halo} {
+            incr intruders
+        }
+    }
+}
+if {$intruders > 0} { lappend failures "$intruders cells inside a macro halo" }
+
+# legal cell placement
+if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
+    lappend failures "illegal placement: $message"
+}
+
+# supplies: every supply pin on VDD or VSS, and both grids reach every instance
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+            incr open_supplies
+            if {$open_supplies <= 10} { puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is open" }
+        }
+    }
+}
+if {$open_supplies > 0} { lappend failures "$open_supplies supply pins are not on VDD or VSS" }
+foreach net {VDD VSS} {
+    set log $reports/check_grid_$net.log
+    log_begin $log
+    set status [catch {check_power_grid -net $net -error_file $reports/check_grid_$net.rpt} message]
+    log_end
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {$status || [regexp -line {^\[(WARNING|ERROR) } $text]} { lappend failures "power grid $net: see [file tail $log]" }
+}
+
+# REPORTS
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+set channel [open $reports/placement.txt w]
+puts $channel [format "core %.2f x %.2f um, cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $cell_area $macro_area \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $channel [format "instances %d" [llength [$block getInsts]]]
+close $channel
+report_cell_usage -file $reports/cell_usage.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold_paths.txt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_wns -digits 3
+}
+set channel [open $reports/timing.txt w]
+puts -nonewline $channel $summary
+close $channel
+puts $summary
+
+if {[llength $failures] > 0} {
+    foreach failure $failures { puts "CHECK FAILED: $failure" }
+    error "checks: [llength $failures] failed"
+}
+puts "checks: all passed"

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_2_scan
+
+# SUPPLY NETS
+# Both SRAM supplies, periphery and array, join VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails under the rows and TopMetal1 straps over the whole core, which are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+    -offset $top_strap_offset -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The SRAMs bring their supplies up on Metal4 columns. Metal5 straps cross them and reach up to TopMetal1.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist} -grid_over_boundary -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 4.0}] -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+flow_hook grid
+save_stage 2_3_grid

@@ -1,0 +1,16 @@
+# Layout picture from a stage's DEF, for openroad -gui with an offscreen display
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $::env(IMAGE_DEF)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Layers/Metal1" visible false
+gui::set_display_controls "Misc/Instances/names" visible true
+gui::set_display_controls "Misc/Instances/blockages" visible true
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

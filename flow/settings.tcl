@@ -1,0 +1,33 @@
+# FLOORPLAN
+set die_size {}                         ;# width and height once the outline is frozen
+if {[info exists ::env(DIE_SIZE)]} { set die_size $::env(DIE_SIZE) }
+set core_utilization 0.53               ;# standard-cell area over core area outside the macros
+set die_aspect 2.0                      ;# width over height
+set core_margin_x 3.84                  ;# eight sites
+set core_margin_y 3.78                  ;# one row
+set macro_halo 20.0
+set ring_channel 100.0                  ;# between the two banks of a ring pair
+set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
+set mouth_depth 20.0                    ;# soft blockage at each end of a ring channel
+
+# The plan places the chain channel's west edge at 894 um of a 1,747 um core. That share of the width holds
+# for any core size, so the engine keeps its part of the growth.
+set chain_channel_share [expr {894.0 / 1747.0}]
+
+# PINS
+set pin_layer_ns Metal4
+set pin_layer_ew Metal3
+set chain_pin_pitch 1.92
+set side_pin_pitch 3.36
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# PLACEMENT
+set place_density 0.62
+set tie_separation 5.0
