@@ -124,9 +124,6 @@ Detector to engine, one capture at a time:
    * - ``job_ready``
      - eng to det
      - the engine takes it in this clock
-   * - ``job_buffer``
-     - det to eng
-     - buffer of the capture
    * - ``job_start[8:0]``, ``job_pairs[9:0]``
      - det to eng
      - first word and number of words (1 to 512)
@@ -144,7 +141,8 @@ Detector to engine, one capture at a time:
      - bit 0 truncated, 1 short, 2 cut
    * - ``eng_read_en``, ``eng_read_addr[8:0]``
      - eng to det
-     - read of the buffer that the engine owns, from the clock after it took the job
+     - read of the buffer that the engine owns, from the clock after it took the job. The detector steers the
+       read to that buffer, so the engine never names it
    * - ``eng_read_data[31:0]``
      - det to eng
      - its data, two clocks later, as the wrapper gives it

@@ -24,7 +24,6 @@ module pte_detector (
 
   output logic              job_valid,
   input  wire               job_ready,
-  output logic              job_buffer,
   output logic [8:0]        job_start,
   output logic [9:0]        job_pairs,
   output logic [5:0]        job_pretrigger,
@@ -157,7 +156,6 @@ module pte_detector (
 
   assign job_valid  = buffer_state[job_head] == WAIT;
   assign job_take   = job_valid & job_ready;
-  assign job_buffer = job_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
