@@ -26,6 +26,9 @@ set_thread_count $::env(THREADS)
 read_rtl -top $top -parameter LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Cells are derated 5% over the layout's late derate, to leave the margin that placement loses on long wires.
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
