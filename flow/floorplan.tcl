@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The die is twice as wide as tall and the core sits inside it by the margin. The core area holds the macros
-# and the cells at the starting utilization.
-set core_area [expr {$macro_area + $cell_area / $core_utilization}]
+# and the cells at the starting utilization, counting the port and repair buffers of the first placement.
+set core_area [expr {$macro_area + $placement_growth * $cell_area / $core_utilization}]
 if {[llength $die_size] == 2} {
     lassign $die_size die_width die_height
 } else {

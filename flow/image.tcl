@@ -13,4 +13,8 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 gui::set_display_controls "Misc/Instances/blockages" visible true
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$v / double($dbu)} }]
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

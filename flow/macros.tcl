@@ -39,13 +39,10 @@ set capture1_x [expr {$core_x0 + $capture_width + 2 * $macro_halo}]
 put_macro [lindex $captures 1] $capture1_x [expr {$core_y1 - $capture_height}] R0
 put_macro [lindex $templates 0] $core_x0 $core_y0 MX
 
-# chain channel, on the site grid
+# chain channel, on the site grid, at its share of the width or right after the west macros' halos
 set west_end [expr {max($capture1_x + $capture_width, $core_x0 + $template_width) + $macro_halo}]
 set channel_x [expr {$core_x0 + round($chain_channel_share * $core_width / $site_width) * $site_width}]
-if {$channel_x < $west_end} {
-    error [format "macros: chain channel at %.2f um would overlap the west macros' halos, which end at %.2f um" \
-        $channel_x $west_end]
-}
+set channel_x [expr {max($channel_x, ceil($west_end / $site_width) * $site_width)}]
 set channel_x1 [expr {$channel_x + $chain_channel}]
 
 # ring pairs, each bank's far edge flush with the core
@@ -62,8 +59,8 @@ set east_x [expr {$ring_x + $ring_width + $macro_halo}]
 if {$ring1_y - $macro_halo < $ring2_y + $ring_height + $macro_halo} {
     error "macros: the core is too low for two ring pairs and their channels"
 }
-if {$core_x1 - $east_x < 100.0} {
-    error [format "macros: east region %.2f um wide, under 100 um" [expr {$core_x1 - $east_x}]]
+if {$core_x1 - $east_x < $east_region_min} {
+    error [format "macros: east region %.2f um wide, under %.2f um" [expr {$core_x1 - $east_x}] $east_region_min]
 }
 puts [format "macros: chain channel %.2f to %.2f um, rings %.2f to %.2f um, east region from %.2f um" \
     $channel_x $channel_x1 $ring_x [expr {$ring_x + $ring_width}] $east_x]

@@ -8,7 +8,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 flow_hook placement
 

@@ -2,6 +2,7 @@
 set die_size {}                         ;# width and height once the outline is frozen
 if {[info exists ::env(DIE_SIZE)]} { set die_size $::env(DIE_SIZE) }
 set core_utilization 0.53               ;# standard-cell area over core area outside the macros
+set placement_growth 1.12               ;# first-placement cell area over the scan netlist's, as measured
 set die_aspect 2.0                      ;# width over height
 set core_margin_x 3.84                  ;# eight sites
 set core_margin_y 3.78                  ;# one row
@@ -9,6 +10,7 @@ set macro_halo 20.0
 set ring_channel 100.0                  ;# between the two banks of a ring pair
 set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
 set mouth_depth 20.0                    ;# soft blockage at each end of a ring channel
+set east_region_min 40.0
 
 # The plan places the chain channel's west edge at 894 um of a 1,747 um core. That share of the width holds
 # for any core size, so the engine keeps its part of the growth.
@@ -31,3 +33,5 @@ set top_strap_offset 13.6
 # PLACEMENT
 set place_density 0.62
 set tie_separation 5.0
+set slew_margin 40                      ;# percent below the libraries' 2.5 ns limit, for long nets
+set cap_margin 20
