@@ -1,0 +1,1382 @@
+`timescale 1ns / 1ps
+
+module graupel_pair_tb;
+
+  import pte_model_pkg::*;
+
+  // SETTINGS
+  localparam int DEPTH = 8;
+  localparam real REG_PERIOD = 40.0;
+  localparam real RESET_NS = 160.0;
+  localparam logic [31:0] ID_VALUE = 32'h0001_0002;
+  localparam int ERROR_LIMIT = 20;
+  localparam int ACK_LIMIT = 600;          // clk_reg cycles
+  localparam int TEMPLATE_SAMPLES = 48;
+  localparam int TEMPLATE_EDGE = 8;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h01C;   // TEMPLATE_BASE[3], never selected
+
+  // PULSE KINDS
+  localparam int RANDOM = 0;
+  localparam int WORKLOAD = 1;
+  localparam int DENSE = 2;
+
+  typedef logic [RECORD_WORDS-1:0][31:0] record_t;
+
+  class Pulse;
+    int wave_i[$];
+    int wave_q[$];
+    int open_pair;          // first high pair, counted from the first pair of the wave
+    int body_pairs;
+    int tail;
+    int pretrigger;         // history samples the record must report
+    int end_pair;           // last captured pair
+    longint open_cycle;
+    longint end_cycle;
+  endclass
+
+  // RUN OPTIONS AND BOOKKEEPING
+  string test_name = "chain";
+  int unsigned seed = 1;
+  real core_period = 8.0;
+  int errors = 0;
+  bit finished = 1'b0;
+  int unsigned random_state = 32'h2545_F491;
+  longint cycle = 0;
+
+  function automatic void finish_bench();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= ERROR_LIMIT)
+      finish_bench();
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // CLOCKS
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #13.7;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // DESIGN
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic receiver_rst_n = 1'b0;   // report receiver below the pair
+  logic sender_rst_n = 1'b0;     // instance above the pair
+
+  logic [1:0] smp_valid = '0;
+  logic [1:0][11:0] smp_i0 = '0;
+  logic [1:0][11:0] smp_q0 = '0;
+  logic [1:0][11:0] smp_i1 = '0;
+  logic [1:0][11:0] smp_q1 = '0;
+
+  logic chi_valid = 1'b0;
+  logic chi_last = 1'b0;
+  logic [31:0] chi_data = '0;
+  wire chi_credit;
+  wire cho_valid;
+  wire cho_last;
+  wire [31:0] cho_data;
+  logic cho_credit = 1'b0;
+
+  logic [1:0] reg_req = '0;
+  logic [1:0] reg_we = '0;
+  logic [1:0][11:0] reg_addr = '0;
+  logic [1:0][31:0] reg_wdata = '0;
+  wire [1:0] reg_ack;
+  wire [1:0][31:0] reg_rdata;
+
+  wire [1:0][7:0] scan_out;
+
+  graupel_pair dut (
+    .clk_core       (clk_core),
+    .clk_reg        (clk_reg),
+    .rst_core_n     (rst_core_n),
+    .rst_reg_n      (rst_reg_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .ch0_smp_valid  (smp_valid[0]),
+    .ch0_smp_i0     (smp_i0[0]),
+    .ch0_smp_q0     (smp_q0[0]),
+    .ch0_smp_i1     (smp_i1[0]),
+    .ch0_smp_q1     (smp_q1[0]),
+    .ch1_smp_valid  (smp_valid[1]),
+    .ch1_smp_i0     (smp_i0[1]),
+    .ch1_smp_q0     (smp_q0[1]),
+    .ch1_smp_i1     (smp_i1[1]),
+    .ch1_smp_q1     (smp_q1[1]),
+    .chi_valid      (chi_valid),
+    .chi_last       (chi_last),
+    .chi_data       (chi_data),
+    .chi_credit     (chi_credit),
+    .cho_valid      (cho_valid),
+    .cho_last       (cho_last),
+    .cho_data       (cho_data),
+    .cho_credit     (cho_credit),
+    .ch0_reg_req    (reg_req[0]),
+    .ch0_reg_we     (reg_we[0]),
+    .ch0_reg_addr   (reg_addr[0]),
+    .ch0_reg_wdata  (reg_wdata[0]),
+    .ch0_reg_ack    (reg_ack[0]),
+    .ch0_reg_rdata  (reg_rdata[0]),
+    .ch1_reg_req    (reg_req[1]),
+    .ch1_reg_we     (reg_we[1]),
+    .ch1_reg_addr   (reg_addr[1]),
+    .ch1_reg_wdata  (reg_wdata[1]),
+    .ch1_reg_ack    (reg_ack[1]),
+    .ch1_reg_rdata  (reg_rdata[1]),
+    .ch0_scan_in    (8'h00),
+    .ch0_scan_out   (scan_out[0]),
+    .ch1_scan_in    (8'h00),
+    .ch1_scan_out   (scan_out[1])
+  );
+
+  // CONFIGURATION OF EACH CHANNEL
+  int cfg_channel [2] = '{0, 1};
+  int cfg_shift [2] = '{0, 0};
+  int cfg_open [2] = '{65535, 65535};
+  int cfg_close [2] = '{0, 0};
+  int cfg_pretrigger [2] = '{0, 0};
+  int cfg_tail [2] = '{0, 0};
+  int cfg_template [2] = '{0, 0};
+  int source_of_channel [4] = '{0, 1, 2, 2};     // 0 and 1 for u_ch0 and u_ch1, 2 for records from above
+  int lanes = 2;
+
+  // EXPECTATIONS
+  bit capture_on [2] = '{1'b0, 1'b0};
+  bit streams_on = 1'b0;
+  bit drops_possible = 1'b0;
+  bit latency_checked = 1'b0;
+  bit gapless_required = 1'b0;
+  Pulse expected [2][$];
+  int next_seq [2] = '{0, 0};
+  int received [2] = '{0, 0};
+  int started [2] = '{0, 0};
+  longint release_estimate [2] = '{0, 0};
+  longint previous_release [2] = '{0, 0};
+  int stream_generation = 0;
+  int first_beat_max [2] = '{0, 0};
+  record_t injected_sent [$];
+  int core_resets = 0;
+  int reg_resets = 0;
+
+  // REFERENCE MODEL OF EACH CHANNEL
+  detector stream [2];
+  mask_store masks [2];
+  template_t templates [2][TEMPLATES];
+
+  initial begin
+    for (int ch = 0; ch < 2; ch++) begin
+      stream[ch] = new();
+      masks[ch] = new();
+      for (int t = 0; t < TEMPLATES; t++)
+        templates[ch][t] = '0;
+    end
+  end
+
+  // SAMPLE SOURCES
+  Pulse queued [2][$];
+  bit source_idle [2] = '{1'b1, 1'b1};
+  int valid_gap_percent = 0;
+
+  function automatic int clamp_sample(input real value);
+    int result;
+    result = $rtoi(value);
+    if (result > 2047)
+      result = 2047;
+    if (result < -2047)
+      result = -2047;
+    return result;
+  endfunction
+
+  // A trapezoid at a random phase, classified pair by pair with the detector's rules
+  function automatic Pulse make_pulse(input int ch, input int flat_samples, input int top_level, input int rise,
+                                      input int fall);
+    Pulse pulse;
+    real magnitude;
+    real angle;
+    real level;
+    int total;
+    int pairs;
+    int first_low;
+    int e0;
+    int e1;
+
+    pulse = new;
+    magnitude = $sqrt(real'(top_level) * real'(1 << ((cfg_shift[ch] > 8) ? 8 : cfg_shift[ch])));
+    if (magnitude > 2040.0)
+      magnitude = 2040.0;
+    angle = real'(random_below(3600)) * 3.14159265 / 1800.0;
+    total = rise + flat_samples + fall;
+    total += total % 2;
+
+    for (int n = 0; n < total; n++) begin
+      if (n < rise)
+        level = magnitude * real'(n + 1) / real'(rise + 1);
+      else if (n < rise + flat_samples)
+        level = magnitude * (0.97 + 0.03 * real'(random_below(1000)) / 1000.0);
+      else if (n < rise + flat_samples + fall)
+        level = magnitude * real'(rise + flat_samples + fall - n) / real'(fall + 1);
+      else
+        level = 0.0;
+      pulse.wave_i.push_back(clamp_sample(level * $cos(angle)));
+      pulse.wave_q.push_back(clamp_sample(level * $sin(angle)));
+    end
+
+    pairs = total / 2;
+    pulse.open_pair = -1;
+    first_low = -1;
+    for (int p = 0; p < pairs; p++) begin
+      e0 = envelope(pulse.wave_i[2 * p], pulse.wave_q[2 * p], cfg_shift[ch]);
+      e1 = envelope(pulse.wave_i[2 * p + 1], pulse.wave_q[2 * p + 1], cfg_shift[ch]);
+      if (pulse.open_pair < 0) begin
+        if (e0 >= cfg_open[ch] || e1 >= cfg_open[ch])
+          pulse.open_pair = p;
+      end else if (first_low < 0 && e0 < cfg_close[ch] && e1 < cfg_close[ch]) begin
+        first_low = p;
+      end
+    end
+    if (pulse.open_pair < 0)
+      fail("bench: pulse built below the open threshold");
+    if (first_low < 0)
+      first_low = pairs;
+    pulse.body_pairs = first_low - pulse.open_pair;
+    pulse.tail = cfg_tail[ch];
+    pulse.pretrigger = 2 * cfg_pretrigger[ch];
+    pulse.end_pair = (pulse.tail > 0) ? first_low + pulse.tail - 1 : first_low - 1;
+    return pulse;
+  endfunction
+
+  function automatic int capture_length(input Pulse pulse);
+    return pulse.pretrigger + 2 * (pulse.body_pairs + pulse.tail);
+  endfunction
+
+  // Samples are garbage in clocks without smp_valid, so that the detector must ignore them.
+  task automatic sample_source(input int ch);
+    Pulse pulse;
+    int position;
+    int pair_index;
+    int sample_i [2];
+    int sample_q [2];
+
+    pulse = null;
+    position = 0;
+    pair_index = 0;
+    forever begin
+      @(posedge clk_core);
+      if (valid_gap_percent > 0 && random_below(100) < valid_gap_percent) begin
+        smp_valid[ch] <= 1'b0;
+        smp_i0[ch] <= 12'(random_word());
+        smp_q0[ch] <= 12'(random_word());
+        smp_i1[ch] <= 12'(random_word());
+        smp_q1[ch] <= 12'(random_word());
+        continue;
+      end
+
+      if (pulse == null && queued[ch].size() > 0) begin
+        pulse = queued[ch].pop_front();
+        position = 0;
+        pair_index = 0;
+      end
+      source_idle[ch] = (pulse == null);
+
+      for (int s = 0; s < 2; s++) begin
+        if (pulse != null && position < pulse.wave_i.size()) begin
+          sample_i[s] = pulse.wave_i[position];
+          sample_q[s] = pulse.wave_q[position];
+          position++;
+        end else begin
+          sample_i[s] = random_range(-40, 40);
+          sample_q[s] = random_range(-40, 40);
+        end
+      end
+      if (rst_core_n)
+        stream[ch].step(envelope(sample_i[0], sample_q[0], cfg_shift[ch]),
+                        envelope(sample_i[1], sample_q[1], cfg_shift[ch]), cfg_open[ch], cfg_close[ch],
+                        cfg_pretrigger[ch], cfg_tail[ch], capture_on[ch]);
+      smp_valid[ch] <= 1'b1;
+      smp_i0[ch] <= 12'(sample_i[0]);
+      smp_q0[ch] <= 12'(sample_q[0]);
+      smp_i1[ch] <= 12'(sample_i[1]);
+      smp_q1[ch] <= 12'(sample_q[1]);
+
+      if (pulse != null) begin
+        if (pair_index == pulse.open_pair) begin
+          pulse.open_cycle = cycle + 1;
+          if (capture_on[ch]) begin
+            started[ch]++;
+            if (!drops_possible)
+              expected[ch].push_back(pulse);
+          end
+        end
+        if (pair_index == pulse.end_pair)
+          pulse.end_cycle = cycle + 1;
+        pair_index++;
+        if (position >= pulse.wave_i.size() && pair_index > pulse.end_pair) begin
+          pulse = null;
+          source_idle[ch] = (queued[ch].size() == 0);
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    fork
+      sample_source(0);
+      sample_source(1);
+    join_none
+  end
+
+  task automatic wait_source_idle(input int ch);
+    while (!source_idle[ch] || queued[ch].size() > 0)
+      @(posedge clk_core);
+  endtask
+
+  // A pulse opens only once the buffer of the one before last is free, by the engine's bound.
+  task automatic pulse_stream(input int ch, input int kind, input int count);
+    Pulse pulse;
+    longint target;
+    int body_target;
+    int flat;
+    int rise;
+    int fall;
+    int level;
+    int sent;
+    int generation;
+
+    generation = stream_generation;
+    sent = 0;
+    target = cycle + 300 * ch + 200;
+    while (streams_on && generation == stream_generation && (count == 0 || sent < count)) begin
+      if (!capture_on[ch]) begin
+        @(posedge clk_core);
+        continue;
+      end
+
+      case (kind)
+        WORKLOAD: begin
+          body_target = 256 - cfg_pretrigger[ch] - cfg_tail[ch];
+          flat = 2 * body_target;
+          rise = random_below(7);
+          fall = random_below(7);
+          level = random_range(2 * cfg_open[ch], 60000);
+          pulse = make_pulse(ch, flat, level, rise, fall);
+          for (int attempt = 0; attempt < 4 && pulse.body_pairs != body_target; attempt++) begin
+            flat += 2 * (body_target - pulse.body_pairs);
+            pulse = make_pulse(ch, flat, level, rise, fall);
+          end
+          if (pulse.body_pairs != body_target)
+            fail("bench: workload pulse not shaped to 512 samples");
+          while (cycle < target - pulse.open_pair - 1)
+            @(posedge clk_core);
+          target += 600;
+        end
+        DENSE: begin
+          pulse = make_pulse(ch, random_range(16, 60), random_range(2 * cfg_open[ch], 60000), random_below(4),
+                             random_below(4));
+          repeat (random_range(90, 200)) @(posedge clk_core);
+        end
+        default: begin
+          pulse = make_pulse(ch, random_range(8, 2 * (500 - cfg_pretrigger[ch] - cfg_tail[ch]) - 16),
+                             random_range(cfg_open[ch] + cfg_open[ch] / 2, 60000), random_below(7), random_below(7));
+          while (cycle < previous_release[ch])
+            @(posedge clk_core);
+          repeat (random_range(40 + cfg_pretrigger[ch], 240)) @(posedge clk_core);
+        end
+      endcase
+
+      if (!capture_on[ch] || !streams_on || generation != stream_generation)
+        continue;
+      queued[ch].push_back(pulse);
+      source_idle[ch] = 1'b0;
+      wait_source_idle(ch);
+      sent++;
+      previous_release[ch] = release_estimate[ch];
+      if (pulse.end_cycle > release_estimate[ch])
+        release_estimate[ch] = pulse.end_cycle;
+      release_estimate[ch] += 2 * capture_length(pulse) / lanes + 104;
+    end
+  endtask
+
+  // RECORDS FROM ABOVE
+  record_t sender_pending [$];
+  record_t sender_record = '0;
+  int sender_beat = 0;
+  bit sender_active = 1'b0;
+  int sender_credit = 0;
+  int sender_gap_percent = 0;
+  int injected_seq [2] = '{0, 0};
+  bit latency_probe = 1'b0;
+  longint probe_cycles [$];
+
+  function automatic record_t make_record_from_above(input int which);
+    record_t record;
+    int channels [$];
+    int channel;
+    for (int c = 0; c < 4; c++)
+      if (source_of_channel[c] == 2)
+        channels.push_back(c);
+    channel = channels[which % channels.size()];
+    for (int w = 0; w < RECORD_WORDS; w++)
+      record[w] = random_word();
+    record[0][31:24] = 8'(injected_seq[channel % 2]);
+    record[0][23:22] = 2'(channel);
+    record[19][31:24] = 8'(injected_seq[channel % 2]);
+    injected_seq[channel % 2]++;
+    return record;
+  endfunction
+
+  task automatic inject_stream(input int count, input int low_gap, input int high_gap);
+    int generation;
+    generation = stream_generation;
+    for (int n = 0; n < count && streams_on && generation == stream_generation; n++) begin
+      sender_pending.push_back(make_record_from_above(random_below(2)));
+      repeat (random_range(low_gap, high_gap)) @(posedge clk_core);
+    end
+  endtask
+
+  // The sender spends a credit in the clock in which it sees it, the most a neighbour can do.
+  always @(posedge clk_core or negedge sender_rst_n) begin
+    if (!sender_rst_n) begin
+      sender_credit = 0;
+      sender_active = 1'b0;
+      chi_valid <= 1'b0;
+      chi_last <= 1'b0;
+    end else begin
+      if (chi_credit) begin
+        if (sender_credit >= DEPTH)
+          fail("chi_credit beyond the 8 entries of the buffer");
+        else
+          sender_credit++;
+      end
+      if (!sender_active && sender_pending.size() > 0) begin
+        sender_record = sender_pending.pop_front();
+        sender_active = 1'b1;
+        sender_beat = 0;
+        injected_sent.push_back(sender_record);
+      end
+      if (sender_active && sender_credit > 0 && random_below(100) >= sender_gap_percent) begin
+        chi_valid <= 1'b1;
+        chi_last <= (sender_beat == RECORD_WORDS - 1);
+        chi_data <= sender_record[sender_beat];
+        if (latency_probe)
+          probe_cycles.push_back(cycle + 1);
+        sender_credit--;
+        sender_beat++;
+        if (sender_beat == RECORD_WORDS)
+          sender_active = 1'b0;
+      end else begin
+        chi_valid <= 1'b0;
+        chi_last <= 1'b0;
+        chi_data <= random_word();
+      end
+    end
+  end
+
+  // REPORT RECEIVER BELOW THE PAIR
+  int receiver_fill = 0;
+  int receiver_wait = 0;
+  int receiver_initial = 0;
+  int stall_percent = 0;
+  int stall_left = 0;
+  bit receiver_stopped = 1'b0;
+
+  function automatic bit receiver_drains();
+    if (receiver_stopped)
+      return 1'b0;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (stall_percent > 0 && random_below(1000) < 4)
+      stall_left = random_range(20, 300);
+    return random_below(100) >= stall_percent;
+  endfunction
+
+  always @(posedge clk_core or negedge receiver_rst_n) begin
+    if (!receiver_rst_n) begin
+      receiver_fill = 0;
+      receiver_wait = 0;
+      receiver_initial = 0;
+      cho_credit <= 1'b0;
+    end else begin
+      if (cho_valid) begin
+        if (receiver_fill >= DEPTH)
+          fail("beat on cho_ without a credit from the receiver");
+        else
+          receiver_fill++;
+      end
+      if (receiver_wait < 4) begin
+        receiver_wait++;
+        cho_credit <= 1'b0;
+      end else if (receiver_initial < DEPTH) begin
+        receiver_initial++;
+        cho_credit <= 1'b1;
+      end else if (receiver_fill > 0 && receiver_drains()) begin
+        receiver_fill--;
+        cho_credit <= 1'b1;
+      end else begin
+        cho_credit <= 1'b0;
+      end
+    end
+  end
+
+  // RECORD CHECKS
+  // Where pulses can be dropped, the model tries the next pulses of the stream until one gives the record.
+  function automatic void compare_with_model(input int source, input record_t words);
+    capture taken;
+    measurement result;
+    logic [31:0] model_words [RECORD_WORDS];
+    int open_pair;
+    int history;
+    int differences;
+    string text;
+
+    history = int'(words[19][7:0]);
+    for (int attempt = 0; attempt < (drops_possible ? 200 : 1); attempt++) begin
+      open_pair = stream[source].next_open();
+      if (open_pair < 0)
+        break;
+      if (stream[source].resolve(open_pair, history, taken) == 1) begin
+        result = measure(taken, templates[source][cfg_template[source]], masks[source]);
+        result.pack(int'(words[0][31:24]), cfg_channel[source], cfg_template[source], model_words);
+        if (result.unknown_mask)
+          fail("bench: the model aligned against a mask sample that was never written");
+        differences = 0;
+        text = "";
+        for (int w = 0; w < RECORD_WORDS; w++)
+          if (words[w] != model_words[w]) begin
+            differences++;
+            if (differences <= 4)
+              text = {text, $sformatf(" word %0d 0x%08h (model 0x%08h)", w, words[w], model_words[w])};
+          end
+        if (differences == 0 || !drops_possible) begin
+          stream[source].take(taken);
+          if (differences != 0)
+            fail($sformatf("u_ch%0d SEQ %0d differs from the model in %0d words:%s", source, words[0][31:24],
+                           differences, text));
+          return;
+        end
+      end else if (!drops_possible) begin
+        fail($sformatf("u_ch%0d SEQ %0d reports %0d history samples, which the stream does not allow", source,
+                       words[0][31:24], history));
+        return;
+      end
+      stream[source].drop(open_pair);
+    end
+    fail($sformatf("u_ch%0d SEQ %0d matches no pulse of the stream", source, words[0][31:24]));
+  endfunction
+
+  function automatic void check_record(input record_t words, input longint first_cycle, input bit gapless);
+    int channel;
+    int seq;
+    int source;
+    int length;
+    int pretrigger;
+    int limit;
+    logic [8:0] flags;
+    Pulse pulse;
+    record_t sent;
+
+    seq = int'(words[0][31:24]);
+    channel = int'(words[0][23:22]);
+    source = source_of_channel[channel];
+    if (words[19][31:24] != words[0][31:24])
+      fail($sformatf("SEQ %0d in word 0 but %0d in word 19 (channel %0d)", seq, words[19][31:24], channel));
+
+    if (source == 2) begin
+      if (injected_sent.size() == 0) begin
+        fail($sformatf("record of channel %0d SEQ %0d was never sent from above", channel, seq));
+      end else begin
+        sent = injected_sent.pop_front();
+        if (sent != words)
+          fail($sformatf("record from above (channel %0d SEQ %0d) arrived changed or out of order", channel, seq));
+      end
+      return;
+    end
+
+    if (seq != next_seq[source])
+      fail($sformatf("u_ch%0d sent SEQ %0d where %0d was due", source, seq, next_seq[source]));
+    next_seq[source] = (seq + 1) % 256;
+    received[source]++;
+
+    length = int'(words[0][19:9]);
+    pretrigger = int'(words[19][7:0]);
+    flags = words[0][8:0];
+    if (int'(words[0][21:20]) != cfg_template[source])
+      fail($sformatf("u_ch%0d SEQ %0d used template %0d, %0d selected", source, seq, words[0][21:20],
+                     cfg_template[source]));
+    if (flags[0] || flags[8])
+      fail($sformatf("u_ch%0d SEQ %0d flagged truncated or cut (flags 0x%03h) for an isolated pulse", source, seq,
+                     flags));
+    if (pretrigger > 2 * cfg_pretrigger[source])
+      fail($sformatf("u_ch%0d SEQ %0d reports %0d history samples, PRETRIGGER is %0d pairs", source, seq,
+                     pretrigger, cfg_pretrigger[source]));
+    if (gapless_required && !gapless)
+      fail($sformatf("u_ch%0d SEQ %0d left with gaps on an idle chain", source, seq));
+
+    compare_with_model(source, words);
+    if (drops_possible)
+      return;
+
+    if (expected[source].size() == 0) begin
+      fail($sformatf("u_ch%0d sent SEQ %0d for no captured pulse", source, seq));
+      return;
+    end
+    pulse = expected[source].pop_front();
+    if (length != capture_length(pulse) || pretrigger != pulse.pretrigger)
+      fail($sformatf("u_ch%0d SEQ %0d has L %0d with %0d history samples, expected %0d with %0d", source, seq,
+                     length, pretrigger, capture_length(pulse), pulse.pretrigger));
+    if (flags[1] != (2 * pulse.body_pairs <= 8))
+      fail($sformatf("u_ch%0d SEQ %0d short flag %0d for a body of %0d samples", source, seq, flags[1],
+                     2 * pulse.body_pairs));
+    if (latency_checked) begin
+      limit = length + 72 + ((source == 0) ? 2 : 0);
+      if (first_cycle - pulse.end_cycle > limit)
+        fail($sformatf("u_ch%0d SEQ %0d first beat %0d clocks after pulse end, bound %0d", source, seq,
+                       first_cycle - pulse.end_cycle, limit));
+      if (first_cycle - pulse.end_cycle > first_beat_max[source])
+        first_beat_max[source] = int'(first_cycle - pulse.end_cycle);
+    end
+  endfunction
+
+  record_t assembling = '0;
+  int beat_count = 0;
+  longint record_first_cycle = 0;
+  longint last_beat_cycle = 0;
+  bit record_gapless = 1'b1;
+  longint quiet_since = 0;
+
+  always @(posedge clk_core) begin
+    if (!receiver_rst_n) begin
+      beat_count = 0;
+    end else if (cho_valid) begin
+      if (beat_count == 0) begin
+        record_first_cycle = cycle;
+        record_gapless = 1'b1;
+      end else if (cycle != last_beat_cycle + 1) begin
+        record_gapless = 1'b0;
+      end
+      last_beat_cycle = cycle;
+      assembling[beat_count] = cho_data;
+      if (cho_last != (beat_count == RECORD_WORDS - 1))
+        fail($sformatf("cho_last is %0d on beat %0d of a record", cho_last, beat_count));
+      if (latency_probe || probe_cycles.size() > 0) begin
+        if (probe_cycles.size() == 0)
+          fail("beat on cho_ with none sent from above");
+        else if (cycle - probe_cycles.pop_front() != 4)
+          fail("a beat took other than four clocks from chi_ to cho_ through the idle pair");
+      end
+      beat_count++;
+      if (cho_last || beat_count == RECORD_WORDS) begin
+        if (beat_count == RECORD_WORDS)
+          check_record(assembling, record_first_cycle, record_gapless);
+        beat_count = 0;
+      end
+    end
+
+    if (cho_valid || chi_valid)
+      quiet_since = cycle;
+  end
+
+  // CHAIN PORT RULES
+  // Flops that start at random take the reset only at the first edges, which are therefore not judged. A reset
+  // asserted in the same instant as an edge may still see that edge's outputs, so the rules below also wait for
+  // a reset that was already low at the edge before.
+  longint release_cycle = -1;
+  int first_credits = 0;
+  bit credits_watched = 1'b0;
+  bit core_reset_before = 1'b1;
+  bit receiver_reset_before = 1'b1;
+  bit sender_reset_before = 1'b1;
+
+  always @(posedge clk_core) begin
+    if ($isunknown({cho_valid, cho_last, chi_credit, reg_ack}) && rst_core_n && rst_reg_n && cycle > 64)
+      fail("unknown control output");
+    if (cycle >= 4) begin
+      if (!rst_core_n && core_reset_before && (cho_valid || chi_credit))
+        fail("cho_valid or chi_credit high while rst_core_n is asserted");
+      if (!receiver_rst_n && receiver_reset_before && cho_valid)
+        fail("beat on cho_ while the receiver is in reset");
+      if (!sender_rst_n && sender_reset_before && chi_credit)
+        fail("chi_credit while the instance above is still in reset");
+    end
+
+    if (!rst_core_n) begin
+      credits_watched = 1'b1;
+      first_credits = 0;
+      release_cycle = -1;
+    end else if (credits_watched) begin
+      if (release_cycle < 0)
+        release_cycle = cycle;
+      if (chi_credit) begin
+        if (first_credits == 0 && cycle - release_cycle < 4)
+          fail("first chi_credit sooner than 4 clocks after reset release");
+        first_credits++;
+        if (first_credits == DEPTH)
+          credits_watched = 1'b0;
+      end else if (first_credits > 0) begin
+        fail($sformatf("first credits after reset not in 8 consecutive clocks (%0d)", first_credits));
+        credits_watched = 1'b0;
+      end
+    end
+
+    core_reset_before = !rst_core_n;
+    receiver_reset_before = !receiver_rst_n;
+    sender_reset_before = !sender_rst_n;
+  end
+
+  // REGISTER PORT
+  bit port_busy [2] = '{1'b0, 1'b0};
+  bit host_drop [2] = '{1'b0, 1'b0};
+  bit traffic_on [2] = '{1'b0, 1'b0};
+  int traffic_generation [2] = '{0, 0};
+  logic [31:0] scratch_allowed [2][$];
+  bit [1:0] ack_before = '0;
+  bit [1:0] req_before = '0;
+  int reset_reg_edges = 0;
+  int reg_edges = 0;
+
+  // An acknowledge may rise only for a request that was held at the clock before.
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    for (int ch = 0; ch < 2 && reg_edges > 4; ch++) begin
+      if (reg_ack[ch] && !ack_before[ch] && !req_before[ch])
+        fail($sformatf("ch%0d_reg_ack rose without a request", ch));
+      if (reg_ack[ch] && reset_reg_edges >= 3)
+        fail($sformatf("ch%0d_reg_ack high while a reset is asserted", ch));
+    end
+    ack_before = reg_ack;
+    req_before = reg_req;
+    reset_reg_edges = (rst_core_n && rst_reg_n) ? 0 : reset_reg_edges + 1;
+  end
+
+  task automatic reg_access(input int ch, input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit done);
+    int waited;
+
+    while (port_busy[ch])
+      @(posedge clk_reg);
+    port_busy[ch] = 1'b1;
+    done = 1'b0;
+    result = '0;
+    reg_we[ch] <= write;
+    reg_addr[ch] <= address;
+    reg_wdata[ch] <= data;
+    reg_req[ch] <= 1'b1;
+
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack[ch]) begin
+        done = 1'b1;
+        result = reg_rdata[ch];
+        break;
+      end
+      if (host_drop[ch])
+        break;
+      if (++waited > ACK_LIMIT) begin
+        fail($sformatf("ch%0d register access to 0x%03h not acknowledged", ch, address));
+        break;
+      end
+    end
+
+    reg_req[ch] <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack[ch] && waited < ACK_LIMIT);
+    if (reg_ack[ch])
+      fail($sformatf("ch%0d_reg_ack stays high after the request fell", ch));
+    port_busy[ch] = 1'b0;
+  endtask
+
+  task automatic reg_write(input int ch, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit done;
+    reg_access(ch, 1'b1, address, data, result, done);
+    if (!done)
+      fail($sformatf("ch%0d write to 0x%03h not done", ch, address));
+  endtask
+
+  task automatic reg_read(input int ch, input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(ch, 1'b0, address, '0, data, done);
+    if (!done)
+      fail($sformatf("ch%0d read of 0x%03h not done", ch, address));
+  endtask
+
+  task automatic expect_read(input int ch, input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(ch, address, data);
+    if (data !== value)
+      fail($sformatf("ch%0d register 0x%03h reads 0x%08h, expected 0x%08h", ch, address, data, value));
+  endtask
+
+  function automatic bit allowed(input logic [31:0] value, input logic [31:0] first [$], input logic [31:0] second [$],
+                                 input bit zero_too);
+    if (zero_too && value == 0)
+      return 1'b1;
+    foreach (first[n])
+      if (first[n] == value)
+        return 1'b1;
+    foreach (second[n])
+      if (second[n] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reads of ID and of a spare template register, and writes to the latter, across whatever resets come
+  task automatic register_traffic(input int ch);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] earlier [$];
+    bit done;
+    int core_epoch;
+    int reg_epoch;
+    int generation;
+
+    generation = ++traffic_generation[ch];
+    while (traffic_on[ch] && generation == traffic_generation[ch]) begin
+      core_epoch = core_resets;
+      reg_epoch = reg_resets;
+      earlier = scratch_allowed[ch];
+      case (random_below(3))
+        0: begin
+          reg_access(ch, 1'b0, ADDR_ID, '0, data, done);
+          if (done && data != ID_VALUE)
+            fail($sformatf("ch%0d ID read 0x%08h", ch, data));
+        end
+        1: begin
+          value = 32'(random_below(1024));
+          reg_access(ch, 1'b1, ADDR_SCRATCH, value, data, done);
+          if (core_resets != core_epoch)
+            scratch_allowed[ch] = '{32'h0, value};
+          else if (done)
+            scratch_allowed[ch] = '{value};
+          else
+            scratch_allowed[ch].push_back(value);
+        end
+        default: begin
+          reg_access(ch, 1'b0, ADDR_SCRATCH, '0, data, done);
+          if (done) begin
+            if (!allowed(data, earlier, scratch_allowed[ch], core_resets != core_epoch))
+              fail($sformatf("ch%0d spare register reads 0x%08h, which was never written", ch, data));
+            else if (core_resets == core_epoch && reg_resets == reg_epoch)
+              scratch_allowed[ch] = '{data};
+          end
+        end
+      endcase
+      repeat (random_below(4)) @(posedge clk_reg);
+    end
+  endtask
+
+  task automatic wait_port_free(input int ch);
+    while (port_busy[ch])
+      @(posedge clk_reg);
+  endtask
+
+  // SET-UP
+  task automatic load_template(input int ch);
+    int base;
+    int upper;
+    int lower;
+    base = 100 * cfg_template[ch];
+    for (int k = 0; k < TEMPLATE_SAMPLES; k++) begin
+      upper = (k < TEMPLATE_EDGE - 3) ? 2 * cfg_open[ch] : 16'hFFFF;
+      lower = (k < TEMPLATE_EDGE + 3) ? 0 : cfg_close[ch] + 500;
+      reg_write(ch, ADDR_TEMPLATE_STORE + 12'(base + k), {16'(upper), 16'(lower)});
+      masks[ch].write(base + k, {16'(upper), 16'(lower)});
+    end
+  endtask
+
+  task automatic configure(input int ch);
+    int t;
+    t = cfg_template[ch];
+    wait_source_idle(ch);
+    reg_write(ch, ADDR_CHANNEL, cfg_channel[ch]);
+    reg_write(ch, ADDR_SHIFT, cfg_shift[ch]);
+    reg_write(ch, ADDR_OPEN_THRESHOLD, cfg_open[ch]);
+    reg_write(ch, ADDR_CLOSE_THRESHOLD, cfg_close[ch]);
+    reg_write(ch, ADDR_PRETRIGGER, cfg_pretrigger[ch]);
+    reg_write(ch, ADDR_TAIL, cfg_tail[ch]);
+    reg_write(ch, ADDR_TEMPLATE_BASE + 12'(4 * t), 100 * t);
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'(4 * t), TEMPLATE_SAMPLES);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'(4 * t), TEMPLATE_EDGE);
+    reg_write(ch, ADDR_TEMPLATE_SELECT, t);
+    templates[ch][t].base = 10'(100 * t);
+    templates[ch][t].length = 11'(TEMPLATE_SAMPLES);
+    templates[ch][t].edge_sample = 10'(TEMPLATE_EDGE);
+    expect_read(ch, ADDR_CHANNEL, cfg_channel[ch]);
+    wait_source_idle(ch);
+    reg_write(ch, ADDR_CONTROL, 32'h3);
+    release_estimate[ch] = cycle;
+    previous_release[ch] = cycle;
+    capture_on[ch] = 1'b1;
+  endtask
+
+  task automatic expect_reset_state(input int ch);
+    expect_read(ch, ADDR_CONTROL, 32'h0);
+    expect_read(ch, ADDR_CHANNEL, 32'h0);
+    expect_read(ch, ADDR_OPEN_THRESHOLD, 32'h0000_FFFF);
+    expect_read(ch, ADDR_RING_STATUS, 32'h0);
+    expect_read(ch, ADDR_PULSE_COUNT, 32'h0);
+  endtask
+
+  function automatic void choose_settings(input int first_channel, input int second_channel);
+    for (int c = 0; c < 4; c++)
+      source_of_channel[c] = 2;
+    cfg_channel[0] = first_channel;
+    cfg_channel[1] = second_channel;
+    source_of_channel[first_channel] = 0;
+    source_of_channel[second_channel] = 1;
+    for (int ch = 0; ch < 2; ch++) begin
+      cfg_shift[ch] = 6;
+      cfg_open[ch] = 3000 + 1000 * ch;
+      cfg_close[ch] = 1500 + 200 * ch;
+      cfg_pretrigger[ch] = random_range(1, 31);
+      cfg_tail[ch] = random_range(0, 31);
+      cfg_template[ch] = ch;
+      scratch_allowed[ch] = '{32'h0};
+    end
+  endfunction
+
+  // RESETS
+  // Every expectation that lives in clk_core restarts with the core reset.
+  always @(negedge rst_core_n) begin
+    core_resets++;
+    for (int ch = 0; ch < 2; ch++) begin
+      capture_on[ch] = 1'b0;
+      next_seq[ch] = 0;
+      received[ch] = 0;
+      started[ch] = 0;
+      expected[ch].delete();
+      scratch_allowed[ch] = '{32'h0};
+      stream[ch].clear();
+    end
+    injected_sent.delete();
+    probe_cycles.delete();
+  end
+
+  always @(negedge rst_reg_n)
+    reg_resets++;
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    receiver_rst_n = 1'b0;
+    sender_rst_n = 1'b0;
+  endtask
+
+  // The neighbours leave reset the given number of clocks after the pair, and never before it.
+  task automatic release_core_reset(input int receiver_delay, input int sender_delay);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        repeat (receiver_delay) @(posedge clk_core);
+        #0.1;
+        receiver_rst_n = 1'b1;
+      end
+      begin
+        repeat (sender_delay) @(posedge clk_core);
+        #0.1;
+        sender_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic start_up();
+    assert_core_reset();
+    rst_reg_n = 1'b0;
+    repeat (30) @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_reg_n = 1'b1;
+    #(0.2 * core_period);
+    release_core_reset(1, 0);
+    repeat (8) @(posedge clk_reg);
+    fork
+      expect_reset_state(0);
+      expect_reset_state(1);
+    join
+  endtask
+
+  task automatic wait_mid_record();
+    longint limit;
+    int beat;
+    limit = cycle + 4000;
+    beat = random_range(2, RECORD_WORDS - 3);
+    while (!(cho_valid && beat_count == beat) && cycle < limit)
+      @(posedge clk_core);
+    #(random_range(1, 7000) * 0.001);
+  endtask
+
+  // Stops every source, waits for the chain to fall quiet, and compares the counts of both instances.
+  task automatic drain_and_account();
+    logic [31:0] status [2];
+    logic [31:0] ring [2];
+    logic [31:0] pulses [2];
+    logic [31:0] drops [2];
+    longint limit;
+
+    streams_on = 1'b0;
+    stream_generation++;
+    for (int ch = 0; ch < 2; ch++)
+      wait_source_idle(ch);
+    stall_percent = 0;
+    stall_left = 0;
+    receiver_stopped = 1'b0;
+    limit = cycle + 60000;
+    while ((cycle - quiet_since < 2500 || sender_pending.size() > 0 || sender_active) && cycle < limit)
+      @(posedge clk_core);
+    if (cycle >= limit)
+      fail("the chain did not drain");
+
+    for (int ch = 0; ch < 2; ch++) begin
+      reg_read(ch, ADDR_STATUS, status[ch]);
+      reg_read(ch, ADDR_RING_STATUS, ring[ch]);
+      reg_read(ch, ADDR_PULSE_COUNT, pulses[ch]);
+      reg_read(ch, ADDR_DROP_COUNT, drops[ch]);
+      if (status[ch] != 0)
+        fail($sformatf("u_ch%0d STATUS 0x%08h after the chain drained", ch, status[ch]));
+      if (ring[ch][13:8] != 0)
+        fail($sformatf("u_ch%0d has %0d unsent records after the chain drained", ch, ring[ch][13:8]));
+      if (int'(ring[ch][23:16]) != next_seq[ch])
+        fail($sformatf("u_ch%0d next SEQ %0d, records received give %0d", ch, ring[ch][23:16], next_seq[ch]));
+      if (int'(ring[ch][5:0]) != received[ch] % 48)
+        fail($sformatf("u_ch%0d next slot %0d after %0d records", ch, ring[ch][5:0], received[ch]));
+      if (int'(pulses[ch]) != received[ch])
+        fail($sformatf("u_ch%0d PULSE_COUNT %0d, records received %0d", ch, pulses[ch], received[ch]));
+      if (int'(pulses[ch] + drops[ch]) != started[ch])
+        fail($sformatf("u_ch%0d counts %0d captures and %0d drops of %0d pulses", ch, pulses[ch], drops[ch],
+                       started[ch]));
+      if (!drops_possible && drops[ch] != 0)
+        fail($sformatf("u_ch%0d dropped %0d pulses that a free buffer should have taken", ch, drops[ch]));
+      if (expected[ch].size() != 0)
+        fail($sformatf("u_ch%0d captured %0d pulses that gave no record", ch, expected[ch].size()));
+      $display("u_ch%0d: %0d records, %0d drops", ch, received[ch], drops[ch]);
+    end
+    if (injected_sent.size() != 0)
+      fail($sformatf("%0d records from above did not arrive", injected_sent.size()));
+    if (sender_credit != DEPTH)
+      fail($sformatf("the instance above holds %0d credits after the chain drained", sender_credit));
+    if (beat_count != 0)
+      fail("a record ended without its last beat");
+  endtask
+
+  // TESTS
+  task automatic start_traffic(input int kind, input int records_from_above);
+    streams_on = 1'b1;
+    stream_generation++;
+    fork
+      pulse_stream(0, kind, 0);
+      pulse_stream(1, kind, 0);
+      inject_stream(records_from_above, 100, 900);
+    join_none
+  endtask
+
+  task automatic test_chain();
+    choose_settings((seed % 2 == 1) ? 0 : 3, (seed % 2 == 1) ? 1 : 2);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+
+    latency_probe = 1'b1;
+    streams_on = 1'b1;
+    inject_stream(3, 0, 0);
+    repeat (200) @(posedge clk_core);
+    latency_probe = 1'b0;
+    if (probe_cycles.size() != 0 || injected_sent.size() != 0)
+      fail("records from above did not pass the idle pair");
+
+    fork
+      configure(0);
+      configure(1);
+    join
+    valid_gap_percent = 10;
+    stall_percent = 30;
+    sender_gap_percent = 15;
+    start_traffic(RANDOM, 40);
+    repeat (30000) @(posedge clk_core);
+    drain_and_account();
+  endtask
+
+  task automatic test_workload();
+    longint first_open;
+    choose_settings(0, 1);
+    cfg_pretrigger[0] = 8;
+    cfg_pretrigger[1] = 8;
+    cfg_tail[0] = 8;
+    cfg_tail[1] = 8;
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    latency_checked = 1'b1;
+    gapless_required = 1'b1;
+    first_open = cycle;
+    streams_on = 1'b1;
+    stream_generation++;
+    fork
+      pulse_stream(0, WORKLOAD, 20);
+      pulse_stream(1, WORKLOAD, 20);
+    join
+    drain_and_account();
+    if (received[0] != 20 || received[1] != 20)
+      fail("the workload did not report every pulse");
+    $display("FIGURE cycles %0d", last_beat_cycle - first_open);
+    $display("FIGURE first_beat_cycles %0d", first_beat_max[1]);
+    $display("FIGURE pulse_interval_cycles 600");
+  endtask
+
+  task automatic test_stall();
+    logic [31:0] ring;
+    choose_settings(0, 1);
+    for (int ch = 0; ch < 2; ch++) begin
+      cfg_pretrigger[ch] = 4;
+      cfg_tail[ch] = 4;
+    end
+    start_up();
+    drops_possible = 1'b1;
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    stall_percent = 20;
+    start_traffic(DENSE, 0);
+    repeat (1000) @(posedge clk_core);
+    receiver_stopped = 1'b1;
+    repeat (10000) @(posedge clk_core);
+    for (int ch = 0; ch < 2; ch++) begin
+      reg_read(ch, ADDR_RING_STATUS, ring);
+      if (ring[13:8] != 48)
+        fail($sformatf("u_ch%0d holds %0d unsent records during a long credit stop", ch, ring[13:8]));
+    end
+    receiver_stopped = 1'b0;
+    repeat (4000) @(posedge clk_core);
+    drain_and_account();
+  endtask
+
+  // One port keeps its access across the reset, the other starts one in the first clk_reg cycle after it. The
+  // last round asserts both resets together.
+  task automatic test_core_reset();
+    int quiet;
+    choose_settings(0, 1);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    stall_percent = 20;
+    sender_gap_percent = 10;
+    start_traffic(RANDOM, 1000);
+    for (int ch = 0; ch < 2; ch++) begin
+      traffic_on[ch] = 1'b1;
+      fork
+        automatic int c = ch;
+        register_traffic(c);
+      join_none
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      repeat (random_range(1500, 3000)) @(posedge clk_core);
+      quiet = round % 2;
+      traffic_on[quiet] = 1'b0;
+      wait_port_free(quiet);
+      wait_mid_record();
+      assert_core_reset();
+      if (round == 2)
+        rst_reg_n = 1'b0;
+      #(RESET_NS);
+      rst_reg_n = 1'b1;
+      release_core_reset(round % 2, (round + 1) % 2);
+      @(posedge clk_reg);
+      expect_reset_state(quiet);
+      fork
+        configure(0);
+        configure(1);
+      join
+      traffic_on[quiet] = 1'b1;
+      fork
+        automatic int c = quiet;
+        register_traffic(c);
+      join_none
+    end
+
+    repeat (3000) @(posedge clk_core);
+    traffic_on[0] = 1'b0;
+    traffic_on[1] = 1'b0;
+    wait_port_free(0);
+    wait_port_free(1);
+    drain_and_account();
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    choose_settings(0, 1);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    stall_percent = 20;
+    sender_gap_percent = 10;
+    start_traffic(RANDOM, 1000);
+    for (int ch = 0; ch < 2; ch++) begin
+      traffic_on[ch] = 1'b1;
+      fork
+        automatic int c = ch;
+        register_traffic(c);
+      join_none
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      repeat (random_range(1500, 3000)) @(posedge clk_core);
+      wait_mid_record();
+      traffic_on[1] = 1'b0;
+      host_drop[1] = 1'b1;
+      rst_reg_n = 1'b0;
+      #(RESET_NS + round * random_range(0, 3000) * 0.001);
+      rst_reg_n = 1'b1;
+      wait_port_free(1);
+      host_drop[1] = 1'b0;
+      @(posedge clk_reg);
+      expect_read(1, ADDR_ID, ID_VALUE);
+      for (int ch = 0; ch < 2; ch++) begin
+        expect_read(ch, ADDR_CONTROL, 32'h3);
+        expect_read(ch, ADDR_CHANNEL, cfg_channel[ch]);
+        expect_read(ch, ADDR_OPEN_THRESHOLD, cfg_open[ch]);
+      end
+      traffic_on[1] = 1'b1;
+      fork
+        register_traffic(1);
+      join_none
+    end
+
+    repeat (3000) @(posedge clk_core);
+    traffic_on[0] = 1'b0;
+    traffic_on[1] = 1'b0;
+    wait_port_free(0);
+    wait_port_free(1);
+    drain_and_account();
+  endtask
+
+  // Releases of rst_core_n on both sides of a clk_core edge, with the receiver below a clock or two later.
+  task automatic test_release();
+    real offsets [4];
+    offsets = '{-0.05, -0.01, 0.0, 0.02};
+    choose_settings(0, 1);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    stall_percent = 10;
+    for (int round = 0; round < 4; round++) begin
+      fork
+        configure(0);
+        configure(1);
+      join
+      sender_gap_percent = 0;
+      start_traffic(RANDOM, 12);
+      repeat (random_range(3000, 5000)) @(posedge clk_core);
+      drain_and_account();
+      for (int n = 0; n < 12; n++)
+        sender_pending.push_back(make_record_from_above(n % 2));
+      wait_mid_record();
+      assert_core_reset();
+      #(RESET_NS);
+      @(posedge clk_core);
+      #(core_period + offsets[round]);
+      release_core_reset((round == 3) ? 2 : 1, round % 2);
+      repeat (200) @(posedge clk_core);
+    end
+    fork
+      configure(0);
+      configure(1);
+    join
+    drain_and_account();
+  endtask
+
+  // WATCHDOG AND MAIN
+  initial begin
+    #(1_500_000.0);
+    fail("watchdog: the run did not finish");
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = (seed * 32'h9E37_79B9) | 32'h1;
+    #1;
+    case (test_name)
+      "chain": test_chain();
+      "workload": test_workload();
+      "stall": test_stall();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "release": test_release();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule
