@@ -290,11 +290,15 @@ module pte_detector (
   logic [16:0] delay_near;    // pair sums of the two latest body pairs
   logic [16:0] delay_far;
   logic [15:0] peak;
-  logic [25:0] sum;
+  logic [16:0] sum_low;
+  logic [8:0]  sum_high;
+  logic        sum_carry;     // carry out of sum_low, not yet in sum_high
   logic [8:0]  added;         // pairs in the guarded sum
   logic        add_pair;
   logic [15:0] peak_update;
-  logic [25:0] sum_update;
+  logic [16:0] low_update;
+  logic        low_carry;
+  logic [8:0]  high_update;
   logic [8:0]  added_update;
   logic [9:0]  pairs_update;
 
@@ -309,9 +313,13 @@ module pte_detector (
   // never reach it
   assign add_pair     = body_pair & (guard_fill == 3'd4);
   assign peak_update  = (body_pair & (pair_max > peak)) ? pair_max : peak;
-  assign sum_update   = add_pair ? sum + 26'(delay_far) : sum;
   assign added_update = added + 9'(add_pair);
   assign pairs_update = capture_pairs + 10'(capture_pair);
+
+  // The sum is held as a low part and a high part that takes the low part's carry one pair later, so that no
+  // 26-bit carry chain is built in one clock. A job slot keeps that last carry apart for the same reason.
+  assign {low_carry, low_update} = add_pair ? {1'b0, sum_low} + {1'b0, delay_far} : {1'b0, sum_low};
+  assign high_update             = sum_high + 9'(sum_carry);
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,13 +342,17 @@ module pte_detector (
   always_ff @(posedge capture_clk) begin
     if (open_capture) begin
       peak       <= pair_max;
-      sum        <= 26'd0;
+      sum_low    <= 17'd0;
+      sum_high   <= 9'd0;
+      sum_carry  <= 1'b0;
       added      <= 9'd0;
       delay_near <= pair_sum;
     end else begin
-      peak  <= peak_update;
-      sum   <= sum_update;
-      added <= added_update;
+      peak      <= peak_update;
+      sum_low   <= low_update;
+      sum_high  <= high_update;
+      sum_carry <= low_carry;
+      added     <= added_update;
       if (body_pair) begin
         delay_near <= pair_sum;
         delay_far  <= delay_near;
@@ -353,7 +365,9 @@ module pte_detector (
   logic [1:0][8:0]  slot_start;
   logic [1:0][4:0]  slot_pretrigger;
   logic [1:0][9:0]  slot_pairs;
-  logic [1:0][25:0] slot_sum;
+  logic [1:0][16:0] slot_low;
+  logic [1:0][8:0]  slot_high;
+  logic [1:0]       slot_carry;
   logic [1:0][8:0]  slot_added;
   logic [1:0][15:0] slot_peak;
   logic [1:0][2:0]  slot_flags;
@@ -384,7 +398,9 @@ module pte_detector (
     logic [8:0]  held_start;
     logic [4:0]  held_pretrigger;
     logic [9:0]  held_pairs;
-    logic [25:0] held_sum;
+    logic [16:0] held_low;
+    logic [8:0]  held_high;
+    logic        held_carry;
     logic [8:0]  held_added;
     logic [15:0] held_peak;
     logic [2:0]  held_flags;
@@ -396,7 +412,9 @@ module pte_detector (
 
     always_ff @(posedge close_clk) begin
       held_pairs <= pairs_update;
-      held_sum   <= sum_update;
+      held_low   <= low_update;
+      held_high  <= high_update;
+      held_carry <= low_carry;
       held_added <= added_update;
       held_peak  <= peak_update;
       held_flags <= {cut, added_update == 9'd0, truncate};
@@ -405,7 +423,9 @@ module pte_detector (
     assign slot_start[b]      = held_start;
     assign slot_pretrigger[b] = held_pretrigger;
     assign slot_pairs[b]      = held_pairs;
-    assign slot_sum[b]        = held_sum;
+    assign slot_low[b]        = held_low;
+    assign slot_high[b]       = held_high;
+    assign slot_carry[b]      = held_carry;
     assign slot_added[b]      = held_added;
     assign slot_peak[b]       = held_peak;
     assign slot_flags[b]      = held_flags;
@@ -414,7 +434,7 @@ module pte_detector (
   assign job_start      = slot_start[job_head];
   assign job_pairs      = slot_pairs[job_head];
   assign job_pretrigger = {slot_pretrigger[job_head], 1'b0};
-  assign job_sum        = slot_sum[job_head];
+  assign job_sum        = {slot_high[job_head] + 9'(slot_carry[job_head]), slot_low[job_head]};
   assign job_count      = {1'b0, slot_added[job_head], 1'b0};
   assign job_peak       = slot_peak[job_head];
   assign job_flags      = slot_flags[job_head];

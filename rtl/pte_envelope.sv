@@ -70,7 +70,8 @@ module pte_envelope (
     logic signed [11:0] in_i;
     logic signed [11:0] in_q;
     logic [11:0]        high_squares;    // sum of the upper halves squared
-    logic signed [12:0] cross_products;  // sum of upper times lower half
+    logic signed [11:0] cross_i;         // upper times lower half
+    logic signed [11:0] cross_q;
     logic [12:0]        low_squares;     // sum of the lower halves squared
     logic [23:0]        shifted;
 
@@ -78,20 +79,22 @@ module pte_envelope (
     assign in_q = (lane == 0) ? sample_q0 : sample_q1;
 
     // Stage 1: each input is split into a signed upper and an unsigned lower 6 bits, so that
-    // x^2 = 4096 h^2 + 128 h l + l^2, and the small products of I and Q are summed term by term
+    // x^2 = 4096 h^2 + 128 h l + l^2. The squares of I and Q are summed here, because a square alone always has
+    // bit 1 clear and would leave registers that no input sets.
     always_ff @(posedge product_clk) begin
-      high_squares   <= 12'($signed(in_i[11:6]) * $signed(in_i[11:6]))
-                      + 12'($signed(in_q[11:6]) * $signed(in_q[11:6]));
-      cross_products <= 13'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}))
-                      + 13'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
-      low_squares    <= 13'(in_i[5:0] * in_i[5:0])
-                      + 13'(in_q[5:0] * in_q[5:0]);
+      high_squares <= 12'($signed(in_i[11:6]) * $signed(in_i[11:6]))
+                    + 12'($signed(in_q[11:6]) * $signed(in_q[11:6]));
+      cross_i      <= 12'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}));
+      cross_q      <= 12'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
+      low_squares  <= 13'(in_i[5:0] * in_i[5:0])
+                    + 13'(in_q[5:0] * in_q[5:0]);
     end
 
     // Stage 2: the sum lies in 0 to 2^23
     always_ff @(posedge power_clk)
       power[lane] <= {high_squares, 12'd0}
-                   + {{4{cross_products[12]}}, cross_products, 7'd0}
+                   + {{5{cross_i[11]}}, cross_i, 7'd0}
+                   + {{5{cross_q[11]}}, cross_q, 7'd0}
                    + {11'd0, low_squares};
 
     // Stage 3: shift and saturate
