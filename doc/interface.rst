@@ -368,6 +368,12 @@ before another starts. When both are waiting, they take turns. Beats of a record
 from above keep their order, as do the block's own records. A record goes out on the chain only once it is
 complete in the ring, so with credit it is sent as 20 beats in 20 consecutive clocks.
 
+A link carries one beat in every clock while its receiver passes beats on as they arrive. The credit for a beat,
+counted from the clock in which the beat is sent to the clock in which the sender can spend that credit again,
+comes back within 8 clocks, so a sender that starts with full credit never waits. This holds for the block's own
+records as well as for records from above, and between two abutted instances as well as towards the chip's
+receiver. On an idle chain every record therefore leaves the bottom of a column in 20 consecutive clocks.
+
 Every instance of a column shares ``rst_core_n``. The chip's report receiver below the column must follow the same
 protocol, share ``rst_core_n`` and be released no earlier than the bottom instance.
 
