@@ -14,8 +14,9 @@ LOGS = $(BUILD)/logs
 # The outline stays free until RTL freeze, when DIE_SIZE takes its width and height.
 DIE_SIZE ?=
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-	2>/dev/null || ls rtl/*.sv)
+DESIGN_JSON = $(firstword $(wildcard designs/$(TOP).json designs/graupel_pair.json))
+RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(DESIGN_JSON) 2>/dev/null || echo rtl/*.sv)))
 SDC_FUNC = constraints/$(TOP).func.sdc
 SDC_FILES = $(wildcard constraints/$(TOP).*.sdc)
 
@@ -83,11 +84,19 @@ $(BUILD)/gplace.sum: $(BUILD)/2_3_grid.odb FORCE
 $(BUILD)/3_1_gplace.odb: $(BUILD)/gplace.sum
 	$(PNR) flow/gplace.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
 
-place: $(BUILD)/3_2_place.odb
+place: $(BUILD)/3_2_place.checked
 $(BUILD)/place.sum: $(BUILD)/3_1_gplace.odb FORCE
-	$(call sum,,$(BUILD)/3_1_gplace.def $(FLOW_COMMON) flow/place.tcl flow/checks.tcl)
+	$(call sum,,$(BUILD)/3_1_gplace.def $(FLOW_COMMON) flow/place.tcl flow/scan_enable.tcl)
 $(BUILD)/3_2_place.odb: $(BUILD)/place.sum
 	$(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log
+
+# The checks that stop CI: unconstrained endpoints, names that match nothing, illegal macros, open supplies.
+$(BUILD)/checks.sum: $(BUILD)/3_2_place.odb FORCE
+	$(call sum,,$(BUILD)/3_2_place.def $(FLOW_COMMON) flow/checks.tcl)
+$(BUILD)/3_2_place.checked: $(BUILD)/checks.sum
+	rm -f $@
+	$(PNR) flow/checks.tcl 2>&1 | tee $(LOGS)/3_2_checks.log
+	test -f $@
 
 # PICTURE
 image: doc/$(TOP)_placed.png

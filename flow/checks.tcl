@@ -1,5 +1,9 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_2_place
+estimate_parasitics -placement
+
 # CHECKS
-# Each check adds to the list of failures, and the stage stops after all have run.
+# Each check adds to the list of failures, and the run stops after all have run.
 set failures {}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -100,6 +104,8 @@ close $channel
 report_cell_usage -file $reports/cell_usage.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold_paths.txt
+report_checks -path_delay max -from [get_ports {chi_* cho_credit}] -digits 3 > $reports/chain_in_paths.txt
+report_checks -path_delay max -to [get_ports {cho_* chi_credit}] -digits 3 > $reports/chain_out_paths.txt
 with_output_to_variable summary {
     report_worst_slack -max -digits 3
     report_tns -digits 3
@@ -115,3 +121,6 @@ if {[llength $failures] > 0} {
     error "checks: [llength $failures] failed"
 }
 puts "checks: all passed"
+set channel [open $results/3_2_place.checked w]
+puts $channel "checks passed"
+close $channel

@@ -39,6 +39,16 @@ proc read_constraints {} {
     flow_hook constraints
 }
 
+# Holds the report chain's pin paths to their own budget inside the block while placing and repairing, as if
+# an abutted neighbour took the rest of the period. Reports and checks use the constraints as written.
+proc apply_pin_budgets {} {
+    set period [get_property [get_clocks clk_core] period]
+    set_input_delay -clock clk_core -max [expr {$period - $::chain_pin_budget - $::capture_allowance}] \
+        [get_ports {chi_valid chi_last chi_data[*] cho_credit}]
+    set_output_delay -clock clk_core -max [expr {$period - $::chain_pin_budget - $::launch_allowance}] \
+        [get_ports {cho_valid cho_last cho_data[*] chi_credit}]
+}
+
 proc load_stage {name} {
     foreach lib $::env(LIB_SLOW) { read_liberty $lib }
     read_db $::results/$name.odb

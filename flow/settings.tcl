@@ -31,7 +31,11 @@ set top_strap_pitch 75.6
 set top_strap_offset 13.6
 
 # PLACEMENT
+set chain_pin_budget 1.0                ;# pin to register and register to pin
+set capture_allowance 0.7               ;# uncertainty and the scan flop's setup
+set launch_allowance 0.24               ;# uncertainty
 set place_density 0.62
 set tie_separation 5.0
 set slew_margin 40                      ;# percent below the libraries' 2.5 ns limit, for long nets
 set cap_margin 20
+set setup_margin 0.0
