@@ -24,6 +24,7 @@ set side_pin_pitch 3.36
 
 # POWER GRID
 set rail_width 0.44
+set macro_grid_halo 2.0
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set top_strap_width 2.2
