@@ -195,6 +195,7 @@ module graupel_pair_tb;
   longint previous_release [2] = '{0, 0};
   int stream_generation = 0;
   int first_beat_max [2] = '{0, 0};
+  int gapped [2] = '{0, 0};
   record_t injected_sent [$];
   int core_resets = 0;
   int reg_resets = 0;
@@ -651,8 +652,11 @@ module graupel_pair_tb;
     if (pretrigger > 2 * cfg_pretrigger[source])
       fail($sformatf("u_ch%0d SEQ %0d reports %0d history samples, PRETRIGGER is %0d pairs", source, seq,
                      pretrigger, cfg_pretrigger[source]));
-    if (gapless_required && !gapless)
-      fail($sformatf("u_ch%0d SEQ %0d left with gaps on an idle chain", source, seq));
+    if (gapless_required && !gapless) begin
+      if (gapped[source] == 0)
+        fail($sformatf("u_ch%0d SEQ %0d left with gaps on an idle chain", source, seq));
+      gapped[source]++;
+    end
 
     compare_with_model(source, words);
     if (drops_possible)
@@ -1092,6 +1096,8 @@ module graupel_pair_tb;
         fail($sformatf("u_ch%0d dropped %0d pulses that a free buffer should have taken", ch, drops[ch]));
       if (expected[ch].size() != 0)
         fail($sformatf("u_ch%0d captured %0d pulses that gave no record", ch, expected[ch].size()));
+      if (gapped[ch] > 1)
+        fail($sformatf("u_ch%0d left %0d of %0d records with gaps", ch, gapped[ch], received[ch]));
       $display("u_ch%0d: %0d records, %0d drops", ch, received[ch], drops[ch]);
     end
     if (injected_sent.size() != 0)
