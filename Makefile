@@ -21,11 +21,12 @@ SDC_FUNC = constraints/$(TOP).func.sdc
 SDC_FILES = $(wildcard constraints/$(TOP).*.sdc)
 
 # KIT VIEWS
-# A macro's views come from the flow's platform where it has them, else from the kit's SRAM folder.
+# A macro's views come from the kit's SRAM folder, else from the flow's platform. The platform's copy of the
+# 512x64 Liberty gives its outputs a limit of 6.4e-14 pF, a unit slip for the kit's 0.064 pF.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+view = $(firstword $(wildcard $(SRAM_DIR)/$(1) $(PLATFORM_DIR)/$(1)))
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach m,$(MACROS),$(call view,lef/$(m).lef))

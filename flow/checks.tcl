@@ -102,6 +102,7 @@ puts $channel [format "core %.2f x %.2f um, cell area %.0f um2, macro area %.0f 
 puts $channel [format "instances %d" [llength [$block getInsts]]]
 close $channel
 report_cell_usage -file $reports/cell_usage.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold_paths.txt
 report_checks -path_delay max -from [get_ports {chi_* cho_credit}] -digits 3 > $reports/chain_in_paths.txt

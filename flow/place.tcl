@@ -14,6 +14,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_before_sizing.txt
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 flow_hook placement
 save_stage 3_2_place

@@ -123,17 +123,34 @@ proc output_net {inst} {
     return [$q getNet]
 }
 
+# The scan ports had nothing to buffer before, so each gets its port buffer at its pin now.
+proc port_buffer {bterm outer inner} {
+    set block [ord::get_db_block]
+    set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $buffer setPlacementStatus PLACED
+}
+
 set report [open $reports/scan_chains.txt w]
 for {set i 0} {$i < 8} {incr i} {
     set members [lindex $chains $i]
     if {[llength $members] == 0} { error "scan stitch: chain $i has no flops" }
     set scan_in [$block findBTerm "scan_in\[$i\]"]
     set scan_out [$block findBTerm "scan_out\[$i\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in_$i"]
-        $scan_in connect $net
+    set pin_net [$scan_in getNet]
+    if {$pin_net eq "NULL"} {
+        set pin_net [odb::dbNet_create $block "scan_in_$i"]
+        $scan_in connect $pin_net
     }
+    set net [odb::dbNet_create $block "scan_in_${i}_buffered"]
+    port_buffer $scan_in $pin_net $net
     foreach inst $members {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
@@ -142,7 +159,9 @@ for {set i 0} {$i < 8} {incr i} {
     # the port was tied low until now
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set pin_net [odb::dbNet_create $block "scan_out_$i"]
+    $scan_out connect $pin_net
+    port_buffer $scan_out $net $pin_net
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         if {[llength [loads_of $tied]] == 0} {
             foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
@@ -154,4 +173,5 @@ for {set i 0} {$i < 8} {incr i} {
         [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
+global_connect
 puts "scan stitch: [dict size $domain] flops in 8 chains"
