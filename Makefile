@@ -102,7 +102,7 @@ $(BUILD)/3_2_place.checked: $(BUILD)/checks.sum
 # PICTURE
 image: doc/$(TOP)_placed.png
 doc/$(TOP)_placed.png: $(BUILD)/3_2_place.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/3_2_place.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(BUILD)/3_2_place.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 # CELL COUNTS

@@ -57,6 +57,45 @@ foreach inst [$block getInsts] {
 }
 if {$intruders > 0} { lappend failures "$intruders cells inside a macro halo" }
 
+# pins: inside the die on their own edge, and each cho_ pin at its chi_ twin's x and layer
+set die [$block getDieArea]
+set pin_x [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} { lappend failures "supply pin $name is not on TopMetal1" }
+            }
+        }
+        continue
+    }
+    set side [expr {[string match chi_* $name] ? "north" : [string match cho_* $name] ? "south"
+        : [string match smp_* $name] ? "west" : "east"}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax]
+                || [$box yMax] > [$die yMax]} {
+                lappend failures "pin $name leaves the die"
+            }
+            set on_side [dict get [dict create north [expr {[$box yMax] == [$die yMax]}] \
+                south [expr {[$box yMin] == [$die yMin]}] west [expr {[$box xMin] == [$die xMin]}] \
+                east [expr {[$box xMax] == [$die xMax]}]] $side]
+            if {!$on_side} { lappend failures "pin $name is not on the $side edge" }
+            if {$layer eq "TopMetal2"} { lappend failures "pin $name is on TopMetal2" }
+            dict set pin_x $name [list [expr {([$box xMin] + [$box xMax]) / 2}] $layer]
+        }
+    }
+}
+dict for {name place} $pin_x {
+    if {![string match chi_* $name]} continue
+    set twin [string replace $name 0 2 cho]
+    if {![dict exists $pin_x $twin] || [dict get $pin_x $twin] ne $place} {
+        lappend failures "pin $twin is not at the x and layer of $name"
+    }
+}
+
 # legal cell placement
 if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
     lappend failures "illegal placement: $message"
