@@ -89,7 +89,6 @@ module graupel_pte #(
   pte_sample_in u_sample_in (
     .clk          (clk_core),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_i0       (smp_i0),
     .smp_q0       (smp_q0),

@@ -4,7 +4,6 @@
 module pte_sample_in (
   input  wire               clk,
   input  wire               rst_n,
-  input  wire               scan_en,
 
   input  wire               smp_valid,
   input  wire signed [11:0] smp_i0,
@@ -19,8 +18,6 @@ module pte_sample_in (
   output logic signed [11:0] sample_q1
 );
 
-  logic sample_clk;
-
   // VALID
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -30,14 +27,10 @@ module pte_sample_in (
   end
 
   // SAMPLE PAIR
-  pte_clock_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (smp_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
+  // These load in every clock, without a gate. The channelizer delivers a pair in nearly every clock, and a gate
+  // enabled straight from the pin would sample smp_valid at another instant than these registers when a bench drives
+  // the port on the clock edge.
+  always_ff @(posedge clk) begin
     sample_i0 <= smp_i0;
     sample_q0 <= smp_q0;
     sample_i1 <= smp_i1;
