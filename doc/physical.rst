@@ -1,0 +1,377 @@
+graupel-pte physical design
+===========================
+
+graupel_pte is a flat block of about 19,000 placed cells and seven SRAM macros on IHP SG13G2. The capture
+buffers sit on the north edge and the template store on the south edge, both facing the band between them
+where the sample path, the detector, the measurement and the alignment engine are placed. The report chain
+crosses the block from north to south in a macro-free channel east of them. The four ring banks form a column
+east of that channel, and a narrow east region holds the register port's own logic beside its pins.
+
+.. image:: graupel_pte_placed.png
+   :alt: graupel_pte after placement
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as tall. We size it so that the standard cells of the first
+placement fill 53% of the core area outside the macros' footprints, and it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - macro area A\ :sub:`m` (2 x 512x32, 1 x 512x64, 4 x 256x32)
+     - 507,496 um²
+     - the macros' LEF sizes
+   * - synthesized cell area, every flop at its scan twin's size
+     - 321,287 um²
+     - synthesis at LANES = 2
+   * - growth to the first placement (port, tie and repair buffers)
+     - 1.12
+     - measured, 361,320 / 321,287
+   * - cell area at first placement A\ :sub:`c`
+     - 361,320 um²
+     - placement report
+   * - core area A\ :sub:`m` + 1.12 x 321,287 / 0.53
+     - 1,186,441 um²
+     -
+   * - die, height H and width 2H
+     - 1,557.36 x 778.68 um
+     - 204 rows
+   * - core, inset 3.84 um (8 sites) and 3.78 um (1 row)
+     - 1,549.44 x 771.12 um
+     -
+   * - utilization at first placement
+     - 52.6%
+     - 361,320 / (1,194,804 - 507,496)
+
+The die height follows from (2H - 7.68)(H - 7.56) = A\ :sub:`core`, rounded up to whole rows, and the core width
+is rounded down to whole sites. Once the outline is frozen, its width and height go into ``DIE_SIZE`` and the
+floorplan stops deriving them.
+
+The cells come out at about 60% of the plan's estimate (540,000 um²), so the core is 1,549 um wide rather
+than 1,747 um. The macro rows do not shrink with it, which sets the positions below.
+
+Macros
+------
+
+Every macro is fixed with its pins towards the logic that reads it. The 512-deep macros' pins face the middle
+band. Both banks of a ring pair face the same way, so the outer bank's pins face the ring channel and the inner
+bank's pins face the band between the pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 22 20
+
+   * - instance
+     - macro
+     - orient
+     - lower left (um)
+     - pins face
+   * - u_cap0
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 3.84, 583.56
+     - middle band
+   * - u_cap1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 460.48, 583.56
+     - middle band
+   * - u_tmpl
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 3.84, 3.78
+     - middle band
+   * - u_ring0
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R0
+     - 1,017.12, 656.12
+     - north ring channel
+   * - u_ring1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R0
+     - 1,017.12, 437.34
+     - band between pairs
+   * - u_ring2
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - MX
+     - 1,017.12, 222.56
+     - band between pairs
+   * - u_ring3
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - MX
+     - 1,017.12, 3.78
+     - south ring channel
+
+The floorplan script finds the macros by master name and derives every position from the core, the macro
+sizes and the settings below, so a new outline moves them without edits.
+
+- Halos are 20 um. Rows are cut under each macro and its halo, so no cell can sit there.
+- The capture buffers stand two halos (40 um) apart, and the west macros' halos end at 897.12 um.
+- The chain channel is 100 um wide. The plan puts its west edge at 894/1,747 of the core width, which is
+  793 um here and falls on u_cap1, so the script takes the larger of that share and the end of the
+  halo. It runs from 897.12 to 997.12 um.
+- The ring column starts one halo later, at 1,017.12 um, and is 416.64 um wide. The east region runs from
+  1,453.76 um to the core edge at 1,553.28 um, 99.5 um wide, against a floor of 40 um in the script.
+- Each ring channel is 100 um high, which leaves 60 um of rows between the halos for the outer bank's
+  wrapper registers, hold delays and tie cells.
+- The band between the ring pairs is 771.12 - 2 x 337.56 = 96.0 um high, 56.0 um of rows. It holds the
+  record writer, the reporter and the ring arbiter, and the clk_core trunk crosses it.
+- The middle band is 388.4 um high between u_tmpl and the capture buffers, 348.4 um of rows.
+- Soft blockages 20 um deep close both mouths of each ring channel to the placer, so that the outer banks'
+  nets can leave through them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 12 46
+
+   * - ports
+     - edge
+     - layer
+     - pitch (um)
+     - position
+   * - ``chi_*``
+     - north
+     - Metal4
+     - 1.92
+     - centred on the chain channel, x = 914.40 to 979.68 um
+   * - ``cho_*``
+     - south
+     - Metal4
+     - 1.92
+     - each at the x of its ``chi_`` twin (``cho_credit`` under ``chi_credit``)
+   * - ``smp_*``
+     - west
+     - Metal3
+     - 3.36
+     - centred on the middle band
+   * - clocks and resets
+     - east
+     - Metal3
+     - 3.36
+     - ``clk_core`` near half the height
+   * - ``reg_*``
+     - east
+     - Metal3
+     - 3.36
+     - centred at three quarters of the height
+   * - scan and test
+     - east
+     - Metal3
+     - 3.36
+     - centred at a quarter of the height
+   * - VDD, VSS
+     - top
+     - TopMetal1
+     - 75.6
+     - the core grid's straps
+
+Every pin is 1 um long and 0.2 um wide, with one end on the die edge and its centre on a track of its layer.
+Nothing of the block uses TopMetal2. Each port gets a buffer, and the port buffers are held at their pins
+while the placer runs.
+
+Power grid
+----------
+
+- Metal1 rails of 0.44 um follow the rows.
+- TopMetal1 straps of 2.2 um run north to south over the whole core, VDD and VSS alternating every 37.8 um
+  (75.6 um for each net). They carry the rails' vias and are the block's supply pins.
+- Over each SRAM, Metal5 straps of 2.0 um every 10 um, VDD and VSS alternating, cross the macro's Metal4
+  supply columns (VDD!, VDDARRAY! and VSS!) and reach the TopMetal1 straps above. Both SRAM supplies join VDD.
+- The SRAM grid's own halo is 2 um. With a halo as wide as the placement halo, the first rail beside each
+  macro lost its vias and was fed from one end only.
+
+The requirements allow a static drop of 3% on each rail. We give 2.5% to graupel_pte and 0.5% to the
+TopMetal2 grid of graupel_pair, since the drops add. The first placement, with the default switching
+activity and the TopMetal1 straps as sources, draws 34.5 mW at the slow corner and drops 0.57% on VDD and
+0.86% on VSS.
+
+Clocks
+------
+
+``clk_core`` enters at the middle of the east edge. It is to be buffered as a trunk through the band between
+the ring pairs to the core's centre near (779, 389) um, then as a balanced tree over the whole width. The
+clock tree stage has these targets at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - target
+   * - insertion delay at every register and SRAM clock pin
+     - 1.9 to 2.7 ns
+   * - skew
+     - 0.6 ns
+   * - registers
+     - 2.45 ns, spread at most 0.25 ns
+   * - SRAM clock pins
+     - 2.0 to 2.2 ns
+
+``clk_reg`` has its own small tree in the east region for its 86 flops. Until the tree is built, the flow
+times both clocks as ideal.
+
+Timing budgets
+--------------
+
+All budgets hold at the slow corner (1.08 V, 125 C) with the setup uncertainty of each clock, a hold
+uncertainty of 0.05 ns and derates of 5% early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - path
+     - budget
+     - first placement
+   * - clk_core
+     - 8.0 ns, 0.24 ns setup uncertainty
+     - WNS +0.33 ns
+   * - clk_reg
+     - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
+     - slack over 17 ns
+   * - SRAM read into its wrapper register
+     - 6.45 ns access x 1.05, 0.24 ns uncertainty, about 0.35 ns setup, no logic between
+     - 512x32 +0.64 ns, 512x64 +0.27 ns, 256x32 +1.97 ns
+   * - sample port
+     - 3.6 ns outside, register at the pins
+     - pin to register 0.36 ns
+   * - chain input, chain output
+     - 2.8 ns outside, under 1.0 ns inside
+     - 0.40 ns pin to register, 0.74 ns register to pin
+   * - chain through the block
+     - one clock from the ``chi_`` register to the ``cho_`` register
+     - met
+   * - register port
+     - 20 ns outside on the 40 ns clock
+     - slack over 17 ns
+   * - resets, ``scan_en``, ``test_mode``
+     - a quarter of the clk_core period (2.0 ns) against clk_core
+     - met
+   * - scan ports
+     - a quarter of the period of the chain's clock
+     - met
+   * - crossings between the clocks
+     - 8.0 ns without clock latency, no hold check
+     - met
+
+Notes on the constraints:
+
+- The 512x64 path loses 0.3 ns in the wire from DOUT to its register. The early SRAM clock of the tree
+  stage gives the read paths 0.25 to 0.45 ns more.
+- The crossing bound is one clk_core period. Every word that crosses is held for two clk_core cycles before a
+  synchronized request or acknowledge qualifies it. Both resets and both test ports reach both domains, so
+  they are timed against clk_core and their paths into clk_reg count as crossings.
+- Shift mode holds ``scan_en`` and ``test_mode`` at 1, runs both clocks at 40 ns and gives every port a
+  quarter of that.
+- The flow reads the functional constraints with ``scan_en`` and ``test_mode`` free, so that shift paths
+  and the reset bypass are timed at 8 ns and repaired. Sign-off holds both at 0 in functional mode.
+- While placing and repairing, the flow holds the chain's pin paths to the 1.0 ns internal budget by
+  tightening their port delays. Reports and checks use the constraints as written.
+
+Scan
+----
+
+Every flop becomes its scan twin right after the floorplan, before the power grid, with SCE on ``scan_en``.
+After global placement the flops are stitched by location into eight chains. Chains 0 to 6 take the clk_core
+flops in horizontal bands from north to south, each band in rows that run east to west and back, so that
+both ends lie near the east edge. Chain 7 takes the clk_reg flops. A flop whose output feeds only the data
+pin of one flop of the same domain, such as a synchronizer's first stage, is followed by that flop in its
+chain, so no chain ends on a synchronizer's first stage and no stage gains a load. No chain changes clock, so
+there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - clk_core
+     - 484
+   * - 7
+     - clk_reg
+     - 86
+
+``scan_en`` gets a buffer tree by location before repair, with at most eight loads a buffer (584 buffers in
+three levels). Left to repair alone it became a chain of buffers across the die and missed the clock by
+1.5 ns.
+
+Synthesis size
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - LANES
+     - cells
+     - registers
+     - area with macros (um²)
+   * - 1
+     - 12,591
+     - 3,323
+     - 761,330
+   * - 2
+     - 13,823
+     - 3,474
+     - 778,286
+
+Synthesis keeps every register of the RTL under its own name and polarity (about 5% more cells). ``make
+counts`` repeats both.
+
+Flow
+----
+
+Each stage saves an odb and a DEF under ``build/graupel_pte`` and runs again only when the sum over its
+inputs' contents changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - target
+     - database
+     - contents
+   * - ``synth``
+     - ``1_synth.v``
+     - netlist at the slow corner
+   * - ``floorplan``
+     - ``2_1_floorplan``
+     - outline, rows, tracks, macros, halos, mouths, pins
+   * - ``scan``
+     - ``2_2_scan``
+     - scan flops
+   * - ``grid``
+     - ``2_3_grid``
+     - core and SRAM power grids
+   * - ``gplace``
+     - ``3_1_gplace``
+     - port buffers, global placement, stitched chains
+   * - ``place``
+     - ``3_2_place``
+     - scan_en tree, tie cells, repair, setup sizing, legal placement, checks
+
+``make place`` stops on an unconstrained endpoint or unclocked register, any warning while the constraints
+are read (such as a name that matches nothing), a macro that is loose, outside the core, off the grid, turned
+or within two halos of another, a cell in a halo, an illegal placement, a supply pin off VDD or VSS, a pin
+off its edge or off its twin, or a supply pin off TopMetal1. ``make image`` draws the picture above and
+``make early`` runs the early sign-off on ``build/graupel_pte/3_2_place.def``.
+
+Open points
+-----------
+
+- Before setup sizing the worst paths are the divider remainder in the measurement
+  (``u_measure.u_ratio.remainder``, -0.94 ns), the width and fraction arithmetic of the measurement
+  (``u_measure.rec_width``, ``u_measure.cand_b``) and the alignment lanes' step sum
+  (``u_align.g_lane[*].step``). Sizing closes them at placement, with little margin left for the tree.
+- The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
+  the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.
