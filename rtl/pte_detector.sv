@@ -321,38 +321,29 @@ module pte_detector (
   assign {low_carry, low_update} = add_pair ? {1'b0, sum_low} + {1'b0, delay_far} : {1'b0, sum_low};
   assign high_update             = sum_high + 9'(sum_carry);
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_pairs <= 10'd0;
-      tail_left     <= 5'd0;
-      guard_fill    <= 3'd0;
-    end else if (open_capture) begin
+  // Everything here is loaded when a capture opens, before any use, so nothing needs a reset
+  always_ff @(posedge capture_clk) begin
+    if (open_capture) begin
       capture_pairs <= 10'(pretrigger_pairs) + 10'd1;
       tail_left     <= cfg_tail;
       guard_fill    <= 3'd1;
+      peak          <= pair_max;
+      sum_low       <= 17'd0;
+      sum_high      <= 9'd0;
+      sum_carry     <= 1'b0;
+      added         <= 9'd0;
+      delay_near    <= pair_sum;
     end else begin
       capture_pairs <= pairs_update;
+      peak          <= peak_update;
+      sum_low       <= low_update;
+      sum_high      <= high_update;
+      sum_carry     <= low_carry;
+      added         <= added_update;
       if (tail_first | tail_pair)
         tail_left <= tail_left - 5'd1;
       if (body_pair & (guard_fill != 3'd4))
         guard_fill <= guard_fill + 3'd1;
-    end
-  end
-
-  always_ff @(posedge capture_clk) begin
-    if (open_capture) begin
-      peak       <= pair_max;
-      sum_low    <= 17'd0;
-      sum_high   <= 9'd0;
-      sum_carry  <= 1'b0;
-      added      <= 9'd0;
-      delay_near <= pair_sum;
-    end else begin
-      peak      <= peak_update;
-      sum_low   <= low_update;
-      sum_high  <= high_update;
-      sum_carry <= low_carry;
-      added     <= added_update;
       if (body_pair) begin
         delay_near <= pair_sum;
         delay_far  <= delay_near;
@@ -440,19 +431,21 @@ module pte_detector (
   assign job_flags      = slot_flags[job_head];
 
   // COUNTERS
+  // Both gates also open while rst_n is low, so that a simulation that starts in reset, where rst_n never falls,
+  // still clears the counters.
   logic pulse_clk;
   logic drop_clk;
 
   pte_clock_gate u_pulse_gate (
     .clk         (clk),
-    .enable      (open_capture),
+    .enable      (open_capture | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pulse_clk)
   );
 
   pte_clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (drop_pulse & (sts_drop_count != 16'hFFFF)),
+    .enable      ((drop_pulse & (sts_drop_count != 16'hFFFF)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
   );
