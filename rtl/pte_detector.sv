@@ -154,8 +154,8 @@ module pte_detector (
   // BUFFER OWNERSHIP
   logic job_take;
 
-  assign job_valid  = buffer_state[job_head] == WAIT;
-  assign job_take   = job_valid & job_ready;
+  assign job_valid = buffer_state[job_head] == WAIT;
+  assign job_take  = job_valid & job_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,8 +169,8 @@ module pte_detector (
     end
   end
 
-  // Captures alternate between the buffers and the engine frees them in the order they closed, so the buffer
-  // being filled is always the one after next_buffer, and jobs leave in the same alternation
+  // Captures alternate between the buffers, and the engine frees them in the order in which they closed. The
+  // buffer being filled is therefore the one that next_buffer does not name, and jobs leave in the same order.
   for (genvar b = 0; b < 2; b++) begin : g_state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
