@@ -18,3 +18,4 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 flow_hook placement
 save_stage 3_2_place
+write_verilog $results/3_2_place.v
