@@ -32,7 +32,7 @@ proc buffer_tree {net cell limit prefix} {
         set next {}
         foreach group [split_loads $loads $limit] {
             set name "${prefix}_${level}_[llength $next]"
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master "${name}_buffer"]
             set branch [odb::dbNet_create $block $name]
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $branch
