@@ -373,5 +373,8 @@ Open points
   (``u_measure.u_ratio.remainder``, -0.94 ns), the width and fraction arithmetic of the measurement
   (``u_measure.rec_width``, ``u_measure.cand_b``) and the alignment lanes' step sum
   (``u_align.g_lane[*].step``). Sizing closes them at placement, with little margin left for the tree.
+- Hold is not repaired at placement. With ideal clocks at the slow corner the template's inputs miss hold by
+  up to 0.69 ns. The early SRAM clock and the hold repair after the tree, with a delay cell budgeted on each
+  SRAM address and data input, are to cover them.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.
