@@ -12,8 +12,8 @@ set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
 set mouth_depth 20.0                    ;# soft blockage at each end of a ring channel
 set east_region_min 40.0
 
-# The plan places the chain channel's west edge at 894 um of a 1,747 um core. That share of the width holds
-# for any core size, so the engine keeps its part of the growth.
+# The chain channel's west edge sits at this share of the core width (894 um of 1,747 um), so the engine keeps
+# its part of any growth, or right after the west macros' halos where the share falls short of them.
 set chain_channel_share [expr {894.0 / 1747.0}]
 
 # PINS
