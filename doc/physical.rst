@@ -27,16 +27,16 @@ placement fill 53% of the core area outside the macros' footprints, and it is fi
      - 507,496 um²
      - the macros' LEF sizes
    * - synthesized cell area, every flop at its scan twin's size
-     - 321,287 um²
+     - 321,595 um²
      - synthesis at LANES = 2
    * - growth to the first placement (port, tie and repair buffers)
      - 1.12
-     - measured, 361,320 / 321,287
+     - measured, 360,857 / 321,595
    * - cell area at first placement A\ :sub:`c`
-     - 361,320 um²
+     - 360,857 um²
      - placement report
-   * - core area A\ :sub:`m` + 1.12 x 321,287 / 0.53
-     - 1,186,441 um²
+   * - core area A\ :sub:`m` + 1.12 x 321,595 / 0.53
+     - 1,187,092 um²
      -
    * - die, height H and width 2H
      - 1,557.36 x 778.68 um
@@ -45,8 +45,8 @@ placement fill 53% of the core area outside the macros' footprints, and it is fi
      - 1,549.44 x 771.12 um
      -
    * - utilization at first placement
-     - 52.6%
-     - 361,320 / (1,194,804 - 507,496)
+     - 52.5%
+     - 360,857 / (1,194,804 - 507,496)
 
 The die height follows from (2H - 7.68)(H - 7.56) = A\ :sub:`core`, rounded up to whole rows, and the core width
 is rounded down to whole sites. Once the outline is frozen, its width and height go into ``DIE_SIZE`` and the
@@ -233,7 +233,7 @@ uncertainty of 0.05 ns and derates of 5% early and late on cells and nets.
      - first placement
    * - clk_core
      - 8.0 ns, 0.24 ns setup uncertainty
-     - WNS +0.33 ns
+     - WNS +0.21 ns
    * - clk_reg
      - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
      - slack over 17 ns
@@ -245,7 +245,7 @@ uncertainty of 0.05 ns and derates of 5% early and late on cells and nets.
      - pin to register 0.36 ns
    * - chain input, chain output
      - 2.8 ns outside, under 1.0 ns inside
-     - 0.40 ns pin to register, 0.74 ns register to pin
+     - 0.58 ns pin to register, 0.93 ns register to pin
    * - chain through the block
      - one clock from the ``chi_`` register to the ``cho_`` register
      - met
@@ -370,7 +370,7 @@ Open points
 -----------
 
 - Before setup sizing the worst paths are the divider remainder in the measurement
-  (``u_measure.u_ratio.remainder``, -0.94 ns), the width and fraction arithmetic of the measurement
+  (``u_measure.u_ratio.remainder``, -0.84 ns), the width and fraction arithmetic of the measurement
   (``u_measure.rec_width``, ``u_measure.cand_b``) and the alignment lanes' step sum
   (``u_align.g_lane[*].step``). Sizing closes them at placement, with little margin left for the tree.
 - Hold is not repaired at placement. With ideal clocks at the slow corner the template's inputs miss hold by
