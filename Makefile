@@ -118,3 +118,4 @@ early: $(BUILD)/3_2_place.odb
 
 clean:
 	rm -rf $(BUILD)
+include mk/ci.mk

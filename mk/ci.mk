@@ -1,0 +1,89 @@
+# PLACED NETLIST
+# The last netlist of the flow, written from the placed database, and a copy without the scan outputs for
+# the equivalence proof.
+PLACED_NETLIST = $(BUILD)/3_2_place.v
+PLACED_NETLIST_NO_SCAN_OUT = $(BUILD)/3_2_place_no_scan_out.v
+$(PLACED_NETLIST) $(PLACED_NETLIST_NO_SCAN_OUT) &: $(BUILD)/3_2_place.odb scripts/placed_netlist.tcl
+	@mkdir -p $(LOGS)
+	PLACED_DB=$(BUILD)/3_2_place.odb NETLIST=$(PLACED_NETLIST) NETLIST_NO_SCAN_OUT=$(PLACED_NETLIST_NO_SCAN_OUT) \
+		$(PNR) scripts/placed_netlist.tcl 2>&1 | tee $(LOGS)/3_2_netlist.log
+
+EQ_NETLIST = $(PLACED_NETLIST_NO_SCAN_OUT)
+include tools/checks.mk
+
+# FLOORPLAN AND SCAN TARGETS
+FLOORPLAN_CHECK = $(PNR) scripts/check_floorplan.tcl
+.PHONY: floorplan-check
+floorplan-check: $(BUILD)/3_2_place.odb
+	@mkdir -p $(LOGS)
+	FLOORPLAN_DEF=$(BUILD)/3_2_place.def FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_FLOW='flow/*.tcl' \
+		$(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
+
+# CONTINUOUS INTEGRATION
+# Every step runs, each with its own log, and the run fails if any step fails. Mutants join the function
+# checks once the benches pass (make ci CI_MUTANTS=1).
+CI_BUILD ?= build/ci
+CI_JOBS ?= 8
+CI_MUTANTS ?=
+CI_PLACE = $(CI_BUILD)/graupel_pte
+CI_PAIR = $(CI_BUILD)/graupel_pair
+ci_comma := ,
+CI_FUNCTION = lock,design,bench$(if $(CI_MUTANTS),$(ci_comma)mutants)
+CI_STEPS = function-graupel_pte function-graupel_pair place equivalence early-graupel_pte early-graupel_pair \
+	floorplan floorplan-bad
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_BUILD)/logs
+	@rm -f $(CI_BUILD)/counts
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/logs/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); \
+			echo "PASS $$step in $$(($$(date +%s) - start)) s"; \
+		else \
+			failed=$$((failed + 1)); \
+			echo "FAIL $$step in $$(($$(date +%s) - start)) s, from $(CI_BUILD)/logs/$$step.log:"; \
+			tail -n 40 $(CI_BUILD)/logs/$$step.log | sed 's/^/    /'; \
+		fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_BUILD)/counts; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-graupel_pte ci-function-graupel_pair: ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/signoff/$*.function -j $(CI_JOBS)
+
+ci-place:
+	$(MAKE) --no-print-directory place BUILD=$(CI_PLACE)
+
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence BUILD=$(CI_PLACE) EQ_DIR=$(CI_BUILD)/equivalence
+
+ci-early-graupel_pte:
+	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
+	signoff run signoff/graupel_pte.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte.early \
+		-j $(CI_JOBS)
+
+# The pair is synthesized flat, with both instances of graupel_pte as logic.
+ci-early-graupel_pair:
+	$(MAKE) --no-print-directory synth TOP=graupel_pair BUILD=$(CI_PAIR)
+	signoff run signoff/graupel_pair.toml --early $(CI_PAIR)/1_synth.v --out $(CI_BUILD)/signoff/graupel_pair.early \
+		-j $(CI_JOBS)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory floorplan-check BUILD=$(CI_PLACE)
+
+# The check must fail on a floorplan that breaks every target, and name each broken target.
+FLOORPLAN_BAD = utilization aspect halo macros channel scan_flops chain_0 chain_1 chain_7 chained layer_ranges layers
+ci-floorplan-bad:
+	@mkdir -p $(CI_BUILD)
+	status=0; FLOORPLAN_DEF=tests/cases/floorplan_bad.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+		FLOORPLAN_FLOW=tests/cases/floorplan_bad_flow.tcl $(FLOORPLAN_CHECK) > $(CI_BUILD)/floorplan_bad.log 2>&1 \
+		|| status=$$?; \
+	grep -E '^(PASS|FAIL) |^floorplan:' $(CI_BUILD)/floorplan_bad.log || true; \
+	test $$status -ne 0 && grep -q '^floorplan: .* failed$$' $(CI_BUILD)/floorplan_bad.log
+	for name in $(FLOORPLAN_BAD); do \
+		grep -q "^FAIL $$name " $(CI_BUILD)/floorplan_bad.log || { echo "no failure of $$name"; exit 1; }; \
+	done

@@ -1,0 +1,3 @@
+set core_utilization 0.60
+set die_aspect 1.0
+set macro_halo 10.0
