@@ -348,7 +348,8 @@ the engine waits with its record, the capture buffers fill, and further pulses a
 
 Clearing ``REPORT_ENABLE`` takes effect at a record boundary: a record already started on the chain is finished,
 its slot stays protected until its last beat, and every other unsent record is then dropped from the report
-queue. After ``REPORT_ENABLE`` is set again, reporting starts with the next record written.
+queue. If ``REPORT_ENABLE`` is set again before that boundary, nothing is dropped. After ``REPORT_ENABLE`` is set
+again, reporting starts with the next record written.
 
 Report chain
 ------------
@@ -474,7 +475,8 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
      - ``STATUS``
      - R
      - 0
-     - 0 capture open, 1 buffer 0 busy, 2 buffer 1 busy, 3 engine busy, 4 report in progress
+     - 0 capture open, 1 buffer 0 busy, 2 buffer 1 busy, 3 engine busy, 4 report in progress (a record of this
+       block is being sent on the chain)
    * - 0x021
      - ``PULSE_COUNT``
      - R
@@ -513,7 +515,8 @@ Where requests meet
    * - template access during an alignment pass
      - The access waits until the pass ends, so a pass always uses the masks that were in the store when it began.
    * - ring read while a record is written or sent
-     - Writer first, then reporter, then the register read, which waits.
+     - The reporter's reads come first, so that a record on the chain is never interrupted. The writer takes the
+       other clocks of each bank and finishes a record within 7 clocks. The register read waits for both.
    * - read of a slot that is being rewritten
      - The words read can come from two records. ``SEQ`` in words 0 and 19 then differ from each other, and the
        host reads the slot again.
@@ -531,7 +534,9 @@ Resets
 Both resets are asserted asynchronously and released through a synchronizer in their own domain. Each reset also
 reaches the other domain's half of the register crossing through a synchronizer there, which synchronizes its
 assertion as well as its release and clears that half at a clock edge. A write that the core has started therefore
-completes, and ``reg_ack`` falls at a ``clk_reg`` edge.
+completes, and ``reg_ack`` falls at a ``clk_reg`` edge. An acknowledge that was already crossing when
+``rst_core_n`` is asserted can still raise ``reg_ack``, with the data of the access that the core completed, and
+``reg_ack`` then falls within 4 ``clk_reg`` clocks of the assertion.
 
 .. list-table::
    :header-rows: 1

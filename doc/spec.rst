@@ -52,8 +52,8 @@ Units
      - ``LANES`` interpolation and mask lanes, window counters, and the template store port, which it shares with
        register accesses between passes
    * - ``pte_record``
-     - record assembly, ring writes, slot pointer, ``SEQ``, the unsent count and the ring port arbiter (writer,
-       reporter, register read)
+     - record assembly, ring writes, slot pointer, ``SEQ``, the unsent count and the ring port arbiter (reporter,
+       writer, register read)
    * - ``pte_chain``
      - reporter, chain input register and 8-beat buffer, record merge, output register, credits on both links
    * - ``pte_regif``
@@ -155,14 +155,28 @@ Engine to record: ``rec_valid`` is raised with the fields below and held, with t
 (one clock, from ``pte_record``, once all 20 words are in the ring). Fields: ``rec_flags[8:0]``,
 ``rec_length[10:0]``, ``rec_pretrigger[7:0]``, ``rec_template[1:0]``, ``rec_top[15:0]``, ``rec_rise[15:0]``,
 ``rec_width[15:0]``, ``rec_droop[9:0]``, ``rec_overshoot[9:0]``, ``rec_first_window[5:0]``,
-``rec_last_window[5:0]``, ``rec_windows[63:0][4:0]``. ``pte_record`` adds ``SEQ`` and ``CHANNEL``.
+``rec_last_window[5:0]``, ``rec_windows[63:0][4:0]``. ``pte_record`` adds ``SEQ`` and ``CHANNEL``. ``rec_done`` is
+high in the clock in which the last words are presented to the banks, and the engine may offer its next record from
+the following clock.
 
 Register port to template store, held by ``pte_regif`` until done: ``tmpl_req``, ``tmpl_we``,
 ``tmpl_addr[9:0]`` (mask sample), ``tmpl_wdata[31:0]``; ``tmpl_done`` (one clock) and ``tmpl_rdata[31:0]`` from
 ``pte_align``, which serves it only between passes.
 
 Register port to ring, inside the ``pte_regif``, ``pte_record`` and ``pte_chain`` group: ``ring_req``,
-``ring_addr[10:0]`` (slot and word as in the register map), ``ring_done``, ``ring_rdata[31:0]``.
+``ring_addr[10:0]`` (slot and word as in the register map), ``ring_done``, ``ring_rdata[31:0]``. ``pte_regif`` holds
+the request until ``ring_done`` (one clock) and answers addresses outside the 48 slots and 20 words itself.
+
+Reporter to ring, from ``pte_chain`` to ``pte_record``: ``rpt_ready`` is high while ``REPORT_ENABLE`` is 1 and an
+unsent record waits. The reporter reads the oldest unsent record with ``rpt_read`` and ``rpt_word[4:0]``, words 0
+to 19 in order and at most one a clock, both driven from registers. Every read is served at once, and its word
+comes back three clocks later on ``rpt_beat_data[31:0]`` with ``rpt_beat_valid``, and ``rpt_beat_last`` for word
+19. The read of word 19 frees the slot. The reporter takes a credit for a word when it reads it, because the word
+then reaches the output register without a chance to wait.
+
+Ring banks, from ``pte_record`` to the wrappers ``u_ring0`` to ``u_ring3``: ``ring_mem_enable[3:0]``,
+``ring_mem_write[3:0]``, ``ring_mem_addr[3:0][7:0]`` and ``ring_mem_wdata[3:0][31:0]``, all from registers next to
+the banks, and ``ring_mem_rdata[3:0][31:0]``.
 
 Engine schedule
 ---------------
@@ -185,10 +199,12 @@ The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
      - 6
    * - alignment pass, ``LANES`` samples a clock, other fractions beneath it
      - L/LANES + 8
-   * - record complete in the ring, reporter read and output register
-     - 7
+   * - record written to the ring (``rec_done`` in the sixth clock of ``rec_valid`` on an idle ring)
+     - 6
+   * - reporter read, bank register, macro, wrapper register and output register
+     - 5
    * - first report beat on ``cho_`` with the chain idle
-     - about L + 42, against L + 72
+     - about L + 46, against L + 72
 
 The engine is released about L + 37 clocks after capture close, against 2L/LANES + 88. The alignment pass reads
 template samples 0 to T-1 and is cut to the range in which k + d lies inside the capture, so it never runs longer
@@ -204,6 +220,23 @@ domain's half of the crossing through a synchronizer that synchronizes both its 
 clears that half synchronously, so a write strobe already started completes. The ``clk_reg`` half remembers a
 request that fell before its acknowledge, winds that crossing up without raising ``reg_ack``, and starts the next
 request only after the core acknowledge has returned low.
+
+The core half takes a request from its own copy of the held words, loaded when the access starts. When it sees
+``rst_reg_n`` during an access, it still finishes the access, so that the template or ring port sees a complete
+request, but raises no acknowledge for it. A request that the host half raises after its reset waits until then.
+
+The minimum reset length of 4 ``clk_reg`` periods (160 ns) follows from the slower crossing:
+
+- After ``rst_core_n`` is asserted, the ``clk_reg`` half sees it within 3 ``clk_reg`` edges (two synchronizer stages
+  and a missed setup) and lowers its request at the next one, at most 3 periods (120 ns) after the assertion. The
+  core half leaves reset 2 ``clk_core`` clocks after release, so with 160 ns of reset it samples the request line
+  no earlier than 176 ns after the assertion, when the request of the aborted access has been low for more than
+  50 ns. A reset shorter than one ``clk_reg`` period could be missed by the ``clk_reg`` half altogether.
+- After ``rst_reg_n`` is asserted, the core half sees it within 3 ``clk_core`` clocks (24 ns). After release the
+  ``clk_reg`` half waits 2 edges of its own synchronizer and 2 of the core synchronizer before it raises a
+  request, by which time the core acknowledge of the aborted access has fallen.
+- Every instance of a column and the receiver below share ``rst_core_n``, and the chain registers are reset
+  asynchronously, so the chain needs no more than the 2 clocks of the core reset synchronizer.
 
 Clock gating and scan
 ---------------------
