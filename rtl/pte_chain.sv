@@ -160,7 +160,7 @@ module pte_chain (
   assign choose_forward = head_valid & (~rpt_ready | local_went_last);
   assign choose_local   = rpt_ready & (~head_valid | ~local_went_last);
 
-  // A local word takes its credit when it is read, because it reaches the output register a fixed three clocks
+  // A local word takes its credit when it is read, because it reaches the output register a fixed four clocks
   // later without a chance to wait.
   assign forward_send = credit_available & head_valid & (forward_active | (idle & choose_forward));
   assign local_start  = credit_available & idle & choose_local;
