@@ -1,0 +1,769 @@
+// Measurement engine: top and levels, crossing rescan, fractions, droop, overshoot and the record handshake.
+`default_nettype none
+
+module pte_measure #(
+  parameter int LANES = 2
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                scan_en,
+
+  input  wire                job_valid,
+  output logic               job_ready,
+  input  wire  [8:0]         job_start,
+  input  wire  [9:0]         job_pairs,
+  input  wire  [5:0]         job_pretrigger,
+  input  wire  [25:0]        job_sum,
+  input  wire  [10:0]        job_count,
+  input  wire  [15:0]        job_peak,
+  input  wire  [2:0]         job_flags,
+
+  output logic               eng_read_en,
+  output logic [8:0]         eng_read_addr,
+  input  wire  [31:0]        eng_read_data,
+  output logic               eng_release,
+
+  output logic               align_load,
+  output logic               align_start,
+  output logic               align_edge_found,
+  output logic               align_edge_ready,
+  output logic [9:0]         align_edge_sample,
+  output logic [5:0]         align_edge_fraction,
+  output logic [8:0]         align_capture_start,
+  output logic [10:0]        align_capture_length,
+  input  wire                align_read_en,
+  input  wire  [8:0]         align_read_addr,
+  input  wire                align_done,
+  input  wire                align_none_tested,
+
+  output logic               rec_valid,
+  input  wire                rec_done,
+  output logic [8:0]         rec_flags,
+  output logic [10:0]        rec_length,
+  output logic [7:0]         rec_pretrigger,
+  output logic [15:0]        rec_top,
+  output logic [15:0]        rec_rise,
+  output logic [15:0]        rec_width,
+  output logic [9:0]         rec_droop,
+  output logic [9:0]         rec_overshoot,
+
+  output logic               sts_engine_busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DIVIDE,
+    LEVELS,
+    SCAN,
+    DRAIN,
+    ALIGN,
+    FINISH,
+    RECORD
+  } state_t;
+
+  // Crossing candidates, in the order of the rescan table
+  localparam int R10 = 0;
+  localparam int R50 = 1;
+  localparam int R90 = 2;
+  localparam int F50 = 3;
+
+  state_t      state;
+  logic        take;
+  logic        short_body;
+  logic [3:0]  divide_count;
+  logic        main_step;
+  logic        tenth_step;
+  logic [9:0]  scan_left;
+  logic        scan_phase;
+  logic        scan_read;
+  logic        scan_clk;
+  logic [8:0]  scan_addr;
+  logic        scan_pipe_busy;
+  logic        kick;
+  logic        align_finished;
+
+  // job
+  logic        job_clk;
+  logic [8:0]  capture_start;
+  logic [9:0]  pairs;
+  logic [5:0]  pretrigger;
+  logic [2:0]  flags;                // cut, short, truncated
+  logic [15:0] peak;
+
+  // top and levels
+  logic        top_clk;
+  logic        tenth_clk;
+  logic        level_clk;
+  logic [10:0] divide_rem;
+  logic [15:0] top;                  // dividend bits while dividing, the top after
+  logic [10:0] divisor;
+  logic [12:0] divisor3;
+  logic [12:0] partial;
+  logic [12:0] divisor2;
+  logic [5:0]  tenth_digits;
+  logic [1:0]  tenth_digit;
+  logic [3:0]  tenth_rem;
+  logic [12:0] level10;
+  logic [15:0] level90;
+  logic [15:0] level50;
+  logic [15:0] level [3];
+  logic        top_zero;
+
+  // rescan pipeline
+  logic        read_valid1;
+  logic        read_valid2;
+  logic        read_phase1;
+  logic        read_phase2;
+  logic        word_clk;
+  logic        word_valid;
+  logic        word_phase;
+  logic [31:0] word;
+  logic        sample_clk;
+  logic        sample_valid;
+  logic        sample_phase;
+  logic [15:0] sample_lo;
+  logic [15:0] sample_hi;
+  logic [2:0]  above_lo;             // sample above V10, V50, V90
+  logic [2:0]  above_hi;
+  logic [2:0]  below_lo;             // sample below V10, V50, V90
+  logic [2:0]  below_hi;
+  logic        consume;
+  logic        prev_clk;
+  logic [15:0] prev_hi;
+  logic [2:0]  above_prev;
+  logic [2:0]  below_prev;
+  logic [8:0]  scan_word;
+
+  // pairs of the clock
+  logic [LANES-1:0]       pair_valid;
+  logic [LANES-1:0][9:0]  pair_k;
+  logic [LANES-1:0][15:0] pair_a;
+  logic [LANES-1:0][15:0] pair_b;
+  logic [LANES-1:0][2:0]  rise;
+  logic [LANES-1:0][2:0]  fall;
+
+  // candidates
+  logic [3:0]             cand_update;
+  logic [3:0]             cand_lane;   // lane of each update
+  logic [3:0]             cand_found;
+  logic [3:0][9:0]        cand_k;
+  logic [3:0][15:0]       cand_a;
+  logic [3:0][15:0]       cand_b;
+  logic                   last90_update;
+  logic                   last90_lane;
+  logic                   last90_found;
+  logic                   last90_clk;
+  logic [15:0]            last90_a;
+  logic                   f90_update;
+  logic                   f90_from_lane;
+  logic                   f90_lane;
+  logic                   f90_found_next;
+  logic                   f90_found;
+  logic                   f90_clk;
+  logic [15:0]            f90_a;     // e[b] of the droop
+  logic                   r10_valid;
+
+  // fractions
+  logic [1:0]  fraction_job;
+  logic [1:0]  fraction_next;
+  logic        fraction_start;
+  logic        fraction_done;
+  logic [5:0]  fraction;
+  logic        fractions_finished;
+  logic        falling;
+  logic [15:0] level_sel;
+  logic [15:0] a_sel;
+  logic [15:0] b_sel;
+  logic [15:0] fraction_num;
+  logic [15:0] fraction_den;
+  logic        edge_clk;
+  logic [5:0]  fraction50;
+  logic        chain_clk;
+  logic [17:0] fraction_chain;       // R10, R90, F50
+
+  // droop and overshoot
+  logic        ratio_prep;
+  logic        ratio_start;
+  logic        ratio_job;
+  logic        ratio_done;
+  logic [9:0]  ratio;
+  logic        ratios_finished;
+  logic        prep_clk;
+  logic [15:0] ratio_num;
+  logic        ratio_ok;
+  logic [16:0] droop_diff;
+  logic        ratio_chain_clk;
+  logic [19:0] ratio_chain;          // overshoot, droop
+
+  // rise and width
+  logic        finish_clk;
+  logic [15:0] pos_r10;
+  logic [15:0] pos_r50;
+  logic [15:0] pos_r90;
+  logic [15:0] pos_f50;
+  logic [16:0] rise_diff;
+  logic [16:0] width_diff;
+
+  // ENGINE STATE
+  assign job_ready       = state == IDLE;
+  assign sts_engine_busy = state != IDLE;
+  assign rec_valid       = state == RECORD;
+  assign take            = job_valid && job_ready;
+  assign short_body      = job_count == '0;
+  assign main_step       = state == DIVIDE && divide_count != 4'd8;
+  assign tenth_step      = state == DIVIDE && divide_count != 4'd0;
+  assign scan_pipe_busy  = read_valid1 || read_valid2 || word_valid || sample_valid;
+  assign kick            = state == DRAIN && !scan_pipe_busy;
+  assign align_load      = take;
+  assign align_start     = kick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      divide_count   <= '0;
+      scan_left      <= '0;
+      scan_phase     <= 1'b0;
+      align_finished <= 1'b0;
+      eng_release    <= 1'b0;
+    end else begin
+      eng_release <= align_done;
+
+      unique case (state)
+        IDLE: begin
+          divide_count <= '0;
+          if (take)
+            state <= DIVIDE;
+        end
+        DIVIDE: begin
+          divide_count <= divide_count + 1'b1;
+          if (divide_count == 4'd8)
+            state <= LEVELS;
+        end
+        LEVELS: begin
+          state      <= SCAN;
+          scan_phase <= 1'b0;
+          scan_left  <= (LANES == 2) ? pairs - 1'b1 : {pairs[8:0], 1'b0} - 1'b1;
+        end
+        SCAN: begin
+          scan_phase <= !scan_phase;
+          scan_left  <= scan_left - 1'b1;
+          if (scan_left == '0)
+            state <= DRAIN;
+        end
+        DRAIN: begin
+          align_finished <= 1'b0;
+          if (kick)
+            state <= ALIGN;
+        end
+        ALIGN: begin
+          if (align_done)
+            align_finished <= 1'b1;
+          if (align_finished && fractions_finished && ratios_finished)
+            state <= FINISH;
+        end
+        FINISH: begin
+          state <= RECORD;
+        end
+        RECORD: begin
+          if (rec_done)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // JOB FIELDS
+  pte_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    capture_start <= job_start;
+    pairs         <= job_pairs;
+    pretrigger    <= job_pretrigger;
+    flags         <= job_flags;
+    peak          <= job_peak;
+    divisor       <= short_body ? 11'd1 : job_count;
+    divisor3      <= short_body ? 13'd3 : {1'b0, job_count, 1'b0} + {2'b0, job_count};
+  end
+
+  // TOP DIVISION
+  // Radix 4 over 8 clocks. The remainder stays below the count, so a step compares only 13 bits. A short body
+  // divides its peak by 1, which gives the by-ten digits below for free.
+  pte_clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (take || main_step),
+    .test_enable (scan_en),
+    .gated_clk   (top_clk)
+  );
+
+  assign partial = {divide_rem, top[15:14]};
+  assign divisor2 = {1'b0, divisor, 1'b0};
+
+  always_ff @(posedge top_clk) begin
+    if (take) begin
+      divide_rem <= short_body ? '0 : {1'b0, job_sum[25:16]};
+      top        <= short_body ? job_peak : job_sum[15:0];
+    end else if (partial >= divisor3) begin
+      divide_rem <= 11'(partial - divisor3);
+      top        <= {top[13:0], 2'd3};
+    end else if (partial >= divisor2) begin
+      divide_rem <= 11'(partial - divisor2);
+      top        <= {top[13:0], 2'd2};
+    end else if (partial >= {2'b0, divisor}) begin
+      divide_rem <= 11'(partial - {2'b0, divisor});
+      top        <= {top[13:0], 2'd1};
+    end else begin
+      divide_rem <= partial[10:0];
+      top        <= {top[13:0], 2'd0};
+    end
+  end
+
+  // LEVELS
+  // The top's digits are divided by ten one clock behind the division, so V10 and the remainder follow the top
+  // by a clock. V90 = top - V10 - (remainder != 0).
+  pte_clock_gate u_tenth_gate (
+    .clk         (clk),
+    .enable      (take || tenth_step),
+    .test_enable (scan_en),
+    .gated_clk   (tenth_clk)
+  );
+
+  assign tenth_digits = {tenth_rem, top[1:0]};
+
+  assign tenth_digit  = (tenth_digits >= 6'd30) ? 2'd3
+                      : (tenth_digits >= 6'd20) ? 2'd2
+                      : (tenth_digits >= 6'd10) ? 2'd1
+                      : 2'd0;
+
+  // The digit shifted in at the take is pushed out of the 13 bits by the eight steps that follow
+  always_ff @(posedge tenth_clk) begin
+    tenth_rem <= take ? 4'd0 : 4'(tenth_digits - 6'd10 * tenth_digit);
+    level10   <= {level10[10:0], tenth_digit};
+  end
+
+  pte_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (state == LEVELS),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    level90  <= top + ~{3'b0, level10} + {15'd0, tenth_rem == '0};
+    top_zero <= top == '0;
+  end
+
+  assign level50 = {1'b0, top[15:1]};
+  assign level   = '{{3'b0, level10}, level50, level90};
+
+  // RESCAN READS
+  // With one lane a word serves two clocks, so it is read every other clock.
+  assign scan_read = state == SCAN && (LANES == 2 || !scan_phase);
+
+  pte_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (state == LEVELS || scan_read),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk)
+    scan_addr <= (state == LEVELS) ? capture_start : scan_addr + 1'b1;
+
+  assign eng_read_en   = scan_read || align_read_en;
+  assign eng_read_addr = align_read_en ? align_read_addr : scan_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid1  <= 1'b0;
+      read_valid2  <= 1'b0;
+      word_valid   <= 1'b0;
+      sample_valid <= 1'b0;
+      read_phase1  <= 1'b0;
+      read_phase2  <= 1'b0;
+      word_phase   <= 1'b0;
+      sample_phase <= 1'b0;
+    end else begin
+      read_valid1  <= state == SCAN;
+      read_valid2  <= read_valid1;
+      word_valid   <= read_valid2;
+      sample_valid <= word_valid;
+      read_phase1  <= scan_phase;
+      read_phase2  <= read_phase1;
+      word_phase   <= read_phase2;
+      sample_phase <= word_phase;
+    end
+  end
+
+  // RESCAN COMPARES
+  pte_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_valid2),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    word <= eng_read_data;
+
+  pte_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_lo <= word[15:0];
+    sample_hi <= word[31:16];
+    for (int l = 0; l < 3; l++) begin
+      above_lo[l] <= word[15:0] > level[l];
+      above_hi[l] <= word[31:16] > level[l];
+      below_lo[l] <= word[15:0] < level[l];
+      below_hi[l] <= word[31:16] < level[l];
+    end
+  end
+
+  // RESCAN PAIRS
+  // Pair positions are 2j-1 (previous word's upper sample, lower sample) and 2j (lower, upper sample) for word j.
+  // A pair rises through a level when e[k] <= V < e[k+1] and falls when e[k] >= V > e[k+1].
+  assign consume = sample_valid && (LANES == 2 || sample_phase);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scan_word <= '0;
+    else if (take)
+      scan_word <= '0;
+    else if (consume)
+      scan_word <= scan_word + 1'b1;
+  end
+
+  pte_clock_gate u_prev_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_en),
+    .gated_clk   (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_hi    <= sample_hi;
+    above_prev <= above_hi;
+    below_prev <= below_hi;
+  end
+
+  if (LANES == 2) begin : g_pairs2
+    assign pair_valid = {sample_valid, sample_valid && scan_word != '0};
+    assign pair_k     = {{scan_word, 1'b0}, {scan_word, 1'b0} - 1'b1};
+    assign pair_a     = {sample_lo, prev_hi};
+    assign pair_b     = {sample_hi, sample_lo};
+    assign rise       = {~above_lo & above_hi, ~above_prev & above_lo};
+    assign fall       = {~below_lo & below_hi, ~below_prev & below_lo};
+  end else begin : g_pairs1
+    assign pair_valid = sample_valid && (sample_phase || scan_word != '0);
+    assign pair_k     = {scan_word, 1'b0} - {9'd0, !sample_phase};
+    assign pair_a     = sample_phase ? sample_lo : prev_hi;
+    assign pair_b     = sample_phase ? sample_hi : sample_lo;
+    assign rise       = sample_phase ? ~above_lo & above_hi : ~above_prev & above_lo;
+    assign fall       = sample_phase ? ~below_lo & below_hi : ~below_prev & below_lo;
+  end
+
+  // CANDIDATE SELECTION
+  // The lanes of a clock are taken in sample order, so R10 may share R50's pair and R90 may follow it in the same
+  // clock. F90 is the last V90 fall up to F50's pair, copied from a running candidate whenever F50 moves.
+  always_comb begin
+    logic seen50;
+    logic seen90;
+    logic lane90_seen;
+    cand_update    = '0;
+    cand_lane      = '0;
+    last90_update  = 1'b0;
+    last90_lane    = '0;
+    f90_update     = 1'b0;
+    f90_from_lane  = 1'b0;
+    f90_lane       = '0;
+    f90_found_next = last90_found;
+    seen50         = cand_found[R50];
+    seen90         = cand_found[R90];
+    lane90_seen    = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pair_valid[lane]) begin
+        if (!seen50 && rise[lane][0]) begin
+          cand_update[R10] = 1'b1;
+          cand_lane[R10]   = lane[0];
+        end
+        if (!seen50 && rise[lane][1]) begin
+          cand_update[R50] = 1'b1;
+          cand_lane[R50]   = lane[0];
+          seen50           = 1'b1;
+        end
+        if (seen50 && !seen90 && rise[lane][2]) begin
+          cand_update[R90] = 1'b1;
+          cand_lane[R90]   = lane[0];
+          seen90           = 1'b1;
+        end
+        if (fall[lane][2]) begin
+          last90_update = 1'b1;
+          last90_lane   = lane[0];
+          lane90_seen   = 1'b1;
+        end
+        if (fall[lane][1]) begin
+          cand_update[F50] = 1'b1;
+          cand_lane[F50]   = lane[0];
+          f90_update       = 1'b1;
+          f90_from_lane    = lane90_seen;
+          f90_lane         = last90_lane;
+          f90_found_next   = last90_found || lane90_seen;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_found   <= '0;
+      last90_found <= 1'b0;
+      f90_found    <= 1'b0;
+    end else if (take) begin
+      cand_found   <= '0;
+      last90_found <= 1'b0;
+      f90_found    <= 1'b0;
+    end else begin
+      cand_found <= cand_found | cand_update;
+      if (last90_update)
+        last90_found <= 1'b1;
+      if (f90_update)
+        f90_found <= f90_found_next;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_candidate
+    logic cand_clk;
+
+    pte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cand_update[c]),
+      .test_enable (scan_en),
+      .gated_clk   (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk) begin
+      cand_k[c] <= pair_k[cand_lane[c]];
+      cand_a[c] <= pair_a[cand_lane[c]];
+      cand_b[c] <= pair_b[cand_lane[c]];
+    end
+  end
+
+  pte_clock_gate u_last90_gate (
+    .clk         (clk),
+    .enable      (last90_update),
+    .test_enable (scan_en),
+    .gated_clk   (last90_clk)
+  );
+
+  always_ff @(posedge last90_clk)
+    last90_a <= pair_a[last90_lane];
+
+  pte_clock_gate u_f90_gate (
+    .clk         (clk),
+    .enable      (f90_update),
+    .test_enable (scan_en),
+    .gated_clk   (f90_clk)
+  );
+
+  always_ff @(posedge f90_clk)
+    f90_a <= f90_from_lane ? pair_a[f90_lane] : last90_a;
+
+  assign r10_valid = cand_found[R10] && cand_found[R50];
+
+  // FRACTIONS
+  // One divider takes R50 first, then R10, R90 and F50. The alignment starts its setup at the kick and waits for
+  // the R50 fraction before its first sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_job       <= '0;
+      fractions_finished <= 1'b0;
+      align_edge_ready   <= 1'b0;
+    end else if (kick) begin
+      fraction_job       <= '0;
+      fractions_finished <= 1'b0;
+      align_edge_ready   <= 1'b0;
+    end else if (fraction_done) begin
+      fraction_job       <= fraction_job + 1'b1;
+      fractions_finished <= fraction_job == 2'd3;
+      if (fraction_job == 2'd0)
+        align_edge_ready <= 1'b1;
+    end
+  end
+
+  assign fraction_start = kick || (fraction_done && fraction_job != 2'd3);
+
+  assign fraction_next = kick ? 2'd0 : fraction_job + 1'b1;
+  assign falling       = fraction_next == 2'd3;
+
+  always_comb begin
+    unique case (fraction_next)
+      2'd0: begin
+        level_sel = level50;
+        a_sel     = cand_a[R50];
+        b_sel     = cand_b[R50];
+      end
+      2'd1: begin
+        level_sel = {3'b0, level10};
+        a_sel     = cand_a[R10];
+        b_sel     = cand_b[R10];
+      end
+      2'd2: begin
+        level_sel = level90;
+        a_sel     = cand_a[R90];
+        b_sel     = cand_b[R90];
+      end
+      2'd3: begin
+        level_sel = level50;
+        a_sel     = cand_a[F50];
+        b_sel     = cand_b[F50];
+      end
+    endcase
+  end
+
+  assign fraction_num = falling ? a_sel - level_sel : level_sel - a_sel;
+  assign fraction_den = falling ? a_sel - b_sel : b_sel - a_sel;
+
+  pte_divider #(
+    .WIDTH (6),
+    .CLAMP (1'b0)
+  ) u_fraction (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (fraction_start),
+    .numerator   (fraction_num),
+    .denominator (fraction_den),
+    .done        (fraction_done),
+    .quotient    (fraction)
+  );
+
+  pte_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (fraction_done && fraction_job == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk)
+    fraction50 <= fraction;
+
+  pte_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (fraction_done && fraction_job != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk)
+    fraction_chain <= {fraction_chain[11:0], fraction};
+
+  // DROOP AND OVERSHOOT
+  // Overshoot is prepared at the kick and droop when the overshoot is done. The divider clamps at 1023 itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_start     <= 1'b0;
+      ratio_job       <= 1'b0;
+      ratios_finished <= 1'b0;
+    end else begin
+      ratio_start <= ratio_prep;
+      if (kick) begin
+        ratio_job       <= 1'b0;
+        ratios_finished <= 1'b0;
+      end else if (ratio_done) begin
+        ratio_job       <= 1'b1;
+        ratios_finished <= ratio_job;
+      end
+    end
+  end
+
+  assign ratio_prep = kick || (ratio_done && !ratio_job);
+  assign droop_diff = {1'b0, cand_b[R90]} - {1'b0, f90_a};
+
+  pte_clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (ratio_prep),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
+    if (kick) begin
+      ratio_num <= peak - top;
+      ratio_ok  <= !top_zero;
+    end else begin
+      ratio_num <= droop_diff[15:0];
+      ratio_ok  <= !top_zero && cand_found[R90] && f90_found && !droop_diff[16];
+    end
+  end
+
+  pte_divider #(
+    .WIDTH (10),
+    .CLAMP (1'b1)
+  ) u_ratio (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (ratio_start),
+    .numerator   (ratio_num),
+    .denominator (top),
+    .done        (ratio_done),
+    .quotient    (ratio)
+  );
+
+  pte_clock_gate u_ratio_chain_gate (
+    .clk         (clk),
+    .enable      (ratio_done),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_chain_clk)
+  );
+
+  always_ff @(posedge ratio_chain_clk)
+    ratio_chain <= {ratio_chain[9:0], ratio_ok ? ratio : 10'd0};
+
+  // RISE AND WIDTH
+  assign pos_r10    = {cand_k[R10], fraction_chain[17:12]};
+  assign pos_r50    = {cand_k[R50], fraction50};
+  assign pos_r90    = {cand_k[R90], fraction_chain[11:6]};
+  assign pos_f50    = {cand_k[F50], fraction_chain[5:0]};
+  assign rise_diff  = {1'b0, pos_r90} - {1'b0, pos_r10};
+  assign width_diff = {1'b0, pos_f50} - {1'b0, pos_r50};
+
+  pte_clock_gate u_finish_gate (
+    .clk         (clk),
+    .enable      (state == FINISH),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    rec_rise  <= (r10_valid && cand_found[R90] && !rise_diff[16]) ? rise_diff[15:0] : '0;
+    rec_width <= (cand_found[R50] && cand_found[F50] && !width_diff[16]) ? width_diff[15:0] : '0;
+  end
+
+  // RECORD AND ALIGNMENT FIELDS
+  assign rec_flags      = {flags[2], align_none_tested, !f90_found, !cand_found[F50], !cand_found[R90], !r10_valid,
+                           !cand_found[R50], flags[1:0]};
+  assign rec_length     = {pairs, 1'b0};
+  assign rec_pretrigger = {2'b0, pretrigger};
+  assign rec_top        = top;
+  assign rec_overshoot  = ratio_chain[19:10];
+  assign rec_droop      = ratio_chain[9:0];
+
+  assign align_edge_found     = cand_found[R50];
+  assign align_edge_sample    = cand_k[R50];
+  assign align_edge_fraction  = fraction50;
+  assign align_capture_start  = capture_start;
+  assign align_capture_length = {pairs, 1'b0};
+
+endmodule
+
+`default_nettype wire
