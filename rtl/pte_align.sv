@@ -16,7 +16,6 @@ module pte_align #(
   input  wire                align_load,
   input  wire                align_start,
   input  wire                align_edge_found,
-  input  wire                align_edge_ready,
   input  wire  [9:0]         align_edge_sample,
   input  wire  [5:0]         align_edge_fraction,
   input  wire  [8:0]         align_capture_start,
@@ -174,11 +173,8 @@ module pte_align #(
           state <= ARMED;
         end
         ARMED: begin
-          if (!tested)
-            state <= IDLE;
-          else if (feed_begin)
-            state <= FEED;
-          feed_pre <= feed_begin;
+          state    <= tested ? FEED : IDLE;
+          feed_pre <= tested;
         end
         FEED: begin
           feed_pre <= 1'b0;
@@ -270,7 +266,7 @@ module pte_align #(
     end
   end
 
-  assign feed_begin       = state == ARMED && tested && align_edge_ready;
+  assign feed_begin       = state == ARMED && tested;
   assign mask_preroll_due = active_delay[2] && !active_delay[3];
   assign first7           = active_delay[7] && !active_delay[8];
 

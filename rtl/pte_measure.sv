@@ -26,7 +26,6 @@ module pte_measure #(
   output logic               align_load,
   output logic               align_start,
   output logic               align_edge_found,
-  output logic               align_edge_ready,
   output logic [9:0]         align_edge_sample,
   output logic [5:0]         align_edge_fraction,
   output logic [8:0]         align_capture_start,
@@ -215,7 +214,6 @@ module pte_measure #(
   assign scan_pipe_busy  = read_valid1 || read_valid2 || word_valid || sample_valid;
   assign kick            = state == DRAIN && !scan_pipe_busy;
   assign align_load      = take;
-  assign align_start     = kick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,26 +578,23 @@ module pte_measure #(
   assign r10_valid = cand_found[R10] && cand_found[R50];
 
   // FRACTIONS
-  // One divider takes R50 first, then R10, R90 and F50. The alignment starts its setup at the kick and waits for
-  // the R50 fraction before its first sample.
+  // One divider takes R50 first, then R10, R90 and F50. The alignment starts when R50's fraction is done, and
+  // takes the fraction from the register below several clocks later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction_job       <= '0;
       fractions_finished <= 1'b0;
-      align_edge_ready   <= 1'b0;
     end else if (kick) begin
       fraction_job       <= '0;
       fractions_finished <= 1'b0;
-      align_edge_ready   <= 1'b0;
     end else if (fraction_done) begin
       fraction_job       <= fraction_job + 1'b1;
       fractions_finished <= fraction_job == 2'd3;
-      if (fraction_job == 2'd0)
-        align_edge_ready <= 1'b1;
     end
   end
 
   assign fraction_start = kick || (fraction_done && fraction_job != 2'd3);
+  assign align_start    = fraction_done && fraction_job == 2'd0;
 
   assign fraction_next = kick ? 2'd0 : fraction_job + 1'b1;
   assign falling       = fraction_next == 2'd3;
