@@ -164,17 +164,16 @@ Register port to template store, held by ``pte_regif`` until done: ``tmpl_req``,
 ``pte_align``, which serves it only between passes. ``pte_align`` serves a request once and takes the next one only
 after ``tmpl_req`` has been low for a clock.
 
-Measurement to alignment: ``pte_measure`` raises ``align_load`` in the clock in which it takes a
-job, and ``pte_align`` then takes ``TEMPLATE_SELECT`` with that template's registers and clears its window counts.
+Measurement to alignment: ``pte_measure`` raises ``align_load`` in the clock in which it takes a job, and
+``pte_align`` then takes ``TEMPLATE_SELECT`` with that template's registers and clears its window counts.
 ``align_capture_start[8:0]`` and ``align_capture_length[10:0]`` hold the job's first word and L from the next clock
-on. ``align_start`` (one clock) follows the rescan with R50's sample ``align_edge_sample[9:0]`` and
-``align_edge_found``, and ``align_edge_ready`` rises once ``align_edge_fraction[5:0]`` is valid, so the alignment
-sets up its range while the fraction is divided. The alignment reads the capture with ``align_read_en`` and
-``align_read_addr[8:0]`` from registers, which ``pte_measure`` passes on as ``eng_read_en`` and ``eng_read_addr``,
-and it takes ``eng_read_data`` from the detector directly. ``align_done`` (one clock) ends the pass, and
-``pte_measure`` raises ``eng_release`` in the next clock. ``pte_align`` drives ``rec_template``, ``rec_windows``,
-``rec_first_window`` and ``rec_last_window`` and gives flag 7 on ``align_none_tested``. ``pte_measure`` drives the
-other record fields and the handshake.
+on. ``align_start`` (one clock) comes when R50's fraction has been divided, with R50's sample
+``align_edge_sample[9:0]`` and ``align_edge_found``, and ``align_edge_fraction[5:0]`` is valid from the next clock.
+The alignment reads the capture with ``align_read_en`` and ``align_read_addr[8:0]`` from registers, which
+``pte_measure`` passes on as ``eng_read_en`` and ``eng_read_addr``, and it takes ``eng_read_data`` from the detector
+directly. ``align_done`` (one clock) ends the pass, and ``pte_measure`` raises ``eng_release`` in the next clock.
+``pte_align`` drives ``rec_template``, ``rec_windows``, ``rec_first_window`` and ``rec_last_window`` and gives flag
+7 on ``align_none_tested``. ``pte_measure`` drives the other record fields and the handshake.
 
 Register port to ring, inside the ``pte_regif``, ``pte_record`` and ``pte_chain`` group: ``ring_req``,
 ``ring_addr[10:0]`` (slot and word as in the register map), ``ring_done``, ``ring_rdata[31:0]``. ``pte_regif`` holds
@@ -208,8 +207,8 @@ The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
      - 11
    * - measurement rescan, ``LANES`` samples a clock
      - L/LANES + 4
-   * - alignment setup, waiting for the leading 50% fraction
-     - 9
+   * - leading 50% fraction, which the alignment needs, and the alignment setup
+     - 11
    * - alignment pass, ``LANES`` samples a clock, other fractions beneath it
      - L/LANES + 8
    * - rise, width and ``rec_valid``
@@ -219,11 +218,11 @@ The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
    * - reporter read, bank register, macro, wrapper register and output register
      - 5
    * - first report beat on ``cho_`` with the chain idle
-     - about L + 51, against L + 72
+     - about L + 53, against L + 72
 
-The engine raises ``eng_release`` L + 33 clocks after the take and is free for the next job about L + 41 clocks
+The engine raises ``eng_release`` L + 35 clocks after the take and is free for the next job about L + 43 clocks
 after it, against 2L/LANES + 88. The alignment pass reads template samples 0 to T-1 and is cut to the range in
-which k + d lies inside the capture, so it never runs longer than the capture. For a capture shorter than 22
+which k + d lies inside the capture, so it never runs longer than the capture. For a capture shorter than 18
 samples the record waits for the last fraction instead and is ready L/2 + 46 clocks after the take.
 
 Reset and crossings
