@@ -119,3 +119,4 @@ early: $(BUILD)/3_2_place.odb
 clean:
 	rm -rf $(BUILD)
 include mk/ci.mk
+include mk/checks.mk

@@ -1,0 +1,23 @@
+module gated_bad(clk, enable, scan_en, d, q);
+  input clk;
+  input enable;
+  input scan_en;
+  input [9:0] d;
+  output [9:0] q;
+  wire gated_clk;
+  wire gated_clk_buffered;
+  wire rst_n;
+  sg13g2_tiehi tie (.L_HI(rst_n));
+  sg13g2_slgcp_1 \u_kept.u_gate.u_cell  (.GCLK(gated_clk), .CLK(clk), .GATE(enable), .SCE(scan_en));
+  sg13g2_buf_2 clock_buffer (.A(gated_clk), .X(gated_clk_buffered));
+  sg13g2_dfrbpq_1 \u_kept.value[0]$_DFF_P_  (.Q(q[0]), .CLK(gated_clk_buffered), .D(d[0]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_kept.value[1]$_DFF_P_  (.Q(q[1]), .CLK(gated_clk_buffered), .D(d[1]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_kept.value[2]$_DFF_P_  (.Q(q[2]), .CLK(gated_clk_buffered), .D(d[2]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[3]$_DFF_P_  (.Q(q[3]), .CLK(clk), .D(d[3]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[4]$_DFF_P_  (.Q(q[4]), .CLK(clk), .D(d[4]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[5]$_DFF_P_  (.Q(q[5]), .CLK(clk), .D(d[5]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[6]$_DFF_P_  (.Q(q[6]), .CLK(clk), .D(d[6]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[7]$_DFF_P_  (.Q(q[7]), .CLK(clk), .D(d[7]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[8]$_DFF_P_  (.Q(q[8]), .CLK(clk), .D(d[8]), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 \u_free.value[9]$_DFF_P_  (.Q(q[9]), .CLK(clk), .D(d[9]), .RESET_B(rst_n));
+endmodule
