@@ -18,3 +18,26 @@ gated-flops-bad:
 		> $(CHECKS_DIR)/gated_flops_bad.log 2>&1 || status=$$?; \
 	cat $(CHECKS_DIR)/gated_flops_bad.log; \
 	test $$status -eq 1 && grep -q '^FAIL gated_share  30.0% of 10 flops' $(CHECKS_DIR)/gated_flops_bad.log
+
+# SCAN SHIFT
+# A pattern shifted through every chain of the stitched netlist, in shift mode at 25 MHz. The routed netlist
+# is taken once it exists.
+include tools/scan_sim.mk
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_2_place.v)
+SCAN_TIMEOUT = 600
+SCAN_RUN = SCAN_SIM='$(SCAN_SIM)' tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -liberty '$(LIB_SLOW)' \
+	-timeout $(SCAN_TIMEOUT)
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_RUN) -folder $(CHECKS_DIR)/scan 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+# The script's test mode ties the scan enable of one flop in chain 3 low. That chain alone must fail.
+scan-sim-bad: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	status=0; $(SCAN_RUN) -folder $(CHECKS_DIR)/scan_bad -break 3 > $(CHECKS_DIR)/scan_shift_bad.log 2>&1 \
+		|| status=$$?; \
+	cat $(CHECKS_DIR)/scan_shift_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL chain_3 ' $(CHECKS_DIR)/scan_shift_bad.log \
+		&& test $$(grep -c '^PASS chain_' $(CHECKS_DIR)/scan_shift_bad.log) -eq 7
