@@ -116,6 +116,10 @@ Ports
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. ``test_mode`` connects both resets directly
 to their pins, bypassing the reset synchronizers, and ``scan_en`` disables every memory.
 
+While a tester shifts, both resets must be held high, because ``test_mode`` gives them straight to every flop.
+A bit set on ``scan_in[i]`` before a rising edge of the chain's clock appears on ``scan_out[i]`` after as many
+rising edges as chain i has flops.
+
 Sample path
 -----------
 

@@ -259,3 +259,8 @@ Clock gating and scan
 Every register group that holds its value while idle sits behind a ``pte_clock_gate`` (``sg13g2_slgcp_1``, test
 enable on ``scan_en``). Every register becomes a scan flop after the floorplan, and eight chains are stitched by
 location after the first global placement, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``.
+
+At least 80% of the flops of the synthesized netlist must be clocked through a clock gate. ``make gated-flops``
+counts them for each unit (90.7% of 3,459 flops at present, with ``u_sample_in`` and the core reset
+synchronizer ungated). ``make scan-sim`` traces the chains of the stitched netlist and shifts 256 pattern bits
+through each of them in shift mode.
