@@ -41,3 +41,12 @@ scan-sim-bad: $(SCAN_NETLIST)
 	cat $(CHECKS_DIR)/scan_shift_bad.log; \
 	test $$status -eq 1 && grep -q '^FAIL chain_3 ' $(CHECKS_DIR)/scan_shift_bad.log \
 		&& test $$(grep -c '^PASS chain_' $(CHECKS_DIR)/scan_shift_bad.log) -eq 7
+
+# SIGN-OFF ON THE PLACED DESIGN
+# The groups that need no routing, run on the placed DEF in place of the final one.
+PLACED_GROUPS = size,structure,crossings,equiv,placement,macros,grid
+
+.PHONY: signoff-placed
+signoff-placed: $(BUILD)/3_2_place.odb $(BUILD)/1_synth.v
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=3_2_place --only $(PLACED_GROUPS) \
+		--out $(CHECKS_DIR)/signoff_placed -j $(THREADS)

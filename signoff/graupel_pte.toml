@@ -2,14 +2,15 @@ include = "signoff/graupel_pte.limits.toml"
 design = "designs/graupel_pte.json"
 
 # LAYOUT
-# The logic checks also run on the placed design with -D layout=3_2_place.
+# Checks that need no routing also run on the placed design with -D layout=3_2_place.
 [vars]
+build = "build/graupel_pte"
 layout = "6_final"
 
 [files]
-synth = "build/graupel_pte/1_synth.v"
-def = "build/graupel_pte/$layout.def"
-gds = "build/graupel_pte/$layout.gds"
+synth = "$build/1_synth.v"
+def = "$build/$layout.def"
+gds = "$build/$layout.gds"
 
 # MODES
 [[mode]]
