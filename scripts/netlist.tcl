@@ -101,11 +101,9 @@ proc read_flat_netlist {path} {
     }
     if {$modules != 1} { stop "$path holds $modules modules, and a flat netlist is needed" }
 
-    set ::unknown_cells {}
     foreach instance $::instances {
         lassign $instance name cell pins
         if {![info exists ::kind($cell)]} {
-            dict set ::unknown_cells $cell 1
             foreach {pin net} $pins { lappend ::unknown_on($net) $name }
             continue
         }
