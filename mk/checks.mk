@@ -50,3 +50,19 @@ PLACED_GROUPS = size,structure,crossings,equiv,placement,macros,grid
 signoff-placed: $(BUILD)/3_2_place.odb $(BUILD)/1_synth.v
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=3_2_place --only $(PLACED_GROUPS) \
 		--out $(CHECKS_DIR)/signoff_placed -j $(THREADS)
+
+# FOUR-STATE RESET RUN
+# Each level from an unknown start, then the same run with one unknown clock on chi_valid, which must fail.
+.PHONY: fourstate fourstate-bad
+fourstate:
+	@mkdir -p $(CHECKS_DIR)
+	for level in graupel_pte graupel_pair; do \
+		FOURSTATE_SIM='$(FOURSTATE_SIM)' tclsh tests/fourstate/run.tcl $$level || exit 1; \
+	done 2>&1 | tee $(CHECKS_DIR)/fourstate.log
+
+fourstate-bad:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; FOURSTATE_SIM='$(FOURSTATE_SIM)' tclsh tests/fourstate/run.tcl graupel_pte +inject=chi_valid \
+		> $(CHECKS_DIR)/fourstate_bad.log 2>&1 || status=$$?; \
+	tail -n 5 $(CHECKS_DIR)/fourstate_bad.log; \
+	test $$status -ne 0 && grep -q 'FOURSTATE FAIL' $(CHECKS_DIR)/fourstate_bad.log

@@ -30,7 +30,7 @@ CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench$(if $(CI_MUTANTS),$(ci_comma)mutants)
 CI_STEPS = function-graupel_pte function-graupel_pair place equivalence early-graupel_pte early-graupel_pair \
-	floorplan floorplan-bad
+	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -87,3 +87,7 @@ ci-floorplan-bad:
 	for name in $(FLOORPLAN_BAD); do \
 		grep -q "^FAIL $$name " $(CI_BUILD)/floorplan_bad.log || { echo "no failure of $$name"; exit 1; }; \
 	done
+
+# Own checks, each with the bad input on which it must fail.
+ci-gated-flops ci-gated-flops-bad ci-scan-sim ci-scan-sim-bad ci-fourstate ci-fourstate-bad: ci-%:
+	$(MAKE) --no-print-directory $* BUILD=$(CI_PLACE) CHECKS_DIR=$(CI_BUILD)/checks
