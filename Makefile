@@ -120,3 +120,4 @@ clean:
 	rm -rf $(BUILD)
 include mk/ci.mk
 include mk/checks.mk
+include mk/pair.mk

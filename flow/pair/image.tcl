@@ -1,0 +1,16 @@
+# Layout picture from the pair's DEF, for openroad -gui with an offscreen display. The macros' abstracts block
+# every layer, so only their outlines are drawn, under the pair's own cells, wires and TopMetal2 straps.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(PAIR_MACRO_LEF)
+read_def $::env(IMAGE_DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/Metal1" visible false
+gui::set_display_controls "Misc/Instances/blockages" visible false
+gui::set_display_controls "Misc/Instances/names" visible true
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$v / double($dbu)} }]
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

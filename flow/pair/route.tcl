@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] load.tcl]
+read_views
+load_stage 3_place {slow fast}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# FILL AND DETAILED ROUTE
+# Plain fill cells only, since the kit's decap cells break M1.b.
+filler_placement $fill_cells
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
+    repair_antennas $diode_cell
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+}
+save_stage 4_route

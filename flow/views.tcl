@@ -1,0 +1,54 @@
+# Writes graupel_pte's LEF abstract, or its timing view at one corner. Each corner runs in a session of its
+# own, because with several corners loaded every view takes the slow clock-to-output.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_db $::env(VIEW_DB)
+
+# ABSTRACT
+# Every layer that the block uses is blocked over its whole outline, so the top routes around it.
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    exit
+}
+
+# CONSTRAINTS
+# The functional constraints without set_driving_cell, whose cell would be counted into every arc. Scan
+# enable and test mode stay free, so that the view keeps the shift and reset bypass arcs. The 5% derates
+# of the constraints act inside the view.
+set ::env(PTE_TEST_PORTS_FREE) 1
+set ::clock_tree_built $::env(VIEW_TREE)
+read_sdc $::env(VIEW_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    # Before the tree, each clock port drives a root buffer, as the tree's root will, so that the view's clock
+    # pin has its load and limits. The clock then reaches the registers after its planned insertion delay.
+    set block [ord::get_db_block]
+    foreach {clock latency} $::env(VIEW_LATENCY) {
+        set net [[$block findBTerm $clock] getNet]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] view_root_$clock]
+        set tree [odb::dbNet_create $block view_tree_$clock]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $tree
+        }
+        [$root findITerm A] connect $net
+        [$root findITerm X] connect $tree
+        set_clock_latency $latency [get_clocks $clock]
+    }
+}
+
+# PARASITICS
+# A routed block brings its extracted parasitics. A placed one is estimated, and the estimate is written out
+# for the flat timing of the pair.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(VIEW_SPEF_IN) ne ""} {
+    read_spef $::env(VIEW_SPEF_IN)
+} else {
+    estimate_parasitics -placement -spef_file $::env(VIEW_SPEF)
+}
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name graupel_pte_$corner $::env(VIEW_LIB)

@@ -1,0 +1,106 @@
+include tools/pair.mk
+.PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-final pair-image pair-flat \
+	pair-tm2 pair-tm2-bad pair-signoff
+
+# GRAUPEL_PTE VIEWS
+# A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
+# session of its own. A routed stage names its extracted parasitics by VIEW_SPEF_DIR (CORNER.spef). A stage
+# before the clock tree is timed with ideal clocks that arrive after the planned insertion delay at the slow
+# corner, 2.45 ns for clk_core and 0.85 ns for the small clk_reg tree, scaled to the other corners by the
+# tree buffer's delay (0.70 at typical, 0.50 at fast).
+PTE_BUILD ?= build/graupel_pte
+VIEW_STAGE ?= 3_2_place
+VIEW_SPEF_DIR ?=
+PTE_VIEWS ?= $(PTE_BUILD)/views
+PTE_NETLIST ?= $(PTE_BUILD)/$(VIEW_STAGE).v
+VIEW_DB = $(PTE_BUILD)/$(VIEW_STAGE).odb
+VIEW_TREE = $(if $(filter 2_% 3_%,$(VIEW_STAGE)),0,1)
+VIEW_LATENCY_slow = clk_core 2.45 clk_reg 0.85
+VIEW_LATENCY_typ = clk_core 1.72 clk_reg 0.60
+VIEW_LATENCY_fast = clk_core 1.23 clk_reg 0.43
+VIEW_CORNERS = slow typ fast
+STD_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+view_libs = $(STD_LIB_$(1)) $(foreach m,$(MACROS),$(call view,lib/$(m)_$(SRAM_CORNER_$(1)).lib))
+pte_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$(1).spef,$(PTE_VIEWS)/graupel_pte_$(1).spef)
+VIEW_SDC_FILES = $(patsubst constraints/%,$(PTE_VIEWS)/sdc/%,$(wildcard constraints/graupel_pte.*.sdc))
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$$*.spef)
+views: $(PTE_VIEWS)/graupel_pte.lef $(foreach c,$(VIEW_CORNERS),$(PTE_VIEWS)/graupel_pte_$(c).lib)
+
+# The views' constraints leave out the driving cell, which would be counted into every arc.
+$(PTE_VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+.SECONDEXPANSION:
+$(PTE_VIEWS)/graupel_pte_%.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) VIEW_LATENCY="$(VIEW_LATENCY_$*)" \
+		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_SPEF_IN=$(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$*.spef) \
+		VIEW_SPEF=$(PTE_VIEWS)/graupel_pte_$*.spef VIEW_LIB=$@ \
+		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_$*.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_$*.log; false; }
+$(PTE_VIEWS)/graupel_pte_%.spef: $(PTE_VIEWS)/graupel_pte_%.lib ;
+$(PTE_VIEWS)/graupel_pte.lef: $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES)
+	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,slow)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) \
+		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_LEF=$@ \
+		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_lef.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_lef.log; false; }
+
+# GRAUPEL_PAIR
+PAIR_BUILD ?= build/graupel_pair
+PAIR_REPORTS = $(PAIR_BUILD)/reports
+PAIR_LOGS = $(PAIR_BUILD)/logs
+PAIR_LEF = $(PTE_VIEWS)/graupel_pte.lef
+pair_libs = $(STD_LIB_$(1)) $(PTE_VIEWS)/graupel_pte_$(1).lib
+PAIR_VIEWS = $(PAIR_LEF) $(foreach c,$(VIEW_CORNERS),$(PTE_VIEWS)/graupel_pte_$(c).lib)
+PAIR_SDC_FILES = $(wildcard constraints/graupel_pair.*.sdc)
+PAIR_FLOW = flow/pair/load.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_VIEWS)
+PAIR_ENV = PAIR_RESULTS=$(PAIR_BUILD) PAIR_REPORTS=$(PAIR_REPORTS) PAIR_MACRO_LEF=$(PAIR_LEF) \
+	PAIR_LIBS_SLOW="$(call pair_libs,slow)" PAIR_LIBS_TYP="$(call pair_libs,typ)" \
+	PAIR_LIBS_FAST="$(call pair_libs,fast)" PAIR_NETLIST=$(PAIR_BUILD)/1_synth.v \
+	PAIR_SDC_FUNC=constraints/graupel_pair.func.sdc PAIR_SDC_SHIFT=constraints/graupel_pair.shift.sdc
+pair_stage = @mkdir -p $(PAIR_LOGS); $(PAIR_ENV) $(PNR) flow/pair/$(1).tcl 2>&1 | tee $(PAIR_LOGS)/$(1).log
+
+pair: pair-final pair-tm2 pair-flat
+
+pair-synth: $(PAIR_BUILD)/1_synth.v
+$(PAIR_BUILD)/1_synth.v: rtl/graupel_pair.sv tools/synth_pair.tcl $(PTE_VIEWS)/graupel_pte_slow.lib
+	@mkdir -p $(PAIR_LOGS)
+	$(PAIR_ENV) $(SYNTH_PAIR) $@ $(PAIR_REPORTS) rtl/graupel_pair.sv 2>&1 | tee $(PAIR_LOGS)/1_synth.log
+
+pair-floorplan: $(PAIR_BUILD)/2_1_floorplan.odb
+$(PAIR_BUILD)/2_1_floorplan.odb: $(PAIR_BUILD)/1_synth.v $(PAIR_FLOW) flow/pair/floorplan.tcl flow/pair/pins.tcl
+	$(call pair_stage,floorplan)
+
+pair-grid: $(PAIR_BUILD)/2_2_grid.odb
+$(PAIR_BUILD)/2_2_grid.odb: $(PAIR_BUILD)/2_1_floorplan.odb $(PAIR_FLOW) flow/pair/grid.tcl
+	$(call pair_stage,grid)
+
+pair-place: $(PAIR_BUILD)/3_place.odb
+$(PAIR_BUILD)/3_place.odb: $(PAIR_BUILD)/2_2_grid.odb $(PAIR_FLOW) flow/pair/place.tcl
+	$(call pair_stage,place)
+
+pair-route: $(PAIR_BUILD)/4_route.odb
+$(PAIR_BUILD)/4_route.odb: $(PAIR_BUILD)/3_place.odb $(PAIR_FLOW) flow/pair/route.tcl
+	$(call pair_stage,route)
+
+# The final stage extracts, writes the netlist and parasitics, and checks the abutment, the margins and the
+# clock feed's skew. Each mode is then timed in a session of its own at both corners.
+pair-final: $(PAIR_BUILD)/5_final.checked $(PAIR_BUILD)/timing_func.checked $(PAIR_BUILD)/timing_shift.checked
+$(PAIR_BUILD)/5_final.checked: $(PAIR_BUILD)/4_route.odb $(PAIR_FLOW) flow/pair/final.tcl
+	rm -f $@
+	$(call pair_stage,final)
+	test -f $@
+$(PAIR_BUILD)/timing_%.checked: $(PAIR_BUILD)/5_final.checked flow/pair/timing.tcl
+	rm -f $@
+	@mkdir -p $(PAIR_LOGS)
+	PAIR_MODE=$* $(PAIR_ENV) $(PNR) flow/pair/timing.tcl 2>&1 | tee $(PAIR_LOGS)/timing_$*.log
+	test -f $@
+
+# PICTURE
+pair-image: doc/graupel_pair.png
+doc/graupel_pair.png: $(PAIR_BUILD)/5_final.checked flow/pair/image.tcl
+	$(PAIR_ENV) IMAGE_DEF=$(PAIR_BUILD)/5_final.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/pair/image.tcl > $(PAIR_LOGS)/image.log 2>&1
