@@ -99,6 +99,19 @@ $(PAIR_BUILD)/timing_%.checked: $(PAIR_BUILD)/5_final.checked flow/pair/timing.t
 	PAIR_MODE=$* $(PAIR_ENV) $(PNR) flow/pair/timing.tcl 2>&1 | tee $(PAIR_LOGS)/timing_$*.log
 	test -f $@
 
+# TOPMETAL2 SPACING
+# Wide TopMetal2 lines keep 5 um to their neighbours on the pair's layout. The check must also fail on a
+# layout that breaks the rule once, and pass the narrow and the short lines beside it.
+PAIR_TM2_CHECK = python3 scripts/check_tm2_spacing.py --lef $(TECH_LEF)
+pair-tm2: $(PAIR_BUILD)/5_final.checked scripts/check_tm2_spacing.py
+	$(PAIR_TM2_CHECK) --lef $(SC_LEF) --lef $(PAIR_LEF) --report $(PAIR_REPORTS)/tm2_spacing.txt $(PAIR_BUILD)/5_final.def 2>&1 \
+		| grep -v '^Warning' | tee $(PAIR_LOGS)/tm2_spacing.log
+pair-tm2-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
+	@mkdir -p $(PAIR_LOGS)
+	status=0; $(PAIR_TM2_CHECK) tests/cases/tm2_spacing_bad.def > $(PAIR_LOGS)/tm2_spacing_bad.log 2>&1 || status=$$?; \
+	grep -v '^Warning' $(PAIR_LOGS)/tm2_spacing_bad.log; \
+	test $$status -eq 1 && grep -q '^tm2 spacing: 1 violations' $(PAIR_LOGS)/tm2_spacing_bad.log
+
 # PICTURE
 pair-image: doc/graupel_pair.png
 doc/graupel_pair.png: $(PAIR_BUILD)/5_final.checked flow/pair/image.tcl
