@@ -9,4 +9,4 @@ SYNTH_SCRIPTS = tools/synth.tcl
 # Takes OpenROAD's command line and Tcl. PNR_HOOKS may name a file of the tool's own commands for the
 # flow's hook points.
 PNR = laypnr -threads $(THREADS) -no_splash -exit
-PNR_HOOKS =
+PNR_HOOKS = tools/layout_hooks.tcl

@@ -1,0 +1,11 @@
+# CLOCK TREE
+# The tree builder spends skew on data paths unless a limit bounds it. The bound keeps the register spread
+# within its aim once the wires are extracted.
+set ::tool_options(clock_tree_synthesis) {-max_skew 0.1}
+
+# WIRE ESTIMATES
+# Estimates on placed cells follow the kit's extraction rules, so that the clock tree stage pads the trunk
+# and the SRAM branch to latencies that hold once the layout is extracted.
+proc hook_constraints {} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
