@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid gplace place image counts early clean FORCE
+.PHONY: all synth floorplan scan grid gplace place cts groute route gds image counts early clean FORCE
 
 include tools/tools.mk
 
@@ -32,7 +32,11 @@ SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach m,$(MACROS),$(call view,lef/$(m).lef))
 LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib))
-export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW DIE_SIZE THREADS TOP
+LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib))
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach m,$(MACROS),$(firstword $(wildcard $(SRAM_DIR)/gds/$(m).gds $(PLATFORM_DIR)/gds/$(m).gds)))
+export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW LIB_FAST CELL_GDS DIE_SIZE THREADS TOP
 export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(REPORTS)
 export FLOW_HOOKS = $(PNR_HOOKS)
@@ -49,7 +53,7 @@ endef
 
 FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FILES) $(PNR_HOOKS) tools/tools.mk $(LIB_SLOW)
 
-all: place
+all: gds
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -99,8 +103,53 @@ $(BUILD)/3_2_place.checked: $(BUILD)/checks.sum
 	$(PNR) flow/checks.tcl 2>&1 | tee $(LOGS)/3_2_checks.log
 	test -f $@
 
-# PICTURE
-image: doc/$(TOP)_placed.png
+# CLOCK TREES, TIMING REPAIR AND HOLD
+# Both corners are loaded from here on.
+cts: $(BUILD)/4_1_cts.odb
+$(BUILD)/cts.sum: $(BUILD)/3_2_place.checked FORCE
+	$(call sum,,$(BUILD)/3_2_place.def $(FLOW_COMMON) $(LIB_FAST) flow/cts.tcl flow/clock_latency.tcl)
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.sum
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# ROUTING
+groute: $(BUILD)/5_1_groute.odb
+$(BUILD)/groute.sum: $(BUILD)/4_1_cts.odb FORCE
+	$(call sum,,$(BUILD)/4_1_cts.def $(FLOW_COMMON) $(LIB_FAST) flow/groute.tcl)
+$(BUILD)/5_1_groute.odb: $(BUILD)/groute.sum
+	$(PNR) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
+
+route: $(BUILD)/6_final.odb
+$(BUILD)/route.sum: $(BUILD)/5_1_groute.odb FORCE
+	$(call sum,,$(BUILD)/5_1_groute.def $(BUILD)/5_1_groute.guide $(FLOW_COMMON) $(LIB_FAST) flow/route.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/route.sum
+	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# GDS
+# The routed DEF with the kit's cell and SRAM layouts, merged by KLayout.
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# CLOCK INSERTION
+# Insertion and skew of clk_core on the routed layout at the slow corner. The check must fail on a tree with
+# one register clocked late.
+.PHONY: clock-insertion clock-insertion-bad
+clock-insertion: $(BUILD)/6_final.odb
+	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/clock_insertion.txt \
+		$(PNR) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion.log
+clock-insertion-bad: $(BUILD)/6_final.odb
+	status=0; CLOCK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/clock_insertion_bad.txt \
+		CLOCK_CASE=tests/cases/clock_late_register.tcl $(PNR) scripts/clock_insertion.tcl \
+		> $(LOGS)/clock_insertion_bad.log 2>&1 || status=$$?; \
+	cat $(REPORTS)/clock_insertion_bad.txt; \
+	test $$status -ne 0 && grep -q '^FAILED: skew' $(REPORTS)/clock_insertion_bad.txt
+
+# PICTURES
+image: doc/$(TOP)_placed.png doc/$(TOP)_routed.png
+doc/$(TOP)_routed.png: $(BUILD)/6_final.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1
+
 doc/$(TOP)_placed.png: $(BUILD)/3_2_place.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/3_2_place.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1

@@ -10,6 +10,12 @@ proc flow_hook {name} {
 }
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
 
+# Options that the hooks add to one command of the flow, empty for a tool without extras
+proc tool_options {command} {
+    if {[info exists ::tool_options($command)]} { return $::tool_options($command) }
+    return {}
+}
+
 # Scan twin of a plain flop, or empty
 proc scan_twin {name} {
     if {[regexp {^sg13g2_(dfrbpq?_[0-9])$} $name -> base]} { return sg13g2_s$base }
@@ -49,13 +55,67 @@ proc apply_pin_budgets {} {
         [get_ports {cho_valid cho_last cho_data[*] chi_credit}]
 }
 
-proc load_stage {name} {
-    foreach lib $::env(LIB_SLOW) { read_liberty $lib }
+# Reads the slow corner alone, or each named corner's libraries (LIB_SLOW, LIB_FAST) under its own name.
+proc read_corner_libraries {corners} {
+    if {$corners eq "slow"} {
+        foreach lib $::env(LIB_SLOW) { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIB_[string toupper $corner]) { read_liberty -corner $corner $lib }
+    }
+}
+
+proc load_stage {name {corners slow}} {
+    read_corner_libraries $corners
     read_db $::results/$name.odb
     read_constraints
+}
+
+# Once the tree stands, the port budgets count from the registers' mean clock arrival, so the constraints are
+# read again over the current parasitics.
+# The argument is the command that gives the parasitics.
+proc read_constraints_after_tree {parasitics} {
+    {*}$parasitics
+    set ::clock_tree_built 1
+    set log $::reports/read_sdc_tree.log
+    log_begin $log
+    read_sdc $::env(SDC_FUNC)
+    log_end
+    set channel [open $log]
+    set warnings [regexp -all -line {^\[(WARNING|ERROR) } [read $channel]]
+    close $channel
+    if {$warnings > 0} { error "constraints: $warnings warnings while reading $::env(SDC_FUNC) again, see $log" }
 }
 
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
+}
+
+# Worst setup and hold slack at each corner, and the total negative slack over all
+proc write_timing_summary {file} {
+    set channel [open $file w]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach {check path} {setup max hold min} {
+            with_output_to_variable text { report_checks -path_delay $path -scenes $corner -format slack_only -digits 3 }
+            set slacks [lmap word [regexp -all -inline -line {\s-?\d+\.\d+$} $text] { string trim $word }]
+            if {[llength $slacks] == 0} { error "timing summary: no $check slack at $corner" }
+            puts $channel [format "%-5s %-5s worst slack %.3f ns" $corner $check [tcl::mathfunc::min {*}$slacks]]
+        }
+    }
+    with_output_to_variable text { report_tns -max -digits 3; report_tns -min -digits 3 }
+    puts -nonewline $channel $text
+    close $channel
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
+}
+
+# Extracted parasitics reach the timer through a SPEF file.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

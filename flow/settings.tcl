@@ -40,3 +40,29 @@ set tie_separation 5.0
 set slew_margin 40                      ;# percent below the libraries' 2.5 ns limit, for long nets
 set cap_margin 20
 set setup_margin 0.0
+
+# CLOCK TREE
+set trunk_spacing 130.0                 ;# between trunk buffers, east pin to core centre
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_16
+set sram_root_cell sg13g2_buf_8
+set sram_group_cell sg13g2_buf_16
+set sram_driver_cell sg13g2_buf_4
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8                 ;# the libraries' fanout limit
+set tree_cluster_diameter 60.0
+set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+    sg13g2_buf_8 sg13g2_buf_16}
+set register_latency_aim 2.45           ;# slow corner, by the placement estimate
+
+# The placement estimate reads the long SRAM branch wires about 0.1 ns slower than extraction, so the pins
+# are padded to 2.15 ns here and land near 2.05 ns, inside the 2.0 to 2.2 ns window, once routed.
+set sram_latency_aim 2.15
+set pad_tolerance 0.04
+set hold_margin 0.06                    ;# at the fast corner
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30                   ;# percent below the allowed antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

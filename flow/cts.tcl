@@ -1,0 +1,223 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock_latency.tcl
+load_stage 3_2_place {slow fast}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+proc add_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc add_net {name} { odb::dbNet_create [ord::get_db_block] $name }
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    return $loads
+}
+
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Puts a cell right after the driver of net, so that the cell drives every load the net had.
+proc insert_after {net master name} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    set box [$driver getBBox]
+    set inst [add_cell $master "${name}_cell" [$box xMin] [$box yMin]]
+    set out [add_net $name]
+    move_loads [loads_of $net] $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    return $inst
+}
+
+# Puts a cell right ahead of one load pin.
+proc insert_before {iterm master name} {
+    lassign [$iterm getAvgXY] found x y
+    set inst [add_cell $master "${name}_cell" $x $y]
+    set feed [$iterm getNet]
+    set net [add_net $name]
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc take_out {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    set loads [loads_of $out]
+    odb::dbInst_destroy $inst
+    move_loads $loads $in
+    odb::dbNet_destroy $out
+}
+
+# TRUNK
+# clk_core enters at the middle of the east edge. A row of strong buffers carries it west through the band
+# between the ring pairs to the core's centre, where it splits into the register tree and the SRAM branch.
+set clock_port [$block findBTerm clk_core]
+set port_net [$clock_port getNet]
+set port_loads [loads_of $port_net]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+set centre_x [$core xCenter]
+set centre_y [$core yCenter]
+set trunk_width [[$db findMaster $trunk_cell] getWidth]
+set first_x [expr {[$core xMax] - 2 * $trunk_width}]
+set stages [expr {max(2, int(ceil(($first_x - $centre_x) / ($trunk_spacing * $dbu))) + 1)}]
+set step [expr {($first_x - $centre_x) / double($stages - 1)}]
+set net $port_net
+for {set i 0} {$i < $stages} {incr i} {
+    set x [expr {$first_x - $i * $step}]
+    set y [expr {$pin_y + ($centre_y - $pin_y) * $i / double($stages - 1)}]
+    set buffer [add_cell $trunk_cell "clk_core_trunk_${i}_buffer" $x $y]
+    [$buffer findITerm A] connect $net
+    set net [add_net "clk_core_trunk_$i"]
+    [$buffer findITerm X] connect $net
+}
+set split_net $net
+
+# register tree root at the centre
+set tap [add_cell $tap_cell clk_core_tap_buffer $centre_x $centre_y]
+set tap_net [add_net clk_core_tap]
+[$tap findITerm A] connect $split_net
+[$tap findITerm X] connect $tap_net
+set sram_pins {}
+set register_pins {}
+foreach iterm $port_loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm } else { lappend register_pins $iterm }
+}
+move_loads $register_pins $tap_net
+foreach iterm $sram_pins { $iterm disconnect }
+puts "clock tree: trunk of $stages buffers, [llength $register_pins] loads on the register tap,\
+    [llength $sram_pins] SRAM clock pins held apart"
+
+# TREES
+# The tree builder balances every register and clock gate below the trunk, and clk_reg on its own. The SRAM
+# clock pins stay off the tree while it is built, because it would balance them with the registers.
+clock_tree_synthesis -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_diameter {*}[tool_options clock_tree_synthesis]
+
+# SRAM BRANCH
+# A root beside the tap feeds one buffer for the macros west of the centre and one for those east of it, each
+# at the middle of its macros' clock pins. Every SRAM clock pin has a driver of its own next to it.
+set sram_root [add_cell $sram_root_cell clk_core_sram_buffer $centre_x [expr {$centre_y + 2 * [[$tap getBBox] getDY]}]]
+set sram_net [add_net clk_core_sram]
+[$sram_root findITerm A] connect $split_net
+[$sram_root findITerm X] connect $sram_net
+set sides {}
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sides [expr {$x < $centre_x ? "west" : "east"}] [list $iterm $x $y]
+}
+set sram_drivers {}
+dict for {side members} $sides {
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set group [add_cell $sram_group_cell clk_core_sram_${side}_buffer \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set group_net [add_net clk_core_sram_$side]
+    [$group findITerm A] connect $sram_net
+    [$group findITerm X] connect $group_net
+    foreach member $members {
+        lassign $member iterm x y
+        set name "[string map {. _} [[$iterm getInst] getName]]_clock"
+        set driver [add_cell $sram_driver_cell ${name}_buffer $x $y]
+        set net [add_net $name]
+        [$driver findITerm A] connect $group_net
+        [$driver findITerm X] connect $net
+        $iterm connect $net
+        lappend sram_drivers $iterm $driver
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# INSERTION
+# Delay cells go into the trunk ahead of the split until the registers' mean latency reaches its aim. Each
+# SRAM clock pin then gets a buffer of its own and delay cells ahead of it until the pin reaches the SRAM aim.
+# A cell is timed in place and taken out again if it overshoots.
+proc latency_of {kind {pin ""}} {
+    estimate_parasitics -placement
+    if {$pin ne ""} { return [clock_pin_latency [get_pins $pin] slow] }
+    lindex [latency_summary [dict get [clock_latencies clk_core slow] $kind]] 1
+}
+
+# Pads a clock ahead of a place, either {after NET}, which delays every load of the net, or {before ITERM},
+# which delays that pin alone. The largest cell that keeps within the tolerance of the aim is taken. Where
+# every cell overshoots, the one that comes closest is taken if it still gains, and padding ends.
+proc pad_clock {place kind aim prefix {pin ""}} {
+    lassign $place side target
+    set count 0
+    while {[set need [expr {$aim - [latency_of $kind $pin]}]] > $::pad_tolerance} {
+        set best ""
+        set best_error $need
+        set placed 0
+        foreach master $::pad_cells {
+            set cell [insert_$side $target $master "${prefix}_$count"]
+            set error [expr {[latency_of $kind $pin] - $aim}]
+            take_out $cell
+            if {$error <= $::pad_tolerance} {
+                set best $master
+                set placed 1
+                break
+            }
+            if {abs($error) < $best_error} {
+                set best $master
+                set best_error [expr {abs($error)}]
+            }
+        }
+        if {$best eq ""} break
+        set cell [insert_$side $target $best "${prefix}_$count"]
+        set target [expr {$side eq "after" ? [[$cell findITerm X] getNet] : [$cell findITerm A]}]
+        incr count
+        if {!$placed} break
+        if {$count > 12} { error "clock tree: $count delay cells for $kind $pin do not reach $aim ns" }
+    }
+    puts [format "clock tree: %d delay cells for %s, latency %.3f ns against %.2f ns" $count \
+        [expr {$pin eq "" ? $kind : $pin}] [latency_of $kind $pin] $aim]
+}
+
+if {[dict size [dict get [clock_latencies clk_core slow] registers]] == 0} { error "clock tree: clk_core reaches no register" }
+pad_clock [list after $split_net] registers $register_latency_aim clk_core_trunk_pad
+foreach {iterm driver} $sram_drivers {
+    pad_clock [list before [$driver findITerm A]] macros $sram_latency_aim "[$driver getName]_pad" \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+detailed_placement
+flow_hook clock_tree
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again before any repair. Hold is repaired at
+# both corners with a margin; delay cells go where the SRAM address and data inputs need them.
+read_constraints_after_tree {estimate_parasitics -placement}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+flow_hook clock_tree_repair
+
+# REPORTS
+set latencies [clock_latencies clk_core slow]
+set channel [open $reports/clock_latency.txt w]
+foreach kind {registers macros} {
+    lassign [latency_summary [dict get $latencies $kind]] count mean low high
+    puts $channel [format "clk_core %-9s %5d pins  mean %.3f  min %.3f  max %.3f ns" $kind $count $mean $low $high]
+}
+close $channel
+report_clock_skew > $reports/clock_skew.txt
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold_paths.txt
+write_timing_summary $reports/cts_timing.txt
+save_stage 4_1_cts

@@ -1,0 +1,60 @@
+set flow [file join [file dirname [info script]] .. flow]
+source [file join $flow load.tcl]
+source [file join $flow clock_latency.tcl]
+
+# LIMITS
+set window {1.9 2.7}                    ;# every register and SRAM clock pin of clk_core, slow corner
+set skew_limit 0.6
+set register_aim 2.45
+set register_spread_aim 0.25
+set sram_aim {2.0 2.2}
+
+# ROUTED LAYOUT AT THE SLOW CORNER
+read_corner_libraries slow
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_for_timing $reports/clock_insertion.spef
+
+# A test case may change the tree after extraction, so that the wires stay sound.
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} { source $::env(CLOCK_CASE) }
+
+# LATENCIES
+set latencies [clock_latencies clk_core default]
+set registers [dict get $latencies registers]
+set srams [dict get $latencies macros]
+if {[dict size $registers] == 0 || [dict size $srams] == 0} {
+    error "clock insertion: found [dict size $registers] register and [dict size $srams] SRAM clock pins on clk_core"
+}
+lassign [latency_summary $registers] register_count register_mean register_min register_max
+lassign [latency_summary $srams] sram_count sram_mean sram_min sram_max
+set all [dict merge $registers $srams]
+lassign [latency_summary $all] count mean low high
+set skew [expr {$high - $low}]
+
+set failures {}
+dict for {pin latency} $all {
+    if {$latency < [lindex $window 0] || $latency > [lindex $window 1]} {
+        lappend failures [format "%s at %.3f ns, outside %.1f to %.1f ns" $pin $latency {*}$window]
+    }
+}
+if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f ns" $skew $skew_limit] }
+
+# REPORT
+set lines {}
+lappend lines [format "clk_core at the slow corner, %d register and %d SRAM clock pins" $register_count $sram_count]
+lappend lines [format "insertion  %.3f to %.3f ns  (limit %.1f to %.1f ns)" $low $high {*}$window]
+lappend lines [format "skew       %.3f ns  (limit %.1f ns)" $skew $skew_limit]
+lappend lines [format "registers  mean %.3f ns, spread %.3f ns  (aim %.2f ns, spread at most %.2f ns)" \
+    $register_mean [expr {$register_max - $register_min}] $register_aim $register_spread_aim]
+lappend lines [format "SRAMs      %.3f to %.3f ns  (aim %.1f to %.1f ns)" $sram_min $sram_max {*}$sram_aim]
+dict for {pin latency} $srams { lappend lines [format "  %-28s %.3f ns" $pin $latency] }
+foreach failure [lrange $failures 0 19] { lappend lines "FAILED: $failure" }
+if {[llength $failures] > 20} { lappend lines "FAILED: [expr {[llength $failures] - 20}] more" }
+set channel [open $::env(CLOCK_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {[llength $failures] > 0} { error "clock insertion: [llength $failures] failures" }
+puts "clock insertion: passed"
