@@ -7,3 +7,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
+
+# graupel_pte's timing views hold the 5% derates inside, in their check arcs too, so the instances take no
+# further derate here.
+set_timing_derate -early 1.0 -cell_delay [get_cells {u_ch0 u_ch1}]
+set_timing_derate -late 1.0 -cell_delay [get_cells {u_ch0 u_ch1}]

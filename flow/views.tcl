@@ -38,6 +38,9 @@ if {$::clock_tree_built} {
         [$root findITerm X] connect $tree
         set_clock_latency $latency [get_clocks $clock]
     }
+    # The planned insertion is taken as it stands, without the derates of a tree that is not built yet.
+    set_timing_derate -clock -early 1.0
+    set_timing_derate -clock -late 1.0
 }
 
 # PARASITICS

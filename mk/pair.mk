@@ -28,7 +28,7 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 view_libs = $(STD_LIB_$(1)) $(foreach m,$(MACROS),$(call view,lib/$(m)_$(SRAM_CORNER_$(1)).lib))
 pte_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$(1).spef,$(PTE_VIEWS)/graupel_pte_$(1).spef)
 VIEW_SDC_FILES = $(patsubst constraints/%,$(PTE_VIEWS)/sdc/%,$(wildcard constraints/graupel_pte.*.sdc))
-VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$$*.spef)
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/derate_view.py $(VIEW_SDC_FILES) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$$*.spef)
 views: $(PTE_VIEWS)/graupel_pte.lef $(foreach c,$(VIEW_CORNERS),$(PTE_VIEWS)/graupel_pte_$(c).lib)
 
 # The views' constraints leave out the driving cell, which would be counted into every arc.
@@ -42,6 +42,7 @@ $(PTE_VIEWS)/graupel_pte_%.lib: $(VIEW_INPUTS)
 		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_SPEF_IN=$(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$*.spef) \
 		VIEW_SPEF=$(PTE_VIEWS)/graupel_pte_$*.spef VIEW_LIB=$@ \
 		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_$*.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_$*.log; false; }
+	python3 flow/derate_view.py $@ --tree $(VIEW_TREE) | tee -a $(PTE_VIEWS)/views_$*.log
 $(PTE_VIEWS)/graupel_pte_%.spef: $(PTE_VIEWS)/graupel_pte_%.lib ;
 $(PTE_VIEWS)/graupel_pte.lef: $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES)
 	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,slow)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) \
@@ -111,6 +112,25 @@ pair-tm2-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
 	status=0; $(PAIR_TM2_CHECK) tests/cases/tm2_spacing_bad.def > $(PAIR_LOGS)/tm2_spacing_bad.log 2>&1 || status=$$?; \
 	grep -v '^Warning' $(PAIR_LOGS)/tm2_spacing_bad.log; \
 	test $$status -eq 1 && grep -q '^tm2 spacing: 1 violations' $(PAIR_LOGS)/tm2_spacing_bad.log
+
+# CHAIN TIMING WITH THE VIEWS AGAINST FLAT TIMING
+# The paths between the instances, timed at each corner with graupel_pte's views and flat through each
+# level's final netlist and parasitics, must agree within 100 ps.
+CHAIN_TREE = $(VIEW_TREE)
+chain_run = CHAIN_KIND=$(1) CHAIN_CORNER=$(2) CHAIN_TREE=$(CHAIN_TREE) CHAIN_SDC=constraints/graupel_pair.func.sdc \
+	CHAIN_TOP_NETLIST=$(PAIR_BUILD)/5_final.v CHAIN_TOP_SPEF=$(PAIR_BUILD)/5_final.spef \
+	CHAIN_BLOCK_NETLIST=$(PTE_NETLIST) CHAIN_BLOCK_SPEF=$(call pte_spef,$(2)) \
+	CHAIN_LIBS="$(if $(filter flat,$(1)),$(call view_libs,$(2)),$(call pair_libs,$(2)))" \
+	CHAIN_REPORT=$(PAIR_REPORTS)/chain_$(1)_$(2).txt $(PNR) scripts/pair_chain_timing.tcl \
+	> $(PAIR_LOGS)/chain_$(1)_$(2).log 2>&1 || { tail -20 $(PAIR_LOGS)/chain_$(1)_$(2).log; false; }
+pair-flat: $(PAIR_BUILD)/5_final.checked scripts/pair_chain_timing.tcl scripts/pair_chain_compare.py
+	$(call chain_run,model,slow)
+	$(call chain_run,flat,slow)
+	$(call chain_run,model,fast)
+	$(call chain_run,flat,fast)
+	python3 scripts/pair_chain_compare.py --table $(PAIR_REPORTS)/chain_compare.txt \
+		$(foreach c,slow fast,--model $(PAIR_REPORTS)/chain_model_$(c).txt --flat $(PAIR_REPORTS)/chain_flat_$(c).txt) \
+		| tee $(PAIR_LOGS)/chain_compare.log
 
 # PICTURE
 pair-image: doc/graupel_pair.png

@@ -1,0 +1,45 @@
+# Slack of the report chain's paths between u_ch0 and u_ch1 at one corner, either with graupel_pte's timing
+# view (CHAIN_KIND model) or flat through both instances' netlists and parasitics (CHAIN_KIND flat). The
+# paths are named by the pin of u_ch1 or u_ch0 that they enter, and written one a line with their setup and
+# hold slack.
+set kind $::env(CHAIN_KIND)
+set corner $::env(CHAIN_CORNER)
+
+# DESIGN
+foreach lib $::env(CHAIN_LIBS) { read_liberty $lib }
+if {$kind eq "flat"} { read_verilog $::env(CHAIN_BLOCK_NETLIST) }
+read_verilog $::env(CHAIN_TOP_NETLIST)
+link_design -hier graupel_pair
+
+# PARASITICS
+# The top's own, and in flat timing each instance's from the block's parasitics.
+read_spef $::env(CHAIN_TOP_SPEF)
+if {$kind eq "flat"} {
+    foreach inst {u_ch0 u_ch1} { read_spef -path $inst $::env(CHAIN_BLOCK_SPEF) }
+}
+
+# CONSTRAINTS
+# A block before its tree is timed with ideal clocks on both sides, since its view then stands for the
+# registers at the clock edge. A block with a tree is timed with propagated clocks.
+set ::clock_tree_built $::env(CHAIN_TREE)
+set ::env(PAIR_TEST_PORTS_FREE) 1
+read_sdc $::env(CHAIN_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# CHAIN PATHS
+set entries {}
+foreach pin [get_pins u_ch1/chi_*] {
+    if {[get_property $pin direction] eq "input"} { lappend entries $pin }
+}
+lappend entries [get_pins u_ch0/cho_credit]
+set channel [open $::env(CHAIN_REPORT) w]
+foreach pin $entries {
+    set slacks {}
+    foreach side {max min} {
+        set ends [find_timing_paths -through $pin -path_delay $side]
+        if {[llength $ends] == 0} { error "chain: no $side path through [get_full_name $pin]" }
+        lappend slacks [format %.4f [get_property [lindex $ends 0] slack]]
+    }
+    puts $channel [concat [get_full_name $pin] $corner $slacks]
+}
+close $channel
