@@ -201,12 +201,14 @@ flow_hook clock_tree
 # Port budgets follow the tree, so the constraints are read again before any repair. Hold is repaired at
 # both corners with a margin; delay cells go where the SRAM address and data inputs need them.
 read_constraints_after_tree {estimate_parasitics -placement}
+apply_pin_budgets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 flow_hook clock_tree_repair
+read_constraints_as_written
 
 # REPORTS
 set latencies [clock_latencies clk_core slow]

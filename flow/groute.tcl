@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 4_1_cts {slow fast}
 read_constraints_after_tree {estimate_parasitics -placement}
+apply_pin_budgets
 
 # LAYERS
 # Signals route on Metal2 to TopMetal1, with Metal1 left to the rails and the cells' own pins. TopMetal2
@@ -33,6 +34,7 @@ check_antennas -report_file $reports/groute_antennas.txt
 flow_hook global_route
 
 # REPORTS
+read_constraints_as_written
 estimate_parasitics -global_routing
 write_timing_summary $reports/groute_timing.txt
 report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/groute_setup_paths.txt

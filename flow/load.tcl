@@ -47,11 +47,13 @@ proc read_constraints {} {
 
 # Holds the report chain's pin paths to their own budget inside the block while placing and repairing, as if
 # an abutted neighbour took the rest of the period. Reports and checks use the constraints as written.
+# Once the tree stands, the delays count from the registers' mean clock arrival, as the constraints' own do.
 proc apply_pin_budgets {} {
     set period [get_property [get_clocks clk_core] period]
-    set_input_delay -clock clk_core -max [expr {$period - $::chain_pin_budget - $::capture_allowance}] \
+    set clock [at_mean_arrival clk_core]
+    set_input_delay {*}$clock -max [expr {$period - $::chain_pin_budget - $::capture_allowance}] \
         [get_ports {chi_valid chi_last chi_data[*] cho_credit}]
-    set_output_delay -clock clk_core -max [expr {$period - $::chain_pin_budget - $::launch_allowance}] \
+    set_output_delay {*}$clock -max [expr {$period - $::chain_pin_budget - $::launch_allowance}] \
         [get_ports {cho_valid cho_last cho_data[*] chi_credit}]
 }
 
@@ -74,10 +76,13 @@ proc load_stage {name {corners slow}} {
 }
 
 # Once the tree stands, the port budgets count from the registers' mean clock arrival, so the constraints are
-# read again over the current parasitics.
-# The argument is the command that gives the parasitics.
+# read again over the current parasitics. The argument is the command that gives the parasitics.
 proc read_constraints_after_tree {parasitics} {
     {*}$parasitics
+    read_constraints_as_written
+}
+
+proc read_constraints_as_written {} {
     set ::clock_tree_built 1
     set log $::reports/read_sdc_tree.log
     log_begin $log
