@@ -8,14 +8,38 @@ set skew_limit 0.6
 set register_aim 2.45
 set register_spread_aim 0.25
 set sram_aim {2.0 2.2}
+set max_capacitance_scale 1.12          ;# maximum RC against the nominal extraction rules
+
+# Copies a SPEF file with every capacitance, to ground and between nets, scaled by factor.
+proc scale_spef_capacitance {from to factor} {
+    set in [open $from]
+    set out [open $to w]
+    set section ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> net total]} {
+            set line "*D_NET $net [expr {$total * $factor}]"
+        } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+        } elseif {$section eq "CAP" && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+            set line "$head[expr {$value * $factor}]"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
 
 # ROUTED LAYOUT AT THE SLOW CORNER
+# The slow corner takes the slow libraries and the maximum RC, which is the nominal extraction with every
+# capacitance raised by 12%.
 read_corner_libraries slow
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_for_timing $reports/clock_insertion.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/clock_insertion_nominal.spef
+scale_spef_capacitance $reports/clock_insertion_nominal.spef $reports/clock_insertion.spef $max_capacitance_scale
+read_spef $reports/clock_insertion.spef
 
 # A test case may change the tree after extraction, so that the wires stay sound.
 if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} { source $::env(CLOCK_CASE) }
@@ -43,7 +67,8 @@ if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f ns" 
 
 # REPORT
 set lines {}
-lappend lines [format "clk_core at the slow corner, %d register and %d SRAM clock pins" $register_count $sram_count]
+lappend lines [format "clk_core at the slow corner with maximum RC, %d register and %d SRAM clock pins" \
+    $register_count $sram_count]
 lappend lines [format "insertion  %.3f to %.3f ns  (limit %.1f to %.1f ns)" $low $high {*}$window]
 lappend lines [format "skew       %.3f ns  (limit %.1f ns)" $skew $skew_limit]
 lappend lines [format "registers  mean %.3f ns, spread %.3f ns  (aim %.2f ns, spread at most %.2f ns)" \
