@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Puts the 5% early and late derates into a timing view of graupel_pte, in place.
+"""Puts the 5% early and late derates into the delay arcs of a timing view of graupel_pte, in place.
 
-The view's writer leaves derates out, and a top does not derate the check arcs of a view, so the insertion
-delay inside them would go underated. Each arc is split into the clock's insertion delay L, from the view's
-own clock tree paths, and the rest, and each part takes the derate that flat timing gives it: launches and
-late captures late, data early in hold checks, early captures early. Before the block's clock tree, L is the
-planned insertion and stays as it is.
+The view's writer derates the check arcs by the constraints' derates, but leaves the delay arcs from the clock
+to the outputs and the clock tree paths as they are, and a top leaves a view that holds its derates underated.
+Each delay arc is split into the insertion delay L of the register behind its pin and the rest, and each part
+takes the derate that flat timing gives it. Before the block's clock tree, L is the planned insertion and
+stays as it is.
 """
 
 import argparse
@@ -45,7 +45,13 @@ def main():
     parser.add_argument("--late", type=float, default=1.05)
     parser.add_argument("--early", type=float, default=0.95)
     parser.add_argument("--tree", type=int, choices=(0, 1), required=True, help="1 once the block has its clock tree")
+    parser.add_argument("--insertion", help="lines of a pin and the insertion delay of the register behind it")
     args = parser.parse_args()
+    behind = {}
+    if args.insertion:
+        for line in open(args.insertion):
+            pin, time = line.split()
+            behind[pin] = float(time)
     text = open(args.view).read()
     if "derates inside" in text:
         print(f"derate_view: {args.view} already holds its derates")
@@ -67,26 +73,26 @@ def main():
         return 1
     held = lambda factor: factor if args.tree else 1.0
 
-    pieces, done, counts = [], 0, {}
+    pieces, done, counts, own = [], 0, {}, 0
     for start, end in groups:
         group = text[start:end]
         kind = attribute(group, "timing_type")
         clock = attribute(group, "related_pin")
+        pin = re.findall(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text[:start])[-1]
+        if pin in behind and clock in insertion:
+            own += kind in ("rising_edge", "falling_edge")
+            insertion[clock]["pin"] = {"min": behind[pin], "max": behind[pin]}
+        elif clock in insertion:
+            insertion[clock]["pin"] = insertion[clock]
         if kind in ("max_clock_tree_path", "min_clock_tree_path"):
             factor = held(late if kind.startswith("max") else early)
             rule = lambda v, f=factor: f * v
         elif kind in ("rising_edge", "falling_edge"):
             side = "min" if attribute(group, "sdf_cond") else "max"
             factor = early if side == "min" else late
-            tree = insertion[clock][side]
+            tree = insertion[clock]["pin"][side]
             rule = lambda v, f=factor, t=tree: f * (v - t) + held(f) * t
-        elif kind in ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling"):
-            tree = insertion[clock]["min"]
-            rule = lambda v, t=tree: late * (v + t) - held(early) * t
-        elif kind in ("hold_rising", "hold_falling", "removal_rising", "removal_falling"):
-            tree = insertion[clock]["max"]
-            rule = lambda v, t=tree: held(late) * t - early * (t - v)
-        elif kind in ("min_pulse_width", "minimum_period"):
+        elif kind in ("min_pulse_width", "minimum_period") or kind.startswith(("setup_", "hold_", "recovery_", "removal_")):
             continue
         else:
             print(f"derate_view: timing_type {kind} is not handled")
@@ -99,7 +105,8 @@ def main():
     result = result.replace('comment : "";', f'comment : "derates inside: late {late:g}, early {early:g}";', 1)
     open(args.view, "w").write(result)
     print("derate_view: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
-          + "; insertion " + ", ".join(f"{pin} {times['min']:.3f} to {times['max']:.3f} ns" for pin, times in insertion.items()))
+          + f"; {own} arcs by the register behind their pin; insertion "
+          + ", ".join(f"{clock} {times['min']:.3f} to {times['max']:.3f} ns" for clock, times in insertion.items()))
     return 0
 
 

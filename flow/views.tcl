@@ -16,7 +16,7 @@ if {[info exists ::env(VIEW_LEF)]} {
 # CONSTRAINTS
 # The functional constraints without set_driving_cell, whose cell would be counted into every arc. Scan
 # enable and test mode stay free, so that the view keeps the shift and reset bypass arcs. The 5% derates
-# of the constraints act inside the view.
+# of the constraints act on the view's check arcs, and flow/derate_view.py puts them into its delay arcs.
 set ::env(PTE_TEST_PORTS_FREE) 1
 set ::clock_tree_built $::env(VIEW_TREE)
 read_sdc $::env(VIEW_SDC)
@@ -50,8 +50,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(VIEW_SPEF_IN) ne ""} {
     read_spef $::env(VIEW_SPEF_IN)
 } else {
-    estimate_parasitics -placement -spef_file $::env(VIEW_SPEF)
+    estimate_parasitics -placement -spef_file $::env(VIEW_SPEF_OUT)
 }
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name graupel_pte_$corner $::env(VIEW_LIB)
+
+# INSERTION AT THE PORTS
+# flow/derate_view.py splits each arc into the insertion delay of the register behind the port and the rest.
+# The insertion is read here, on the worst path from or to each port, without derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set channel [open $::env(VIEW_INSERTION) w]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk_core clk_reg}} continue
+    if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay max]
+        set side endpoint
+    } else {
+        set ends [find_timing_paths -to $port -path_delay max]
+        set side startpoint
+    }
+    if {[llength $ends] == 0} continue
+    set inst [get_cells -of_objects [get_property [lindex $ends 0] $side]]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin] == 1} { puts $channel "$name [format %.5f [get_property $clock_pin arrival_min]]" }
+}
+close $channel

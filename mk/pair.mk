@@ -4,13 +4,14 @@ include tools/pair.mk
 
 # GRAUPEL_PTE VIEWS
 # A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
-# session of its own. A routed stage names its extracted parasitics by VIEW_SPEF_DIR (CORNER.spef). A stage
-# before the clock tree is timed with ideal clocks that arrive after the planned insertion delay at the slow
-# corner, 2.45 ns for clk_core and 0.85 ns for the small clk_reg tree, scaled to the other corners by the
-# tree buffer's delay (0.70 at typical, 0.50 at fast).
+# session of its own. VIEW_SPEF names a routed stage's extracted parasitics, one file for all corners or one
+# for each with % for the corner. A stage before the clock tree is timed with ideal clocks that arrive after
+# the planned insertion delay at the slow corner, 2.45 ns for clk_core and 0.85 ns for the small clk_reg
+# tree, scaled to the other corners by the tree buffer's delay (0.70 at typical, 0.50 at fast), and its
+# parasitics are estimated from the placement.
 PTE_BUILD ?= build/graupel_pte
-VIEW_STAGE ?= 3_2_place
-VIEW_SPEF_DIR ?=
+VIEW_STAGE ?= 6_final
+VIEW_SPEF ?= $(if $(filter 2_% 3_%,$(VIEW_STAGE)),,$(PTE_BUILD)/$(VIEW_STAGE).spef)
 PTE_VIEWS ?= $(PTE_BUILD)/views
 PTE_NETLIST ?= $(PTE_BUILD)/$(VIEW_STAGE).v
 VIEW_DB = $(PTE_BUILD)/$(VIEW_STAGE).odb
@@ -26,9 +27,10 @@ SRAM_CORNER_slow = slow_1p08V_125C
 SRAM_CORNER_typ = typ_1p20V_25C
 SRAM_CORNER_fast = fast_1p32V_m55C
 view_libs = $(STD_LIB_$(1)) $(foreach m,$(MACROS),$(call view,lib/$(m)_$(SRAM_CORNER_$(1)).lib))
-pte_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$(1).spef,$(PTE_VIEWS)/graupel_pte_$(1).spef)
+view_spef = $(subst %,$(1),$(VIEW_SPEF))
+pte_spef = $(if $(VIEW_SPEF),$(call view_spef,$(1)),$(PTE_VIEWS)/graupel_pte_$(1).spef)
 VIEW_SDC_FILES = $(patsubst constraints/%,$(PTE_VIEWS)/sdc/%,$(wildcard constraints/graupel_pte.*.sdc))
-VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/derate_view.py $(VIEW_SDC_FILES) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$$*.spef)
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/derate_view.py $(VIEW_SDC_FILES) $(subst %,$$*,$(VIEW_SPEF))
 views: $(PTE_VIEWS)/graupel_pte.lef $(foreach c,$(VIEW_CORNERS),$(PTE_VIEWS)/graupel_pte_$(c).lib)
 
 # The views' constraints leave out the driving cell, which would be counted into every arc.
@@ -39,10 +41,10 @@ $(PTE_VIEWS)/sdc/%.sdc: constraints/%.sdc
 .SECONDEXPANSION:
 $(PTE_VIEWS)/graupel_pte_%.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) VIEW_LATENCY="$(VIEW_LATENCY_$*)" \
-		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_SPEF_IN=$(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$*.spef) \
-		VIEW_SPEF=$(PTE_VIEWS)/graupel_pte_$*.spef VIEW_LIB=$@ \
+		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_SPEF_IN=$(call view_spef,$*) \
+		VIEW_SPEF_OUT=$(PTE_VIEWS)/graupel_pte_$*.spef VIEW_LIB=$@ VIEW_INSERTION=$(PTE_VIEWS)/insertion_$*.txt \
 		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_$*.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_$*.log; false; }
-	python3 flow/derate_view.py $@ --tree $(VIEW_TREE) | tee -a $(PTE_VIEWS)/views_$*.log
+	python3 flow/derate_view.py $@ --tree $(VIEW_TREE) --insertion $(PTE_VIEWS)/insertion_$*.txt | tee -a $(PTE_VIEWS)/views_$*.log
 $(PTE_VIEWS)/graupel_pte_%.spef: $(PTE_VIEWS)/graupel_pte_%.lib ;
 $(PTE_VIEWS)/graupel_pte.lef: $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES)
 	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,slow)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) \

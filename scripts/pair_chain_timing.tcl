@@ -26,6 +26,13 @@ set ::env(PAIR_TEST_PORTS_FREE) 1
 read_sdc $::env(CHAIN_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# The constraints leave the instances underated, because their views hold the derates. Flat timing reaches
+# through the instances into their cells, which take the 5% derates of the design instead.
+if {$kind eq "flat"} {
+    set_timing_derate -early 0.95 -cell_delay [get_cells {u_ch0 u_ch1}]
+    set_timing_derate -late 1.05 -cell_delay [get_cells {u_ch0 u_ch1}]
+}
+
 # CHAIN PATHS
 set entries {}
 foreach pin [get_pins u_ch1/chi_*] {
