@@ -55,8 +55,8 @@ set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg
     sg13g2_buf_8 sg13g2_buf_16}
 set register_latency_aim 2.45           ;# slow corner, by the placement estimate
 
-# The placement estimate reads the long SRAM branch wires about 0.1 ns slower than extraction, so the pins
-# are padded to 2.15 ns here and land near 2.05 ns, inside the 2.0 to 2.2 ns window, once routed.
+# The placement estimate reads the long SRAM branch wires about 0.1 ns slower than the nominal extraction,
+# so the pins are padded to 2.15 ns here and land near 2.1 ns once routed and timed with maximum RC.
 set sram_latency_aim 2.15
 set pad_tolerance 0.04
 set hold_margin 0.06                    ;# at the fast corner
