@@ -1,6 +1,6 @@
 include tools/pair.mk
-.PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-final pair-image pair-flat \
-	pair-tm2 pair-tm2-bad pair-signoff
+.PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-final pair-gds pair-image \
+	pair-flat pair-tm2 pair-tm2-bad pair-signoff
 
 # GRAUPEL_PTE VIEWS
 # A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
@@ -66,7 +66,7 @@ PAIR_ENV = PAIR_RESULTS=$(PAIR_BUILD) PAIR_REPORTS=$(PAIR_REPORTS) PAIR_MACRO_LE
 	PAIR_SDC_FUNC=constraints/graupel_pair.func.sdc PAIR_SDC_SHIFT=constraints/graupel_pair.shift.sdc
 pair_stage = @mkdir -p $(PAIR_LOGS); $(PAIR_ENV) $(PNR) flow/pair/$(1).tcl 2>&1 | tee $(PAIR_LOGS)/$(1).log
 
-pair: pair-final pair-tm2 pair-flat
+pair: pair-final pair-gds pair-tm2 pair-flat
 
 pair-synth: $(PAIR_BUILD)/1_synth.v
 $(PAIR_BUILD)/1_synth.v: rtl/graupel_pair.sv tools/synth_pair.tcl $(PTE_VIEWS)/graupel_pte_slow.lib
@@ -102,12 +102,21 @@ $(PAIR_BUILD)/timing_%.checked: $(PAIR_BUILD)/5_final.checked flow/pair/timing.t
 	PAIR_MODE=$* $(PAIR_ENV) $(PNR) flow/pair/timing.tcl 2>&1 | tee $(PAIR_LOGS)/timing_$*.log
 	test -f $@
 
+# GDS
+# The pair's routed DEF with the kit's cell layouts and graupel_pte's own GDS, merged by the block's script.
+PTE_GDS ?= $(PTE_BUILD)/$(VIEW_STAGE).gds
+pair-gds: $(PAIR_BUILD)/5_final.gds
+$(PAIR_BUILD)/5_final.gds: $(PAIR_BUILD)/5_final.checked $(PTE_GDS) flow/gds.py
+	TOP=graupel_pair MACRO_LEFS=$(abspath $(PAIR_LEF)) \
+		CELL_GDS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PTE_GDS)" \
+		klayout -zz -r flow/gds.py -rd def_file=$(PAIR_BUILD)/5_final.def -rd gds_file=$@ 2>&1 | tee $(PAIR_LOGS)/gds.log
+
 # TOPMETAL2 SPACING
 # Wide TopMetal2 lines keep 5 um to their neighbours on the pair's layout. The check must also fail on a
 # layout that breaks the rule once, and pass the narrow and the short lines beside it.
 PAIR_TM2_CHECK = python3 scripts/check_tm2_spacing.py --lef $(TECH_LEF)
-pair-tm2: $(PAIR_BUILD)/5_final.checked scripts/check_tm2_spacing.py
-	$(PAIR_TM2_CHECK) --lef $(SC_LEF) --lef $(PAIR_LEF) --report $(PAIR_REPORTS)/tm2_spacing.txt $(PAIR_BUILD)/5_final.def 2>&1 \
+pair-tm2: $(PAIR_BUILD)/5_final.gds scripts/check_tm2_spacing.py
+	$(PAIR_TM2_CHECK) --report $(PAIR_REPORTS)/tm2_spacing.txt $(PAIR_BUILD)/5_final.gds 2>&1 \
 		| grep -v '^Warning' | tee $(PAIR_LOGS)/tm2_spacing.log
 pair-tm2-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
 	@mkdir -p $(PAIR_LOGS)

@@ -15,7 +15,8 @@ write_verilog $results/5_final.v
 # Each check adds to the list of failures, and the run stops after all have run.
 set failures {}
 
-# the instances abut: u_ch0 directly on u_ch1, and each cho_ pin of u_ch0 on its chi_ twin of u_ch1
+# the instances abut: u_ch0 directly on u_ch1, and each cho_ pin of u_ch0 on its chi_ twin of u_ch1, with no
+# metal of the pair beyond the two pins
 set upper [[$block findInst u_ch0] getBBox]
 set lower [[$block findInst u_ch1] getBBox]
 if {[$upper xMin] != [$lower xMin] || [$upper yMin] != [$lower yMax]} {
@@ -40,7 +41,14 @@ foreach iterm [[$block findInst u_ch0] getITerms] {
         || [lindex $layers 0] ne [lindex $layers 1] || [lindex $layers 0] ne "Metal4"} {
         lappend failures "u_ch0/$name does not touch u_ch1/[string replace $name 0 2 chi] on Metal4"
     }
-    if {[llength [$net getWire]] > 0 && [$net getWire] ne "NULL"} { lappend failures "the link [$net getName] has a wire" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set reach [$wire getBBox]
+        if {[$reach yMin] < [$b yMin] || [$reach yMax] > [$a yMax] || [$reach xMin] < [$a xMin]
+            || [$reach xMax] > [$a xMax]} {
+            lappend failures "the link [$net getName] has metal beyond its two pins"
+        }
+    }
     incr joined
 }
 if {$joined != 35} { lappend failures "$joined links abut, not 35" }

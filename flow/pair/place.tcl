@@ -65,7 +65,8 @@ foreach bterm [$block getBTerms] {
 
 # CLOCK FEED
 # Each clock port drives a root buffer at the pin, and the root a leaf buffer at each macro's clock pin. The
-# port lies halfway between the two clock pins, so both branches are equally long.
+# port lies halfway between the two clock pins, so both branches are equally long. Cells and nets take
+# different names, which the netlist and parasitics readers need.
 foreach clock {clk_core clk_reg} {
     set net [[$block findBTerm $clock] getNet]
     set sinks [macro_iterms $net]
@@ -78,7 +79,7 @@ foreach clock {clk_core clk_reg} {
     foreach sink $sinks {
         set name feed_${clock}_[[$sink getInst] getName]
         set leaf [add_cell $feed_leaf_cell $name {*}[beside_pin $sink [width_of $feed_leaf_cell]]]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_branch]
         $sink disconnect
         $sink connect $branch
         [$leaf findITerm A] connect $trunk
@@ -86,7 +87,7 @@ foreach clock {clk_core clk_reg} {
         lappend held $leaf
     }
     lappend held $root
-    foreach net_name [list feed_${clock}_trunk feed_${clock}_u_ch0 feed_${clock}_u_ch1] {
+    foreach net_name [list feed_${clock}_trunk feed_${clock}_u_ch0_branch feed_${clock}_u_ch1_branch] {
         [$block findNet $net_name] setSigType CLOCK
     }
 }

@@ -38,5 +38,5 @@ set feed_skew_limit 0.03                ;# ns between the two macros' clock pins
 
 # ROUTING
 set signal_layers Metal2-Metal5
-set hold_margin 0.10                    ;# at the fast corner, for the step from estimates to extraction
+set hold_margin 0.15                    ;# at the fast corner, for the step from estimates to extraction
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
