@@ -146,5 +146,6 @@ pair-flat: $(PAIR_BUILD)/5_final.checked scripts/pair_chain_timing.tcl scripts/p
 # PICTURE
 pair-image: doc/graupel_pair.png
 doc/graupel_pair.png: $(PAIR_BUILD)/5_final.checked flow/pair/image.tcl
-	$(PAIR_ENV) IMAGE_DEF=$(PAIR_BUILD)/5_final.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_init -no_splash -exit flow/pair/image.tcl > $(PAIR_LOGS)/image.log 2>&1
+	$(PAIR_ENV) IMAGE_DEF=$(PAIR_BUILD)/5_final.def IMAGE_PNG=$(abspath $(PAIR_REPORTS))/final_full.png IMAGE_WIDTH=560 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/pair/image.tcl > $(PAIR_LOGS)/image.log 2>&1
+	pngquant --force --output $@ 32 $(PAIR_REPORTS)/final_full.png
