@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# NETLIST EDITS
 proc add_cell {master name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
