@@ -1,14 +1,14 @@
 graupel-pte physical design
 ===========================
 
-graupel_pte is a flat block of about 19,000 placed cells and seven SRAM macros on IHP SG13G2. The capture
+graupel_pte is a flat block of about 20,800 cells and seven SRAM macros on IHP SG13G2. The capture
 buffers sit on the north edge and the template store on the south edge, both facing the band between them
 where the sample path, the detector, the measurement and the alignment engine are placed. The report chain
 crosses the block from north to south in a macro-free channel east of them. The four ring banks form a column
 east of that channel, and a narrow east region holds the register port's own logic beside its pins.
 
-.. image:: graupel_pte_placed.png
-   :alt: graupel_pte after placement
+.. image:: graupel_pte_routed.png
+   :alt: graupel_pte routed, signal and clock wires over the macros
 
 Outline
 -------
@@ -27,32 +27,32 @@ placement fill 53% of the core area outside the macros' footprints, and it is fi
      - 507,496 um²
      - the macros' LEF sizes
    * - synthesized cell area, every flop at its scan twin's size
-     - 321,595 um²
+     - 319,451 um²
      - synthesis at LANES = 2
    * - growth to the first placement (port, tie and repair buffers)
      - 1.12
-     - measured, 360,857 / 321,595
+     - measured, 359,033 / 319,451
    * - cell area at first placement A\ :sub:`c`
-     - 360,857 um²
+     - 359,033 um²
      - placement report
-   * - core area A\ :sub:`m` + 1.12 x 321,595 / 0.53
-     - 1,187,092 um²
+   * - core area A\ :sub:`m` + 1.12 x 319,451 / 0.53
+     - 1,182,563 um²
      -
    * - die, height H and width 2H
-     - 1,557.36 x 778.68 um
-     - 204 rows
+     - 1,549.80 x 774.90 um
+     - 203 rows
    * - core, inset 3.84 um (8 sites) and 3.78 um (1 row)
-     - 1,549.44 x 771.12 um
+     - 1,541.76 x 767.34 um
      -
    * - utilization at first placement
-     - 52.5%
-     - 360,857 / (1,194,804 - 507,496)
+     - 53.1%
+     - 359,033 / (1,183,054 - 507,496)
 
 The die height follows from (2H - 7.68)(H - 7.56) = A\ :sub:`core`, rounded up to whole rows, and the core width
 is rounded down to whole sites. Once the outline is frozen, its width and height go into ``DIE_SIZE`` and the
 floorplan stops deriving them.
 
-The cells come out at about 60% of the plan's estimate (540,000 um²), so the core is 1,549 um wide rather
+The cells come out at about 60% of the plan's estimate (540,000 um²), so the core is 1,542 um wide rather
 than 1,747 um. The macro rows do not shrink with it, which sets the positions below.
 
 Macros
@@ -74,12 +74,12 @@ bank's pins face the band between the pairs.
    * - u_cap0
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - R0
-     - 3.84, 583.56
+     - 3.84, 579.78
      - middle band
    * - u_cap1
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - R0
-     - 460.48, 583.56
+     - 460.48, 579.78
      - middle band
    * - u_tmpl
      - RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -89,12 +89,12 @@ bank's pins face the band between the pairs.
    * - u_ring0
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - R0
-     - 1,017.12, 656.12
+     - 1,017.12, 652.34
      - north ring channel
    * - u_ring1
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - R0
-     - 1,017.12, 437.34
+     - 1,017.12, 433.56
      - band between pairs
    * - u_ring2
      - RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -113,15 +113,15 @@ sizes and the settings below, so a new outline moves them without edits.
 - Halos are 20 um. Rows are cut under each macro and its halo, so no cell can sit there.
 - The capture buffers stand two halos (40 um) apart, and the west macros' halos end at 897.12 um.
 - The chain channel is 100 um wide. The plan puts its west edge at 894/1,747 of the core width, which is
-  793 um here and falls on u_cap1, so the script takes the larger of that share and the end of the
+  789 um here and falls on u_cap1, so the script takes the larger of that share and the end of the
   halo. It runs from 897.12 to 997.12 um.
 - The ring column starts one halo later, at 1,017.12 um, and is 416.64 um wide. The east region runs from
-  1,453.76 um to the core edge at 1,553.28 um, 99.5 um wide, against a floor of 40 um in the script.
+  1,453.76 um to the core edge at 1,545.60 um, 91.8 um wide, against a floor of 40 um in the script.
 - Each ring channel is 100 um high, which leaves 60 um of rows between the halos for the outer bank's
   wrapper registers, hold delays and tie cells.
-- The band between the ring pairs is 771.12 - 2 x 337.56 = 96.0 um high, 56.0 um of rows. It holds the
+- The band between the ring pairs is 767.34 - 2 x 337.56 = 92.2 um high, 52.2 um of rows. It holds the
   record writer, the reporter and the ring arbiter, and the clk_core trunk crosses it.
-- The middle band is 388.4 um high between u_tmpl and the capture buffers, 348.4 um of rows.
+- The middle band is 384.7 um high between u_tmpl and the capture buffers, 344.7 um of rows.
 - Soft blockages 20 um deep close both mouths of each ring channel to the placer, so that the outer banks'
   nets can leave through them.
 
@@ -196,9 +196,7 @@ activity and the TopMetal1 straps as sources, draws 34.5 mW at the slow corner a
 Clocks
 ------
 
-``clk_core`` enters at the middle of the east edge. It is to be buffered as a trunk through the band between
-the ring pairs to the core's centre near (779, 389) um, then as a balanced tree over the whole width. The
-clock tree stage has these targets at the slow corner.
+``clk_core`` enters at the middle of the east edge and has these targets at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -215,57 +213,165 @@ clock tree stage has these targets at the slow corner.
    * - SRAM clock pins
      - 2.0 to 2.2 ns
 
-``clk_reg`` has its own small tree in the east region for its 86 flops. Until the tree is built, the flow
-times both clocks as ideal.
+The tree is built in four parts, all found by query from the port, the core and the macros:
+
+- The trunk is a row of seven ``sg13g2_buf_16`` from the core's east edge to its centre, about 125 um apart,
+  running through the band between the ring pairs. Its last buffer drives the split net at the centre.
+- The register tap (``sg13g2_buf_16``) sits on the split net. The tree builder balances every register and
+  every clock gate below it, with leaf clusters of at most 8 sinks (the libraries' fanout limit) within
+  60 um and a skew bound of 0.1 ns. Without the bound it spent skew on data paths, and the routed register
+  spread came to 0.25 ns.
+- The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
+  registers. After it, a root beside the tap feeds one ``sg13g2_buf_16`` for the macros west of the centre
+  and one for those east of it, each at the middle of its macros' clock pins, and each SRAM clock pin gets a
+  ``sg13g2_buf_4`` of its own beside it.
+- Delay cells then set the insertion. The trunk gets cells ahead of the split until the registers' mean
+  latency reaches 2.45 ns, and each SRAM driver gets cells ahead of it until its pin reaches 2.15 ns. Each
+  cell is timed in place, the largest that keeps within 0.04 ns of the aim is taken, and one that
+  overshoots is taken out again. The SRAM aim is set 0.05 ns above the middle of the window, because the
+  placement estimate reads the long SRAM branch wires slower than extraction does.
+
+``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
+about 0.9 ns.
+
+After the tree the constraints are read again, so that the port budgets count from the registers' mean
+arrival. Setup and hold are then repaired with both corners loaded, with a hold margin of 0.06 ns. The
+early SRAM clock covers most of the hold time of the macros' inputs (A_DIN needs 1.06 ns at the slow corner),
+and hold repair adds delay cells on the rest: 237 of the 315 address and data inputs have one.
+
+The routed tree, extracted and timed at the slow corner with maximum RC (``make clock-insertion``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - routed
+     - target
+   * - insertion, all register and SRAM clock pins
+     - 2.098 to 2.613 ns
+     - 1.9 to 2.7 ns
+   * - skew
+     - 0.515 ns
+     - 0.6 ns
+   * - registers, mean and spread
+     - 2.485 ns, 0.229 ns
+     - 2.45 ns, 0.25 ns
+   * - SRAM clock pins
+     - 2.098 to 2.141 ns
+     - 2.0 to 2.2 ns
+
+The check extracts the routed layout with the kit's rules and raises every capacitance by 12% for the
+maximum RC, as sign-off does at the slow corner. It takes each pin's latency midway between its early and
+late arrival, so the 5% derates cancel. It
+fails when a pin leaves the window or the skew passes 0.6 ns, and ``make clock-insertion-bad`` shows it
+failing on the same layout with one register clocked through two extra delay cells (3.56 ns, skew
+1.46 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
+Sign-off measures a typical clock-pin slew of 63 ps against its limit of 150 ps.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to TopMetal1. Metal1 carries the rails and the cells' own pins, and
+TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' grid (0.48 um in x,
+0.42 um in y), set at the floorplan.
+
+- Global routing capacity is cut by 0.65 on Metal2, where the pins crowd, 0.5 on Metal3 and 0.15 above.
+  The route stops on any overflow. It ends with two gcell edges one track over the adjusted capacity, at
+  the corners of u_ring2 by the chain channel and above its pins, both with free tracks left, so we go on.
+- Setup and hold are repaired again on the global routes, with the chain pin budgets in force.
+- Antennas are repaired on the global routes with a margin of 30% below the allowed ratios. The detailed
+  router bridges the rest (77 jumpers on 72 nets), and the final check finds none.
+- The detailed route ends with no violation. Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the
+  kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
+- The final database and DEF are written before extraction, which would drop the router's patches. KLayout
+  then merges the routed DEF with the kit's cell and SRAM layouts into the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - routed layout
+     - value
+   * - cells, without fill
+     - 20,793
+   * - cell area, without fill
+     - 383,659 um²
+   * - utilization outside the macros
+     - 56.8%
+   * - wire length
+     - 1,197,129 um (Metal2 286,777, Metal3 411,606, Metal4 188,390, Metal5 263,342, TopMetal1 20,882)
+   * - vias
+     - 144,063
+   * - router violations
+     - 0
 
 Timing budgets
 --------------
 
 All budgets hold at the slow corner (1.08 V, 125 C) with the setup uncertainty of each clock, a hold
-uncertainty of 0.05 ns and derates of 5% early and late on cells and nets.
+uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The routed figures come from the
+flow's nominal extraction at the end of ``make route``. Sign-off, which times the slow corner with maximum RC,
+reads a worst setup slack of +0.27 ns and a worst hold slack of +0.06 ns (fast corner) on the same layout,
+where its layout, timing, DRC and LVS checks pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 26 36 19 19
 
    * - path
      - budget
      - first placement
+     - routed
    * - clk_core
      - 8.0 ns, 0.24 ns setup uncertainty
      - WNS +0.21 ns
+     - WNS +0.35 ns
    * - clk_reg
      - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
      - slack over 17 ns
+     - slack over 16 ns
+   * - hold, fast corner
+     - 0.05 ns uncertainty, repaired with a 0.06 ns margin
+     - not repaired
+     - +0.07 ns
    * - SRAM read into its wrapper register
      - 6.45 ns access x 1.05, 0.24 ns uncertainty, about 0.35 ns setup, no logic between
      - 512x32 +0.64 ns, 512x64 +0.27 ns, 256x32 +1.97 ns
+     - 512x32 +0.55 ns, 512x64 +0.76 ns, 256x32 +1.66 ns
    * - sample port
      - 3.6 ns outside, register at the pins
+     - pin to register 0.36 ns
      - pin to register 0.36 ns
    * - chain input, chain output
      - 2.8 ns outside, under 1.0 ns inside
      - 0.58 ns pin to register, 0.93 ns register to pin
+     - 0.57 ns pin to register, 0.69 ns register to pin
    * - chain through the block
      - one clock from the ``chi_`` register to the ``cho_`` register
+     - met
      - met
    * - register port
      - 20 ns outside on the 40 ns clock
      - slack over 17 ns
+     - slack over 16 ns
    * - resets, ``scan_en``, ``test_mode``
      - a quarter of the clk_core period (2.0 ns) against clk_core
      - met
+     - met, +1.13 ns
    * - scan ports
      - a quarter of the period of the chain's clock
+     - met
      - met
    * - crossings between the clocks
      - 8.0 ns without clock latency, no hold check
      - met
+     - met, +1.50 ns
 
 Notes on the constraints:
 
-- The 512x64 path loses 0.3 ns in the wire from DOUT to its register. The early SRAM clock of the tree
-  stage gives the read paths 0.25 to 0.45 ns more.
+- The 512x64 path loses 0.3 ns in the wire from DOUT to its register. The early SRAM clock gives the read
+  paths about 0.35 ns more.
 - The crossing bound is one clk_core period. Every word that crosses is held for two clk_core cycles before a
   synchronized request or acknowledge qualifies it. Both resets and both test ports reach both domains, so
   they are timed against clk_core and their paths into clk_reg count as crossings.
@@ -274,7 +380,9 @@ Notes on the constraints:
 - The flow reads the functional constraints with ``scan_en`` and ``test_mode`` free, so that shift paths
   and the reset bypass are timed at 8 ns and repaired. Sign-off holds both at 0 in functional mode.
 - While placing and repairing, the flow holds the chain's pin paths to the 1.0 ns internal budget by
-  tightening their port delays. Reports and checks use the constraints as written.
+  tightening their port delays, counted from the registers' mean clock arrival once the tree stands.
+  Reports and checks use the constraints as written. Without the budgets after the tree, repair shrank the
+  port buffers and ``chi_credit`` took 1.16 ns from its register to the pin.
 
 Scan
 ----
@@ -359,22 +467,40 @@ inputs' contents changes.
    * - ``place``
      - ``3_2_place``
      - scan_en tree, tie cells, repair, setup sizing, legal placement, checks
+   * - ``cts``
+     - ``4_1_cts``
+     - trunk, clock trees, SRAM branch, insertion delay cells, setup and hold repair at both corners
+   * - ``groute``
+     - ``5_1_groute``
+     - global route, repair on the global routes, antenna repair, route guides
+   * - ``route``
+     - ``5_2_route``, ``6_final``
+     - detailed route, fill, final checks, netlist ``6_final.v`` and extracted ``6_final.spef``
+   * - ``gds``
+     - ``6_final.gds``
+     - the routed DEF merged with the kit's layouts
 
 ``make place`` stops on an unconstrained endpoint or unclocked register, any warning while the constraints
 are read (such as a name that matches nothing), a macro that is loose, outside the core, off the grid, turned
 or within two halos of another, a cell in a halo, an illegal placement, a supply pin off VDD or VSS, a pin
-off its edge or off its twin, or a supply pin off TopMetal1. ``make image`` draws the picture above and
-``make early`` runs the early sign-off on ``build/graupel_pte/3_2_place.def``.
+off its edge or off its twin, or a supply pin off TopMetal1. ``make route`` stops on any overflow of the
+global route, any marker left by the detailed route, an antenna violation or an illegal placement. ``make
+image`` draws the placed and routed pictures, and ``make early`` runs the early sign-off on
+``build/graupel_pte/3_2_place.def``. The whole flow from synthesis to GDS takes about a minute on 8 threads.
+
+No ECO stage is needed, since the routed layout meets setup and hold at sign-off.
 
 Open points
 -----------
 
-- Before setup sizing the worst paths are the divider remainder in the measurement
-  (``u_measure.u_ratio.remainder``, -0.84 ns), the width and fraction arithmetic of the measurement
-  (``u_measure.rec_width``, ``u_measure.cand_b``) and the alignment lanes' step sum
-  (``u_align.g_lane[*].step``). Sizing closes them at placement, with little margin left for the tree.
-- Hold is not repaired at placement. With ideal clocks at the slow corner the template's inputs miss hold by
-  up to 0.69 ns. The early SRAM clock and the hold repair after the tree, with a delay cell budgeted on each
-  SRAM address and data input, are to cover them.
+- The longest paths are still those of the measurement unit (``u_measure.u_fraction.divisor``,
+  ``u_measure.ratio_ok``, from ``u_measure.read_valid2``). They meet with +0.35 ns after routing, but the
+  launching register sees 0.25 ns more clock latency than the capturing one, so a slower RTL change there
+  will show first.
+- ``rst_core_n`` reaches its registers through a string of 14 repair buffers across the die. It meets its
+  budget with +1.1 ns, but a buffer tree by location, as for ``scan_en``, would be shorter.
+- The placement estimate and the extraction differ by up to 0.1 ns on long clock wires, so the clock
+  latency aims in the settings carry that offset. A change of the floorplan should be followed by ``make
+  clock-insertion``.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.

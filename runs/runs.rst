@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (setup) and the fast corner
+(hold), from the flow's own extraction unless marked as sign-off's. Overflow counts global-route edges over
+the adjusted capacity. DRC counts the router's markers, and the kit's deck where it ran. Area is the cell
+area without fill and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 8 10 10 14 18
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um²)
+   * - `lanes <lanes.rst>`_
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 270,790 (LANES = 2, 778,286 with macros)
+   * - `clock tree, first trees <cts1-clock-tree.rst>`_
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `first routed layout <route1-first-route.rst>`_
+     - GDS
+     - +0.58
+     - 0
+     - +0.058
+     - 2
+     - 0
+     - 
+   * - `insertion against extraction <cts2-insertion.rst>`_
+     - GDS
+     - +0.81 (sign-off +0.76)
+     - 0
+     - +0.066 (sign-off +0.052)
+     - 2
+     - 0, deck 0
+     - 383,960
+   * - `chain pin budgets after the tree <route2-chain-budgets.rst>`_
+     - GDS
+     - +0.35 (sign-off +0.27)
+     - 0
+     - +0.073 (sign-off +0.063)
+     - 2
+     - 0, deck 0
+     - 383,659
