@@ -263,10 +263,9 @@ The routed tree, extracted and timed at the slow corner with maximum RC (``make 
 
 The check extracts the routed layout with the kit's rules and raises every capacitance by 12% for the
 maximum RC, as sign-off does at the slow corner. It takes each pin's latency midway between its early and
-late arrival, so the 5% derates cancel. It
-fails when a pin leaves the window or the skew passes 0.6 ns, and ``make clock-insertion-bad`` shows it
-failing on the same layout with one register clocked through two extra delay cells (3.56 ns, skew
-1.46 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
+late arrival, so the 5% derates cancel. It fails when a pin leaves the window or the skew passes 0.6 ns,
+and ``make clock-insertion-bad`` shows it failing on the same layout with one register clocked through two
+extra delay cells (3.56 ns, skew 1.46 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
 Sign-off measures a typical clock-pin slew of 63 ps against its limit of 150 ps.
 
 Routing
@@ -277,11 +276,13 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
 0.42 um in y), set at the floorplan.
 
 - Global routing capacity is cut by 0.65 on Metal2, where the pins crowd, 0.5 on Metal3 and 0.15 above.
-  The route stops on any overflow. It ends with two gcell edges one track over the adjusted capacity, at
-  the corners of u_ring2 by the chain channel and above its pins, both with free tracks left, so we go on.
+  The route stops where the real tracks overflow. It ends with two gcell edges over the adjusted capacity,
+  by one track each and with free tracks left, at the corner of u_ring2 by the chain channel and above its
+  pins. The congestion report names both, and we go on.
 - Setup and hold are repaired again on the global routes, with the chain pin budgets in force.
-- Antennas are repaired on the global routes with a margin of 30% below the allowed ratios. The detailed
-  router bridges the rest (77 jumpers on 72 nets), and the final check finds none.
+- Antennas are repaired on the global routes with a margin of 30% below the allowed ratios, which finds 23
+  nets and needs one diode. The detailed router bridges the rest (80 jumpers on 77 nets), and the final
+  check finds none.
 - The detailed route ends with no violation. Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the
   kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
 - The final database and DEF are written before extraction, which would drop the router's patches. KLayout
