@@ -172,7 +172,8 @@ Flow
 graupel_pte's LEF abstract and three Liberty views into ``build/graupel_pte/views`` from the block's final
 stage, which the pair's flow and sign-off read. ``VIEW_STAGE`` names another stage of the block (for example
 ``3_2_place``, whose views stand for the tree as above), ``VIEW_SPEF`` its extracted parasitics (``%`` for the
-corner where each has its own), and ``PTE_VIEWS`` another folder.
+corner where each has its own), and ``PTE_VIEWS`` another folder. A stage without a GDS, such as the
+placement, goes as far as ``make pair-final pair-flat``.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,8 @@ hardened in IHP SG13G2 as an arrayable macro (``graupel_pte``) that runs at 125 
 column that passes reports from north to south. ``graupel_pair`` abuts two copies for chain closure and for the
 comparison of model-based against flat timing. What is seen at the ports and registers is given in the note
 *graupel-pte interface*. This note gives the structure behind it, the schedule, and the boundaries between the
-units. The floorplan, clocking and power plan are in *graupel-pte physical design*.
+units. The floorplan, clocking and power plan are in *graupel-pte physical design*, and those of the pair, with
+its ports, in *graupel_pair physical design*.
 
 Levels and names
 ----------------
