@@ -1,6 +1,6 @@
 include tools/pair.mk
 .PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-final pair-gds pair-image \
-	pair-flat pair-tm2 pair-tm2-bad pair-signoff
+	pair-final-bad pair-flat pair-flat-bad pair-tm2 pair-tm2-bad
 
 # GRAUPEL_PTE VIEWS
 # A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
@@ -111,6 +111,19 @@ $(PAIR_BUILD)/5_final.gds: $(PAIR_BUILD)/5_final.checked $(PTE_GDS) flow/gds.py
 		CELL_GDS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PTE_GDS)" \
 		klayout -zz -r flow/gds.py -rd def_file=$(PAIR_BUILD)/5_final.def -rd gds_file=$@ 2>&1 | tee $(PAIR_LOGS)/gds.log
 
+# The final checks must fail on a layout whose instances stand one site apart.
+PAIR_BAD = $(PAIR_BUILD)/bad
+pair-final-bad: $(PAIR_BUILD)/4_route.odb tests/cases/pair_gap.tcl flow/pair/final.tcl
+	@mkdir -p $(PAIR_BAD)/reports $(PAIR_LOGS)
+	$(PAIR_ENV) PAIR_RESULTS=$(PAIR_BAD) PAIR_GOOD_DB=$(PAIR_BUILD)/4_route.odb $(PNR) tests/cases/pair_gap.tcl \
+		> $(PAIR_LOGS)/final_bad.log 2>&1
+	status=0; $(PAIR_ENV) PAIR_RESULTS=$(PAIR_BAD) PAIR_REPORTS=$(PAIR_BAD)/reports $(PNR) flow/pair/final.tcl \
+		>> $(PAIR_LOGS)/final_bad.log 2>&1 || status=$$?; \
+	grep '^CHECK FAILED' $(PAIR_LOGS)/final_bad.log | sort | uniq -c | sort -rn | head -5; \
+	test $$status -ne 0 && grep -q '^CHECK FAILED: u_ch0 does not sit directly on u_ch1' $(PAIR_LOGS)/final_bad.log \
+		&& grep -q 'does not touch u_ch1/chi_' $(PAIR_LOGS)/final_bad.log \
+		&& grep -q '^CHECK FAILED: the north margin' $(PAIR_LOGS)/final_bad.log
+
 # TOPMETAL2 SPACING
 # Wide TopMetal2 lines keep 5 um to their neighbours on the pair's layout. The check must also fail on a
 # layout that breaks the rule once, and pass the narrow and the short lines beside it.
@@ -142,6 +155,16 @@ pair-flat: $(PAIR_BUILD)/5_final.checked scripts/pair_chain_timing.tcl scripts/p
 	python3 scripts/pair_chain_compare.py --table $(PAIR_REPORTS)/chain_compare.txt \
 		$(foreach c,slow fast,--model $(PAIR_REPORTS)/chain_model_$(c).txt --flat $(PAIR_REPORTS)/chain_flat_$(c).txt) \
 		| tee $(PAIR_LOGS)/chain_compare.log
+
+# The comparison must fail on a path 150 ps apart and on a path that flat timing lacks, and pass the rest.
+pair-flat-bad: scripts/pair_chain_compare.py tests/cases/chain_views_bad.txt tests/cases/chain_flat_bad.txt
+	@mkdir -p $(PAIR_LOGS)
+	status=0; python3 scripts/pair_chain_compare.py --model tests/cases/chain_views_bad.txt \
+		--flat tests/cases/chain_flat_bad.txt > $(PAIR_LOGS)/chain_compare_bad.log 2>&1 || status=$$?; \
+	cat $(PAIR_LOGS)/chain_compare_bad.log; \
+	test $$status -eq 1 && grep -q '^FAILED: u_ch1/chi_data\[0\] setup at slow' $(PAIR_LOGS)/chain_compare_bad.log \
+		&& grep -q '^FAILED: u_ch0/cho_credit at slow has no flat path' $(PAIR_LOGS)/chain_compare_bad.log \
+		&& grep -q '^chain compare: 2 paths' $(PAIR_LOGS)/chain_compare_bad.log
 
 # PICTURE
 pair-image: doc/graupel_pair.png

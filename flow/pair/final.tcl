@@ -5,12 +5,6 @@ read_db $results/4_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_final.spef
-save_stage 5_final
-write_verilog $results/5_final.v
-
 # CHECKS
 # Each check adds to the list of failures, and the run stops after all have run.
 set failures {}
@@ -72,6 +66,18 @@ if {[file exists $reports/route_drc.rpt] && [file size $reports/route_drc.rpt] >
     close $channel
     if {$markers > 0} { lappend failures "$markers router markers, see route_drc.rpt" }
 }
+
+# The layout checks stop the run before extraction, which fails on an open.
+if {[llength $failures] > 0} {
+    foreach failure $failures { puts "CHECK FAILED: $failure" }
+    error "final checks: [llength $failures] failed"
+}
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_final.spef
+save_stage 5_final
+write_verilog $results/5_final.v
 
 # clock feed: both macros' clock pins see the same arrival at every corner, counted without derates
 read_spef $results/5_final.spef

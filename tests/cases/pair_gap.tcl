@@ -1,0 +1,11 @@
+# Lifts u_ch0 by one site off u_ch1, so that the instances no longer abut and the north margin shrinks.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(PAIR_MACRO_LEF)
+read_db $::env(PAIR_GOOD_DB)
+set inst [[ord::get_db_block] findInst u_ch0]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation $x [expr {$y + 480}]
+$inst setPlacementStatus FIRM
+write_db $::env(PAIR_RESULTS)/4_route.odb
