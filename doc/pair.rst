@@ -208,8 +208,13 @@ placement, goes as far as ``make pair-final pair-flat``.
      -
      - TopMetal2 spacing, and the chain paths with the views against flat timing
 
-``make pair-tm2-bad`` runs the spacing check on a layout with one wide pair 3 um apart over 100 um, beside
-narrow and short lines that keep the rule, and passes only if the check finds exactly that one.
+Each check is also run on an input that breaks it, and the target passes only if the check fails as it should:
+
+- ``make pair-tm2-bad``: one wide pair of TopMetal2 lines 3 um apart over 100 um, beside narrow and short
+  lines that keep the rule. Exactly that one violation is found.
+- ``make pair-final-bad``: the routed pair with ``u_ch0`` lifted by one site. The abutment, every link and the
+  north margin fail.
+- ``make pair-flat-bad``: one chain path 150 ps apart and one that flat timing lacks. Both fail.
 
 Open points
 -----------
