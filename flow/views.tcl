@@ -1,5 +1,3 @@
-# Writes graupel_pte's LEF abstract, or its timing view at one corner. Each corner runs in a session of its
-# own, because with several corners loaded every view takes the slow clock-to-output.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
@@ -53,6 +51,9 @@ if {$::env(VIEW_SPEF_IN) ne ""} {
     estimate_parasitics -placement -spef_file $::env(VIEW_SPEF_OUT)
 }
 
+# TIMING VIEW
+# This session holds one corner alone, because with several corners loaded every view takes the slow
+# clock-to-output.
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name graupel_pte_$corner $::env(VIEW_LIB)
 

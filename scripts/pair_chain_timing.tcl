@@ -1,11 +1,8 @@
-# Slack of the report chain's paths between u_ch0 and u_ch1 at one corner, either with graupel_pte's timing
-# view (CHAIN_KIND model) or flat through both instances' netlists and parasitics (CHAIN_KIND flat). The
-# paths are named by the pin of u_ch1 or u_ch0 that they enter, and written one a line with their setup and
-# hold slack.
 set kind $::env(CHAIN_KIND)
 set corner $::env(CHAIN_CORNER)
 
 # DESIGN
+# With graupel_pte's timing view (CHAIN_KIND model), or flat through both instances' netlists (flat).
 foreach lib $::env(CHAIN_LIBS) { read_liberty $lib }
 if {$kind eq "flat"} { read_verilog $::env(CHAIN_BLOCK_NETLIST) }
 read_verilog $::env(CHAIN_TOP_NETLIST)
@@ -34,6 +31,7 @@ if {$kind eq "flat"} {
 }
 
 # CHAIN PATHS
+# Each path is named by the pin of u_ch1 or u_ch0 that it enters, with its setup and hold slack.
 set entries {}
 foreach pin [get_pins u_ch1/chi_*] {
     if {[get_property $pin direction] eq "input"} { lappend entries $pin }

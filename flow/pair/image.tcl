@@ -1,10 +1,10 @@
-# Layout picture from the pair's DEF, for openroad -gui with an offscreen display. The macros' abstracts block
-# every layer, so only their outlines are drawn, under the pair's own cells, wires and TopMetal2 straps.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(PAIR_MACRO_LEF)
 read_def $::env(IMAGE_DEF)
 
+# The macros' abstracts block every layer, so their blockages are left out and only their outlines show
+# under the pair's own cells, wires and TopMetal2 straps.
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Misc/Instances/blockages" visible false
