@@ -50,7 +50,7 @@ moves everything without edits.
 The margins are sized from what each edge carries:
 
 - West: each instance's 49 sample inputs get a buffer, an antenna diode and about five delay cells of hold
-  padding, 10,200 um² for both instances, which fill 28% of the margin's rows. The margin also holds a VDD and
+  padding, 10,000 um² for both instances, which fill 27% of the margin's rows. The margin also holds a VDD and
   a VSS TopMetal1 strap.
 - East: 79 register and 16 scan ports per instance, the four shared resets and test ports, and both clock feeds,
   9,200 um² or 19% of the rows. It is wider than the west margin because the shared nets and the clock feeds run
@@ -117,7 +117,7 @@ view writer does not do alone:
 
 The port budgets of the pair count from the clock at its own port, while each instance captures its inputs 1.9
 to 2.9 ns later at the slow corner. Every input therefore carries hold padding of about that insertion, about
-five delay cells, and the flow repairs hold to 0.15 ns at placement because the step from estimated to
+four to five delay cells, and the flow repairs hold to 0.15 ns at placement because the step from estimated to
 extracted wires takes up to 0.1 ns of it.
 
 Before graupel_pte has a clock tree, its views stand for the tree with the planned insertion at the slow corner
@@ -131,7 +131,8 @@ fails where the two differ by more than 100 ps.
 Results
 -------
 
-With views written from the routed graupel_pte (``6_final``):
+With views written from the routed graupel_pte (``6_final``), by ``make views pair`` and the sign-off run of
+timing, placement, macros, grid, routing and antenna:
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +142,13 @@ With views written from the routed graupel_pte (``6_final``):
      - result
      - bound
    * - setup slack, slow, func (sign-off)
-     - +1.10 ns
+     - +1.07 ns
      - 0
    * - hold slack, fast, func (sign-off)
-     - +0.024 ns
+     - +0.041 ns
      - 0
    * - clock feed skew, both clocks, slow and fast
-     - 0.1 ps
+     - 0.2 ps
      - 30 ps
    * - chain paths, views against flat, setup and hold
      - within 3 ps
@@ -158,8 +159,8 @@ With views written from the routed graupel_pte (``6_final``):
    * - closest TopMetal2 neighbour of a wide strap
      - 22.24 um
      - 5 um
-   * - cells of the pair (buffers, diodes, delays, feeds)
-     - 1,757
+   * - cells of the pair (362 port buffers, 370 diodes, 982 delay cells, 6 feed buffers, 5 others)
+     - 1,725
      -
    * - router violations
      - 0
