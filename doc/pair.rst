@@ -220,6 +220,7 @@ Each check is also run on an input that breaks it, and the target passes only if
 Open points
 -----------
 
-- The figures above come from views of a snapshot of graupel_pte's routed stage. They are to be made again
-  once the block is signed off, whose own run also gives the power that sign-off puts at each instance.
+- The figures above come from graupel_pte's routed stage before its sign-off. They are to be made again once
+  the block is signed off, whose own run also gives the power that sign-off puts at each instance. Until then
+  the drop was read with 34.5 mW set for each instance (``power.macro_mw``).
 - DRC and LVS of the pair need graupel_pte's own clean DRC and LVS run on the same GDS, and have not been run.
