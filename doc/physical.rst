@@ -237,7 +237,7 @@ about 0.9 ns.
 After the tree the constraints are read again, so that the port budgets count from the registers' mean
 arrival. Setup and hold are then repaired with both corners loaded, with a hold margin of 0.06 ns. The
 early SRAM clock covers most of the hold time of the macros' inputs (A_DIN needs 1.06 ns at the slow corner),
-and hold repair adds delay cells on the rest: 237 of the 315 address and data inputs have one.
+and hold repair adds delay cells on the rest: 238 of the 315 address and data inputs have one.
 
 The routed tree, extracted and timed at the slow corner with maximum RC (``make clock-insertion``):
 
@@ -249,16 +249,16 @@ The routed tree, extracted and timed at the slow corner with maximum RC (``make 
      - routed
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.098 to 2.613 ns
+     - 2.102 to 2.622 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.515 ns
+     - 0.519 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.485 ns, 0.229 ns
+     - 2.478 ns, 0.241 ns
      - 2.45 ns, 0.25 ns
    * - SRAM clock pins
-     - 2.098 to 2.141 ns
+     - 2.102 to 2.138 ns
      - 2.0 to 2.2 ns
 
 The check extracts the routed layout with the kit's rules and raises every capacitance by 12% for the
@@ -266,7 +266,7 @@ maximum RC, as sign-off does at the slow corner. It takes each pin's latency mid
 late arrival, so the 5% derates cancel. It fails when a pin leaves the window or the skew passes 0.6 ns,
 and ``make clock-insertion-bad`` shows it failing on the same layout with one register clocked through two
 extra delay cells (3.56 ns, skew 1.46 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
-Sign-off measures a typical clock-pin slew of 63 ps against its limit of 150 ps.
+Sign-off measures a typical clock-pin slew of 65 ps against its limit of 150 ps.
 
 Routing
 -------
@@ -275,13 +275,13 @@ Signals and clocks route on Metal2 to TopMetal1. Metal1 carries the rails and th
 TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' grid (0.48 um in x,
 0.42 um in y), set at the floorplan.
 
-- Global routing capacity is cut by 0.65 on Metal2, where the pins crowd, 0.5 on Metal3 and 0.15 above.
-  The route stops where the real tracks overflow. It ends with two gcell edges over the adjusted capacity,
-  by one track each and with free tracks left, at the corner of u_ring2 by the chain channel and above its
-  pins. The congestion report names both, and we go on.
+- Global routing capacity is cut by 0.6 on Metal2, where the pins crowd, 0.5 on Metal3 and 0.15 above,
+  and the route ends with no overflow. A cut of 0.65 on Metal2 left two edges one track over at the
+  corner of u_ring2 by the chain channel, which is still the most crowded place. The route stops where
+  the real tracks overflow.
 - Setup and hold are repaired again on the global routes, with the chain pin budgets in force.
-- Antennas are repaired on the global routes with a margin of 30% below the allowed ratios, which finds 23
-  nets and needs one diode. The detailed router bridges the rest (80 jumpers on 77 nets), and the final
+- Antennas are repaired on the global routes with a margin of 30% below the allowed ratios, which finds 29
+  nets and needs one diode. The detailed router bridges the rest (98 jumpers on 94 nets), and the final
   check finds none.
 - The detailed route ends with no violation. Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the
   kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
@@ -295,15 +295,16 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
    * - routed layout
      - value
    * - cells, without fill
-     - 20,793
+     - 20,790
    * - cell area, without fill
-     - 383,659 um²
+     - 383,655 um²
    * - utilization outside the macros
      - 56.8%
    * - wire length
-     - 1,197,129 um (Metal2 286,777, Metal3 411,606, Metal4 188,390, Metal5 263,342, TopMetal1 20,882)
+     - 1,196,163 um (Metal1 24,820, Metal2 286,143, Metal3 414,725, Metal4 189,006, Metal5 260,607,
+       TopMetal1 20,861)
    * - vias
-     - 144,063
+     - 143,895
    * - router violations
      - 0
 
@@ -313,7 +314,7 @@ Timing budgets
 All budgets hold at the slow corner (1.08 V, 125 C) with the setup uncertainty of each clock, a hold
 uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The routed figures come from the
 flow's nominal extraction at the end of ``make route``. Sign-off, which times the slow corner with maximum RC,
-reads a worst setup slack of +0.27 ns and a worst hold slack of +0.06 ns (fast corner) on the same layout,
+reads a worst setup slack of +0.21 ns and a worst hold slack of +0.05 ns (fast corner) on the same layout,
 where its layout, timing, DRC and LVS checks pass.
 
 .. list-table::
@@ -327,7 +328,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - clk_core
      - 8.0 ns, 0.24 ns setup uncertainty
      - WNS +0.21 ns
-     - WNS +0.35 ns
+     - WNS +0.30 ns
    * - clk_reg
      - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
      - slack over 17 ns
@@ -335,11 +336,11 @@ where its layout, timing, DRC and LVS checks pass.
    * - hold, fast corner
      - 0.05 ns uncertainty, repaired with a 0.06 ns margin
      - not repaired
-     - +0.07 ns
+     - +0.06 ns
    * - SRAM read into its wrapper register
      - 6.45 ns access x 1.05, 0.24 ns uncertainty, about 0.35 ns setup, no logic between
      - 512x32 +0.64 ns, 512x64 +0.27 ns, 256x32 +1.97 ns
-     - 512x32 +0.55 ns, 512x64 +0.76 ns, 256x32 +1.66 ns
+     - 512x32 +0.51 ns, 512x64 +0.75 ns, 256x32 +1.69 ns
    * - sample port
      - 3.6 ns outside, register at the pins
      - pin to register 0.36 ns
@@ -359,7 +360,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - resets, ``scan_en``, ``test_mode``
      - a quarter of the clk_core period (2.0 ns) against clk_core
      - met
-     - met, +1.13 ns
+     - met, +1.17 ns
    * - scan ports
      - a quarter of the period of the chain's clock
      - met
@@ -367,7 +368,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - crossings between the clocks
      - 8.0 ns without clock latency, no hold check
      - met
-     - met, +1.50 ns
+     - met, +1.22 ns
 
 Notes on the constraints:
 
@@ -495,7 +496,7 @@ Open points
 -----------
 
 - The longest paths are still those of the measurement unit (``u_measure.u_fraction.divisor``,
-  ``u_measure.ratio_ok``, from ``u_measure.read_valid2``). They meet with +0.35 ns after routing, but the
+  ``u_measure.ratio_ok``, from ``u_measure.read_valid2``). They meet with +0.30 ns after routing, but the
   launching register sees 0.25 ns more clock latency than the capturing one, so a slower RTL change there
   will show first.
 - ``rst_core_n`` reaches its registers through a string of 14 repair buffers across the die. It meets its

@@ -58,3 +58,11 @@ area without fill and macros.
      - 2
      - 0, deck 0
      - 383,659
+   * - `global route capacity on Metal2 <groute1-metal2-capacity.rst>`_
+     - GDS
+     - +0.30 (sign-off +0.21)
+     - 0
+     - +0.057 (sign-off +0.050)
+     - 0
+     - 0, deck 0
+     - 383,655
