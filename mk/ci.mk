@@ -66,11 +66,15 @@ ci-early-graupel_pte:
 	signoff run signoff/graupel_pte.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte.early \
 		-j $(CI_JOBS)
 
-# The pair is synthesized flat, with both instances of graupel_pte as logic.
+# The pair is synthesized with graupel_pte as a cell of its own, from views of the block's placed stage that
+# CI has just built, and the early run reads those views in place of the routed ones.
+CI_VIEWS = $(CI_PLACE)/views
 ci-early-graupel_pair:
-	$(MAKE) --no-print-directory synth TOP=graupel_pair BUILD=$(CI_PAIR)
-	signoff run signoff/graupel_pair.toml --early $(CI_PAIR)/1_synth.v --out $(CI_BUILD)/signoff/graupel_pair.early \
-		-j $(CI_JOBS)
+	$(MAKE) --no-print-directory views PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place
+	$(MAKE) --no-print-directory pair-synth PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place \
+		PAIR_BUILD=$(CI_PAIR)
+	signoff run signoff/graupel_pair.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
+		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair.early -j $(CI_JOBS)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory floorplan-check BUILD=$(CI_PLACE)
