@@ -149,51 +149,71 @@ estimate_parasitics -placement
 # SRAM clock pin then gets a buffer of its own and delay cells ahead of it until the pin reaches the SRAM aim.
 # A cell is timed in place and taken out again if it overshoots.
 proc latency_of {kind {pin ""}} {
+    detailed_placement
     estimate_parasitics -placement
     if {$pin ne ""} { return [clock_pin_latency [get_pins $pin] slow] }
     lindex [latency_summary [dict get [clock_latencies clk_core slow] $kind]] 1
 }
 
 # Pads a clock ahead of a place, either {after NET}, which delays every load of the net, or {before ITERM},
-# which delays that pin alone. The largest cell that keeps within the tolerance of the aim is taken. Where
-# every cell overshoots, the one that comes closest is taken if it still gains, and padding ends.
+# which delays that pin alone. Each round tries every cell in place and keeps the one that lands nearest the
+# aim, and padding ends once no cell gets nearer than the clock already is.
 proc pad_clock {place kind aim prefix {pin ""}} {
     lassign $place side target
     set count 0
-    while {[set need [expr {$aim - [latency_of $kind $pin]}]] > $::pad_tolerance} {
+    while {[set miss [expr {abs($aim - [latency_of $kind $pin])}]] > $::pad_tolerance} {
         set best ""
-        set best_error $need
-        set placed 0
         foreach master $::pad_cells {
             set cell [insert_$side $target $master "${prefix}_$count"]
-            set error [expr {[latency_of $kind $pin] - $aim}]
+            set error [expr {abs([latency_of $kind $pin] - $aim)}]
             take_out $cell
-            if {$error <= $::pad_tolerance} {
+            if {$error < $miss} {
                 set best $master
-                set placed 1
-                break
-            }
-            if {abs($error) < $best_error} {
-                set best $master
-                set best_error [expr {abs($error)}]
+                set miss $error
             }
         }
         if {$best eq ""} break
         set cell [insert_$side $target $best "${prefix}_$count"]
         set target [expr {$side eq "after" ? [[$cell findITerm X] getNet] : [$cell findITerm A]}]
         incr count
-        if {!$placed} break
         if {$count > 12} { error "clock tree: $count delay cells for $kind $pin do not reach $aim ns" }
     }
     puts [format "clock tree: %d delay cells for %s, latency %.3f ns against %.2f ns" $count \
         [expr {$pin eq "" ? $kind : $pin}] [latency_of $kind $pin] $aim]
 }
 
+# Sizes the given buffers one after the other, keeping each size that brings the clock nearer the aim, for
+# steps finer than a whole cell. The trunk is sized before padding and again after it, and each SRAM's own
+# delay cells and driver after its padding.
+proc trim_clock {insts kind aim {pin ""}} {
+    set miss [expr {abs($aim - [latency_of $kind $pin])}]
+    foreach inst $insts {
+        if {$miss <= $::pad_tolerance} break
+        set best [$inst getMaster]
+        foreach name $::trim_cells {
+            $inst swapMaster [[ord::get_db] findMaster $name]
+            set error [expr {abs([latency_of $kind $pin] - $aim)}]
+            if {$error < $miss} {
+                set best [$inst getMaster]
+                set miss $error
+            }
+        }
+        $inst swapMaster $best
+    }
+    puts [format "clock tree: %s trimmed to %.3f ns against %.2f ns" [expr {$pin eq "" ? $kind : $pin}] \
+        [latency_of $kind $pin] $aim]
+}
+
 if {[dict size [dict get [clock_latencies clk_core slow] registers]] == 0} { error "clock tree: clk_core reaches no register" }
+set trunk [lmap i [$block getInsts] { if {[string match clk_core_trunk_*_buffer [$i getName]]} { set i } else continue }]
+trim_clock $trunk registers $register_latency_aim
 pad_clock [list after $split_net] registers $register_latency_aim clk_core_trunk_pad
+trim_clock $trunk registers $register_latency_aim
 foreach {iterm driver} $sram_drivers {
-    pad_clock [list before [$driver findITerm A]] macros $sram_latency_aim "[$driver getName]_pad" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    pad_clock [list before [$driver findITerm A]] macros $sram_latency_aim "[$driver getName]_pad" $pin
+    set cells [lmap i [$block getInsts] { if {[string match "[$driver getName]_pad_*" [$i getName]]} { set i } else continue }]
+    trim_clock [concat $cells $driver] macros $sram_latency_aim $pin
 }
 detailed_placement
 flow_hook clock_tree

@@ -8,6 +8,21 @@ apply_pin_budgets
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 source $flow_dir/scan_enable.tcl
+
+# RESET TREES
+# A reset net that reaches more registers than one buffer may drive gets a tree by location too. Left to
+# repair, the core reset became a string of 14 buffers across the die. Tie cells are left to their own repair.
+set reset_nets {}
+foreach net [$block getNets] {
+    set resets 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$resets > 8 && !$tied} { lappend reset_nets $net }
+}
+foreach net $reset_nets { buffer_tree $net sg13g2_buf_4 8 reset_tree_[$net getId] }
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 estimate_parasitics -placement

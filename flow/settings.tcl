@@ -53,12 +53,14 @@ set tree_cluster_size 8                 ;# the libraries' fanout limit
 set tree_cluster_diameter 60.0
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
     sg13g2_buf_8 sg13g2_buf_16}
-set register_latency_aim 2.45           ;# slow corner, by the placement estimate
-
-# The placement estimate reads the long SRAM branch wires about 0.1 ns slower than the nominal extraction,
-# so the pins are padded to 2.15 ns here and land near 2.1 ns once routed and timed with maximum RC.
-set sram_latency_aim 2.15
-set pad_tolerance 0.04
+# The aims are latencies by the placement estimate at the slow corner, on legalized cells. The routed layout,
+# timed with maximum RC, reads the register tree about 0.06 ns later, so the registers are padded to 2.40 ns
+# here for their aim of 2.45 ns. The SRAM pins land within 0.03 ns of their padded latency, so they are
+# padded to the middle of their window.
+set register_latency_aim 2.40
+set sram_latency_aim 2.10
+set pad_tolerance 0.02
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.06                    ;# at the fast corner
 
 # ROUTING
