@@ -225,11 +225,14 @@ The tree is built in four parts, all found by query from the port, the core and 
   registers. After it, a root beside the tap feeds one ``sg13g2_buf_16`` for the macros west of the centre
   and one for those east of it, each at the middle of its macros' clock pins, and each SRAM clock pin gets a
   ``sg13g2_buf_4`` of its own beside it.
-- Delay cells then set the insertion. The trunk gets cells ahead of the split until the registers' mean
-  latency reaches 2.45 ns, and each SRAM driver gets cells ahead of it until its pin reaches 2.15 ns. Each
-  cell is timed in place, the largest that keeps within 0.04 ns of the aim is taken, and one that
-  overshoots is taken out again. The SRAM aim is set 0.05 ns above the middle of the window, because the
-  placement estimate reads the long SRAM branch wires slower than extraction does.
+- Delay cells and buffer sizes then set the insertion. The trunk buffers are sized, delay cells go into
+  the trunk ahead of the split and the trunk is sized again, until the registers' mean latency reaches its
+  aim. Each SRAM driver then gets delay cells ahead of it, and those cells and the driver are sized, until
+  its pin reaches the SRAM aim. Every step is timed in place on legalized cells, and the cell or size that
+  lands nearest the aim is kept.
+- The aims are 2.40 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
+  routed layout, timed with maximum RC, reads the register tree about 0.06 ns later, and the SRAM pins
+  within 0.03 ns of their padded latency.
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
 about 0.9 ns.
@@ -237,7 +240,7 @@ about 0.9 ns.
 After the tree the constraints are read again, so that the port budgets count from the registers' mean
 arrival. Setup and hold are then repaired with both corners loaded, with a hold margin of 0.06 ns. The
 early SRAM clock covers most of the hold time of the macros' inputs (A_DIN needs 1.06 ns at the slow corner),
-and hold repair adds delay cells on the rest: 238 of the 315 address and data inputs have one.
+and hold repair adds delay cells on the rest: 227 of the 315 address and data inputs have one.
 
 The routed tree, extracted and timed at the slow corner with maximum RC (``make clock-insertion``):
 
@@ -249,24 +252,24 @@ The routed tree, extracted and timed at the slow corner with maximum RC (``make 
      - routed
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.102 to 2.622 ns
+     - 2.065 to 2.570 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.519 ns
+     - 0.505 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.478 ns, 0.241 ns
+     - 2.446 ns, 0.223 ns
      - 2.45 ns, 0.25 ns
    * - SRAM clock pins
-     - 2.102 to 2.138 ns
+     - 2.065 to 2.157 ns
      - 2.0 to 2.2 ns
 
 The check extracts the routed layout with the kit's rules and raises every capacitance by 12% for the
 maximum RC, as sign-off does at the slow corner. It takes each pin's latency midway between its early and
 late arrival, so the 5% derates cancel. It fails when a pin leaves the window or the skew passes 0.6 ns,
 and ``make clock-insertion-bad`` shows it failing on the same layout with one register clocked through two
-extra delay cells (3.56 ns, skew 1.46 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
-Sign-off measures a typical clock-pin slew of 65 ps against its limit of 150 ps.
+extra delay cells (3.63 ns, skew 1.57 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
+Sign-off measures a typical clock-pin slew of 63 ps against its limit of 150 ps.
 
 Routing
 -------
@@ -275,13 +278,13 @@ Signals and clocks route on Metal2 to TopMetal1. Metal1 carries the rails and th
 TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' grid (0.48 um in x,
 0.42 um in y), set at the floorplan.
 
-- Global routing capacity is cut by 0.6 on Metal2, where the pins crowd, 0.5 on Metal3 and 0.15 above,
-  and the route ends with no overflow. A cut of 0.65 on Metal2 left two edges one track over at the
-  corner of u_ring2 by the chain channel, which is still the most crowded place. The route stops where
-  the real tracks overflow.
+- Global routing capacity is cut by 0.6 on Metal2, where the pins crowd, 0.45 on Metal3 and 0.15 above.
+  The route ends with no overflow, and so does the route after repair. Cuts of 0.65 on Metal2 or 0.5 on
+  Metal3 left one or two edges a track over at the corner of u_ring2 by the chain channel, which is the
+  most crowded place. The route stops where the real tracks overflow.
 - Setup and hold are repaired again on the global routes, with the chain pin budgets in force.
 - Antennas are repaired on the global routes with a margin of 30% below the allowed ratios, which finds 29
-  nets and needs one diode. The detailed router bridges the rest (98 jumpers on 94 nets), and the final
+  nets and needs one diode. The detailed router bridges the rest (84 jumpers on 81 nets), and the final
   check finds none.
 - The detailed route ends with no violation. Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the
   kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
@@ -295,16 +298,16 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
    * - routed layout
      - value
    * - cells, without fill
-     - 20,790
+     - 20,803
    * - cell area, without fill
-     - 383,655 um²
+     - 384,119 um²
    * - utilization outside the macros
-     - 56.8%
+     - 56.9%
    * - wire length
-     - 1,196,163 um (Metal1 24,820, Metal2 286,143, Metal3 414,725, Metal4 189,006, Metal5 260,607,
-       TopMetal1 20,861)
+     - 1,197,495 um (Metal1 27,284, Metal2 286,061, Metal3 412,553, Metal4 189,670, Metal5 262,491,
+       TopMetal1 19,436)
    * - vias
-     - 143,895
+     - 144,429
    * - router violations
      - 0
 
@@ -314,7 +317,7 @@ Timing budgets
 All budgets hold at the slow corner (1.08 V, 125 C) with the setup uncertainty of each clock, a hold
 uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The routed figures come from the
 flow's nominal extraction at the end of ``make route``. Sign-off, which times the slow corner with maximum RC,
-reads a worst setup slack of +0.21 ns and a worst hold slack of +0.05 ns (fast corner) on the same layout,
+reads a worst setup slack of +0.39 ns and a worst hold slack of +0.05 ns (fast corner) on the same layout,
 where its layout, timing, DRC and LVS checks pass.
 
 .. list-table::
@@ -328,7 +331,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - clk_core
      - 8.0 ns, 0.24 ns setup uncertainty
      - WNS +0.21 ns
-     - WNS +0.30 ns
+     - WNS +0.41 ns
    * - clk_reg
      - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
      - slack over 17 ns
@@ -340,15 +343,15 @@ where its layout, timing, DRC and LVS checks pass.
    * - SRAM read into its wrapper register
      - 6.45 ns access x 1.05, 0.24 ns uncertainty, about 0.35 ns setup, no logic between
      - 512x32 +0.64 ns, 512x64 +0.27 ns, 256x32 +1.97 ns
-     - 512x32 +0.51 ns, 512x64 +0.75 ns, 256x32 +1.69 ns
+     - 512x32 +0.41 ns, 512x64 +0.77 ns, 256x32 +1.68 ns
    * - sample port
      - 3.6 ns outside, register at the pins
      - pin to register 0.36 ns
-     - pin to register 0.36 ns
+     - pin to register 0.37 ns
    * - chain input, chain output
      - 2.8 ns outside, under 1.0 ns inside
      - 0.58 ns pin to register, 0.93 ns register to pin
-     - 0.57 ns pin to register, 0.69 ns register to pin
+     - 0.57 ns pin to register, 0.67 ns register to pin
    * - chain through the block
      - one clock from the ``chi_`` register to the ``cho_`` register
      - met
@@ -360,7 +363,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - resets, ``scan_en``, ``test_mode``
      - a quarter of the clk_core period (2.0 ns) against clk_core
      - met
-     - met, +1.17 ns
+     - met, +1.16 ns
    * - scan ports
      - a quarter of the period of the chain's clock
      - met
@@ -368,7 +371,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - crossings between the clocks
      - 8.0 ns without clock latency, no hold check
      - met
-     - met, +1.22 ns
+     - met, +1.23 ns
 
 Notes on the constraints:
 
@@ -406,14 +409,15 @@ there are no lockup latches.
      - flops each
    * - 0 to 6
      - clk_core
-     - 484
+     - 481 to 482
    * - 7
      - clk_reg
      - 86
 
 ``scan_en`` gets a buffer tree by location before repair, with at most eight loads a buffer (584 buffers in
 three levels). Left to repair alone it became a chain of buffers across the die and missed the clock by
-1.5 ns.
+1.5 ns. Every reset net with more than eight reset pins gets the same kind of tree, which gives the core
+reset 72 buffers in two levels, where repair had left a string of 14 buffers across the die.
 
 Synthesis size
 --------------
@@ -495,14 +499,17 @@ No ECO stage is needed, since the routed layout meets setup and hold at sign-off
 Open points
 -----------
 
-- The longest paths are still those of the measurement unit (``u_measure.u_fraction.divisor``,
-  ``u_measure.ratio_ok``, from ``u_measure.read_valid2``). They meet with +0.30 ns after routing, but the
-  launching register sees 0.25 ns more clock latency than the capturing one, so a slower RTL change there
-  will show first.
-- ``rst_core_n`` reaches its registers through a string of 14 repair buffers across the die. It meets its
-  budget with +1.1 ns, but a buffer tree by location, as for ``scan_en``, would be shorter.
-- The placement estimate and the extraction differ by up to 0.1 ns on long clock wires, so the clock
+- The worst setup path is now the read of u_cap1 into its wrapper register (+0.41 ns). A_DOUT's
+  capacitance limit puts two ``max_cap`` buffers between the macro and the register, about 0.54 ns, and the
+  register sits 0.12 ns after the SRAM clock rather than the planned 0.35 ns, because it lies at the early
+  end of the register spread.
+- The measurement unit's long paths (``u_measure.u_fraction.divisor``, ``u_measure.ratio_ok``) are next.
+  Their launching register sees 0.25 ns more clock latency than the capturing one, so a slower RTL change
+  there will show first.
+- The placement estimate and the routed extraction differ by up to 0.06 ns on the clock tree, so the
   latency aims in the settings carry that offset. A change of the floorplan should be followed by ``make
   clock-insertion``.
+- Hold at the fast corner is +0.05 ns at sign-off, against the flow's margin of 0.06 ns on its nominal
+  extraction. Sign-off's minimum RC takes about 0.01 ns of it.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.

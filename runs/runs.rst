@@ -66,3 +66,11 @@ area without fill and macros.
      - 0
      - 0, deck 0
      - 383,655
+   * - `reset trees and finer insertion <cts3-reset-trees-and-trim.rst>`_
+     - GDS
+     - +0.41 (sign-off +0.39)
+     - 0
+     - +0.066 (sign-off +0.051)
+     - 0
+     - 0, deck 0
+     - 384,119
