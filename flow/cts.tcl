@@ -145,9 +145,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # INSERTION
-# Delay cells go into the trunk ahead of the split until the registers' mean latency reaches its aim. Each
-# SRAM clock pin then gets a buffer of its own and delay cells ahead of it until the pin reaches the SRAM aim.
-# A cell is timed in place and taken out again if it overshoots.
+# The trunk is sized and padded ahead of the split until the registers' mean latency reaches its aim. Each
+# SRAM driver then gets delay cells ahead of it, and is sized with them, until its pin reaches the SRAM aim.
+# Every trial is timed in place on legalized cells.
 proc latency_of {kind {pin ""}} {
     detailed_placement
     estimate_parasitics -placement
@@ -220,7 +220,7 @@ flow_hook clock_tree
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again before any repair. Hold is repaired at
-# both corners with a margin; delay cells go where the SRAM address and data inputs need them.
+# both corners with a margin, and the SRAM address and data inputs get delay cells where they need them.
 read_constraints_after_tree {estimate_parasitics -placement}
 apply_pin_budgets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
