@@ -172,3 +172,4 @@ clean:
 include mk/ci.mk
 include mk/checks.mk
 include mk/pair.mk
+include mk/release.mk

@@ -1,0 +1,141 @@
+# RELEASE RUN
+# Every level is built to GDS, graupel_pte is signed off before graupel_pair, and then the project's own checks
+# run. A failed step stops nothing. The block's run must stay in build/signoff/graupel_pte, since the pair's
+# levels check looks for it there.
+SIGNOFF_OUT = build/signoff
+RELEASE_DIR ?= build/release
+RELEASE_STEPS = graupel_pte views graupel_pair signoff-graupel_pte signoff-graupel_pair \
+	clock-insertion clock-insertion-bad pin-checks floorplan-check floorplan-bad \
+	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
+	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad handoff
+
+.PHONY: signoff handoff ir-split ir-split-bad $(addprefix release-,$(RELEASE_STEPS))
+signoff:
+	@mkdir -p $(RELEASE_DIR)/logs
+	@rm -f $(RELEASE_DIR)/summary.txt
+	@start=$$(date +%s); failed=0; \
+	for step in $(RELEASE_STEPS); do \
+		log=$(RELEASE_DIR)/logs/$$step.log; \
+		echo "$$(date +%H:%M:%S) $$step"; \
+		status=0; /usr/bin/time -f '%e %M' -o $$log.time \
+			$(MAKE) --no-print-directory release-$$step > $$log 2>&1 || status=$$?; \
+		read seconds kilobytes < <(tail -n 1 $$log.time); \
+		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2); \
+		result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
+		awk -v step=$$step -v result=$$result -v seconds="$$seconds" -v kilobytes="$$kilobytes" -v verdict="$$verdict" \
+			'BEGIN { printf "%-22s %-5s %8.1f %9.2f  %s\n", step, result, seconds / 60, kilobytes / 1048576, \
+			verdict == "" ? "" : "SIGNOFF " verdict }' >> $(RELEASE_DIR)/summary.txt; \
+	done; \
+	echo; \
+	printf '%-22s %-5s %8s %9s  %s\n' step result minutes "RSS GB" verdict; \
+	cat $(RELEASE_DIR)/summary.txt; \
+	for level in graupel_pte graupel_pair; do \
+		echo; echo "$$level, failing checks and items:"; \
+		grep -E '^FAIL  |^ +fail |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log || echo "  no sign-off output"; \
+	done; \
+	echo; \
+	echo "make signoff: $$(grep -c . $(RELEASE_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
+	test $$failed -eq 0
+
+# BUILD
+release-graupel_pte:
+	$(MAKE) --no-print-directory gds
+release-views:
+	$(MAKE) --no-print-directory views
+release-graupel_pair:
+	$(MAKE) --no-print-directory pair-final pair-gds
+
+# SIGN-OFF
+# SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step.
+release-signoff-graupel_pte:
+	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/graupel_pte -j $(THREADS)
+release-signoff-graupel_pair:
+	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
+		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS)
+
+# OWN CHECKS
+# The pin sides and the chi_ and cho_ match are checked with the placement, which runs them again here.
+release-pin-checks:
+	rm -f $(BUILD)/3_2_place.checked
+	$(MAKE) --no-print-directory place
+release-floorplan-bad:
+	$(MAKE) --no-print-directory ci-floorplan-bad CI_BUILD=$(RELEASE_DIR)
+release-clock-insertion release-clock-insertion-bad release-floorplan-check release-pair-final-bad \
+release-pair-tm2 release-pair-tm2-bad release-pair-flat release-pair-flat-bad release-ir-split release-ir-split-bad \
+release-handoff: release-%:
+	$(MAKE) --no-print-directory $*
+release-gated-flops release-gated-flops-bad release-scan-sim release-scan-sim-bad release-fourstate \
+release-fourstate-bad: release-%:
+	$(MAKE) --no-print-directory $* CHECKS_DIR=$(RELEASE_DIR)/checks
+
+# STATIC DROP SPLIT
+# Each level's drop from its own sign-off run, against its share in its limits file. The shares may add up
+# to the 3% allowed on each rail and no more.
+IR_LIMIT_PCT = 3.0
+ir_split = python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) \
+	--level graupel_pte signoff/graupel_pte.limits.toml $(1)/graupel_pte$(2) \
+	--level graupel_pair signoff/graupel_pair.limits.toml $(1)/graupel_pair$(2)
+ir-split:
+	$(call ir_split,$(SIGNOFF_OUT),/report.json)
+
+# The split must fail on a block over its share and on a run without the figure.
+ir-split-bad:
+	@mkdir -p $(RELEASE_DIR)
+	status=0; $(call ir_split,tests/cases/ir_split_bad,.json) > $(RELEASE_DIR)/ir_split_bad.log 2>&1 || status=$$?; \
+	cat $(RELEASE_DIR)/ir_split_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL graupel_pte .* 2.620%' $(RELEASE_DIR)/ir_split_bad.log \
+		&& grep -q '^FAIL graupel_pair .*no figure' $(RELEASE_DIR)/ir_split_bad.log
+
+# HAND-OFF VIEWS
+# Collected from the routed databases of both levels. The netlists and parasitics are the flow's own, with
+# the slow and fast corners' capacitance at 1.12 and 0.88 times the nominal extraction. The constraints are
+# written by the layout tool from each mode over the routed clock trees, so they need none of the project's
+# sourced files.
+HANDOFF = build/handoff
+SPEF_FACTOR_slow = 1.12
+SPEF_FACTOR_typ = 1.0
+SPEF_FACTOR_fast = 0.88
+HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
+	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
+	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $^) > $(@F)
+	ls -l $^
+
+$(HANDOFF)/graupel_pte.gds: $(PTE_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/graupel_pte.lef: $(PTE_VIEWS)/graupel_pte.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/graupel_pte_%.lib: $(PTE_VIEWS)/graupel_pte_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/graupel_pte.v: $(VIEW_DB)
+	@mkdir -p $(@D)
+	cp $(PTE_NETLIST) $@
+$(HANDOFF)/graupel_pte_%.spef: $(VIEW_DB) scripts/spef_corner.py
+	@mkdir -p $(@D)
+	python3 scripts/spef_corner.py $(PTE_BUILD)/$(VIEW_STAGE).spef $@ --factor $(SPEF_FACTOR_$*)
+$(HANDOFF)/graupel_pte.%.sdc: constraints/graupel_pte.%.sdc $(VIEW_DB) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_DB=$(VIEW_DB) \
+		HANDOFF_SPEF=$(PTE_BUILD)/$(VIEW_STAGE).spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+		$(PNR) scripts/handoff_sdc.tcl > $(HANDOFF)/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/$(@F).log; false; }
+	grep -q '^create_clock -name clk_core ' $@
+
+$(HANDOFF)/graupel_pair.gds: $(PAIR_BUILD)/5_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/graupel_pair.v: $(PAIR_BUILD)/5_final.checked
+	@mkdir -p $(@D)
+	cp $(PAIR_BUILD)/5_final.v $@
+$(HANDOFF)/graupel_pair.%.sdc: constraints/graupel_pair.%.sdc $(PAIR_BUILD)/5_final.checked scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(PAIR_LEF)" HANDOFF_LIBS="$(call pair_libs,slow)" \
+		HANDOFF_DB=$(PAIR_BUILD)/5_final.odb HANDOFF_SPEF=$(PAIR_BUILD)/5_final.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+		$(PNR) scripts/handoff_sdc.tcl > $(HANDOFF)/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/$(@F).log; false; }
+	grep -q '^create_clock -name clk_core ' $@
