@@ -1,5 +1,39 @@
 # graupel-pte
 
+## Build
+
+Each level is built from the checkout with make, and everything it writes goes under `build/`. Stages run
+again only when their inputs change. The tool behind each step, and its version, is listed in
+`tools/README.rst`.
+
+| target | result |
+|---|---|
+| `make gds` | graupel_pte from synthesis to `build/graupel_pte/6_final.gds` |
+| `make views` | graupel_pte's LEF abstract and its slow, typical and fast Liberty views |
+| `make pair` | graupel_pair to `build/graupel_pair/5_final.gds`, its TopMetal2 spacing, and chain timing with the views against flat timing |
+| `make handoff` | the hand-off files of both levels in `build/handoff/` |
+| `make signoff` | the release run below |
+
+`make signoff` builds both levels to GDS, signs off graupel_pte and then graupel_pair, and then runs every check
+of the project's own, each also on the bad input on which it must fail. The pair's levels check reads the
+block's run, so that run always goes to `build/signoff/graupel_pte`. No failure stops the run. It ends with a
+table of the steps, their minutes and the memory of their largest process, and the failing items of both
+sign-off runs, and it fails if any step failed. A level whose misses are all listed in `signoff/pending` ends
+SIGNOFF OPEN, which completes its step. The design is signed off only when both levels give SIGNOFF PASS and
+every step passes. The run is not part of CI.
+
+The hand-off files are taken from the routed databases:
+
+| file | contents |
+|---|---|
+| `graupel_pte.gds`, `graupel_pair.gds` | layouts merged with the kit's cells and SRAMs |
+| `graupel_pte.lef` | abstract, every used layer blocked over the outline |
+| `graupel_pte_slow.lib`, `_typ.lib`, `_fast.lib` | timing views, one corner a session, with the 5% derates inside |
+| `graupel_pte.v`, `graupel_pair.v` | final netlists |
+| `graupel_pte_slow.spef`, `_typ.spef`, `_fast.spef` | the flow's extraction, with capacitance at 1.12, 1.0 and 0.88 times nominal |
+| `graupel_pte.func.sdc`, `.shift.sdc`, and the same for graupel_pair | each mode's constraints over the routed clock trees |
+| `SHA256SUMS` | checksums of the files above |
+
 ## Testing
 
 The test command is `make ci`. On every landing `.ci/run` installs the Debian packages that the scripts use,
