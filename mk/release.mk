@@ -13,16 +13,16 @@ RELEASE_STEPS = graupel_pte views graupel_pair signoff-graupel_pte signoff-graup
 signoff:
 	@mkdir -p $(RELEASE_DIR)/logs
 	@rm -f $(RELEASE_DIR)/summary.txt
-	@start=$$(date +%s); failed=0; \
+	@start=$$(date +%s); failed=0; failed_steps=; \
 	for step in $(RELEASE_STEPS); do \
 		log=$(RELEASE_DIR)/logs/$$step.log; \
 		echo "$$(date +%H:%M:%S) $$step"; \
 		status=0; /usr/bin/time -f '%e %M' -o $$log.time \
 			$(MAKE) --no-print-directory release-$$step > $$log 2>&1 || status=$$?; \
 		read seconds kilobytes < <(tail -n 1 $$log.time); \
-		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2); \
+		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2 || true); \
 		result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
-		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
+		[ $$status -eq 0 ] || { failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; }; \
 		awk -v step=$$step -v result=$$result -v seconds="$$seconds" -v kilobytes="$$kilobytes" -v verdict="$$verdict" \
 			'BEGIN { printf "%-22s %-5s %8.1f %9.2f  %s\n", step, result, seconds / 60, kilobytes / 1048576, \
 			verdict == "" ? "" : "SIGNOFF " verdict }' >> $(RELEASE_DIR)/summary.txt; \
@@ -32,7 +32,13 @@ signoff:
 	cat $(RELEASE_DIR)/summary.txt; \
 	for level in graupel_pte graupel_pair; do \
 		echo; echo "$$level, failing checks and items:"; \
-		grep -E '^FAIL  |^ +fail |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log || echo "  no sign-off output"; \
+		grep -E '^FAIL  |^ +fail |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
+			|| echo "  no sign-off output"; \
+	done; \
+	for step in $$failed_steps; do \
+		case $$step in signoff-*) continue;; esac; \
+		echo; echo "$$step, end of $(RELEASE_DIR)/logs/$$step.log:"; \
+		tail -n 8 $(RELEASE_DIR)/logs/$$step.log | sed 's/^/  /'; \
 	done; \
 	echo; \
 	echo "make signoff: $$(grep -c . $(RELEASE_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
