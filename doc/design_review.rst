@@ -30,7 +30,7 @@ folder.
      - high
      - Either reset clears both halves of the crossing, an acknowledge in flight is discarded, and an aborted
        access is done once or not at all.
-     - ``test=resets``
+     - ``test=resets``, ``test=crossing`` (each reset in every cycle of a transfer)
    * - R3
      - A withheld credit let the ring writer lap the reporter, so a torn record went out and 47 were lost
        uncounted.
@@ -43,12 +43,12 @@ folder.
      - high
      - Capture buffers and ring pair N on the north edge, template and ring pair S on the south edge, chain
        channel between them.
-     - floorplan check in CI, placed layout picture
+     - ``make floorplan-check`` in CI, placed layout picture
    * - R5
      - graupel_pair had no room for its chain port buffers at the north and south edges.
      - high
      - The pair has a margin on all four sides.
-     - graupel_pair electrical sign-off (not run yet)
+     - graupel_pair sign-off, electrical check (port buffers at all four edges)
    * - R6
      - A 1,500-sample pulse wrapped the buffer, the count and the sum, and reopened a capture without a leading
        edge.
@@ -71,24 +71,24 @@ folder.
      - Two ends of a link released a clock apart could lose the first credits.
      - medium
      - A receiver grants 4 clocks after its own release, and the chip's receiver shares ``rst_core_n``.
-     - graupel_pair bench, releases a clock apart
+     - graupel_pair bench ``test=release``
    * - R10
      - About 590 SRAM inputs missed hold at the fast corner, and the insertion targets put the SRAMs on the 1.9 ns
        floor.
      - medium
      - Registers aimed at 2.45 ns, SRAM clock pins at 2.0 to 2.2 ns, a delay cell budgeted on each SRAM address
        and data input, bit masks tied.
-     - sign-off hold at fast and slow, insertion-window script (not run yet)
+     - sign-off hold at fast and slow, ``make clock-insertion``
    * - R11
      - Model-based chain timing at the pair differed from flat by about 0.13 ns.
      - medium
      - Views written one corner a session, without driving cells, with the derates inside the macro.
-     - model-versus-flat script at graupel_pair (not run yet)
+     - ``make pair-flat``
    * - R12
      - A ring pair put 372 pins into a 50 um channel with no room for the read registers.
      - medium
      - Both banks of a pair face the same way, and one bank's pins face a 100 um channel.
-     - global route overflow of the first placement
+     - global route with no overflow, run record on Metal2 capacity
    * - R13
      - A pulse with a top below twice the close threshold had no falling 50% crossing inside the capture.
      - medium
@@ -104,7 +104,7 @@ folder.
        bits.
      - high
      - The other domain's reset is synchronized on assertion too, and clears that half at a clock edge.
-     - ``test=resets``, crossings sign-off
+     - ``test=crossing``, crossings sign-off
    * - S3
      - Noise above 10% in the pre-trigger history was taken as the 10% crossing, giving a rise time of 29 samples
        instead of 3.
