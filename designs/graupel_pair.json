@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": ["graupel_pte", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "bench": {
     "top": "graupel_pair_tb",
     "files": ["tb/pte_model_pkg.sv", "tb/graupel_pair_tb.sv"],
