@@ -32,7 +32,7 @@ signoff:
 	cat $(RELEASE_DIR)/summary.txt; \
 	for level in graupel_pte graupel_pair; do \
 		echo; echo "$$level, failing checks and items:"; \
-		grep -E '^FAIL  |^ +fail |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
+		grep -E '^(FAIL|ERROR) +[a-z]|^ +(fail|error) |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
 			|| echo "  no sign-off output"; \
 	done; \
 	for step in $$failed_steps; do \
