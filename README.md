@@ -1,5 +1,67 @@
 # graupel-pte
 
+graupel-pte is the pulse-parameter template test engine of one receive channel of a radar pulse analyzer. It
+forms the envelope of the channelizer's two samples per clock, captures each pulse into one of two buffers,
+measures rise time, width, droop and overshoot, tests the pulse against a mask template, and sends a 20-word
+record down a credit-based report chain that runs through four abutted copies of the block. It is hardened
+as a macro in IHP SG13G2 at 125 MHz with seven SRAM macros (`graupel_pte`), and a second level abuts two
+copies (`graupel_pair`) to close the chain and compare the macro's timing views against flat timing.
+
+![graupel_pte after routing](doc/graupel_pte_routed.png)
+
+The design is **not signed off**: the last release run ended SIGNOFF FAIL at both levels. The open items are
+listed below the table and in `signoff/pending`.
+
+## Targets and results
+
+Figures are from the release run (`make signoff` on a clean checkout of commit 47ef30e) unless the row says
+otherwise. Timing is sign-off's, on extracted parasitics with 5% OCV.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.392 ns | sign-off of graupel_pte |
+| hold at fast corner | slack >= 0 | +0.051 ns | sign-off of graupel_pte |
+| register clock | 40 ns, asynchronous | shift and func met, crossings listed (85) | sign-off of graupel_pte |
+| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.065 to 2.570 ns | `make clock-insertion` |
+| clk_core skew | 0.6 ns | 0.505 ns | `make clock-insertion` |
+| port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as SDC'd | met, chain pin paths 0.57 ns in, 0.67 ns out | sign-off sdc and slack |
+| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 52.5% | `make floorplan-check` |
+| pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | met | `flow/checks.tcl`, `make floorplan-check` |
+| scan | eight chains, full scan | 7 x 484 on clk_core, 86 on clk_reg, all shift | `make scan-sim` |
+| clock gating | (plan: 80% of flops) | 90.7% | `make gated-flops` |
+| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.109% and 0.057% | sign-off ir, `scripts/ir_split.py` |
+| dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | bench `test=workload` |
+| first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | bench `test=workload` |
+| DRC and LVS, graupel_pte | clean, no waiver | clean | sign-off drc, lvs |
+| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +1.07 ns setup, +0.041 ns hold | sign-off of graupel_pair |
+| chain timing from the views against flat | within 100 ps | within 3 ps | `make pair-flat` |
+| TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | `make pair-tm2` |
+| cells | about 31,000 placed (estimate) | 20,803 placed, 13,162 logic | sign-off placement and size |
+| power on the workload | (not a target) | 21.05 mW | sign-off power |
+
+Still open, from that run:
+- The graupel_pte bench fails its second random run, so coverage and mutants could not run at that level.
+- Gate-level runs of the bench fail from random start states and in the reset run.
+- Mutants at graupel_pair: 25 of 30 caught against 26.
+- `runs/signoff.csv` is not recorded yet, and the pair's size check has no planned cell count (`signoff/pending`).
+
+The outline is smaller than the plan's because synthesis gives about 60% of the estimated cell area; the
+count at both lane counts and the choice of two lanes are in `runs/lanes.rst`.
+
+## Documents
+
+- `doc/interface.rst`: ports, registers, record, chain protocol, resets and the outcome where requests meet.
+- `doc/spec.rst`: units, memories, boundaries between units, the engine schedule.
+- `doc/physical.rst` and `doc/pair.rst`: floorplan, clocking, power grid and their derivations.
+- `doc/design_review.rst`: findings against the plan and the tests that cover them.
+- `runs/runs.rst`: the table of runs and a record of each run that decided something.
+
+## Tools
+
+Synthesis, place and route, simulation and equivalence are run by the tools named in `tools/README.rst`,
+which also gives their versions. The installed `signoff` command is the project's sign-off and is needed to
+run `make ci` and `make signoff`.
+
 ## Build
 
 Each level is built from the checkout with make, and everything it writes goes under `build/`. Stages run
