@@ -22,7 +22,11 @@
       "+test=stall",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reg_reset",
-      "+test=release"
+      "+test=release",
+      "+test=shapes +seed=1",
+      "+test=shapes +seed=2",
+      "+test=test_mode",
+      "+test=turns"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,12 +13,17 @@ module graupel_pair_tb;
   localparam int ACK_LIMIT = 600;          // clk_reg cycles
   localparam int TEMPLATE_SAMPLES = 48;
   localparam int TEMPLATE_EDGE = 8;
+  localparam int FAR_TEMPLATE = 2;         // edge near the end, so that the last windows are tested
+  localparam int FAR_BASE = 400;
+  localparam int FAR_EDGE = 985;
+  localparam int FAR_FIRST = 900;          // first template sample written
   localparam logic [11:0] ADDR_SCRATCH = 12'h01C;   // TEMPLATE_BASE[3], never selected
 
   // PULSE KINDS
   localparam int RANDOM = 0;
   localparam int WORKLOAD = 1;
   localparam int DENSE = 2;
+  localparam int SHAPES = 3;
 
   typedef logic [RECORD_WORDS-1:0][31:0] record_t;
 
@@ -100,6 +105,7 @@ module graupel_pair_tb;
   // DESIGN
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
+  logic test_mode = 1'b0;
   logic receiver_rst_n = 1'b0;   // report receiver below the pair
   logic sender_rst_n = 1'b0;     // instance above the pair
 
@@ -133,7 +139,7 @@ module graupel_pair_tb;
     .rst_core_n     (rst_core_n),
     .rst_reg_n      (rst_reg_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .ch0_smp_valid  (smp_valid[0]),
     .ch0_smp_i0     (smp_i0[0]),
     .ch0_smp_q0     (smp_q0[0]),
@@ -186,6 +192,7 @@ module graupel_pair_tb;
   bit streams_on = 1'b0;
   bit drops_possible = 1'b0;
   bit latency_checked = 1'b0;
+  int latency_slack = 0;         // clocks that records from above may add to the first-beat bound
   bit gapless_required = 1'b0;
   Pulse expected [2][$];
   int next_seq [2] = '{0, 0};
@@ -197,6 +204,8 @@ module graupel_pair_tb;
   int first_beat_max [2] = '{0, 0};
   int gapped [2] = '{0, 0};
   record_t injected_sent [$];
+  record_t ring_copy [2][RING_SLOTS];
+  bit ring_known [2][RING_SLOTS];
   int core_resets = 0;
   int reg_resets = 0;
 
@@ -229,9 +238,10 @@ module graupel_pair_tb;
     return result;
   endfunction
 
-  // A trapezoid at a random phase, classified pair by pair with the detector's rules
+  // A trapezoid at a random phase, classified pair by pair with the detector's rules. Droop lowers the envelope
+  // along the flat top and a spike raises its first two samples, both in 1/1000 of the envelope.
   function automatic Pulse make_pulse(input int ch, input int flat_samples, input int top_level, input int rise,
-                                      input int fall);
+                                      input int fall, input int droop = 0, input int spike = 0);
     Pulse pulse;
     real magnitude;
     real angle;
@@ -253,9 +263,12 @@ module graupel_pair_tb;
     for (int n = 0; n < total; n++) begin
       if (n < rise)
         level = magnitude * real'(n + 1) / real'(rise + 1);
-      else if (n < rise + flat_samples)
+      else if (n < rise + flat_samples) begin
         level = magnitude * (0.97 + 0.03 * real'(random_below(1000)) / 1000.0);
-      else if (n < rise + flat_samples + fall)
+        level *= $sqrt(1.0 - real'(droop) * real'(n - rise) / (1000.0 * real'(flat_samples)));
+        if (n < rise + 2)
+          level *= $sqrt(1.0 + real'(spike) / 1000.0);
+      end else if (n < rise + flat_samples + fall)
         level = magnitude * real'(rise + flat_samples + fall - n) / real'(fall + 1);
       else
         level = 0.0;
@@ -381,6 +394,8 @@ module graupel_pair_tb;
     int rise;
     int fall;
     int level;
+    int droop;
+    int spike;
     int sent;
     int generation;
 
@@ -415,6 +430,20 @@ module graupel_pair_tb;
           pulse = make_pulse(ch, random_range(16, 60), random_range(2 * cfg_open[ch], 60000), random_below(4),
                              random_below(4));
           repeat (random_range(90, 200)) @(posedge clk_core);
+        end
+        SHAPES: begin
+          if (random_below(3) == 0) begin
+            pulse = make_pulse(ch, 2 * random_range(1, 6), random_range(cfg_open[ch] + cfg_open[ch] / 2, 60000),
+                               0, 0);
+          end else begin
+            droop = (random_below(2) == 0) ? random_below(600) : 0;
+            spike = (random_below(2) == 0) ? random_below(1200) : 0;
+            level = random_range(2 * cfg_open[ch], 60000 * 1000 / (1000 + spike));
+            pulse = make_pulse(ch, random_range(24, 160), level, random_below(4), random_below(4), droop, spike);
+          end
+          while (cycle < previous_release[ch])
+            @(posedge clk_core);
+          repeat (random_range(40 + cfg_pretrigger[ch], 240)) @(posedge clk_core);
         end
         default: begin
           pulse = make_pulse(ch, random_range(8, 2 * (500 - cfg_pretrigger[ch] - cfg_tail[ch]) - 16),
@@ -638,6 +667,8 @@ module graupel_pair_tb;
     if (seq != next_seq[source])
       fail($sformatf("u_ch%0d sent SEQ %0d where %0d was due", source, seq, next_seq[source]));
     next_seq[source] = (seq + 1) % 256;
+    ring_copy[source][received[source] % RING_SLOTS] = words;
+    ring_known[source][received[source] % RING_SLOTS] = 1'b1;
     received[source]++;
 
     length = int'(words[0][19:9]);
@@ -674,7 +705,7 @@ module graupel_pair_tb;
       fail($sformatf("u_ch%0d SEQ %0d short flag %0d for a body of %0d samples", source, seq, flags[1],
                      2 * pulse.body_pairs));
     if (latency_checked) begin
-      limit = length + 72 + ((source == 0) ? 2 : 0);
+      limit = length + 72 + ((source == 0) ? 2 : 0) + latency_slack;
       if (first_cycle - pulse.end_cycle > limit)
         fail($sformatf("u_ch%0d SEQ %0d first beat %0d clocks after pulse end, bound %0d", source, seq,
                        first_cycle - pulse.end_cycle, limit));
@@ -727,6 +758,7 @@ module graupel_pair_tb;
   // asserted in the same instant as an edge may still see that edge's outputs, so the rules below also wait for
   // a reset that was already low at the edge before.
   longint release_cycle = -1;
+  int credit_delay = -1;         // clocks from the core reset release to the first chi_credit
   int first_credits = 0;
   bit credits_watched = 1'b0;
   bit core_reset_before = 1'b1;
@@ -749,12 +781,15 @@ module graupel_pair_tb;
       credits_watched = 1'b1;
       first_credits = 0;
       release_cycle = -1;
+      credit_delay = -1;
     end else if (credits_watched) begin
       if (release_cycle < 0)
         release_cycle = cycle;
       if (chi_credit) begin
         if (first_credits == 0 && cycle - release_cycle < 4)
           fail("first chi_credit sooner than 4 clocks after reset release");
+        if (first_credits == 0)
+          credit_delay = int'(cycle - release_cycle);
         first_credits++;
         if (first_credits == DEPTH)
           credits_watched = 1'b0;
@@ -778,14 +813,19 @@ module graupel_pair_tb;
   bit [1:0] ack_before = '0;
   bit [1:0] req_before = '0;
   int reset_reg_edges = 0;
+  int quiet_reg_edges = 0;
   int reg_edges = 0;
 
-  // An acknowledge may rise only for a request that was held at the clock before.
+  // An acknowledge may rise only for a request that was held at the clock before, and falls only after the
+  // request has fallen, unless a reset came between.
   always @(posedge clk_reg) begin
     reg_edges++;
+    quiet_reg_edges = (rst_core_n && rst_reg_n) ? quiet_reg_edges + 1 : 0;
     for (int ch = 0; ch < 2 && reg_edges > 4; ch++) begin
       if (reg_ack[ch] && !ack_before[ch] && !req_before[ch])
         fail($sformatf("ch%0d_reg_ack rose without a request", ch));
+      if (!reg_ack[ch] && ack_before[ch] && req_before[ch] && quiet_reg_edges > 6)
+        fail($sformatf("ch%0d_reg_ack fell while the request was held", ch));
       if (reg_ack[ch] && reset_reg_edges >= 3)
         fail($sformatf("ch%0d_reg_ack high while a reset is asserted", ch));
     end
@@ -797,6 +837,7 @@ module graupel_pair_tb;
   task automatic reg_access(input int ch, input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] result, output bit done);
     int waited;
+    int resets;
 
     while (port_busy[ch])
       @(posedge clk_reg);
@@ -822,6 +863,17 @@ module graupel_pair_tb;
         fail($sformatf("ch%0d register access to 0x%03h not acknowledged", ch, address));
         break;
       end
+    end
+
+    // HOLD AFTER THE ACKNOWLEDGE
+    resets = core_resets + reg_resets;
+    repeat (done ? random_below(4) : 0) begin
+      @(posedge clk_reg);
+      if (core_resets + reg_resets != resets || !rst_core_n || !rst_reg_n)
+        break;
+      if (!reg_ack[ch] || (!write && reg_rdata[ch] !== result))
+        fail($sformatf("ch%0d acknowledge or read data of 0x%03h changed while the request was held", ch,
+                       address));
     end
 
     reg_req[ch] <= 1'b0;
@@ -870,12 +922,23 @@ module graupel_pair_tb;
     return 1'b0;
   endfunction
 
-  // Reads of ID and of a spare template register, and writes to the latter, across whatever resets come
+  function automatic int known_mask_sample(input int ch);
+    int base;
+    int length;
+    int edge_sample;
+    int first;
+    template_layout(cfg_template[ch], base, length, edge_sample, first);
+    return (base + random_range(first, length - 1)) % MASK_SAMPLES;
+  endfunction
+
+  // Reads of ID, of the template store and of a spare template register, and writes to the latter, across
+  // whatever resets come
   task automatic register_traffic(input int ch);
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] earlier [$];
     bit done;
+    int mask;
     int core_epoch;
     int reg_epoch;
     int generation;
@@ -885,7 +948,7 @@ module graupel_pair_tb;
       core_epoch = core_resets;
       reg_epoch = reg_resets;
       earlier = scratch_allowed[ch];
-      case (random_below(3))
+      case (random_below(4))
         0: begin
           reg_access(ch, 1'b0, ADDR_ID, '0, data, done);
           if (done && data != ID_VALUE)
@@ -900,6 +963,13 @@ module graupel_pair_tb;
             scratch_allowed[ch] = '{value};
           else
             scratch_allowed[ch].push_back(value);
+        end
+        2: begin
+          mask = known_mask_sample(ch);
+          reg_access(ch, 1'b0, ADDR_TEMPLATE_STORE + 12'(mask), '0, data, done);
+          if (done && data != masks[ch].read(mask))
+            fail($sformatf("ch%0d template word %0d reads 0x%08h, written 0x%08h", ch, mask, data,
+                           masks[ch].read(mask)));
         end
         default: begin
           reg_access(ch, 1'b0, ADDR_SCRATCH, '0, data, done);
@@ -921,22 +991,56 @@ module graupel_pair_tb;
   endtask
 
   // SET-UP
+  // The far template is written only from FAR_FIRST on, which covers every sample that its pulses test.
+  function automatic void template_layout(input int t, output int base, output int length, output int edge_sample,
+                                          output int first);
+    if (t == FAR_TEMPLATE) begin
+      base = FAR_BASE;
+      length = MASK_SAMPLES;
+      edge_sample = FAR_EDGE;
+      first = FAR_FIRST;
+    end else begin
+      base = 100 * t;
+      length = TEMPLATE_SAMPLES;
+      edge_sample = TEMPLATE_EDGE;
+      first = 0;
+    end
+  endfunction
+
   task automatic load_template(input int ch);
     int base;
+    int length;
+    int edge_sample;
+    int first;
     int upper;
     int lower;
-    base = 100 * cfg_template[ch];
-    for (int k = 0; k < TEMPLATE_SAMPLES; k++) begin
-      upper = (k < TEMPLATE_EDGE - 3) ? 2 * cfg_open[ch] : 16'hFFFF;
-      lower = (k < TEMPLATE_EDGE + 3) ? 0 : cfg_close[ch] + 500;
-      reg_write(ch, ADDR_TEMPLATE_STORE + 12'(base + k), {16'(upper), 16'(lower)});
-      masks[ch].write(base + k, {16'(upper), 16'(lower)});
+    int m;
+    template_layout(cfg_template[ch], base, length, edge_sample, first);
+    for (int k = first; k < length; k++) begin
+      upper = (k < edge_sample - 3) ? 2 * cfg_open[ch] : 16'hFFFF;
+      if (cfg_template[ch] == FAR_TEMPLATE && k >= edge_sample + 3 && k % 3 == 0)
+        upper = 30000;
+      lower = (k < edge_sample + 3) ? 0 : cfg_close[ch] + 500;
+      m = (base + k) % MASK_SAMPLES;
+      reg_write(ch, ADDR_TEMPLATE_STORE + 12'(m), {16'(upper), 16'(lower)});
+      masks[ch].write(m, {16'(upper), 16'(lower)});
+    end
+
+    // READ BACK
+    for (int k = first; k < length; k++) begin
+      m = (base + k) % MASK_SAMPLES;
+      expect_read(ch, ADDR_TEMPLATE_STORE + 12'(m), masks[ch].read(m));
     end
   endtask
 
   task automatic configure(input int ch);
     int t;
+    int base;
+    int length;
+    int edge_sample;
+    int first;
     t = cfg_template[ch];
+    template_layout(t, base, length, edge_sample, first);
     wait_source_idle(ch);
     reg_write(ch, ADDR_CHANNEL, cfg_channel[ch]);
     reg_write(ch, ADDR_SHIFT, cfg_shift[ch]);
@@ -944,13 +1048,13 @@ module graupel_pair_tb;
     reg_write(ch, ADDR_CLOSE_THRESHOLD, cfg_close[ch]);
     reg_write(ch, ADDR_PRETRIGGER, cfg_pretrigger[ch]);
     reg_write(ch, ADDR_TAIL, cfg_tail[ch]);
-    reg_write(ch, ADDR_TEMPLATE_BASE + 12'(4 * t), 100 * t);
-    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'(4 * t), TEMPLATE_SAMPLES);
-    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'(4 * t), TEMPLATE_EDGE);
+    reg_write(ch, ADDR_TEMPLATE_BASE + 12'(4 * t), base);
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'(4 * t), length);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'(4 * t), edge_sample);
     reg_write(ch, ADDR_TEMPLATE_SELECT, t);
-    templates[ch][t].base = 10'(100 * t);
-    templates[ch][t].length = 11'(TEMPLATE_SAMPLES);
-    templates[ch][t].edge_sample = 10'(TEMPLATE_EDGE);
+    templates[ch][t].base = 10'(base);
+    templates[ch][t].length = 11'(length);
+    templates[ch][t].edge_sample = 10'(edge_sample);
     expect_read(ch, ADDR_CHANNEL, cfg_channel[ch]);
     wait_source_idle(ch);
     reg_write(ch, ADDR_CONTROL, 32'h3);
@@ -997,6 +1101,8 @@ module graupel_pair_tb;
       expected[ch].delete();
       scratch_allowed[ch] = '{32'h0};
       stream[ch].clear();
+      for (int slot = 0; slot < RING_SLOTS; slot++)
+        ring_known[ch][slot] = 1'b0;
     end
     injected_sent.delete();
     probe_cycles.delete();
@@ -1106,6 +1212,22 @@ module graupel_pair_tb;
       fail($sformatf("the instance above holds %0d credits after the chain drained", sender_credit));
     if (beat_count != 0)
       fail("a record ended without its last beat");
+  endtask
+
+  // Reads the latest records back from the ring, and words and slots outside it, on a quiet chain.
+  task automatic check_ring(input int ch);
+    int slot;
+    logic [11:0] address;
+    for (int back = 1; back <= 3 && back <= received[ch]; back++) begin
+      slot = (received[ch] - back) % RING_SLOTS;
+      if (!ring_known[ch][slot])
+        continue;
+      for (int w = 0; w < RECORD_WORDS; w++)
+        expect_read(ch, ADDR_RING + 12'(32 * slot + w), ring_copy[ch][slot][w]);
+      expect_read(ch, ADDR_RING + 12'(32 * slot + random_range(RECORD_WORDS, 31)), 32'h0);
+    end
+    address = ADDR_RING + 12'(32 * random_range(RING_SLOTS, 63) + random_below(RECORD_WORDS));
+    expect_read(ch, address, 32'h0);
   endtask
 
   // TESTS
@@ -1361,6 +1483,218 @@ module graupel_pair_tb;
     drain_and_account();
   endtask
 
+  // Short bodies around the guard, droop and overshoot over their whole range, and then a template whose edge
+  // lies near its end, so that the last windows are tested. The ring is read back after each part.
+  task automatic test_shapes();
+    choose_settings(0, 1);
+    start_up();
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1)
+        for (int ch = 0; ch < 2; ch++)
+          cfg_template[ch] = FAR_TEMPLATE;
+      fork
+        load_template(0);
+        load_template(1);
+      join
+      fork
+        configure(0);
+        configure(1);
+      join
+      valid_gap_percent = 10;
+      stall_percent = 10;
+      sender_gap_percent = 10;
+      start_traffic(SHAPES, 10);
+      for (int ch = 0; ch < 2; ch++) begin
+        traffic_on[ch] = 1'b1;
+        fork
+          automatic int c = ch;
+          register_traffic(c);
+        join_none
+      end
+      repeat (25000) @(posedge clk_core);
+      traffic_on = '{1'b0, 1'b0};
+      wait_port_free(0);
+      wait_port_free(1);
+      drain_and_account();
+      fork
+        check_ring(0);
+        check_ring(1);
+      join
+    end
+  endtask
+
+  // Bursts from above start at the end of a pulse. Because the merge takes turns, the pulse's record waits for at
+  // most the record from above in progress, which the first-beat bound is given for.
+  task automatic test_turns();
+    Pulse pulse;
+    longint limit;
+    int ch;
+    choose_settings(0, 1);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    latency_checked = 1'b1;
+    latency_slack = RECORD_WORDS;
+    for (int round = 0; round < 6; round++) begin
+      ch = round % 2;
+      repeat (100) @(posedge clk_core);
+      pulse = make_pulse(ch, random_range(40, 300), random_range(2 * cfg_open[ch], 60000), random_below(4),
+                         random_below(4));
+      queued[ch].push_back(pulse);
+      source_idle[ch] = 1'b0;
+      wait_source_idle(ch);
+      for (int n = 0; n < 30; n++)
+        sender_pending.push_back(make_record_from_above(n));
+      limit = cycle + 3000;
+      while ((sender_pending.size() > 0 || sender_active) && cycle < limit)
+        @(posedge clk_core);
+      repeat (random_range(100, 300)) @(posedge clk_core);
+    end
+    drain_and_account();
+  endtask
+
+  // TEST MODE
+  // The core reset is released in mid-cycle, so that the first credit comes a fixed number of clocks later.
+  task automatic measure_core_release(output int delay);
+    longint limit;
+    assert_core_reset();
+    #1;
+    if (cho_valid || chi_credit)
+      fail("cho_valid or chi_credit still high after rst_core_n was asserted");
+    #(RESET_NS);
+    @(posedge clk_core);
+    #(0.5 * core_period);
+    release_core_reset(0, 0);
+    limit = cycle + 100;
+    while (credit_delay < 0 && cycle < limit)
+      @(posedge clk_core);
+    delay = credit_delay;
+    if (delay < 0)
+      fail("no chi_credit after the core reset");
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // An acknowledge held by its request falls with the reset pin, and a request raised during the reset is
+  // acknowledged a fixed number of clk_reg edges after the release.
+  task automatic measure_reg_release(output int edges [2]);
+    int waited;
+    for (int ch = 0; ch < 2; ch++) begin
+      wait_port_free(ch);
+      port_busy[ch] = 1'b1;
+      reg_we[ch] <= 1'b0;
+      reg_addr[ch] <= ADDR_ID;
+      reg_req[ch] <= 1'b1;
+    end
+    waited = 0;
+    while (reg_ack != 2'b11 && waited < ACK_LIMIT) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    #(0.3 * REG_PERIOD);
+    rst_reg_n = 1'b0;
+    #1;
+    if (reg_ack != 2'b00)
+      fail("reg_ack still high after rst_reg_n was asserted");
+    reg_req = 2'b00;
+    #(RESET_NS);
+    reg_req = 2'b11;
+    @(posedge clk_reg);
+    #(0.3 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+
+    edges = '{-1, -1};
+    waited = 0;
+    while ((edges[0] < 0 || edges[1] < 0) && waited < ACK_LIMIT) begin
+      @(posedge clk_reg);
+      waited++;
+      for (int ch = 0; ch < 2; ch++)
+        if (edges[ch] < 0 && reg_ack[ch]) begin
+          edges[ch] = waited;
+          if (reg_rdata[ch] != ID_VALUE)
+            fail($sformatf("ch%0d ID read 0x%08h after the reset", ch, reg_rdata[ch]));
+          reg_req[ch] <= 1'b0;
+        end
+    end
+    if (edges[0] < 0 || edges[1] < 0)
+      fail("a request held across rst_reg_n was not acknowledged");
+    reg_req <= 2'b00;
+    waited = 0;
+    while (reg_ack != 2'b00 && waited < ACK_LIMIT) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    port_busy = '{1'b0, 1'b0};
+  endtask
+
+  // test_mode takes both resets straight from their pins, so each release is seen two clocks of its domain
+  // sooner than through the synchronizers. Traffic then runs in test mode across a core reset.
+  task automatic test_test_mode();
+    int credit_clocks [2];
+    int ack_edges [2][2];
+    choose_settings(0, 1);
+    start_up();
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      measure_core_release(credit_clocks[mode]);
+      measure_reg_release(ack_edges[mode]);
+    end
+    $display("first chi_credit %0d clocks after the core reset release, %0d in test mode", credit_clocks[0],
+             credit_clocks[1]);
+    if (credit_clocks[1] != credit_clocks[0] - 2)
+      fail("the core reset release is not seen two clocks sooner in test mode");
+    for (int ch = 0; ch < 2; ch++) begin
+      $display("ch%0d_reg_ack %0d clk_reg edges after the register reset release, %0d in test mode", ch,
+               ack_edges[0][ch], ack_edges[1][ch]);
+      if (ack_edges[1][ch] != ack_edges[0][ch] - 2)
+        fail($sformatf("the register reset release of ch%0d is not seen two clocks sooner in test mode", ch));
+    end
+
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    stall_percent = 10;
+    sender_gap_percent = 10;
+    start_traffic(RANDOM, 1000);
+    for (int ch = 0; ch < 2; ch++) begin
+      traffic_on[ch] = 1'b1;
+      fork
+        automatic int c = ch;
+        register_traffic(c);
+      join_none
+    end
+    repeat (random_range(3000, 5000)) @(posedge clk_core);
+    traffic_on[0] = 1'b0;
+    wait_port_free(0);
+    wait_mid_record();
+    assert_core_reset();
+    #1;
+    if (cho_valid || chi_credit)
+      fail("cho_valid or chi_credit still high after rst_core_n was asserted in test mode");
+    #(RESET_NS);
+    release_core_reset(1, 0);
+    @(posedge clk_reg);
+    expect_reset_state(0);
+    fork
+      configure(0);
+      configure(1);
+    join
+    repeat (6000) @(posedge clk_core);
+    traffic_on[1] = 1'b0;
+    wait_port_free(1);
+    drain_and_account();
+  endtask
+
   // WATCHDOG AND MAIN
   initial begin
     #(1_500_000.0);
@@ -1380,6 +1714,9 @@ module graupel_pair_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "release": test_release();
+      "shapes": test_shapes();
+      "turns": test_turns();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
