@@ -1,6 +1,6 @@
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD   := $(ROOT)/build/bench
-CASES   := $(wildcard $(ROOT)/tests/cases/*.txt)
+CASES   := $(wildcard $(ROOT)/tests/cases/model/*.txt)
 THREADS ?= 4
 
 .PHONY: model-test

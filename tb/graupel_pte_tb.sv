@@ -150,10 +150,11 @@ module graupel_pte_tb;
     return rng.chance(percent);
   endfunction
 
+  // $fatal stops the run at once, where $finish would let the caller go on in this time step.
   function automatic void fail(string message);
     $display("ERROR at %0t, cycle %0d, test %s: %s", $time, cycle, test_name, message);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "BENCH FAIL");
   endfunction
 
   // CLOCKS
@@ -1381,6 +1382,51 @@ module graupel_pte_tb;
     pair_queue.push_back('{1, i0, q0, i1, q1});
   endtask
 
+  // Shift 0 and Q = 0 give every sample as I squared, so the capture is known before it is sent.
+  task automatic tight_pulse(int edge_sample, int step);
+    int levels[$];
+    pair_t pairs[$];
+    detector scratch;
+    capture c;
+    measurement m;
+    mask_store loose;
+    template_t tmpl;
+    int open_pair;
+    setup_detector(0, 9500, 2000, 3, 4);
+    noise_level = 0;
+    tmpl = '{base: 10'd700, length: 11'd64, edge_sample: 10'(edge_sample)};
+    set_template(2, 700, 64, edge_sample);
+    configure(ADDR_TEMPLATE_SELECT, 2);
+    levels = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 20, step, 95, 100, 100, 100, 100, 100, 100, 100, 100, 100, 100, 99, 100, 100,
+               100, 98, 97, 93, 90, 81, 70, 55, 40, 25, 10, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    for (int k = 0; k < levels.size(); k += 2)
+      pairs.push_back('{1, levels[k], 0, levels[k + 1], 0});
+
+    scratch = new();
+    foreach (pairs[n])
+      scratch.step(pairs[n].i0 * pairs[n].i0, pairs[n].i1 * pairs[n].i1, 9500, 2000, 3, 4, 1);
+    open_pair = scratch.next_open();
+    if (open_pair < 0 || scratch.resolve(open_pair, 6, c) != 1)
+      fail("bench fault: the tight pulse does not open a capture");
+    loose = new();
+    m = measure(c, tmpl, loose);
+    for (int k = m.first_tested; k <= m.last_tested; k++)
+      if (k % 5 != 4)
+        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k]), 16'(m.aligned[k])});
+      else if (m.aligned[k] > 0)
+        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k] - 1), 16'(m.aligned[k] - 1)});
+      else
+        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k] + 1), 16'(m.aligned[k] + 1)});
+
+    push_noise(60);
+    foreach (pairs[n])
+      pair_queue.push_back(pairs[n]);
+    push_noise(200);
+    settle_and_check();
+    noise_level = 1500;
+    configure(ADDR_TEMPLATE_SELECT, 1);
+  endtask
+
   task automatic test_lengths();
     int values[$];
     int drops_before;
@@ -1483,6 +1529,11 @@ module graupel_pte_tb;
     push_exact(0, 0, 0, 0);
     push_noise(200);
     settle_and_check();
+
+    // masks set to exactly the aligned values of a pulse known in advance, so that any rounding error
+    // of the interpolation on either edge turns a hit into a miss
+    tight_pulse(5, 60);
+    tight_pulse(20, 37);
 
     // a top just above OPEN whose 50% level lies under CLOSE, so F50 falls in the tail
     setup_detector(1, 10000, 6000, 4, 8);

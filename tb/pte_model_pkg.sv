@@ -175,6 +175,7 @@ package pte_model_pkg;
     int last_window;
     int first_tested;
     int last_tested;
+    int aligned[MASK_SAMPLES];  // a[k] of every tested k
     logic [8:0] flags;
     bit unknown_mask;  // a tested sample used a mask sample that was never written
 
@@ -275,6 +276,7 @@ package pte_model_pkg;
           if (x < 0 || x > length - 2)
             continue;
           a = e[x] + (((e[x + 1] - e[x]) * fraction) >>> 6);
+          aligned[k] = a;
           m = (int'(tmpl.base) + k) % MASK_SAMPLES;
           if (!masks.known[m])
             unknown_mask = 1;
