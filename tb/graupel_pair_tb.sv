@@ -835,7 +835,7 @@ module graupel_pair_tb;
   end
 
   task automatic reg_access(input int ch, input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] result, output bit done);
+                            output logic [31:0] result, output bit done, input int give_up = -1);
     int waited;
     int resets;
 
@@ -859,6 +859,10 @@ module graupel_pair_tb;
       end
       if (host_drop[ch])
         break;
+      if (give_up >= 0 && waited >= give_up) begin
+        #(0.25 * REG_PERIOD);
+        break;
+      end
       if (++waited > ACK_LIMIT) begin
         fail($sformatf("ch%0d register access to 0x%03h not acknowledged", ch, address));
         break;
@@ -884,6 +888,10 @@ module graupel_pair_tb;
     end while (reg_ack[ch] && waited < ACK_LIMIT);
     if (reg_ack[ch])
       fail($sformatf("ch%0d_reg_ack stays high after the request fell", ch));
+
+    // A request given up is kept low for one more edge, so that the block sees it fall before the next one
+    if (!done)
+      @(posedge clk_reg);
     port_busy[ch] = 1'b0;
   endtask
 
@@ -932,7 +940,7 @@ module graupel_pair_tb;
   endfunction
 
   // Reads of ID, of the template store and of a spare template register, and writes to the latter, across
-  // whatever resets come
+  // whatever resets come. Some writes are given up before their acknowledge, and may then be done or not.
   task automatic register_traffic(input int ch);
     logic [31:0] data;
     logic [31:0] value;
@@ -956,7 +964,7 @@ module graupel_pair_tb;
         end
         1: begin
           value = 32'(random_below(1024));
-          reg_access(ch, 1'b1, ADDR_SCRATCH, value, data, done);
+          reg_access(ch, 1'b1, ADDR_SCRATCH, value, data, done, (random_below(6) == 0) ? random_below(4) : -1);
           if (core_resets != core_epoch)
             scratch_allowed[ch] = '{32'h0, value};
           else if (done)
