@@ -1304,6 +1304,9 @@ module graupel_pte_tb;
     int forwarded;
     watchdog_ns = 3_000_000;
     drive_samples = 1;
+    // A random pulse can dip under the close threshold and rise again, which opens a second capture close
+    // behind the first. A drop is then legal while both buffers are busy, and drop_allowed judges it.
+    drops_possible = 1;
     load_random_templates();
     for (int s = 0; s <= 8; s++)
       shifts.push_back(s);
