@@ -50,8 +50,11 @@ if {[dict exists $design macros] && [dict get $design macros] ne "null"} {
 if {[llength $macros] > 0} {
     lappend models [file join $kit sg13g2_sram verilog RM_IHPSG13_1P_core_behavioral_bm_bist.v]
 }
+# A hardened block of the design is simulated as its RTL, which the file list already holds.
 foreach macro $macros {
-    lappend models [file join $kit sg13g2_sram verilog $macro.v]
+    if {[string match RM_IHPSG13_* $macro]} {
+        lappend models [file join $kit sg13g2_sram verilog $macro.v]
+    }
 }
 foreach model $models {
     if {![file readable $model]} {
