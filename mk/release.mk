@@ -53,12 +53,14 @@ release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
 
 # SIGN-OFF
-# SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step.
+# SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 release-signoff-graupel_pte:
-	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/graupel_pte -j $(THREADS)
+	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/graupel_pte -j $(THREADS) $(SIGNOFF_ARGS)
 release-signoff-graupel_pair:
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
-		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS)
+		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
 
 # OWN CHECKS
 # The pin sides and the chi_ and cho_ match are checked with the placement, which runs them again here.
