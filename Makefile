@@ -11,8 +11,8 @@ BUILD ?= build/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-# The outline stays free until RTL freeze, when DIE_SIZE takes its width and height.
-DIE_SIZE ?=
+# The outline is fixed since RTL freeze at the width and height that 53% utilization gave the frozen RTL.
+DIE_SIZE ?= 1549.8 774.9
 
 DESIGN_JSON = $(firstword $(wildcard designs/$(TOP).json designs/graupel_pair.json))
 RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \

@@ -265,3 +265,10 @@ At least 80% of the flops of the synthesized netlist must be clocked through a c
 counts them for each unit (90.7% of 3,459 flops at present, with ``u_sample_in`` and the core reset
 synchronizer ungated). ``make scan-sim`` traces the chains of the stitched netlist and shifts 256 pattern bits
 through each of them in shift mode.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 95ad01e, after the first full pass through routing and sign-off at both levels
+called for no RTL change. The outline of graupel_pte was fixed with it at 1,549.8 x 774.9 um (53.2% at first
+placement). From then on an RTL change needs a reason from a report, a review finding or a failing test.

@@ -9,7 +9,7 @@ copies (`graupel_pair`) to close the chain and compare the macro's timing views 
 
 ![graupel_pte after routing](doc/graupel_pte_routed.png)
 
-The design is **not signed off**: the last release run ended SIGNOFF FAIL at both levels. The open items are
+The RTL is frozen at commit 95ad01e, and the outline with it. The design is **not signed off**: the last release run ended SIGNOFF FAIL at both levels. The open items are
 listed below the table and in `signoff/pending`.
 
 ## Targets and results
