@@ -554,6 +554,13 @@ module graupel_pte_tb;
   longint worst_first_beat;
   int worst_first_beat_length;
   bit check_first_beat;           // chain idle: first beat within L + 72
+  bit check_turns;                // forwarded and local records must take turns when both wait
+  longint engine_bound;           // latest clock by which the last local record was ready to go
+  typedef struct {
+    bit local_record;
+    longint start;
+  } record_entry_t;
+  record_entry_t record_log[$];
   logic [31:0] ring_shadow[RING_SLOTS][RECORD_WORDS];
   logic [31:0] ring_previous[RING_SLOTS][RECORD_WORDS];
   bit ring_known[RING_SLOTS];
@@ -567,6 +574,8 @@ module graupel_pte_tb;
     drops_seen = 0;
     taken_arrival.delete();
     taken_open_cycle.delete();
+    record_log.delete();
+    engine_bound = 0;
     forward_expected.delete();
     source_queue.delete();
     credit_pulses_seen = 0;
@@ -682,6 +691,13 @@ module graupel_pte_tb;
 
     // first beat after pulse end
     pulse_end = pair_cycle[c.last_pair];
+    // A record is ready by the first-beat bound of an idle chain, or one engine hold time after the
+    // record before it, whichever is later.
+    engine_bound += 2 * c.samples.size() / lanes + 88;
+    if (pulse_end + c.samples.size() + 72 > engine_bound)
+      engine_bound = pulse_end + c.samples.size() + 72;
+    if (check_turns && first_beat != forever_cycle)
+      check_taking_turns(engine_bound + 4);
     if (first_beat != forever_cycle) begin
       if (first_beat - pulse_end > worst_first_beat) begin
         worst_first_beat = first_beat - pulse_end;
@@ -702,12 +718,26 @@ module graupel_pte_tb;
     records_since_reset++;
   endfunction
 
+  // The record just received was complete and waiting by the clock ready at the latest. Two records
+  // from above in a row, both started after that clock, passed over it.
+  function automatic void check_taking_turns(longint ready);
+    int n;
+    n = record_log.size() - 2;
+    while (n >= 1 && record_log[n - 1].start > ready) begin
+      if (!record_log[n].local_record && !record_log[n - 1].local_record)
+        fail($sformatf("two records from above went out at clocks %0d and %0d while a local record waited",
+                       record_log[n - 1].start, record_log[n].start));
+      n--;
+    end
+  endfunction
+
   function automatic void record_received();
     logic [31:0] words[RECORD_WORDS];
     chain_record f;
     for (int w = 0; w < RECORD_WORDS; w++)
       words[w] = receive_words[w];
     if (forward_expected.size() > 0 && same_words(forward_expected[0].words, words)) begin
+      record_log.push_back('{0, receive_cycles[0]});
       f = forward_expected.pop_front();
       if (f.strict)
         for (int w = 0; w < RECORD_WORDS; w++)
@@ -720,6 +750,7 @@ module graupel_pte_tb;
     if (receive_gap)
       fail("a local record was not sent in consecutive clocks while credit was available");
     local_received++;
+    record_log.push_back('{1, receive_cycles[0]});
     check_local(words, receive_cycles[0]);
   endfunction
 
@@ -1268,12 +1299,12 @@ module graupel_pte_tb;
     fall = random_range(1, 24);
     flat = chance(20) ? random_range(0, 6) : random_range(7, 420);
 
-    // history with noise above V10 and under the close threshold
+    // history with noise above V10 and under the close threshold, where there is room between them
     start = values.size();
     add_noise(values, random_range(4, 40));
-    bumps = random_range(0, 2);
+    bumps = top / 10 + 1 < close_threshold ? random_range(0, 2) : 0;
     for (int b = 0; b < bumps; b++) begin
-      values.push_back(top / 10 + random_range(1, close_threshold / 2 > top / 10 ? close_threshold / 2 - top / 10 : 1));
+      values.push_back(random_range(top / 10 + 1, close_threshold - 1));
       add_noise(values, random_range(1, 6));
     end
     make_pulse(values, top, rise, flat, fall, random_range(0, top / 30), random_range(0, top / 4),
@@ -1304,9 +1335,6 @@ module graupel_pte_tb;
     int forwarded;
     watchdog_ns = 3_000_000;
     drive_samples = 1;
-    // A random pulse can dip under the close threshold and rise again, which opens a second capture close
-    // behind the first. A drop is then legal while both buffers are busy, and drop_allowed judges it.
-    drops_possible = 1;
     load_random_templates();
     for (int s = 0; s <= 8; s++)
       shifts.push_back(s);
@@ -1762,22 +1790,25 @@ module graupel_pte_tb;
     pure_forwarding = 0;
     forwarded = 6;
 
-    // forwarded and local records merged under random stalls on both links
+    // forwarded and local records merged under random stalls on both links, with bursts from above
+    // that keep both sides waiting, so the merge has to take turns
     source_stall_percent = 30;
     receiver_drain_percent = 50;
+    check_turns = 1;
     for (int n = 0; n < 24; n++) begin
       short_pulse();
-      push_noise(random_range(20, 200));
-      wait_samples();
-      if (chance(60)) begin
+      for (int r = random_range(0, n % 3 == 2 ? 7 : 1); r > 0; r--) begin
         source_queue.push_back(random_record());
         forwarded++;
       end
+      push_noise(random_range(20, 300));
+      wait_samples();
     end
     wait_samples();
     while (source_queue.size() > 0)
       @(posedge clk_core);
     settle_and_check();
+    check_turns = 0;
 
     // a long credit stop: the ring fills with 48 unsent records, the engine waits and later pulses
     // are dropped and counted; nothing is lost or torn once credit returns
@@ -1858,6 +1889,26 @@ module graupel_pte_tb;
     settle_and_check();
     if (local_received != received_before + 2)
       fail("reporting did not restart with the next record after REPORT_ENABLE was set");
+
+    // REPORT_ENABLE cleared and set again before the record on the chain ends: nothing is dropped
+    receiver_stop = 1;
+    repeat (20) @(posedge clk_core);
+    for (int n = 0; n < 3; n++) begin
+      short_pulse();
+      push_noise(100);
+    end
+    wait_samples();
+    repeat (300) @(posedge clk_core);
+    if (receive_words.size() != 8)
+      fail($sformatf("%0d beats of the first record went out on 8 credits", receive_words.size()));
+    received_before = local_received;
+    set_control(1, 0);
+    set_control(1, 1);
+    receiver_stop = 0;
+    settle_and_check();
+    if (local_received != received_before + 3)
+      fail($sformatf("%0d of 3 records went out after REPORT_ENABLE was cleared and set again within a record",
+                     local_received - received_before));
     if (forwarded_received != forwarded || forward_expected.size() != 0)
       fail($sformatf("%0d of %0d forwarded records arrived", forwarded_received, forwarded));
   endtask
@@ -2156,6 +2207,7 @@ module graupel_pte_tb;
     host_timeout_edges = 2000;
     drops_possible = 0;
     check_first_beat = 0;
+    check_turns = 0;
     worst_first_beat = 0;
     worst_first_beat_length = 0;
     lanes = 0;
