@@ -42,8 +42,8 @@
       "+test=lengths",
       "+test=registers",
       "+test=chain",
-      "+test=resets",
-      "+test=crossing"
+      "+test=resets +reg_period_ns=40.07",
+      "+test=crossing +reg_period_ns=39.97"
     ]
   },
   "spec": "doc/interface.rst",

@@ -167,7 +167,8 @@ module graupel_pte_tb;
     end
   end
 
-  // clk_reg starts at a phase that is no multiple of the core period, so the two never align.
+  // clk_reg starts at a phase that is no multiple of the core period, so the two never align. A period
+  // a little off 40 ns (+reg_period_ns) lets the phase between the clocks drift through every value.
   initial begin
     clk_reg = 0;
     #(3.7);
@@ -477,7 +478,7 @@ module graupel_pte_tb;
 
   always @(posedge clk_core) begin
     bit credit_sure;
-    if (!receiver_reset_sync[2]) begin
+    if (!receiver_reset_sync[2] || !checks_on) begin
       receiver_ready = 0;
       receiver_wait = 0;
       receiver_fill = 0;
@@ -1008,7 +1009,7 @@ module graupel_pte_tb;
       level = top - (droop * k) / (flat > 1 ? flat - 1 : 1) + random_range(-ripple, ripple);
       if (k == 0)
         level += overshoot;
-      values.push_back(level < 0 ? 0 : (level > 65535 ? 65535 : level));
+      values.push_back(level < 0 ? 0 : level);
     end
     for (int k = fall; k >= 1; k--)
       values.push_back((top * k) / (fall + 1) + random_range(0, ripple));
@@ -1291,10 +1292,10 @@ module graupel_pte_tb;
     int start;
     if (barely)
       top = open_threshold + open_threshold / random_range(25, 60);
+    else if (top_limit >= 65535 && chance(15))
+      top = random_range(70000, 300000);
     else
       top = random_range(open_threshold + open_threshold / 20, top_limit);
-    if (top > top_limit)
-      top = top_limit;
     rise = random_range(1, 24);
     fall = random_range(1, 24);
     flat = chance(20) ? random_range(0, 6) : random_range(7, 420);
@@ -1314,11 +1315,11 @@ module graupel_pte_tb;
   endfunction
 
   task automatic load_random_templates();
-    load_masks(0, 400, 40, 16000, 6, 220, 5000);
-    load_masks(1000, 24, 4, 16000, 6, 220, 5000);
-    set_template(0, 0, 48, 20);
-    set_template(1, 16, 384, 60);
-    set_template(2, 1000, 200, 5);
+    load_masks(0, 402, 40, 16000, 6, 220, 5000);
+    load_masks(1001, 23, 4, 16000, 6, 220, 5000);
+    set_template(0, 1, 48, 20);
+    set_template(1, 17, 384, 60);
+    set_template(2, 1001, 200, 5);
     set_template(3, 100, 300, 250);
   endtask
 
@@ -1347,9 +1348,9 @@ module graupel_pte_tb;
     foreach (shifts[n]) begin
       open_threshold = random_range(3000, 24000);
       close_threshold = open_threshold * random_range(25, 70) / 100;
-      top_limit = (2 * 2047 * 2047) >> effective_shift(shifts[n]);
-      if (top_limit > 62000)
-        top_limit = 62000;
+      top_limit = (2 * 2048 * 2048) >> effective_shift(shifts[n]);
+      if (top_limit > 65535)
+        top_limit = 65535;
       if (open_threshold > top_limit / 2)
         open_threshold = top_limit / 2;
       noise_level = close_threshold / random_range(3, 10);
@@ -1414,7 +1415,7 @@ module graupel_pte_tb;
   endtask
 
   // Shift 0 and Q = 0 give every sample as I squared, so the capture is known before it is sent.
-  task automatic tight_pulse(int edge_sample, int step);
+  task automatic tight_pulse(int base, int edge_sample, int step);
     int levels[$];
     pair_t pairs[$];
     detector scratch;
@@ -1425,8 +1426,8 @@ module graupel_pte_tb;
     int open_pair;
     setup_detector(0, 9500, 2000, 3, 4);
     noise_level = 0;
-    tmpl = '{base: 10'd700, length: 11'd64, edge_sample: 10'(edge_sample)};
-    set_template(2, 700, 64, edge_sample);
+    tmpl = '{base: 10'(base), length: 11'd64, edge_sample: 10'(edge_sample)};
+    set_template(2, base, 64, edge_sample);
     configure(ADDR_TEMPLATE_SELECT, 2);
     levels = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 20, step, 95, 100, 100, 100, 100, 100, 100, 100, 100, 100, 100, 99, 100, 100,
                100, 98, 97, 93, 90, 81, 70, 55, 40, 25, 10, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
@@ -1443,11 +1444,11 @@ module graupel_pte_tb;
     m = measure(c, tmpl, loose);
     for (int k = m.first_tested; k <= m.last_tested; k++)
       if (k % 5 != 4)
-        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k]), 16'(m.aligned[k])});
+        reg_write(ADDR_TEMPLATE_STORE + 12'(base + k), {16'(m.aligned[k]), 16'(m.aligned[k])});
       else if (m.aligned[k] > 0)
-        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k] - 1), 16'(m.aligned[k] - 1)});
+        reg_write(ADDR_TEMPLATE_STORE + 12'(base + k), {16'(m.aligned[k] - 1), 16'(m.aligned[k] - 1)});
       else
-        reg_write(ADDR_TEMPLATE_STORE + 12'(700 + k), {16'(m.aligned[k] + 1), 16'(m.aligned[k] + 1)});
+        reg_write(ADDR_TEMPLATE_STORE + 12'(base + k), {16'(m.aligned[k] + 1), 16'(m.aligned[k] + 1)});
 
     push_noise(60);
     foreach (pairs[n])
@@ -1563,8 +1564,8 @@ module graupel_pte_tb;
 
     // masks set to exactly the aligned values of a pulse known in advance, so that any rounding error
     // of the interpolation on either edge turns a hit into a miss
-    tight_pulse(5, 60);
-    tight_pulse(20, 37);
+    tight_pulse(700, 5, 60);
+    tight_pulse(801, 20, 37);
 
     // a top just above OPEN whose 50% level lies under CLOSE, so F50 falls in the tail
     setup_detector(1, 10000, 6000, 4, 8);
@@ -2047,15 +2048,15 @@ module graupel_pte_tb;
     settle_and_check();
 
     // a host that withdraws its request before reg_ack: the access is done once or not at all
-    for (int hold = 1; hold <= 4; hold++) begin
-      reg_abort(1, ADDR_CHANNEL, 32'(hold % 4), hold, acknowledged);
+    for (int hold = 1; hold <= 24; hold++) begin
+      reg_abort(1, ADDR_CHANNEL, 32'(hold % 4), 1 + hold % 8, acknowledged);
       reg_read(ADDR_CHANNEL, word);
       if (word != configuration_value(ADDR_CHANNEL) && word != 32'(hold % 4))
         fail($sformatf("CHANNEL reads %0d after a withdrawn write of %0d", word, hold % 4));
       reg_write(ADDR_CHANNEL, 32'(hold % 4));
-      reg_abort(0, ADDR_TEMPLATE_SELECT, 0, hold, acknowledged);
+      reg_abort(0, ADDR_TEMPLATE_SELECT, 0, 1 + (hold + 3) % 8, acknowledged);
       reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), "ID after a withdrawn read");
-      reg_abort(1, ADDR_TEMPLATE_STORE + 12'd7, 32'hC0DE_0000 | 32'(hold), hold, acknowledged);
+      reg_abort(1, ADDR_TEMPLATE_STORE + 12'd7, 32'hC0DE_0000 | 32'(hold), 1 + (hold + 5) % 8, acknowledged);
       reg_read(ADDR_TEMPLATE_STORE + 12'd7, word);
       if (word != masks.read(7) && word != (32'hC0DE_0000 | 32'(hold)))
         fail($sformatf("template word 7 reads %08h after a withdrawn write", word));
@@ -2167,13 +2168,21 @@ module graupel_pte_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.0;
-    reg_period = 40.0;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 40.0;
     rng = new(32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B));
     watchdog_ns = 0;
     $timeformat(-9, 1, " ns", 0);
 
-    // reset state of everything the bench drives
+    // reset state of everything the bench drives or keeps
     cycle = 0;
+    receiver_reset_sync = 0;
+    source_credit = 0;
+    source_beat = 0;
+    credit_pulses_seen = 0;
+    first_credit_cycle = 0;
+    core_release_cycle = 0;
+    last_access_edges = 0;
     checks_on = 0;
     rst_core_n = 0;
     rst_reg_n = 0;
