@@ -20,15 +20,15 @@ floorplan-check: $(BUILD)/3_2_place.odb
 		$(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # CONTINUOUS INTEGRATION
-# Every step runs, each with its own log, and the run fails if any step fails. Mutants join the function
-# checks once the benches pass (make ci CI_MUTANTS=1).
+# Every step runs, each with its own log, and the run fails if any step fails. Coverage and mutants run with
+# the function checks (make ci CI_MUTANTS= leaves the mutants out).
 CI_BUILD ?= build/ci
 CI_JOBS ?= 8
-CI_MUTANTS ?=
+CI_MUTANTS ?= 1
 CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
-CI_FUNCTION = lock,design,bench$(if $(CI_MUTANTS),$(ci_comma)mutants)
+CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
 CI_STEPS = function-graupel_pte function-graupel_pair place equivalence early-graupel_pte early-graupel_pair \
 	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
