@@ -26,6 +26,14 @@ area without fill and macros.
      - 
      - 
      - 270,790 (LANES = 2, 778,286 with macros)
+   * - first placement at 8 ns (figures in the physical notes)
+     - placement
+     - +0.21 (-0.84 before sizing)
+     - 
+     - 
+     - 
+     - 
+     - 360,857
    * - `clock tree, first trees <cts1-clock-tree.rst>`_
      - clock tree
      - 
@@ -71,6 +79,14 @@ area without fill and macros.
      - +0.41 (sign-off +0.39)
      - 0
      - +0.066 (sign-off +0.051)
+     - 0
+     - 0, deck 0
+     - 384,119
+   * - `first release runs <release1-first-signoff.rst>`_
+     - sign-off, both levels
+     - +0.392 (sign-off)
+     - 0
+     - +0.051 (sign-off)
      - 0
      - 0, deck 0
      - 384,119
