@@ -65,6 +65,7 @@ module graupel_pte_tb;
   string test_name;
   real core_period;
   real reg_period;
+  real shortest_reset;    // the minimum reset length, 4 clk_reg periods
   longint cycle;          // clk_core edges since time 0
   longint watchdog_ns;
   int lanes;
@@ -566,7 +567,7 @@ module graupel_pte_tb;
   logic [31:0] ring_previous[RING_SLOTS][RECORD_WORDS];
   bit ring_known[RING_SLOTS];
   bit ring_previous_known[RING_SLOTS];
-  longint forever_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint forever_cycle;          // arrival of a record read from the ring
 
   function automatic void reset_scoreboard();
     stream.clear();
@@ -2026,16 +2027,16 @@ module graupel_pte_tb;
     reset_in_traffic(1, 400.0);
 
     // an access in the first clk_reg cycle after each reset ends
-    reg_reset(160.0);
+    reg_reset(shortest_reset);
     reg_read(ADDR_ID, word);
     if (word !== (ID_REVISION | 32'(lanes)))
       fail($sformatf("ID reads %08h in the first cycle after rst_reg_n", word));
     forget_unsent_slots();
-    core_reset(160.0);
+    core_reset(shortest_reset);
     reg_write(ADDR_CHANNEL, 2);
     reg_expect(ADDR_CHANNEL, 2, "CHANNEL written in the first cycle after rst_core_n");
     forget_unsent_slots();
-    both_resets(160.0);
+    both_resets(shortest_reset);
     reg_expect(ADDR_CHANNEL, 0, "CHANNEL read in the first cycle after both resets");
     restart_after_core_reset();
 
@@ -2043,7 +2044,7 @@ module graupel_pte_tb;
     kinds = '{0, 1, 2, 0, 1, 2};
     kinds.shuffle();
     foreach (kinds[n])
-      reset_in_traffic(kinds[n], 160.0);
+      reset_in_traffic(kinds[n], shortest_reset);
     stop_background();
     settle_and_check();
 
@@ -2089,7 +2090,7 @@ module graupel_pte_tb;
     repeat (3) @(posedge clk_reg);
     #(random_range(0, 39999) / 1000.0);
     forget_unsent_slots();
-    core_reset(160.0);
+    core_reset(shortest_reset);
     if (write)
       shadow_write(addr, data);
     edges = 0;
@@ -2131,11 +2132,11 @@ module graupel_pte_tb;
           repeat (offset) @(posedge clk_core);
           #(random_range(100, 7900) / 1000.0);
           if (kind == 0)
-            core_reset(160.0);
+            core_reset(shortest_reset);
           else if (kind == 1)
-            reg_reset(160.0);
+            reg_reset(shortest_reset);
           else
-            both_resets(160.0);
+            both_resets(shortest_reset);
         end
       join
       if (!write && word !== want)
@@ -2170,6 +2171,7 @@ module graupel_pte_tb;
       core_period = 8.0;
     if (!$value$plusargs("reg_period_ns=%f", reg_period))
       reg_period = 40.0;
+    shortest_reset = 4.0 * reg_period;
     rng = new(32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B));
     watchdog_ns = 0;
     $timeformat(-9, 1, " ns", 0);
@@ -2183,6 +2185,12 @@ module graupel_pte_tb;
     first_credit_cycle = 0;
     core_release_cycle = 0;
     last_access_edges = 0;
+    traffic_on = 0;
+    generator_running = 0;
+    host_traffic_on = 0;
+    host_running = 0;
+    kept_word = 0;
+    forever_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     checks_on = 0;
     rst_core_n = 0;
     rst_reg_n = 0;
