@@ -43,10 +43,10 @@ recorded in `runs/signoff.csv`) unless the row says otherwise. Timing is sign-of
 | power on the workload | (not a target) | 21.05 mW | sign-off power |
 
 Still open, from that run (each is a row of `signoff/pending`):
-- Gate-level runs of the graupel_pte bench stop at cycle 0 from random start states, on a protocol check of the
-  bench that judges the chain output before reset. The reset run also fails on both netlists at 350,084 ns
-  ("reg_ack rose without reg_req") while it passes on the RTL. The bench drives the register port right at the
-  clk_reg edge, and the cause is not settled yet.
+- The reset run of the graupel_pte bench fails on both netlists ("reg_ack rose without reg_req") while it
+  passes on the RTL. The bench drives the register port right at the clk_reg edge, and the cause is not
+  settled yet. The other 16 gate-level items pass since the bench judges no output before reset (a later run
+  of gatesim alone at 6460cdd).
 - Mutants of graupel_pte could not run, because that reset run fails on the RTL as the mutation tool reads it.
 - The pair's size check has no planned cell count in the specification's limits.
 
