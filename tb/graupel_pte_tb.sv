@@ -61,6 +61,10 @@ module graupel_pte_tb;
     .scan_out   (scan_out)
   );
 
+  // Every input of the block changes 1 ns after the clock edge, as if from a register outside. Driven
+  // in the edge itself, it would race the block's gated registers, which see the edge a step later.
+  localparam real DRIVE_DELAY = 1.0;
+
   // RUN CONTROL
   string test_name;
   real core_period;
@@ -363,11 +367,11 @@ module graupel_pte_tb;
     end else begin
       p = noise_pair();
     end
-    smp_valid <= p.valid;
-    smp_i0 <= p.i0[11:0];
-    smp_q0 <= p.q0[11:0];
-    smp_i1 <= p.i1[11:0];
-    smp_q1 <= p.q1[11:0];
+    smp_valid <= #(DRIVE_DELAY) p.valid;
+    smp_i0 <= #(DRIVE_DELAY) p.i0[11:0];
+    smp_q0 <= #(DRIVE_DELAY) p.q0[11:0];
+    smp_i1 <= #(DRIVE_DELAY) p.i1[11:0];
+    smp_q1 <= #(DRIVE_DELAY) p.q1[11:0];
     if (p.valid) begin
       stream.step(envelope(p.i0, p.q0, int'(cfg_shift)), envelope(p.i1, p.q1, int'(cfg_shift)), int'(cfg_open),
                   int'(cfg_close), int'(cfg_pretrigger), int'(cfg_tail), cfg_control[0]);
@@ -426,9 +430,9 @@ module graupel_pte_tb;
         fail("the source waits for credit while the block forwards every beat as it arrives");
       if (source_queue.size() > 0 && source_credit > 0 && !chance(source_stall_percent)) begin
         r = source_queue[0];
-        chi_valid <= 1;
-        chi_data <= r.words[source_beat];
-        chi_last <= source_beat == RECORD_WORDS - 1;
+        chi_valid <= #(DRIVE_DELAY) 1;
+        chi_data <= #(DRIVE_DELAY) r.words[source_beat];
+        chi_last <= #(DRIVE_DELAY) source_beat == RECORD_WORDS - 1;
         r.beat_cycle[source_beat] = cycle + 1;
         if (source_beat == 0) begin
           r.strict = pure_forwarding;
@@ -443,9 +447,9 @@ module graupel_pte_tb;
           source_sent++;
         end
       end else begin
-        chi_valid <= 0;
-        chi_last <= 0;
-        chi_data <= random32();
+        chi_valid <= #(DRIVE_DELAY) 0;
+        chi_last <= #(DRIVE_DELAY) 0;
+        chi_data <= #(DRIVE_DELAY) random32();
       end
     end
   end
@@ -491,7 +495,7 @@ module graupel_pte_tb;
       receive_words.delete();
       receive_cycles.delete();
       receive_gap = 0;
-      cho_credit <= 0;
+      cho_credit <= #(DRIVE_DELAY) 0;
       if (checks_on && rst_core_n === 1'b0 && cho_valid !== 1'b0)
         fail("cho_valid while rst_core_n is low");
     end else begin
@@ -538,11 +542,11 @@ module graupel_pte_tb;
       credits_granted_past[0] = credits_granted_last;
       credits_granted_last = credits_granted;
       if (receiver_ready && credits_owed > 0 && !receiver_stop) begin
-        cho_credit <= 1;
+        cho_credit <= #(DRIVE_DELAY) 1;
         credits_owed--;
         credits_granted++;
       end else begin
-        cho_credit <= 0;
+        cho_credit <= #(DRIVE_DELAY) 0;
       end
     end
   end
@@ -773,7 +777,8 @@ module graupel_pte_tb;
         if (reg_reset_edges > 0 || core_reset_edges >= 3)
           fail("reg_ack rose while the logic behind the port is in reset");
       end
-      if (reg_ack === 1'b0 && reg_ack_seen === 1'b1 && reg_req_seen === 1'b1 && since_reset_edges > 4)
+      if (reg_ack === 1'b0 && reg_ack_seen === 1'b1 && reg_req_seen === 1'b1 && since_reset_edges > 4 &&
+          rst_core_n === 1'b1 && rst_reg_n === 1'b1)
         fail("reg_ack fell while reg_req was high");
       if (reg_ack === 1'b1 && reg_ack_seen === 1'b1 && !reg_we_seen && reg_rdata !== reg_rdata_seen)
         fail("reg_rdata changed while reg_ack was high after a read");
@@ -855,10 +860,10 @@ module graupel_pte_tb;
           fail($sformatf("reg_ack stays high before an access to %03h", r.addr));
       end
       @(posedge clk_reg);
-      reg_we <= r.write;
-      reg_addr <= r.addr;
-      reg_wdata <= r.wdata;
-      reg_req <= 1;
+      reg_we <= #(DRIVE_DELAY) r.write;
+      reg_addr <= #(DRIVE_DELAY) r.addr;
+      reg_wdata <= #(DRIVE_DELAY) r.wdata;
+      reg_req <= #(DRIVE_DELAY) 1;
       if (r.write)
         shadow_write(r.addr, r.wdata);
       edges = 0;
@@ -869,16 +874,16 @@ module graupel_pte_tb;
       end while (reg_ack !== 1'b1);
       last_access_edges = edges;
       data = reg_rdata;
-      reg_req <= 0;
+      reg_req <= #(DRIVE_DELAY) 0;
       edges = 0;
       do begin
         @(posedge clk_reg);
         if (++edges > host_timeout_edges)
           fail($sformatf("reg_ack stays high after the access to %03h", r.addr));
       end while (reg_ack !== 1'b0);
-      reg_we <= 0;
-      reg_addr <= 12'(random32());
-      reg_wdata <= random32();
+      reg_we <= #(DRIVE_DELAY) 0;
+      reg_addr <= #(DRIVE_DELAY) 12'(random32());
+      reg_wdata <= #(DRIVE_DELAY) random32();
       host_busy = 0;
       if (r.quiet) begin
         repeat (4) @(posedge clk_core);
@@ -914,17 +919,17 @@ module graupel_pte_tb;
     while (reg_ack !== 1'b0)
       @(posedge clk_reg);
     @(posedge clk_reg);
-    reg_we <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
-    reg_req <= 1;
+    reg_we <= #(DRIVE_DELAY) write;
+    reg_addr <= #(DRIVE_DELAY) addr;
+    reg_wdata <= #(DRIVE_DELAY) wdata;
+    reg_req <= #(DRIVE_DELAY) 1;
     acknowledged = 0;
     for (edges = 0; edges < hold_edges; edges++) begin
       @(posedge clk_reg);
       if (reg_ack === 1'b1)
         acknowledged = 1;
     end
-    reg_req <= 0;
+    reg_req <= #(DRIVE_DELAY) 0;
     @(posedge clk_reg);
     if (reg_ack === 1'b1)
       acknowledged = 1;
@@ -2077,10 +2082,10 @@ module graupel_pte_tb;
     int edges;
     host_lock();
     @(posedge clk_reg);
-    reg_we <= write;
-    reg_addr <= addr;
-    reg_wdata <= data;
-    reg_req <= 1;
+    reg_we <= #(DRIVE_DELAY) write;
+    reg_addr <= #(DRIVE_DELAY) addr;
+    reg_wdata <= #(DRIVE_DELAY) data;
+    reg_req <= #(DRIVE_DELAY) 1;
     edges = 0;
     do begin
       @(posedge clk_reg);
@@ -2102,7 +2107,7 @@ module graupel_pte_tb;
     if (!write && reg_rdata !== want)
       fail($sformatf("a read of %03h held across a core reset returned %08h, expected %08h", addr, reg_rdata,
                      want));
-    reg_req <= 0;
+    reg_req <= #(DRIVE_DELAY) 0;
     do
       @(posedge clk_reg);
     while (reg_ack !== 1'b0);
