@@ -873,6 +873,8 @@ module graupel_pte_tb;
           fail($sformatf("no reg_ack for the access to %03h", r.addr));
       end while (reg_ack !== 1'b1);
       last_access_edges = edges;
+      if (edges > 240 && since_reset_edges > edges)
+        fail($sformatf("the access to %03h took %0d clk_reg clocks, more than a memory wait allows", r.addr, edges));
       data = reg_rdata;
       reg_req <= #(DRIVE_DELAY) 0;
       edges = 0;
@@ -1467,6 +1469,7 @@ module graupel_pte_tb;
 
   task automatic test_lengths();
     int values[$];
+    logic [31:0] word;
     int drops_before;
     int pulses;
     watchdog_ns = 3_000_000;
@@ -1515,7 +1518,38 @@ module graupel_pte_tb;
       add_noise(values, 2 * 1100);
       push_samples(values);
     end
+
+    // STATUS while the last one is captured, and once it has closed at 1,024 samples while its body
+    // goes on: the engine takes at least 512 clocks for it
+    while (pair_queue.size() > 1100 + 750 - 200)
+      @(posedge clk_core);
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b1 || word[2:1] == 0)
+      fail($sformatf("STATUS %08h while a capture is open", word));
+    while (pair_queue.size() > 1100 + 750 - 560)
+      @(posedge clk_core);
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b0 || word[3] !== 1'b1)
+      fail($sformatf("STATUS %08h after a capture closed at 1,024 samples", word));
     settle_and_check();
+
+    // CAPTURE_ENABLE cleared while a capture is open: it closes normally, and a pulse while it is 0
+    // is neither captured nor counted
+    values.delete();
+    add_noise(values, 40);
+    body_pairs(values, 300, 15000);
+    low_pairs(values, 4);
+    add_noise(values, 2 * 300);
+    body_pairs(values, 20, 15000);
+    low_pairs(values, 4);
+    add_noise(values, 2 * 200);
+    push_samples(values);
+    while (pair_queue.size() > 300 + 4 + 300 + 28 + 200 + 150)
+      @(posedge clk_core);
+    reg_write(ADDR_CONTROL, 32'h2);
+    wait_samples();
+    settle_and_check();
+    set_control(1, 1);
 
     // a tail that reaches 1,024 samples: the detector is blocked, so the pulse right after it is not
     // captured until a low pair has passed
@@ -1630,6 +1664,29 @@ module graupel_pte_tb;
     push_samples(values);
   endtask
 
+  bit ring_reader_on;
+  bit ring_reader_running;
+
+  task automatic ring_reader();
+    int slot;
+    int w;
+    logic [31:0] word;
+    ring_reader_running = 1;
+    while (ring_reader_on) begin
+      slot = random_range(0, RING_SLOTS - 1);
+      w = random_range(0, RECORD_WORDS - 1);
+      if (ring_known[slot] && (slot - records_since_reset + 2 * RING_SLOTS) % RING_SLOTS >= 4) begin
+        reg_read(ADDR_RING + 12'(32 * slot + w), word);
+        if (word !== ring_shadow[slot][w])
+          fail($sformatf("ring slot %0d word %0d reads %08h during traffic, expected %08h", slot, w, word,
+                         ring_shadow[slot][w]));
+      end else begin
+        @(posedge clk_reg);
+      end
+    end
+    ring_reader_running = 0;
+  endtask
+
   task automatic test_registers();
     logic [11:0] writable[$];
     logic [11:0] read_only[$];
@@ -1709,11 +1766,19 @@ module graupel_pte_tb;
       settle_and_check();
     end
 
-    // the ring: whole slots, words 20 to 31, and a slot read while it is rewritten
+    // the ring: whole slots, words 20 to 31, and a slot read while it is rewritten. Words of settled
+    // slots are read all along, so that register reads meet the writer and the reporter on every bank.
+    ring_reader_on = 1;
+    fork
+      ring_reader();
+    join_none
     for (int n = 0; n < 44; n++) begin
       short_pulse();
       push_noise(60);
+      wait_samples();
     end
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
     settle_and_check();
     for (int s = 0; s < 4; s++)
       check_ring_slot(random_range(0, RING_SLOTS - 1));
@@ -2152,6 +2217,42 @@ module graupel_pte_tb;
     end
   endtask
 
+  // A host that is itself reset by rst_reg_n drops its request with it, and asks for something else
+  // once the reset ends. The access cut short is done once or not at all, and the new one gets its own
+  // data, never the acknowledge or data of the old one.
+  task automatic host_reset_sweep(bit write, int offsets);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] word;
+    for (int offset = 0; offset < offsets; offset++) begin
+      addr = ADDR_TEMPLATE_STORE + 12'(random_range(0, 63));
+      data = random32();
+      old_value = masks.read(int'(addr - ADDR_TEMPLATE_STORE));
+      host_lock();
+      while (reg_ack !== 1'b0)
+        @(posedge clk_reg);
+      @(posedge clk_reg);
+      reg_we <= #(DRIVE_DELAY) write;
+      reg_addr <= #(DRIVE_DELAY) addr;
+      reg_wdata <= #(DRIVE_DELAY) data;
+      reg_req <= #(DRIVE_DELAY) 1;
+      repeat (offset) @(posedge clk_core);
+      #(random_range(1100, 7900) / 1000.0);
+      rst_reg_n = 0;
+      reg_req = 0;
+      #(shortest_reset);
+      rst_reg_n = 1;
+      host_busy = 0;
+      reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), "in the first access after a host reset");
+      reg_read(addr, word);
+      if (word !== old_value && !(write && word === data))
+        fail($sformatf("template word %03h reads %08h after an access cut by a host reset at offset %0d", addr, word,
+                       offset));
+      reg_write(addr, word);
+    end
+  endtask
+
   task automatic test_crossing();
     watchdog_ns = 3_000_000;
     for (int m = 0; m < 64; m++)
@@ -2162,6 +2263,8 @@ module graupel_pte_tb;
     crossing_sweep(1, 0, 64);
     crossing_sweep(2, 1, 28);
     crossing_sweep(2, 0, 28);
+    host_reset_sweep(0, 48);
+    host_reset_sweep(1, 48);
     check_reset_values();
   endtask
 
@@ -2192,6 +2295,8 @@ module graupel_pte_tb;
     last_access_edges = 0;
     traffic_on = 0;
     generator_running = 0;
+    ring_reader_on = 0;
+    ring_reader_running = 0;
     host_traffic_on = 0;
     host_running = 0;
     kept_word = 0;
