@@ -59,3 +59,14 @@ The same run passes on the RTL. The bench's host drives ``reg_req`` right at the
 simulator orders the gated registers of the register port differently in the RTL and in the netlists. We have
 not yet settled which behaviour the silicon has, so the miss is listed in the pending file with both causes,
 and mutants of graupel_pte wait for it. Equivalence of the final netlist with the RTL passed in both runs.
+
+Third run (057e1ee)
+-------------------
+
+The bench now drives every input 1 ns after the clock edge and judges no output before reset has acted. With
+that, the reset run passes on both netlists and on the RTL as the mutation tool reads it, so the netlist and RTL
+disagreement above came from the bench's drive at the edge, not from the design. The run gave SIGNOFF PASS for
+graupel_pte (29 checks, mutants 28 of 30 and 18 of 20, gate-level 18 items, coverage 100% and 99.8%) and SIGNOFF
+OPEN for graupel_pair, whose only open item is its size check. Every own check passed, and the run took 16
+minutes. The outline had been fixed in the Makefile at RTL freeze, and the rebuild from it moved setup to +0.503
+ns and hold to +0.049 ns.

@@ -90,3 +90,11 @@ area without fill and macros.
      - 0
      - 0, deck 0
      - 384,119
+   * - `release run at 057e1ee <release1-first-signoff.rst>`_
+     - sign-off PASS (graupel_pte), OPEN (graupel_pair)
+     - +0.503 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0, deck 0
+     - 

@@ -9,49 +9,45 @@ copies (`graupel_pair`) to close the chain and compare the macro's timing views 
 
 ![graupel_pte after routing](doc/graupel_pte_routed.png)
 
-The RTL is frozen at commit 95ad01e, and the outline with it. The design is **not signed off**: the last release run ended SIGNOFF FAIL at graupel_pte on its gate-level runs
-and mutants, and graupel_pair fails only because its levels check reads that verdict. The open items are listed
-below the table and in `signoff/pending`.
+The RTL is frozen at commit 95ad01e, and the outline with it. The last release run (`make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 057e1ee, recorded in `runs/signoff.csv`) gave **SIGNOFF
+PASS for graupel_pte** and SIGNOFF OPEN for graupel_pair, and every check of the project's own passed. The pair
+is therefore **not signed off**: its one open item is the size check, which has no planned cell count in the
+specification's limits for the pair (`signoff/pending`).
 
 ## Targets and results
 
-Figures are from the release run (`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 59733e5,
-recorded in `runs/signoff.csv`) unless the row says otherwise. Timing is sign-off's, on extracted parasitics with 5% OCV.
+Figures are from that release run unless the row says otherwise. Timing is sign-off's, on extracted parasitics
+with 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.392 ns | sign-off of graupel_pte |
-| hold at fast corner | slack >= 0 | +0.051 ns | sign-off of graupel_pte |
-| register clock | 40 ns, asynchronous | shift and func met, crossings listed (85) | sign-off of graupel_pte |
-| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.065 to 2.570 ns | `make clock-insertion` |
-| clk_core skew | 0.6 ns | 0.505 ns | `make clock-insertion` |
-| port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as SDC'd | met, chain pin paths 0.57 ns in, 0.67 ns out | sign-off sdc and slack |
-| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 53.2% | `make floorplan-check` |
+| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.503 ns | sign-off of graupel_pte |
+| hold at fast corner | slack >= 0 | +0.049 ns | sign-off of graupel_pte |
+| register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | sign-off of graupel_pte |
+| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.112 to 2.525 ns | `make clock-insertion` |
+| clk_core skew | 0.6 ns | 0.413 ns (registers 2.432 ns mean, 0.196 ns spread) | `make clock-insertion` |
+| port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as constrained | met | sign-off sdc and slack |
+| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 53.1% | `make floorplan-check` |
 | pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | met | `flow/checks.tcl`, `make floorplan-check` |
-| scan | eight chains, full scan | 7 x 484 on clk_core, 86 on clk_reg, all shift | `make scan-sim` |
-| clock gating | (plan: 80% of flops) | 90.7% | `make gated-flops` |
-| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.109% and 0.057% | sign-off ir, `scripts/ir_split.py` |
+| scan | eight chains, full scan | 481 to 482 flops on each of chains 0 to 6 (clk_core), 86 on chain 7 (clk_reg), all shift | `make scan-sim` |
+| clock gating | (plan: 80% of flops) | 90.7% of 3,459 flops | `make gated-flops` |
+| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.098% and 0.059% | sign-off ir, `make ir-split` |
 | dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | bench `test=workload` |
 | first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | bench `test=workload` |
-| DRC and LVS, graupel_pte | clean, no waiver | clean | sign-off drc, lvs |
-| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +1.157 ns setup, +0.050 ns hold | sign-off of graupel_pair |
-| coverage (lines, branches) | 90% each | graupel_pte 100% and 98.8%, graupel_pair 99.1% and 97.4% | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pair 29 and 18; graupel_pte not run | sign-off mutants |
+| coverage (lines, branches) | 90% each | graupel_pte 100% and 99.8%, graupel_pair 99.1% and 97.4% | sign-off coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pte 28 and 18, graupel_pair 29 and 18 | sign-off mutants |
+| gate-level runs | every run on both netlists | pass | sign-off gatesim |
+| DRC and LVS | clean, no waiver | clean at both levels | sign-off drc, lvs |
+| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.824 ns setup, +0.044 ns hold | sign-off of graupel_pair |
 | chain timing from the views against flat | within 100 ps | within 3 ps | `make pair-flat` |
 | TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | `make pair-tm2` |
-| cells | about 31,000 placed (estimate) | 20,803 placed, 13,162 logic | sign-off placement and size |
-| power on the workload | (not a target) | 21.05 mW | sign-off power |
-
-Still open, from that run (each is a row of `signoff/pending`):
-- The reset run of the graupel_pte bench fails on both netlists ("reg_ack rose without reg_req") while it
-  passes on the RTL. The bench drives the register port right at the clk_reg edge, and the cause is not
-  settled yet. The other 16 gate-level items pass since the bench judges no output before reset (a later run
-  of gatesim alone at 6460cdd).
-- Mutants of graupel_pte could not run, because that reset run fails on the RTL as the mutation tool reads it.
-- The pair's size check has no planned cell count in the specification's limits.
+| cells | about 31,000 placed (estimate) | 20,930 placed, 13,162 logic | sign-off placement and size |
+| power on the workload | (not a target) | 20.87 mW | sign-off power |
 
 The outline is smaller than the plan's because synthesis gives about 60% of the estimated cell area; the
-count at both lane counts and the choice of two lanes are in `runs/lanes.rst`.
+count at both lane counts and the choice of two lanes are in `runs/lanes.rst`. Fast-corner hold margins are
+thin at both levels (+0.049 and +0.044 ns).
 
 ## Documents
 
