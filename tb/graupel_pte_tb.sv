@@ -1666,6 +1666,7 @@ module graupel_pte_tb;
 
   bit ring_reader_on;
   bit ring_reader_running;
+  bit ring_reader_checks;  // off while the ring holds records that the bench has not seen yet
 
   task automatic ring_reader();
     int slot;
@@ -1675,7 +1676,9 @@ module graupel_pte_tb;
     while (ring_reader_on) begin
       slot = random_range(0, RING_SLOTS - 1);
       w = random_range(0, RECORD_WORDS - 1);
-      if (ring_known[slot] && (slot - records_since_reset + 2 * RING_SLOTS) % RING_SLOTS >= 4) begin
+      if (!ring_reader_checks) begin
+        reg_read(ADDR_RING + 12'(32 * slot + w), word);
+      end else if (ring_known[slot] && (slot - records_since_reset + 2 * RING_SLOTS) % RING_SLOTS >= 4) begin
         reg_read(ADDR_RING + 12'(32 * slot + w), word);
         if (word !== ring_shadow[slot][w])
           fail($sformatf("ring slot %0d word %0d reads %08h during traffic, expected %08h", slot, w, word,
@@ -1832,6 +1835,22 @@ module graupel_pte_tb;
       fail($sformatf("template writes during an alignment pass took at most %0d clk_reg edges", longest));
     for (int n = 0; n < 16; n++)
       reg_expect(ADDR_TEMPLATE_STORE + 12'(512 + 4 + 15 * n), 0, "template store");
+
+    // a host reset with the block while the core half waits for the template port: the access ends
+    // after the register half is out of reset, and its acknowledge must not answer the next request
+    for (int n = 0; n < 4; n++) begin
+      push_noise(20);
+      push_samples('{4000, 6000, 12000, 20000});
+      for (int p = 0; p < 496; p++)
+        pair_queue.push_back(pair_for(random_range(18000, 22000), random_range(18000, 22000)));
+      push_samples('{7000, 6000, 2000, 1000});
+      wait_samples();
+      pulse_end = cycle;
+      while (cycle < pulse_end + 1000 / lanes + 30 * n)
+        @(posedge clk_core);
+      host_reset_access(0, ADDR_TEMPLATE_STORE + 12'(612 + n), 0, 10);
+      settle_and_check();
+    end
   endtask
 
   // CHAIN
@@ -1867,6 +1886,10 @@ module graupel_pte_tb;
     source_stall_percent = 30;
     receiver_drain_percent = 50;
     check_turns = 1;
+    ring_reader_on = 1;
+    fork
+      ring_reader();
+    join_none
     for (int n = 0; n < 24; n++) begin
       short_pulse();
       for (int r = random_range(0, n % 3 == 2 ? 7 : 1); r > 0; r--) begin
@@ -1879,6 +1902,8 @@ module graupel_pte_tb;
     wait_samples();
     while (source_queue.size() > 0)
       @(posedge clk_core);
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
     settle_and_check();
     check_turns = 0;
 
@@ -1915,9 +1940,20 @@ module graupel_pte_tb;
     if (status[4] != 1)
       fail($sformatf("STATUS %08h shows no report in progress while a record waits for credit after %0d beats",
                      status, receive_words.size()));
+    // As the ring drains, the reporter, the writer and register reads of every bank all compete, and
+    // a read that takes a bank from the writer would corrupt a record still to be sent.
     receiver_stop = 0;
+    ring_reader_checks = 0;
+    ring_reader_on = 1;
+    fork
+      ring_reader();
+    join_none
     while (source_queue.size() > 0)
       @(posedge clk_core);
+    repeat (1500) @(posedge clk_core);
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
+    ring_reader_checks = 1;
     settle_and_check();
     if (drops_seen == drops_before)
       fail("no pulse was dropped while the ring was full");
@@ -2217,40 +2253,39 @@ module graupel_pte_tb;
     end
   endtask
 
-  // A host that is itself reset by rst_reg_n drops its request with it, and asks for something else
-  // once the reset ends. The access cut short is done once or not at all, and the new one gets its own
-  // data, never the acknowledge or data of the old one.
-  task automatic host_reset_sweep(bit write, int offsets);
-    logic [11:0] addr;
-    logic [31:0] data;
+  // A host that is itself reset by rst_reg_n drops its request with it, and asks for ID once the reset
+  // ends. The access cut short is done once or not at all, and ID gets its own data, never the
+  // acknowledge or data of the old access.
+  task automatic host_reset_access(bit write, logic [11:0] addr, logic [31:0] data, int offset);
     logic [31:0] old_value;
     logic [31:0] word;
-    for (int offset = 0; offset < offsets; offset++) begin
-      addr = ADDR_TEMPLATE_STORE + 12'(random_range(0, 63));
-      data = random32();
-      old_value = masks.read(int'(addr - ADDR_TEMPLATE_STORE));
-      host_lock();
-      while (reg_ack !== 1'b0)
-        @(posedge clk_reg);
+    old_value = masks.read(int'(addr - ADDR_TEMPLATE_STORE));
+    host_lock();
+    while (reg_ack !== 1'b0)
       @(posedge clk_reg);
-      reg_we <= #(DRIVE_DELAY) write;
-      reg_addr <= #(DRIVE_DELAY) addr;
-      reg_wdata <= #(DRIVE_DELAY) data;
-      reg_req <= #(DRIVE_DELAY) 1;
-      repeat (offset) @(posedge clk_core);
-      #(random_range(1100, 7900) / 1000.0);
-      rst_reg_n = 0;
-      reg_req = 0;
-      #(shortest_reset);
-      rst_reg_n = 1;
-      host_busy = 0;
-      reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), "in the first access after a host reset");
-      reg_read(addr, word);
-      if (word !== old_value && !(write && word === data))
-        fail($sformatf("template word %03h reads %08h after an access cut by a host reset at offset %0d", addr, word,
-                       offset));
-      reg_write(addr, word);
-    end
+    @(posedge clk_reg);
+    reg_we <= #(DRIVE_DELAY) write;
+    reg_addr <= #(DRIVE_DELAY) addr;
+    reg_wdata <= #(DRIVE_DELAY) data;
+    reg_req <= #(DRIVE_DELAY) 1;
+    repeat (offset) @(posedge clk_core);
+    #(random_range(1100, 7900) / 1000.0);
+    rst_reg_n = 0;
+    reg_req = 0;
+    #(shortest_reset);
+    rst_reg_n = 1;
+    host_busy = 0;
+    reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), "in the first access after a host reset");
+    reg_read(addr, word);
+    if (word !== old_value && !(write && word === data))
+      fail($sformatf("template word %03h reads %08h after an access cut by a host reset at offset %0d", addr, word,
+                     offset));
+    reg_write(addr, word);
+  endtask
+
+  task automatic host_reset_sweep(bit write, int offsets);
+    for (int offset = 0; offset < offsets; offset++)
+      host_reset_access(write, ADDR_TEMPLATE_STORE + 12'(random_range(0, 63)), random32(), offset);
   endtask
 
   task automatic test_crossing();
@@ -2297,6 +2332,7 @@ module graupel_pte_tb;
     generator_running = 0;
     ring_reader_on = 0;
     ring_reader_running = 0;
+    ring_reader_checks = 1;
     host_traffic_on = 0;
     host_running = 0;
     kept_word = 0;
