@@ -608,12 +608,22 @@ module graupel_pte_tb;
     return text;
   endfunction
 
+  // A test that changes the template while a capture is in the engine pins the one the engine took.
+  bit template_pinned;
+  int pinned_select;
+  template_t pinned_template;
+
   function automatic bit expected_record(capture c, mask_store store, output logic [31:0] want[RECORD_WORDS]);
     measurement m;
-    m = measure(c, cfg_templates[cfg_select], store);
+    if (template_pinned) begin
+      m = measure(c, pinned_template, store);
+      m.pack(records_since_reset % 256, int'(cfg_channel), pinned_select, want);
+    end else begin
+      m = measure(c, cfg_templates[cfg_select], store);
+      m.pack(records_since_reset % 256, int'(cfg_channel), int'(cfg_select), want);
+    end
     if (m.unknown_mask)
       fail("bench fault: a tested template sample was never loaded");
-    m.pack(records_since_reset % 256, int'(cfg_channel), int'(cfg_select), want);
     return 1;
   endfunction
 
@@ -1470,6 +1480,7 @@ module graupel_pte_tb;
   task automatic test_lengths();
     int values[$];
     logic [31:0] word;
+    int records_before;
     int drops_before;
     int pulses;
     watchdog_ns = 3_000_000;
@@ -1533,6 +1544,35 @@ module graupel_pte_tb;
       fail($sformatf("STATUS %08h after a capture closed at 1,024 samples", word));
     settle_and_check();
 
+    // PRETRIGGER and TAIL written during a body act from the next capture, and TEMPLATE_SELECT and
+    // the template registers written while a capture is in the engine act from the next one it starts
+    configure(ADDR_TEMPLATE_SELECT, 1);
+    values.delete();
+    add_noise(values, 40);
+    body_pairs(values, 300, 15000);
+    low_pairs(values, 12);
+    add_noise(values, 2 * 400);
+    push_samples(values);
+    while (pair_queue.size() > 12 + 400 + 150)
+      @(posedge clk_core);
+    reg_write(ADDR_PRETRIGGER, 9);
+    reg_write(ADDR_TAIL, 1);
+    while (pair_queue.size() > 400 - 60)
+      @(posedge clk_core);
+    template_pinned = 1;
+    pinned_select = 1;
+    pinned_template = cfg_templates[1];
+    reg_write(ADDR_TEMPLATE_SELECT, 0);
+    reg_write(ADDR_TEMPLATE_EDGE + 12'(4 * 1), 30);
+    settle_and_check();
+    template_pinned = 0;
+    short_pulse();
+    push_noise(200);
+    settle_and_check();
+    set_template(1, 0, 40, 2);
+    configure(ADDR_PRETRIGGER, 6);
+    configure(ADDR_TAIL, 4);
+
     // CAPTURE_ENABLE cleared while a capture is open: it closes normally, and a pulse while it is 0
     // is neither captured nor counted
     values.delete();
@@ -1544,16 +1584,20 @@ module graupel_pte_tb;
     low_pairs(values, 4);
     add_noise(values, 2 * 200);
     push_samples(values);
-    while (pair_queue.size() > 300 + 4 + 300 + 28 + 200 + 150)
+    while (pair_queue.size() > 848 - 20 - 100)
       @(posedge clk_core);
+    records_before = records_since_reset;
     reg_write(ADDR_CONTROL, 32'h2);
     wait_samples();
     settle_and_check();
+    if (records_since_reset - records_before != 1)
+      fail("the capture open when CAPTURE_ENABLE was cleared did not close normally");
     set_control(1, 1);
 
     // a tail that reaches 1,024 samples: the detector is blocked, so the pulse right after it is not
     // captured until a low pair has passed
     configure(ADDR_TAIL, 31);
+    records_before = records_since_reset;
     values.delete();
     add_noise(values, 60);
     body_pairs(values, 500, 20000);
@@ -1565,8 +1609,9 @@ module graupel_pte_tb;
     add_noise(values, 2 * 1200);
     push_samples(values);
     settle_and_check();
-    if (records_since_reset != 13)
-      fail($sformatf("%0d records where 13 pulses were captured", records_since_reset));
+    if (records_since_reset - records_before != 2)
+      fail($sformatf("%0d records where a tail at 1,024 samples blocks one of three pulses",
+                     records_since_reset - records_before));
 
     // back to back: the next pulse opens on the first pair after the tail, and one in the tail cuts it
     configure(ADDR_TAIL, 3);
@@ -2333,6 +2378,9 @@ module graupel_pte_tb;
     ring_reader_on = 0;
     ring_reader_running = 0;
     ring_reader_checks = 1;
+    template_pinned = 0;
+    pinned_select = 0;
+    pinned_template = '0;
     host_traffic_on = 0;
     host_running = 0;
     kept_word = 0;
