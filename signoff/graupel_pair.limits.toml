@@ -1,5 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
+cells = 4000
 
 [limits]
 ir_drop_pct = 0.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.5
@@ -68,3 +68,8 @@ min = 16
 [[goal]]
 figure = "bench_first_beat_cycles"
 max = 584
+
+[[goal]]
+figure = "die_area_um2"
+min = 1200939
+max = 1200941
