@@ -1,13 +1,13 @@
 # RELEASE RUN
-# Every level is built to GDS, graupel_pte is signed off before graupel_pair, and then the project's own checks
-# run. A failed step stops nothing. The block's run must stay in build/signoff/graupel_pte, since the pair's
-# levels check looks for it there.
+# Every level is built to GDS with its hand-off files, graupel_pte is signed off before graupel_pair, and then
+# the project's own checks run. A failed step stops nothing. The block's run must stay in
+# build/signoff/graupel_pte, since the pair's levels check looks for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
-RELEASE_STEPS = graupel_pte views graupel_pair signoff-graupel_pte signoff-graupel_pair \
+RELEASE_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
 	clock-insertion clock-insertion-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
-	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad handoff
+	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad
 
 .PHONY: signoff handoff ir-split ir-split-bad $(addprefix release-,$(RELEASE_STEPS))
 signoff:
@@ -107,11 +107,36 @@ SPEF_FACTOR_fast = 0.88
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
 	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
 	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
-handoff: $(HANDOFF)/SHA256SUMS
-
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $^) > $(@F)
 	ls -l $^
+
+# COMMITTED VIEWS
+# The abstract, the Liberty views and both levels' constraints are also kept in views/. Each copy starts with
+# a line that names its make target and the last commit that changed the sources it is built from, in place of
+# the layout tool's own first line. Sign-off's rebuilt check holds the committed files equal to these, and
+# make views-commit copies them over.
+VIEW_SOURCES = rtl constraints flow scripts tools designs Makefile mk
+SOURCE_COMMIT := $(shell git log -1 --format=%h -- $(VIEW_SOURCES) 2> /dev/null || echo unknown)$(shell \
+	git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null | grep -q . && echo +changes)
+COMMITTED_NAMES = graupel_pte.lef $(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib) \
+	graupel_pte.func.sdc graupel_pte.shift.sdc graupel_pair.func.sdc graupel_pair.shift.sdc
+COMMITTED_VIEWS = $(addprefix $(HANDOFF)/views/,$(COMMITTED_NAMES))
+handoff: $(HANDOFF)/SHA256SUMS $(COMMITTED_VIEWS)
+
+$(HANDOFF)/views/%.lib: $(HANDOFF)/%.lib
+	@mkdir -p $(@D)
+	{ echo '/* $*.lib built by make handoff from the sources of commit $(SOURCE_COMMIT) */'; \
+		grep -v '^/\* generated-by: ' $<; } > $@
+$(HANDOFF)/views/%: $(HANDOFF)/%
+	@mkdir -p $(@D)
+	{ echo '# $* built by make handoff from the sources of commit $(SOURCE_COMMIT)'; grep -v '^# generated-by: ' $<; } > $@
+
+.PHONY: views-commit
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+	@ls -l views
 
 $(HANDOFF)/graupel_pte.gds: $(PTE_GDS)
 	@mkdir -p $(@D)
