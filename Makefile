@@ -145,16 +145,12 @@ clock-insertion-bad: $(BUILD)/6_final.odb
 	test $$status -ne 0 && grep -q '^FAILED: skew' $(REPORTS)/clock_insertion_bad.txt
 
 # PICTURES
-image: doc/$(TOP)_placed.png doc/$(TOP)_routed.png
+image: doc/$(TOP)_routed.png
 # The routed picture is cut to 32 colours to keep it small.
 doc/$(TOP)_routed.png: $(BUILD)/6_final.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=$(abspath $(REPORTS))/routed_full.png IMAGE_WIDTH=640 IMAGE_ROUTES=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 	pngquant --force --output $@ 32 $(REPORTS)/routed_full.png
-
-doc/$(TOP)_placed.png: $(BUILD)/3_2_place.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/3_2_place.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 # CELL COUNTS
 # Synthesis at both accepted lane counts, for the size of the engine.
