@@ -62,6 +62,16 @@ release-signoff-graupel_pair:
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
 		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
 
+# RELEASE BARS
+# After make signoff, each level is run again against the release bars, in a folder of its own, and nothing may
+# be open.
+.PHONY: release
+release:
+	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/graupel_pte-release \
+		-j $(THREADS)
+	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) --release \
+		--out $(SIGNOFF_OUT)/graupel_pair-release -j $(THREADS)
+
 # OWN CHECKS
 # The pin sides and the chi_ and cho_ match are checked with the placement, which runs them again here.
 release-pin-checks:
