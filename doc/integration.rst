@@ -1,0 +1,548 @@
+graupel-pte integration notes
+=============================
+
+A chip stacks four graupel_pte macros in a column, one for each receive channel. The instances abut, so that
+the report chain runs from the north edge of the top instance to the south edge of the bottom one with no
+metal of the chip between them. The chip feeds each instance its clocks, resets, sample port, register port
+and scan, joins their TopMetal1 supply pins with its own TopMetal2 grid, and takes the reports of all four
+channels from the bottom instance into its report FIFO. What is seen at the ports is specified in
+*graupel-pte interface*, and these notes refer to its sections by title.
+
+Unless a line says otherwise, every figure comes from the release run at commit 057e1ee (``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout, recorded in ``runs/signoff.csv``), and figures read from the timing
+views and the abstract come from the views that the same build wrote (``make views``).
+
+Column
+------
+
+All four instances are placed in R0, one directly on the next, at a pitch equal to the die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - quantity
+     - value
+   * - instance outline (W x H)
+     - 1,549.8 x 774.9 um
+   * - column outline
+     - 1,549.8 x 3,099.6 um
+   * - vertical pitch
+     - 774.9 um (205 rows of 3.78 um)
+   * - orientation
+     - R0 for every instance
+   * - origin grid
+     - a multiple of 0.48 um in x and 3.78 um in y
+
+R0 is the only orientation that works. A mirrored instance would put its ``chi_`` pins on the south edge or
+move the chain off the column's common x, and the east-edge pins of the four instances line up only in R0.
+With every origin on the placement grid, as graupel_pair places its two instances, the pins stay on the chip's
+routing tracks.
+
+We call the instances ``u_ch0`` (top) to ``u_ch3`` (bottom) below, as graupel_pair does for its two.
+
+What the abutment joins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain pins lie on Metal4, 0.2 um wide and 1 um long, with one end on the die edge. The ``chi_`` pins sit on
+the north edge at x = 914.40 to 979.68 um (centres, 1.92 um pitch, in the order ``chi_valid``, ``chi_last``,
+``chi_data[0]`` to ``chi_data[31]``, ``chi_credit``), and each ``cho_`` pin sits on the south edge at the x of
+its twin. Two abutted instances therefore meet pin to pin on 35 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - upper instance, south edge
+     - lower instance, north edge
+     - direction
+   * - ``cho_valid``, ``cho_last``, ``cho_data[31:0]``
+     - ``chi_valid``, ``chi_last``, ``chi_data[31:0]``
+     - down
+   * - ``cho_credit`` (input)
+     - ``chi_credit`` (output)
+     - up
+
+The pins touch only edge to edge. The router adds nothing to these nets, so graupel_pair draws a 0.5 um
+Metal4 stub across each junction, inside both pins, and extraction and LVS then see each link joined. The chip
+must do the same. The chain paths between two instances are timed by the views alone and need no buffer of
+the chip (see Clocks).
+
+The abutment joins nothing else. The TopMetal1 supply straps stop 3.15 to 3.56 um short of the north and south
+edges, so the supplies of two instances meet only through the chip's TopMetal2 grid. Clocks, resets, the
+register port, the sample port and scan have pins of their own on the east and west edges of every instance,
+and no net passes through an instance from one to the next.
+
+Report chain at the ends of the column
+--------------------------------------
+
+The chain protocol is given in *graupel-pte interface*, section Report chain. At the ends of the column the
+chip plays the neighbour's part.
+
+Top of the column
+~~~~~~~~~~~~~~~~~
+
+Without an upstream source, the chip ties ``chi_valid``, ``chi_last`` and ``chi_data[31:0]`` of ``u_ch0`` low
+and leaves its ``chi_credit`` open. The tie cells stand north of the column, since no metal of the chip may
+enter the outline. A chip that feeds the column from another source follows the same protocol as an
+instance. The source starts with no credit after reset, sends a beat only against a credit from
+``chi_credit``, shares ``rst_core_n`` with the column, and meets the chain budgets below.
+
+Bottom of the column
+~~~~~~~~~~~~~~~~~~~~
+
+``u_ch3`` drives ``cho_valid``, ``cho_last`` and ``cho_data[31:0]`` into the chip's report FIFO and takes its
+credits on ``cho_credit``. The FIFO is the receiver of that link and must do what an instance does on its
+``chi_`` side:
+
+- It accepts a beat in every clock in which ``cho_valid`` is high, into a buffer of at least 8 beats.
+- After its own reset release it waits 4 clocks and then sends 8 credit pulses on ``cho_credit`` in 8
+  consecutive clocks, each one clock high.
+- After that it sends one credit pulse for each beat that leaves its buffer, and keeps no more than 8
+  outstanding, because the sender's credit count stops at 8.
+
+When the block's own receiver passes a beat on at once, its credit pulse follows two clocks after the beat was
+on the link. A FIFO that does the same keeps the bottom link at one beat in every clock. A FIFO that drains more
+slowly stalls the chain without losing a record. Each instance then keeps up to 48 unsent records in its ring
+and drops and counts further pulses in ``DROP_COUNT`` (*graupel-pte interface*, section Ring).
+
+Records arrive whole, 20 beats with ``cho_last`` on beat 19, and the records of the four channels alternate
+only at record boundaries. Word 0 carries the sending instance's ``CHANNEL`` in bits 23:22.
+
+The FIFO must share ``rst_core_n`` with the column and be released no earlier than ``u_ch3``, which releases 2
+``clk_core`` clocks after the pin through its own synchronizer. A synchronizer of three ``clk_core`` stages on
+the same net meets this. The FIFO must never be reset without the column, because a receiver that comes out of
+reset alone grants 8 credits to a sender that may still hold some, and its buffer can then overflow. For the
+same reason every instance of the column shares ``rst_core_n``.
+
+Chain budgets
+~~~~~~~~~~~~~
+
+Each chain port has 2.8 ns of the 8.0 ns clock outside the block, for input and for output, and a minimum delay
+of 0 ns. The constraints count these budgets from a register clocked near the block's mean insertion delay, so
+the chip's part of each path has 2.8 ns against a clock that arrives with the block's registers. Inside, the
+block keeps its pin-to-register and register-to-pin paths under 1.0 ns, which leaves two abutted instances a
+wide margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - view figure, from the ``clk_core`` pin (5% derates inside)
+     - slow
+     - fast
+   * - ``cho_*`` outputs switch (late at slow, early at fast)
+     - 2.90 to 3.11 ns
+     - 1.13 to 1.21 ns
+   * - ``chi_*`` inputs and ``cho_credit``, hold requirement
+     - 1.62 to 1.89 ns
+     - 0.74 to 0.84 ns
+   * - registers behind the ``cho_`` pins, insertion without derates
+     - 2.34 to 2.35 ns
+     - 1.01 to 1.02 ns
+
+The figures are taken at zero transition on the clock and the smallest load of each table. Between two
+abutted instances with balanced clock pins, graupel_pair reads a worst chain setup slack of +5.87 ns at the
+slow corner and a worst chain hold slack of +0.293 ns at the fast corner, and the views agree with flat timing
+within 3 ps (``make pair-flat`` on the release build).
+
+For the FIFO the tight side is hold at the fast corner. ``cho_`` switches 1.13 ns after the edge at the
+``clk_core`` pin, about 0.11 ns after the registers behind those pins are clocked. The FIFO's input register
+should therefore be clocked no later than those registers (the insertion in the table). Clocking it earlier
+costs little, since the setup side has several nanoseconds to spare at the slow corner.
+
+CHANNEL register
+----------------
+
+Each instance has its own register port, and the chip writes its channel number into ``CHANNEL`` (address
+0x002, bits 1:0) before it sets ``CAPTURE_ENABLE``. ``CHANNEL`` resets to 0 with ``rst_core_n`` and is taken when
+a record is written, so the chip must write it again after every core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - instance
+     - position
+     - ``CHANNEL``
+   * - ``u_ch0``
+     - top
+     - 0
+   * - ``u_ch1``
+     - second
+     - 1
+   * - ``u_ch2``
+     - third
+     - 2
+   * - ``u_ch3``
+     - bottom, next to the FIFO
+     - 3
+
+The register map is in *graupel-pte interface*, section Register map.
+
+Clocks
+------
+
+``clk_core`` (125 MHz) and ``clk_reg`` (25 MHz) enter every instance on the east edge, on Metal3, at 388.92 um
+and 385.56 um above the instance's south edge. The two clocks are asynchronous, and every crossing between them
+is inside the block. The chip may share ``clk_reg`` among the instances or give each its own.
+
+The insertion delay from the ``clk_core`` pin, as the views give it, is below. The chip's timer reads the
+derated values. The tables rise with the transition at the clock pin, and at the slow corner the late end moves
+from 2.572 ns at zero transition to 2.631 ns at 0.097 ns and 2.668 ns at 0.174 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 23 22 22 20
+
+   * - corner
+     - ``clk_core`` tree, early to late, as the view gives it (ns)
+     - the same without the 5% derates (ns)
+     - registers at the chain and sample pins, without derates (ns)
+     - ``clk_reg`` tree, as the view gives it (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.861 to 2.572
+     - 1.958 to 2.450
+     - 2.28 to 2.35
+     - 0.756 to 0.865
+   * - typical, 1.20 V, 25 C
+     - 1.176 to 1.642
+     - 1.238 to 1.564
+     - 1.45 to 1.50
+     - 0.490 to 0.554
+   * - fast, 1.32 V, -40 C
+     - 0.796 to 1.118
+     - 0.838 to 1.065
+     - 0.98 to 1.02
+     - 0.330 to 0.380
+
+On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins alone span 2.112 to
+2.525 ns, with 0.413 ns of skew, against the target window of 1.9 to 2.7 ns and 0.6 ns (``make
+clock-insertion``).
+
+The chip's ``clk_core`` is balanced as follows:
+
+- The four ``clk_core`` pins of the column get the same arrival. graupel_pair feeds its two pins from a root
+  halfway between them with a ``sg13g2_buf_16`` beside each pin, holds them within 30 ps, and measures 0.2 ps
+  on the release build. A lower instance clocked later than the one above it loses that time from the
+  0.293 ns of chain hold.
+- The report FIFO's input register is clocked at the arrival of the instances' registers behind the ``cho_``
+  pins, or earlier (see Chain budgets).
+- Chip logic that drives the sample port is clocked at the arrival of the registers at the sample pins
+  (2.28 to 2.30 ns after the ``clk_core`` pin at the slow corner), so that it has its 3.6 ns budget.
+
+The hand-off SDC of each mode limits the transition on every clock path with ``set_max_transition
+-clock_path``, and that value is the clock design rule for the chip's feeds up to each instance's ``clk_core``
+and ``clk_reg`` pins.
+
+The view writer leaves out path exceptions given with ``-through`` or ``-to``, so the views do not carry the
+block's bound on paths between the clocks. The resets and test ports, which are timed against ``clk_core``, also
+reach ``clk_reg`` registers inside each instance. The chip's constraints must therefore bound paths from
+``clk_core`` to ``clk_reg`` at one ``clk_core`` period without clock latency and cut their hold check, as
+graupel_pair's constraints do, because a synchronizer takes each of them.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own
+domain. What each does alone is given in *graupel-pte interface*, section Resets. In short, ``rst_core_n``
+returns every ``clk_core`` register to reset, including the configuration and ``CHANNEL``, while the memories
+keep their contents. ``rst_reg_n`` alone clears only the register crossing, and the core keeps running with its
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum length
+     - sharing
+   * - ``rst_core_n``
+     - 4 ``clk_reg`` periods (160 ns)
+     - one net for all four instances and the report FIFO
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` periods (160 ns)
+     - may be shared or separate
+
+The two resets need no release order between them. The only order is that of the FIFO, which must be released
+no earlier than the bottom instance. Instances released a clock apart start the chain correctly, because each
+receiver waits 4 clocks after its own release before it grants credit.
+
+In functional operation the chip may assert and release both resets at any time. The views still carry setup
+and hold arcs on the reset pins in every mode, because ``test_mode`` takes the resets straight to the flops and
+a view cannot follow the block's case analysis. graupel_pair times the resets against ``clk_core`` with the
+block's budget of 2.0 ns, and the chip can do the same.
+
+Scan
+----
+
+Every flop of the block is a scan flop, on eight chains per instance. ``scan_in``, ``scan_out``, ``scan_en``
+and ``test_mode`` are on the east edge, centred at a quarter of the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - chains
+     - clock
+     - flops each (``make scan-sim``)
+   * - 0 to 6
+     - ``clk_core``
+     - 481 to 482
+   * - 7
+     - ``clk_reg``
+     - 86
+
+Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high and both resets held high, since
+``test_mode`` gives the resets straight to every flop. ``scan_en`` disables every SRAM, so shift writes no
+memory. A full load of the longest chain takes 482 clocks (19.3 us). No chain changes clock and the block has
+no lockup latch, so a chip that joins chains of different instances adds what its own skew needs. In functional
+operation ``scan_en`` and ``test_mode`` are held low. graupel_pair shares both among its instances, and the chip
+may do the same.
+
+``make scan-sim`` traces the chains in the stitched netlist and shifts 256 pattern bits through each of them in
+shift mode.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and both SRAM supplies join VDD inside. Its supply pins are the
+TopMetal1 straps of its core grid, which run north to south over the whole core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TopMetal1 strap pins
+     - value
+   * - width
+     - 2.2 um
+   * - pitch of each net
+     - 75.6 um, VDD and VSS alternating every 37.8 um
+   * - VSS, 21 straps
+     - centres at x = 17.44 + 75.6 k um (k = 0 to 20)
+   * - VDD, 20 straps
+     - centres at x = 55.24 + 75.6 k um (k = 0 to 19)
+   * - extent
+     - y = 3.56 to 771.34 um (a few straps from 3.15 um or to 771.75 um)
+
+The first strap lies 13.6 um inside the core, whose edge is 3.84 um inside the die.
+
+The chip's TopMetal2 grid joins the column. Its straps run east to west across every TopMetal1 strap of the four
+instances, with vias wherever they cross a strap of the same net. The kit's wide-line rule for TopMetal2 (TM2.bR)
+asks for 5 um between two lines where one is wider than 5 um and they run side by side for over 50 um, and this
+holds for straps and rings as much as for signals. graupel_pair uses 8 um straps in VDD and VSS pairs at a
+60.48 um pitch with 22.24 um between straps, and keeps over 20 um to its ring (``make pair-tm2`` reads 22.24 um
+as the closest). The same pattern, continued over the column, suits the chip.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
+draws 20.87 mW on the testbench's workload (sign-off's power check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - share
+     - measured
+   * - inside graupel_pte, from its TopMetal1 pins
+     - 2.5%
+     - 0.098%
+   * - the chip's grid, to each instance's TopMetal1 pins
+     - 0.5%
+     - graupel_pair's TopMetal2 grid, 0.059%
+
+Ports
+-----
+
+The constraints give every port a budget outside the block and assume a ``sg13g2_buf_4`` driving each input
+and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 24 18
+
+   * - ports
+     - edge, layer
+     - clock
+     - outside, max and min (functional)
+     - outside (shift)
+   * - ``smp_*`` (49 inputs)
+     - west, Metal3
+     - ``clk_core``
+     - input 3.6 ns, 0 ns
+     - 10 ns
+   * - ``chi_valid``, ``chi_last``, ``chi_data``, ``cho_credit``
+     - north, south, Metal4
+     - ``clk_core``
+     - input 2.8 ns, 0 ns
+     - 10 ns
+   * - ``cho_valid``, ``cho_last``, ``cho_data``, ``chi_credit``
+     - south, north, Metal4
+     - ``clk_core``
+     - output 2.8 ns, 0 ns
+     - 10 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - east, Metal3
+     - ``clk_reg``
+     - input 20 ns, 0 ns
+     - 10 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - east, Metal3
+     - ``clk_reg``
+     - output 20 ns, 0 ns
+     - 10 ns
+   * - ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``test_mode``
+     - east, Metal3
+     - ``clk_core``
+     - input 2.0 ns, 0 ns
+     - 10 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - east, Metal3
+     - ``clk_core``
+     - 2.0 ns, 0 ns
+     - 10 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - east, Metal3
+     - ``clk_reg``
+     - 10 ns, 0 ns
+     - 10 ns
+
+The Liberty views hold no driving cell, because a driver in the view would be counted into every arc. Their
+input arcs are tables on the transition at the pin, and their output arcs are tables on the load. The slow
+view gives these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - pins
+     - value
+   * - input capacitance, functional inputs
+     - 1.9 to 28 fF (the ``chi_data`` pins are the largest)
+   * - input capacitance, ``scan_in``
+     - up to 66 fF
+   * - input capacitance, ``clk_core`` and ``clk_reg``
+     - 35.6 fF and 91.6 fF
+   * - maximum load, outputs
+     - 0.3 pF (0.6 pF on four ``cho_data`` pins, 2.4 pF on ``chi_credit``)
+   * - maximum transition, every pin
+     - 2.5 ns, the libraries' limit
+
+The register port is a four-phase handshake and tolerates any delay in the chip's wiring, within its 20 ns
+budget. Each instance needs its own ``reg_req``, ``reg_ack`` and ``reg_rdata``.
+
+Layers and keep-outs
+--------------------
+
+Metal1 to TopMetal1 belong to the block, and TopMetal2 belongs to the chip. The abstract blocks Metal1, Metal2,
+Metal3, Metal4, Metal5 and TopMetal1 over the whole outline of each instance, so the chip places no cell and
+routes no wire on those layers inside the column. It reaches the signal pins at the die edges on Metal3 (east
+and west) and Metal4 (north and south), and the supply pins from TopMetal2 above. Nothing of the block is drawn
+on TopMetal2, which the chip may use over the column for its grid and its wires.
+
+The abstract gives the antenna gate and diffusion areas of every signal pin, so the chip's router can check
+its own wires to them. Around the column the chip needs room for its port buffers, and graupel_pair gives them
+23.04 um on the west, 30.72 um on the east and 22.68 um on the north and south.
+
+Metal fill
+~~~~~~~~~~
+
+Because the abstract blocks every layer up to TopMetal1, the chip's fill cannot reach inside the block. The
+block's GDS therefore carries its own metal fill, to the kit's density rules, on every layer up to TopMetal1,
+and none on TopMetal2. The chip fills TopMetal2 over the block together with the rest of its TopMetal2, and its
+density check covers the block as part of the chip.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the files below from the routed databases into ``build/handoff``, with their
+checksums in ``SHA256SUMS``. Each is rebuilt by the target named, and ``make handoff`` runs every one of them
+that is out of date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - file
+     - corner
+     - derates inside
+     - rebuilt by
+   * - ``graupel_pte.gds``
+     -
+     -
+     - ``make gds``
+   * - ``graupel_pte.lef``
+     -
+     -
+     - ``make views``
+   * - ``graupel_pte_slow.lib``
+     - 1.08 V, 125 C
+     - 5% late and early, in the delay and the check arcs
+     - ``make views``
+   * - ``graupel_pte_typ.lib``
+     - 1.20 V, 25 C
+     - as above
+     - ``make views``
+   * - ``graupel_pte_fast.lib``
+     - 1.32 V, -40 C (SRAMs at -55 C)
+     - as above
+     - ``make views``
+   * - ``graupel_pte.v``
+     -
+     -
+     - ``make gds``
+   * - ``graupel_pte_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - capacitance 1.12, 1.0 and 0.88 times the flow's extraction
+     - none
+     - ``make handoff``
+   * - ``graupel_pte.func.sdc``, ``graupel_pte.shift.sdc``
+     - all
+     - ``set_timing_derate`` 0.95 and 1.05
+     - ``make handoff``
+   * - ``graupel_pair.gds``, ``graupel_pair.v``
+     -
+     -
+     - ``make pair-gds``, ``make pair-final``
+   * - ``graupel_pair.func.sdc``, ``graupel_pair.shift.sdc``
+     - all
+     - 0.95 and 1.05, none on ``u_ch0`` and ``u_ch1``
+     - ``make handoff``
+
+The Liberty views are written one corner per session from the functional constraints, with ``scan_en`` and
+``test_mode`` free, so that they keep the shift and reset bypass arcs. The writer puts the constraints' 5%
+derates into the check arcs. ``flow/derate_view.py`` then derates the clock tree arcs and each clock-to-output
+arc, split into the insertion of the register behind the pin and the rest, as flat timing would. The chip
+must therefore set no further derate on the instances, as graupel_pair does (*graupel_pair physical design*,
+section Timing).
+
+The SDC files are written by the layout tool over the routed clock trees, with the reference pins of the
+port budgets resolved, so they need none of the project's sourced files. They time the block flat from its
+netlist and parasitics, and they state the budgets and clock rules that the chip inherits. They are not
+constraints for the chip.
+
+The abstract, the three Liberty views and the SDC files of both levels are also kept in ``views/``, each with
+a first line that names its make target and the commit of its sources. ``make handoff`` writes them into
+``build/handoff/views``, ``make views-commit`` copies them into ``views/``, and sign-off holds the committed
+copies equal to a rebuild.
+
+Known limits
+------------
+
+- Hold at the fast corner is thin. Sign-off, at the fast corner with minimum RC and 5% OCV, reads +0.049 ns at
+  graupel_pte and +0.044 ns at graupel_pair (release run at 057e1ee). In the pair's own timing of that build
+  the worst hold paths run from its ``rst_core_n`` port into the instances (+0.073 ns). The ECO stage on the
+  routed database, which that run predates, is to raise both to at least 0.06 ns. Until a release run records
+  that, the figures above stand.
+- graupel_pair ended that run SIGNOFF OPEN on its size check alone, since its limits then planned no cell
+  count. It is not signed off.
+- The views are characterized on the flow's nominal extraction at every corner, while sign-off times the slow
+  corner with 1.12 times and the fast corner with 0.88 times the capacitance. At the late end of the slow
+  insertion this is about 0.08 ns (2.450 ns in the view, 2.525 ns by ``make clock-insertion``).
+- The insertion window and skew are measured only at the slow corner. The typical and fast figures above come
+  from the views alone.
+- The release run at 057e1ee predates the metal fill and the clock transition limit. Its GDS has no fill, its
+  DRC ran without the kit's density rules, and its hand-off SDC has no clock transition limit.
+- Only the functional and shift modes are constrained and signed off. A capture cycle (``scan_en`` low,
+  ``test_mode`` high) has no mode of its own, and the hand-off holds no test patterns.
+- The fast views take the SRAMs at -55 C, the kit's nearest corner, and the standard cells at -40 C.

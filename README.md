@@ -54,6 +54,7 @@ thin at both levels (+0.049 and +0.044 ns).
 - `doc/interface.rst`: ports, registers, record, chain protocol, resets and the outcome where requests meet.
 - `doc/spec.rst`: units, memories, boundaries between units, the engine schedule.
 - `doc/physical.rst` and `doc/pair.rst`: floorplan, clocking, power grid and their derivations.
+- `doc/integration.rst`: stacking four instances in a chip, with their clocks, resets, scan, power and hand-off files.
 - `doc/design_review.rst`: findings against the plan and the tests that cover them.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something.
 
