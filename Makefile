@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid gplace place cts groute route gds image counts early clean FORCE
+.PHONY: all synth floorplan scan grid gplace place cts groute route eco final gds image counts early clean FORCE
 
 include tools/tools.mk
 
@@ -118,11 +118,27 @@ $(BUILD)/groute.sum: $(BUILD)/4_1_cts.odb FORCE
 $(BUILD)/5_1_groute.odb: $(BUILD)/groute.sum
 	$(PNR) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
 
-route: $(BUILD)/6_final.odb
+route: $(BUILD)/5_2_route.odb
 $(BUILD)/route.sum: $(BUILD)/5_1_groute.odb FORCE
 	$(call sum,,$(BUILD)/5_1_groute.def $(BUILD)/5_1_groute.guide $(FLOW_COMMON) $(LIB_FAST) flow/route.tcl)
-$(BUILD)/6_final.odb: $(BUILD)/route.sum
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sum
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# ECO
+# Timed as sign-off times the layout. The extraction runs in OpenROAD, as sign-off's does.
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/eco.sum: $(BUILD)/5_2_route.odb FORCE
+	$(call sum,,$(BUILD)/5_2_route.def $(FLOW_COMMON) $(LIB_FAST) $(SDC_FILES) flow/eco.tcl flow/eco_procs.tcl \
+		flow/extract.tcl scripts/spef_corner.py)
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# FILL, CHECKS AND EXTRACTION
+final: $(BUILD)/6_final.odb
+$(BUILD)/final.sum: $(BUILD)/5_3_eco.odb FORCE
+	$(call sum,,$(BUILD)/5_3_eco.def $(FLOW_COMMON) $(LIB_FAST) flow/final.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/final.sum
+	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS
 # The routed DEF with the kit's cell and SRAM layouts, merged by KLayout.

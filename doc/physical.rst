@@ -494,7 +494,40 @@ global route, any marker left by the detailed route, an antenna violation or an 
 image`` draws the placed and routed pictures, and ``make early`` runs the early sign-off on
 ``build/graupel_pte/3_2_place.def``. The whole flow from synthesis to GDS takes about a minute on 8 threads.
 
-No ECO stage is needed, since the routed layout meets setup and hold at sign-off.
+ECO
+---
+
+An ECO stage runs on the routed database of each level, between the detailed route and the final stage
+(``5_2_route`` to ``5_3_eco`` in graupel_pte, ``4_route`` to ``4_1_eco`` in graupel_pair). It times the
+layout as sign-off does and repairs only what lies under its margins. With nothing to fix it copies the
+routed database through unchanged.
+
+- The layout is extracted by OpenROAD from its DEF with the kit's rules, and the capacitance is scaled by
+  1.12 for the slow corner and 0.88 for the fast one, as sign-off scales it. The layout tool's own
+  extraction reads about 4% more capacitance and 0.12 ns less setup slack at the slow corner of graupel_pte.
+- Each mode is timed at each corner in a mode of its own, so that the port delays count from that corner's
+  mean clock arrival, as in sign-off's sessions. Setup is read at the slow corner with maximum RC and hold
+  at the fast corner with minimum RC, with ``scan_en`` and ``test_mode`` held as sign-off holds them.
+- Endpoints under the setup margin (0.05 ns) and the hold margin (0.08 ns) are repaired by sizing and by
+  buffers or delay cells on their paths. Delay cells go ahead of any endpoint that the repair leaves.
+- Only new and resized cells are legalized, with every other cell locked. Each net whose pins changed, or
+  that reaches a new, resized or moved cell, loses its wires and is routed again.
+- The stage fails when a slack cannot be read, when hold at the fast corner stays under the margin, when
+  setup at the slow corner is negative, or when the router leaves a marker.
+
+The hold margin is counted on sign-off's own figure, so it covers only what lies beyond sign-off of the
+block:
+
+- 0.03 ns for the chip's clock feed. graupel_pair lets the clock pins of its two instances differ by up to
+  0.03 ns, and a chain input of the lower instance is launched by the upper one.
+- 0.02 ns for the chip's own extraction. Two extractions of the same layout differ here by about 4% in
+  capacitance, and the flow's nominal extraction and sign-off's minimum RC differ by about 0.01 ns on the
+  short port paths that hold repair pads.
+- 0.03 ns held back for the metal fill, which the final stage adds after the ECO and which the ECO does not
+  see.
+
+The setup margin only keeps the slow corner positive, since setup at slow has over 0.4 ns to spare at both
+levels.
 
 Open points
 -----------

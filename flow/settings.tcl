@@ -68,3 +68,12 @@ set layer_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30                   ;# percent below the allowed antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Margins as sign-off reads them, the hold margin at the fast corner with minimum RC and the setup margin at
+# the slow corner with maximum RC.
+set eco_hold_margin 0.08
+set eco_setup_margin 0.05
+array set eco_capacitance_factor {slow 1.12 fast 0.88}
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_insert_rounds 3

@@ -1,5 +1,5 @@
 include tools/pair.mk
-.PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-final pair-gds pair-image \
+.PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-eco pair-final pair-gds pair-image \
 	pair-final-bad pair-flat pair-flat-bad pair-tm2 pair-tm2-bad
 
 # GRAUPEL_PTE VIEWS
@@ -89,10 +89,16 @@ pair-route: $(PAIR_BUILD)/4_route.odb
 $(PAIR_BUILD)/4_route.odb: $(PAIR_BUILD)/3_place.odb $(PAIR_FLOW) flow/pair/route.tcl
 	$(call pair_stage,route)
 
+# The ECO times the routed pair as sign-off does and repairs what lies under its margins.
+pair-eco: $(PAIR_BUILD)/4_1_eco.odb
+$(PAIR_BUILD)/4_1_eco.odb: $(PAIR_BUILD)/4_route.odb $(PAIR_FLOW) flow/pair/eco.tcl flow/eco_procs.tcl flow/extract.tcl \
+		scripts/spef_corner.py
+	$(call pair_stage,eco)
+
 # The final stage extracts, writes the netlist and parasitics, and checks the abutment, the margins and the
 # clock feed's skew. Each mode is then timed in a session of its own at both corners.
 pair-final: $(PAIR_BUILD)/5_final.checked $(PAIR_BUILD)/timing_func.checked $(PAIR_BUILD)/timing_shift.checked
-$(PAIR_BUILD)/5_final.checked: $(PAIR_BUILD)/4_route.odb $(PAIR_FLOW) flow/pair/final.tcl
+$(PAIR_BUILD)/5_final.checked: $(PAIR_BUILD)/4_1_eco.odb $(PAIR_FLOW) flow/pair/final.tcl
 	rm -f $@
 	$(call pair_stage,final)
 	test -f $@
@@ -113,9 +119,9 @@ $(PAIR_BUILD)/5_final.gds: $(PAIR_BUILD)/5_final.checked $(PTE_GDS) flow/gds.py
 
 # The final checks must fail on a layout whose instances stand one site apart.
 PAIR_BAD = $(PAIR_BUILD)/bad
-pair-final-bad: $(PAIR_BUILD)/4_route.odb tests/cases/pair_gap.tcl flow/pair/final.tcl
+pair-final-bad: $(PAIR_BUILD)/4_1_eco.odb tests/cases/pair_gap.tcl flow/pair/final.tcl
 	@mkdir -p $(PAIR_BAD)/reports $(PAIR_LOGS)
-	$(PAIR_ENV) PAIR_RESULTS=$(PAIR_BAD) PAIR_GOOD_DB=$(PAIR_BUILD)/4_route.odb $(PNR) tests/cases/pair_gap.tcl \
+	$(PAIR_ENV) PAIR_RESULTS=$(PAIR_BAD) PAIR_GOOD_DB=$(PAIR_BUILD)/4_1_eco.odb $(PNR) tests/cases/pair_gap.tcl \
 		> $(PAIR_LOGS)/final_bad.log 2>&1
 	status=0; $(PAIR_ENV) PAIR_RESULTS=$(PAIR_BAD) PAIR_REPORTS=$(PAIR_BAD)/reports $(PNR) flow/pair/final.tcl \
 		>> $(PAIR_LOGS)/final_bad.log 2>&1 || status=$$?; \

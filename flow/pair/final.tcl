@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_views
 read_libraries {slow fast}
-read_db $results/4_route.odb
+read_db $results/4_1_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -60,11 +60,13 @@ foreach {side gap} $margins {
 if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
     lappend failures "illegal placement: $message"
 }
-if {[file exists $reports/route_drc.rpt] && [file size $reports/route_drc.rpt] > 0} {
-    set channel [open $reports/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    if {$markers > 0} { lappend failures "$markers router markers, see route_drc.rpt" }
+foreach report {route_drc.rpt eco_drc.rpt} {
+    if {[file exists $reports/$report] && [file size $reports/$report] > 0} {
+        set channel [open $reports/$report]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        if {$markers > 0} { lappend failures "$markers router markers, see $report" }
+    }
 }
 
 # The layout checks stop the run before extraction, which fails on an open.

@@ -40,3 +40,12 @@ set feed_skew_limit 0.03                ;# ns between the two macros' clock pins
 set signal_layers Metal2-Metal5
 set hold_margin 0.15                    ;# at the fast corner, for the step from estimates to extraction
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Margins as sign-off reads them, the hold margin at the fast corner with minimum RC and the setup margin at
+# the slow corner with maximum RC.
+set eco_hold_margin 0.08
+set eco_setup_margin 0.05
+array set eco_capacitance_factor {slow 1.12 fast 0.88}
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_insert_rounds 3

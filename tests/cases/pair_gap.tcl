@@ -8,4 +8,4 @@ lassign [$inst getLocation] x y
 $inst setPlacementStatus PLACED
 $inst setLocation $x [expr {$y + 480}]
 $inst setPlacementStatus FIRM
-write_db $::env(PAIR_RESULTS)/4_route.odb
+write_db $::env(PAIR_RESULTS)/4_1_eco.odb
