@@ -98,3 +98,11 @@ area without fill and macros.
      - 0
      - 0, deck 0
      - 
+   * - `ECO on the routed layouts <eco1-hold.rst>`_
+     - GDS, sign-off slack, electrical, routing, antenna and placement at both levels
+     - +0.468 (sign-off +0.468)
+     - 0
+     - +0.079 (sign-off +0.082)
+     - 1
+     - 0
+     - 381,748
