@@ -146,6 +146,22 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOGS)/6_gds.log
 
+# CORNER PARASITICS
+# The final layout extracted as sign-off extracts it, by OpenROAD from the DEF, with the capacitance scaled to
+# the slow corner's maximum and the fast corner's minimum RC. The views, the hand-off SPEF files and flat
+# timing of graupel_pair read these.
+SPEF_FACTOR_slow = 1.12
+SPEF_FACTOR_typ = 1.0
+SPEF_FACTOR_fast = 0.88
+$(BUILD)/parasitics/nominal.spef: $(BUILD)/6_final.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(BUILD)/6_final.def EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" EXTRACT_SPEF=$@ \
+		openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/6_extract.log; false; }
+$(BUILD)/parasitics/slow.spef $(BUILD)/parasitics/typ.spef $(BUILD)/parasitics/fast.spef: \
+$(BUILD)/parasitics/%.spef: $(BUILD)/parasitics/nominal.spef scripts/spef_corner.py
+	python3 scripts/spef_corner.py $< $@ --factor $(SPEF_FACTOR_$*)
+
 # CLOCK INSERTION
 # Insertion and skew of clk_core on the routed layout at the slow corner. The check must fail on a tree with
 # one register clocked late.

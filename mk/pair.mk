@@ -5,13 +5,14 @@ include tools/pair.mk
 # GRAUPEL_PTE VIEWS
 # A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
 # session of its own. VIEW_SPEF names a routed stage's extracted parasitics, one file for all corners or one
-# for each with % for the corner. A stage before the clock tree is timed with ideal clocks that arrive after
+# for each with % for the corner; the final stage's are its corner extractions. A stage before the clock tree is timed with ideal clocks that arrive after
 # the planned insertion delay at the slow corner, 2.45 ns for clk_core and 0.85 ns for the small clk_reg
 # tree, scaled to the other corners by the tree buffer's delay (0.70 at typical, 0.50 at fast), and its
 # parasitics are estimated from the placement.
 PTE_BUILD ?= build/graupel_pte
 VIEW_STAGE ?= 6_final
-VIEW_SPEF ?= $(if $(filter 2_% 3_%,$(VIEW_STAGE)),,$(PTE_BUILD)/$(VIEW_STAGE).spef)
+VIEW_SPEF ?= $(if $(filter 2_% 3_%,$(VIEW_STAGE)),,$(if $(filter 6_final,$(VIEW_STAGE)),$(PTE_BUILD)/parasitics/%.spef,\
+	$(PTE_BUILD)/$(VIEW_STAGE).spef))
 PTE_VIEWS ?= $(PTE_BUILD)/views
 PTE_NETLIST ?= $(PTE_BUILD)/$(VIEW_STAGE).v
 VIEW_DB = $(PTE_BUILD)/$(VIEW_STAGE).odb

@@ -106,14 +106,10 @@ ir-split-bad:
 		&& grep -q '^FAIL graupel_pair .*no figure' $(RELEASE_DIR)/ir_split_bad.log
 
 # HAND-OFF VIEWS
-# Collected from the routed databases of both levels. The netlists and parasitics are the flow's own, with
-# the slow and fast corners' capacitance at 1.12 and 0.88 times the nominal extraction. The constraints are
-# written by the layout tool from each mode over the routed clock trees, so they need none of the project's
-# sourced files.
+# Collected from the routed databases of both levels. The block's parasitics are its corner extractions, as
+# sign-off extracts it. The constraints are written by the layout tool from each mode over the routed clock
+# trees at the slow corner, so they need none of the project's sourced files.
 HANDOFF = build/handoff
-SPEF_FACTOR_slow = 1.12
-SPEF_FACTOR_typ = 1.0
-SPEF_FACTOR_fast = 0.88
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
 	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
 	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
@@ -160,13 +156,13 @@ $(HANDOFF)/graupel_pte_%.lib: $(PTE_VIEWS)/graupel_pte_%.lib
 $(HANDOFF)/graupel_pte.v: $(VIEW_DB)
 	@mkdir -p $(@D)
 	cp $(PTE_NETLIST) $@
-$(HANDOFF)/graupel_pte_%.spef: $(VIEW_DB) scripts/spef_corner.py
+$(HANDOFF)/graupel_pte_%.spef: $(PTE_BUILD)/parasitics/%.spef
 	@mkdir -p $(@D)
-	python3 scripts/spef_corner.py $(PTE_BUILD)/$(VIEW_STAGE).spef $@ --factor $(SPEF_FACTOR_$*)
-$(HANDOFF)/graupel_pte.%.sdc: constraints/graupel_pte.%.sdc $(VIEW_DB) scripts/handoff_sdc.tcl
+	cp $< $@
+$(HANDOFF)/graupel_pte.%.sdc: constraints/graupel_pte.%.sdc $(PTE_BUILD)/parasitics/slow.spef scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_DB=$(VIEW_DB) \
-		HANDOFF_SPEF=$(PTE_BUILD)/$(VIEW_STAGE).spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+		HANDOFF_SPEF=$(PTE_BUILD)/parasitics/slow.spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
 		$(PNR) scripts/handoff_sdc.tcl > $(HANDOFF)/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/$(@F).log; false; }
 	grep -q '^create_clock -name clk_core ' $@
 
