@@ -12,3 +12,8 @@ set_timing_derate -late 1.05 -net_delay
 # further derate here.
 set_timing_derate -early 1.0 -cell_delay [get_cells {u_ch0 u_ch1}]
 set_timing_derate -late 1.0 -cell_delay [get_cells {u_ch0 u_ch1}]
+
+# DESIGN RULES
+# graupel_pte's own limits, which the nets into its instances must keep too
+set_max_transition -clock_path 0.30 [all_clocks]
+set_max_transition 1.5 [current_design]

@@ -37,7 +37,7 @@ set capture_allowance 0.7               ;# uncertainty and the scan flop's setup
 set launch_allowance 0.24               ;# uncertainty
 set place_density 0.62
 set tie_separation 5.0
-set slew_margin 40                      ;# percent below the libraries' 2.5 ns limit, for long nets
+set slew_margin 40                      ;# percent below each slew limit, the constraints' 1.5 ns on most nets
 set cap_margin 20
 set setup_margin 0.0
 
