@@ -3,7 +3,7 @@ set mode $::env(SLEW_MODE)
 set report $::env(SLEW_REPORT)
 
 # ROUTED LAYOUT AT EACH CORNER
-# Each corner takes its own libraries and its own copy of the routed parasitics, scaled as for the hand-off.
+# Each corner takes its own libraries and its own parasitics.
 foreach lef $::env(SLEW_LEFS) { read_lef $lef }
 define_corners {*}$corners
 foreach corner $corners {
@@ -15,6 +15,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners { read_spef -corner $corner $::env(SLEW_SPEF_[string toupper $corner]) }
+
+# A net without parasitics would show too short a slew.
+set failures {}
+with_output_to_variable text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> bare part]} {
+    lappend failures "$design $mode: no count of nets without parasitics"
+} elseif {$bare + $part > 0} {
+    lappend failures "$design $mode: $bare drivers without parasitics and $part with them in part"
+}
 
 # A test case may change the tree once the parasitics are read.
 if {[info exists ::env(SLEW_CASE)] && $::env(SLEW_CASE) ne ""} { source $::env(SLEW_CASE) }
@@ -94,7 +103,6 @@ proc pin_slew {pin corner} {
 
 # SLEWS
 set lines {}
-set failures {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set network [clock_network $clock]
