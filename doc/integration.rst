@@ -427,7 +427,7 @@ view gives these figures.
    * - maximum load, outputs
      - 0.3 pF (0.6 pF on four ``cho_data`` pins, 2.4 pF on ``chi_credit``)
    * - maximum transition, every pin
-     - 2.5 ns, the libraries' limit
+     - about 1.5 ns, the constraints' design rule
 
 The register port is a four-phase handshake and tolerates any delay in the chip's wiring, within its 20 ns
 budget. Each instance needs its own ``reg_req``, ``reg_ack`` and ``reg_rdata``.

@@ -268,8 +268,144 @@ The check extracts the routed layout with the kit's rules and raises every capac
 maximum RC, as sign-off does at the slow corner. It takes each pin's latency midway between its early and
 late arrival, so the 5% derates cancel. It fails when a pin leaves the window or the skew passes 0.6 ns,
 and ``make clock-insertion-bad`` shows it failing on the same layout with one register clocked through two
-extra delay cells (3.63 ns, skew 1.57 ns). The constraints set no slew limit on clock paths, so no clock slew check of our own is needed.
-Sign-off measures a typical clock-pin slew of 63 ps against its limit of 150 ps.
+extra delay cells (3.63 ns, skew 1.57 ns). Sign-off measures a typical clock-pin slew of 63 ps against its
+limit of 150 ps. The clock transition rule and its own check follow below.
+
+Clock design rules
+------------------
+
+The constraints of both modes, at both levels, set two transition limits in their common file:
+
+- 0.30 ns on every clock path (``set_max_transition -clock_path 0.30 [all_clocks]``)
+- 1.5 ns on every other pin (``set_max_transition 1.5 [current_design]``)
+
+The hand-off SDC, which the layout tool writes back from each mode, carries both lines, so they are also
+the chip's rules at the ``clk_core`` and ``clk_reg`` pins of each instance. Sign-off's electrical check holds
+the routed layout to them at every corner, and ``make clock-slew`` measures the clock networks itself.
+
+The clock limit comes from the ranges over which the clock pins' Liberty tables are characterized. Each
+pin's ``max_transition`` equals the end of its range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock pin
+     - slow
+     - typical
+     - fast
+   * - ``CLK`` of ``sg13g2_sdfrbpq_1`` and ``_2``
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+   * - ``CLK`` of ``sg13g2_slgcp_1``
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+   * - ``A_CLK`` of the three SRAMs
+     - 0.008 to 0.595 ns
+     - 0.006 to 0.476 ns
+     - 0.004 to 0.380 ns
+
+- The SRAM clock pins bind. One limit in the SDC holds at every corner, so it must lie under 0.38 ns, or
+  the fast views would be read beyond their tables.
+- On the routed layout the worst clock slew of graupel_pte is 0.229 ns at the slow corner, on the split
+  net at the end of the trunk. The register and SRAM clock pins see at most 0.098 ns there.
+- 0.30 ns lies about midway between the two. It leaves the tree 0.07 ns (24%) at the slow corner, and
+  stays 0.08 ns under the SRAMs' fast range.
+- graupel_pair feeds each instance from a ``sg13g2_buf_16`` beside its clock pin and sees 0.071 ns at the
+  slow corner, so a chip can keep the rule at every instance of the column with one strong buffer at each
+  pin. The pair's constraints carry the same limits, because its nets end on the instances' pins.
+
+The 1.5 ns limit is the figure the flow had repaired to, 40% below the standard cells' 2.5 ns. The flow
+keeps its 40% repair margin, now below the constraints' limit, so it repairs most nets to 0.9 ns. The margin
+is needed: on the layout repaired to 1.5 ns, sign-off reads 1.459 ns at the slow corner
+(``u_regif.core_rdata[20]``). No capacitance limit is set in the constraints, because the flow repairs each
+pin to 20% under its own Liberty limit, which differs from cell to cell, and sign-off holds those limits.
+
+The Liberty views take about 1.5 ns as the limit of every pin from the design rule, and the clock pins'
+tables reach 2.5 ns. The clock rule therefore reaches the chip through the hand-off SDC alone.
+
+Flow rebuilt with the rules, and the layout before them, from ``make gds`` and ``signoff run
+signoff/graupel_pte.toml --only electrical,slack,clocks`` at 2598163 and e52fde8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - graupel_pte
+     - without the rules
+     - with the rules
+   * - cells at placement
+     - 19,187
+     - 19,264
+   * - worst data slew, slow corner
+     - 1.459 ns
+     - 1.305 ns
+   * - worst clock slew, slow corner (``make clock-slew``)
+     - 0.229 ns
+     - 0.185 ns
+   * - clock-pin slew, typical (sign-off)
+     - 63 ps
+     - 106 ps
+   * - setup slack, slow corner
+     - +0.503 ns
+     - +0.468 ns
+   * - hold slack, fast corner
+     - +0.081 ns
+     - +0.082 ns
+
+The tree differs between the two builds because the repairs before it differ, not because the tree build
+knows the limit.
+
+Clock slew check
+~~~~~~~~~~~~~~~~
+
+``make clock-slew`` times each level's routed layout in both modes at the slow, typical and fast corners, over
+the corner parasitics that sign-off's extraction gives (1.12 and 0.88 times the nominal capacitance at the
+slow and fast corners). graupel_pte takes its hand-off parasitics, and graupel_pair's own nets are extracted
+and scaled the same way. From each clock's port, the check follows every cell that passes the clock on
+(buffers, clock gates, any mux) and reads the slew at every pin it meets, down to the register and SRAM
+clock pins, and at graupel_pair to the feed buffers and the instances' clock pins. The limit is read back
+from the timer once the constraints are in. The check fails when a pin is over the limit, when a pin has no
+slew or a net no parasitics, when a clock reaches no register or macro clock pin, and when the constraints
+set no clock-path limit. Both levels take about 15 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - level, clock
+     - pins
+     - slow
+     - typical
+     - fast
+   * - graupel_pte ``clk_core``
+     - 6,033 (2,652 of buffers and gates, 3,373 register, 7 SRAM)
+     - 0.229 ns
+     - 0.144 ns
+     - 0.093 ns
+   * - graupel_pte ``clk_reg``
+     - 145 (58 of buffers and gates, 86 register)
+     - 0.129 ns
+     - 0.085 ns
+     - 0.059 ns
+   * - graupel_pair ``clk_core``
+     - 11 (6 of buffers, 2 instance pins, 2 diodes)
+     - 0.071 ns
+     - 0.048 ns
+     - 0.035 ns
+   * - graupel_pair ``clk_reg``
+     - 11 (6 of buffers, 2 instance pins, 2 diodes)
+     - 0.071 ns
+     - 0.048 ns
+     - 0.035 ns
+
+The figures come from ``make clock-slew`` at 2598163 on the routed layouts built before the rules. Both
+modes read the same, since case analysis changes nothing on either tree. ``make clock-slew-bad`` turns the
+buffer with the widest output net on each level's ``clk_core`` into a ``sg13g2_buf_1`` and must see both
+levels fail at the slow corner: graupel_pte reads 1.639 ns on seven pins behind its register tap clone, and
+graupel_pair 0.754 ns on three pins behind its feed root.
 
 Routing
 -------
@@ -546,3 +682,6 @@ Open points
   extraction. Sign-off's minimum RC takes about 0.01 ns of it.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.
+- The trunk is sized for latency alone. On the current layout four of its stages are ``sg13g2_buf_1`` and the
+  last a ``sg13g2_buf_4``, which drives the split net at 0.229 ns against the 0.30 ns clock rule. A rebuild
+  that picks a weaker last stage would pass the rule unseen until ``make clock-slew`` or sign-off.
