@@ -201,3 +201,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/pair.mk
 include mk/release.mk
+include mk/clock_slew.mk

@@ -5,7 +5,7 @@
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
 RELEASE_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
-	clock-insertion clock-insertion-bad pin-checks floorplan-check floorplan-bad \
+	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad
 
@@ -79,7 +79,7 @@ release-pin-checks:
 	$(MAKE) --no-print-directory place
 release-floorplan-bad:
 	$(MAKE) --no-print-directory ci-floorplan-bad CI_BUILD=$(RELEASE_DIR)
-release-clock-insertion release-clock-insertion-bad release-floorplan-check release-pair-final-bad \
+release-clock-insertion release-clock-insertion-bad release-clock-slew release-clock-slew-bad release-floorplan-check release-pair-final-bad \
 release-pair-tm2 release-pair-tm2-bad release-pair-flat release-pair-flat-bad release-ir-split release-ir-split-bad \
 release-handoff: release-%:
 	$(MAKE) --no-print-directory $*
