@@ -8,6 +8,7 @@ global_connect
 flow_hook fill
 
 # METAL FILL
+source [file join [file dirname [info script]] fill.tcl]
 
 # CHECKS AND REPORTS
 # The final database and DEF are written before any extraction, which would drop the router's patches.

@@ -1,6 +1,7 @@
 # Run by KLayout (klayout -zz -r flow/gds.py -rd def_file=... -rd gds_file=...), with the layout's views in the
 # environment as the other stages have them.
 import os
+import subprocess
 import pya
 
 technology = pya.Technology()
@@ -52,10 +53,41 @@ for index in top.each_child_cell():
 if missing:
     raise RuntimeError("gds: no layout for %s" % ", ".join(sorted(missing)))
 
+# METAL FILL
+# The reader puts the DEF's fill into a cell of its own, which is flattened into the top cell.
+for index in list(top.each_child_cell()):
+    if layout.cell(index).name == top.name + "_DEF_FILL":
+        layout.flatten_into(index, top.cell_index(), pya.ICplxTrans(), -1)
+        layout.delete_cell(index)
+
 # Abstracts that nothing places, such as unused library cells, are dropped.
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
+
+# ACTIV FILL
+# Squares on a grid from the die's corner, wherever no cell or macro of the LEF libraries lies within the
+# clearance. Vias and the metal fill are cells of the DEF reader's own and stay out of the keep-out.
+def setting(name):
+    script = "source flow/settings.tcl\nputs [set %s]\n" % name
+    return float(subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout)
+
+size = int(round(setting("activ_fill_size") / layout.dbu))
+spacing = int(round(setting("activ_fill_spacing") / layout.dbu))
+clearance = int(round(setting("activ_fill_clearance") / layout.dbu))
+placed = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name in macros:
+        placed.insert(instance.bbox())
+die = top.bbox()
+room = pya.Region(die.enlarged(-clearance, -clearance)) - placed.sized(clearance)
+squares = pya.Region()
+for x in range(die.left + clearance, die.right - size, size + spacing):
+    for y in range(die.bottom + clearance, die.top - size, size + spacing):
+        squares.insert(pya.Box(x, y, x + size, y + size))
+activ_fill = squares.select_inside(room)
+top.shapes(layout.layer(1, 22)).insert(activ_fill)
+print("gds: %d Activ fill squares" % activ_fill.count())
 
 layout.write(gds_file)
 print("gds: %s with %d cell layouts from %d files" % (gds_file, len(replaced), len(sources)))

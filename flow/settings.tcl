@@ -77,3 +77,29 @@ set eco_setup_margin 0.05
 array set eco_capacitance_factor {slow 1.12 fast 0.88}
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_insert_rounds 3
+
+# METAL FILL
+# Shapes are given along and across each layer's preferred direction, largest first, and never narrower than
+# the kit's 1 um on Metal1 to Metal5 or 5 um on TopMetal1. Metal1, Metal4 and Metal5 keep the kit's filler
+# pitch (1.2 um between shapes) and 1 um from any metal, to hold the coupling down. Metal2 and Metal3, which
+# carry most of the signal wires, fall short of 35% so and are filled at 0.45 um, just over the kit's 0.42 um
+# between fillers and to metal.
+set fill_layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67 TopMetal1 126}   ;# with GDS layer numbers
+set fill_datatype 22
+set metal_fill_shapes {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}
+set metal_fill_spacing 1.2
+set metal_fill_clearance 1.0            ;# to wires, pins, cell metal and the outline
+set dense_fill_layers {Metal2 Metal3}
+set dense_fill_shapes $metal_fill_shapes
+set dense_fill_spacing 0.45
+set dense_fill_clearance 0.45
+set top_fill_shapes {{10.0 5.0} {5.0 5.0}}
+set top_fill_spacing 3.0
+set top_fill_clearance 3.0
+
+# ACTIV FILL
+# Added to the GDS alone, since the technology LEF has no Activ layer. Squares keep 1.1 um from every cell
+# and macro, which covers the kit's spacing of Activ filler to Activ, Cont, GatPoly and NWell.
+set activ_fill_size 3.0
+set activ_fill_spacing 0.6
+set activ_fill_clearance 1.1

@@ -75,6 +75,9 @@ if {[llength $failures] > 0} {
     error "final checks: [llength $failures] failed"
 }
 
+# METAL FILL
+source [file join [file dirname [info script]] fill.tcl]
+
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_final.spef

@@ -49,3 +49,19 @@ set eco_setup_margin 0.05
 array set eco_capacitance_factor {slow 1.12 fast 0.88}
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_insert_rounds 3
+
+# METAL FILL
+# The margins take the block's shapes and spacings (see the block's settings), and graupel_pte brings its own
+# fill. The pair leaves TopMetal2 to the chip and its own straps.
+set fill_layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67 TopMetal1 126}
+set fill_datatype 22
+set metal_fill_shapes {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}
+set metal_fill_spacing 1.2
+set metal_fill_clearance 1.0
+set dense_fill_layers {Metal2 Metal3}
+set dense_fill_shapes $metal_fill_shapes
+set dense_fill_spacing 0.45
+set dense_fill_clearance 0.45
+set top_fill_shapes {{10.0 5.0} {5.0 5.0}}
+set top_fill_spacing 3.0
+set top_fill_clearance 3.0
