@@ -100,3 +100,7 @@ reason = "the core half holds the read data from before it raises the acknowledg
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# DECKS
+[decks]
+density = true
