@@ -447,6 +447,127 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
    * - router violations
      - 0
 
+
+Metal fill
+----------
+
+The LEF abstract blocks every layer up to TopMetal1 over the whole outline, so the chip's fill cannot reach
+inside the block, and the block is filled to the kit's density rules by itself. The kit's density deck asks
+for these densities over the whole layout and, where a window is given, in every window of 800 x 800 um
+stepped by 400 um. The figures are sign-off's DRC with density, unfilled on the layout before the ECO stage
+and filled on the layout built at 1a0fc47 (run record "Metal fill and density"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - layer
+     - global
+     - window
+     - unfilled
+     - filled
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 32.7%
+     - 38.3%
+   * - GatPoly
+     - 15% or more
+     -
+     - 18.0%
+     - 18.0%
+   * - Metal1
+     - 35 to 60%
+     - 25 to 75%
+     - 31.5%
+     - 37.5%
+   * - Metal2
+     - 35 to 60%
+     - 25 to 75%
+     - 21.0%
+     - 36.3%
+   * - Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 24.4%
+     - 37.9%
+   * - Metal4
+     - 35 to 60%
+     - 25 to 75%
+     - 23.4%
+     - 37.9%
+   * - Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 12.8%
+     - 37.7%
+   * - TopMetal1
+     - 25 to 70%
+     -
+     - 8.6%
+     - 39.1%
+   * - TopMetal2
+     - 25 to 70%
+     -
+     - 0
+     - 0
+
+The final stage adds the fill of Metal1 to TopMetal1 to the database after the filler cells, with the layout
+tool's density fill and a rules file that ``flow/fill.tcl`` writes from the settings. The sizes follow the
+kit's filler rules (SG13G2 Layout Rules, sections 5.6, 5.18 and 5.23):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - rule
+     - kit
+     - fill
+   * - Metal(n) filler width (MFil.a1, MFil.a2)
+     - 1.0 to 5.0 um
+     - 5 x 2, 5 x 1, 2 x 1 and 1 x 1 um, long side along the preferred direction
+   * - Metal(n) filler space (MFil.b)
+     - 0.42 um
+     - 1.2 um on Metal1, Metal4 and Metal5, 0.45 um on Metal2 and Metal3
+   * - Metal(n) filler to Metal(n) (MFil.c)
+     - 0.42 um
+     - 1.0 um on Metal1, Metal4 and Metal5, 0.45 um on Metal2 and Metal3
+   * - TopMetal1 filler width (TM1Fil.a, TM1Fil.a1)
+     - 5 to 10 um
+     - 5 x 10 and 5 x 5 um
+   * - TopMetal1 filler space, and to TopMetal1 (TM1Fil.b, TM1Fil.c)
+     - 3.0 um
+     - 3.0 um
+   * - Activ filler width (AFil.a1, AFil.a)
+     - 1.0 to 5.0 um
+     - 3 x 3 um
+   * - Activ filler space (AFil.b)
+     - 0.42 um
+     - 0.6 um
+   * - Activ filler to Activ, Cont and GatPoly, NWell (AFil.c1, AFil.c, AFil.d)
+     - 0.42, 1.1, 1.0 um
+     - 1.1 um from every cell and macro
+
+- Fill keeps its clearance to metal from the outline too, so the metal of an abutted copy or of graupel_pair
+  at the block's edge is at least as far from it.
+- Metal1, Metal4 and Metal5 reach 35% with the wider clearance. Metal2 and Metal3 carry most of the signal
+  wires and need the narrow one. Over the SRAMs only Metal5 and TopMetal1 are filled, since the macros'
+  abstracts block Metal1 to Metal4.
+- The technology LEF has no Activ layer, so ``flow/gds.py`` adds the Activ filler to the GDS, in the top
+  cell. It can only go where no cell lies, which here means the macro halos and the core margins.
+  GatPoly needs no fill.
+- Nothing of the block is drawn on TopMetal2, so the deck's TopMetal2 minimum (TM2.c) fails on the block
+  alone and is met by the chip's TopMetal2. graupel_pair reaches 26.5% with its straps.
+- graupel_pair fills its margins with the same sizes before extraction. Without it, its Metal2 and Metal3
+  stay at 32.9% and 34.4% over the pair, because the margins carry little metal.
+
+The layout tool's extraction counts the fill, and the final stage's timing includes it. The extraction that
+sign-off and the ECO stage run does not read fill, so their slack is the same with and without it. We bound
+the fill's effect for them by timing the layout with every fill shape drawn as a VSS wire, which couples more
+than floating fill does (``scripts/fill_grounded.tcl``). On the block it takes setup at the slow corner from
++0.468 to +0.240 ns and hold at the fast corner from +0.082 to +0.081 ns. The layout tool's own extraction
+loses 0.135 ns of setup and no hold to the fill on the same layout.
+
 Timing budgets
 --------------
 

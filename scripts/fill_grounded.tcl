@@ -1,7 +1,9 @@
-# Fill shapes become VSS wires, so that extraction counts them as grounded metal. This bounds the effect of
-# the floating fill on timing from above: extraction does not read fill at all.
 read_db $::env(FILL_DB)
 set block [ord::get_db_block]
+
+# FILL AS GROUND
+# Each fill shape becomes a VSS wire, so that an extraction that reads no fill counts it as grounded metal.
+# Grounded fill couples more than floating fill, so timing on this layout bounds the fill's effect.
 set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set count 0
 foreach fill [$block getFills] {
