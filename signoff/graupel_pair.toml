@@ -5,6 +5,7 @@ design = "designs/graupel_pair.json"
 # The pair's own layout, and graupel_pte's views and GDS from the block's final stage. A run against views
 # from another stage of the block names their folders with -D views=... -D block=...
 [vars]
+handoff = "build/handoff/views"
 build = "build/graupel_pair"
 block = "build/graupel_pte"
 views = "build/graupel_pte/views"
@@ -51,3 +52,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # DECKS
 [decks]
 density = true
+
+# COMMITTED VIEWS
+# The views in views/ must equal those that make handoff builds from this checkout.
+[[rebuilt]]
+committed = "views/graupel_pair.*.sdc"
+built = "$handoff/graupel_pair.*.sdc"

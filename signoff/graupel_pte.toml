@@ -4,6 +4,7 @@ design = "designs/graupel_pte.json"
 # LAYOUT
 # Checks that need no routing also run on the placed design with -D layout=3_2_place.
 [vars]
+handoff = "build/handoff/views"
 build = "build/graupel_pte"
 layout = "6_final"
 
@@ -104,3 +105,17 @@ to_ns = "traffic_end_ns"
 # DECKS
 [decks]
 density = true
+
+# COMMITTED VIEWS
+# The views in views/ must equal those that make handoff builds from this checkout.
+[[rebuilt]]
+committed = "views/graupel_pte.lef"
+built = "$handoff/graupel_pte.lef"
+
+[[rebuilt]]
+committed = "views/graupel_pte_*.lib"
+built = "$handoff/graupel_pte_*.lib"
+
+[[rebuilt]]
+committed = "views/graupel_pte.*.sdc"
+built = "$handoff/graupel_pte.*.sdc"
