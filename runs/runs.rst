@@ -106,3 +106,11 @@ area without fill and macros.
      - 1
      - 0
      - 381,748
+   * - `metal fill and density <fill1-density.rst>`_
+     - GDS, sign-off DRC, LVS, routing and slack (graupel_pte), routing, slack and most of DRC (graupel_pair)
+     - +0.468 (sign-off, which does not see the fill; +0.240 with it grounded)
+     - 0
+     - +0.082 (sign-off; +0.081 with the fill grounded)
+     - 1
+     - 0, deck TM2.c only (graupel_pte)
+     - 381,748
