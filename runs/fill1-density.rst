@@ -200,7 +200,7 @@ fill takes 0.23 ns of setup from the block's worst path (``u_measure.word_valid`
 Open
 ----
 
-- ``graupel_pte:drc:rule/TM2.c`` fails at 0.00% and must be listed with its reason.
+- ``graupel_pte:drc:rule/TM2.c`` fails at 0.00% and stands in the pending list with its reason.
 - The final stages' make rules do not list ``flow/fill.tcl`` or ``flow/pair/fill.tcl`` among their inputs, so an
   edit of those alone does not rerun them. The settings are listed.
 - graupel_pair's LVS stops on ``inside/graupel_pte``, because no run of the block has passed DRC and LVS on
