@@ -205,7 +205,7 @@ Open
   edit of those alone does not rerun them. The settings are listed.
 - graupel_pair's LVS stops on ``inside/graupel_pte``, because no run of the block has passed DRC and LVS on
   its GDS while TM2.c fails. Its own macro check of graupel_pte passed on views rebuilt from the filled block.
-- graupel_pair's DRC with density (``--only drc,lvs,routing`` on build/fill-pair) passed the density deck,
-  the front-end rules, the wells and five of the six parts of the extra rules with no marker in the first 50
-  minutes of its DRC (the density deck alone took 421 s). The back-end rules and the last part of the extra
-  rules had not ended when this record was written, so the pair's DRC with fill is still unchecked.
+- graupel_pair's DRC with density (``--only drc,lvs,routing`` on build/fill-pair) passed the density deck
+  (421 s), the front-end rules, the wells and all six parts of the extra rules with no marker in its first
+  63 minutes. The back-end rules had not ended when this record was written, so the pair's Metal1 to
+  TopMetal2 rules with fill are still unchecked.
