@@ -136,7 +136,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 # FILL, CHECKS AND EXTRACTION
 final: $(BUILD)/6_final.odb
 $(BUILD)/final.sum: $(BUILD)/5_3_eco.odb FORCE
-	$(call sum,,$(BUILD)/5_3_eco.def $(FLOW_COMMON) $(LIB_FAST) flow/final.tcl)
+	$(call sum,,$(BUILD)/5_3_eco.def $(FLOW_COMMON) $(LIB_FAST) flow/final.tcl flow/fill.tcl)
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 

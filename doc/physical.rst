@@ -737,8 +737,14 @@ inputs' contents changes.
      - ``5_1_groute``
      - global route, repair on the global routes, antenna repair, route guides
    * - ``route``
-     - ``5_2_route``, ``6_final``
-     - detailed route, fill, final checks, netlist ``6_final.v`` and extracted ``6_final.spef``
+     - ``5_2_route``
+     - detailed route
+   * - ``eco``
+     - ``5_3_eco``
+     - timing as sign-off times it, repair of endpoints under the ECO margins, reroute of the touched nets
+   * - ``final``
+     - ``6_final``
+     - fill cells, metal fill, final checks, netlist ``6_final.v`` and extracted ``6_final.spef``
    * - ``gds``
      - ``6_final.gds``
      - the routed DEF merged with the kit's layouts
@@ -746,10 +752,10 @@ inputs' contents changes.
 ``make place`` stops on an unconstrained endpoint or unclocked register, any warning while the constraints
 are read (such as a name that matches nothing), a macro that is loose, outside the core, off the grid, turned
 or within two halos of another, a cell in a halo, an illegal placement, a supply pin off VDD or VSS, a pin
-off its edge or off its twin, or a supply pin off TopMetal1. ``make route`` stops on any overflow of the
-global route, any marker left by the detailed route, an antenna violation or an illegal placement. ``make
-image`` draws the placed and routed pictures, and ``make early`` runs the early sign-off on
-``build/graupel_pte/3_2_place.def``. The whole flow from synthesis to GDS takes about a minute on 8 threads.
+off its edge or off its twin, or a supply pin off TopMetal1. ``make groute`` stops on any overflow of the
+global route, and ``make final`` on any marker left by the detailed route or the ECO, an antenna violation or
+an illegal placement. ``make image`` draws the routed picture, and ``make early`` runs the early sign-off on
+``build/graupel_pte/3_2_place.def``. The whole flow from synthesis to GDS takes about two minutes on 8 threads.
 
 ECO
 ---

@@ -99,7 +99,7 @@ $(PAIR_BUILD)/4_1_eco.odb: $(PAIR_BUILD)/4_route.odb $(PAIR_FLOW) flow/pair/eco.
 # The final stage extracts, writes the netlist and parasitics, and checks the abutment, the margins and the
 # clock feed's skew. Each mode is then timed in a session of its own at both corners.
 pair-final: $(PAIR_BUILD)/5_final.checked $(PAIR_BUILD)/timing_func.checked $(PAIR_BUILD)/timing_shift.checked
-$(PAIR_BUILD)/5_final.checked: $(PAIR_BUILD)/4_1_eco.odb $(PAIR_FLOW) flow/pair/final.tcl
+$(PAIR_BUILD)/5_final.checked: $(PAIR_BUILD)/4_1_eco.odb $(PAIR_FLOW) flow/pair/final.tcl flow/pair/fill.tcl flow/fill.tcl
 	rm -f $@
 	$(call pair_stage,final)
 	test -f $@

@@ -50,8 +50,11 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # DECKS
+# The kit's extra rules run on one core each over both filled instances, which took over an hour, and each
+# instance's GDS passes them in the block's own run. The pair leaves them out, as a release run does.
 [decks]
 density = true
+extra_rules = false
 
 # COMMITTED VIEWS
 # The views in views/ must equal those that make handoff builds from this checkout.
