@@ -128,3 +128,65 @@ folder.
      - high
      - The ``clk_reg`` half winds up a request that fell before its acknowledge without raising ``reg_ack``.
      - ``test=resets`` (host holding ``reg_req`` across a core reset)
+
+Review of the first full pass
+-----------------------------
+
+The landed block, its flow and its documents were read against the requirements and against what chip
+integration needs, after the first release run. The findings are gaps rather than failing checks, and each is
+covered by a run or check of the release run (``runs/release-1.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The flow had no ECO stage, so a last fix or a later change would need a new placement.
+     - high
+     - A scripted stage on the routed database (``make eco``) times the layout as sign-off does, repairs only
+       the endpoints under its margins, legalizes the new cells and reroutes only the touched nets.
+     - ``runs/eco1-hold.rst`` (a run with something to fix and one with nothing), sign-off routing, slack
+   * - C2
+     - graupel_pair ended SIGNOFF OPEN on its size check, since its limits gave no planned cell count.
+     - high
+     - The limits plan 4,000 cells for the pair.
+     - sign-off size of graupel_pair
+   * - C3
+     - The constraints set no transition limit on clock paths, so the hand-off SDC gave the chip no clock
+       design rule.
+     - medium
+     - 0.30 ns on every clock path and 1.5 ns elsewhere, in both modes at both levels, derived in the physical
+       notes. ``make clock-slew`` reads every clock pin at each corner and mode.
+     - ``make clock-slew`` and ``make clock-slew-bad``, sign-off electrical
+   * - C4
+     - Fast-corner hold was +0.049 ns in the block and +0.044 ns in the pair, under the flow's repair margin of
+       0.06 ns.
+     - medium
+     - The ECO stage holds hold at the fast corner to 0.08 ns as sign-off reads it.
+     - sign-off slack at the fast corner
+   * - C5
+     - The placed picture predated the reset trees, and the run record predated three bench commits.
+     - low
+     - The placed picture is removed, and the record is renewed by the release run.
+     - sign-off record
+   * - C6
+     - There were no integration notes, and the pair's notes describe a test top rather than a column of four.
+     - high
+     - ``doc/integration.rst``.
+     - read against the hand-off files of the release run
+   * - C7
+     - The abstract blocks every layer up to TopMetal1 and the GDS had no fill, so the chip could not meet the
+       kit's density rules over the block.
+     - high
+     - Metal fill on Metal1 to TopMetal1 in the database and Activ fill in the GDS, none on TopMetal2.
+     - sign-off DRC with the density rules on, ``runs/fill1-density.rst``
+   * - C8
+     - The hand-off views were built but neither committed nor held equal on a rebuild.
+     - medium
+     - The abstract, the Liberty views and both levels' constraints are committed in ``views/``.
+     - sign-off rebuilt

@@ -792,21 +792,85 @@ block:
 The setup margin only keeps the slow corner positive, since setup at slow has over 0.4 ns to spare at both
 levels.
 
+Worst paths
+-----------
+
+These are the five worst endpoints of each kind in sign-off's timing of the release run
+(``runs/release-1.0.rst``), after the ECO stage. Setup is read at the slow corner with maximum RC in
+functional mode; shift mode has over 25 ns to spare. Hold is read at the fast corner with minimum RC, where
+both modes give the same five endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - setup, slow corner
+     - slack (ns)
+     - cause
+     - next step
+   * - ``u_measure.word_valid`` to ``u_measure.ratio_ok``
+     - +0.468
+     - The ratio compare is a ripple of 24 ``nor2`` stages (4.5 ns). The launching register is clocked at
+       2.71 ns and the capturing one, behind ``u_prep_gate``, at 2.38 ns.
+     - Pad the ``u_prep_gate`` branch by about 0.2 ns in the ECO stage (useful skew), or map the compare
+       for speed in synthesis.
+   * - ``u_measure.word_valid`` to ``u_measure.u_fraction.divisor[15]``
+     - +0.480
+     - The same ripple feeds the divider's first divisor.
+     - As above.
+   * - ``u_measure.word_valid`` to ``u_measure.u_fraction.remainder[15]``
+     - +0.574
+     - As above, into the first remainder.
+     - As above.
+   * - ``u_measure.fraction50[2]`` to ``u_align.g_lane[1].step[15]``
+     - +0.622
+     - The alignment offset from the 50% fraction, launched behind ``u_edge_gate`` at 2.66 ns and captured
+       behind ``u_stage2_gate`` at 2.43 ns.
+     - Useful skew on the ``u_stage2_gate`` branch, which has hold to spare.
+   * - ``u_cap1.u_macro`` to ``u_cap1.rdata[19]``
+     - +0.631
+     - 6.73 ns of access, then a ``max_cap`` buffer (0.31 ns) that A_DOUT's capacitance limit puts ahead of
+       the wrapper register. The register is clocked only 0.19 ns after the SRAM.
+     - Place the wrapper registers at the macro's pins, so that the buffer goes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - hold, fast corner
+     - slack (ns)
+     - cause
+     - next step
+   * - ``reg_addr[3]`` to ``u_regif.held_addr[3]``
+     - +0.082
+     - Each of these is an input with a minimum delay of 0 ns from the block's mean clock arrival, into a
+       register beside its pin. The data path is the port buffer and the delay cells that the flow and the
+       ECO stage added, which the ECO stops at its 0.08 ns margin.
+     - A larger ECO hold margin costs little here, since every one of these inputs has over 3.5 ns of setup
+       at the slow corner. A chip that states a real minimum input delay gains that delay.
+   * - ``chi_data[13]`` to ``u_chain.in_data[13]``
+     - +0.082
+     - As above, from the neighbour above.
+     - As above.
+   * - ``reg_addr[5]`` to ``u_regif.held_addr[5]``
+     - +0.083
+     - As above.
+     - As above.
+   * - ``scan_in[7]`` to ``u_regif.reg_rdata[16]`` (scan data)
+     - +0.084
+     - The first flop of chain 7, on clk_reg.
+     - As above.
+   * - ``reg_addr[10]`` to ``u_regif.held_addr[10]``
+     - +0.084
+     - As above.
+     - As above.
+
 Open points
 -----------
 
-- The worst setup path is now the read of u_cap1 into its wrapper register (+0.41 ns). A_DOUT's
-  capacitance limit puts two ``max_cap`` buffers between the macro and the register, about 0.54 ns, and the
-  register sits 0.12 ns after the SRAM clock rather than the planned 0.35 ns, because it lies at the early
-  end of the register spread.
-- The measurement unit's long paths (``u_measure.u_fraction.divisor``, ``u_measure.ratio_ok``) are next.
-  Their launching register sees 0.25 ns more clock latency than the capturing one, so a slower RTL change
-  there will show first.
 - The placement estimate and the routed extraction differ by up to 0.06 ns on the clock tree, so the
   latency aims in the settings carry that offset. A change of the floorplan should be followed by ``make
   clock-insertion``.
-- Hold at the fast corner is +0.05 ns at sign-off, against the flow's margin of 0.06 ns on its nominal
-  extraction. Sign-off's minimum RC takes about 0.01 ns of it.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.
 - The trunk is sized for latency alone. On the current layout four of its stages are ``sg13g2_buf_1`` and the
