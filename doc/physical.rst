@@ -557,7 +557,9 @@ kit's filler rules (SG13G2 Layout Rules, sections 5.6, 5.18 and 5.23):
   cell. It can only go where no cell lies, which here means the macro halos and the core margins.
   GatPoly needs no fill.
 - Nothing of the block is drawn on TopMetal2, so the deck's TopMetal2 minimum (TM2.c) fails on the block
-  alone and is met by the chip's TopMetal2. graupel_pair reaches 26.5% with its straps.
+  alone and is met by the chip's TopMetal2. graupel_pair reaches 26.5% with its straps. The density rules
+  are therefore judged in graupel_pair's sign-off, which reads the block's GDS whole, and not in the
+  block's own.
 - graupel_pair fills its margins with the same sizes before extraction. Without it, its Metal2 and Metal3
   stay at 32.9% and 34.4% over the pair, because the margins carry little metal.
 

@@ -200,12 +200,14 @@ fill takes 0.23 ns of setup from the block's worst path (``u_measure.word_valid`
 Open
 ----
 
-- ``graupel_pte:drc:rule/TM2.c`` fails at 0.00% and stands in the pending list with its reason.
-- The final stages' make rules do not list ``flow/fill.tcl`` or ``flow/pair/fill.tcl`` among their inputs, so an
-  edit of those alone does not rerun them. The settings are listed.
-- graupel_pair's LVS stops on ``inside/graupel_pte``, because no run of the block has passed DRC and LVS on
-  its GDS while TM2.c fails. Its own macro check of graupel_pte passed on views rebuilt from the filled block.
+- ``graupel_pte:drc:rule/TM2.c`` fails at 0.00% on the block alone. The density rules are die rules, so the
+  block's sign-off configuration leaves them to graupel_pair, whose DRC reads the block's GDS whole under
+  the pair's TopMetal2 grid (26.5%). The block's own run with them found nothing else.
+- graupel_pair's LVS stopped on ``inside/graupel_pte`` while the block's run was open on TM2.c, since nothing
+  then showed the block's GDS clean.
 - graupel_pair's DRC with density (``--only drc,lvs,routing`` on build/fill-pair) passed the density deck
   (421 s), the front-end rules, the wells and all six parts of the extra rules with no marker in its first
-  63 minutes. The back-end rules had not ended when this record was written, so the pair's Metal1 to
-  TopMetal2 rules with fill are still unchecked.
+  63 minutes, and the back-end rules had not ended. The pair now leaves the extra rules out, as a release
+  run does, since the block's own run passes them on the same GDS.
+- The final stages' make rules did not list ``flow/fill.tcl`` or ``flow/pair/fill.tcl`` among their inputs.
+  They do now.

@@ -103,8 +103,9 @@ from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
 # DECKS
-[decks]
-density = true
+# The kit's density rules are die rules, and on the block alone they ask 25% of TopMetal2, which the
+# specification leaves to the chip. They are judged at graupel_pair, whose DRC reads this GDS whole, twice,
+# under the pair's TopMetal2 grid. Run here, every rule but TopMetal2's passed (runs/fill1-density.rst).
 
 # COMMITTED VIEWS
 # The views in views/ must equal those that make handoff builds from this checkout.
