@@ -231,8 +231,9 @@ The tree is built in four parts, all found by query from the port, the core and 
   its pin reaches the SRAM aim. Every step is timed in place on legalized cells, and the cell or size that
   lands nearest the aim is kept.
 - The aims are 2.40 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
-  routed layout, timed with maximum RC, reads the register tree about 0.06 ns later, and the SRAM pins
-  within 0.03 ns of their padded latency.
+  routed layout, timed with maximum RC, reads the register tree 0.16 ns later than the estimate (2.394 ns
+  mean) and the SRAM pins about 0.1 ns later (2.070 to 2.119 ns by the estimate). The metal fill accounts
+  for 0.03 ns of it.
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
 about 0.9 ns.
@@ -242,7 +243,8 @@ arrival. Setup and hold are then repaired with both corners loaded, with a hold 
 early SRAM clock covers most of the hold time of the macros' inputs (A_DIN needs 1.06 ns at the slow corner),
 and hold repair adds delay cells on the rest: 227 of the 315 address and data inputs have one.
 
-The routed tree, extracted and timed at the slow corner with maximum RC (``make clock-insertion``):
+The routed tree of the release 1.0 run (``runs/release-1.0.rst``), extracted and timed at the slow corner
+with maximum RC (``make clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -252,24 +254,29 @@ The routed tree, extracted and timed at the slow corner with maximum RC (``make 
      - routed
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.065 to 2.570 ns
+     - 2.172 to 2.620 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.505 ns
+     - 0.448 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.446 ns, 0.223 ns
+     - 2.556 ns, 0.153 ns
      - 2.45 ns, 0.25 ns
    * - SRAM clock pins
-     - 2.065 to 2.157 ns
+     - 2.172 to 2.235 ns
      - 2.0 to 2.2 ns
 
-The check extracts the routed layout with the kit's rules and raises every capacitance by 12% for the
-maximum RC, as sign-off does at the slow corner. It takes each pin's latency midway between its early and
-late arrival, so the 5% derates cancel. It fails when a pin leaves the window or the skew passes 0.6 ns,
-and ``make clock-insertion-bad`` shows it failing on the same layout with one register clocked through two
-extra delay cells (3.63 ns, skew 1.57 ns). Sign-off measures a typical clock-pin slew of 63 ps against its
-limit of 150 ps. The clock transition rule and its own check follow below.
+The window and the skew hold. The register mean lies 0.11 ns above its aim, and the clock pins of
+``u_ring0`` and ``u_ring3`` (2.235 and 2.231 ns) lie 0.03 ns above the SRAM aim, because the aims in the
+settings still assume the earlier offset of about 0.06 ns between the estimate and the routed tree.
+
+The check extracts the routed layout with the kit's rules, metal fill included, and raises every
+capacitance by 12% for the maximum RC, as sign-off does at the slow corner. It takes each pin's latency
+midway between its early and late arrival, so the 5% derates cancel. It fails when a pin leaves the window
+or the skew passes 0.6 ns, and ``make clock-insertion-bad`` shows it failing on the same layout with one
+register clocked through two extra delay cells (3.677 ns, skew 1.505 ns). Sign-off measures a typical
+clock-pin slew of 106 ps against its limit of 150 ps. The clock transition rule and its own check follow
+below.
 
 Clock design rules
 ------------------
@@ -309,8 +316,9 @@ pin's ``max_transition`` equals the end of its range.
 
 - The SRAM clock pins bind. One limit in the SDC holds at every corner, so it must lie under 0.38 ns, or
   the fast views would be read beyond their tables.
-- On the routed layout the worst clock slew of graupel_pte is 0.229 ns at the slow corner, on the split
-  net at the end of the trunk. The register and SRAM clock pins see at most 0.098 ns there.
+- On the routed layout built before the rules, the worst clock slew of graupel_pte is 0.229 ns at the
+  slow corner, on the split net at the end of the trunk. The register and SRAM clock pins see at most
+  0.098 ns there.
 - 0.30 ns lies about midway between the two. It leaves the tree 0.07 ns (24%) at the slow corner, and
   stays 0.08 ns under the SRAMs' fast range.
 - graupel_pair feeds each instance from a ``sg13g2_buf_16`` beside its clock pin and sees 0.071 ns at the
@@ -381,15 +389,15 @@ set no clock-path limit. Both levels take about 15 s.
      - typical
      - fast
    * - graupel_pte ``clk_core``
-     - 6,033 (2,652 of buffers and gates, 3,373 register, 7 SRAM)
-     - 0.229 ns
-     - 0.144 ns
-     - 0.093 ns
+     - 5,902 (2,520 of buffers and gates, 3,373 register, 7 SRAM)
+     - 0.185 ns
+     - 0.138 ns
+     - 0.112 ns
    * - graupel_pte ``clk_reg``
-     - 145 (58 of buffers and gates, 86 register)
-     - 0.129 ns
-     - 0.085 ns
-     - 0.059 ns
+     - 157 (70 of buffers and gates, 86 register)
+     - 0.136 ns
+     - 0.091 ns
+     - 0.062 ns
    * - graupel_pair ``clk_core``
      - 11 (6 of buffers, 2 instance pins, 2 diodes)
      - 0.071 ns
@@ -397,15 +405,16 @@ set no clock-path limit. Both levels take about 15 s.
      - 0.035 ns
    * - graupel_pair ``clk_reg``
      - 11 (6 of buffers, 2 instance pins, 2 diodes)
-     - 0.071 ns
+     - 0.072 ns
      - 0.048 ns
      - 0.035 ns
 
-The figures come from ``make clock-slew`` at 2598163 on the routed layouts built before the rules. Both
-modes read the same, since case analysis changes nothing on either tree. ``make clock-slew-bad`` turns the
-buffer with the widest output net on each level's ``clk_core`` into a ``sg13g2_buf_1`` and must see both
-levels fail at the slow corner: graupel_pte reads 1.639 ns on seven pins behind its register tap clone, and
-graupel_pair 0.754 ns on three pins behind its feed root.
+The figures come from ``make clock-slew`` on the layouts of the release 1.0 run, which are built with the
+rules. Both modes read the same, since case analysis changes nothing on either tree. The worst pin of
+graupel_pte's ``clk_core`` is the input of a leaf buffer below the register tap. ``make clock-slew-bad``
+turns the buffer with the widest output net on each level's ``clk_core`` into a ``sg13g2_buf_1`` and must
+see both levels fail at the slow corner: graupel_pte reads 2.068 ns on eight pins behind its register tap,
+and graupel_pair 0.756 ns on three pins behind its feed root.
 
 Routing
 -------
@@ -434,18 +443,21 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
    * - routed layout
      - value
    * - cells, without fill
-     - 20,803
+     - 20,837
    * - cell area, without fill
-     - 384,119 um²
+     - 381,748 um²
    * - utilization outside the macros
-     - 56.9%
+     - 56.5%
    * - wire length
-     - 1,197,495 um (Metal1 27,284, Metal2 286,061, Metal3 412,553, Metal4 189,670, Metal5 262,491,
-       TopMetal1 19,436)
+     - 1,199,485 um (Metal1 21,983, Metal2 286,229, Metal3 410,225, Metal4 188,583, Metal5 271,903,
+       TopMetal1 20,562)
    * - vias
-     - 144,429
+     - 144,299
    * - router violations
      - 0
+
+The figures are sign-off's placement and routing figures for the layout of the release 1.0 run, after the
+ECO stage and without the metal fill.
 
 
 Metal fill
@@ -574,10 +586,10 @@ Timing budgets
 --------------
 
 All budgets hold at the slow corner (1.08 V, 125 C) with the setup uncertainty of each clock, a hold
-uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The routed figures come from the
-flow's nominal extraction at the end of ``make route``. Sign-off, which times the slow corner with maximum RC,
-reads a worst setup slack of +0.39 ns and a worst hold slack of +0.05 ns (fast corner) on the same layout,
-where its layout, timing, DRC and LVS checks pass.
+uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The routed figures are those of
+the release 1.0 run, from the flow's own extraction at the end of ``make final``, which counts the metal
+fill. Sign-off, which times the slow corner with maximum RC and does not see the fill, reads a worst setup
+slack of +0.468 ns and a worst hold slack of +0.082 ns (fast corner) on the same layout after the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -590,27 +602,27 @@ where its layout, timing, DRC and LVS checks pass.
    * - clk_core
      - 8.0 ns, 0.24 ns setup uncertainty
      - WNS +0.21 ns
-     - WNS +0.41 ns
+     - WNS +0.48 ns
    * - clk_reg
      - 40 ns, 1.2 ns setup uncertainty, asynchronous to clk_core
      - slack over 17 ns
      - slack over 16 ns
    * - hold, fast corner
-     - 0.05 ns uncertainty, repaired with a 0.06 ns margin
+     - 0.05 ns uncertainty, repaired with a 0.06 ns margin in the flow and 0.08 ns in the ECO stage
      - not repaired
-     - +0.06 ns
+     - +0.08 ns
    * - SRAM read into its wrapper register
      - 6.45 ns access x 1.05, 0.24 ns uncertainty, about 0.35 ns setup, no logic between
      - 512x32 +0.64 ns, 512x64 +0.27 ns, 256x32 +1.97 ns
-     - 512x32 +0.41 ns, 512x64 +0.77 ns, 256x32 +1.68 ns
+     - 512x32 +0.64 ns, 512x64 +0.87 ns, 256x32 +1.81 ns
    * - sample port
      - 3.6 ns outside, register at the pins
      - pin to register 0.36 ns
-     - pin to register 0.37 ns
+     - pin to register 0.64 ns
    * - chain input, chain output
      - 2.8 ns outside, under 1.0 ns inside
      - 0.58 ns pin to register, 0.93 ns register to pin
-     - 0.57 ns pin to register, 0.67 ns register to pin
+     - 0.59 ns pin to register, 0.77 ns register to pin
    * - chain through the block
      - one clock from the ``chi_`` register to the ``cho_`` register
      - met
@@ -622,7 +634,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - resets, ``scan_en``, ``test_mode``
      - a quarter of the clk_core period (2.0 ns) against clk_core
      - met
-     - met, +1.16 ns
+     - met, +1.09 ns
    * - scan ports
      - a quarter of the period of the chain's clock
      - met
@@ -630,7 +642,7 @@ where its layout, timing, DRC and LVS checks pass.
    * - crossings between the clocks
      - 8.0 ns without clock latency, no hold check
      - met
-     - met, +1.23 ns
+     - met, +1.51 ns
 
 Notes on the constraints:
 
@@ -870,11 +882,12 @@ both modes give the same five endpoints.
 Open points
 -----------
 
-- The placement estimate and the routed extraction differ by up to 0.06 ns on the clock tree, so the
-  latency aims in the settings carry that offset. A change of the floorplan should be followed by ``make
-  clock-insertion``.
+- The placement estimate and the routed extraction differ by up to 0.16 ns on the clock tree, while the
+  latency aims in the settings carry an offset of 0.05 ns. A change of the floorplan should be followed by
+  ``make clock-insertion``.
 - The platform's copy of the 512x64 Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip for
   the kit's 0.064 pF. The flow reads the kit's views, and sign-off must name them for that macro too.
-- The trunk is sized for latency alone. On the current layout four of its stages are ``sg13g2_buf_1`` and the
-  last a ``sg13g2_buf_4``, which drives the split net at 0.229 ns against the 0.30 ns clock rule. A rebuild
-  that picks a weaker last stage would pass the rule unseen until ``make clock-slew`` or sign-off.
+- The trunk is sized for latency alone. On the current layout six of its seven buffers are
+  ``sg13g2_buf_1``, and a ``sg13g2_buf_16`` added behind the last drives the split net. On the layout
+  before the clock rules the last stage was a ``sg13g2_buf_4`` at 0.229 ns against the 0.30 ns rule. A
+  rebuild that picks a weaker last stage could break the rule unseen until ``make clock-slew`` or sign-off.
