@@ -131,8 +131,9 @@ fails where the two differ by more than 100 ps.
 Results
 -------
 
-With views written from the routed graupel_pte (``6_final``), by ``make views pair`` and the sign-off run of
-timing, placement, macros, grid, routing and antenna:
+The figures come from the release 1.0 run (``runs/release-1.0.rst``), with views written from the final
+stage of graupel_pte (``make views pair``), except the static drop (see Open points). The slacks are the ECO
+stage's, which times the pair as sign-off does:
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +142,11 @@ timing, placement, macros, grid, routing and antenna:
    * - figure
      - result
      - bound
-   * - setup slack, slow, func (sign-off)
-     - +1.07 ns
+   * - setup slack, slow, func
+     - +0.646 ns
      - 0
-   * - hold slack, fast, func (sign-off)
-     - +0.041 ns
+   * - hold slack, fast, func
+     - +0.140 ns
      - 0
    * - clock feed skew, both clocks, slow and fast
      - 0.2 ps
@@ -159,12 +160,19 @@ timing, placement, macros, grid, routing and antenna:
    * - closest TopMetal2 neighbour of a wide strap
      - 22.24 um
      - 5 um
-   * - cells of the pair (362 port buffers, 370 diodes, 982 delay cells, 6 feed buffers, 5 others)
-     - 1,725
+   * - cells of the pair (362 port buffers, 370 diodes, 986 delay cells, 15 buffers of hold padding, 6 feed
+       buffers)
+     - 1,739
      -
    * - router violations
      - 0
      - 0
+
+On the flow's own extraction, the final stage reads +0.612 ns of setup at the slow corner and +0.162 ns of hold
+at the fast corner, where the worst hold paths run from the ``rst_reg_n`` port into both instances. The ECO
+stage found nothing under its margins and wrote the routed pair through unchanged. The chain paths between the
+instances have +5.727 ns of setup at the slow corner and +0.280 ns of hold at the fast corner (``make
+pair-flat``).
 
 Flow
 ----
@@ -220,7 +228,8 @@ Each check is also run on an input that breaks it, and the target passes only if
 Open points
 -----------
 
-- The figures above come from graupel_pte's routed stage before its sign-off. They are to be made again once
-  the block is signed off, whose own run also gives the power that sign-off puts at each instance. Until then
-  the drop was read with 34.5 mW set for each instance (``power.macro_mw``).
+- The static drop in the pair's grid, in the table and under Power grid, comes from an earlier build of the
+  pair, before the ECO stage and the metal fill, read with 34.5 mW set for each instance. It has not been
+  taken again from the release 1.0 run. Sign-off's power check gives graupel_pte 20.92 mW on the testbench's
+  workload.
 - DRC and LVS of the pair need graupel_pte's own clean DRC and LVS run on the same GDS, and have not been run.
