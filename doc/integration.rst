@@ -8,8 +8,8 @@ and scan, joins their TopMetal1 supply pins with its own TopMetal2 grid, and tak
 channels from the bottom instance into its report FIFO. What is seen at the ports is specified in
 *graupel-pte interface*, and these notes refer to its sections by title.
 
-Unless a line says otherwise, every figure comes from the release run at commit 057e1ee (``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout, recorded in ``runs/signoff.csv``), and figures read from the timing
+Unless a line says otherwise, every figure comes from the release 1.0 run (``runs/release-1.0.rst``), which
+is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit d4785ff. Figures read from the timing
 views and the abstract come from the views that the same build wrote (``make views``).
 
 Column
@@ -132,22 +132,22 @@ wide margin.
      - slow
      - fast
    * - ``cho_*`` outputs switch (late at slow, early at fast)
-     - 2.90 to 3.11 ns
-     - 1.13 to 1.21 ns
+     - 3.12 to 3.33 ns
+     - 1.16 to 1.24 ns
    * - ``chi_*`` inputs and ``cho_credit``, hold requirement
-     - 1.62 to 1.89 ns
-     - 0.74 to 0.84 ns
+     - 1.68 to 2.04 ns
+     - 0.79 to 0.86 ns
    * - registers behind the ``cho_`` pins, insertion without derates
-     - 2.34 to 2.35 ns
-     - 1.01 to 1.02 ns
+     - 2.46 to 2.52 ns
+     - 1.03 to 1.06 ns
 
 The figures are taken at zero transition on the clock and the smallest load of each table. Between two
-abutted instances with balanced clock pins, graupel_pair reads a worst chain setup slack of +5.87 ns at the
-slow corner and a worst chain hold slack of +0.293 ns at the fast corner, and the views agree with flat timing
+abutted instances with balanced clock pins, graupel_pair reads a worst chain setup slack of +5.73 ns at the
+slow corner and a worst chain hold slack of +0.280 ns at the fast corner, and the views agree with flat timing
 within 3 ps (``make pair-flat`` on the release build).
 
-For the FIFO the tight side is hold at the fast corner. ``cho_`` switches 1.13 ns after the edge at the
-``clk_core`` pin, about 0.11 ns after the registers behind those pins are clocked. The FIFO's input register
+For the FIFO the tight side is hold at the fast corner. ``cho_`` switches 1.16 ns after the edge at the
+``clk_core`` pin, at least 0.12 ns after the registers behind those pins are clocked. The FIFO's input register
 should therefore be clocked no later than those registers (the insertion in the table). Clocking it earlier
 costs little, since the setup side has several nanoseconds to spare at the slow corner.
 
@@ -189,7 +189,8 @@ is inside the block. The chip may share ``clk_reg`` among the instances or give 
 
 The insertion delay from the ``clk_core`` pin, as the views give it, is below. The chip's timer reads the
 derated values. The tables rise with the transition at the clock pin, and at the slow corner the late end moves
-from 2.572 ns at zero transition to 2.631 ns at 0.097 ns and 2.668 ns at 0.174 ns.
+from 2.658 ns at zero transition to 2.717 ns at 0.097 ns and 2.754 ns at 0.174 ns. The early end is the
+falling edge's.
 
 .. list-table::
    :header-rows: 1
@@ -201,23 +202,26 @@ from 2.572 ns at zero transition to 2.631 ns at 0.097 ns and 2.668 ns at 0.174 n
      - registers at the chain and sample pins, without derates (ns)
      - ``clk_reg`` tree, as the view gives it (ns)
    * - slow, 1.08 V, 125 C
-     - 1.861 to 2.572
-     - 1.958 to 2.450
-     - 2.28 to 2.35
-     - 0.756 to 0.865
+     - 1.891 to 2.658
+     - 1.991 to 2.531
+     - 2.43 to 2.52
+     - 0.722 to 0.907
    * - typical, 1.20 V, 25 C
-     - 1.176 to 1.642
-     - 1.238 to 1.564
-     - 1.45 to 1.50
-     - 0.490 to 0.554
+     - 1.187 to 1.683
+     - 1.250 to 1.603
+     - 1.54 to 1.59
+     - 0.458 to 0.579
    * - fast, 1.32 V, -40 C
-     - 0.796 to 1.118
-     - 0.838 to 1.065
-     - 0.98 to 1.02
-     - 0.330 to 0.380
+     - 0.791 to 1.127
+     - 0.833 to 1.073
+     - 1.03 to 1.06
+     - 0.306 to 0.399
 
-On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins alone span 2.112 to
-2.525 ns, with 0.413 ns of skew, against the target window of 1.9 to 2.7 ns and 0.6 ns (``make
+``chi_valid`` is the exception among the chain and sample pins. It feeds a clock gate, which is clocked
+earlier (1.75 ns at the slow corner, 0.74 ns at the fast corner).
+
+On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins alone span 2.172 to
+2.620 ns, with 0.448 ns of skew, against the target window of 1.9 to 2.7 ns and 0.6 ns (``make
 clock-insertion``).
 
 The chip's ``clk_core`` is balanced as follows:
@@ -225,15 +229,15 @@ The chip's ``clk_core`` is balanced as follows:
 - The four ``clk_core`` pins of the column get the same arrival. graupel_pair feeds its two pins from a root
   halfway between them with a ``sg13g2_buf_16`` beside each pin, holds them within 30 ps, and measures 0.2 ps
   on the release build. A lower instance clocked later than the one above it loses that time from the
-  0.293 ns of chain hold.
+  0.280 ns of chain hold.
 - The report FIFO's input register is clocked at the arrival of the instances' registers behind the ``cho_``
   pins, or earlier (see Chain budgets).
 - Chip logic that drives the sample port is clocked at the arrival of the registers at the sample pins
-  (2.28 to 2.30 ns after the ``clk_core`` pin at the slow corner), so that it has its 3.6 ns budget.
+  (2.44 to 2.47 ns after the ``clk_core`` pin at the slow corner), so that it has its 3.6 ns budget.
 
-The hand-off SDC of each mode limits the transition on every clock path with ``set_max_transition
--clock_path``, and that value is the clock design rule for the chip's feeds up to each instance's ``clk_core``
-and ``clk_reg`` pins.
+The hand-off SDC of each mode limits the transition to 0.30 ns on every clock path (``set_max_transition
+-clock_path 0.3000`` on ``clk_core`` and ``clk_reg``) and to 1.5 ns on every other pin. The 0.30 ns limit is
+the clock design rule for the chip's feeds up to each instance's ``clk_core`` and ``clk_reg`` pins.
 
 The view writer leaves out path exceptions given with ``-through`` or ``-to``, so the views do not carry the
 block's bound on paths between the clocks. The resets and test ports, which are timed against ``clk_core``, also
@@ -336,7 +340,7 @@ holds for straps and rings as much as for signals. graupel_pair uses 8 um straps
 as the closest). The same pattern, continued over the column, suits the chip.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
-draws 20.87 mW on the testbench's workload (sign-off's power check).
+draws 20.92 mW on the testbench's workload (sign-off's power check).
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,7 @@ draws 20.87 mW on the testbench's workload (sign-off's power check).
      - measured
    * - inside graupel_pte, from its TopMetal1 pins
      - 2.5%
-     - 0.098%
+     - 0.152% on VDD, 0.258% on VSS
    * - the chip's grid, to each instance's TopMetal1 pins
      - 0.5%
      - graupel_pair's TopMetal2 grid, 0.059%
@@ -419,13 +423,13 @@ view gives these figures.
    * - pins
      - value
    * - input capacitance, functional inputs
-     - 1.9 to 28 fF (the ``chi_data`` pins are the largest)
+     - 1.9 to 18 fF (``chi_valid`` is the largest)
    * - input capacitance, ``scan_in``
-     - up to 66 fF
+     - up to 85 fF
    * - input capacitance, ``clk_core`` and ``clk_reg``
-     - 35.6 fF and 91.6 fF
+     - 31.2 fF and 51.5 fF
    * - maximum load, outputs
-     - 0.3 pF (0.6 pF on four ``cho_data`` pins, 2.4 pF on ``chi_credit``)
+     - 0.3 pF (0.6 pF on 26 ``cho_data`` pins, 2.4 pF on ``chi_credit`` and ``cho_data[18]``)
    * - maximum transition, every pin
      - about 1.5 ns, the constraints' design rule
 
@@ -449,9 +453,20 @@ Metal fill
 ~~~~~~~~~~
 
 Because the abstract blocks every layer up to TopMetal1, the chip's fill cannot reach inside the block. The
-block's GDS therefore carries its own metal fill, to the kit's density rules, on every layer up to TopMetal1,
-and none on TopMetal2. The chip fills TopMetal2 over the block together with the rest of its TopMetal2, and its
-density check covers the block as part of the chip.
+block therefore carries its own metal fill on Metal1 to TopMetal1, in the database as well as the GDS, and
+Activ filler in its GDS, and none on TopMetal2. Filled, every layer from Metal1 to TopMetal1 lies between 36.3
+and 39.1% and Activ at 38.3% (sign-off's DRC of the layout built at 1a0fc47, run record "Metal fill and
+density"). The fill keeps its clearance to metal from the outline too, so the metal of an abutted instance or
+of the chip at the edge is at least as far from it.
+
+The kit's density rules are rules of the die. The block alone has no TopMetal2 and fails the TopMetal2 minimum
+of 25% (TM2.c), so graupel_pte's sign-off leaves the density rules to graupel_pair, whose DRC reads the block's
+GDS whole under the pair's TopMetal2 grid (26.5%). The chip fills TopMetal2 over the block together with the
+rest of its TopMetal2, and its density check covers the block as part of the chip.
+
+The hand-off parasitics and the timing views do not see the fill, as sign-off does not. With every fill shape
+timed as grounded metal, setup at the slow corner falls from +0.468 ns to +0.240 ns and hold at the fast
+corner from +0.082 ns to +0.081 ns (same run record), which bounds what the chip's own extraction can find.
 
 Hand-off files
 --------------
@@ -493,7 +508,7 @@ that is out of date.
      -
      - ``make gds``
    * - ``graupel_pte_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - capacitance 1.12, 1.0 and 0.88 times the flow's extraction
+     - capacitance 1.12, 1.0 and 0.88 times OpenROAD's extraction of the final layout
      - none
      - ``make handoff``
    * - ``graupel_pte.func.sdc``, ``graupel_pte.shift.sdc``
@@ -521,28 +536,33 @@ port budgets resolved, so they need none of the project's sourced files. They ti
 netlist and parasitics, and they state the budgets and clock rules that the chip inherits. They are not
 constraints for the chip.
 
-The abstract, the three Liberty views and the SDC files of both levels are also kept in ``views/``, each with
-a first line that names its make target and the commit of its sources. ``make handoff`` writes them into
-``build/handoff/views``, ``make views-commit`` copies them into ``views/``, and sign-off holds the committed
-copies equal to a rebuild.
+The SPEF files are the corner extractions of the final layout (``build/graupel_pte/parasitics/slow.spef``,
+``typ.spef`` and ``fast.spef``), extracted by OpenROAD from the DEF as sign-off extracts it and scaled to each
+corner. The Liberty views and the hand-off SDC are timed over the same files.
+
+The repository keeps the views that a chip reads in ``views/``: ``graupel_pte.lef``, ``graupel_pte_slow.lib``,
+``graupel_pte_typ.lib``, ``graupel_pte_fast.lib``, and the func and shift SDC of both levels
+(``graupel_pte.func.sdc``, ``graupel_pte.shift.sdc``, ``graupel_pair.func.sdc``, ``graupel_pair.shift.sdc``).
+Each begins with a line that names its make target and the last commit of its sources (3f64370 for the
+release 1.0 run). ``make handoff`` writes them into ``build/handoff/views``, ``make views-commit`` copies them
+into ``views/``, and sign-off's rebuilt check fails unless each committed file equals its copy in
+``build/handoff/views``, which a release run builds before sign-off.
 
 Known limits
 ------------
 
-- Hold at the fast corner is thin. Sign-off, at the fast corner with minimum RC and 5% OCV, reads +0.049 ns at
-  graupel_pte and +0.044 ns at graupel_pair (release run at 057e1ee). In the pair's own timing of that build
-  the worst hold paths run from its ``rst_core_n`` port into the instances (+0.073 ns). The ECO stage on the
-  routed database, which that run predates, is to raise both to at least 0.06 ns. Until a release run records
-  that, the figures above stand.
-- graupel_pair ended that run SIGNOFF OPEN on its size check alone, since its limits then planned no cell
-  count. It is not signed off.
-- The views are characterized on the flow's nominal extraction at every corner, while sign-off times the slow
-  corner with 1.12 times and the fast corner with 0.88 times the capacitance. At the late end of the slow
-  insertion this is about 0.08 ns (2.450 ns in the view, 2.525 ns by ``make clock-insertion``).
+- Hold at the fast corner keeps the ECO stage's margin of 0.08 ns and little more. Sign-off, at the fast
+  corner with minimum RC and 5% OCV, reads +0.082 ns at graupel_pte after the ECO stage. At graupel_pair the
+  ECO stage, which times as sign-off does, reads +0.140 ns. The pair's own timing reports +0.162 ns, where
+  the worst paths run from its ``rst_reg_n`` port into the instances.
+- graupel_pair's limits plan 4,000 cells since the release run at 057e1ee, which left it SIGNOFF OPEN on that
+  size check alone. The verdicts of both levels in the release 1.0 run are in its record.
+- The views and the hand-off SPEF are characterized on extractions that do not see the metal fill, as
+  sign-off's does not. ``make clock-insertion`` reads the late end of the slow insertion about 0.09 ns later
+  than the view (2.620 ns against 2.531 ns without derates at zero transition), and about 0.03 ns of that is
+  the fill, which its extraction counts.
 - The insertion window and skew are measured only at the slow corner. The typical and fast figures above come
   from the views alone.
-- The release run at 057e1ee predates the metal fill and the clock transition limit. Its GDS has no fill, its
-  DRC ran without the kit's density rules, and its hand-off SDC has no clock transition limit.
 - Only the functional and shift modes are constrained and signed off. A capture cycle (``scan_en`` low,
   ``test_mode`` high) has no mode of its own, and the hand-off holds no test patterns.
 - The fast views take the SRAMs at -55 C, the kit's nearest corner, and the standard cells at -40 C.
