@@ -12,8 +12,10 @@ copies (`graupel_pair`) to close the chain and compare the macro's timing views 
 The RTL is frozen at commit 95ad01e, and the outline with it. The last release run (`make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 057e1ee, recorded in `runs/signoff.csv`) gave **SIGNOFF
 PASS for graupel_pte** and SIGNOFF OPEN for graupel_pair, and every check of the project's own passed. The pair
-is therefore **not signed off**: its one open item is the size check, which has no planned cell count in the
-specification's limits for the pair (`signoff/pending`).
+is therefore **not signed off**. Its one open item in that run was the size check, for which the
+specification's limits then had no planned cell count. The limits now plan 4,000 cells for the pair and
+`signoff/pending` is empty, but no release run has been recorded since, and the ECO stage, the clock slew
+limits and the metal fill have changed both layouts after that run.
 
 ## Targets and results
 
@@ -66,17 +68,32 @@ run `make ci` and `make signoff`.
 
 ## Build
 
-Each level is built from the checkout with make, and everything it writes goes under `build/`. Stages run
-again only when their inputs change. The tool behind each step, and its version, is listed in
-`tools/README.rst`.
+Each level is built from the checkout with make, and everything it writes goes under `build/`, which may be a
+link to a larger disk. Stages run again only when their inputs change. The tool behind each step, and its
+version, is listed in `tools/README.rst`. Besides those tools, the build runs `openroad`, `klayout` and
+`python3` (3.11 or later, with the `klayout` module).
 
-| target | result |
+The Makefile finds the kit through two environment variables, which must be set before make is run:
+
+| variable | folder |
 |---|---|
-| `make gds` | graupel_pte from synthesis to `build/graupel_pte/6_final.gds` |
-| `make views` | graupel_pte's LEF abstract and its slow, typical and fast Liberty views |
-| `make pair` | graupel_pair to `build/graupel_pair/5_final.gds`, its TopMetal2 spacing, and chain timing with the views against flat timing |
-| `make handoff` | the hand-off files of both levels in `build/handoff/` |
-| `make signoff` | the release run below |
+| `PDK_ROOT` | the process kits, holding `ihp-sg13g2/libs.ref` with the standard cells and SRAMs |
+| `FLOW_HOME` | the `flow` folder of OpenROAD-flow-scripts, holding the `platforms/ihp-sg13g2` LEF and Liberty files |
+
+Without them the first stage stops with `cat: /platforms/ihp-sg13g2/lib/...: No such file or directory`.
+The layout steps run on `THREADS` threads, 8 by default (`tools/tools.mk`). The committed views in `views/`
+were built with the default, and a rebuild with it reproduces them.
+
+| target | result | time |
+|---|---|---|
+| `make gds` | graupel_pte from synthesis to `build/graupel_pte/6_final.gds` | 2 min |
+| `make views` | graupel_pte's LEF abstract and its slow, typical and fast Liberty views, in `build/graupel_pte/views/` | 18 s |
+| `make pair` | graupel_pair to `build/graupel_pair/5_final.gds`, its TopMetal2 spacing, and chain timing with the views against flat timing | 17 s |
+| `make handoff` | the hand-off files of both levels in `build/handoff/`, and the copies of the views kept in `views/` | 3 s |
+| `make signoff` | the release run below | about 20 min |
+
+The times are from those four targets run in turn on a clean clone of commit 3f64370 with the default thread
+count. Their largest process held 1.4 GB, and `build/` then held about 0.8 GB.
 
 `make signoff` builds both levels to GDS, signs off graupel_pte and then graupel_pair, and then runs every check
 of the project's own, each also on the bad input on which it must fail. The pair's levels check reads the
@@ -99,6 +116,13 @@ The hand-off files are taken from the routed databases:
 | `graupel_pte.func.sdc`, `.shift.sdc`, and the same for graupel_pair | each mode's constraints over the routed clock trees |
 | `SHA256SUMS` | checksums of the files above |
 
+`make handoff` also writes `build/handoff/views/`, the copies of the abstract, the Liberty views and both
+levels' constraints that are committed in `views/`. Each starts with a line that names the last commit that
+changed the sources it is built from (`rtl`, `constraints`, `flow`, `scripts`, `tools`, `designs`, the Makefile
+and `mk`) in place of the layout tool's own first line, and is otherwise the file above. Sign-off's rebuilt
+check holds `views/` equal to them. A commit that changes those sources therefore changes at least that first
+line, and `make views-commit` copies the rebuilt files into `views/` to be committed.
+
 ## Testing
 
 The test command is `make ci`. On every landing `.ci/run` installs the Debian packages that the scripts use,
@@ -107,11 +131,18 @@ fails. Each step writes its log to `build/ci/logs/`.
 
 | step | passes when |
 |---|---|
-| function-graupel_pte, function-graupel_pair | the sign-off checks lock, design and bench pass at that level (mutants too with `make ci CI_MUTANTS=1`) |
+| function-graupel_pte, function-graupel_pair | the sign-off checks lock, design, bench, coverage and mutants pass at that level (`make ci CI_MUTANTS=` leaves the mutants out) |
 | place | graupel_pte is synthesized and placed with no unconstrained endpoint, unmatched constraint, illegal macro or open supply |
 | equivalence | the placed netlist, with its scan chains stitched and held in functional mode, is proved equal to the RTL |
-| early-graupel_pte, early-graupel_pair | the early sign-off passes on the placed graupel_pte and on the flat synthesized graupel_pair |
+| early-graupel_pte | the early sign-off passes on the placed graupel_pte |
+| early-graupel_pair | the early sign-off passes on graupel_pair's synthesized netlist, in which graupel_pte is one cell over views of the block placed in the place step |
 | floorplan | `scripts/check_floorplan.tcl` finds the placement and the flow's settings on the outline, macro, scan chain and layer targets |
 | floorplan-bad | the same script fails, naming each broken target, on `tests/cases/floorplan_bad.def` |
+| gated-flops, gated-flops-bad | at least 80% of the synthesized flops are behind a clock gate, and the script fails on `tests/cases/gated_flops_bad.v` |
+| scan-sim, scan-sim-bad | a pattern shifts through all eight chains of the placed netlist, and chain 3 alone fails with one flop's scan enable tied low |
+| fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
+
+From a clean clone of commit 3f64370, after the build above, `make ci` passed all 14 steps in 10 minutes. The
+two function steps took 4.5 minutes each, and its largest process held 0.8 GB.
 
 The tool that runs each step is listed in `tools/README.rst`.
