@@ -424,9 +424,10 @@ TopMetal2 is left to the chip. The tracks of Metal1 to Metal5 lie on the cells' 
 0.42 um in y), set at the floorplan.
 
 - Global routing capacity is cut by 0.6 on Metal2, where the pins crowd, 0.45 on Metal3 and 0.15 above.
-  The route ends with no overflow, and so does the route after repair. Cuts of 0.65 on Metal2 or 0.5 on
-  Metal3 left one or two edges a track over at the corner of u_ring2 by the chain channel, which is the
-  most crowded place. The route stops where the real tracks overflow.
+  The route ends with one gcell edge a track over its adjusted capacity, where the real tracks are free,
+  and so does the route after repair. Cuts of 0.65 on Metal2 or 0.5 on Metal3 left one or two edges a
+  track over at the corner of u_ring2 by the chain channel, which is the most crowded place. The route
+  stops where the real tracks overflow.
 - Setup and hold are repaired again on the global routes, with the chain pin budgets in force.
 - Antennas are repaired on the global routes with a margin of 30% below the allowed ratios, which finds 29
   nets and needs one diode. The detailed router bridges the rest (84 jumpers on 81 nets), and the final
