@@ -2,33 +2,34 @@ name,figure,value
 graupel_pair,bench_cycles,12499
 graupel_pair,bench_first_beat_cycles,332
 graupel_pair,bench_pulse_interval_cycles,600
-graupel_pair,cell_area_um2,23139
+graupel_pair,cell_area_um2,23667
 graupel_pair,core_area_um2,2.55813e+06
 graupel_pair,die_area_um2,2.65655e+06
 graupel_pair,excepted_endpoints,16
 graupel_pair,exceptions,4
-graupel_pair,hold_slack_ns,0.044157
+graupel_pair,hold_slack_ns,0.139964
 graupel_pair,max_delays_ns,48
 graupel_pair,period_ns,8
-graupel_pair,power_mw,42.8376
-graupel_pair,setup_slack_ns,0.823645
+graupel_pair,power_mw,42.9424
+graupel_pair,setup_slack_ns,0.645837
+graupel_pair,synth_cells,0
 graupel_pair,timed_endpoints,794
-graupel_pair,wire_length_um,30705.7
+graupel_pair,wire_length_um,30132.9
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
 graupel_pte,bench_traffic_end_ns,193952
 graupel_pte,bench_traffic_start_ns,97792
-graupel_pte,cell_area_um2,385268
+graupel_pte,cell_area_um2,381748
 graupel_pte,core_area_um2,1.18305e+06
 graupel_pte,die_area_um2,1.20094e+06
 graupel_pte,excepted_endpoints,342
 graupel_pte,exceptions,6
-graupel_pte,hold_slack_ns,0.049077
+graupel_pte,hold_slack_ns,0.081925
 graupel_pte,max_delays_ns,48
 graupel_pte,period_ns,8
-graupel_pte,power_mw,20.8696
-graupel_pte,setup_slack_ns,0.503222
+graupel_pte,power_mw,20.9241
+graupel_pte,setup_slack_ns,0.467545
 graupel_pte,synth_cells,13712
 graupel_pte,timed_endpoints,15613
-graupel_pte,wire_length_um,1.18877e+06
+graupel_pte,wire_length_um,1.19949e+06
