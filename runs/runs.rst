@@ -114,3 +114,11 @@ area without fill and macros.
      - 1
      - 0, deck TM2.c only (graupel_pte)
      - 381,748
+   * - `release 1.0 run at d4785ff <release-1.0.rst>`_
+     - sign-off PASS at both levels, release bars at both levels
+     - +0.468 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 1
+     - 0, deck 0 (density at graupel_pair)
+     - 381,748

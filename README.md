@@ -9,47 +9,51 @@ copies (`graupel_pair`) to close the chain and compare the macro's timing views 
 
 ![graupel_pte after routing](doc/graupel_pte_routed.png)
 
-The RTL is frozen at commit 95ad01e, and the outline with it. The last release run (`make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit 057e1ee, recorded in `runs/signoff.csv`) gave **SIGNOFF
-PASS for graupel_pte** and SIGNOFF OPEN for graupel_pair, and every check of the project's own passed. The pair
-is therefore **not signed off**. Its one open item in that run was the size check, for which the
-specification's limits then had no planned cell count. The limits now plan 4,000 cells for the pair and
-`signoff/pending` is empty, but no release run has been recorded since, and the ECO stage, the clock slew
-limits and the metal fill have changed both layouts after that run.
+This is **release 1.0**, made from commit d4785ff. Its release run (`make signoff SIGNOFF_ARGS=--record` on a
+clean clone with `build/` empty, then the two sign-off runs of `make release`, recorded in
+`runs/release-1.0.rst` and `runs/signoff.csv`) gave **SIGNOFF PASS at both levels**, also against the release
+bars, with nothing pending, and every check of the project's own passed and failed on its bad input. The RTL is frozen at commit 95ad01e,
+and the outline with it.
+
+Since the first release run (commit 057e1ee) the flow has gained an ECO stage on the routed database, clock
+transition limits in both modes with a check of every clock pin, metal fill to the kit's density rules, and
+committed views in `views/`. The kit's density rules are judged at graupel_pair, because on the block alone
+they ask for TopMetal2, which the requirements leave to the chip. What is still open is listed at the end of
+`doc/physical.rst` and under known limits in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from that release run unless the row says otherwise. Timing is sign-off's, on extracted parasitics
-with 5% OCV.
+Figures are from the release 1.0 run. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.503 ns | sign-off of graupel_pte |
-| hold at fast corner | slack >= 0 | +0.049 ns | sign-off of graupel_pte |
+| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.468 ns | sign-off of graupel_pte |
+| hold at fast corner, both modes | slack >= 0 | +0.082 ns | sign-off of graupel_pte |
 | register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | sign-off of graupel_pte |
-| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.112 to 2.525 ns | `make clock-insertion` |
-| clk_core skew | 0.6 ns | 0.413 ns (registers 2.432 ns mean, 0.196 ns spread) | `make clock-insertion` |
+| scan shift at 25 MHz | slack >= 0 | +25.059 ns setup, +0.082 ns hold | sign-off of graupel_pte, shift mode |
+| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.172 to 2.620 ns | `make clock-insertion` |
+| clk_core skew | 0.6 ns | 0.448 ns (registers 2.556 ns mean, 0.153 ns spread) | `make clock-insertion` |
+| clock transition, every clock-tree pin, each corner and mode | 0.30 ns (our constraint) | 0.185 ns at slow | `make clock-slew` |
 | port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as constrained | met | sign-off sdc and slack |
-| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 53.1% | `make floorplan-check` |
+| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 53.2% | `make floorplan-check` |
 | pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | met | `flow/checks.tcl`, `make floorplan-check` |
 | scan | eight chains, full scan | 481 to 482 flops on each of chains 0 to 6 (clk_core), 86 on chain 7 (clk_reg), all shift | `make scan-sim` |
 | clock gating | (plan: 80% of flops) | 90.7% of 3,459 flops | `make gated-flops` |
-| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.098% and 0.059% | sign-off ir, `make ir-split` |
+| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.258% and 0.059% | sign-off ir, `make ir-split` |
 | dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | bench `test=workload` |
 | first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | bench `test=workload` |
 | coverage (lines, branches) | 90% each | graupel_pte 100% and 99.8%, graupel_pair 99.1% and 97.4% | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pte 28 and 18, graupel_pair 29 and 18 | sign-off mutants |
+| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pte 28 and 19, graupel_pair 29 and 18 | sign-off mutants |
 | gate-level runs | every run on both netlists | pass | sign-off gatesim |
-| DRC and LVS | clean, no waiver | clean at both levels | sign-off drc, lvs |
-| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.824 ns setup, +0.044 ns hold | sign-off of graupel_pair |
+| DRC and LVS | clean, no waiver | clean at both levels, density rules at the pair | sign-off drc, lvs |
+| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.646 ns setup, +0.140 ns hold | sign-off of graupel_pair |
 | chain timing from the views against flat | within 100 ps | within 3 ps | `make pair-flat` |
 | TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | `make pair-tm2` |
-| cells | about 31,000 placed (estimate) | 20,930 placed, 13,162 logic | sign-off placement and size |
-| power on the workload | (not a target) | 20.87 mW | sign-off power |
+| cells | about 31,000 placed (estimate), at most 42,000 (limits) | 20,837 placed, 13,162 logic | sign-off placement and size |
+| power on the workload | (not a target) | 20.92 mW | sign-off power |
 
 The outline is smaller than the plan's because synthesis gives about 60% of the estimated cell area; the
-count at both lane counts and the choice of two lanes are in `runs/lanes.rst`. Fast-corner hold margins are
-thin at both levels (+0.049 and +0.044 ns).
+count at both lane counts and the choice of two lanes are in `runs/lanes.rst`.
 
 ## Documents
 
@@ -58,7 +62,10 @@ thin at both levels (+0.049 and +0.044 ns).
 - `doc/physical.rst` and `doc/pair.rst`: floorplan, clocking, power grid and their derivations.
 - `doc/integration.rst`: stacking four instances in a chip, with their clocks, resets, scan, power and hand-off files.
 - `doc/design_review.rst`: findings against the plan and the tests that cover them.
-- `runs/runs.rst`: the table of runs and a record of each run that decided something.
+- `runs/runs.rst`: the table of runs and a record of each run that decided something, among them
+  `runs/release-1.0.rst`.
+- `views/`: graupel_pte's abstract, its slow, typical and fast Liberty views, and both levels' constraints, as
+  handed off.
 
 ## Tools
 
@@ -86,11 +93,12 @@ were built with the default, and a rebuild with it reproduces them.
 
 | target | result | time |
 |---|---|---|
-| `make gds` | graupel_pte from synthesis to `build/graupel_pte/6_final.gds` | 2 min |
+| `make gds` | graupel_pte from synthesis through the ECO stage and the fill to `build/graupel_pte/6_final.gds` | 2 min |
 | `make views` | graupel_pte's LEF abstract and its slow, typical and fast Liberty views, in `build/graupel_pte/views/` | 18 s |
 | `make pair` | graupel_pair to `build/graupel_pair/5_final.gds`, its TopMetal2 spacing, and chain timing with the views against flat timing | 17 s |
 | `make handoff` | the hand-off files of both levels in `build/handoff/`, and the copies of the views kept in `views/` | 3 s |
-| `make signoff` | the release run below | about 20 min |
+| `make signoff` | the release run below | 33 min |
+| `make release` | both levels against sign-off's release bars, after `make signoff` | 27 min (13 for graupel_pte, 14 for graupel_pair) |
 
 The times are from those four targets run in turn on a clean clone of commit 3f64370 with the default thread
 count. Their largest process held 1.4 GB, and `build/` then held about 0.8 GB.
@@ -101,8 +109,9 @@ block's run, so that run always goes to `build/signoff/graupel_pte`. No failure 
 table of the steps, their minutes and the memory of their largest process, and the failing items of both
 sign-off runs, and it fails if any step failed. A level whose misses are all listed in `signoff/pending` ends
 SIGNOFF OPEN, which completes its step. The design is signed off only when both levels give SIGNOFF PASS and
-every step passes. The run is not part of CI. From a clean clone on 8 threads it takes about 20 minutes, of
-which the two sign-off runs take 17, and its processes hold at most 8.1 GB together.
+every step passes. The run is not part of CI. From a clean clone on 8 threads it took 33 minutes, of which
+the two sign-off runs took 30, and its largest process held 3.2 GB. `make release` then runs each level
+against the release bars into a folder of its own, where nothing may be open.
 
 The hand-off files are taken from the routed databases:
 
@@ -112,7 +121,7 @@ The hand-off files are taken from the routed databases:
 | `graupel_pte.lef` | abstract, every used layer blocked over the outline |
 | `graupel_pte_slow.lib`, `_typ.lib`, `_fast.lib` | timing views, one corner a session, with the 5% derates inside |
 | `graupel_pte.v`, `graupel_pair.v` | final netlists |
-| `graupel_pte_slow.spef`, `_typ.spef`, `_fast.spef` | the flow's extraction, with capacitance at 1.12, 1.0 and 0.88 times nominal |
+| `graupel_pte_slow.spef`, `_typ.spef`, `_fast.spef` | the final layout extracted as sign-off extracts it, with capacitance at 1.12, 1.0 and 0.88 times nominal |
 | `graupel_pte.func.sdc`, `.shift.sdc`, and the same for graupel_pair | each mode's constraints over the routed clock trees |
 | `SHA256SUMS` | checksums of the files above |
 
