@@ -54,6 +54,20 @@ Steps
 The release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, as sign-off notes.
 graupel_pair leaves them out in every run. ``signoff/pending`` is empty.
 
+Lines from the sign-off logs of ``make signoff`` and of the release bars::
+
+    graupel_pte:  PASS  rebuilt      6 of 6 items passed, 2 s
+    graupel_pte:  PASS  slack        42 of 42 items passed, 211 s
+    graupel_pte:  PASS  lvs          12 of 12 items passed, 531 s
+    graupel_pte:  PASS  drc          3 of 3 items passed, 1043 s
+    graupel_pte:  SIGNOFF PASS graupel_pte: 30 passed; not applicable: frozen, levels, faults, record
+    graupel_pair: PASS  slack        36 of 36 items passed, 32 s
+    graupel_pair: PASS  drc          3 of 3 items passed, 725 s
+    graupel_pair: PASS  levels       1 of 1 items passed, 0 s
+    graupel_pair: SIGNOFF PASS graupel_pair: 30 passed; not applicable: frozen, goals, faults, record
+    release:      SIGNOFF PASS graupel_pte: 31 passed; not applicable: frozen, levels, faults
+    release:      SIGNOFF PASS graupel_pair: 31 passed; not applicable: frozen, goals, faults
+
 Worst slack
 -----------
 
