@@ -229,7 +229,5 @@ Open points
 -----------
 
 - The static drop in the pair's grid, in the table and under Power grid, comes from an earlier build of the
-  pair, before the ECO stage and the metal fill, read with 34.5 mW set for each instance. It has not been
-  taken again from the release 1.0 run. Sign-off's power check gives graupel_pte 20.92 mW on the testbench's
-  workload.
-- DRC and LVS of the pair need graupel_pte's own clean DRC and LVS run on the same GDS, and have not been run.
+  pair, before the ECO stage and the metal fill, read with 34.5 mW set for each instance. In the release 1.0
+  run sign-off read 0.059% on the pair's grid, with each instance at its own run's 20.92 mW.
