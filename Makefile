@@ -202,3 +202,4 @@ include mk/checks.mk
 include mk/pair.mk
 include mk/release.mk
 include mk/clock_slew.mk
+include mk/eco1.mk

@@ -418,8 +418,8 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
    * - 0x000
      - ``ID``
      - R
-     - 0x00010002
-     - 31:16 revision 1, 3:0 alignment lanes
+     - 0x00020002
+     - 31:16 revision (2; release 1.0 read 1), 3:0 alignment lanes
    * - 0x001
      - ``CONTROL``
      - RW
@@ -483,14 +483,14 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
        block is being sent on the chain)
    * - 0x021
      - ``PULSE_COUNT``
-     - R
+     - RW
      - 0
-     - 15:0 captures opened, wrapping
+     - 15:0 captures opened, wrapping; a write subtracts (see Counters)
    * - 0x022
      - ``DROP_COUNT``
-     - R
+     - RW
      - 0
-     - 15:0 pulses dropped, saturating at 0xFFFF
+     - 15:0 pulses dropped, saturating at 0xFFFF; a write subtracts, floored at 0 (see Counters)
    * - 0x023
      - ``RING_STATUS``
      - R
@@ -506,6 +506,27 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
      - R
      - kept
      - slot (address - 0x800) div 32, word (address - 0x800) mod 32; words 20 to 31 and slots 48 and above read 0
+
+Counters
+~~~~~~~~
+
+``PULSE_COUNT`` counts one event in each clock in which a capture opens, and ``DROP_COUNT`` one in each clock in
+which a pulse is dropped. Only ``rst_core_n`` resets them. A write of V (``reg_wdata[15:0]``; bits 31:16 are
+ignored) takes V out of the counter in the clock in which the core half of the register crossing does the write,
+together with that clock's event:
+
+- ``PULSE_COUNT`` becomes count - V + event, modulo 2^16.
+- ``DROP_COUNT`` becomes max(count - V, 0) + event, saturating at 0xFFFF.
+
+A host that reads a counter and later writes back the value that it read therefore keeps every event counted
+after its read, and can take counts per measurement interval without a core reset. Writing 0xFFFF to
+``DROP_COUNT`` clears it. A write to one counter leaves the other unchanged, and a read changes neither.
+``reg_ack`` follows as for any other write.
+
+In release 1.0 (revision 1 in ``ID``) both counters were read-only: a write to 0x021 or 0x022 was acknowledged and
+ignored, and only ``rst_core_n`` cleared them.
+
+A counter write is not idempotent, so an access that is aborted or served twice counts as the table below gives.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -531,6 +552,18 @@ Where requests meet
        is taken when the record is written.
    * - ``REPORT_ENABLE`` cleared during a record on the chain
      - The record is finished (see Ring).
+   * - counter write in the clock of a counted event
+     - Both act: ``PULSE_COUNT`` becomes count - V + 1, ``DROP_COUNT`` max(count - V, 0) + 1 (at most 0xFFFF).
+   * - ``DROP_COUNT`` write while it is saturated at 0xFFFF
+     - It becomes 0xFFFF - V plus that clock's event, and counts on from there.
+   * - counter write aborted by lowering ``reg_req`` before ``reg_ack``
+     - V has been subtracted once or not at all, depending on whether the core half had taken the access.
+   * - counter write interrupted by ``rst_reg_n`` and served afresh
+     - V is subtracted once if the core half had not yet taken the access, else twice, once for each time that
+       the core half does it.
+   * - counter write interrupted by ``rst_core_n`` and served afresh
+     - The reset clears both counters, and the write served afresh then subtracts from 0: ``DROP_COUNT`` stays 0
+       (plus any event), ``PULSE_COUNT`` reads 2^16 - V (plus any event) when V is not 0.
 
 Resets
 ------
