@@ -6,6 +6,7 @@ ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = $(wildcard $(addprefix eco/eco1/,rtl.patch model.patch tb.patch))
 
+
 .PHONY: eco1-source
 eco1-source: $(ECO1_SRC)/applied
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
@@ -65,3 +66,4 @@ $(ECO1_PTE)/parasitics/%.spef: $(ECO1_PTE)/parasitics/nominal.spef scripts/spef_
 eco1-views: $(ECO1_PTE)/6_final.odb eco1-parasitics
 	$(MAKE) --no-print-directory views PTE_BUILD=$(ECO1_PTE)
 endif
+include mk/eco1_checks.mk
