@@ -65,5 +65,20 @@ $(ECO1_PTE)/parasitics/%.spef: $(ECO1_PTE)/parasitics/nominal.spef scripts/spef_
 # The block's abstract and timing views, made by the release 1.0 rules from the ECO's final layout.
 eco1-views: $(ECO1_PTE)/6_final.odb eco1-parasitics
 	$(MAKE) --no-print-directory views PTE_BUILD=$(ECO1_PTE)
+
+# HAND-OFF OF RELEASE 1.1
+# The release 1.0 rules, on the ECO's block and the pair built on it. The committed copies of the views go to
+# views/eco1, headed by the last commit of their sources, the ECO's included.
+ECO1_HANDOFF = $(ECO1)/handoff
+ECO1_PAIR = $(ECO1)/graupel_pair
+eco1_handoff = $(MAKE) --no-print-directory $(1) HANDOFF=$(ECO1_HANDOFF) PTE_BUILD=$(ECO1_PTE) PAIR_BUILD=$(ECO1_PAIR) \
+	VIEW_SOURCES="$(VIEW_SOURCES) eco"
+.PHONY: eco1-handoff eco1-views-commit
+eco1-handoff: eco1-views
+	$(call eco1_handoff,handoff)
+eco1-views-commit: eco1-handoff
+	@mkdir -p views/eco1
+	cp $(addprefix $(ECO1_HANDOFF)/views/,$(COMMITTED_NAMES)) views/eco1/
+	@ls -l views/eco1
 endif
 include mk/eco1_checks.mk

@@ -114,6 +114,45 @@ to_ns = "traffic_end_ns"
 start = "$start/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "ECO 1 changes only the counter cones and the ID read on release 1.0's signed-off layout"
+# The cells that the ECO removes, each left without a load once its endpoint took the copied cone, as the
+# ECO's report (reports/eco1.txt) lists them.
+except = [
+    # PULSE_COUNT's released next state (count plus one), replaced by the copied cone
+    "_16581_", "_16582_", "_16583_", "_16584_", "_16585_", "_16586_", "_16587_", "_16588_",
+    "_16589_", "_16590_", "_16591_", "_16592_", "_16593_", "_16594_", "_16595_", "_16596_",
+    "_16597_", "_16598_", "_16599_", "_16600_", "_16601_", "_16602_", "_16603_", "_16604_",
+    "_16605_", "_16606_", "_16607_", "_16608_", "_16609_", "_16610_",
+    # DROP_COUNT's released next state (count plus one), replaced by the copied cone
+    "_11192_", "_16611_", "_16612_", "_16613_", "_16614_", "_16615_", "_16616_", "_16617_",
+    "_16618_", "_16619_", "_16620_", "_16621_", "_16622_", "_16623_", "_16624_", "_16625_",
+    "_16626_", "_16627_", "_16628_",
+    # the released enable of PULSE_COUNT's clock gate, replaced by the copied cone
+    "_11164_",
+    # the released enable of DROP_COUNT's clock gate, replaced by the copied cone
+    "_11171_", "_11172_", "_11173_", "_11174_", "_11175_", "_11176_", "_11177_", "_11178_",
+    "_11179_", "_11180_", "_11181_", "_11182_", "_11183_", "_11184_",
+    # the released ID read of bits 16 and 17 (revision 1), replaced by the copied cone
+    "_16392_", "_16393_", "_16394_", "_16395_", "_16396_", "_16397_", "_16398_", "_16399_",
+    "_16400_", "_16401_", "_16402_", "load_slew4990",
+]
+
+# ECO TARGETS
+# Derived in the ECO's run record from the patched netlist's cones and the first ECO run.
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "cells_removed"
+max = 76
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
 
 # COMMITTED VIEWS
 # The views in views/eco1/ must equal those that make eco1-handoff builds from this checkout.
