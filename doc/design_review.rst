@@ -3,7 +3,8 @@ graupel-pte design review
 
 The plan was read against the requirements by reviewers who had no part in it. Each finding below came with a
 case that fails, and the plan was fixed before the RTL was written. A second reading of the plan gave the cases
-S1 to S6, which were settled in the specification before the units that they touch were written.
+S1 to S6, which were settled in the specification before the units that they touch were written. The
+review of the first full pass gave C1 to C8, and the review of the ECO 1 plan gave E1 to E5.
 
 Bench runs are named by their plusargs (``test=workload``), and model cases by their file in the test cases
 folder.
@@ -190,3 +191,38 @@ covered by a run or check of the release run (``runs/release-1.0.rst``).
      - medium
      - The abstract, the Liberty views and both levels' constraints are committed in ``views/``.
      - sign-off rebuilt
+   * - E1
+     - Both counters are clocked through gates whose enables are their count events, so a clear put into the
+       next state alone never reaches a saturated ``DROP_COUNT``, whose gate stays shut.
+     - high
+     - The ECO 1 patch opens each gate on a counter write as well, and the ECO copies both enable cones.
+     - ``test=counters`` (write to a saturated ``DROP_COUNT``, write to ``PULSE_COUNT`` with no pulse in
+       flight) on RTL and on the ECO's final netlist
+   * - E2
+     - Read-then-clear loses the events counted between the read and the clear, 30 core clocks at best and
+       microseconds with a host in software.
+     - high
+     - A write subtracts the written value (floored at 0 for ``DROP_COUNT``, modulo 2^16 for ``PULSE_COUNT``),
+       so writing back what was read keeps the later events.
+     - ``test=counters`` (drops between the read and the write-back)
+   * - E3
+     - A counter write is not idempotent, so an access served afresh after ``rst_reg_n`` or retried after an
+       abort subtracts twice, and an aborted one may not subtract at all.
+     - medium
+     - The interface note gives each outcome in "Where requests meet".
+     - ``test=counters`` (aborted access, ``rst_reg_n`` and ``rst_core_n`` during a counter write)
+   * - E4
+     - The frozen placement fails if the timing repair resizes a released cell and legalization moves it, and
+       bounds on rerouted nets taken from the cones alone are exceeded by the router's disturbance of
+       neighbouring nets and the new fill.
+     - medium
+     - The ECO locks every released cell through its repairs and legalizations and resizes none, and the
+       targets' bounds add the disturbance that the first ECO run measured.
+     - sign-off frozen and goals of ``graupel_pte_eco1``
+   * - E5
+     - graupel_pair's design file names the released RTL, so a pair run on the ECO's block would simulate
+       revision 1 under a revision 2 layout.
+     - high
+     - The pair's ECO run has its own design file and configuration, which name the patched RTL.
+     - bench and gate-level runs of ``graupel_pair_eco1``, ID read in both instances
+

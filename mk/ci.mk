@@ -29,7 +29,8 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = function-graupel_pte function-graupel_pair place equivalence early-graupel_pte early-graupel_pair \
+CI_STEPS = function-graupel_pte function-graupel_pair eco1-patch function-graupel_pte_eco1 function-graupel_pair_eco1 \
+	place equivalence early-graupel_pte early-graupel_pair \
 	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -52,7 +53,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function-graupel_pte ci-function-graupel_pair: ci-function-%:
+# ECO 1's patches must apply exactly to this checkout's RTL and bench, and its configurations then run on the
+# patched copy.
+ci-eco1-patch:
+	$(MAKE) --no-print-directory eco1-source
+
+ci-function-graupel_pte ci-function-graupel_pair ci-function-graupel_pte_eco1 ci-function-graupel_pair_eco1: ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/signoff/$*.function -j $(CI_JOBS)
 
 ci-place:

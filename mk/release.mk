@@ -1,13 +1,16 @@
 # RELEASE RUN
-# Every level is built to GDS with its hand-off files, graupel_pte is signed off before graupel_pair, and then
-# the project's own checks run. A failed step stops nothing. The block's run must stay in
-# build/signoff/graupel_pte, since the pair's levels check looks for it there.
+# Every level of release 1.0 is built to GDS with its hand-off files, graupel_pte is signed off before
+# graupel_pair, and then the project's own checks run. ECO 1 then follows on release 1.0's final layout, with
+# the pair on the ECO's block, their sign-off and the own checks again. A failed step stops nothing. Each
+# block's run must stay in build/signoff under its configuration's name, since the pair's levels check looks
+# for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
 RELEASE_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
 	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
-	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad
+	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad \
+	eco1 eco1-pair eco1-handoff signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 eco1-checks
 
 .PHONY: signoff handoff ir-split ir-split-bad $(addprefix release-,$(RELEASE_STEPS))
 signoff:
@@ -30,7 +33,7 @@ signoff:
 	echo; \
 	printf '%-22s %-5s %8s %9s  %s\n' step result minutes "RSS GB" verdict; \
 	cat $(RELEASE_DIR)/summary.txt; \
-	for level in graupel_pte graupel_pair; do \
+	for level in graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1; do \
 		echo; echo "$$level, failing checks and items:"; \
 		grep -E '^(FAIL|ERROR) +[a-z]|^ +(fail|error) |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
 			|| echo "  no sign-off output"; \
@@ -52,6 +55,13 @@ release-views:
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
 
+# ECO 1
+# On release 1.0's final layout from the step above, then the pair on the ECO's block.
+release-eco1:
+	$(MAKE) --no-print-directory eco eco1-gds eco1-views
+release-eco1-pair release-eco1-handoff release-eco1-checks: release-%:
+	$(MAKE) --no-print-directory $*
+
 # SIGN-OFF
 # SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from the run.
@@ -61,6 +71,8 @@ release-signoff-graupel_pte:
 release-signoff-graupel_pair:
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
 		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
+release-signoff-graupel_pte_eco1 release-signoff-graupel_pair_eco1: release-signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
 # After make signoff, each level is run again against the release bars, in a folder of its own, and nothing may
@@ -71,6 +83,9 @@ release:
 		-j $(THREADS)
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) --release \
 		--out $(SIGNOFF_OUT)/graupel_pair-release -j $(THREADS)
+	for config in graupel_pte_eco1 graupel_pair_eco1; do \
+		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
+	done
 
 # OWN CHECKS
 # The pin sides and the chi_ and cho_ match are checked with the placement, which runs them again here.

@@ -19,10 +19,18 @@ proc read_cones {file} {
 # The layout's net for a source of the cones: a port's net, or the net on a cell pin, made if the pin is open.
 proc source_net {block source} {
     lassign $source net kind name pin
+    # A port is taken after the buffers that the flow put behind it, since every port must meet a buffer first.
     if {$kind eq "port"} {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} { error "eco: port $name is not in the layout" }
-        return [$bterm getNet]
+        set net [$bterm getNet]
+        while {[llength [set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm X] getNet]
+        }
+        return $net
     }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco: cell $name is not in the layout" }
