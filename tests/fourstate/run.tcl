@@ -23,7 +23,11 @@ if {![info exists env(PDK_ROOT)]} {
 }
 
 # DESIGN FILES
+# FOURSTATE_DESIGN may name another design file of the level, such as an ECO's patched copy.
 set design_file [file join $root designs $level.json]
+if {[info exists env(FOURSTATE_DESIGN)] && $env(FOURSTATE_DESIGN) ne ""} {
+    set design_file [file join $root $env(FOURSTATE_DESIGN)]
+}
 if {[catch {open $design_file} channel]} {
     fail "cannot read $design_file"
 }
@@ -69,6 +73,9 @@ if {![file readable $bench]} {
 
 # RUN
 set folder [file join $root build fourstate $level]
+if {[info exists env(FOURSTATE_FOLDER)] && $env(FOURSTATE_FOLDER) ne ""} {
+    set folder [file join $root $env(FOURSTATE_FOLDER)]
+}
 file mkdir $folder
 set list_file [file join $folder files.f]
 set channel [open $list_file w]
