@@ -359,7 +359,8 @@ Report chain
 ------------
 
 The chain carries records as 20 beats of 32 bits, with ``cho_last`` on beat 19. A beat is sent in a clock in
-which ``cho_valid`` is high. Each link has a receiver buffer of 8 beats and runs on credits:
+which ``cho_valid`` is high, and ``cho_last`` is low in every clock in which ``cho_valid`` is low. Each link has a
+receiver buffer of 8 beats and runs on credits:
 
 - The sender holds a credit count, 0 after reset, up to 8. Each ``cho_credit`` pulse (one clock high) adds one,
   each beat sent takes one, and no beat is sent without a credit.
@@ -591,11 +592,11 @@ completes, and ``reg_ack`` falls at a ``clk_reg`` edge. An acknowledge that was 
    * - both
      - As ``rst_core_n``.
 
-No port accepts a transfer while the logic behind it is in reset: samples are ignored, ``chi_credit`` and
-``cho_valid`` stay low, and a register request waits. Each reset must be held asserted for at least 4 ``clk_reg``
-periods (160 ns), which covers the two-clock synchronizers of both domains and 20 ``clk_core`` clocks for the
-chain handshake. A receiver grants its first credits 4 clocks after its own release, so that a neighbour released
-a clock later is ready.
+No port accepts a transfer while the logic behind it is in reset: samples are ignored, ``chi_credit``,
+``cho_valid`` and ``cho_last`` are low from the assertion of ``rst_core_n`` on, without waiting for a clock edge,
+and a register request waits. Each reset must be held asserted for at least 4 ``clk_reg`` periods (160 ns), which
+covers the two-clock synchronizers of both domains and 20 ``clk_core`` clocks for the chain handshake. A receiver
+grants its first credits 4 clocks after its own release, so that a neighbour released a clock later is ready.
 
 Throughput
 ----------

@@ -498,6 +498,8 @@ module graupel_pte_tb;
       cho_credit <= #(DRIVE_DELAY) 0;
       if (checks_on && rst_core_n === 1'b0 && cho_valid !== 1'b0)
         fail("cho_valid while rst_core_n is low");
+      if (checks_on && rst_core_n === 1'b0 && cho_last !== 1'b0)
+        fail("cho_last while rst_core_n is low");
     end else begin
       // beat in
       // Credit from eight clocks ago must have reached the sender, whatever its internal latency.
@@ -521,6 +523,8 @@ module graupel_pte_tb;
         end
       end else if (cho_valid !== 1'b0) begin
         fail("cho_valid is unknown");
+      end else if (cho_last !== 1'b0) begin
+        fail("cho_last without cho_valid");
       end else if (receive_words.size() > 0 && credit_sure) begin
         receive_gap = 1;
       end
@@ -2064,6 +2068,63 @@ module graupel_pte_tb;
                      local_received - received_before));
     if (forwarded_received != forwarded || forward_expected.size() != 0)
       fail($sformatf("%0d of %0d forwarded records arrived", forwarded_received, forwarded));
+
+    reads_during_writes();
+  endtask
+
+  task automatic fixed_pulse();
+    int values[$];
+    add_noise(values, 30);
+    body_pairs(values, 8, 15000);
+    low_pairs(values, 4);
+    push_samples(values);
+    wait_samples();
+  endtask
+
+  // Ring reads while the writer and the reporter share the banks. Two records wait for credit, which
+  // returns shortly before the record of a third pulse is written, so the reporter takes bank cycles
+  // from the writer. Each bank is read once for each of eight successive start clocks, placed around the
+  // write by the first beat of the same pulse on an idle chain.
+  task automatic reads_during_writes();
+    longint pulse_end;
+    longint first_beat;
+    int received_before;
+    int slot;
+    int w;
+    logic [31:0] word;
+    fixed_pulse();
+    pulse_end = cycle;
+    received_before = local_received;
+    wait (local_received == received_before + 1);
+    first_beat = record_log[record_log.size() - 1].start - pulse_end;
+
+    for (int round = 0; round < 32; round++) begin
+      receiver_stop = 1;
+      short_pulse();
+      short_pulse();
+      push_noise(100);
+      wait_samples();
+      repeat (300) @(posedge clk_core);
+      received_before = local_received;
+      slot = (records_since_reset + 12) % RING_SLOTS;
+      w = round % RECORD_WORDS;
+      fixed_pulse();
+      fork
+        begin
+          repeat (first_beat - 30) @(posedge clk_core);
+          receiver_stop = 0;
+        end
+        begin
+          repeat (first_beat - 27 + round / 4) @(posedge clk_core);
+          reg_read(ADDR_RING + 12'(32 * slot + w), word);
+          if (ring_known[slot] && word !== ring_shadow[slot][w])
+            fail($sformatf("ring slot %0d word %0d reads %08h while a record is written, expected %08h", slot, w,
+                           word, ring_shadow[slot][w]));
+        end
+      join
+      wait (local_received == received_before + 3);
+    end
+    settle_and_check();
   endtask
 
   // RESETS
@@ -2160,6 +2221,21 @@ module graupel_pte_tb;
     end
   endtask
 
+  // The core reset is asserted 1 ns after the edge that raised cho_last, so the receiver sees at the next
+  // edge whether the reset cleared the chain output at once.
+  task automatic core_reset_at_last_beat();
+    start_background();
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+    end while (cho_valid !== 1'b1 || cho_last !== 1'b1);
+    traffic_on = 0;
+    forget_unsent_slots();
+    core_reset(shortest_reset);
+    stop_background();
+    restart_after_core_reset();
+  endtask
+
   task automatic test_resets();
     logic [31:0] word;
     bit acknowledged;
@@ -2176,6 +2252,7 @@ module graupel_pte_tb;
     // each reset alone in mid-traffic, held longer than its minimum
     reset_in_traffic(0, 400.0);
     reset_in_traffic(1, 400.0);
+    core_reset_at_last_beat();
 
     // an access in the first clk_reg cycle after each reset ends
     reg_reset(shortest_reset);
