@@ -807,6 +807,33 @@ block:
 The setup margin only keeps the slow corner positive, since setup at slow has over 0.4 ns to spare at both
 levels.
 
+Functional ECO
+--------------
+
+ECO 1 (release 1.1) changes the function on the signed-off layout of release 1.0, which ``make gds`` still
+builds from the frozen sources. The RTL change is a patch in ``eco/eco1``, and ``make eco`` applies it to a
+copy and runs ``eco/eco1/eco.tcl`` on release 1.0's final database (``6_final``). We start from the final
+stage, not the routed one, because that is the layout that was signed off and handed off, and the sign-off
+configuration holds the ECO's result against it. The script writes its stages under ``build/eco1/graupel_pte``.
+
+- The patched RTL is synthesized as release 1.0 was. ``eco/eco1/cones.tcl`` walks back from each changed
+  endpoint of the new netlist (the next state of both counters, the enables of their clock gates, and bits
+  16 and 17 of the read data, which carry the ID revision) to register, clock gate and macro outputs and
+  ports, which the released layout has under the same names. The endpoints are listed in
+  ``eco/eco1/settings.tcl``. Sign-off's equivalence against the new netlist shows that none is missing.
+- The cone cells are made under new names, joined to the released nets of their sources (a port behind the
+  buffers that the flow put after it), and each endpoint moves to its copied cone. Every released cell left
+  without a load is removed, with its antenna diodes, and reported with the cone it belonged to.
+- Filler cells and metal fill are taken out. The new cells are placed where the squared wire length to their
+  sources, endpoints and each other is least, by repeated averaging, and legalized with every released cell
+  locked. On a released net only the driver pulls, since its other loads belong to other logic.
+- Slew, capacitance and setup are repaired on estimated wires, confined to the new cells' nets: every other
+  net and every released cell is marked do-not-touch and locked, so that no released cell is resized or
+  moved. The new nets and those whose pins changed are routed again, incrementally.
+- The layout is then timed as the ECO stage times it, and endpoints under its margins are repaired in the
+  same confinement, with the nets of those endpoints added to it. Filler cells and metal fill go back in,
+  and the checks of the final stage run, with one more: no released cell may have moved.
+
 Worst paths
 -----------
 
