@@ -122,3 +122,11 @@ area without fill and macros.
      - 1
      - 0, deck 0 (density at graupel_pair)
      - 381,748
+   * - `functional ECO 1 on release 1.0 <functional-eco1.rst>`_
+     - GDS, sign-off logic, timing, layout and decks of graupel_pte_eco1
+     - +0.153 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 
+     - 0, deck 0
+     - 385,101
