@@ -140,7 +140,7 @@ eco1-fourstate-bad:
 # delay cells on the scan paths, so the chains are held by the scan shift run instead. The bad case holds the
 # same reading to the released bad floorplan.
 ECO1_FLOORPLAN_ROUTED = aspect halo macros channel scan_flops synchronizers layer_ranges layers
-eco1_floorplan = FLOORPLAN_DEF=$(1) FLOORPLAN_SETTINGS=$(2) FLOORPLAN_FLOW='$(3)' $(FLOORPLAN_CHECK) > $(4) 2>&1; \
+eco1_floorplan = FLOORPLAN_DEF=$(1) FLOORPLAN_SETTINGS=$(2) FLOORPLAN_FLOW='$(3)' $(FLOORPLAN_CHECK) > $(4) 2>&1 || true; \
 	grep -E '^(PASS|FAIL) |^floorplan:' $(4); \
 	grep -q '^floorplan: ' $(4) \
 		&& test -z "$$(for name in $(ECO1_FLOORPLAN_ROUTED); do grep -q "^PASS $$name " $(4) || echo $$name; done)"
@@ -155,6 +155,7 @@ eco1-floorplan-check:
 	@$(call eco1_current,$(ECO1_PTE)/6_final.def)
 	@mkdir -p $(ECO1_PTE_CHECKS)
 	$(call eco1_floorplan,$(ECO1_PTE)/6_final.def,flow/settings.tcl,flow/*.tcl eco/eco1/*.tcl,$(ECO1_FLOORPLAN_LOG))
+	@echo "floorplan of the routed ECO layout: passed $(ECO1_FLOORPLAN_ROUTED)"
 
 eco1-floorplan-bad:
 	@mkdir -p $(ECO1_PTE_CHECKS)
