@@ -180,6 +180,26 @@ a record is written, so the chip must write it again after every core reset.
 
 The register map is in *graupel-pte interface*, section Register map.
 
+Release 1.1 and register revision 2
+-----------------------------------
+
+Release 1.1 is release 1.0 with ECO 1 applied to its signed-off layout. Its ports, pin shapes and order,
+outline, clock tree and the place of every released cell are those of release 1.0, which sign-off's frozen
+check of ``graupel_pte_eco1`` confirms, so a chip floorplanned for 1.0 takes 1.1 in the same place.
+
+At the ports only the register map changes. ``ID`` reads 0x00020002, and a write of V to ``PULSE_COUNT``
+(0x021) or ``DROP_COUNT`` (0x022) takes V out of the count together with that clock's event
+(*graupel-pte interface*, sections Counters and Where requests meet). A release 1.0 instance acknowledges
+and ignores these writes. Software that reads a counter and later writes back the value that it read gets
+the count of each interval without a core reset, and software for both releases can tell them apart by
+``ID``. A counter write is not idempotent, so the chip's register master should not retry it blindly after an
+aborted access or a reset of either domain.
+
+The hand-off files of release 1.1 are built by ``make eco1-handoff`` into ``build/eco1/handoff``, with the same
+names, corners and derates as those of release 1.0 below. The committed copies of the views are in
+``views/eco1``. The abstract is equal to release 1.0's byte for byte. The Liberty views and the hand-off SDC
+are written again from the ECO's final layout by the same rules.
+
 Clocks
 ------
 
