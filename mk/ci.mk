@@ -29,8 +29,7 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = function-graupel_pte function-graupel_pair eco1-patch function-graupel_pte_eco1 function-graupel_pair_eco1 \
-	place equivalence early-graupel_pte early-graupel_pair \
+CI_STEPS = eco1-patch functions place equivalence early-graupel_pte early-graupel_pair \
 	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -58,7 +57,22 @@ ci:
 ci-eco1-patch:
 	$(MAKE) --no-print-directory eco1-source
 
-ci-function-graupel_pte ci-function-graupel_pair ci-function-graupel_pte_eco1 ci-function-graupel_pair_eco1: ci-function-%:
+# The function checks of release 1.0's two levels and of ECO 1's two configurations run side by side, each on
+# a share of the machine, with a log of its own.
+CI_LEVELS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1
+CI_LEVEL_JOBS ?= 3
+ci-functions:
+	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
+		|| status=$$?; \
+	for level in $(CI_LEVELS); do \
+		echo "$$level:"; grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF ' $(CI_BUILD)/logs/function-$$level.log | sed 's/^/  /'; \
+	done; \
+	test $$status -eq 0
+ci-function-log-%:
+	$(MAKE) --no-print-directory ci-function-$* CI_JOBS=$(CI_LEVEL_JOBS) > $(CI_BUILD)/logs/function-$*.log 2>&1 \
+		|| { tail -n 40 $(CI_BUILD)/logs/function-$*.log; false; }
+
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/signoff/$*.function -j $(CI_JOBS)
 
 ci-place:
