@@ -424,7 +424,24 @@
    localparam int ERROR_LIMIT = 20;
    localparam int ACK_LIMIT = 600;          // clk_reg cycles
    localparam int TEMPLATE_SAMPLES = 48;
-@@ -1072,6 +1072,7 @@
+@@ -17,6 +17,7 @@
+   localparam int FAR_BASE = 400;
+   localparam int FAR_EDGE = 985;
+   localparam int FAR_FIRST = 900;          // first template sample written
++  localparam int DROP_TRAIN = 300;         // pulses dropped before the counter writes
+   localparam logic [11:0] ADDR_SCRATCH = 12'h01C;   // TEMPLATE_BASE[3], never selected
+ 
+   // PULSE KINDS
+@@ -602,7 +603,7 @@
+     string text;
+ 
+     history = int'(words[19][7:0]);
+-    for (int attempt = 0; attempt < (drops_possible ? 200 : 1); attempt++) begin
++    for (int attempt = 0; attempt < (drops_possible ? 500 : 1); attempt++) begin
+       open_pair = stream[source].next_open();
+       if (open_pair < 0)
+         break;
+@@ -1072,6 +1073,7 @@
    endtask
  
    task automatic expect_reset_state(input int ch);
@@ -432,3 +449,70 @@
      expect_read(ch, ADDR_CONTROL, 32'h0);
      expect_read(ch, ADDR_CHANNEL, 32'h0);
      expect_read(ch, ADDR_OPEN_THRESHOLD, 32'h0000_FFFF);
+@@ -1310,6 +1312,49 @@
+     $display("FIGURE pulse_interval_cycles 600");
+   endtask
+ 
++  // With both buffers held busy, each single high pair of the train is dropped, so DROP_COUNT reaches a known
++  // count of a few hundred. The streams are stopped, so no event falls between a write and its read-back.
++  task automatic check_counter_writes(input int ch);
++    logic [31:0] status;
++    logic [31:0] pulses;
++    logic [31:0] drops;
++    int value;
++
++    wait_source_idle(ch);
++    repeat (16) @(posedge clk_core);
++    reg_read(ch, ADDR_STATUS, status);
++    if (status[2:0] != 3'b110)
++      fail($sformatf("u_ch%0d STATUS 0x%08h before the drop train, both buffers busy expected", ch, status));
++    reg_read(ch, ADDR_PULSE_COUNT, pulses);
++    reg_read(ch, ADDR_DROP_COUNT, drops);
++    for (int n = 0; n < DROP_TRAIN; n++)
++      queued[ch].push_back(make_pulse(ch, 2, random_range(2 * cfg_open[ch], 60000), 0, 0));
++    source_idle[ch] = 1'b0;
++    wait_source_idle(ch);
++    repeat (16) @(posedge clk_core);
++    drops += DROP_TRAIN;
++    expect_read(ch, ADDR_DROP_COUNT, drops);
++
++    // DROP_COUNT less a value with bit 7 set
++    value = 128 + random_below(128);
++    reg_write(ch, ADDR_DROP_COUNT, {16'(random_word()), 16'(value)});
++    drops = drop_count_after(drops, value, 1'b1, 1'b0);
++    expect_read(ch, ADDR_DROP_COUNT, drops);
++    expect_read(ch, ADDR_PULSE_COUNT, pulses);
++    // The value written leaves DROP_COUNT, so the final account of captures and drops expects that many fewer
++    // pulses.
++    started[ch] -= value;
++
++    // PULSE_COUNT through zero and back
++    value = int'(pulses) + 1 + random_below(65535 - int'(pulses));
++    value |= 128;
++    reg_write(ch, ADDR_PULSE_COUNT, 32'(value));
++    expect_read(ch, ADDR_PULSE_COUNT, pulse_count_after(pulses, value, 1'b1, 1'b0));
++    expect_read(ch, ADDR_DROP_COUNT, drops);
++    reg_write(ch, ADDR_PULSE_COUNT, 32'(65536 - value));
++    expect_read(ch, ADDR_PULSE_COUNT, pulses);
++  endtask
++
+   task automatic test_stall();
+     logic [31:0] ring;
+     choose_settings(0, 1);
+@@ -1337,6 +1382,16 @@
+       if (ring[13:8] != 48)
+         fail($sformatf("u_ch%0d holds %0d unsent records during a long credit stop", ch, ring[13:8]));
+     end
++
++    // COUNTER WRITES
++    streams_on = 1'b0;
++    stream_generation++;
++    fork
++      check_counter_writes(0);
++      check_counter_writes(1);
++    join
++    start_traffic(DENSE, 0);
++
+     receiver_stopped = 1'b0;
+     repeat (4000) @(posedge clk_core);
+     drain_and_account();
