@@ -15,6 +15,22 @@ graupel_pair,setup_slack_ns,0.645837
 graupel_pair,synth_cells,0
 graupel_pair,timed_endpoints,794
 graupel_pair,wire_length_um,30132.9
+graupel_pair_eco1,bench_cycles,12499
+graupel_pair_eco1,bench_first_beat_cycles,332
+graupel_pair_eco1,bench_pulse_interval_cycles,600
+graupel_pair_eco1,cell_area_um2,23659.8
+graupel_pair_eco1,core_area_um2,2.55813e+06
+graupel_pair_eco1,die_area_um2,2.65655e+06
+graupel_pair_eco1,excepted_endpoints,16
+graupel_pair_eco1,exceptions,4
+graupel_pair_eco1,hold_slack_ns,0.161918
+graupel_pair_eco1,max_delays_ns,48
+graupel_pair_eco1,period_ns,8
+graupel_pair_eco1,power_mw,42.9694
+graupel_pair_eco1,setup_slack_ns,0.973406
+graupel_pair_eco1,synth_cells,0
+graupel_pair_eco1,timed_endpoints,794
+graupel_pair_eco1,wire_length_um,30085.9
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
@@ -33,3 +49,21 @@ graupel_pte,setup_slack_ns,0.467545
 graupel_pte,synth_cells,13712
 graupel_pte,timed_endpoints,15613
 graupel_pte,wire_length_um,1.19949e+06
+graupel_pte_eco1,bench_dropped_pulses,0
+graupel_pte_eco1,bench_first_beat_cycles,438
+graupel_pte_eco1,bench_reported_pulses,20
+graupel_pte_eco1,bench_traffic_end_ns,193952
+graupel_pte_eco1,bench_traffic_start_ns,97792
+graupel_pte_eco1,cell_area_um2,385101
+graupel_pte_eco1,core_area_um2,1.18305e+06
+graupel_pte_eco1,die_area_um2,1.20094e+06
+graupel_pte_eco1,excepted_endpoints,342
+graupel_pte_eco1,exceptions,6
+graupel_pte_eco1,hold_slack_ns,0.081273
+graupel_pte_eco1,max_delays_ns,48
+graupel_pte_eco1,period_ns,8
+graupel_pte_eco1,power_mw,20.9384
+graupel_pte_eco1,setup_slack_ns,0.152818
+graupel_pte_eco1,synth_cells,13948
+graupel_pte_eco1,timed_endpoints,15613
+graupel_pte_eco1,wire_length_um,1.24303e+06
