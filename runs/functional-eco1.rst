@@ -83,6 +83,10 @@ Result
      - clean
      - clean
 
+The legalizer moved 91 of the new cells over up to 12 rows (``eco1_cell_35`` by 172 um) from the places that
+the wire-length placement chose, where the rows were full. Timing is met with them there, and a placement that
+kept out of full rows would shorten those wires.
+
 The worst setup path at slow now runs from ``u_regif.cfg_capture_enable`` to ``u_detector.sts_drop_count[13]``
 through the copied cone (+0.153 ns). The worst hold paths are released ones at the ECO stage's margin
 (``reg_addr[3]`` to ``u_regif.held_addr[3]``, +0.081 ns).

@@ -130,3 +130,11 @@ area without fill and macros.
      - 
      - 0, deck 0
      - 385,101
+   * - `release 1.1 run at e59e94e <release-1.1.rst>`_
+     - sign-off PASS of all four configurations, release bars
+     - +0.153 (sign-off, graupel_pte_eco1)
+     - 0
+     - +0.081 (sign-off, graupel_pte_eco1)
+     - 
+     - 0, deck 0 (density at graupel_pair_eco1)
+     - 385,101
