@@ -9,51 +9,75 @@ copies (`graupel_pair`) to close the chain and compare the macro's timing views 
 
 ![graupel_pte after routing](doc/graupel_pte_routed.png)
 
-This is **release 1.0**, made from commit d4785ff. Its release run (`make signoff SIGNOFF_ARGS=--record` on a
-clean clone with `build/` empty, then the two sign-off runs of `make release`, recorded in
-`runs/release-1.0.rst` and `runs/signoff.csv`) gave **SIGNOFF PASS at both levels**, also against the release
-bars, with nothing pending, and every check of the project's own passed and failed on its bad input. The RTL is frozen at commit 95ad01e,
-and the outline with it.
+This is **release 1.1**, made from commit e59e94e. It is release 1.0 with ECO 1 applied to its signed-off
+layout: a register write now takes the written value out of `PULSE_COUNT` or `DROP_COUNT`, and `ID` reads
+revision 2 (`doc/interface.rst`, section Counters). Release 1.0's RTL and scripts are unchanged, so
+`make gds` still builds release 1.0, and `make eco` applies the ECO, a patch in `eco/eco1/` and a script on
+release 1.0's final database (`doc/physical.rst`, section Functional ECO, and `runs/functional-eco1.rst`).
+The release run (`make signoff SIGNOFF_ARGS=--record` on a clean clone with `build/` empty, then the release
+bars of `make release`, recorded in `runs/release-1.1.rst` and `runs/signoff.csv`) gave **SIGNOFF PASS for
+all four configurations**: graupel_pte and graupel_pair of release 1.0, and graupel_pte_eco1 and
+graupel_pair_eco1 of release 1.1, also against the release bars, with nothing pending. Every check of the
+project's own passed on both releases and failed on its bad input. The hand-off is release 1.1
+(`make eco1-handoff`, views in `views/eco1/`). Release 1.0 (commit d4785ff, `runs/release-1.0.rst`) stays
+buildable, and its views stay in `views/`.
 
-Since the first release run (commit 057e1ee) the flow has gained an ECO stage on the routed database, clock
-transition limits in both modes with a check of every clock pin, metal fill to the kit's density rules, and
-committed views in `views/`. The kit's density rules are judged at graupel_pair, because on the block alone
-they ask for TopMetal2, which the requirements leave to the chip. What is still open is listed at the end of
+ECO 1 added 440 cells (383 copied from the patched netlist's cones, 57 from the timing repair), removed 76,
+resized and moved none of release 1.0's cells, and rerouted 923 nets, within its own targets of 480, 76, 0
+and 1,100. The ports, pins, outline and clock tree are those of release 1.0, as sign-off's frozen check
+holds, and the abstract is equal byte for byte. What is still open is listed at the end of
 `doc/physical.rst` and under known limits in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from the release 1.0 run. Timing is sign-off's, on extracted parasitics with 5% OCV.
+Figures are from the release 1.1 run, for release 1.1 and for release 1.0 as rebuilt in the same run. Timing
+is sign-off's, on extracted parasitics with 5% OCV.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.468 ns | sign-off of graupel_pte |
-| hold at fast corner, both modes | slack >= 0 | +0.082 ns | sign-off of graupel_pte |
-| register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | sign-off of graupel_pte |
-| scan shift at 25 MHz | slack >= 0 | +25.059 ns setup, +0.082 ns hold | sign-off of graupel_pte, shift mode |
-| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.172 to 2.620 ns | `make clock-insertion` |
-| clk_core skew | 0.6 ns | 0.448 ns (registers 2.556 ns mean, 0.153 ns spread) | `make clock-insertion` |
-| clock transition, every clock-tree pin, each corner and mode | 0.30 ns (our constraint) | 0.185 ns at slow | `make clock-slew` |
-| port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as constrained | met | sign-off sdc and slack |
-| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, 53.2% | `make floorplan-check` |
-| pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | met | `flow/checks.tcl`, `make floorplan-check` |
-| scan | eight chains, full scan | 481 to 482 flops on each of chains 0 to 6 (clk_core), 86 on chain 7 (clk_reg), all shift | `make scan-sim` |
-| clock gating | (plan: 80% of flops) | 90.7% of 3,459 flops | `make gated-flops` |
-| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.258% and 0.059% | sign-off ir, `make ir-split` |
-| dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | bench `test=workload` |
-| first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | bench `test=workload` |
-| coverage (lines, branches) | 90% each | graupel_pte 100% and 99.8%, graupel_pair 99.1% and 97.4% | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pte 28 and 19, graupel_pair 29 and 18 | sign-off mutants |
-| gate-level runs | every run on both netlists | pass | sign-off gatesim |
-| DRC and LVS | clean, no waiver | clean at both levels, density rules at the pair | sign-off drc, lvs |
-| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.646 ns setup, +0.140 ns hold | sign-off of graupel_pair |
-| chain timing from the views against flat | within 100 ps | within 3 ps | `make pair-flat` |
-| TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | `make pair-tm2` |
-| cells | about 31,000 placed (estimate), at most 42,000 (limits) | 20,837 placed, 13,162 logic | sign-off placement and size |
-| power on the workload | (not a target) | 20.92 mW | sign-off power |
+| target | specification | release 1.1 | release 1.0 | from |
+|---|---|---|---|---|
+| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.153 ns | +0.468 ns | sign-off of graupel_pte |
+| hold at fast corner, both modes | slack >= 0 | +0.081 ns | +0.082 ns | sign-off of graupel_pte |
+| register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | same | sign-off of graupel_pte |
+| scan shift at 25 MHz | slack >= 0 | +25.076 ns setup, +0.081 ns hold | +25.059 ns, +0.082 ns | sign-off of graupel_pte, shift mode |
+| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.175 to 2.631 ns | 2.172 to 2.620 ns | `make eco1-clock-insertion`, `make clock-insertion` |
+| clk_core skew | 0.6 ns | 0.456 ns (registers 2.560 ns mean, 0.160 ns spread) | 0.448 ns | same |
+| clock transition, every clock-tree pin, each corner and mode | 0.30 ns (our constraint) | 0.188 ns at slow | 0.185 ns at slow | `make eco1-clock-slew`, `make clock-slew` |
+| port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as constrained | met | met | sign-off sdc and slack |
+| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, unchanged | 1,549.8 x 774.9 um, 53.2% | sign-off frozen, `make floorplan-check` |
+| pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | unchanged | met | sign-off frozen, `flow/checks.tcl` |
+| scan | eight chains, full scan | 481 to 482 flops on each of chains 0 to 6, 86 on chain 7, all shift | same | `make eco1-scan-sim`, `make scan-sim` |
+| clock gating | (plan: 80% of flops) | 90.7% of 3,459 flops | 90.7% | `make eco1-gated-flops`, `make gated-flops` |
+| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.269% and 0.059% | 0.258% and 0.059% | sign-off ir, `make eco1-ir-split`, `make ir-split` |
+| dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | 0 | bench `test=workload` |
+| first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | 438 | bench `test=workload` |
+| coverage (lines, branches) | 90% each | graupel_pte 99.8% and 99.5%, graupel_pair 98.6% and 97.1% | graupel_pte 100% and 99.8%, graupel_pair 99.1% and 97.4% | sign-off coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | graupel_pte 29 and 20, graupel_pair 29 and 18 | graupel_pte 29 and 20, graupel_pair 29 and 18 | sign-off mutants |
+| gate-level runs | every run on both netlists | pass | pass | sign-off gatesim |
+| DRC and LVS | clean, no waiver | clean at both levels, density rules at the pair | same | sign-off drc, lvs |
+| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.973 ns setup, +0.162 ns hold | +0.646 ns setup, +0.140 ns hold | sign-off of graupel_pair |
+| chain timing from the views against flat | within 100 ps | within 3 ps | within 3 ps | `make eco1-pair-flat`, `make pair-flat` |
+| TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | 22.24 um closest | `make eco1-pair-tm2`, `make pair-tm2` |
+| cells | about 31,000 placed (estimate), at most 42,000 (limits) | 21,201 placed, 13,416 logic | 20,837 placed, 13,162 logic | sign-off placement and size |
+| power on the workload | (not a target) | 20.94 mW | 20.92 mW | sign-off power |
 
 The outline is smaller than the plan's because synthesis gives about 60% of the estimated cell area; the
 count at both lane counts and the choice of two lanes are in `runs/lanes.rst`.
+
+Closed by ECO 1 and in this release:
+
+- Counters that a host can take per measurement interval without a core reset, with every outcome where a
+  counter write meets an event, an abort or a reset given in the interface note and tested.
+- Two of release 1.0's three surviving mutants at graupel_pte now caught (`cho_last` never reset, a stuck
+  bank index in the ring read), and a survivor of the ECO's own RTL at graupel_pair caught.
+
+Still open:
+
+- One survivor at graupel_pte and three at graupel_pair, which change no output that the specification
+  defines; the reasons are in `runs/release-1.1.rst`.
+- Setup at slow fell from +0.468 to +0.153 ns on the ECO's counter path from the register crossing, which
+  spans the block. It is positive at every corner.
+- The ECO's placement moved 91 of its new cells over up to 172 um from their best places, where the rows were
+  full (`runs/functional-eco1.rst`).
 
 ## Documents
 
@@ -62,10 +86,12 @@ count at both lane counts and the choice of two lanes are in `runs/lanes.rst`.
 - `doc/physical.rst` and `doc/pair.rst`: floorplan, clocking, power grid and their derivations.
 - `doc/integration.rst`: stacking four instances in a chip, with their clocks, resets, scan, power and hand-off files.
 - `doc/design_review.rst`: findings against the plan and the tests that cover them.
+- `eco/eco1/`: ECO 1, the RTL, model and bench patches and the script that applies the change to release
+  1.0's layout.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something, among them
-  `runs/release-1.0.rst`.
-- `views/`: graupel_pte's abstract, its slow, typical and fast Liberty views, and both levels' constraints, as
-  handed off.
+  `runs/release-1.0.rst`, `runs/functional-eco1.rst` and `runs/release-1.1.rst`.
+- `views/eco1/`: release 1.1's abstract, slow, typical and fast Liberty views and both levels' constraints, as
+  handed off. `views/`: the same for release 1.0.
 
 ## Tools
 
@@ -97,21 +123,29 @@ were built with the default, and a rebuild with it reproduces them.
 | `make views` | graupel_pte's LEF abstract and its slow, typical and fast Liberty views, in `build/graupel_pte/views/` | 18 s |
 | `make pair` | graupel_pair to `build/graupel_pair/5_final.gds`, its TopMetal2 spacing, and chain timing with the views against flat timing | 17 s |
 | `make handoff` | the hand-off files of both levels in `build/handoff/`, and the copies of the views kept in `views/` | 3 s |
-| `make signoff` | the release run below | 33 min |
-| `make release` | both levels against sign-off's release bars, after `make signoff` | 27 min (13 for graupel_pte, 14 for graupel_pair) |
+| `make eco` | ECO 1 on release 1.0's final layout, to `build/eco1/graupel_pte/6_final.odb` (its synthesis, cones and script) | 1.4 min |
+| `make eco1-gds`, `make eco1-views` | the ECO's GDS, corner parasitics and views, in `build/eco1/graupel_pte/` | 30 s |
+| `make eco1-pair` | graupel_pair on the ECO's block, in `build/eco1/graupel_pair/` | 15 s |
+| `make eco1-handoff`, `make eco1-views-commit` | release 1.1's hand-off files in `build/eco1/handoff/`, and the copies of its views kept in `views/eco1/` | 5 s |
+| `make eco1-checks` | every check of our own on release 1.1, each with its bad input | 45 s |
+| `make signoff` | the release run below | 62 min |
+| `make release` | all four configurations against sign-off's release bars, after `make signoff` | 41 min |
 
-The times are from those four targets run in turn on a clean clone of commit 3f64370 with the default thread
-count. Their largest process held 1.4 GB, and `build/` then held about 0.8 GB.
+The times of the first five targets are from a clean clone of commit 3f64370, those of the ECO targets and
+of the release run from the release 1.1 run (`runs/release-1.1.rst`), on the default thread count. Their
+largest process held 3.9 GB.
 
-`make signoff` builds both levels to GDS, signs off graupel_pte and then graupel_pair, and then runs every check
-of the project's own, each also on the bad input on which it must fail. The pair's levels check reads the
-block's run, so that run always goes to `build/signoff/graupel_pte`. No failure stops the run. It ends with a
-table of the steps, their minutes and the memory of their largest process, and the failing items of both
-sign-off runs, and it fails if any step failed. A level whose misses are all listed in `signoff/pending` ends
-SIGNOFF OPEN, which completes its step. The design is signed off only when both levels give SIGNOFF PASS and
-every step passes. The run is not part of CI. From a clean clone on 8 threads it took 33 minutes, of which
-the two sign-off runs took 30, and its largest process held 3.2 GB. `make release` then runs each level
-against the release bars into a folder of its own, where nothing may be open.
+`make signoff` builds both levels of release 1.0 to GDS, signs off graupel_pte and then graupel_pair, and runs
+every check of the project's own, each also on the bad input on which it must fail. It then applies ECO 1 to
+release 1.0's final layout, builds the pair on the ECO's block, signs off graupel_pte_eco1 and then
+graupel_pair_eco1, and runs every own check again on release 1.1. A pair's levels check reads its block's
+run, so each block's run always goes to `build/signoff/` under its configuration's name. No failure stops the
+run. It ends with a table of the steps, their minutes and the memory of their largest process, and the
+failing items of the four sign-off runs, and it fails if any step failed. A configuration whose misses are
+all listed in `signoff/pending` ends SIGNOFF OPEN, which completes its step. A release is signed off only
+when its configurations give SIGNOFF PASS and every step passes. The run is not part of CI. From a clean
+clone on 8 threads it took 62 minutes, of which the four sign-off runs took 56. `make release` then runs each
+configuration against the release bars into a folder of its own, where nothing may be open.
 
 The hand-off files are taken from the routed databases:
 
@@ -140,7 +174,8 @@ fails. Each step writes its log to `build/ci/logs/`.
 
 | step | passes when |
 |---|---|
-| function-graupel_pte, function-graupel_pair | the sign-off checks lock, design, bench, coverage and mutants pass at that level (`make ci CI_MUTANTS=` leaves the mutants out) |
+| eco1-patch | ECO 1's patches apply exactly to the checkout's RTL and bench (`make eco1-source`) |
+| functions | the sign-off checks lock, design, bench, coverage and mutants pass for graupel_pte and graupel_pair and for ECO 1's graupel_pte_eco1 and graupel_pair_eco1, the four side by side on three threads each (`make ci CI_MUTANTS=` leaves the mutants out) |
 | place | graupel_pte is synthesized and placed with no unconstrained endpoint, unmatched constraint, illegal macro or open supply |
 | equivalence | the placed netlist, with its scan chains stitched and held in functional mode, is proved equal to the RTL |
 | early-graupel_pte | the early sign-off passes on the placed graupel_pte |
@@ -151,7 +186,7 @@ fails. Each step writes its log to `build/ci/logs/`.
 | scan-sim, scan-sim-bad | a pattern shifts through all eight chains of the placed netlist, and chain 3 alone fails with one flop's scan enable tied low |
 | fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
 
-From a clean clone of commit 3f64370, after the build above, `make ci` passed all 14 steps in 10 minutes. The
-two function steps took 4.5 minutes each, and its largest process held 0.8 GB.
+`.ci/run` on a clean clone of the release commit e59e94e with an empty `HOME` passed all 16 steps in 9.7
+minutes, of which the functions step took 8.7, while the release bars ran beside it.
 
 The tool that runs each step is listed in `tools/README.rst`.
