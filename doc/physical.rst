@@ -919,3 +919,10 @@ Open points
   ``sg13g2_buf_1``, and a ``sg13g2_buf_16`` added behind the last drives the split net. On the layout
   before the clock rules the last stage was a ``sg13g2_buf_4`` at 0.229 ns against the 0.30 ns rule. A
   rebuild that picks a weaker last stage could break the rule unseen until ``make clock-slew`` or sign-off.
+- ECO 1 leaves setup at the slow corner at +0.153 ns, against +0.468 ns in release 1.0, on the counter path
+  from the register crossing, which spans the block. The legalizer moved 91 of the new cells up to 172 um
+  from the places that the wire-length placement chose, because the rows there were full. A placement that
+  looked for free rows first would shorten those wires.
+- The ECO's timing repair runs before and after the route. A later ECO on this layout should start from
+  ``build/eco1/graupel_pte/6_final`` and list its own removed cells, since the frozen check counts against its
+  start.
