@@ -138,3 +138,11 @@ area without fill and macros.
      - 
      - 0, deck 0 (density at graupel_pair_eco1)
      - 385,101
+   * - `reset path of the pair <pair-reset-path.rst>`_
+     - timing of the built layouts of releases 1.0 and 1.1, both levels
+     - +0.646 and +0.973 (sign-off, graupel_pair and graupel_pair_eco1)
+     - 0
+     - +0.140 and +0.162 (sign-off)
+     - 
+     - 
+     - 
