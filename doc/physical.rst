@@ -804,8 +804,18 @@ block:
 - 0.03 ns held back for the metal fill, which the final stage adds after the ECO and which the ECO does not
   see.
 
-The setup margin only keeps the slow corner positive, since setup at slow has over 0.4 ns to spare at both
-levels.
+The setup margin of the flow's ECO stage (0.05 ns) only keeps the slow corner positive. That is enough for
+release 1.0, whose setup at slow ends at +0.468 ns and at +0.240 ns with the fill grounded (see Metal fill).
+It is not enough for an ECO script on release 1.1 or a later layout, because the metal fill also takes setup.
+With every fill shape of release 1.1 drawn as a VSS wire, sign-off's slack check of graupel_pte_eco1 reads
+setup at slow +0.022 ns against +0.153 ns without the fill, a loss of 0.131 ns on ECO 1's counter path, and
+hold at fast +0.080 ns against +0.081 ns (``scripts/fill_grounded.tcl`` on
+``build/eco1/graupel_pte/6_final.odb``, run folder ``build/signoff/fill-eco1-grounded``). An ECO script on
+these layouts therefore repairs setup at slow to at least 0.15 ns, the measured loss and a guard of 0.02 ns.
+
+The hold margin at fast stays 0.08 ns for every ECO, of which 0.03 ns is held back for the fill. On the layout
+that ships, the grounded-fill check must read hold at fast of at least 0.05 ns, which is that margin less the
+fill's share, and setup at slow of at least 0.
 
 Functional ECO
 --------------
@@ -837,75 +847,98 @@ configuration holds the ECO's result against it. The script writes its stages un
 Worst paths
 -----------
 
-These are the five worst endpoints of each kind in sign-off's timing of the release run
-(``runs/release-1.0.rst``), after the ECO stage. Setup is read at the slow corner with maximum RC in
-functional mode; shift mode has over 25 ns to spare. Hold is read at the fast corner with minimum RC, where
-both modes give the same five endpoints.
+The worst endpoints of the handed-off release 1.1 come from sign-off's timing in the release 1.1 run
+(``runs/release-1.1.rst``, folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``).
+Setup is read at the slow corner with maximum RC and hold at the fast corner with minimum RC. Both modes give
+the same hold paths at each level, so hold has one row for both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 35 25
+   :widths: 28 9 38 25
 
-   * - setup, slow corner
+   * - path
      - slack (ns)
      - cause
      - next step
-   * - ``u_measure.word_valid`` to ``u_measure.ratio_ok``
-     - +0.468
-     - The ratio compare is a ripple of 24 ``nor2`` stages (4.5 ns). The launching register is clocked at
-       2.71 ns and the capturing one, behind ``u_prep_gate``, at 2.38 ns.
-     - Pad the ``u_prep_gate`` branch by about 0.2 ns in the ECO stage (useful skew), or map the compare
-       for speed in synthesis.
-   * - ``u_measure.word_valid`` to ``u_measure.u_fraction.divisor[15]``
-     - +0.480
-     - The same ripple feeds the divider's first divisor.
+   * - graupel_pte, setup, func: ``u_regif.cfg_capture_enable`` to ``u_detector.sts_drop_count[13]``
+     - +0.153
+     - ECO 1's copied DROP_COUNT cone, 15 stages, all but one of drive 1, that run 280 um west and back
+       beside the chain channel. The launching flop drives 76 fF (0.67 ns to Q), and the capturing clock, behind
+       ``u_detector.u_drop_gate``, arrives 0.31 ns before the launching one. With the fill grounded the same
+       path reads +0.022 ns.
+     - An ECO keeps 0.15 ns here (see ECO). A later ECO can size the cone and buffer the flop's output, or
+       place the cells that the legalizer moved far nearer their sources.
+   * - graupel_pte, setup, func: ``u_regif.core_wdata[0]`` to ``u_detector.sts_drop_count[10]`` and ``[7]``
+     - +0.209, +0.235
+     - The same cone, from the register crossing at the east edge.
      - As above.
-   * - ``u_measure.word_valid`` to ``u_measure.u_fraction.remainder[15]``
-     - +0.574
-     - As above, into the first remainder.
-     - As above.
-   * - ``u_measure.fraction50[2]`` to ``u_align.g_lane[1].step[15]``
+   * - graupel_pte, setup, shift: ``rst_core_n`` to the enable of ``u_regif.g_word_gate[5]``
+     - +25.076
+     - The reset bypass, which test mode selects, through six ``sg13g2_buf_1`` of the core reset tree into a
+       clock gate that the reset holds open, on the 40 ns shift clock.
+     - None.
+   * - graupel_pte, hold, both modes: ``reg_addr[3]`` to ``u_regif.held_addr[3]``, ``chi_data[13]`` to
+       ``u_chain.in_data[13]``
+     - +0.081, +0.083
+     - Inputs with a minimum delay of 0 ns from the block's mean clock arrival, into a register beside the pin,
+       padded to the ECO's 0.08 ns margin, as in release 1.0.
+     - A chip that states a real minimum input delay gains that delay.
+   * - graupel_pair, setup, func: ``rst_core_n`` to ``u_ch0`` and ``u_ch1`` (pin ``rst_core_n``)
+     - +0.973
+     - The view's setup arc on ``rst_core_n`` (2.12 ns) is the reset bypass path above, which the views keep
+       for shift mode. It comes behind 2.69 ns of delay cells that the pair adds for the view's hold arc. In flat
+       timing with test mode off, the pin's worst clk_core check is recovery at the reset synchronizer,
+       +4.53 ns (``runs/pair-reset-path.rst``).
+     - None, since the path does not exist in functional operation.
+   * - graupel_pair, setup, func: ``u_ch1`` to ``cho_data[29]``
+     - +1.117
+     - The lower instance's chain output, with the view's 3.38 ns from clock to pin behind the pair's 0.31 ns
+       clock feed, against 2.8 ns outside.
+     - None.
+   * - graupel_pair, setup, shift: ``rst_core_n`` to ``u_ch0`` and ``u_ch1``
+     - +24.973
+     - The same arc as in func, on the 40 ns clock.
+     - None.
+   * - graupel_pair, hold, both modes: ``rst_core_n`` to ``u_ch1`` and ``u_ch0``, then ``ch0_reg_addr[10]``
+       to ``u_ch0``
+     - +0.162, +0.189
+     - The view's hold arc on ``rst_core_n`` is the block's removal check at its reset synchronizer, 1.07 ns
+       of clock insertion behind the pin at fast, and the pair pads the reset to its 0.15 ns repair margin.
+       The register inputs are padded the same way against ``clk_reg``.
+     - None.
+
+Recovery and removal have at least +3.40 ns and +0.14 ns at graupel_pte, the removal at the core reset
+synchronizer.
+
+Release 1.0
+~~~~~~~~~~~
+
+Sign-off's timing of the release 1.0 run (``runs/release-1.0.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - path
+     - slack (ns)
+     - cause
+   * - graupel_pte, setup, func: ``u_measure.word_valid`` to ``u_measure.ratio_ok``, and the divider's first
+       divisor and remainder
+     - +0.468 to +0.574
+     - A ripple of 24 ``nor2`` stages (4.5 ns), captured behind ``u_prep_gate`` 0.33 ns before the launch.
+   * - graupel_pte, setup, func: ``u_measure.fraction50[2]`` to ``u_align.g_lane[1].step[15]``
      - +0.622
-     - The alignment offset from the 50% fraction, launched behind ``u_edge_gate`` at 2.66 ns and captured
-       behind ``u_stage2_gate`` at 2.43 ns.
-     - Useful skew on the ``u_stage2_gate`` branch, which has hold to spare.
-   * - ``u_cap1.u_macro`` to ``u_cap1.rdata[19]``
+     - The alignment offset, captured behind ``u_stage2_gate`` 0.23 ns before the launch.
+   * - graupel_pte, setup, func: ``u_cap1.u_macro`` to ``u_cap1.rdata[19]``
      - +0.631
-     - 6.73 ns of access, then a ``max_cap`` buffer (0.31 ns) that A_DOUT's capacitance limit puts ahead of
-       the wrapper register. The register is clocked only 0.19 ns after the SRAM.
-     - Place the wrapper registers at the macro's pins, so that the buffer goes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 35 25
-
-   * - hold, fast corner
-     - slack (ns)
-     - cause
-     - next step
-   * - ``reg_addr[3]`` to ``u_regif.held_addr[3]``
-     - +0.082
-     - Each of these is an input with a minimum delay of 0 ns from the block's mean clock arrival, into a
-       register beside its pin. The data path is the port buffer and the delay cells that the flow and the
-       ECO stage added, which the ECO stops at its 0.08 ns margin.
-     - A larger ECO hold margin costs little here, since every one of these inputs has over 3.5 ns of setup
-       at the slow corner. A chip that states a real minimum input delay gains that delay.
-   * - ``chi_data[13]`` to ``u_chain.in_data[13]``
-     - +0.082
-     - As above, from the neighbour above.
-     - As above.
-   * - ``reg_addr[5]`` to ``u_regif.held_addr[5]``
-     - +0.083
-     - As above.
-     - As above.
-   * - ``scan_in[7]`` to ``u_regif.reg_rdata[16]`` (scan data)
-     - +0.084
-     - The first flop of chain 7, on clk_reg.
-     - As above.
-   * - ``reg_addr[10]`` to ``u_regif.held_addr[10]``
-     - +0.084
-     - As above.
-     - As above.
+     - 6.73 ns of access and a ``max_cap`` buffer ahead of the wrapper register.
+   * - graupel_pte, hold, both modes: ``reg_addr[3]``, ``chi_data[13]`` and ``reg_addr[5]`` to their
+       registers
+     - +0.082 to +0.083
+     - Inputs padded to the ECO stage's margin, as in release 1.1.
+   * - graupel_pair, setup and hold, func
+     - +0.646, +0.140
+     - Setup on ``rst_core_n`` as in release 1.1, hold from ``rst_reg_n`` into both instances.
 
 Open points
 -----------
@@ -923,6 +956,10 @@ Open points
   from the register crossing, which spans the block. The legalizer moved 91 of the new cells up to 172 um
   from the places that the wire-length placement chose, because the rows there were full. A placement that
   looked for free rows first would shorten those wires.
+- At graupel_pair the worst setup path at slow enters ``rst_core_n`` through the view's reset bypass arc,
+  which functional operation does not use, and release 1.1 gains 0.33 ns there mostly from one shorter hold
+  delay cell on the pair's reset (``runs/pair-reset-path.rst``, which also finds the view 0.84 ns optimistic on
+  that port's crossing into ``clk_reg``).
 - The ECO's timing repair runs before and after the route. A later ECO on this layout should start from
   ``build/eco1/graupel_pte/6_final`` and list its own removed cells, since the frozen check counts against its
   start.
