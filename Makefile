@@ -203,3 +203,4 @@ include mk/pair.mk
 include mk/release.mk
 include mk/clock_slew.mk
 include mk/eco1.mk
+include mk/fill_bound.mk
