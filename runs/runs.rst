@@ -146,3 +146,11 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `grounded-fill bound of releases 1.0 and 1.1 <fill2-bound.rst>`_
+     - own check on the final layouts of releases 1.0 and 1.1 (timing only)
+     - +0.022 with the fill grounded, release 1.1 (sign-off +0.022; +0.239 release 1.0)
+     - 
+     - +0.081 with the fill grounded, release 1.1 (sign-off +0.080; +0.082 release 1.0)
+     - 
+     - 
+     - 
