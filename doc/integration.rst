@@ -484,9 +484,32 @@ of 25% (TM2.c), so graupel_pte's sign-off leaves the density rules to graupel_pa
 GDS whole under the pair's TopMetal2 grid (26.5%). The chip fills TopMetal2 over the block together with the
 rest of its TopMetal2, and its density check covers the block as part of the chip.
 
-The hand-off parasitics and the timing views do not see the fill, as sign-off does not. With every fill shape
-timed as grounded metal, setup at the slow corner falls from +0.468 ns to +0.240 ns and hold at the fast
-corner from +0.082 ns to +0.081 ns (same run record), which bounds what the chip's own extraction can find.
+The hand-off parasitics and the timing views do not see the fill, as sign-off does not. We bound what the
+chip's own extraction can find by timing the block with every fill shape as grounded metal. In release 1.1,
+which is handed off, grounded fill leaves +0.022 ns of setup at the slow corner on ECO 1's counter path,
+against +0.240 ns in release 1.0. The figures are sign-off's slack check on the grounded copy
+(``build/signoff/fill-eco1-grounded``, run record "Grounded-fill bound of releases 1.0 and 1.1", where
+``make fill-bound-eco1`` agrees within 1 ps) and, for release 1.0, run record "Metal fill and density".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - release
+     - setup at slow, as signed off
+     - setup at slow, fill grounded
+     - hold at fast, as signed off
+     - hold at fast, fill grounded
+   * - 1.1
+     - +0.153 ns
+     - +0.022 ns
+     - +0.081 ns
+     - +0.080 ns
+   * - 1.0
+     - +0.468 ns
+     - +0.240 ns
+     - +0.082 ns
+     - +0.081 ns
 
 Hand-off files
 --------------
