@@ -62,6 +62,9 @@ proc trace {net} {
 }
 
 # COUNT BY UNIT
+# Spare flops of a final netlist hold no state and are left out. A spare put to use counts again.
+set spares [netlist_spares]
+set spare_flops 0
 set flops [dict create]
 set gated [dict create]
 set problems {}
@@ -69,6 +72,10 @@ set logic_clocked {}
 foreach instance $instances {
     lassign $instance name cell pins
     if {![info exists kind($cell)] || $kind($cell) ne "flop"} continue
+    if {[dict exists $spares $name]} {
+        incr spare_flops
+        continue
+    }
     set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
     dict incr flops $unit
     if {![dict exists $gated $unit]} { dict set gated $unit 0 }
@@ -100,6 +107,7 @@ foreach unit [lsort [dict keys $flops]] {
 set all_gated [tcl::mathop::+ 0 {*}[dict values $gated]]
 set share [expr {100.0 * $all_gated / $total}]
 puts [format "%-14s %6d %6d %6.1f%%" all $total $all_gated $share]
+puts "spare flops left out: $spare_flops"
 foreach line [lrange $logic_clocked 0 9] { puts "  clocked by logic: $line" }
 
 set ok [expr {$share >= $least_percent}]

@@ -8,9 +8,9 @@ proc read_file {path} {
 }
 
 # CELL KINDS
-# Flops have an ff group, clock gates the integrated-cell attribute, and a cell whose one output is its one
-# input, inverted or not, passes a signal through. The ff group follows the pins, so pass cells are sorted
-# out at the end.
+# Flops have an ff group, clock gates the integrated-cell attribute, tie cells a constant output, and a cell
+# whose one output is its one input, inverted or not, passes a signal through. The ff group follows the pins,
+# so pass cells are sorted out at the end.
 proc read_liberty_cells {libraries} {
     foreach library $libraries {
         set cell ""
@@ -32,7 +32,11 @@ proc read_liberty_cells {libraries} {
             if {$pin eq ""} continue
             if {[regexp {^\s*signal_type\s*:\s*"?(\w+)"?} $line -> type]} { set ::test_pin($cell,$type) $pin }
             if {$test_pin ne ""} continue
-            if {[regexp {^\s*direction\s*:\s*"?(\w+)"?} $line -> direction]} { set ::direction_of($cell,$pin) $direction }
+            if {[regexp {^\s*direction\s*:\s*"?(\w+)"?} $line -> direction]} {
+                set ::direction_of($cell,$pin) $direction
+                if {![info exists ::pins_of($cell)] || $pin ni $::pins_of($cell)} { lappend ::pins_of($cell) $pin }
+            }
+            if {[regexp {^\s*function\s*:\s*"\s*[01]\s*"} $line]} { set ::tie_cell($cell) 1 }
             if {[regexp {^\s*clock\s*:\s*"?true"?} $line]} { set ::clock_pin($cell) $pin }
             if {[regexp {^\s*function\s*:\s*"\s*(!?)\s*\(?\s*(!?)\s*([A-Za-z_]\w*)\s*\)?\s*"} $line -> not1 not2 input]} {
                 set ::passes($cell) [list $pin $input [expr {($not1 eq "!") != ($not2 eq "!")}]]
@@ -104,18 +108,28 @@ proc read_flat_netlist {path} {
     foreach instance $::instances {
         lassign $instance name cell pins
         if {![info exists ::kind($cell)]} {
-            foreach {pin net} $pins { lappend ::unknown_on($net) $name }
+            foreach {pin net} $pins {
+                foreach bit [connection_bits $net] { lappend ::unknown_on($bit) $name }
+            }
             continue
         }
         foreach {pin net} $pins {
             if {![info exists ::direction_of($cell,$pin)]} { stop "$name has pin $pin, which $cell lacks in Liberty" }
-            if {$::direction_of($cell,$pin) eq "output"} {
-                set ::driver($net) $instance
-            } else {
-                lappend ::loads($net) [list $instance $pin]
+            foreach bit [connection_bits $net] {
+                if {$::direction_of($cell,$pin) eq "output"} {
+                    set ::driver($bit) $instance
+                } else {
+                    lappend ::loads($bit) [list $instance $pin]
+                }
             }
         }
     }
+}
+
+# The nets of a connection, one for each bit of a concatenation such as a macro's bus pin
+proc connection_bits {net} {
+    if {![regexp {^\{(.*)\}$} $net -> bits]} { return [list $net] }
+    lmap bit [split $bits ,] { net_name $bit }
 }
 
 # The port that a net is, or a bit of, and its direction, or empty
@@ -123,4 +137,56 @@ proc port_of {net} {
     regsub {\[\d+\]$} $net {} base
     if {[dict exists $::ports $base]} { return [dict get $::ports $base] }
     return ""
+}
+
+# SPARE CELLS
+# Found by their connections as in a layout: every input on a net driven by a tie cell, except a clock pin,
+# which may be on any net, and no load on any output. A tie cell is a spare when all its loads are spares.
+proc tie_net {net} {
+    expr {[info exists ::driver($net)] && [info exists ::tie_cell([lindex $::driver($net) 1])]}
+}
+
+proc open_net {net} {
+    expr {$net eq "" || (![info exists ::loads($net)] && ![info exists ::alias_loads($net)]
+        && ![info exists ::unknown_on($net)] && [port_of $net] eq "")}
+}
+
+# Returns a dict from each spare's name to flop, gate or tie.
+proc netlist_spares {} {
+    set spares [dict create]
+    set ties {}
+    foreach instance $::instances {
+        lassign $instance name cell pins
+        if {![info exists ::pins_of($cell)]} continue
+        if {[info exists ::tie_cell($cell)]} {
+            lappend ties $instance
+            continue
+        }
+        set inputs 0
+        set spare 1
+        foreach pin $::pins_of($cell) {
+            set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+            set direction $::direction_of($cell,$pin)
+            if {$direction eq "output" && ![open_net $net]} { set spare 0 }
+            if {$direction ne "input" || ([info exists ::clock_pin($cell)] && $::clock_pin($cell) eq $pin)} continue
+            incr inputs
+            if {![tie_net $net]} { set spare 0 }
+        }
+        if {$spare && $inputs > 0} { dict set spares $name [expr {$::kind($cell) eq "flop" ? "flop" : "gate"}] }
+    }
+    foreach instance $ties {
+        lassign $instance name cell pins
+        set spare 1
+        foreach {pin net} $pins {
+            if {[port_of $net] ne "" || [info exists ::alias_loads($net)] || [info exists ::unknown_on($net)]} {
+                set spare 0
+            }
+            if {![info exists ::loads($net)]} continue
+            foreach load $::loads($net) {
+                if {![dict exists $spares [lindex $load 0 0]]} { set spare 0 }
+            }
+        }
+        if {$spare} { dict set spares $name tie }
+    }
+    return $spares
 }

@@ -69,7 +69,7 @@ proc scan_successors {net} {
 
 proc trace_chains {} {
     set ::traced {}
-    set ::chained 0
+    set ::on_chain [dict create]
     for {set i 0} {$i < $::chains} {incr i} {
         set net "scan_in\[$i\]"
         if {[port_of $net] ne "input"} { stop "$::netlist has no input scan_in\[$i\]" }
@@ -89,12 +89,12 @@ proc trace_chains {} {
             lassign $target name cell pins
             if {[llength $members] > [llength $::instances]} { stop "chain $i runs in a loop" }
             lappend members $name
+            dict set ::on_chain $name $i
             set output [expr {[info exists ::test_pin($cell,test_scan_out)] ? $::test_pin($cell,test_scan_out) : "Q"}]
             if {![dict exists $pins $output]} { stop "$name has no $output connection" }
             set net [dict get $pins $output]
         }
         if {[llength $members] == 0} { stop "chain $i holds no flop" }
-        incr ::chained [llength $members]
         lappend ::traced [list $i [llength $members] $inverted [lindex $members 0] [lindex $members end]]
     }
 }
@@ -138,9 +138,23 @@ if {$break ne ""} {
 
 read_flat_netlist $simulated
 trace_chains
-set scan_flops 0
+
+# FLOPS OFF THE CHAINS
+# Every flop but a spare must lie on a chain. A spare flop put to use reads or drives a signal, so it is no
+# longer a spare by its connections and must be stitched in like any other.
+set spares [netlist_spares]
+set flops 0
+set spare_flops 0
+set unchained {}
 foreach instance $instances {
-    if {[scan_input [lindex $instance 1]] ne ""} { incr scan_flops }
+    lassign $instance name cell
+    if {![info exists kind($cell)] || $kind($cell) ne "flop"} continue
+    if {[dict exists $spares $name] && ![dict exists $on_chain $name]} {
+        incr spare_flops
+        continue
+    }
+    incr flops
+    if {![dict exists $on_chain $name]} { lappend unchained $name }
 }
 
 # SIMULATION
@@ -180,7 +194,9 @@ if {$status != 0 && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::error
 set lines [split [read_file $log_file] "\n"]
 
 # VERDICT
-report chained [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops lie on the chains"
+set missing [expr {[llength $unchained] ? ", missing [join [lrange $unchained 0 4] {, }]" : ""}]
+report chained [expr {$flops > 0 && [llength $unchained] == 0 && [dict size $on_chain] == $flops}] \
+    "[dict size $on_chain] of $flops flops lie on the chains, $spare_flops spare flops apart$missing"
 foreach chain $traced {
     lassign $chain i length inverted first last
     set line [lsearch -inline -regexp $lines "^CHAIN $i (PASS|FAIL) "]
