@@ -1,8 +1,12 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+# The kit's LEF gives the flops' clock pins USE SIGNAL, and the Liberty marks them as clocks, which the
+# spare search needs to accept a spare flop's clock on a tree net.
+foreach lib $::env(LIB_SLOW) { read_liberty $lib }
 read_def $::env(FLOORPLAN_DEF)
 source $::env(FLOORPLAN_SETTINGS)
+source [file join [file dirname [info script]] spares.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -192,6 +196,7 @@ proc loads_of {net} {
     set nets [list $net]
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
         foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] } }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -209,19 +214,28 @@ proc loads_of {net} {
     list $scan $data $ports
 }
 
+# Spare flops hold no state of the design and join no chain, so they are counted apart. A spare put to use
+# is no longer a spare by its connections and counts as any other flop.
+set spares [spare_cells $block]
 set flops {}
+set spare_flops 0
 set plain {}
 set domain [dict create]
 set free_running [dict create]
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
+    if {[dict exists $spares [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     lappend flops $inst
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} { lappend plain [$inst getName] }
     dict set domain $inst [clock_root [$inst findITerm CLK] gated]
     dict set free_running $inst [expr {!$gated}]
 }
+set listed [expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]
 report scan_flops [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
-    "[llength $flops] flops, [llength $plain] without scan[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+    "[llength $flops] flops, [llength $plain] without scan$listed, $spare_flops spare flops apart"
 
 # A synchronizer samples in every clock, so its first stage has no clock gate. That stage takes a constant, a
 # reset pin or another clock's register, and feeds only the next stage.
@@ -289,8 +303,10 @@ for {set i 0} {$i < 8} {incr i} {
     report chain_$i [expr {$problem eq ""}] [expr {$problem eq "" ? "[llength $members] flops on $expected"
         : "chain $i $problem"}]
 }
-report chained [expr {[dict size $chained] == [llength $flops]}] \
-    "[dict size $chained] of [llength $flops] flops on the eight chains"
+set unchained [lmap inst $flops { if {[dict exists $chained $inst]} continue; $inst getName }]
+set missing [expr {[llength $unchained] ? ", missing [join [lrange $unchained 0 4] {, }]" : ""}]
+report chained [expr {[llength $unchained] == 0}] \
+    "[expr {[llength $flops] - [llength $unchained]}] of [llength $flops] flops on the eight chains$missing"
 
 # ROUTING LAYERS
 # The flow's layer ranges, then every pin, supply shape and wire of the design
