@@ -1,6 +1,7 @@
 set flow [file join [file dirname [info script]] .. flow]
 source [file join $flow load.tcl]
 source [file join $flow clock_latency.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # LIMITS
 set window {1.9 2.7}                    ;# every register and SRAM clock pin of clk_core, slow corner
@@ -57,6 +58,13 @@ set all [dict merge $registers $srams]
 lassign [latency_summary $all] count mean low high
 set skew [expr {$high - $low}]
 
+# Spare flops are clocked from the tree's leaves, so they are sinks like any register.
+set spares [spare_cells [ord::get_db_block]]
+set spare_sinks 0
+foreach pin [dict keys $registers] {
+    if {[dict exists $spares [regsub {/[^/]+$} $pin {}]]} { incr spare_sinks }
+}
+
 set failures {}
 dict for {pin latency} $all {
     if {$latency < [lindex $window 0] || $latency > [lindex $window 1]} {
@@ -69,6 +77,7 @@ if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f ns" 
 set lines {}
 lappend lines [format "clk_core at the slow corner with maximum RC, %d register and %d SRAM clock pins" \
     $register_count $sram_count]
+lappend lines [format "spares     %d of the register clock pins are of spare flops" $spare_sinks]
 lappend lines [format "insertion  %.3f to %.3f ns  (limit %.1f to %.1f ns)" $low $high {*}$window]
 lappend lines [format "skew       %.3f ns  (limit %.1f ns)" $skew $skew_limit]
 lappend lines [format "registers  mean %.3f ns, spread %.3f ns  (aim %.2f ns, spread at most %.2f ns)" \

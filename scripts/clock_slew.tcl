@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] spares.tcl]
 set corners {slow typ fast}
 set mode $::env(SLEW_MODE)
 set report $::env(SLEW_REPORT)
@@ -16,13 +17,27 @@ read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners { read_spef -corner $corner $::env(SLEW_SPEF_[string toupper $corner]) }
 
-# A net without parasitics would show too short a slew.
+# A net without parasitics would show too short a slew. An output without a load, such as a spare cell's, has
+# no net to annotate and is not counted.
 set failures {}
-with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> bare part]} {
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $text \
+        -> bare listed part]} {
     lappend failures "$design $mode: no count of nets without parasitics"
-} elseif {$bare + $part > 0} {
-    lappend failures "$design $mode: $bare drivers without parasitics and $part with them in part"
+} else {
+    set open_outputs 0
+    foreach name [split [string trim $listed] \n] {
+        set iterm [[ord::get_db_block] findITerm [string trim $name]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            incr open_outputs
+        }
+    }
+    set bare [expr {$bare - $open_outputs}]
+    if {$bare + $part > 0} {
+        lappend failures "$design $mode: $bare drivers without parasitics and $part with them in part"
+    }
 }
 
 # A test case may change the tree once the parasitics are read.
@@ -102,15 +117,22 @@ proc pin_slew {pin corner} {
 }
 
 # SLEWS
+# Spare flops are clocked from the tree's leaves and count as register clock pins.
+set spares [spare_cells [ord::get_db_block]]
 set lines {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set network [clock_network $clock]
     set counts [dict create source 0 cell 0 register 0 macro 0 other 0]
-    dict for {pin entry} $network { dict incr counts [lindex $entry 1] }
+    set spare_sinks 0
+    dict for {pin entry} $network {
+        dict incr counts [lindex $entry 1]
+        if {[lindex $entry 1] eq "register" && [dict exists $spares [regsub {/[^/]+$} $pin {}]]} { incr spare_sinks }
+    }
     set sinks [expr {[dict get $counts register] + [dict get $counts macro]}]
     lappend lines [format "%s %s %s: %d pins (%d of buffers and gates, %d register and %d macro clock pins, %d other)" \
         $design $mode $name [dict size $network] {*}[dict values [dict remove $counts source]]]
+    lappend lines [format "  %d of the register clock pins are of spare flops" $spare_sinks]
     if {$sinks == 0} { lappend failures "$design $mode $name reaches no register or macro clock pin" }
     if {![dict exists $limits $name]} {
         lappend failures "$design $mode: the constraints set no clock-path transition limit on $name"
