@@ -12,6 +12,21 @@ proc tie_net {net} {
     return 0
 }
 
+# The kit's abstracts mark no pin as a clock. A clock pin is therefore the one that the Liberty view marks,
+# where that view has been read, and otherwise an input on a clock net of the tree.
+proc clock_input {iterm} {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
+    set key [[$mterm getMaster] getName]/[$mterm getName]
+    if {![info exists ::spare_clock_pin($key)]} {
+        set ::spare_clock_pin($key) ""
+        foreach pin [get_lib_pins -quiet */$key] { set ::spare_clock_pin($key) [get_property $pin is_clock] }
+    }
+    if {$::spare_clock_pin($key) ne ""} { return $::spare_clock_pin($key) }
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
+}
+
 proc open_output {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return 1 }
@@ -37,7 +52,7 @@ proc spare_cells {block} {
             if {$type in {POWER GROUND}} continue
             if {[$iterm isOutputSignal]} {
                 if {![open_output $iterm]} { set spare 0; break }
-            } elseif {$type eq "CLOCK"} {
+            } elseif {[clock_input $iterm]} {
                 set kind flop
             } elseif {[$iterm isInputSignal]} {
                 incr inputs
