@@ -203,4 +203,7 @@ include mk/pair.mk
 include mk/release.mk
 include mk/clock_slew.mk
 include mk/eco1.mk
+include mk/eco2.mk
 include mk/fill_bound.mk
+include mk/spares.mk
+include mk/images.mk
