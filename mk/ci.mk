@@ -29,7 +29,7 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = eco1-patch functions place equivalence early-graupel_pte early-graupel_pair \
+CI_STEPS = eco1-patch functions configs-eco2 place equivalence early-graupel_pte early-graupel_pair \
 	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -74,6 +74,15 @@ ci-function-log-%:
 
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/signoff/$*.function -j $(CI_JOBS)
+
+# Release 1.2's configurations share their design files with ECO 1's, whose function checks above cover the
+# bench, coverage and mutants of both. Here they are read and held to the locked limits.
+CI_ECO2_CONFIGS = graupel_pte_eco2 graupel_pair_eco2
+ci-configs-eco2:
+	for config in $(CI_ECO2_CONFIGS); do \
+		signoff run signoff/$$config.toml --only lock,design --out $(CI_BUILD)/signoff/$$config.configs -j $(CI_JOBS) \
+			|| exit 1; \
+	done
 
 ci-place:
 	$(MAKE) --no-print-directory place BUILD=$(CI_PLACE)

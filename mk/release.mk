@@ -1,23 +1,28 @@
 # RELEASE RUN
-# Every level of release 1.0 is built to GDS with its hand-off files, graupel_pte is signed off before
-# graupel_pair, and then the project's own checks run. ECO 1 then follows on release 1.0's final layout, with
-# the pair on the ECO's block, their sign-off and the own checks again. A failed step stops nothing. Each
-# block's run must stay in build/signoff under its configuration's name, since the pair's levels check looks
-# for it there.
+# make signoff builds release 1.0's layout and ECO 1 on it on the way, then signs off the handed-off release
+# (1.2, ECO 2 on release 1.1) at both levels and runs every own check on it with its bad inputs. make
+# signoff-all signs off all three releases, each with its own checks, in the order in which they were made.
+# A failed step stops nothing. Each block's run must stay in build/signoff under its configuration's name,
+# since the pair's levels check looks for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
-RELEASE_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
+RELEASE_1_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
 	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
-	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad \
-	eco1 eco1-pair eco1-handoff signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 eco1-checks
+	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte
+RELEASE_1_1_STEPS = eco1 eco1-pair eco1-handoff signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 eco1-checks \
+	fill-bound-eco1
+RELEASE_1_2_STEPS = eco2 eco2-pair eco2-handoff signoff-graupel_pte_eco2 signoff-graupel_pair_eco2 eco2-checks
+SIGNOFF_STEPS = graupel_pte eco1-layout $(RELEASE_1_2_STEPS)
+SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS)
 
-.PHONY: signoff handoff ir-split ir-split-bad $(addprefix release-,$(RELEASE_STEPS))
-signoff:
+# Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
+# process and verdict.
+define release_run
 	@mkdir -p $(RELEASE_DIR)/logs
 	@rm -f $(RELEASE_DIR)/summary.txt
 	@start=$$(date +%s); failed=0; failed_steps=; \
-	for step in $(RELEASE_STEPS); do \
+	for step in $(1); do \
 		log=$(RELEASE_DIR)/logs/$$step.log; \
 		echo "$$(date +%H:%M:%S) $$step"; \
 		status=0; /usr/bin/time -f '%e %M' -o $$log.time \
@@ -27,13 +32,13 @@ signoff:
 		result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
 		[ $$status -eq 0 ] || { failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; }; \
 		awk -v step=$$step -v result=$$result -v seconds="$$seconds" -v kilobytes="$$kilobytes" -v verdict="$$verdict" \
-			'BEGIN { printf "%-22s %-5s %8.1f %9.2f  %s\n", step, result, seconds / 60, kilobytes / 1048576, \
+			'BEGIN { printf "%-26s %-5s %8.1f %9.2f  %s\n", step, result, seconds / 60, kilobytes / 1048576, \
 			verdict == "" ? "" : "SIGNOFF " verdict }' >> $(RELEASE_DIR)/summary.txt; \
 	done; \
 	echo; \
-	printf '%-22s %-5s %8s %9s  %s\n' step result minutes "RSS GB" verdict; \
+	printf '%-26s %-5s %8s %9s  %s\n' step result minutes "RSS GB" verdict; \
 	cat $(RELEASE_DIR)/summary.txt; \
-	for level in graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1; do \
+	for level in $(patsubst signoff-%,%,$(filter signoff-%,$(1))); do \
 		echo; echo "$$level, failing checks and items:"; \
 		grep -E '^(FAIL|ERROR) +[a-z]|^ +(fail|error) |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
 			|| echo "  no sign-off output"; \
@@ -44,8 +49,16 @@ signoff:
 		tail -n 8 $(RELEASE_DIR)/logs/$$step.log | sed 's/^/  /'; \
 	done; \
 	echo; \
-	echo "make signoff: $$(grep -c . $(RELEASE_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
+	echo "make $@: $$(grep -c . $(RELEASE_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-all handoff ir-split ir-split-bad $(addprefix release-,$(SIGNOFF_ALL_STEPS) eco1-layout)
+signoff:
+	$(call release_run,$(SIGNOFF_STEPS))
+
+signoff-all:
+	$(call release_run,$(SIGNOFF_ALL_STEPS))
 
 # BUILD
 release-graupel_pte:
@@ -55,11 +68,17 @@ release-views:
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
 
-# ECO 1
-# On release 1.0's final layout from the step above, then the pair on the ECO's block.
+# ECO 1 AND ECO 2
+# ECO 1 on release 1.0's final layout from the step above, then the pair on the ECO's block. make signoff takes
+# only ECO 1's layout, the start of ECO 2. ECO 2 follows on release 1.1's final layout.
 release-eco1:
 	$(MAKE) --no-print-directory eco eco1-gds eco1-views
-release-eco1-pair release-eco1-handoff release-eco1-checks: release-%:
+release-eco1-layout:
+	$(MAKE) --no-print-directory eco
+release-eco2:
+	$(MAKE) --no-print-directory eco2 eco2-gds eco2-views
+release-eco1-pair release-eco1-handoff release-eco1-checks release-eco2-pair release-eco2-handoff \
+release-eco2-checks release-fill-bound-pte release-fill-bound-eco1: release-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
@@ -71,19 +90,27 @@ release-signoff-graupel_pte:
 release-signoff-graupel_pair:
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
 		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
-release-signoff-graupel_pte_eco1 release-signoff-graupel_pair_eco1: release-signoff-%:
+release-signoff-graupel_pte_eco1 release-signoff-graupel_pair_eco1 release-signoff-graupel_pte_eco2 \
+release-signoff-graupel_pair_eco2: release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
-# After make signoff, each level is run again against the release bars, in a folder of its own, and nothing may
-# be open.
-.PHONY: release
+# After make signoff, each level of the handed-off release is run again against the release bars, in a folder
+# of its own, and nothing may be open. make release-all does the same for every release after make
+# signoff-all.
+RELEASE_CONFIGS = graupel_pte_eco2 graupel_pair_eco2
+.PHONY: release release-all
 release:
+	for config in $(RELEASE_CONFIGS); do \
+		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
+	done
+
+release-all:
 	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/graupel_pte-release \
 		-j $(THREADS)
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) --release \
 		--out $(SIGNOFF_OUT)/graupel_pair-release -j $(THREADS)
-	for config in graupel_pte_eco1 graupel_pair_eco1; do \
+	for config in graupel_pte_eco1 graupel_pair_eco1 $(RELEASE_CONFIGS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
