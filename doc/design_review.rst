@@ -4,7 +4,8 @@ graupel-pte design review
 The plan was read against the requirements by reviewers who had no part in it. Each finding below came with a
 case that fails, and the plan was fixed before the RTL was written. A second reading of the plan gave the cases
 S1 to S6, which were settled in the specification before the units that they touch were written. The
-review of the first full pass gave C1 to C8, and the review of the ECO 1 plan gave E1 to E5.
+review of the first full pass gave C1 to C8, the review of the ECO 1 plan gave E1 to E5, and the review of
+the release 1.2 plan gave P1 to P5.
 
 Bench runs are named by their plusargs (``test=workload``), and model cases by their file in the test cases
 folder.
@@ -225,4 +226,40 @@ covered by a run or check of the release run (``runs/release-1.0.rst``).
      - high
      - The pair's ECO run has its own design file and configuration, which name the patched RTL.
      - bench and gate-level runs of ``graupel_pair_eco1``, ID read in both instances
-
+   * - P1
+     - A spare flop with its clock tied low is an unclocked register, which sign-off's constrained check fails,
+       so release 1.2 could never pass.
+     - high
+     - Each spare flop is a sink of the nearest clk_core leaf with room under the fanout limit, with data, scan
+       and reset held low. [frozen] lists the spare flops as exceptions, and the clock checks count them as
+       sinks.
+     - sign-off constrained, frozen and clocks of ``graupel_pte_eco2``, ``make eco2-clock-insertion`` and
+       ``eco2-clock-slew``
+   * - P2
+     - The fill's timing bound was to be settled on release 1.1, while ECO 2 reroutes, refills and repairs, so
+       the layout that ships would carry an unmeasured bound.
+     - high
+     - ECO 2 times and repairs after its route as the ECO stage does, and grounded-fill timing of the layout
+       that ships is an own check of make signoff (setup at slow not negative, hold at fast at least 0.05 ns).
+     - ``make fill-bound-eco2`` and ``fill-bound-bad``, ``runs/fill2-bound.rst``
+   * - P3
+     - A trial metal-only change that drove a spare flop's D and kept its clock, reset and scan ties changed
+       nothing observable and tried none of the joins where a real use fails.
+     - medium
+     - No trial in release 1.2. The first metal-only change will put a spare flop to work with its clock, reset,
+       scan enable and chain joined in metal.
+     - that change's sign-off with [frozen] keep ``base_layers`` and its scan shift run (not yet made)
+   * - P4
+     - The floorplan check followed a spare flop's open output and stopped, and checks that set spares apart by
+       name would pass a used spare flop that is on no chain.
+     - medium
+     - Spares are found by their connections, every own check runs with spares present, and a used spare is a
+       functional cell.
+     - ``make eco2-checks`` on release 1.2, with ``eco2-scan-unchained-bad`` (a used spare flop off the chains)
+   * - P5
+     - 270 cells in clusters of 12 to 16 gave 17 to 22 clusters, fewer than the rows need for a reach of
+       120 um, and clusters in the full rows near the register crossing would be pulled apart.
+     - medium
+     - 30 clusters of 12 cells, derived from the rows in the physical notes, each placed into free sites, flops
+       first, with the distance measured to placed spares.
+     - ``make spare-distance-eco2`` and ``spare-distance-bad``, ECO 2 record

@@ -200,6 +200,24 @@ names, corners and derates as those of release 1.0 below. The committed copies o
 ``views/eco1``. The abstract is equal to release 1.0's byte for byte. The Liberty views and the hand-off SDC
 are written again from the ECO's final layout by the same rules.
 
+Release 1.2 and the spare pool
+------------------------------
+
+Release 1.2 is release 1.1 with ECO 2 applied to its signed-off layout. It adds 360 spare cells in 30
+clusters (two scan flops with reset, tie cells and eight gates each) for later changes in metal alone, and
+5 hold buffers. The function, the register map and ``ID`` (0x00020002) are those of release 1.1. Ports, pin
+shapes and order, outline and the place of every released cell are unchanged, which sign-off's frozen check
+of ``graupel_pte_eco2`` confirms, and the abstract equals release 1.1's byte for byte.
+
+The clock tree gains the spare flops as 60 sinks of its leaves, with no tree cell added or moved. The spare
+flops are held in reset with their outputs open, so the chip sees no change of behaviour, and the Liberty
+views and hand-off SDC are written again from the ECO's final layout by the same rules. A later metal-only
+change that puts a spare flop to use will join it to a scan chain, which changes the chain lengths given in
+the physical notes (*graupel_pte physical design*, section Spare pool).
+
+The hand-off files of release 1.2 are built by ``make eco2-handoff`` into ``build/eco2/handoff``, and the
+committed copies of the views are in ``views/eco2``.
+
 Clocks
 ------
 

@@ -812,6 +812,9 @@ setup at slow +0.022 ns against +0.153 ns without the fill, a loss of 0.131 ns o
 hold at fast +0.080 ns against +0.081 ns (``scripts/fill_grounded.tcl`` on
 ``build/eco1/graupel_pte/6_final.odb``, run folder ``build/signoff/fill-eco1-grounded``). An ECO script on
 these layouts therefore repairs setup at slow to at least 0.15 ns, the measured loss and a guard of 0.02 ns.
+The fill takes more from some longer paths, up to 0.25 ns (``u_detector.g_slot[0].held_flags[1]`` falls from
++0.768 to +0.515 ns, ``runs/fill2-bound.rst``), so the margin alone does not bound every path. The
+grounded-fill check on the ECO's final layout decides.
 
 The hold margin at fast stays 0.08 ns for every ECO, of which 0.03 ns is held back for the fill. On the layout
 that ships, the grounded-fill check must read hold at fast of at least 0.05 ns, which is that margin less the
@@ -843,6 +846,175 @@ configuration holds the ECO's result against it. The script writes its stages un
 - The layout is then timed as the ECO stage times it, and endpoints under its margins are repaired in the
   same confinement, with the nets of those endpoints added to it. Filler cells and metal fill go back in,
   and the checks of the final stage run, with one more: no released cell may have moved.
+
+Spare pool
+----------
+
+Releases 1.0 and 1.1 carry no spare cells, so every later change of the function would need new base
+layers. ECO 2 (release 1.2) adds a pool of spare gates and flops to release 1.1's final layout, so that a
+later change can be made in the metal layers alone. ``make eco2`` runs ``eco/eco2/eco.tcl`` on
+``build/eco1/graupel_pte/6_final`` as make builds it and writes ``build/eco2/graupel_pte``. No released cell
+is moved, removed or resized, and the function stays revision 2.
+
+Size
+~~~~
+
+A spare is of use only where a change can reach it with a short wire, so the pool is sized for a reach of
+120 um from every logic cell to a spare gate and to a spare flop. A cluster spreads over 10 to 20 um, which
+leaves about 108 um from a logic cell to a cluster's node. The rows fall into six regions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 14 26
+
+   * - region
+     - rows (um)
+     - logic cells
+     - clusters for 108 um
+   * - middle band, west of the chain channel
+     - 893 x 344
+     - 10,323
+     - 10 (two rows of hexagons of 30,300 um² each)
+   * - rows south-east of u_tmpl
+     - 89 x 211
+     - 313
+     - 1
+   * - chain channel
+     - 100 x 767
+     - 2,642
+     - 4 (a node every 191 um along a strip 100 um wide)
+   * - ring channels, north and south
+     - 2 x 456 x 57
+     - 1,389
+     - 5
+   * - band between the ring pairs
+     - 456 x 50
+     - 1,109
+     - 2
+   * - east edge
+     - 92 x 767
+     - 1,608
+     - 4
+
+The estimate comes to 26 clusters. The node search below needed 28 for a worst distance from a logic cell to
+its node of 108 um (26 gave 121 um), and two more split the clusters that serve the most logic cells, where
+ECO 1's legalizer found the rows full. The pool is therefore 30 clusters of 12 cells, 360 cells in all, or
+2.1% of the 17,389 logic cells.
+
+Each cluster holds the functions that the netlist and ECO 1's cones use most, at drive 1, which covers 95% of
+the logic cells, and a mid-size buffer for a long wire. The counts below are from release 1.1's final netlist
+and from ECO 1's copied cones (``build/eco1/graupel_pte/reports/eco1.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - cell
+     - netlist
+     - ECO 1 cones
+     - in each cluster
+   * - ``sg13g2_sdfrbpq_1``
+     - 3,429
+     - 0
+     - 2 (the design's own flop, scan with asynchronous reset)
+   * - ``sg13g2_inv_1``
+     - 2,142
+     - 47
+     - 1
+   * - ``sg13g2_a22oi_1``
+     - 1,928
+     - 45
+     - 1
+   * - ``sg13g2_o21ai_1``
+     - 1,032
+     - 21
+     - 1
+   * - ``sg13g2_nand2_1``
+     - 992
+     - 24
+     - 1
+   * - ``sg13g2_nor2_1``
+     - 824
+     - 25
+     - 1
+   * - ``sg13g2_xnor2_1``
+     - 610
+     - 33
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 9
+     - 0
+     - 1 (a select is the commonest small change)
+   * - ``sg13g2_buf_4``
+     - 123
+     - 0
+     - 1
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 613, 3,203
+     - 0
+     - 1 each
+
+Placement
+~~~~~~~~~
+
+- Filler cells and metal fill come out first, and the free sites of every row are read as gaps between the
+  placed cells. Rows are cut under every macro and its halo, so no spare can stand in a halo, and the soft
+  blockages at the mouths of the ring channels are left free.
+- The nodes start from farthest-point seeds over the logic cells' centres. Each node then moves to the centre
+  of the smallest circle around the logic cells nearest to it, which lowers the worst distance to a node.
+  The last two nodes split the two clusters with the most logic cells (``eco/eco2/pool.py``).
+- Each cluster's flops go first, into the free stretch of 16.8 um nearest its node, and then its tie cells and
+  gates into the free sites nearest the node. Placement is legal as it stands, and the legalizer, run on
+  the spares alone with every other cell locked, moves none of them.
+- Fillers and metal fill go back in at the end.
+
+Connections
+~~~~~~~~~~~
+
+- Each cluster has a tie-low and a tie-high cell, on nets ``spare_NN_lo`` and ``spare_NN_hi``. Every gate
+  input is on the cluster's ``_hi`` net, and every gate output is open.
+- A spare flop with its clock tied off would be an unclocked register. Each spare flop is therefore a sink of
+  the nearest clk_core leaf net that stays within the tree's fanout limit of 8 with it, gated or not. D, SCD,
+  SCE and RESET_B are on the cluster's ``_lo`` net, so the flop is held in reset with Q at 0, and Q is open.
+  No spare flop is on a scan chain.
+- Cells are named ``spare_NN_flop0``, ``spare_NN_flop1``, ``spare_NN_tielo0``, ``spare_NN_tiehi0`` and
+  ``spare_NN_inv0``, ``_nand0``, ``_nor0``, ``_aoi0``, ``_oai0``, ``_mux0``, ``_xnor0``, ``_buf0``, with NN
+  numbered from south-west to north-east, so that a later ECO script finds them by query.
+- The project's own checks find spares by their connections, not their names (``scripts/spares.tcl`` and
+  ``scripts/netlist.tcl``): every signal input on a tie net, and for a flop the clock pin on a clock net,
+  with no load on any output. A spare that a change puts to use is a functional cell from then on.
+- The tie nets and each clock leaf that gained a sink are routed. The layout is then timed as the ECO stage
+  times it, and endpoints under the margins (0.15 ns of setup at slow, 0.08 ns of hold at fast) are repaired
+  with new buffers and delay cells only, with every released cell and every spare held.
+- The final checks fail if a released cell or a spare moved, changed its master or was removed, or if the
+  router left a marker.
+
+Reach
+~~~~~
+
+Every logic cell has a spare gate within 120 um, but not a spare flop. The band between the ring pairs holds
+the record writer, the reporter and the ring arbiter in 50 um of rows, and its widest free stretch is 7.2 um,
+while a flop needs 16.8 um. 775 logic cells there lie more than 120 um from any free stretch of that length,
+the farthest 206.6 um. No placement of the pool can bring a spare flop nearer without moving released cells,
+which ECO 2 must not do. A change that needs a register in the band can take a spare flop from the chain
+channel or the ring channels, about 200 um away, or wait for new base layers, in which rows for spare flops
+can be kept free in the band. The figures are in the ECO 2 record (``runs/eco2-spares.rst``).
+
+A later change
+~~~~~~~~~~~~~~
+
+A metal-only change puts spares to use without touching the base layers, and is signed off with [frozen] keep
+``base_layers`` against its patched netlist.
+
+- Every cell, filler cell and Activ or GatPoly fill shape stays where it is. Only wires and vias of Metal1 to
+  TopMetal1 change, with the metal fill taken out where the new wires pass and drawn again after routing.
+- A spare gate is taken by moving its inputs from the cluster's tie net to the functional nets, and its output
+  onto the net that it now drives. The tie cell stays, so that the cluster's other spares stay tied.
+- A spare flop put to use as a register joins, all in metal: its clock on the leaf of the logic it serves (or
+  the one it has), RESET_B on the nearest leaf of the core reset tree, SCE on the nearest buffer of the
+  ``scan_en`` tree, and SCD and Q into a scan chain between two neighbouring flops of the same clock. A used
+  flop that is on no chain fails the scan shift check.
+- Later ECO scripts keep every spare that they do not use: no sweep, resize or move.
 
 Worst paths
 -----------
