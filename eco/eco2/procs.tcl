@@ -61,13 +61,15 @@ proc register_master {master} {
 }
 
 # Clock leaf nets of the tree from a port: the nets reached from the port through buffers, inverters and
-# clock gates, whose loads are all register clock pins. Returns a dict from each leaf net's name to the
-# centres of its sinks.
+# clock gates, whose loads are all register clock pins and whose driver is a tree buffer or inverter. A clock
+# gate's own output is left out, since the gate drives its registers with a weak stage. Returns a dict from
+# each leaf net's name to the centres of its sinks.
 proc clock_leaves {block port} {
     set leaves {}
-    set nets [list [[$block findBTerm $port] getNet]]
+    set nets [list [list [[$block findBTerm $port] getNet] 0]]
     while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets entry]
+        lassign $entry net buffered
         set sinks {}
         set registers 1
         foreach iterm [$net getITerms] {
@@ -82,10 +84,10 @@ proc clock_leaves {block port} {
             }
             set registers 0
             if {([llength $inputs] == 1 || $clock_pin) && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-                lappend nets [[lindex $outputs 0] getNet]
+                lappend nets [list [[lindex $outputs 0] getNet] [expr {[llength $inputs] == 1}]]
             }
         }
-        if {$registers && [llength $sinks] > 0 && [llength [$net getBTerms]] == 0} {
+        if {$registers && $buffered && [llength $sinks] > 0} {
             dict set leaves [$net getName] $sinks
         }
     }

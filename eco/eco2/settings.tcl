@@ -24,8 +24,8 @@ set pool_tie_high sg13g2_tiehi
 set pool_flop_low_pins {D SCD SCE RESET_B}
 
 # CLOCK LEAVES
-# A spare flop joins the nearest clk_core leaf net of the tree, gated or not, that stays within the tree's
-# fanout limit with it.
+# A spare flop joins the nearest clk_core leaf net of the tree, gated or not, that a tree buffer drives and
+# that stays within the tree's fanout limit with it.
 set pool_clock_port clk_core
 set pool_leaf_fanout 8
 
