@@ -31,6 +31,22 @@ graupel_pair_eco1,setup_slack_ns,0.973406
 graupel_pair_eco1,synth_cells,0
 graupel_pair_eco1,timed_endpoints,794
 graupel_pair_eco1,wire_length_um,30085.9
+graupel_pair_eco2,bench_cycles,12499
+graupel_pair_eco2,bench_first_beat_cycles,332
+graupel_pair_eco2,bench_pulse_interval_cycles,600
+graupel_pair_eco2,cell_area_um2,23638
+graupel_pair_eco2,core_area_um2,2.55813e+06
+graupel_pair_eco2,die_area_um2,2.65655e+06
+graupel_pair_eco2,excepted_endpoints,16
+graupel_pair_eco2,exceptions,4
+graupel_pair_eco2,hold_slack_ns,0.155801
+graupel_pair_eco2,max_delays_ns,48
+graupel_pair_eco2,period_ns,8
+graupel_pair_eco2,power_mw,43.1394
+graupel_pair_eco2,setup_slack_ns,0.994089
+graupel_pair_eco2,synth_cells,0
+graupel_pair_eco2,timed_endpoints,794
+graupel_pair_eco2,wire_length_um,29932.3
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
@@ -67,3 +83,21 @@ graupel_pte_eco1,setup_slack_ns,0.152818
 graupel_pte_eco1,synth_cells,13948
 graupel_pte_eco1,timed_endpoints,15613
 graupel_pte_eco1,wire_length_um,1.24303e+06
+graupel_pte_eco2,bench_dropped_pulses,0
+graupel_pte_eco2,bench_first_beat_cycles,438
+graupel_pte_eco2,bench_reported_pulses,20
+graupel_pte_eco2,bench_traffic_end_ns,193952
+graupel_pte_eco2,bench_traffic_start_ns,97792
+graupel_pte_eco2,cell_area_um2,391996
+graupel_pte_eco2,core_area_um2,1.18305e+06
+graupel_pte_eco2,die_area_um2,1.20094e+06
+graupel_pte_eco2,excepted_endpoints,342
+graupel_pte_eco2,exceptions,6
+graupel_pte_eco2,hold_slack_ns,0.081267
+graupel_pte_eco2,max_delays_ns,48
+graupel_pte_eco2,period_ns,8
+graupel_pte_eco2,power_mw,21.0241
+graupel_pte_eco2,setup_slack_ns,0.153493
+graupel_pte_eco2,synth_cells,13948
+graupel_pte_eco2,timed_endpoints,15613
+graupel_pte_eco2,wire_length_um,1.24895e+06
