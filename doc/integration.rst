@@ -503,11 +503,13 @@ GDS whole under the pair's TopMetal2 grid (26.5%). The chip fills TopMetal2 over
 rest of its TopMetal2, and its density check covers the block as part of the chip.
 
 The hand-off parasitics and the timing views do not see the fill, as sign-off does not. We bound what the
-chip's own extraction can find by timing the block with every fill shape as grounded metal. In release 1.1,
-which is handed off, grounded fill leaves +0.022 ns of setup at the slow corner on ECO 1's counter path,
-against +0.240 ns in release 1.0. The figures are sign-off's slack check on the grounded copy
-(``build/signoff/fill-eco1-grounded``, run record "Grounded-fill bound of releases 1.0 and 1.1", where
-``make fill-bound-eco1`` agrees within 1 ps) and, for release 1.0, run record "Metal fill and density".
+chip's own extraction can find by timing the block with every fill shape as grounded metal. In release 1.2,
+which is handed off, grounded fill leaves +0.023 ns of setup at the slow corner on ECO 1's counter path, and
++0.081 ns of hold at the fast corner. The figures of releases 1.1 and 1.2 are from ``make fill-bound-eco1``
+and ``make fill-bound-eco2``, which time the grounded copy as sign-off does and agree with sign-off's own slack
+check of it within 1 ps (run record "Grounded-fill bound of releases 1.0 and 1.1", and the release 1.2 record),
+and for release 1.0 from run record "Metal fill and density". From release 1.2 on, make signoff fails if the
+grounded-fill setup at slow of the layout that ships is negative or its hold at fast is under 0.05 ns.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +520,11 @@ against +0.240 ns in release 1.0. The figures are sign-off's slack check on the 
      - setup at slow, fill grounded
      - hold at fast, as signed off
      - hold at fast, fill grounded
+   * - 1.2
+     - +0.153 ns
+     - +0.023 ns
+     - +0.081 ns
+     - +0.081 ns
    * - 1.1
      - +0.153 ns
      - +0.022 ns
@@ -627,3 +634,12 @@ Known limits
 - Only the functional and shift modes are constrained and signed off. A capture cycle (``scan_en`` low,
   ``test_mode`` high) has no mode of its own, and the hand-off holds no test patterns.
 - The fast views take the SRAMs at -55 C, the kit's nearest corner, and the standard cells at -40 C.
+- The views are optimistic by 0.84 ns at slow and 0.35 ns at fast on ``rst_core_n``'s crossing into
+  ``clk_reg`` (the synchronizer ``u_regif.u_core_alive_sync``). The view takes the clk_reg insertion off the
+  arc, and graupel_pair's bound on that crossing ignores clock latency, so it is never added back. Flat timing
+  of the pair still reads +1.78 ns there (``runs/pair-reset-path.rst``). The crossing is asynchronous and
+  carries a level, so the chip's own bound on it should come from flat timing or allow for the 0.84 ns.
+- Every logic cell of release 1.2 has a spare gate within 120 um, but 823 have no spare flop that near, most
+  of them in the band between the ring pairs, where the nearest is up to 222.5 um away (*graupel_pte
+  physical design*, section Spare pool).
+

@@ -994,8 +994,9 @@ Reach
 
 Every logic cell has a spare gate within 120 um, but not a spare flop. The band between the ring pairs holds
 the record writer, the reporter and the ring arbiter in 50 um of rows, and its widest free stretch is 7.2 um,
-while a flop needs 16.8 um. 775 logic cells there lie more than 120 um from any free stretch of that length,
-the farthest 206.6 um. No placement of the pool can bring a spare flop nearer without moving released cells,
+while a flop needs 16.8 um. 775 logic cells, 668 of them in the band and 103 in the ring channels beside it,
+lie more than 120 um from any free stretch of that length, the farthest 206.6 um. With the pool placed, 823
+logic cells have no spare flop within 120 um, and the farthest is 222.5 um from one. No placement of the pool can bring a spare flop nearer without moving released cells,
 which ECO 2 must not do. A change that needs a register in the band can take a spare flop from the chain
 channel or the ring channels, about 200 um away, or wait for new base layers, in which rows for spare flops
 can be kept free in the band. The figures are in the ECO 2 record (``runs/eco2-spares.rst``).
@@ -1019,8 +1020,10 @@ A metal-only change puts spares to use without touching the base layers, and is 
 Worst paths
 -----------
 
-The worst endpoints of the handed-off release 1.1 come from sign-off's timing in the release 1.1 run
-(``runs/release-1.1.rst``, folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``).
+The worst endpoints below come from sign-off's timing in the release 1.1 run (``runs/release-1.1.rst``,
+folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``). Release 1.2, which is handed
+off, has the same worst paths at graupel_pte within 2 ps, and at graupel_pair +0.994 ns of setup and
++0.156 ns of hold on the same ``rst_core_n`` paths (``runs/release-1.2.rst``).
 Setup is read at the slow corner with maximum RC and hold at the fast corner with minimum RC. Both modes give
 the same hold paths at each level, so hold has one row for both.
 

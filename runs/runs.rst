@@ -154,3 +154,19 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `ECO 2, spare cells <eco2-spares.rst>`_
+     - ECO on release 1.1's final layout, routed, filled, sign-off of the first run
+     - +0.153 (sign-off, graupel_pte_eco2)
+     - 0
+     - +0.081 (sign-off; +0.068 before the repair)
+     - 
+     - 0, deck 0
+     - 391,996
+   * - `release 1.2 run at 05e6d6e <release-1.2.rst>`_
+     - sign-off PASS of graupel_pte_eco2 and graupel_pair_eco2, release bars; spare distance missed
+     - +0.153 (sign-off, graupel_pte_eco2)
+     - 0
+     - +0.081 (sign-off, graupel_pte_eco2)
+     - 
+     - 0, deck 0 (density at graupel_pair_eco2)
+     - 391,996
