@@ -1135,6 +1135,7 @@ Open points
   which functional operation does not use, and release 1.1 gains 0.33 ns there mostly from one shorter hold
   delay cell on the pair's reset (``runs/pair-reset-path.rst``, which also finds the view 0.84 ns optimistic on
   that port's crossing into ``clk_reg``).
-- The ECO's timing repair runs before and after the route. A later ECO on this layout should start from
-  ``build/eco1/graupel_pte/6_final`` and list its own removed cells, since the frozen check counts against its
-  start.
+- A later ECO starts from release 1.2's final layout, ``build/eco2/graupel_pte/6_final``, lists its own
+  removed cells, since the frozen check counts against its start, and keeps every spare that it does not use.
+- 823 logic cells, most of them in the band between the ring pairs, have no spare flop within 120 um (see
+  Spare pool). New base layers could keep rows for spare flops free in the band.
