@@ -53,6 +53,15 @@ leaves), and the two flops went to buffered leaves nearby.
 The pool
 --------
 
+The mix follows the cell counts of release 1.1's final netlist and of ECO 1's copied cones, counted from
+``build/eco1/graupel_pte/6_final.v`` and ``build/eco1/graupel_pte/reports/eco1.txt`` (table in the physical
+notes, section Spare pool). The most used logic cells of the netlist are ``inv_1`` (2,142), ``a22oi_1``
+(1,928), ``buf_1`` (1,530), ``o21ai_1`` (1,032), ``buf_2`` (993), ``nand2_1`` (992), ``nor2_1`` (824),
+``a21oi_1`` (635) and ``xnor2_1`` (610), and those of the cones ``inv_1`` (47), ``a22oi_1`` (45), ``xnor2_1``
+(33), ``a21oi_1`` (27), ``nor2_1`` (25), ``nand2_1`` (24) and ``o21ai_1`` (21). Every one is of drive 1 but the
+buffers. The cluster takes the first of each function, a 2:1 mux for a changed select, and ``buf_4`` as the
+mid-size buffer for a long wire.
+
 ``eco/eco2/pool.py`` placed 28 nodes for the worst distance from a logic cell to its node (108.3 um) and two
 more in the clusters with the most logic cells. Every cell went into free sites as they stood, and the
 legalizer, run on the spares with every other cell locked, moved none (total displacement 0.0 um).
