@@ -75,7 +75,8 @@ Lines from the sign-off logs of ``make signoff``::
 
 The spares pass sign-off's structure, equivalence and gate-level checks with no entry of their own: no constant
 output, unread input or undriven net is reported for their tied inputs and open outputs, the equivalence with
-ECO 1's patched netlist proves every item, and every gate-level run of the bench passes on the final netlist. This is what the sign-off tool's notes on spares lead one to expect.
+ECO 1's patched netlist proves every item, and every gate-level run of the bench passes on the final netlist.
+This is what the sign-off tool's notes on spares lead one to expect.
 
 Figures
 -------

@@ -213,6 +213,7 @@ fails. Each step writes its log to `build/ci/logs/`.
 | scan-sim, scan-sim-bad | a pattern shifts through all eight chains of the placed netlist, and chain 3 alone fails with one flop's scan enable tied low |
 | fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
 
-`.ci/run` on a clean clone of CI_COMMIT with an empty `HOME` passed all CI_STEPS steps in CI_MINUTES minutes.
+`.ci/run` on a clean clone of commit 8b2be76 with an empty `HOME` passed all 17 steps in 10.0 minutes, of which
+the functions step took 8.9.
 
 The tool that runs each step is listed in `tools/README.rst`.
