@@ -974,9 +974,11 @@ Connections
 - Each cluster has a tie-low and a tie-high cell, on nets ``spare_NN_lo`` and ``spare_NN_hi``. Every gate
   input is on the cluster's ``_hi`` net, and every gate output is open.
 - A spare flop with its clock tied off would be an unclocked register. Each spare flop is therefore a sink of
-  the nearest clk_core leaf net that stays within the tree's fanout limit of 8 with it, gated or not. D, SCD,
-  SCE and RESET_B are on the cluster's ``_lo`` net, so the flop is held in reset with Q at 0, and Q is open.
-  No spare flop is on a scan chain.
+  the nearest clk_core leaf net that a tree buffer drives and that stays within the tree's fanout limit of 8
+  with it, gated or not. A clock gate's own output is left out, since the gate drives its registers with a
+  weak stage, and a spare flop there made the slowest clock edge of the block (``runs/eco2-spares.rst``).
+- D, SCD, SCE and RESET_B of each spare flop are on the cluster's ``_lo`` net, so the flop is held in reset
+  with Q at 0, and Q is open. No spare flop is on a scan chain.
 - Cells are named ``spare_NN_flop0``, ``spare_NN_flop1``, ``spare_NN_tielo0``, ``spare_NN_tiehi0`` and
   ``spare_NN_inv0``, ``_nand0``, ``_nor0``, ``_aoi0``, ``_oai0``, ``_mux0``, ``_xnor0``, ``_buf0``, with NN
   numbered from south-west to north-east, so that a later ECO script finds them by query.
