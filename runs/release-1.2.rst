@@ -158,9 +158,19 @@ case, a spare flop whose D takes a functional net, failed naming that flop. The 
 flops with the 60 spare flops left out. The chain timing of the views agrees with flat timing within 3 ps,
 and the closest TopMetal2 wide-line neighbour is 22.24 um away.
 
+All releases
+------------
+
+After the release bars, ``make signoff-all RELEASE_DIR=build/release-all`` ran in the same clone at 05e6d6e,
+on the layouts already built (no stage was rebuilt). All six configurations gave SIGNOFF PASS: graupel_pte
+and graupel_pair (31 checks each), graupel_pte_eco1 and graupel_pair_eco1 (32, 31), graupel_pte_eco2 and
+graupel_pair_eco2 (32, 31), with release 1.0's 21 own check steps, ``make eco1-checks`` and the grounded-fill
+bound of each release passing. Of its 40 steps only ``eco2-checks`` failed, on the spare distance as above. It
+took 77 minutes. ``make release-all`` was not run.
+
 Not run
 -------
 
-- ``make signoff-all`` and ``make release-all``, which sign off releases 1.0 and 1.1 again; their last runs are
-  in ``runs/release-1.1.rst``.
+- ``make release-all``, which holds releases 1.0 and 1.1 to the release bars again; their last such run is in
+  ``runs/release-1.1.rst``.
 - No metal-only change has yet used a spare.

@@ -31,8 +31,9 @@ ECO 2 added 365 cells (360 spares and 5 hold buffers), removed, resized and move
 and rerouted 326 nets, within its own targets of 400, 0, 0, 0 and 400. The ports, pins, outline and clock tree
 are those of release 1.1 but for the 60 spare flops as new sinks, as sign-off's frozen check holds, and the
 abstract is equal byte for byte. Releases 1.0 (commit d4785ff, `runs/release-1.0.rst`) and 1.1 (commit
-e59e94e, `runs/release-1.1.rst`) stay buildable and signed off by `make signoff-all`, and their views stay in
-`views/` and `views/eco1/`.
+e59e94e, `runs/release-1.1.rst`) stay buildable, and `make signoff-all`, run after the release run in the same
+clone, gave SIGNOFF PASS for all six configurations of the three releases. Their views stay in `views/` and
+`views/eco1/`.
 
 ## Targets and results
 
@@ -152,7 +153,7 @@ were built with the default, and a rebuild with it reproduces them.
 | `make eco2-checks` | every check of our own on release 1.2, each with its bad input, with the grounded-fill bound and the spare distance | 1.9 min |
 | `make signoff` | the release run of release 1.2 below | 28 min |
 | `make release` | release 1.2's two configurations against sign-off's release bars, after `make signoff` | 22 min |
-| `make signoff-all`, `make release-all` | the same for all three releases, six configurations | not timed |
+| `make signoff-all`, `make release-all` | the same for all three releases, six configurations | 77 min on built layouts, not timed |
 
 The times of the first five targets are from a clean clone of commit 3f64370, those of ECO 1's targets from
 the release 1.1 run (`runs/release-1.1.rst`), and those of ECO 2's targets and of the release run from the
