@@ -153,7 +153,7 @@ were built with the default, and a rebuild with it reproduces them.
 | `make eco2-checks` | every check of our own on release 1.2, each with its bad input, with the grounded-fill bound and the spare distance | 1.9 min |
 | `make signoff` | the release run of release 1.2 below | 28 min |
 | `make release` | release 1.2's two configurations against sign-off's release bars, after `make signoff` | 22 min |
-| `make signoff-all`, `make release-all` | the same for all three releases, six configurations | 77 min on built layouts, not timed |
+| `make signoff-all`, `make release-all` | the same for all three releases, six configurations | 77 min for `make signoff-all` on layouts already built; `make release-all` not timed |
 
 The times of the first five targets are from a clean clone of commit 3f64370, those of ECO 1's targets from
 the release 1.1 run (`runs/release-1.1.rst`), and those of ECO 2's targets and of the release run from the
