@@ -204,6 +204,7 @@ include mk/release.mk
 include mk/clock_slew.mk
 include mk/eco1.mk
 include mk/eco2.mk
+include mk/eco3.mk
 include mk/fill_bound.mk
 include mk/spares.mk
 include mk/images.mk
