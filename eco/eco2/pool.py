@@ -1,10 +1,3 @@
-"""Places the spare pool into the free sites of a routed layout.
-
-Reads the geometry that eco.tcl writes (rows, placed cells, soft blockages, logic cell centres and the pool's
-cells in cluster order) and writes one line per spare: name, x and y of its lower left corner in database
-units, and orientation. The cluster nodes come first, so that every logic cell is as close as it can be to
-a node; the cells of each cluster then go into the free sites nearest its node, flops first.
-"""
 import argparse
 import math
 import sys
