@@ -182,3 +182,10 @@ Not done
 - The spare flops' reach, above.
 - No spare has been put to use. The first metal-only change will do that, with its clock, reset, scan enable
   and chain joined in metal, and sign off with [frozen] keep ``base_layers``.
+
+Later change to the script
+--------------------------
+
+After release 1.2, the summary at the head of ``eco/eco2/pool.py`` was taken out, to keep to the team's
+files-without-headers style. The code is unchanged. The release 1.2 run above used the earlier text, with the
+summary.
