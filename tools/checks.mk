@@ -7,6 +7,8 @@ EQ_JOB = tools/equivalence_job.yaml
 EQ_REF = gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(LIB_SLOW)) --remove-port scan_out \
 	--threads $(THREADS)
 EQ_RUN = eqcheck --config job.yaml
+# True when a run's log (the argument) ends with a proof that the designs differ, not with no answer
+EQ_REFUTED = grep -q 'Verdict: NOT-EQUIVALENT'
 
 .PHONY: equivalence
 equivalence: $(EQ_NETLIST) $(EQ_JOB) $(RTL_FILES)
