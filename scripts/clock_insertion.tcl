@@ -59,13 +59,41 @@ lassign [latency_summary $all] count mean low high
 set skew [expr {$high - $low}]
 
 # Spare flops are clocked from the tree's leaves, so they are sinks like any register.
-set spares [spare_cells [ord::get_db_block]]
+set block [ord::get_db_block]
+set spares [spare_cells $block]
 set spare_sinks 0
 foreach pin [dict keys $registers] {
     if {[dict exists $spares [regsub {/[^/]+$} $pin {}]]} { incr spare_sinks }
 }
 
+# A spare flop put to use may have its clock joined to a distant leaf, so each one is shown with its latency
+# and the length of that join, and it must be a sink of clk_core.
+set used_sinks {}
 set failures {}
+dict for {name kind} [pool_cells_in_use $block $spares] {
+    if {$kind ne "flop"} continue
+    set inst [$block findInst $name]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [clock_input $iterm]} { set clock_pin $iterm }
+    }
+    set pin $name/[expr {$clock_pin eq "" ? "?" : [[$clock_pin getMTerm] getName]}]
+    if {![dict exists $registers $pin]} {
+        lappend failures "$pin, a spare flop put to use, is no clock pin of clk_core"
+        continue
+    }
+    set net [$clock_pin getNet]
+    set join ""
+    lassign [$clock_pin getAvgXY] - x y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] - driver_x driver_y
+        set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDefUnits])}]
+        set join [format "%.1f um from %s" $length [[$iterm getInst] getName]]
+    }
+    lappend used_sinks [format "  %-28s %.3f ns, on %s, %s" $pin [dict get $registers $pin] [$net getName] $join]
+}
+
 dict for {pin latency} $all {
     if {$latency < [lindex $window 0] || $latency > [lindex $window 1]} {
         lappend failures [format "%s at %.3f ns, outside %.1f to %.1f ns" $pin $latency {*}$window]
@@ -78,6 +106,8 @@ set lines {}
 lappend lines [format "clk_core at the slow corner with maximum RC, %d register and %d SRAM clock pins" \
     $register_count $sram_count]
 lappend lines [format "spares     %d of the register clock pins are of spare flops" $spare_sinks]
+lappend lines [format "in use     %d of the register clock pins are of spare flops put to use" [llength $used_sinks]]
+lappend lines {*}$used_sinks
 lappend lines [format "insertion  %.3f to %.3f ns  (limit %.1f to %.1f ns)" $low $high {*}$window]
 lappend lines [format "skew       %.3f ns  (limit %.1f ns)" $skew $skew_limit]
 lappend lines [format "registers  mean %.3f ns, spread %.3f ns  (aim %.2f ns, spread at most %.2f ns)" \

@@ -118,16 +118,28 @@ proc pin_slew {pin corner} {
 
 # SLEWS
 # Spare flops are clocked from the tree's leaves and count as register clock pins.
+# A spare flop put to use is shown with its own slews, since its clock may be joined to a distant leaf.
 set spares [spare_cells [ord::get_db_block]]
+set used_flops {}
+dict for {cell kind} [pool_cells_in_use [ord::get_db_block] $spares] {
+    if {$kind eq "flop"} { dict set used_flops $cell 0 }
+}
 set lines {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set network [clock_network $clock]
     set counts [dict create source 0 cell 0 register 0 macro 0 other 0]
     set spare_sinks 0
+    set used_pins {}
     dict for {pin entry} $network {
         dict incr counts [lindex $entry 1]
-        if {[lindex $entry 1] eq "register" && [dict exists $spares [regsub {/[^/]+$} $pin {}]]} { incr spare_sinks }
+        if {[lindex $entry 1] ne "register"} continue
+        set cell [regsub {/[^/]+$} $pin {}]
+        if {[dict exists $spares $cell]} { incr spare_sinks }
+        if {[dict exists $used_flops $cell]} {
+            dict incr used_flops $cell
+            lappend used_pins $pin
+        }
     }
     set sinks [expr {[dict get $counts register] + [dict get $counts macro]}]
     lappend lines [format "%s %s %s: %d pins (%d of buffers and gates, %d register and %d macro clock pins, %d other)" \
@@ -168,6 +180,16 @@ foreach clock [get_clocks *] {
                 [llength $unread] [lindex $unread 0]]
         }
     }
+    foreach pin $used_pins {
+        set slews [lmap corner $corners {
+            set slew [pin_slew [lindex [dict get $network $pin] 0] $corner]
+            format "%s %s" $corner [expr {$slew eq "" ? "none" : [format "%.3f" $slew]}]
+        }]
+        lappend lines [format "  %s, a spare flop put to use: %s ns" $pin [join $slews {, }]]
+    }
+}
+dict for {cell count} $used_flops {
+    if {$count == 0} { lappend failures "$design $mode: $cell, a spare flop put to use, is on no clock network" }
 }
 if {[llength [get_clocks *]] == 0} { lappend failures "$design $mode: the constraints create no clock" }
 

@@ -69,6 +69,7 @@ set flops [dict create]
 set gated [dict create]
 set problems {}
 set logic_clocked {}
+set clocked_by [dict create]
 foreach instance $instances {
     lassign $instance name cell pins
     if {![info exists kind($cell)] || $kind($cell) ne "flop"} continue
@@ -84,6 +85,7 @@ foreach instance $instances {
         continue
     }
     lassign [trace [dict get $pins $clock_pin($cell)]] what where
+    dict set clocked_by $name [expr {$what eq "gate" ? "behind $where" : "from the $what $where"}]
     switch $what {
         gate { dict incr gated $unit }
         port {}
@@ -108,6 +110,12 @@ set all_gated [tcl::mathop::+ 0 {*}[dict values $gated]]
 set share [expr {100.0 * $all_gated / $total}]
 puts [format "%-14s %6d %6d %6.1f%%" all $total $all_gated $share]
 puts "spare flops left out: $spare_flops"
+set used_flops {}
+dict for {name what} [netlist_pool_in_use $spares] {
+    if {$what ne "flop"} continue
+    lappend used_flops "$name [expr {[dict exists $clocked_by $name] ? [dict get $clocked_by $name] : "unclocked"}]"
+}
+puts "spare flops put to use and counted: [expr {[llength $used_flops] ? [join $used_flops {, }] : "none"}]"
 foreach line [lrange $logic_clocked 0 9] { puts "  clocked by logic: $line" }
 
 set ok [expr {$share >= $least_percent}]

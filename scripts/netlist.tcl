@@ -190,3 +190,18 @@ proc netlist_spares {} {
     }
     return $spares
 }
+
+# POOL CELLS IN USE
+# The pool's names only label the cells that are no longer spares by their connections, such as those that a
+# metal-only change has put to use. Returns a dict from each such cell's name to flop, gate or tie.
+proc netlist_pool_in_use {spares} {
+    set used [dict create]
+    foreach instance $::instances {
+        lassign $instance name cell
+        if {![regexp {^spare_\d+_[a-z]+\d+$} $name] || [dict exists $spares $name]} continue
+        if {![info exists ::kind($cell)]} continue
+        set kind [expr {$::kind($cell) eq "flop" ? "flop" : "gate"}]
+        dict set used $name [expr {[info exists ::tie_cell($cell)] ? "tie" : $kind}]
+    }
+    return $used
+}

@@ -70,6 +70,7 @@ proc scan_successors {net} {
 proc trace_chains {} {
     set ::traced {}
     set ::on_chain [dict create]
+    set ::chain_members [dict create]
     for {set i 0} {$i < $::chains} {incr i} {
         set net "scan_in\[$i\]"
         if {[port_of $net] ne "input"} { stop "$::netlist has no input scan_in\[$i\]" }
@@ -96,6 +97,7 @@ proc trace_chains {} {
         }
         if {[llength $members] == 0} { stop "chain $i holds no flop" }
         lappend ::traced [list $i [llength $members] $inverted [lindex $members 0] [lindex $members end]]
+        dict set ::chain_members $i $members
     }
 }
 
@@ -193,7 +195,21 @@ if {$status != 0 && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::error
 }
 set lines [split [read_file $log_file] "\n"]
 
+# A spare flop put to use is shown with its place on its chain.
+set used_flops {}
+dict for {name what} [netlist_pool_in_use $spares] {
+    if {$what ne "flop"} continue
+    if {![dict exists $on_chain $name]} {
+        lappend used_flops "$name on no chain"
+        continue
+    }
+    set i [dict get $on_chain $name]
+    lassign [lindex $traced $i] - length
+    lappend used_flops "$name on chain $i, [expr {[lsearch -exact [dict get $chain_members $i] $name] + 1}] of $length"
+}
+
 # VERDICT
+puts "spare flops put to use: [expr {[llength $used_flops] ? [join $used_flops {; }] : "none"}]"
 set missing [expr {[llength $unchained] ? ", missing [join [lrange $unchained 0 4] {, }]" : ""}]
 report chained [expr {$flops > 0 && [llength $unchained] == 0 && [dict size $on_chain] == $flops}] \
     "[dict size $on_chain] of $flops flops lie on the chains, $spare_flops spare flops apart$missing"

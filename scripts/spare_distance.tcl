@@ -103,12 +103,24 @@ lappend lines [format "logic cells    %d placed, %d unplaced (fillers, antenna d
     [expr {[llength $logic] / 3}] $unplaced_logic]
 lappend lines [format "spares         %d found by connection, %d gates, %d flops and %d tie cells placed" \
     [dict size $spares] [dict get $placed gate] [dict get $placed flop] [dict get $placed tie]]
+
+# Cells of the pool that a change has put to use are logic cells now, and the pool left is what is measured.
+set in_use [pool_cells_in_use $block $spares]
+set used_counts {gate 0 flop 0 tie 0}
+dict for {name kind} $in_use { dict incr used_counts $kind }
+lappend lines [format "in use         gate %d, flop %d, tie %d (cells of the pool that are spares no more)" \
+    [dict get $used_counts gate] [dict get $used_counts flop] [dict get $used_counts tie]]
+foreach name [lrange [lsort [dict keys $in_use]] 0 19] {
+    set master [[$block findInst $name] getMaster]
+    lappend lines [format "  %-20s %-20s %s" $name [$master getName] [dict get $in_use $name]]
+}
+if {[dict size $in_use] > 20} { lappend lines "  and [expr {[dict size $in_use] - 20}] more" }
 foreach kind {gate flop} {
     set counts [lsort -integer [dict get $sizes $kind]]
     set range [expr {[llength $counts] ? "[lindex $counts 0] to [lindex $counts end] each" : "none"}]
     lappend lines [format "clusters       %d by tie net with spare %ss, %s" [dict get $clusters $kind] $kind $range]
 }
-lappend lines "spares by function"
+lappend lines "spares left by function"
 if {[dict size $functions] == 0} { lappend lines "  none" }
 foreach master [lsort [dict keys $functions]] {
     lappend lines [format "  %-20s %4d" $master [dict get $functions $master]]

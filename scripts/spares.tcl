@@ -75,3 +75,29 @@ proc spare_cells {block} {
     }
     return $spares
 }
+
+# POOL CELLS IN USE
+# The pool's names only label the cells that are no longer spares, such as those that a metal-only change
+# has put to use. What is a spare is decided by the connections above, and every ECO keeps the names.
+set ::spare_pool_name {^spare_\d+_[a-z]+\d+$}
+
+# Returns a dict from the name of each cell of the pool that is not a spare to gate, flop or tie.
+proc pool_cells_in_use {block spares} {
+    set used {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp $::spare_pool_name $name] || [dict exists $spares $name]} continue
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        set kind gate
+        if {[$master getName] in $::spare_tie_masters} {
+            set kind tie
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [clock_input $iterm]} { set kind flop }
+            }
+        }
+        dict set used $name $kind
+    }
+    return $used
+}
