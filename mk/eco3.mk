@@ -33,3 +33,4 @@ $(ECO3_PTE)/1_synth.v: $(ECO3_SRC)/applied FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO3_PTE) RTL_FILES="$(ECO3_RTL)"
 endif
 endif
+include mk/eco3_checks.mk

@@ -6,6 +6,7 @@ FILL_BOUND = build/fill-bound
 FILL_BOUND_DB_pte = $(BUILD)/6_final.odb
 FILL_BOUND_DB_eco1 = build/eco1/graupel_pte/6_final.odb
 FILL_BOUND_DB_eco2 = build/eco2/graupel_pte/6_final.odb
+FILL_BOUND_DB_eco3 = build/eco3/graupel_pte/6_final.odb
 FILL_BOUND_DB_bad = $(FILL_BOUND_DB_eco1)
 FILL_BOUND_CASE = tests/cases/fill_hold_buffer.tcl
 
@@ -14,8 +15,8 @@ fill_bound_run = RESULTS_DIR=$(FILL_BOUND)/$(1) REPORTS_DIR=$(FILL_BOUND)/$(1) F
 fill_bound_start = test -f $(FILL_BOUND_DB_$(1)) || { echo "FAILED: no $(FILL_BOUND_DB_$(1))"; exit 1; }; \
 	mkdir -p $(FILL_BOUND)/$(1); rm -f $(FILL_BOUND)/$(1)/fill_bound.txt
 
-.PHONY: fill-bound-pte fill-bound-eco1 fill-bound-eco2 fill-bound-bad
-fill-bound-pte fill-bound-eco1 fill-bound-eco2: fill-bound-%:
+.PHONY: fill-bound-pte fill-bound-eco1 fill-bound-eco2 fill-bound-eco3 fill-bound-bad
+fill-bound-pte fill-bound-eco1 fill-bound-eco2 fill-bound-eco3: fill-bound-%:
 	@$(call fill_bound_start,$*)
 	$(call fill_bound_run,$*,) 2>&1 | tee $(FILL_BOUND)/$*/fill_bound.log
 
