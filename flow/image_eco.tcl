@@ -24,25 +24,33 @@ close $channel
 if {[dict size $start] == 0} { error "image: no components in $::env(IMAGE_START_DEF)" }
 
 # ADDED CELLS AND SPARES
-# Fillers are put back by every ECO under new names, so only cells with a function count as added.
+# Fillers are put back by every ECO under new names, so only cells with a function count as added. A cell of
+# the start layout's pool that is no longer a spare has been put to use in place.
 set spares [spare_cells $block]
+set in_use [pool_cells_in_use $block $spares]
 set added_colour 1                      ;# highlight group, yellow
 set spare_colour 2                      ;# cyan
+set used_colour 3                       ;# magenta
 set added 0
 set spare_count 0
+set used_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
     set name [$inst getName]
+    set started [dict exists $start [string map {\\ {}} $name]]
     if {[dict exists $spares $name]} {
         gui::highlight_inst $name $spare_colour
         incr spare_count
-    } elseif {![dict exists $start [string map {\\ {}} $name]]} {
+    } elseif {!$started} {
         gui::highlight_inst $name $added_colour
         incr added
+    } elseif {[dict exists $in_use $name]} {
+        gui::highlight_inst $name $used_colour
+        incr used_count
     }
 }
-puts "image: $added added cells, $spare_count spare cells"
+puts "image: $added added cells, $spare_count spare cells, $used_count spare cells put to use"
 
 # Released cells and wires are left out, so that the highlighted cells stand out on black among the macro
 # outlines.
