@@ -132,7 +132,8 @@ For each sample the envelope is
 
 where I and Q are the 12-bit two's-complement inputs, the sum is exact (24 bits unsigned) and s is the value of
 ``SHIFT``, with values 9 to 15 acting as 8. A sample pair is taken in every clock in which ``smp_valid`` is high;
-clocks with ``smp_valid`` low do not exist for the detector and the capture.
+clocks with ``smp_valid`` low do not exist for the detector and the capture. A sample whose shifted sum is above
+0xFFFF is clipped, and sets ``CLIPPED`` (see Clipped envelope).
 
 Detector
 ~~~~~~~~
@@ -419,8 +420,8 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
    * - 0x000
      - ``ID``
      - R
-     - 0x00020002
-     - 31:16 revision (2; release 1.0 read 1), 3:0 alignment lanes
+     - 0x00030002
+     - 31:16 revision (3; releases 1.1 and 1.2 read 0x00020002, release 1.0 0x00010002), 3:0 alignment lanes
    * - 0x001
      - ``CONTROL``
      - RW
@@ -478,10 +479,10 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
      - 9:0 50% edge E in template samples
    * - 0x020
      - ``STATUS``
-     - R
+     - R, bit 5 W1C
      - 0
      - 0 capture open, 1 buffer 0 busy, 2 buffer 1 busy, 3 engine busy, 4 report in progress (a record of this
-       block is being sent on the chain)
+       block is being sent on the chain), 5 ``CLIPPED`` (see Clipped envelope)
    * - 0x021
      - ``PULSE_COUNT``
      - RW
@@ -529,6 +530,22 @@ ignored, and only ``rst_core_n`` cleared them.
 
 A counter write is not idempotent, so an access that is aborted or served twice counts as the table below gives.
 
+Clipped envelope
+~~~~~~~~~~~~~~~~
+
+``CLIPPED`` (``STATUS`` bit 5) tells the host that the envelope has saturated since the bit was last cleared. It is
+set in every clock in which the envelope takes a valid pair of which either sample is clipped, and a clipped pair
+on the sample port sets it within 8 ``clk_core`` clocks. Pairs in clocks with ``smp_valid`` low set nothing. The
+bit stays set until a write to ``STATUS`` with bit 5 at 1 clears it, in the clock in which the core half of the
+register crossing does the write, or until ``rst_core_n``. A write with bit 5 at 0 changes nothing, bits 0 to 4
+ignore writes, and a read leaves the bit as it is. ``rst_reg_n`` alone keeps it.
+
+I\ :sup:`2` + Q\ :sup:`2` is at most 2\ :sup:`23`, reached with both inputs at -2048. Nothing clips at a
+``SHIFT`` of 8 or more, and at 7 only inputs near full scale do (both at -2048 give 65,536). At ``SHIFT`` 0 a sum
+of 0x10000 clips. Records and the report chain are unchanged by ``CLIPPED``, and no record carries it.
+
+In releases 1.0 to 1.2 (revisions 1 and 2 in ``ID``) bit 5 read 0 and ``STATUS`` ignored every write.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -565,6 +582,11 @@ Where requests meet
    * - counter write interrupted by ``rst_core_n`` and served afresh
      - The reset clears both counters, and the write served afresh then subtracts from 0: ``DROP_COUNT`` stays 0
        (plus any event), ``PULSE_COUNT`` reads 2^16 - V (plus any event) when V is not 0.
+   * - clipped pair taken in the clock of a write that clears ``CLIPPED``
+     - The bit stays set. Only pairs taken before that clock are cleared.
+   * - write clearing ``CLIPPED`` aborted by lowering ``reg_req`` before ``reg_ack``
+     - The bit has been cleared once or not at all, depending on whether the core half had taken the access. A
+       clip after that clock sets it again.
 
 Resets
 ------
@@ -588,7 +610,8 @@ completes, and ``reg_ack`` falls at a ``clk_reg`` edge. An acknowledge that was 
        their contents. The register crossing is cleared in both halves: ``reg_ack`` falls, and a request that the
        host still holds is served afresh once both halves are out of reset.
    * - ``rst_reg_n`` alone
-     - The register crossing is cleared in both halves, as above. The core keeps running with its configuration.
+     - The register crossing is cleared in both halves, as above. The core keeps running with its configuration,
+       its counters and ``CLIPPED``.
    * - both
      - As ``rst_core_n``.
 
