@@ -208,3 +208,4 @@ include mk/eco3.mk
 include mk/fill_bound.mk
 include mk/spares.mk
 include mk/images.mk
+include mk/masks.mk
