@@ -1,16 +1,19 @@
 # ECO 3: THE PAIR AND THE OWN CHECKS
 # Called as ECO 2's are. Nothing here builds the ECO's layout, views or patched RTL, or touches an earlier
-# release's build, and a missing file of the ECO, or one older than its final layout, stops the check. Every
-# script finds the spares by their connections, so the cells that the change put to use count as logic. The
-# clock and scan checks must each see at least one spare flop put to use, or they have not judged the change.
+# release's build, and a missing file of the ECO, or one made from its final layout but older, stops the
+# check. The ECO writes the final database last, after its DEF and netlist, so those two are not held to be
+# newer. Every script finds the spares by their connections, so the cells that the change put to use count as
+# logic. The clock and scan checks must each see at least one spare flop put to use, or they have not judged
+# the change.
 ECO3_CHECKS ?= build/eco3-checks
 ECO3_PTE_CHECKS = $(ECO3_CHECKS)/graupel_pte
 ECO3_PAIR_CHECKS = $(ECO3_CHECKS)/graupel_pair
 ECO3_FINAL = $(ECO3_PTE)/6_final.odb
+ECO3_LAYOUT = $(addprefix $(ECO3_PTE)/6_final.,odb def v)
 
 eco3_present = for file in $(1); do \
 	test -f $$file || { echo "FAILED: no $$file"; exit 1; }; done
-eco3_current = $(call eco3_present,$(1)); for file in $(1); do \
+eco3_current = $(call eco3_present,$(1)); for file in $(filter-out $(ECO3_LAYOUT),$(1)); do \
 	test ! $$file -ot $(ECO3_FINAL) || { echo "FAILED: $$file is older than $(ECO3_FINAL)"; exit 1; }; done
 
 # THE PAIR ON THE ECO'S BLOCK
