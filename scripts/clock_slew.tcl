@@ -183,7 +183,7 @@ foreach clock [get_clocks *] {
     foreach pin $used_pins {
         set slews [lmap corner $corners {
             set slew [pin_slew [lindex [dict get $network $pin] 0] $corner]
-            format "%s %s" $corner [expr {$slew eq "" ? "none" : [format "%.3f" $slew]}]
+            if {$slew eq ""} { string cat $corner " none" } else { format "%s %.3f" $corner $slew }
         }]
         lappend lines [format "  %s, a spare flop put to use: %s ns" $pin [join $slews {, }]]
     }
