@@ -124,6 +124,27 @@ foreach {gate function pins} $eco3_gates {
     puts [format "eco3: %-10s on %-16s %6.1f um to its sources and bound gates" $gate $best $best_cost]
 }
 
+# SOURCE TAPS
+# A source whose new loads lie further than the buffer length from its driver is tapped by the free buffer
+# nearest that driver, so that the released gate drives a short branch alone.
+set taps {}
+foreach {gate function pins} $eco3_gates {
+    foreach {pin key} $pins {
+        if {$key in {tie_hi tie_lo read_data_5 read_data_16} || [string match eco3_* $key]} continue
+        dict lappend source_loads $key [cell_centre [$block findInst [dict get $gate_spares $gate]]]
+    }
+}
+dict for {key points} $source_loads {
+    set drivers [lmap iterm [[source_net $block $key] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    set from [iterm_point [lindex $drivers 0]]
+    set length [tcl::mathfunc::max {*}[lmap point $points { distance $from $point }]]
+    if {$length <= $eco3_buffer_length} continue
+    set buffer [nearest_free $block buf $from]
+    dict set bound $buffer "tap of $key"
+    dict set taps $key $buffer
+    puts [format "eco3: %s reaches %.1f um from its driver, tapped by %s" $key $length $buffer]
+}
+
 # FILL OUT
 # Metal fill comes out for the router, and goes back afterwards wherever no new wire passes.
 set fill_shapes [read_fills $start_def]
@@ -165,10 +186,18 @@ foreach {gate function pins} $eco3_gates {
         set iterm [[$block findInst $spare] findITerm $pin]
         if {$key in {tie_hi tie_lo} || [string match eco3_* $key] || $key in {read_data_5 read_data_16}} {
             disconnect_and_connect $iterm [join_net $block $key $cluster]
+        } elseif {[dict exists $taps $key]} {
+            disconnect_and_connect $iterm [join_net $block eco3_tap_$key $cluster]
         } else {
             join_late $iterm [join_net $block $key $cluster]
         }
     }
+}
+dict for {key buffer} $taps {
+    regexp {^spare_(\d\d)_} $buffer -> cluster
+    lappend clusters $cluster
+    join_late [[$block findInst $buffer] findITerm A] [source_net $block $key]
+    disconnect_and_connect [[$block findInst $buffer] findITerm X] [join_net $block eco3_tap_$key $cluster]
 }
 regexp {^spare_(\d\d)_} $flop -> cluster
 lappend clusters $cluster
@@ -188,7 +217,7 @@ foreach {instance pin key} $eco3_loads {
 set buffers {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![string match eco3_* $name]} continue
+    if {![string match eco3_* $name] || [string match eco3_tap_* $name]} continue
     set driver [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     set from [iterm_point [lindex $driver 0]]
@@ -338,6 +367,10 @@ dict for {net shapes} $source_wires {
     set now [wire_shapes [$block findNet $net]]
     set lost [llength [lmap shape $shapes { if {[shape_kept $shape $now]} continue; set shape }]]
     if {$lost > 0} { lappend failures "source net $net lost $lost of [llength $shapes] released wire shapes" }
+}
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+foreach line [split $text \n] {
+    if {[regexp {^\S+\s+-?\d+\.\d+\s+-?\d+\.\d+\s+-?\d+\.\d+\s+\(VIOLATED\)} $line]} { lappend failures "electrical: $line" }
 }
 set margin_misses [margin_misses $released_ends $routed_ends]
 foreach miss $margin_misses { lappend failures "margin: $miss" }
