@@ -29,7 +29,7 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = eco1-patch functions configs-eco2 place equivalence early-graupel_pte early-graupel_pair \
+CI_STEPS = eco1-patch eco3-patch functions configs-eco2 place equivalence early-graupel_pte early-graupel_pair \
 	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -57,10 +57,15 @@ ci:
 ci-eco1-patch:
 	$(MAKE) --no-print-directory eco1-source
 
-# The function checks of release 1.0's two levels and of ECO 1's two configurations run side by side, each on
-# a share of the machine, with a log of its own.
-CI_LEVELS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1
-CI_LEVEL_JOBS ?= 3
+# ECO 3's patches apply after ECO 1's, to a copy of their own.
+ci-eco3-patch:
+	$(MAKE) --no-print-directory eco3-source
+
+# The function checks of release 1.0's two levels, of ECO 1's two configurations (release 1.1, whose design
+# files release 1.2 shares) and of ECO 3's two (release 1.3) run side by side, each on a share of the machine,
+# with a log of its own.
+CI_LEVELS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco3 graupel_pair_eco3
+CI_LEVEL_JOBS ?= 2
 ci-functions:
 	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
 		|| status=$$?; \

@@ -72,7 +72,7 @@ eco1-views: $(ECO1_PTE)/6_final.odb eco1-parasitics
 ECO1_HANDOFF = $(ECO1)/handoff
 ECO1_PAIR = $(ECO1)/graupel_pair
 eco1_handoff = $(MAKE) --no-print-directory $(1) HANDOFF=$(ECO1_HANDOFF) PTE_BUILD=$(ECO1_PTE) PAIR_BUILD=$(ECO1_PAIR) \
-	VIEW_SOURCES="$(VIEW_SOURCES) eco"
+	VIEW_SOURCES="$(VIEW_SOURCES) eco/eco1"
 .PHONY: eco1-handoff eco1-views-commit
 eco1-handoff: eco1-views
 	$(call eco1_handoff,handoff)

@@ -41,7 +41,7 @@ eco2-views: $(ECO2_PTE)/6_final.odb eco2-parasitics
 # The release 1.0 rules, on the ECO's block and the pair built on it. The committed copies of the views go to
 # views/eco2, headed by the last commit of their sources, the ECOs' included.
 eco2_handoff = $(MAKE) --no-print-directory $(1) HANDOFF=$(ECO2_HANDOFF) PTE_BUILD=$(ECO2_PTE) PAIR_BUILD=$(ECO2_PAIR) \
-	VIEW_SOURCES="$(VIEW_SOURCES) eco"
+	VIEW_SOURCES="$(VIEW_SOURCES) eco/eco1 eco/eco2"
 eco2-handoff: eco2-views
 	$(call eco2_handoff,handoff)
 eco2-views-commit: eco2-handoff

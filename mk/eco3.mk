@@ -114,7 +114,7 @@ eco3-views: $(ECO3_PTE)/6_final.odb eco3-parasitics
 # The release 1.0 rules, on the ECO's block and the pair built on it. The committed copies of the views go to
 # views/eco3, headed by the last commit of their sources, the ECOs' included.
 eco3_handoff = $(MAKE) --no-print-directory $(1) HANDOFF=$(ECO3_HANDOFF) PTE_BUILD=$(ECO3_PTE) PAIR_BUILD=$(ECO3_PAIR) \
-	VIEW_SOURCES="$(VIEW_SOURCES) eco"
+	VIEW_SOURCES="$(VIEW_SOURCES) eco/eco1 eco/eco2 eco/eco3"
 eco3-handoff: eco3-views
 	$(call eco3_handoff,handoff)
 eco3-views-commit: eco3-handoff

@@ -1,7 +1,7 @@
 # RELEASE RUN
-# make signoff builds release 1.0's layout and ECO 1 on it on the way, then signs off the handed-off release
-# (1.2, ECO 2 on release 1.1) at both levels and runs every own check on it with its bad inputs. make
-# signoff-all signs off all three releases, each with its own checks, in the order in which they were made.
+# make signoff builds the layouts of releases 1.0 to 1.2 on the way, then signs off the handed-off release
+# (1.3, ECO 3 on release 1.2) at both levels and runs every own check on it with its bad inputs. make
+# signoff-all signs off all four releases, each with its own checks, in the order in which they were made.
 # A failed step stops nothing. Each block's run must stay in build/signoff under its configuration's name,
 # since the pair's levels check looks for it there.
 SIGNOFF_OUT = build/signoff
@@ -13,8 +13,10 @@ RELEASE_1_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte s
 RELEASE_1_1_STEPS = eco1 eco1-pair eco1-handoff signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 eco1-checks \
 	fill-bound-eco1
 RELEASE_1_2_STEPS = eco2 eco2-pair eco2-handoff signoff-graupel_pte_eco2 signoff-graupel_pair_eco2 eco2-checks
-SIGNOFF_STEPS = graupel_pte eco1-layout $(RELEASE_1_2_STEPS)
-SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS)
+RELEASE_1_3_STEPS = eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff signoff-graupel_pte_eco3 \
+	signoff-graupel_pair_eco3 eco3-checks eco3-masks eco3-masks-bad
+SIGNOFF_STEPS = graupel_pte eco1-layout eco2-layout $(RELEASE_1_3_STEPS)
+SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS)
 
 # Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
 # process and verdict.
@@ -53,7 +55,7 @@ define release_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-all handoff ir-split ir-split-bad $(addprefix release-,$(SIGNOFF_ALL_STEPS) eco1-layout)
+.PHONY: signoff signoff-all handoff ir-split ir-split-bad $(addprefix release-,$(SIGNOFF_ALL_STEPS) eco1-layout eco2-layout)
 signoff:
 	$(call release_run,$(SIGNOFF_STEPS))
 
@@ -68,17 +70,24 @@ release-views:
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
 
-# ECO 1 AND ECO 2
+# ECO 1 TO ECO 3
 # ECO 1 on release 1.0's final layout from the step above, then the pair on the ECO's block. make signoff takes
-# only ECO 1's layout, the start of ECO 2. ECO 2 follows on release 1.1's final layout.
+# only the layouts of ECO 1 and ECO 2, each the start of the next. ECO 2 follows on release 1.1's final layout
+# and ECO 3 on release 1.2's, whose sources it proves first.
 release-eco1:
 	$(MAKE) --no-print-directory eco eco1-gds eco1-views
 release-eco1-layout:
 	$(MAKE) --no-print-directory eco
 release-eco2:
 	$(MAKE) --no-print-directory eco2 eco2-gds eco2-views
+release-eco2-layout:
+	$(MAKE) --no-print-directory eco2
+release-eco3:
+	$(MAKE) --no-print-directory eco3 eco3-gds eco3-views
 release-eco1-pair release-eco1-handoff release-eco1-checks release-eco2-pair release-eco2-handoff \
-release-eco2-checks release-fill-bound-pte release-fill-bound-eco1: release-%:
+release-eco2-checks release-fill-bound-pte release-fill-bound-eco1 release-eco3-sources release-eco3-sources-bad \
+release-eco3-synth release-eco3-pair release-eco3-handoff release-eco3-checks release-eco3-masks \
+release-eco3-masks-bad: release-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
@@ -91,14 +100,14 @@ release-signoff-graupel_pair:
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
 		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
 release-signoff-graupel_pte_eco1 release-signoff-graupel_pair_eco1 release-signoff-graupel_pte_eco2 \
-release-signoff-graupel_pair_eco2: release-signoff-%:
+release-signoff-graupel_pair_eco2 release-signoff-graupel_pte_eco3 release-signoff-graupel_pair_eco3: release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
 # After make signoff, each level of the handed-off release is run again against the release bars, in a folder
 # of its own, and nothing may be open. make release-all does the same for every release after make
 # signoff-all.
-RELEASE_CONFIGS = graupel_pte_eco2 graupel_pair_eco2
+RELEASE_CONFIGS = graupel_pte_eco3 graupel_pair_eco3
 .PHONY: release release-all
 release:
 	for config in $(RELEASE_CONFIGS); do \
@@ -110,7 +119,7 @@ release-all:
 		-j $(THREADS)
 	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) --release \
 		--out $(SIGNOFF_OUT)/graupel_pair-release -j $(THREADS)
-	for config in graupel_pte_eco1 graupel_pair_eco1 $(RELEASE_CONFIGS); do \
+	for config in graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 $(RELEASE_CONFIGS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
