@@ -136,7 +136,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 70
 
 # COMMITTED VIEWS
 # The views in views/eco3/ must equal those that make eco3-handoff builds from this checkout.

@@ -395,6 +395,11 @@ puts $report [format "clock   %s, %.1f um%s" [$clock_net getName] $clock_distanc
 puts $report [format "reset   %s, %.1f um" [$reset_net getName] $reset_distance]
 puts $report [format "scan_en %s, %.1f um" [$scan_net getName] $scan_distance]
 puts $report "chain   $hop_net -> $flop/SCD, $flop/Q -> $next_flop/SCD"
+foreach pin [list $flop/SCD $next_flop/SCD] {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay min -scenes shift_fast]
+    if {[llength $paths] == 0} { lappend failures "chain hop into $pin is not timed in shift mode at fast" ; continue }
+    puts $report [format "hop     hold at fast in shift mode %.3f ns into %s" [get_property [lindex $paths 0] slack] $pin]
+}
 foreach pad $padding { puts $report "padding [join $pad { at }]" }
 puts $report "\nsource nets: released wire kept (shapes kept of released)"
 dict for {net shapes} $source_wires {
