@@ -4,8 +4,8 @@ graupel-pte design review
 The plan was read against the requirements by reviewers who had no part in it. Each finding below came with a
 case that fails, and the plan was fixed before the RTL was written. A second reading of the plan gave the cases
 S1 to S6, which were settled in the specification before the units that they touch were written. The
-review of the first full pass gave C1 to C8, the review of the ECO 1 plan gave E1 to E5, and the review of
-the release 1.2 plan gave P1 to P5.
+review of the first full pass gave C1 to C8, the review of the ECO 1 plan gave E1 to E5, the review of the
+release 1.2 plan gave P1 to P5, and the review of the release 1.3 plan gave M1 to M5.
 
 Bench runs are named by their plusargs (``test=workload``), and model cases by their file in the test cases
 folder.
@@ -263,3 +263,47 @@ covered by a run or check of the release run (``runs/release-1.0.rst``).
      - 30 clusters of 12 cells, derived from the rows in the physical notes, each placed into free sites, flops
        first, with the distance measured to placed spares.
      - ``make spare-distance-eco2`` and ``spare-distance-bad``, ECO 2 record
+   * - M1
+     - ECO 1's cone method ends a cone only at names that both netlists share. The saturation has no name, so
+       each lane's shifter OR and the whole bit-5 and bit-16 read muxes would be rebuilt, about 70 to 80 cells
+       against one of each function per cluster.
+     - high
+     - The change is a difference against release 1.2's netlist. Ten released nets (both lanes' saturation,
+       ``power_valid``, the write strobe, two address decodes, the register-range decode, write data bit 5 and
+       the two read-mux bits) are found by simulation and each is proved equal to its release 1.2 RTL
+       expression before the ECO starts, which stops on a source without a proof. Only the set term, the next
+       state with its clear and the OR into ``core_rdata[5]`` and ``[16]`` are built from spares.
+     - ``make eco3-sources`` and ``eco3-sources-bad``, sign-off equivalence of ``graupel_pte_eco3``, spares used
+       in the ECO 3 record
+   * - M2
+     - The clear needs the write strobe, the address decodes and the write data, which also feed ECO 1's
+       DROP_COUNT cone (+0.154 ns, +0.023 ns with the fill grounded). A margin on new paths alone misses the
+       loss where a source net gains a load and is routed again whole.
+     - medium
+     - Each source joins its new load after the global route, so that its released wire stays and only the
+       branch is routed, and a source whose loads lie far off is tapped by a spare buffer beside its driver.
+       Every endpoint keeps 0.15 ns of setup at slow, or its release 1.2 slack less 5 ps, and 0.08 ns of hold
+       at fast. The grounded-fill check runs on the ECO's layout before it becomes the final one.
+     - ECO 3's per-endpoint report against release 1.2, ``make fill-bound-eco3``
+   * - M3
+     - The plan bounded I²+Q² below 2^23, but both inputs at -2048 give exactly 2^23, which at SHIFT 7 is
+       65,536 and clips.
+     - medium
+     - The bound is at most 2^23. Nothing clips at SHIFT 8, and that input clips at SHIFT 7.
+     - the bench case at SHIFT 7 and SHIFT 8 with both inputs at -2048
+   * - M4
+     - A chain hop beside the register crossing can land on a synchronizer's first stage, whose Q the stitch
+       sends straight to its second stage, and the nearest ``scan_en`` buffer may already drive 8 loads.
+     - medium
+     - The hop skips every first stage of a synchronizer on either side, and SCE joins the nearest
+       ``scan_en`` buffer with fewer than 8 loads.
+     - sign-off crossings and electrical of ``graupel_pte_eco3``, ``make eco3-scan-sim``
+   * - M5
+     - Ungated clk_core leaves with room lay 259 and 269 um from the east edge's spare flops, so a used flop's
+       clock join is long, and a touched net routed again whole would move wire off the held TopMetal1.
+     - medium
+     - The used flop is taken among the spares already on an ungated leaf, so no clock pin moves. Released
+       wires stay, new wires keep off Metal5 and TopMetal1 in the global route, and the layers held are those
+       that the change leaves untouched, TopMetal1 and TopVia1.
+     - ``make eco3-clock-insertion`` and ``eco3-clock-slew``, sign-off frozen of ``graupel_pte_eco3``, the mask
+       report

@@ -218,6 +218,35 @@ the physical notes (*graupel_pte physical design*, section Spare pool).
 The hand-off files of release 1.2 are built by ``make eco2-handoff`` into ``build/eco2/handoff``, and the
 committed copies of the views are in ``views/eco2``.
 
+Release 1.3 and the clipped-envelope status
+-------------------------------------------
+
+Release 1.3 is release 1.2 with ECO 3 applied to its signed-off layout in the metal layers alone. It adds
+STATUS bit 5, CLIPPED, and raises ``ID`` to 0x00030002 (register revision 3, *graupel-pte interface*, section
+Register map). Every cell, filler and base layer, the ports, pin shapes and order, the outline and the clock
+tree are those of release 1.2, which sign-off's frozen check of ``graupel_pte_eco3`` confirms. Sixteen spare
+cells of release 1.2 now carry the change, among them one spare flop that has become the register behind
+CLIPPED.
+
+Software sees the following:
+
+- CLIPPED is set whenever a sample pair whose I²+Q², after SHIFT, lies above 0xFFFF reaches the envelope's
+  last stage, in either lane. It stays set until software writes STATUS with bit 5 set, or until
+  ``rst_core_n``. A clip in the clock of the clearing write wins, so a host that clears and reads again sees
+  the bit set if the input still clips. ``rst_reg_n`` alone leaves it, and reads never clear it.
+- At SHIFT 8 no input can clip. At SHIFT 7 only both inputs of a lane at -2048 clip.
+- Records and the report chain are unchanged: a record carries no clip flag.
+- Software that tells releases apart reads ``ID``: 0x00020002 for releases 1.1 and 1.2, 0x00030002 for 1.3.
+
+For the chip, the views change little. The abstract is equal to release 1.2's byte for byte. The Liberty views
+and hand-off SDC are written again from the ECO's final layout by the same rules, so arcs move by the few
+picoseconds that the new wires and their neighbours add. The scan chain that takes the new register is one
+flop longer (*graupel_pte physical design*, section Metal-only ECO). The masks to make are Metal1 to Metal5
+and Via1 to Via4. The base layers, TopVia1 and TopMetal1 are those of release 1.2.
+
+The hand-off files of release 1.3 are built by ``make eco3-handoff`` into ``build/eco3/handoff``, and the
+committed copies of the views are in ``views/eco3``.
+
 Clocks
 ------
 

@@ -1019,6 +1019,105 @@ A metal-only change puts spares to use without touching the base layers, and is 
   flop that is on no chain fails the scan shift check.
 - Later ECO scripts keep every spare that they do not use: no sweep, resize or move.
 
+Metal-only ECO
+--------------
+
+ECO 3 (release 1.3) adds the clipped-envelope status of register revision 3 in the metal layers of release
+1.2's final layout. ``make eco3`` runs ``eco/eco3/eco.tcl`` on ``build/eco2/graupel_pte/6_final`` and writes
+``build/eco3/graupel_pte``. Every cell, filler cell and base layer stays as released: spares change only their
+connections, and sign-off holds the result with [frozen] keep ``base_layers`` and ``clock_tree``.
+
+Sources
+~~~~~~~
+
+ECO 1's cone method would have rebuilt each lane's saturation and both read muxes, since the saturation has no
+name in the netlist. ECO 3 builds only the difference against release 1.2's netlist instead. Its inputs are
+ten released nets, listed in ``eco/eco3/sources.tcl`` with the release 1.2 RTL expression that each carries:
+
+- both lanes' saturation (the complement, from the ``o21ai`` that drives the envelope's 16 output gates),
+  ``power_valid``, the write strobe ``config_write``, the decodes of address bits 5 to 0 for 0x20 and 0x00,
+  the register-range decode (complement), write data bit 5 (complement), and the read-mux outputs ahead of
+  ``core_rdata[5]`` and ``[16]``.
+
+``eco/eco3/find_sources.py`` finds candidates by simulating the released netlist on random register states,
+with the address drawn from the two decoded addresses and their one-bit neighbours, and matching every net
+against each expression. Where several copies matched, we took the copies of ECO 1's cone beside the east edge
+over those inside the DROP_COUNT cone's own rows, whose new branches cost that cone 7 to 10 ps in the first
+runs. ``make eco3-sources`` then brings each source out on a port of release 1.2's netlist and of its RTL, with
+the expression on the RTL's port, and proves the two equal with the equivalence checker. The ECO reads only
+the list that a passing proof writes. ``make eco3-sources-bad`` swaps the nets of the two address decodes and
+must be refuted.
+
+The change
+~~~~~~~~~~
+
+With the sources' polarities, the difference is eleven gates and the register, written in
+``eco/eco3/settings.tcl``:
+
+- set: a ``nand2`` of both saturations' complements, then a ``nand2`` with ``power_valid``, giving the set
+  term's complement;
+- clear: a ``nand2`` of the strobe and the 0x20 decode, then a ``nor2`` with write data bit 5's complement;
+- next state: an ``o21ai`` of the register's complement (an ``inv``), the clear and the set's complement, so
+  that a clip in the clearing clock keeps the bit;
+- reads: a ``nand2`` and a ``nor2`` form range, 0x20 decode and the register, which a ``mux2`` with its
+  other input on the cluster's tie-high ORs into ``core_rdata[5]``; a ``mux2`` with a tie-low input forms
+  range and 0x00 decode, and another ORs it into ``core_rdata[16]`` for the revision.
+
+The patched RTL merges both bits after the read mux in the same way, so sign-off's equivalence compares like
+with like.
+
+Binding and joins
+~~~~~~~~~~~~~~~~~
+
+- The register is the free spare flop nearest the drivers of the crossing's sources and the two read
+  registers among the flops already on a clk_core leaf that no clock gate feeds. Moving a flop's clock pin
+  from a gated leaf would reroute two leaves and shift their sinks' arrivals, 4 ps at a launch register of the
+  DROP_COUNT cone in a first run that did so. RESET_B joins the nearest net of the core reset tree and SCE the
+  nearest ``scan_en`` tree net, each with fewer than 8 loads. The chain hop goes ahead of the nearest clk_core
+  scan flop whose scan input net feeds it alone, with neither neighbour a synchronizer's first stage.
+- Each gate takes the free spare of its function nearest its sources, its loads and the gates already bound.
+  A new net that runs over 300 um is driven through a spare ``buf_4``, and a source whose new loads lie over
+  300 um from its driver is tapped by the free ``buf_4`` nearest that driver, so that the released gate drives
+  only a short branch. Without the taps, the 0x20 decode's ``nor2`` reached 1.553 ns of slew at slow against
+  the 1.5 ns limit.
+- Used spares leave their tie nets, which are routed again. The mux inputs that stay on a tie keep it as a
+  constant.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+- Metal fill comes out for the route. Nets that lost a load are unrouted and routed again whole (the used
+  clusters' tie nets, the two read-mux nets and the chain hop). Released nets that only gain a load join after
+  the global route, so that the detailed router keeps their wires and adds the branch. Joined before it, the
+  global route took off parts of their wires (up to 17 of 21 segments).
+- The global router gets no room on Metal5 and TopMetal1, and the detailed router keeps their wires legal up
+  to TopMetal1. A detailed route capped at Metal4 instead routes every net with wire above it again, which
+  touched 5,000 nets in a first run. New branches that meet a released wire on Metal5 still add a Via4 and a
+  Metal5 landing there, so Metal5 and Via4 change at a few points, and TopMetal1 and TopVia1 are held.
+- A fill shape goes back unless a new wire comes within its clearance on its layer, and density fill then runs
+  over each cleared window with release 1.2's rules for that layer alone.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+The ECO times release 1.2 and its own result as the ECO stage does and fails unless every endpoint keeps
+0.15 ns of setup at slow, or its release 1.2 slack less 5 ps where that is lower, and 0.08 ns of hold at fast,
+and no pin misses a slew, capacitance or fanout limit. Both chain hops are timed in shift mode at fast, with
+spare buffers as padding where needed. Its report lists every endpoint fed by a touched net with both slacks.
+It also fails if a released cell or filler moved, changed or went, a source lost a released wire shape, or
+the router left a marker. The grounded-fill check then runs on the ECO's layout, and only a pass copies it to
+``6_final``.
+
+The pool that is left
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 uses 16 of the 360 spares: the flop, four ``nand2``, two ``nor2``, one ``inv``, one ``o21ai``, three
+``mux2`` and four ``buf_4``. The pool left holds 59 flops, 26 ``nand2``, 28 ``nor2``, 29 ``inv``, 29
+``o21ai``, 27 ``mux2``, 30 ``a22oi``, 30 ``xnor2`` and 26 ``buf_4``, with every tie cell, since each tie still
+holds its cluster's unused spares. Cluster 17, beside the crossing at the east edge, gave six of its twelve
+cells (the flop, ``o21ai``, ``nand2``, ``nor2``, ``mux2`` and ``buf_4``), and clusters 16 and 21 two each, so
+the next change at the crossing will find its nearest spares further off.
+
 Worst paths
 -----------
 
