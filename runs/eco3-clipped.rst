@@ -62,6 +62,11 @@ The ECO now taps a source whose new loads lie over 300 um from its driver with t
 that driver, and fails on any slew, capacitance or fanout miss of its own timing. That check read the eight
 misses above on the routed database of the run before, so it fails where it must.
 
+On one development layout the scan shift check (``make eco3-scan-sim``) failed chain 4: the flop's SCE had
+joined ``scan_en_tree_0_166``, a node of the scan enable tree whose loads are inverters, so the flop took D
+while shifting. The ECO now takes only a tree net that already feeds a register's SCE. The final layout's join
+(``scan_en_tree_0_156``) was of that kind already, and its DEF is unchanged by the fix.
+
 Spares used
 -----------
 

@@ -245,7 +245,13 @@ set reset_nets [lmap net [buffer_tree_nets [[$sample findITerm RESET_B] getNet]]
 }]
 lassign [nearest_with_room $reset_nets $flop_point] reset_net reset_distance
 join_late [$flop_inst findITerm RESET_B] $reset_net
-set scan_nets [lmap net [$block getNets] { if {[string match scan_en_tree_* [$net getName]]} { set net } else continue }]
+# Some nodes of the scan enable tree drive inverters, so only a net that already feeds a register's SCE is
+# taken, which gives it the polarity that the flop needs.
+set scan_nets [lmap net [$block getNets] {
+    if {![string match scan_en_tree_* [$net getName]]} continue
+    if {[lsearch [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] SCE] < 0} continue
+    set net
+}]
 lassign [nearest_with_room $scan_nets $flop_point] scan_net scan_distance
 join_late [$flop_inst findITerm SCE] $scan_net
 set old_leaf [[$flop_inst findITerm CLK] getNet]
