@@ -54,7 +54,8 @@
       "+test=shapes +seed=1",
       "+test=shapes +seed=2",
       "+test=test_mode",
-      "+test=turns"
+      "+test=turns",
+      "+test=clipped"
     ]
   },
   "spec": "doc/interface.rst",

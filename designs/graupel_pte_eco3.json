@@ -63,7 +63,8 @@
       "+test=chain",
       "+test=resets +reg_period_ns=40.07",
       "+test=crossing +reg_period_ns=39.97",
-      "+test=counters"
+      "+test=counters",
+      "+test=clipped"
     ]
   },
   "spec": "doc/interface.rst",
