@@ -117,6 +117,17 @@ Joins of the flop and the chain
 The flop was already a sink of an ungated leaf with room, so its clock did not move and the clock tree is
 unchanged (sign-off frozen: ``clock_tree 0 changes``, with no exception listed). Neither hop needed padding.
 
+The own checks on release 1.3 (``make eco3-checks``) read the tree and the chains with the used flop::
+
+    insertion  2.178 to 2.635 ns  (limit 1.9 to 2.7 ns)     release 1.2: 2.175 to 2.632 ns
+    skew       0.457 ns  (limit 0.6 ns)                     release 1.2: 0.457 ns
+    slew       0.188 ns at slow, worst clock-tree pin        release 1.2: 0.188 ns
+    spare_17_flop0/CLK at 2.491 ns, 6.7 um from its leaf buffer, slew 0.046 / 0.029 / 0.020 ns
+    chains     481, 482, 482, 482, 482, 483, 482, 86 flops; the used flop is flop 433 of chain 5
+
+Chain 5 grew by the one flop, and every flop of the design, the used one included, shifts. The insertion of
+the tree moved by 3 ps, which we did not trace further.
+
 Nets and goals
 --------------
 
