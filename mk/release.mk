@@ -72,8 +72,8 @@ release-graupel_pair:
 
 # ECO 1 TO ECO 3
 # ECO 1 on release 1.0's final layout from the step above, then the pair on the ECO's block. make signoff takes
-# only the layouts of ECO 1 and ECO 2, each the start of the next. ECO 2 follows on release 1.1's final layout
-# and ECO 3 on release 1.2's, whose sources it proves first.
+# only the layouts of ECO 1 and ECO 2, each the start of the next, and ECO 2's GDS for ECO 3's mask report. ECO 2
+# follows on release 1.1's final layout and ECO 3 on release 1.2's, whose sources it proves first.
 release-eco1:
 	$(MAKE) --no-print-directory eco eco1-gds eco1-views
 release-eco1-layout:
@@ -81,7 +81,7 @@ release-eco1-layout:
 release-eco2:
 	$(MAKE) --no-print-directory eco2 eco2-gds eco2-views
 release-eco2-layout:
-	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory eco2 eco2-gds
 release-eco3:
 	$(MAKE) --no-print-directory eco3 eco3-gds eco3-views
 release-eco1-pair release-eco1-handoff release-eco1-checks release-eco2-pair release-eco2-handoff \
