@@ -47,6 +47,22 @@ graupel_pair_eco2,setup_slack_ns,0.994089
 graupel_pair_eco2,synth_cells,0
 graupel_pair_eco2,timed_endpoints,794
 graupel_pair_eco2,wire_length_um,29932.3
+graupel_pair_eco3,bench_cycles,12499
+graupel_pair_eco3,bench_first_beat_cycles,332
+graupel_pair_eco3,bench_pulse_interval_cycles,600
+graupel_pair_eco3,cell_area_um2,23638
+graupel_pair_eco3,core_area_um2,2.55813e+06
+graupel_pair_eco3,die_area_um2,2.65655e+06
+graupel_pair_eco3,excepted_endpoints,16
+graupel_pair_eco3,exceptions,4
+graupel_pair_eco3,hold_slack_ns,0.15443
+graupel_pair_eco3,max_delays_ns,48
+graupel_pair_eco3,period_ns,8
+graupel_pair_eco3,power_mw,43.1445
+graupel_pair_eco3,setup_slack_ns,0.995851
+graupel_pair_eco3,synth_cells,0
+graupel_pair_eco3,timed_endpoints,794
+graupel_pair_eco3,wire_length_um,29932.3
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
@@ -101,3 +117,21 @@ graupel_pte_eco2,setup_slack_ns,0.153493
 graupel_pte_eco2,synth_cells,13948
 graupel_pte_eco2,timed_endpoints,15613
 graupel_pte_eco2,wire_length_um,1.24895e+06
+graupel_pte_eco3,bench_dropped_pulses,0
+graupel_pte_eco3,bench_first_beat_cycles,438
+graupel_pte_eco3,bench_reported_pulses,20
+graupel_pte_eco3,bench_traffic_end_ns,193952
+graupel_pte_eco3,bench_traffic_start_ns,97792
+graupel_pte_eco3,cell_area_um2,391996
+graupel_pte_eco3,core_area_um2,1.18305e+06
+graupel_pte_eco3,die_area_um2,1.20094e+06
+graupel_pte_eco3,excepted_endpoints,342
+graupel_pte_eco3,exceptions,6
+graupel_pte_eco3,hold_slack_ns,0.081262
+graupel_pte_eco3,max_delays_ns,48
+graupel_pte_eco3,period_ns,8
+graupel_pte_eco3,power_mw,21.0268
+graupel_pte_eco3,setup_slack_ns,0.151953
+graupel_pte_eco3,synth_cells,13981
+graupel_pte_eco3,timed_endpoints,15619
+graupel_pte_eco3,wire_length_um,1.25442e+06
