@@ -670,5 +670,8 @@ Known limits
   carries a level, so the chip's own bound on it should come from flat timing or allow for the 0.84 ns.
 - Every logic cell of release 1.2 has a spare gate within 120 um, but 823 have no spare flop that near, most
   of them in the band between the ring pairs, where the nearest is up to 222.5 um away (*graupel_pte
-  physical design*, section Spare pool).
+  physical design*, section Spare pool). Release 1.3 leaves 59 spare flops and 225 spare gates, with the same
+  reach.
+- Release 1.3 changes Metal5 and Via4 as well as Metal1 to Metal4 and their vias, so a further metal-only
+  change of the block needs the same nine masks. TopMetal1, TopVia1 and every base layer are release 1.2's.
 

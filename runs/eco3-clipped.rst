@@ -4,9 +4,9 @@ ECO 3: the clipped-envelope status in metal
 ECO 3 adds STATUS bit 5 (CLIPPED) and ID revision 3 to release 1.2's final layout in the metal layers alone,
 from the spare pool of ECO 2. ``make eco3`` runs ``eco/eco3/eco.tcl`` on ``build/eco2/graupel_pte/6_final``;
 the method is in the physical notes, section Metal-only ECO. The figures below are from ``make eco3`` at
-commit 0695885 (the ECO's DEF has the same SHA-256, f61adc43..., as at 7eea7a0), its report
-``build/eco3/graupel_pte/reports/eco3.txt``, and ``signoff run signoff/graupel_pte_eco3.toml`` on that layout.
-The release run repeats them in ``runs/release-1.3.rst``.
+commit 0695885 (the ECO's DEF has the same SHA-256, f61adc43..., as at 7eea7a0 and in the release run), its
+report ``build/eco3/graupel_pte/reports/eco3.txt``, and ``signoff run signoff/graupel_pte_eco3.toml`` on that
+layout, but for the masks, which are from the release run (``runs/release-1.3.rst``).
 
 Sources and their proof
 -----------------------
@@ -149,19 +149,23 @@ passed (0 violations).
 Layers and masks
 ----------------
 
-``make eco3-masks`` (XOR of the flattened GDS of releases 1.2 and 1.3)::
+``make eco3-masks`` in the release run (XOR of the flattened GDS of releases 1.2 and 1.3, ``runs/release-1.3.rst``)::
 
-    8/0   Metal1.drawing  changed  143.528 um2   69 polygons     10/0  Metal2.drawing  changed  223.445  183
-    30/0  Metal3.drawing  changed  467.262      136              50/0  Metal4.drawing  changed  463.168   84
-    67/0  Metal5.drawing  changed  283.532       33              19/0, 29/0, 49/0, 66/0  Via1 to Via4 changed
-    8/22 to 67/22  the fill of Metal1 to Metal5 changed
-    summary: 14 of 41 layers changed, 5149.964 um2 in 1630 polygons
+    layer    name                status    area (um2)  polygons   added (um2)  removed (um2)
+    8/0      Metal1.drawing      changed      141.748        83       126.880         14.868
+    10/0     Metal2.drawing      changed      213.103       202       150.998         62.105
+    30/0     Metal3.drawing      changed      456.436       142       366.380         90.056
+    50/0     Metal4.drawing      changed      536.555        84       403.110        133.445
+    67/0     Metal5.drawing      changed      447.040        38       388.417         58.623
+    19/0, 29/0, 49/0, 66/0  Via1 to Via4 changed (83, 222, 96 and 77 polygons)
+    8/22 to 67/22           the fill of Metal1 to Metal5 changed (3,837 um2 removed, 171 um2 drawn again)
+    summary: 14 of 41 layers changed, 5819.838 um2 in 1788 polygons
 
 The masks to order are Metal1 to Metal5 and Via1 to Via4. Every base layer, TopVia1, TopMetal1 and its fill are
 unchanged. Metal5 and Via4 changed although the global route had no room there: the detailed router, which
-keeps every layer up to TopMetal1 legal so as not to route the nets with wire there again, laid 227 um² of
-new wire on Metal5 and its vias, some of it where branches land on released Metal5 wires. Both stay out of
-[frozen] layers.
+keeps every layer up to TopMetal1 legal so as not to route the nets with wire there again, laid 388 um² of new
+wire on Metal5, some of it where branches land on released Metal5 wires. Both stay out of [frozen] layers. The
+fill drawn again over the cleared windows is small, because the new wires take most of each window.
 
 Timing
 ------
