@@ -1092,8 +1092,9 @@ Routing and fill
   global route took off parts of their wires (up to 17 of 21 segments).
 - The global router gets no room on Metal5 and TopMetal1, and the detailed router keeps their wires legal up
   to TopMetal1. A detailed route capped at Metal4 instead routes every net with wire above it again, which
-  touched 5,000 nets in a first run. New branches that meet a released wire on Metal5 still add a Via4 and a
-  Metal5 landing there, so Metal5 and Via4 change at a few points, and TopMetal1 and TopVia1 are held.
+  touched 5,000 nets in a first run. The detailed router still lays some branches on Metal5 (388 um² in the
+  release run) and lands others on released Metal5 wires, so Metal5 and Via4 change, and TopMetal1 and
+  TopVia1 are held.
 - A fill shape goes back unless a new wire comes within its clearance on its layer, and density fill then runs
   over each cleared window with release 1.2's rules for that layer alone.
 
