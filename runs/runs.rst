@@ -170,3 +170,19 @@ area without fill and macros.
      - 
      - 0, deck 0 (density at graupel_pair_eco2)
      - 391,996
+   * - `ECO 3, clipped-envelope status in metal <eco3-clipped.rst>`_
+     - ECO on release 1.2's final layout from spares, routed, filled, sign-off of the development run
+     - +0.152 (sign-off, graupel_pte_eco3; first script stopped at +0.144 by its own margin)
+     - 0
+     - +0.081 (sign-off)
+     - 
+     - 0, deck 0
+     - 391,996
+   * - `release 1.3 run at 4d7212a <release-1.3.rst>`_
+     - sign-off PASS of graupel_pte_eco3 and graupel_pair_eco3, release bars; spare distance missed
+     - +0.152 (sign-off, graupel_pte_eco3)
+     - 0
+     - +0.081 (sign-off, graupel_pte_eco3)
+     - 
+     - 0, deck 0 (density at graupel_pair_eco3)
+     - 391,996
