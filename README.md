@@ -106,6 +106,8 @@ Still open:
   grounded. It is positive at every corner.
 - The timing views are 0.84 ns optimistic at slow on `rst_core_n`'s crossing into `clk_reg`
   (`doc/integration.rst`, known limits).
+- `make signoff-all` and `make release-all` now cover all four releases but were not run for release 1.3; the
+  configurations of releases 1.0 to 1.2 are unchanged since their own release runs.
 
 ## Documents
 
