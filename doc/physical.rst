@@ -1123,9 +1123,10 @@ Worst paths
 -----------
 
 The worst endpoints below come from sign-off's timing in the release 1.1 run (``runs/release-1.1.rst``,
-folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``). Release 1.2, which is handed
-off, has the same worst paths at graupel_pte within 2 ps, and at graupel_pair +0.994 ns of setup and
-+0.156 ns of hold on the same ``rst_core_n`` paths (``runs/release-1.2.rst``).
+folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``). Release 1.2 has the same worst
+paths at graupel_pte within 2 ps, and at graupel_pair +0.994 ns of setup and +0.156 ns of hold on the same
+``rst_core_n`` paths (``runs/release-1.2.rst``). Release 1.3, which is handed off, has them too: +0.152 ns on
+the first row at graupel_pte, and +0.996 ns and +0.154 ns at graupel_pair (``runs/release-1.3.rst``).
 Setup is read at the slow corner with maximum RC and hold at the fast corner with minimum RC. Both modes give
 the same hold paths at each level, so hold has one row for both.
 
@@ -1237,7 +1238,8 @@ Open points
   which functional operation does not use, and release 1.1 gains 0.33 ns there mostly from one shorter hold
   delay cell on the pair's reset (``runs/pair-reset-path.rst``, which also finds the view 0.84 ns optimistic on
   that port's crossing into ``clk_reg``).
-- A later ECO starts from release 1.2's final layout, ``build/eco2/graupel_pte/6_final``, lists its own
+- A later ECO starts from release 1.3's final layout, ``build/eco3/graupel_pte/6_final``, lists its own
   removed cells, since the frozen check counts against its start, and keeps every spare that it does not use.
+  A metal-only one can take ECO 3's script as its model, with its own sources and difference.
 - 823 logic cells, most of them in the band between the ring pairs, have no spare flop within 120 um (see
   Spare pool). New base layers could keep rows for spare flops free in the band.
