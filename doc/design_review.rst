@@ -290,14 +290,15 @@ covered by a run or check of the release run (``runs/release-1.0.rst``).
        65,536 and clips.
      - medium
      - The bound is at most 2^23. Nothing clips at SHIFT 8, and that input clips at SHIFT 7.
-     - the bench case at SHIFT 7 and SHIFT 8 with both inputs at -2048
+     - bench ``test=clipped`` of ``graupel_pte_eco3`` (SHIFT 7 and SHIFT 8 with both inputs at -2048)
    * - M4
      - A chain hop beside the register crossing can land on a synchronizer's first stage, whose Q the stitch
        sends straight to its second stage, and the nearest ``scan_en`` buffer may already drive 8 loads.
      - medium
      - The hop skips every first stage of a synchronizer on either side, and SCE joins the nearest
        ``scan_en`` buffer with fewer than 8 loads.
-     - sign-off crossings and electrical of ``graupel_pte_eco3``, ``make eco3-scan-sim``
+     - sign-off crossings and electrical of ``graupel_pte_eco3``, ``make eco3-scan-sim`` and
+       ``eco3-scan-used-unchained-bad``
    * - M5
      - Ungated clk_core leaves with room lay 259 and 269 um from the east edge's spare flops, so a used flop's
        clock join is long, and a touched net routed again whole would move wire off the held TopMetal1.
