@@ -237,8 +237,8 @@ fails. Each step writes its log to `build/ci/logs/`.
 | scan-sim, scan-sim-bad | a pattern shifts through all eight chains of the placed netlist, and chain 3 alone fails with one flop's scan enable tied low |
 | fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
 
-`.ci/run` on a clean clone of commit 4d7212a with an empty `HOME` passed all 18 steps in 13.9 minutes, of which
-the functions step took 12.8, while the release 1.3 run shared the machine. graupel_pte_eco3 and
+`.ci/run` on a clean clone of commit 65ced69 with an empty `HOME` passed all 18 steps in 15.2 minutes, of which
+the functions step took 13.9 (at 4d7212a, beside the release run, 13.9 and 12.8 minutes). graupel_pte_eco3 and
 graupel_pair_eco3 cover release 1.3's function, graupel_pte_eco1 and graupel_pair_eco1 that of releases 1.1 and
 1.2, and graupel_pte and graupel_pair that of release 1.0.
 
