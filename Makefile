@@ -7,14 +7,14 @@ include tools/tools.mk
 
 TOP = graupel_pte
 LANES ?= 2
-BUILD ?= build/$(TOP)
+BUILD ?= build/r2/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
 # The outline is fixed since RTL freeze at the width and height that 53% utilization gave the frozen RTL.
 DIE_SIZE ?= 1549.8 774.9
 
-DESIGN_JSON = $(firstword $(wildcard designs/$(TOP).json designs/graupel_pair.json))
+DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_r2.json designs/graupel_pair_r2.json))
 RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DESIGN_JSON) 2>/dev/null || echo rtl/*.sv)))
 SDC_FUNC = constraints/$(TOP).func.sdc
@@ -193,7 +193,7 @@ $(BUILD)/lanes%/1_synth.v: FORCE
 
 # SIGN-OFF CONSTRAINTS ON THE PLACED LAYOUT
 early: $(BUILD)/3_2_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/3_2_place.def
+	signoff run signoff/$(TOP)_r2.toml --early $(BUILD)/3_2_place.def
 
 clean:
 	rm -rf $(BUILD)
@@ -202,10 +202,8 @@ include mk/checks.mk
 include mk/pair.mk
 include mk/release.mk
 include mk/clock_slew.mk
-include mk/eco1.mk
-include mk/eco2.mk
-include mk/eco3.mk
 include mk/fill_bound.mk
 include mk/spares.mk
 include mk/images.mk
-include mk/masks.mk
+include mk/r13.mk
+include mk/equivalence.mk

@@ -1,6 +1,6 @@
 {
   "top": "graupel_pair",
-  "files": ["rtl/*.sv"],
+  "files": ["build/r13/rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 8.0, "target_ns": 8.0},
@@ -11,7 +11,7 @@
   "macros": ["graupel_pte", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "bench": {
     "top": "graupel_pair_tb",
-    "files": ["tb/pte_model_pkg.sv", "tb/graupel_pair_tb.sv"],
+    "files": ["build/r13/tb/pte_model_pkg.sv", "build/r13/tb/graupel_pair_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 3,
@@ -29,8 +29,8 @@
       "+test=turns"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/pte_model_pkg.sv",
+  "spec": "build/r13/doc/interface.rst",
+  "model": "build/r13/tb/pte_model_pkg.sv",
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,

@@ -1,7 +1,7 @@
 {
   "top": "graupel_pair",
   "files": [
-    "build/eco1/src/rtl/*.sv"
+    "build/r13/build/eco1/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,8 +37,8 @@
   "bench": {
     "top": "graupel_pair_tb",
     "files": [
-      "build/eco1/src/tb/pte_model_pkg.sv",
-      "build/eco1/src/tb/graupel_pair_tb.sv"
+      "build/r13/build/eco1/src/tb/pte_model_pkg.sv",
+      "build/r13/build/eco1/src/tb/graupel_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,8 +57,8 @@
       "+test=turns"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "build/eco1/src/tb/pte_model_pkg.sv",
+  "spec": "build/r13/doc/interface.rst",
+  "model": "build/r13/build/eco1/src/tb/pte_model_pkg.sv",
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,

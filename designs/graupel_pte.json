@@ -1,22 +1,22 @@
 {
   "top": "graupel_pte",
   "files": [
-    "rtl/pte_clock_gate.sv",
-    "rtl/pte_sync.sv",
-    "rtl/pte_reset_sync.sv",
-    "rtl/pte_sram_512x32.sv",
-    "rtl/pte_sram_512x64.sv",
-    "rtl/pte_sram_256x32.sv",
-    "rtl/pte_sample_in.sv",
-    "rtl/pte_envelope.sv",
-    "rtl/pte_detector.sv",
-    "rtl/pte_divider.sv",
-    "rtl/pte_measure.sv",
-    "rtl/pte_align.sv",
-    "rtl/pte_record.sv",
-    "rtl/pte_chain.sv",
-    "rtl/pte_regif.sv",
-    "rtl/graupel_pte.sv"
+    "build/r13/rtl/pte_clock_gate.sv",
+    "build/r13/rtl/pte_sync.sv",
+    "build/r13/rtl/pte_reset_sync.sv",
+    "build/r13/rtl/pte_sram_512x32.sv",
+    "build/r13/rtl/pte_sram_512x64.sv",
+    "build/r13/rtl/pte_sram_256x32.sv",
+    "build/r13/rtl/pte_sample_in.sv",
+    "build/r13/rtl/pte_envelope.sv",
+    "build/r13/rtl/pte_detector.sv",
+    "build/r13/rtl/pte_divider.sv",
+    "build/r13/rtl/pte_measure.sv",
+    "build/r13/rtl/pte_align.sv",
+    "build/r13/rtl/pte_record.sv",
+    "build/r13/rtl/pte_chain.sv",
+    "build/r13/rtl/pte_regif.sv",
+    "build/r13/rtl/graupel_pte.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,7 +29,7 @@
   ],
   "bench": {
     "top": "graupel_pte_tb",
-    "files": ["tb/pte_model_pkg.sv", "tb/graupel_pte_tb.sv"],
+    "files": ["build/r13/tb/pte_model_pkg.sv", "build/r13/tb/graupel_pte_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -46,8 +46,8 @@
       "+test=crossing +reg_period_ns=39.97"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/pte_model_pkg.sv",
+  "spec": "build/r13/doc/interface.rst",
+  "model": "build/r13/tb/pte_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

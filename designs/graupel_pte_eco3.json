@@ -1,22 +1,22 @@
 {
   "top": "graupel_pte",
   "files": [
-    "build/eco3/src/rtl/pte_clock_gate.sv",
-    "build/eco3/src/rtl/pte_sync.sv",
-    "build/eco3/src/rtl/pte_reset_sync.sv",
-    "build/eco3/src/rtl/pte_sram_512x32.sv",
-    "build/eco3/src/rtl/pte_sram_512x64.sv",
-    "build/eco3/src/rtl/pte_sram_256x32.sv",
-    "build/eco3/src/rtl/pte_sample_in.sv",
-    "build/eco3/src/rtl/pte_envelope.sv",
-    "build/eco3/src/rtl/pte_detector.sv",
-    "build/eco3/src/rtl/pte_divider.sv",
-    "build/eco3/src/rtl/pte_measure.sv",
-    "build/eco3/src/rtl/pte_align.sv",
-    "build/eco3/src/rtl/pte_record.sv",
-    "build/eco3/src/rtl/pte_chain.sv",
-    "build/eco3/src/rtl/pte_regif.sv",
-    "build/eco3/src/rtl/graupel_pte.sv"
+    "build/r13/build/eco3/src/rtl/pte_clock_gate.sv",
+    "build/r13/build/eco3/src/rtl/pte_sync.sv",
+    "build/r13/build/eco3/src/rtl/pte_reset_sync.sv",
+    "build/r13/build/eco3/src/rtl/pte_sram_512x32.sv",
+    "build/r13/build/eco3/src/rtl/pte_sram_512x64.sv",
+    "build/r13/build/eco3/src/rtl/pte_sram_256x32.sv",
+    "build/r13/build/eco3/src/rtl/pte_sample_in.sv",
+    "build/r13/build/eco3/src/rtl/pte_envelope.sv",
+    "build/r13/build/eco3/src/rtl/pte_detector.sv",
+    "build/r13/build/eco3/src/rtl/pte_divider.sv",
+    "build/r13/build/eco3/src/rtl/pte_measure.sv",
+    "build/r13/build/eco3/src/rtl/pte_align.sv",
+    "build/r13/build/eco3/src/rtl/pte_record.sv",
+    "build/r13/build/eco3/src/rtl/pte_chain.sv",
+    "build/r13/build/eco3/src/rtl/pte_regif.sv",
+    "build/r13/build/eco3/src/rtl/graupel_pte.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "graupel_pte_tb",
     "files": [
-      "build/eco3/src/tb/pte_model_pkg.sv",
-      "build/eco3/src/tb/graupel_pte_tb.sv"
+      "build/r13/build/eco3/src/tb/pte_model_pkg.sv",
+      "build/r13/build/eco3/src/tb/graupel_pte_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,8 +67,8 @@
       "+test=clipped"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "build/eco3/src/tb/pte_model_pkg.sv",
+  "spec": "build/r13/doc/interface.rst",
+  "model": "build/r13/build/eco3/src/tb/pte_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

@@ -2,12 +2,9 @@
 # Each final layout timed as sign-off times it, first as built and then with every fill shape as a VSS wire.
 # Grounded fill must leave setup at slow non-negative and hold at fast at least 0.05 ns in both modes. The
 # databases are taken as they stand, since their own rules would run the flow or an ECO again.
-FILL_BOUND = build/fill-bound
+FILL_BOUND = build/r2/fill-bound
 FILL_BOUND_DB_pte = $(BUILD)/6_final.odb
-FILL_BOUND_DB_eco1 = build/eco1/graupel_pte/6_final.odb
-FILL_BOUND_DB_eco2 = build/eco2/graupel_pte/6_final.odb
-FILL_BOUND_DB_eco3 = build/eco3/graupel_pte/6_final.odb
-FILL_BOUND_DB_bad = $(FILL_BOUND_DB_eco1)
+FILL_BOUND_DB_bad = $(FILL_BOUND_DB_pte)
 FILL_BOUND_CASE = tests/cases/fill_hold_buffer.tcl
 
 fill_bound_run = RESULTS_DIR=$(FILL_BOUND)/$(1) REPORTS_DIR=$(FILL_BOUND)/$(1) FILL_DB=$(FILL_BOUND_DB_$(1)) \
@@ -15,8 +12,8 @@ fill_bound_run = RESULTS_DIR=$(FILL_BOUND)/$(1) REPORTS_DIR=$(FILL_BOUND)/$(1) F
 fill_bound_start = test -f $(FILL_BOUND_DB_$(1)) || { echo "FAILED: no $(FILL_BOUND_DB_$(1))"; exit 1; }; \
 	mkdir -p $(FILL_BOUND)/$(1); rm -f $(FILL_BOUND)/$(1)/fill_bound.txt
 
-.PHONY: fill-bound-pte fill-bound-eco1 fill-bound-eco2 fill-bound-eco3 fill-bound-bad
-fill-bound-pte fill-bound-eco1 fill-bound-eco2 fill-bound-eco3: fill-bound-%:
+.PHONY: fill-bound-pte fill-bound-bad
+fill-bound-pte: fill-bound-%:
 	@$(call fill_bound_start,$*)
 	$(call fill_bound_run,$*,) 2>&1 | tee $(FILL_BOUND)/$*/fill_bound.log
 

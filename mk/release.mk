@@ -1,22 +1,33 @@
 # RELEASE RUN
-# make signoff builds the layouts of releases 1.0 to 1.2 on the way, then signs off the handed-off release
-# (1.3, ECO 3 on release 1.2) at both levels and runs every own check on it with its bad inputs. make
-# signoff-all signs off all four releases, each with its own checks, in the order in which they were made.
-# A failed step stops nothing. Each block's run must stay in build/signoff under its configuration's name,
-# since the pair's levels check looks for it there.
+# make signoff builds release 1.3's layout on the way, since it is the start of release 2.0's frozen check,
+# then signs off the handed-off release at both levels and runs every own check on it with its bad inputs.
+# make signoff-all signs off all five releases, each with its own checks, in the order in which they were made.
+# The builds and own checks of releases 1.0 to 1.3 run in release 1.3's tree (r13- steps, that tree's
+# release- targets), and their sign-off runs here on this checkout's configurations of them. A failed step
+# stops nothing. Each block's run must stay in build/signoff under its configuration's name, since the pair's
+# levels check looks for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
-RELEASE_1_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte signoff-graupel_pair \
-	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
-	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
-	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte
-RELEASE_1_1_STEPS = eco1 eco1-pair eco1-handoff signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 eco1-checks \
-	fill-bound-eco1
-RELEASE_1_2_STEPS = eco2 eco2-pair eco2-handoff signoff-graupel_pte_eco2 signoff-graupel_pair_eco2 eco2-checks
-RELEASE_1_3_STEPS = eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff signoff-graupel_pte_eco3 \
-	signoff-graupel_pair_eco3 eco3-checks eco3-masks eco3-masks-bad
-SIGNOFF_STEPS = graupel_pte eco1-layout eco2-layout $(RELEASE_1_3_STEPS)
-SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS)
+r13_steps = $(addprefix r13-,$(1))
+RELEASE_1_0_STEPS = $(call r13_steps,graupel_pte views graupel_pair handoff) signoff-graupel_pte signoff-graupel_pair \
+	$(call r13_steps,clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check \
+	floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad pair-final-bad pair-tm2 \
+	pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte)
+RELEASE_1_1_STEPS = $(call r13_steps,eco1 eco1-pair eco1-handoff) signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 \
+	$(call r13_steps,eco1-checks fill-bound-eco1)
+RELEASE_1_2_STEPS = $(call r13_steps,eco2 eco2-pair eco2-handoff) signoff-graupel_pte_eco2 signoff-graupel_pair_eco2 \
+	$(call r13_steps,eco2-checks)
+RELEASE_1_3_STEPS = $(call r13_steps,eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff) \
+	signoff-graupel_pte_eco3 signoff-graupel_pair_eco3 $(call r13_steps,eco3-checks eco3-masks eco3-masks-bad)
+RELEASE_2_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad side-by-side \
+	side-by-side-bad signoff-graupel_pte_r2 signoff-graupel_pair_r2 clock-insertion clock-insertion-bad clock-slew \
+	clock-slew-bad pin-checks floorplan-check floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad \
+	fourstate fourstate-bad spare-distance spare-distance-bad pair-final-bad pair-tm2 pair-tm2-bad pair-flat \
+	pair-flat-bad ir-split ir-split-bad fill-bound-pte fill-bound-bad
+R13_LAYOUT_STEPS = $(call r13_steps,graupel_pte eco1-layout eco2-layout eco3-sources eco3)
+SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS)
+SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS) \
+	$(RELEASE_2_0_STEPS)
 
 # Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
 # process and verdict.
@@ -55,12 +66,16 @@ define release_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-all handoff ir-split ir-split-bad $(addprefix release-,$(SIGNOFF_ALL_STEPS) eco1-layout eco2-layout)
+.PHONY: signoff signoff-all handoff ir-split ir-split-bad
 signoff:
 	$(call release_run,$(SIGNOFF_STEPS))
 
 signoff-all:
 	$(call release_run,$(SIGNOFF_ALL_STEPS))
+
+# RELEASES 1.0 TO 1.3
+release-r13-%: $(R13_TREE)
+	$(R13_MAKE) release-$*
 
 # BUILD
 release-graupel_pte:
@@ -69,45 +84,24 @@ release-views:
 	$(MAKE) --no-print-directory views
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
-
-# ECO 1 TO ECO 3
-# ECO 1 on release 1.0's final layout from the step above, then the pair on the ECO's block. make signoff takes
-# only the layouts of ECO 1 and ECO 2, each the start of the next, and ECO 2's GDS for ECO 3's mask report. ECO 2
-# follows on release 1.1's final layout and ECO 3 on release 1.2's, whose sources it proves first.
-release-eco1:
-	$(MAKE) --no-print-directory eco eco1-gds eco1-views
-release-eco1-layout:
-	$(MAKE) --no-print-directory eco
-release-eco2:
-	$(MAKE) --no-print-directory eco2 eco2-gds eco2-views
-release-eco2-layout:
-	$(MAKE) --no-print-directory eco2 eco2-gds
-release-eco3:
-	$(MAKE) --no-print-directory eco3 eco3-gds eco3-views
-release-eco1-pair release-eco1-handoff release-eco1-checks release-eco2-pair release-eco2-handoff \
-release-eco2-checks release-fill-bound-pte release-fill-bound-eco1 release-eco3-sources release-eco3-sources-bad \
-release-eco3-synth release-eco3-pair release-eco3-handoff release-eco3-checks release-eco3-masks \
-release-eco3-masks-bad: release-%:
+release-equivalence-r13 release-equivalence-r13-bad release-side-by-side release-side-by-side-bad \
+release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad: release-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
 # SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-release-signoff-graupel_pte:
-	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/graupel_pte -j $(THREADS) $(SIGNOFF_ARGS)
-release-signoff-graupel_pair:
-	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) \
-		--out $(SIGNOFF_OUT)/graupel_pair -j $(THREADS) $(SIGNOFF_ARGS)
-release-signoff-graupel_pte_eco1 release-signoff-graupel_pair_eco1 release-signoff-graupel_pte_eco2 \
-release-signoff-graupel_pair_eco2 release-signoff-graupel_pte_eco3 release-signoff-graupel_pair_eco3: release-signoff-%:
+RELEASE_CONFIGS = graupel_pte_r2 graupel_pair_r2
+EARLIER_CONFIGS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 \
+	graupel_pte_eco3 graupel_pair_eco3
+$(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
 # After make signoff, each level of the handed-off release is run again against the release bars, in a folder
 # of its own, and nothing may be open. make release-all does the same for every release after make
 # signoff-all.
-RELEASE_CONFIGS = graupel_pte_eco3 graupel_pair_eco3
 .PHONY: release release-all
 release:
 	for config in $(RELEASE_CONFIGS); do \
@@ -115,11 +109,7 @@ release:
 	done
 
 release-all:
-	signoff run signoff/graupel_pte.toml -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/graupel_pte-release \
-		-j $(THREADS)
-	signoff run signoff/graupel_pair.toml -D build=$(PAIR_BUILD) -D block=$(PTE_BUILD) -D views=$(PTE_VIEWS) --release \
-		--out $(SIGNOFF_OUT)/graupel_pair-release -j $(THREADS)
-	for config in graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 $(RELEASE_CONFIGS); do \
+	for config in $(EARLIER_CONFIGS) $(RELEASE_CONFIGS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
@@ -146,7 +136,7 @@ ir_split = python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) \
 	--level graupel_pte signoff/graupel_pte.limits.toml $(1)/graupel_pte$(2) \
 	--level graupel_pair signoff/graupel_pair.limits.toml $(1)/graupel_pair$(2)
 ir-split:
-	$(call ir_split,$(SIGNOFF_OUT),/report.json)
+	$(call ir_split,$(SIGNOFF_OUT),_r2/report.json)
 
 # The split must fail on a block over its share and on a run without the figure.
 ir-split-bad:
@@ -160,7 +150,7 @@ ir-split-bad:
 # Collected from the routed databases of both levels. The block's parasitics are its corner extractions, as
 # sign-off extracts it. The constraints are written by the layout tool from each mode over the routed clock
 # trees at the slow corner, so they need none of the project's sourced files.
-HANDOFF = build/handoff
+HANDOFF = build/r2/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
 	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
 	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
@@ -191,9 +181,9 @@ $(HANDOFF)/views/%: $(HANDOFF)/%
 
 .PHONY: views-commit
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	cp $^ views/
-	@ls -l views
+	@mkdir -p views/r2
+	cp $^ views/r2/
+	@ls -l views/r2
 
 $(HANDOFF)/graupel_pte.gds: $(PTE_GDS)
 	@mkdir -p $(@D)

@@ -70,6 +70,9 @@ module graupel_pte #(
   wire [1:0]       sts_buffer_busy;
   wire [15:0]      sts_pulse_count;
   wire [15:0]      sts_drop_count;
+  wire             cnt_pulse_write;
+  wire             cnt_drop_write;
+  wire [15:0]      cnt_value;
   wire             sts_engine_busy;
   wire             sts_report_busy;
   wire [5:0]       sts_next_slot;
@@ -85,6 +88,7 @@ module graupel_pte #(
   wire [1:0][23:0]   power;
   wire               env_valid;
   wire [1:0][15:0]   env;
+  wire               env_clip;
 
   pte_sample_in u_sample_in (
     .clk          (clk_core),
@@ -113,7 +117,8 @@ module graupel_pte #(
     .sample_q1    (sample_q1),
     .power        (power),
     .env_valid    (env_valid),
-    .env          (env)
+    .env          (env),
+    .clip         (env_clip)
   );
 
   // DETECTOR AND CAPTURE BUFFERS
@@ -154,6 +159,9 @@ module graupel_pte #(
     .sts_buffer_busy     (sts_buffer_busy),
     .sts_pulse_count     (sts_pulse_count),
     .sts_drop_count      (sts_drop_count),
+    .cnt_pulse_write     (cnt_pulse_write),
+    .cnt_drop_write      (cnt_drop_write),
+    .cnt_value           (cnt_value),
     .job_valid           (job_valid),
     .job_ready           (job_ready),
     .job_start           (job_start),
@@ -488,6 +496,10 @@ module graupel_pte #(
     .sts_next_slot       (sts_next_slot),
     .sts_unsent          (sts_unsent),
     .sts_next_seq        (sts_next_seq),
+    .sts_clip            (env_clip),
+    .cnt_pulse_write     (cnt_pulse_write),
+    .cnt_drop_write      (cnt_drop_write),
+    .cnt_value           (cnt_value),
     .tmpl_req            (tmpl_req),
     .tmpl_we             (tmpl_we),
     .tmpl_addr           (tmpl_addr),

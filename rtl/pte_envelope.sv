@@ -16,7 +16,8 @@ module pte_envelope (
 
   output logic [1:0][23:0]   power,        // I^2 + Q^2 per lane, one clock ahead of env
   output logic               env_valid,
-  output logic [1:0][15:0]   env
+  output logic [1:0][15:0]   env,
+  output logic               clip          // a saturated pair enters the last stage
 );
 
   logic product_valid;
@@ -25,6 +26,7 @@ module pte_envelope (
   logic power_clk;
   logic env_clk;
   logic [3:0] shift_amount;
+  logic [1:0] saturated;
 
   // VALID PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,10 +101,13 @@ module pte_envelope (
 
     // Stage 3: shift and saturate
     assign shifted = power[lane] >> shift_amount;
+    assign saturated[lane] = |shifted[23:16];
 
     always_ff @(posedge env_clk)
-      env[lane] <= (|shifted[23:16]) ? 16'hFFFF : shifted[15:0];
+      env[lane] <= saturated[lane] ? 16'hFFFF : shifted[15:0];
   end
+
+  assign clip = power_valid & (|saturated);
 
 endmodule
 

@@ -44,6 +44,11 @@ module pte_regif #(
   input  wire  [5:0]        sts_next_slot,
   input  wire  [5:0]        sts_unsent,
   input  wire  [7:0]        sts_next_seq,
+  input  wire               sts_clip,
+
+  output logic              cnt_pulse_write,
+  output logic              cnt_drop_write,
+  output logic [15:0]       cnt_value,
 
   output logic              tmpl_req,
   output logic              tmpl_we,
@@ -58,11 +63,12 @@ module pte_regif #(
   input  wire  [31:0]       ring_rdata
 );
 
-  localparam logic [31:0] ID = {16'h0001, 12'h000, 4'(LANES)};
+  localparam logic [31:0] ID = {16'h0003, 12'h000, 4'(LANES)};
 
   logic        cross_req;         // request level, clk_reg to clk_core
   logic        cross_ack;         // acknowledge level, clk_core to clk_reg
   logic [31:0] core_rdata;        // read data, held for the host half
+  logic        clipped;           // STATUS bit 5: a saturated envelope pair since the last clear
 
   // ---------------------------------------------------------------------------------------------------------------
   // HOST HALF (clk_reg)
@@ -297,7 +303,7 @@ module pte_regif #(
           6'h06:   local_rdata = {27'd0, cfg_pretrigger};
           6'h07:   local_rdata = {27'd0, cfg_tail};
           6'h08:   local_rdata = {30'd0, cfg_template_select};
-          6'h20:   local_rdata = {27'd0, sts_report_busy, sts_engine_busy, sts_buffer_busy, sts_capture_open};
+          6'h20:   local_rdata = {26'd0, clipped, sts_report_busy, sts_engine_busy, sts_buffer_busy, sts_capture_open};
           6'h21:   local_rdata = {16'd0, sts_pulse_count};
           6'h22:   local_rdata = {16'd0, sts_drop_count};
           6'h23:   local_rdata = {8'd0, sts_next_seq, 2'd0, sts_unsent, 2'd0, sts_next_slot};
@@ -353,6 +359,27 @@ module pte_regif #(
       .test_enable (scan_en),
       .gated_clk   (word_clk[i])
     );
+  end
+
+  // COUNTER WRITES
+  // Done by the counters themselves, which take the written value out of their count
+  assign cnt_pulse_write = config_write & (core_addr[5:0] == 6'h21);
+  assign cnt_drop_write  = config_write & (core_addr[5:0] == 6'h22);
+  assign cnt_value       = core_wdata[15:0];
+
+  // CLIPPED
+  // A clip in the clock of a clearing write keeps the bit set.
+  logic clip_clear;
+
+  assign clip_clear = config_write & (core_addr[5:0] == 6'h20) & core_wdata[5];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      clipped <= 1'b0;
+    else if (sts_clip)
+      clipped <= 1'b1;
+    else if (clip_clear)
+      clipped <= 1'b0;
   end
 
   // CONTROL

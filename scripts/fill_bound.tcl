@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 source $flow_dir/eco_procs.tcl
 
 # LIMITS
-set setup_least 0.0                     ;# at slow, every mode
+set setup_least {func 0.10 shift 0.0}  ;# at slow, by mode
 set hold_least 0.05                     ;# at fast, the ECO stage's 0.08 ns less the 0.03 ns it holds back for fill
 
 # Worst path of a scene as start, end and slack.
@@ -70,7 +70,7 @@ foreach scene $scenes {
     if {[string match *_slow $scene]} {
         set check setup
         set side max
-        set least $setup_least
+        set least [dict get $setup_least [lindex [split $scene _] 0]]
     } else {
         set check hold
         set side min

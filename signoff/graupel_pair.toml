@@ -5,10 +5,10 @@ design = "designs/graupel_pair.json"
 # The pair's own layout, and graupel_pte's views and GDS from the block's final stage. A run against views
 # from another stage of the block names their folders with -D views=... -D block=...
 [vars]
-handoff = "build/handoff/views"
-build = "build/graupel_pair"
-block = "build/graupel_pte"
-views = "build/graupel_pte/views"
+handoff = "build/r13/build/handoff/views"
+build = "build/r13/build/graupel_pair"
+block = "build/r13/build/graupel_pte"
+views = "build/r13/build/graupel_pte/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -18,11 +18,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pair.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pair.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.shift.sdc"]
 
 # TIMING
 [timing]

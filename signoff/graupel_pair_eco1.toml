@@ -4,10 +4,10 @@ design = "designs/graupel_pair_eco1.json"
 # LAYOUT
 # The pair built again on graupel_pte after ECO 1, with that block's views and GDS.
 [vars]
-handoff = "build/eco1/handoff/views"
-build = "build/eco1/graupel_pair"
-block = "build/eco1/graupel_pte"
-views = "build/eco1/graupel_pte/views"
+handoff = "build/r13/build/eco1/handoff/views"
+build = "build/r13/build/eco1/graupel_pair"
+block = "build/r13/build/eco1/graupel_pte"
+views = "build/r13/build/eco1/graupel_pte/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -17,11 +17,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pair.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pair.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.shift.sdc"]
 
 # TIMING
 [timing]

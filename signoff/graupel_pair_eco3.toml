@@ -4,10 +4,10 @@ design = "designs/graupel_pair_eco3.json"
 # LAYOUT
 # The pair built again on graupel_pte after ECO 3, with that block's views and GDS, and the patched RTL.
 [vars]
-handoff = "build/eco3/handoff/views"
-build = "build/eco3/graupel_pair"
-block = "build/eco3/graupel_pte"
-views = "build/eco3/graupel_pte/views"
+handoff = "build/r13/build/eco3/handoff/views"
+build = "build/r13/build/eco3/graupel_pair"
+block = "build/r13/build/eco3/graupel_pte"
+views = "build/r13/build/eco3/graupel_pte/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -17,11 +17,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pair.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pair.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pair.shift.sdc"]
 
 # TIMING
 [timing]

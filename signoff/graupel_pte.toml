@@ -4,8 +4,8 @@ design = "designs/graupel_pte.json"
 # LAYOUT
 # Checks that need no routing also run on the placed design with -D layout=3_2_place.
 [vars]
-handoff = "build/handoff/views"
-build = "build/graupel_pte"
+handoff = "build/r13/build/handoff/views"
+build = "build/r13/build/graupel_pte"
 layout = "6_final"
 
 [files]
@@ -16,11 +16,11 @@ gds = "$build/$layout.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the

@@ -4,9 +4,9 @@ design = "designs/graupel_pte_eco1.json"
 # LAYOUT
 # Release 1.0's final layout with the ECO applied, and the patched RTL synthesized again.
 [vars]
-handoff = "build/eco1/handoff/views"
-build = "build/eco1/graupel_pte"
-start = "build/graupel_pte"
+handoff = "build/r13/build/eco1/handoff/views"
+build = "build/r13/build/eco1/graupel_pte"
+start = "build/r13/build/graupel_pte"
 
 [files]
 synth = "$build/1_synth.v"
@@ -16,11 +16,11 @@ gds = "$build/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the

@@ -5,9 +5,9 @@ design = "designs/graupel_pte_eco1.json"
 # Release 1.1's final layout with the spare pool added. The function is ECO 1's, so its patched netlist stays
 # the synthesized netlist of record.
 [vars]
-handoff = "build/eco2/handoff/views"
-build = "build/eco2/graupel_pte"
-start = "build/eco1/graupel_pte"
+handoff = "build/r13/build/eco2/handoff/views"
+build = "build/r13/build/eco2/graupel_pte"
+start = "build/r13/build/eco1/graupel_pte"
 
 [files]
 synth = "$start/1_synth.v"
@@ -17,11 +17,11 @@ gds = "$build/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the

@@ -5,9 +5,9 @@ design = "designs/graupel_pte_eco3.json"
 # Release 1.2's final layout with the clipped-envelope status made from spare cells, in metal. The patched RTL
 # synthesized again is the netlist of record.
 [vars]
-handoff = "build/eco3/handoff/views"
-build = "build/eco3/graupel_pte"
-start = "build/eco2/graupel_pte"
+handoff = "build/r13/build/eco3/handoff/views"
+build = "build/r13/build/eco3/graupel_pte"
+start = "build/r13/build/eco2/graupel_pte"
 
 [files]
 synth = "$build/1_synth.v"
@@ -17,11 +17,11 @@ gds = "$build/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r13/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the

@@ -8,7 +8,7 @@ module graupel_pair_tb;
   localparam int DEPTH = 8;
   localparam real REG_PERIOD = 40.0;
   localparam real RESET_NS = 160.0;
-  localparam logic [31:0] ID_VALUE = 32'h0001_0002;
+  localparam logic [31:0] ID_VALUE = 32'h0003_0002;
   localparam int ERROR_LIMIT = 20;
   localparam int ACK_LIMIT = 600;          // clk_reg cycles
   localparam int TEMPLATE_SAMPLES = 48;
@@ -17,6 +17,7 @@ module graupel_pair_tb;
   localparam int FAR_BASE = 400;
   localparam int FAR_EDGE = 985;
   localparam int FAR_FIRST = 900;          // first template sample written
+  localparam int DROP_TRAIN = 300;         // pulses dropped before the counter writes
   localparam logic [11:0] ADDR_SCRATCH = 12'h01C;   // TEMPLATE_BASE[3], never selected
 
   // PULSE KINDS
@@ -179,6 +180,7 @@ module graupel_pair_tb;
   // CONFIGURATION OF EACH CHANNEL
   int cfg_channel [2] = '{0, 1};
   int cfg_shift [2] = '{0, 0};
+  int block_shift [2] = '{0, 0};                 // SHIFT as the block holds it, 0 after a core reset
   int cfg_open [2] = '{65535, 65535};
   int cfg_close [2] = '{0, 0};
   int cfg_pretrigger [2] = '{0, 0};
@@ -207,17 +209,20 @@ module graupel_pair_tb;
   record_t ring_copy [2][RING_SLOTS];
   bit ring_known [2][RING_SLOTS];
   int core_resets = 0;
+  longint core_release_cycle = 0;
   int reg_resets = 0;
 
   // REFERENCE MODEL OF EACH CHANNEL
   detector stream [2];
   mask_store masks [2];
   template_t templates [2][TEMPLATES];
+  clip_status clipped_model [2];
 
   initial begin
     for (int ch = 0; ch < 2; ch++) begin
       stream[ch] = new();
       masks[ch] = new();
+      clipped_model[ch] = new();
       for (int t = 0; t < TEMPLATES; t++)
         templates[ch][t] = '0;
     end
@@ -227,6 +232,7 @@ module graupel_pair_tb;
   Pulse queued [2][$];
   bit source_idle [2] = '{1'b1, 1'b1};
   int valid_gap_percent = 0;
+  bit gap_after_pulse [2] = '{1'b0, 1'b0};   // smp_valid stays low once the queue is empty
 
   function automatic int clamp_sample(input real value);
     int result;
@@ -317,7 +323,8 @@ module graupel_pair_tb;
     pair_index = 0;
     forever begin
       @(posedge clk_core);
-      if (valid_gap_percent > 0 && random_below(100) < valid_gap_percent) begin
+      if ((valid_gap_percent > 0 && random_below(100) < valid_gap_percent) ||
+          (gap_after_pulse[ch] && pulse == null && queued[ch].size() == 0)) begin
         smp_valid[ch] <= 1'b0;
         smp_i0[ch] <= 12'(random_word());
         smp_q0[ch] <= 12'(random_word());
@@ -343,10 +350,13 @@ module graupel_pair_tb;
           sample_q[s] = random_range(-40, 40);
         end
       end
-      if (rst_core_n)
+      if (rst_core_n) begin
         stream[ch].step(envelope(sample_i[0], sample_q[0], cfg_shift[ch]),
                         envelope(sample_i[1], sample_q[1], cfg_shift[ch]), cfg_open[ch], cfg_close[ch],
                         cfg_pretrigger[ch], cfg_tail[ch], capture_on[ch]);
+        if (clips(sample_i[0], sample_q[0], block_shift[ch]) || clips(sample_i[1], sample_q[1], block_shift[ch]))
+          clipped_model[ch].clip(cycle + 1, cycle + 1 - core_release_cycle > 4);
+      end
       smp_valid[ch] <= 1'b1;
       smp_i0[ch] <= 12'(sample_i[0]);
       smp_q0[ch] <= 12'(sample_q[0]);
@@ -602,7 +612,7 @@ module graupel_pair_tb;
     string text;
 
     history = int'(words[19][7:0]);
-    for (int attempt = 0; attempt < (drops_possible ? 200 : 1); attempt++) begin
+    for (int attempt = 0; attempt < (drops_possible ? 500 : 1); attempt++) begin
       open_pair = stream[source].next_open();
       if (open_pair < 0)
         break;
@@ -844,6 +854,8 @@ module graupel_pair_tb;
     port_busy[ch] = 1'b1;
     done = 1'b0;
     result = '0;
+    if (write && address == ADDR_SHIFT)
+      block_shift[ch] = int'(data[3:0]);
     reg_we[ch] <= write;
     reg_addr[ch] <= address;
     reg_wdata[ch] <= data;
@@ -915,6 +927,25 @@ module graupel_pair_tb;
     reg_read(ch, address, data);
     if (data !== value)
       fail($sformatf("ch%0d register 0x%03h reads 0x%08h, expected 0x%08h", ch, address, data, value));
+  endtask
+
+  // A STATUS read whose request rose in clock first and whose acknowledge was seen in clock last.
+  function automatic void check_clipped(input int ch, input logic [31:0] status, input longint first,
+                                        input longint last);
+    if (status[STATUS_CLIPPED] && !clipped_model[ch].may_read_set(last))
+      fail($sformatf("u_ch%0d STATUS 0x%08h with no clipped pair since CLIPPED was cleared", ch, status));
+    if (!status[STATUS_CLIPPED] && clipped_model[ch].must_read_set(first))
+      fail($sformatf("u_ch%0d STATUS 0x%08h after a clipped pair, CLIPPED expected", ch, status));
+  endfunction
+
+  task automatic expect_status(input int ch, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    longint first;
+    first = cycle;
+    reg_read(ch, ADDR_STATUS, data);
+    check_clipped(ch, data, first, cycle);
+    if (data !== value)
+      fail($sformatf("u_ch%0d STATUS 0x%08h %s, expected 0x%08h", ch, data, what, value));
   endtask
 
   function automatic bit allowed(input logic [31:0] value, input logic [31:0] first [$], input logic [31:0] second [$],
@@ -1072,6 +1103,7 @@ module graupel_pair_tb;
   endtask
 
   task automatic expect_reset_state(input int ch);
+    expect_read(ch, ADDR_ID, ID_VALUE);
     expect_read(ch, ADDR_CONTROL, 32'h0);
     expect_read(ch, ADDR_CHANNEL, 32'h0);
     expect_read(ch, ADDR_OPEN_THRESHOLD, 32'h0000_FFFF);
@@ -1109,6 +1141,8 @@ module graupel_pair_tb;
       expected[ch].delete();
       scratch_allowed[ch] = '{32'h0};
       stream[ch].clear();
+      clipped_model[ch].reset();
+      block_shift[ch] = 0;
       for (int slot = 0; slot < RING_SLOTS; slot++)
         ring_known[ch][slot] = 1'b0;
     end
@@ -1118,6 +1152,9 @@ module graupel_pair_tb;
 
   always @(negedge rst_reg_n)
     reg_resets++;
+
+  always @(posedge rst_core_n)
+    core_release_cycle = cycle;
 
   task automatic assert_core_reset();
     rst_core_n = 1'b0;
@@ -1174,6 +1211,7 @@ module graupel_pair_tb;
     logic [31:0] pulses [2];
     logic [31:0] drops [2];
     longint limit;
+    longint first;
 
     streams_on = 1'b0;
     stream_generation++;
@@ -1189,11 +1227,13 @@ module graupel_pair_tb;
       fail("the chain did not drain");
 
     for (int ch = 0; ch < 2; ch++) begin
+      first = cycle;
       reg_read(ch, ADDR_STATUS, status[ch]);
+      check_clipped(ch, status[ch], first, cycle);
       reg_read(ch, ADDR_RING_STATUS, ring[ch]);
       reg_read(ch, ADDR_PULSE_COUNT, pulses[ch]);
       reg_read(ch, ADDR_DROP_COUNT, drops[ch]);
-      if (status[ch] != 0)
+      if ((status[ch] & ~(32'h1 << STATUS_CLIPPED)) != 0)
         fail($sformatf("u_ch%0d STATUS 0x%08h after the chain drained", ch, status[ch]));
       if (ring[ch][13:8] != 0)
         fail($sformatf("u_ch%0d has %0d unsent records after the chain drained", ch, ring[ch][13:8]));
@@ -1310,6 +1350,49 @@ module graupel_pair_tb;
     $display("FIGURE pulse_interval_cycles 600");
   endtask
 
+  // With both buffers held busy, each single high pair of the train is dropped, so DROP_COUNT reaches a known
+  // count of a few hundred. The streams are stopped, so no event falls between a write and its read-back.
+  task automatic check_counter_writes(input int ch);
+    logic [31:0] status;
+    logic [31:0] pulses;
+    logic [31:0] drops;
+    int value;
+
+    wait_source_idle(ch);
+    repeat (16) @(posedge clk_core);
+    reg_read(ch, ADDR_STATUS, status);
+    if (status[2:0] != 3'b110)
+      fail($sformatf("u_ch%0d STATUS 0x%08h before the drop train, both buffers busy expected", ch, status));
+    reg_read(ch, ADDR_PULSE_COUNT, pulses);
+    reg_read(ch, ADDR_DROP_COUNT, drops);
+    for (int n = 0; n < DROP_TRAIN; n++)
+      queued[ch].push_back(make_pulse(ch, 2, random_range(2 * cfg_open[ch], 60000), 0, 0));
+    source_idle[ch] = 1'b0;
+    wait_source_idle(ch);
+    repeat (16) @(posedge clk_core);
+    drops += DROP_TRAIN;
+    expect_read(ch, ADDR_DROP_COUNT, drops);
+
+    // DROP_COUNT less a value with bit 7 set
+    value = 128 + random_below(128);
+    reg_write(ch, ADDR_DROP_COUNT, {16'(random_word()), 16'(value)});
+    drops = drop_count_after(drops, value, 1'b1, 1'b0);
+    expect_read(ch, ADDR_DROP_COUNT, drops);
+    expect_read(ch, ADDR_PULSE_COUNT, pulses);
+    // The value written leaves DROP_COUNT, so the final account of captures and drops expects that many fewer
+    // pulses.
+    started[ch] -= value;
+
+    // PULSE_COUNT through zero and back
+    value = int'(pulses) + 1 + random_below(65535 - int'(pulses));
+    value |= 128;
+    reg_write(ch, ADDR_PULSE_COUNT, 32'(value));
+    expect_read(ch, ADDR_PULSE_COUNT, pulse_count_after(pulses, value, 1'b1, 1'b0));
+    expect_read(ch, ADDR_DROP_COUNT, drops);
+    reg_write(ch, ADDR_PULSE_COUNT, 32'(65536 - value));
+    expect_read(ch, ADDR_PULSE_COUNT, pulses);
+  endtask
+
   task automatic test_stall();
     logic [31:0] ring;
     choose_settings(0, 1);
@@ -1337,6 +1420,16 @@ module graupel_pair_tb;
       if (ring[13:8] != 48)
         fail($sformatf("u_ch%0d holds %0d unsent records during a long credit stop", ch, ring[13:8]));
     end
+
+    // COUNTER WRITES
+    streams_on = 1'b0;
+    stream_generation++;
+    fork
+      check_counter_writes(0);
+      check_counter_writes(1);
+    join
+    start_traffic(DENSE, 0);
+
     receiver_stopped = 1'b0;
     repeat (4000) @(posedge clk_core);
     drain_and_account();
@@ -1703,6 +1796,77 @@ module graupel_pair_tb;
     drain_and_account();
   endtask
 
+  // CLIPPED
+  // Each instance keeps its own CLIPPED. At shift 0 an input of 256 gives exactly 0x10000.
+  task automatic clip_pair(input int ch, input int i0, input int q0, input int i1, input int q1);
+    Pulse pulse;
+    pulse = new;
+    pulse.wave_i = '{i0, i1};
+    pulse.wave_q = '{q0, q1};
+    pulse.open_pair = -1;
+    pulse.end_pair = -1;
+    queued[ch].push_back(pulse);
+    source_idle[ch] = 1'b0;
+    wait_source_idle(ch);
+    repeat (12) @(posedge clk_core);
+  endtask
+
+  task automatic clear_clipped(input int ch);
+    longint first;
+    first = cycle;
+    reg_write(ch, ADDR_STATUS, 32'h0000_0020);
+    clipped_model[ch].clear(first, cycle, 1'b1);
+  endtask
+
+  task automatic test_clipped();
+    start_up();
+    clip_pair(0, 256, 0, 0, 0);
+    expect_status(0, 32'h20, "after 0x10000 in lane 0 of u_ch0");
+    expect_status(1, 32'h00, "after 0x10000 in lane 0 of u_ch0");
+    clear_clipped(0);
+    expect_status(0, 32'h00, "after a clearing write");
+    clip_pair(1, 0, 0, -2048, -2048);
+    expect_status(1, 32'h20, "after -2048, -2048 in lane 1 of u_ch1");
+    expect_status(0, 32'h00, "after -2048, -2048 in lane 1 of u_ch1");
+    clear_clipped(1);
+
+    // full scale clips at shift 7 and not at 8
+    reg_write(0, ADDR_SHIFT, 7);
+    reg_write(1, ADDR_SHIFT, 8);
+    clip_pair(0, -2048, -2048, -2048, -2048);
+    clip_pair(1, -2048, -2048, -2048, -2048);
+    expect_status(0, 32'h20, "after -2048, -2048 at shift 7");
+    expect_status(1, 32'h00, "after -2048, -2048 at shift 8");
+
+    // clocks without smp_valid are not taken, although the last power taken still clips
+    clear_clipped(0);
+    for (int ch = 0; ch < 2; ch++) begin
+      gap_after_pulse[ch] = 1'b1;
+      reg_write(ch, ADDR_SHIFT, 0);
+      clip_pair(ch, 0, 0, 256, 0);
+      expect_status(ch, 32'h20, "after 0x10000 in lane 1 with smp_valid low after it");
+      clear_clipped(ch);
+      expect_status(ch, 32'h00, "after a clearing write with smp_valid low since the clipped pair");
+      gap_after_pulse[ch] = 1'b0;
+    end
+    clip_pair(0, -2048, -2048, 0, 0);
+
+    // rst_reg_n alone keeps it, rst_core_n clears it
+    rst_reg_n = 1'b0;
+    #(RESET_NS);
+    rst_reg_n = 1'b1;
+    expect_status(0, 32'h20, "after rst_reg_n");
+    expect_status(1, 32'h00, "after rst_reg_n");
+    assert_core_reset();
+    #(RESET_NS);
+    release_core_reset(1, 0);
+    @(posedge clk_reg);
+    expect_reset_state(0);
+    expect_reset_state(1);
+    expect_status(0, 32'h00, "after rst_core_n");
+    expect_status(1, 32'h00, "after rst_core_n");
+  endtask
+
   // WATCHDOG AND MAIN
   initial begin
     #(1_500_000.0);
@@ -1725,6 +1889,7 @@ module graupel_pair_tb;
       "shapes": test_shapes();
       "turns": test_turns();
       "test_mode": test_test_mode();
+      "clipped": test_clipped();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();

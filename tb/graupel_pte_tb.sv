@@ -298,6 +298,26 @@ module graupel_pte_tb;
     endcase
   endfunction
 
+  // CLIPPED
+  // Every STATUS read that the host process makes is held to the model's CLIPPED.
+  clip_status clipped_model;
+  int clipped_reads;      // STATUS reads in which the model required CLIPPED
+
+  function automatic void status_access(bit write, logic [31:0] data, longint first, longint last);
+    if (write) begin
+      if (data[STATUS_CLIPPED])
+        clipped_model.clear(first, last, 1);
+      return;
+    end
+    if (data[STATUS_CLIPPED] && !clipped_model.may_read_set(last))
+      fail($sformatf("STATUS reads %08h with no clipped pair since CLIPPED was cleared", data));
+    if (clipped_model.must_read_set(first)) begin
+      if (!data[STATUS_CLIPPED])
+        fail($sformatf("STATUS reads %08h after a clipped pair, CLIPPED expected", data));
+      clipped_reads++;
+    end
+  endfunction
+
   // SAMPLE DRIVER
   typedef struct {
     bit valid;
@@ -376,6 +396,8 @@ module graupel_pte_tb;
       stream.step(envelope(p.i0, p.q0, int'(cfg_shift)), envelope(p.i1, p.q1, int'(cfg_shift)), int'(cfg_open),
                   int'(cfg_close), int'(cfg_pretrigger), int'(cfg_tail), cfg_control[0]);
       pair_cycle.push_back(cycle + 1);
+      if (clips(p.i0, p.q0, int'(cfg_shift)) || clips(p.i1, p.q1, int'(cfg_shift)))
+        clipped_model.clip(cycle + 1);
     end
   end
 
@@ -579,6 +601,7 @@ module graupel_pte_tb;
 
   function automatic void reset_scoreboard();
     stream.clear();
+    clipped_model.reset();
     pair_cycle.delete();
     records_since_reset = 0;
     drops_seen = 0;
@@ -839,13 +862,17 @@ module graupel_pte_tb;
   logic [31:0] host_results[$];
   int host_asked;
   int host_done;
+  event host_finished;
 
+  // The callers sleep on one event. A wait on host_done gives the simulator a trigger of its own at every call
+  // site, and it evaluates all of them in every step, which slowed every run by about a tenth.
   task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             input bit quiet = 0);
     int ticket;
     ticket = host_asked++;
     host_requests.push_back('{write, quiet, addr, wdata});
-    wait (host_done > ticket);
+    while (host_done <= ticket)
+      @(host_finished);
     rdata = host_results[ticket];
   endtask
 
@@ -854,6 +881,7 @@ module graupel_pte_tb;
     logic [31:0] data;
     int edges;
     int saved_noise;
+    longint request_cycle;
     host_asked = 0;
     host_done = 0;
     forever begin
@@ -874,6 +902,7 @@ module graupel_pte_tb;
           fail($sformatf("reg_ack stays high before an access to %03h", r.addr));
       end
       @(posedge clk_reg);
+      request_cycle = cycle;
       reg_we <= #(DRIVE_DELAY) r.write;
       reg_addr <= #(DRIVE_DELAY) r.addr;
       reg_wdata <= #(DRIVE_DELAY) r.wdata;
@@ -890,6 +919,8 @@ module graupel_pte_tb;
       if (edges > 240 && since_reset_edges > edges)
         fail($sformatf("the access to %03h took %0d clk_reg clocks, more than a memory wait allows", r.addr, edges));
       data = reg_rdata;
+      if (r.addr == ADDR_STATUS)
+        status_access(r.write, r.write ? r.wdata : data, request_cycle, cycle);
       reg_req <= #(DRIVE_DELAY) 0;
       edges = 0;
       do begin
@@ -907,6 +938,7 @@ module graupel_pte_tb;
       end
       host_results.push_back(data);
       host_done++;
+      -> host_finished;
     end
   end
 
@@ -931,10 +963,12 @@ module graupel_pte_tb;
   task automatic reg_abort(bit write, logic [11:0] addr, logic [31:0] wdata, int hold_edges,
                            output bit acknowledged);
     int edges;
+    longint request_cycle;
     host_lock();
     while (reg_ack !== 1'b0)
       @(posedge clk_reg);
     @(posedge clk_reg);
+    request_cycle = cycle;
     reg_we <= #(DRIVE_DELAY) write;
     reg_addr <= #(DRIVE_DELAY) addr;
     reg_wdata <= #(DRIVE_DELAY) wdata;
@@ -956,6 +990,8 @@ module graupel_pte_tb;
     end
     if (reg_ack !== 1'b0)
       fail("reg_ack stays high after a withdrawn request");
+    if (write && addr == ADDR_STATUS && wdata[STATUS_CLIPPED])
+      clipped_model.clear(request_cycle, cycle, acknowledged);
     host_busy = 0;
   endtask
 
@@ -1101,7 +1137,7 @@ module graupel_pte_tb;
         fail($sformatf("RING_STATUS %08h after %0d records", ring, records_since_reset));
       if (ring[31:24] != 0 || ring[15:14] != 0 || ring[7:6] != 0)
         fail($sformatf("RING_STATUS %08h has bits set outside its fields", ring));
-      if (status[31:5] != 0)
+      if (status[31:6] != 0)
         fail($sformatf("STATUS %08h has bits set outside its fields", status));
       settle_done++;
     end
@@ -1771,10 +1807,12 @@ module graupel_pte_tb;
     end
     check_configuration();
 
-    // read-only registers ignore writes
-    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_PULSE_COUNT, ADDR_DROP_COUNT, ADDR_RING_STATUS};
+    // read-only registers ignore writes, and the counters a write of 0 in bits 15:0
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_RING_STATUS};
     foreach (read_only[n])
       reg_write(read_only[n], 32'hFFFF_FFFF);
+    reg_write(ADDR_PULSE_COUNT, 32'hFFFF_0000);
+    reg_write(ADDR_DROP_COUNT, 32'hFFFF_0000);
     reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), "ID");
     reg_expect(ADDR_STATUS, 0, "STATUS");
     reg_expect(ADDR_PULSE_COUNT, 0, "PULSE_COUNT");
@@ -2425,6 +2463,573 @@ module graupel_pte_tb;
     check_reset_values();
   endtask
 
+  // COUNTERS
+  int pulse_count;  // PULSE_COUNT as the bench expects it
+  int drop_count;
+  localparam int LEADS = 16;  // event positions swept against a write
+
+  task automatic expect_counters(string what);
+    reg_expect(ADDR_PULSE_COUNT, 32'(pulse_count), {"PULSE_COUNT ", what});
+    reg_expect(ADDR_DROP_COUNT, 32'(drop_count), {"DROP_COUNT ", what});
+  endtask
+
+  task automatic counter_write(logic [11:0] addr, logic [31:0] data);
+    reg_write(addr, data);
+    if (addr == ADDR_PULSE_COUNT)
+      pulse_count = pulse_count_after(pulse_count, int'(data[15:0]), 1, 0);
+    else
+      drop_count = drop_count_after(drop_count, int'(data[15:0]), 1, 0);
+  endtask
+
+  // Shift 0 and Q = 0 give an envelope of I squared: 14400 opens, 0 is low.
+  task automatic push_event();
+    push_exact(120, 0, 120, 0);
+  endtask
+
+  task automatic push_zeros(int pairs);
+    for (int n = 0; n < pairs; n++)
+      push_exact(0, 0, 0, 0);
+  endtask
+
+  // With both buffers held busy every high pair after a low one is dropped, one drop in two clocks.
+  task automatic push_drop_pulses(int count);
+    for (int n = 0; n < count; n++) begin
+      push_event();
+      push_exact(0, 0, 0, 0);
+    end
+  endtask
+
+  task automatic drop_pulses(int count);
+    push_drop_pulses(count);
+    wait_samples();
+    repeat (16) @(posedge clk_core);
+    for (int n = 0; n < count; n++)
+      drop_count = drop_count_after(drop_count, 0, 0, 1);
+  endtask
+
+  // One capture of a single high pair, waited for until its record has been checked on the chain.
+  task automatic capture_one();
+    int received;
+    received = local_received;
+    push_zeros(4);
+    push_event();
+    push_zeros(40);
+    wait_samples();
+    while (local_received == received)
+      @(posedge clk_core);
+    pulse_count = pulse_count_after(pulse_count, 0, 0, 1);
+  endtask
+
+  // A counter write raised two clk_reg edges after lead pairs of zeros and one high pair were queued.
+  // The core takes the write a few clocks after the request, so over a sweep of lead the event falls
+  // before the write, in its clock and after it.
+  task automatic write_against_event(logic [11:0] addr, logic [15:0] value, int lead);
+    int edges;
+    host_lock();
+    while (reg_ack !== 1'b0)
+      @(posedge clk_reg);
+    @(posedge clk_reg);
+    push_zeros(lead);
+    push_event();
+    push_zeros(8);
+    @(posedge clk_reg);
+    reg_we <= #(DRIVE_DELAY) 1;
+    reg_addr <= #(DRIVE_DELAY) addr;
+    reg_wdata <= #(DRIVE_DELAY) {16'(random32()), value};
+    reg_req <= #(DRIVE_DELAY) 1;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      if (++edges > host_timeout_edges)
+        fail($sformatf("no reg_ack for the write to %03h", addr));
+    end while (reg_ack !== 1'b1);
+    reg_req <= #(DRIVE_DELAY) 0;
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b0);
+    reg_we <= #(DRIVE_DELAY) 0;
+    host_busy = 0;
+    wait_samples();
+    repeat (16) @(posedge clk_core);
+  endtask
+
+  // A counter write whose request the host holds across a reset, asserted before the first clk_reg edge
+  // that can take the request (offset -1), offset clk_core edges after the request, or once reg_ack has
+  // been seen (after_ack). Returns when reg_ack was seen for it: 0 before the reset, 1 during it, 2 after.
+  task automatic write_across_reset(bit core, logic [11:0] addr, logic [15:0] value, int offset, bit after_ack,
+                                    output int seen);
+    bit asserted;
+    bit released;
+    int edges;
+    host_lock();
+    while (reg_ack !== 1'b0)
+      @(posedge clk_reg);
+    @(posedge clk_reg);
+    reg_we <= #(DRIVE_DELAY) 1;
+    reg_addr <= #(DRIVE_DELAY) addr;
+    reg_wdata <= #(DRIVE_DELAY) {16'hA5A5, value};
+    reg_req <= #(DRIVE_DELAY) 1;
+    asserted = 0;
+    released = 0;
+    seen = -1;
+    fork
+      begin
+        if (after_ack) begin
+          wait (seen == 0);
+          repeat (2) @(posedge clk_reg);
+          #(random_range(100, 39900) / 1000.0);
+        end else if (offset < 0) begin
+          #(DRIVE_DELAY + 2.0);
+        end else begin
+          repeat (offset) @(posedge clk_core);
+          #(random_range(100, 7900) / 1000.0);
+        end
+        asserted = 1;
+        if (core)
+          core_reset(shortest_reset);
+        else
+          reg_reset(shortest_reset);
+        released = 1;
+      end
+      begin
+        edges = 0;
+        do begin
+          @(posedge clk_reg);
+          if (++edges > host_timeout_edges)
+            fail($sformatf("no reg_ack for the write to %03h across a reset", addr));
+        end while (reg_ack !== 1'b1);
+        seen = !asserted ? 0 : !released ? 1 : 2;
+        if (after_ack) begin
+          wait (released);
+          do begin
+            @(posedge clk_reg);
+            if (++edges > host_timeout_edges)
+              fail($sformatf("the write to %03h held across a reset was not served afresh", addr));
+          end while (reg_ack !== 1'b1);
+          seen = 2;
+        end
+        reg_req <= #(DRIVE_DELAY) 0;
+      end
+    join
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b0);
+    reg_we <= #(DRIVE_DELAY) 0;
+    host_busy = 0;
+  endtask
+
+  // Withdrawn before reg_ack: taken off once or not at all, and once exactly when acknowledged. A read
+  // withdrawn after it changes neither counter.
+  task automatic abort_counter_write(logic [11:0] addr, int value, int hold);
+    logic [31:0] word;
+    int earlier;
+    int once;
+    bit acknowledged;
+    earlier = addr == ADDR_PULSE_COUNT ? pulse_count : drop_count;
+    once = addr == ADDR_PULSE_COUNT ? pulse_count_after(earlier, value, 1, 0) : drop_count_after(earlier, value, 1, 0);
+    reg_abort(1, addr, 32'(value), hold, acknowledged);
+    reg_read(addr, word);
+    if (word != 32'(once) && (acknowledged || word != 32'(earlier)))
+      fail($sformatf("register %03h reads %04h after a withdrawn write of %0d to %04h (reg_ack seen %0d)", addr, word,
+                     value, earlier, acknowledged));
+    if (addr == ADDR_PULSE_COUNT)
+      pulse_count = int'(word);
+    else
+      drop_count = int'(word);
+    reg_abort(0, addr, 0, hold, acknowledged);
+    reg_expect(addr, word, "after a withdrawn read");
+  endtask
+
+  // Cut by rst_reg_n and served afresh: taken off once if the core half had not taken the access, which
+  // is sure for a reset before the first clk_reg edge of the request, and twice once reg_ack was seen.
+  task automatic reset_counter_write(logic [11:0] addr, int value, int offset, bit after_ack);
+    logic [31:0] word;
+    int once;
+    int twice;
+    int seen;
+    if (addr == ADDR_PULSE_COUNT) begin
+      once = pulse_count_after(pulse_count, value, 1, 0);
+      twice = pulse_count_after(once, value, 1, 0);
+    end else begin
+      once = drop_count_after(drop_count, value, 1, 0);
+      twice = drop_count_after(once, value, 1, 0);
+    end
+    write_across_reset(0, addr, 16'(value), offset, after_ack, seen);
+    reg_read(addr, word);
+    if (after_ack ? word != 32'(twice) : offset < 0 || seen == 0 ? word != 32'(once) :
+        word != 32'(once) && word != 32'(twice))
+      fail($sformatf("register %03h reads %04h after a write of %0d cut by rst_reg_n at offset %0d (reg_ack seen %0d), once %04h, twice %04h",
+                     addr, word, value, offset, seen, once, twice));
+    if (addr == ADDR_PULSE_COUNT)
+      pulse_count = int'(word);
+    else
+      drop_count = int'(word);
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] word;
+    logic [31:0] again;
+    logic [31:0] status;
+    logic [31:0] ring;
+    logic [31:0] earlier;
+    logic [11:0] addr;
+    int value;
+    int once;
+    int twice;
+    int seen;
+    int received;
+    int filled;
+    bit acknowledged;
+    watchdog_ns = 3_000_000;
+    pulse_count = 0;
+    drop_count = 0;
+    for (int m = 0; m < 8; m++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'(m), random32());
+
+    // writes with no event: modulo 2^16, floored at 0, bits 31:16 ignored, the other counter kept
+    expect_counters("after reset");
+    counter_write(ADDR_PULSE_COUNT, 32'hABCD_0005);
+    expect_counters("after a write to 0");
+    counter_write(ADDR_DROP_COUNT, 32'h0000_0003);
+    expect_counters("after a write below 0");
+    counter_write(ADDR_PULSE_COUNT, 32'(random_range(1, 65535)));
+    counter_write(ADDR_PULSE_COUNT, 32'hFFFF_0000);
+    expect_counters("after a write of 0 in bits 15:0");
+
+    // captures count on from the written value
+    drive_samples = 1;
+    noise_level = 0;
+    setup_detector(0, 9000, 4000, 0, 0);
+    configure(ADDR_TEMPLATE_SELECT, 0);
+    set_template(0, 0, 8, 2);
+    set_control(1, 1);
+    repeat (20) @(posedge clk_core);
+    for (int n = 0; n < 3; n++)
+      capture_one();
+    expect_counters("after captures");
+
+    // read, captures, write back: the captures after the read stay
+    reg_read(ADDR_PULSE_COUNT, earlier);
+    for (int n = 0; n < 4; n++)
+      capture_one();
+    counter_write(ADDR_PULSE_COUNT, earlier);
+    expect_counters("after a write-back of the value read before 4 captures");
+
+    // a capture opening before, in and after the clock of the write
+    for (int lead = 0; lead < LEADS; lead++) begin
+      value = random_range(0, 65535);
+      received = local_received;
+      write_against_event(ADDR_PULSE_COUNT, 16'(value), lead);
+      while (local_received == received)
+        @(posedge clk_core);
+      pulse_count = pulse_count_after(pulse_count, value, 1, 1);
+      expect_counters($sformatf("after a write of %04h with a capture %0d pairs after the write was queued", value,
+                                lead));
+    end
+
+    // no credit: 48 records fill the ring, the engine waits with the next and both buffers stay busy
+    receiver_stop = 1;
+    for (int s = 0; s < RING_SLOTS; s++)
+      ring_known[s] = 0;
+    status = 0;
+    filled = 0;
+    while (filled < 60 && status[2:1] != 2'b11) begin
+      push_zeros(4);
+      push_event();
+      push_zeros(110);
+      pulse_count = pulse_count_after(pulse_count, 0, 0, 1);
+      wait_samples();
+      if (++filled >= 48)
+        read_status(status, ring);
+    end
+    if (status[2:1] != 2'b11 || ring[13:8] != 48)
+      fail($sformatf("STATUS %08h and RING_STATUS %08h with no credit after %0d captures", status, ring, filled));
+    expect_counters("with both buffers busy");
+
+    // read, drops, write back: the drops after the read stay
+    drop_pulses(300);
+    reg_read(ADDR_DROP_COUNT, earlier);
+    drop_pulses(37);
+    counter_write(ADDR_DROP_COUNT, earlier);
+    expect_counters("after a write-back of the value read before 37 drops");
+    reg_read(ADDR_DROP_COUNT, earlier);
+    push_drop_pulses(300);
+    repeat (200) @(posedge clk_core);
+    counter_write(ADDR_DROP_COUNT, earlier);
+    wait_samples();
+    repeat (16) @(posedge clk_core);
+    drop_count = 300;
+    expect_counters("after a write-back, during 300 drops, of the value read before them");
+
+    // DROP_COUNT writes withdrawn before reg_ack and cut by rst_reg_n
+    for (int hold = 1; hold <= 6; hold++)
+      abort_counter_write(ADDR_DROP_COUNT, random_range(1, 16), hold);
+    for (int offset = -1; offset < 11; offset++)
+      reset_counter_write(ADDR_DROP_COUNT, random_range(1, 8), offset, offset == 10);
+
+    // drops up to saturation, and PULSE_COUNT meanwhile, where no capture can open
+    push_drop_pulses(65535 - drop_count + 4);
+    for (int hold = 1; hold <= 6; hold++)
+      abort_counter_write(ADDR_PULSE_COUNT, random_range(1, 65535), hold);
+    for (int offset = -1; offset < 11; offset++)
+      reset_counter_write(ADDR_PULSE_COUNT, random_range(1, 65535), offset, offset == 10);
+    for (int n = 0; n < 4; n++) begin
+      counter_write(ADDR_PULSE_COUNT, 32'(random32()));
+      reg_read(ADDR_DROP_COUNT, earlier);
+      reg_read(ADDR_PULSE_COUNT, word);
+      reg_read(ADDR_DROP_COUNT, again);
+      if (word != 32'(pulse_count) || again < earlier)
+        fail($sformatf("PULSE_COUNT reads %04h, expected %04h, and DROP_COUNT %04h after %04h during drops", word,
+                       pulse_count, again, earlier));
+    end
+    wait_samples();
+    repeat (16) @(posedge clk_core);
+    drop_count = 65535;
+    expect_counters("when saturated");
+
+    // saturated at 0xFFFF: a write takes its value off and the count goes on from there
+    counter_write(ADDR_DROP_COUNT, 32'h5A5A_0010);
+    expect_counters("after a write to the saturated count");
+    drop_pulses(3);
+    expect_counters("after a write to the saturated count and 3 drops");
+
+    // a drop meeting a write one below saturation, before, in and after its clock
+    drop_pulses(65535 - drop_count);
+    counter_write(ADDR_DROP_COUNT, 1);
+    for (int lead = 0; lead < LEADS; lead++) begin
+      value = random_range(1, 6);
+      write_against_event(ADDR_DROP_COUNT, 16'(value), lead);
+      drop_count = drop_count_after(drop_count, value, 1, 1);
+      expect_counters($sformatf("after a write of %0d one below saturation with a drop %0d pairs after it was queued",
+                                value, lead));
+      drop_pulses(value - 1);
+    end
+
+    // FFFF clears a saturated count
+    drop_pulses(1);
+    counter_write(ADDR_DROP_COUNT, 32'h0000_FFFF);
+    expect_counters("after a write of FFFF to the saturated count");
+    drop_pulses(2);
+    expect_counters("after a clear and 2 drops");
+
+    // rst_core_n with the request held: the counters restart from 0 and a write served afresh subtracts
+    for (int offset = -1; offset < 11; offset++) begin
+      addr = offset % 2 ? ADDR_DROP_COUNT : ADDR_PULSE_COUNT;
+      value = random_range(1, 65535);
+      forget_unsent_slots();
+      write_across_reset(1, addr, 16'(value), offset, offset == 10, seen);
+      receiver_stop = 0;
+      pulse_count = 0;
+      drop_count = 0;
+      if (seen == 2 && addr == ADDR_PULSE_COUNT)
+        pulse_count = pulse_count_after(0, value, 1, 0);
+      expect_counters($sformatf("after a write of %04h across rst_core_n at offset %0d (reg_ack seen %0d)", value,
+                                offset, seen));
+      counter_write(ADDR_PULSE_COUNT, 32'(pulse_count));
+    end
+
+    // traffic after the resets
+    drive_samples = 1;
+    setup_detector(0, 9000, 4000, 0, 0);
+    set_template(0, 0, 8, 2);
+    set_control(1, 1);
+    short_pulse();
+    settle_and_check();
+  endtask
+
+  // CLIPPED
+  // Shift 0 with one input at 256 gives a power of exactly 0x10000 in that lane.
+  localparam int CLEAR_LEADS = 16;  // clip positions swept against a clearing write
+
+  task automatic expect_clipped(bit want, string what);
+    logic [31:0] word;
+    wait_samples();
+    repeat (CLIP_DELAY + 4) @(posedge clk_core);
+    reg_read(ADDR_STATUS, word);
+    if (word !== 32'(want) << STATUS_CLIPPED)
+      fail($sformatf("STATUS reads %08h %s, expected CLIPPED %0d and the block idle", word, what, want));
+  endtask
+
+  task automatic clear_clipped();
+    reg_write(ADDR_STATUS, 32'h0000_0020);
+    expect_clipped(0, "after a clearing write");
+  endtask
+
+  task automatic push_clip();
+    push_exact(256, 0, 0, 0);
+  endtask
+
+  // A clearing write raised two clk_reg edges after lead pairs of zeros and one clipped pair were queued. The
+  // phase between the clocks is the same at every call, so over a sweep of lead the clip moves one clock at a
+  // time from before the clearing clock, through it, to after it.
+  task automatic clear_against_clip(int lead, output bit kept);
+    logic [31:0] word;
+    longint request_cycle;
+    int edges;
+    host_lock();
+    while (reg_ack !== 1'b0)
+      @(posedge clk_reg);
+    @(posedge clk_reg);
+    push_zeros(lead);
+    push_clip();
+    push_zeros(8);
+    @(posedge clk_reg);
+    request_cycle = cycle;
+    reg_we <= #(DRIVE_DELAY) 1;
+    reg_addr <= #(DRIVE_DELAY) ADDR_STATUS;
+    reg_wdata <= #(DRIVE_DELAY) random32() | 32'h20;
+    reg_req <= #(DRIVE_DELAY) 1;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      if (++edges > host_timeout_edges)
+        fail("no reg_ack for the clearing write");
+    end while (reg_ack !== 1'b1);
+    clipped_model.clear(request_cycle, cycle, 1);
+    reg_req <= #(DRIVE_DELAY) 0;
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b0);
+    reg_we <= #(DRIVE_DELAY) 0;
+    host_busy = 0;
+    wait_samples();
+    repeat (CLIP_DELAY + 4) @(posedge clk_core);
+    reg_read(ADDR_STATUS, word);
+    kept = word[STATUS_CLIPPED];
+  endtask
+
+  task automatic test_clipped();
+    logic [31:0] word;
+    bit acknowledged;
+    bit kept;
+    int first_kept;
+    int cleared;
+    int stayed;
+    logic [11:0] others[$];
+    watchdog_ns = 1_000_000;
+    drive_samples = 1;
+    noise_level = 0;
+    reg_expect(ADDR_ID, 32'h0003_0000 | 32'(lanes), "ID");
+    expect_clipped(0, "after reset");
+
+    // each lane alone at shift 0; reads and writes with bit 5 clear leave it
+    push_clip();
+    expect_clipped(1, "after 0x10000 in lane 0");
+    expect_clipped(1, "when read again");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFDF);
+    expect_clipped(1, "after a write with bit 5 clear");
+    clear_clipped();
+    push_exact(0, 0, 0, -256);
+    expect_clipped(1, "after 0x10000 in lane 1");
+    clear_clipped();
+    push_exact(142, 213, -213, -142);
+    expect_clipped(0, "after 65,533 in both lanes");
+
+    // shift 3: 0xFFFF exactly does not clip, 0x10000 does
+    configure(ADDR_SHIFT, 3);
+    push_exact(300, 659, -659, -300);
+    expect_clipped(0, "after 0xFFFF in both lanes at shift 3");
+    push_exact(101, -717, 0, 0);
+    expect_clipped(1, "after 0x10000 in lane 0 at shift 3");
+    clear_clipped();
+    push_exact(0, 0, -717, 101);
+    expect_clipped(1, "after 0x10000 in lane 1 at shift 3");
+    clear_clipped();
+
+    // full scale: both inputs at -2048 give 2^23, which clips at shift 7 and not at 8 or above
+    configure(ADDR_SHIFT, 7);
+    push_exact(2047, -2047, -2047, 2047);
+    expect_clipped(0, "after 2 x 2047^2 in both lanes at shift 7");
+    push_exact(-2048, -2048, 0, 0);
+    expect_clipped(1, "after -2048, -2048 in lane 0 at shift 7");
+    clear_clipped();
+    push_exact(0, 0, -2048, -2048);
+    expect_clipped(1, "after -2048, -2048 in lane 1 at shift 7");
+    clear_clipped();
+    configure(ADDR_SHIFT, 8);
+    push_exact(-2048, -2048, -2048, -2048);
+    expect_clipped(0, "after -2048, -2048 in both lanes at shift 8");
+    configure(ADDR_SHIFT, 15);
+    push_exact(-2048, -2048, -2048, -2048);
+    expect_clipped(0, "after -2048, -2048 in both lanes at shift 15");
+    configure(ADDR_SHIFT, 0);
+
+    // clocks without smp_valid are not taken, although the last power taken still clips
+    gap_percent = 100;
+    push_exact(-2048, -2048, -2048, -2048);
+    expect_clipped(1, "after -2048, -2048 in both lanes at shift 0");
+    clear_clipped();
+    pair_queue.push_back('{0, -2048, -2048, 256, 0});
+    expect_clipped(0, "after clipped values without smp_valid");
+    gap_percent = 0;
+
+    // writes elsewhere with bit 5 set leave it, and no other address reads it
+    push_clip();
+    others = '{12'h000, 12'h022, 12'h023, 12'h030, 12'h060, 12'h3E0, 12'hE20};
+    foreach (others[n])
+      reg_write(others[n], 32'hFFFF_FFFF);
+    expect_clipped(1, "after writes with bit 5 set to other addresses");
+    others = '{12'h030, 12'h040, 12'h060, 12'h3E0, 12'hE00, 12'hE20};
+    foreach (others[n])
+      reg_expect(others[n], 0, "unmapped, with CLIPPED set");
+    reg_expect(ADDR_ID, 32'h0003_0000 | 32'(lanes), "with CLIPPED set");
+
+    // a read withdrawn before reg_ack leaves it; a withdrawn clear is done once or not at all
+    reg_abort(0, ADDR_STATUS, 0, 2, acknowledged);
+    expect_clipped(1, "after a withdrawn read");
+    reg_abort(1, ADDR_STATUS, 32'hFFFF_FFDF, 2, acknowledged);
+    expect_clipped(1, "after a withdrawn write with bit 5 clear");
+    cleared = 0;
+    stayed = 0;
+    for (int hold = 1; hold <= 4; hold++) begin
+      push_clip();
+      wait_samples();
+      repeat (CLIP_DELAY + 4) @(posedge clk_core);
+      reg_abort(1, ADDR_STATUS, 32'h0000_0020, hold, acknowledged);
+      reg_read(ADDR_STATUS, word);
+      if (word[STATUS_CLIPPED]) begin
+        if (acknowledged)
+          fail("a withdrawn clearing write was acknowledged and left CLIPPED set");
+        stayed++;
+      end else begin
+        cleared++;
+      end
+    end
+    $display("withdrawn clearing writes: %0d cleared, %0d left CLIPPED set", cleared, stayed);
+    if (word[STATUS_CLIPPED])
+      clear_clipped();
+
+    // a clip before, in and after the clearing clock: the first clip that stays set met the write in its clock
+    first_kept = -1;
+    for (int lead = 0; lead < CLEAR_LEADS; lead++) begin
+      clear_against_clip(lead, kept);
+      if (kept && first_kept < 0)
+        first_kept = lead;
+      if (!kept && first_kept >= 0)
+        fail($sformatf("a clip %0d pairs after the write was queued was cleared, one at %0d stayed", lead,
+                       first_kept));
+      if (kept)
+        clear_clipped();
+    end
+    if (first_kept <= 0)
+      fail($sformatf("the sweep of clips against a clearing write did not span its clock (first kept %0d)",
+                     first_kept));
+    $display("clip in the clearing clock at lead %0d", first_kept);
+
+    // rst_reg_n alone leaves it, rst_core_n clears it
+    push_clip();
+    expect_clipped(1, "before the resets");
+    reg_reset(shortest_reset);
+    expect_clipped(1, "after rst_reg_n alone");
+    core_reset(shortest_reset);
+    drive_samples = 1;
+    expect_clipped(0, "after rst_core_n");
+    push_clip();
+    expect_clipped(1, "after a clip following rst_core_n");
+    both_resets(shortest_reset);
+    expect_clipped(0, "after both resets");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2508,6 +3113,8 @@ module graupel_pte_tb;
     end
     masks = new();
     stream = new();
+    clipped_model = new();
+    clipped_reads = 0;
     reset_configuration();
     reset_scoreboard();
     watchdog_ns = 4_000_000;
@@ -2522,7 +3129,7 @@ module graupel_pte_tb;
     core_release_cycle = cycle;
     reg_read(ADDR_ID, lanes_word);
     lanes = int'(lanes_word[3:0]);
-    if (lanes_word[31:16] != 1 || lanes < 1 || lanes > 2)
+    if (lanes_word[31:16] != ID_REVISION[31:16] || lanes < 1 || lanes > 2)
       fail($sformatf("ID reads %08h", lanes_word));
 
     case (test_name)
@@ -2534,9 +3141,12 @@ module graupel_pte_tb;
       "chain": test_chain();
       "resets": test_resets();
       "crossing": test_crossing();
+      "counters": test_counters();
+      "clipped": test_clipped();
       default: fail({"unknown test ", test_name});
     endcase
 
+    $display("STATUS reads in which the model required CLIPPED: %0d", clipped_reads);
     $display("BENCH PASS");
     $finish;
   end
