@@ -31,9 +31,11 @@ if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
 # Cells, their places and the pins on every net, to find what the repair changed.
 set masters {}
 set status {}
+set locations {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set status [$inst getName] [$inst getPlacementStatus]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 set pins_before [net_pins]
 
@@ -115,6 +117,22 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
 set markers [router_markers $reports/eco_drc.rpt]
 save_stage 5_3_eco
 
+# COUNTS
+# Measured on the saved database against the snapshot, not taken from the repair's own bookkeeping.
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        dict incr counts added
+        continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} { dict incr counts resized }
+    if {[dict get $locations $name] ne [$inst getLocation]} { dict incr counts moved }
+}
+dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} { dict incr counts removed }
+}
+
 # TIMING AFTER
 read_signoff_parasitics $results/5_3_eco.def $lefs
 set after [worst_slacks]
@@ -123,9 +141,9 @@ set after [worst_slacks]
 set channel [open $reports/eco.txt w]
 puts $channel [format "setup margin %.3f ns at slow, hold margin %.3f ns at fast" $eco_setup_margin $eco_hold_margin]
 puts $channel [format "endpoints under the margins: %d setup, %d hold" [llength $setup_ends] [llength $hold_ends]]
-puts $channel "cells added: [llength [lsearch -all [dict values $changed] added]]"
-puts $channel "cells resized: [llength [lsearch -all [dict values $changed] resized*]]"
-puts $channel "cells removed: [llength $removed]"
+foreach kind {added removed resized moved} {
+    puts $channel "cells $kind: [dict get $counts $kind]"
+}
 puts $channel "nets rerouted: [llength $touched]"
 puts $channel "router markers: $markers"
 write_slack_table $channel $before $after

@@ -104,9 +104,7 @@ proc write_through {from to slacks} {
     set channel [open $::reports/eco.txt w]
     puts $channel "nothing to fix: every endpoint meets the setup margin at slow and the hold margin at fast,\
         so $to is $from unchanged"
-    puts $channel "cells added: 0"
-    puts $channel "nets rerouted: 0"
-    puts $channel "router markers: not routed"
+    puts $channel "no repair ran: no cell was added, removed, resized or moved, and no net was rerouted"
     write_slack_table $channel $slacks
     close $channel
 }

@@ -37,9 +37,11 @@ remove_fillers
 # the instances must keep their two pins alone, and the clock feed its cells.
 set masters {}
 set status {}
+set locations {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set status [$inst getName] [$inst getPlacementStatus]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 set pins_before [net_pins]
 foreach net [$block getNets] {
@@ -129,6 +131,22 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -to
 set markers [router_markers $reports/eco_drc.rpt]
 save_stage 4_1_eco
 
+# COUNTS
+# Measured on the saved database against the snapshot, not taken from the repair's own bookkeeping.
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        dict incr counts added
+        continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} { dict incr counts resized }
+    if {[dict get $locations $name] ne [$inst getLocation]} { dict incr counts moved }
+}
+dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} { dict incr counts removed }
+}
+
 # TIMING AFTER
 read_signoff_parasitics $results/4_1_eco.def $lefs
 set after [worst_slacks]
@@ -137,9 +155,9 @@ set after [worst_slacks]
 set channel [open $reports/eco.txt w]
 puts $channel [format "setup margin %.3f ns at slow, hold margin %.3f ns at fast" $eco_setup_margin $eco_hold_margin]
 puts $channel [format "endpoints under the margins: %d setup, %d hold" [llength $setup_ends] [llength $hold_ends]]
-puts $channel "cells added: [llength [lsearch -all [dict values $changed] added]]"
-puts $channel "cells resized: [llength [lsearch -all [dict values $changed] resized*]]"
-puts $channel "cells removed: [llength $removed]"
+foreach kind {added removed resized moved} {
+    puts $channel "cells $kind: [dict get $counts $kind]"
+}
 puts $channel "nets rerouted: [llength $touched]"
 puts $channel "router markers: $markers"
 write_slack_table $channel $before $after
