@@ -29,8 +29,8 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = eco1-patch eco3-patch functions configs-eco2 place equivalence early-graupel_pte early-graupel_pair \
-	floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
+CI_STEPS = r13-tree eco1-patch eco3-patch functions configs-eco2 place equivalence equivalence-r13 early-graupel_pte \
+	early-graupel_pair floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -52,19 +52,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# ECO 1's patches must apply exactly to this checkout's RTL and bench, and its configurations then run on the
-# patched copy.
+# Releases 1.0 to 1.3 come from release 1.3's release commit in this checkout's history, which must be there.
+ci-r13-tree:
+	$(MAKE) --no-print-directory r13-tree
+
+# ECO 1's patches must apply exactly to release 1.0's RTL and bench in that tree, and its configurations then
+# run on the patched copy. ECO 3's apply after ECO 1's, to a copy of their own.
 ci-eco1-patch:
 	$(MAKE) --no-print-directory eco1-source
 
-# ECO 3's patches apply after ECO 1's, to a copy of their own.
 ci-eco3-patch:
 	$(MAKE) --no-print-directory eco3-source
 
-# The function checks of release 1.0's two levels, of ECO 1's two configurations (release 1.1, whose design
-# files release 1.2 shares) and of ECO 3's two (release 1.3) run side by side, each on a share of the machine,
-# with a log of its own.
-CI_LEVELS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco3 graupel_pair_eco3
+# The function checks of release 2.0's two levels and of the earlier releases' run side by side, each on a
+# share of the machine, with a log of its own: release 1.0's two levels, ECO 1's two configurations (release
+# 1.1, whose design files release 1.2 shares) and ECO 3's two (release 1.3), each on its own RTL and bench.
+CI_LEVELS = graupel_pte_r2 graupel_pair_r2 graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 \
+	graupel_pte_eco3 graupel_pair_eco3
 CI_LEVEL_JOBS ?= 2
 ci-functions:
 	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
@@ -95,9 +99,12 @@ ci-place:
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence BUILD=$(CI_PLACE) EQ_DIR=$(CI_BUILD)/equivalence
 
+ci-equivalence-r13:
+	$(MAKE) --no-print-directory equivalence-r13 BUILD=$(CI_PLACE)
+
 ci-early-graupel_pte:
 	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
-	signoff run signoff/graupel_pte.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte.early \
+	signoff run signoff/graupel_pte_r2.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte_r2.early \
 		-j $(CI_JOBS)
 
 # The pair is synthesized with graupel_pte as a cell of its own, from views of the block's placed stage that
@@ -107,8 +114,8 @@ ci-early-graupel_pair:
 	$(MAKE) --no-print-directory views PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place
 	$(MAKE) --no-print-directory pair-synth PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place \
 		PAIR_BUILD=$(CI_PAIR)
-	signoff run signoff/graupel_pair.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
-		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair.early -j $(CI_JOBS)
+	signoff run signoff/graupel_pair_r2.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
+		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair_r2.early -j $(CI_JOBS)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory floorplan-check BUILD=$(CI_PLACE)
