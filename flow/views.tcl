@@ -57,6 +57,39 @@ if {$::env(VIEW_SPEF_IN) ne ""} {
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name graupel_pte_$corner $::env(VIEW_LIB)
 
+# CROSSINGS
+# The resets and test ports are timed against clk_core, and their paths into clk_reg registers are bounded
+# as crossings, without clock latency. The writer still takes the capturing register's insertion off the
+# setup arc against clk_reg, and a top that bounds the crossing the same way never adds it back. For each
+# such input, clock and edge, the worst path with its setup time is set here against the worst once each
+# register's insertion is taken off, as the writer took it, with derates. flow/derate_view.py adds the
+# difference back to the setup arc.
+set channel [open $::env(VIEW_CROSSINGS) w]
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk_core clk_reg}} continue
+    foreach clock [all_clocks] {
+        set ends [find_timing_paths -from $port -to $clock -path_delay max]
+        if {[llength $ends] == 0} continue
+        set end [lindex $ends 0]
+        if {![$end is_path_delay] || [$end target_clk_delay] != 0.0 || [$end target_clk_path] eq "NULL"} continue
+        foreach edge {rise fall} {
+            set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1]
+            if {[llength $ends] == 0} continue
+            set worst -1e9
+            set netted -1e9
+            foreach end $ends {
+                set arc [expr {[$end data_arrival_time] + [$end margin]}]
+                set worst [expr {max($worst, $arc)}]
+                set netted [expr {max($netted, $arc - [[$end target_clk_path] arrival])}]
+            }
+            set insertion [sta::time_sta_ui [expr {$worst - $netted}]]
+            puts $channel "[get_full_name $port] [get_name $clock] $edge [format %.5f $insertion]"
+        }
+    }
+}
+close $channel
+
 # INSERTION AT THE PORTS
 # flow/derate_view.py splits each arc into the insertion delay of the register behind the port and the rest.
 # The insertion is read here, on the worst path from or to each port, without derates.

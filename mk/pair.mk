@@ -44,8 +44,10 @@ $(PTE_VIEWS)/graupel_pte_%.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) VIEW_LATENCY="$(VIEW_LATENCY_$*)" \
 		VIEW_SDC=$(PTE_VIEWS)/sdc/graupel_pte.func.sdc VIEW_SPEF_IN=$(call view_spef,$*) \
 		VIEW_SPEF_OUT=$(PTE_VIEWS)/graupel_pte_$*.spef VIEW_LIB=$@ VIEW_INSERTION=$(PTE_VIEWS)/insertion_$*.txt \
+		VIEW_CROSSINGS=$(PTE_VIEWS)/crossings_$*.txt \
 		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_$*.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_$*.log; false; }
-	python3 flow/derate_view.py $@ --tree $(VIEW_TREE) --insertion $(PTE_VIEWS)/insertion_$*.txt | tee -a $(PTE_VIEWS)/views_$*.log
+	python3 flow/derate_view.py $@ --tree $(VIEW_TREE) --insertion $(PTE_VIEWS)/insertion_$*.txt \
+		--crossings $(PTE_VIEWS)/crossings_$*.txt | tee -a $(PTE_VIEWS)/views_$*.log
 $(PTE_VIEWS)/graupel_pte_%.spef: $(PTE_VIEWS)/graupel_pte_%.lib ;
 $(PTE_VIEWS)/graupel_pte.lef: $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES)
 	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,slow)" VIEW_DB=$(VIEW_DB) VIEW_TREE=$(VIEW_TREE) \
@@ -146,7 +148,8 @@ pair-tm2-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
 
 # CHAIN TIMING WITH THE VIEWS AGAINST FLAT TIMING
 # The paths between the instances, timed at each corner with graupel_pte's views and flat through each
-# level's final netlist and parasitics, must agree within 100 ps.
+# level's final netlist and parasitics, must agree within 100 ps. The crossings from the resets and test ports
+# into clk_reg may come out tighter with the views, and never more than 100 ps looser.
 CHAIN_TREE = $(VIEW_TREE)
 chain_run = CHAIN_KIND=$(1) CHAIN_CORNER=$(2) CHAIN_TREE=$(CHAIN_TREE) CHAIN_SDC=constraints/graupel_pair.func.sdc \
 	CHAIN_TOP_NETLIST=$(PAIR_BUILD)/5_final.v CHAIN_TOP_SPEF=$(PAIR_BUILD)/5_final.spef \
@@ -163,8 +166,11 @@ pair-flat: $(PAIR_BUILD)/5_final.checked scripts/pair_chain_timing.tcl scripts/p
 		$(foreach c,slow fast,--model $(PAIR_REPORTS)/chain_model_$(c).txt --flat $(PAIR_REPORTS)/chain_flat_$(c).txt) \
 		| tee $(PAIR_LOGS)/chain_compare.log
 
-# The comparison must fail on a path 150 ps apart and on a path that flat timing lacks, and pass the rest.
-pair-flat-bad: scripts/pair_chain_compare.py tests/cases/chain_views_bad.txt tests/cases/chain_flat_bad.txt
+# The comparison must fail on a path 150 ps apart and on a path that flat timing lacks, and pass the rest. It
+# must also fail on a crossing into clk_reg whose view lost the insertion (release 1.3's rst_core_n), and pass
+# one 53 ps looser than flat timing and one where the views are tighter.
+pair-flat-bad: scripts/pair_chain_compare.py tests/cases/chain_views_bad.txt tests/cases/chain_flat_bad.txt \
+		tests/cases/crossing_views_bad.txt tests/cases/crossing_flat_bad.txt
 	@mkdir -p $(PAIR_LOGS)
 	status=0; python3 scripts/pair_chain_compare.py --model tests/cases/chain_views_bad.txt \
 		--flat tests/cases/chain_flat_bad.txt > $(PAIR_LOGS)/chain_compare_bad.log 2>&1 || status=$$?; \
@@ -172,6 +178,11 @@ pair-flat-bad: scripts/pair_chain_compare.py tests/cases/chain_views_bad.txt tes
 	test $$status -eq 1 && grep -q '^FAILED: u_ch1/chi_data\[0\] setup at slow' $(PAIR_LOGS)/chain_compare_bad.log \
 		&& grep -q '^FAILED: u_ch0/cho_credit at slow has no flat path' $(PAIR_LOGS)/chain_compare_bad.log \
 		&& grep -q '^chain compare: 2 paths' $(PAIR_LOGS)/chain_compare_bad.log
+	status=0; python3 scripts/pair_chain_compare.py --model tests/cases/crossing_views_bad.txt \
+		--flat tests/cases/crossing_flat_bad.txt > $(PAIR_LOGS)/crossing_compare_bad.log 2>&1 || status=$$?; \
+	cat $(PAIR_LOGS)/crossing_compare_bad.log; \
+	test $$status -eq 1 && grep -q '^FAILED: u_ch0/rst_core_n:clk_reg setup at slow' $(PAIR_LOGS)/crossing_compare_bad.log \
+		&& grep -q '^chain compare: 1 paths' $(PAIR_LOGS)/crossing_compare_bad.log
 
 # PICTURE
 pair-image: doc/graupel_pair.png

@@ -23,6 +23,13 @@ set ::env(PAIR_TEST_PORTS_FREE) 1
 read_sdc $::env(CHAIN_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# The constraints count the input delay of the resets and test ports from the mean register arrival, which
+# flat timing finds inside the instances and the views cannot see. Both kinds count it from the clock at the
+# pair's port instead, so that the crossings below start alike.
+set test_in [get_ports {rst_core_n rst_reg_n scan_en test_mode}]
+set_input_delay -clock clk_core -max 2.0 $test_in
+set_input_delay -clock clk_core -min 0.0 $test_in
+
 # The constraints leave the instances underated, because their views hold the derates. Flat timing reaches
 # through the instances into their cells, which take the 5% derates of the design instead.
 if {$kind eq "flat"} {
@@ -46,5 +53,18 @@ foreach pin $entries {
         lappend slacks [format %.4f [get_property [lindex $ends 0] slack]]
     }
     puts $channel [concat [get_full_name $pin] $corner $slacks]
+}
+
+# CROSSINGS INTO CLK_REG
+# Each reset and test port reaches clk_reg registers in both instances, bounded without clock latency. The path
+# is named by the instance pin and the capturing clock, with its setup slack alone, because the constraints
+# cut hold on the crossing.
+foreach port {rst_core_n rst_reg_n scan_en test_mode} {
+    foreach inst {u_ch0 u_ch1} {
+        set ends [find_timing_paths -from [get_ports $port] -through [get_pins $inst/$port] \
+            -to [get_clocks clk_reg] -path_delay max]
+        if {[llength $ends] == 0} { error "chain: no path from $port through $inst/$port into clk_reg" }
+        puts $channel "$inst/$port:clk_reg $corner [format %.4f [get_property [lindex $ends 0] slack]] -"
+    }
 }
 close $channel
