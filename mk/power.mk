@@ -1,0 +1,53 @@
+POWER_DIR ?= build/r2/power-baseline
+
+# POWER BY UNIT
+# A sign-off run folder whose power check has run. Cells without a unit in their name are placed by the
+# final netlist's connections.
+POWER_RUN ?= $(POWER_DIR)/signoff
+POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
+
+.PHONY: power-units power-units-bad
+power-units:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_units.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) 2>&1 \
+		| tee $(POWER_DIR)/power_units.log
+
+# The instance list cut off in the middle of a line must fail.
+power-units-bad:
+	@mkdir -p $(POWER_DIR)
+	status=0; python3 scripts/power_units.py --run tests/cases/power_units_truncated --netlist $(POWER_NETLIST) \
+		> $(POWER_DIR)/power_units_bad.log 2>&1 || status=$$?; \
+	cat $(POWER_DIR)/power_units_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL .*instances.tsv line 6' $(POWER_DIR)/power_units_bad.log
+
+# MACRO ACCESSES IN THE WORKLOAD WINDOW
+# The locked testbench's workload run on RTL (release 1.3's patched copy by default, in the order of its design
+# file), with the counter of tests/power bound in. The window is the one that the run prints.
+include tools/power_count.mk
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+MACRO_COUNT_DESIGN ?= designs/graupel_pte_eco3.json
+MACRO_COUNT_DIR ?= $(POWER_DIR)/macro_counts
+RTL ?= $(call design_files,$(MACRO_COUNT_DESIGN),["files"])
+MACRO_COUNT_BENCH = $(call design_files,$(MACRO_COUNT_DESIGN),["bench"]["files"])
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v)
+MACRO_COUNT_POWER_RUN ?= $(POWER_RUN)
+SRAM_TYPICAL = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+.PHONY: macro-counts macro-counts-r2
+macro-counts macro-counts-r2:
+	test -n "$(RTL)"
+	rm -rf $(MACRO_COUNT_DIR)
+	mkdir -p $(MACRO_COUNT_DIR)
+	printf '%s\n' $(CELL_MODELS) $(RTL) $(MACRO_COUNT_BENCH) tests/power/macro_count.sv > $(MACRO_COUNT_DIR)/files.f
+	status=0; $(MACRO_COUNT_SIM) -f $(MACRO_COUNT_DIR)/files.f --top graupel_pte_tb +test=workload \
+		+macro_count_file=$(MACRO_COUNT_DIR)/counts.txt > $(MACRO_COUNT_DIR)/sim.log 2>&1 || status=$$?; \
+	tail -n 5 $(MACRO_COUNT_DIR)/sim.log; test $$status -eq 0
+	python3 scripts/macro_counts.py --log $(MACRO_COUNT_DIR)/sim.log --counts $(MACRO_COUNT_DIR)/counts.txt \
+		$(addprefix --liberty ,$(SRAM_TYPICAL)) $(addprefix --power-run ,$(MACRO_COUNT_POWER_RUN)) 2>&1 \
+		| tee $(MACRO_COUNT_DIR)/macro_counts.log
+
+# Release 2.0's RTL under rtl/, with the locked testbench
+macro-counts-r2: MACRO_COUNT_DESIGN = designs/graupel_pte_r2.json
+macro-counts-r2: MACRO_COUNT_DIR = $(POWER_DIR)/macro_counts_r2
+macro-counts-r2: MACRO_COUNT_POWER_RUN =
