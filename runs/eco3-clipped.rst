@@ -126,7 +126,7 @@ The own checks on release 1.3 (``make eco3-checks``) read the tree and the chain
     chains     481, 482, 482, 482, 482, 483, 482, 86 flops; the used flop is flop 433 of chain 5
 
 Chain 5 grew by the one flop, and every flop of the design, the used one included, shifts. The insertion of
-the tree moved by 3 ps, which we did not trace further.
+the tree moved by 3 ps, traced under Later review.
 
 Nets and goals
 --------------
@@ -204,6 +204,26 @@ before the final layout read::
     PASS hold shift_fast +0.0808 ns (at least 0.05), reg_addr[3] to u_regif.held_addr[3]$_DFF_P_/D
 
 Release 1.2 read +0.023 and +0.081 ns.
+
+Later review
+------------
+
+Two points were read again after release 1.3, on its layouts as rebuilt in release 1.3's tree.
+
+The ECO's report (``eco3.txt``) prints cells added, removed, resized and moved as the constant line
+``cells added: 0`` and so on, written by ``eco/eco3/eco.tcl``; it counts nothing. The figures that hold the
+goals are sign-off's (frozen and goals, above), and the ECO's own failure check did measure them on the saved
+database before it wrote the report. The ECO stages of release 2.0 (``flow/eco.tcl``, ``flow/pair/eco.tcl``)
+print the counts that they measure against a snapshot of the routed database.
+
+The 3 ps rise of the insertion with no clock change comes from the ECO's new wires beside and across the tree.
+Sign-off's extraction of release 1.3 gives ``clk_core_sram`` (the SRAMs' branch) 0.97 fF of new coupling to the
+ECO's tap ``eco3_tap_power_valid``, which runs beside it, and the trunk nets ``clk_core_trunk_0`` and
+``clk_core_trunk_2`` 0.07 and 0.16 fF more capacitance to ground, which the extraction lumps there for new wires
+that cross them. The same happens with the fill taken out of both DEFs, so the fill that the ECO redrew is not
+the cause. Timed at the slow corner over those parasitics, the arrival at ``clk_core_tap_buffer/X`` rises by
+1.7 ps across the trunk's ``buf_1`` stages, and at ``u_cap0.u_macro/A_CLK`` by 2.9 ps, against 2.175 to
+2.178 ns in the insertion check. The ECO's own timing reads no coupling (below), so it did not show this.
 
 Not done
 --------
