@@ -26,9 +26,12 @@ foreach bterm [$block getBTerms] {
         lappend held $inst
     }
 }
+source $flow_dir/spares.tcl
+reserve_band_spares
 global_placement -timing_driven -skip_io -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 flow_hook global_placement
+place_spare_pool
 
 source $flow_dir/scan_stitch.tcl
 save_stage 3_1_gplace

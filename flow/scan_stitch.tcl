@@ -30,10 +30,26 @@ proc loads_of {net} {
     return $loads
 }
 
+# A spare flop is held in reset by a tie-low cell (its cluster's spare_NN_lo) and joins no chain, since it
+# would shift only zeros and would no longer be a spare by its connections.
+proc held_in_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { return 1 }
+    }
+    return 0
+}
+
 # flops by clock
 set domain [dict create]
+set skipped 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
+    if {[held_in_reset $inst]} {
+        incr skipped
+        continue
+    }
     set root [clock_root [$inst findITerm CLK]]
     if {$root ni {clk_core clk_reg}} { error "scan stitch: [$inst getName] is clocked from '$root'" }
     dict set domain $inst $root
@@ -174,4 +190,4 @@ for {set i 0} {$i < 8} {incr i} {
 }
 close $report
 global_connect
-puts "scan stitch: [dict size $domain] flops in 8 chains"
+puts "scan stitch: [dict size $domain] flops in 8 chains, $skipped spare flops held in reset left out"

@@ -41,6 +41,33 @@ set slew_margin 40                      ;# percent below each slew limit, the co
 set cap_margin 20
 set setup_margin 0.0
 
+# SPARES
+# Thirty clusters of the mix of release 1.2: two in the band between the ring pairs, 26 spread so that every
+# logic cell is as near to one as it can be, and 2 that split the clusters serving the most logic cells.
+set spare_clusters 30
+set spare_band_clusters 2
+set spare_dense_clusters 2
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops 2
+set spare_gates {
+    inv  sg13g2_inv_1
+    nand sg13g2_nand2_1
+    nor  sg13g2_nor2_1
+    aoi  sg13g2_a22oi_1
+    oai  sg13g2_o21ai_1
+    mux  sg13g2_mux2_1
+    xnor sg13g2_xnor2_1
+    buf  sg13g2_buf_4
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_flop_low_pins {D SCD SCE RESET_B}   ;# held in reset with Q at 0
+set spare_clock_port clk_core
+set spare_ring_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set spare_bin 10.0                      ;# um, logic cells gathered for the node search
+set spare_refine_passes 30
+set spare_circle_steps 60
+
 # CLOCK TREE
 set trunk_spacing 130.0                 ;# between trunk buffers, east pin to core centre
 set trunk_cell sg13g2_buf_16
