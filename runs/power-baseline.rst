@@ -338,14 +338,13 @@ leakage.
      - 0.089 to 0.090
 
 The template store and the ring agree with sign-off. The capture buffers do not, and the cause is in how the
-check weighs the clock pin's states: it multiplies the probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN`` as
-if they were independent, although ``A_REN`` is the complement of ``A_WEN``. With ``u_cap0``'s probabilities
-(0.9709, 0.6498, 0.3503) that weighting gives 4.02 mW for the clock pin alone, close to the check's 4.094 mW
-of internal power, where the states of each clock give 4.87 mW. It books part of the clocks at the 47.6 pJ of
-a read with write, and part at no energy. The power work is judged by the check, so a change to the capture buffers should be estimated
-with the check's weighting: the clock pin's power is then the enabled share times
-``w²·42.3 + w(1−w)·47.6 + (1−w)²·36.0`` pJ per clock, where ``w`` is the share of clocks with ``A_WEN``
-high.
+check weighs the clock pin's states: it multiplies the probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if
+they were independent, although ``A_REN`` is the complement of ``A_WEN``. With ``u_cap0``'s probabilities
+(0.9709, 0.6498, 0.3503) that weighting gives 4.02 mW for the clock pin alone, close to the check's 4.094 mW of
+internal power, where the states of each clock give 4.87 mW. It books part of the clocks at the 47.6 pJ of a
+read with write, and part at no energy. The power work is judged by the check, so a change to the capture
+buffers should be estimated with the check's weighting: the clock pin's power is then the enabled share times
+``w²·42.3 + w(1−w)·47.6 + (1−w)²·36.0`` pJ per clock, where ``w`` is the share of clocks with ``A_WEN`` high.
 
 What the figures point at
 -------------------------
@@ -368,9 +367,9 @@ What the figures point at
   256-sample template, and takes 1.80 mW.
 - Clock power is 3.42 mW. The leaf buffers take 1.98 mW. The macros' clock pins are not gated and toggle in
   every clock, though their idle clock costs only 0.3 to 0.55 pJ.
-- 327 of the 3,519 flops (9.3%) are not behind a clock gate. All 49 of ``u_sample_in`` are among them (0.46
-  mW). They load in every clock by design, because the channelizer delivers a pair in nearly every clock. The detector has the most ungated
-  flops (73).
+- 327 of the 3,519 flops (9.3%) are not behind a clock gate. All 49 of ``u_sample_in`` are among them (0.46 mW).
+  They load in every clock by design, because the channelizer delivers a pair in nearly every clock. The
+  detector has the most ungated flops (73).
 - The envelope unit takes 2.17 mW, 1.53 mW of it in its 185 flops, which take a new pair in every clock
   because the detector needs the envelope whether a pulse is open or not.
 - The target of 18.9 mW is 2.13 mW below this baseline.

@@ -32,7 +32,8 @@ module macro_count (
     file = $fopen(file_name, "w");
     if (file == 0)
       $fatal(1, "macro_count: cannot open %s", file_name);
-    $fdisplay(file, "# time_ps then clocks reads writes other idle_write for u_cap0 u_cap1 u_tmpl u_ring0 u_ring1 u_ring2 u_ring3");
+    $fdisplay(file, "# time_ps then clocks reads writes other idle_write for %s",
+              "u_cap0 u_cap1 u_tmpl u_ring0 u_ring1 u_ring2 u_ring3");
   end
 
   // COUNT AT EACH MACRO CLOCK
