@@ -207,3 +207,4 @@ include mk/spares.mk
 include mk/images.mk
 include mk/r13.mk
 include mk/equivalence.mk
+include mk/side_by_side.mk
