@@ -34,17 +34,24 @@ CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MACRO_COUNT_POWER_RUN ?= $(POWER_RUN)
 SRAM_TYPICAL = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
+# The detector's writes by cause come from a probe bound to its internal nets. Empty it for an RTL whose
+# detector has other names.
+MACRO_COUNT_PROBES ?= tests/power/history_count.sv
+
 .PHONY: macro-counts macro-counts-r2
 macro-counts macro-counts-r2:
 	test -n "$(RTL)"
 	rm -rf $(MACRO_COUNT_DIR)
 	mkdir -p $(MACRO_COUNT_DIR)
-	printf '%s\n' $(CELL_MODELS) $(RTL) $(MACRO_COUNT_BENCH) tests/power/macro_count.sv > $(MACRO_COUNT_DIR)/files.f
+	printf '%s\n' $(CELL_MODELS) $(RTL) $(MACRO_COUNT_BENCH) tests/power/macro_count.sv $(MACRO_COUNT_PROBES) \
+		> $(MACRO_COUNT_DIR)/files.f
 	status=0; $(MACRO_COUNT_SIM) -f $(MACRO_COUNT_DIR)/files.f --top graupel_pte_tb +test=workload \
-		+macro_count_file=$(MACRO_COUNT_DIR)/counts.txt > $(MACRO_COUNT_DIR)/sim.log 2>&1 || status=$$?; \
+		+macro_count_file=$(MACRO_COUNT_DIR)/counts.txt +history_count_file=$(MACRO_COUNT_DIR)/history.txt \
+		> $(MACRO_COUNT_DIR)/sim.log 2>&1 || status=$$?; \
 	tail -n 5 $(MACRO_COUNT_DIR)/sim.log; test $$status -eq 0
 	python3 scripts/macro_counts.py --log $(MACRO_COUNT_DIR)/sim.log --counts $(MACRO_COUNT_DIR)/counts.txt \
-		$(addprefix --liberty ,$(SRAM_TYPICAL)) $(addprefix --power-run ,$(MACRO_COUNT_POWER_RUN)) 2>&1 \
+		$(addprefix --liberty ,$(SRAM_TYPICAL)) $(addprefix --power-run ,$(MACRO_COUNT_POWER_RUN)) \
+		$(if $(MACRO_COUNT_PROBES),--history $(MACRO_COUNT_DIR)/history.txt) 2>&1 \
 		| tee $(MACRO_COUNT_DIR)/macro_counts.log
 
 # Release 2.0's RTL under rtl/, with the locked testbench

@@ -22,7 +22,8 @@ All on 2026-12-26 with 4 threads, in ``build/r2/power-baseline``:
 - ``make power-units`` on that run folder, and ``make power-units-bad``, in which the script fails on
   ``tests/cases/power_units_truncated`` (an instance list cut off in its sixth line).
 - ``make macro-counts``, the workload run on release 1.3's patched RTL in the order of its design file, with
-  ``tests/power/macro_count.sv`` bound into the design. It took under a minute and ended ``BENCH PASS``.
+  ``tests/power/macro_count.sv`` bound into the design and ``tests/power/history_count.sv`` bound into the
+  detector. It took under a minute and ended ``BENCH PASS``.
 - ``make macro-counts-r2``, the same on release 2.0's ``rtl/`` as committed at b48baaf.
 
 The make targets ran as ``make -f Makefile -f mk/power.mk TARGET``, since the Makefile did not include
@@ -297,9 +298,33 @@ window that the same run prints. The counter's enabled share of ``u_cap0`` (11,6
      - 0.016
      - 0.089 to 0.090
 
-In 3,935 clocks (33%) both capture buffers are written. Every macro's clock pin toggles in every clock of the
-window: the macros' clocks are not gated. Release 2.0's ``rtl/`` at b48baaf gives the same counts in every
-column.
+Every macro's clock pin toggles in every clock of the window: the macros' clocks are not gated. Release 2.0's
+``rtl/`` at b48baaf gives the same counts in every column.
+
+The detector writes every envelope pair into every free capture buffer as pretrigger history, so that the
+buffer that opens next already holds the pairs before its opening. The probe in the detector splits the
+capture buffers' writes by cause. The macro writes follow these clocks by one clock, so the totals differ by
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - capture buffer writes
+     - clocks
+     - writes
+   * - history, one buffer free
+     - 10,462
+     - 10,462
+   * - history, both buffers free
+     - 266
+     - 532
+   * - capture of an open pulse
+     - 
+     - 4,960
+   * - all
+     - 
+     - 15,954
 
 Estimate from the Liberty's energy per access
 ---------------------------------------------
@@ -351,18 +376,16 @@ What the figures point at
 
 - The macros take half of the power (10.42 mW), and the two capture buffers alone 8.26 mW (39%). Each is
   enabled in 97% of the clocks.
-- The capture buffers take 15,955 writes in 12,020 clocks. The detector writes every envelope pair into every
-  free buffer as pretrigger history, so that the buffer that opens next already holds the pairs before its
-  opening. In 3,935 clocks both buffers are free and both are written. Only the buffer that opens next needs
-  its history, except when the pulse that opens in it ends within the pretrigger length (at most 31 pairs),
-  so that the other buffer opens next with history written while both were free. A change that writes the
-  history into one buffer must keep that case. By the check's weighting, 3,935 fewer writes, split evenly,
-  would take about 1.7 mW off the two buffers (estimate).
+- The capture buffers take 15,955 writes in 12,020 clocks, and 10,994 of them (69%) are pretrigger history.
+  A pulse uses only the pairs just before its opening (8 pairs in the workload, at most 31), while about 550
+  are written per pulse. By the per-clock estimate the history writes take 4.8 mW. Left out altogether,
+  split evenly between the buffers, they would take about 3.9 mW off the check's figure (estimate, by the
+  check's weighting above). Whatever holds the history instead must cost less and must keep it for a pulse
+  that opens right after a short one.
 - Capture reads are 7,410 in the window, 370 per pulse for a 256-word capture, so each word is read about 1.45
   times. Each read left out saves at most 36 pJ, so 100 fewer reads per pulse would save about 0.75 mW
-  (estimate). Note that a buffer that the engine releases sooner
-  is free sooner, and a free buffer is written in every clock, so reads saved can come back as history writes
-  unless the history writes change too.
+  (estimate). Note that a buffer that the engine releases sooner is free sooner, and a free buffer is written
+  in every clock, so reads saved come back as history writes unless the history writes change too.
 - The template store is read 122.5 times per pulse, about once for each of the 128 words of the workload's
   256-sample template, and takes 1.80 mW.
 - Clock power is 3.42 mW. The leaf buffers take 1.98 mW. The macros' clock pins are not gated and toggle in

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--counts", required=True, help="the running totals that the counter wrote")
     parser.add_argument("--liberty", action="append", default=[], help="a macro's typical Liberty file")
     parser.add_argument("--power-run", help="a sign-off run folder, for its power of each macro")
+    parser.add_argument("--history", help="the running totals of the detector's capture buffer writes by cause")
     arguments = parser.parse_args()
 
     try:
@@ -194,6 +195,29 @@ def main():
                      for index in (MACROS.index("u_cap0"), MACROS.index("u_cap1"))]
             both += all(moved)
     print(f"clocks with both capture buffers written: {both} ({both / window_clocks:.3f} of the clocks)")
+
+    # CAPTURE BUFFER WRITES BY CAUSE
+    if arguments.history:
+        try:
+            lines = Path(arguments.history).read_text().splitlines()
+        except OSError as error:
+            print(f"FAIL cannot read {arguments.history}: {error.strerror}")
+            return 1
+        history = []
+        for number, line in enumerate(lines[1:], start=2):
+            words = line.split()
+            if len(words) != 5 or not all(word.isdigit() for word in words):
+                print(f"FAIL {arguments.history} line {number} cannot be read: {line[:60]!r}")
+                return 1
+            history.append([int(word) for word in words])
+        earlier = [row for row in history if row[0] < start_ps]
+        within = [row for row in history if row[0] < end_ps]
+        if not earlier or len(within) == len(history):
+            print(f"FAIL {arguments.history} does not cover the window")
+            return 1
+        moved = [b - a for a, b in zip(earlier[-1], within[-1])]
+        print(f"capture buffer writes by cause: {moved[2]} clocks with both buffers taking history, "
+              f"{moved[3]} with one, {moved[4]} capture writes")
 
     if energies or signoff:
         parts = []
