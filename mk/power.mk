@@ -38,7 +38,7 @@ SRAM_TYPICAL = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 # detector has other names.
 MACRO_COUNT_PROBES ?= tests/power/history_count.sv
 
-.PHONY: macro-counts macro-counts-r2
+.PHONY: macro-counts macro-counts-r2 macro-counts-bad
 macro-counts macro-counts-r2:
 	test -n "$(RTL)"
 	rm -rf $(MACRO_COUNT_DIR)
@@ -58,3 +58,12 @@ macro-counts macro-counts-r2:
 macro-counts-r2: MACRO_COUNT_DESIGN = designs/graupel_pte_r2.json
 macro-counts-r2: MACRO_COUNT_DIR = $(POWER_DIR)/macro_counts_r2
 macro-counts-r2: MACRO_COUNT_POWER_RUN =
+
+# Counts from a run that the testbench failed must not be taken.
+macro-counts-bad:
+	@mkdir -p $(POWER_DIR)
+	status=0; python3 scripts/macro_counts.py --log tests/cases/macro_counts_failed_run/sim.log \
+		--counts tests/cases/macro_counts_failed_run/counts.txt > $(POWER_DIR)/macro_counts_bad.log 2>&1 \
+		|| status=$$?; \
+	cat $(POWER_DIR)/macro_counts_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL .*no BENCH PASS' $(POWER_DIR)/macro_counts_bad.log

@@ -23,7 +23,8 @@ All on 2026-12-26 with 4 threads, in ``build/r2/power-baseline``:
   ``tests/cases/power_units_truncated`` (an instance list cut off in its sixth line).
 - ``make macro-counts``, the workload run on release 1.3's patched RTL in the order of its design file, with
   ``tests/power/macro_count.sv`` bound into the design and ``tests/power/history_count.sv`` bound into the
-  detector. It took under a minute and ended ``BENCH PASS``.
+  detector. It took under a minute and ended ``BENCH PASS``. ``make macro-counts-bad`` sees the count script
+  refuse a run that the testbench failed (``tests/cases/macro_counts_failed_run``).
 - ``make macro-counts-r2``, the same on release 2.0's ``rtl/`` as committed at b48baaf.
 
 The make targets ran as ``make -f Makefile -f mk/power.mk TARGET``, since the Makefile did not include

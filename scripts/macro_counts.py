@@ -146,6 +146,9 @@ def main():
     window_ns = (end_ps - start_ps) / 1000
     window_clocks = round((end_ps - start_ps) / period_ps)
     pulses = figures["reported_pulses"]
+    if pulses <= 0:
+        print(f"FAIL the run reports {pulses} pulses")
+        return 1
     print(f"window {figures['traffic_start_ns']} to {figures['traffic_end_ns']} ns ({window_ns:.0f} ns), "
           f"clock {period_ps / 1000:g} ns, {window_clocks} clocks, {pulses} pulses")
 
