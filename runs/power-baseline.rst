@@ -363,9 +363,9 @@ leakage.
      - 0.096 each
      - 0.089 to 0.090
 
-The template store and the ring agree with sign-off. The capture buffers do not, and the cause is in how the
-check weighs the clock pin's states: it multiplies the probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if
-they were independent, although ``A_REN`` is the complement of ``A_WEN``. With ``u_cap0``'s probabilities
+The template store and the ring agree with sign-off. The capture buffers do not. Their figures fit a check
+that weighs the clock pin's states by the product of the probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN``,
+as if they were independent, although ``A_REN`` is the complement of ``A_WEN``. With ``u_cap0``'s probabilities
 (0.9709, 0.6498, 0.3503) that weighting gives 4.02 mW for the clock pin alone, close to the check's 4.094 mW of
 internal power, where the states of each clock give 4.87 mW. It books part of the clocks at the 47.6 pJ of a
 read with write, and part at no energy. The power work is judged by the check, so a change to the capture
