@@ -208,3 +208,4 @@ include mk/images.mk
 include mk/r13.mk
 include mk/equivalence.mk
 include mk/side_by_side.mk
+include mk/power.mk
