@@ -37,10 +37,7 @@ tools-present:
 # EQUIVALENCE TO AN EARLIER RTL
 # Proves EQ_OLD_NETLIST, synthesized from this RTL, equal to an earlier version of the RTL (EQ_OLD_RTL). The
 # checker reads only cell netlists as the second design, so the synthesized netlist stands for the new RTL;
-# the sign-off proof then holds that netlist to the new RTL. The scan outputs, tied low in both, stay. Both
-# designs are compared from their reset, since the earlier RTL merged the ID revision and CLIPPED after the read
-# mux, which agrees with the new one only in the states that a reset leads to (no template or ring read holds
-# the address of ID or STATUS).
+# the sign-off proof then holds that netlist to the new RTL. The scan outputs, tied low in both, stay.
 EQ_OLD_DIR ?= $(BUILD)/equivalence-old
 EQ_OLD_RTL ?=
 EQ_OLD_NETLIST ?= $(BUILD)/1_synth.v
@@ -55,8 +52,7 @@ equivalence-old: $(EQ_JOB) $(EQ_OLD_NETLIST)
 		> $(EQ_OLD_DIR)/out/ref.log 2>&1 || { cat $(EQ_OLD_DIR)/out/ref.log; false; }
 	cp $(EQ_OLD_NETLIST) $(EQ_OLD_DIR)/in/net.v
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach l,$(LIB_SLOW),'$(l)',)|" -e 's|,]|]|' \
-		-e 's|@THREADS@|$(THREADS)|' -e 's|^mode: replace|mode: reset|' $(EQ_JOB) > $(EQ_OLD_DIR)/job.yaml
-	printf 'reset: {rst_core_n: 0, rst_reg_n: 0}\nreset_cycles: 4\n' >> $(EQ_OLD_DIR)/job.yaml
+		-e 's|@THREADS@|$(THREADS)|' $(EQ_JOB) > $(EQ_OLD_DIR)/job.yaml
 	cd $$(realpath $(EQ_OLD_DIR)); status=0; $(EQ_RUN) > out/run.log 2>&1 || status=$$?; \
 		grep -E 'Verdict|diagnosis' out/run.log || true; \
 		test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' out/run.log
