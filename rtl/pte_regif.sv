@@ -326,11 +326,18 @@ module pte_regif #(
     .gated_clk   (core_rdata_clk)
   );
 
+  // The ID revision bit and CLIPPED are also given on a template or ring read of their addresses, as release
+  // 1.3 gives them, where they joined the read data after the source select. No such read occurs, since both
+  // addresses decode as local registers, and the term keeps the design equal to release 1.3's from any state.
+  logic [31:0] fixed_bits;
+
+  assign fixed_bits = {15'd0, core_addr == 12'h000, 10'd0, (core_addr == 12'h020) & clipped, 5'd0};
+
   always_ff @(posedge core_rdata_clk) begin
     if (tmpl_req)
-      core_rdata <= tmpl_rdata;
+      core_rdata <= tmpl_rdata | fixed_bits;
     else if (ring_req)
-      core_rdata <= ring_rdata;
+      core_rdata <= ring_rdata | fixed_bits;
     else
       core_rdata <= local_rdata;
   end
