@@ -74,9 +74,17 @@ module pte_measure #(
   logic        tenth_step;
   logic [9:0]  scan_left;
   logic        scan_phase;
+  logic        scan_slot;
+  logic        scan_last;
   logic        scan_read;
+  logic        scan_back;            // reads run down from the capture's end
+  logic        scan_turn;
+  logic        rising_done;
+  logic        falling_done;
   logic        scan_clk;
   logic [8:0]  scan_addr;
+  logic        back_clk;
+  logic [8:0]  back_addr;
   logic        scan_pipe_busy;
   logic        kick;
   logic        align_finished;
@@ -113,13 +121,25 @@ module pte_measure #(
   logic        read_valid2;
   logic        read_phase1;
   logic        read_phase2;
+  logic        read_used1;           // a word was read, not skipped
+  logic        read_used2;
+  logic        read_back1;
+  logic        read_back2;
+  logic        read_last1;
+  logic        read_last2;
   logic        word_clk;
   logic        word_valid;
   logic        word_phase;
+  logic        word_used;
+  logic        word_back;
+  logic        word_last;
   logic [31:0] word;
   logic        sample_clk;
   logic        sample_valid;
   logic        sample_phase;
+  logic        sample_used;
+  logic        sample_back;
+  logic        sample_last;
   logic [15:0] sample_lo;
   logic [15:0] sample_hi;
   logic [2:0]  above_lo;             // sample above V10, V50, V90
@@ -132,35 +152,46 @@ module pte_measure #(
   logic [2:0]  above_prev;
   logic [2:0]  below_prev;
   logic [8:0]  scan_word;
+  logic        next_clk;
+  logic [15:0] next_lo;
+  logic [2:0]  below_next;
+  logic        next_valid;
+  logic        back_word_clk;
+  logic [8:0]  back_word;
+  logic [8:0]  word_index;
 
-  // pairs of the clock
-  logic [LANES-1:0]       pair_valid;
-  logic [LANES-1:0][9:0]  pair_k;
-  logic [LANES-1:0][15:0] pair_a;
-  logic [LANES-1:0][15:0] pair_b;
-  logic [LANES-1:0][2:0]  rise;
-  logic [LANES-1:0][2:0]  fall;
+  // pairs of the clock, at 2j-1, 2j and 2j+1 for word j
+  logic [2:0]             pair_valid;
+  logic [2:0][9:0]        pair_k;
+  logic [2:0][15:0]       pair_a;
+  logic [2:0][15:0]       pair_b;
+  logic [2:0][2:0]        rise;
+  logic [2:0][2:0]        fall;
 
   // candidates
   logic [3:0]             cand_update;
-  logic [3:0]             cand_lane;   // lane of each update
+  logic [3:0][1:0]        cand_lane;   // pair of each update
   logic [3:0]             cand_found;
   logic [3:0][9:0]        cand_k;
   logic [3:0][15:0]       cand_a;
   logic [3:0][15:0]       cand_b;
   logic                   last90_update;
-  logic                   last90_lane;
+  logic [1:0]             last90_lane;
   logic                   last90_found;
   logic                   last90_clk;
   logic [15:0]            last90_a;
   logic                   f90_update;
   logic                   f90_from_lane;
-  logic                   f90_lane;
+  logic [1:0]             f90_lane;
   logic                   f90_found_next;
   logic                   f90_found;
   logic                   f90_clk;
   logic [15:0]            f90_a;     // e[b] of the droop
   logic                   r10_valid;
+  logic                   back50_update;
+  logic                   back90_update;
+  logic                   back50_found;
+  logic                   back90_found;
 
   // fractions
   logic [1:0]  fraction_job;
@@ -221,6 +252,7 @@ module pte_measure #(
       divide_count   <= '0;
       scan_left      <= '0;
       scan_phase     <= 1'b0;
+      scan_back      <= 1'b0;
       align_finished <= 1'b0;
       eng_release    <= 1'b0;
     end else begin
@@ -240,11 +272,14 @@ module pte_measure #(
         LEVELS: begin
           state      <= SCAN;
           scan_phase <= 1'b0;
+          scan_back  <= 1'b0;
           scan_left  <= (LANES == 2) ? pairs - 1'b1 : {pairs[8:0], 1'b0} - 1'b1;
         end
         SCAN: begin
           scan_phase <= !scan_phase;
           scan_left  <= scan_left - 1'b1;
+          if (scan_turn)
+            scan_back <= 1'b1;
           if (scan_left == '0)
             state <= DRAIN;
         end
@@ -359,12 +394,21 @@ module pte_measure #(
   assign level   = '{{3'b0, level10}, level50, level90};
 
   // RESCAN READS
-  // With one lane a word serves two clocks, so it is read every other clock.
-  assign scan_read = state == SCAN && (LANES == 2 || !scan_phase);
+  // The rescan keeps its clocks but reads forward only until R50 and R90 are known, then backward from the last
+  // word until F50 and F90 are known, so the flat top between them is not read. Backward reads that find no F90
+  // end at the word after the last forward one, and a crossing that they did not find is the one that the
+  // forward reads found. Both stops act a few words late, from registered flags, so that the compare stage is
+  // not lengthened. With one lane a word serves two clocks, so it is read every other clock.
+  assign scan_slot    = state == SCAN && (LANES == 2 || !scan_phase);
+  assign scan_last    = scan_left == ((LANES == 2) ? 10'd0 : 10'd1);
+  assign rising_done  = cand_found[R50] && cand_found[R90];
+  assign falling_done = back90_found;
+  assign scan_turn    = scan_slot && !scan_back && rising_done;
+  assign scan_read    = scan_slot && !(scan_back && falling_done);
 
   pte_clock_gate u_scan_gate (
     .clk         (clk),
-    .enable      (state == LEVELS || scan_read),
+    .enable      (state == LEVELS || (scan_read && !scan_back && !scan_turn)),
     .test_enable (scan_en),
     .gated_clk   (scan_clk)
   );
@@ -372,8 +416,18 @@ module pte_measure #(
   always_ff @(posedge scan_clk)
     scan_addr <= (state == LEVELS) ? capture_start : scan_addr + 1'b1;
 
+  pte_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (state == LEVELS || (scan_read && (scan_back || scan_turn))),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk)
+    back_addr <= (state == LEVELS) ? 9'({1'b0, capture_start} + pairs - 10'd1) : back_addr - 1'b1;
+
   assign eng_read_en   = scan_read || align_read_en;
-  assign eng_read_addr = align_read_en ? align_read_addr : scan_addr;
+  assign eng_read_addr = align_read_en ? align_read_addr : (scan_back || scan_turn) ? back_addr : scan_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,10 +451,43 @@ module pte_measure #(
     end
   end
 
+  // The second clock of a one-lane word keeps its tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_used1  <= 1'b0;
+      read_used2  <= 1'b0;
+      word_used   <= 1'b0;
+      sample_used <= 1'b0;
+      read_back1  <= 1'b0;
+      read_back2  <= 1'b0;
+      word_back   <= 1'b0;
+      sample_back <= 1'b0;
+      read_last1  <= 1'b0;
+      read_last2  <= 1'b0;
+      word_last   <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      if (LANES == 2 || !scan_phase) begin
+        read_used1 <= scan_read;
+        read_back1 <= scan_back || scan_turn;
+        read_last1 <= scan_last;
+      end
+      read_used2  <= read_used1;
+      word_used   <= read_used2;
+      sample_used <= word_used;
+      read_back2  <= read_back1;
+      word_back   <= read_back2;
+      sample_back <= word_back;
+      read_last2  <= read_last1;
+      word_last   <= read_last2;
+      sample_last <= word_last;
+    end
+  end
+
   // RESCAN COMPARES
   pte_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (read_valid2),
+    .enable      (read_used2),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -410,7 +497,7 @@ module pte_measure #(
 
   pte_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      (word_used),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -427,22 +514,40 @@ module pte_measure #(
   end
 
   // RESCAN PAIRS
-  // Pair positions are 2j-1 (previous word's upper sample, lower sample) and 2j (lower, upper sample) for word j.
+  // Word j gives pairs 2j-1 (previous word's upper sample, lower sample), 2j (lower, upper sample) and, going
+  // backward, 2j+1 (upper sample, next word's lower sample). The forward reads take 2j-1 and 2j, the backward reads
+  // 2j+1 and 2j, and the last backward word also the seam pair 2j-1 with the last forward word.
   // A pair rises through a level when e[k] <= V < e[k+1] and falls when e[k] >= V > e[k+1].
-  assign consume = sample_valid && (LANES == 2 || sample_phase);
+  assign consume = sample_used && (LANES == 2 || sample_phase);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      scan_word <= '0;
-    else if (take)
-      scan_word <= '0;
-    else if (consume)
-      scan_word <= scan_word + 1'b1;
+    if (!rst_n) begin
+      scan_word  <= '0;
+      next_valid <= 1'b0;
+    end else if (take) begin
+      scan_word  <= '0;
+      next_valid <= 1'b0;
+    end else if (consume) begin
+      if (sample_back)
+        next_valid <= 1'b1;
+      else
+        scan_word <= scan_word + 1'b1;
+    end
   end
+
+  pte_clock_gate u_back_word_gate (
+    .clk         (clk),
+    .enable      (state == LEVELS || (consume && sample_back)),
+    .test_enable (scan_en),
+    .gated_clk   (back_word_clk)
+  );
+
+  always_ff @(posedge back_word_clk)
+    back_word <= (state == LEVELS) ? 9'(pairs - 10'd1) : back_word - 1'b1;
 
   pte_clock_gate u_prev_gate (
     .clk         (clk),
-    .enable      (consume),
+    .enable      (consume && !sample_back),
     .test_enable (scan_en),
     .gated_clk   (prev_clk)
   );
@@ -453,29 +558,47 @@ module pte_measure #(
     below_prev <= below_hi;
   end
 
+  pte_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (consume && sample_back),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_lo    <= sample_lo;
+    below_next <= below_lo;
+  end
+
+  assign word_index = sample_back ? back_word : scan_word;
+  assign pair_k     = {{word_index, 1'b1}, {word_index, 1'b0}, {word_index, 1'b0} - 1'b1};
+  assign pair_a     = {sample_hi, sample_lo, prev_hi};
+  assign pair_b     = {next_lo, sample_hi, sample_lo};
+  assign rise       = {3'b0, ~above_lo & above_hi, ~above_prev & above_lo};
+  assign fall       = {~below_hi & below_next, ~below_lo & below_hi, ~below_prev & below_lo};
+
   if (LANES == 2) begin : g_pairs2
-    assign pair_valid = {sample_valid, sample_valid && scan_word != '0};
-    assign pair_k     = {{scan_word, 1'b0}, {scan_word, 1'b0} - 1'b1};
-    assign pair_a     = {sample_lo, prev_hi};
-    assign pair_b     = {sample_hi, sample_lo};
-    assign rise       = {~above_lo & above_hi, ~above_prev & above_lo};
-    assign fall       = {~below_lo & below_hi, ~below_prev & below_lo};
+    assign pair_valid[0] = sample_used && (sample_back ? sample_last : scan_word != '0);
+    assign pair_valid[1] = sample_used;
+    assign pair_valid[2] = sample_used && sample_back && next_valid;
   end else begin : g_pairs1
-    assign pair_valid = sample_valid && (sample_phase || scan_word != '0);
-    assign pair_k     = {scan_word, 1'b0} - {9'd0, !sample_phase};
-    assign pair_a     = sample_phase ? sample_lo : prev_hi;
-    assign pair_b     = sample_phase ? sample_hi : sample_lo;
-    assign rise       = sample_phase ? ~above_lo & above_hi : ~above_prev & above_lo;
-    assign fall       = sample_phase ? ~below_lo & below_hi : ~below_prev & below_lo;
+    assign pair_valid[0] = sample_used && (sample_back ? sample_phase && sample_last
+                                                       : !sample_phase && scan_word != '0);
+    assign pair_valid[1] = sample_used && sample_phase;
+    assign pair_valid[2] = sample_used && !sample_phase && sample_back && next_valid;
   end
 
   // CANDIDATE SELECTION
-  // The lanes of a clock are taken in sample order, so R10 may share R50's pair and R90 may follow it in the same
-  // clock. F90 is the last V90 fall up to F50's pair, copied from a running candidate whenever F50 moves.
+  // Forward pairs are taken in sample order, so R10 may share R50's pair and R90 may follow it in the same clock.
+  // F90 is the last V90 fall up to F50's pair, copied from a running candidate whenever F50 moves. Backward pairs
+  // are taken in reverse order: the first V50 fall is F50, and the first V90 fall from there on replaces the
+  // running F90.
   always_comb begin
     logic seen50;
     logic seen90;
     logic lane90_seen;
+    logic back50_seen;
+    logic back90_seen;
     cand_update    = '0;
     cand_lane      = '0;
     last90_update  = 1'b0;
@@ -487,34 +610,59 @@ module pte_measure #(
     seen50         = cand_found[R50];
     seen90         = cand_found[R90];
     lane90_seen    = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (pair_valid[lane]) begin
+    back50_update  = 1'b0;
+    back90_update  = 1'b0;
+    back50_seen    = back50_found;
+    back90_seen    = back90_found;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (pair_valid[lane] && !sample_back) begin
         if (!seen50 && rise[lane][0]) begin
           cand_update[R10] = 1'b1;
-          cand_lane[R10]   = lane[0];
+          cand_lane[R10]   = 2'(lane);
         end
         if (!seen50 && rise[lane][1]) begin
           cand_update[R50] = 1'b1;
-          cand_lane[R50]   = lane[0];
+          cand_lane[R50]   = 2'(lane);
           seen50           = 1'b1;
         end
         if (seen50 && !seen90 && rise[lane][2]) begin
           cand_update[R90] = 1'b1;
-          cand_lane[R90]   = lane[0];
+          cand_lane[R90]   = 2'(lane);
           seen90           = 1'b1;
         end
         if (fall[lane][2]) begin
           last90_update = 1'b1;
-          last90_lane   = lane[0];
+          last90_lane   = 2'(lane);
           lane90_seen   = 1'b1;
         end
         if (fall[lane][1]) begin
           cand_update[F50] = 1'b1;
-          cand_lane[F50]   = lane[0];
+          cand_lane[F50]   = 2'(lane);
           f90_update       = 1'b1;
           f90_from_lane    = lane90_seen;
           f90_lane         = last90_lane;
           f90_found_next   = last90_found || lane90_seen;
+        end
+      end
+    end
+    for (int lane = 2; lane >= 0; lane--) begin
+      if (pair_valid[lane] && sample_back) begin
+        if (!back50_seen && fall[lane][1]) begin
+          cand_update[F50] = 1'b1;
+          cand_lane[F50]   = 2'(lane);
+          f90_update       = 1'b1;
+          f90_from_lane    = 1'b0;
+          f90_found_next   = last90_found;
+          back50_update    = 1'b1;
+          back50_seen      = 1'b1;
+        end
+        if (back50_seen && !back90_seen && fall[lane][2]) begin
+          f90_update     = 1'b1;
+          f90_from_lane  = 1'b1;
+          f90_lane       = 2'(lane);
+          f90_found_next = 1'b1;
+          back90_update  = 1'b1;
+          back90_seen    = 1'b1;
         end
       end
     end
@@ -525,16 +673,24 @@ module pte_measure #(
       cand_found   <= '0;
       last90_found <= 1'b0;
       f90_found    <= 1'b0;
+      back50_found <= 1'b0;
+      back90_found <= 1'b0;
     end else if (take) begin
       cand_found   <= '0;
       last90_found <= 1'b0;
       f90_found    <= 1'b0;
+      back50_found <= 1'b0;
+      back90_found <= 1'b0;
     end else begin
       cand_found <= cand_found | cand_update;
       if (last90_update)
         last90_found <= 1'b1;
       if (f90_update)
         f90_found <= f90_found_next;
+      if (back50_update)
+        back50_found <= 1'b1;
+      if (back90_update)
+        back90_found <= 1'b1;
     end
   end
 
