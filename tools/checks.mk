@@ -41,6 +41,8 @@ tools-present:
 EQ_OLD_DIR ?= $(BUILD)/equivalence-old
 EQ_OLD_RTL ?=
 EQ_OLD_NETLIST ?= $(BUILD)/1_synth.v
+# Macro pins left out of the comparison in both designs, for a change that moves only the macros' enables
+EQ_OLD_CUT ?=
 EQ_OLD_REF = gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(LIB_SLOW)) --threads $(THREADS)
 
 .PHONY: equivalence-old
@@ -51,6 +53,7 @@ equivalence-old: $(EQ_JOB) $(EQ_OLD_NETLIST)
 	$(EQ_OLD_REF) --findings $(EQ_OLD_DIR)/in/findings.txt -o $(EQ_OLD_DIR)/in/ref.v $(EQ_OLD_RTL) \
 		> $(EQ_OLD_DIR)/out/ref.log 2>&1 || { cat $(EQ_OLD_DIR)/out/ref.log; false; }
 	cp $(EQ_OLD_NETLIST) $(EQ_OLD_DIR)/in/net.v
+	$(if $(EQ_OLD_CUT),sed -i $(foreach p,$(EQ_OLD_CUT),-e 's/\.$(p)([^)]*)/.$(p)()/') $(EQ_OLD_DIR)/in/ref.v $(EQ_OLD_DIR)/in/net.v)
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach l,$(LIB_SLOW),'$(l)',)|" -e 's|,]|]|' \
 		-e 's|@THREADS@|$(THREADS)|' $(EQ_JOB) > $(EQ_OLD_DIR)/job.yaml
 	cd $$(realpath $(EQ_OLD_DIR)); status=0; $(EQ_RUN) > out/run.log 2>&1 || status=$$?; \
