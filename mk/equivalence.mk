@@ -25,3 +25,20 @@ equivalence-r13-bad: $(CLEAR_FIRST)/src/applied
 		EQ_OLD_NETLIST=$(CLEAR_FIRST)/1_synth.v > $(CLEAR_FIRST)/equivalence.log 2>&1 || status=$$?; \
 	grep -E 'Verdict|diagnosis' $(CLEAR_FIRST)/equivalence.log || true; \
 	test $$status -ne 0 && $(EQ_REFUTED) $(CLEAR_FIRST)/equivalence/out/run.log
+
+# EQUIVALENCE TO AN EARLIER COMMIT OF THIS RTL
+# A power change that leaves every register's function alone is proved against the RTL before it, taken from
+# the history (EQ_STEP_FROM, a commit), with the macro pins of EQ_OLD_CUT left out. The changes before it are
+# held to release 1.3 by equivalence-r13 or, where they move reads, by the side-by-side run.
+EQ_STEP_FROM ?=
+EQ_STEP = build/r2/step-$(EQ_STEP_FROM)
+
+.PHONY: equivalence-step
+equivalence-step: $(BUILD)/1_synth.v
+	test -n "$(EQ_STEP_FROM)"
+	git cat-file -e $(EQ_STEP_FROM)^{commit}
+	rm -rf $(EQ_STEP)/src
+	mkdir -p $(EQ_STEP)/src
+	git archive $(EQ_STEP_FROM) rtl | tar -x -C $(EQ_STEP)/src
+	$(MAKE) --no-print-directory equivalence-old EQ_OLD_RTL="$(addprefix $(EQ_STEP)/src/,$(RTL_FILES))" \
+		EQ_OLD_DIR=$(EQ_STEP)/equivalence
