@@ -53,7 +53,7 @@ equivalence-old: $(EQ_JOB) $(EQ_OLD_NETLIST)
 	$(EQ_OLD_REF) --findings $(EQ_OLD_DIR)/in/findings.txt -o $(EQ_OLD_DIR)/in/ref.v $(EQ_OLD_RTL) \
 		> $(EQ_OLD_DIR)/out/ref.log 2>&1 || { cat $(EQ_OLD_DIR)/out/ref.log; false; }
 	cp $(EQ_OLD_NETLIST) $(EQ_OLD_DIR)/in/net.v
-	$(if $(EQ_OLD_CUT),sed -i $(foreach p,$(EQ_OLD_CUT),-e 's/\.$(p)([^)]*)/.$(p)()/') $(EQ_OLD_DIR)/in/ref.v $(EQ_OLD_DIR)/in/net.v)
+	for pin in $(EQ_OLD_CUT); do sed -i "s/\.$$pin([^)]*)/.$$pin()/" $(EQ_OLD_DIR)/in/ref.v $(EQ_OLD_DIR)/in/net.v; done
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach l,$(LIB_SLOW),'$(l)',)|" -e 's|,]|]|' \
 		-e 's|@THREADS@|$(THREADS)|' $(EQ_JOB) > $(EQ_OLD_DIR)/job.yaml
 	cd $$(realpath $(EQ_OLD_DIR)); status=0; $(EQ_RUN) > out/run.log 2>&1 || status=$$?; \
