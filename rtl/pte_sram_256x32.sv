@@ -12,18 +12,23 @@ module pte_sram_256x32 (
 );
 
   logic        macro_enable;
+  logic        macro_write;
+  logic        macro_read;
   logic        read_pending;
   logic        read_clk;
   logic [31:0] macro_dout;
 
   // MACRO
+  // The write and read enables stay low while the macro is off, since each draws a little at every clock edge
   assign macro_enable = enable & ~scan_en;
+  assign macro_write  = macro_enable & write;
+  assign macro_read   = macro_enable & ~write;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (macro_write),
+    .A_REN       (macro_read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -41,7 +46,7 @@ module pte_sram_256x32 (
 
   // READ DATA REGISTER
   always_ff @(posedge clk)
-    read_pending <= macro_enable & ~write;
+    read_pending <= macro_read;
 
   pte_clock_gate u_read_gate (
     .clk         (clk),
