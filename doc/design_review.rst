@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it. E
 case that fails, and the plan was fixed before the RTL was written. A second reading of the plan gave the cases
 S1 to S6, which were settled in the specification before the units that they touch were written. The
 review of the first full pass gave C1 to C8, the review of the ECO 1 plan gave E1 to E5, the review of the
-release 1.2 plan gave P1 to P5, and the review of the release 1.3 plan gave M1 to M5.
+release 1.2 plan gave P1 to P5, and the review of the release 1.3 plan gave M1 to M5. The review of the release
+2.0 plan gave three more, which stand in their own table below as R1 to R3 of that review.
 
 Bench runs are named by their plusargs (``test=workload``), and model cases by their file in the test cases
 folder.
@@ -308,3 +309,54 @@ covered by a run or check of the release run (``runs/release-1.0.rst``).
        that the change leaves untouched, TopMetal1 and TopVia1.
      - ``make eco3-clock-insertion`` and ``eco3-clock-slew``, sign-off frozen of ``graupel_pte_eco3``, the mask
        report
+
+Review of release 2.0
+---------------------
+
+The release 2.0 plan was read against the make files of releases 1.0 to 1.3, the flow's placement and scan
+stitch, the view writers, the ECO 3 patches and the release 1.3 record. Three faults were found, each with a
+failing case. The power comparison, reads that stop once the crossings are found, and views that keep the
+clk_reg insertion were also checked and are not faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``rtl/`` holding release 2.0's RTL and ``tb/`` the locked release 1.3 benches, ECO 1's and ECO 3's
+       patches no longer apply, the release 1.0 build would synthesize release 2.0's RTL, and release 1.3's
+       final layout, the start of release 2.0's frozen check, could not be built. Release 2.0's changes to the
+       flow and the view writers would also change the rebuilt views of releases 1.0 to 1.3.
+     - high
+     - Releases 1.0 to 1.3 are built from release 1.3's release commit, taken from the history into a tree of
+       their own (``make r13-TARGET``, the ECO targets keep their names), with their own RTL, benches, flow and
+       view writers. Release 2.0's frozen start is release 1.3's final DEF from that build. The open item
+       ``spare_distance`` stays, narrowed to releases 1.2 and 1.3.
+     - ``make signoff-all``, the final DEFs of releases 1.0 to 1.3 equal to the release 1.3 run's, CI's function
+       checks of each release on its own RTL and bench (release 2.0 record)
+   * - R2
+     - The locked benches cannot tell whether a clip in the clock of a clearing write keeps CLIPPED set, and
+       sign-off's equivalence holds release 2.0's layout only to release 2.0's RTL. A rescan that reads only
+       near the edges and misses a drooping pulse's 90% fall crossing passes the same way.
+     - high
+     - The RTL with the ECOs written in is proved equal to release 1.3's patched RTL before any power change.
+       Each later change is proved equal to the RTL before it with the macros' enable pins left out, or, where
+       it moves a macro read or a record, run beside release 1.3's RTL with every record word, register read
+       and chain word compared in order. A change that fails either is dropped.
+     - ``make equivalence-r13`` and ``equivalence-r13-bad`` (CLIPPED cleared first), ``make side-by-side``,
+       ``side-by-side-bad`` (a rescan whose backward reads stop after 12 words) and ``side-by-side-droop-bad``,
+       ``make equivalence-step`` for each change (power changes record)
+   * - R3
+     - The scan stitch chains every clk_core scan flop after global placement. A spare flop placed with the
+       design would be stitched, and with its reset and SCE held low its chain would shift zeros, and its
+       wired SCD and Q would no longer count it as a spare.
+     - high
+     - Spare flops join no chain. The stitch leaves out every flop whose reset is held low by a tie cell, and
+       the scan shift check runs with the pool in place.
+     - ``make scan-sim`` and ``scan-sim-bad`` on release 2.0, sign-off structure and slack of
+       ``graupel_pte_r2``, the spare count of ``make spare-distance``
