@@ -67,3 +67,46 @@ macro-counts-bad:
 		|| status=$$?; \
 	cat $(POWER_DIR)/macro_counts_bad.log; \
 	test $$status -eq 1 && grep -q '^FAIL .*no BENCH PASS' $(POWER_DIR)/macro_counts_bad.log
+
+# POWER ESTIMATE FROM THE MACROS' ENABLE STATES
+# Each macro's part is counted in the workload run on RTL, every clock classified by its exact (A_MEN, A_WEN,
+# A_REN) state, and the rest is sign-off's power run less its seven macros. RTL_COMMIT takes the RTL, bench
+# and design file from a commit of the history.
+POWER_LIMIT_MW ?= 18.9
+DESIGN ?= designs/graupel_pte_r2.json
+ESTIMATE_DIR ?= $(POWER_DIR)/estimate
+ESTIMATE_SOURCE = $(if $(RTL_COMMIT),$(ESTIMATE_DIR)/source/)
+ESTIMATE_DESIGN = $(ESTIMATE_SOURCE)$(DESIGN)
+ESTIMATE_RTL = $(if $(filter command line,$(origin RTL)),$(RTL),$(addprefix $(ESTIMATE_SOURCE),$(call design_files,$(ESTIMATE_DESIGN),["files"])))
+ESTIMATE_BENCH = $(addprefix $(ESTIMATE_SOURCE),$(call design_files,$(ESTIMATE_DESIGN),["bench"]["files"]))
+ESTIMATE_ARGS = --log $(ESTIMATE_DIR)/sim.log --states $(ESTIMATE_DIR)/states.txt \
+	$(addprefix --liberty ,$(SRAM_TYPICAL)) --power-run $(POWER_RUN) --limit-mw $(POWER_LIMIT_MW)
+
+.PHONY: power-estimate power-estimate-source power-estimate-bad
+power-estimate-source:
+	rm -rf $(ESTIMATE_DIR)
+	mkdir -p $(ESTIMATE_DIR)
+	$(if $(RTL_COMMIT),mkdir -p $(ESTIMATE_SOURCE) && git archive $(RTL_COMMIT) rtl tb designs | tar -x -C $(ESTIMATE_SOURCE))
+
+power-estimate: power-estimate-source
+	test -n "$(ESTIMATE_RTL)" && test -n "$(ESTIMATE_BENCH)"
+	printf '%s\n' $(CELL_MODELS) $(ESTIMATE_RTL) $(ESTIMATE_BENCH) tests/power/macro_states.sv > $(ESTIMATE_DIR)/files.f
+	status=0; $(MACRO_COUNT_SIM) -f $(ESTIMATE_DIR)/files.f --top graupel_pte_tb +test=workload \
+		+macro_states_file=$(ESTIMATE_DIR)/states.txt > $(ESTIMATE_DIR)/sim.log 2>&1 || status=$$?; \
+	tail -n 5 $(ESTIMATE_DIR)/sim.log; test $$status -eq 0
+	python3 scripts/power_estimate.py $(ESTIMATE_ARGS) 2>&1 | tee $(ESTIMATE_DIR)/estimate.log
+
+# Each bad input must fail with its own message: a state left out of the counts, an enable at x in the window,
+# and a run whose macro rows do not add to its macro figure. The good pair beside them must pass.
+ESTIMATE_BAD = tests/cases/power_estimate_bad
+estimate_bad = status=0; python3 scripts/power_estimate.py --log $(ESTIMATE_BAD)/sim.log --states $(ESTIMATE_BAD)/$(1) \
+	$(addprefix --liberty ,$(SRAM_TYPICAL)) --power-run $(ESTIMATE_BAD)/$(2) --limit-mw $(POWER_LIMIT_MW) \
+	> $(POWER_DIR)/estimate_bad.log 2>&1 || status=$$?; cat $(POWER_DIR)/estimate_bad.log; \
+	test $$status -eq $(3) && grep -q '$(4)' $(POWER_DIR)/estimate_bad.log
+
+power-estimate-bad:
+	@mkdir -p $(POWER_DIR)
+	$(call estimate_bad,states.txt,run_good,0,^PASS power_estimate)
+	$(call estimate_bad,states_state_missing.txt,run_good,1,^FAIL .*does not start with the counter)
+	$(call estimate_bad,states_unknown.txt,run_good,1,^FAIL u_cap0: an enable is x or z)
+	$(call estimate_bad,states.txt,run_sum,1,^FAIL the seven macros. rows add to)
