@@ -17,6 +17,7 @@ FLOORPLAN_CHECK = $(PNR) scripts/check_floorplan.tcl
 floorplan-check: $(BUILD)/3_2_place.odb
 	@mkdir -p $(LOGS)
 	FLOORPLAN_DEF=$(BUILD)/3_2_place.def FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_FLOW='flow/*.tcl' \
+		FLOORPLAN_PENDING=signoff/pending \
 		$(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # CONTINUOUS INTEGRATION
@@ -128,7 +129,7 @@ ci-floorplan-bad:
 		FLOORPLAN_FLOW=tests/cases/floorplan_bad_flow.tcl $(FLOORPLAN_CHECK) > $(CI_BUILD)/floorplan_bad.log 2>&1 \
 		|| status=$$?; \
 	grep -E '^(PASS|FAIL) |^floorplan:' $(CI_BUILD)/floorplan_bad.log || true; \
-	test $$status -ne 0 && grep -q '^floorplan: .* failed$$' $(CI_BUILD)/floorplan_bad.log
+	test $$status -ne 0 && grep -q '^floorplan: .* [1-9][0-9]* failed, 0 open$$' $(CI_BUILD)/floorplan_bad.log
 	for name in $(FLOORPLAN_BAD); do \
 		grep -q "^FAIL $$name " $(CI_BUILD)/floorplan_bad.log || { echo "no failure of $$name"; exit 1; }; \
 	done

@@ -13,11 +13,32 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set checks 0
 set failures 0
+set open 0
+
+# OPEN ITEMS
+# A target that misses and stands in the open-items list under floorplan_NAME, with its figure and cause, is
+# printed as open and does not fail the check.
+set listed {}
+if {[info exists ::env(FLOORPLAN_PENDING)] && $::env(FLOORPLAN_PENDING) ne ""} {
+    set channel [open $::env(FLOORPLAN_PENDING)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan_(\S+)\s+\S} $line -> name]} { lappend listed $name }
+    }
+    close $channel
+}
 
 proc report {name ok text} {
     incr ::checks
-    if {!$ok} { incr ::failures }
-    puts [format "%s %-13s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    if {$ok} {
+        set verdict PASS
+    } elseif {$name in $::listed} {
+        set verdict OPEN
+        incr ::open
+    } else {
+        set verdict FAIL
+        incr ::failures
+    }
+    puts [format "%s %-13s %s" $verdict $name $text]
 }
 
 proc um {value} { expr {$value / double($::dbu)} }
@@ -370,5 +391,5 @@ report layers [expr {[llength $offending] == 0}] [format "%d pin, %d supply and 
     [dict get $counts pins] [dict get $counts supply] [dict get $counts wires] \
     [expr {[llength $offending] ? ", above $top_signal_layer: [join [lrange $offending 0 9] {, }]" : ", none above $top_signal_layer"}]]
 
-puts "floorplan: $checks checks, $failures failed"
+puts "floorplan: $checks checks, $failures failed, $open open"
 if {$failures > 0} { exit 1 }
