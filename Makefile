@@ -197,6 +197,7 @@ early: $(BUILD)/3_2_place.odb
 
 clean:
 	rm -rf $(BUILD)
+include mk/r13.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/pair.mk
@@ -205,7 +206,6 @@ include mk/clock_slew.mk
 include mk/fill_bound.mk
 include mk/spares.mk
 include mk/images.mk
-include mk/r13.mk
 include mk/equivalence.mk
 include mk/side_by_side.mk
 include mk/power.mk
