@@ -71,11 +71,25 @@ module pte_detector (
   logic [23:0] open_level;
   logic [23:0] close_level;
 
-  assign shift_amount = (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+  logic [23:0] open_next;
+  logic [23:0] close_next;
+  logic        level_clk;
 
-  always_ff @(posedge clk) begin
-    open_level  <= {8'd0, cfg_open_threshold} << shift_amount;
-    close_level <= {8'd0, cfg_close_threshold} << shift_amount;
+  assign shift_amount = (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+  assign open_next    = {8'd0, cfg_open_threshold} << shift_amount;
+  assign close_next   = {8'd0, cfg_close_threshold} << shift_amount;
+
+  // The levels follow the configuration, so their clock runs only in a clock in which either would change
+  pte_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      ((open_next != open_level) | (close_next != close_level) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    open_level  <= open_next;
+    close_level <= close_next;
   end
 
   // PAIR CLASSIFICATION
@@ -115,6 +129,8 @@ module pte_detector (
   logic       armed_pair;
   logic       open_capture;
   logic       drop_pulse;
+  logic       control_clk;
+  logic       control_change;
 
   assign next_free = buffer_state[next_buffer] == FREE;
   assign in_body   = detector_state == BODY;
@@ -137,7 +153,7 @@ module pte_detector (
   assign drop_pulse   = armed_pair & pair_high & cfg_capture_enable & ~next_free;
 
   // DETECTOR STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       detector_state <= ARMED;
     else if (truncate | drop_pulse)
@@ -160,7 +176,7 @@ module pte_detector (
   assign job_valid = buffer_state[job_head] == WAIT;
   assign job_take  = job_valid & job_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_buffer <= 1'b0;
       job_head    <= 1'b0;
@@ -175,7 +191,7 @@ module pte_detector (
   // Captures alternate between the buffers, and the engine frees them in the order in which they closed. The
   // buffer being filled is therefore the one that next_buffer does not name, and jobs leave in the same order.
   for (genvar b = 0; b < 2; b++) begin : g_state
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n)
         buffer_state[b] <= FREE;
       else begin
@@ -224,11 +240,14 @@ module pte_detector (
   logic [1:0]      history_write;
   logic [4:0]      history_ready;
   logic [4:0]      pretrigger_pairs;
+  logic [1:0]      history_change;
 
   for (genvar b = 0; b < 2; b++) begin : g_history
-    assign history_write[b] = env_valid & cfg_capture_enable & (buffer_state[b] == FREE);
+    assign history_write[b]  = env_valid & cfg_capture_enable & (buffer_state[b] == FREE);
+    assign history_change[b] = ((!cfg_capture_enable | (buffer_state[b] != FREE)) & (history_pairs[b] != 5'd0))
+                             | (history_write[b] & (history_pairs[b] != 5'd31));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n)
         history_pairs[b] <= 5'd0;
       else if (!cfg_capture_enable | (buffer_state[b] != FREE))
@@ -282,8 +301,24 @@ module pte_detector (
   // ENGINE READ DATA
   logic [1:0] read_buffer;    // owner at the read, one and two clocks back
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     read_buffer <= {read_buffer[0], buffer_state[1] == ENGINE};
+
+  // CONTROL CLOCK
+  // The state, buffer owners, history counts and read owner share one gate, open in every clock in which one of
+  // them would change
+  assign control_change = open_capture | drop_pulse | close_capture | tail_first
+                        | (env_valid & (detector_state == BLOCKED) & pair_low)
+                        | job_take | eng_release | (|history_change)
+                        | (read_buffer[0] != (buffer_state[1] == ENGINE)) | (read_buffer[1] != read_buffer[0])
+                        | ~rst_n;
+
+  pte_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_change),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   assign eng_read_data = cap_rdata[read_buffer[1]];
 
