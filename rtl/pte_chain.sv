@@ -29,6 +29,7 @@ module pte_chain (
   localparam int DEPTH = 8;
 
   logic forward_send;             // a beat from above goes to the output register
+  logic merge_clk;                // pointers, credits and reporter, while any of them moves
   logic head_valid;
   logic head_last;
   logic [31:0] head_data;
@@ -96,7 +97,7 @@ module pte_chain (
     assign entry[i] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
@@ -121,17 +122,22 @@ module pte_chain (
   assign grant      = (grant_wait == 2'd2);
   assign credit_out = (owed != 4'd0) | forward_send;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_wait <= 2'd0;
       owed       <= 4'd0;
-      chi_credit <= 1'b0;
     end else begin
       if (grant_wait != 2'd3)
         grant_wait <= grant_wait + 2'd1;
-      owed       <= owed + (grant ? 4'd8 : 4'd0) + 4'(forward_send) - 4'(credit_out);
-      chi_credit <= credit_out;
+      owed <= owed + (grant ? 4'd8 : 4'd0) + 4'(forward_send) - 4'(credit_out);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      chi_credit <= 1'b0;
+    else
+      chi_credit <= credit_out;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -167,8 +173,14 @@ module pte_chain (
   assign local_issue  = local_start | (credit_available & local_active & (local_word != 5'd20));
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      credit_in <= 1'b0;
+    else
+      credit_in <= cho_credit;
+  end
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit_in       <= 1'b0;
       credit          <= 4'd0;
       forward_active  <= 1'b0;
       local_active    <= 1'b0;
@@ -176,8 +188,7 @@ module pte_chain (
       local_word      <= 5'd0;
       rpt_read        <= 1'b0;
     end else begin
-      credit_in <= cho_credit;
-      credit    <= credit + 4'(credit_in) - 4'(forward_send | local_issue);
+      credit <= credit + 4'(credit_in) - 4'(forward_send | local_issue);
 
       if (forward_send)
         forward_active <= ~head_last;
@@ -201,10 +212,21 @@ module pte_chain (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge merge_clk)
     rpt_word <= local_word;
 
   assign sts_report_busy = local_active;
+
+  // MERGE CLOCK
+  // Idle, with no beat held, no credit arriving or owed and the reporter at rest, none of these registers moves.
+  // The pin registers stay on the free-running clock, to keep the pin paths off the gate.
+  pte_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (in_valid | credit_in | forward_send | local_issue | rpt_read | (rpt_beat_valid & rpt_beat_last)
+                  | (rpt_word != local_word) | (owed != 4'd0) | (grant_wait != 2'd3) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
 
   // ---------------------------------------------------------------------------------------------------------------
   // CHAIN OUTPUT REGISTER
