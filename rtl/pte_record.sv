@@ -58,6 +58,7 @@ module pte_record (
   logic       sending;            // the reporter has started a record and not yet read its last word
   logic       live;               // records written now are queued for the chain
   logic       pop;
+  logic       control_clk;        // writer, register reads, reporter pipeline and bank ports
 
   // ---------------------------------------------------------------------------------------------------------------
   // RECORD WORDS
@@ -112,7 +113,7 @@ module pte_record (
 
   assign rec_done = writing & (&bank_done);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
       group   <= '0;
@@ -151,7 +152,7 @@ module pte_record (
   assign head_next      = (head == 6'(SLOTS - 1)) ? 6'd0 : head + 6'd1;
   assign head_base_next = (head == 6'(SLOTS - 1)) ? 8'd0 : head_base + 8'd5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n)
       sending <= 1'b0;
     else if (rpt_read)
@@ -236,7 +237,7 @@ module pte_record (
   always_ff @(posedge read_clk)
     read_address <= {ring_addr[10:5], 2'd0} + {2'd0, ring_addr[10:5]} + {5'd0, ring_addr[4:2]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_armed <= 1'b0;
       read_stage <= 3'd0;
@@ -264,7 +265,7 @@ module pte_record (
 
   assign reporter_address = tail_base + {5'd0, rpt_word[4:2]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 3'd0;
       beat_last  <= 3'd0;
@@ -274,7 +275,7 @@ module pte_record (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     beat_bank <= {beat_bank[1:0], rpt_word[1:0]};
 
   assign rpt_beat_valid = beat_valid[2];
@@ -297,7 +298,7 @@ module pte_record (
 
     assign bank_use = reporter_use[b] | writer_use[b] | (read_issue & (read_bank == 2'(b)));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         write  <= 1'b0;
@@ -338,6 +339,18 @@ module pte_record (
     assign ring_mem_addr[b]   = address;
     assign ring_mem_wdata[b]  = data;
   end
+
+  // CONTROL CLOCK
+  // Between records, with no register read and the reporter at rest, none of these registers moves. A bank port
+  // is used only by the reporter, the writer or a register read.
+  pte_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write_active | rpt_read | read_load | read_armed | (|read_stage) | (|beat_valid) | (|beat_last)
+                  | (beat_bank != {beat_bank[1:0], rpt_word[1:0]}) | (|ring_mem_enable) | (|ring_mem_write)
+                  | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
 endmodule
 
