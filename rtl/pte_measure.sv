@@ -88,6 +88,13 @@ module pte_measure #(
   logic        scan_pipe_busy;
   logic        kick;
   logic        align_finished;
+  logic        control_clk;
+  logic        control_change;
+  logic        count_clk;
+  logic        tag_clk;
+  logic        tag_change;
+  logic        found_clk;
+  logic        sequence_clk;
 
   // job
   logic        job_clk;
@@ -246,18 +253,25 @@ module pte_measure #(
   assign kick            = state == DRAIN && !scan_pipe_busy;
   assign align_load      = take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The state, the division count and the alignment flag move only at a change of state and while dividing
+  assign control_change = (state == IDLE && (take || divide_count != '0)) || state == DIVIDE || state == LEVELS
+                       || (state == SCAN && scan_left == '0) || state == DRAIN
+                       || (state == ALIGN && (align_done || (align_finished && fractions_finished && ratios_finished)))
+                       || state == FINISH || (state == RECORD && rec_done) || !rst_n;
+
+  pte_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_change),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       divide_count   <= '0;
-      scan_left      <= '0;
-      scan_phase     <= 1'b0;
-      scan_back      <= 1'b0;
       align_finished <= 1'b0;
-      eng_release    <= 1'b0;
     end else begin
-      eng_release <= align_done;
-
       unique case (state)
         IDLE: begin
           divide_count <= '0;
@@ -270,16 +284,9 @@ module pte_measure #(
             state <= LEVELS;
         end
         LEVELS: begin
-          state      <= SCAN;
-          scan_phase <= 1'b0;
-          scan_back  <= 1'b0;
-          scan_left  <= (LANES == 2) ? pairs - 1'b1 : {pairs[8:0], 1'b0} - 1'b1;
+          state <= SCAN;
         end
         SCAN: begin
-          scan_phase <= !scan_phase;
-          scan_left  <= scan_left - 1'b1;
-          if (scan_turn)
-            scan_back <= 1'b1;
           if (scan_left == '0)
             state <= DRAIN;
         end
@@ -303,6 +310,38 @@ module pte_measure #(
         end
       endcase
     end
+  end
+
+  // RESCAN COUNT
+  pte_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (state == LEVELS || state == SCAN || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_left  <= '0;
+      scan_phase <= 1'b0;
+      scan_back  <= 1'b0;
+    end else if (state == LEVELS) begin
+      scan_phase <= 1'b0;
+      scan_back  <= 1'b0;
+      scan_left  <= (LANES == 2) ? pairs - 1'b1 : {pairs[8:0], 1'b0} - 1'b1;
+    end else if (state == SCAN) begin
+      scan_phase <= !scan_phase;
+      scan_left  <= scan_left - 1'b1;
+      if (scan_turn)
+        scan_back <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      eng_release <= 1'b0;
+    else
+      eng_release <= align_done;
   end
 
   // JOB FIELDS
@@ -429,7 +468,27 @@ module pte_measure #(
   assign eng_read_en   = scan_read || align_read_en;
   assign eng_read_addr = align_read_en ? align_read_addr : (scan_back || scan_turn) ? back_addr : scan_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // RESCAN TAGS
+  // The tags shift along with the reads, so their clock runs while any stage differs from the one ahead of it
+  assign tag_change = ({read_valid1, read_valid2, word_valid, sample_valid}
+                       != {state == SCAN, read_valid1, read_valid2, word_valid})
+                   || (LANES == 1 && {read_phase1, read_phase2, word_phase, sample_phase}
+                                     != {scan_phase, read_phase1, read_phase2, word_phase})
+                   || ((LANES == 2 || !scan_phase)
+                       && ({read_used1, read_back1, read_last1} != {scan_read, scan_back || scan_turn, scan_last}))
+                   || ({read_used2, word_used, sample_used} != {read_used1, read_used2, word_used})
+                   || ({read_back2, word_back, sample_back} != {read_back1, read_back2, word_back})
+                   || ({read_last2, word_last, sample_last} != {read_last1, read_last2, word_last})
+                   || !rst_n;
+
+  pte_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_change),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid1  <= 1'b0;
       read_valid2  <= 1'b0;
@@ -452,7 +511,7 @@ module pte_measure #(
   end
 
   // The second clock of a one-lane word keeps its tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_used1  <= 1'b0;
       read_used2  <= 1'b0;
@@ -520,7 +579,15 @@ module pte_measure #(
   // A pair rises through a level when e[k] <= V < e[k+1] and falls when e[k] >= V > e[k+1].
   assign consume = sample_used && (LANES == 2 || sample_phase);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Word counts and found flags move only at a take or with a sample in the compare stage
+  pte_clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (take || sample_used || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always_ff @(posedge found_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_word  <= '0;
       next_valid <= 1'b0;
@@ -668,7 +735,7 @@ module pte_measure #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge found_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_found   <= '0;
       last90_found <= 1'b0;
@@ -735,8 +802,16 @@ module pte_measure #(
 
   // FRACTIONS
   // One divider takes R50 first, then R10, R90 and F50. The alignment starts when R50's fraction is done, and
-  // takes the fraction from the register below several clocks later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // takes the fraction from the register below several clocks later. The job counts of both dividers move only
+  // at the kick and when a divider is done.
+  pte_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (kick || fraction_done || ratio_done || ratio_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction_job       <= '0;
       fractions_finished <= 1'b0;
@@ -819,7 +894,7 @@ module pte_measure #(
 
   // DROOP AND OVERSHOOT
   // Overshoot is prepared at the kick and droop when the overshoot is done. The divider clamps at 1023 itself.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio_start     <= 1'b0;
       ratio_job       <= 1'b0;
