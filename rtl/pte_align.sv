@@ -67,6 +67,10 @@ module pte_align #(
   access_t     access;
   logic        access_begin;
   logic        served;
+  logic        pass_clk;
+  logic        pass_change;
+  logic        delay_clk;
+  logic        delay_change;
 
   // template in use
   logic        load_clk;
@@ -152,15 +156,24 @@ module pte_align #(
   end
 
   // PASS STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The state and the feed count move from the start of a pass to the end of its feed, and at the end of the drain
+  assign pass_change = (state == IDLE && align_start) || state == RANGE || state == BASES || state == ARMED
+                    || state == FEED || (state == DRAIN && active_delay[7] && !active_delay[6]) || !rst_n;
+
+  pte_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_change),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       feed_pre    <= 1'b0;
       feed_active <= 1'b0;
       feed_left   <= '0;
-      align_done  <= 1'b0;
     end else begin
-      align_done <= (state == ARMED && !tested) || (active_delay[7] && !active_delay[6]);
       unique case (state)
         IDLE: begin
           if (align_start)
@@ -252,17 +265,19 @@ module pte_align #(
   assign capture_preroll = x_base[9:1] - {8'd0, LANES == 1 && !x_base[0]};
   assign mask_preroll    = m_base[9:1] - {8'd0, LANES == 1 || !m_base[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_delay   <= '0;
       align_read_en  <= 1'b0;
       capture_read1  <= 1'b0;
       mask_pass_read <= 1'b0;
+      align_done     <= 1'b0;
     end else begin
       active_delay   <= {active_delay[7:1], feed_active};
       align_read_en  <= next_capture_read;
       capture_read1  <= align_read_en;
       mask_pass_read <= next_mask_read;
+      align_done     <= (state == ARMED && !tested) || (active_delay[7] && !active_delay[6]);
     end
   end
 
@@ -481,7 +496,7 @@ module pte_align #(
   assign access_begin = access == ACCESS_IDLE && tmpl_req && !served && state == IDLE && !align_start;
   assign tmpl_done    = access == ACCESS_DONE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= ACCESS_IDLE;
       served <= 1'b0;
@@ -500,7 +515,7 @@ module pte_align #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       tmpl_mem_enable <= 1'b0;
       tmpl_mem_write  <= 1'b0;
@@ -538,6 +553,24 @@ module pte_align #(
   end
 
   assign tmpl_mem_wdata = {write_word, write_word};
+
+  // DELAY AND PORT CLOCK
+  // The read and feed delays, the template port's enables and the access state hold still through the feed and
+  // between passes, so their clock runs only where one of them would change
+  assign delay_change = (active_delay != {active_delay[7:1], feed_active})
+                     || (align_read_en != next_capture_read) || (capture_read1 != align_read_en)
+                     || (mask_pass_read != next_mask_read)
+                     || (align_done != ((state == ARMED && !tested) || (active_delay[7] && !active_delay[6])))
+                     || (tmpl_mem_enable != (access_begin || next_mask_read))
+                     || (tmpl_mem_write != (access_begin && tmpl_we))
+                     || access != ACCESS_IDLE || access_begin || (served && !tmpl_req) || !rst_n;
+
+  pte_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (delay_change),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
 
   pte_clock_gate u_read_gate (
     .clk         (clk),
