@@ -42,9 +42,22 @@ module pte_envelope (
   end
 
   // SHIFT
-  // Registered here so that the saturating shift and the detector's scaled thresholds change on the same pair
-  always_ff @(posedge clk)
-    shift_amount <= (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+  // Registered here so that the saturating shift and the detector's scaled thresholds change on the same pair.
+  // Its clock runs only in a clock in which the setting changes.
+  logic [3:0] shift_next;
+  logic       shift_clk;
+
+  assign shift_next = (cfg_shift > 4'd8) ? 4'd8 : cfg_shift;
+
+  pte_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      ((shift_next != shift_amount) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk)
+    shift_amount <= shift_next;
 
   pte_clock_gate u_product_gate (
     .clk         (clk),
