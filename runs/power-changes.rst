@@ -25,6 +25,24 @@ a layout run of the change.
      - u_cap0 3,860 to 1,600, u_cap1 3,550 to 1,471 (writes unchanged, 7,810 and 8,145)
      - 1.50 mW by the check's weighting (1.61 mW by energy per access), to about 19.5 mW
      - not yet run
+   * - spare flops hung on ungated leaves after the tree
+     - the tree gave the spare flops leaves of their own, 94 buffers more (runs "Release 2.0: spare pool placed
+       with the design", Cost)
+     - unchanged
+     - about 0.2 mW, the spare flops' leaves and the buffers above them
+     - 19.344 to 19.174 mW (``build/r2/c2-before``, ``build/r2/c2-spares2``); not kept, grounded-fill setup
+       -0.049 ns
+   * - leaf clusters of 100 um instead of 60 um
+     - ungated leaves held three sinks on average, against a fanout limit of 8
+     - unchanged
+     - not estimated
+     - 19.174 to 18.811 mW (``build/r2/c2-spares2``, ``build/r2/c2-leafb2``); not kept, grounded-fill setup
+       -0.063 ns
+   * - tree built without ``sg13g2_buf_16``
+     - 11 ``buf_16`` and 26 ``buf_8`` named as leaves of the tap take 0.93 mW
+     - unchanged
+     - not estimated
+     - 19.174 to 18.940 mW (``build/r2/c2-leafa2``); dropped, insertion up to 2.724 ns
 
 Rescan reads only near the edges
 --------------------------------
@@ -105,3 +123,158 @@ Checks run on the change:
 Not run: layout and sign-off's power check on the change, so the measured column is empty. The equivalence
 proof against release 1.3 does not apply, because the rescan's registers change their function, and the
 side-by-side runs stand in for it.
+
+Clock tree
+----------
+
+At 8592d20 the block draws 19.344 mW, 3.587 mW of it as clock power. The 1,141 buffers of the ``clk_core``
+tree take 3.126 mW and the 60 spare flops 0.316 mW. We tried three changes to the tree stage. Each run below
+starts from the placement of the reference run, so only the tree and the stages after it differ, except where
+the table says otherwise.
+
+- Spare flops after the tree. The tree is built over the spare flops, and a pair of them far from other
+  ungated sinks gets a leaf of its own and buffers above it. In the trial the tree stage took them off the
+  clock before the tree was built and then hung each on the nearest ungated leaf with room under the fanout
+  limit of 8, judged by the leaf's nearest sink, as ECO 2 chose leaves for release 1.2. A leaf is a net that
+  is reached from the port through buffers alone and whose loads are all register clock pins. The 60 flops
+  went to 26 of 98 such leaves, 32.5 um from a sink on average and 247.6 um at worst (``spare_28_flop0``).
+  On the final layout all 60 are reached from the port through buffers alone, with at most 8 loads on a leaf.
+- With the spare flops off, the tree builder copied the register tap six times over the core. The split net
+  at the end of the trunk then ran about 1 mm, and the design repair after the tree buffered one copy's
+  branch with a ``sg13g2_buf_1``, so that 797 registers reached 3.03 ns (``build/r2/c2-spares``: insertion
+  2.123 to 3.108 ns, skew 0.985 ns). The later runs hold the tap whole while the tree is built.
+- Leaf sizes. In the reference run the 37 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` named as leaves of the
+  tap (``clkbuf_leaf_N_clk_core_tap``, 0.93 mW) drive no register. They drive 111 clock gates and 76
+  further buffers, on nets of 57 to 770 um (median 260 um). The tree balances each gate against the flops
+  behind it, so it reaches the gates about 0.8 ns before the last register, high in the tree and over long
+  nets. By the typical Liberty a ``buf_16`` takes twice the internal energy of a ``buf_8`` per edge, so
+  leaving ``buf_16`` out pays only where one ``buf_8`` does its work. Built without it
+  (``build/r2/c2-leafa2``), the tree is slower at the top, insertion reaches 2.724 ns and the register spread
+  0.371 ns, so that change is dropped.
+- Cluster diameter. The true leaves of the ungated tree are mostly ``buf_2`` with three sinks each, fewer
+  than half the fanout limit, because the ungated flops lie further apart than the 60 um clusters reach. At
+  100 um the tree stage built 790 buffers instead of 1,063 and 95.7 mm of tree wire instead of 101.5 mm.
+
+Runs, each ``make gds THREADS=4`` in its own build folder, sign-off's power check with ``-D build=``, ``make
+clock-insertion``, the clock-pin slew script for graupel_pte in both modes (the ``clock-slew`` runs without
+graupel_pair), ``make fill-bound-pte`` and, where named, ``signoff run --only slack,electrical,clocks``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 8 14 8 9 8 8 8
+
+   * - build (flow)
+     - power_mw
+     - clock mW
+     - tree cells
+     - insertion, ns
+     - skew
+     - spread
+     - clock slew
+     - setup
+     - grounded
+   * - ``c2-before`` (8592d20)
+     - 19.344
+     - 3.587
+     - 1,141
+     - 2.155 to 2.616
+     - 0.462
+     - 0.192
+     - 0.194
+     - +0.303
+     - +0.194
+   * - ``c2-spares`` (spares after the tree, tap copied)
+     - 19.099
+     - 3.340
+     - 1,094
+     - 2.123 to 3.108
+     - 0.985
+     - 0.737
+     - 0.213
+     - +0.098
+     - not run
+   * - ``c2-spares2`` (spares after the tree)
+     - 19.174
+     - 3.434
+     - 1,097
+     - 2.113 to 2.636
+     - 0.523
+     - 0.259
+     - 0.215
+     - +0.118
+     - -0.049
+   * - ``c2-diam-only`` (8592d20, clusters of 100 um)
+     - 18.931
+     - 3.219
+     - 846
+     - 2.145 to 2.634
+     - 0.490
+     - 0.201
+     - not run
+     - +0.092
+     - -0.080
+   * - ``c2-leafb2`` (spares after the tree, clusters of 100 um)
+     - 18.811
+     - 3.088
+     - 824
+     - 2.118 to 2.591
+     - 0.473
+     - 0.208
+     - 0.222
+     - +0.100
+     - -0.063
+   * - ``c2-leafa2`` (spares after the tree, no ``buf_16``)
+     - 18.940
+     - 3.200
+     - 1,163
+     - 2.143 to 2.724
+     - 0.582
+     - 0.371
+     - not run
+     - +0.086
+     - -0.068
+   * - ``c2-margin-base`` (8592d20, setup margin 0.3 ns, own placement)
+     - 19.485
+     - 3.714
+     - 1,102
+     - 2.158 to 2.612
+     - 0.454
+     - 0.209
+     - not run
+     - +0.618
+     - +0.557
+   * - ``c2-margin`` (spares after the tree, clusters of 100 um, setup margin 0.3 ns, own placement)
+     - 18.999
+     - 3.252
+     - 787
+     - 2.079 to 2.601
+     - 0.523
+     - 0.193
+     - 0.239
+     - +0.382
+     - +0.231
+
+Setup is the worst func slack at slow in ns, from sign-off's slack check where it ran (``c2-before``,
+``c2-spares``, ``c2-spares2``, ``c2-leafb2``, ``c2-margin``, all three checks passed) and from the ECO
+stage's report otherwise. Grounded is the same with the fill grounded, against the release's +0.10 ns.
+Spread is the registers' spread against the aim of 0.25 ns. Sequential power stays within 0.03 mW of
+5.527 mW in every run, and the macros' at 8.933 to 8.935 mW.
+
+Every tree change fails the grounded-fill margin, the diameter alone too. By the placement estimate the tree
+stage leaves +0.21 to +0.47 ns of setup, and the global routes take it down: 0.18 ns in the reference run,
+0.14 to 0.41 ns in the others. The repair on the global routes buffers the measurement unit's divider select
+nets (``u_measure.u_fraction``, ``ratio_ok``) and the fraction into the alignment unit differently in each run,
+and grounded fill then takes 0.11 to 0.17 ns more. The flow repairs setup to a margin of 0 ns before the ECO
+stage, so the grounded-fill margin holds only where routing happens to leave room, and the reference run is
+such a case.
+
+The last two runs repair setup to 0.3 ns in the placement, tree and global-route stages (``setup_margin`` in
+the settings' placement section), each from the floorplan on, so their placements differ from the reference's.
+With that margin both hold the grounded-fill margin, and the tree with the spare flops hung after it and
+clusters of 100 um draws 0.486 mW less than the tree of 8592d20 (18.999 against 19.485 mW). The margin alone
+cost 0.141 mW in this pair of runs (19.485 against 19.344 mW), but placement differs between them, so that
+figure carries the spread of one placement against another. In ``c2-margin`` every logic cell has a spare flop
+within 117.6 um and a spare gate within 112.1 um, and the 60 spare flops sit on ungated leaves.
+
+The two tree changes therefore stay out of the flow until the repairs keep a setup margin. Not run on any of
+these builds: the rest of sign-off, the scan shift simulation and the own checks other than those named.

@@ -169,6 +169,21 @@ exceptions, sdc), sign-off's placed groups (size, structure, crossings, equiv, p
 passed, and ``signoff run --only slack,electrical,clocks`` on 6_final passed all three (setup +0.510 ns
 at slow, hold +0.081 ns at fast).
 
+Spare flops hung on leaves after the tree
+-----------------------------------------
+
+The 94 tree buffers above come from leaves that the tree builder gave the spare flops, two to a cluster far
+from other ungated sinks. We tried taking the spare flops off the clock before the tree is built and hanging
+each on the nearest ungated leaf with room under the fanout limit of 8 afterwards, as ECO 2 did, ahead of the
+timing repair and routing. On the placement of release 2.0 at 8592d20 the 60 flops went to 26 leaves, 32.5 um
+from a leaf's sink on average and 247.6 um at worst, and the tree had 44 buffers fewer (1,097 against 1,141).
+Power fell from 19.344 to 19.174 mW, insertion stayed in its window (2.113 to 2.636 ns, skew 0.523 ns), the
+worst clock slew at slow was 0.215 ns, at the clock pin of ``spare_25_flop0``, 145.8 um from its leaf's
+nearest sink, and every logic cell kept a spare flop within 117.4 um. Setup at slow came to +0.118 ns, and
+to -0.049 ns with the fill grounded, below the release's +0.10 ns, so the change stays out of the flow until
+the repairs keep a setup margin. The runs, the reason for the setup loss and a run with a margin are in
+"Power changes of release 2.0", section Clock tree.
+
 What failed on the way
 ----------------------
 
