@@ -273,9 +273,8 @@ the settings' placement section), each from the floorplan on. They share one pla
 the reference's. With that margin both hold the grounded-fill margin, and on that placement the tree with the
 spare flops hung after it and clusters of 100 um draws 0.486 mW less than the tree of 8592d20 (18.999 against
 19.485 mW). The flow repeats: ``c2-margin`` built again from the same placement (``c2-margin-tree``) gave the
-same final DEF. The margin alone
-cost 0.141 mW in this pair of runs (19.485 against 19.344 mW), but placement differs between them, so that
-figure carries the spread of one placement against another. In ``c2-margin`` every logic cell has a spare flop
+same final DEF. The margin alone cost 0.141 mW against the reference (19.485 against 19.344 mW), but those two
+differ in placement, so that figure carries the spread of one placement against another. In ``c2-margin`` every logic cell has a spare flop
 within 117.6 um and a spare gate within 112.1 um, and the 60 spare flops sit on ungated leaves.
 
 The two tree changes therefore stay out of the flow until the repairs keep a setup margin. Not run on any of
