@@ -269,13 +269,14 @@ stage, so the grounded-fill margin holds only where routing happens to leave roo
 such a case.
 
 The last two runs repair setup to 0.3 ns in the placement, tree and global-route stages (``setup_margin`` in
-the settings' placement section), each from the floorplan on. They share one placement, which differs from
-the reference's. With that margin both hold the grounded-fill margin, and on that placement the tree with the
-spare flops hung after it and clusters of 100 um draws 0.486 mW less than the tree of 8592d20 (18.999 against
-19.485 mW). The flow repeats: ``c2-margin`` built again from the same placement (``c2-margin-tree``) gave the
-same final DEF. The margin alone cost 0.141 mW against the reference (19.485 against 19.344 mW), but those two
-differ in placement, so that figure carries the spread of one placement against another. In ``c2-margin`` every logic cell has a spare flop
-within 117.6 um and a spare gate within 112.1 um, and the 60 spare flops sit on ungated leaves.
+the settings' placement section), each from the floorplan on. They share one placement, which differs from the
+reference's. With that margin both hold the grounded-fill margin, and on that placement the tree with the spare
+flops hung after it and clusters of 100 um draws 0.486 mW less than the tree of 8592d20 (18.999 against 19.485
+mW). The flow repeats: ``c2-margin`` built again from the same placement (``c2-margin-tree``) gave the same
+final DEF. The margin alone cost 0.141 mW against the reference (19.485 against 19.344 mW), but those two
+differ in placement, so that figure carries the spread of one placement against another. In ``c2-margin`` every
+logic cell has a spare flop within 117.6 um and a spare gate within 112.1 um, and the 60 spare flops sit on
+ungated leaves.
 
 The two tree changes therefore stay out of the flow until the repairs keep a setup margin. Not run on any of
 these builds: the rest of sign-off, the scan shift simulation and the own checks other than those named.
