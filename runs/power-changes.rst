@@ -43,6 +43,11 @@ a layout run of the change.
      - unchanged
      - not estimated
      - 19.174 to 18.940 mW (``build/r2/c2-leafa2``); dropped, insertion up to 2.724 ns
+   * - clock gates on the flops that took every clock edge
+     - 338 of 3,512 flops without a clock gate, about 5 uW each even when their data holds
+     - unchanged
+     - 1.21 mW, the power of the 234 flops gated, in the run before the changes
+     - 19.344 to 18.009 mW, and 17.207 to 15.503 mW on the later head (see below)
 
 Rescan reads only near the edges
 --------------------------------
@@ -280,3 +285,213 @@ ungated leaves.
 
 The two tree changes therefore stay out of the flow until the repairs keep a setup margin. Not run on any of
 these builds: the rest of sign-off, the scan shift simulation and the own checks other than those named.
+
+Clock gates on the flops that took every clock edge
+---------------------------------------------------
+
+The synthesized netlist of 8592d20 had 338 of its 3,512 flops on a clock with no gate. Each costs about 5 uW in
+the power check whether its data moves or not, and the clock tree's leaves that drive them cost more on top. We
+put 234 of them behind 12 new gates in six changes, one unit at a time. A gate serves a group of registers that
+move together, such as a unit's state machine and counters, or registers loaded from the configuration.
+
+Every gate's enable is true in every clock in which one of its registers would load a value other than the one
+it holds, so each register keeps its function exactly. The enables are built in three ways:
+
+- From the unit's own state, where a register moves only in some states (the measurement's rescan count moves
+  only in ``LEVELS`` and ``SCAN``).
+- From the conditions of each assignment, where a group moves only on events (the record writer, the chain's
+  pointers and credits, the detector's buffer owners and history counts).
+- By comparing the next value with the present one, where a register reloads every clock from a slow source.
+  This covers the detector's threshold levels and the envelope's shift, which follow the configuration, and
+  short delay lines, whose stages differ only at the edges of a feed or a rescan.
+
+As in the existing gates, each enable also holds while ``rst_n`` is low, so that a simulation that starts in
+reset clears the registers without a falling edge. The enables come from registers through a few gates. On the
+routed layouts their setup slack at ``func_slow`` is 0.84 ns or more (the detector's level compare, on
+18ed297's layout), and 2.7 ns or more for the others, against 0.15 to 0.56 ns for the worst data paths of the
+same runs. Their hold slack at ``func_fast`` is 0.30 ns or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 10 10 14 16
+
+   * - commit
+     - registers gated
+     - flops
+     - ungated left
+     - gated share
+     - power_mw
+     - run (``build/r2/``)
+   * - 8592d20
+     - none, the run before the changes
+     - 
+     - 338
+     - 90.4%
+     - 19.344
+     - ``b2-base``
+   * - 8970cd3
+     - detector: threshold levels, and state, buffer owners, history counts and read owner
+     - 68
+     - 270
+     - 92.3%
+     - 19.331
+     - ``b2-det``
+   * - a91af00
+     - chain: receiver pointers, credits, merge flags and reporter word
+     - 32
+     - 238
+     - 93.2%
+     - 18.808 (ECO database)
+     - ``b2-chain``
+   * - 186cf6f
+     - record: writer, register read and reporter pipelines, bank port registers
+     - 38
+     - 200
+     - 94.3%
+     - 18.449
+     - ``b2-rec``
+   * - 5ccc1c1
+     - measurement: engine state, rescan count, rescan tags, found flags, divider job counts
+     - 59
+     - 141
+     - 96.0%
+     - 18.110
+     - ``b2-meas``
+   * - 241faf0
+     - alignment: pass state and feed count, read and feed delays, template port enables and access state
+     - 33
+     - 108
+     - 96.9%
+     - 18.153
+     - ``b2-align``
+   * - 18ed297
+     - envelope: shift setting
+     - 4
+     - 104
+     - 97.0%
+     - 18.009 (ECO database)
+     - ``b2-env``
+
+The commits are those of the change's own history, on 8592d20. Each row's layout was built from its own commit
+with ``make gds BUILD=build/r2/<run> THREADS=4``, and its power taken with ``signoff run
+signoff/graupel_pte_r2.toml --only power -D build=build/r2/<run> --out build/r2/<run>/power -j 4``. The gated
+share is ``make gated-flops`` on the synthesized netlist. Two layouts stopped at the ECO stage's hold check
+(below), so their power was taken on the ECO stage's database with ``-D layout=5_3_eco --out
+build/r2/<run>/power-eco``. The same command on 241faf0's ECO database gives 18.153 mW, equal to its final
+layout, since the final stage adds only fill.
+
+All six changes were then taken onto the head, after the SRAM wrappers' enable change. There the same flow and
+check give 17.207 mW on a1339e5, before them (``b2-mainbase``, final layout), and 15.503 mW on e02d3e6, after
+them (``b2-main``, ECO database, since that layout too stopped at the hold check with 0.080 ns). That is 1.70
+mW less: 1.10 mW in the flops of the six units and 0.58 mW in the clock tree's buffers, 0.42 mW of it in the
+``clk_core`` tree, whose trunk fell from 24 to 10 buffers and its leaves from 181 to 119.
+
+The flops' own power falls as planned, but the clock tree moves by a few tenths of a milliwatt from one layout
+to the next, in branches that a change does not touch. The split of the power check's instance list shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 14
+
+   * - figure (mW)
+     - 8592d20
+     - 8970cd3
+     - 186cf6f
+     - 18ed297
+   * - power_mw
+     - 19.344
+     - 19.331
+     - 18.449
+     - 18.009
+   * - sequential
+     - 5.527
+     - 5.231
+     - 4.871
+     - 4.441
+   * - clock
+     - 3.587
+     - 3.913
+     - 3.307
+     - 3.254
+   * - ``clk_core`` trunk and leaves, buffers
+     - 213
+     - 191
+     - 154
+     - 119
+
+- 8970cd3: the detector's flops fell from 1.225 to 0.892 mW, but the same run built 13 more leaf and 14 more
+  branch buffers, most of the rise in the envelope's gated branches (0.27 to 0.41 mW), which take a clock in
+  nearly every cycle and which the change does not touch.
+- 186cf6f, with a91af00: the chain's flops fell from 0.286 to 0.124 mW and the record's from 0.217 to 0.024
+  mW, and with 70 fewer sinks the ungated tree shrank (trunk 28 to 15 buffers, leaves 163 to 139).
+- 5ccc1c1: the measurement unit's flops fell from 0.477 to 0.218 mW.
+- 241faf0: the alignment unit's flops fell from 0.743 to 0.596 mW, while the run placed 0.105 mW more slew
+  repair buffers on the sample bus and 0.113 mW more clock branch buffers.
+- 18ed297, all six: the six units' flops fell from 4.429 to 3.339 mW against 8592d20, and the ``clk_core``
+  tree from 213 buffers and 2.175 mW to 119 buffers and 1.606 mW.
+
+Checks run on each change:
+
+- ``make equivalence-step EQ_STEP_FROM=<the commit before> BUILD=build/r2/<run>``: ``Verdict: EQUIVALENT``
+  for all six, from any power-up state, with every register compared through the outputs.
+- The locked benches on each commit, ``signoff run signoff/graupel_pte_r2.toml --only lock,design,bench --out
+  build/r2/<run>/bench -j 4`` and the same for ``graupel_pair_r2``: 15 of 15 and 16 of 16 items passed on every
+  commit, with ``bench_dropped_pulses=0`` and ``bench_reported_pulses=20`` on the workload.
+- ``make side-by-side SIDE=build/r2/<run>/sbs``: ``SIDE BY SIDE RUN PASS: 17 runs matched`` on every commit.
+- ``make fourstate`` on 18ed297: ``FOURSTATE PASS`` at both levels.
+- The ECO stage's report of each layout. Worst setup at ``func_slow`` and hold at ``func_fast`` after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - run
+     - setup (ns)
+     - hold (ns)
+   * - ``b2-base``
+     - 0.302
+     - 0.081
+   * - ``b2-det``
+     - 0.562
+     - 0.081
+   * - ``b2-chain``
+     - 0.373
+     - 0.073, stopped
+   * - ``b2-rec``
+     - 0.147
+     - 0.081
+   * - ``b2-meas``
+     - 0.559
+     - 0.080
+   * - ``b2-align``
+     - 0.429
+     - 0.080
+   * - ``b2-env``
+     - 0.543
+     - 0.078, stopped
+   * - ``b2-mainbase``
+     - 0.602
+     - 0.081
+   * - ``b2-main``
+     - 0.245
+     - 0.080, stopped
+
+Three layouts stopped at the ECO stage: after the reroute, hold at ``func_fast`` fell under the 0.08 ns margin
+to which the repair had brought it, on paths that the changes do not touch. On a91af00 it was 0.073 ns, from
+``scan_in[3]`` to ``u_measure.cand_b[17]/SCD``. On 18ed297 it was 0.078 ns, from ``smp_q0[4]`` to its input
+register. On e02d3e6 it was 0.080 ns (0.0799 ns), from ``chi_data[0]`` to ``u_chain.in_data[0]``. The repair
+aims at the same margin that the check then applies, so a few picoseconds from the reroute are enough to stop
+a layout.
+
+The worst setup path of 186cf6f (+0.147 ns) is the measurement's ``word_valid`` to ``ratio_ok``, the divider
+path that synthesis already reports as the block's worst. It falls below the release's 0.10 ns grounded-fill
+margin only if the fill costs it more than 0.047 ns, and the next run gives +0.559 ns.
+
+Left without a gate (104 flops): the sample input registers (49, loaded with every valid sample), the reset and
+crossing synchronizers (12), the chain's pin registers (5), the envelope's valid pipeline (3) and the detector's
+pair flags and write strobes (5), which move in nearly every clock, the two dividers' control (12), the
+register port's control (10), the SRAM wrappers' read flags (7) and one alignment flag. The spare flops stay
+on the free-running clock.
+
+Not run: the grounded-fill check and sign-off's timing on these layouts, and a final layout of a91af00,
+18ed297 and e02d3e6. Each figure rests on one layout, whose clock tree varies by about 0.3 mW from run to run.
