@@ -39,7 +39,9 @@ set place_density 0.62
 set tie_separation 5.0
 set slew_margin 40                      ;# percent below each slew limit, the constraints' 1.5 ns on most nets
 set cap_margin 20
-set setup_margin 0.0
+# Setup is repaired 0.3 ns past the clock, since the global route's repair moves the worst paths by 0.14 to
+# 0.41 ns from run to run and grounded fill takes up to 0.17 ns more.
+set setup_margin 0.3
 
 # SPARES
 # Thirty clusters of the mix of release 1.2: two in the band between the ring pairs, 26 spread so that every
@@ -102,7 +104,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Margins as sign-off reads them, the hold margin at the fast corner with minimum RC and the setup margin at
 # the slow corner with maximum RC.
 set eco_hold_margin 0.08
-set eco_setup_margin 0.05
+set eco_setup_margin 0.30                ;# grounded fill takes up to 0.17 ns, and 0.10 ns must be left
 array set eco_capacitance_factor {slow 1.12 fast 0.88}
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_insert_rounds 3
