@@ -40,13 +40,15 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # REPAIR
-# Only endpoints under a margin are repaired, setup first. The repair moves no cells of its own.
+# Only endpoints under a margin are repaired, setup first. The repair moves no cells of its own. Hold is
+# repaired a little past its margin, since the reroute after it moves hold by a few ps either way.
+set hold_repair_margin [expr {$eco_hold_margin + $eco_hold_reroute_allowance}]
 global_route -start_incremental
 if {[llength $setup_ends] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 }
 if {[llength $hold_ends] > 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $eco_setup_margin -skip_cell_moves \
+    repair_timing -hold -hold_margin $hold_repair_margin -hold_missed_only -setup_margin $eco_setup_margin -skip_cell_moves \
         -max_buffer_percent 100
 }
 
@@ -54,7 +56,7 @@ if {[llength $hold_ends] > 0} {
 # rounds stop once none is left.
 set inserted 0
 for {set round 0} {$round < $eco_insert_rounds} {incr round} {
-    set left [endpoints_under min [scenes_at fast] $eco_hold_margin]
+    set left [endpoints_under min [scenes_at fast] $hold_repair_margin]
     if {[llength $left] == 0} break
     foreach pin $left {
         if {[llength [get_pins -quiet $pin]] == 0} {

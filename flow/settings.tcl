@@ -104,6 +104,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Margins as sign-off reads them, the hold margin at the fast corner with minimum RC and the setup margin at
 # the slow corner with maximum RC.
 set eco_hold_margin 0.08
+set eco_hold_reroute_allowance 0.01     ;# repaired past the margin, checked at it after the reroute
 set eco_setup_margin 0.30                ;# grounded fill takes up to 0.17 ns, and 0.10 ns must be left
 array set eco_capacitance_factor {slow 1.12 fast 0.88}
 set eco_delay_cell sg13g2_dlygate4sd1_1
