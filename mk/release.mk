@@ -19,8 +19,8 @@ RELEASE_1_2_STEPS = $(call r13_steps,eco2 eco2-pair eco2-handoff) signoff-graupe
 	$(call r13_steps,eco2-checks)
 RELEASE_1_3_STEPS = $(call r13_steps,eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff) \
 	signoff-graupel_pte_eco3 signoff-graupel_pair_eco3 $(call r13_steps,eco3-checks eco3-masks eco3-masks-bad)
-RELEASE_2_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad side-by-side \
-	side-by-side-bad side-by-side-droop-bad signoff-graupel_pte_r2 signoff-graupel_pair_r2 clock-insertion \
+RELEASE_2_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad equivalence-power \
+	side-by-side side-by-side-bad side-by-side-droop-bad signoff-graupel_pte_r2 signoff-graupel_pair_r2 clock-insertion \
 	clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad gated-flops \
 	gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
@@ -85,8 +85,8 @@ release-views:
 	$(MAKE) --no-print-directory views
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
-release-equivalence-r13 release-equivalence-r13-bad release-side-by-side release-side-by-side-bad \
-release-side-by-side-droop-bad release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad: release-%:
+release-equivalence-r13 release-equivalence-r13-bad release-equivalence-power release-side-by-side \
+release-side-by-side-bad release-side-by-side-droop-bad release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad: release-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
