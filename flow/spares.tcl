@@ -62,9 +62,8 @@ proc pack_cluster {prefix x y status} {
 }
 
 # Ties the cluster's inputs: gate inputs high, flop inputs low, and each flop's clock on clk_core, so that the
-# flops are clocked through placement. The clock tree stage hangs them on ungated leaves once the tree stands.
-# Repairs keep off the tie nets, which would otherwise copy a tie cell beside every load and buffer the high
-# net past the fanout limit.
+# clock tree takes the flops in as sinks of ungated leaves. Repairs keep off the tie nets, which would
+# otherwise copy a tie cell beside every load and buffer the high net past the fanout limit.
 proc tie_cluster {prefix} {
     set block [ord::get_db_block]
     set low [odb::dbNet_create $block ${prefix}_lo]
