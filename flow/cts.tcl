@@ -93,114 +93,21 @@ set tap [add_cell $tap_cell clk_core_tap_buffer $centre_x $centre_y]
 set tap_net [add_net clk_core_tap]
 [$tap findITerm A] connect $split_net
 [$tap findITerm X] connect $tap_net
-
-# A spare flop is held in reset by its cluster's tie-low cell.
-proc spare_flop {inst} {
-    if {[[$inst getMaster] getName] ne $::spare_flop} { return 0 }
-    set net [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::spare_tie_low} { return 1 }
-    }
-    return 0
-}
-
 set sram_pins {}
-set spare_pins {}
 set register_pins {}
 foreach iterm $port_loads {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        lappend sram_pins $iterm
-    } elseif {[spare_flop $inst]} {
-        lappend spare_pins $iterm
-    } else {
-        lappend register_pins $iterm
-    }
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm } else { lappend register_pins $iterm }
 }
 move_loads $register_pins $tap_net
-foreach iterm [concat $sram_pins $spare_pins] { $iterm disconnect }
+foreach iterm $sram_pins { $iterm disconnect }
 puts "clock tree: trunk of $stages buffers, [llength $register_pins] loads on the register tap,\
-    [llength $sram_pins] SRAM clock pins and [llength $spare_pins] spare flops held apart"
+    [llength $sram_pins] SRAM clock pins held apart"
 
 # TREES
 # The tree builder balances every register and clock gate below the trunk, and clk_reg on its own. The SRAM
 # clock pins stay off the tree while it is built, because it would balance them with the registers.
-# The tap stays whole while the tree is built. Copies of it spread over the core made the split net long, and
-# the design repair then buffered one copy's branch, 0.6 ns late for 797 registers.
-$tap setDoNotTouch 1
 clock_tree_synthesis -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_size $tree_cluster_size \
     -sink_clustering_max_diameter $tree_cluster_diameter {*}[tool_options clock_tree_synthesis]
-$tap setDoNotTouch 0
-
-# SPARE FLOPS
-# Each spare flop joins the ungated leaf nearest to it, by the leaf's nearest sink, that has room under the
-# fanout limit. Built into the tree, two spare flops of a cluster far from other sinks got a leaf of their
-# own and the buffers above it. A leaf is a net reached from the port through buffers alone whose loads are
-# all register clock pins. The tree builder may copy the tap, so the search starts at the port.
-proc register_clock_pin {iterm} {
-    set master [[$iterm getInst] getMaster]
-    set key [$master getName]/[[$iterm getMTerm] getName]
-    if {![info exists ::register_clock_pin($key)]} {
-        set ::register_clock_pin($key) 0
-        if {[$master findMTerm Q] ne "NULL"} {
-            foreach pin [get_lib_pins -quiet */$key] { set ::register_clock_pin($key) [get_property $pin is_clock] }
-        }
-    }
-    return $::register_clock_pin($key)
-}
-
-set leaves {}
-set nets [list [list $port_net 0]]
-while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net buffered
-    set sinks {}
-    set registers 1
-    foreach iterm [loads_of $net] {
-        if {[register_clock_pin $iterm]} {
-            lappend sinks [lrange [$iterm getAvgXY] 1 2]
-            continue
-        }
-        set registers 0
-        set inst [$iterm getInst]
-        set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-        set outputs [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
-        if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-            lappend nets [list [[lindex $outputs 0] getNet] 1]
-        }
-    }
-    if {$registers && $buffered && [llength $sinks] > 0} { dict set leaves [$net getName] $sinks }
-}
-
-set spare_joins {}
-foreach iterm [lsort -command {apply {{a b} { string compare [[$a getInst] getName] [[$b getInst] getName] }}} $spare_pins] {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach name [lsort [dict keys $leaves]] {
-        if {[llength [loads_of [$block findNet $name]]] >= $tree_cluster_size} continue
-        foreach sink [dict get $leaves $name] {
-            set distance [expr {hypot([lindex $sink 0] - $x, [lindex $sink 1] - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $name
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} { error "clock tree: no ungated leaf with room for [[$iterm getInst] getName]" }
-    $iterm connect [$block findNet $best]
-    dict lappend leaves $best [list $x $y]
-    lappend spare_joins [list [[$iterm getInst] getName] $best [expr {$best_distance / double($dbu)}]]
-}
-set channel [open $reports/spare_clock_leaves.txt w]
-foreach join $spare_joins { puts $channel [format "%-22s %-36s %6.1f um" {*}$join] }
-close $channel
-if {[llength $spare_joins] > 0} {
-    set distances [lmap join $spare_joins { lindex $join 2 }]
-    puts [format "clock tree: %d spare flops on %d ungated leaves of %d, %.1f um mean and %.1f um worst to a sink" \
-        [llength $spare_joins] [llength [lsort -unique [lmap join $spare_joins { lindex $join 1 }]]] [dict size $leaves] \
-        [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
-}
 
 # SRAM BRANCH
 # A root beside the tap feeds one buffer for the macros west of the centre and one for those east of it, each
