@@ -143,6 +143,14 @@ proc logic_bins {} {
         lassign $sums($key) sx sy count
         set sums($key) [list [expr {$sx + $x}] [expr {$sy + $y}] [incr count]]
     }
+
+    # Port buffers and the hold buffers of input paths come later, at the pins, so each signal pin counts too.
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        set key pin,[$bterm getName]
+        set sums($key) [list [$box xCenter] [$box yCenter] 1]
+    }
     set bins {}
     foreach key [array names sums] {
         lassign $sums($key) sx sy count
