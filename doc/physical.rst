@@ -219,7 +219,7 @@ The tree is built in four parts, all found by query from the port, the core and 
   running through the band between the ring pairs. Its last buffer drives the split net at the centre.
 - The register tap (``sg13g2_buf_16``) sits on the split net. The tree builder balances every register and
   every clock gate below it, with leaf clusters of at most 8 sinks (the libraries' fanout limit) within
-  60 um and a skew bound of 0.1 ns. Without the bound it spent skew on data paths, and the routed register
+  100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without the bound it spent skew on data paths, and the routed register
   spread came to 0.25 ns.
 - The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
   registers. After it, a root beside the tap feeds one ``sg13g2_buf_16`` for the macros west of the centre
@@ -1119,6 +1119,79 @@ holds its cluster's unused spares. Cluster 17, beside the crossing at the east e
 cells (the flop, ``o21ai``, ``nand2``, ``nor2``, ``mux2`` and ``buf_4``), and clusters 16 and 21 two each, so
 the next change at the crossing will find its nearest spares further off.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout with new base layers, placed and routed whole from release 2.0's RTL, inside the
+block that the chip already holds. Sign-off's frozen check of ``graupel_pte_r2`` holds its ports, pins, pin
+order and outline against release 1.3's final DEF, as release 1.3's tree builds it (``make r13-...``).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.0's: the outline, the macro rows, the ring channels, the pins and the grid come from
+the same scripts and settings, since the data flow is unchanged. Two things differ. Two spare clusters are put
+down in the band between the ring pairs before global placement (below), and the placed cells fill 55.6% of the
+core outside the macros, against the 53% that sized the outline. Release 2.0's RTL adds 7,563 um² of
+synthesized cells to release 1.0's (ECO 1's subtractors, the rescan's backward count, the clock gates) and the
+pool 6,858 um², inside an outline that the chip keeps. The item stands in ``signoff/pending``
+(``floorplan_utilization``), and the floorplan check prints it as open.
+
+Spares with the design
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is placed with the design, before the clock tree (``flow/spares.tcl``), with release 1.2's mix,
+cluster size and names. Two clusters are put down fixed in the band between the ring pairs before global
+placement, at a quarter and three quarters of its width, so that the placer fills the band around them. The
+other 28 nodes are found after the first global placement, as in release 1.2, from logic cells gathered in
+10 um bins, with every signal pin counted as a logic cell, since port buffers and the hold buffers of input
+paths come later, at the pins. Each cluster is packed around its node, a flop to a row, and the detailed
+placement legalizes it with the rest. Each spare flop's clock is put on clk_core before the tree, so the tree
+builds it in as a sink of an ungated leaf, and the clock checks count it. The tie nets are marked
+do-not-touch, because the tie repair would otherwise give every load its own tie cell and the design repair
+would buffer the high net past the fanout limit. The scan stitch leaves out every flop held in reset by a
+tie-low cell, so no spare is on a chain. The pool costs 6,858 um², one point of utilization. Hanging the spare
+flops on existing leaves after the tree instead, as release 1.2 did, saved 44 tree buffers but gave their clock
+pins up to 191 ps of transition at the typical corner, over sign-off's 150 ps, so they stay sinks of the tree
+(``runs/spares-r2.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.0, with leaf clusters of 100 um. The ungated flops lie far apart, and at 60 um
+the ungated tree's leaves held about three sinks each. With the clock gates of release 2.0's power work only
+104 flops take every edge, and the tree of clk_core has about a quarter fewer buffers.
+
+Margins
+~~~~~~~
+
+The placement, the tree and the global route repair setup to 0.3 ns at the slow corner, and the ECO stage
+holds 0.30 ns there, since the global route's repair moved the worst paths by 0.14 to 0.41 ns from one layout to
+the next and grounded fill takes up to 0.17 ns more (``runs/power-changes.rst``, section Clock tree). The ECO
+stage repairs hold 0.01 ns past its 0.08 ns margin and checks the margin after the reroute, which on three
+layouts had moved hold back under it by 1 to 7 ps. With the ECOs written into the RTL, ECO 1's DROP_COUNT path
+is synthesized whole, and it is no longer the worst path.
+
+Power
+~~~~~
+
+Release 2.0 takes back power where the workload spends it without result (``runs/power-baseline.rst``,
+``runs/power-changes.rst``, ``runs/power-estimate.rst``):
+
+- The measurement rescan reads forward from the first word until R50 and R90 are found and backward from the
+  last until F50 and F90 are found, and never reads the flat top. The engine keeps its schedule.
+- The SRAM wrappers keep the write and read enables low while a macro is off.
+- Clock gates on 234 flops of six units that took every clock edge, so that 104 flops are left on the ungated
+  tree, and leaf clusters of 100 um.
+
+Sign-off's power check weighs each macro's enable states as though its enables were independent signals, which
+they are not. So the figures are given both ways: sign-off's, which is the goal's, and our estimate from the
+counted joint states of each macro's enables. The largest item left is the capture buffers' pretrigger history
+writes, 10,994 of 15,955 capture writes in the workload window (about 4 mW). A pair that arrives is written to
+every free buffer, since any pair may turn out to precede an opening. Keeping the history out of the macros
+needs a register store of up to 31 words beside a single-port macro, and a review of the capture timing, so it
+is left for a later release.
+
 Worst paths
 -----------
 
@@ -1238,8 +1311,8 @@ Open points
   which functional operation does not use, and release 1.1 gains 0.33 ns there mostly from one shorter hold
   delay cell on the pair's reset (``runs/pair-reset-path.rst``, which also finds the view 0.84 ns optimistic on
   that port's crossing into ``clk_reg``).
-- A later ECO starts from release 1.3's final layout, ``build/eco3/graupel_pte/6_final``, lists its own
-  removed cells, since the frozen check counts against its start, and keeps every spare that it does not use.
-  A metal-only one can take ECO 3's script as its model, with its own sources and difference.
-- 823 logic cells, most of them in the band between the ring pairs, have no spare flop within 120 um (see
-  Spare pool). New base layers could keep rows for spare flops free in the band.
+- A later metal-only ECO starts from release 2.0's final layout, ``build/r2/graupel_pte/6_final``, lists its
+  own removed cells, since the frozen check counts against its start, and keeps every spare that it does not
+  use. ECO 3's script, in release 1.3's tree, can serve as its model.
+- In releases 1.2 and 1.3, 823 logic cells, most of them in the band between the ring pairs, have no spare
+  flop within 120 um (see Spare pool). Release 2.0 keeps two clusters in the band.
