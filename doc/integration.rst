@@ -247,6 +247,30 @@ and Via1 to Via4. The base layers, TopVia1 and TopMetal1 are those of release 1.
 The hand-off files of release 1.3 are built by ``make eco3-handoff`` into ``build/eco3/handoff``, and the
 committed copies of the views are in ``views/eco3``.
 
+Release 2.0 and new base layers
+-------------------------------
+
+Release 2.0 is a new layout of the block for the next tape-out, placed and routed whole from RTL that has ECO 1's
+and ECO 3's function written in, so that every mask is new. For software nothing changes: the register map is
+revision 3, ``ID`` reads 0x00030002, and records, the report chain, the first-beat bound and the workload's
+throughput are release 1.3's. The RTL with the ECOs written in was proved equal to release 1.3's, and each power
+change was proved equal to the RTL before it or run beside release 1.3's RTL with every record word, register
+read and chain word compared in order.
+
+For the chip the block is the same: outline, pins, pin order and their layers, and the TopMetal1 supply straps
+are release 1.3's (sign-off's frozen check of ``graupel_pte_r2`` against release 1.3's final DEF). The abstract
+differs from release 1.3's only in the pins' antenna figures. The Liberty views and the hand-off SDC are written
+from release 2.0's layout. Two things differ in them:
+
+- The setup arcs from ``rst_core_n``, ``rst_reg_n``, ``scan_en`` and ``test_mode`` into ``clk_reg`` keep the
+  clk_reg insertion that the writer takes off an arc, so a bound set through the views is no looser than flat
+  timing. Release 1.3's views were 0.69 to 0.84 ns optimistic on these four at the slow corner.
+- The block draws less on the workload (``runs/release-2.0.rst``).
+
+The hand-off files of release 2.0 are built by ``make handoff`` into ``build/r2/handoff``, and the committed
+copies of the views are in ``views/r2``. Releases 1.0 to 1.3 stay buildable from release 1.3's release commit,
+and their views stay in ``views/``, ``views/eco1``, ``views/eco2`` and ``views/eco3``.
+
 Clocks
 ------
 
@@ -663,12 +687,13 @@ Known limits
 - Only the functional and shift modes are constrained and signed off. A capture cycle (``scan_en`` low,
   ``test_mode`` high) has no mode of its own, and the hand-off holds no test patterns.
 - The fast views take the SRAMs at -55 C, the kit's nearest corner, and the standard cells at -40 C.
-- The views are optimistic by 0.84 ns at slow and 0.35 ns at fast on ``rst_core_n``'s crossing into
-  ``clk_reg`` (the synchronizer ``u_regif.u_core_alive_sync``). The view takes the clk_reg insertion off the
-  arc, and graupel_pair's bound on that crossing ignores clock latency, so it is never added back. Flat timing
-  of the pair still reads +1.78 ns there (``runs/pair-reset-path.rst``). The crossing is asynchronous and
-  carries a level, so the chip's own bound on it should come from flat timing or allow for the 0.84 ns.
-- Every logic cell of release 1.2 has a spare gate within 120 um, but 823 have no spare flop that near, most
+- Up to release 1.3 the views are optimistic by 0.84 ns at slow and 0.35 ns at fast on ``rst_core_n``'s
+  crossing into ``clk_reg`` (the synchronizer ``u_regif.u_core_alive_sync``), and by 0.69 to 0.83 ns at slow on
+  ``rst_reg_n``, ``scan_en`` and ``test_mode``. The view takes the clk_reg insertion off the arc, and
+  graupel_pair's bound on that crossing ignores clock latency, so it is never added back. Release 2.0's views
+  keep that insertion (above).
+- In release 2.0 every logic cell has a spare gate and a spare flop within 120 um. Every logic cell of release
+  1.2 has a spare gate within 120 um, but 823 have no spare flop that near, most
   of them in the band between the ring pairs, where the nearest is up to 222.5 um away (*graupel_pte
   physical design*, section Spare pool). Release 1.3 leaves 59 spare flops and 225 spare gates, with the same
   reach.
