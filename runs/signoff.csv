@@ -63,6 +63,22 @@ graupel_pair_eco3,setup_slack_ns,0.995851
 graupel_pair_eco3,synth_cells,0
 graupel_pair_eco3,timed_endpoints,794
 graupel_pair_eco3,wire_length_um,29932.3
+graupel_pair_r2,bench_cycles,12499
+graupel_pair_r2,bench_first_beat_cycles,332
+graupel_pair_r2,bench_pulse_interval_cycles,600
+graupel_pair_r2,cell_area_um2,23048.3
+graupel_pair_r2,core_area_um2,2.55813e+06
+graupel_pair_r2,die_area_um2,2.65655e+06
+graupel_pair_r2,excepted_endpoints,16
+graupel_pair_r2,exceptions,4
+graupel_pair_r2,hold_slack_ns,0.124942
+graupel_pair_r2,max_delays_ns,48
+graupel_pair_r2,period_ns,8
+graupel_pair_r2,power_mw,31.8869
+graupel_pair_r2,setup_slack_ns,0.680485
+graupel_pair_r2,synth_cells,0
+graupel_pair_r2,timed_endpoints,794
+graupel_pair_r2,wire_length_um,29430.8
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
@@ -135,3 +151,21 @@ graupel_pte_eco3,setup_slack_ns,0.151953
 graupel_pte_eco3,synth_cells,13981
 graupel_pte_eco3,timed_endpoints,15619
 graupel_pte_eco3,wire_length_um,1.25442e+06
+graupel_pte_r2,bench_dropped_pulses,0
+graupel_pte_r2,bench_first_beat_cycles,438
+graupel_pte_r2,bench_reported_pulses,20
+graupel_pte_r2,bench_traffic_end_ns,193952
+graupel_pte_r2,bench_traffic_start_ns,97792
+graupel_pte_r2,cell_area_um2,399774
+graupel_pte_r2,core_area_um2,1.18305e+06
+graupel_pte_r2,die_area_um2,1.20094e+06
+graupel_pte_r2,excepted_endpoints,342
+graupel_pte_r2,exceptions,6
+graupel_pte_r2,hold_slack_ns,0.091467
+graupel_pte_r2,max_delays_ns,48
+graupel_pte_r2,period_ns,8
+graupel_pte_r2,power_mw,15.4
+graupel_pte_r2,setup_slack_ns,0.471321
+graupel_pte_r2,synth_cells,14461
+graupel_pte_r2,timed_endpoints,15889
+graupel_pte_r2,wire_length_um,1.23342e+06
