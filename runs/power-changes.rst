@@ -1,8 +1,9 @@
 Power changes of release 2.0
 ============================
 
-Each RTL change that release 2.0 makes for power is listed here with its reason from the power baseline of
-release 1.3 (runs "Power baseline of release 1.3"), the macro accesses that it changes, and its effect. The
+Each change that release 2.0 makes for power, in the RTL or the flow, is listed here with its reason from the
+power baseline of release 1.3 (runs "Power baseline of release 1.3"), the macro accesses that it changes, and
+its effect. The
 macro figures come from the access counts of the locked testbench's workload run (``+test=workload``, window
 97,792 to 193,952 ns, 12,020 clocks, 20 pulses), taken with ``make macro-counts-r2`` on the RTL of the change.
 They are estimates. Two are given for each macro change: the Liberty's energy per access (the count script's
@@ -24,7 +25,7 @@ a layout run of the change.
      - capture buffers 8.26 mW, each enabled in 97% of the clocks; 7,410 reads in the window, 370 per pulse
      - u_cap0 3,860 to 1,600, u_cap1 3,550 to 1,471 (writes unchanged, 7,810 and 8,145)
      - 1.50 mW by the check's weighting (1.61 mW by energy per access), to about 19.5 mW
-     - not yet run
+     - 19.344 (layout of 8592d20, with the spare pool; 21.615 before)
    * - spare flops hung on ungated leaves after the tree
      - the tree gave the spare flops leaves of their own, 94 buffers more (runs "Release 2.0: spare pool placed
        with the design", Cost)
@@ -48,6 +49,66 @@ a layout run of the change.
      - unchanged
      - 1.21 mW, the power of the 234 flops gated, in the run before the changes
      - 19.344 to 18.009 mW, and 17.207 to 15.503 mW on the later head (see below)
+
+Summary
+-------
+
+Power on the locked workload, sign-off's ``power_mw`` and our estimate with each macro's part counted from the
+joint states of its enables (``make power-estimate``, runs "Power estimate from the macros' joint enable
+states"). Sign-off's check weighs the macros' enable states as though the enables were independent, so the two
+part most where a change moves the enables. Each row is the full flow to the final layout of the commit named,
+with sign-off's power check on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - layout
+     - commit
+     - sign-off (mW)
+     - estimate (mW)
+     - proof of the change
+   * - release 1.3, the baseline
+     - 4d7212a
+     - 21.027
+     - 22.583
+     -
+   * - release 2.0's RTL with the ECOs written in, and the spare pool placed with the design
+     - 004c2f9
+     - 21.615
+     - not run
+     - ``make equivalence-r13`` on 573100a, which adds only the read data term of states that no reset reaches
+   * - rescan reads only near the edges
+     - 3044b9f
+     - 19.344
+     - 20.772
+     - side-by-side run against release 1.3
+   * - SRAM enables low while a macro is off
+     - bf8910e
+     - 17.207
+     - 20.861
+     - ``equivalence-power``, A_WEN and A_REN left out
+   * - clock gates on 234 flops of six units (ECO stage database)
+     - e02d3e6
+     - 15.503
+     - not run
+     - ``equivalence-power``
+   * - leaf clusters of 100 um, setup repaired to 0.3 ns, pins in the spare node search
+     - 536098f
+     - 15.400
+     - 19.054
+     - flow only
+   * - release run
+     - @@COMMIT
+     - @@SIGNOFF
+     - @@ESTIMATE
+     -
+
+By sign-off's figure release 2.0 draws @@PCT_S% less than release 1.3 and meets the goal of 18.9 mW. By the
+estimate it draws @@PCT_E% less, and @@ESTIMATE mW is above 18.9 mW. Most of the enables' change (2.14 mW by
+sign-off) is the check's reading: by the joint states it saves nothing in the capture buffers, whose enables it
+does not move, and 0.2 mW in the template store and the rings together. The largest item left is the capture
+buffers' pretrigger history writes (physical notes, section Release 2.0).
 
 Rescan reads only near the edges
 --------------------------------
@@ -283,7 +344,10 @@ differ in placement, so that figure carries the spread of one placement against 
 logic cell has a spare flop within 117.6 um and a spare gate within 112.1 um, and the 60 spare flops sit on
 ungated leaves.
 
-The two tree changes therefore stay out of the flow until the repairs keep a setup margin. Not run on any of
+The two tree changes stayed out of the flow until the repairs kept a setup margin. The flow then took the
+setup margin of 0.3 ns and the leaf clusters of 100 um (ae1b19d, a1aa7c4). The spare flops hung after
+the tree were taken back out (8d43307): on the layout of that flow their clock pins reached 191 ps of
+transition at the typical corner, against sign-off's 150 ps. Not run on any of
 these builds: the rest of sign-off, the scan shift simulation and the own checks other than those named.
 
 Clock gates on the flops that took every clock edge

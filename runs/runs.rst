@@ -186,3 +186,43 @@ area without fill and macros.
      - 
      - 0, deck 0 (density at graupel_pair_eco3)
      - 391,996
+   * - `power baseline of release 1.3 <power-baseline.rst>`_
+     - sign-off power check on release 1.3's final layout, by unit and by macro
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 391,996 (21.03 mW on the workload)
+   * - `power estimate from the macros' joint enable states <power-estimate.rst>`_
+     - workload simulation of releases 1.3 and 2.0 against their sign-off power runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - (22.58 mW for release 1.3, 20.86 mW at bf8910e)
+   * - `release 2.0 spare pool placed with the design <spares-r2.rst>`_
+     - final, before the power changes (c5d72ad)
+     - +0.510 (sign-off, slow)
+     - 0
+     - +0.081 (fast)
+     - 
+     - 0 markers
+     - 393,550
+   * - `release 2.0 power changes <power-changes.rst>`_, rescan, enables, clock gates, clock tree
+     - final layouts of each change, sign-off power check
+     - +0.147 to +0.618 (ECO stage, slow)
+     - 0
+     - +0.073 to +0.091 (three stopped at the ECO's hold check)
+     - 
+     - 0 markers
+     - 
+   * - `release 2.0 run at 84a9133 <release-2.0.rst>`_
+     - sign-off PASS of graupel_pte_r2 and graupel_pair_r2, release bars
+     - +0.471 (sign-off, graupel_pte_r2)
+     - 0
+     - +0.091 (sign-off, graupel_pte_r2)
+     - 
+     - 0, deck 0
+     - 399,774 (15.40 mW on the workload)
