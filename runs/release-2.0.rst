@@ -109,8 +109,8 @@ The views in ``views/r2`` against ``views/eco3``: the abstract differs only in i
 nothing that the chip floorplan reads (size, pins, obstructions) has changed. The Liberty views are written from
 the new layout, so every arc moves, and the setup arcs of ``rst_core_n``, ``rst_reg_n``, ``scan_en`` and
 ``test_mode`` against clk_reg keep the clk_reg insertion, which makes them about one insertion tighter (0.69 to
-0.84 ns at slow on release 1.3's layout). The hand-off constraints name other reference registers for the port delays, since the register that the
-writer picks at the mean clock arrival is another cell of the new layout.
+0.84 ns at slow on release 1.3's layout). The hand-off constraints name other reference registers for the port
+delays, since the register that the writer picks at the mean clock arrival is another cell of the new layout.
 
 .. list-table::
    :header-rows: 1

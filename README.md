@@ -19,7 +19,8 @@ design, the workload's power is taken back where no result depends on it, and th
 clk_reg insertion on the asynchronous inputs. Outline, pins, pin order, layers and supply straps are release
 1.3's, which sign-off's frozen check holds. The release run (`make signoff SIGNOFF_ARGS=--record` on a clean
 clone with `build/` empty, then `make release`, recorded in `runs/release-2.0.rst` and `runs/signoff.csv`) gave
-**SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2**, both also against the release bars of `make release` (32 and 31 checks), and every own check passed.
+**SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2**, both also against the release bars of `make release`
+(32 and 31 checks), and every own check passed.
 
 Releases 1.0 to 1.3 are built from release 1.3's release commit 4d7212a, which make takes from this checkout's
 history into `build/r13` with its own RTL, benches, flow, ECO folders and view writers: `make
