@@ -198,6 +198,8 @@ fails. Each step writes its log to `build/ci/logs/`.
 | fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
 
 `.ci/run` on a clean clone of commit 84a9133 with an empty `HOME`, beside the release run, passed all 20 steps
-in 18.5 minutes, of which the functions step took 17.3. @@CIFINAL
+in 18.5 minutes, of which the functions step took 17.3, and on a clean clone of 4598dc7, beside the release bars and
+release 1.3's sign-off, in 20.5 minutes (functions 19.2). Each configuration's function checks run on its own RTL
+and bench, as the functions row says.
 
 The tool that runs each step is listed in `tools/README.rst`.
