@@ -42,7 +42,13 @@ SHA-256 of releases 1.2 and 1.3, which match:
      - ``build/r2/graupel_pte/6_final.def``
      - 89f2ed642814eee4...
 
-@@LEGACY
+``make signoff-all`` for releases 1.0 to 1.3 (``RELEASE_2_0_STEPS`` left empty) ran on the clean clone of a1339e5,
+whose configurations of those releases, release 1.3's tree and its make rules are those of the release commit,
+on four threads beside the other runs: 51 steps in 190 minutes, SIGNOFF PASS for all eight configurations
+(graupel_pte, graupel_pair and the eco1, eco2 and eco3 pairs of them), their committed views passing the rebuilt
+checks, and two steps failed, the spare distance in the own checks of releases 1.2 and 1.3 (222.5 um, the open
+item ``spare_distance``). Release 2.0's steps are those of ``make signoff`` here. ``make signoff-all`` was
+therefore not run in one piece over all five releases on the final commit.
 
 Function
 --------
@@ -171,7 +177,7 @@ Release bars
 Not done
 --------
 
-- ``make release-all`` was not run for the earlier releases' eight configurations in this session; their
-  release runs passed the bars, and their configurations now read release 1.3's tree.
+- ``make release-all`` was started for the earlier releases' eight configurations and stopped unfinished, so the
+  release bars were not run on them in this release; their own release runs passed the bars.
 - The clock slew at the register tap's input is 0.282 ns against 0.30 ns, closer than release 1.3's 0.188 ns.
 - The power estimate's macro part comes from RTL simulation, and sign-off's from its own gate-level run.

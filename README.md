@@ -91,7 +91,9 @@ Still open:
 - Survivors: `u_regif.u_ack_sync.meta` and `u_detector.history_pairs` never reset at graupel_pte, and four at
   graupel_pair, two of them in the rescan's backward flag, which graupel_pte's bench catches; the locked benches
   cannot take new tests (`runs/release-2.0.rst`).
-- `make release-all` was not run for releases 1.0 to 1.3 in this release; @@SIGNOFFALL.
+- `make signoff-all` ran in two parts: releases 1.0 to 1.3 on a clean clone of a1339e5 (SIGNOFF PASS for all
+  eight configurations, only the spare distance of 1.2 and 1.3 failing), and release 2.0's steps in `make
+  signoff`. `make release-all` was started for the earlier releases and stopped unfinished.
 
 ## Documents
 
@@ -140,7 +142,7 @@ with the default, and a rebuild with it reproduces them.
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
 | `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run below | 48 min |
 | `make release` | release 2.0's two configurations against sign-off's release bars, after `make signoff` | 31 min |
-| `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 2.0 | @@ALLMIN |
+| `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 2.0 | 190 min for releases 1.0 to 1.3 on four threads, beside other runs |
 
 Times are from the release 2.0 run on a clean clone on eight threads, beside other runs. Its largest process
 held 3.44 GB.
