@@ -198,6 +198,7 @@ early: $(BUILD)/3_2_place.odb
 clean:
 	rm -rf $(BUILD)
 include mk/r13.mk
+include mk/r20.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/pair.mk

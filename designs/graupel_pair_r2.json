@@ -1,7 +1,7 @@
 {
   "top": "graupel_pair",
   "files": [
-    "rtl/*.sv"
+    "build/r20/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,8 +37,8 @@
   "bench": {
     "top": "graupel_pair_tb",
     "files": [
-      "tb/pte_model_pkg.sv",
-      "tb/graupel_pair_tb.sv"
+      "build/r20/tb/pte_model_pkg.sv",
+      "build/r20/tb/graupel_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -58,8 +58,8 @@
       "+test=clipped"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/pte_model_pkg.sv",
+  "spec": "build/r20/doc/interface.rst",
+  "model": "build/r20/tb/pte_model_pkg.sv",
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,

@@ -5,10 +5,10 @@ design = "designs/graupel_pair_r2.json"
 # The pair's own layout, and graupel_pte's views and GDS from the block's final stage. A run against views
 # from another stage of the block names their folders with -D views=... -D block=...
 [vars]
-handoff = "build/r2/handoff/views"
-build = "build/r2/graupel_pair"
-block = "build/r2/graupel_pte"
-views = "build/r2/graupel_pte/views"
+handoff = "build/r20/build/r2/handoff/views"
+build = "build/r20/build/r2/graupel_pair"
+block = "build/r20/build/r2/graupel_pte"
+views = "build/r20/build/r2/graupel_pte/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -18,11 +18,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pair.func.sdc"]
+sdc = ["build/r20/constraints/graupel_pair.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pair.shift.sdc"]
+sdc = ["build/r20/constraints/graupel_pair.shift.sdc"]
 
 # TIMING
 [timing]

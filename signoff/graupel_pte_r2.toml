@@ -4,8 +4,8 @@ design = "designs/graupel_pte_r2.json"
 # LAYOUT
 # Checks that need no routing also run on the placed design with -D layout=3_2_place.
 [vars]
-handoff = "build/r2/handoff/views"
-build = "build/r2/graupel_pte"
+handoff = "build/r20/build/r2/handoff/views"
+build = "build/r20/build/r2/graupel_pte"
 layout = "6_final"
 start = "build/r13/build/eco3/graupel_pte"
 
@@ -17,11 +17,11 @@ gds = "$build/$layout.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r20/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r20/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the
