@@ -7,14 +7,14 @@ include tools/tools.mk
 
 TOP = graupel_pte
 LANES ?= 2
-BUILD ?= build/r2/$(TOP)
+BUILD ?= build/f150/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-# The outline is fixed since RTL freeze at the width and height that 53% utilization gave the frozen RTL.
-DIE_SIZE ?= 1549.8 774.9
+# The outline until RTL freeze: about 2:1 at 53% starting utilization for the cell area estimated in the plan.
+DIE_SIZE ?= 1720 860
 
-DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_r2.json designs/graupel_pair_r2.json))
+DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_f150.json designs/graupel_pair_f150.json))
 RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DESIGN_JSON) 2>/dev/null || echo rtl/*.sv)))
 SDC_FUNC = constraints/$(TOP).func.sdc
@@ -22,10 +22,10 @@ SDC_FILES = $(wildcard constraints/$(TOP).*.sdc)
 
 # KIT VIEWS
 # A macro's views come from the kit's SRAM folder, else from the flow's platform. The platform's copy of the
-# 512x64 Liberty gives its outputs a limit of 6.4e-14 pF, a unit slip for the kit's 0.064 pF.
+# 256x64 Liberty gives its outputs a limit of 6.4e-14 pF, a unit slip for the kit's 0.064 pF.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 view = $(firstword $(wildcard $(SRAM_DIR)/$(1) $(PLATFORM_DIR)/$(1)))
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -193,7 +193,7 @@ $(BUILD)/lanes%/1_synth.v: FORCE
 
 # SIGN-OFF CONSTRAINTS ON THE PLACED LAYOUT
 early: $(BUILD)/3_2_place.odb
-	signoff run signoff/$(TOP)_r2.toml --early $(BUILD)/3_2_place.def
+	signoff run signoff/$(TOP)_f150.toml --early $(BUILD)/3_2_place.def
 
 clean:
 	rm -rf $(BUILD)

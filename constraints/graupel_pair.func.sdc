@@ -2,7 +2,7 @@ set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period 8.0
+set core_period 6.666
 set reg_period 40.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
@@ -47,7 +47,7 @@ set_output_delay {*}$reg -min 0.0 $reg_out
 # RESETS AND TEST PORTS
 # Shared by both instances, and timed against clk_core with a quarter of its period.
 set test_in [get_ports {rst_core_n rst_reg_n scan_en test_mode}]
-set_input_delay {*}$core -max 2.0 $test_in
+set_input_delay {*}$core -max [expr {$core_period / 4}] $test_in
 set_input_delay {*}$core -min 0.0 $test_in
 
 # SCAN CHAINS
@@ -63,9 +63,9 @@ foreach channel {ch0 ch1} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max 2.0 $core_scan_in
+set_input_delay {*}$core -max [expr {$core_period / 4}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 2.0 $core_scan_out
+set_output_delay {*}$core -max [expr {$core_period / 4}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set reg_scan_in [get_ports {ch0_scan_in[7] ch1_scan_in[7]}]
 set reg_scan_out [get_ports {ch0_scan_out[7] ch1_scan_out[7]}]

@@ -2,7 +2,7 @@ set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period 8.0
+set core_period 6.666
 set reg_period 40.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
@@ -47,16 +47,16 @@ set_output_delay {*}$reg -min 0.0 $reg_out
 # Both resets and both test ports reach the two domains. They are timed against clk_core, the faster clock,
 # with a quarter of its period, and their paths into clk_reg are bounded as crossings.
 set test_in [get_ports {rst_core_n rst_reg_n scan_en test_mode}]
-set_input_delay {*}$core -max 2.0 $test_in
+set_input_delay {*}$core -max [expr {$core_period / 4}] $test_in
 set_input_delay {*}$core -min 0.0 $test_in
 
 # SCAN CHAINS
 # Chains 0 to 6 shift on clk_core and chain 7 on clk_reg, each with a quarter of its clock's period.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 2.0 $core_scan_in
+set_input_delay {*}$core -max [expr {$core_period / 4}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 2.0 $core_scan_out
+set_output_delay {*}$core -max [expr {$core_period / 4}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$reg -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[7]}]

@@ -105,7 +105,7 @@ ci-equivalence-r13:
 
 ci-early-graupel_pte:
 	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
-	signoff run signoff/graupel_pte_r2.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte_r2.early \
+	signoff run signoff/graupel_pte_f150.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte_f150.early \
 		-j $(CI_JOBS)
 
 # The pair is synthesized with graupel_pte as a cell of its own, from views of the block's placed stage that
@@ -115,8 +115,8 @@ ci-early-graupel_pair:
 	$(MAKE) --no-print-directory views PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place
 	$(MAKE) --no-print-directory pair-synth PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place \
 		PAIR_BUILD=$(CI_PAIR)
-	signoff run signoff/graupel_pair_r2.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
-		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair_r2.early -j $(CI_JOBS)
+	signoff run signoff/graupel_pair_f150.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
+		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair_f150.early -j $(CI_JOBS)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory floorplan-check BUILD=$(CI_PLACE)

@@ -6,7 +6,7 @@
 # the difference.
 R2_ECO_COMMIT = 573100a
 R13_RTL = $(patsubst rtl/%,$(R13)/build/eco3/src/rtl/%,$(RTL_FILES))
-EQ_COMMITS = build/r2/equivalence
+EQ_COMMITS = build/f150/equivalence
 CLEAR_FIRST_PATCH = tests/cases/clipped_clear_first.patch
 
 # commit_rtl COMMIT FOLDER PATCH: the commit's rtl/ in FOLDER/src, with PATCH applied if one is given

@@ -2,7 +2,7 @@
 # Each final layout timed as sign-off times it, first as built and then with every fill shape as a VSS wire.
 # Grounded fill must leave setup at slow non-negative and hold at fast at least 0.05 ns in both modes. The
 # databases are taken as they stand, since their own rules would run the flow or an ECO again.
-FILL_BOUND = build/r2/fill-bound
+FILL_BOUND = build/f150/fill-bound
 FILL_BOUND_DB_pte = $(BUILD)/6_final.odb
 FILL_BOUND_DB_bad = $(FILL_BOUND_DB_pte)
 FILL_BOUND_CASE = tests/cases/fill_hold_buffer.tcl

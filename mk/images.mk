@@ -1,4 +1,4 @@
-IMAGE_WORK = build/r2/images
+IMAGE_WORK = build/f150/images
 
 # HAND-OFF PICTURE
 # The README's picture: the routed layout of the release that is handed off, drawn as the image target draws

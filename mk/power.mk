@@ -1,4 +1,4 @@
-POWER_DIR ?= build/r2/power-baseline
+POWER_DIR ?= build/f150/power-baseline
 
 # POWER BY UNIT
 # A sign-off run folder whose power check has run. Cells without a unit in their name are placed by the

@@ -1,11 +1,11 @@
 # RELEASE RUN
 # make signoff builds release 1.3's layout on the way, since it is the start of release 2.0's frozen check,
-# then signs off the handed-off release at both levels and runs every own check on it with its bad inputs.
-# make signoff-all signs off all five releases, each with its own checks, in the order in which they were made.
-# The builds and own checks of releases 1.0 to 1.3 run in release 1.3's tree (r13- steps, that tree's
-# release- targets), and their sign-off runs here on this checkout's configurations of them. A failed step
-# stops nothing. Each block's run must stay in build/signoff under its configuration's name, since the pair's
-# levels check looks for it there.
+# then signs off the handed-off release 2.0 and the 150 MHz derivative at both levels and runs every own check
+# of each with its bad inputs. make signoff-all signs off every release in the order in which they were made.
+# Releases 1.0 to 1.3 are built and checked in release 1.3's tree (r13- steps) and release 2.0 in its own
+# (r20- steps), each through that tree's release- targets, and their sign-off runs here on this checkout's
+# configurations of them. A failed step stops nothing. Each block's run must stay in build/signoff under its
+# configuration's name, since the pair's levels check looks for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
 r13_steps = $(addprefix r13-,$(1))
@@ -19,16 +19,22 @@ RELEASE_1_2_STEPS = $(call r13_steps,eco2 eco2-pair eco2-handoff) signoff-graupe
 	$(call r13_steps,eco2-checks)
 RELEASE_1_3_STEPS = $(call r13_steps,eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff) \
 	signoff-graupel_pte_eco3 signoff-graupel_pair_eco3 $(call r13_steps,eco3-checks eco3-masks eco3-masks-bad)
-RELEASE_2_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad equivalence-power \
-	side-by-side side-by-side-bad side-by-side-droop-bad signoff-graupel_pte_r2 signoff-graupel_pair_r2 clock-insertion \
-	clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad gated-flops \
-	gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
+r20_steps = $(addprefix r20-,$(1))
+RELEASE_2_0_STEPS = $(call r20_steps,graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad \
+	equivalence-power side-by-side side-by-side-bad side-by-side-droop-bad) signoff-graupel_pte_r2 \
+	signoff-graupel_pair_r2 $(call r20_steps,clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks \
+	floorplan-check floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
+	spare-distance spare-distance-bad pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split \
+	ir-split-bad fill-bound-pte fill-bound-bad)
+RELEASE_3_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte_f150 signoff-graupel_pair_f150 \
+	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
+	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
 	fill-bound-bad
 R13_LAYOUT_STEPS = $(call r13_steps,graupel_pte eco1-layout eco2-layout eco3-sources eco3)
-SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS)
+SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS)
 SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS) \
-	$(RELEASE_2_0_STEPS)
+	$(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS)
 
 # Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
 # process and verdict.
@@ -74,9 +80,11 @@ signoff:
 signoff-all:
 	$(call release_run,$(SIGNOFF_ALL_STEPS))
 
-# RELEASES 1.0 TO 1.3
+# RELEASES 1.0 TO 2.0
 release-r13-%: $(R13_TREE)
 	$(R13_MAKE) release-$*
+release-r20-%: $(R20_TREE)
+	$(R20_MAKE) release-$*
 
 # BUILD
 release-graupel_pte:
@@ -94,9 +102,10 @@ release-side-by-side-bad release-side-by-side-droop-bad release-spare-distance r
 # renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 RELEASE_CONFIGS = graupel_pte_r2 graupel_pair_r2
+DERIVATIVE_CONFIGS = graupel_pte_f150 graupel_pair_f150
 EARLIER_CONFIGS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 \
 	graupel_pte_eco3 graupel_pair_eco3
-$(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
+$(addprefix release-signoff-,$(RELEASE_CONFIGS) $(DERIVATIVE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
@@ -134,10 +143,10 @@ release-fourstate-bad: release-%:
 # to the 3% allowed on each rail and no more.
 IR_LIMIT_PCT = 3.0
 ir_split = python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) \
-	--level graupel_pte signoff/graupel_pte.limits.toml $(1)/graupel_pte$(2) \
-	--level graupel_pair signoff/graupel_pair.limits.toml $(1)/graupel_pair$(2)
+	--level graupel_pte signoff/graupel_pte_f150.limits.toml $(1)/graupel_pte$(2) \
+	--level graupel_pair signoff/graupel_pair_f150.limits.toml $(1)/graupel_pair$(2)
 ir-split:
-	$(call ir_split,$(SIGNOFF_OUT),_r2/report.json)
+	$(call ir_split,$(SIGNOFF_OUT),_f150/report.json)
 
 # The split must fail on a block over its share and on a run without the figure.
 ir-split-bad:
@@ -151,7 +160,7 @@ ir-split-bad:
 # Collected from the routed databases of both levels. The block's parasitics are its corner extractions, as
 # sign-off extracts it. The constraints are written by the layout tool from each mode over the routed clock
 # trees at the slow corner, so they need none of the project's sourced files.
-HANDOFF = build/r2/handoff
+HANDOFF = build/f150/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
 	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
 	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
@@ -182,9 +191,9 @@ $(HANDOFF)/views/%: $(HANDOFF)/%
 
 .PHONY: views-commit
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views/r2
-	cp $^ views/r2/
-	@ls -l views/r2
+	@mkdir -p views/f150
+	cp $^ views/f150/
+	@ls -l views/f150
 
 $(HANDOFF)/graupel_pte.gds: $(PTE_GDS)
 	@mkdir -p $(@D)

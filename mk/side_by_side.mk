@@ -4,7 +4,7 @@
 # apply a patch to a copy of rtl/ (SIDE_RTL) and pass only when a run reports a difference.
 include tools/side_by_side.mk
 
-SIDE = build/r2/sidebyside
+SIDE = build/f150/sidebyside
 SIDE_RTL ?= rtl
 SIDE_SEEDS ?= 1 2 3 4
 

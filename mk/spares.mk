@@ -2,7 +2,7 @@
 # From every logic cell to the nearest placed spare gate and spare flop, on the final layout. The bad run takes
 # that layout with the spares of the west third cut from their tie nets, and release 1.1's layout, which has
 # no spares. Each must fail for its own reason.
-SPARE_CHECKS ?= build/r2/spares
+SPARE_CHECKS ?= build/f150/spares
 SPARE_LAYOUT ?= $(BUILD)/6_final.def
 SPARE_LAYOUT_NONE = $(R13)/build/eco1/graupel_pte/6_final.def
 SPARE_REGION_CASE = tests/cases/spare_region_disconnected.tcl
