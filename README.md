@@ -80,11 +80,13 @@ Closed in release 2.0:
 
 Still open:
 
-- **Power by our estimate, 19.05 mW against 18.9 mW.** Sign-off's power check weighs each macro's enable
-  states as though the enables were independent, which reads release 2.0's template store at 0.37 mW for
-  1.76 mW; sign-off's figure of 15.40 mW meets the goal. By the estimate release 2.0 draws 15.6% less than
-  release 1.3. The largest item left is the capture buffers' pretrigger history writes, which need the history
-  kept out of the macros (`signoff/pending`, `power_estimate`).
+- **Power by our estimate, 19.05 mW against 18.9 mW.** The gap to sign-off's figure is a fault of sign-off's
+  power check, and its row in `signoff/pending` (`power_estimate`) is marked `tool:`. The check weighs each
+  macro's enable states as though the enables were independent, which they are not, and so reads release
+  2.0's template store at 0.37 mW where its counted reads take 1.76 mW. Its 15.40 mW meets the goal only
+  through that weighting, so `make power-estimate` stands in for it. By the estimate release 2.0 draws 15.6%
+  less than release 1.3. The largest item left is the capture buffers' pretrigger history writes, which need
+  the history kept out of the macros.
 - **Placed utilization 55.6% against the 53% that sized the outline**, since release 1.3's outline holds release
   2.0's larger RTL and the pool (`floorplan_utilization`).
 - The clock transition at the register tap's input is 0.282 ns against the 0.30 ns rule.
