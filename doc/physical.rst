@@ -1193,15 +1193,103 @@ needs a register store of up to 31 words beside a single-port macro, and a revie
 is left for a later release.
 
 Worst paths
+~~~~~~~~~~~
+
+The worst endpoints below come from sign-off's timing in the release 2.0 run (``runs/release-2.0.rst``,
+folders ``graupel_pte_r2`` and ``graupel_pair_r2`` under ``build/signoff``). Setup is read at the slow corner
+with maximum RC and hold at the fast corner with minimum RC, and both modes give the same hold paths. The split
+of each path into cells, wire and clock, and its slack with ``clk_core`` at 6.666 ns, come from our timing of
+the same routed layout in OpenROAD, whose slacks equal sign-off's (``runs/review-2.0-paths.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 38 25
+
+   * - path
+     - slack (ns)
+     - cause
+     - next step
+   * - graupel_pte, setup, func: ``u_measure.state[0]`` to ``u_measure.u_fraction.divisor[15]``
+     - +0.471
+     - The divider's operand load. The control state's decode and fanout take 2.1 ns, and a ripple of
+       ``a22oi`` and ``o21ai`` stages follows, 6.74 ns of cells in 33 stages. The capture clock, behind
+       ``u_fraction.u_operand_gate``, arrives 0.31 ns before the launching one.
+     - None in release 2.0. At 6.666 ns the path reads −0.863 ns, so the division step gets another
+       register stage in the derivative's RTL.
+   * - graupel_pte, setup, func: ``u_measure.fraction50[2]`` to ``u_align.g_lane[0].step[15]``
+     - +0.476
+     - The alignment offset. The measured 50% edge reaches both lanes over 422 um from one ``sg13g2_buf_2``
+       (0.31 ns), and a 16-bit carry chain follows, 6.84 ns of cells in 32 stages. The capture clock,
+       behind ``u_align.u_stage2_gate``, arrives 0.25 ns early.
+     - None in release 2.0. At 6.666 ns it reads −0.858 ns. The offset is constant through a pass, so it
+       can be registered beside the lanes before the pass starts.
+   * - graupel_pte, setup, func: ``u_cap1.u_macro`` to ``u_cap1.rdata[26]``, 17 endpoints under
+       +0.75 ns
+     - +0.516
+     - The 512-deep read, 6.73 ns from ``A_CLK`` at slow. A ``sg13g2_buf_1`` added for the pin's capacitance
+       limit then drives 395 um to the wrapper register, which is placed 355 um from the pin (0.34 ns).
+     - None in release 2.0. The derivative's 256-word macros take about 5.15 ns. Its wrapper registers
+       should be held beside their macro pins, since 0.34 ns of wire is 5% of its period.
+   * - graupel_pte, setup, func: ``u_regif.core_wdata[1]`` to ``u_detector.sts_drop_count[1]``, 14
+       endpoints under +0.75 ns
+     - +0.591
+     - The counter write's subtraction. The write data leaves the register crossing at the east edge through
+       an inverter that drives 856 um (0.29 ns) and three more stages (1.16 ns), then the 16-bit borrow
+       chain. The capture clock, behind ``u_detector.u_drop_gate``, arrives 0.41 ns early.
+     - None in release 2.0. At 6.666 ns it reads −0.743 ns, so the derivative's RTL cuts it, as it does
+       the other counters that a write reduces.
+   * - graupel_pte, setup, shift: ``rst_core_n`` to the enable of ``u_record.u_queue_gate``
+     - +24.749
+     - The reset bypass, which test mode selects, behind the 10 ns input delay: two hold buffers, the bypass
+       mux, 16 buffers of the core reset tree and two gates, 4.07 ns in all, into a clock gate whose clock
+       arrives 1.88 ns after the edge.
+     - None in release 2.0. The same tree sets the views' setup arc on ``rst_core_n``, which the derivative
+       shortens (design review, finding D4).
+   * - graupel_pte, hold, both modes: ``chi_data[0]`` to ``u_chain.in_data[0]``,
+       ``u_record.g_bank[3].data[1]`` to ``SCD`` of ``u_chain.g_entry[2].stored[11]``, and
+       ``u_record.g_bank[0].address[6]`` to ``A_ADDR[6]`` of ``u_ring0``
+     - +0.091, +0.092, +0.097
+     - An input with a minimum delay of 0 ns from the registers' mean clock arrival, through one delay
+       cell into a register whose clock comes 0.115 ns later than the mean. A scan hop with no cell between
+       the flops and a capture clock 0.145 ns later than the launch. The SRAM's 0.30 ns address hold at
+       fast. All are padded to the ECO stage's 0.08 ns margin; 16 scan hops, 4 inputs and 3 SRAM inputs lie
+       under 0.10 ns.
+     - None. Hold does not change with the period, so the derivative keeps the same margins.
+   * - graupel_pair, setup, func: ``rst_core_n`` to ``u_ch1`` and ``u_ch0`` (pin ``rst_core_n``)
+     - +0.680
+     - The view's setup arc on ``rst_core_n`` (2.51 ns) is the reset bypass path above. It comes after the
+       2.0 ns input delay and 2.60 ns of delay cells that the pair adds for the view's hold arc.
+     - None in release 2.0, since the path does not exist in functional operation. At 6.666 ns the plan
+       expects about −0.38 ns (design review, finding D4).
+   * - graupel_pair, setup, func: ``u_ch0`` to ``chi_credit``
+     - +1.260
+     - The upper instance's chain output, the view's clock to pin behind the pair's clock feed, against
+       2.8 ns outside.
+     - None.
+   * - graupel_pair, setup, shift: ``rst_core_n`` to ``u_ch1`` and ``u_ch0``
+     - +24.680
+     - The same arc as in func, on the 40 ns clock.
+     - None.
+   * - graupel_pair, hold, both modes: ``rst_reg_n`` to ``u_ch0`` and ``u_ch1``, then ``rst_core_n``
+     - +0.125, +0.146
+     - The view's hold arc (0.75 ns on ``rst_reg_n``) is the block's removal at its reset synchronizer
+       behind the clock insertion, which the pair pads with four delay cells and a buffer.
+     - None.
+
+Recovery and removal have at least +2.91 ns and +0.106 ns at graupel_pte, the removal at the core reset
+synchronizer.
+
+Worst paths
 -----------
 
-The worst endpoints below come from sign-off's timing in the release 1.1 run (``runs/release-1.1.rst``,
-folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under ``build/signoff``). Release 1.2 has the same worst
-paths at graupel_pte within 2 ps, and at graupel_pair +0.994 ns of setup and +0.156 ns of hold on the same
-``rst_core_n`` paths (``runs/release-1.2.rst``). Release 1.3, which is handed off, has them too: +0.152 ns on
-the first row at graupel_pte, and +0.996 ns and +0.154 ns at graupel_pair (``runs/release-1.3.rst``).
-Setup is read at the slow corner with maximum RC and hold at the fast corner with minimum RC. Both modes give
-the same hold paths at each level, so hold has one row for both.
+This table is release 1.1's, kept for the records that cite it. Release 2.0's worst paths are in its own
+section above (Release 2.0, Worst paths). The worst endpoints below come from sign-off's timing in the release
+1.1 run (``runs/release-1.1.rst``, folders ``graupel_pte_eco1`` and ``graupel_pair_eco1`` under
+``build/signoff``). Release 1.2 has the same worst paths at graupel_pte within 2 ps, and at graupel_pair
++0.994 ns of setup and +0.156 ns of hold on the same ``rst_core_n`` paths (``runs/release-1.2.rst``). Release
+1.3 has them too: +0.152 ns on the first row at graupel_pte, and +0.996 ns and +0.154 ns at graupel_pair
+(``runs/release-1.3.rst``). Setup is read at the slow corner with maximum RC and hold at the fast corner with
+minimum RC. Both modes give the same hold paths at each level, so hold has one row for both.
 
 .. list-table::
    :header-rows: 1
