@@ -1403,7 +1403,8 @@ Open points
   own removed cells, since the frozen check counts against its start, and keeps every spare that it does not
   use. ECO 3's script, in release 1.3's tree, can serve as its model.
 - In release 2.0 the register tap's input sees 0.282 ns of transition at slow, against the rule of 0.30 ns
-  (0.188 ns in release 1.3). The trunk is still sized for latency alone; why its last stage drives the tap more
-  slowly on this layout was not traced.
+  (0.188 ns in release 1.3). The tree builder made a copy of the tap and spread the two 811 um apart on the
+  split net, which the trunk's sizing for latency alone left to a ``sg13g2_buf_4``. ``runs/clock-tap-r2.rst``
+  traces it and gives the slew rule for the derivative's clock tree stage.
 - In releases 1.2 and 1.3, 823 logic cells, most of them in the band between the ring pairs, have no spare
   flop within 120 um (see Spare pool). Release 2.0 keeps two clusters in the band.
