@@ -1252,8 +1252,8 @@ the same routed layout in OpenROAD, whose slacks equal sign-off's (``runs/review
      - An input with a minimum delay of 0 ns from the registers' mean clock arrival, through one delay
        cell into a register whose clock comes 0.115 ns later than the mean. A scan hop with no cell between
        the flops and a capture clock 0.145 ns later than the launch. The SRAM's 0.30 ns address hold at
-       fast. All are padded to the ECO stage's 0.08 ns margin; 16 scan hops, 4 inputs and 3 SRAM inputs lie
-       under 0.10 ns.
+       fast. All lie just over the ECO stage's hold margin of 0.08 ns, which its repair keeps with 0.01 ns to
+       spare. Under 0.10 ns there are 16 scan hops, 4 inputs and 3 SRAM inputs.
      - None. Hold does not change with the period, so the derivative keeps the same margins.
    * - graupel_pair, setup, func: ``rst_core_n`` to ``u_ch1`` and ``u_ch0`` (pin ``rst_core_n``)
      - +0.680

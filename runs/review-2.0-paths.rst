@@ -123,6 +123,6 @@ graupel_pair
   ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``) that the pair adds for the view's hold arc. The
   chain's output ``chi_credit`` from ``u_ch0`` keeps +1.260 ns.
 - Setup at slow, shift: the same reset arc, +24.680 ns.
-- Hold at fast: ``rst_reg_n`` into ``u_ch0`` and ``u_ch1``, +0.125 ns, and ``rst_core_n``, +0.146 ns. The view's
-  hold arc (0.75 ns on ``rst_reg_n``) is the block's removal at its reset synchronizer behind the clock
+- Hold at fast: ``rst_reg_n`` into ``u_ch0`` and ``u_ch1``, +0.125 ns, and ``rst_core_n``, +0.146 ns. The
+  view's hold arc (0.75 ns on ``rst_reg_n``) is the block's removal at its reset synchronizer behind the clock
   insertion, which the pair pads with four delay cells and a buffer.
