@@ -11,8 +11,11 @@ BUILD ?= build/f150/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-# The outline until RTL freeze: about 2:1 at 53% starting utilization for the cell area estimated in the plan.
-DIE_SIZE ?= 1720 860
+# Width and height of the die once the outline is frozen. Until then the floorplan derives a 2:1 outline from
+# the netlist's cell area at 53% starting utilization.
+DIE_SIZE ?=
+# The arrangement of the west macros, empty for the settings' own
+FLOORPLAN_ARRANGEMENT ?=
 
 DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_f150.json designs/graupel_pair_f150.json))
 RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -36,7 +39,7 @@ LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib))
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach m,$(MACROS),$(firstword $(wildcard $(SRAM_DIR)/gds/$(m).gds $(PLATFORM_DIR)/gds/$(m).gds)))
-export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW LIB_FAST CELL_GDS DIE_SIZE THREADS TOP
+export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW LIB_FAST CELL_GDS DIE_SIZE FLOORPLAN_ARRANGEMENT THREADS TOP
 export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(REPORTS)
 export FLOW_HOOKS = $(PNR_HOOKS)
@@ -65,10 +68,27 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 floorplan: $(BUILD)/2_1_floorplan.odb
 $(BUILD)/floorplan.sum: $(BUILD)/1_synth.v FORCE
-	$(call sum,$(DIE_SIZE),$(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	$(call sum,$(DIE_SIZE) $(FLOORPLAN_ARRANGEMENT),$(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 		$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
 	NETLIST=$(BUILD)/1_synth.v $(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+# ARRANGEMENTS
+# Each arrangement of the west macros is placed in a folder of its own at the outline that the netlist gives,
+# routed globally without the clock tree, and reported: overflow, read buses, timing, region density and a
+# congestion map, which is cut to 32 colours for doc/.
+ARRANGEMENTS = pairs shared turned
+ARRANGEMENT_BUILD = $(BUILD)/arrangements
+.PHONY: arrangements
+arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_f150_$(name).png)
+doc/floorplan_f150_%.png: FORCE
+	$(MAKE) --no-print-directory place BUILD=$(ARRANGEMENT_BUILD)/$* FLOORPLAN_ARRANGEMENT=$*
+	RESULTS_DIR=$(ARRANGEMENT_BUILD)/$* REPORTS_DIR=$(ARRANGEMENT_BUILD)/$*/reports FLOORPLAN_ARRANGEMENT=$* \
+		$(PNR) flow/arrangement.tcl 2>&1 | tee $(ARRANGEMENT_BUILD)/$*/logs/arrangement.log
+	python3 flow/congestion_map.py $(ARRANGEMENT_BUILD)/$*/arrangement.guide \
+		$(ARRANGEMENT_BUILD)/$*/reports/arrangement_layout.txt $(ARRANGEMENT_BUILD)/$*/reports/congestion.png \
+		$(ARRANGEMENT_BUILD)/$*/reports/arrangement.txt
+	pngquant --force --output $@ 32 $(ARRANGEMENT_BUILD)/$*/reports/congestion.png
 
 scan: $(BUILD)/2_2_scan.odb
 $(BUILD)/scan.sum: $(BUILD)/2_1_floorplan.odb FORCE

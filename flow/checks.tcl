@@ -34,7 +34,7 @@ foreach macro $macros {
         lappend failures "macro $name leaves the core"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "macro $name is off the manufacturing grid" }
-    if {[$macro getOrient] ni {R0 MX}} { lappend failures "macro $name is turned [$macro getOrient]" }
+    if {[$macro getOrient] ni {R0 MX R90 R270}} { lappend failures "macro $name is turned [$macro getOrient]" }
     foreach other $macros {
         if {$other eq $macro} continue
         set o [$other getBBox]

@@ -23,8 +23,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAMs bring their supplies up on Metal4 columns. Metal5 straps cross them and reach up to TopMetal1.
 # The grid's own halo is kept narrow: a halo as wide as the placement halo removed the core grid's vias from
 # the first rail beside each macro, which then fed its row from one end and dropped 10% on VSS.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist} -grid_over_boundary -halo [lrepeat 4 $macro_grid_halo]
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -grid_over_boundary \
+    -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4.0}] -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

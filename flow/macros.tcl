@@ -1,13 +1,12 @@
 # MACRO PLACEMENT
-# Capture buffers on the north edge and the template on the south edge face their pins to the middle band.
-# Each ring pair sits on its edge with its outer bank's pins facing a channel and its inner bank's pins facing
-# the band between the pairs.
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
-    }
-    return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+# The ring's four banks stand in a column east of the chain channel, as two pairs on the north and south edges
+# whose outer banks face a channel and whose inner banks face the band between the pairs. The capture and
+# template macros fill the west side in the arrangement that the settings name. Positions are derived from the
+# core, the macro sizes and the settings, so a new outline moves them without edits.
+proc macro_named {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { error "macros: no macro $name" }
+    return $inst
 }
 
 proc macro_size {inst} {
@@ -16,38 +15,47 @@ proc macro_size {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Lower left corner in the orientation given, on the next site in x. A turned macro's size is swapped by the
+# caller.
 proc put_macro {inst x y orient} {
+    set x [expr {$::core_x0 + ceil(($x - $::core_x0) / $::site_width - 1e-6) * $::site_width}]
+    set y [expr {round($y * 200.0) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
-set captures [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
-set templates [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
-set rings [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
-if {[llength $captures] != 2 || [llength $templates] != 1 || [llength $rings] != 4} {
-    error "macros: expected 2 capture, 1 template and 4 ring banks, found\
-        [llength $captures], [llength $templates] and [llength $rings]"
+# Named regions of the core for the placement reports, as x0 y0 x1 y1 in um
+set floorplan_regions {}
+proc add_region {name x0 y0 x1 y1} {
+    lappend ::floorplan_regions [list $name $x0 $y0 $x1 $y1]
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
-# capture buffers and template, flush with the west edge
-lassign [macro_size [lindex $captures 0]] capture_width capture_height
-lassign [macro_size [lindex $templates 0]] template_width template_height
-put_macro [lindex $captures 0] $core_x0 [expr {$core_y1 - $capture_height}] R0
-set capture1_x [expr {$core_x0 + $capture_width + 2 * $macro_halo}]
-put_macro [lindex $captures 1] $capture1_x [expr {$core_y1 - $capture_height}] R0
-put_macro [lindex $templates 0] $core_x0 $core_y0 MX
-
-# chain channel, on the site grid, at its share of the width or right after the west macros' halos
-set west_end [expr {max($capture1_x + $capture_width, $core_x0 + $template_width) + $macro_halo}]
-set channel_x [expr {$core_x0 + round($chain_channel_share * $core_width / $site_width) * $site_width}]
-set channel_x [expr {max($channel_x, ceil($west_end / $site_width) * $site_width)}]
-set channel_x1 [expr {$channel_x + $chain_channel}]
-
-# ring pairs, each bank's far edge flush with the core
+set capture_lower [list [macro_named u_cap0.u_macro_lower] [macro_named u_cap1.u_macro_lower]]
+set capture_upper [list [macro_named u_cap0.u_macro_upper] [macro_named u_cap1.u_macro_upper]]
+set template_lower [macro_named u_tmpl.u_macro_lower]
+set template_upper [macro_named u_tmpl.u_macro_upper]
+set rings [lmap i {0 1 2 3} { macro_named u_ring$i.u_macro }]
+set macro_count 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
+if {$macro_count != 10} { error "macros: expected 10 macros, found $macro_count" }
+lassign [macro_size [lindex $capture_lower 0]] capture_width capture_height
+lassign [macro_size $template_lower] template_width template_height
 lassign [macro_size [lindex $rings 0]] ring_width ring_height
-set ring_x [expr {$channel_x1 + $macro_halo}]
+
+# RING AND CHAIN CHANNEL
+# Placed from the east edge inwards, so the west side takes what the outline leaves.
+set east_x [expr {$core_x1 - $east_region_width}]
+set ring_x [expr {$east_x - $macro_halo - $ring_width}]
+set ring_x [expr {$core_x0 + floor(($ring_x - $core_x0) / $site_width) * $site_width}]
+set channel_x1 [expr {$ring_x - $macro_halo}]
+set channel_x [expr {$channel_x1 - $chain_channel}]
+set west_limit [expr {$channel_x - $macro_halo}]
+
 set ring0_y [expr {$core_y1 - $ring_height}]
 set ring1_y [expr {$ring0_y - $ring_channel - $ring_height}]
 set ring2_y [expr {$core_y0 + $ring_height + $ring_channel}]
@@ -55,27 +63,128 @@ put_macro [lindex $rings 0] $ring_x $ring0_y R0
 put_macro [lindex $rings 1] $ring_x $ring1_y R0
 put_macro [lindex $rings 2] $ring_x $ring2_y MX
 put_macro [lindex $rings 3] $ring_x $core_y0 MX
-set east_x [expr {$ring_x + $ring_width + $macro_halo}]
 if {$ring1_y - $macro_halo < $ring2_y + $ring_height + $macro_halo} {
     error "macros: the core is too low for two ring pairs and their channels"
 }
-if {$core_x1 - $east_x < $east_region_min} {
-    error [format "macros: east region %.2f um wide, under %.2f um" [expr {$core_x1 - $east_x}] $east_region_min]
+set mouths {}
+lappend mouths [list [lindex $rings 1] [lindex $rings 0] x] [list [lindex $rings 3] [lindex $rings 2] x]
+
+# WEST SIDE
+# pairs and shared: the capture stack on the north edge, the template stack on the south edge. Each stack is an
+# outer row flush with the edge and an inner row one channel in. The upper halves take the outer rows.
+set capture_span [expr {2 * $capture_width + 2 * $macro_halo}]
+switch -- $macro_arrangement {
+    pairs - shared {
+        if {max($capture_span, $template_width) > $west_limit - $core_x0} {
+            error [format "macros: west side %.2f um wide, the capture row needs %.2f um" \
+                [expr {$west_limit - $core_x0}] $capture_span]
+        }
+        set capture_outer_y [expr {$core_y1 - $capture_height}]
+        set capture_inner_y [expr {$capture_outer_y - $capture_channel - $capture_height}]
+        set template_inner_y [expr {$core_y0 + $template_height + $template_channel}]
+        set inner_capture [expr {$macro_arrangement eq "pairs" ? "R0" : "MX"}]
+        set inner_template [expr {$macro_arrangement eq "pairs" ? "MX" : "R0"}]
+        foreach upper $capture_upper lower $capture_lower x [list $core_x0 [expr {$core_x0 + $capture_width + 2 * $macro_halo}]] {
+            put_macro $upper $x $capture_outer_y R0
+            put_macro $lower $x $capture_inner_y $inner_capture
+        }
+        put_macro $template_upper $core_x0 $core_y0 MX
+        put_macro $template_lower $core_x0 $template_inner_y $inner_template
+        lappend mouths [list [lindex $capture_lower 0] [lindex $capture_upper 0] x] \
+            [list [lindex $capture_lower 1] [lindex $capture_upper 1] x] [list $template_upper $template_lower x]
+
+        set band_y0 [expr {$template_inner_y + $template_height}]
+        set band_y1 $capture_inner_y
+        set west_x1 $channel_x
+        add_region "template channel" $core_x0 [expr {$core_y0 + $template_height}] $west_x1 $template_inner_y
+        add_region "middle band" $core_x0 $band_y0 $west_x1 $band_y1
+        add_region "capture channel" $core_x0 [expr {$capture_inner_y + $capture_height}] $west_x1 $capture_outer_y
+        add_region "west rows beside the macros" $core_x0 $core_y0 $west_x1 [expr {$core_y0 + $template_height}]
+        add_region "west rows beside the macros" $core_x0 $template_inner_y $west_x1 $band_y0
+        add_region "west rows beside the macros" $core_x0 $capture_inner_y $west_x1 [expr {$capture_inner_y + $capture_height}]
+        add_region "west rows beside the macros" $core_x0 $capture_outer_y $west_x1 $core_y1
+    }
+    turned {
+        # Template halves on the edges, pins to the middle band. The capture macros stand in the band, turned so
+        # that each pair's lower half faces east and its upper half west, across a channel between them. The
+        # columns are centred in the band and end at the west side's east limit.
+        put_macro $template_upper $core_x0 [expr {$core_y1 - $template_height}] R0
+        put_macro $template_lower $core_x0 $core_y0 MX
+        set band_y0 [expr {$core_y0 + $template_height}]
+        set band_y1 [expr {$core_y1 - $template_height}]
+        set column_height $capture_width
+        set column_width $capture_height
+        if {$column_height + 2 * $macro_halo > $band_y1 - $band_y0} {
+            error "macros: the band between the template halves is too low for a turned capture macro"
+        }
+        set column_y [expr {$core_y0 + round((($band_y0 + $band_y1 - $column_height) / 2.0 - $core_y0) / $row_height) * $row_height}]
+        set group_width [expr {4 * $column_width + 2 * $capture_channel + 2 * $macro_halo}]
+        set x [expr {$core_x0 + floor(($west_limit - $group_width - $core_x0) / $site_width) * $site_width}]
+        set group_x $x
+        foreach lower $capture_lower upper $capture_upper {
+            put_macro $lower $x $column_y R90
+            set x [expr {$x + $column_width + $capture_channel}]
+            put_macro $upper $x $column_y R270
+            set x [expr {$x + $column_width + 2 * $macro_halo}]
+            lappend mouths [list $lower $upper y]
+        }
+        set column_y1 [expr {$column_y + $column_height}]
+        set west_x1 $channel_x
+        add_region "middle band west of the captures" $core_x0 $band_y0 $group_x $band_y1
+        add_region "capture channels and columns" $group_x $column_y $west_x1 $column_y1
+        add_region "middle band above the captures" $group_x $column_y1 $west_x1 $band_y1
+        add_region "middle band below the captures" $group_x $band_y0 $west_x1 $column_y
+        add_region "west rows beside the macros" $core_x0 $core_y0 $west_x1 $band_y0
+        add_region "west rows beside the macros" $core_x0 $band_y1 $west_x1 $core_y1
+    }
+    default { error "macros: no arrangement $macro_arrangement" }
 }
-puts [format "macros: chain channel %.2f to %.2f um, rings %.2f to %.2f um, east region from %.2f um" \
-    $channel_x $channel_x1 $ring_x [expr {$ring_x + $ring_width}] $east_x]
+set sample_band [list $band_y0 $band_y1]
+
+add_region "chain channel" $channel_x $core_y0 $channel_x1 $core_y1
+set ring_x1 [expr {$ring_x + $ring_width}]
+add_region "ring channels" $channel_x1 [expr {$ring1_y + $ring_height}] $east_x $ring0_y
+add_region "ring channels" $channel_x1 [expr {$core_y0 + $ring_height}] $east_x $ring2_y
+add_region "band between the ring pairs" $channel_x1 [expr {$ring2_y + $ring_height}] $east_x $ring1_y
+add_region "ring rows beside the macros" $channel_x1 $ring0_y $east_x $core_y1
+add_region "ring rows beside the macros" $channel_x1 $ring1_y $east_x [expr {$ring1_y + $ring_height}]
+add_region "ring rows beside the macros" $channel_x1 $ring2_y $east_x [expr {$ring2_y + $ring_height}]
+add_region "ring rows beside the macros" $channel_x1 $core_y0 $east_x [expr {$core_y0 + $ring_height}]
+add_region "east region" $east_x $core_y0 $core_x1 $core_y1
+set channel [open $reports/floorplan_regions.txt w]
+foreach region $floorplan_regions {
+    lassign $region name x0 y0 x1 y1
+    puts $channel [format "%.3f %.3f %.3f %.3f %s" $x0 $y0 $x1 $y1 $name]
+}
+close $channel
+puts [format "macros: %s, chain channel %.2f to %.2f um, rings %.2f to %.2f um, east region from %.2f um" \
+    $macro_arrangement $channel_x $channel_x1 $ring_x $ring_x1 $east_x]
 
 # HALOS AND CHANNEL MOUTHS
-# Rows are cut under each macro and its halo. Soft blockages at both ends of each ring channel keep the
-# placer from filling the mouths through which the outer banks' nets leave.
+# Rows are cut under each macro and its halo. Soft blockages at both ends of each pin channel keep the placer
+# from filling the mouths through which the outer macros' nets leave.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-set dbu [$block getDefUnits]
-foreach {upper lower} [list [lindex $rings 0] [lindex $rings 1] [lindex $rings 2] [lindex $rings 3]] {
-    set y0 [[$lower getBBox] yMax]
-    set y1 [[$upper getBBox] yMin]
-    foreach x [list $ring_x [expr {$ring_x + $ring_width - $mouth_depth}]] {
-        set mouth [odb::dbBlockage_create $block [expr {round($x * $dbu)}] $y0 \
-            [expr {round(($x + $mouth_depth) * $dbu)}] $y1]
-        $mouth setSoft
+foreach mouth $mouths {
+    lassign $mouth first second axis
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {$axis eq "x"} {
+        set y0 [expr {min([$a yMax], [$b yMax])}]
+        set y1 [expr {max([$a yMin], [$b yMin])}]
+        set x0 [expr {max([$a xMin], [$b xMin])}]
+        set x1 [expr {min([$a xMax], [$b xMax])}]
+        set depth [expr {round($mouth_depth * $dbu)}]
+        foreach box [list [list $x0 $y0 [expr {$x0 + $depth}] $y1] [list [expr {$x1 - $depth}] $y0 $x1 $y1]] {
+            [odb::dbBlockage_create $block {*}$box] setSoft
+        }
+    } else {
+        set x0 [expr {min([$a xMax], [$b xMax])}]
+        set x1 [expr {max([$a xMin], [$b xMin])}]
+        set y0 [expr {max([$a yMin], [$b yMin])}]
+        set y1 [expr {min([$a yMax], [$b yMax])}]
+        set depth [expr {round($mouth_depth * $dbu)}]
+        foreach box [list [list $x0 $y0 $x1 [expr {$y0 + $depth}]] [list $x0 [expr {$y1 - $depth}] $x1 $y1]] {
+            [odb::dbBlockage_create $block {*}$box] setSoft
+        }
     }
 }

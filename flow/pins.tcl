@@ -30,10 +30,11 @@ foreach name $chain {
     set x [expr {$x + $chain_pin_pitch}]
 }
 
-# sample port, centred on the middle band
-set band_center [expr {($core_y0 + $template_height + $core_y1 - $capture_height) / 2.0}]
+# sample port, centred on the middle band, closer than the side pitch where the band is lower than the column
 set sample [concat smp_valid [bits smp_i0 12] [bits smp_q0 12] [bits smp_i1 12] [bits smp_q1 12]]
-place_column $sample $pin_layer_ew [expr {$pin_length / 2}] $band_center $side_pin_pitch
+lassign $sample_band band_y0 band_y1
+set sample_pitch [expr {min($side_pin_pitch, floor(($band_y1 - $band_y0) / ([llength $sample] - 1) / 0.42) * 0.42)}]
+place_column $sample $pin_layer_ew [expr {$pin_length / 2}] [expr {($band_y0 + $band_y1) / 2.0}] $sample_pitch
 
 # east edge: register port above the clocks, scan below
 set middle [expr {$die_height / 2.0}]

@@ -2,19 +2,27 @@
 set die_size {}                         ;# width and height once the outline is frozen
 if {[info exists ::env(DIE_SIZE)]} { set die_size $::env(DIE_SIZE) }
 set core_utilization 0.53               ;# standard-cell area over core area outside the macros
-set placement_growth 1.12               ;# first-placement cell area over the scan netlist's, as measured
+set placement_growth 1.17               ;# first-placement cell area over the scan netlist's, as measured
 set die_aspect 2.0                      ;# width over height
 set core_margin_x 3.84                  ;# eight sites
 set core_margin_y 3.78                  ;# one row
 set macro_halo 20.0
 set ring_channel 100.0                  ;# between the two banks of a ring pair
 set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
-set mouth_depth 20.0                    ;# soft blockage at each end of a ring channel
-set east_region_min 40.0
+set mouth_depth 20.0                    ;# soft blockage at each end of a pin channel
+set east_region_width 90.0              ;# register port and configuration beside the east pins
 
-# The chain channel's west edge sits at this share of the core width (894 um of 1,747 um), so the engine keeps
-# its part of any growth, or right after the west macros' halos where the share falls short of them.
-set chain_channel_share [expr {894.0 / 1747.0}]
+# The capture and template macros sit west of the chain channel in one of three arrangements, named here or by
+# FLOORPLAN_ARRANGEMENT. In pairs, both macros of a stack face the middle band and the outer one's pins face a
+# channel of their own. In shared, the two rows of a stack face one channel between them and turn their backs to
+# the middle band. In turned, the template halves lie on the north and south edges facing the middle band, and
+# the capture macros stand turned by 90 degrees in it, two by two facing a channel.
+set macro_arrangement turned
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} {
+    set macro_arrangement $::env(FLOORPLAN_ARRANGEMENT)
+}
+set capture_channel 100.0               ;# pin channel of a capture stack or a column pair
+set template_channel 100.0              ;# pin channel of the template stack
 
 # PINS
 set pin_layer_ns Metal4
@@ -66,6 +74,7 @@ set spare_tie_high sg13g2_tiehi
 set spare_flop_low_pins {D SCD SCE RESET_B}   ;# held in reset with Q at 0
 set spare_clock_port clk_core
 set spare_ring_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set spare_ring_pattern u_ring*
 set spare_bin 10.0                      ;# um, logic cells gathered for the node search
 set spare_refine_passes 30
 set spare_circle_steps 60

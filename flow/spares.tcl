@@ -94,7 +94,9 @@ proc reserve_band_spares {} {
     set dbu [$block getDefUnits]
     set banks {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $::spare_ring_master} { lappend banks [list [[$inst getBBox] yMin] $inst] }
+        if {[[$inst getMaster] getName] eq $::spare_ring_master && [string match $::spare_ring_pattern [$inst getName]]} {
+            lappend banks [list [[$inst getBBox] yMin] $inst]
+        }
     }
     if {[llength $banks] != 4} { error "spares: expected 4 ring banks, found [llength $banks]" }
     set banks [lmap pair [lsort -integer -index 0 $banks] { lindex $pair 1 }]
