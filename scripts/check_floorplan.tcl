@@ -60,13 +60,16 @@ set top_signal_layer TopMetal1
 
 # master, instance, orientation, core edge
 set macro_plan {
-    RM_IHPSG13_1P_512x32_c2_bm_bist u_cap0[./]*  R0 north
-    RM_IHPSG13_1P_512x32_c2_bm_bist u_cap1[./]*  R0 north
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_tmpl[./]*  MX south
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring0[./]* R0 north
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring1[./]* R0 -
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring2[./]* MX -
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring3[./]* MX south
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_tmpl.u_macro_upper R0   north
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_tmpl.u_macro_lower MX   south
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_cap0.u_macro_lower R90  -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_cap0.u_macro_upper R270 -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_cap1.u_macro_lower R90  -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_cap1.u_macro_upper R270 -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring0.u_macro      R0   north
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring1.u_macro      R0   -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring2.u_macro      MX   -
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_ring3.u_macro      MX   south
 }
 
 # UTILIZATION AND OUTLINE

@@ -6,10 +6,13 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1800000 1000000 ) ;
 ROW ROW_0 CoreSite 10080 10000 N DO 3729 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 986220 FS DO 3729 BY 1 STEP 480 0 ;
-COMPONENTS 12 ;
-    - u_cap0.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 10080 798660 ) N ;
-    - u_cap1.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 466560 798660 ) S ;
-    - u_tmpl.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 10000 ) N ;
+COMPONENTS 15 ;
+    - u_cap0.u_macro_lower RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 10080 798660 ) N ;
+    - u_cap0.u_macro_upper RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 466560 798660 ) S ;
+    - u_cap1.u_macro_lower RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 10080 600000 ) N ;
+    - u_cap1.u_macro_upper RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 466560 600000 ) N ;
+    - u_tmpl.u_macro_lower RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10080 10000 ) N ;
+    - u_tmpl.u_macro_upper RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10080 300000 ) N ;
     - u_ring0.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 900000 871220 ) N ;
     - u_ring1.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1350240 650000 ) N ;
     - u_ring2.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1350240 300000 ) FS ;
