@@ -51,6 +51,7 @@ estimate_parasitics -global_routing
 with_output_to_variable text { report_worst_slack -max -digits 3; report_tns -digits 3 }
 note "global-route timing at slow: [string map {\n {, }} [string trim $text]]"
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 > $reports/arrangement_groute_paths.txt
+report_checks -path_delay max -fields {cap slew fanout} -digits 3 > $reports/arrangement_groute_worst.txt
 with_output_to_variable text { report_wire_length -summary -global_route }
 puts $summary [string trim $text]
 
