@@ -1192,6 +1192,148 @@ every free buffer, since any pair may turn out to precede an opening. Keeping th
 needs a register store of up to 31 words beside a single-port macro, and a review of the capture timing, so it
 is left for a later release.
 
+Release 3.0 floorplan
+---------------------
+
+Release 3.0 is the 150 MHz derivative with ten 256-word macros: four 256x32 capture macros (416.64 x 118.78
+um, two for each of u_cap0 and u_cap1), two 256x64 template macros (784.48 x 118.78 um, u_tmpl's lower and
+upper words) and the four ring banks. The template halves lie on the north and south edges with their pins
+towards the middle band. The capture macros stand turned by 90 degrees in that band, as two pairs of
+columns, each pair's lower half facing east and its upper half facing west across a channel. The report
+chain's channel, the ring column and the east region follow east of them, in release 2.0's order.
+
+.. image:: floorplan_f150_turned.png
+   :alt: release 3.0 floorplan after global route, congestion map with the macros outlined
+
+The picture is the congestion map of ``make arrangements`` for this floorplan: each layer's wires per gcell
+over its mean capacity, blue low and red at capacity, with each macro's pin edge drawn thick.
+
+Outline
+~~~~~~~
+
+Until RTL freeze the floorplan derives the outline from the netlist, as release 1.0's did, with
+``DIE_SIZE`` empty. The figures are those of the netlist of e6b85d0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - macro area A\ :sub:`m` (8 x 256x32 for capture and ring, 2 x 256x64)
+     - 582,269 um²
+     - the macros' LEF sizes
+   * - synthesized cell area, every flop at its scan twin's size
+     - 340,572 um²
+     - synthesis at LANES = 2
+   * - growth to the first placement
+     - 1.17
+     - measured, 399,805 / 340,572
+   * - core area A\ :sub:`m` + 1.17 x 340,572 / 0.53
+     - 1,334,098 um²
+     -
+   * - die, height H and width 2H
+     - 1,648.08 x 824.04 um
+     - 216 rows
+   * - core, inset 3.84 um and 3.78 um
+     - 1,640.16 x 816.48 um
+     -
+   * - utilization at first placement
+     - 52.8%
+     - 399,805 / (1,339,158 - 582,269)
+
+With release 2.0's growth of 1.12 the derivative placed at 54.9 to 55.5%, outside the floorplan check's 2
+points.
+
+Bands and regions
+~~~~~~~~~~~~~~~~~
+
+West to east, in um of the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - region
+     - x
+     - contents
+   * - west of the captures
+     - 3.8 to 241.6
+     - sample input registers at the west pins, envelope, detector; 538 um of rows between the template halves' halos
+   * - capture columns
+     - 261.6 to 977.0
+     - u_cap0 lower (R90) and upper (R270) at 261.6 and 480.5, u_cap1 at 639.4 and 858.2, each 118.78 wide
+       and 416.64 high from y 204.1; the channel of each pair is 100 um (60 um of rows)
+   * - bands above and below the columns
+     - 261.6 to 977.0
+     - 81.6 um between a column's end and a template half, 41.6 um of rows; measurement and alignment
+   * - template halves
+     - 3.8 to 788.3
+     - u_tmpl upper on the north edge (R0), lower on the south edge (MX), 118.78 high
+   * - chain channel
+     - 997.0 to 1,097.0
+     - chi_ and cho_ pins at one x, chain registers, buffer and merge
+   * - ring column
+     - 1,117.0 to 1,533.6
+     - two pairs as in release 2.0, 100 um ring channels, a band of 141.4 um between the pairs
+   * - east region
+     - 1,554.0 to 1,640.2
+     - register port and configuration, the east pins
+
+The middle band between the template halves is 578.9 um high. The sample pins are centred on it at release
+2.0's pitch. Soft blockages 20 um deep close both ends of every pin channel, capture and ring alike.
+
+Densities at first placement (cell area over row area, cells counted by their centre; ``make arrangements``,
+turned):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - region
+     - density
+   * - middle band west of the captures
+     - 70.4%
+   * - capture columns and their channels
+     - 78.1%
+   * - band above the captures
+     - 80.3%
+   * - band below the captures
+     - 79.9%
+   * - rows beside the template halves, east of them
+     - 67.1%
+   * - chain channel
+     - 71.3%
+   * - ring channels
+     - 71.1%
+   * - band between the ring pairs
+     - 78.9%
+   * - east region
+     - 74.5%
+
+Choice of arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+We compared three arrangements through global route at this outline (``runs/floorplan-f150.rst``). Stacked
+pairs in release 2.0's manner, with the capture stack on the north edge and the template stack on the south
+edge, overflowed by 327 edges and read -2.99 ns at global route. The same stacks facing one shared channel
+overflowed by 17 and read -1.87 ns. Both leave a middle band of 141 um, so the envelope and measurement logic
+spread into the channels beyond the inner macros and their nets detour round them. The turned arrangement
+routes without overflow and reads +0.285 ns at global route, with the whole band between the template
+halves open to the logic. We took it.
+
+The setting ``macro_arrangement`` (or ``FLOORPLAN_ARRANGEMENT``) still builds the other two, and ``make
+arrangements`` repeats the comparison.
+
+Open points of the floorplan:
+
+- The turned macros' pins lie across the preferred direction of the pin layers. Detailed routing on them is
+  judged by the first full pass.
+- The template's wrapper registers lie a mean 346 um from their pins, since they follow the alignment lanes.
+  Their read path is the worst at placement (+0.305 ns with ideal clocks), before the early SRAM clock.
+- The bands above and below the columns are the densest rows, at about 80%.
+
 Worst paths
 ~~~~~~~~~~~
 
