@@ -24,6 +24,45 @@ proc put_macro {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# A turned macro's pins lie on a vertical edge and are reached along the horizontal tracks of Metal3. The macro
+# is moved up by the fraction of a track pitch that puts a track inside the most pins.
+proc align_pins_to_tracks {inst} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer Metal3]
+    set grid [$block findTrackGrid $layer]
+    lassign [$grid getGridY] first second
+    set pitch [expr {$second - $first}]
+    set dbu [$block getDefUnits]
+    set margin [expr {round(0.02 * $dbu)}]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend spans [list [$box yMin] [$box yMax]]
+    }
+    set step [expr {round(0.005 * $dbu)}]
+    set best_shift 0
+    set best_count -1
+    for {set shift 0} {$shift < $pitch} {incr shift $step} {
+        set count 0
+        foreach span $spans {
+            lassign $span y0 y1
+            set track [expr {$first + int(ceil(double($y0 + $shift + $margin - $first) / $pitch)) * $pitch}]
+            if {$track <= $y1 + $shift - $margin} { incr count }
+        }
+        if {$count > $best_count} {
+            set best_shift $shift
+            set best_count $count
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $best_shift}]
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %s up %.3f um, a Metal3 track in %d of %d pins" [$inst getName] \
+        [expr {$best_shift / double($dbu)}] $best_count [llength $spans]]
+}
+
 # Named regions of the core for the placement reports, as x0 y0 x1 y1 in um
 set floorplan_regions {}
 proc add_region {name x0 y0 x1 y1} {
@@ -123,8 +162,10 @@ switch -- $macro_arrangement {
         set group_x $x
         foreach lower $capture_lower upper $capture_upper {
             put_macro $lower $x $column_y R90
+            align_pins_to_tracks $lower
             set x [expr {$x + $column_width + $capture_channel}]
             put_macro $upper $x $column_y R270
+            align_pins_to_tracks $upper
             set x [expr {$x + $column_width + 2 * $macro_halo}]
             lappend mouths [list $lower $upper y]
         }
