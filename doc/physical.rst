@@ -1264,7 +1264,7 @@ West to east, in um of the core:
    * - capture columns
      - 261.6 to 977.0
      - u_cap0 lower (R90) and upper (R270) at 261.6 and 480.5, u_cap1 at 639.4 and 858.2, each 118.78 wide
-       and 416.64 high from y 204.1; the channel of each pair is 100 um (60 um of rows)
+       and 416.64 high from y 204.4 (lower) and 204.3 (upper); the channel of each pair is 100 um (60 um of rows)
    * - bands above and below the columns
      - 261.6 to 977.0
      - 81.6 um between a column's end and a template half, 41.6 um of rows; measurement and alignment
@@ -1294,23 +1294,23 @@ turned):
    * - region
      - density
    * - middle band west of the captures
-     - 70.4%
+     - 70.1%
    * - capture columns and their channels
-     - 78.1%
+     - 78.4%
    * - band above the captures
-     - 80.3%
+     - 79.4%
    * - band below the captures
-     - 79.9%
+     - 78.7%
    * - rows beside the template halves, east of them
-     - 67.1%
+     - 66.7%
    * - chain channel
-     - 71.3%
+     - 71.9%
    * - ring channels
-     - 71.1%
+     - 70.5%
    * - band between the ring pairs
-     - 78.9%
+     - 79.0%
    * - east region
-     - 74.5%
+     - 75.0%
 
 Choice of arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1320,18 +1320,21 @@ pairs in release 2.0's manner, with the capture stack on the north edge and the 
 edge, overflowed by 327 edges and read -2.99 ns at global route. The same stacks facing one shared channel
 overflowed by 17 and read -1.87 ns. Both leave a middle band of 141 um, so the envelope and measurement logic
 spread into the channels beyond the inner macros and their nets detour round them. The turned arrangement
-routes without overflow and reads +0.285 ns at global route, with the whole band between the template
-halves open to the logic. We took it.
+routes without overflow and reads +0.013 ns at global route (+0.285 ns on a placement a fraction of a um
+away, which shows the scatter of these figures), with the whole band between the template halves open to
+the logic. We took it.
 
 The setting ``macro_arrangement`` (or ``FLOORPLAN_ARRANGEMENT``) still builds the other two, and ``make
 arrangements`` repeats the comparison.
 
 Open points of the floorplan:
 
-- The turned macros' pins lie across the preferred direction of the pin layers. Detailed routing on them is
-  judged by the first full pass.
-- The template's wrapper registers lie a mean 346 um from their pins, since they follow the alignment lanes.
-  Their read path is the worst at placement (+0.305 ns with ideal clocks), before the early SRAM clock.
+- The turned macros' pins lie across the preferred direction of the pin layers and are reached along the
+  Metal3 tracks. Each turned macro is moved up by the fraction of a track pitch that puts a track inside the
+  most of its pins (0.29 um for the lower halves, 0.13 um for the upper, a track in 104 of 186 pins), after
+  one pin of ``u_cap0.u_macro_lower`` had left a spacing marker that four router calls could not clear.
+- The template's wrapper registers lie a mean 347 um from their pins, since they follow the alignment lanes.
+  Their read path is the worst at placement (+0.278 ns with ideal clocks), before the early SRAM clock.
 - The bands above and below the columns are the densest rows, at about 80%.
 
 Worst paths

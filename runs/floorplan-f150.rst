@@ -67,31 +67,31 @@ there along the longest chain of wires through the half select to the first regi
    * - placed WNS / TNS (before sizing)
      - +0.319 / 0 (-0.78)
      - +0.471 / 0 (-1.22)
-     - +0.305 / 0 (-1.27)
+     - +0.278 / 0 (-1.31)
    * - global-route WNS / TNS
      - **-2.990 / -9.814**
      - **-1.868 / -4.686**
-     - +0.285 / 0
+     - +0.013 / 0
    * - capture bus to register, mean / longest
      - 124.7 / 346.8 um
      - 63.8 / 232.6 um
-     - 90.5 / 347.3 um
+     - 92.3 / 372.2 um
    * - capture bus to engine, mean / longest
      - 573.3 / 950.4 um
      - 452.9 / 1,113.1 um
-     - 777.5 / 1,397.4 um
+     - 775.6 / 1,348.6 um
    * - template bus to register, mean / longest
      - 131.7 / 335.4 um
      - 52.5 / 141.5 um
-     - 345.8 / 776.6 um
+     - 346.5 / 787.1 um
    * - template bus to engine, mean / longest
      - 515.4 / 1,101.9 um
      - 442.9 / 897.6 um
-     - 678.6 / 1,462.5 um
+     - 675.3 / 1,467.6 um
    * - global-route wire length (the router's total)
      - 1,931,825 um
      - 1,751,700 um
-     - 1,845,009 um
+     - 1,839,333 um
 
 The worst endpoints at global route:
 
@@ -103,9 +103,9 @@ The worst endpoints at global route:
     shared  u_envelope.g_lane[0].high_squares[11]$_DFF_P_/D  6.053  7.921  -1.868 (VIOLATED)
             u_envelope.g_lane[0].high_squares[10]$_DFF_P_/D  6.055  7.541  -1.486 (VIOLATED)
             u_record.g_bank[0].address[5]$_DFF_P_/D          5.794  5.852  -0.058 (VIOLATED)
-    turned  u_tmpl.rdata_lower[44]$_DFF_P_/D                 6.018  5.733   0.285 (MET)
-            u_tmpl.rdata_lower[55]$_DFF_P_/D                 6.044  5.715   0.328 (MET)
-            u_regif.core_rdata[12]$_DFF_P_/D                 6.035  5.637   0.340 (MET)
+    turned  u_regif.core_rdata[12]$_DFF_P_/D                 5.944  5.931   0.013 (MET)
+            u_tmpl.rdata_lower[48]$_DFF_P_/D                 6.067  5.826   0.241 (MET)
+            u_tmpl.rdata_lower[49]$_DFF_P_/D                 6.067  5.824   0.243 (MET)
 
 Region densities (cell area over row area, cells counted by their centre; rows are cut under each macro and
 its 20 um halo):
@@ -121,39 +121,39 @@ its 20 um halo):
    * - template channel / band below the captures
      - 70.7%
      - 73.3%
-     - 79.9%
+     - 78.7%
    * - middle band / band west of the captures
      - 75.2%
      - 71.9%
-     - 70.4%
+     - 70.1%
    * - capture channel / capture channels between the columns
      - 69.8%
      - 72.5%
-     - 78.1%
+     - 78.4%
    * - band above the captures
      - 
      - 
-     - 80.3%
+     - 79.4%
    * - west rows beside the macros
      - 69.2%
      - 67.7%
-     - 67.1%
+     - 66.7%
    * - chain channel
      - 71.0%
      - 71.5%
-     - 71.3%
+     - 71.9%
    * - ring channels
      - 68.1%
      - 71.0%
-     - 71.1%
+     - 70.5%
    * - band between the ring pairs
      - 75.9%
      - 76.6%
-     - 78.9%
+     - 79.0%
    * - east region
      - 73.7%
      - 73.4%
-     - 74.5%
+     - 75.0%
 
 Congestion maps, from ``make arrangements`` (each layer's wires per gcell over that layer's mean capacity in
 the route, over the gcell and its neighbours; blue is low, red is at capacity; macros are outlined in white
@@ -185,20 +185,84 @@ nets of 0.178 and 0.148 pF on its worst path. Placement repair does not see eith
 In turned the band between the template halves is one open region of 579 um, and the turned capture columns
 stand in it with channels between them that run the same way as the band. The sample path, envelope and
 detector take the 238 um of rows west of the columns and the engine the rows around and between them, so a
-unit need not straddle a macro. Its one long bus is the template's: the wrapper registers
-follow the alignment lanes away from the 784 um wide template macros (mean 346 um from the pin), and the
-template read is its worst path at +0.285 ns before the clock tree, which then clocks the macros early.
+unit need not straddle a macro. Its one long bus is the template's: the wrapper registers follow the
+alignment lanes away from the 784 um wide template macros (mean 347 um from the pin), and the template read
+is among its worst paths at placement and at global route, before the clock tree clocks the macros early.
+
+Pin access of the turned macros
+-------------------------------
+
+The first full run of turned (``make gds`` on the same netlist) stopped in the ECO stage on one router marker
+that the route stage had left:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:net211 net:net7296
+        bbox = (380.5400, 396.6000) - (380.7400, 396.8000) on Layer Metal2
+
+The two nets are ``A_ADDR[6]`` of ``u_cap0.u_macro_lower`` and the tie of its ``A_BIST_ADDR[6]``, whose
+pins are 0.26 um squares 0.51 um apart on the macro's east edge. Turned, the pins are reached along the
+horizontal Metal3 tracks (0.42 um pitch), and no track fell inside the tie's pin. Two further router calls on
+the routed layout, one with another seed and one letting wires leave the tracks, left the same marker. The
+floorplan now moves each turned macro up by the fraction of a track pitch that puts a track inside the most
+pins (``align_pins_to_tracks`` in ``flow/macros.tcl``): 0.29 um for the lower halves and 0.13 um for the
+upper halves, a track in 104 of 186 pins. The route stage then closed with 0 violations.
+
+The table above gives turned with that shift. Before it the same arrangement read +0.305 ns placed and
++0.285 ns at global route, with 0 overflow. A placement moved by a fraction of a um thus moved the
+global-route slack by 0.27 ns, which is the scatter to allow for in these figures. The overflow of pairs and
+shared and their detours lie well beyond it.
 
 Choice
 ------
 
 We take turned: it is the only arrangement that routes without overflow and meets timing at global route on
-the 53% outline, so the outline needs no enlargement. Its risks, for the first full pass to show:
+the 53% outline, so the outline needs no enlargement and no miss against 53% is listed. Its risks, for the first full pass to show:
 
-- The turned macros' pins lie on their east and west edges, across the preferred direction of the pin layers,
-  so pin access in detailed routing is untested at the comparison.
+- The turned macros' pins lie on their east and west edges, across the preferred direction of the pin layers.
+  With the shift above one full route closed; later netlists may meet another knot of this kind.
 - The band above and below the capture columns is 41.6 um of rows, at about 80% density.
 - The template read registers are far from their pins. The early SRAM clock covers them at the comparison.
+
+First full run of the chosen floorplan
+--------------------------------------
+
+``make gds THREADS=4`` on the same netlist, with ``DIE_SIZE`` empty, ran from synthesis to GDS in 6 minutes
+40 seconds (build ``build/f150/graupel_pte``). Timing is the flow's own: slow corner for setup, fast corner
+for hold, ideal clocks up to placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - setup at slow
+     - hold at fast
+     - other
+   * - placement, before sizing
+     - -1.20 (``u_ring0.u_macro/A_MEN``)
+     - 
+     - 
+   * - placement, after repair
+     - +0.278, TNS 0
+     - 
+     - 52.8%, 399,362 um² of cells
+   * - global route, after the clock tree
+     - +0.372
+     - +0.062
+     - overflow 0, usage 29.2%
+   * - ECO stage, extracted as sign-off does
+     - +0.334 (func)
+     - +0.090 (func and shift)
+     - 0 router markers, 39 hold buffers
+   * - final, with fill
+     - +0.293
+     - +0.092
+     - 
+
+The detailed route closed with 0 violations, the ECO stage added 39 hold buffers and rerouted 196 nets
+with no marker left, and the GDS was written. Sign-off was not run on this layout.
 
 What was not checked
 --------------------

@@ -228,9 +228,9 @@ area without fill and macros.
      - 399,774 (15.40 mW on the workload)
    * - `release 3.0 floorplan arrangements <floorplan-f150.rst>`_, pairs, shared and turned (chosen)
      - global route without the clock tree, e6b85d0's netlist
-     - -2.990, -1.868, +0.285 (global route); +0.319, +0.471, +0.305 (placed)
+     - -2.990, -1.868, +0.013 (global route); +0.319, +0.471, +0.278 (placed)
      - -9.814, -4.686, 0
      - 
      - 327, 17, 0
      - 
-     - 394,699, 395,659, 399,805
+     - 394,699, 395,659, 399,362
