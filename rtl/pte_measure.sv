@@ -69,6 +69,7 @@ module pte_measure #(
   state_t      state;
   logic        take;
   logic        short_body;
+  logic        divide_load;
   logic [3:0]  divide_count;
   logic        main_step;
   logic        tenth_step;
@@ -103,8 +104,12 @@ module pte_measure #(
   logic [5:0]  pretrigger;
   logic [2:0]  flags;                // cut, short, truncated
   logic [15:0] peak;
+  logic [25:0] sum;
+  logic [10:0] count;
+  logic [8:0]  back_start;
 
   // top and levels
+  logic        divisor_clk;
   logic        top_clk;
   logic        tenth_clk;
   logic        level_clk;
@@ -114,6 +119,9 @@ module pte_measure #(
   logic [12:0] divisor3;
   logic [12:0] partial;
   logic [12:0] divisor2;
+  logic [13:0] trial3;
+  logic [13:0] trial2;
+  logic [13:0] trial1;
   logic [5:0]  tenth_digits;
   logic [1:0]  tenth_digit;
   logic [3:0]  tenth_rem;
@@ -246,9 +254,10 @@ module pte_measure #(
   assign sts_engine_busy = state != IDLE;
   assign rec_valid       = state == RECORD;
   assign take            = job_valid && job_ready;
-  assign short_body      = job_count == '0;
-  assign main_step       = state == DIVIDE && divide_count != 4'd8;
-  assign tenth_step      = state == DIVIDE && divide_count != 4'd0;
+  assign short_body      = count == '0;
+  assign divide_load     = state == DIVIDE && divide_count == 4'd0;
+  assign main_step       = state == DIVIDE && divide_count != 4'd0 && divide_count != 4'd9;
+  assign tenth_step      = state == DIVIDE && divide_count > 4'd1;
   assign scan_pipe_busy  = read_valid1 || read_valid2 || word_valid || sample_valid;
   assign kick            = state == DRAIN && !scan_pipe_busy;
   assign align_load      = take;
@@ -280,7 +289,7 @@ module pte_measure #(
         end
         DIVIDE: begin
           divide_count <= divide_count + 1'b1;
-          if (divide_count == 4'd8)
+          if (divide_count == 4'd9)
             state <= LEVELS;
         end
         LEVELS: begin
@@ -352,41 +361,60 @@ module pte_measure #(
     .gated_clk   (job_clk)
   );
 
+  // The job is taken into registers first and the division loads from them a clock later, so that the detector's
+  // job select does not reach the division.
   always_ff @(posedge job_clk) begin
     capture_start <= job_start;
     pairs         <= job_pairs;
     pretrigger    <= job_pretrigger;
     flags         <= job_flags;
     peak          <= job_peak;
-    divisor       <= short_body ? 11'd1 : job_count;
-    divisor3      <= short_body ? 13'd3 : {1'b0, job_count, 1'b0} + {2'b0, job_count};
+    sum           <= job_sum;
+    count         <= job_count;
   end
 
   // TOP DIVISION
-  // Radix 4 over 8 clocks. The remainder stays below the count, so a step compares only 13 bits. A short body
-  // divides its peak by 1, which gives the by-ten digits below for free.
+  // Radix 4 over 8 clocks after a load clock. The remainder stays below the count, so a step compares only 13
+  // bits. A short body divides its peak by 1, which gives the by-ten digits below for free. The three trial
+  // differences are formed side by side and their borrows pick the digit.
+  pte_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    back_start <= 9'({1'b0, capture_start} + pairs - 10'd1);
+    divisor    <= short_body ? 11'd1 : count;
+    divisor3   <= short_body ? 13'd3 : {1'b0, count, 1'b0} + {2'b0, count};
+  end
+
   pte_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      (take || main_step),
+    .enable      (divide_load || main_step),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
   );
 
-  assign partial = {divide_rem, top[15:14]};
+  assign partial  = {divide_rem, top[15:14]};
   assign divisor2 = {1'b0, divisor, 1'b0};
+  assign trial3   = {1'b0, partial} - {1'b0, divisor3};
+  assign trial2   = {1'b0, partial} - {1'b0, divisor2};
+  assign trial1   = {1'b0, partial} - {3'b0, divisor};
 
   always_ff @(posedge top_clk) begin
-    if (take) begin
-      divide_rem <= short_body ? '0 : {1'b0, job_sum[25:16]};
-      top        <= short_body ? job_peak : job_sum[15:0];
-    end else if (partial >= divisor3) begin
-      divide_rem <= 11'(partial - divisor3);
+    if (divide_load) begin
+      divide_rem <= short_body ? '0 : {1'b0, sum[25:16]};
+      top        <= short_body ? peak : sum[15:0];
+    end else if (!trial3[13]) begin
+      divide_rem <= trial3[10:0];
       top        <= {top[13:0], 2'd3};
-    end else if (partial >= divisor2) begin
-      divide_rem <= 11'(partial - divisor2);
+    end else if (!trial2[13]) begin
+      divide_rem <= trial2[10:0];
       top        <= {top[13:0], 2'd2};
-    end else if (partial >= {2'b0, divisor}) begin
-      divide_rem <= 11'(partial - {2'b0, divisor});
+    end else if (!trial1[13]) begin
+      divide_rem <= trial1[10:0];
       top        <= {top[13:0], 2'd1};
     end else begin
       divide_rem <= partial[10:0];
@@ -399,7 +427,7 @@ module pte_measure #(
   // by a clock. V90 = top - V10 - (remainder != 0).
   pte_clock_gate u_tenth_gate (
     .clk         (clk),
-    .enable      (take || tenth_step),
+    .enable      (divide_load || tenth_step),
     .test_enable (scan_en),
     .gated_clk   (tenth_clk)
   );
@@ -411,9 +439,9 @@ module pte_measure #(
                       : (tenth_digits >= 6'd10) ? 2'd1
                       : 2'd0;
 
-  // The digit shifted in at the take is pushed out of the 13 bits by the eight steps that follow
+  // The digit shifted in at the load is pushed out of the 13 bits by the eight steps that follow
   always_ff @(posedge tenth_clk) begin
-    tenth_rem <= take ? 4'd0 : 4'(tenth_digits - 6'd10 * tenth_digit);
+    tenth_rem <= divide_load ? 4'd0 : 4'(tenth_digits - 6'd10 * tenth_digit);
     level10   <= {level10[10:0], tenth_digit};
   end
 
@@ -463,7 +491,7 @@ module pte_measure #(
   );
 
   always_ff @(posedge back_clk)
-    back_addr <= (state == LEVELS) ? 9'({1'b0, capture_start} + pairs - 10'd1) : back_addr - 1'b1;
+    back_addr <= (state == LEVELS) ? back_start : back_addr - 1'b1;
 
   assign eng_read_en   = scan_read || align_read_en;
   assign eng_read_addr = align_read_en ? align_read_addr : (scan_back || scan_turn) ? back_addr : scan_addr;
