@@ -210,7 +210,9 @@ module pte_measure #(
 
   // fractions
   logic [1:0]  fraction_job;
-  logic [1:0]  fraction_next;
+  logic [1:0]  prepare_job;          // fraction whose operands are formed next
+  logic        fraction_prepare;
+  logic        operand_clk;
   logic        fraction_start;
   logic        fraction_done;
   logic [5:0]  fraction;
@@ -221,6 +223,8 @@ module pte_measure #(
   logic [15:0] b_sel;
   logic [15:0] fraction_num;
   logic [15:0] fraction_den;
+  logic [15:0] numerator;
+  logic [15:0] denominator;
   logic        edge_clk;
   logic [5:0]  fraction50;
   logic        chain_clk;
@@ -831,10 +835,13 @@ module pte_measure #(
   // FRACTIONS
   // One divider takes R50 first, then R10, R90 and F50. The alignment starts when R50's fraction is done, and
   // takes the fraction from the register below several clocks later. The job counts of both dividers move only
-  // at the kick and when a divider is done.
+  // at a take, at the kick and when a divider is done.
+  // Each fraction's operands are selected and subtracted into registers a clock ahead of its divider start, so
+  // that the kick and the candidate select do not reach the divider. The select index is a register of its own,
+  // cleared at the take.
   pte_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (kick || fraction_done || ratio_done || ratio_start || !rst_n),
+    .enable      (take || kick || fraction_prepare || fraction_start || fraction_done || ratio_done || ratio_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
@@ -852,14 +859,26 @@ module pte_measure #(
     end
   end
 
-  assign fraction_start = kick || (fraction_done && fraction_job != 2'd3);
-  assign align_start    = fraction_done && fraction_job == 2'd0;
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_job    <= '0;
+      fraction_start <= 1'b0;
+    end else begin
+      fraction_start <= fraction_prepare;
+      if (take)
+        prepare_job <= '0;
+      else if (fraction_prepare)
+        prepare_job <= prepare_job + 1'b1;
+    end
+  end
 
-  assign fraction_next = kick ? 2'd0 : fraction_job + 1'b1;
-  assign falling       = fraction_next == 2'd3;
+  assign fraction_prepare = kick || (fraction_done && fraction_job != 2'd3);
+  assign align_start      = fraction_done && fraction_job == 2'd0;
+
+  assign falling = prepare_job == 2'd3;
 
   always_comb begin
-    unique case (fraction_next)
+    unique case (prepare_job)
       2'd0: begin
         level_sel = level50;
         a_sel     = cand_a[R50];
@@ -886,6 +905,18 @@ module pte_measure #(
   assign fraction_num = falling ? a_sel - level_sel : level_sel - a_sel;
   assign fraction_den = falling ? a_sel - b_sel : b_sel - a_sel;
 
+  pte_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (fraction_prepare),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    numerator   <= fraction_num;
+    denominator <= fraction_den;
+  end
+
   pte_divider #(
     .WIDTH (6),
     .CLAMP (1'b0)
@@ -894,8 +925,8 @@ module pte_measure #(
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (fraction_start),
-    .numerator   (fraction_num),
-    .denominator (fraction_den),
+    .numerator   (numerator),
+    .denominator (denominator),
     .done        (fraction_done),
     .quotient    (fraction)
   );
