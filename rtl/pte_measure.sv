@@ -234,6 +234,8 @@ module pte_measure #(
   logic        ratio_prep;
   logic        ratio_start;
   logic        ratio_job;
+  logic        droop_next;           // the next ratio prepared is the droop
+  logic [16:0] overshoot_diff;
   logic        ratio_done;
   logic [9:0]  ratio;
   logic        ratios_finished;
@@ -953,13 +955,19 @@ module pte_measure #(
 
   // DROOP AND OVERSHOOT
   // Overshoot is prepared at the kick and droop when the overshoot is done. The divider clamps at 1023 itself.
+  // Which of the two is prepared comes from a register set at the kick, not from the kick itself.
   always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio_start     <= 1'b0;
       ratio_job       <= 1'b0;
       ratios_finished <= 1'b0;
+      droop_next      <= 1'b0;
     end else begin
       ratio_start <= ratio_prep;
+      if (take)
+        droop_next <= 1'b0;
+      else if (kick)
+        droop_next <= 1'b1;
       if (kick) begin
         ratio_job       <= 1'b0;
         ratios_finished <= 1'b0;
@@ -970,8 +978,9 @@ module pte_measure #(
     end
   end
 
-  assign ratio_prep = kick || (ratio_done && !ratio_job);
-  assign droop_diff = {1'b0, cand_b[R90]} - {1'b0, f90_a};
+  assign ratio_prep     = kick || (ratio_done && !ratio_job);
+  assign droop_diff     = {1'b0, cand_b[R90]} - {1'b0, f90_a};
+  assign overshoot_diff = {1'b0, peak} - {1'b0, top};
 
   pte_clock_gate u_prep_gate (
     .clk         (clk),
@@ -981,8 +990,8 @@ module pte_measure #(
   );
 
   always_ff @(posedge prep_clk) begin
-    if (kick) begin
-      ratio_num <= peak - top;
+    if (!droop_next) begin
+      ratio_num <= overshoot_diff[15:0];
       ratio_ok  <= !top_zero;
     end else begin
       ratio_num <= droop_diff[15:0];
