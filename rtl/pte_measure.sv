@@ -254,6 +254,9 @@ module pte_measure #(
   logic [15:0] pos_f50;
   logic [16:0] rise_diff;
   logic [16:0] width_diff;
+  logic        difference_clk;
+  logic [16:0] rise_span;
+  logic [16:0] width_span;
 
   // ENGINE STATE
   assign job_ready       = state == IDLE;
@@ -1031,6 +1034,20 @@ module pte_measure #(
   assign rise_diff  = {1'b0, pos_r90} - {1'b0, pos_r10};
   assign width_diff = {1'b0, pos_f50} - {1'b0, pos_r50};
 
+  // The spans are taken while the engine waits in ALIGN with every fraction known, so at least a clock before
+  // FINISH applies the found flags and signs
+  pte_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (state == ALIGN && fractions_finished),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    rise_span  <= rise_diff;
+    width_span <= width_diff;
+  end
+
   pte_clock_gate u_finish_gate (
     .clk         (clk),
     .enable      (state == FINISH),
@@ -1039,8 +1056,8 @@ module pte_measure #(
   );
 
   always_ff @(posedge finish_clk) begin
-    rec_rise  <= (r10_valid && cand_found[R90] && !rise_diff[16]) ? rise_diff[15:0] : '0;
-    rec_width <= (cand_found[R50] && cand_found[F50] && !width_diff[16]) ? width_diff[15:0] : '0;
+    rec_rise  <= (r10_valid && cand_found[R90] && !rise_span[16]) ? rise_span[15:0] : '0;
+    rec_width <= (cand_found[R50] && cand_found[F50] && !width_span[16]) ? width_span[15:0] : '0;
   end
 
   // RECORD AND ALIGNMENT FIELDS
