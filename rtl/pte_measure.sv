@@ -132,6 +132,14 @@ module pte_measure #(
   logic        top_zero;
 
   // rescan pipeline
+  logic        read_request;         // capture read, registered out to the buffers
+  logic        request_clk;
+  logic [8:0]  request_addr;
+  logic        read_valid0;
+  logic        read_phase0;
+  logic        read_used0;
+  logic        read_back0;
+  logic        read_last0;
   logic        read_valid1;
   logic        read_valid2;
   logic        read_phase1;
@@ -267,7 +275,7 @@ module pte_measure #(
   assign divide_load     = state == DIVIDE && divide_count == 4'd0;
   assign main_step       = state == DIVIDE && divide_count != 4'd0 && divide_count != 4'd9;
   assign tenth_step      = state == DIVIDE && divide_count > 4'd1;
-  assign scan_pipe_busy  = read_valid1 || read_valid2 || word_valid || sample_valid;
+  assign scan_pipe_busy  = read_valid0 || read_valid1 || read_valid2 || word_valid || sample_valid;
   assign kick            = state == DRAIN && !scan_pipe_busy;
   assign align_load      = take;
 
@@ -474,7 +482,9 @@ module pte_measure #(
   // word until F50 and F90 are known, so the flat top between them is not read. Backward reads that find no F90
   // end at the word after the last forward one, and a crossing that they did not find is the one that the
   // forward reads found. Both stops act a few words late, from registered flags, so that the compare stage is
-  // not lengthened. With one lane a word serves two clocks, so it is read every other clock.
+  // not lengthened. With one lane a word serves two clocks, so it is read every other clock. The read request
+  // and its address leave through registers, a clock after the decision, so that the state and the stop flags
+  // do not reach the buffers' address and enable pins, and the tags carry one stage more for it.
   assign scan_slot    = state == SCAN && (LANES == 2 || !scan_phase);
   assign scan_last    = scan_left == ((LANES == 2) ? 10'd0 : 10'd1);
   assign rising_done  = cand_found[R50] && cand_found[R90];
@@ -502,20 +512,32 @@ module pte_measure #(
   always_ff @(posedge back_clk)
     back_addr <= (state == LEVELS) ? back_start : back_addr - 1'b1;
 
-  assign eng_read_en   = scan_read || align_read_en;
-  assign eng_read_addr = align_read_en ? align_read_addr : (scan_back || scan_turn) ? back_addr : scan_addr;
+  pte_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (scan_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk)
+    request_addr <= (scan_back || scan_turn) ? back_addr : scan_addr;
+
+  // The rescan and the alignment never read in the same clock
+  assign eng_read_en   = read_request || align_read_en;
+  assign eng_read_addr = align_read_en ? align_read_addr : request_addr;
 
   // RESCAN TAGS
   // The tags shift along with the reads, so their clock runs while any stage differs from the one ahead of it
-  assign tag_change = ({read_valid1, read_valid2, word_valid, sample_valid}
-                       != {state == SCAN, read_valid1, read_valid2, word_valid})
-                   || (LANES == 1 && {read_phase1, read_phase2, word_phase, sample_phase}
-                                     != {scan_phase, read_phase1, read_phase2, word_phase})
+  assign tag_change = ({read_valid0, read_valid1, read_valid2, word_valid, sample_valid}
+                       != {state == SCAN, read_valid0, read_valid1, read_valid2, word_valid})
+                   || (LANES == 1 && {read_phase0, read_phase1, read_phase2, word_phase, sample_phase}
+                                     != {scan_phase, read_phase0, read_phase1, read_phase2, word_phase})
                    || ((LANES == 2 || !scan_phase)
-                       && ({read_used1, read_back1, read_last1} != {scan_read, scan_back || scan_turn, scan_last}))
-                   || ({read_used2, word_used, sample_used} != {read_used1, read_used2, word_used})
-                   || ({read_back2, word_back, sample_back} != {read_back1, read_back2, word_back})
-                   || ({read_last2, word_last, sample_last} != {read_last1, read_last2, word_last})
+                       && ({read_used0, read_back0, read_last0} != {scan_read, scan_back || scan_turn, scan_last}))
+                   || ({read_used1, read_used2, word_used, sample_used} != {read_used0, read_used1, read_used2, word_used})
+                   || ({read_back1, read_back2, word_back, sample_back} != {read_back0, read_back1, read_back2, word_back})
+                   || ({read_last1, read_last2, word_last, sample_last} != {read_last0, read_last1, read_last2, word_last})
+                   || (read_request != scan_read)
                    || !rst_n;
 
   pte_clock_gate u_tag_gate (
@@ -527,20 +549,26 @@ module pte_measure #(
 
   always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_request <= 1'b0;
+      read_valid0  <= 1'b0;
       read_valid1  <= 1'b0;
       read_valid2  <= 1'b0;
       word_valid   <= 1'b0;
       sample_valid <= 1'b0;
+      read_phase0  <= 1'b0;
       read_phase1  <= 1'b0;
       read_phase2  <= 1'b0;
       word_phase   <= 1'b0;
       sample_phase <= 1'b0;
     end else begin
-      read_valid1  <= state == SCAN;
+      read_request <= scan_read;
+      read_valid0  <= state == SCAN;
+      read_valid1  <= read_valid0;
       read_valid2  <= read_valid1;
       word_valid   <= read_valid2;
       sample_valid <= word_valid;
-      read_phase1  <= scan_phase;
+      read_phase0  <= scan_phase;
+      read_phase1  <= read_phase0;
       read_phase2  <= read_phase1;
       word_phase   <= read_phase2;
       sample_phase <= word_phase;
@@ -550,30 +578,36 @@ module pte_measure #(
   // The second clock of a one-lane word keeps its tags
   always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_used0  <= 1'b0;
       read_used1  <= 1'b0;
       read_used2  <= 1'b0;
       word_used   <= 1'b0;
       sample_used <= 1'b0;
+      read_back0  <= 1'b0;
       read_back1  <= 1'b0;
       read_back2  <= 1'b0;
       word_back   <= 1'b0;
       sample_back <= 1'b0;
+      read_last0  <= 1'b0;
       read_last1  <= 1'b0;
       read_last2  <= 1'b0;
       word_last   <= 1'b0;
       sample_last <= 1'b0;
     end else begin
       if (LANES == 2 || !scan_phase) begin
-        read_used1 <= scan_read;
-        read_back1 <= scan_back || scan_turn;
-        read_last1 <= scan_last;
+        read_used0 <= scan_read;
+        read_back0 <= scan_back || scan_turn;
+        read_last0 <= scan_last;
       end
+      read_used1  <= read_used0;
       read_used2  <= read_used1;
       word_used   <= read_used2;
       sample_used <= word_used;
+      read_back1  <= read_back0;
       read_back2  <= read_back1;
       word_back   <= read_back2;
       sample_back <= word_back;
+      read_last1  <= read_last0;
       read_last2  <= read_last1;
       word_last   <= read_last2;
       sample_last <= word_last;
