@@ -105,8 +105,8 @@ module pte_align #(
   logic [9:0]  feed_left;
   logic        next_capture_read;
   logic        next_mask_read;
-  logic [8:1]  active_delay;
-  logic        first7;
+  logic [9:1]  active_delay;
+  logic        first8;
   logic        mask_preroll_due;
   logic        capture_read1;
   logic        mask_pass_read;
@@ -118,6 +118,7 @@ module pte_align #(
   logic        stage2_clk;
   logic        stage3_clk;
   logic        stage4_clk;
+  logic        stage5_clk;
   logic [LANES-1:0][15:0] sample0;
   logic [LANES-1:0][15:0] sample1;
   logic [LANES-1:0][15:0] upper_mask;
@@ -158,7 +159,7 @@ module pte_align #(
   // PASS STATE
   // The state and the feed count move from the start of a pass to the end of its feed, and at the end of the drain
   assign pass_change = (state == IDLE && align_start) || state == RANGE || state == BASES || state == ARMED
-                    || state == FEED || (state == DRAIN && active_delay[7] && !active_delay[6]) || !rst_n;
+                    || state == FEED || (state == DRAIN && active_delay[8] && !active_delay[7]) || !rst_n;
 
   pte_clock_gate u_pass_gate (
     .clk         (clk),
@@ -202,7 +203,7 @@ module pte_align #(
           end
         end
         DRAIN: begin
-          if (active_delay[7] && !active_delay[6])
+          if (active_delay[8] && !active_delay[7])
             state <= IDLE;
         end
       endcase
@@ -273,17 +274,17 @@ module pte_align #(
       mask_pass_read <= 1'b0;
       align_done     <= 1'b0;
     end else begin
-      active_delay   <= {active_delay[7:1], feed_active};
+      active_delay   <= {active_delay[8:1], feed_active};
       align_read_en  <= next_capture_read;
       capture_read1  <= align_read_en;
       mask_pass_read <= next_mask_read;
-      align_done     <= (state == ARMED && !tested) || (active_delay[7] && !active_delay[6]);
+      align_done     <= (state == ARMED && !tested) || (active_delay[8] && !active_delay[7]);
     end
   end
 
   assign feed_begin       = state == ARMED && tested;
-  assign mask_preroll_due = active_delay[2] && !active_delay[3];
-  assign first7           = active_delay[7] && !active_delay[8];
+  assign mask_preroll_due = active_delay[3] && !active_delay[4];
+  assign first8           = active_delay[8] && !active_delay[9];
 
   pte_clock_gate u_read_addr_gate (
     .clk         (clk),
@@ -305,7 +306,7 @@ module pte_align #(
     logic [LANES-1:0] lane_tested;
 
     assign next_capture_read = feed_begin || feed_pre || (feed_active && feed_left != '0);
-    assign next_mask_read    = mask_preroll_due || active_delay[3];
+    assign next_mask_read    = mask_preroll_due || active_delay[4];
 
     pte_clock_gate u_capture_gate (
       .clk         (clk),
@@ -346,15 +347,15 @@ module pte_align #(
     assign upper_mask[1] = m_base[0] ? tmpl_mem_rdata[31:16] : tmpl_mem_rdata[63:48];
     assign lower_mask[1] = m_base[0] ? tmpl_mem_rdata[15:0]  : tmpl_mem_rdata[47:32];
 
-    assign lane_tested[0] = !(first7 && k_first[0]);
+    assign lane_tested[0] = !(first8 && k_first[0]);
     assign lane_tested[1] = k_count != k_last[9:0];
     assign hits           = 5'(miss[0] && lane_tested[0]) + 5'(miss[1] && lane_tested[1]);
   end else begin : g_one
     logic        capture_clk;
     logic [15:0] capture_prev;
     logic        odd;
-    logic [6:1]  odd_delay;
-    logic        first3;
+    logic [7:1]  odd_delay;
+    logic        first4;
 
     // x and m step by one, so the parity of the clock picks the samples and the words to read
     always_ff @(posedge clk or negedge rst_n) begin
@@ -363,14 +364,14 @@ module pte_align #(
         odd_delay <= '0;
       end else begin
         odd       <= feed_active && !odd;
-        odd_delay <= {odd_delay[5:1], odd};
+        odd_delay <= {odd_delay[6:1], odd};
       end
     end
 
-    assign first3            = active_delay[3] && !active_delay[4];
+    assign first4            = active_delay[4] && !active_delay[5];
     assign next_capture_read = feed_begin || feed_pre
                                || (feed_active && feed_left != '0 && (x_base[0] == odd));
-    assign next_mask_read    = mask_preroll_due || (active_delay[3] && (first3 || (m_base[0] == odd_delay[3])));
+    assign next_mask_read    = mask_preroll_due || (active_delay[4] && (first4 || (m_base[0] == odd_delay[4])));
 
     pte_clock_gate u_capture_gate (
       .clk         (clk),
@@ -387,14 +388,15 @@ module pte_align #(
       sample1[0] <= (x_base[0] != odd_delay[2]) ? eng_read_data[15:0] : eng_read_data[31:16];
     end
 
-    assign upper_mask[0] = (m_base[0] != odd_delay[6]) ? tmpl_mem_rdata[63:48] : tmpl_mem_rdata[31:16];
-    assign lower_mask[0] = (m_base[0] != odd_delay[6]) ? tmpl_mem_rdata[47:32] : tmpl_mem_rdata[15:0];
+    assign upper_mask[0] = (m_base[0] != odd_delay[7]) ? tmpl_mem_rdata[63:48] : tmpl_mem_rdata[31:16];
+    assign lower_mask[0] = (m_base[0] != odd_delay[7]) ? tmpl_mem_rdata[47:32] : tmpl_mem_rdata[15:0];
 
     assign hits = 5'(miss[0]);
   end
 
   // INTERPOLATION AND MASK TEST
-  // a = e[x] + floor((e[x+1] - e[x]) * f / 64), with the product signed so that the shift rounds down.
+  // a = e[x] + floor((e[x+1] - e[x]) * f / 64), with the product signed so that the shift rounds down. The
+  // product is formed in two clocks, from the upper and lower three bits of f.
   pte_clock_gate u_stage0_gate (
     .clk         (clk),
     .enable      (active_delay[2]),
@@ -430,42 +432,64 @@ module pte_align #(
     .gated_clk   (stage4_clk)
   );
 
+  pte_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (active_delay[7]),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [5:0]         fraction;            // lane's own copy of f
     logic signed [16:0] slope;
     logic [15:0]        base1;
+    logic signed [19:0] product_high;        // slope * f[5:3]
+    logic signed [19:0] product_low;         // slope * f[2:0]
+    logic [15:0]        base2;
     logic signed [22:0] product;
     logic signed [16:0] step;                // product / 64, rounded down
-    logic [15:0]        base2;
+    logic [15:0]        base3;
     logic [15:0]        aligned;
+
+    // The fraction register in the measurement unit is written a clock after the start, so it is copied here in
+    // RANGE, and each lane keeps its own copy beside its multiplier.
+    always_ff @(posedge range_clk)
+      fraction <= align_edge_fraction;
 
     always_ff @(posedge stage1_clk) begin
       slope <= $signed({1'b0, sample1[lane]}) - $signed({1'b0, sample0[lane]});
       base1 <= sample0[lane];
     end
 
-    assign product = slope * $signed({1'b0, align_edge_fraction});
-
     always_ff @(posedge stage2_clk) begin
-      step  <= 17'(product >>> 6);
-      base2 <= base1;
+      product_high <= slope * $signed({1'b0, fraction[5:3]});
+      product_low  <= slope * $signed({1'b0, fraction[2:0]});
+      base2        <= base1;
     end
 
-    always_ff @(posedge stage3_clk)
-      aligned <= 16'($signed({1'b0, base2}) + step);
+    assign product = $signed({product_high, 3'b0}) + 23'(product_low);
+
+    always_ff @(posedge stage3_clk) begin
+      step  <= 17'(product >>> 6);
+      base3 <= base2;
+    end
 
     always_ff @(posedge stage4_clk)
+      aligned <= 16'($signed({1'b0, base3}) + step);
+
+    always_ff @(posedge stage5_clk)
       miss[lane] <= aligned > upper_mask[lane] || aligned < lower_mask[lane];
   end
 
   // WINDOW COUNTS
   pte_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((state == ARMED) || active_delay[7]),
+    .enable      ((state == ARMED) || active_delay[8]),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
-  assign window_next = ((first7 || k_count[3:0] == 4'd0) ? 5'd0 : window_count) + hits;
+  assign window_next = ((first8 || k_count[3:0] == 4'd0) ? 5'd0 : window_count) + hits;
 
   always_ff @(posedge count_clk) begin
     k_count      <= (state == ARMED) ? k_base : k_count + 10'(LANES);
@@ -480,7 +504,7 @@ module pte_align #(
 
     pte_clock_gate u_gate (
       .clk         (clk),
-      .enable      (align_load || (active_delay[7] && k_count[9:4] == 6'(w))),
+      .enable      (align_load || (active_delay[8] && k_count[9:4] == 6'(w))),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -557,10 +581,10 @@ module pte_align #(
   // DELAY AND PORT CLOCK
   // The read and feed delays, the template port's enables and the access state hold still through the feed and
   // between passes, so their clock runs only where one of them would change
-  assign delay_change = (active_delay != {active_delay[7:1], feed_active})
+  assign delay_change = (active_delay != {active_delay[8:1], feed_active})
                      || (align_read_en != next_capture_read) || (capture_read1 != align_read_en)
                      || (mask_pass_read != next_mask_read)
-                     || (align_done != ((state == ARMED && !tested) || (active_delay[7] && !active_delay[6])))
+                     || (align_done != ((state == ARMED && !tested) || (active_delay[8] && !active_delay[7])))
                      || (tmpl_mem_enable != (access_begin || next_mask_read))
                      || (tmpl_mem_write != (access_begin && tmpl_we))
                      || access != ACCESS_IDLE || access_begin || (served && !tmpl_req) || !rst_n;
