@@ -131,7 +131,10 @@ module pte_align #(
   logic [4:0]  hits;
   logic [4:0]  window_count;
   logic [4:0]  window_next;
-  logic [4:0]  window_data;
+  logic        window_clear;
+  logic        window_write;
+  logic [5:0]  write_window;
+  logic [4:0]  write_count;
 
   // register access
   logic        mask_addr_clk;
@@ -482,6 +485,8 @@ module pte_align #(
   end
 
   // WINDOW COUNTS
+  // The running count is written into its window a clock after it is formed, and the windows are cleared a
+  // clock after the load, so that neither the count nor the engine's take reaches the 64 windows directly.
   pte_clock_gate u_count_gate (
     .clk         (clk),
     .enable      ((state == ARMED) || active_delay[8]),
@@ -494,9 +499,17 @@ module pte_align #(
   always_ff @(posedge count_clk) begin
     k_count      <= (state == ARMED) ? k_base : k_count + 10'(LANES);
     window_count <= window_next;
+    write_window <= k_count[9:4];
+    write_count  <= window_next;
   end
 
-  assign window_data = align_load ? 5'd0 : window_next;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      window_clear <= 1'b0;
+    else
+      window_clear <= align_load;
+
+  assign window_write = active_delay[9];
 
   for (genvar w = 0; w < 64; w++) begin : g_window
     logic       window_clk;
@@ -504,13 +517,13 @@ module pte_align #(
 
     pte_clock_gate u_gate (
       .clk         (clk),
-      .enable      (align_load || (active_delay[8] && k_count[9:4] == 6'(w))),
+      .enable      (window_clear || (window_write && write_window == 6'(w))),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
 
     always_ff @(posedge window_clk)
-      count <= window_data;
+      count <= window_clear ? 5'd0 : write_count;
 
     assign rec_windows[w] = count;
   end
