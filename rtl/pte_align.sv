@@ -140,6 +140,7 @@ module pte_align #(
   logic        mask_addr_clk;
   logic        write_clk;
   logic [31:0] write_word;
+  logic        read_upper;           // copy of the write mask's upper bit for the read select
   logic        read_clk;
 
   // TEMPLATE IN USE
@@ -265,7 +266,7 @@ module pte_align #(
   // FEED
   // The capture word read in a clock holds sample x + LANES and the word before it sits in a register, so the
   // lanes see samples x to x + LANES. A pre-roll read loads that register. The masks follow the same scheme four
-  // clocks later, so that they arrive beside the interpolated samples.
+  // clocks later and are registered beside the interpolated samples.
   assign capture_preroll = x_base[9:1] - {8'd0, LANES == 1 && !x_base[0]};
   assign mask_preroll    = m_base[9:1] - {8'd0, LANES == 1 || !m_base[0]};
 
@@ -286,7 +287,7 @@ module pte_align #(
   end
 
   assign feed_begin       = state == ARMED && tested;
-  assign mask_preroll_due = active_delay[3] && !active_delay[4];
+  assign mask_preroll_due = active_delay[2] && !active_delay[3];
   assign first8           = active_delay[8] && !active_delay[9];
 
   pte_clock_gate u_read_addr_gate (
@@ -309,7 +310,7 @@ module pte_align #(
     logic [LANES-1:0] lane_tested;
 
     assign next_capture_read = feed_begin || feed_pre || (feed_active && feed_left != '0);
-    assign next_mask_read    = mask_preroll_due || active_delay[4];
+    assign next_mask_read    = mask_preroll_due || active_delay[3];
 
     pte_clock_gate u_capture_gate (
       .clk         (clk),
@@ -357,8 +358,8 @@ module pte_align #(
     logic        capture_clk;
     logic [15:0] capture_prev;
     logic        odd;
-    logic [7:1]  odd_delay;
-    logic        first4;
+    logic [6:1]  odd_delay;
+    logic        first3;
 
     // x and m step by one, so the parity of the clock picks the samples and the words to read
     always_ff @(posedge clk or negedge rst_n) begin
@@ -367,14 +368,14 @@ module pte_align #(
         odd_delay <= '0;
       end else begin
         odd       <= feed_active && !odd;
-        odd_delay <= {odd_delay[6:1], odd};
+        odd_delay <= {odd_delay[5:1], odd};
       end
     end
 
-    assign first4            = active_delay[4] && !active_delay[5];
+    assign first3            = active_delay[3] && !active_delay[4];
     assign next_capture_read = feed_begin || feed_pre
                                || (feed_active && feed_left != '0 && (x_base[0] == odd));
-    assign next_mask_read    = mask_preroll_due || (active_delay[4] && (first4 || (m_base[0] == odd_delay[4])));
+    assign next_mask_read    = mask_preroll_due || (active_delay[3] && (first3 || (m_base[0] == odd_delay[3])));
 
     pte_clock_gate u_capture_gate (
       .clk         (clk),
@@ -391,8 +392,8 @@ module pte_align #(
       sample1[0] <= (x_base[0] != odd_delay[2]) ? eng_read_data[15:0] : eng_read_data[31:16];
     end
 
-    assign upper_mask[0] = (m_base[0] != odd_delay[7]) ? tmpl_mem_rdata[63:48] : tmpl_mem_rdata[31:16];
-    assign lower_mask[0] = (m_base[0] != odd_delay[7]) ? tmpl_mem_rdata[47:32] : tmpl_mem_rdata[15:0];
+    assign upper_mask[0] = (m_base[0] != odd_delay[6]) ? tmpl_mem_rdata[63:48] : tmpl_mem_rdata[31:16];
+    assign lower_mask[0] = (m_base[0] != odd_delay[6]) ? tmpl_mem_rdata[47:32] : tmpl_mem_rdata[15:0];
 
     assign hits = 5'(miss[0]);
   end
@@ -453,6 +454,8 @@ module pte_align #(
     logic signed [16:0] step;                // product / 64, rounded down
     logic [15:0]        base3;
     logic [15:0]        aligned;
+    logic [15:0]        upper_limit;
+    logic [15:0]        lower_limit;
 
     // The fraction register in the measurement unit is written a clock after the start, so it is copied here in
     // RANGE, and each lane keeps its own copy beside its multiplier.
@@ -477,11 +480,14 @@ module pte_align #(
       base3 <= base2;
     end
 
-    always_ff @(posedge stage4_clk)
-      aligned <= 16'($signed({1'b0, base3}) + step);
+    always_ff @(posedge stage4_clk) begin
+      aligned     <= 16'($signed({1'b0, base3}) + step);
+      upper_limit <= upper_mask[lane];
+      lower_limit <= lower_mask[lane];
+    end
 
     always_ff @(posedge stage5_clk)
-      miss[lane] <= aligned > upper_mask[lane] || aligned < lower_mask[lane];
+      miss[lane] <= aligned > upper_limit || aligned < lower_limit;
   end
 
   // WINDOW COUNTS
@@ -586,6 +592,7 @@ module pte_align #(
 
   always_ff @(posedge write_clk) begin
     tmpl_mem_wmask <= {tmpl_addr[0], !tmpl_addr[0]};
+    read_upper     <= tmpl_addr[0];
     write_word     <= tmpl_wdata;
   end
 
@@ -617,7 +624,7 @@ module pte_align #(
   );
 
   always_ff @(posedge read_clk)
-    tmpl_rdata <= tmpl_mem_wmask[1] ? tmpl_mem_rdata[63:32] : tmpl_mem_rdata[31:0];
+    tmpl_rdata <= read_upper ? tmpl_mem_rdata[63:32] : tmpl_mem_rdata[31:0];
 
 endmodule
 
