@@ -194,7 +194,10 @@ the banks, and ``ring_mem_rdata[3:0][31:0]``.
 Engine schedule
 ---------------
 
-The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
+The schedule is for ``LANES`` = 2 and an L-sample capture, in ``clk_core`` clocks counted from pulse end. N is
+the number of template positions that the alignment steps through, from the even position at or below the
+first tested one, rounded up to an even number. The pass tests
+template samples 0 to T-1, cut to the range in which k + d lies inside the capture, so N is at most L.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +205,16 @@ The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
 
    * - step
      - clocks
-   * - sample register, envelope and detector, to capture close
+   * - sample register, envelope and detector, to capture close and the take
      - 5
-   * - top division (radix 4, 26-bit sum over 11-bit count) and levels, from the take to the first rescan read
-     - 11
-   * - measurement rescan, ``LANES`` samples a clock
-     - L/LANES + 4
-   * - leading 50% fraction, which the alignment needs, and the alignment setup
-     - 11
-   * - alignment pass, ``LANES`` samples a clock, other fractions beneath it
-     - L/LANES + 8
+   * - job registers, top division (a load clock and eight radix-4 steps) and levels, to the first rescan decision
+     - 12
+   * - measurement rescan, ``LANES`` samples a clock, through its read request register and compare stages
+     - L/LANES + 5
+   * - leading 50% fraction (operand registers, then six divider steps), which the alignment needs
+     - 8
+   * - alignment pass over N positions, other fractions, droop and overshoot beneath it
+     - N/LANES + 13
    * - rise, width and ``rec_valid``
      - 3
    * - record written to the ring (``rec_done`` in the sixth clock of ``rec_valid`` on an idle ring)
@@ -219,12 +222,29 @@ The budget is for ``LANES`` = 2 and an L-sample capture, counted from pulse end.
    * - reporter read, bank register, macro, wrapper register and output register
      - 5
    * - first report beat on ``cho_`` with the chain idle
-     - about L + 53, against L + 72
+     - at most L + 57, against L + 72
 
-The engine raises ``eng_release`` L + 35 clocks after the take and is free for the next job about L + 43 clocks
-after it, against 2L/LANES + 88. The alignment pass reads template samples 0 to T-1 and is cut to the range in
-which k + d lies inside the capture, so it never runs longer than the capture. For a capture shorter than 18
-samples the record waits for the last fraction instead and is ready L/2 + 46 clocks after the take.
+The engine raises ``eng_release`` L + 39 clocks after the take when N = L, and is free for the next job L + 47
+clocks after it, against 2L/LANES + 88 (L + 88). For a capture shorter than about 24 samples the record waits
+for the last fraction instead, ``rec_valid`` comes L/2 + 52 clocks after the take and the engine is free
+L/2 + 58 clocks after it. An untested pass ends 4 clocks after ``align_start``.
+
+Against the 125 MHz release the derivative has these register stages more:
+
+- The job's sum, count and peak are registered at the take, and the division loads from those registers in a
+  clock of its own (one clock).
+- The rescan's read request and address leave ``pte_measure`` through registers, and its tags carry one stage
+  more (one clock).
+- Each fraction's operands are selected and subtracted into registers before its divider starts (one clock a
+  fraction).
+- Each alignment lane forms its product in two stages from its own copy of the fraction (one clock).
+- Each lane registers its masks beside the aligned sample and compares a clock later, rise and width spans are
+  registered while the engine waits in ``ALIGN``, the ratio operands are chosen by a register, and the window
+  counts are written a clock after they are formed and cleared a clock after ``align_load``. These add no clock.
+
+The figures were measured at 6.666 ns on the locked testbench (runs ``lengths``, ``workload``, ``throughput``
+and ``random`` with seed 1) with a probe on the engine's states, as the run record *Engine pipelining for
+150 MHz* gives.
 
 Reset and crossings
 -------------------
