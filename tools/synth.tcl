@@ -29,6 +29,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Cells are derated 5% over the layout's late derate, to leave the margin that placement loses on long wires.
 set_timing_derate -late 1.10 -cell_delay
 
+# Paths between registers are lengthened by 15% in synthesis's layout estimate. Without it synthesis builds every
+# path to just meet the period, so the gated captures' early clock, the wire and the grounded fill that the layout
+# adds find no margin at 6.666 ns.
+set_layout_estimate -figures {derate 0.15}
+
 synthesize
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
