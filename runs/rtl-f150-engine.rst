@@ -254,6 +254,32 @@ Before sizing, the worst paths at e6b85d0 were ``u_ring0``'s enables (-1.31) and
 radix-4 step). At d910a15 they are ``u_detector.sts_drop_count`` (-0.75) and ``u_chain.cho_data`` (-0.65), outside
 the engine. The first placement is inside the 5% target (-0.33 ns) in all three.
 
+The tree with the eight RTL commits then ran on from the placed stage with ``make gds THREADS=4`` (2 minutes 39
+seconds). After the ECO stage it reads +0.440 ns of setup at slow and +0.090 ns of hold at fast in the functional
+mode, with 0 router markers, against +0.334 and +0.090 ns for e6b85d0 in the floorplan's own record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (d910a15)
+     - setup at slow (ns)
+     - hold at fast (ns)
+   * - placement
+     - +0.367
+     - 
+   * - clock tree
+     - +0.264
+     - +0.059
+   * - global route
+     - +0.456
+     - +0.062
+   * - route
+     - +0.406
+     - +0.084
+   * - ECO stage
+     - +0.440
+     - +0.090
+
 Schedule
 --------
 
