@@ -360,3 +360,67 @@ clk_reg insertion were also checked and are not faults.
        the scan shift check runs with the pool in place.
      - ``make scan-sim`` and ``scan-sim-bad`` on release 2.0, sign-off structure and slack of
        ``graupel_pte_r2``, the spare count of ``make spare-distance``
+
+Review of release 3.0
+---------------------
+
+The plan of the 150 MHz derivative was read against the requirements, the earlier findings, the locked limits and
+benches, release 2.0's RTL, constraints, flow, make files and records, the SRAM macros' Liberty and LEF files and
+the sign-off tool's notes. Two high and three medium faults were found, each with a failing case. The 512-deep
+read at 6.666 ns (-0.70 ns) against the 256-deep one (+0.67 ns), the macro area share, the energy per access,
+the 22.7 mW goal and the room that release 2.0's engine leaves for added stages were also checked and are sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The 256-deep macros are 118.78 um high with every signal pin on one long edge, and ten of them need
+       4,904 um of macro width against about 1,430 um a row. Two stacks with 100 um pin channels in the 2:1
+       outline that 53% gives leave 117 um of rows between them, and the outer macros' buses must leave
+       through the channels' ends.
+     - high
+     - The floorplan is drawn with its channels before the outline is frozen, and three arrangements are
+       compared through global route at the 53% outline. If none routes without overflow and meets placed
+       timing, the outline is sized for the best one and the miss is listed.
+     - ``make arrangements`` (floorplan record of release 3.0), the floorplan check on the frozen outline
+   * - D2
+     - Release 2.0's side-by-side run compares drop bursts in order, and which pulses a burst drops depends on
+       the engine's time, so a correct derivative with a longer engine fails it. The locked run that reads the
+       ring during writes also times its reads from the first beat.
+     - high
+     - Records and chain words are compared in order only for pulses that find both engines idle. Drops, busy
+       bits, ring status and reads of a slot being rewritten are judged by the locked benches and by cases one
+       clock either side of the engine release. Release 2.0's bad inputs and a wrapper that selects the wrong
+       half must still fail the run.
+     - ``make side-by-side`` with ``side-by-side-bad``, ``side-by-side-droop-bad``, ``side-by-side-half-bad``
+       and ``side-by-side-late``, ``make side-by-side-cases`` and ``side-by-side-cases-bad``
+   * - D3
+     - A stage designed to the first plan's 5.7 ns of logic takes nothing for gated captures that arrive up to
+       0.33 ns ahead of the launch, the grounded fill's 0.17 ns or its 0.10 ns margin, so release 2.0's worst
+       path, +0.471 ns at 8.0 ns, reads about -0.86 ns at 6.666 ns.
+     - medium
+     - The RTL is pipelined to about 5.1 ns of logic and wire at slow, judged on the synthesized netlist with
+       the clock gates' insertion counted.
+     - RTL records of the engine and the periphery at 150 MHz, placed timing at the first placement, ``make
+       fill-bound-pte`` on the derivative
+   * - D4
+     - At graupel_pair, rst_core_n carries the view's 2.45 ns setup arc (the test-mode bypass through six
+       sg13g2_buf_1 of the core reset tree into clock-gate enables), about 2.7 ns of hold padding and a
+       1.667 ns input delay, which leaves about -0.38 ns of setup at 6.666 ns.
+     - medium
+     - The clock gates take their reset term from the synchronized reset ahead of the test-mode bypass, so
+       that the setup arc falls to about 1.5 ns, and the integration notes derive the pair's window again.
+     - sign-off of ``graupel_pair_f150``, ``make pair-flat`` on the reset arcs
+   * - D5
+     - CI took 18.5 to 20.5 minutes, 17.3 to 19.2 of them in the function checks of eight configurations, and
+       the derivative adds two configurations, a synthesis with ten macros and its proofs.
+     - medium
+     - CI runs the lock and the function checks of the derivative and of release 2.0. Those of releases 1.0
+       to 1.3, fixed by their release commit, move to ``make signoff-all``.
+     - CI's time on a clean clone (release 3.0 first pass record)
