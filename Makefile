@@ -230,3 +230,4 @@ include mk/images.mk
 include mk/equivalence.mk
 include mk/side_by_side.mk
 include mk/power.mk
+include mk/survivors.mk

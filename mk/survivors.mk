@@ -1,0 +1,57 @@
+# SURVIVORS OF RELEASE 2.0'S MUTANT RUN
+# Each case builds the design's bench and the survivor bench on a lockstep top, in which a copy of the RTL with
+# one patch from tests/cases applied drives the pins and the RTL runs beside it, every output compared in every
+# cycle. The six survivor patches change no output, for the reasons in the survivor record, so their cases pass
+# when no run finds a difference. The control patches (a guard count that starts at 2, a history count that
+# neither a reset nor CAPTURE_ENABLE = 0 clears, and ring reads from the wrong bank) pass only when a run finds
+# one. The last two are aimed at the survivor bench's own checks, which run at graupel_pte alone. Release 2.0's
+# RTL is taken from its tree, the derivative's from rtl/.
+include tools/survivors.mk
+
+SURV = build/survivors
+SURV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SURV_MODELS = $(SURV_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SURV_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SURV_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach m,512x32 512x64 256x32 256x64,$(SURV_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v)
+SURV_ENV = SURV_BUILD='$(SURV_BUILD)' SURV_RUN='$(SURV_RUN)' SURV_MODELS='$(SURV_MODELS)'
+
+SURV_PATCHES = ack_meta_reset history_reset guard_fill scan_back_set scan_read read_load
+SURV_LEVELS = r20-pte r20-pair f150-pte f150-pair
+surv_rtl = $(if $(filter r20-%,$(1)),$(R20)/rtl,rtl)
+surv_design = designs/graupel_$(lastword $(subst -, ,$(1)))_$(if $(filter r20-%,$(1)),r2,f150).json
+
+SURV_GOOD = $(foreach l,$(SURV_LEVELS),$(SURV)/$(l)/rtl.result)
+SURV_BAD = $(foreach l,$(SURV_LEVELS),$(foreach p,$(SURV_PATCHES) control_guard_start,$(SURV)/$(l)/$(p).result)) \
+	$(foreach l,$(filter %-pte,$(SURV_LEVELS)),$(foreach p,control_history_kept control_ring_bank,$(SURV)/$(l)/$(p).result))
+
+# surv_case LEVEL PATCH EXPECT: one lockstep case, its last line kept as the result
+define surv_case
+	mkdir -p $(@D)
+	$(SURV_ENV) tclsh tests/survivors/run.tcl $(@D)/$(2) $(call surv_rtl,$(1)) \
+		$(if $(filter none,$(2)),none,tests/cases/survivor_$(2).patch) $(call surv_design,$(1)) $(3) \
+		2>&1 | tee $(@D)/$(2).log
+	tail -n 1 $(@D)/$(2).log > $@
+endef
+
+.PHONY: survivors survivors-bad
+survivors: $(SURV_GOOD)
+	@echo "SURVIVORS: $(words $^) lockstep cases of the RTL against itself passed, on release 2.0 ($(R20_COMMIT)) and the derivative (rtl/ of $$(git log -1 --format=%h -- rtl))"
+
+survivors-bad: $(SURV_BAD)
+	@for f in $^; do printf '%-44s %s\n' "$$(basename $$(dirname $$f))/$$(basename $$f .result)" "$$(cat $$f)"; done
+	@echo "SURVIVORS BAD: $(words $(SURV_PATCHES)) survivor patches change no output at $(words $(SURV_LEVELS)) levels, and the control patches are caught"
+
+$(SURV)/%/rtl.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,none,expect_match)
+
+$(SURV)/%/control_guard_start.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,control_guard_start,expect_difference)
+
+$(SURV)/%/control_history_kept.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,control_history_kept,expect_difference)
+
+$(SURV)/%/control_ring_bank.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,control_ring_bank,expect_difference)
+
+$(SURV)/%.result: $(R20_TREE) FORCE
+	$(call surv_case,$(patsubst %/,%,$(dir $*)),$(notdir $*),expect_match)
