@@ -182,7 +182,7 @@ module survivors_tb;
   endtask
 
   task automatic read_register(logic [11:0] address, output logic [31:0] data);
-    host_access(1'b0, address, data, data);
+    host_access(1'b0, address, 32'd0, data);
   endtask
 
   task automatic configure(int pretrigger, int tail);
@@ -196,7 +196,6 @@ module survivors_tb;
   // SAMPLES
   // Q stays 0 and SHIFT 0, so each envelope sample is I squared.
   int amplitude_queue[$];
-  int pairs_sent;
 
   function automatic int amplitude_for(int envelope_value);
     int root;
@@ -218,7 +217,6 @@ module survivors_tb;
       smp_i0 = 12'(draw(0, 40));
       smp_i1 = 12'(draw(0, 40));
     end
-    pairs_sent++;
   end
 
   // One pulse, as envelope values: a rise, a top with droop and ripple, a fall with ringing.
@@ -390,7 +388,6 @@ module survivors_tb;
     test_mode = $test$plusargs("test_mode=1");
     cycle = 0;
     errors = 0;
-    pairs_sent = 0;
     credit_owed = 0;
     scan_en = 1'b0;
     scan_in = 8'd0;
