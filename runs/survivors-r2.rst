@@ -155,7 +155,7 @@ Method
 Runs
 ----
 
-``make -j2 survivors survivors-bad`` on commit fe5bcaa, with release 2.0's RTL from its tree (84a9133) and the
+``make -j2 survivors survivors-bad`` on commit acc181f, with release 2.0's RTL from its tree (84a9133) and the
 derivative's ``rtl/`` as last changed in e6b85d0, in which the four patched files are still release 2.0's. A
 case passes when its runs end as the table says: "equal" is every run with ``BENCH PASS`` and no output
 different, "caught in n" is n runs with an output different (with the number of those in which the bench's own
@@ -233,7 +233,7 @@ The control that only the new test catches, at release 2.0's graupel_pte:
 
 ::
 
-    differs+ survivors +test=core_reset   2.5 s  LOCKSTEP DIFFERENCE at 1225200 in survivors_tb.dut.differ: cho_valid reference 00000000, changed 00000001
+    differs+ survivors +test=core_reset   1.9 s  LOCKSTEP DIFFERENCE at 1225200 in survivors_tb.dut.differ: cho_valid reference 00000000, changed 00000001
     ERROR at 1240800, cycle 1551, test core_reset: history of 38 samples in the first capture after a core reset
 
 All 11 locked runs of graupel_pte passed on it with outputs equal to the RTL's. At graupel_pair the case is not
