@@ -70,8 +70,10 @@ Function
 - The survivors: at graupel_pte, ``u_regif.u_ack_sync.meta`` never reset (as in releases 1.1 to 1.3) and
   ``u_detector.history_pairs`` never reset, which is new. At graupel_pair, ``guard_fill[2]`` stuck at 1 and
   ``read_stage == 0`` stuck at 1 (as before), and two mutants of the rescan's new ``scan_back`` flag (stuck at 0,
-  and inverted in the read of the backward pass), which graupel_pte's bench catches. The locked benches cannot
-  be changed, so no test was added for them.
+  and inverted in the read of the backward pass). An earlier form of this record said that graupel_pte's bench
+  catches the two; neither was drawn at graupel_pte, and with either patch every run of that bench passes. The
+  survivor record of release 2.0 gives the argument that no test at the ports can catch any of the six. The
+  locked benches cannot be changed, so no test was added for them.
 
 Power
 -----

@@ -89,10 +89,12 @@ Still open:
   the history kept out of the macros.
 - **Placed utilization 55.6% against the 53% that sized the outline**, since release 1.3's outline holds release
   2.0's larger RTL and the pool (`floorplan_utilization`).
-- The clock transition at the register tap's input is 0.282 ns against the 0.30 ns rule.
+- The clock transition at the register tap's input is 0.282 ns against the 0.30 ns rule, from a drive-4
+  buffer on a 917 um split net (`runs/clock-tap-r2.rst`).
 - Survivors: `u_regif.u_ack_sync.meta` and `u_detector.history_pairs` never reset at graupel_pte, and four at
-  graupel_pair, two of them in the rescan's backward flag, which graupel_pte's bench catches; the locked benches
-  cannot take new tests (`runs/release-2.0.rst`).
+  graupel_pair, two of them in the rescan's backward flag. Each is equal to the RTL at the ports under the
+  specification's reset and register rules, so no test can catch it (`runs/survivors-r2.rst`, which also
+  proposes three tests for the benches).
 - `make signoff-all` ran in two parts: releases 1.0 to 1.3 on a clean clone of a1339e5 (SIGNOFF PASS for all
   eight configurations, only the spare distance of 1.2 and 1.3 failing), and release 2.0's steps in `make
   signoff`. `make release-all` was started for the earlier releases and stopped unfinished.
