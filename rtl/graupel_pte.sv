@@ -42,12 +42,14 @@ module graupel_pte #(
 
   // CORE RESET
   wire rst_n;
+  wire rst_gate_n;                  // reset term of the clock-gate enables
 
   pte_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_n)
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_n),
+    .rst_stage_n (rst_gate_n)
   );
 
   assign scan_out = 8'd0;
@@ -65,6 +67,7 @@ module graupel_pte #(
   wire [3:0][9:0]  cfg_template_base;
   wire [3:0][10:0] cfg_template_length;
   wire [3:0][9:0]  cfg_template_edge;
+  wire             cfg_threshold_write;
 
   wire             sts_capture_open;
   wire [1:0]       sts_buffer_busy;
@@ -108,6 +111,7 @@ module graupel_pte #(
   pte_envelope u_envelope (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .rst_gate_n   (rst_gate_n),
     .scan_en      (scan_en),
     .cfg_shift    (cfg_shift),
     .sample_valid (sample_valid),
@@ -145,6 +149,7 @@ module graupel_pte #(
   pte_detector u_detector (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .rst_gate_n          (rst_gate_n),
     .scan_en             (scan_en),
     .cfg_capture_enable  (cfg_capture_enable),
     .cfg_shift           (cfg_shift),
@@ -152,6 +157,7 @@ module graupel_pte #(
     .cfg_close_threshold (cfg_close_threshold),
     .cfg_pretrigger      (cfg_pretrigger),
     .cfg_tail            (cfg_tail),
+    .cfg_threshold_write (cfg_threshold_write),
     .power               (power),
     .env_valid           (env_valid),
     .env                 (env),
@@ -360,6 +366,7 @@ module graupel_pte #(
   pte_record u_record (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .rst_gate_n        (rst_gate_n),
     .scan_en           (scan_en),
     .cfg_report_enable (cfg_report_enable),
     .cfg_channel       (cfg_channel),
@@ -440,6 +447,7 @@ module graupel_pte #(
   pte_chain u_chain (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .rst_gate_n      (rst_gate_n),
     .scan_en         (scan_en),
     .chi_valid       (chi_valid),
     .chi_last        (chi_last),
@@ -468,6 +476,7 @@ module graupel_pte #(
     .rst_reg_n           (rst_reg_n),
     .test_mode           (test_mode),
     .rst_n               (rst_n),
+    .rst_gate_n          (rst_gate_n),
     .scan_en             (scan_en),
     .reg_req             (reg_req),
     .reg_we              (reg_we),
@@ -487,6 +496,7 @@ module graupel_pte #(
     .cfg_template_base   (cfg_template_base),
     .cfg_template_length (cfg_template_length),
     .cfg_template_edge   (cfg_template_edge),
+    .cfg_threshold_write (cfg_threshold_write),
     .sts_capture_open    (sts_capture_open),
     .sts_buffer_busy     (sts_buffer_busy),
     .sts_pulse_count     (sts_pulse_count),

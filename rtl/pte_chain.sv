@@ -4,6 +4,7 @@
 module pte_chain (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         rst_gate_n,
   input  wire         scan_en,
 
   input  wire         chi_valid,
@@ -223,7 +224,7 @@ module pte_chain (
   pte_clock_gate u_merge_gate (
     .clk         (clk),
     .enable      (in_valid | credit_in | forward_send | local_issue | rpt_read | (rpt_beat_valid & rpt_beat_last)
-                  | (rpt_word != local_word) | (owed != 4'd0) | (grant_wait != 2'd3) | ~rst_n),
+                  | (rpt_word != local_word) | (owed != 4'd0) | (grant_wait != 2'd3) | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );

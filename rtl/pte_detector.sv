@@ -4,6 +4,7 @@
 module pte_detector (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               rst_gate_n,
   input  wire               scan_en,
 
   input  wire               cfg_capture_enable,
@@ -12,6 +13,7 @@ module pte_detector (
   input  wire  [15:0]       cfg_close_threshold,
   input  wire  [4:0]        cfg_pretrigger,
   input  wire  [4:0]        cfg_tail,
+  input  wire               cfg_threshold_write,
 
   input  wire  [1:0][23:0]  power,
   input  wire               env_valid,
@@ -79,10 +81,10 @@ module pte_detector (
   assign open_next    = {8'd0, cfg_open_threshold} << shift_amount;
   assign close_next   = {8'd0, cfg_close_threshold} << shift_amount;
 
-  // The levels follow the configuration, so their clock runs only in a clock in which either would change
+  // The levels load in the clock after a write of SHIFT or either threshold, and in reset
   pte_clock_gate u_level_gate (
     .clk         (clk),
-    .enable      ((open_next != open_level) | (close_next != close_level) | ~rst_n),
+    .enable      (cfg_threshold_write | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (level_clk)
   );
@@ -104,10 +106,8 @@ module pte_detector (
   end
 
   logic [15:0] pair_max;
-  logic [16:0] pair_sum;
 
   assign pair_max = first_larger ? env[0] : env[1];
-  assign pair_sum = {1'b0, env[0]} + {1'b0, env[1]};
 
   // DETECTOR DECISIONS
   logic       next_buffer;    // buffer for the next capture
@@ -311,7 +311,7 @@ module pte_detector (
                         | (env_valid & (detector_state == BLOCKED) & pair_low)
                         | job_take | eng_release | (|history_change)
                         | (read_buffer[0] != (buffer_state[1] == ENGINE)) | (read_buffer[1] != read_buffer[0])
-                        | ~rst_n;
+                        | ~rst_gate_n;
 
   pte_clock_gate u_control_gate (
     .clk         (clk),
@@ -323,22 +323,22 @@ module pte_detector (
   assign eng_read_data = cap_rdata[read_buffer[1]];
 
   // CAPTURE STATISTICS
-  logic        capture_clk;
-  logic [2:0]  guard_fill;    // body pairs seen, up to 4
-  logic [16:0] delay_near;    // pair sums of the two latest body pairs
-  logic [16:0] delay_far;
-  logic [15:0] peak;
-  logic [16:0] sum_low;
-  logic [8:0]  sum_high;
-  logic        sum_carry;     // carry out of sum_low, not yet in sum_high
-  logic [8:0]  added;         // pairs in the guarded sum
-  logic        add_pair;
-  logic [15:0] peak_update;
-  logic [16:0] low_update;
-  logic        low_carry;
-  logic [8:0]  high_update;
-  logic [8:0]  added_update;
-  logic [9:0]  pairs_update;
+  logic             capture_clk;
+  logic [2:0]       guard_fill;   // body pairs seen, up to 4
+  logic [1:0][15:0] delay_near;   // latest body pair, summed on its way to delay_far
+  logic [16:0]      delay_far;    // pair sum of the body pair before it
+  logic [15:0]      peak;
+  logic [16:0]      sum_low;
+  logic [8:0]       sum_high;
+  logic             sum_carry;    // carry out of sum_low, not yet in sum_high
+  logic [8:0]       added;        // pairs in the guarded sum
+  logic             add_pair;
+  logic [15:0]      peak_update;
+  logic [16:0]      low_update;
+  logic             low_carry;
+  logic [8:0]       high_update;
+  logic [8:0]       added_update;
+  logic [9:0]       pairs_update;
 
   pte_clock_gate u_capture_gate (
     .clk         (clk),
@@ -370,7 +370,7 @@ module pte_detector (
       sum_high      <= 9'd0;
       sum_carry     <= 1'b0;
       added         <= 9'd0;
-      delay_near    <= pair_sum;
+      delay_near    <= env;
     end else begin
       capture_pairs <= pairs_update;
       peak          <= peak_update;
@@ -383,8 +383,8 @@ module pte_detector (
       if (body_pair & (guard_fill != 3'd4))
         guard_fill <= guard_fill + 3'd1;
       if (body_pair) begin
-        delay_near <= pair_sum;
-        delay_far  <= delay_near;
+        delay_near <= env;
+        delay_far  <= {1'b0, delay_near[0]} + {1'b0, delay_near[1]};
       end
     end
   end
@@ -468,32 +468,59 @@ module pte_detector (
   assign job_peak       = slot_peak[job_head];
   assign job_flags      = slot_flags[job_head];
 
+  // COUNTER WRITES
+  // A counter write is taken one clock after the register port decodes it, from a copy of the strobe and the
+  // value held here, because the port sits at the far edge of the block from the counters.
+  logic        pulse_write;
+  logic        drop_write;
+  logic [15:0] write_value;
+  logic        value_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_write <= 1'b0;
+      drop_write  <= 1'b0;
+    end else begin
+      pulse_write <= cnt_pulse_write;
+      drop_write  <= cnt_drop_write;
+    end
+  end
+
+  pte_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (cnt_pulse_write | cnt_drop_write),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk)
+    write_value <= cnt_value;
+
   // COUNTERS
-  // Both gates also open while rst_n is low, so that a simulation that starts in reset, where rst_n never falls,
-  // still clears the counters. A gate opens for its event or a register write, so without a write the next
-  // count is the count plus one. A write takes the written value out of the count in the same clock as that
-  // clock's event. The difference and the comparison are formed side by side, to keep the path from the
-  // register crossing short.
+  // Both gates also open while the core reset is asserted, so that a simulation that starts in reset, where
+  // rst_n never falls, still clears the counters. A gate opens for its event or a write, so without a write the
+  // next count is the count plus one. A write takes the written value out of the count in the same clock as
+  // that clock's event. The difference and the comparison are formed side by side.
   logic        pulse_clk;
   logic        drop_clk;
   logic [15:0] pulse_less;
   logic [16:0] drop_less;         // count less the value plus the event, with the carry out
   logic        drop_floor;        // the value exceeds the count
 
-  assign pulse_less = sts_pulse_count - cnt_value + 16'(open_capture);
-  assign drop_less  = {1'b0, sts_drop_count} - {1'b0, cnt_value} + 17'(drop_pulse);
-  assign drop_floor = sts_drop_count < cnt_value;
+  assign pulse_less = sts_pulse_count - write_value + 16'(open_capture);
+  assign drop_less  = {1'b0, sts_drop_count} - {1'b0, write_value} + 17'(drop_pulse);
+  assign drop_floor = sts_drop_count < write_value;
 
   pte_clock_gate u_pulse_gate (
     .clk         (clk),
-    .enable      (open_capture | cnt_pulse_write | ~rst_n),
+    .enable      (open_capture | pulse_write | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (pulse_clk)
   );
 
   pte_clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      ((drop_pulse & (sts_drop_count != 16'hFFFF)) | cnt_drop_write | ~rst_n),
+    .enable      ((drop_pulse & (sts_drop_count != 16'hFFFF)) | drop_write | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
   );
@@ -501,7 +528,7 @@ module pte_detector (
   always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n)
       sts_pulse_count <= 16'd0;
-    else if (cnt_pulse_write)
+    else if (pulse_write)
       sts_pulse_count <= pulse_less;
     else
       sts_pulse_count <= sts_pulse_count + 16'd1;
@@ -510,7 +537,7 @@ module pte_detector (
   always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n)
       sts_drop_count <= 16'd0;
-    else if (!cnt_drop_write)
+    else if (!drop_write)
       sts_drop_count <= sts_drop_count + 16'd1;
     else if (drop_floor)
       sts_drop_count <= 16'(drop_pulse);

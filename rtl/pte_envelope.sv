@@ -4,6 +4,7 @@
 module pte_envelope (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                rst_gate_n,
   input  wire                scan_en,
 
   input  wire  [3:0]         cfg_shift,
@@ -17,7 +18,7 @@ module pte_envelope (
   output logic [1:0][23:0]   power,        // I^2 + Q^2 per lane, one clock ahead of env
   output logic               env_valid,
   output logic [1:0][15:0]   env,
-  output logic               clip          // a saturated pair enters the last stage
+  output logic               clip          // the pair in env was saturated
 );
 
   logic product_valid;
@@ -51,7 +52,7 @@ module pte_envelope (
 
   pte_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      ((shift_next != shift_amount) | ~rst_n),
+    .enable      ((shift_next != shift_amount) | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
@@ -85,8 +86,10 @@ module pte_envelope (
     logic signed [11:0] in_i;
     logic signed [11:0] in_q;
     logic [11:0]        high_squares;    // sum of the upper halves squared
-    logic signed [11:0] cross_i;         // upper times lower half
-    logic signed [11:0] cross_q;
+    logic signed [8:0]  cross_i_low;     // upper half times bits 2:0
+    logic signed [8:0]  cross_i_high;    // upper half times bits 5:3
+    logic signed [8:0]  cross_q_low;
+    logic signed [8:0]  cross_q_high;
     logic [12:0]        low_squares;     // sum of the lower halves squared
     logic [23:0]        shifted;
 
@@ -95,12 +98,15 @@ module pte_envelope (
 
     // Stage 1: each input is split into a signed upper and an unsigned lower 6 bits, so that
     // x^2 = 4096 h^2 + 128 h l + l^2. The squares of I and Q are summed here, because a square alone always has
-    // bit 1 clear and would leave registers that no input sets.
+    // bit 1 clear and would leave registers that no input sets. The cross product h l is formed as two products
+    // with 3 bits of l each and summed in stage 2, since a whole 6 by 6 product does not fit the clock.
     always_ff @(posedge product_clk) begin
       high_squares <= 12'($signed(in_i[11:6]) * $signed(in_i[11:6]))
                     + 12'($signed(in_q[11:6]) * $signed(in_q[11:6]));
-      cross_i      <= 12'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:0]}));
-      cross_q      <= 12'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:0]}));
+      cross_i_low  <= 9'($signed(in_i[11:6]) * $signed({1'b0, in_i[2:0]}));
+      cross_i_high <= 9'($signed(in_i[11:6]) * $signed({1'b0, in_i[5:3]}));
+      cross_q_low  <= 9'($signed(in_q[11:6]) * $signed({1'b0, in_q[2:0]}));
+      cross_q_high <= 9'($signed(in_q[11:6]) * $signed({1'b0, in_q[5:3]}));
       low_squares  <= 13'(in_i[5:0] * in_i[5:0])
                     + 13'(in_q[5:0] * in_q[5:0]);
     end
@@ -108,8 +114,10 @@ module pte_envelope (
     // Stage 2: the sum lies in 0 to 2^23
     always_ff @(posedge power_clk)
       power[lane] <= {high_squares, 12'd0}
-                   + {{5{cross_i[11]}}, cross_i, 7'd0}
-                   + {{5{cross_q[11]}}, cross_q, 7'd0}
+                   + {{8{cross_i_low[8]}}, cross_i_low, 7'd0}
+                   + {{5{cross_i_high[8]}}, cross_i_high, 10'd0}
+                   + {{8{cross_q_low[8]}}, cross_q_low, 7'd0}
+                   + {{5{cross_q_high[8]}}, cross_q_high, 10'd0}
                    + {11'd0, low_squares};
 
     // Stage 3: shift and saturate
@@ -120,7 +128,13 @@ module pte_envelope (
       env[lane] <= saturated[lane] ? 16'hFFFF : shifted[15:0];
   end
 
-  assign clip = power_valid & (|saturated);
+  // Registered beside env, because the status register that it sets sits at the far edge of the block
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clip <= 1'b0;
+    else
+      clip <= power_valid & (|saturated);
+  end
 
 endmodule
 

@@ -4,6 +4,7 @@
 module pte_record (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               rst_gate_n,
   input  wire               scan_en,
 
   input  wire               cfg_report_enable,
@@ -161,7 +162,7 @@ module pte_record (
 
   pte_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (rec_done | ~rst_n),
+    .enable      (rec_done | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -183,7 +184,7 @@ module pte_record (
 
   pte_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (queue_update | ~rst_n),
+    .enable      (queue_update | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -347,7 +348,7 @@ module pte_record (
     .clk         (clk),
     .enable      (write_active | rpt_read | read_load | read_armed | (|read_stage) | (|beat_valid) | (|beat_last)
                   | (beat_bank != {beat_bank[1:0], rpt_word[1:0]}) | (|ring_mem_enable) | (|ring_mem_write)
-                  | ~rst_n),
+                  | ~rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

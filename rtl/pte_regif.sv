@@ -13,6 +13,7 @@ module pte_regif #(
   /* verilator lint_on SYNCASYNCNET */
   input  wire               test_mode,
   input  wire               rst_n,               // core reset after its synchronizer
+  input  wire               rst_gate_n,          // the same, never bypassed, for clock-gate enables
   input  wire               scan_en,
 
   input  wire               reg_req,
@@ -34,6 +35,7 @@ module pte_regif #(
   output logic [3:0][9:0]   cfg_template_base,
   output logic [3:0][10:0]  cfg_template_length,
   output logic [3:0][9:0]   cfg_template_edge,
+  output logic              cfg_threshold_write, // SHIFT or a threshold changed at the last edge
 
   input  wire               sts_capture_open,
   input  wire  [1:0]        sts_buffer_busy,
@@ -79,10 +81,11 @@ module pte_regif #(
   logic core_alive;
 
   pte_reset_sync u_reg_reset (
-    .clk        (clk_reg),
-    .rst_n      (rst_reg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_rst_n)
+    .clk         (clk_reg),
+    .rst_n       (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (reg_rst_n),
+    .rst_stage_n ()
   );
 
   // The core reset pin is synchronized as a level, so its assertion clears this half at a clk_reg edge
@@ -198,6 +201,7 @@ module pte_regif #(
   // ACCESS CONTROL
   logic busy;                     // access taken, not yet finished
   logic decode;                   // first clock of an access
+  logic local_done;               // second clock of a register access, which ends it
   logic discard;                  // the host half was reset during this access
   logic start;
   logic finish;
@@ -219,20 +223,22 @@ module pte_regif #(
   assign ring_read    = in_ring & ~core_we;
   assign local_access = ~in_template & ~ring_read;
 
-  assign finish = (decode & local_access) | (tmpl_req & tmpl_done) | (ring_req & ring_done);
+  assign finish = local_done | (tmpl_req & tmpl_done) | (ring_req & ring_done);
 
   // A memory access that a host reset overtakes still runs to its done, so that its port sees a complete
   // request, and then ends without an acknowledge.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      busy      <= 1'b0;
-      decode    <= 1'b0;
-      discard   <= 1'b0;
-      cross_ack <= 1'b0;
-      tmpl_req  <= 1'b0;
-      ring_req  <= 1'b0;
+      busy       <= 1'b0;
+      decode     <= 1'b0;
+      local_done <= 1'b0;
+      discard    <= 1'b0;
+      cross_ack  <= 1'b0;
+      tmpl_req   <= 1'b0;
+      ring_req   <= 1'b0;
     end else begin
-      decode <= start;
+      decode     <= start;
+      local_done <= decode & local_access;
 
       if (start)
         busy <= 1'b1;
@@ -313,6 +319,21 @@ module pte_regif #(
     end
   end
 
+  // A register read is held here for a clock before it joins the template and ring data, so that the address
+  // decode and the source select fall in different clocks.
+  logic [31:0] local_read;
+  logic        local_read_clk;
+
+  pte_clock_gate u_local_read_gate (
+    .clk         (clk_core),
+    .enable      (decode & ~core_we),
+    .test_enable (scan_en),
+    .gated_clk   (local_read_clk)
+  );
+
+  always_ff @(posedge local_read_clk)
+    local_read <= local_rdata;
+
   // READ DATA TO THE HOST HALF
   logic core_rdata_clk;
   logic core_rdata_load;
@@ -326,20 +347,13 @@ module pte_regif #(
     .gated_clk   (core_rdata_clk)
   );
 
-  // The ID revision bit and CLIPPED are also given on a template or ring read of their addresses, as release
-  // 1.3 gives them, where they joined the read data after the source select. No such read occurs, since both
-  // addresses decode as local registers, and the term keeps the design equal to release 1.3's from any state.
-  logic [31:0] fixed_bits;
-
-  assign fixed_bits = {15'd0, core_addr == 12'h000, 10'd0, (core_addr == 12'h020) & clipped, 5'd0};
-
   always_ff @(posedge core_rdata_clk) begin
     if (tmpl_req)
-      core_rdata <= tmpl_rdata | fixed_bits;
+      core_rdata <= tmpl_rdata;
     else if (ring_req)
-      core_rdata <= ring_rdata | fixed_bits;
+      core_rdata <= ring_rdata;
     else
-      core_rdata <= local_rdata;
+      core_rdata <= local_read;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -362,10 +376,18 @@ module pte_regif #(
   for (genvar i = 1; i < 9; i++) begin : g_word_gate
     pte_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (word_write[i] | ~rst_n),
+      .enable      (word_write[i] | ~rst_gate_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[i])
     );
+  end
+
+  // The detector's scaled thresholds load in the clock after a write of SHIFT or either threshold
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      cfg_threshold_write <= 1'b0;
+    else
+      cfg_threshold_write <= word_write[3] | word_write[4] | word_write[5];
   end
 
   // COUNTER WRITES
@@ -464,7 +486,7 @@ module pte_regif #(
 
       pte_clock_gate u_gate (
         .clk         (clk_core),
-        .enable      (field_write[f] | ~rst_n),
+        .enable      (field_write[f] | ~rst_gate_n),
         .test_enable (scan_en),
         .gated_clk   (field_clk[f])
       );
