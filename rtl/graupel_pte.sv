@@ -45,11 +45,11 @@ module graupel_pte #(
   wire rst_gate_n;                  // reset term of the clock-gate enables
 
   pte_reset_sync u_core_reset (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (rst_n),
-    .rst_stage_n (rst_gate_n)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_n),
+    .rst_gate_n (rst_gate_n)
   );
 
   assign scan_out = 8'd0;

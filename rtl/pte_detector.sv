@@ -84,7 +84,7 @@ module pte_detector (
   // The levels load in the clock after a write of SHIFT or either threshold, and in reset
   pte_clock_gate u_level_gate (
     .clk         (clk),
-    .enable      (cfg_threshold_write | ~rst_gate_n),
+    .enable      (cfg_threshold_write),
     .test_enable (scan_en),
     .gated_clk   (level_clk)
   );

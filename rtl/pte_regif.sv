@@ -35,7 +35,7 @@ module pte_regif #(
   output logic [3:0][9:0]   cfg_template_base,
   output logic [3:0][10:0]  cfg_template_length,
   output logic [3:0][9:0]   cfg_template_edge,
-  output logic              cfg_threshold_write, // SHIFT or a threshold changed at the last edge
+  output logic              cfg_threshold_write, // SHIFT or a threshold changed at the last edge, or reset
 
   input  wire               sts_capture_open,
   input  wire  [1:0]        sts_buffer_busy,
@@ -81,11 +81,11 @@ module pte_regif #(
   logic core_alive;
 
   pte_reset_sync u_reg_reset (
-    .clk         (clk_reg),
-    .rst_n       (rst_reg_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (reg_rst_n),
-    .rst_stage_n ()
+    .clk        (clk_reg),
+    .rst_n      (rst_reg_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_rst_n),
+    .rst_gate_n ()
   );
 
   // The core reset pin is synchronized as a level, so its assertion clears this half at a clk_reg edge
@@ -382,10 +382,11 @@ module pte_regif #(
     );
   end
 
-  // The detector's scaled thresholds load in the clock after a write of SHIFT or either threshold
+  // The detector's scaled thresholds load in the clock after a write of SHIFT or either threshold. The strobe is
+  // also high in reset and in the first clock after it, so that the levels take the thresholds' reset values.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
-      cfg_threshold_write <= 1'b0;
+      cfg_threshold_write <= 1'b1;
     else
       cfg_threshold_write <= word_write[3] | word_write[4] | word_write[5];
   end

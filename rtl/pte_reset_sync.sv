@@ -6,7 +6,7 @@ module pte_reset_sync (
   input  wire rst_n,
   input  wire test_mode,
   output wire rst_sync_n,
-  output wire rst_stage_n       // the second stage itself, never bypassed
+  output wire rst_gate_n        // reset term of the clock-gate enables, held high in test mode
 );
 
   logic [1:0] stage;
@@ -21,9 +21,10 @@ module pte_reset_sync (
   // Scan controls the reset straight from the pin
   assign rst_sync_n = test_mode ? rst_n : stage[1];
 
-  // Clock-gate enables hold their reset term from here. Taken after the bypass, the pin would reach every gate
-  // enable through the reset tree as a setup arc of the block's timing views.
-  assign rst_stage_n = stage[1];
+  // Clock-gate enables take their reset term from the second stage, ahead of the bypass, so that the pin does not
+  // reach them through the reset tree as a setup arc of the block's timing views. In test mode the term stays
+  // high, because the stage releases two clocks after the pin and would hold the gates open past the reset.
+  assign rst_gate_n = stage[1] | test_mode;
 
 endmodule
 

@@ -1,5 +1,4 @@
-# Worst clk_core paths of the synthesized netlist at the slow corner, one line per pair of register groups.
-# Run in sta with LIB_SLOW, NETLIST, SDC_FUNC, TOP and PATHS_OUT set, as make synth-paths does.
+# LIBRARIES AND DESIGN
 foreach lib $::env(LIB_SLOW) { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
