@@ -368,6 +368,28 @@ and hold arcs on the reset pins in every mode, because ``test_mode`` takes the r
 a view cannot follow the block's case analysis. graupel_pair times the resets against ``clk_core`` with the
 block's budget of 2.0 ns, and the chip can do the same.
 
+Reset window at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that times ``rst_core_n`` against ``clk_core`` must bring it to each instance's pin inside a window that
+the view's two arcs set. With the setup arc S and the hold arc H of the slow view, a clock period T of 6.666 ns
+and the uncertainties of 0.24 ns (setup) and 0.05 ns (hold), the reset may change at the pin from H + 0.05 ns to
+T - 0.24 ns - S after the clock edge. graupel_pair drives the reset with a quarter-period input delay (1.667 ns
+at most, 0 at least) and pads its path to the pins for hold. With d the delay of that path:
+
+- hold: d at its least must be at least H + 0.05 ns,
+- setup: 1.667 ns + d at its most must be at most T - 0.24 ns - S = 6.426 ns - S.
+
+Release 2.0's slow view gives S = 2.45 ns and H = 1.93 ns, so d must lie between 1.98 ns and 3.98 ns - 1.667 ns
+= 2.31 ns. The pair's padding, about 2.7 ns at its most, misses the setup side by about 0.38 ns. At 8.0 ns, with
+an input delay of 2.0 ns, the same figures leave about +0.6 ns, which is why release 2.0 closed.
+
+Release 3.0 takes the reset term of the clock-gate enables from the reset synchronizer ahead of its ``test_mode``
+bypass, and its layout is to keep the core reset tree out of the timing repair that turned release 2.0's tree into
+small buffers. Together they are meant to bring S to about 1.5 ns. H runs to the synchronizer's own reset pins and
+does not change. With S = 1.5 ns, d may reach 3.26 ns, and the same padding leaves about +0.56 ns. The figures of
+release 3.0's own views replace these estimates once its layout is built.
+
 Scan
 ----
 

@@ -6,9 +6,9 @@ capture buffers, measures it, tests it against a mask template and writes a 20-w
 a 48-slot ring that the host reads through the register port, and it is sent south on the report chain. This note
 gives what is seen at the ports and registers, fully enough to verify the block from it.
 
-All data-path logic runs on ``clk_core`` (125 MHz). Only the host half of the register port runs on ``clk_reg``
-(25 MHz, asynchronous to ``clk_core``). Every input is sampled and every output launched on the rising edge of its
-clock.
+All data-path logic runs on ``clk_core`` (150 MHz in release 3.0, 125 MHz in release 2.0). Only the host half of
+the register port runs on ``clk_reg`` (25 MHz, asynchronous to ``clk_core``). Every input is sampled and every
+output launched on the rising edge of its clock.
 
 Ports
 -----
@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 125 MHz
+     - core clock, 150 MHz
    * - ``clk_reg``
      - in
      - 1
@@ -514,8 +514,8 @@ Counters
 
 ``PULSE_COUNT`` counts one event in each clock in which a capture opens, and ``DROP_COUNT`` one in each clock in
 which a pulse is dropped. Only ``rst_core_n`` resets them. A write of V (``reg_wdata[15:0]``; bits 31:16 are
-ignored) takes V out of the counter in the clock in which the core half of the register crossing does the write,
-together with that clock's event:
+ignored) takes V out of the counter in one clock, together with that clock's event. That clock follows the one in
+which the core half of the register crossing decodes the write, and comes before ``reg_ack`` rises:
 
 - ``PULSE_COUNT`` becomes count - V + event, modulo 2^16.
 - ``DROP_COUNT`` becomes max(count - V, 0) + event, saturating at 0xFFFF.

@@ -2,12 +2,13 @@ graupel-pte specification
 =========================
 
 graupel-pte is the pulse-parameter template test engine of one receive channel of a radar pulse analyzer. It is
-hardened in IHP SG13G2 as an arrayable macro (``graupel_pte``) that runs at 125 MHz, and four copies stack in a
-column that passes reports from north to south. ``graupel_pair`` abuts two copies for chain closure and for the
-comparison of model-based against flat timing. What is seen at the ports and registers is given in the note
-*graupel-pte interface*. This note gives the structure behind it, the schedule, and the boundaries between the
-units. The floorplan, clocking and power plan are in *graupel-pte physical design*, and those of the pair, with
-its ports, in *graupel_pair physical design*.
+hardened in IHP SG13G2 as an arrayable macro (``graupel_pte``), and four copies stack in a column that passes
+reports from north to south. This note describes release 3.0, a derivative that runs at 150 MHz with 256-word
+memories and keeps release 2.0's function and register map. Release 2.0 runs at 125 MHz and is built from its own
+release commit. ``graupel_pair`` abuts two copies for chain closure and for the comparison of model-based against
+flat timing. What is seen at the ports and registers is given in the note *graupel-pte interface*. This note gives
+the structure behind it, the schedule, and the boundaries between the units. The floorplan, clocking and power plan
+are in *graupel-pte physical design*, and those of the pair, with its ports, in *graupel_pair physical design*.
 
 Levels and names
 ----------------
@@ -27,8 +28,9 @@ Levels and names
      - ``u_ch0`` above ``u_ch1``, abutted, with the sample, register and scan ports of each prefixed ``ch0_`` or
        ``ch1_``, and shared clocks, resets, ``scan_en`` and ``test_mode``
 
-Clocks are ``clk_core`` and ``clk_reg``, and the SDC clock names equal the ports. The modes are ``func`` and
-``shift`` (``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 25 MHz).
+Clocks are ``clk_core`` (150 MHz, 6.666 ns) and ``clk_reg`` (25 MHz, asynchronous), and the SDC clock names
+equal the ports. The modes are ``func`` and ``shift`` (``scan_en`` = 1 and ``test_mode`` = 1, both clocks at
+25 MHz).
 
 Units
 -----
@@ -60,7 +62,8 @@ Units
    * - ``pte_regif``
      - the four-phase port on ``clk_reg``, the crossing into ``clk_core``, the register file and status
    * - ``pte_sram_512x32``, ``pte_sram_512x64``, ``pte_sram_256x32``
-     - SRAM wrappers, each with its read data register at the macro pins
+     - SRAM wrappers, each with a read data register at every macro's pins; the 512-word wrappers hold two
+       256-word macros and select the half after those registers
    * - ``pte_clock_gate``, ``pte_sync``, ``pte_reset_sync``
      - the only places where a clock-gate cell or a synchronizer is built
 
@@ -75,20 +78,34 @@ Memories
      - macro
      - use
    * - ``u_cap0``, ``u_cap1``
-     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - two RM_IHPSG13_1P_256x32_c2_bm_bist each
      - capture buffers, word n holds samples 2n (bits 15:0) and 2n+1 (bits 31:16) of the stream
    * - ``u_tmpl``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - two RM_IHPSG13_1P_256x64_c2_bm_bist
      - template store, mask sample m in word m div 2, half m mod 2 (half 0 in bits 31:0)
    * - ``u_ring0`` to ``u_ring3``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - ring, word w of slot s in bank w mod 4 at address 5 s + w div 4
 
-The macro sits inside its wrapper as ``u_macro``. A wrapper has ports ``clk``, ``scan_en``, ``enable``,
-``write``, ``addr``, ``wdata`` and ``rdata`` (``pte_sram_512x64`` adds ``wmask[1:0]``, one bit per 32-bit half).
-A request presented in cycle c is taken at the end of c, and its read data stands in the wrapper register from
-cycle c+2 until the next read. ``scan_en`` forces the macro off. The bit masks of the capture and ring macros are
-tied, the BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+That is ten macros. A 512-word wrapper holds words 0 to 255 in ``u_macro_lower`` and 256 to 511 in
+``u_macro_upper``. Address bit 8 selects the macro, and only the addressed macro is enabled, with its write and
+read enables. Bits 7:0, the write data and the write mask go to both. A ring wrapper holds one macro as
+``u_macro``. A wrapper has ports ``clk``, ``scan_en``, ``enable``, ``write``, ``addr``, ``wdata`` and ``rdata``
+(``pte_sram_512x64`` adds ``wmask[1:0]``, one bit per 32-bit half), the same as in release 2.0.
+
+Every macro's read data goes straight from its pins into a register of its own, with no logic between, because
+the access takes 5.1 to 5.3 ns of the 6.666 ns clock at the slow corner. That register loads only in the clock
+after a read of its macro. A third register keeps address bit 8 of the last read, and ``rdata`` is selected from
+the two data registers by it, so ``rdata`` holds the last read of either half until the next one. A request
+presented in cycle c is taken at the end of c, and its read data stands on ``rdata`` from cycle c+2 until the next
+read, as before. ``scan_en`` forces every macro off. The bit masks of the capture and ring macros are tied, the
+BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+The 256-word macros have the same hold times as the 512-word ones (at slow up to 1.38 ns on ``A_ADDR`` and
+1.08 ns on ``A_DIN`` of the 256x32, 1.22 ns on ``A_DIN`` and ``A_BM`` of the 256x64, at the largest transition in
+their tables), so the budget of one delay cell on each address and data input holds. The two halves share their
+address and data nets, so that delay cell sits on the shared net ahead of the branch and the count does not
+double. The enables are the only inputs that differ between the halves, with one gate of decode each.
 
 Capture buffer addresses wrap at 512. A capture may start at any word, because history is written into a free
 buffer continuously, so the detector hands the engine the first word and the number of pairs.
@@ -97,13 +114,21 @@ Unit boundaries
 ---------------
 
 All signals are on ``clk_core`` and active high unless noted. Every unit takes ``clk``, the synchronized core
-reset ``rst_n`` and ``scan_en`` (for its clock gates). Multi-word fields are packed arrays.
+reset ``rst_n`` and ``scan_en`` (for its clock gates). The detector, envelope, record, chain and register port
+also take ``rst_gate_n``, the reset synchronizer's second stage held high in test mode, for the reset term of
+their clock-gate enables (see Reset and crossings). Multi-word fields are packed arrays.
 
 Configuration, from ``pte_regif``:
 ``cfg_capture_enable``, ``cfg_report_enable``, ``cfg_channel[1:0]``, ``cfg_shift[3:0]``,
 ``cfg_open_threshold[15:0]``, ``cfg_close_threshold[15:0]``, ``cfg_pretrigger[4:0]``, ``cfg_tail[4:0]``,
 ``cfg_template_select[1:0]``, ``cfg_template_base[3:0][9:0]``, ``cfg_template_length[3:0][10:0]``,
-``cfg_template_edge[3:0][9:0]``.
+``cfg_template_edge[3:0][9:0]``, and ``cfg_threshold_write``, which loads the detector's scaled levels. It is
+high for one clock after a write of ``SHIFT``, ``OPEN_THRESHOLD`` or ``CLOSE_THRESHOLD`` has changed the register,
+and during the core reset and the clock after it.
+
+Counter writes, from ``pte_regif`` to the detector: ``cnt_pulse_write`` and ``cnt_drop_write`` (one clock, in the
+clock in which the register port decodes the write) and ``cnt_value[15:0]``. The detector registers all three and
+applies the write in the next clock.
 
 Status, into ``pte_regif``:
 ``sts_capture_open``, ``sts_buffer_busy[1:0]``, ``sts_pulse_count[15:0]``, ``sts_drop_count[15:0]`` (detector),
@@ -191,6 +216,43 @@ Ring banks, from ``pte_record`` to the wrappers ``u_ring0`` to ``u_ring3``: ``ri
 ``ring_mem_write[3:0]``, ``ring_mem_addr[3:0][7:0]`` and ``ring_mem_wdata[3:0][31:0]``, all from registers next to
 the banks, and ``ring_mem_rdata[3:0][31:0]``.
 
+Periphery stages at 150 MHz
+---------------------------
+
+The periphery keeps release 2.0's structure. These changes cut its paths to fit the 6.666 ns clock. None moves a
+sample, a capture or a record in time, so the engine schedule below counts as in release 2.0 up to the capture
+close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - unit
+     - change
+     - seen outside the unit
+   * - ``pte_envelope``
+     - Each cross product of the upper and lower input halves is formed in stage 1 as two products with 3 bits of
+       the lower half each, and stage 2 adds both with the other terms.
+     - none
+   * - ``pte_envelope``
+     - The clip flag is registered beside ``env``.
+     - ``CLIPPED`` sets 5 clocks after the pair is on the sample port, one clock later than before
+   * - ``pte_detector``
+     - The counter write strobes and value are registered, and the counters take the write in the next clock.
+     - a counter write acts one clock after the decode, before the acknowledge
+   * - ``pte_detector``
+     - The scaled levels load in the clock after ``cfg_threshold_write`` instead of after a comparison with the
+       new configuration. ``delay_near`` keeps the raw pair, and its sum is formed on the way to ``delay_far``.
+     - none: the levels load in the same clock as before
+   * - ``pte_regif``
+     - A register read is held in ``local_read`` for a clock before the source select, so the access ends one
+       clock after its decode. A configuration write still takes effect in the decode clock.
+     - a register access takes one more ``clk_core`` clock
+   * - ``pte_reset_sync``
+     - It also gives ``rst_gate_n``, its second stage ahead of the ``test_mode`` bypass, held high in test
+       mode.
+     - the reset term of the clock gates (Reset and crossings)
+
 Engine schedule
 ---------------
 
@@ -274,6 +336,35 @@ The minimum reset length of 4 ``clk_reg`` periods (160 ns) follows from the slow
 - Every instance of a column and the receiver below share ``rst_core_n``, and the chain registers are reset
   asynchronously, so the chain needs no more than the 2 clocks of the core reset synchronizer.
 
+Clock gates that must stay open during reset have ``~rst_gate_n`` in their enable, so that registers behind them
+are also reset in a simulation that starts with the reset already low. ``rst_gate_n`` is the second stage of the
+core reset synchronizer itself, so in functional operation (``test_mode`` low) it equals ``rst_n``. In test mode
+it is held high. The stage releases two clocks after the pin, and a term taken from it would hold the gates open
+for two clocks after ``rst_n`` has released the registers, which then move. Every register behind these gates
+has an asynchronous reset, which the pin drives in test mode, or a gate that also opens when the register differs
+from its source. The detector's levels have neither and load on ``cfg_threshold_write``, which is high during
+the reset.
+
+In release 2.0 these enables took ``~rst_n``, which ``test_mode`` switches to the ``rst_core_n`` pin. The block's
+timing views leave ``test_mode`` free, so the pin reached every such enable through the bypass mux and the core
+reset tree. That path set the setup arc of ``rst_core_n`` in release 2.0's slow view at 2.45 ns: the port
+buffers, the bypass mux, six ``sg13g2_buf_1`` of the reset tree and an OR into the enable of a register word
+gate, less that gate's early clock insertion, plus its setup time. At 6.666 ns the pair, with its hold padding on
+the reset and a quarter-period input delay, would miss setup by about 0.38 ns on it.
+
+With the enables on ``rst_gate_n``, the path from the pin to an enable is gone in the periphery. What stays are
+the recovery paths from the pin through the bypass mux and the reset tree to the asynchronous resets, and 7
+enables in ``pte_measure`` and ``pte_align`` that still take ``!rst_n``. In release 1.1's layout the recovery
+paths ran 0.18 to 0.26 ns below the enable path, and the six ``sg13g2_buf_1`` took 2.40 ns of the 3.65 ns from
+the pin to the enable. The enables alone therefore give about 0.2 ns, and the arc reaches about 1.5 ns only with
+a core reset tree that keeps its strong buffers. The layout builds that tree of ``sg13g2_buf_4`` by location in
+the placement step, and the timing repair of the same step then sizes down and removes buffers on paths that
+meet. Release 2.0's final netlist keeps 60 of the tree's 72 buffers, 46 as ``sg13g2_buf_1`` and 14 as
+``sg13g2_buf_2``, and release 1.x's worst branch ran through six ``sg13g2_buf_1``. The tree must therefore be
+kept from that repair. The arc is read from the slow view of graupel_pte (``rst_core_n`` setup against
+``clk_core``). The pair's window is derived in *graupel-pte integration notes*, section Reset window at
+150 MHz.
+
 Clock gating and scan
 ---------------------
 
@@ -282,8 +373,9 @@ enable on ``scan_en``). Every register becomes a scan flop after the floorplan, 
 location after the first global placement, chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``.
 
 At least 80% of the flops of the synthesized netlist must be clocked through a clock gate. ``make gated-flops``
-counts them for each unit (90.7% of 3,459 flops at present, with ``u_sample_in`` and the core reset
-synchronizer ungated). ``make scan-sim`` traces the chains of the stitched netlist and shifts 256 pattern bits
+counts them for each unit. On the netlist of ``make synth`` for release 3.0 it counts 96.8% of 3,741 flops.
+``u_sample_in`` and the core reset synchronizer are ungated, and elsewhere only the valid, strobe and
+synchronizer flops that may change in any clock. ``make scan-sim`` traces the chains of the stitched netlist and shifts 256 pattern bits
 through each of them in shift mode.
 
 RTL freeze
