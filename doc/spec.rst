@@ -123,8 +123,8 @@ Configuration, from ``pte_regif``:
 ``cfg_open_threshold[15:0]``, ``cfg_close_threshold[15:0]``, ``cfg_pretrigger[4:0]``, ``cfg_tail[4:0]``,
 ``cfg_template_select[1:0]``, ``cfg_template_base[3:0][9:0]``, ``cfg_template_length[3:0][10:0]``,
 ``cfg_template_edge[3:0][9:0]``, and ``cfg_threshold_write``, which loads the detector's scaled levels. It is
-high for one clock after a write of ``SHIFT``, ``OPEN_THRESHOLD`` or ``CLOSE_THRESHOLD`` has changed the register,
-and during the core reset and the clock after it.
+high in the clock after a write of ``SHIFT``, ``OPEN_THRESHOLD`` or ``CLOSE_THRESHOLD``, and from the core reset
+to the first clock edge after it.
 
 Counter writes, from ``pte_regif`` to the detector: ``cnt_pulse_write`` and ``cnt_drop_write`` (one clock, in the
 clock in which the register port decodes the write) and ``cnt_value[15:0]``. The detector registers all three and

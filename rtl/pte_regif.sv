@@ -13,7 +13,7 @@ module pte_regif #(
   /* verilator lint_on SYNCASYNCNET */
   input  wire               test_mode,
   input  wire               rst_n,               // core reset after its synchronizer
-  input  wire               rst_gate_n,          // the same, never bypassed, for clock-gate enables
+  input  wire               rst_gate_n,          // reset term of the clock-gate enables
   input  wire               scan_en,
 
   input  wire               reg_req,
@@ -35,7 +35,7 @@ module pte_regif #(
   output logic [3:0][9:0]   cfg_template_base,
   output logic [3:0][10:0]  cfg_template_length,
   output logic [3:0][9:0]   cfg_template_edge,
-  output logic              cfg_threshold_write, // SHIFT or a threshold changed at the last edge, or reset
+  output logic              cfg_threshold_write, // SHIFT or a threshold written at the last edge, or reset
 
   input  wire               sts_capture_open,
   input  wire  [1:0]        sts_buffer_busy,
@@ -383,7 +383,7 @@ module pte_regif #(
   end
 
   // The detector's scaled thresholds load in the clock after a write of SHIFT or either threshold. The strobe is
-  // also high in reset and in the first clock after it, so that the levels take the thresholds' reset values.
+  // also set by the reset, so that the levels take the thresholds' reset values.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
       cfg_threshold_write <= 1'b1;
