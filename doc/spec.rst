@@ -374,13 +374,14 @@ location after the first global placement, chains 0 to 6 on ``clk_core`` and cha
 
 At least 80% of the flops of the synthesized netlist must be clocked through a clock gate. ``make gated-flops``
 counts them for each unit. On the netlist of ``make synth`` for release 3.0 it counts 96.8% of 3,741 flops.
-``u_sample_in`` and the core reset synchronizer are ungated, and elsewhere only the valid, strobe and
-synchronizer flops that may change in any clock. ``make scan-sim`` traces the chains of the stitched netlist and shifts 256 pattern bits
-through each of them in shift mode.
+``u_sample_in`` and the core reset synchronizer are ungated, and elsewhere only the valid, strobe and synchronizer
+flops that may change in any clock. ``make scan-sim`` traces the chains of the stitched netlist and shifts 256
+pattern bits through each of them in shift mode.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 95ad01e, after the first full pass through routing and sign-off at both levels
-called for no RTL change. The outline of graupel_pte was fixed with it at 1,549.8 x 774.9 um (53.2% at first
-placement). From then on an RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.0's RTL was frozen at commit 95ad01e, after the first full pass through routing and sign-off at both
+levels called for no RTL change. The outline of graupel_pte was fixed with it at 1,549.8 x 774.9 um (53.2% at
+first placement). From then on an RTL change needs a reason from a report, a review finding or a failing test.
+Release 3.0's RTL is not frozen yet, and its outline is not fixed.

@@ -20,8 +20,8 @@ How the figures were made
   so that each clock gate adds its own insertion. The 11 nets with more than 32 loads, whose buffers are left
   to layout, are taken as ideal. The script writes the worst slack for each pair of register groups.
 - The estimate ranks the paths as release 2.0's layout does (the counters, the envelope's first stage, the
-  measurement's ratio and fractions at the top), but reads the cross-block paths about 0.9 ns better than the
-  layout, since it has no placement. Paths that cross the block therefore get a register even where the
+  measurement's ratio and fractions at the top), but reads the cross-block paths 0.5 to 1.9 ns better than
+  the layout, since it has no placement. Paths that cross the block therefore get a register even where the
   estimate shows room.
 - The locked bench: ``signoff run signoff/graupel_pte_f150.toml --only lock,design,bench --out
   build/signoff-bench -j 4``, and the same with coverage and mutants, and the pair's bench.
@@ -132,13 +132,13 @@ Synthesis
    * - area, with the ten macros
      - 869,796 um\ :sup:`2`
      - 875,670 um\ :sup:`2`
-   * - synthesis's own worst slack (ideal clocks, wires by fan-out, before repair)
+   * - worst slack that synthesis reports for its own netlist
      - -1.186 ns, ``core_wdata`` to ``sts_drop_count``
      - -1.068 ns, ``u_align.k_count`` to ``u_align.g_window.count``
 
-``make gated-flops`` on the same netlists counts 96.9% of 3,649 flops behind a clock gate before and 96.8% of
-3,741 after. The 92 new registers are the counter strobes and value (18), ``local_read`` (32), ``cfg_threshold_write``, the
-clip flag, the wider ``delay_near`` (15) and the split cross products (24). ``local_read`` and ``write_value``
+``make gated-flops`` on the same netlists counts 96.9% of 3,649 flops behind a clock gate before and 96.8% of 3,741
+after. The 92 new registers are the counter strobes and value (18), ``local_read`` (32), ``cfg_threshold_write``,
+the clip flag, the wider ``delay_near`` (15) and the split cross products (24). ``local_read`` and ``write_value``
 sit behind clock gates of their own.
 
 Reset window
@@ -148,7 +148,7 @@ In release 2.0's slow view the setup arc of ``rst_core_n`` was 2.45 ns, set by t
 six ``sg13g2_buf_1`` of the core reset tree into a clock-gate enable. Every enable that holds its gate open during
 reset now takes ``~rst_gate_n``, the synchronizer's second stage ahead of the bypass, which equals ``rst_n`` in
 functional operation. The detector's level gate takes no reset term at all: ``cfg_threshold_write`` is set by
-the reset and stays high for a clock after it.
+the reset and stays high until the first clock edge after it.
 
 The first version took the stage alone. graupel_pair's locked bench failed then on its run ``test=test_mode``
 (``u_ch0 SEQ 0 differs from the model in 4 words``, words 0, 17, 18 and 19 read 0). In test mode the pin releases
@@ -156,9 +156,9 @@ The first version took the stage alone. graupel_pair's locked bench failed then 
 of reset move. We did not trace which of them spoiled the record. ``rst_gate_n`` is now held high in test mode,
 where the pin resets every register behind these gates directly. Both benches pass with it.
 
-On the synthesized netlists, with ``test_mode`` free as the views leave it, the clock-gate
-enables that ``rst_core_n`` reaches through logic were 36 before and are 7 after, all in ``pte_measure`` (5)
-and ``pte_align`` (2), which keep ``!rst_n`` in their enables.
+On the synthesized netlists, with ``test_mode`` free as the views leave it, the clock-gate enables that
+``rst_core_n`` reaches through logic were 36 before and are 7 after, all in ``pte_measure`` (5) and ``pte_align``
+(2), which keep ``!rst_n`` in their enables.
 
 We could not measure the arc itself, since the derivative has no layout yet. It is read from the slow view of
 graupel_pte at the first full pass (``rst_core_n`` setup against ``clk_core``) and judged at the pair by
@@ -182,13 +182,18 @@ The capture and template wrappers were checked against the plan and kept as they
   the last read of either half;
 - module names and ports are release 2.0's, and every macro is a full RM_IHPSG13_1P_256x32 or 256x64.
 
-The paths into the capture macros start at the engine's read address and enable and pass the detector's
-owner select and the wrapper's decode, one gate each. Our estimate reads them at +3.1 ns, while release 2.0's
-layout read the address and enable path at -0.242 ns with its wires and hold delay cells. The wrapper gate is not
-what limits it, so we left the wrappers alone. The hold times of the 256-word macros equal the 512-word ones on
-address and enables (up to 1.38 ns at slow at the largest input transition) and on the 256x32 data, and the
-256x64 data and mask are 0.14 ns higher. Both halves share their address and data nets, so the budget of one
-delay cell per address and data input holds with the cell ahead of the branch.
+The half select puts a 2:1 mux on each read path after the data registers. Its worst path in our estimate runs
+from the template's ``select_upper``, which drives 64 mux selects, to ``u_align.miss`` at +1.357 ns, where release
+2.0 fed the template data straight into the mask compare. The capture halves meet the detector's buffer select
+behind the mux, and their worst paths read +4.1 ns and more.
+
+The paths into the capture macros start at the engine's read address and enable and pass the detector's owner
+select and the wrapper's decode, one gate each. Our estimate reads them at +2.9 ns, while release 2.0's layout read
+the address and enable path at -0.242 ns with its wires and hold delay cells. The wrapper gate is not what limits
+it, so we left the wrappers alone. The hold times of the 256-word macros equal the 512-word ones on address and
+enables (up to 1.38 ns at slow at the largest input transition) and on the 256x32 data, and the 256x64 data and
+mask are 0.14 ns higher. Both halves share their address and data nets, so the budget of one delay cell per address
+and data input holds with the cell ahead of the branch.
 
 Function
 --------
