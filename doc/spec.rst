@@ -352,18 +352,18 @@ buffers, the bypass mux, six ``sg13g2_buf_1`` of the reset tree and an OR into t
 gate, less that gate's early clock insertion, plus its setup time. At 6.666 ns the pair, with its hold padding on
 the reset and a quarter-period input delay, would miss setup by about 0.38 ns on it.
 
-With the enables on ``rst_gate_n``, the path from the pin to an enable is gone in the periphery. What stays are
-the recovery paths from the pin through the bypass mux and the reset tree to the asynchronous resets, and 7
-enables in ``pte_measure`` and ``pte_align`` that still take ``!rst_n``. In release 1.1's layout the recovery
-paths ran 0.18 to 0.26 ns below the enable path, and the six ``sg13g2_buf_1`` took 2.40 ns of the 3.65 ns from
-the pin to the enable. The enables alone therefore give about 0.2 ns, and the arc reaches about 1.5 ns only with
-a core reset tree that keeps its strong buffers. The layout builds that tree of ``sg13g2_buf_4`` by location in
-the placement step, and the timing repair of the same step then sizes down and removes buffers on paths that
-meet. Release 2.0's final netlist keeps 60 of the tree's 72 buffers, 46 as ``sg13g2_buf_1`` and 14 as
-``sg13g2_buf_2``, and release 1.x's worst branch ran through six ``sg13g2_buf_1``. The tree must therefore be
-kept from that repair. The arc is read from the slow view of graupel_pte (``rst_core_n`` setup against
-``clk_core``). The pair's window is derived in *graupel-pte integration notes*, section Reset window at
-150 MHz.
+With the enables on ``rst_gate_n``, the path from the pin to an enable is gone in the periphery. What stays are the
+recovery paths from the pin through the bypass mux and the reset tree to the asynchronous resets, and 7 enables in
+``pte_measure`` and ``pte_align`` that still take ``!rst_n``. On the derivative's floorplan with its clock tree,
+before routing, the worst enable arc fell from 1.55 ns to 1.13 ns, while the worst recovery arc, 0.94 ns before and
+1.53 ns after, moved with the reset tree that each run built (run record *Periphery RTL at 150 MHz*). The arc is
+therefore set by the reset tree. The layout builds that tree of ``sg13g2_buf_4`` by location in the placement step,
+and the timing repair of the same step then sizes down and removes buffers on paths that meet. Release 2.0's final
+netlist keeps 60 of the tree's 72 buffers, 46 as ``sg13g2_buf_1`` and 14 as ``sg13g2_buf_2``, release 1.x's worst
+branch ran through six ``sg13g2_buf_1``, and the derivative's placements keep no ``sg13g2_buf_4`` in it either. The
+tree must therefore be kept from that repair. The arc is read from the slow view of graupel_pte (``rst_core_n``
+setup against ``clk_core``). The pair's window is derived in *graupel-pte integration notes*, section Reset window
+at 150 MHz.
 
 Clock gating and scan
 ---------------------

@@ -141,6 +141,38 @@ after. The 92 new registers are the counter strobes and value (18), ``local_read
 the clip flag, the wider ``delay_near`` (15) and the split cross products (24). ``local_read`` and ``write_value``
 sit behind clock gates of their own.
 
+Placement
+---------
+
+The same two runs give the placed figures at the slow corner (ideal clocks before the tree, scan flops, clock
+gates, 5% derates and the full uncertainty), from the placement stage's reports and the clock tree stage's
+summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * -
+     - before (e6b85d0)
+     - after
+   * - utilization at first placement
+     - 52.8%
+     - 52.7%
+   * - placed WNS before the stage's sizing
+     - -1.31 ns, ``u_ring0.u_macro/A_WEN``
+     - -0.85 ns, ``u_detector.g_slot[1].held_peak[10]``
+   * - placed WNS after the stage's repair
+     - +0.278 ns
+     - +0.334 ns
+   * - with the clock tree: setup at slow, hold at fast
+     - +0.360 ns, +0.061 ns
+     - +0.336 ns, +0.061 ns
+
+Before sizing, the worst 20 endpoints of the new netlist are all in the detector's peak slots
+(``held_peak``, from ``first_larger`` through the peak compare) and the envelope's shift and saturation
+(``env``, ``clip``), -0.51 to -0.85 ns. The repair takes them to +1.49 ns and +1.84 ns. Both are local to their
+unit, and we left them to the repair. The placed WNS is well inside the -0.33 ns allowed at first placement.
+
 Reset window
 ------------
 
@@ -160,15 +192,48 @@ On the synthesized netlists, with ``test_mode`` free as the views leave it, the 
 ``rst_core_n`` reaches through logic were 36 before and are 7 after, all in ``pte_measure`` (5) and ``pte_align``
 (2), which keep ``!rst_n`` in their enables.
 
-We could not measure the arc itself, since the derivative has no layout yet. It is read from the slow view of
-graupel_pte at the first full pass (``rst_core_n`` setup against ``clk_core``) and judged at the pair by
-sign-off and ``make pair-flat``. The recovery paths through the same tree ran 0.18 to 0.26 ns below the enable
-path in release 1.1, so the enables alone are worth about 0.2 ns. The rest needs the tree itself. Release 2.0's
-placement step built it of 72 ``sg13g2_buf_4`` in two levels, and the timing repair of the same step, which sized
-1,022 cells down and removed 1,020 buffers on paths that met, left 60 of them, 46 as ``sg13g2_buf_1`` and 14 as
-``sg13g2_buf_2``. For the derivative the flow must keep the core reset tree out of every timing repair after it
-is built (placement, clock tree and ECO stages) and build it of ``sg13g2_buf_4`` or stronger, so that the pin
-reaches the farthest reset pin in about 1 ns at slow. That is layout work, outside these changes.
+We placed both RTLs on the derivative's floorplan as main had it at 57a6174 (``make place`` and ``make cts``
+with THREADS=4, each in a build folder of its own; the before run took e6b85d0's RTL through ``RTL_FILES``) and
+read the arc two ways:
+
+- the slow view that ``flow/views.tcl`` writes from the placed stage (``VIEW_STAGE=3_2_place``), where every
+  sink has the planned 2.45 ns of insertion, so the clock gates' early clock is not seen;
+- ``scripts/reset_arc.tcl`` in OpenROAD on the stage with the clock tree, with placement parasitics, the test
+  ports free, no input delay and no uncertainty, so that the period less each endpoint's slack is its arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``rst_core_n`` setup arc against ``clk_core``, slow
+     - before (e6b85d0)
+     - after
+   * - placed stage's view, rising, zero transition
+     - 1.251 ns
+     - 1.077 ns
+   * - with the tree: worst clock-gate enable
+     - 1.545 ns, ``u_detector.u_control_gate`` (36 enables)
+     - 1.132 ns, ``u_measure.u_control_gate`` (7)
+   * - with the tree: worst asynchronous reset
+     - 0.939 ns, ``u_detector.sts_drop_count[6]``
+     - 1.532 ns, ``u_measure.u_fraction.busy``
+   * - core reset tree after the placement step's repair (72 ``sg13g2_buf_4`` built)
+     - 34 ``buf_1``, 36 ``buf_2``, 1 ``buf_8``
+     - 47 ``buf_1``, 17 ``buf_2``
+
+Before routing both runs are near 1.5 ns, and the arc moves between the enables and the recovery paths with the
+tree that the repair leaves: the change took the enables down by 0.41 ns, and the recovery arc came out 0.59 ns
+higher on a tree with more ``sg13g2_buf_1``. Release 2.0 reached 2.45 ns only in its final layout, so the routed
+stages and their repairs add the rest. In both runs the repair sized the whole tree down from ``sg13g2_buf_4``.
+Release 2.0's placement log shows the same step sizing 1,022 cells down and removing 1,020 buffers on paths that
+met, and its final netlist keeps 60 of the 72 tree buffers, 46 as ``sg13g2_buf_1`` and 14 as ``sg13g2_buf_2``.
+
+For the arc to stay near 1.5 ns in the final layout, the flow must build the core reset tree of
+``sg13g2_buf_4`` or stronger and keep it out of every timing repair after it is built, in the placement, clock
+tree and ECO stages, for example by marking its buffers and nets as not to be touched before the first repair.
+That is layout work, outside these changes. The final arc is read from the slow view of the first full pass and
+judged at the pair by sign-off and ``make pair-flat``. ``pte_measure`` (5) and ``pte_align`` (2) still take
+``!rst_n`` into their enables and need the same ``rst_gate_n``.
 
 Memories
 --------
@@ -212,16 +277,22 @@ Locked benches at 6.666 ns after the changes:
      - bench 15 of 15; lines 99.8%, branches 98.3%; mutants 28 of 30 and 20 of 20 in control logic
    * - graupel_pair_f150, ``--only lock,design,bench``
      - 16 of 16 pass, first beat at 332 clocks
+   * - graupel_pair_f150, ``--only lock,design,bench,coverage,mutants``
+     - bench 16 of 16; lines 98.8%, branches 96.2%; mutants 28 of 30 and 17 of 20 in control logic
 
-The two surviving mutants are release 2.0's: ``u_regif.u_ack_sync.meta`` and ``u_detector.history_pairs`` are
-never reset, and no locked test tells. The locked benches cannot take new tests, and these changes leave both
-registers as they were.
+graupel_pte's two surviving mutants are release 2.0's: ``u_regif.u_ack_sync.meta`` and
+``u_detector.history_pairs`` are never reset, and no locked test tells. graupel_pair's five are release 2.0's
+``guard_fill[2]``, ``read_stage`` and the two of ``scan_back``, and one in the template wrapper, which was not
+drawn in release 2.0: ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1. With it the upper template macro's data
+register loads in every clock and the half select follows bit 8 of every address, also between reads, and no
+locked run reads ``rdata`` at such a time. The locked benches cannot take new
+tests, and the weakness is listed here with the others. These changes leave all six registers as they were.
 
 Not run
 -------
 
-- Placement and the layout's timing, so neither the placed slack of these paths nor the reset arc of the views
-  is measured.
+- Routing and the later stages, so neither the routed slack of these paths nor the final views' reset arc is
+  measured.
 - The equivalence tool and the side-by-side run against release 2.0. ``pte_sample_in`` and the wrappers are
   unchanged. ``pte_record`` and ``pte_chain`` differ only in the reset term of their gate enables, which equals
   release 2.0's while ``test_mode`` is low. ``pte_envelope``, ``pte_detector`` and ``pte_regif`` no longer keep
