@@ -219,9 +219,9 @@ the banks, and ``ring_mem_rdata[3:0][31:0]``.
 Periphery stages at 150 MHz
 ---------------------------
 
-The periphery keeps release 2.0's structure. These changes cut its paths to fit the 6.666 ns clock. None moves a
-sample, a capture or a record in time, so the engine schedule below counts as in release 2.0 up to the capture
-close.
+The periphery keeps release 2.0's structure and register map (revision 3, ``ID`` 0x00030002). These changes cut
+its paths to fit the 6.666 ns clock. None moves a sample, a capture or a record in time, so the engine schedule
+below counts as in release 2.0 up to the capture close.
 
 .. list-table::
    :header-rows: 1

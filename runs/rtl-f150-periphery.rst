@@ -203,23 +203,32 @@ read the arc two ways:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - ``rst_core_n`` setup arc against ``clk_core``, slow
      - before (e6b85d0)
      - after
+     - after, tree held
    * - placed stage's view, rising, zero transition
      - 1.251 ns
      - 1.077 ns
+     -
    * - with the tree: worst clock-gate enable
      - 1.545 ns, ``u_detector.u_control_gate`` (36 enables)
      - 1.132 ns, ``u_measure.u_control_gate`` (7)
+     - 1.831 ns, ``u_align.u_delay_gate`` (7)
    * - with the tree: worst asynchronous reset
      - 0.939 ns, ``u_detector.sts_drop_count[6]``
      - 1.532 ns, ``u_measure.u_fraction.busy``
+     - 0.972 ns, ``u_detector.pair_address[7]``
    * - core reset tree after the placement step's repair (72 ``sg13g2_buf_4`` built)
      - 34 ``buf_1``, 36 ``buf_2``, 1 ``buf_8``
      - 47 ``buf_1``, 17 ``buf_2``
+     - 72 ``buf_4``
+   * - placed WNS after repair; with the tree, setup at slow and hold at fast
+     - +0.278; +0.360, +0.061 ns
+     - +0.334; +0.336, +0.061 ns
+     - +0.348; +0.336, +0.061 ns
 
 Before routing both runs are near 1.5 ns, and the arc moves between the enables and the recovery paths with the
 tree that the repair leaves: the change took the enables down by 0.41 ns, and the recovery arc came out 0.59 ns
@@ -228,9 +237,18 @@ stages and their repairs add the rest. In both runs the repair sized the whole t
 Release 2.0's placement log shows the same step sizing 1,022 cells down and removing 1,020 buffers on paths that
 met, and its final netlist keeps 60 of the 72 tree buffers, 46 as ``sg13g2_buf_1`` and 14 as ``sg13g2_buf_2``.
 
+The last column is a trial of holding the tree, with a flow change that is not committed: the placement script
+marked the tree's buffers and branch nets as not to be touched right after building them, and the same RTL was
+placed and given its tree in a build folder of its own. The tree kept its 72 ``sg13g2_buf_4`` and the worst
+recovery arc fell to 0.972 ns, while setup and hold stayed as they were. The worst arc is then an enable in
+``pte_align`` that still takes ``!rst_n``, 1.831 ns, and its path shows the next fault: the net from the bypass mux
+to the tree's top buffer, which the trial left free, was given a string of six repair buffers (1.49 ns from the mux
+to the tree), because that buffer sits at the centre of its loads, far from the mux at the east edge.
+
 For the arc to stay near 1.5 ns in the final layout, the flow must build the core reset tree of
 ``sg13g2_buf_4`` or stronger and keep it out of every timing repair after it is built, in the placement, clock
-tree and ECO stages, for example by marking its buffers and nets as not to be touched before the first repair.
+tree and ECO stages, for example by marking its buffers and nets as not to be touched before the first repair,
+and drive the tree's top from a strong buffer near the bypass mux so that the root net needs no repair.
 That is layout work, outside these changes. The final arc is read from the slow view of the first full pass and
 judged at the pair by sign-off and ``make pair-flat``. ``pte_measure`` (5) and ``pte_align`` (2) still take
 ``!rst_n`` into their enables and need the same ``rst_gate_n``.
