@@ -388,7 +388,7 @@ Release 3.0 takes the reset term of the clock-gate enables from the reset synchr
 bypass, and its layout is to keep the core reset tree out of the timing repair that turned release 2.0's tree into
 small buffers. Together they are meant to bring S to about 1.5 ns. H runs to the synchronizer's own reset pins and
 does not change. With S = 1.5 ns, d may reach 3.26 ns, and the same padding leaves about +0.56 ns. Before routing,
-the derivative's placements with their clock trees read S between 1.1 and 1.8 ns, set by whichever of the reset
+the derivative's placements with their clock trees read S between 1.5 and 1.8 ns, set by whichever of the reset
 tree and the remaining enables is slower (run record *Periphery RTL at 150 MHz*). The figures of release 3.0's
 own views replace these estimates once its layout is built.
 
