@@ -114,9 +114,9 @@ Unit boundaries
 ---------------
 
 All signals are on ``clk_core`` and active high unless noted. Every unit takes ``clk``, the synchronized core
-reset ``rst_n`` and ``scan_en`` (for its clock gates). The detector, envelope, record, chain and register port
-also take ``rst_gate_n``, the reset synchronizer's second stage held high in test mode, for the reset term of
-their clock-gate enables (see Reset and crossings). Multi-word fields are packed arrays.
+reset ``rst_n`` and ``scan_en`` (for its clock gates). Every unit with a clock gate that stays open during reset
+also takes ``rst_gate_n``, the reset synchronizer's second stage held high in test mode, for the reset term of
+its enable (see Reset and crossings). Multi-word fields are packed arrays.
 
 Configuration, from ``pte_regif``:
 ``cfg_capture_enable``, ``cfg_report_enable``, ``cfg_channel[1:0]``, ``cfg_shift[3:0]``,
@@ -352,10 +352,10 @@ buffers, the bypass mux, six ``sg13g2_buf_1`` of the reset tree and an OR into t
 gate, less that gate's early clock insertion, plus its setup time. At 6.666 ns the pair, with its hold padding on
 the reset and a quarter-period input delay, would miss setup by about 0.38 ns on it.
 
-With the enables on ``rst_gate_n``, the path from the pin to an enable is gone in the periphery. What stays are the
-recovery paths from the pin through the bypass mux and the reset tree to the asynchronous resets, and 7 enables in
-``pte_measure`` and ``pte_align`` that still take ``!rst_n``. On the derivative's floorplan with its clock tree,
-before routing, the worst enable arc fell from 1.55 ns to 1.13 ns, while the worst recovery arc, 0.94 ns before and
+With the enables on ``rst_gate_n``, no path leads from the pin to a clock-gate enable. What stays are the recovery
+paths from the pin through the bypass mux and the reset tree to the asynchronous resets. On the derivative's
+floorplan with its clock tree, before routing and while ``pte_measure`` and ``pte_align`` still took ``!rst_n``
+into 7 enables, the worst enable arc fell from 1.55 ns to 1.13 ns, and the worst recovery arc, 0.94 ns before and
 1.53 ns after, moved with the reset tree that each run built (run record *Periphery RTL at 150 MHz*). The arc is
 therefore set by the reset tree. The layout builds that tree of ``sg13g2_buf_4`` by location in the placement step,
 and the timing repair of the same step then sizes down and removes buffers on paths that meet. Release 2.0's final

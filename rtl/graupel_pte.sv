@@ -255,6 +255,7 @@ module graupel_pte #(
   ) u_measure (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .rst_gate_n           (rst_gate_n),
     .scan_en              (scan_en),
     .job_valid            (job_valid),
     .job_ready            (job_ready),
@@ -298,6 +299,7 @@ module graupel_pte #(
   ) u_align (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .rst_gate_n           (rst_gate_n),
     .scan_en              (scan_en),
     .cfg_template_select  (cfg_template_select),
     .cfg_template_base    (cfg_template_base),

@@ -6,6 +6,7 @@ module pte_align #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                rst_gate_n,
   input  wire                scan_en,
 
   input  wire  [1:0]         cfg_template_select,
@@ -163,7 +164,7 @@ module pte_align #(
   // PASS STATE
   // The state and the feed count move from the start of a pass to the end of its feed, and at the end of the drain
   assign pass_change = (state == IDLE && align_start) || state == RANGE || state == BASES || state == ARMED
-                    || state == FEED || (state == DRAIN && active_delay[8] && !active_delay[7]) || !rst_n;
+                    || state == FEED || (state == DRAIN && active_delay[8] && !active_delay[7]) || !rst_gate_n;
 
   pte_clock_gate u_pass_gate (
     .clk         (clk),
@@ -607,7 +608,7 @@ module pte_align #(
                      || (align_done != ((state == ARMED && !tested) || (active_delay[8] && !active_delay[7])))
                      || (tmpl_mem_enable != (access_begin || next_mask_read))
                      || (tmpl_mem_write != (access_begin && tmpl_we))
-                     || access != ACCESS_IDLE || access_begin || (served && !tmpl_req) || !rst_n;
+                     || access != ACCESS_IDLE || access_begin || (served && !tmpl_req) || !rst_gate_n;
 
   pte_clock_gate u_delay_gate (
     .clk         (clk),

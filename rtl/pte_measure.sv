@@ -6,6 +6,7 @@ module pte_measure #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                rst_gate_n,
   input  wire                scan_en,
 
   input  wire                job_valid,
@@ -283,7 +284,7 @@ module pte_measure #(
   assign control_change = (state == IDLE && (take || divide_count != '0)) || state == DIVIDE || state == LEVELS
                        || (state == SCAN && scan_left == '0) || state == DRAIN
                        || (state == ALIGN && (align_done || (align_finished && fractions_finished && ratios_finished)))
-                       || state == FINISH || (state == RECORD && rec_done) || !rst_n;
+                       || state == FINISH || (state == RECORD && rec_done) || !rst_gate_n;
 
   pte_clock_gate u_control_gate (
     .clk         (clk),
@@ -341,7 +342,7 @@ module pte_measure #(
   // RESCAN COUNT
   pte_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (state == LEVELS || state == SCAN || !rst_n),
+    .enable      (state == LEVELS || state == SCAN || !rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -538,7 +539,7 @@ module pte_measure #(
                    || ({read_back1, read_back2, word_back, sample_back} != {read_back0, read_back1, read_back2, word_back})
                    || ({read_last1, read_last2, word_last, sample_last} != {read_last0, read_last1, read_last2, word_last})
                    || (read_request != scan_read)
-                   || !rst_n;
+                   || !rst_gate_n;
 
   pte_clock_gate u_tag_gate (
     .clk         (clk),
@@ -653,7 +654,7 @@ module pte_measure #(
   // Word counts and found flags move only at a take or with a sample in the compare stage
   pte_clock_gate u_found_gate (
     .clk         (clk),
-    .enable      (take || sample_used || !rst_n),
+    .enable      (take || sample_used || !rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (found_clk)
   );
@@ -880,7 +881,7 @@ module pte_measure #(
   // cleared at the take.
   pte_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (take || kick || fraction_prepare || fraction_start || fraction_done || ratio_done || ratio_start || !rst_n),
+    .enable      (take || kick || fraction_prepare || fraction_start || fraction_done || ratio_done || ratio_start || !rst_gate_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
