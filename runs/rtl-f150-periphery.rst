@@ -116,6 +116,11 @@ After the changes the worst path of the periphery in our estimate is ``u_detecto
 Synthesis
 ---------
 
+The table compares e6b85d0 with this branch before the engine's own pipelining reached main. On main at d29fae7
+with the engine's changes, its synthesis lengthening of register paths, and every commit of this record,
+``make synth`` gives 15,516 cells, 4,065 registers and 892,990 um\ :sup:`2`, with 97.1% of the flops gated, and
+our estimate reads the worst periphery path at +1.115 ns (``u_envelope.shift_amount`` to ``clip``).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -189,8 +194,9 @@ of reset move. We did not trace which of them spoiled the record. ``rst_gate_n``
 where the pin resets every register behind these gates directly. Both benches pass with it.
 
 On the synthesized netlists, with ``test_mode`` free as the views leave it, the clock-gate enables that
-``rst_core_n`` reaches through logic were 36 before and are 7 after, all in ``pte_measure`` (5) and ``pte_align``
-(2), which keep ``!rst_n`` in their enables.
+``rst_core_n`` reaches through logic were 36 before and 7 after, all in ``pte_measure`` (5) and ``pte_align``
+(2), which kept ``!rst_n`` in their enables. The last change of this record gives those 7 ``rst_gate_n`` as well.
+Every register behind them has an asynchronous reset. ``rst_core_n`` then reaches no enable.
 
 We placed both RTLs on the derivative's floorplan as main had it at 57a6174 (``make place`` and ``make cts``
 with THREADS=4, each in a build folder of its own; the before run took e6b85d0's RTL through ``RTL_FILES``) and
@@ -240,8 +246,8 @@ met, and its final netlist keeps 60 of the 72 tree buffers, 46 as ``sg13g2_buf_1
 The last column is a trial of holding the tree, with a flow change that is not committed: the placement script
 marked the tree's buffers and branch nets as not to be touched right after building them, and the same RTL was
 placed and given its tree in a build folder of its own. The tree kept its 72 ``sg13g2_buf_4`` and the worst
-recovery arc fell to 0.972 ns, while setup and hold stayed as they were. The worst arc is then an enable in
-``pte_align`` that still takes ``!rst_n``, 1.831 ns, and its path shows the next fault: the net from the bypass mux
+recovery arc fell to 0.972 ns, while setup and hold stayed as they were. The worst arc was then an enable in
+``pte_align`` that still took ``!rst_n``, 1.831 ns, and its path shows the next fault: the net from the bypass mux
 to the tree's top buffer, which the trial left free, was given a string of six repair buffers (1.49 ns from the mux
 to the tree), because that buffer sits at the centre of its loads, far from the mux at the east edge.
 
@@ -250,8 +256,7 @@ For the arc to stay near 1.5 ns in the final layout, the flow must build the cor
 tree and ECO stages, for example by marking its buffers and nets as not to be touched before the first repair,
 and drive the tree's top from a strong buffer near the bypass mux so that the root net needs no repair.
 That is layout work, outside these changes. The final arc is read from the slow view of the first full pass and
-judged at the pair by sign-off and ``make pair-flat``. ``pte_measure`` (5) and ``pte_align`` (2) still take
-``!rst_n`` into their enables and need the same ``rst_gate_n``.
+judged at the pair by sign-off and ``make pair-flat``.
 
 Memories
 --------
@@ -297,8 +302,15 @@ Locked benches at 6.666 ns after the changes:
      - 16 of 16 pass, first beat at 332 clocks
    * - graupel_pair_f150, ``--only lock,design,bench,coverage,mutants``
      - bench 16 of 16; lines 98.8%, branches 96.2%; mutants 28 of 30 and 17 of 20 in control logic
+   * - graupel_pte_f150 on main at d29fae7 with every change of this record, ``--only
+       lock,design,bench,coverage,mutants``
+     - bench 15 of 15, 0 dropped, first beat at 442 clocks; lines 99.8%, branches 98.3%; mutants 27 of 30 and
+       20 of 20 in control logic
+   * - graupel_pair_f150, the same tree, ``--only lock,design,bench``
+     - 16 of 16 pass, first beat at 336 clocks
 
-graupel_pte's two surviving mutants are release 2.0's: ``u_regif.u_ack_sync.meta`` and
+The third survivor of the last graupel_pte run, ``u_measure.read_used0`` never reset, lies in the engine, which
+these changes do not touch. graupel_pte's other two surviving mutants are release 2.0's: ``u_regif.u_ack_sync.meta`` and
 ``u_detector.history_pairs`` are never reset, and no locked test tells. graupel_pair's five are release 2.0's
 ``guard_fill[2]``, ``read_stage`` and the two of ``scan_back``, and one in the template wrapper, which was not
 drawn in release 2.0: ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1. With it the upper template macro's data
