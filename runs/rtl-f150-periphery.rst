@@ -309,14 +309,14 @@ Locked benches at 6.666 ns after the changes:
    * - graupel_pair_f150, the same tree, ``--only lock,design,bench``
      - 16 of 16 pass, first beat at 336 clocks
 
-The third survivor of the last graupel_pte run, ``u_measure.read_used0`` never reset, lies in the engine's rescan,
-away from the gate terms that these changes move. graupel_pte's other two surviving mutants are release 2.0's:
-``u_regif.u_ack_sync.meta`` and ``u_detector.history_pairs`` are never reset, and no locked test tells.
-graupel_pair's five are release 2.0's ``guard_fill[2]``, ``read_stage`` and the two of ``scan_back``, and one in
-the template wrapper, which was not drawn in release 2.0: ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1. With it the
-upper template macro's data register loads in every clock and the half select follows bit 8 of every address, also
-between reads, and no locked run reads ``rdata`` at such a time. The locked benches cannot take new tests, and the
-weakness is listed here with the others. These changes leave all six registers as they were.
+The third survivor of the last graupel_pte run, ``u_measure.read_used0`` never reset, is the engine's new rescan
+tag, which the run record *Engine pipelining for 150 MHz* lists already. graupel_pte's other two surviving mutants
+are release 2.0's: ``u_regif.u_ack_sync.meta`` and ``u_detector.history_pairs`` are never reset, and no locked test
+tells. graupel_pair's five are release 2.0's ``guard_fill[2]``, ``read_stage`` and the two of ``scan_back``, and
+one in the template wrapper, which was not drawn in release 2.0: ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1. With
+it the upper template macro's data register loads in every clock and the half select follows bit 8 of every
+address, also between reads, and no locked run reads ``rdata`` at such a time. The locked benches cannot take new
+tests, and the weakness is listed here with the others. These changes leave all six registers as they were.
 
 Not run
 -------
