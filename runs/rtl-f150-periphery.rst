@@ -316,7 +316,7 @@ tells. graupel_pair's five are release 2.0's ``guard_fill[2]``, ``read_stage`` a
 one in the template wrapper, which was not drawn in release 2.0: ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1. With
 it the upper template macro's data register loads in every clock and the half select follows bit 8 of every
 address, also between reads, and no locked run reads ``rdata`` at such a time. The locked benches cannot take new
-tests, and the weakness is listed here with the others. These changes leave all six registers as they were.
+tests, and the weakness is listed here with the others. These changes leave these registers as they were.
 
 Not run
 -------
