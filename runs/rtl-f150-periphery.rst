@@ -318,6 +318,12 @@ it the upper template macro's data register loads in every clock and the half se
 address, also between reads, and no locked run reads ``rdata`` at such a time. The locked benches cannot take new
 tests, and the weakness is listed here with the others. These changes leave these registers as they were.
 
+The survivor cases of release 2.0's mutant run (``make survivors`` and ``survivors-bad``) were run at the
+derivative's two levels on this branch: every case passes, the six survivor patches with no output differing and
+the three control patches caught. The guard_fill patch no longer applied to the detector, whose ``delay_near``
+lines it used as context, and was rewritten on lines that both releases share. Its release 2.0 cases pass with it
+as well.
+
 Not run
 -------
 
