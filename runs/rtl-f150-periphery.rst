@@ -142,16 +142,16 @@ our estimate reads the worst periphery path at +1.115 ns (``u_envelope.shift_amo
      - -1.068 ns, ``u_align.k_count`` to ``u_align.g_window.count``
 
 ``make gated-flops`` on the same netlists counts 96.9% of 3,649 flops behind a clock gate before and 96.8% of 3,741
-after. The 92 new registers are the counter strobes and value (18), ``local_read`` (32), ``cfg_threshold_write``,
-the clip flag, the wider ``delay_near`` (15) and the split cross products (24). ``local_read`` and ``write_value``
-sit behind clock gates of their own.
+after. The 92 new registers are the counter strobes and value (18), ``local_read`` (32) and ``local_done``,
+``cfg_threshold_write``, the clip flag, the wider ``delay_near`` (15) and the split cross products (24).
+``local_read`` and ``write_value`` sit behind clock gates of their own.
 
 Placement
 ---------
 
-The same two runs give the placed figures at the slow corner (ideal clocks before the tree, scan flops, clock
-gates, 5% derates and the full uncertainty), from the placement stage's reports and the clock tree stage's
-summary:
+The placements of e6b85d0's RTL and of this branch's, described under Reset window, give these figures at the slow
+corner (ideal clocks before the tree, scan flops, clock gates, 5% derates and the full uncertainty), from the
+placement stage's reports and the clock tree stage's summary:
 
 .. list-table::
    :header-rows: 1
