@@ -45,6 +45,8 @@ set capture_allowance 0.7               ;# uncertainty and the scan flop's setup
 set launch_allowance 0.24               ;# uncertainty
 set place_density 0.62
 set tie_separation 5.0
+set max_tie_loads 8                   ;# the libraries' fanout limit
+set reset_root_cell sg13g2_buf_16
 set slew_margin 40                      ;# percent below each slew limit, the constraints' 1.5 ns on most nets
 set cap_margin 20
 # Setup is repaired 0.3 ns past the clock, since the global route's repair moves the worst paths by 0.14 to
@@ -93,12 +95,13 @@ set tree_cluster_size 8                 ;# the libraries' fanout limit
 set tree_cluster_diameter 100.0
 set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
     sg13g2_buf_8 sg13g2_buf_16}
-# The aims are latencies by the placement estimate at the slow corner, on legalized cells. The routed layout,
-# timed with maximum RC, reads the register tree about 0.06 ns later, so the registers are padded to 2.40 ns
-# here for their aim of 2.45 ns. The SRAM pins land within 0.03 ns of their padded latency, so they are
-# padded to the middle of their window.
-set register_latency_aim 2.40
-set sram_latency_aim 2.10
+# The aims are latencies by the placement estimate at the slow corner, on legalized cells, near the low end of
+# the 1.9 to 2.7 ns window. graupel_pair's port budgets count from its clock port, since its registers sit inside
+# the views, so the chain's output arc (insertion, clock to output and the pin path) must stay under about 3.3 ns
+# at 6.666 ns; with the registers at 2.4 ns the pair's cho_ outputs missed by 0.13 ns. The registers need no
+# delay cells at 2.10 ns, and the SRAM clock pins are padded a little earlier for hold into the macros.
+set register_latency_aim 2.10
+set sram_latency_aim 1.98
 set pad_tolerance 0.02
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.06                    ;# at the fast corner
