@@ -1,4 +1,4 @@
-// Release 2.0's graupel_pte beside release 1.3's, with their records, register reads and chain beats compared.
+// The 150 MHz derivative's graupel_pte beside release 2.0's, with their records and chain beats compared.
 module graupel_pte #(
   parameter int LANES = 2
 ) (
@@ -36,14 +36,14 @@ module graupel_pte #(
   output wire  [7:0]  scan_out
 );
 
-  // Signals that this wrapper drives into release 1.3's instance change this long after the clock edge, as the
+  // Signals that this wrapper drives into release 2.0's instance change this long after the clock edge, as the
   // bench's own do, so that no gated register of the instance races them.
   localparam real DRIVE_DELAY = 1.0;
 
-  // RELEASE 2.0, DRIVING THE PINS
-  r2_graupel_pte #(
+  // DERIVATIVE, DRIVING THE PINS
+  f150_graupel_pte #(
     .LANES (LANES)
-  ) u_r2 (
+  ) u_new (
     .clk_core   (clk_core),
     .clk_reg    (clk_reg),
     .rst_core_n (rst_core_n),
@@ -73,7 +73,7 @@ module graupel_pte #(
     .scan_out   (scan_out)
   );
 
-  // RELEASE 1.3, COMPARED
+  // RELEASE 2.0, COMPARED
   logic        old_chi_valid;
   logic        old_chi_last;
   logic [31:0] old_chi_data;
@@ -86,9 +86,9 @@ module graupel_pte #(
   wire  [31:0] old_reg_rdata;
   wire  [7:0]  old_scan_out;
 
-  r13_graupel_pte #(
+  r20_graupel_pte #(
     .LANES (LANES)
-  ) u_r13 (
+  ) u_old (
     .clk_core   (clk_core),
     .clk_reg    (clk_reg),
     .rst_core_n (rst_core_n),
@@ -118,10 +118,10 @@ module graupel_pte #(
     .scan_out   (old_scan_out)
   );
 
-  // CHAIN INPUT OF RELEASE 1.3
-  // The source above spends release 2.0's credits. A beat goes straight on to release 1.3 when that instance
-  // holds a credit of its own, else it waits in a queue until release 1.3 returns one, so that a record that
-  // moves in time can overflow neither receiver buffer. With equal timing the queue stays empty.
+  // CHAIN INPUT OF RELEASE 2.0
+  // The source above spends the derivative's credits. A beat goes straight on to release 2.0 when that instance
+  // holds a credit of its own, else it waits in a queue until release 2.0 returns one, so that neither receiver
+  // buffer can overflow when the two merge their records in other clocks.
   logic        pass_through;
   logic        queued_valid;
   logic        queued_last;
@@ -160,8 +160,8 @@ module graupel_pte #(
     end
   end
 
-  // CREDITS TO RELEASE 1.3
-  // Release 1.3 gets each credit pulse of the receiver below when release 2.0 does, but never ahead of the
+  // CREDITS TO RELEASE 2.0
+  // Release 2.0 gets each credit pulse of the receiver below when the derivative does, but never ahead of the
   // beats that it has sent itself, as a receiver of its own would give them.
   int   credit_backlog;
   int   credits_given;
@@ -190,215 +190,485 @@ module graupel_pte #(
     end
   end
 
-  // STREAMS
+  // PROBES
+  // Unit boundary signals named in the specification, and the detector's open and drop strobes.
+  localparam int NEW = 0;
+  localparam int OLD = 1;
+  string side_name[2] = '{"derivative", "release 2.0"};
+
+  logic [1:0]            engine_busy;
+  logic [1:0][1:0]       buffer_busy;
+  logic [1:0]            capture_open;
+  logic [1:0]            opens;
+  logic [1:0]            drops;
+  logic [1:0]            pair_in;
+  logic [1:0][4:0]       pretrigger;
+  logic [1:0]            takes;
+  logic [1:0]            releases;
+  logic [1:0][3:0]       ring_enable;
+  logic [1:0][3:0]       ring_write;
+  logic [1:0][3:0][7:0]  ring_addr;
+  logic [1:0][3:0][31:0] ring_wdata;
+  logic [1:0]            report_valid;
+  logic [1:0][31:0]      report_data;
+  logic [1:0]            chain_valid;
+  logic [1:0]            chain_last;
+  logic [1:0][31:0]      chain_data;
+
+  assign engine_busy  = {u_old.sts_engine_busy, u_new.sts_engine_busy};
+  assign buffer_busy  = {u_old.sts_buffer_busy, u_new.sts_buffer_busy};
+  assign capture_open = {u_old.sts_capture_open, u_new.sts_capture_open};
+  assign opens        = {u_old.u_detector.open_capture, u_new.u_detector.open_capture};
+  assign drops        = {u_old.u_detector.drop_pulse, u_new.u_detector.drop_pulse};
+  assign pair_in      = {u_old.u_detector.env_valid, u_new.u_detector.env_valid};
+  assign pretrigger   = {u_old.cfg_pretrigger, u_new.cfg_pretrigger};
+  assign takes        = {u_old.job_valid & u_old.job_ready, u_new.job_valid & u_new.job_ready};
+  assign releases     = {u_old.eng_release, u_new.eng_release};
+  assign ring_enable  = {u_old.ring_mem_enable, u_new.ring_mem_enable};
+  assign ring_write   = {u_old.ring_mem_write, u_new.ring_mem_write};
+  assign ring_addr    = {u_old.ring_mem_addr, u_new.ring_mem_addr};
+  assign ring_wdata   = {u_old.ring_mem_wdata, u_new.ring_mem_wdata};
+  assign report_valid = {u_old.rpt_beat_valid, u_new.rpt_beat_valid};
+  assign report_data  = {u_old.rpt_beat_data, u_new.rpt_beat_data};
+  assign chain_valid  = {old_cho_valid, cho_valid};
+  assign chain_last   = {old_cho_last, cho_last};
+  assign chain_data   = {old_cho_data, cho_data};
+
+  // Both engines idle with both buffers free, for a bench that spaces its pulses just beyond the engine time
+  wire both_idle = rst_core_n === 1'b1 && engine_busy === 2'b00 && buffer_busy === 4'b0000
+                   && capture_open === 2'b00;
+
+  // RUN SETTINGS
+  // +side_reads=1 compares register reads too, for a bench that reads only while both sides are idle.
+  // +side_drained=1 fails a record or chain record left without its twin at the end of the run.
+  bit compare_reads;
+  bit expect_drained;
+  int plusarg_value;
+
+  initial begin
+    compare_reads = $value$plusargs("side_reads=%d", plusarg_value) && plusarg_value != 0;
+    expect_drained = $value$plusargs("side_drained=%d", plusarg_value) && plusarg_value != 0;
+  end
+
+  // CAPTURES
+  // A capture is clear when, on both sides, the engine has been idle for more valid pairs than the pre-trigger
+  // history holds when it opens, and no side has dropped a pulse that the other took. Its record then cannot
+  // depend on how long the engine takes, and records of clear captures are compared. Records are counted
+  // from each core reset, which starts an epoch, and the n-th record of an epoch belongs to its n-th capture.
   typedef struct {
-    realtime          at;
+    bit      clear;
+    int      drops_before;
+    longint  opened;
+  } capture_t;
+
+  capture_t captures[2][$];
+  int       idle_pairs[2];
+  int       epoch;
+  int       epoch_drops[2];
+  bit       epoch_apart;        // the sides have dropped different pulses in this epoch
+  int       captures_opened[2];
+  int       captures_clear;
+  int       drops_seen[2];
+  longint   cycle;
+
+  // ENGINE TIME
+  // Clocks from the engine's take of a job to its release of the buffer and to the engine's idle, less L, per
+  // side; and from the take to the record's first beat on the chain.
+  typedef struct {
+    longint taken;
+    longint released;
+    longint idle;
+    int     length;             // L, from the record's word 0
+  } job_t;
+
+  job_t    jobs[2][$];
+  bit      engine_was_busy[2];
+  int      release_min[2];
+  int      release_max[2];
+  int      release_length[2];
+  int      idle_min[2];
+  int      idle_max[2];
+  int      jobs_timed[2];
+
+  // RECORDS
+  typedef struct {
+    longint           at;
+    int               key;
+    bit               clear;
+    bit               complete;
     logic [5:0]       slot;
-    logic [19:0]      written;  // words of the slot written, all ones for a whole record
+    logic [19:0]      written;  // words of the slot written
     logic [19:0][31:0] words;
   } record_t;
 
-  typedef struct {
-    realtime     at;
-    logic [11:0] addr;
-    logic [31:0] data;
-  } read_t;
+  record_t assembly[2];
+  int      records_in_epoch[2];
+  record_t records[2][int];     // by key, until the twin arrives
+  int      seq_key[2][int];     // SEQ of each side's last records to their keys
+  int      records_total[2];
+  int      records_compared;
+  int      records_skipped;
+  int      partial_records[2];
+  int      record_writes_max[2];
+  longint  record_first_write[2];
+  bit      failed;
+  int      differences;
+  bit      reported[string];
 
+  // chain records of the block's own, by the key of their ring record
   typedef struct {
-    realtime     at;
+    longint            at;
+    logic [19:0][31:0] words;
+  } chain_record_t;
+
+  chain_record_t local_records[2][int];
+  int            last_local_key[2];
+  logic [31:0]   report_queue[2][$];
+  logic [19:0][31:0] chain_words[2];
+  int            chain_index[2];
+  bit            chain_is_local[2];
+  int            local_compared;
+  int            local_skipped;
+  int            local_total[2];
+
+  // forwarded beats, in order within an epoch
+  typedef struct {
+    longint      at;
     logic        last;
     logic [31:0] data;
   } beat_t;
 
-  localparam int NEW = 0;
-  localparam int OLD = 1;
-  string side_name[2] = '{"release 2.0", "release 1.3"};
+  beat_t forwarded[2][$];
+  int    forwarded_compared;
+  int    forwarded_cut;
+  int    forwarded_total[2];
 
-  record_t records[2][$];
-  read_t   reads[2][$];
-  beat_t   local_beats[2][$];
-  beat_t   forwarded_beats[2][$];
-  bit      record_turns[2][$];    // source of each record on the chain, 1 for a local one
-  int      records_compared;
-  int      reads_compared;
-  int      local_compared;
-  int      forwarded_compared;
-  int      partial_records[2];
-  realtime record_skew;
-  realtime read_skew;
-  realtime local_skew;
-  realtime forwarded_skew;
-  bit      failed;
+  // register reads
+  typedef struct {
+    longint      at;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } read_t;
 
-  function automatic void report_counts();
-    $display("side by side (release 2.0/1.3): records %0d/%0d, register reads %0d/%0d, local beats %0d/%0d, forwarded beats %0d/%0d; compared %0d, %0d, %0d, %0d",
-             records_compared + records[NEW].size(), records_compared + records[OLD].size(),
-             reads_compared + reads[NEW].size(), reads_compared + reads[OLD].size(),
-             local_compared + local_beats[NEW].size(), local_compared + local_beats[OLD].size(),
-             forwarded_compared + forwarded_beats[NEW].size(), forwarded_compared + forwarded_beats[OLD].size(),
-             records_compared, reads_compared, local_compared, forwarded_compared);
+  read_t reads[2][$];
+  int    reads_compared;
+
+  function automatic void time_release(int side, job_t job);
+    int clocks;
+    if (job.released == 0)
+      return;
+    clocks = int'(job.released - job.taken) - job.length;
+    if (clocks < release_min[side])
+      release_min[side] = clocks;
+    if (clocks > release_max[side]) begin
+      release_max[side] = clocks;
+      release_length[side] = job.length;
+    end
+    jobs_timed[side]++;
   endfunction
 
-  // The first difference of each stream is printed and the run goes on, so that the other streams are judged
-  // too. The verdict comes at the end of the run.
-  bit      reported[string];
-  int      differences;
+  function automatic void time_idle(int side, job_t job);
+    int clocks;
+    clocks = int'(job.idle - job.taken) - job.length;
+    if (clocks < idle_min[side])
+      idle_min[side] = clocks;
+    if (clocks > idle_max[side])
+      idle_max[side] = clocks;
+  endfunction
 
-  function automatic void mismatch(string stream_name, int index, realtime new_at, realtime old_at, string detail);
+  function automatic int record_key(int ordinal);
+    return epoch * 65536 + ordinal;
+  endfunction
+
+  function automatic void mismatch(string stream_name, string detail);
     differences++;
     failed = 1;
     if (reported.exists(stream_name))
       return;
     reported[stream_name] = 1;
-    $display("SIDE BY SIDE FAIL: %s %0d differs (release 2.0 at %0t, release 1.3 at %0t): %s",
-             stream_name, index, new_at, old_at, detail);
-    report_counts();
+    $display("SIDE BY SIDE FAIL: %s differs at cycle %0d: %s", stream_name, cycle, detail);
   endfunction
 
-  function automatic string record_text(record_t r);
+  function automatic string words_text(logic [19:0] written, logic [19:0][31:0] words);
     string text;
-    text = $sformatf("slot %0d:", r.slot);
+    text = "";
     for (int w = 0; w < 20; w++)
-      text = {text, r.written[w] ? $sformatf(" %08h", r.words[w]) : " --------"};
+      text = {text, written[w] ? $sformatf(" %08h", words[w]) : " --------"};
     return text;
   endfunction
 
-  function automatic realtime distance(realtime a, realtime b);
-    return a > b ? a - b : b - a;
+  function automatic void compare_records(int key);
+    record_t a;
+    record_t b;
+    string which;
+    if (!records[NEW].exists(key) || !records[OLD].exists(key))
+      return;
+    a = records[NEW][key];
+    b = records[OLD][key];
+    records[NEW].delete(key);
+    records[OLD].delete(key);
+    if (!(a.clear && b.clear && a.complete && b.complete)) begin
+      records_skipped++;
+      return;
+    end
+    records_compared++;
+    if (a.slot == b.slot && a.words === b.words)
+      return;
+    which = "";
+    for (int w = 0; w < 20; w++)
+      if (a.words[w] !== b.words[w])
+        which = {which, $sformatf(" %0d", w)};
+    mismatch("record", $sformatf("record %0d of epoch %0d, slot %0d and %0d, words%s\n  derivative  %s\n  release 2.0 %s",
+             key % 65536, key / 65536, a.slot, b.slot, which, words_text(a.written, a.words),
+             words_text(b.written, b.words)));
   endfunction
 
-  function automatic void compare_streams();
-    while (records[NEW].size() > 0 && records[OLD].size() > 0) begin
-      record_t a = records[NEW].pop_front();
-      record_t b = records[OLD].pop_front();
-      if (a.slot != b.slot || a.written != b.written || a.words != b.words) begin
-        string which;
-        which = "";
-        for (int w = 0; w < 20; w++)
-          if (a.written[w] != b.written[w] || (a.written[w] && a.words[w] !== b.words[w]))
-            which = {which, $sformatf(" %0d", w)};
-        mismatch("record", records_compared, a.at, b.at,
-                 $sformatf("words%s\n  release 2.0 %s\n  release 1.3 %s", which, record_text(a), record_text(b)));
-      end
-      if (distance(a.at, b.at) > record_skew)
-        record_skew = distance(a.at, b.at);
-      records_compared++;
-    end
-    while (reads[NEW].size() > 0 && reads[OLD].size() > 0) begin
-      read_t a = reads[NEW].pop_front();
-      read_t b = reads[OLD].pop_front();
-      if (a.addr !== b.addr || a.data !== b.data)
-        mismatch("register read", reads_compared, a.at, b.at,
-                 $sformatf("%03h reads %08h against %03h reads %08h", a.addr, a.data, b.addr, b.data));
-      if (distance(a.at, b.at) > read_skew)
-        read_skew = distance(a.at, b.at);
-      reads_compared++;
-    end
-    while (local_beats[NEW].size() > 0 && local_beats[OLD].size() > 0) begin
-      beat_t a = local_beats[NEW].pop_front();
-      beat_t b = local_beats[OLD].pop_front();
+  function automatic void compare_local(int key);
+    chain_record_t a;
+    chain_record_t b;
+    if (!local_records[NEW].exists(key) || !local_records[OLD].exists(key))
+      return;
+    a = local_records[NEW][key];
+    b = local_records[OLD][key];
+    local_records[NEW].delete(key);
+    local_records[OLD].delete(key);
+    local_compared++;
+    if (a.words !== b.words)
+      mismatch("local chain record", $sformatf("record %0d of epoch %0d\n  derivative  %s\n  release 2.0 %s",
+               key % 65536, key / 65536, words_text('1, a.words), words_text('1, b.words)));
+  endfunction
+
+  function automatic void compare_forwarded();
+    while (forwarded[NEW].size() > 0 && forwarded[OLD].size() > 0) begin
+      beat_t a = forwarded[NEW].pop_front();
+      beat_t b = forwarded[OLD].pop_front();
       if (a.last !== b.last || a.data !== b.data)
-        mismatch("local chain beat", local_compared, a.at, b.at,
-                 $sformatf("%08h last %b against %08h last %b", a.data, a.last, b.data, b.last));
-      if (distance(a.at, b.at) > local_skew)
-        local_skew = distance(a.at, b.at);
-      local_compared++;
-    end
-    while (forwarded_beats[NEW].size() > 0 && forwarded_beats[OLD].size() > 0) begin
-      beat_t a = forwarded_beats[NEW].pop_front();
-      beat_t b = forwarded_beats[OLD].pop_front();
-      if (a.last !== b.last || a.data !== b.data)
-        mismatch("forwarded chain beat", forwarded_compared, a.at, b.at,
-                 $sformatf("%08h last %b against %08h last %b", a.data, a.last, b.data, b.last));
-      if (distance(a.at, b.at) > forwarded_skew)
-        forwarded_skew = distance(a.at, b.at);
+        mismatch("forwarded chain beat", $sformatf("beat %0d: %08h last %b against %08h last %b",
+                 forwarded_compared, a.data, a.last, b.data, b.last));
       forwarded_compared++;
     end
   endfunction
 
-  // RING WRITES
-  // Word w of slot s is written to bank w mod 4 at address 5 s + w div 4. The banks of one record may finish
-  // a clock or two apart, so the words are gathered by slot and the record joins its stream once all 20 are
-  // in. A reset pushes what a record had written so far.
-  logic [1:0][3:0]       ring_enable;
-  logic [1:0][3:0]       ring_write;
-  logic [1:0][3:0][7:0]  ring_addr;
-  logic [1:0][3:0][31:0] ring_wdata;
-  logic [1:0]            local_beat_next;
-  logic [1:0]            chain_valid;
-  logic [1:0]            chain_last;
-  logic [1:0][31:0]      chain_data;
-
-  assign ring_enable[NEW] = u_r2.ring_mem_enable;
-  assign ring_write[NEW]  = u_r2.ring_mem_write;
-  assign ring_addr[NEW]   = u_r2.ring_mem_addr;
-  assign ring_wdata[NEW]  = u_r2.ring_mem_wdata;
-  assign ring_enable[OLD] = u_r13.ring_mem_enable;
-  assign ring_write[OLD]  = u_r13.ring_mem_write;
-  assign ring_addr[OLD]   = u_r13.ring_mem_addr;
-  assign ring_wdata[OLD]  = u_r13.ring_mem_wdata;
-
-  assign chain_valid = {old_cho_valid, cho_valid};
-  assign chain_last  = {old_cho_last, cho_last};
-  assign chain_data  = {old_cho_data, cho_data};
-
-  record_t assembly[2];
-  int      beat_index[2];
-
-
-  function automatic void flush_assembly(int side);
-    if (assembly[side].written != 0) begin
-      assembly[side].at = $realtime;
-      records[side].push_back(assembly[side]);
-      if (assembly[side].written != '1)
-        partial_records[side]++;
+  function automatic void compare_reads_now();
+    while (reads[NEW].size() > 0 && reads[OLD].size() > 0) begin
+      read_t a = reads[NEW].pop_front();
+      read_t b = reads[OLD].pop_front();
+      if (a.addr !== b.addr || a.data !== b.data)
+        mismatch("register read", $sformatf("read %0d: %03h reads %08h against %03h reads %08h",
+                 reads_compared, a.addr, a.data, b.addr, b.data));
+      reads_compared++;
     end
+  endfunction
+
+  // A record joins its side's records once its 20 words are in, or at a reset with what it has
+  function automatic void finish_record(int side, bit complete);
+    if (assembly[side].written == 0)
+      return;
+    assembly[side].at = cycle;
+    assembly[side].complete = complete && assembly[side].written == '1;
+    if (!assembly[side].complete)
+      partial_records[side]++;
+    assembly[side].key = record_key(records_in_epoch[side]);
+    if (captures[side].size() > 0) begin
+      capture_t c = captures[side].pop_front();
+      assembly[side].clear = c.clear && c.drops_before == 0;
+    end else begin
+      assembly[side].clear = 0;
+    end
+    records_in_epoch[side]++;
+    records_total[side]++;
+    if (assembly[side].complete)
+      seq_key[side][int'(assembly[side].words[0][31:24])] = assembly[side].clear ? assembly[side].key : -1;
+    records[side][assembly[side].key] = assembly[side];
+    compare_records(assembly[side].key);
     assembly[side].written = '0;
     assembly[side].words = '0;
   endfunction
 
-  always @(posedge clk_core) begin
+  // At a core reset the streams of the epoch are wound up: what one side had and the other had not is left
+  // uncompared, since the reset cut the two at different points of their work.
+  function automatic void new_epoch();
     for (int side = 0; side < 2; side++) begin
-      if (rst_core_n !== 1'b1)
-        flush_assembly(side);
-
-      // record words
-      for (int bank = 0; bank < 4; bank++) begin
-        if (scan_en === 1'b0 && ring_enable[side][bank] === 1'b1 && ring_write[side][bank] === 1'b1) begin
-          int slot;
-          int word;
-          slot = int'(ring_addr[side][bank]) / 5;
-          word = 4 * (int'(ring_addr[side][bank]) % 5) + bank;
-          if (assembly[side].written != 0 && (assembly[side].slot != 6'(slot) || assembly[side].written[word]))
-            flush_assembly(side);
-          assembly[side].slot = 6'(slot);
-          assembly[side].written[word] = 1'b1;
-          assembly[side].words[word] = ring_wdata[side][bank];
-        end
-      end
-      if (assembly[side].written == '1)
-        flush_assembly(side);
-
-      // chain beats, local when the output register was loaded from the reporter
-      if (chain_valid[side] === 1'b1) begin
-        beat_t beat;
-        beat.at = $realtime;
-        beat.last = chain_last[side];
-        beat.data = chain_data[side];
-        if (beat_index[side] == 0)
-          record_turns[side].push_back(local_beat_next[side]);
-        if (local_beat_next[side])
-          local_beats[side].push_back(beat);
-        else
-          forwarded_beats[side].push_back(beat);
-        beat_index[side] = chain_last[side] === 1'b1 ? 0 : beat_index[side] + 1;
-      end
-      if (rst_core_n !== 1'b1)
-        beat_index[side] = 0;
+      finish_record(side, 0);
+      captures[side].delete();
+      records_in_epoch[side] = 0;
+      epoch_drops[side] = 0;
+      idle_pairs[side] = 0;
+      chain_index[side] = 0;
+      report_queue[side].delete();
+      seq_key[side].delete();
+      jobs[side].delete();
     end
-    local_beat_next[NEW] = u_r2.u_chain.rpt_beat_valid === 1'b1;
-    local_beat_next[OLD] = u_r13.u_chain.rpt_beat_valid === 1'b1;
-    compare_streams();
+    compare_forwarded();
+    forwarded_cut += forwarded[NEW].size() + forwarded[OLD].size();
+    forwarded[NEW].delete();
+    forwarded[OLD].delete();
+    epoch_apart = 0;
+    records[NEW].delete();
+    records[OLD].delete();
+    local_records[NEW].delete();
+    local_records[OLD].delete();
+    epoch++;
+  endfunction
+
+  initial begin
+    epoch = 0;
+    cycle = 0;
+    for (int side = 0; side < 2; side++) begin
+      assembly[side].written = '0;
+      assembly[side].words = '0;
+      records_in_epoch[side] = 0;
+      epoch_drops[side] = 0;
+      idle_pairs[side] = 0;
+      chain_index[side] = 0;
+      last_local_key[side] = -1;
+      release_min[side] = 1 << 30;
+      release_max[side] = -(1 << 30);
+      idle_min[side] = 1 << 30;
+      idle_max[side] = -(1 << 30);
+    end
+  end
+
+  logic reset_seen;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (rst_core_n !== 1'b1) begin
+      if (!reset_seen)
+        new_epoch();
+      reset_seen = 1;
+    end else begin
+      reset_seen = 0;
+      for (int side = 0; side < 2; side++) begin
+        // captures, drops and idle pairs
+        if (drops[side] === 1'b1) begin
+          epoch_drops[side]++;
+          drops_seen[side]++;
+        end
+        if (opens[side] === 1'b1) begin
+          capture_t c;
+          c.clear = 1;
+          for (int other = 0; other < 2; other++)
+            if (engine_busy[other] !== 1'b0 || idle_pairs[other] <= int'(pretrigger[other]))
+              c.clear = 0;
+          if (epoch_drops[NEW] != epoch_drops[OLD])
+            epoch_apart = 1;
+          c.drops_before = epoch_apart ? 1 : 0;
+          c.opened = cycle;
+          captures[side].push_back(c);
+          captures_opened[side]++;
+          if (side == NEW && c.clear)
+            captures_clear++;
+        end
+
+        // engine time, each job in the order of the takes
+        if (takes[side] === 1'b1) begin
+          job_t job;
+          job.taken = cycle;
+          job.released = 0;
+          job.idle = 0;
+          job.length = -1;
+          jobs[side].push_back(job);
+        end
+        if (releases[side] === 1'b1)
+          foreach (jobs[side][j])
+            if (jobs[side][j].released == 0) begin
+              jobs[side][j].released = cycle;
+              break;
+            end
+        if (engine_busy[side] === 1'b0 && engine_was_busy[side])
+          foreach (jobs[side][j])
+            if (jobs[side][j].idle == 0) begin
+              jobs[side][j].idle = cycle;
+              if (jobs[side][j].length >= 0)
+                time_idle(side, jobs[side][j]);
+              break;
+            end
+        while (jobs[side].size() > 0 && jobs[side][0].idle != 0 && jobs[side][0].length >= 0)
+          void'(jobs[side].pop_front());
+        engine_was_busy[side] = engine_busy[side] === 1'b1;
+
+        // record words: word w of slot s is in bank w mod 4 at address 5 s + w div 4
+        for (int bank = 0; bank < 4; bank++) begin
+          if (scan_en === 1'b0 && ring_enable[side][bank] === 1'b1 && ring_write[side][bank] === 1'b1) begin
+            int slot;
+            int word;
+            slot = int'(ring_addr[side][bank]) / 5;
+            word = 4 * (int'(ring_addr[side][bank]) % 5) + bank;
+            if (assembly[side].written != 0 && (assembly[side].slot != 6'(slot) || assembly[side].written[word]))
+              finish_record(side, 0);
+            if (assembly[side].written == 0)
+              record_first_write[side] = cycle;
+            assembly[side].slot = 6'(slot);
+            assembly[side].written[word] = 1'b1;
+            assembly[side].words[word] = ring_wdata[side][bank];
+          end
+        end
+        if (assembly[side].written == '1) begin
+          int clocks;
+          clocks = int'(cycle - record_first_write[side]) + 1;
+          if (clocks > record_writes_max[side])
+            record_writes_max[side] = clocks;
+          // the engine time of the record's job, now that L is known from word 0
+          foreach (jobs[side][j])
+            if (jobs[side][j].length < 0) begin
+              jobs[side][j].length = int'(assembly[side].words[0][19:9]);
+              time_release(side, jobs[side][j]);
+              if (jobs[side][j].idle != 0)
+                time_idle(side, jobs[side][j]);
+              break;
+            end
+          finish_record(side, 1);
+        end
+
+        // chain beats; a record is the block's own when its first beat is the reporter's oldest word
+        if (report_valid[side] === 1'b1)
+          report_queue[side].push_back(report_data[side]);
+        if (chain_valid[side] === 1'b1) begin
+          if (chain_index[side] == 0)
+            chain_is_local[side] = report_queue[side].size() > 0 && report_queue[side][0] === chain_data[side];
+          if (chain_is_local[side]) begin
+            if (report_queue[side].size() > 0)
+              void'(report_queue[side].pop_front());
+            chain_words[side][chain_index[side]] = chain_data[side];
+          end else begin
+            beat_t beat;
+            beat.at = cycle;
+            beat.last = chain_last[side];
+            beat.data = chain_data[side];
+            forwarded[side].push_back(beat);
+            forwarded_total[side]++;
+          end
+          chain_index[side] = chain_last[side] === 1'b1 ? 0 : chain_index[side] + 1;
+          if (chain_is_local[side] && chain_last[side] === 1'b1) begin
+            chain_record_t r;
+            int key;
+            r.at = cycle;
+            r.words = chain_words[side];
+            key = seq_key[side].exists(int'(r.words[0][31:24])) ? seq_key[side][int'(r.words[0][31:24])] : -1;
+            local_total[side]++;
+            if (key >= 0) begin
+              // the block's own records keep their order on the chain
+              if (key <= last_local_key[side])
+                mismatch($sformatf("local chain order of the %s", side_name[side]),
+                         $sformatf("record %0d after record %0d", key % 65536, last_local_key[side] % 65536));
+              last_local_key[side] = key;
+              local_records[side][key] = r;
+              compare_local(key);
+            end else if (side == NEW) begin
+              local_skipped++;
+            end
+          end
+        end
+
+        // valid pairs at the detector since the engine was last busy
+        if (engine_busy[side] !== 1'b0)
+          idle_pairs[side] = 0;
+        else if (pair_in[side] === 1'b1)
+          idle_pairs[side]++;
+      end
+      compare_forwarded();
+    end
   end
 
   // REGISTER READS
@@ -409,55 +679,59 @@ module graupel_pte #(
   assign host_ack   = {old_reg_ack, reg_ack};
   assign host_rdata = {old_reg_rdata, reg_rdata};
 
-  initial begin
-    for (int side = 0; side < 2; side++) begin
-      assembly[side].written = '0;
-      assembly[side].words = '0;
-      beat_index[side] = 0;
-      partial_records[side] = 0;
-      local_beat_next[side] = 1'b0;
-      ack_seen[side] = 1'b0;
-    end
-  end
+  initial
+    ack_seen = '0;
 
   always @(posedge clk_reg) begin
     for (int side = 0; side < 2; side++) begin
-      if (host_ack[side] === 1'b1 && !ack_seen[side] && reg_we === 1'b0) begin
+      if (compare_reads && host_ack[side] === 1'b1 && !ack_seen[side] && reg_we === 1'b0) begin
         read_t read;
-        read.at = $realtime;
+        read.at = cycle;
         read.addr = reg_addr;
         read.data = host_rdata[side];
         reads[side].push_back(read);
       end
       ack_seen[side] = host_ack[side] === 1'b1;
     end
-    compare_streams();
+    compare_reads_now();
   end
 
   // VERDICT
-  // Records of the two sides may take turns with forwarded ones in another order when a record moves in time,
-  // which the chain's rules allow, so the turns are counted and printed but decide nothing.
   final begin
-    int turns_moved;
-    compare_streams();
-    turns_moved = 0;
-    for (int i = 0; i < record_turns[NEW].size() && i < record_turns[OLD].size(); i++)
-      if (record_turns[NEW][i] != record_turns[OLD][i])
-        turns_moved++;
+    int left_records;
+    int left_local;
     for (int side = 0; side < 2; side++)
       if (assembly[side].written != 0)
-        $display("side by side: %s has %0d record words not yet complete", side_name[side],
+        $display("side by side: the %s has %0d record words not yet complete", side_name[side],
                  $countones(assembly[side].written));
-    report_counts();
-    $display("side by side: largest time differences: records %0t, reads %0t, local beats %0t, forwarded beats %0t",
-             record_skew, read_skew, local_skew, forwarded_skew);
-    $display("side by side: partial records at a reset %0d/%0d, records taking another turn %0d, input queue peak %0d, credit backlog peak %0d",
-             partial_records[NEW], partial_records[OLD], turns_moved, input_queue_peak, credit_backlog_peak);
-    if (records[NEW].size() != records[OLD].size() || reads[NEW].size() != reads[OLD].size()
-        || local_beats[NEW].size() != local_beats[OLD].size()
-        || forwarded_beats[NEW].size() != forwarded_beats[OLD].size()
-        || assembly[NEW].written != assembly[OLD].written) begin
-      $display("SIDE BY SIDE FAIL: the streams end with different lengths");
+    compare_forwarded();
+    compare_reads_now();
+    left_records = 0;
+    foreach (records[NEW][key])
+      if (records[NEW][key].clear)
+        left_records++;
+    foreach (records[OLD][key])
+      if (records[OLD][key].clear)
+        left_records++;
+    left_local = local_records[NEW].size() + local_records[OLD].size();
+    $display("side by side (derivative/release 2.0): captures %0d/%0d, %0d clear; drops %0d/%0d; records %0d/%0d, compared %0d, skipped %0d; local chain records %0d/%0d, compared %0d (%0d words), skipped %0d; forwarded beats %0d/%0d, compared %0d, cut by a reset %0d; register reads compared %0d",
+             captures_opened[NEW], captures_opened[OLD], captures_clear, drops_seen[NEW], drops_seen[OLD],
+             records_total[NEW], records_total[OLD], records_compared, records_skipped, local_total[NEW],
+             local_total[OLD], local_compared, 20 * local_compared, local_skipped, forwarded_total[NEW],
+             forwarded_total[OLD], forwarded_compared, forwarded_cut, reads_compared);
+    // An engine that waits for room in the ring stays busy, so the idle figure holds only where the chain drains
+    for (int side = 0; side < 2; side++)
+      if (jobs_timed[side] > 0)
+        $display("side by side: engine of the %s over %0d jobs: release at most L + %0d clocks after the take (at L = %0d), idle at most L + %0d, record written within %0d clocks",
+                 side_name[side], jobs_timed[side], release_max[side], release_length[side], idle_max[side],
+                 record_writes_max[side]);
+    $display("side by side: partial records at a reset %0d/%0d, input queue peak %0d, credit backlog peak %0d",
+             partial_records[NEW], partial_records[OLD], input_queue_peak, credit_backlog_peak);
+    if (expect_drained && (left_records > 0 || left_local > 0 || forwarded[NEW].size() != forwarded[OLD].size()
+                           || reads[NEW].size() != reads[OLD].size())) begin
+      $display("SIDE BY SIDE FAIL: the streams end with different lengths (%0d records, %0d chain records, %0d/%0d forwarded beats, %0d/%0d reads without a twin)",
+               left_records, left_local, forwarded[NEW].size(), forwarded[OLD].size(), reads[NEW].size(),
+               reads[OLD].size());
       failed = 1;
     end
     if (failed) begin

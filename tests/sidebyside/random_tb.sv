@@ -1,4 +1,5 @@
-// Random pulse trains for the side-by-side run: drooping, shortest, longest and back-to-back pulses.
+// Random pulse trains for the side-by-side run: drooping, shortest, longest and back-to-back pulses, each
+// spaced just beyond the slower engine.
 module random_tb;
 
   // PORTS
@@ -129,6 +130,17 @@ module random_tb;
 
   function automatic bit chain_chance(int percent);
     return chain_next() % 100 < percent;
+  endfunction
+
+  // The low pairs that wait for the engines draw from a third generator, since their number depends on the
+  // engine time.
+  int unsigned spacing_state;
+
+  function automatic int unsigned spacing_next();
+    spacing_state ^= spacing_state << 13;
+    spacing_state ^= spacing_state >> 17;
+    spacing_state ^= spacing_state << 5;
+    return spacing_state;
   endfunction
 
   // CLOCKS
@@ -414,19 +426,40 @@ module random_tb;
   endtask
 
   // SEGMENTS
-  // Every segment but the drop bursts leaves the engine time to finish each capture, and each buffer free for a
-  // full history, before the buffer takes its next capture. Their records then do not depend on how long the
-  // engine takes, so a change that only moves records in time must give the same streams. Drop bursts, where
-  // the engine's speed decides which pulses are dropped, run only with +drops=1.
+  // Every pulse opens once both engines have been idle for more pairs than the pre-trigger history holds, so
+  // its record cannot depend on how long either engine takes. Drop bursts are left to the project's own cases.
+  int pretrigger_pairs;
+
   task automatic set_capture(int pretrigger, int tail);
     idle();
     reg_write(ADDR_PRETRIGGER, 32'(pretrigger));
     reg_write(ADDR_TAIL, 32'(tail));
+    pretrigger_pairs = pretrigger;
+    repeat (pretrigger + 1)
+      low_pair();
   endtask
 
-  // An L-sample capture holds the engine for at most L + 88 clocks with two lanes, and a pair takes a clock
-  task automatic settle(int samples);
-    quiet(samples + 62 + 150);
+  // Low pairs until both engines are idle with both buffers free, then one more than the history holds
+  int spacing_pairs;
+
+  task automatic low_pair();
+    @(posedge clk_core);
+    smp_valid <= #(DRIVE_DELAY) 1'b1;
+    smp_i0    <= #(DRIVE_DELAY) 12'(spacing_next() % 32);
+    smp_q0    <= #(DRIVE_DELAY) 12'(spacing_next() % 32);
+    smp_i1    <= #(DRIVE_DELAY) 12'(spacing_next() % 32);
+    smp_q1    <= #(DRIVE_DELAY) 12'(spacing_next() % 32);
+    spacing_pairs++;
+  endtask
+
+  task automatic settle();
+    // the last pulse's pairs are still in the block's pipeline when the bench is done with them
+    repeat (8)
+      low_pair();
+    while (dut.both_idle !== 1'b1)
+      low_pair();
+    repeat (pretrigger_pairs + 1)
+      low_pair();
   endtask
 
   // The 90% level of a linear droop D (as a fraction of the start) is crossed at (0.1 + 0.45 D) / D of the
@@ -435,7 +468,7 @@ module random_tb;
     set_capture(range(0, 31), range(0, 8));
     for (int n = 0; n < count; n++) begin
       pulse(range(1, 12), range(60, 900), range(12000, 60000), range(250, 450), range(1, 12), range(0, 3));
-      settle(pulse_samples);
+      settle();
     end
   endtask
 
@@ -446,7 +479,7 @@ module random_tb;
         pair(range(OPEN_LEVEL, 60000), range(0, CLOSE_LEVEL - 1));
       else
         pair(range(0, CLOSE_LEVEL - 1), range(OPEN_LEVEL, 60000));
-      settle(2);
+      settle();
     end
   endtask
 
@@ -454,31 +487,18 @@ module random_tb;
     set_capture(31, 31);
     for (int n = 0; n < count; n++) begin
       pulse(range(0, 6), range(880, 1100), range(8000, 60000), range(0, 300), range(0, 6), range(0, 20));
-      settle(1024);
+      settle();
     end
   endtask
 
   // Two pulses one to three low pairs apart, or the second inside the first one's tail, take both buffers
   task automatic back_to_back_pulses(int count);
-    int first;
     set_capture(range(0, 8), 6);
     for (int n = 0; n < count; n++) begin
       pulse(range(0, 4), range(8, 400), range(8000, 60000), range(0, 400), range(0, 4), range(0, 10));
-      first = pulse_samples;
       quiet(range(1, 5));
       pulse(range(0, 4), range(8, 400), range(8000, 60000), range(0, 400), range(0, 4), range(0, 10));
-      settle(first + pulse_samples + 64);
-    end
-  endtask
-
-  task automatic drop_bursts(int count);
-    set_capture(range(0, 8), 6);
-    for (int n = 0; n < count; n++) begin
-      for (int p = 0; p < 5; p++) begin
-        pulse(range(0, 4), range(8, 400), range(8000, 60000), range(0, 400), range(0, 4), range(0, 10));
-        quiet(range(1, 6));
-      end
-      settle(3000);
+      settle();
     end
   endtask
 
@@ -486,7 +506,7 @@ module random_tb;
     set_capture(range(0, 31), range(0, 31));
     for (int n = 0; n < count; n++) begin
       pulse(range(0, 20), range(2, 1000), range(OPEN_LEVEL, 65000), range(0, 500), range(0, 20), range(0, 50));
-      settle(pulse_samples + 62 + range(0, 600));
+      settle();
     end
   endtask
 
@@ -497,20 +517,20 @@ module random_tb;
     logic [31:0] ring_status;
     logic [31:0] dropped;
     int polls;
-    int drops;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("drops=%d", drops))
-      drops = 0;
     if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 8.0;
+      core_period = 6.666;
     state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (state == 0)
       state = 1;
     chain_state = state ^ 32'h6A09_E667;
     if (chain_state == 0)
       chain_state = 1;
+    spacing_state = state ^ 32'hBB67_AE85;
+    if (spacing_state == 0)
+      spacing_state = 1;
     $timeformat(-9, 1, " ns", 0);
 
     cycle = 0;
@@ -574,8 +594,6 @@ module random_tb;
     for (int r = 0; r < 6; r++)
       queue_forwarded_record();
     back_to_back_pulses(6);
-    if (drops)
-      drop_bursts(3);
     reg_write(ADDR_TEMPLATE_SELECT, 32'(range(0, 3)));
     mixed_pulses(10);
     idle();
@@ -602,6 +620,7 @@ module random_tb;
     reg_read(ADDR_PULSE_COUNT, value);
     reg_read(ADDR_DROP_COUNT, dropped);
 
+    $display("random pulse trains, seed %0d: %0d low pairs spent waiting for the engines", seed, spacing_pairs);
     $display("random pulse trains, seed %0d: %0d local records (%0d of length 2, %0d truncated, %0d short, %0d cut, %0d drooping with F90, %0d without F90), %0d forwarded of %0d, %0d dropped, %0d pulses",
              seed, local_records, length_two, truncated, short_body, cut, drooping, f90_missing, forwarded_records,
              source_records, dropped[15:0], value[15:0]);
@@ -615,8 +634,8 @@ module random_tb;
       fail("no drooping record with F90");
     if (cut == 0)
       fail("no back-to-back pulse was cut");
-    if (drops && dropped[15:0] == 0)
-      fail("no pulse of the drop bursts was dropped");
+    if (dropped[15:0] != 0)
+      fail("a pulse was dropped, so the train did not wait for the engines");
     $display("BENCH PASS");
     $finish;
   end
