@@ -1,75 +1,48 @@
-# EQUIVALENCE TO RELEASE 1.3 AND ACROSS THE POWER CHANGES
-# Each proof synthesizes the RTL of one commit, taken from the history, and proves that netlist equal to the
-# RTL of an earlier one (or to release 1.3's patched RTL, from release 1.3's tree). Release 2.0's RTL with ECO 1's
-# and ECO 3's function written in, before any power change, is proved equal to release 1.3's. The bad run
-# synthesizes that RTL with CLIPPED cleared first, where a clip meets a clearing write, and the proof must find
-# the difference.
-R2_ECO_COMMIT = 573100a
-R13_RTL = $(patsubst rtl/%,$(R13)/build/eco3/src/rtl/%,$(RTL_FILES))
-EQ_COMMITS = build/f150/equivalence
-CLEAR_FIRST_PATCH = tests/cases/clipped_clear_first.patch
+# EQUIVALENCE TO RELEASE 2.0, UNIT BY UNIT
+# Every unit and wrapper of the derivative that keeps release 2.0's registers is synthesized from rtl/ and
+# proved equal to the same unit of release 2.0's RTL (from its release commit's tree), from any power-up state
+# of the derivative, with macros compared at their pins. Units with an added register stage or other macros
+# are held to release 2.0 by the side-by-side run instead, and are listed with their reason in the record.
+# EQ_R20_UNITS is found from the RTL of the newest main: make equivalence-r20-survey tries every module.
+EQ_R20_UNITS ?= pte_sample_in pte_envelope pte_detector pte_divider pte_measure pte_align pte_record pte_chain \
+	pte_regif pte_sram_256x32 pte_clock_gate pte_sync pte_reset_sync
+EQ_R20 = build/f150/equivalence-r20
+EQ_R20_RTL ?= $(RTL_FILES)
+EQ_R20_OLD = $(addprefix $(R20)/rtl/,$(notdir $(shell python3 -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/graupel_pte_r2.json)))
 
-# commit_rtl COMMIT FOLDER PATCH: the commit's rtl/ in FOLDER/src, with PATCH applied if one is given
-define commit_rtl
-	git cat-file -e $(1)^{commit}
-	rm -rf $(2)/src
-	mkdir -p $(2)/src
-	git archive $(1) rtl | tar -x -C $(2)/src
-	$(if $(3),patch -d $(2)/src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(3))
-	$(MAKE) --no-print-directory synth BUILD=$(2) RTL_FILES="$(addprefix $(2)/src/,$(RTL_FILES))"
+# proofs FOLDER NEW_FILES UNITS: one proof a unit, all run, then the count
+define proofs
+	mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/new.txt
+	printf '%s\n' $(EQ_R20_OLD) > $(1)/old.txt
+	proved=0; other=0; \
+	for unit in $(3); do \
+		status=0; $(EQ_UNIT_RUN) $$unit $(1)/$$unit $(1)/new.txt $(1)/old.txt || status=$$?; \
+		if [ $$status -eq 0 ]; then proved=$$((proved + 1)); else other=$$((other + 1)); fi; \
+	done; \
+	echo "equivalence to release 2.0: $$proved of $(words $(3)) units proved equal, $$other not"; \
+	test $$other -eq 0
 endef
 
-.PHONY: equivalence-r13 equivalence-r13-bad
-equivalence-r13:
-	$(MAKE) --no-print-directory eco3-source
-	$(call commit_rtl,$(R2_ECO_COMMIT),$(EQ_COMMITS)/$(R2_ECO_COMMIT),)
-	$(MAKE) --no-print-directory equivalence-old EQ_OLD_RTL="$(R13_RTL)" EQ_OLD_DIR=$(EQ_COMMITS)/$(R2_ECO_COMMIT)/r13 \
-		EQ_OLD_NETLIST=$(EQ_COMMITS)/$(R2_ECO_COMMIT)/1_synth.v
+.PHONY: equivalence-r20 equivalence-r20-bad equivalence-r20-survey
+equivalence-r20: $(R20_TREE)
+	$(call proofs,$(EQ_R20),$(EQ_R20_RTL),$(EQ_R20_UNITS))
 
-equivalence-r13-bad:
-	$(MAKE) --no-print-directory eco3-source
-	$(call commit_rtl,$(R2_ECO_COMMIT),$(EQ_COMMITS)/clear-first,$(CLEAR_FIRST_PATCH))
-	status=0; $(MAKE) --no-print-directory equivalence-old EQ_OLD_RTL="$(R13_RTL)" \
-		EQ_OLD_DIR=$(EQ_COMMITS)/clear-first/r13 EQ_OLD_NETLIST=$(EQ_COMMITS)/clear-first/1_synth.v \
-		> $(EQ_COMMITS)/clear-first/equivalence.log 2>&1 || status=$$?; \
-	grep -E 'Verdict|diagnosis' $(EQ_COMMITS)/clear-first/equivalence.log || true; \
-	test $$status -ne 0 && $(EQ_REFUTED) $(EQ_COMMITS)/clear-first/r13/out/run.log
+# Every module of the derivative, for finding EQ_R20_UNITS; it fails while any module is not proved.
+EQ_R20_ALL = $(basename $(notdir $(filter-out rtl/graupel_pair.sv,$(EQ_R20_RTL))))
+equivalence-r20-survey: $(R20_TREE)
+	$(call proofs,$(EQ_R20)/survey,$(EQ_R20_RTL),$(EQ_R20_ALL))
 
-# POWER CHANGES
-# Each change that leaves every register's function alone, proved against the RTL before it, with the macro pins
-# that it moves left out: FROM:TO:PINS, pins joined by commas. The rescan change between R2_ECO_COMMIT and
-# 3044b9f moves macro reads and is held to release 1.3 by the side-by-side run instead. The last step ends at
-# this checkout's RTL.
-POWER_STEPS = 3044b9f:bf8910e:A_WEN,A_REN bf8910e:HEAD:
-word = $(word $(2),$(subst :, ,$(1)))
-
-.PHONY: equivalence-power
-equivalence-power:
-	for step in $(POWER_STEPS); do \
-		from=$$(echo $$step | cut -d: -f1); to=$$(echo $$step | cut -d: -f2); cut=$$(echo $$step | cut -d: -f3); \
-		$(MAKE) --no-print-directory equivalence-commits EQ_FROM=$$from EQ_TO=$$to EQ_CUT="$${cut//,/ }" || exit 1; \
-	done
-
-# EQ_TO's netlist against EQ_FROM's RTL. HEAD stands for this checkout's RTL as it is.
-EQ_FROM ?=
-EQ_TO ?= HEAD
-EQ_CUT ?=
-EQ_PAIR = $(EQ_COMMITS)/$(EQ_FROM)-$(EQ_TO)
-
-.PHONY: equivalence-commits
-equivalence-commits:
-	test -n "$(EQ_FROM)"
-	$(if $(filter HEAD,$(EQ_TO)),$(MAKE) --no-print-directory synth BUILD=$(EQ_PAIR),\
-		$(call commit_rtl,$(EQ_TO),$(EQ_PAIR),))
-	git cat-file -e $(EQ_FROM)^{commit}
-	rm -rf $(EQ_PAIR)/from
-	mkdir -p $(EQ_PAIR)/from
-	git archive $(EQ_FROM) rtl | tar -x -C $(EQ_PAIR)/from
-	$(MAKE) --no-print-directory equivalence-old EQ_OLD_RTL="$(addprefix $(EQ_PAIR)/from/,$(RTL_FILES))" \
-		EQ_OLD_DIR=$(EQ_PAIR)/proof EQ_OLD_NETLIST=$(EQ_PAIR)/1_synth.v EQ_OLD_CUT="$(EQ_CUT)"
-
-# The same proof of this checkout's RTL against one earlier commit, as the power change records name it
-EQ_STEP_FROM ?=
-.PHONY: equivalence-step
-equivalence-step:
-	$(MAKE) --no-print-directory equivalence-commits EQ_FROM=$(EQ_STEP_FROM) EQ_TO=HEAD EQ_CUT="$(EQ_OLD_CUT)"
+# The ring writer taking the ring as full one record early must fail the proof of pte_record.
+EQ_R20_BAD_PATCH = tests/cases/ring_full_early.patch
+EQ_R20_BAD_UNIT = pte_record
+equivalence-r20-bad: $(R20_TREE)
+	rm -rf $(EQ_R20)/bad-src
+	mkdir -p $(EQ_R20)/bad-src
+	cp -r rtl $(EQ_R20)/bad-src/
+	patch -d $(EQ_R20)/bad-src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(EQ_R20_BAD_PATCH)
+	printf '%s\n' $(addprefix $(EQ_R20)/bad-src/,$(EQ_R20_RTL)) > $(EQ_R20)/bad-new.txt
+	printf '%s\n' $(EQ_R20_OLD) > $(EQ_R20)/bad-old.txt
+	status=0; $(EQ_UNIT_RUN) $(EQ_R20_BAD_UNIT) $(EQ_R20)/bad $(EQ_R20)/bad-new.txt $(EQ_R20)/bad-old.txt \
+		|| status=$$?; test $$status -eq 1
