@@ -100,8 +100,9 @@ ci-place:
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence BUILD=$(CI_PLACE) EQ_DIR=$(CI_BUILD)/equivalence
 
+# Release 2.0's RTL against release 1.3's, in release 2.0's own tree
 ci-equivalence-r13:
-	$(MAKE) --no-print-directory equivalence-r13 BUILD=$(CI_PLACE)
+	$(MAKE) --no-print-directory r20-equivalence-r13
 
 ci-early-graupel_pte:
 	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
