@@ -308,6 +308,7 @@ module graupel_pte #(
   int      records_total[2];
   int      records_compared;
   int      records_skipped;
+  int      records_skipped_equal;   // not compared, yet equal
   int      partial_records[2];
   int      record_writes_max[2];
   longint  record_first_write[2];
@@ -409,6 +410,8 @@ module graupel_pte #(
     records[OLD].delete(key);
     if (!(a.clear && b.clear && a.complete && b.complete)) begin
       records_skipped++;
+      if (a.complete && b.complete && a.slot == b.slot && a.words === b.words)
+        records_skipped_equal++;
       return;
     end
     records_compared++;
@@ -714,9 +717,10 @@ module graupel_pte #(
       if (records[OLD][key].clear)
         left_records++;
     left_local = local_records[NEW].size() + local_records[OLD].size();
-    $display("side by side (derivative/release 2.0): captures %0d/%0d, %0d clear; drops %0d/%0d; records %0d/%0d, compared %0d, skipped %0d; local chain records %0d/%0d, compared %0d (%0d words), skipped %0d; forwarded beats %0d/%0d, compared %0d, cut by a reset %0d; register reads compared %0d",
+    $display("side by side (derivative/release 2.0): captures %0d/%0d, %0d clear; drops %0d/%0d; records %0d/%0d, compared %0d, skipped %0d (%0d of them equal all the same); local chain records %0d/%0d, compared %0d (%0d words), skipped %0d; forwarded beats %0d/%0d, compared %0d, cut by a reset %0d; register reads compared %0d",
              captures_opened[NEW], captures_opened[OLD], captures_clear, drops_seen[NEW], drops_seen[OLD],
-             records_total[NEW], records_total[OLD], records_compared, records_skipped, local_total[NEW],
+             records_total[NEW], records_total[OLD], records_compared, records_skipped, records_skipped_equal,
+             local_total[NEW],
              local_total[OLD], local_compared, 20 * local_compared, local_skipped, forwarded_total[NEW],
              forwarded_total[OLD], forwarded_compared, forwarded_cut, reads_compared);
     // An engine that waits for room in the ring stays busy, so the idle figure holds only where the chain drains
