@@ -20,19 +20,20 @@ SIDE_MODELS = $(SIDE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIDE_KIT)/sg13g2
 SIDE_ENV = SIDE_BUILD='$(SIDE_BUILD)' SIDE_RUN='$(SIDE_RUN)' SIDE_MODELS='$(SIDE_MODELS)' SIDE_SEEDS='$(SIDE_SEEDS)' \
 	SIDE_OLD_RTL=$(R20)/rtl
 
-.PHONY: side-by-side side-by-side-bad side-by-side-droop-bad side-by-side-half-bad
+.PHONY: side-by-side side-by-side-bad side-by-side-droop-bad side-by-side-half-bad side-by-side-late
 side-by-side: $(R20_TREE)
 	mkdir -p $(SIDE)
 	$(SIDE_ENV) tclsh tests/sidebyside/run.tcl $(SIDE)/match $(SIDE_RTL) match 2>&1 | tee $(SIDE)/match.log
 
-# side_bad NAME PATCH: the runs on a patched copy of rtl/
+# side_bad NAME PATCH [MODE]: the runs on a patched copy of rtl/, which must differ unless MODE says match
 define side_bad
 	test -f $(2) || { echo "side-by-side: no patch $(2)"; false; }
 	rm -rf $(SIDE)/$(1)-src
 	mkdir -p $(SIDE)/$(1)-src/rtl
 	cp $(SIDE_RTL)/*.sv $(SIDE)/$(1)-src/rtl/
 	patch -d $(SIDE)/$(1)-src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(2)
-	$(SIDE_ENV) tclsh tests/sidebyside/run.tcl $(SIDE)/$(1) $(SIDE)/$(1)-src/rtl mismatch 2>&1 | tee $(SIDE)/$(1).log
+	$(SIDE_ENV) tclsh tests/sidebyside/run.tcl $(SIDE)/$(1) $(SIDE)/$(1)-src/rtl $(or $(3),mismatch) 2>&1 \
+		| tee $(SIDE)/$(1).log
 endef
 
 side-by-side-bad: $(R20_TREE)
@@ -43,6 +44,12 @@ side-by-side-droop-bad: $(R20_TREE)
 
 side-by-side-half-bad: $(R20_TREE)
 	$(call side_bad,half-bad,$(SIDE_HALF_PATCH))
+
+# An engine that holds each take back 16 clocks moves every record in time and changes nothing else, so the
+# run must still match: it shows that the comparison does not lean on release 2.0's engine time.
+SIDE_LATE_PATCH = tests/cases/engine_late.patch
+side-by-side-late: $(R20_TREE)
+	$(call side_bad,late,$(SIDE_LATE_PATCH),match)
 
 # CASES AT THE ENGINE RELEASE
 # The derivative alone, on the project's own cases (tests/cases/engine_release.cases): a pulse judged one

@@ -204,6 +204,8 @@ module graupel_pte #(
   logic [1:0]            pair_in;
   logic [1:0][4:0]       pretrigger;
   logic [1:0]            takes;
+  logic [1:0]            offers;
+  logic [1:0]            offered_before;
   logic [1:0]            releases;
   logic [1:0][3:0]       ring_enable;
   logic [1:0][3:0]       ring_write;
@@ -223,6 +225,7 @@ module graupel_pte #(
   assign pair_in      = {u_old.u_detector.env_valid, u_new.u_detector.env_valid};
   assign pretrigger   = {u_old.cfg_pretrigger, u_new.cfg_pretrigger};
   assign takes        = {u_old.job_valid & u_old.job_ready, u_new.job_valid & u_new.job_ready};
+  assign offers       = {u_old.job_valid, u_new.job_valid};
   assign releases     = {u_old.eng_release, u_new.eng_release};
   assign ring_enable  = {u_old.ring_mem_enable, u_new.ring_mem_enable};
   assign ring_write   = {u_old.ring_mem_write, u_new.ring_mem_write};
@@ -272,8 +275,8 @@ module graupel_pte #(
   longint   cycle;
 
   // ENGINE TIME
-  // Clocks from the engine's take of a job to its release of the buffer and to the engine's idle, less L, per
-  // side; and from the take to the record's first beat on the chain.
+  // Clocks from the detector's offer of a job, or from the engine's idle where the job waited for it, to the
+  // engine's release of the buffer and to its idle again, less L, per side.
   typedef struct {
     longint taken;
     longint released;
@@ -565,7 +568,8 @@ module graupel_pte #(
         end
 
         // engine time, each job in the order of the takes
-        if (takes[side] === 1'b1) begin
+        // a job is timed from the clock in which the detector offers it
+        if (offers[side] === 1'b1 && offered_before[side] !== 1'b1) begin
           job_t job;
           job.taken = cycle;
           job.released = 0;
@@ -585,11 +589,15 @@ module graupel_pte #(
               jobs[side][j].idle = cycle;
               if (jobs[side][j].length >= 0)
                 time_idle(side, jobs[side][j]);
+              // a job offered while the engine was busy is timed from the engine's idle
+              if (j + 1 < jobs[side].size() && jobs[side][j + 1].taken < cycle)
+                jobs[side][j + 1].taken = cycle;
               break;
             end
         while (jobs[side].size() > 0 && jobs[side][0].idle != 0 && jobs[side][0].length >= 0)
           void'(jobs[side].pop_front());
         engine_was_busy[side] = engine_busy[side] === 1'b1;
+        offered_before[side] = offers[side] === 1'b1 && takes[side] !== 1'b1;
 
         // record words: word w of slot s is in bank w mod 4 at address 5 s + w div 4
         for (int bank = 0; bank < 4; bank++) begin
@@ -726,7 +734,7 @@ module graupel_pte #(
     // An engine that waits for room in the ring stays busy, so the idle figure holds only where the chain drains
     for (int side = 0; side < 2; side++)
       if (jobs_timed[side] > 0)
-        $display("side by side: engine of the %s over %0d jobs: release at most L + %0d clocks after the take (at L = %0d), idle at most L + %0d, record written within %0d clocks",
+        $display("side by side: engine of the %s over %0d jobs: release at most L + %0d clocks after the offer (at L = %0d), idle at most L + %0d, record written within %0d clocks",
                  side_name[side], jobs_timed[side], release_max[side], release_length[side], idle_max[side],
                  record_writes_max[side]);
     $display("side by side: partial records at a reset %0d/%0d, input queue peak %0d, credit backlog peak %0d",

@@ -179,7 +179,7 @@ foreach side {derivative "release 2.0"} {
         }
     }
     if {[llength $release] > 0} {
-        puts [format "engine of the %s, random trains: release at most L + %d clocks after the take, idle at most L + %d (bound L + 88), record written within %d clocks" \
+        puts [format "engine of the %s, random trains: release at most L + %d clocks after the job is offered, idle at most L + %d (bound 2L/LANES + 88 = L + 88), record written within %d clocks" \
             $side [tcl::mathfunc::max {*}$release] [tcl::mathfunc::max {*}$idle] $write]
     }
 }
