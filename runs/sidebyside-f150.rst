@@ -1,0 +1,296 @@
+Derivative against release 2.0: side by side and by proof
+========================================================
+
+The 150 MHz derivative keeps release 2.0's function, and only its cycle timing may change where a register
+stage is added. We hold it to release 2.0 in two ways. The side-by-side run simulates the derivative's RTL
+and release 2.0's RTL (from the tree of its release commit, modules prefixed ``f150_`` and ``r20_``) in one
+bench at clk_core 6.666 ns and compares every record word and chain word in order. The proofs take each unit
+that keeps release 2.0's registers, synthesize it from ``rtl/`` and prove it equal to release 2.0's RTL of that
+unit with the equivalence tool.
+
+Every figure below is from the derivative's RTL as it stands on main at d983893 (``rtl/`` unchanged since
+e6b85d0: the capture and template wrappers on two 256-word macros each, no other RTL change yet), on four
+threads.
+
+What is compared
+----------------
+
+The derivative drives the bench's pins. Release 2.0 gets the same samples and register accesses, and its chain
+input and credits are queued so that neither receiver overflows when the two send in other clocks.
+
+- Ring writes are gathered into records, counted from each core reset. The n-th record of a reset belongs to
+  the n-th capture opened after it.
+- A capture is clear when, on both sides, the engine has been idle for more valid pairs than the pre-trigger
+  history holds at its open, and no side has dropped a pulse that the other took. The record of a clear
+  capture cannot depend on how long an engine takes, and it is compared word for word. Other records are
+  counted as skipped, with those that are equal all the same.
+- Records of the block's own on the chain are matched to their ring record by ``SEQ`` and compared word for
+  word. Each side's own records must leave in the order written. Forwarded beats are compared in order.
+- Register reads are compared only in the random trains, which read while both sides are idle.
+- Drops, busy bits, ring status and reads of a slot being rewritten depend on the engine time and are not
+  compared. The locked benches judge them, and so do the cases below.
+
+The random trains (``tests/sidebyside/random_tb.sv``) have 40 pulses a seed: 8 drooping pulses whose 90%
+fall crossing lies at 55 to 85% of the body, 6 of the shortest length (one high pair), 4 of the longest (880
+to 1,100 body samples with 31 pairs of history and tail, so truncated), 6 pairs of back-to-back pulses, the
+second cutting the first one's tail, and 10 of mixed shape. After each pulse the bench sends low pairs until
+both engines are idle with both buffers free, then one pair more than the history holds, so each pulse comes
+just beyond the slower engine. 24 records from above join the chain.
+
+Results
+-------
+
+``make side-by-side`` passed: ``SIDE BY SIDE RUN PASS: 17 runs matched``, in 92 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - run
+     - captures
+     - clear
+     - records compared
+     - chain records compared
+     - forwarded beats compared
+   * - locked ``test=workload``
+     - 20
+     - 1
+     - 1 (19 skipped, all equal)
+     - 1
+     - 0
+   * - locked ``test=throughput``
+     - 32
+     - 32
+     - 32
+     - 32
+     - 0
+   * - locked ``test=random +seed=1``
+     - 60
+     - 48
+     - 48 (12 skipped, all equal)
+     - 48
+     - 280
+   * - locked ``test=random +seed=2``
+     - 60
+     - 45
+     - 45 (15 skipped, all equal)
+     - 45
+     - 220
+   * - locked ``test=lengths``
+     - 27
+     - 25
+     - 25 (2 skipped, all equal)
+     - 25
+     - 0
+   * - locked ``test=registers``
+     - 58
+     - 55
+     - 55 (3 skipped, all equal)
+     - 55
+     - 0
+   * - locked ``test=chain``
+     - 181
+     - 138
+     - 138 (43 skipped, all equal)
+     - 134
+     - 1,220
+   * - locked ``test=resets``
+     - 101
+     - 94
+     - 89 (8 skipped, 7 equal)
+     - 88
+     - 460
+   * - locked ``test=crossing``, ``test=clipped``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - locked ``test=counters``
+     - 75
+     - 73
+     - 72
+     - 24
+     - 0
+   * - random, seeds 1 to 6, each
+     - 40
+     - 40
+     - 40
+     - 40 (800 words)
+     - 480
+
+Over the 17 runs that is 745 records and 692 chain records (13,840 words) compared, with 5,060 forwarded
+beats and 5,784 register reads. Every random seed had 6 records of length 2, 3 to 5 truncated records and 22 to
+31 drooping records with F90. The workload's 512-sample pulses every 600 clocks find the engine busy with
+the pulse before, so only its first pulse is compared. The locked bench itself passed all 11 runs on the
+derivative inside the side-by-side bench.
+
+Engine time, measured by the bench in the random trains from the clock in which the detector offers a job
+(or from the engine's idle, where the job waited for it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - side
+     - buffer released
+     - engine idle
+     - record written
+   * - derivative
+     - at most L + 35 clocks
+     - at most L + 51 clocks
+     - within 5 clocks
+   * - release 2.0
+     - at most L + 35 clocks
+     - at most L + 51 clocks
+     - within 5 clocks
+
+The bound is 2L/LANES + 88 = L + 88. Both engines are still alike, since no engine stage has been added yet.
+In ``test=chain``, where the ring fills, the writer took up to 7 clocks for a record (the interface note
+allows 7).
+
+Bad inputs
+----------
+
+Each runs the same 17 runs on a patched copy of ``rtl/`` and passes only when a random train reports a record
+or chain record that differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - patch
+     - result
+   * - ``side-by-side-bad``
+     - ``rescan_stops_early_f150.patch``: the backward rescan stops after 12 words
+     - 8 of 17 runs differ, all 6 random trains in their records (F90 and droop)
+   * - ``side-by-side-droop-bad``
+     - ``droop_off_by_one_f150.patch``: droop one less when not 0
+     - 14 of 17 runs differ, all 6 random trains
+   * - ``side-by-side-half-bad``
+     - ``capture_wrong_half.patch``: the capture wrapper selects the half of the address one clock later
+     - 14 of 17 runs differ, all 6 random trains (window counts, top, width)
+   * - ``side-by-side-late`` (must match)
+     - ``engine_late.patch``: every take held back 16 clocks
+     - 17 runs matched; derivative released at most L + 51 and idle at most L + 67, against L + 35 and L + 51
+
+The last one is a control: an engine that only moves records in time must not fail the run. With the take
+held back 31 clocks the run failed, but in the locked bench's ``test=registers`` (record 18 with L 26 against
+the model's 22) and not in a comparison. With 2, 4, 8 and 16 clocks that locked run passed. We did not trace
+the bench's expectation further. An added stage ahead of the take would have to stay well under that before
+the locked run is at risk.
+
+Cases at the engine release
+---------------------------
+
+``make side-by-side-cases`` runs the derivative alone in ``tests/sidebyside/release_tb.sv`` on the cases of
+``tests/cases/engine_release.cases``, each against the interface note's rule. Pulse A (128 samples) is in the
+engine and pulse B (8 samples) waits in the other buffer, so both buffers are busy until the engine releases
+A's. A calibration run finds the release clock and the clocks from the sample port to the detector's
+judgement, and each case starts again from reset with the same stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - case
+     - rule
+     - result
+   * - ``drop_before``, ``drop_at``, ``drop_after``, ``drop_after_two``
+     - Pulse C is judged 1 clock before, in, 1 and 2 clocks after the clock of ``eng_release``. It is dropped
+       exactly when both buffers read busy in its judging clock, and before the release it must be dropped,
+       after it taken. Counters, ``STATUS``, ``RING_STATUS`` and the records on the chain (``SEQ`` and L) then
+       agree with the outcome.
+     - dropped, dropped, taken, taken. In the release clock both buffers still read busy, so the pulse is
+       dropped.
+   * - ``status_release``
+     - ``STATUS`` and ``RING_STATUS`` read back to back from 40 clocks before to 40 clocks after the release,
+       one start per run. A busy bit never rises again, a buffer busy alone is B's (buffers are released in
+       order), slot and ``SEQ`` stay in step, and the unsent count lies between the records finished and
+       started on the chain.
+     - 81 runs, 162 busy bit changes seen
+   * - ``slot_rewrite``
+     - With ``REPORT_ENABLE`` at 0, pulse 49 rewrites slot 0 while the host reads it word by word. Each word
+       is the old or the new record's, old ones first, and ``SEQ`` in words 0 and 19 agrees exactly when the
+       read is of one record.
+     - 42 runs; the first new word fell on every word from 0 to 20 (20: all old); 19 of 20 words differ
+
+``make side-by-side-cases-bad`` applies ``free_in_release_clock.patch``, a detector that takes the due buffer
+as free in the release clock while ``STATUS`` still shows it busy: ``drop_at`` fails (``pulse C was taken
+with buffers busy 11 in its judging period``) and the other five pass.
+
+Busy bits are read from the status signals that feed ``STATUS`` (``sts_buffer_busy``), since a register read
+cannot sample one given clock. The status case judges the order of what the host reads, not the clock of
+each change.
+
+Equivalence to release 2.0
+--------------------------
+
+``make equivalence-r20`` synthesizes each unit of ``EQ_R20_UNITS`` from ``rtl/`` (registers kept under their
+names, ``tools/synth_unit.tcl``), writes release 2.0's RTL of the unit as the reference, and proves the two
+equal from any power-up state of the derivative's unit, test inputs held at 0, registers free, macros compared
+at their pins. ``make equivalence-r20-survey`` runs the same proof on every module, which is how the list was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - verdict
+     - note
+   * - ``pte_sample_in``, ``pte_envelope``, ``pte_detector``, ``pte_divider``, ``pte_measure``, ``pte_align``,
+       ``pte_record``, ``pte_chain``, ``pte_sram_256x32``, ``pte_clock_gate``, ``pte_sync``,
+       ``pte_reset_sync``
+     - EQUIVALENT
+     - one clock each; ``pte_measure`` and ``pte_align`` at LANES = 2
+   * - ``pte_regif``
+     - EQUIVALENT
+     - both clocks, with the crossing guard off (crossings are sign-off's)
+   * - ``pte_sram_512x32``, ``pte_sram_512x64``
+     - not proved
+     - other macros (two 256-word macros against one 512-word macro), so the tool finds no partner for the
+       macro's pins; held by the side-by-side run and its wrong-half input
+   * - ``graupel_pte``
+     - not proved
+     - contains those wrappers; its units are proved one by one
+
+13 of 13 listed units were proved, in 11 s. ``make equivalence-r20-bad`` applies ``ring_full_early.patch``
+(the ring counts as full at 47 unsent records) and the proof of ``pte_record`` ends NOT-EQUIVALENT, as it must.
+When the engine and other units gain register stages, their proofs will fail, and they leave the list with
+their reason here. The side-by-side run then holds them to release 2.0.
+
+Times and targets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16
+
+   * - target
+     - time
+   * - ``side-by-side``
+     - 92 s
+   * - ``side-by-side-bad``, ``-droop-bad``, ``-half-bad``, ``-late``
+     - 60 to 85 s each
+   * - ``side-by-side-cases``, ``side-by-side-cases-bad``
+     - 25 s each
+   * - ``equivalence-r20``, ``equivalence-r20-bad``
+     - 11 s and 6 s
+
+All of them run in ``make signoff`` and not in CI, about 8 minutes together. Release 2.0's own side-by-side
+run and proofs against release 1.3 run in its tree (``make r20-side-by-side``, ``r20-equivalence-r13``).
+
+Open points
+-----------
+
+- No register stage has reached main yet, so both engines are alike and the run shows the comparison on the
+  new wrappers only. It must be run again on each RTL change of the engine.
+- The side-by-side bench reads internal names of both RTLs: the status signals, ``job_valid``, ``job_ready``,
+  ``eng_release``, the ring bank signals, ``rpt_beat_valid`` and ``rpt_beat_data``, and the detector's
+  ``open_capture``, ``drop_pulse`` and ``env_valid``. A rename stops the build, so it cannot pass unseen.
+- Under a longer engine fewer locked pulses are clear (with the 16-clock control, 11 of 32 in
+  ``test=throughput`` and 15 of 58 in ``test=registers``). The random trains stay fully compared.
+- The proofs of single units leave out the crossings between clocks and the macros' contents. The 512-word
+  wrappers and the top are not proved against release 2.0.
