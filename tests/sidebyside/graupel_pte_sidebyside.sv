@@ -261,7 +261,6 @@ module graupel_pte #(
   typedef struct {
     bit      clear;
     int      drops_before;
-    longint  opened;
   } capture_t;
 
   capture_t captures[2][$];
@@ -295,7 +294,6 @@ module graupel_pte #(
 
   // RECORDS
   typedef struct {
-    longint           at;
     int               key;
     bit               clear;
     bit               complete;
@@ -321,7 +319,6 @@ module graupel_pte #(
 
   // chain records of the block's own, by the key of their ring record
   typedef struct {
-    longint            at;
     logic [19:0][31:0] words;
   } chain_record_t;
 
@@ -337,7 +334,6 @@ module graupel_pte #(
 
   // forwarded beats, in order within an epoch
   typedef struct {
-    longint      at;
     logic        last;
     logic [31:0] data;
   } beat_t;
@@ -349,7 +345,6 @@ module graupel_pte #(
 
   // register reads
   typedef struct {
-    longint      at;
     logic [11:0] addr;
     logic [31:0] data;
   } read_t;
@@ -470,7 +465,6 @@ module graupel_pte #(
   function automatic void finish_record(int side, bit complete);
     if (assembly[side].written == 0)
       return;
-    assembly[side].at = cycle;
     assembly[side].complete = complete && assembly[side].written == '1;
     if (!assembly[side].complete)
       partial_records[side]++;
@@ -560,7 +554,6 @@ module graupel_pte #(
           if (epoch_drops[NEW] != epoch_drops[OLD])
             epoch_apart = 1;
           c.drops_before = epoch_apart ? 1 : 0;
-          c.opened = cycle;
           captures[side].push_back(c);
           captures_opened[side]++;
           if (side == NEW && c.clear)
@@ -644,7 +637,6 @@ module graupel_pte #(
             chain_words[side][chain_index[side]] = chain_data[side];
           end else begin
             beat_t beat;
-            beat.at = cycle;
             beat.last = chain_last[side];
             beat.data = chain_data[side];
             forwarded[side].push_back(beat);
@@ -654,7 +646,6 @@ module graupel_pte #(
           if (chain_is_local[side] && chain_last[side] === 1'b1) begin
             chain_record_t r;
             int key;
-            r.at = cycle;
             r.words = chain_words[side];
             key = seq_key[side].exists(int'(r.words[0][31:24])) ? seq_key[side][int'(r.words[0][31:24])] : -1;
             local_total[side]++;
@@ -697,7 +688,6 @@ module graupel_pte #(
     for (int side = 0; side < 2; side++) begin
       if (compare_reads && host_ack[side] === 1'b1 && !ack_seen[side] && reg_we === 1'b0) begin
         read_t read;
-        read.at = cycle;
         read.addr = reg_addr;
         read.data = host_rdata[side];
         reads[side].push_back(read);

@@ -395,7 +395,6 @@ module random_tb;
 
   // A pulse rises over rise_samples, droops linearly by droop_permille of its top over the body and falls over
   // fall_samples. Noise is in permille of the top.
-  int pulse_samples;   // length of the last pulse
 
   task automatic pulse(int rise_samples, int body_samples, int top, int droop_permille, int fall_samples,
                        int noise_permille);
@@ -403,7 +402,6 @@ module random_tb;
     int envelope[2];
     int k;
     total = rise_samples + body_samples + fall_samples;
-    pulse_samples = total;
     k = 0;
     while (k < total) begin
       for (int s = 0; s < 2; s++) begin

@@ -339,7 +339,6 @@ module release_tb;
 
   task automatic wait_idle();
     int polls;
-    logic [31:0] status;
     polls = 0;
     do begin
       low(50);
@@ -467,7 +466,6 @@ module release_tb;
     for (int lead = first_start; lead <= last_start; lead++) begin
       logic [1:0] last_busy;
       logic [1:0] b_buffer;
-      bit engine_seen_idle;
       int last_seq;
       start(1'b1);
       origin = 0;
@@ -482,7 +480,6 @@ module release_tb;
           while (cycle + 1 < origin + release_after - lead)
             @(posedge clk_core);
           last_busy = 2'b11;
-          engine_seen_idle = 0;
           last_seq = 0;
           for (int n = 0; n < 16; n++) begin
             int finished_before;
