@@ -2,7 +2,8 @@
 # usage: tclsh tools/equivalence_unit.tcl UNIT FOLDER NEW_LIST OLD_LIST
 # Synthesizes module UNIT from the files in NEW_LIST and proves the netlist equal to UNIT of the files in
 # OLD_LIST with eqcheck, macros compared at their pins. Clocks, resets and the held test inputs are taken from
-# the unit's ports, and LANES from its declaration. LIB_SLOW, EQ_UNIT_LIBS, TECH_LEF and THREADS come from make.
+# the old unit's ports, and LANES from its declaration. LIB_SLOW, EQ_UNIT_LIBS, TECH_LEF and THREADS come from
+# make, and EQ_UNIT_TIES may tie inputs that the new unit adds.
 # Exit 0 when proved equal, 1 when proved different, 2 for anything else.
 package require json
 
@@ -34,18 +35,30 @@ file mkdir [file join $folder in] [file join $folder out]
 set folder [file normalize $folder]
 
 # PORTS
-if {[catch {exec gatesyn ports --top $unit -o [file join $folder out ports.json] {*}$new_files \
-        2> [file join $folder out ports.log]} message]} {
-    fail "no ports of $unit: $message"
+proc unit_ports {unit files json} {
+    if {[catch {exec gatesyn ports --top $unit -o $json {*}$files 2> $json.log} message]} {
+        fail "no ports of $unit: $message"
+    }
+    set channel [open $json]
+    set modules [dict get [json::json2dict [read $channel]] modules]
+    close $channel
+    if {![dict exists $modules $unit]} {
+        fail "no module $unit in [lindex $files 0] and the files with it"
+    }
+    set ports {}
+    dict for {port info} [dict get $modules $unit ports] {
+        dict set ports $port [list [dict get $info direction] [llength [dict get $info bits]]]
+    }
+    return $ports
 }
-set channel [open [file join $folder out ports.json]]
-set ports [dict get [json::json2dict [read $channel]] modules $unit ports]
-close $channel
+set new_ports [unit_ports $unit $new_files [file join $folder out new_ports.json]]
+set old_ports [unit_ports $unit $old_files [file join $folder out old_ports.json]]
+
 set clocks {}
 set resets {}
 set constants {}
-dict for {port info} $ports {
-    if {[dict get $info direction] ne "input"} {
+dict for {port info} $old_ports {
+    if {[lindex $info 0] ne "input"} {
         continue
     }
     if {$port in {clk clk_core clk_reg}} {
@@ -67,6 +80,77 @@ foreach file $new_files {
     if {[regexp "module\\s+$unit\\M\[^;\]*parameter\\s+int\\s+LANES" $text]} {
         set lanes 2
     }
+}
+
+# PORTS THAT THE NEW UNIT ADDS
+# An added input is tied to the input that EQ_UNIT_TIES names for it (NEW=OLD), as the block ties it in
+# functional mode, and an added output is left open. The unit is then proved inside a wrapper that has the
+# old ports, around a copy of the new sources with every module renamed.
+set ties {}
+if {[info exists env(EQ_UNIT_TIES)]} {
+    foreach tie $env(EQ_UNIT_TIES) {
+        lassign [split $tie =] added existing
+        dict set ties $added $existing
+    }
+}
+set notes {}
+dict for {port info} $old_ports {
+    if {![dict exists $new_ports $port] || [dict get $new_ports $port] ne $info} {
+        fail "$unit: port $port differs ([expr {[dict exists $new_ports $port] ? [dict get $new_ports $port] : "none"}] against $info)"
+    }
+}
+set connections {}
+dict for {port info} $new_ports {
+    if {[dict exists $old_ports $port]} {
+        lappend connections ".$port ($port)"
+    } elseif {[lindex $info 0] eq "output"} {
+        lappend connections ".$port ()"
+        lappend notes "output $port left open"
+    } elseif {[dict exists $ties $port] && [dict exists $old_ports [dict get $ties $port]]} {
+        lappend connections ".$port ([dict get $ties $port])"
+        lappend notes "input $port tied to [dict get $ties $port]"
+    } else {
+        fail "$unit: the new input $port has no tie in EQ_UNIT_TIES"
+    }
+}
+if {[llength $notes] > 0} {
+    set modules {}
+    set texts {}
+    foreach file $new_files {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        dict set texts $file $text
+        foreach {match name} [regexp -all -inline -line {^\s*module\s+(\w+)} $text] {
+            lappend modules $name
+        }
+    }
+    set renamed {}
+    file mkdir [file join $folder src]
+    foreach file $new_files {
+        set path [file join $folder src [file tail $file]]
+        set channel [open $path w]
+        puts -nonewline $channel [regsub -all "\\m([join $modules |])\\M" [dict get $texts $file] {new_\1}]
+        close $channel
+        lappend renamed $path
+    }
+    set declarations {}
+    dict for {port info} $old_ports {
+        lassign $info direction width
+        lappend declarations [format "  %-6s wire %s%s" $direction \
+            [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}] $port]
+    }
+    set wrapper [file join $folder src wrapper_$unit.sv]
+    set channel [open $wrapper w]
+    puts $channel "module $unit [expr {$lanes ne "-" ? "#(parameter int LANES = 2) " : ""}]("
+    puts $channel [join $declarations ",\n"]
+    puts $channel ");"
+    puts $channel "  new_$unit [expr {$lanes ne "-" ? "#(.LANES (LANES)) " : ""}]u_unit ("
+    puts $channel "    [join $connections ",\n    "]"
+    puts $channel "  );"
+    puts $channel "endmodule"
+    close $channel
+    set new_files [concat $renamed [list $wrapper]]
 }
 
 # NETLIST OF THE NEW UNIT AND REFERENCE OF THE OLD
@@ -129,8 +213,9 @@ set verdict "no verdict"
 set line "Verdict: none in out/run.log"
 regexp -line {Verdict: ([A-Z-]+)[^\n]*} $log line verdict
 set code [expr {$status == 0 ? 0 : [lindex [dict get $options -errorcode] end]}]
-puts [format "%-16s %-16s clocks %s, held %s%s" $unit $verdict [join $clocks ,] \
-    [expr {[llength $constants] ? [string map {": " =} [join $constants ,]] : "none"}] [expr {$lanes ne "-" ? ", LANES=$lanes" : ""}]]
+puts [format "%-16s %-16s clocks %s, held %s%s%s" $unit $verdict [join $clocks ,] \
+    [expr {[llength $constants] ? [string map {": " =} [join $constants ,]] : "none"}] [expr {$lanes ne "-" ? ", LANES=$lanes" : ""}] \
+    [expr {[llength $notes] ? "; [join $notes {, }]" : ""}]]
 if {$code == 0 && $verdict eq "EQUIVALENT"} {
     exit 0
 }
