@@ -7,6 +7,12 @@
 EQ_R20_UNITS ?= pte_sample_in pte_envelope pte_detector pte_divider pte_measure pte_align pte_record pte_chain \
 	pte_regif pte_sram_256x32 pte_clock_gate pte_sync pte_reset_sync
 EQ_R20 = build/f150/equivalence-r20
+
+# Inputs that a derivative unit adds, tied as the block ties them in functional mode, which the proofs hold:
+# the clock gates' reset term comes from the reset synchronizer's second stage ahead of the test-mode bypass,
+# and with test_mode at 0 that is the synchronized reset itself.
+EQ_R20_TIES ?= rst_gate_n=rst_n
+export EQ_UNIT_TIES = $(EQ_R20_TIES)
 EQ_R20_RTL ?= $(RTL_FILES)
 EQ_R20_OLD = $(addprefix $(R20)/rtl/,$(notdir $(shell python3 -c 'import json, sys; \
 	print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/graupel_pte_r2.json)))
