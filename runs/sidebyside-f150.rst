@@ -8,9 +8,10 @@ bench at clk_core 6.666 ns and compares every record word and chain word in orde
 that keeps release 2.0's registers, synthesize it from ``rtl/`` and prove it equal to release 2.0's RTL of that
 unit with the equivalence tool.
 
-Every figure below is from the derivative's RTL as it stands on main at d983893 (``rtl/`` unchanged since
-e6b85d0: the capture and template wrappers on two 256-word macros each, no other RTL change yet), on four
-threads.
+Every figure below is from the derivative's RTL on main at d29fae7, which has the engine's register stages
+for 150 MHz in ``pte_measure`` and ``pte_align`` and the capture and template wrappers on two 256-word macros
+each, on four threads. Where a figure changed with the engine's stages, the figure at e6b85d0 (wrappers only)
+is given beside it.
 
 What is compared
 ----------------
@@ -69,13 +70,13 @@ Results
      - 48
      - 48 (12 skipped, all equal)
      - 48
-     - 280
+     - 260
    * - locked ``test=random +seed=2``
      - 60
      - 45
      - 45 (15 skipped, all equal)
      - 45
-     - 220
+     - 180
    * - locked ``test=lengths``
      - 27
      - 25
@@ -84,22 +85,22 @@ Results
      - 0
    * - locked ``test=registers``
      - 58
-     - 55
-     - 55 (3 skipped, all equal)
-     - 55
+     - 43
+     - 43 (15 skipped, all equal)
+     - 43
      - 0
    * - locked ``test=chain``
      - 181
-     - 138
-     - 138 (43 skipped, all equal)
-     - 134
-     - 1,220
+     - 123
+     - 123 (58 skipped, all equal)
+     - 119
+     - 880
    * - locked ``test=resets``
-     - 101
-     - 94
-     - 89 (8 skipped, 7 equal)
      - 88
-     - 460
+     - 80
+     - 79 (8 skipped, all equal)
+     - 78
+     - 540
    * - locked ``test=crossing``, ``test=clipped``
      - 0
      - 0
@@ -119,24 +120,30 @@ Results
      - 40 (800 words)
      - 480
 
-Over the 17 runs that is 745 records and 692 chain records (13,840 words) compared, with 5,060 forwarded
+Over the 17 runs that is 708 records and 655 chain records (13,100 words) compared, with 4,740 forwarded
 beats and 5,784 register reads. Every random seed had 6 records of length 2, 3 to 5 truncated records and 22 to
 31 drooping records with F90. The workload's 512-sample pulses every 600 clocks find the engine busy with
 the pulse before, so only its first pulse is compared. The locked bench itself passed all 11 runs on the
-derivative inside the side-by-side bench.
+derivative inside the side-by-side bench. At e6b85d0, with both engines alike, the same runs compared 745
+records and 692 chain records and also matched. The longer engine leaves fewer locked pulses clear, mostly in
+``test=registers`` (43 against 55) and ``test=chain`` (123 against 138).
 
 Engine time, measured by the bench in the random trains from the clock in which the detector offers a job
 (or from the engine's idle, where the job waited for it):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 28 24 24 24
 
    * - side
      - buffer released
      - engine idle
      - record written
-   * - derivative
+   * - derivative at d29fae7
+     - at most L + 39 clocks
+     - at most L + 57 clocks
+     - within 5 clocks
+   * - derivative at e6b85d0
      - at most L + 35 clocks
      - at most L + 51 clocks
      - within 5 clocks
@@ -145,9 +152,10 @@ Engine time, measured by the bench in the random trains from the clock in which 
      - at most L + 51 clocks
      - within 5 clocks
 
-The bound is 2L/LANES + 88 = L + 88. Both engines are still alike, since no engine stage has been added yet.
-In ``test=chain``, where the ring fills, the writer took up to 7 clocks for a record (the interface note
-allows 7).
+The bound is 2L/LANES + 88 = L + 88. The idle figure is set by the shortest captures, whose record waits for
+the last fraction (L/2 + 58 after the take at L = 2 in the specification's schedule). The random trains waited
+for the slower engine with 13,303 to 19,142 low pairs a seed. In ``test=chain``, where the ring fills, the
+writer took up to 7 clocks for a record (the interface note allows 7).
 
 Bad inputs
 ----------
@@ -170,16 +178,12 @@ or chain record that differs.
      - 14 of 17 runs differ, all 6 random trains
    * - ``side-by-side-half-bad``
      - ``capture_wrong_half.patch``: the capture wrapper selects the half of the address one clock later
-     - 14 of 17 runs differ, all 6 random trains (window counts, top, width)
+     - 12 of 17 runs differ, all 6 random trains (window counts, top, width)
    * - ``side-by-side-late`` (must match)
      - ``engine_late.patch``: every take held back 16 clocks
-     - 17 runs matched; derivative released at most L + 51 and idle at most L + 67, against L + 35 and L + 51
+     - 17 runs matched; derivative released at most L + 55 and idle at most L + 73, against L + 39 and L + 57
 
-The last one is a control: an engine that only moves records in time must not fail the run. With the take
-held back 31 clocks the run failed, but in the locked bench's ``test=registers`` (record 18 with L 26 against
-the model's 22) and not in a comparison. With 2, 4, 8 and 16 clocks that locked run passed. We did not trace
-the bench's expectation further. An added stage ahead of the take would have to stay well under that before
-the locked run is at risk.
+The last one is a control: an engine that only moves records in time must not fail the run.
 
 Cases at the engine release
 ---------------------------
@@ -240,14 +244,17 @@ found.
    * - unit
      - verdict
      - note
-   * - ``pte_sample_in``, ``pte_envelope``, ``pte_detector``, ``pte_divider``, ``pte_measure``, ``pte_align``,
-       ``pte_record``, ``pte_chain``, ``pte_sram_256x32``, ``pte_clock_gate``, ``pte_sync``,
-       ``pte_reset_sync``
+   * - ``pte_sample_in``, ``pte_envelope``, ``pte_detector``, ``pte_divider``, ``pte_record``, ``pte_chain``,
+       ``pte_sram_256x32``, ``pte_clock_gate``, ``pte_sync``, ``pte_reset_sync``
      - EQUIVALENT
-     - one clock each; ``pte_measure`` and ``pte_align`` at LANES = 2
+     - one clock each
    * - ``pte_regif``
      - EQUIVALENT
      - both clocks, with the crossing guard off (crossings are sign-off's)
+   * - ``pte_measure``, ``pte_align``
+     - NOT-EQUIVALENT
+     - register stages added for 150 MHz (job registers, rescan request, fraction operands, lane products and
+       masks); proved at e6b85d0, and held by the side-by-side run since
    * - ``pte_sram_512x32``, ``pte_sram_512x64``
      - not proved
      - other macros (two 256-word macros against one 512-word macro), so the tool finds no partner for the
@@ -256,10 +263,15 @@ found.
      - not proved
      - contains those wrappers; its units are proved one by one
 
-13 of 13 listed units were proved, in 11 s. ``make equivalence-r20-bad`` applies ``ring_full_early.patch``
-(the ring counts as full at 47 unsent records) and the proof of ``pte_record`` ends NOT-EQUIVALENT, as it must.
-When the engine and other units gain register stages, their proofs will fail, and they leave the list with
-their reason here. The side-by-side run then holds them to release 2.0.
+11 of 11 listed units were proved, in 8 s (13 of 13 at e6b85d0). ``make equivalence-r20-bad`` applies
+``ring_full_early.patch`` (the ring counts as full at 47 unsent records) and the proof of ``pte_record`` ends
+NOT-EQUIVALENT, as it must.
+
+A unit may gain ports without changing its registers. An input that it adds is tied to the input that
+``EQ_R20_TIES`` names, and an added output is left open, in a wrapper with release 2.0's ports. The one tie so
+far is ``rst_gate_n=rst_n``: a clock gate's reset term taken from the reset synchronizer ahead of the test-mode
+bypass equals the synchronized reset while ``test_mode`` is 0, as the proof holds it. A unit whose added input
+has no tie, or whose register stages differ, fails its proof and leaves the list with its reason here.
 
 Times and targets
 -----------------
@@ -273,11 +285,11 @@ Times and targets
    * - ``side-by-side``
      - 92 s
    * - ``side-by-side-bad``, ``-droop-bad``, ``-half-bad``, ``-late``
-     - 60 to 85 s each
+     - 67 to 91 s each
    * - ``side-by-side-cases``, ``side-by-side-cases-bad``
      - 25 s each
    * - ``equivalence-r20``, ``equivalence-r20-bad``
-     - 11 s and 6 s
+     - 8 s and 6 s
 
 All of them run in ``make signoff`` and not in CI, about 8 minutes together. Release 2.0's own side-by-side
 run and proofs against release 1.3 run in its tree (``make r20-side-by-side``, ``r20-equivalence-r13``).
@@ -285,12 +297,16 @@ run and proofs against release 1.3 run in its tree (``make r20-side-by-side``, `
 Open points
 -----------
 
-- No register stage has reached main yet, so both engines are alike and the run shows the comparison on the
-  new wrappers only. It must be run again on each RTL change of the engine.
+- The run must be repeated on each later RTL change. Register stages of the periphery (envelope, detector,
+  register port) had not reached main at d29fae7.
 - The side-by-side bench reads internal names of both RTLs: the status signals, ``job_valid``, ``job_ready``,
   ``eng_release``, the ring bank signals, ``rpt_beat_valid`` and ``rpt_beat_data``, and the detector's
   ``open_capture``, ``drop_pulse`` and ``env_valid``. A rename stops the build, so it cannot pass unseen.
 - Under a longer engine fewer locked pulses are clear (with the 16-clock control, 11 of 32 in
-  ``test=throughput`` and 15 of 58 in ``test=registers``). The random trains stay fully compared.
+  ``test=throughput`` at e6b85d0). The random trains stay fully compared.
+- With the take held back 31 clocks at e6b85d0, the locked bench's ``test=registers`` failed on record 18 (L 26
+  against the model's 22), and with 2, 4, 8 and 16 clocks it passed. We did not trace the bench's expectation.
+- The interface note says that a buffer is busy until the engine releases it, but not in which clock it is free.
+  The cases show that a pulse judged in the clock of ``eng_release`` is dropped.
 - The proofs of single units leave out the crossings between clocks and the macros' contents. The 512-word
   wrappers and the top are not proved against release 2.0.
