@@ -4,10 +4,10 @@
 # of the derivative, with macros compared at their pins. Units with an added register stage or other macros
 # are held to release 2.0 by the side-by-side run instead, and are listed with their reason in the record.
 # EQ_R20_UNITS is found from the RTL of the newest main: make equivalence-r20-survey tries every module.
-# pte_measure and pte_align have added register stages, and pte_sram_512x32 and pte_sram_512x64 (with the top
-# that holds them) other macros.
-EQ_R20_UNITS ?= pte_sample_in pte_envelope pte_detector pte_divider pte_record pte_chain pte_regif pte_sram_256x32 \
-	pte_clock_gate pte_sync pte_reset_sync
+# pte_envelope, pte_detector, pte_regif, pte_measure and pte_align have added register stages (pte_detector also
+# a threshold write strobe from pte_regif), and pte_sram_512x32 and pte_sram_512x64, with the top that holds
+# them, other macros.
+EQ_R20_UNITS ?= pte_sample_in pte_divider pte_record pte_chain pte_sram_256x32 pte_clock_gate pte_sync pte_reset_sync
 EQ_R20 = build/f150/equivalence-r20
 
 # Inputs that a derivative unit adds, tied as the block ties them in functional mode, which the proofs hold:
