@@ -8,10 +8,12 @@ bench at clk_core 6.666 ns and compares every record word and chain word in orde
 that keeps release 2.0's registers, synthesize it from ``rtl/`` and prove it equal to release 2.0's RTL of that
 unit with the equivalence tool.
 
-Every figure below is from the derivative's RTL on main at d29fae7, which has the engine's register stages
-for 150 MHz in ``pte_measure`` and ``pte_align`` and the capture and template wrappers on two 256-word macros
-each, on four threads. Where a figure changed with the engine's stages, the figure at e6b85d0 (wrappers only)
-is given beside it.
+Every figure below is from the derivative's RTL on main at acf9e6d, on four threads. It has the engine's
+register stages for 150 MHz (``pte_measure``, ``pte_align``), those of the periphery (``pte_envelope``,
+``pte_detector``, ``pte_regif``), the clock gates' reset term ahead of the test-mode bypass, and the capture
+and template wrappers on two 256-word macros each. Where a figure has changed since e6b85d0 (the wrappers
+alone), that figure is given beside it. The engine's stages alone (d29fae7) gave the same side-by-side figures
+as acf9e6d.
 
 What is compared
 ----------------
@@ -41,7 +43,7 @@ just beyond the slower engine. 24 records from above join the chain.
 Results
 -------
 
-``make side-by-side`` passed: ``SIDE BY SIDE RUN PASS: 17 runs matched``, in 92 s.
+``make side-by-side`` passed: ``SIDE BY SIDE RUN PASS: 17 runs matched``, in 81 s.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +141,7 @@ Engine time, measured by the bench in the random trains from the clock in which 
      - buffer released
      - engine idle
      - record written
-   * - derivative at d29fae7
+   * - derivative at acf9e6d
      - at most L + 39 clocks
      - at most L + 57 clocks
      - within 5 clocks
@@ -154,7 +156,7 @@ Engine time, measured by the bench in the random trains from the clock in which 
 
 The bound is 2L/LANES + 88 = L + 88. The idle figure is set by the shortest captures, whose record waits for
 the last fraction (L/2 + 58 after the take at L = 2 in the specification's schedule). The random trains waited
-for the slower engine with 13,303 to 19,142 low pairs a seed. In ``test=chain``, where the ring fills, the
+for the slower engine with 13,471 to 19,302 low pairs a seed. In ``test=chain``, where the ring fills, the
 writer took up to 7 clocks for a record (the interface note allows 7).
 
 Bad inputs
@@ -172,13 +174,14 @@ or chain record that differs.
      - result
    * - ``side-by-side-bad``
      - ``rescan_stops_early_f150.patch``: the backward rescan stops after 12 words
-     - 8 of 17 runs differ, all 6 random trains in their records (F90 and droop)
+     - 8 of 17 runs differ, all 6 random trains, first in words 0 and 18 (flags and droop)
    * - ``side-by-side-droop-bad``
      - ``droop_off_by_one_f150.patch``: droop one less when not 0
-     - 14 of 17 runs differ, all 6 random trains
+     - 14 of 17 runs differ, all 6 random trains, first in word 18 (droop)
    * - ``side-by-side-half-bad``
      - ``capture_wrong_half.patch``: the capture wrapper selects the half of the address one clock later
-     - 12 of 17 runs differ, all 6 random trains (window counts, top, width)
+     - 12 of 17 runs differ, all 6 random trains, first in window counts (words 1 and 2), top, width, droop
+       or flags
    * - ``side-by-side-late`` (must match)
      - ``engine_late.patch``: every take held back 16 clocks
      - 17 runs matched; derivative released at most L + 55 and idle at most L + 73, against L + 39 and L + 57
@@ -218,7 +221,8 @@ judgement, and each case starts again from reset with the same stimulus.
      - With ``REPORT_ENABLE`` at 0, pulse 49 rewrites slot 0 while the host reads it word by word. Each word
        is the old or the new record's, old ones first, and ``SEQ`` in words 0 and 19 agrees exactly when the
        read is of one record.
-     - 42 runs; the first new word fell on every word from 0 to 20 (20: all old); 19 of 20 words differ
+     - 42 runs; 19 of the 20 words differ between the two records, and the first new word read fell on
+       each of words 0 to 17 and 19 in some run, or on none (all old)
 
 ``make side-by-side-cases-bad`` applies ``free_in_release_clock.patch``, a detector that takes the due buffer
 as free in the release clock while ``STATUS`` still shows it busy: ``drop_at`` fails (``pulse C was taken
@@ -244,17 +248,27 @@ found.
    * - unit
      - verdict
      - note
-   * - ``pte_sample_in``, ``pte_envelope``, ``pte_detector``, ``pte_divider``, ``pte_record``, ``pte_chain``,
-       ``pte_sram_256x32``, ``pte_clock_gate``, ``pte_sync``, ``pte_reset_sync``
+   * - ``pte_sample_in``, ``pte_divider``, ``pte_sram_256x32``, ``pte_clock_gate``, ``pte_sync``
      - EQUIVALENT
      - one clock each
-   * - ``pte_regif``
+   * - ``pte_record``, ``pte_chain``
      - EQUIVALENT
-     - both clocks, with the crossing guard off (crossings are sign-off's)
+     - the added input ``rst_gate_n`` tied to ``rst_n`` (below)
+   * - ``pte_reset_sync``
+     - EQUIVALENT
+     - the added output ``rst_gate_n`` left open
    * - ``pte_measure``, ``pte_align``
      - NOT-EQUIVALENT
      - register stages added for 150 MHz (job registers, rescan request, fraction operands, lane products and
-       masks); proved at e6b85d0, and held by the side-by-side run since
+       masks); proved at e6b85d0
+   * - ``pte_envelope``, ``pte_regif``
+     - NOT-EQUIVALENT
+     - the clip flag registered beside the envelope, and a register read held a clock before the source
+       select; proved at e6b85d0 and d29fae7
+   * - ``pte_detector``
+     - not proved
+     - counter writes registered, and the levels loaded on a new input (the threshold write strobe from
+       ``pte_regif``) that no tie stands for; proved at e6b85d0 and d29fae7
    * - ``pte_sram_512x32``, ``pte_sram_512x64``
      - not proved
      - other macros (two 256-word macros against one 512-word macro), so the tool finds no partner for the
@@ -263,7 +277,8 @@ found.
      - not proved
      - contains those wrappers; its units are proved one by one
 
-11 of 11 listed units were proved, in 8 s (13 of 13 at e6b85d0). ``make equivalence-r20-bad`` applies
+8 of 8 listed units were proved, in 5 s (13 of 13 at e6b85d0, 11 of 11 at d29fae7). The units that are not
+proved are held to release 2.0 by the side-by-side run. ``make equivalence-r20-bad`` applies
 ``ring_full_early.patch`` (the ring counts as full at 47 unsent records) and the proof of ``pte_record`` ends
 NOT-EQUIVALENT, as it must.
 
@@ -283,22 +298,21 @@ Times and targets
    * - target
      - time
    * - ``side-by-side``
-     - 92 s
+     - 81 s
    * - ``side-by-side-bad``, ``-droop-bad``, ``-half-bad``, ``-late``
-     - 67 to 91 s each
+     - 61 to 84 s each
    * - ``side-by-side-cases``, ``side-by-side-cases-bad``
-     - 25 s each
+     - 19 s each
    * - ``equivalence-r20``, ``equivalence-r20-bad``
-     - 8 s and 6 s
+     - 5 s each
 
-All of them run in ``make signoff`` and not in CI, about 8 minutes together. Release 2.0's own side-by-side
+All of them run in ``make signoff`` and not in CI, 7 minutes together. Release 2.0's own side-by-side
 run and proofs against release 1.3 run in its tree (``make r20-side-by-side``, ``r20-equivalence-r13``).
 
 Open points
 -----------
 
-- The run must be repeated on each later RTL change. Register stages of the periphery (envelope, detector,
-  register port) had not reached main at d29fae7.
+- The run must be repeated on each later RTL change, and EQ_R20_UNITS found again with the survey.
 - The side-by-side bench reads internal names of both RTLs: the status signals, ``job_valid``, ``job_ready``,
   ``eng_release``, the ring bank signals, ``rpt_beat_valid`` and ``rpt_beat_data``, and the detector's
   ``open_capture``, ``drop_pulse`` and ``env_valid``. A rename stops the build, so it cannot pass unseen.
