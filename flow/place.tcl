@@ -32,8 +32,9 @@ proc hold_reset_tree {net} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
     if {$driver ne ""} {
-        set root [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_root_cell] "[$net getName]_root"]
-        set branch [odb::dbNet_create $block "[$net getName]_root"]
+        set name "reset_tree_[$net getId]_root"
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_root_cell] "${name}_buffer"]
+        set branch [odb::dbNet_create $block $name]
         foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $branch } }
         [$root findITerm A] connect $net
         [$root findITerm X] connect $branch
