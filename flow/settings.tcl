@@ -54,10 +54,14 @@ set cap_margin 20
 set setup_margin 0.3
 
 # SPARES
-# Thirty clusters of the mix of release 1.2: two in the band between the ring pairs, 26 spread so that every
-# logic cell is as near to one as it can be, and 2 that split the clusters serving the most logic cells.
-set spare_clusters 30
-set spare_band_clusters 2
+# Clusters of the mix of release 1.2: three in the band between the ring pairs, the rest spread so that every
+# logic cell is as near to one as it can be, and two that split the clusters serving the most logic cells.
+# Clusters are added from the least count up until every logic cell lies within the node reach of a node,
+# which leaves about 12 um inside the 120 um rule for the spread of a cluster's cells.
+set spare_clusters 34
+set spare_clusters_max 44
+set spare_node_reach 106.0              ;# um
+set spare_band_clusters 3
 set spare_dense_clusters 2
 set spare_flop sg13g2_sdfrbpq_1
 set spare_flops 2
@@ -80,6 +84,10 @@ set spare_ring_pattern u_ring*
 set spare_bin 10.0                      ;# um, logic cells gathered for the node search
 set spare_refine_passes 30
 set spare_circle_steps 60
+set spare_snap_reach 20.0               ;# um beyond the nearest site, searched for a node's best site
+set spare_move_rounds 40                ;# moves of a node to the worst bin
+set spare_move_trials 4                 ;# nodes tried in each move, those missed least
+set spare_move_passes 4
 
 # CLOCK TREE
 set trunk_spacing 130.0                 ;# between trunk buffers, east pin to core centre

@@ -153,10 +153,20 @@ proc logic_bins {} {
         set key pin,[$bterm getName]
         set sums($key) [list [$box xCenter] [$box yCenter] 1]
     }
+
+    # Global placement leaves some cells in a macro's halo or over its edge, and the legalizer will move them
+    # to the nearest rows, so a bin farther than its own width from every site is taken at the nearest site.
     set bins {}
     foreach key [array names sums] {
         lassign $sums($key) sx sy count
-        lappend bins [list [expr {$sx / double($count)}] [expr {$sy / double($count)}] $count]
+        set x [expr {$sx / double($count)}]
+        set y [expr {$sy / double($count)}]
+        lassign [nearest_site $x $y] site_x site_y distance
+        if {$distance > $bin} {
+            set x $site_x
+            set y $site_y
+        }
+        lappend bins [list $x $y $count]
     }
     return $bins
 }
@@ -176,23 +186,104 @@ proc nearest_node {x y nodes} {
     list $best $best_distance
 }
 
-proc spare_nodes {bins fixed count dense passes} {
-    set nodes $fixed
-    set reach {}
-    foreach bin $bins { lappend reach [lindex [nearest_node [lindex $bin 0] [lindex $bin 1] $nodes] 1] }
-    while {[llength $nodes] < $count - $dense} {
-        set far 0
-        set index 0
-        foreach distance $reach {
-            if {$distance > [lindex $reach $far]} { set far $index }
-            incr index
+# SITES
+# A node must be a place where a cluster fits, the middle of a row stretch at least one flop wide. The
+# centre of a group's smallest circle can fall inside a macro or its halo, where the rows are cut, and the
+# cluster then lands in the nearest rows, as far as 123 um from its node on the first layout. Sites are taken every bin along every row and
+# kept in a grid for the search.
+proc spare_sites {} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set span [spare_width $::spare_flop]
+    set step [expr {$::spare_bin * $dbu}]
+    set ::spare_site_cell [expr {2 * $step}]
+    array unset ::spare_sites
+    set count 0
+    foreach row [spare_rows] {
+        lassign $row x0 x1 y0 y1
+        if {$x1 - $x0 < $span} continue
+        set y [expr {($y0 + $y1) / 2.0}]
+        set last [expr {$x1 - $span / 2.0}]
+        for {set x [expr {$x0 + $span / 2.0}]} {$x <= $last} {set x [expr {$x + $step}]} {
+            lappend ::spare_sites([expr {int($x / $::spare_site_cell)}],[expr {int($y / $::spare_site_cell)}]) $x $y
+            incr count
         }
-        lassign [lindex $bins $far] fx fy
-        lappend nodes [list $fx $fy]
-        set reach [lmap distance $reach bin $bins { expr {min($distance, hypot([lindex $bin 0] - $fx, [lindex $bin 1] - $fy))} }]
     }
+    if {$count == 0} { error "spares: no row stretch holds a flop" }
+    return $count
+}
 
-    set first [llength $fixed]
+# Sites within a distance of a point, found cell by cell in the grid
+proc sites_within {x y reach} {
+    set found {}
+    set i0 [expr {int(($x - $reach) / $::spare_site_cell)}]
+    set i1 [expr {int(($x + $reach) / $::spare_site_cell)}]
+    set j0 [expr {int(($y - $reach) / $::spare_site_cell)}]
+    set j1 [expr {int(($y + $reach) / $::spare_site_cell)}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+            if {![info exists ::spare_sites($i,$j)]} continue
+            foreach {sx sy} $::spare_sites($i,$j) {
+                if {hypot($sx - $x, $sy - $y) <= $reach} { lappend found $sx $sy }
+            }
+        }
+    }
+    return $found
+}
+
+proc nearest_site {x y} {
+    set nearest Inf
+    set site {}
+    for {set ring $::spare_site_cell} {$nearest == Inf} {set ring [expr {2 * $ring}]} {
+        foreach {sx sy} [sites_within $x $y $ring] {
+            set distance [expr {hypot($sx - $x, $sy - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set site [list $sx $sy]
+            }
+        }
+    }
+    list {*}$site $nearest
+}
+
+# Moves a node to the site that serves its group best: among the sites up to the snap reach beyond the
+# nearest one, the site with the least distance to the group's farthest bin. Only bins near the rim of the
+# group can be farthest from a site that close, so the rest are left out of the comparison.
+proc site_for {x y group} {
+    set reach [expr {$::spare_snap_reach * [[ord::get_db_block] getDefUnits]}]
+    set shift [expr {[lindex [nearest_site $x $y] 2] + $reach}]
+    set radius 0.0
+    foreach bin $group { set radius [expr {max($radius, hypot([lindex $bin 0] - $x, [lindex $bin 1] - $y))}] }
+    set rim {}
+    foreach bin $group {
+        if {hypot([lindex $bin 0] - $x, [lindex $bin 1] - $y) >= $radius - 2 * $shift} { lappend rim [lrange $bin 0 1] }
+    }
+    set best [list $x $y]
+    set best_distance Inf
+    foreach {sx sy} [sites_within $x $y $shift] {
+        set far 0.0
+        foreach point $rim {
+            set far [expr {max($far, hypot([lindex $point 0] - $sx, [lindex $point 1] - $sy))}]
+            if {$far >= $best_distance} break
+        }
+        if {$far < $best_distance} {
+            set best [list $sx $sy]
+            set best_distance $far
+        }
+    }
+    return $best
+}
+
+proc worst_reach {bins nodes} {
+    set worst 0.0
+    foreach bin $bins { set worst [expr {max($worst, [lindex [nearest_node [lindex $bin 0] [lindex $bin 1] $nodes] 1])}] }
+    return $worst
+}
+
+# Each pass moves every free node to the centre of the smallest circle around its bins, then to the best site
+# near it. A pass can lengthen the worst reach, so the best set of nodes is kept.
+proc settle_nodes {bins nodes first passes} {
+    set best_nodes $nodes
+    set best_worst [worst_reach $bins $nodes]
     for {set pass 0} {$pass < $passes} {incr pass} {
         array unset members
         foreach bin $bins {
@@ -214,8 +305,86 @@ proc spare_nodes {bins fixed count dense passes} {
                 set cx [expr {$cx + ([lindex $far 0] - $cx) / ($step + 2.0)}]
                 set cy [expr {$cy + ([lindex $far 1] - $cy) / ($step + 2.0)}]
             }
-            lset nodes $index [list $cx $cy]
+            lset nodes $index [site_for $cx $cy $group]
         }
+        set worst [worst_reach $bins $nodes]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_nodes $nodes
+        }
+    }
+    list $best_worst $best_nodes
+}
+
+# The worst bin, and for each free node the worst reach of its bins if it were gone, from each bin's
+# nearest and second nearest node.
+proc node_costs {bins nodes first} {
+    set far_bin {}
+    set far_distance -1
+    set cost [lrepeat [llength $nodes] 0.0]
+    foreach bin $bins {
+        lassign $bin x y
+        set nearest Inf
+        set second Inf
+        set owner 0
+        set index 0
+        foreach node $nodes {
+            set distance [expr {hypot([lindex $node 0] - $x, [lindex $node 1] - $y)}]
+            if {$distance < $nearest} {
+                set second $nearest
+                set nearest $distance
+                set owner $index
+            } elseif {$distance < $second} {
+                set second $distance
+            }
+            incr index
+        }
+        if {$nearest > $far_distance} {
+            set far_distance $nearest
+            set far_bin $bin
+        }
+        lset cost $owner [expr {max([lindex $cost $owner], $second)}]
+    }
+    set costs {}
+    for {set index $first} {$index < [llength $nodes]} {incr index} { lappend costs [list $index [lindex $cost $index]] }
+    list $far_bin $costs
+}
+
+proc spare_nodes {bins fixed count dense passes} {
+    set nodes $fixed
+    set reach {}
+    foreach bin $bins { lappend reach [lindex [nearest_node [lindex $bin 0] [lindex $bin 1] $nodes] 1] }
+    while {[llength $nodes] < $count - $dense} {
+        set far 0
+        set index 0
+        foreach distance $reach {
+            if {$distance > [lindex $reach $far]} { set far $index }
+            incr index
+        }
+        lassign [lindex $bins $far] fx fy
+        lappend nodes [list $fx $fy]
+        set reach [lmap distance $reach bin $bins { expr {min($distance, hypot([lindex $bin 0] - $fx, [lindex $bin 1] - $fy))} }]
+    }
+
+    set first [llength $fixed]
+    lassign [settle_nodes $bins $nodes $first $passes] worst nodes
+
+    # A node whose bins lie near other nodes moves to the worst bin, and the nodes settle again. The move is
+    # kept when the worst reach falls, and the search ends when no trial move lowers it.
+    for {set round 0} {$round < $::spare_move_rounds} {incr round} {
+        lassign [node_costs $bins $nodes $first] far_bin costs
+        set moved 0
+        foreach entry [lrange [lsort -real -index 1 $costs] 0 [expr {$::spare_move_trials - 1}]] {
+            set trial [lreplace $nodes [lindex $entry 0] [lindex $entry 0] [lrange [nearest_site {*}[lrange $far_bin 0 1]] 0 1]]
+            lassign [settle_nodes $bins $trial $first $::spare_move_passes] trial_worst trial
+            if {$trial_worst < $worst} {
+                set worst $trial_worst
+                set nodes $trial
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} break
     }
 
     # densest clusters split in two by a short two-means run
@@ -255,6 +424,11 @@ proc spare_nodes {bins fixed count dense passes} {
                 expr {$sw > 0 ? [list [expr {$sx / $sw}] [expr {$sy / $sw}]] : $old}
             }]
         }
+        set halves [dict create 0 {} 1 {}]
+        foreach bin $group { dict lappend halves [lindex [nearest_node [lindex $bin 0] [lindex $bin 1] $pair] 0] $bin }
+        set pair [lmap node $pair side {0 1} {
+            expr {[llength [dict get $halves $side]] ? [site_for {*}$node [dict get $halves $side]] : $node}
+        }]
         set nodes [concat [lreplace $nodes $largest $largest] $pair]
     }
     return $nodes
@@ -267,8 +441,18 @@ proc spare_nodes {bins fixed count dense passes} {
 proc place_spare_pool {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
+    spare_sites
     set bins [logic_bins]
-    set nodes [spare_nodes $bins $::spare_band_nodes $::spare_clusters $::spare_dense_clusters $::spare_refine_passes]
+
+    # Clusters are added one at a time until every bin lies within the node reach.
+    set count $::spare_clusters
+    while 1 {
+        set nodes [spare_nodes $bins $::spare_band_nodes $count $::spare_dense_clusters $::spare_refine_passes]
+        set worst [worst_reach $bins $nodes]
+        puts [format "spares: %d clusters reach %.1f um" $count [expr {$worst / $dbu}]]
+        if {$worst <= $::spare_node_reach * $dbu || $count >= $::spare_clusters_max} break
+        incr count
+    }
 
     set band [llength $::spare_band_nodes]
     set keyed {}
@@ -317,8 +501,8 @@ proc place_spare_pool {} {
         incr count $weight
         set worst [expr {max($worst, $distance)}]
     }
-    set summary [format "spares: %d clusters, %d cells, logic to node mean %.1f um, worst %.1f um (bins of %.0f um)" \
-        [llength $nodes] $cells [expr {$sum / $count / $dbu}] [expr {$worst / $dbu}] $::spare_bin]
+    set summary [format "spares: %d clusters, %d cells, logic to node mean %.1f um, worst %.1f um (bins of %.0f um, aim %.0f um)" \
+        [llength $nodes] $cells [expr {$sum / $count / $dbu}] [expr {$worst / $dbu}] $::spare_bin $::spare_node_reach]
     puts $channel $summary
     close $channel
     puts $summary
