@@ -131,6 +131,19 @@ $(BUILD)/cts.sum: $(BUILD)/3_2_place.checked FORCE
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.sum
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
+# The clock stage must stop on its slew check when the buffer that drives the register tap is made weak.
+CLOCK_STAGE_CASE = tests/cases/clock_stage_weak_trunk.tcl
+CLOCK_STAGE_BAD = $(BUILD)/clock_stage_bad
+.PHONY: clock-stage-bad
+clock-stage-bad: $(BUILD)/3_2_place.checked
+	@rm -rf $(CLOCK_STAGE_BAD) && mkdir -p $(CLOCK_STAGE_BAD)/reports
+	cp $(BUILD)/3_2_place.odb $(CLOCK_STAGE_BAD)/
+	status=0; RESULTS_DIR=$(CLOCK_STAGE_BAD) REPORTS_DIR=$(CLOCK_STAGE_BAD)/reports \
+		CLOCK_STAGE_CASE=$(CLOCK_STAGE_CASE) $(PNR) flow/cts.tcl > $(CLOCK_STAGE_BAD)/cts.log 2>&1 || status=$$?; \
+	grep -h '^case:\|over the slew aim' $(CLOCK_STAGE_BAD)/cts.log; \
+	test $$status -ne 0 && grep -q 'clock pins over the slew aim' $(CLOCK_STAGE_BAD)/cts.log \
+		&& ! test -f $(CLOCK_STAGE_BAD)/4_1_cts.odb
+
 # ROUTING
 groute: $(BUILD)/5_1_groute.odb
 $(BUILD)/groute.sum: $(BUILD)/4_1_cts.odb FORCE

@@ -63,9 +63,70 @@ proc take_out {inst} {
     odb::dbNet_destroy $out
 }
 
+# CLOCK SLEW
+# Pins of a clock network, found from its port through every cell that passes the clock on, and the names of
+# those cells. With taps set, the walk stops below the register tap and its copies, which leaves the pins that
+# the trunk's sizing and padding move: the port's wire, the trunk and its delay cells, the taps' own loads and
+# the SRAM branch. The tree builder may put buffers on the trunk or copy the tap, so the walk is made afresh
+# each time.
+proc clock_walk {port {taps 0}} {
+    set found [dict create]
+    set cells [dict create]
+    set tap_outputs [dict create]
+    set drivers [list [get_ports $port]]
+    while {[llength $drivers] > 0} {
+        set drivers [lassign $drivers driver]
+        set below_tap [dict exists $tap_outputs [get_full_name $driver]]
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+            set name [get_full_name $pin]
+            if {[get_property $pin direction] ne "input" || [dict exists $found $name]} continue
+            dict set found $name $pin
+            if {$taps && $below_tap} continue
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            foreach edge [get_timing_edges -from $pin] {
+                if {[$edge role] ne "combinational"} continue
+                lappend drivers [$edge to_pin]
+                dict set cells $cell 1
+                if {[string match *clk_core_tap_buffer $cell]} { dict set tap_outputs [get_full_name [$edge to_pin]] 1 }
+            }
+        }
+    }
+    list $found [dict keys $cells]
+}
+
+proc clock_pins {port {taps 0}} { lindex [clock_walk $port $taps] 0 }
+
+# Cells of the trunk from the port to the taps, the tree builder's and the taps included, in the order the
+# walk met them. The SRAM branch is left to its own padding.
+proc trunk_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach name [lindex [clock_walk clk_core 1] 1] {
+        if {[string match clk_core_sram* $name] || [string match *_clock_buffer* $name]} continue
+        lappend cells [$block findInst $name]
+    }
+    return $cells
+}
+
+# Worst slew over the pins of a walk at the slow corner, as {slew name pin}
+proc worst_slew {pins} {
+    set worst {0.0 "" ""}
+    dict for {name pin} $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > [lindex $worst 0]} { set worst [list $slew $name $pin] }
+    }
+    return $worst
+}
+
+proc trunk_slew {} {
+    lindex [worst_slew [clock_pins clk_core 1]] 0
+}
+
 # TRUNK
-# clk_core enters at the middle of the east edge. A row of strong buffers carries it west through the band
-# between the ring pairs to the core's centre, where it splits into the register tree and the SRAM branch.
+# clk_core enters at the middle of the east edge. A row of strong buffers is drawn from there to the core's
+# centre, where the clock splits into the register tree and the SRAM branch. The tree builder, which builds
+# from the port, takes the row into its own tree and gathers it near the centre behind a buffer of its own on
+# the port's wire, so in the layout the row is a chain of stages that the sizing and padding below set.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set port_loads [loads_of $port_net]
@@ -109,6 +170,39 @@ puts "clock tree: trunk of $stages buffers, [llength $register_pins] loads on th
 clock_tree_synthesis -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_size $tree_cluster_size \
     -sink_clustering_max_diameter $tree_cluster_diameter {*}[tool_options clock_tree_synthesis]
 
+# SLEW BELOW THE TAPS
+# A clock pin over the slew aim gets a larger driver, or, where its driver is at the largest size or cannot be
+# sized (a clock gate), a buffer beside the driver that takes over the net. The first run with the aim left
+# 0.231 ns at the first buffer behind a clock gate's weak output.
+proc repair_clock_slew {prefix} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port {clk_core clk_reg} {
+        while {1} {
+            detailed_placement
+            estimate_parasitics -placement
+            lassign [worst_slew [clock_pins $port]] slew name pin
+            if {$slew <= $::clock_slew_aim} break
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {$driver eq ""} break
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            set size [lsearch -exact $::trim_cells [[$inst getMaster] getName]]
+            if {$size >= 0 && $size < [llength $::trim_cells] - 1} {
+                set master [lindex $::trim_cells [expr {$size + 1}]]
+                puts [format "clock tree: %s at %.3f ns, %s becomes %s" $name $slew [$inst getName] $master]
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            } else {
+                set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+                puts [format "clock tree: %s at %.3f ns, a %s takes over the net of %s" $name $slew $::slew_buffer_cell \
+                    [$inst getName]]
+                insert_after $net $::slew_buffer_cell ${prefix}_$count
+            }
+            if {[incr count] > 20} { error "clock tree: slew at $name not mended by $count changes" }
+        }
+    }
+}
+repair_clock_slew clk_slew
+
 # SRAM BRANCH
 # A root beside the tap feeds one buffer for the macros west of the centre and one for those east of it, each
 # at the middle of its macros' clock pins. Every SRAM clock pin has a driver of its own next to it.
@@ -147,7 +241,9 @@ estimate_parasitics -placement
 # INSERTION
 # The trunk is sized and padded ahead of the split until the registers' mean latency reaches its aim. Each
 # SRAM driver then gets delay cells ahead of it, and is sized with them, until its pin reaches the SRAM aim.
-# Every trial is timed in place on legalized cells.
+# Every trial is timed in place on legalized cells. A trial is kept only while every pin of the trunk and the
+# SRAM branch stays within the slew aim, because sizing for latency alone left a drive-4 buffer on a 917 um
+# split net in release 2.0 (0.282 ns at the tap's input).
 proc latency_of {kind {pin ""}} {
     detailed_placement
     estimate_parasitics -placement
@@ -160,14 +256,16 @@ proc latency_of {kind {pin ""}} {
 # aim, and padding ends once no cell gets nearer than the clock already is.
 proc pad_clock {place kind aim prefix {pin ""}} {
     lassign $place side target
+    raise_trunk
     set count 0
     while {[set miss [expr {abs($aim - [latency_of $kind $pin])}]] > $::pad_tolerance} {
         set best ""
         foreach master $::pad_cells {
             set cell [insert_$side $target $master "${prefix}_$count"]
             set error [expr {abs([latency_of $kind $pin] - $aim)}]
+            set slew [trunk_slew]
             take_out $cell
-            if {$error < $miss} {
+            if {$error < $miss && $slew <= $::clock_slew_aim} {
                 set best $master
                 set miss $error
             }
@@ -182,10 +280,32 @@ proc pad_clock {place kind aim prefix {pin ""}} {
         [expr {$pin eq "" ? $kind : $pin}] [latency_of $kind $pin] $aim]
 }
 
+# Where a pin of the trunk or the SRAM branch is over the slew aim, its driver goes up one size at a time until
+# the pin is under the aim or the driver is at the largest size. The tree builder's own buffers on the trunk
+# are raised in the same way.
+proc raise_trunk {} {
+    set block [ord::get_db_block]
+    while {1} {
+        detailed_placement
+        estimate_parasitics -placement
+        lassign [worst_slew [clock_pins clk_core 1]] slew name pin
+        if {$slew <= $::clock_slew_aim} return
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver eq ""} return
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set size [lsearch -exact $::trim_cells [[$inst getMaster] getName]]
+        if {$size == [llength $::trim_cells] - 1} return
+        set master [lindex $::trim_cells [expr {$size + 1}]]
+        puts [format "clock tree: %s at %.3f ns, %s becomes %s" $name $slew [$inst getName] $master]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
 # Sizes the given buffers one after the other, keeping each size that brings the clock nearer the aim, for
 # steps finer than a whole cell. The trunk is sized before padding and again after it, and each SRAM's own
 # delay cells and driver after its padding.
 proc trim_clock {insts kind aim {pin ""}} {
+    raise_trunk
     set miss [expr {abs($aim - [latency_of $kind $pin])}]
     foreach inst $insts {
         if {$miss <= $::pad_tolerance} break
@@ -193,7 +313,7 @@ proc trim_clock {insts kind aim {pin ""}} {
         foreach name $::trim_cells {
             $inst swapMaster [[ord::get_db] findMaster $name]
             set error [expr {abs([latency_of $kind $pin] - $aim)}]
-            if {$error < $miss} {
+            if {$error < $miss && [trunk_slew] <= $::clock_slew_aim} {
                 set best [$inst getMaster]
                 set miss $error
             }
@@ -205,10 +325,9 @@ proc trim_clock {insts kind aim {pin ""}} {
 }
 
 if {[dict size [dict get [clock_latencies clk_core slow] registers]] == 0} { error "clock tree: clk_core reaches no register" }
-set trunk [lmap i [$block getInsts] { if {[string match clk_core_trunk_*_buffer [$i getName]]} { set i } else continue }]
-trim_clock $trunk registers $register_latency_aim
+trim_clock [trunk_cells] registers $register_latency_aim
 pad_clock [list after $split_net] registers $register_latency_aim clk_core_trunk_pad
-trim_clock $trunk registers $register_latency_aim
+trim_clock [trunk_cells] registers $register_latency_aim
 foreach {iterm driver} $sram_drivers {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     pad_clock [list before [$driver findITerm A]] macros $sram_latency_aim "[$driver getName]_pad" $pin
@@ -229,7 +348,38 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 flow_hook clock_tree_repair
+repair_clock_slew clk_slew_after_repair
 read_constraints_as_written
+
+# SLEW CHECK
+# Every pin of both clock networks, by the placement estimate at the slow corner, against the aim. The routed
+# layout has read lower than this estimate, and the constraints' limit is 0.30 ns.
+if {[info exists ::env(CLOCK_STAGE_CASE)] && $::env(CLOCK_STAGE_CASE) ne ""} {
+    source $::env(CLOCK_STAGE_CASE)
+    estimate_parasitics -placement
+}
+set over {}
+set channel [open $reports/clock_slew_estimate.txt w]
+foreach port {clk_core clk_reg} {
+    set pins [clock_pins $port]
+    lassign [worst_slew $pins] worst worst_pin
+    puts $channel [format "%s %5d pins  worst %.3f ns at %s, aim %.2f ns" $port [dict size $pins] $worst $worst_pin \
+        $clock_slew_aim]
+    if {[dict size $pins] == 0} { lappend over "$port reaches no pin" }
+    dict for {name pin} $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_slew_aim} continue
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        set driver [expr {$driver eq "" ? $port : [get_full_name $driver]}]
+        lappend over [format "%s %.3f ns, driven by %s" $name $slew $driver]
+    }
+}
+puts $channel [format "trunk and SRAM branch %d pins  worst %.3f ns" [dict size [clock_pins clk_core 1]] [trunk_slew]]
+foreach line $over { puts $channel "over the aim: $line" }
+close $channel
+if {[llength $over] > 0} {
+    error "clock tree: [llength $over] clock pins over the slew aim of $clock_slew_aim ns, first [lindex $over 0]"
+}
 
 # REPORTS
 set latencies [clock_latencies clk_core slow]

@@ -113,6 +113,11 @@ set sram_latency_aim 1.98
 set pad_tolerance 0.02
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.06                    ;# at the fast corner
+# Slew aim at the slow corner by the placement estimate, for every pin of the clock networks: two thirds of
+# the constraints' 0.30 ns. Sizing and padding of the trunk and the SRAM branch keep within it, and the stage
+# stops where a pin is over it.
+set clock_slew_aim 0.20
+set slew_buffer_cell sg13g2_buf_8       ;# takes over a clock net that its driver cannot bring under the aim
 
 # ROUTING
 set layer_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
