@@ -213,27 +213,43 @@ Clocks
    * - SRAM clock pins
      - 2.0 to 2.2 ns
 
-The tree is built in four parts, all found by query from the port, the core and the macros:
+The flow draws a trunk and the register tap, has the tree builder build the register tree from the port,
+and then adds the SRAM branch, each found by query from the port, the core and the macros. The figures below
+are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150.rst``).
 
-- The trunk is a row of seven ``sg13g2_buf_16`` from the core's east edge to its centre, about 125 um apart,
-  running through the band between the ring pairs. Its last buffer drives the split net at the centre.
-- The register tap (``sg13g2_buf_16``) sits on the split net. The tree builder balances every register and
-  every clock gate below it, with leaf clusters of at most 8 sinks (the libraries' fanout limit) within
-  100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without the bound it spent skew on data paths, and the routed register
-  spread came to 0.25 ns.
+- A row of eight ``sg13g2_buf_16`` is drawn from the east pin to the core's centre, with the register tap
+  (``sg13g2_buf_16``) on the split net at the centre. The tree builder builds from the port. It puts a
+  ``sg13g2_buf_8`` of its own beside the pin, which drives 817 um of wire to the centre, and it gathers the
+  row's buffers within about 25 um of the tap, so in the layout the trunk is one long wire and a chain of
+  stages at the centre. Releases 1.3 and 2.0 have the same gathered trunk, and in release 2.0 the builder
+  also made a copy of the tap 811 um from it (``runs/clock-tap-r2.rst``). No layout has the drawn row.
+- Below the tap the builder balances every register and clock gate, with leaf clusters of at most 8 sinks
+  (the libraries' fanout limit) within 100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without
+  the bound it spent skew on data paths, and the routed register spread came to 0.25 ns. In the derivative
+  it copies no gate, so the tap stays one cell, and the tap drives six first-level buffers and gates across
+  1,560 um. clk_core has 822 leaf buffers.
 - The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
-  registers. After it, a root beside the tap feeds one ``sg13g2_buf_16`` for the macros west of the centre
-  and one for those east of it, each at the middle of its macros' clock pins, and each SRAM clock pin gets a
-  ``sg13g2_buf_4`` of its own beside it.
-- Delay cells and buffer sizes then set the insertion. The trunk buffers are sized, delay cells go into
-  the trunk ahead of the split and the trunk is sized again, until the registers' mean latency reaches its
-  aim. Each SRAM driver then gets delay cells ahead of it, and those cells and the driver are sized, until
-  its pin reaches the SRAM aim. Every step is timed in place on legalized cells, and the cell or size that
-  lands nearest the aim is kept.
-- The aims are 2.40 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
-  routed layout, timed with maximum RC, reads the register tree 0.16 ns later than the estimate (2.394 ns
-  mean) and the SRAM pins about 0.1 ns later (2.070 to 2.119 ns by the estimate). The metal fill accounts
-  for 0.03 ns of it.
+  registers. After it, a root beside the tap (``sg13g2_buf_8``) feeds one ``sg13g2_buf_16`` for the macros
+  west of the centre and one for those east of it, each at the middle of its macros' clock pins, and each
+  SRAM clock pin gets a driver of its own beside it.
+- Delay cells and buffer sizes then set the insertion. The trunk's stages, the builder's buffers on it and
+  the tap are sized, delay cells go in behind the split net and the trunk is sized again, until the
+  registers' mean latency reaches its aim. Each SRAM driver then gets delay cells ahead of it, and those
+  cells and the driver are sized, until its pin reaches the SRAM aim. Every step is timed in place on
+  legalized cells, and the cell or size that lands nearest the aim is kept.
+- A step is kept only while every pin from the port down to the tap's loads and the SRAM clock pins stays
+  at or under 0.20 ns at the slow corner by the placement estimate, two thirds of the constraints' 0.30 ns.
+  A driver over it is raised a size first. Below the tap, a pin over the aim gets a larger driver, or a
+  ``sg13g2_buf_8`` that takes over the net where the driver is a clock gate or already the largest buffer.
+  Release 2.0's trunk was sized for latency alone and left a ``sg13g2_buf_4`` on a 917 um split net
+  (0.282 ns at the tap's input, ``runs/clock-tap-r2.rst``).
+- The stage ends by reading every pin of both clock networks, and stops with an error naming the pin and
+  its driver if one is over the aim. ``make clock-stage-bad`` runs the stage with the tap turned into a
+  ``sg13g2_buf_1`` and must see it stop (2.027 ns at a first-level buffer of the last layout).
+- The aims are 2.35 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
+  routed derivative, timed with maximum RC, reads the register tree 0.08 to 0.11 ns later than the
+  estimate and the SRAM pins 0.01 to 0.05 ns later. Release 2.0 padded the registers to 2.40 ns, and
+  release 1.0's routed tree read 0.16 ns over its estimate (below).
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
 about 0.9 ns.
@@ -1192,151 +1208,6 @@ every free buffer, since any pair may turn out to precede an opening. Keeping th
 needs a register store of up to 31 words beside a single-port macro, and a review of the capture timing, so it
 is left for a later release.
 
-Release 3.0 floorplan
----------------------
-
-Release 3.0 is the 150 MHz derivative with ten 256-word macros: four 256x32 capture macros (416.64 x 118.78
-um, two for each of u_cap0 and u_cap1), two 256x64 template macros (784.48 x 118.78 um, u_tmpl's lower and
-upper words) and the four ring banks. The template halves lie on the north and south edges with their pins
-towards the middle band. The capture macros stand turned by 90 degrees in that band, as two pairs of
-columns, each pair's lower half facing east and its upper half facing west across a channel. The report
-chain's channel, the ring column and the east region follow east of them, in release 2.0's order.
-
-.. image:: floorplan_f150_turned.png
-   :alt: release 3.0 floorplan after global route, congestion map with the macros outlined
-
-The picture is the congestion map of ``make arrangements`` for this floorplan: each layer's wires per gcell
-over its mean capacity, blue low and red at capacity, with each macro's pin edge drawn thick.
-
-Outline
-~~~~~~~
-
-Until RTL freeze the floorplan derives the outline from the netlist, as release 1.0's did, with
-``DIE_SIZE`` empty. The figures are those of the netlist of e6b85d0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - quantity
-     - value
-     - source
-   * - macro area A\ :sub:`m` (8 x 256x32 for capture and ring, 2 x 256x64)
-     - 582,269 um²
-     - the macros' LEF sizes
-   * - synthesized cell area, every flop at its scan twin's size
-     - 340,572 um²
-     - synthesis at LANES = 2
-   * - growth to the first placement
-     - 1.17
-     - measured, 399,805 / 340,572
-   * - core area A\ :sub:`m` + 1.17 x 340,572 / 0.53
-     - 1,334,098 um²
-     -
-   * - die, height H and width 2H
-     - 1,648.08 x 824.04 um
-     - 216 rows
-   * - core, inset 3.84 um and 3.78 um
-     - 1,640.16 x 816.48 um
-     -
-   * - utilization at first placement
-     - 52.8%
-     - 399,805 / (1,339,158 - 582,269)
-
-With release 2.0's growth of 1.12 the derivative placed at 54.9 to 55.5%, outside the floorplan check's 2
-points.
-
-Bands and regions
-~~~~~~~~~~~~~~~~~
-
-West to east, in um of the core:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 48
-
-   * - region
-     - x
-     - contents
-   * - west of the captures
-     - 3.8 to 241.6
-     - sample input registers at the west pins, envelope, detector; 538 um of rows between the template halves' halos
-   * - capture columns
-     - 261.6 to 977.0
-     - u_cap0 lower (R90) and upper (R270) at 261.6 and 480.5, u_cap1 at 639.4 and 858.2, each 118.78 wide
-       and 416.64 high from y 204.4 (lower) and 204.3 (upper); the channel of each pair is 100 um (60 um of rows)
-   * - bands above and below the columns
-     - 261.6 to 977.0
-     - 81.6 um between a column's end and a template half, 41.6 um of rows; measurement and alignment
-   * - template halves
-     - 3.8 to 788.3
-     - u_tmpl upper on the north edge (R0), lower on the south edge (MX), 118.78 high
-   * - chain channel
-     - 997.0 to 1,097.0
-     - chi_ and cho_ pins at one x, chain registers, buffer and merge
-   * - ring column
-     - 1,117.0 to 1,533.6
-     - two pairs as in release 2.0, 100 um ring channels, a band of 141.4 um between the pairs
-   * - east region
-     - 1,554.0 to 1,640.2
-     - register port and configuration, the east pins
-
-The middle band between the template halves is 578.9 um high. The sample pins are centred on it at release
-2.0's pitch. Soft blockages 20 um deep close both ends of every pin channel, capture and ring alike.
-
-Densities at first placement (cell area over row area, cells counted by their centre; ``make arrangements``,
-turned):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - region
-     - density
-   * - middle band west of the captures
-     - 70.1%
-   * - capture columns and their channels
-     - 78.4%
-   * - band above the captures
-     - 79.4%
-   * - band below the captures
-     - 78.7%
-   * - rows beside the template halves, east of them
-     - 66.7%
-   * - chain channel
-     - 71.9%
-   * - ring channels
-     - 70.5%
-   * - band between the ring pairs
-     - 79.0%
-   * - east region
-     - 75.0%
-
-Choice of arrangement
-~~~~~~~~~~~~~~~~~~~~~
-
-We compared three arrangements through global route at this outline (``runs/floorplan-f150.rst``). Stacked
-pairs in release 2.0's manner, with the capture stack on the north edge and the template stack on the south
-edge, overflowed by 327 edges and read -2.99 ns at global route. The same stacks facing one shared channel
-overflowed by 17 and read -1.87 ns. Both leave a middle band of 141 um, so the envelope and measurement logic
-spread into the channels beyond the inner macros and their nets detour round them. The turned arrangement
-routes without overflow and reads +0.013 ns at global route (+0.285 ns on a placement a fraction of a um
-away, which shows the scatter of these figures), with the whole band between the template halves open to
-the logic. We took it.
-
-The setting ``macro_arrangement`` (or ``FLOORPLAN_ARRANGEMENT``) still builds the other two, and ``make
-arrangements`` repeats the comparison.
-
-Open points of the floorplan:
-
-- The turned macros' pins lie across the preferred direction of the pin layers and are reached along the
-  Metal3 tracks. Each turned macro is moved up by the fraction of a track pitch that puts a track inside the
-  most of its pins (0.29 um for the lower halves, 0.13 um for the upper, a track in 104 of 186 pins), after
-  one pin of ``u_cap0.u_macro_lower`` had left a spacing marker that four router calls could not clear.
-- The template's wrapper registers lie a mean 347 um from their pins, since they follow the alignment lanes.
-  Their read path is the worst at placement (+0.278 ns with ideal clocks), before the early SRAM clock.
-- The bands above and below the columns are the densest rows, at about 80%.
-
 Worst paths
 ~~~~~~~~~~~
 
@@ -1423,6 +1294,248 @@ the same routed layout in OpenROAD, whose slacks equal sign-off's (``runs/review
 
 Recovery and removal have at least +2.91 ns and +0.106 ns at graupel_pte, the removal at the core reset
 synchronizer.
+
+Release 3.0 floorplan
+---------------------
+
+Release 3.0 is the 150 MHz derivative with ten 256-word macros: four 256x32 capture macros (416.64 x 118.78
+um, two for each of u_cap0 and u_cap1), two 256x64 template macros (784.48 x 118.78 um, u_tmpl's lower and
+upper words) and the four ring banks. The template halves lie on the north and south edges with their pins
+towards the middle band. The capture macros stand turned by 90 degrees in that band, as two pairs of
+columns, each pair's lower half facing east and its upper half facing west across a channel. The report
+chain's channel, the ring column and the east region follow east of them, in release 2.0's order.
+
+.. image:: floorplan_f150_turned.png
+   :alt: release 3.0 floorplan after global route, congestion map with the macros outlined
+
+The picture is the congestion map of ``make arrangements`` for this floorplan: each layer's wires per gcell
+over its mean capacity, blue low and red at capacity, with each macro's pin edge drawn thick.
+
+Outline
+~~~~~~~
+
+Until RTL freeze the floorplan derives the outline from the netlist, as release 1.0's did, with
+``DIE_SIZE`` empty. The figures are those of the netlist of e6b85d0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - macro area A\ :sub:`m` (8 x 256x32 for capture and ring, 2 x 256x64)
+     - 582,269 um²
+     - the macros' LEF sizes
+   * - synthesized cell area, every flop at its scan twin's size
+     - 340,572 um²
+     - synthesis at LANES = 2
+   * - growth to the first placement
+     - 1.17
+     - measured, 399,805 / 340,572
+   * - core area A\ :sub:`m` + 1.17 x 340,572 / 0.53
+     - 1,334,098 um²
+     -
+   * - die, height H and width 2H
+     - 1,648.08 x 824.04 um
+     - 216 rows
+   * - core, inset 3.84 um and 3.78 um
+     - 1,640.16 x 816.48 um
+     -
+   * - utilization at first placement
+     - 52.8%
+     - 399,805 / (1,339,158 - 582,269)
+
+With release 2.0's growth of 1.12 the derivative placed at 54.9 to 55.5%, outside the floorplan check's 2
+points.
+
+Bands and regions
+~~~~~~~~~~~~~~~~~
+
+West to east, in um of the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - region
+     - x
+     - contents
+   * - west of the captures
+     - 3.8 to 241.6
+     - sample input registers at the west pins, envelope, detector; 538 um of rows between the template halves' halos
+   * - capture columns
+     - 261.6 to 977.0
+     - u_cap0 lower (R90) and upper (R270) at 261.6 and 480.5, u_cap1 at 639.4 and 858.2, each 118.78 wide
+       and 416.64 high from y 204.4 (lower) and 204.3 (upper); the channel of each pair is 100 um (60 um of rows)
+   * - bands above and below the columns
+     - 261.6 to 977.0
+     - 81.6 um between a column's end and a template half, 41.6 um of rows; measurement and alignment
+   * - template halves
+     - 3.8 to 788.3
+     - u_tmpl upper on the north edge (R0), lower on the south edge (MX), 118.78 high
+   * - chain channel
+     - 997.0 to 1,097.0
+     - ``chi_`` and ``cho_`` pins at one x, chain registers, buffer and merge
+   * - ring column
+     - 1,117.0 to 1,533.6
+     - two pairs as in release 2.0, 100 um ring channels, a band of 141.4 um between the pairs
+   * - east region
+     - 1,554.0 to 1,640.2
+     - register port and configuration, the east pins
+
+The middle band between the template halves is 578.9 um high. The sample pins are centred on it at release
+2.0's pitch. Soft blockages 20 um deep close both ends of every pin channel, capture and ring alike.
+
+Densities at first placement (cell area over row area, cells counted by their centre; ``make arrangements``,
+turned):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - region
+     - density
+   * - middle band west of the captures
+     - 70.1%
+   * - capture columns and their channels
+     - 78.4%
+   * - band above the captures
+     - 79.4%
+   * - band below the captures
+     - 78.7%
+   * - rows beside the template halves, east of them
+     - 66.7%
+   * - chain channel
+     - 71.9%
+   * - ring channels
+     - 70.5%
+   * - band between the ring pairs
+     - 79.0%
+   * - east region
+     - 75.0%
+
+Choice of arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+We compared three arrangements through global route at this outline (``runs/floorplan-f150.rst``). Stacked
+pairs in release 2.0's manner, with the capture stack on the north edge and the template stack on the south
+edge, overflowed by 327 edges and read -2.99 ns at global route. The same stacks facing one shared channel
+overflowed by 17 and read -1.87 ns. Both leave a middle band of 141 um, so the envelope and measurement logic
+spread into the channels beyond the inner macros and their nets detour round them. The turned arrangement
+routes without overflow and reads +0.013 ns at global route (+0.285 ns on a placement a fraction of a um
+away, which shows the scatter of these figures), with the whole band between the template halves open to
+the logic. We took it.
+
+The setting ``macro_arrangement`` (or ``FLOORPLAN_ARRANGEMENT``) still builds the other two, and ``make
+arrangements`` repeats the comparison.
+
+Open points of the floorplan:
+
+- The turned macros' pins lie across the preferred direction of the pin layers and are reached along the
+  Metal3 tracks. Each turned macro is moved up by the fraction of a track pitch that puts a track inside the
+  most of its pins (0.29 um for the lower halves, 0.13 um for the upper, a track in 104 of 186 pins), after
+  one pin of ``u_cap0.u_macro_lower`` had left a spacing marker that four router calls could not clear.
+- The template's wrapper registers lie a mean 347 um from their pins, since they follow the alignment lanes.
+  Their read path is the worst at placement (+0.278 ns with ideal clocks), before the early SRAM clock.
+- The bands above and below the columns are the densest rows, at about 80%.
+
+Release 3.0 spare pool
+----------------------
+
+The pool is placed with the design before the clock tree, as in release 2.0 (``flow/spares.tcl``), with
+release 1.2's mix of twelve cells a cluster and its names. Spare flops are sinks of ungated clk_core leaves
+and join no chain. Every logic cell must have a spare gate and a spare flop within 120 um. The nodes are
+placed for a reach of 106 um from every logic cell, which leaves 14 um for the spread of a cluster's cells.
+Its flops go into the rows nearest the node.
+
+The nodes are found after the first global placement, on logic cells gathered in 10 um bins, with every
+signal pin counted as a logic cell:
+
+- A node may stand only at a site, the middle of a row stretch at least one flop wide, taken every 10 um
+  along every row. Rows are cut under each macro and its halo, so no node lies in a halo.
+- A bin that global placement left in a halo is taken at its nearest site, where the legalizer will put
+  its cells.
+- Three clusters are put down in the band between the ring pairs before global placement, at a sixth, a
+  half and five sixths of its length.
+- The other nodes start from farthest-point seeds. Each pass moves every node to the centre of the smallest
+  circle around its bins and then to the site near that centre with the least distance to the group's
+  farthest bin. A node whose bins other nodes can take over is then moved to the worst bin, and the move is
+  kept if the worst reach falls. The last two nodes split the clusters that serve the most logic cells.
+- The count starts at 34 and grows by one until every bin lies within 106 um of a node, 44 at most.
+
+The derivative's first pool placed its nodes where release 2.0's did, at the centre of each smallest circle.
+In the turned floorplan four of those centres fell inside capture macros, and their clusters landed in the
+nearest rows, 41 to 136 um from their nodes. With two clusters in the band between the ring pairs, the
+middle of the band lay 115 um from both. With sites alone, thirty clusters reached 128.8 um, and the
+search now settles at 38 to 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - final layout (``make spare-distance``)
+     - first pool, e6b85d0
+     - e6b85d0
+     - d29fae7
+   * - clusters, cells
+     - 30, 360
+     - 38, 456
+     - 40, 480
+   * - worst reach of a node (the search's own figure)
+     - 129.9 um
+     - 105.2 um
+     - 104.1 um
+   * - spare gate, mean and worst
+     - 51.2, **129.9** um
+     - 43.6, 100.3 um
+     - 42.5, 102.2 um
+   * - spare flop, mean and worst
+     - 59.9, **146.7** um
+     - 50.6, 107.5 um
+     - 49.8, 106.2 um
+
+The pool of d29fae7's layout is 2.4% of its 19,764 logic cells. ``make spare-distance-bad`` still fails on
+the same layout with the west third's spares cut from their ties (696.2 um) and on release 1.1's layout,
+which has no spares. The scan shift simulation passes through all eight chains with the pool in place.
+
+Release 3.0 clock tree
+----------------------
+
+The tree is built as the section Clocks describes, with the slew aim of 0.20 ns in the clock tree stage.
+The routed layout of d29fae7's netlist (``make gds``, ``make clock-insertion``, and graupel_pte's half of
+``make clock-slew``, since the pair's layout stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the
+slow corner with maximum RC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - routed
+     - target
+   * - insertion, all register and SRAM clock pins
+     - 2.100 to 2.503 ns
+     - 1.9 to 2.7 ns
+   * - skew
+     - 0.403 ns
+     - 0.6 ns
+   * - registers, mean and spread
+     - 2.417 ns, 0.217 ns
+     - 2.45 ns, 0.25 ns
+   * - SRAM clock pins
+     - 2.100 to 2.110 ns
+     - 2.0 to 2.2 ns
+   * - clock slew, clk_core (slow, typical, fast)
+     - 0.180, 0.115, 0.090 ns
+     - 0.30 ns
+   * - clock slew, clk_reg (slow, typical, fast)
+     - 0.164, 0.102, 0.067 ns
+     - 0.30 ns
+
+Both modes read the same slews. The worst clk_core pin is the input of a leaf buffer, and the trunk, the tap
+and the SRAM branch are at 0.164 ns or less by the estimate. clk_core reaches 3,967 register clock pins,
+80 of them spare flops, and the ten SRAM clock pins.
 
 Worst paths
 -----------
