@@ -234,3 +234,19 @@ area without fill and macros.
      - 327, 17, 0
      - 
      - 394,699, 395,659, 399,362
+   * - `release 3.0 spare pool and clock tree <spares-clock-f150.rst>`_, e6b85d0's netlist
+     - final (ECO stage extracted as sign-off does)
+     - +0.401 (ECO stage, slow)
+     - 0
+     - +0.091 (fast)
+     - 0 (2 edges by 2 tracks after the repair's reroute)
+     - 0 markers
+     - 402,169 (placed)
+   * - `release 3.0 first pass of the engine's RTL <spares-clock-f150.rst>`_, d29fae7
+     - final, GDS
+     - -0.191 placed, +0.448 (ECO stage), +0.125 final with fill (recovery)
+     - -0.540 placed, 0 from the clock tree on
+     - +0.084 (ECO stage), +0.088 final
+     - 25 edges by 26 tracks (23 by 27 after the repair's reroute), all with free tracks
+     - 0 markers
+     - 428,628 (placed)
