@@ -171,9 +171,10 @@ clock_tree_synthesis -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_
     -sink_clustering_max_diameter $tree_cluster_diameter {*}[tool_options clock_tree_synthesis]
 
 # SLEW BELOW THE TAPS
-# A clock pin over the slew aim gets a larger driver, or, where its driver is at the largest size or cannot be
-# sized (a clock gate), a buffer beside the driver that takes over the net. The first run with the aim left
-# 0.231 ns at the first buffer behind a clock gate's weak output.
+# A clock pin over the slew aim gets a larger driver. A clock gate has one size, so where one drives the pin a
+# buffer beside the gate takes over its net; the first run with the aim left 0.231 ns behind a gate's weak
+# output. Where the driver is already the largest buffer the wire is too long for it, and a buffer at the
+# middle of the way to the pin takes over the loads nearer the pin than the driver.
 proc repair_clock_slew {prefix} {
     set block [ord::get_db_block]
     set count 0
@@ -186,18 +187,35 @@ proc repair_clock_slew {prefix} {
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
             if {$driver eq ""} break
             set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
             set size [lsearch -exact $::trim_cells [[$inst getMaster] getName]]
             if {$size >= 0 && $size < [llength $::trim_cells] - 1} {
                 set master [lindex $::trim_cells [expr {$size + 1}]]
                 puts [format "clock tree: %s at %.3f ns, %s becomes %s" $name $slew [$inst getName] $master]
                 $inst swapMaster [[ord::get_db] findMaster $master]
-            } else {
-                set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            } elseif {$size < 0} {
                 puts [format "clock tree: %s at %.3f ns, a %s takes over the net of %s" $name $slew $::slew_buffer_cell \
                     [$inst getName]]
                 insert_after $net $::slew_buffer_cell ${prefix}_$count
+            } else {
+                lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+                lassign [[$block findITerm $name] getAvgXY] found pin_x pin_y
+                set far {}
+                foreach iterm [loads_of $net] {
+                    lassign [$iterm getAvgXY] found x y
+                    if {hypot($x - $pin_x, $y - $pin_y) < hypot($x - $driver_x, $y - $driver_y)} { lappend far $iterm }
+                }
+                set repeater [add_cell $::slew_buffer_cell ${prefix}_${count}_cell \
+                    [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]
+                set out [add_net ${prefix}_$count]
+                $out setSigType CLOCK
+                move_loads $far $out
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm X] connect $out
+                puts [format "clock tree: %s at %.3f ns, a %s midway from %s takes %d loads" $name $slew \
+                    $::slew_buffer_cell [$inst getName] [llength $far]]
             }
-            if {[incr count] > 20} { error "clock tree: slew at $name not mended by $count changes" }
+            if {[incr count] > 40} { error "clock tree: slew at $name not mended by $count changes" }
         }
     }
 }
@@ -303,14 +321,17 @@ proc raise_trunk {} {
 
 # Sizes the given buffers one after the other, keeping each size that brings the clock nearer the aim, for
 # steps finer than a whole cell. The trunk is sized before padding and again after it, and each SRAM's own
-# delay cells and driver after its padding.
+# delay cells and driver after its padding. A delay cell may also become another delay cell, since a whole
+# delay cell can overshoot the SRAM aim by 0.16 ns where the buffers alone cannot take it back.
 proc trim_clock {insts kind aim {pin ""}} {
     raise_trunk
     set miss [expr {abs($aim - [latency_of $kind $pin])}]
     foreach inst $insts {
         if {$miss <= $::pad_tolerance} break
         set best [$inst getMaster]
-        foreach name $::trim_cells {
+        set candidates $::trim_cells
+        if {[[$inst getMaster] getName] ni $::trim_cells} { set candidates [lsort -unique [concat $::pad_cells $::trim_cells]] }
+        foreach name $candidates {
             $inst swapMaster [[ord::get_db] findMaster $name]
             set error [expr {abs([latency_of $kind $pin] - $aim)}]
             if {$error < $miss && [trunk_slew] <= $::clock_slew_aim} {
