@@ -219,15 +219,15 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
 
 - A row of eight ``sg13g2_buf_16`` is drawn from the east pin to the core's centre, with the register tap
   (``sg13g2_buf_16``) on the split net at the centre. The tree builder builds from the port. It puts a
-  ``sg13g2_buf_8`` of its own beside the pin, which drives 817 um of wire to the centre, and it gathers the
+  ``sg13g2_buf_8`` of its own beside the pin, which drives 1,031 um of wire to the centre, and it gathers the
   row's buffers within about 25 um of the tap, so in the layout the trunk is one long wire and a chain of
   stages at the centre. Releases 1.3 and 2.0 have the same gathered trunk, and in release 2.0 the builder
   also made a copy of the tap 811 um from it (``runs/clock-tap-r2.rst``). No layout has the drawn row.
 - Below the tap the builder balances every register and clock gate, with leaf clusters of at most 8 sinks
   (the libraries' fanout limit) within 100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without
   the bound it spent skew on data paths, and the routed register spread came to 0.25 ns. In the derivative
-  it copies no gate, so the tap stays one cell, and the tap drives six first-level buffers and gates across
-  1,560 um. clk_core has 822 leaf buffers.
+  it copies no gate, so the tap stays one cell. The tap drives a root buffer of the builder's beside it,
+  which drives the first level across 1,702 um. clk_core has 790 leaf buffers.
 - The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
   registers. After it, a root beside the tap (``sg13g2_buf_8``) feeds one ``sg13g2_buf_16`` for the macros
   west of the centre and one for those east of it, each at the middle of its macros' clock pins, and each
@@ -239,16 +239,18 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
   legalized cells, and the cell or size that lands nearest the aim is kept.
 - A step is kept only while every pin from the port down to the tap's loads and the SRAM clock pins stays
   at or under 0.20 ns at the slow corner by the placement estimate, two thirds of the constraints' 0.30 ns.
-  A driver over it is raised a size first. Below the tap, a pin over the aim gets a larger driver, or a
-  ``sg13g2_buf_8`` that takes over the net where the driver is a clock gate or already the largest buffer.
+  A driver over it is raised a size first. Below the tap, a pin over the aim gets a larger driver. Where a
+  clock gate drives it, a ``sg13g2_buf_8`` beside the gate takes over the net, and where the driver is
+  already the largest buffer, a ``sg13g2_buf_8`` midway to the pin takes over the loads nearer the pin.
   Release 2.0's trunk was sized for latency alone and left a ``sg13g2_buf_4`` on a 917 um split net
   (0.282 ns at the tap's input, ``runs/clock-tap-r2.rst``).
 - The stage ends by reading every pin of both clock networks, and stops with an error naming the pin and
-  its driver if one is over the aim. ``make clock-stage-bad`` runs the stage with the tap turned into a
-  ``sg13g2_buf_1`` and must see it stop (2.027 ns at a first-level buffer of the last layout).
+  its driver if one is over the aim. ``make clock-stage-bad`` runs the stage with the buffer of the widest
+  net between the port and the tap turned into a ``sg13g2_buf_1`` and must see it stop (in the last layout
+  the port's buffer, 0.710 ns at the first trunk stage).
 - The aims are 2.35 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
-  routed derivative, timed with maximum RC, reads the register tree 0.08 to 0.11 ns later than the
-  estimate and the SRAM pins 0.01 to 0.05 ns later. Release 2.0 padded the registers to 2.40 ns, and
+  routed derivative, timed with maximum RC, reads the register tree 0.08 to 0.12 ns later than the
+  estimate and the SRAM pins 0.01 to 0.06 ns later. Release 2.0 padded the registers to 2.40 ns, and
   release 1.0's routed tree read 0.16 ns over its estimate (below).
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
@@ -1472,40 +1474,45 @@ search now settles at 38 to 40.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - final layout (``make spare-distance``)
      - first pool, e6b85d0
      - e6b85d0
      - d29fae7
+     - acf9e6d
    * - clusters, cells
      - 30, 360
      - 38, 456
+     - 40, 480
      - 40, 480
    * - worst reach of a node (the search's own figure)
      - 129.9 um
      - 105.2 um
      - 104.1 um
+     - 105.3 um
    * - spare gate, mean and worst
      - 51.2, **129.9** um
      - 43.6, 100.3 um
      - 42.5, 102.2 um
+     - 44.4, 104.0 um
    * - spare flop, mean and worst
      - 59.9, **146.7** um
      - 50.6, 107.5 um
      - 49.8, 106.2 um
+     - 51.0, 111.0 um
 
-The pool of d29fae7's layout is 2.4% of its 19,764 logic cells. ``make spare-distance-bad`` still fails on
-the same layout with the west third's spares cut from their ties (696.2 um) and on release 1.1's layout,
+The pool of acf9e6d's layout is 2.5% of its 19,360 logic cells. ``make spare-distance-bad`` still fails on
+the same layout with the west third's spares cut from their ties (669.6 um) and on release 1.1's layout,
 which has no spares. The scan shift simulation passes through all eight chains with the pool in place.
 
 Release 3.0 clock tree
 ----------------------
 
 The tree is built as the section Clocks describes, with the slew aim of 0.20 ns in the clock tree stage.
-The routed layout of d29fae7's netlist (``make gds``, ``make clock-insertion``, and graupel_pte's half of
-``make clock-slew``, since the pair's layout stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the
-slow corner with maximum RC:
+The routed layout of acf9e6d's netlist, which holds the engine's and the periphery's RTL for 150 MHz (``make
+gds``, ``make clock-insertion``, and graupel_pte's half of ``make clock-slew``, since the pair's layout
+stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the slow corner with maximum RC:
 
 .. list-table::
    :header-rows: 1
@@ -1515,27 +1522,36 @@ slow corner with maximum RC:
      - routed
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.100 to 2.503 ns
+     - 2.082 to 2.630 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.403 ns
+     - 0.548 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.417 ns, 0.217 ns
+     - 2.452 ns, **0.319 ns**
      - 2.45 ns, 0.25 ns
    * - SRAM clock pins
-     - 2.100 to 2.110 ns
+     - 2.082 to 2.158 ns
      - 2.0 to 2.2 ns
    * - clock slew, clk_core (slow, typical, fast)
-     - 0.180, 0.115, 0.090 ns
+     - 0.220, 0.175, 0.144 ns
      - 0.30 ns
    * - clock slew, clk_reg (slow, typical, fast)
-     - 0.164, 0.102, 0.067 ns
+     - 0.131, 0.088, 0.060 ns
      - 0.30 ns
 
-Both modes read the same slews. The worst clk_core pin is the input of a leaf buffer, and the trunk, the tap
-and the SRAM branch are at 0.164 ns or less by the estimate. clk_core reaches 3,967 register clock pins,
-80 of them spare flops, and the ten SRAM clock pins.
+Both modes read the same slews. clk_core reaches 4,059 register clock pins, 80 of them spare flops, and the
+ten SRAM clock pins. The trunk and the SRAM branch are at 0.148 ns or less by the estimate.
+
+Open points of the clock tree:
+
+- The registers' spread is 0.319 ns against the aim of 0.25 ns. On this netlist the stage put a buffer
+  midway on the tap's first level and one beside the clock gate ``u_measure.u_divisor_gate``, and the tree
+  builder does not balance those branches again. On d29fae7's netlist, where no such buffer was needed, the
+  spread was 0.217 ns and the skew 0.403 ns.
+- The worst routed clock pin, a leaf buffer's input on the tap's first level (1,702 um of wire), reads
+  0.220 ns at slow where the stage's estimate read 0.193 ns at most. It is within the 0.30 ns rule, but the
+  estimate is short on this net.
 
 Worst paths
 -----------
