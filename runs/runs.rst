@@ -250,3 +250,11 @@ area without fill and macros.
      - 25 edges by 26 tracks (23 by 27 after the repair's reroute), all with free tracks
      - 0 markers
      - 428,628 (placed)
+   * - `release 3.0 first pass of the engine's and periphery's RTL <spares-clock-f150.rst>`_, acf9e6d
+     - final, GDS
+     - +0.377 placed, +0.379 (ECO stage), +0.392 final with fill
+     - 0
+     - +0.091 (ECO stage), +0.071 final
+     - 0 (1 edge by 2 tracks after the repair's reroute)
+     - 0 markers (1 in the run before, at a turned capture macro)
+     - 430,726 (placed)

@@ -5,7 +5,8 @@ The first run of the turned floorplan to GDS (``runs/floorplan-f150.rst``) left 
 pool's search put a node 129.9 um from the farthest logic cell, over the 120 um that every logic cell needs
 to a spare gate and to a spare flop, and the clock tree stage still sized its trunk for latency alone, the
 cause of release 2.0's 0.282 ns at the register tap (``runs/clock-tap-r2.rst``). Both were fixed in the flow
-and run to GDS on e6b85d0's netlist, then once more on d29fae7, whose engine is pipelined for 150 MHz. Every
+and run to GDS on e6b85d0's netlist, then on d29fae7 and acf9e6d, whose engine and periphery are pipelined
+for 150 MHz. Every
 run was ``make gds THREADS=4`` in ``build/f150/graupel_pte``, with the checks below on its final layout.
 
 Spare pool
@@ -42,28 +43,33 @@ band's midpoint set the figure. With the moves and the third band cluster it rea
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - 
      - first layout, e6b85d0
      - e6b85d0
      - d29fae7
+     - acf9e6d
    * - clusters, cells
      - 30, 360
      - 38, 456
+     - 40, 480
      - 40, 480
    * - search's worst reach to a node
      - 129.9 um (nodes in macros)
      - 105.2 um
      - 104.1 um
+     - 105.3 um
    * - spare gate, mean and worst
      - 51.2, 129.9 um
      - 43.6, 100.3 um
      - 42.5, 102.2 um
+     - 44.4, 104.0 um
    * - spare flop, mean and worst
      - 59.9, 146.7 um
      - 50.6, 107.5 um
      - 49.8, 106.2 um
+     - 51.0, 111.0 um
 
 The e6b85d0 column is the layout of the last clock change below. The first layout with the new pool read
 102.1 and 108.5 um. ``make spare-distance-bad`` failed as it must on d29fae7's layout (696.2 and 704.4 um
@@ -128,85 +134,130 @@ the tap, turned into a ``sg13g2_buf_1``:
 The first version of this case turned the buffer ahead of the tap into a ``sg13g2_buf_1``. It drove 25 um,
 the stage read 0.187 ns, passed, and so the case was changed.
 
-Run on d29fae7
---------------
+Runs on main
+------------
 
-d29fae7 holds the engine's RTL for 150 MHz (the periphery's changes were not on main yet). Synthesis gave
-15,359 cells and 888,032 um² with the macros, and the floorplan derived a core of 1,670.40 x 831.60 um at 53.1%.
-The flow ran from synthesis to GDS in about 4.5 minutes.
+d29fae7 holds the engine's RTL for 150 MHz, and acf9e6d the periphery's as well (register stages in the
+detector, register port and envelope, and the clock gates' reset term). On acf9e6d the stage first gave up
+after 21 changes: the builder's root below the tap, a ``sg13g2_buf_16``, drives the first level across 1,702
+um, and a buffer put beside it drove the same wire (0.214 ns at ``clkbuf_leaf_6_clk_core_tap/A``). A buffer
+midway to the pin now takes over the loads nearer the pin. The next run placed one SRAM delay cell that
+overshot ``u_cap0``'s pins to 2.24 ns, which sizing the buffers could not take back, so an SRAM branch's delay
+cell may now be trimmed to another delay cell. That run also stopped in the ECO stage on one router marker at
+``u_cap0.u_macro_lower`` (Metal2 spacing between the tie of ``A_BIST_ADDR[3]`` and ``A_ADDR[2]``, at (418.9,
+423.9) um), the pin-access knot of the turned macros again. The run after it routed with 0 markers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
-   * - stage
-     - setup at slow (ns)
-     - hold at fast (ns)
-     - other
-   * - placement, before sizing
+   * - 
+     - d29fae7
+     - acf9e6d
+   * - synthesis, cells and area with the macros
+     - 15,359, 888,032 um²
+     - 15,516, 892,990 um²
+   * - core, utilization at the first placement
+     - 1,670.40 x 831.60 um, 53.1%
+     - 1,678.08 x 835.38 um, 52.6%
+   * - placed setup at slow, before sizing
      - -0.62 (``u_envelope.env[8]``)
-     - 
-     - 
-   * - placement, after repair
+     - -1.24 (``u_chain.cho_data[15]``, its pin budget)
+   * - placed setup at slow, after repair
      - **-0.191**, TNS -0.540
-     - 
-     - 428,628 um² of cells, 22,980 instances
-   * - clock tree, estimate
-     - +0.288
-     - +0.060
-     - 
-   * - global route
-     - +0.279
-     - +0.059
-     - 25 gcell edges over the adjusted capacity by 26 tracks, all with free tracks; usage 34.1%
+     - **+0.377**, TNS 0
+   * - clock tree (estimate), setup and hold
+     - +0.288, +0.060
+     - +0.363, +0.060
+   * - global route, setup and hold
+     - +0.279, +0.059
+     - +0.371, +0.058
+   * - global route overflow
+     - 25 gcell edges by 26 tracks, all with free tracks
+     - 0 (1 edge by 2 tracks after the repair's reroute)
    * - ECO stage, extracted as sign-off does
-     - +0.448 (func)
-     - +0.084 (func), +0.090 (shift)
-     - 0 router markers, 49 cells added, 197 nets rerouted
-   * - final, with fill
-     - +0.125 (recovery, ``rst_core_n``), +0.445 on data
-     - +0.088
-     - 
+     - +0.448, hold +0.084, 0 markers
+     - +0.379, hold +0.091, 0 markers
+   * - final with fill, setup and hold
+     - +0.125 (recovery from ``rst_core_n``), +0.088
+     - +0.392, +0.071
+   * - spare gate and flop, worst
+     - 102.2, 106.2 um (40 clusters)
+     - 104.0, 111.0 um (40 clusters)
+   * - insertion, skew
+     - 2.100 to 2.503 ns, 0.403 ns
+     - 2.082 to 2.630 ns, 0.548 ns
+   * - registers, mean and spread
+     - 2.417, 0.217 ns
+     - 2.452, **0.319** ns
+   * - SRAM clock pins
+     - 2.100 to 2.110 ns
+     - 2.082 to 2.158 ns
+   * - clock slew at slow, clk_core and clk_reg
+     - 0.180, 0.164 ns
+     - **0.220**, 0.131 ns
 
-The placed WNS meets the target of -0.33 ns. Its worst paths all start at ``u_envelope.shift_amount[0]``
-and end in the envelope's shifted power (``env[18]`` -0.191, ``env[22]`` -0.164, ``env[23]`` -0.158,
-``env[8]`` -0.028 ns), which the periphery's changes register. The global route's tightest area is (547.2,
-388.8) to (576.0, 417.6) um, and the detailed route closed with 0 violations. The final setup figure is a
-recovery check from ``rst_core_n`` into ``u_record.group[7]``, the reset window of the design review's
-finding D4, which the periphery's changes shorten.
+Timing is at the slow corner for setup and the fast corner for hold, in ns. On d29fae7 the placed paths all
+start at ``u_envelope.shift_amount[0]`` and end in the envelope's shifted power (``env[18]`` -0.191 ns), and
+the final setup figure is the recovery check from ``rst_core_n`` into ``u_record.group[7]`` (design review
+finding D4). acf9e6d's periphery changes register both, and its placed WNS is +0.377 ns, on the template's
+read (``u_tmpl.u_macro_lower`` to ``u_tmpl.rdata_lower[42]``) before the early SRAM clock. The flow ran from
+synthesis to GDS in about 5 minutes.
 
-Clock figures, routed, slow corner with maximum RC (``make clock-insertion``, and ``make clock-slew``'s
-graupel_pte half, which reads all three corners):
+On acf9e6d the registers' spread is 0.319 ns against the aim of 0.25 ns, and the skew 0.548 ns is close to
+its 0.6 ns. The stage added a buffer midway on the tap's first level and one beside the clock gate
+``u_measure.u_divisor_gate``, and neither branch is balanced again after it (estimate 2.194 to 2.491 ns). The
+worst routed clock pin, ``clkbuf_leaf_5_clk_core_tap/A`` on the same first-level net, reads 0.220 ns at
+slow, 0.175 ns at typical and 0.144 ns at fast, where the stage's estimate read 0.193 ns at most, so on a net
+of 1,702 um the estimate is 0.03 ns short of the routed figure. Both are within the 0.30 ns rule with 0.08
+ns to spare, and both are listed as open.
+
+The checks on acf9e6d's final layout:
 
 ::
 
-    insertion  2.100 to 2.503 ns  (limit 1.9 to 2.7 ns)
-    skew       0.403 ns  (limit 0.6 ns)
-    registers  mean 2.417 ns, spread 0.217 ns  (aim 2.45 ns, spread at most 0.25 ns)
-    SRAMs      2.100 to 2.110 ns  (aim 2.0 to 2.2 ns)
-    graupel_pte func clk_core: 6434 pins (2456 of buffers and gates, 3967 register and 10 macro clock pins, 0 other)
-      slow worst 0.180 ns at clkbuf_leaf_54_clk_core_tap/A, limit 0.300 ns
-      typ  worst 0.115 ns at clkbuf_leaf_5_clk_core_tap/A, limit 0.300 ns
-      fast worst 0.090 ns at clkbuf_leaf_5_clk_core_tap/A, limit 0.300 ns
-    graupel_pte func clk_reg: 150 pins (62 of buffers and gates, 86 register and 0 macro clock pins, 1 other)
-      slow worst 0.164 ns at clkbuf_0_clk_reg/A, limit 0.300 ns
+    insertion  2.082 to 2.630 ns  (limit 1.9 to 2.7 ns)
+    skew       0.548 ns  (limit 0.6 ns)
+    registers  mean 2.452 ns, spread 0.319 ns  (aim 2.45 ns, spread at most 0.25 ns)
+    SRAMs      2.082 to 2.158 ns  (aim 2.0 to 2.2 ns)
+    graupel_pte func clk_core: 6486 pins (2416 of buffers and gates, 4059 register and 10 macro clock pins, 0 other)
+      slow worst 0.220 ns at clkbuf_leaf_5_clk_core_tap/A, limit 0.300 ns
+      typ  worst 0.175 ns at clkbuf_leaf_5_clk_core_tap/A, limit 0.300 ns
+      fast worst 0.144 ns at clkbuf_leaf_5_clk_core_tap/A, limit 0.300 ns
+    graupel_pte func clk_reg: 127 pins (40 of buffers and gates, 86 register and 0 macro clock pins, 0 other)
+      slow worst 0.131 ns at u_regif.u_rdata_gate.u_cell/GCLK, limit 0.300 ns
+    spare gate      mean 44.4 um, worst 104.0 um (limit 120 um) from hold8498 at (1158.5, 693.6) um to spare_34_oai0
+    spare flop      mean 51.0 um, worst 111.0 um (limit 120 um) from load_slew5133 at (1160.2, 697.4) um to spare_34_flop0
 
-The stage's own estimate read 0.184 ns on clk_core, 0.168 ns on clk_reg and 0.164 ns on the trunk and the SRAM
-branch. No pin below the tap needed a larger driver or a buffer in this run. The bad cases failed as they
-must: ``make clock-insertion-bad`` (skew 1.514 ns), graupel_pte's half of ``make clock-slew-bad`` (1.833 ns at
-slow, 7 pins) and ``make clock-stage-bad`` (above). ``make spare-distance``, ``make scan-sim`` (8 chains, 0
-failed) and ``make floorplan-check`` (18 checks, 0 failed) passed.
+Both modes read the same slews. The bad cases failed as they must: ``make clock-insertion-bad`` (skew 1.475
+ns), graupel_pte's half of ``make clock-slew-bad`` (2.415 ns at slow, 8 pins), ``make spare-distance-bad``
+(669.6 um, and no spare on release 1.1's layout) and ``make clock-stage-bad``, whose case turned the port's
+buffer into a ``sg13g2_buf_1``:
+
+::
+
+    case: clkbuf_0_clk_core (sg13g2_buf_8) becomes a sg13g2_buf_1, its net spans 1031 um
+    clock tree: 1 clock pins over the slew aim of 0.20 ns, first clk_core_trunk_0_buffer/A 0.710 ns, driven by clkbuf_0_clk_core/X
+
+``make scan-sim`` (8 chains, 0 failed) and ``make floorplan-check`` (18 checks, 0 failed, 80 spare flops
+apart) passed.
 
 Not run or not passed
 ---------------------
 
 - ``make clock-slew`` and ``make clock-slew-bad`` stop on graupel_pair. With the views of the last e6b85d0
   layout the pair's layout stopped in its ECO stage, setup at func_slow -0.211 ns on 35 endpoints (not
-  traced), and it was not tried again on d29fae7, so the pair's half was not measured. graupel_pte's half was
+  traced), and it was not tried again on the later layouts, so the pair's half was not measured. graupel_pte's half was
   run through the same macros of ``mk/clock_slew.mk`` from a make file outside the repository.
 - Sign-off was not run on these layouts, nor the grounded-fill check.
 - The clock stage's slew check works on the placement estimate. The routed figures came within 0.02 ns of it
   either way (clk_reg on the last e6b85d0 layout read 0.189 ns routed against 0.172 ns), which is not a bound.
-- ``make floorplan-check`` counts 60 spare flops apart at placement, where the pool has 80 and the stitch left
-  all 80 out of the chains. That was not traced.
-- Each search and stage ran once, with one seed.
+- On d29fae7's layout ``make floorplan-check`` counted 60 spare flops apart at placement, where the pool had
+  80 and the stitch left all 80 out of the chains. On acf9e6d's it counts 80. That was not traced.
+- The registers' spread on acf9e6d (0.319 ns) and the routed clock slew over the stage's estimate on the
+  tap's first level are open. So is the pin access of the turned capture macros, which left a marker on one
+  of three runs of the periphery's netlist.
+- A tree builder's bound of 400 um between tree cells, tried on acf9e6d in a build folder of its own to break
+  the tap's first level, gave 2.63 to 2.78 ns of latency at the registers against the aim of 2.35 ns, and the
+  run was stopped at the clock tree stage.
+- Each search and stage ran once on each netlist, with one seed.
