@@ -219,15 +219,16 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
 
 - A row of eight ``sg13g2_buf_16`` is drawn from the east pin to the core's centre, with the register tap
   (``sg13g2_buf_16``) on the split net at the centre. The tree builder builds from the port. It puts a
-  ``sg13g2_buf_8`` of its own beside the pin, which drives 1,031 um of wire to the centre, and it gathers the
+  buffer of its own beside the pin, which drives 939 um of wire to the centre, and it gathers the
   row's buffers within about 25 um of the tap, so in the layout the trunk is one long wire and a chain of
   stages at the centre. Releases 1.3 and 2.0 have the same gathered trunk, and in release 2.0 the builder
   also made a copy of the tap 811 um from it (``runs/clock-tap-r2.rst``). No layout has the drawn row.
 - Below the tap the builder balances every register and clock gate, with leaf clusters of at most 8 sinks
   (the libraries' fanout limit) within 100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without
   the bound it spent skew on data paths, and the routed register spread came to 0.25 ns. In the derivative
-  it copies no gate, so the tap stays one cell. The tap drives a root buffer of the builder's beside it,
-  which drives the first level across 1,702 um. clk_core has 790 leaf buffers.
+  it copies no gate, so the tap stays one cell. In the last layout the tap drives the first level, five
+  loads across 1,692 um, from (861, 833) um at the core's north edge, where the legalizer left it. clk_core
+  has 788 leaf buffers.
 - The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
   registers. After it, a root beside the tap (``sg13g2_buf_8``) feeds one ``sg13g2_buf_16`` for the macros
   west of the centre and one for those east of it, each at the middle of its macros' clock pins, and each
@@ -247,11 +248,13 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
 - The stage ends by reading every pin of both clock networks, and stops with an error naming the pin and
   its driver if one is over the aim. ``make clock-stage-bad`` runs the stage with the buffer of the widest
   net between the port and the tap turned into a ``sg13g2_buf_1`` and must see it stop (in the last layout
-  the port's buffer, 0.710 ns at the first trunk stage).
-- The aims are 2.35 ns for the registers and 2.10 ns for the SRAM pins by the placement estimate. The
-  routed derivative, timed with maximum RC, reads the register tree 0.08 to 0.12 ns later than the
-  estimate and the SRAM pins 0.01 to 0.06 ns later. Release 2.0 padded the registers to 2.40 ns, and
-  release 1.0's routed tree read 0.16 ns over its estimate (below).
+  the tap, 2.015 ns at a first-level buffer).
+- The aims are 2.10 ns for the registers and 1.98 ns for the SRAM pins by the placement estimate, near the
+  low end of the window, since graupel_pair's chain output arc counts the insertion (with the registers at
+  2.4 ns the pair's ``cho_`` outputs missed by 0.13 ns). The trunk's shortest form gave the registers
+  2.21 ns in the last layout. The routed derivative, timed with maximum RC, reads the register tree 0.08
+  to 0.12 ns later than the estimate and the SRAM pins 0.01 to 0.06 ns later. Release 2.0 padded the
+  registers to 2.40 ns, and release 1.0's routed tree read 0.16 ns over its estimate (below).
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
 about 0.9 ns.
@@ -1480,7 +1483,7 @@ search now settles at 38 to 40.
      - first pool, e6b85d0
      - e6b85d0
      - d29fae7
-     - acf9e6d
+     - 3e1f619
    * - clusters, cells
      - 30, 360
      - 38, 456
@@ -1495,22 +1498,22 @@ search now settles at 38 to 40.
      - 51.2, **129.9** um
      - 43.6, 100.3 um
      - 42.5, 102.2 um
-     - 44.4, 104.0 um
+     - 44.3, 104.0 um
    * - spare flop, mean and worst
      - 59.9, **146.7** um
      - 50.6, 107.5 um
      - 49.8, 106.2 um
-     - 51.0, 111.0 um
+     - 50.9, 107.1 um
 
-The pool of acf9e6d's layout is 2.5% of its 19,360 logic cells. ``make spare-distance-bad`` still fails on
-the same layout with the west third's spares cut from their ties (669.6 um) and on release 1.1's layout,
+The pool of 3e1f619's layout is 2.4% of its 19,667 logic cells. ``make spare-distance-bad`` still fails on
+the same layout with the west third's spares cut from their ties (673.6 um) and on release 1.1's layout,
 which has no spares. The scan shift simulation passes through all eight chains with the pool in place.
 
 Release 3.0 clock tree
 ----------------------
 
 The tree is built as the section Clocks describes, with the slew aim of 0.20 ns in the clock tree stage.
-The routed layout of acf9e6d's netlist, which holds the engine's and the periphery's RTL for 150 MHz (``make
+The routed layout of 3e1f619, which holds the engine's and the periphery's RTL for 150 MHz (``make
 gds``, ``make clock-insertion``, and graupel_pte's half of ``make clock-slew``, since the pair's layout
 stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the slow corner with maximum RC:
 
@@ -1522,36 +1525,38 @@ stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the slow corner wi
      - routed
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.082 to 2.630 ns
+     - 2.018 to 2.566 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.548 ns
+     - 0.547 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.452 ns, **0.319 ns**
-     - 2.45 ns, 0.25 ns
+     - 2.315 ns, **0.484 ns**
+     - spread at most 0.25 ns
    * - SRAM clock pins
-     - 2.082 to 2.158 ns
+     - 2.018 to 2.044 ns
      - 2.0 to 2.2 ns
    * - clock slew, clk_core (slow, typical, fast)
-     - 0.220, 0.175, 0.144 ns
+     - 0.201, 0.150, 0.122 ns
      - 0.30 ns
    * - clock slew, clk_reg (slow, typical, fast)
-     - 0.131, 0.088, 0.060 ns
+     - 0.132, 0.089, 0.061 ns
      - 0.30 ns
 
 Both modes read the same slews. clk_core reaches 4,059 register clock pins, 80 of them spare flops, and the
-ten SRAM clock pins. The trunk and the SRAM branch are at 0.148 ns or less by the estimate.
+ten SRAM clock pins. The trunk, the tap's loads and the SRAM branch are at 0.191 ns or less by the estimate.
 
 Open points of the clock tree:
 
-- The registers' spread is 0.319 ns against the aim of 0.25 ns. On this netlist the stage put a buffer
-  midway on the tap's first level and one beside the clock gate ``u_measure.u_divisor_gate``, and the tree
-  builder does not balance those branches again. On d29fae7's netlist, where no such buffer was needed, the
-  spread was 0.217 ns and the skew 0.403 ns.
-- The worst routed clock pin, a leaf buffer's input on the tap's first level (1,702 um of wire), reads
-  0.220 ns at slow where the stage's estimate read 0.193 ns at most. It is within the 0.30 ns rule, but the
-  estimate is short on this net.
+- The registers' spread is 0.484 ns against the aim of 0.25 ns, and the skew of 0.547 ns is close to its
+  limit. The stage put a buffer midway on the tap's first level for two loads and one beside the clock gate
+  ``u_measure.u_divisor_gate``, and nothing balances those branches again. On d29fae7's netlist, where no
+  such buffer was needed, the spread was 0.217 ns and the skew 0.403 ns, and on acf9e6d's, with the same two
+  buffers and the registers aimed at 2.35 ns, 0.319 and 0.548 ns. The first level must be kept under the
+  aim by the tree itself, or the other branches padded to match.
+- The tap drives the first level from the core's north edge, where the legalizer left it, across 1,692 um.
+- The routed clock slew came within 0.03 ns of the stage's estimate either way (0.201 ns routed against
+  0.191 ns here, 0.220 against 0.193 ns on acf9e6d), so the estimate is no bound.
 
 Worst paths
 -----------

@@ -258,3 +258,11 @@ area without fill and macros.
      - 0 (1 edge by 2 tracks after the repair's reroute)
      - 0 markers (1 in the run before, at a turned capture macro)
      - 430,726 (placed)
+   * - `release 3.0 first pass with the lower clock aims <spares-clock-f150.rst>`_, 3e1f619
+     - final, GDS
+     - +0.367 placed, +0.399 (ECO stage), +0.371 final with fill
+     - 0
+     - +0.091 (ECO stage), +0.092 final
+     - 0 (13 edges by 15 tracks after the repair's reroute)
+     - 0 markers
+     - 431,141 (placed)

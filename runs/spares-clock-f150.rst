@@ -138,8 +138,11 @@ Runs on main
 ------------
 
 d29fae7 holds the engine's RTL for 150 MHz, and acf9e6d the periphery's as well (register stages in the
-detector, register port and envelope, and the clock gates' reset term). On acf9e6d the stage first gave up
-after 21 changes: the builder's root below the tap, a ``sg13g2_buf_16``, drives the first level across 1,702
+detector, register port and envelope, and the clock gates' reset term). 3e1f619 adds a flow change from main
+that holds the core reset tree through repair and lowers the clock aims to 2.10 ns for the registers and 1.98
+ns for the SRAM pins, for graupel_pair's chain output arc. The runs before it aimed at 2.35 and 2.10 ns.
+
+On acf9e6d the stage first gave up after 21 changes: the builder's root below the tap, a ``sg13g2_buf_16``, drives the first level across 1,702
 um, and a buffer put beside it drove the same wire (0.214 ns at ``clkbuf_leaf_6_clk_core_tap/A``). A buffer
 midway to the pin now takes over the loads nearer the pin. The next run placed one SRAM delay cell that
 overshot ``u_cap0``'s pins to 2.24 ns, which sizing the buffers could not take back, so an SRAM branch's delay
@@ -149,53 +152,68 @@ cell may now be trimmed to another delay cell. That run also stopped in the ECO 
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - 
      - d29fae7
      - acf9e6d
+     - 3e1f619
    * - synthesis, cells and area with the macros
      - 15,359, 888,032 um²
+     - 15,516, 892,990 um²
      - 15,516, 892,990 um²
    * - core, utilization at the first placement
      - 1,670.40 x 831.60 um, 53.1%
      - 1,678.08 x 835.38 um, 52.6%
+     - 1,678.08 x 835.38 um, 52.6%
    * - placed setup at slow, before sizing
      - -0.62 (``u_envelope.env[8]``)
      - -1.24 (``u_chain.cho_data[15]``, its pin budget)
+     - -1.25 (``u_chain.cho_data[15]``)
    * - placed setup at slow, after repair
      - **-0.191**, TNS -0.540
      - **+0.377**, TNS 0
+     - **+0.367**, TNS 0
    * - clock tree (estimate), setup and hold
      - +0.288, +0.060
      - +0.363, +0.060
+     - +0.391, +0.059
    * - global route, setup and hold
      - +0.279, +0.059
      - +0.371, +0.058
+     - +0.352, +0.054
    * - global route overflow
      - 25 gcell edges by 26 tracks, all with free tracks
      - 0 (1 edge by 2 tracks after the repair's reroute)
+     - 0 (13 edges by 15 tracks after the repair's reroute, with free tracks)
    * - ECO stage, extracted as sign-off does
      - +0.448, hold +0.084, 0 markers
      - +0.379, hold +0.091, 0 markers
+     - +0.399, hold +0.091, 0 markers
    * - final with fill, setup and hold
      - +0.125 (recovery from ``rst_core_n``), +0.088
      - +0.392, +0.071
+     - +0.371, +0.092
    * - spare gate and flop, worst
      - 102.2, 106.2 um (40 clusters)
      - 104.0, 111.0 um (40 clusters)
+     - 104.0, 107.1 um (40 clusters)
    * - insertion, skew
      - 2.100 to 2.503 ns, 0.403 ns
      - 2.082 to 2.630 ns, 0.548 ns
+     - 2.018 to 2.566 ns, 0.547 ns
    * - registers, mean and spread
      - 2.417, 0.217 ns
      - 2.452, **0.319** ns
+     - 2.315, **0.484** ns
    * - SRAM clock pins
      - 2.100 to 2.110 ns
      - 2.082 to 2.158 ns
+     - 2.018 to 2.044 ns
    * - clock slew at slow, clk_core and clk_reg
      - 0.180, 0.164 ns
      - **0.220**, 0.131 ns
+     - 0.201, 0.132 ns
 
 Timing is at the slow corner for setup and the fast corner for hold, in ns. On d29fae7 the placed paths all
 start at ``u_envelope.shift_amount[0]`` and end in the envelope's shifted power (``env[18]`` -0.191 ns), and
@@ -229,7 +247,14 @@ The checks on acf9e6d's final layout:
     spare gate      mean 44.4 um, worst 104.0 um (limit 120 um) from hold8498 at (1158.5, 693.6) um to spare_34_oai0
     spare flop      mean 51.0 um, worst 111.0 um (limit 120 um) from load_slew5133 at (1160.2, 697.4) um to spare_34_flop0
 
-Both modes read the same slews. The bad cases failed as they must: ``make clock-insertion-bad`` (skew 1.475
+Both modes read the same slews. On 3e1f619 the trunk's shortest form left the registers at 2.21 ns by the
+estimate against the aim of 2.10 ns. The same two buffers went in (the midway one for two loads), and the
+spread grew to 0.484 ns. The tap was left at (861, 833) um, on the core's north edge, so its first level
+runs 1,692 um. Its checks passed as acf9e6d's did: spare distance, scan shift, floorplan check, insertion
+(window and skew), graupel_pte's clock slew, and every bad case (skew 1.313 ns, 2.047 ns, 673.6 um, and the
+stage stopping at 2.015 ns with the tap made weak).
+
+On acf9e6d the bad cases failed as they must: ``make clock-insertion-bad`` (skew 1.475
 ns), graupel_pte's half of ``make clock-slew-bad`` (2.415 ns at slow, 8 pins), ``make spare-distance-bad``
 (669.6 um, and no spare on release 1.1's layout) and ``make clock-stage-bad``, whose case turned the port's
 buffer into a ``sg13g2_buf_1``:
@@ -254,8 +279,9 @@ Not run or not passed
   either way (clk_reg on the last e6b85d0 layout read 0.189 ns routed against 0.172 ns), which is not a bound.
 - On d29fae7's layout ``make floorplan-check`` counted 60 spare flops apart at placement, where the pool had
   80 and the stitch left all 80 out of the chains. On acf9e6d's it counts 80. That was not traced.
-- The registers' spread on acf9e6d (0.319 ns) and the routed clock slew over the stage's estimate on the
-  tap's first level are open. So is the pin access of the turned capture macros, which left a marker on one
+- The registers' spread (0.484 ns on 3e1f619, 0.319 ns on acf9e6d, against 0.25 ns) is open: the stage's
+  buffers on the tap's first level and behind a clock gate are not balanced again. So is the routed clock
+  slew over the stage's estimate on that level (0.201 against 0.191 ns, and 0.220 against 0.193 ns). So is the pin access of the turned capture macros, which left a marker on one
   of three runs of the periphery's netlist.
 - A tree builder's bound of 400 um between tree cells, tried on acf9e6d in a build folder of its own to break
   the tap's first level, gave 2.63 to 2.78 ns of latency at the registers against the aim of 2.35 ns, and the
