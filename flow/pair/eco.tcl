@@ -181,9 +181,16 @@ foreach scene [scenes_at fast] {
         error [format "eco: hold at %s is %.3f ns after the ECO, under the margin" $scene [dict get $after $scene hold]]
     }
 }
+# A pass that sign-off is to judge whole may keep a setup miss (PAIR_SETUP_MISS_KEPT=1). The miss is printed,
+# and the pair's own timing check after the final stage still fails on it.
 foreach scene [scenes_at slow] {
     if {[dict get $after $scene setup] < 0} {
-        error [format "eco: setup at %s is %.3f ns after the ECO" $scene [dict get $after $scene setup]]
+        set message [format "eco: setup at %s is %.3f ns after the ECO" $scene [dict get $after $scene setup]]
+        if {[info exists ::env(PAIR_SETUP_MISS_KEPT)] && $::env(PAIR_SETUP_MISS_KEPT)} {
+            puts "$message, kept for sign-off"
+        } else {
+            error $message
+        }
     }
 }
 if {$markers > 0} { error "eco: $markers router markers, see eco_drc.rpt" }
