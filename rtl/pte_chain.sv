@@ -234,6 +234,7 @@ module pte_chain (
   // ---------------------------------------------------------------------------------------------------------------
 
   logic out_load;
+  logic out_clk;
 
   assign out_load = forward_send | rpt_beat_valid;
 
@@ -247,11 +248,15 @@ module pte_chain (
     end
   end
 
-  // The word register takes a load enable, not a clock gate, so that it sits on the tree's earliest leaves.
-  // graupel_pair's cho_ budget counts from its clock port, and the gate's delay put those outputs over it.
-  always_ff @(posedge clk)
-    if (out_load)
-      cho_data <= rpt_beat_valid ? rpt_beat_data : head_data;
+  pte_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    cho_data <= rpt_beat_valid ? rpt_beat_data : head_data;
 
 endmodule
 
