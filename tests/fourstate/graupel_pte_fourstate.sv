@@ -10,7 +10,7 @@ module graupel_pte_fourstate;
   bit judging = 1'b0;
   int errors = 0;
 
-  always #4.0 clk_core = ~clk_core;
+  always #3.333 clk_core = ~clk_core;
 
   initial begin
     #13.7;
