@@ -21,55 +21,70 @@ floorplan-check: $(BUILD)/3_2_place.odb
 		$(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # CONTINUOUS INTEGRATION
-# Every step runs, each with its own log, and the run fails if any step fails. Coverage and mutants run with
-# the function checks (make ci CI_MUTANTS= leaves the mutants out).
+# Two lanes run side by side: the function checks of the derivative and of release 2.0, and the derivative's
+# flow through placement with the checks that read it. Each step runs in a make of its own with its own log,
+# every step runs, and the run fails if any step fails. A step that needs the placed design fails unrun once
+# the placement has failed, so that the flow is not started again for each of them. Coverage and mutants run
+# with the function checks (make ci CI_MUTANTS= leaves the mutants out).
 CI_BUILD ?= build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 4
+CI_THREADS ?= 4
 CI_MUTANTS ?= 1
 CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_STEPS = r13-tree eco1-patch eco3-patch functions configs-eco2 place equivalence equivalence-r13 early-graupel_pte \
-	early-graupel_pair floorplan floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad
+CI_FUNCTION_STEPS = r20-tree functions
+CI_LAYOUT_STEPS = gated-flops-bad floorplan-bad fourstate fourstate-bad place equivalence early-graupel_pte \
+	early-graupel_pair floorplan gated-flops scan-sim scan-sim-bad
+CI_AFTER_PLACE = equivalence early-graupel_pte early-graupel_pair floorplan scan-sim scan-sim-bad
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+
+# ci_lane NAME STEPS appends one line for each step to the lane's file as it ends.
+define ci_lane
+for step in $(2); do \
+	step_start=$$(date +%s); \
+	if [ -f $(CI_BUILD)/place.failed ] && [[ " $(CI_AFTER_PLACE) " == *" $$step "* ]]; then \
+		echo "not run, since the place step failed" > $(CI_BUILD)/logs/$$step.log; \
+		line="FAIL $$step, not run"; \
+	elif $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > $(CI_BUILD)/logs/$$step.log 2>&1; then \
+		line="PASS $$step in $$(($$(date +%s) - step_start)) s"; \
+	else \
+		[ $$step != place ] || touch $(CI_BUILD)/place.failed; \
+		line="FAIL $$step in $$(($$(date +%s) - step_start)) s"; \
+	fi; \
+	echo "$$line" | tee -a $(CI_BUILD)/lane-$(1).txt; \
+done
+endef
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
+	@rm -rf $(CI_BUILD)/logs $(CI_BUILD)/counts $(CI_BUILD)/place.failed $(CI_BUILD)/lane-*.txt
 	@mkdir -p $(CI_BUILD)/logs
-	@rm -f $(CI_BUILD)/counts
-	@passed=0; failed=0; \
+	@ci_start=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION_STEPS)) ) & function_lane=$$!; \
+	$(call ci_lane,layout,$(CI_LAYOUT_STEPS)); \
+	wait $$function_lane; \
+	passed=$$(cat $(CI_BUILD)/lane-*.txt | grep -c '^PASS ' || true); \
+	failed=$$(($(words $(CI_STEPS)) - passed)); \
 	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/logs/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); \
-			echo "PASS $$step in $$(($$(date +%s) - start)) s"; \
-		else \
-			failed=$$((failed + 1)); \
-			echo "FAIL $$step in $$(($$(date +%s) - start)) s, from $(CI_BUILD)/logs/$$step.log:"; \
-			tail -n 40 $(CI_BUILD)/logs/$$step.log | sed 's/^/    /'; \
-		fi; \
+		grep -q "^PASS $$step in " $(CI_BUILD)/lane-*.txt && continue; \
+		echo "FAIL $$step, end of $(CI_BUILD)/logs/$$step.log:"; \
+		tail -n 40 $(CI_BUILD)/logs/$$step.log 2> /dev/null | sed 's/^/    /'; \
 	done; \
 	echo "$$passed $$failed" > $(CI_BUILD)/counts; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed, $$((($$(date +%s) - ci_start) / 60)) minutes"; \
 	test $$failed -eq 0
 
-# Releases 1.0 to 1.3 come from release 1.3's release commit in this checkout's history, which must be there.
-ci-r13-tree:
-	$(MAKE) --no-print-directory r13-tree
+# Release 2.0's RTL and design files come from its release commit in this checkout's history, which must be
+# there.
+ci-r20-tree:
+	$(MAKE) --no-print-directory r20-tree
 
-# ECO 1's patches must apply exactly to release 1.0's RTL and bench in that tree, and its configurations then
-# run on the patched copy. ECO 3's apply after ECO 1's, to a copy of their own.
-ci-eco1-patch:
-	$(MAKE) --no-print-directory eco1-source
-
-ci-eco3-patch:
-	$(MAKE) --no-print-directory eco3-source
-
-# The function checks of release 2.0's two levels and of the earlier releases' run side by side, each on a
-# share of the machine, with a log of its own: release 1.0's two levels, ECO 1's two configurations (release
-# 1.1, whose design files release 1.2 shares) and ECO 3's two (release 1.3), each on its own RTL and bench.
-CI_LEVELS = graupel_pte_r2 graupel_pair_r2 graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 \
-	graupel_pte_eco3 graupel_pair_eco3
+# The function checks of both levels of the derivative and of release 2.0 run side by side, each with a log of
+# its own and a share of the machine. Releases 1.0 to 1.3, whose sources are fixed by their release commit,
+# are checked by make signoff-all.
+CI_LEVELS = graupel_pte_f150 graupel_pair_f150 graupel_pte_r2 graupel_pair_r2
 CI_LEVEL_JOBS ?= 2
 ci-functions:
 	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
@@ -85,24 +100,11 @@ ci-function-log-%:
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/signoff/$*.function -j $(CI_JOBS)
 
-# Release 1.2's configurations share their design files with ECO 1's, whose function checks above cover the
-# bench, coverage and mutants of both. Here they are read and held to the locked limits.
-CI_ECO2_CONFIGS = graupel_pte_eco2 graupel_pair_eco2
-ci-configs-eco2:
-	for config in $(CI_ECO2_CONFIGS); do \
-		signoff run signoff/$$config.toml --only lock,design --out $(CI_BUILD)/signoff/$$config.configs -j $(CI_JOBS) \
-			|| exit 1; \
-	done
-
 ci-place:
 	$(MAKE) --no-print-directory place BUILD=$(CI_PLACE)
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence BUILD=$(CI_PLACE) EQ_DIR=$(CI_BUILD)/equivalence
-
-# Release 2.0's RTL against release 1.3's, in release 2.0's own tree
-ci-equivalence-r13:
-	$(MAKE) --no-print-directory r20-equivalence-r13
 
 ci-early-graupel_pte:
 	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
