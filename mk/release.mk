@@ -13,11 +13,11 @@ RELEASE_1_0_STEPS = $(call r13_steps,graupel_pte views graupel_pair handoff) sig
 	$(call r13_steps,clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check \
 	floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad pair-final-bad pair-tm2 \
 	pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte)
-RELEASE_1_1_STEPS = $(call r13_steps,eco1 eco1-pair eco1-handoff) signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 \
+RELEASE_1_1_STEPS = eco1-patch $(call r13_steps,eco1 eco1-pair eco1-handoff) signoff-graupel_pte_eco1 signoff-graupel_pair_eco1 \
 	$(call r13_steps,eco1-checks fill-bound-eco1)
 RELEASE_1_2_STEPS = $(call r13_steps,eco2 eco2-pair eco2-handoff) signoff-graupel_pte_eco2 signoff-graupel_pair_eco2 \
 	$(call r13_steps,eco2-checks)
-RELEASE_1_3_STEPS = $(call r13_steps,eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff) \
+RELEASE_1_3_STEPS = eco3-patch $(call r13_steps,eco3-sources eco3-sources-bad eco3 eco3-synth eco3-pair eco3-handoff) \
 	signoff-graupel_pte_eco3 signoff-graupel_pair_eco3 $(call r13_steps,eco3-checks eco3-masks eco3-masks-bad)
 r20_steps = $(addprefix r20-,$(1))
 RELEASE_2_0_STEPS = $(call r20_steps,graupel_pte views graupel_pair handoff equivalence-r13 equivalence-r13-bad \
@@ -85,6 +85,11 @@ signoff-all:
 # RELEASES 1.0 TO 2.0
 release-r13-%: $(R13_TREE)
 	$(R13_MAKE) release-$*
+
+# ECO 1's patches must apply exactly to release 1.0's RTL and bench in release 1.3's tree, and ECO 3's after
+# them, to a copy of their own.
+release-eco1-patch release-eco3-patch: release-%-patch: $(R13_TREE)
+	$(R13_MAKE) $*-source
 release-r20-%: $(R20_TREE)
 	$(R20_MAKE) release-$*
 
