@@ -5,16 +5,11 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-MACROS = ["u_cap0", "u_cap1", "u_tmpl", "u_ring0", "u_ring1", "u_ring2", "u_ring3"]
-CELLS = {
-    "u_cap0": "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "u_cap1": "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "u_tmpl": "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "u_ring0": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring1": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring2": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring3": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-}
+MACROS = ["u_cap0.u_macro_lower", "u_cap0.u_macro_upper", "u_cap1.u_macro_lower", "u_cap1.u_macro_upper",
+          "u_tmpl.u_macro_lower", "u_tmpl.u_macro_upper", "u_ring0.u_macro", "u_ring1.u_macro", "u_ring2.u_macro",
+          "u_ring3.u_macro"]
+CELLS = {macro: "RM_IHPSG13_1P_256x64_c2_bm_bist" if macro.startswith("u_tmpl.") else "RM_IHPSG13_1P_256x32_c2_bm_bist"
+         for macro in MACROS}
 FIELDS = ["clocks", "reads", "writes", "other", "idle_write"]
 
 # Clock pin states of the macro's Liberty, with write and read enable complementary as the wrappers tie them
@@ -104,8 +99,8 @@ def read_signoff_macros(run):
     found = {}
     for line in lines[1:]:
         words = line.split("\t")
-        if len(words) == len(header) and words[0].endswith(".u_macro"):
-            found[words[0][:-len(".u_macro")]] = float(words[header.index("total_w")]) * 1e3
+        if len(words) == len(header) and words[0] in MACROS:
+            found[words[0]] = float(words[header.index("total_w")]) * 1e3
     missing = [macro for macro in MACROS if macro not in found]
     if missing:
         raise Failure(f"{table} has no row for {', '.join(missing)}")
@@ -153,7 +148,7 @@ def main():
           f"clock {period_ps / 1000:g} ns, {window_clocks} clocks, {pulses} pulses")
 
     # TABLE
-    heading = (f"{'macro':8} {'clock_edges':>11} {'reads':>6} {'writes':>6} {'enabled':>7} {'other':>5} "
+    heading = (f"{'macro':20} {'clock_edges':>11} {'reads':>6} {'writes':>6} {'enabled':>7} {'other':>5} "
                f"{'reads/pulse':>11} {'writes/pulse':>12} {'enabled/clock':>13}")
     if energies:
         heading += f" {'estimate_mw':>11}"
@@ -166,7 +161,7 @@ def main():
         base = 1 + index * len(FIELDS)
         counts = {field: last[base + n] - first[base + n] for n, field in enumerate(FIELDS)}
         enabled = counts["reads"] + counts["writes"] + counts["other"]
-        line = (f"{macro:8} {counts['clocks']:11d} {counts['reads']:6d} {counts['writes']:6d} {enabled:7d} "
+        line = (f"{macro:20} {counts['clocks']:11d} {counts['reads']:6d} {counts['writes']:6d} {enabled:7d} "
                 f"{counts['other']:5d} {counts['reads'] / pulses:11.1f} {counts['writes'] / pulses:12.1f} "
                 f"{enabled / window_clocks:13.3f}")
         if energies:
@@ -190,12 +185,15 @@ def main():
         if counts["clocks"] != window_clocks:
             print(f"note: {macro}'s clock pin has {counts['clocks']} edges in {window_clocks} clocks")
     # CAPTURE BUFFERS WRITTEN TOGETHER
+    # A buffer is written in a clock when either of its two macros is.
     writes = FIELDS.index("writes")
     both = 0
     for earlier, later in zip(rows, rows[1:]):
         if start_ps <= later[0] < end_ps:
-            moved = [later[1 + index * len(FIELDS) + writes] - earlier[1 + index * len(FIELDS) + writes]
-                     for index in (MACROS.index("u_cap0"), MACROS.index("u_cap1"))]
+            moved = [sum(later[1 + MACROS.index(macro) * len(FIELDS) + writes]
+                         - earlier[1 + MACROS.index(macro) * len(FIELDS) + writes]
+                         for macro in MACROS if macro.startswith(buffer + "."))
+                     for buffer in ("u_cap0", "u_cap1")]
             both += all(moved)
     print(f"clocks with both capture buffers written: {both} ({both / window_clocks:.3f} of the clocks)")
 
@@ -228,7 +226,7 @@ def main():
             parts.append(f"estimate {totals['estimate']:.3f} mW")
         if signoff:
             parts.append(f"sign-off {totals['signoff']:.3f} mW")
-        print("seven macros: " + ", ".join(parts))
+        print(f"{len(MACROS)} macros: " + ", ".join(parts))
     if failed:
         return 1
     print("PASS macro_counts")

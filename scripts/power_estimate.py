@@ -6,16 +6,11 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-MACROS = ["u_cap0", "u_cap1", "u_tmpl", "u_ring0", "u_ring1", "u_ring2", "u_ring3"]
-CELLS = {
-    "u_cap0": "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "u_cap1": "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "u_tmpl": "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "u_ring0": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring1": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring2": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "u_ring3": "RM_IHPSG13_1P_256x32_c2_bm_bist",
-}
+MACROS = ["u_cap0.u_macro_lower", "u_cap0.u_macro_upper", "u_cap1.u_macro_lower", "u_cap1.u_macro_upper",
+          "u_tmpl.u_macro_lower", "u_tmpl.u_macro_upper", "u_ring0.u_macro", "u_ring1.u_macro", "u_ring2.u_macro",
+          "u_ring3.u_macro"]
+CELLS = {macro: "RM_IHPSG13_1P_256x64_c2_bm_bist" if macro.startswith("u_tmpl.") else "RM_IHPSG13_1P_256x32_c2_bm_bist"
+         for macro in MACROS}
 
 # State s is {A_MEN, A_WEN, A_REN} read as a binary number
 STATES = [f"state{s}" for s in range(8)]
@@ -163,15 +158,15 @@ def read_power_run(run):
             raise Failure(f"{table} line {number} cannot be read: {line[:60]!r}")
         total_mw += values["total_w"]
         name = words[index["instance"]]
-        if name.endswith(".u_macro") and name[:-len(".u_macro")] in MACROS:
-            macros[name[:-len(".u_macro")]] = values
+        if name in MACROS:
+            macros[name] = values
     missing = [macro for macro in MACROS if macro not in macros]
     if missing:
         raise Failure(f"{table} has no row for {', '.join(missing)}")
 
     macro_mw = sum(values["total_w"] for values in macros.values())
     if abs(macro_mw - figures["macro_power_mw"]) > SUM_TOLERANCE_MW:
-        raise Failure(f"the seven macros' rows add to {macro_mw:.4f} mW, but the run's macro_power_mw is "
+        raise Failure(f"the {len(MACROS)} macros' rows add to {macro_mw:.4f} mW, but the run's macro_power_mw is "
                       f"{figures['macro_power_mw']:.4f} mW")
     if abs(total_mw - figures["power_mw"]) > SUM_TOLERANCE_MW:
         raise Failure(f"the rows of {table} add to {total_mw:.4f} mW, but the run's power_mw is "
@@ -235,15 +230,15 @@ def main():
 
     # STATES
     print("clocks in each state of {A_MEN, A_WEN, A_REN}")
-    print(f"{'macro':8} " + " ".join(f"{format(s, '03b'):>6}" for s in range(8)))
+    print(f"{'macro':20} " + " ".join(f"{format(s, '03b'):>6}" for s in range(8)))
     for macro in MACROS:
-        print(f"{macro:8} " + " ".join(f"{counts[macro][state]:6d}" for state in STATES))
+        print(f"{macro:20} " + " ".join(f"{counts[macro][state]:6d}" for state in STATES))
 
     # MACROS
     # Joint: each clock at the energy of its own state. Product: each state weighted by the product of the pins'
     # probabilities, as if the three pins were independent.
     print("macro power (mW): joint states, product of the pins' probabilities, sign-off internal and total")
-    print(f"{'macro':8} {'joint':>7} {'product':>7} {'signoff_int':>11} {'signoff':>7}  states that part (joint/product)")
+    print(f"{'macro':20} {'joint':>7} {'product':>7} {'signoff_int':>11} {'signoff':>7}  states that part (joint/product)")
     totals = Counter()
     parting = {}
     for macro in MACROS:
@@ -266,9 +261,9 @@ def main():
         totals["signoff_internal"] += signoff[macro]["internal_w"]
         totals["signoff"] += signoff[macro]["total_w"]
         text = ", ".join(f"{format(s, '03b')} {j:.3f}/{p:.3f}" for s, j, p in parting[macro]) or "none"
-        print(f"{macro:8} {sum(joint):7.3f} {sum(product):7.3f} {signoff[macro]['internal_w']:11.3f} "
+        print(f"{macro:20} {sum(joint):7.3f} {sum(product):7.3f} {signoff[macro]['internal_w']:11.3f} "
               f"{signoff[macro]['total_w']:7.3f}  {text}")
-    print(f"{'macros':8} {totals['joint']:7.3f} {totals['product']:7.3f} {totals['signoff_internal']:11.3f} "
+    print(f"{'macros':20} {totals['joint']:7.3f} {totals['product']:7.3f} {totals['signoff_internal']:11.3f} "
           f"{totals['signoff']:7.3f}")
 
     # LEFT OUT
@@ -291,6 +286,10 @@ def main():
     print(f"sign-off power_mw {run['power_mw']:.3f}, of which macros {run['macro_power_mw']:.3f}, rest {rest:.3f}")
     print(f"estimate {estimate:.3f} mW (rest {rest:.3f} + macros by joint states {totals['joint']:.3f}), "
           f"goal {arguments.limit_mw:g} mW")
+    period_ns = period_ps / 1000
+    print(f"per clock of {period_ns:g} ns: sign-off {run['power_mw'] * period_ns:.1f} pJ (macros "
+          f"{run['macro_power_mw'] * period_ns:.1f}), estimate {estimate * period_ns:.1f} pJ (macros "
+          f"{totals['joint'] * period_ns:.1f}), goal {arguments.limit_mw * period_ns:.1f} pJ")
     if estimate > arguments.limit_mw:
         print(f"FAIL power_estimate {estimate:.3f} mW is above the goal of {arguments.limit_mw:g} mW")
         return 1

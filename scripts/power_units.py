@@ -14,7 +14,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 # Groups of cells that the flow adds, by name. Cells that synthesis or the timing repair left without a unit
 # in their name (_123_, remap123, eco1_cell_12) are logic of some unit and are placed by connection.
 NAMED_GROUPS = [
-    ("clock tree buffers", re.compile(r"^(clkbuf_|clk_core_|clk_reg_|u_\w+_u_macro_clock_buffer)")),
+    ("clock tree buffers", re.compile(r"^(clkbuf_|clk_core_|clk_reg_|u_\w+_u_macro(_lower|_upper)?_clock_buffer)")),
     ("scan", re.compile(r"^scan_(en_tree|out|in)_")),
     ("reset tree", re.compile(r"^reset_tree_")),
     ("spare cells", re.compile(r"^spare_")),

@@ -1,14 +1,14 @@
-// Clock-by-clock access counts of the seven SRAM macros, bound into graupel_pte beside the testbench.
+// Clock-by-clock access counts of the ten SRAM macros, bound into graupel_pte beside the testbench.
 `timescale 1ns/1ps
 
 module macro_count (
-  input wire [6:0] clock_pin,
-  input wire [6:0] enable,
-  input wire [6:0] write_enable,
-  input wire [6:0] read_enable
+  input wire [9:0] clock_pin,
+  input wire [9:0] enable,
+  input wire [9:0] write_enable,
+  input wire [9:0] read_enable
 );
 
-  localparam int MACROS = 7;
+  localparam int MACROS = 10;
 
   longint clocks [MACROS];
   longint reads [MACROS];
@@ -33,7 +33,9 @@ module macro_count (
     if (file == 0)
       $fatal(1, "macro_count: cannot open %s", file_name);
     $fdisplay(file, "# time_ps then clocks reads writes other idle_write for %s",
-              "u_cap0 u_cap1 u_tmpl u_ring0 u_ring1 u_ring2 u_ring3");
+              {"u_cap0.u_macro_lower u_cap0.u_macro_upper u_cap1.u_macro_lower u_cap1.u_macro_upper ",
+               "u_tmpl.u_macro_lower u_tmpl.u_macro_upper u_ring0.u_macro u_ring1.u_macro u_ring2.u_macro ",
+               "u_ring3.u_macro"});
   end
 
   // COUNT AT EACH MACRO CLOCK
@@ -77,11 +79,15 @@ endmodule
 
 bind graupel_pte macro_count u_macro_count (
   .clock_pin    ({u_ring3.u_macro.A_CLK, u_ring2.u_macro.A_CLK, u_ring1.u_macro.A_CLK, u_ring0.u_macro.A_CLK,
-                  u_tmpl.u_macro.A_CLK, u_cap1.u_macro.A_CLK, u_cap0.u_macro.A_CLK}),
+                  u_tmpl.u_macro_upper.A_CLK, u_tmpl.u_macro_lower.A_CLK, u_cap1.u_macro_upper.A_CLK,
+                  u_cap1.u_macro_lower.A_CLK, u_cap0.u_macro_upper.A_CLK, u_cap0.u_macro_lower.A_CLK}),
   .enable       ({u_ring3.u_macro.A_MEN, u_ring2.u_macro.A_MEN, u_ring1.u_macro.A_MEN, u_ring0.u_macro.A_MEN,
-                  u_tmpl.u_macro.A_MEN, u_cap1.u_macro.A_MEN, u_cap0.u_macro.A_MEN}),
+                  u_tmpl.u_macro_upper.A_MEN, u_tmpl.u_macro_lower.A_MEN, u_cap1.u_macro_upper.A_MEN,
+                  u_cap1.u_macro_lower.A_MEN, u_cap0.u_macro_upper.A_MEN, u_cap0.u_macro_lower.A_MEN}),
   .write_enable ({u_ring3.u_macro.A_WEN, u_ring2.u_macro.A_WEN, u_ring1.u_macro.A_WEN, u_ring0.u_macro.A_WEN,
-                  u_tmpl.u_macro.A_WEN, u_cap1.u_macro.A_WEN, u_cap0.u_macro.A_WEN}),
+                  u_tmpl.u_macro_upper.A_WEN, u_tmpl.u_macro_lower.A_WEN, u_cap1.u_macro_upper.A_WEN,
+                  u_cap1.u_macro_lower.A_WEN, u_cap0.u_macro_upper.A_WEN, u_cap0.u_macro_lower.A_WEN}),
   .read_enable  ({u_ring3.u_macro.A_REN, u_ring2.u_macro.A_REN, u_ring1.u_macro.A_REN, u_ring0.u_macro.A_REN,
-                  u_tmpl.u_macro.A_REN, u_cap1.u_macro.A_REN, u_cap0.u_macro.A_REN})
+                  u_tmpl.u_macro_upper.A_REN, u_tmpl.u_macro_lower.A_REN, u_cap1.u_macro_upper.A_REN,
+                  u_cap1.u_macro_lower.A_REN, u_cap0.u_macro_upper.A_REN, u_cap0.u_macro_lower.A_REN})
 );

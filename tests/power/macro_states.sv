@@ -1,17 +1,17 @@
-// Clock-by-clock enable states and pin toggles of the seven SRAM macros, bound into graupel_pte.
+// Clock-by-clock enable states and pin toggles of the ten SRAM macros, bound into graupel_pte.
 `timescale 1ns/1ps
 
 module macro_states (
-  input wire [6:0]       clock_pin,
-  input wire [6:0]       enable,
-  input wire [6:0]       write_enable,
-  input wire [6:0]       read_enable,
-  input wire [6:0][8:0]  address,
-  input wire [6:0][63:0] data_in,
-  input wire [6:0][63:0] bit_mask
+  input wire [9:0]       clock_pin,
+  input wire [9:0]       enable,
+  input wire [9:0]       write_enable,
+  input wire [9:0]       read_enable,
+  input wire [9:0][7:0]  address,
+  input wire [9:0][63:0] data_in,
+  input wire [9:0][63:0] bit_mask
 );
 
-  localparam int MACROS = 7;
+  localparam int MACROS = 10;
   localparam int PINS = 6;    // address, data in, bit mask, A_MEN, A_WEN, A_REN
 
   longint clocks [MACROS];
@@ -39,7 +39,10 @@ module macro_states (
     file = $fopen(file_name, "w");
     if (file == 0)
       $fatal(1, "macro_states: cannot open %s", file_name);
-    $fdisplay(file, "# time_ps then for each of u_cap0 u_cap1 u_tmpl u_ring0 u_ring1 u_ring2 u_ring3: clocks %s %s",
+    $fdisplay(file, "# time_ps then for each of %s: clocks %s %s",
+              {"u_cap0.u_macro_lower u_cap0.u_macro_upper u_cap1.u_macro_lower u_cap1.u_macro_upper ",
+               "u_tmpl.u_macro_lower u_tmpl.u_macro_upper u_ring0.u_macro u_ring1.u_macro u_ring2.u_macro ",
+               "u_ring3.u_macro"},
               "state0 state1 state2 state3 state4 state5 state6 state7 unknown",
               "addr_rise addr_fall din_rise din_fall bm_rise bm_fall men_rise men_fall wen_rise wen_fall ren_rise ren_fall");
   end
@@ -58,7 +61,7 @@ module macro_states (
 
     // PIN TOGGLES
     // Only 0 to 1 and 1 to 0 are counted, so the pins' first settling from x is not.
-    logic [8:0]  last_address;
+    logic [7:0]  last_address;
     logic [63:0] last_data_in;
     logic [63:0] last_bit_mask;
     logic [2:0]  last_enables;
@@ -118,20 +121,27 @@ endmodule
 
 bind graupel_pte macro_states u_macro_states (
   .clock_pin    ({u_ring3.u_macro.A_CLK, u_ring2.u_macro.A_CLK, u_ring1.u_macro.A_CLK, u_ring0.u_macro.A_CLK,
-                  u_tmpl.u_macro.A_CLK, u_cap1.u_macro.A_CLK, u_cap0.u_macro.A_CLK}),
+                  u_tmpl.u_macro_upper.A_CLK, u_tmpl.u_macro_lower.A_CLK, u_cap1.u_macro_upper.A_CLK,
+                  u_cap1.u_macro_lower.A_CLK, u_cap0.u_macro_upper.A_CLK, u_cap0.u_macro_lower.A_CLK}),
   .enable       ({u_ring3.u_macro.A_MEN, u_ring2.u_macro.A_MEN, u_ring1.u_macro.A_MEN, u_ring0.u_macro.A_MEN,
-                  u_tmpl.u_macro.A_MEN, u_cap1.u_macro.A_MEN, u_cap0.u_macro.A_MEN}),
+                  u_tmpl.u_macro_upper.A_MEN, u_tmpl.u_macro_lower.A_MEN, u_cap1.u_macro_upper.A_MEN,
+                  u_cap1.u_macro_lower.A_MEN, u_cap0.u_macro_upper.A_MEN, u_cap0.u_macro_lower.A_MEN}),
   .write_enable ({u_ring3.u_macro.A_WEN, u_ring2.u_macro.A_WEN, u_ring1.u_macro.A_WEN, u_ring0.u_macro.A_WEN,
-                  u_tmpl.u_macro.A_WEN, u_cap1.u_macro.A_WEN, u_cap0.u_macro.A_WEN}),
+                  u_tmpl.u_macro_upper.A_WEN, u_tmpl.u_macro_lower.A_WEN, u_cap1.u_macro_upper.A_WEN,
+                  u_cap1.u_macro_lower.A_WEN, u_cap0.u_macro_upper.A_WEN, u_cap0.u_macro_lower.A_WEN}),
   .read_enable  ({u_ring3.u_macro.A_REN, u_ring2.u_macro.A_REN, u_ring1.u_macro.A_REN, u_ring0.u_macro.A_REN,
-                  u_tmpl.u_macro.A_REN, u_cap1.u_macro.A_REN, u_cap0.u_macro.A_REN}),
-  .address      ({1'b0, u_ring3.u_macro.A_ADDR, 1'b0, u_ring2.u_macro.A_ADDR, 1'b0, u_ring1.u_macro.A_ADDR,
-                  1'b0, u_ring0.u_macro.A_ADDR, u_tmpl.u_macro.A_ADDR, u_cap1.u_macro.A_ADDR,
-                  u_cap0.u_macro.A_ADDR}),
+                  u_tmpl.u_macro_upper.A_REN, u_tmpl.u_macro_lower.A_REN, u_cap1.u_macro_upper.A_REN,
+                  u_cap1.u_macro_lower.A_REN, u_cap0.u_macro_upper.A_REN, u_cap0.u_macro_lower.A_REN}),
+  .address      ({u_ring3.u_macro.A_ADDR, u_ring2.u_macro.A_ADDR, u_ring1.u_macro.A_ADDR,
+                  u_ring0.u_macro.A_ADDR, u_tmpl.u_macro_upper.A_ADDR, u_tmpl.u_macro_lower.A_ADDR,
+                  u_cap1.u_macro_upper.A_ADDR, u_cap1.u_macro_lower.A_ADDR, u_cap0.u_macro_upper.A_ADDR,
+                  u_cap0.u_macro_lower.A_ADDR}),
   .data_in      ({32'd0, u_ring3.u_macro.A_DIN, 32'd0, u_ring2.u_macro.A_DIN, 32'd0, u_ring1.u_macro.A_DIN,
-                  32'd0, u_ring0.u_macro.A_DIN, u_tmpl.u_macro.A_DIN, 32'd0, u_cap1.u_macro.A_DIN,
-                  32'd0, u_cap0.u_macro.A_DIN}),
+                  32'd0, u_ring0.u_macro.A_DIN, u_tmpl.u_macro_upper.A_DIN, u_tmpl.u_macro_lower.A_DIN,
+                  32'd0, u_cap1.u_macro_upper.A_DIN, 32'd0, u_cap1.u_macro_lower.A_DIN,
+                  32'd0, u_cap0.u_macro_upper.A_DIN, 32'd0, u_cap0.u_macro_lower.A_DIN}),
   .bit_mask     ({32'd0, u_ring3.u_macro.A_BM, 32'd0, u_ring2.u_macro.A_BM, 32'd0, u_ring1.u_macro.A_BM,
-                  32'd0, u_ring0.u_macro.A_BM, u_tmpl.u_macro.A_BM, 32'd0, u_cap1.u_macro.A_BM,
-                  32'd0, u_cap0.u_macro.A_BM})
+                  32'd0, u_ring0.u_macro.A_BM, u_tmpl.u_macro_upper.A_BM, u_tmpl.u_macro_lower.A_BM,
+                  32'd0, u_cap1.u_macro_upper.A_BM, 32'd0, u_cap1.u_macro_lower.A_BM,
+                  32'd0, u_cap0.u_macro_upper.A_BM, 32'd0, u_cap0.u_macro_lower.A_BM})
 );
