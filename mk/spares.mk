@@ -1,12 +1,11 @@
 # SPARE DISTANCE
-# From every logic cell to the nearest placed spare gate and spare flop, on the final layout. The bad run takes
-# that layout with the spares of the west third cut from their tie nets, and release 1.1's layout, which has
-# no spares and is read with its own 512-word macros. Each must fail for its own reason.
+# From every logic cell to the nearest placed spare gate and spare flop, on the final layout. The bad runs take
+# that layout once with the spares of the west third cut from their tie nets and once with the whole pool
+# removed. Each must fail for its own reason.
 SPARE_CHECKS ?= build/f150/spares
 SPARE_LAYOUT ?= $(BUILD)/6_final.def
-SPARE_LAYOUT_NONE = $(R13)/build/eco1/graupel_pte/6_final.def
-SPARE_LEFS_NONE = $(MACRO_LEFS) $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(call view,lef/$(m).lef))
 SPARE_REGION_CASE = tests/cases/spare_region_disconnected.tcl
+SPARE_NONE_CASE = tests/cases/spare_pool_removed.tcl
 spare_distance = SPARE_LAYOUT=$(1) SPARE_REPORT=$(SPARE_CHECKS)/$(2).txt SPARE_CASE=$(3) \
 	$(PNR) scripts/spare_distance.tcl
 
@@ -19,9 +18,9 @@ spare-distance-bad:
 	@mkdir -p $(SPARE_CHECKS)
 	region=0; $(call spare_distance,$(SPARE_LAYOUT),spare_distance_region,$(SPARE_REGION_CASE)) \
 		> $(SPARE_CHECKS)/spare_distance_region.log 2>&1 || region=$$?; \
-	none=0; MACRO_LEFS="$(SPARE_LEFS_NONE)" $(call spare_distance,$(SPARE_LAYOUT_NONE),spare_distance_none,) \
+	none=0; $(call spare_distance,$(SPARE_LAYOUT),spare_distance_none,$(SPARE_NONE_CASE)) \
 		> $(SPARE_CHECKS)/spare_distance_none.log 2>&1 || none=$$?; \
-	grep -h '^case:' $(SPARE_CHECKS)/spare_distance_region.log || true; \
+	grep -h '^case:' $(SPARE_CHECKS)/spare_distance_region.log $(SPARE_CHECKS)/spare_distance_none.log || true; \
 	cat $(SPARE_CHECKS)/spare_distance_region.txt $(SPARE_CHECKS)/spare_distance_none.txt; \
 	test $$region -ne 0 && grep -q '^FAILED: spare gate .* over' $(SPARE_CHECKS)/spare_distance_region.txt \
 		&& grep -q '^FAILED: spare flop .* over' $(SPARE_CHECKS)/spare_distance_region.txt \
