@@ -53,6 +53,12 @@ if {[dict size $registers] == 0 || [dict size $srams] == 0} {
     error "clock insertion: found [dict size $registers] register and [dict size $srams] SRAM clock pins on clk_core"
 }
 lassign [latency_summary $registers] register_count register_mean register_min register_max
+
+# Every macro of the layout must be found as a sink, so that one left off the tree is not passed by omission.
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macro_count }
+}
 lassign [latency_summary $srams] sram_count sram_mean sram_min sram_max
 set all [dict merge $registers $srams]
 lassign [latency_summary $all] count mean low high
@@ -98,6 +104,9 @@ dict for {pin latency} $all {
     if {$latency < [lindex $window 0] || $latency > [lindex $window 1]} {
         lappend failures [format "%s at %.3f ns, outside %.1f to %.1f ns" $pin $latency {*}$window]
     }
+}
+if {[dict size $srams] != $macro_count} {
+    lappend failures "[dict size $srams] SRAM clock pins on clk_core, for $macro_count macros in the layout"
 }
 if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f ns" $skew $skew_limit] }
 
