@@ -197,7 +197,7 @@ $(BUILD)/parasitics/%.spef: $(BUILD)/parasitics/nominal.spef scripts/spef_corner
 
 # CLOCK INSERTION
 # Insertion and skew of clk_core on the routed layout at the slow corner. The check must fail on a tree with
-# one register clocked late.
+# one register clocked late and one macro off the tree.
 .PHONY: clock-insertion clock-insertion-bad
 clock-insertion: $(BUILD)/6_final.odb
 	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_REPORT=$(REPORTS)/clock_insertion.txt \
@@ -207,7 +207,8 @@ clock-insertion-bad: $(BUILD)/6_final.odb
 		CLOCK_CASE=tests/cases/clock_late_register.tcl $(PNR) scripts/clock_insertion.tcl \
 		> $(LOGS)/clock_insertion_bad.log 2>&1 || status=$$?; \
 	cat $(REPORTS)/clock_insertion_bad.txt; \
-	test $$status -ne 0 && grep -q '^FAILED: skew' $(REPORTS)/clock_insertion_bad.txt
+	test $$status -ne 0 && grep -q '^FAILED: skew' $(REPORTS)/clock_insertion_bad.txt \
+		&& grep -q '^FAILED: .* SRAM clock pins on clk_core, for .* macros' $(REPORTS)/clock_insertion_bad.txt
 
 # PICTURES
 image: doc/$(TOP)_routed.png
