@@ -1,7 +1,8 @@
 # GROUNDED-FILL TIMING
 # Each final layout timed as sign-off times it, first as built and then with every fill shape as a VSS wire.
-# Grounded fill must leave setup at slow non-negative and hold at fast at least 0.05 ns in both modes. The
-# databases are taken as they stand, since their own rules would run the flow or an ECO again.
+# Grounded fill must leave setup at slow at least +0.10 ns in the functional mode and non-negative in shift, and
+# hold at fast at least 0.05 ns in both modes. The databases are taken as they stand, since their own rules
+# would run the flow or an ECO again.
 FILL_BOUND = build/f150/fill-bound
 FILL_BOUND_DB_pte = $(BUILD)/6_final.odb
 FILL_BOUND_DB_bad = $(FILL_BOUND_DB_pte)
