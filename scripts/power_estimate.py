@@ -210,8 +210,13 @@ def main():
     if abs(window_ns - run["workload_ns"]) > 0.5:
         print(f"FAIL the run's window is {window_ns:g} ns, the power run's {run['workload_ns']:g} ns")
         return 1
+    # Each row is an edge of the first macro's clock, so the window's clocks are counted rather than divided
+    # out: with a period of 6.666 ns the window's whole-ns ends fall between edges.
     period_ps = Counter(b[0] - a[0] for a, b in zip(rows, rows[1:])).most_common(1)[0][0]
-    window_clocks = round((end_ps - start_ps) / period_ps)
+    window_clocks = len(inside) - len(before)
+    if abs(window_clocks - (end_ps - start_ps) / period_ps) > 1:
+        print(f"FAIL {window_clocks} clock edges in the window, for {(end_ps - start_ps) / period_ps:.1f} periods")
+        return 1
     print(f"window {figures['traffic_start_ns']} to {figures['traffic_end_ns']} ns ({window_ns:.0f} ns), "
           f"clock {period_ps / 1000:g} ns, {window_clocks} clocks")
 
