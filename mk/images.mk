@@ -1,9 +1,10 @@
 IMAGE_WORK = build/f150/images
 
 # HAND-OFF PICTURE
-# The README's picture: the routed layout of the release that is handed off, drawn as the image target draws
-# release 1.0's. It has no prerequisites, so that drawing it never starts a layout build.
-HANDOFF_IMAGE_DEF ?= build/r13/build/eco3/graupel_pte/6_final.def
+# The README's picture: the routed layout of the release that is handed off (release 2.0, from its tree), drawn
+# as the image target draws a routed layout. It has no prerequisites, so that drawing it never starts a layout
+# build.
+HANDOFF_IMAGE_DEF ?= build/r20/build/r2/graupel_pte/6_final.def
 HANDOFF_IMAGE ?= doc/graupel_pte_handoff.png
 
 .PHONY: image-handoff
