@@ -95,7 +95,7 @@ reason = "the core half holds the read data from before it raises the acknowledg
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=6.666"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
