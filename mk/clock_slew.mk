@@ -41,7 +41,7 @@ SLEW_INPUTS = $(SLEW_LAYOUT_graupel_pte).odb $(PAIR_BUILD)/5_final.checked scrip
 
 .PHONY: clock-slew clock-slew-bad
 clock-slew: $(SLEW_INPUTS)
-	@mkdir -p $(LOGS) $(PAIR_LOGS)
+	@mkdir -p $(LOGS) $(PAIR_LOGS) $(REPORTS) $(PAIR_REPORTS)
 	status=0; for mode in $(SLEW_MODES); do \
 		$(call slew_run,graupel_pte,$$mode,$$mode,) || status=1; \
 		cat $(call slew_report,graupel_pte,$$mode) || status=1; \
@@ -56,7 +56,7 @@ slew_failed = test $$$(1) -ne 0 \
 	&& grep -q '^FAILED: $(1) func slow clk_core: [0-9]* pins over ' $(call slew_report,$(1),bad) \
 	&& ! grep -q 'no slew\|no clock-path\|reaches no\|parasitics' $(call slew_report,$(1),bad)
 clock-slew-bad: $(SLEW_INPUTS) $(SLEW_CASE)
-	@mkdir -p $(LOGS) $(PAIR_LOGS)
+	@mkdir -p $(LOGS) $(PAIR_LOGS) $(REPORTS) $(PAIR_REPORTS)
 	graupel_pte=0; $(call slew_run,graupel_pte,func,bad,$(SLEW_CASE)) || graupel_pte=$$?; \
 	graupel_pair=0; $(call slew_run,graupel_pair,func,bad,$(SLEW_CASE)) || graupel_pair=$$?; \
 	grep -h '^case:' $(LOGS)/clock_slew_bad.log $(PAIR_LOGS)/clock_slew_bad.log; \
