@@ -186,26 +186,36 @@ line, and `make views-commit` copies the rebuilt files into `views/r2/` to be co
 
 The test command is `make ci`. On every landing `.ci/run` installs the Debian packages that the scripts use,
 checks that the EDA tools and the PDK are on the machine, and runs `make ci`, which fails when any of its steps
-fails. Each step writes its log to `build/ci/logs/`.
+fails. The function checks run in one lane and the derivative's flow with the checks that read it in another,
+side by side. A step that needs the placement fails unrun once the place step has failed. Each step writes its
+log to `build/ci/logs/`.
 
 | step | passes when |
 |---|---|
-| r13-tree | release 1.3's release commit is in the checkout's history and is extracted into `build/r13` |
-| eco1-patch, eco3-patch | ECO 1's and ECO 3's patches apply exactly to release 1.0's RTL and bench in that tree |
-| functions | the sign-off checks lock, design, bench, coverage and mutants pass for graupel_pte_r2 and graupel_pair_r2 (release 2.0), graupel_pte and graupel_pair (release 1.0), graupel_pte_eco1 and graupel_pair_eco1 (releases 1.1 and 1.2) and graupel_pte_eco3 and graupel_pair_eco3 (release 1.3), each on its own RTL and bench, the eight side by side on two threads each |
-| configs-eco2 | release 1.2's graupel_pte_eco2 and graupel_pair_eco2 pass lock and design; they share their design files with ECO 1's configurations |
-| place | release 2.0's graupel_pte is synthesized and placed with no unconstrained endpoint, unmatched constraint, illegal macro or open supply |
+| r20-tree | release 2.0's release commit is in the checkout's history and is extracted into `build/r20` |
+| functions | the sign-off checks lock, design, bench, coverage and mutants pass for graupel_pte_f150 and graupel_pair_f150 (the derivative) and graupel_pte_r2 and graupel_pair_r2 (release 2.0, on its own RTL from `build/r20`), the four side by side on two threads each |
+| place | the derivative's graupel_pte is synthesized and placed with no unconstrained endpoint, unmatched constraint, illegal macro or open supply |
 | equivalence | the placed netlist, with its scan chains stitched and held in functional mode, is proved equal to the RTL |
-| equivalence-r13 | release 2.0's RTL with the ECOs written in is proved equal to release 1.3's |
-| early-graupel_pte, early-graupel_pair | the early sign-off passes on the placed graupel_pte_r2, and on graupel_pair_r2 over views of that placement |
+| early-graupel_pte, early-graupel_pair | the early sign-off passes on the placed graupel_pte_f150, and on graupel_pair_f150 over views of that placement |
 | floorplan, floorplan-bad | `scripts/check_floorplan.tcl` finds the placement and the flow's settings on their targets (a miss listed in `signoff/pending` is printed open), and fails, naming each broken target, on `tests/cases/floorplan_bad.def` |
 | gated-flops, gated-flops-bad | at least 80% of the synthesized flops are behind a clock gate, and the script fails on `tests/cases/gated_flops_bad.v` |
 | scan-sim, scan-sim-bad | a pattern shifts through all eight chains of the placed netlist, and chain 3 alone fails with one flop's scan enable tied low |
-| fourstate, fourstate-bad | no control output is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
+| fourstate, fourstate-bad | no control output of either level is unknown after reset from an unknown start, and the run fails with an unknown clock on chi_valid |
 
-`.ci/run` on a clean clone of commit 84a9133 with an empty `HOME`, beside the release run, passed all 20 steps
-in 18.5 minutes, of which the functions step took 17.3, and on a clean clone of 4598dc7, beside the release bars and
-release 1.3's sign-off, in 20.5 minutes (functions 19.2). Each configuration's function checks run on its own RTL
-and bench, as the functions row says.
+Each configuration is covered as follows:
+
+- CI runs the function checks of the derivative (graupel_pte_f150, graupel_pair_f150) and of release 2.0
+  (graupel_pte_r2, graupel_pair_r2), and takes the derivative's graupel_pte through placement with the checks
+  above.
+- `make signoff` builds release 1.3's layout as release 2.0's frozen start, then runs the whole sign-off and
+  every own check of release 2.0 and of the derivative at both levels.
+- `make signoff-all` adds releases 1.0 to 1.3 (graupel_pte and graupel_pair, and the `_eco1`, `_eco2` and
+  `_eco3` configurations of both levels) in release 1.3's tree: ECO 1's and ECO 3's patches applied as steps of
+  their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
+  release's own RTL and bench.
+
+`.ci/run` on a clean clone of 8ab43b0 with this CI on top, with an empty `HOME` and beside other runs on the
+machine, passed all 16 steps in 17.3 minutes, of which the functions step took 17.2 and the layout lane 1.5
+beside it. Over 02d1dda it took 19.2 minutes, and over 57a6174, under a load of 12 to 14 on 15 cores, 17.9.
 
 The tool that runs each step is listed in `tools/README.rst`.
