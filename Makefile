@@ -11,9 +11,9 @@ BUILD ?= build/f150/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-# Width and height of the die once the outline is frozen. Until then the floorplan derives a 2:1 outline from
-# the netlist's cell area at 53% starting utilization.
-DIE_SIZE ?=
+# The outline is fixed since release 3.0's RTL freeze at the width and height that the floorplan derived from
+# the frozen netlist's cell area at 53% starting utilization and 2:1. DIE_SIZE= derives it again.
+DIE_SIZE ?= 1685.88 842.94
 # The arrangement of the west macros, empty for the settings' own
 FLOORPLAN_ARRANGEMENT ?=
 

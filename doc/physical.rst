@@ -1319,8 +1319,8 @@ over its mean capacity, blue low and red at capacity, with each macro's pin edge
 Outline
 ~~~~~~~
 
-Until RTL freeze the floorplan derives the outline from the netlist, as release 1.0's did, with
-``DIE_SIZE`` empty. The figures are those of the netlist of e6b85d0.
+The outline was derived from the netlist, as release 1.0's was, until release 3.0's RTL freeze, and is fixed
+since then (``DIE_SIZE`` in the Makefile). The figures are those of the frozen netlist in the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -1333,23 +1333,25 @@ Until RTL freeze the floorplan derives the outline from the netlist, as release 
      - 582,269 um²
      - the macros' LEF sizes
    * - synthesized cell area, every flop at its scan twin's size
-     - 340,572 um²
+     - 369,796 um²
      - synthesis at LANES = 2
    * - growth to the first placement
      - 1.17
-     - measured, 399,805 / 340,572
-   * - core area A\ :sub:`m` + 1.17 x 340,572 / 0.53
-     - 1,334,098 um²
+     - measured on e6b85d0's netlist, 399,805 / 340,572
+   * - core area A\ :sub:`m` + 1.17 x 369,796 / 0.53
+     - 1,398,611 um²
      -
    * - die, height H and width 2H
-     - 1,648.08 x 824.04 um
-     - 216 rows
+     - 1,685.88 x 842.94 um, 1,421,096 um²
+     - 221 rows
    * - core, inset 3.84 um and 3.78 um
-     - 1,640.16 x 816.48 um
+     - 1,678.08 x 835.38 um
      -
    * - utilization at first placement
-     - 52.8%
-     - 399,805 / (1,339,158 - 582,269)
+     - 52.6%
+     - 431,141 / (1,401,834 - 582,269)
+
+On e6b85d0's netlist, before the RTL's register stages, the same rule gave 1,648.08 x 824.04 um and 52.8%.
 
 With release 2.0's growth of 1.12 the derivative placed at 54.9 to 55.5%, outside the floorplan check's 2
 points.

@@ -384,4 +384,10 @@ RTL freeze
 Release 1.0's RTL was frozen at commit 95ad01e, after the first full pass through routing and sign-off at both
 levels called for no RTL change. The outline of graupel_pte was fixed with it at 1,549.8 x 774.9 um (53.2% at
 first placement). From then on an RTL change needs a reason from a report, a review finding or a failing test.
-Release 3.0's RTL is not frozen yet, and its outline is not fixed.
+Release 3.0's RTL, the 150 MHz derivative, is frozen with the commit that fixes its outline, after the first full
+pass through routing and sign-off at both levels (release 3.0 first pass record). Its last RTL change before the
+freeze is the periphery's reset term in the engine's clock gates; a change of the chain output register that the
+first pass tried was taken back, since it gained nothing. The outline of graupel_pte is fixed at 1,685.88 x
+842.94 um (1,421,096 um² of die), derived from the frozen netlist at 53% starting utilization and 2:1, and the
+first placement fills 52.6% of the core outside the macros. From then on an RTL change needs a reason from a
+report, a review finding or a failing test.
