@@ -30,7 +30,47 @@ and those of 1.0 and 1.1 those of the earlier builds at the same sources. Their 
 `runs/release-1.0.rst` to `runs/release-1.3.rst`, and their views stay in `views/`, `views/eco1/`, `views/eco2/`
 and `views/eco3/`.
 
-## Targets and results
+## Release 3.0, the 150 MHz derivative (RTL freeze)
+
+Release 3.0 is a derivative of release 2.0 for a 300 MSPS channelizer: the same function and register map
+(revision 3, `ID` 0x00030002) with clk_core at 6.666 ns, ten 256-word macros (each capture buffer and the
+template store split into two, only the addressed half enabled) and an outline of its own. It builds under
+`build/f150/`, and its configurations are `signoff/graupel_pte_f150.toml` and `graupel_pair_f150.toml`. Release
+2.0 stays the handed-off 125 MHz block and is built from its release commit 84a9133, which make takes from the
+history into `build/r20` (`make r20-TARGET`); there its final DEF is byte for byte that of its release run.
+
+The derivative's RTL is frozen, with the outline fixed at 1,685.88 x 842.94 um (1,421,096 um²), derived from
+the frozen netlist at 53% starting utilization and 2:1 (52.6% at the first placement). The capture macros stand
+turned by 90 degrees between the template halves on the north and south edges, the only one of three
+arrangements that routed without overflow at that outline (`runs/floorplan-f150.rst`). It is not signed off:
+closure, views, the pair's sign-off and the release follow. The first full pass (`runs/f150-first-pass.rst`):
+
+| target | specification | release 3.0, first full pass | from |
+|---|---|---|---|
+| core clock, setup at slow corner (func) | 6.666 ns, slack >= 0 | +0.399 ns | sign-off of graupel_pte_f150 |
+| hold at fast corner, both modes | slack >= 0 | +0.091 ns | same |
+| scan shift at 25 MHz | slack >= 0 | +26.453 ns setup, +0.091 ns hold | same |
+| placed timing at the first placement | WNS no worse than -0.33 ns (5% of the period) | +0.346 ns (-1.252 ns before sizing) | flow, placement stage |
+| grounded-fill timing | setup at slow >= +0.10 ns, hold at fast >= 0.05 ns | +0.358 ns, +0.070 ns | `make fill-bound-pte` |
+| clk_core insertion, skew | 1.9 to 2.7 ns, 0.6 ns | 2.018 to 2.566 ns, 0.547 ns (SRAM pins 2.018 to 2.044 ns) | `make clock-insertion` |
+| clock transition | 0.30 ns | 0.201 ns at slow | `make clock-slew` |
+| power on the workload at 6.666 ns | at most 22.7 mW | 16.44 mW by sign-off, 22.21 mW by our estimate | sign-off power, `make power-estimate` |
+| spare cells | 120 um to a spare gate and a spare flop | 104.0 um and 107.1 um worst | `make spare-distance` |
+| static IR drop in the block | 2.5% | 0.240% VDD, 0.210% VSS | sign-off ir |
+| first report beat, L = 512 | at most 584 clocks | 442 | bench `test=workload` |
+| engine free after the take | at most 2L/LANES + 88 = L + 88 | L + 47 | engine record |
+| coverage, mutants | 90%, 85% and 70% | 99.8% and 98.3%; 27 of 30 and 20 of 20 | sign-off of graupel_pte_f150 |
+| graupel_pair setup with the views | slack >= 0 | **-0.142 ns at the cho_ outputs, open** | sign-off of graupel_pair_f150 |
+| views against flat timing at the pair | within 100 ps | chain within 3 ps | `make pair-flat` |
+| `rst_core_n` setup arc in the slow view | about 1.5 ns (design review) | 0.53 to 0.98 ns (release 2.0: 2.45 ns) | the slow view |
+| function against release 2.0 | equal | 17 side-by-side runs matched, bad inputs caught, 8 units proved | `make side-by-side`, `equivalence-r20` |
+
+graupel_pte_f150 passed every sign-off check but `record`, since the run was made without `--record`.
+graupel_pair_f150 fails `slack` on the cho_ outputs: the pair's port budgets count from its clock port, and
+u_ch1's chain output registers are clocked 0.28 ns after the registers' mean, behind their clock gate. The item
+stands in `signoff/pending` with its cause.
+
+## Targets and results of release 2.0
 
 Release 2.0's figures are from its release run (`runs/release-2.0.rst`), release 1.3's from its own
 (`runs/release-1.3.rst`). Timing is sign-off's, on extracted parasitics with 5% OCV.
@@ -108,7 +148,9 @@ Still open:
 - `doc/design_review.rst`: findings against the plan and the tests that cover them.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something, among them the release
   records `runs/release-1.0.rst` to `runs/release-2.0.rst`, `runs/power-baseline.rst`, `runs/power-changes.rst`,
-  `runs/power-estimate.rst` and `runs/spares-r2.rst`.
+  `runs/power-estimate.rst` and `runs/spares-r2.rst`, and release 3.0's `runs/rtl-f150-engine.rst`,
+  `runs/rtl-f150-periphery.rst`, `runs/floorplan-f150.rst`, `runs/spares-clock-f150.rst`,
+  `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst` and `runs/f150-first-pass.rst`.
 - `views/r2/`: release 2.0's abstract, slow, typical and fast Liberty views and both levels' constraints, as
   handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same for releases 1.3 to 1.0.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
@@ -138,17 +180,19 @@ with the default, and a rebuild with it reproduces them.
 
 | target | result | time |
 |---|---|---|
-| `make gds` | release 2.0's graupel_pte from synthesis through the ECO stage and the fill to `build/r2/graupel_pte/6_final.gds` | 2.9 min |
-| `make views`, `make pair`, `make handoff` | graupel_pte's views, graupel_pair in `build/r2/graupel_pair/`, and the hand-off files in `build/r2/handoff/` | 1 min |
-| `make equivalence-r13`, `equivalence-power` | release 2.0's RTL with the ECOs written in against release 1.3's, and each power change against the RTL before it | 0.6 min |
-| `make side-by-side` | release 2.0's RTL beside release 1.3's on the locked runs and random pulse trains | 1.3 min |
+| `make gds` | the derivative's graupel_pte from synthesis through the ECO stage and the fill to `build/f150/graupel_pte/6_final.gds` | 3.3 min |
+| `make views`, `make pair` | graupel_pte's views and graupel_pair in `build/f150/graupel_pair/` | 0.7 min |
+| `make arrangements` | the three floorplan arrangements placed and routed globally, with their reports and congestion maps | as in its record |
+| `make side-by-side`, `equivalence-r20` and their bad inputs | the derivative's RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
+| `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
-| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run below | 48 min |
+| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run and the derivative's | 48 min for release 2.0's part in its release run |
 | `make release` | release 2.0's two configurations against sign-off's release bars, after `make signoff` | 31 min |
 | `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 2.0 | 190 min for releases 1.0 to 1.3 on four threads, beside other runs |
 
-Times are from the release 2.0 run on a clean clone on eight threads, beside other runs. Its largest process
+The derivative's times are from its first full pass on eight threads and the side-by-side record on four,
+beside other runs. The others are from the release 2.0 run on a clean clone on eight threads, beside other runs. Its largest process
 held 3.44 GB.
 
 `make signoff` takes release 1.3's tree from the history and builds release 1.0's layout there, applies ECO 1 to
