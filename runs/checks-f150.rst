@@ -98,3 +98,12 @@ Open
 - The worst clock pin is 0.269 ns at slow against the 0.30 ns rule, at a leaf buffer's input, and 0.214 ns at
   typical. That is not well under 0.30 ns, as the clock plan asks.
 - ir-split waits for sign-off's IR runs of both levels.
+
+The first full pass of record
+-----------------------------
+
+The layout above was an earlier pass of the same RTL, built before the flow's spare pool and clock tree stage
+changes. The checks were run again on the first full pass of record, and its figures are in
+``runs/f150-first-pass.rst``: every check passes there, the spare distance among them (spare gate 104.0 um and
+spare flop 107.1 um at worst, against 135.4 and 146.3 um above), and the clock slew at slow is 0.201 ns
+against 0.269 ns above. ``ir-split`` needs both levels' sign-off IR runs and was not run on this pass.
