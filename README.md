@@ -258,8 +258,8 @@ Each configuration is covered as follows:
   their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-`.ci/run` on a clean clone of 8ab43b0 with this CI on top, with an empty `HOME` and beside other runs on the
-machine, passed all 16 steps in 17.3 minutes, of which the functions step took 17.2 and the layout lane 1.5
-beside it. Over 02d1dda it took 19.2 minutes, and over 57a6174, under a load of 12 to 14 on 15 cores, 17.9.
+`.ci/run` on a clean clone of eeceaf0 (the RTL freeze), with an empty `HOME` and `../shared` beside it, passed
+all 16 steps in 19 minutes, of which the functions step took 19.5 and the layout lane about 2 beside it, while
+two sign-off runs shared the machine. Earlier trials of the same CI took 17.3 to 19.2 minutes.
 
 The tool that runs each step is listed in `tools/README.rst`.
