@@ -259,7 +259,7 @@ Each configuration is covered as follows:
   release's own RTL and bench.
 
 `.ci/run` on a clean clone of eeceaf0 (the RTL freeze), with an empty `HOME` and `../shared` beside it, passed
-all 16 steps in 19 minutes, of which the functions step took 19.5 and the layout lane about 2 beside it, while
-two sign-off runs shared the machine. Earlier trials of the same CI took 17.3 to 19.2 minutes.
+all 16 steps in about 20 minutes, nearly all of it the functions step (1,168 s), with the layout lane beside
+it, while two sign-off runs shared the machine. Earlier trials of the same CI took 17.3 to 19.2 minutes.
 
 The tool that runs each step is listed in `tools/README.rst`.
