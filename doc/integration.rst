@@ -389,8 +389,13 @@ bypass, and its layout is to keep the core reset tree out of the timing repair t
 small buffers. Together they are meant to bring S to about 1.5 ns. H runs to the synchronizer's own reset pins and
 does not change. With S = 1.5 ns, d may reach 3.26 ns, and the same padding leaves about +0.56 ns. Before routing,
 the derivative's placements with their clock trees read S between 1.5 and 1.8 ns, set by whichever of the reset
-tree and the remaining enables is slower (run record *Periphery RTL at 150 MHz*). The figures of release 3.0's
-own views replace these estimates once its layout is built.
+tree and the remaining enables is slower (run record *Periphery RTL at 150 MHz*).
+
+The first full pass built the layout with the reset tree held behind a ``sg13g2_buf_16`` root and the engine's
+enables on the synchronized term too. Its slow view gives S = 0.53 to 0.98 ns and H = 1.19 to 1.59 ns over the
+slew table, so d may lie between 1.64 ns and 6.426 - 0.98 - 1.667 = 3.78 ns. graupel_pair's sign-off reads
++0.619 ns of hold at slow and +0.160 ns at fast on ``rst_core_n``, and the pair's own timing +0.648 ns of setup
+(release 3.0 first pass record).
 
 Scan
 ----
