@@ -394,8 +394,9 @@ tree and the remaining enables is slower (run record *Periphery RTL at 150 MHz*)
 The first full pass built the layout with the reset tree held behind a ``sg13g2_buf_16`` root and the engine's
 enables on the synchronized term too. Its slow view gives S = 0.53 to 0.98 ns and H = 1.19 to 1.59 ns over the
 slew table, so d may lie between 1.64 ns and 6.426 - 0.98 - 1.667 = 3.78 ns. graupel_pair's sign-off reads
-+0.619 ns of hold at slow and +0.160 ns at fast on ``rst_core_n``, and the pair's own timing +0.648 ns of setup
-(release 3.0 first pass record).
++0.619 ns of hold at slow and +0.160 ns at fast on ``rst_core_n``, and its worst setup into an input pin of the
+blocks is +0.858 ns at slow, on ``rst_reg_n``, so ``rst_core_n`` keeps at least that (release 3.0 first pass
+record).
 
 Scan
 ----

@@ -79,8 +79,8 @@ Own checks on the same layout, each of which fails on its bad input as before:
 
 The core reset's arc in the slow view is now 0.53 to 0.98 ns of setup and 1.19 to 1.59 ns of hold to clk_core,
 against 2.45 and 1.93 ns in release 2.0, since no clock-gate enable takes the bypassed reset any more and the
-reset tree keeps its ``sg13g2_buf_4`` behind a ``sg13g2_buf_16`` root. At the pair, ``rst_core_n`` has +0.648
-ns of setup at slow by the pair flow's timing.
+reset tree keeps its ``sg13g2_buf_4`` behind a ``sg13g2_buf_16`` root. At the pair, sign-off's worst setup into the blocks' input pins is
++0.858 ns at slow (``rst_reg_n``), and ``rst_core_n`` has +0.619 ns of hold at slow and +0.160 ns at fast.
 
 graupel_pair
 ------------
