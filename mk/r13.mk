@@ -12,7 +12,7 @@ R13_VIEW_SOURCES = rtl constraints flow scripts tools designs Makefile mk
 # The committed views of those releases name the last commit that changed their sources, as that tree's own
 # make would read it from the history.
 R13_SOURCE_COMMIT := $(shell git log -1 --format=%h $(R13_COMMIT) -- $(R13_VIEW_SOURCES) 2> /dev/null)
-R13_MAKE = $(MAKE) --no-print-directory -C $(R13) SOURCE_COMMIT=$(R13_SOURCE_COMMIT) \
+R13_MAKE = env -u DIE_SIZE -u FLOORPLAN_ARRANGEMENT $(MAKE) --no-print-directory -C $(R13) SOURCE_COMMIT=$(R13_SOURCE_COMMIT) \
 	SIGNOFF_OUT=$(abspath build/signoff) THREADS=$(THREADS)
 
 .PHONY: r13-tree

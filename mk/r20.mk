@@ -8,10 +8,12 @@ R20_COMMIT = 84a9133
 R20 = build/r20
 R20_TREE = $(R20)/.tree-$(R20_COMMIT)
 
+# This checkout exports its outline and arrangement to the flow, and a tree's make would take them in place of
+# its own defaults, so they are cleared for its runs.
 # Its committed views name the last commit that changed their sources, as that tree's own make would read it
 # from the history.
 R20_SOURCE_COMMIT := $(shell git log -1 --format=%h $(R20_COMMIT) -- $(R13_VIEW_SOURCES) 2> /dev/null)
-R20_MAKE = GIT_DIR=$(abspath .git) $(MAKE) --no-print-directory -C $(R20) SOURCE_COMMIT=$(R20_SOURCE_COMMIT) \
+R20_MAKE = env -u DIE_SIZE -u FLOORPLAN_ARRANGEMENT GIT_DIR=$(abspath .git) $(MAKE) --no-print-directory -C $(R20) SOURCE_COMMIT=$(R20_SOURCE_COMMIT) \
 	SIGNOFF_OUT=$(abspath build/signoff) THREADS=$(THREADS) R13=$(abspath $(R13))
 
 .PHONY: r20-tree
