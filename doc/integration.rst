@@ -392,11 +392,10 @@ the derivative's placements with their clock trees read S between 1.5 and 1.8 ns
 tree and the remaining enables is slower (run record *Periphery RTL at 150 MHz*).
 
 The first full pass built the layout with the reset tree held behind a ``sg13g2_buf_16`` root and the engine's
-enables on the synchronized term too. Its slow view gives S = 0.53 to 0.98 ns and H = 1.19 to 1.59 ns over the
-slew table, so d may lie between 1.64 ns and 6.426 - 0.98 - 1.667 = 3.78 ns. graupel_pair's sign-off reads
-+0.619 ns of hold at slow and +0.160 ns at fast on ``rst_core_n``, and its worst setup into an input pin of the
-blocks is +0.858 ns at slow, on ``rst_reg_n``, so ``rst_core_n`` keeps at least that (release 3.0 first pass
-record).
+enables on the synchronized term too. Its slow view gives S = -0.04 to 0.29 ns and H = 1.42 to 1.72 ns over the
+slew table, so d may lie between 1.77 ns and 6.426 - 0.29 - 1.667 = 4.47 ns. graupel_pair's sign-off reads
++0.533 ns of hold at slow and +0.138 ns at fast on the resets (``rst_reg_n`` the worst), and its worst setup
+into an input pin of the blocks is +1.141 ns at slow (release 3.0 first pass record).
 
 Scan
 ----

@@ -1348,8 +1348,8 @@ since then (``DIE_SIZE`` in the Makefile). The figures are those of the frozen n
      - 1,678.08 x 835.38 um
      -
    * - utilization at first placement
-     - 52.6%
-     - 431,141 / (1,401,834 - 582,269)
+     - 52.7%
+     - 431,856 / (1,401,834 - 582,269)
 
 On e6b85d0's netlist, before the RTL's register stages, the same rule gave 1,648.08 x 824.04 um and 52.8%.
 

@@ -389,5 +389,5 @@ pass through routing and sign-off at both levels (release 3.0 first pass record)
 freeze is the periphery's reset term in the engine's clock gates; a change of the chain output register that the
 first pass tried was taken back, since it gained nothing. The outline of graupel_pte is fixed at 1,685.88 x
 842.94 um (1,421,096 um² of die), derived from the frozen netlist at 53% starting utilization and 2:1, and the
-first placement fills 52.6% of the core outside the macros. From then on an RTL change needs a reason from a
+first placement fills 52.7% of the core outside the macros. From then on an RTL change needs a reason from a
 report, a review finding or a failing test.

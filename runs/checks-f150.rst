@@ -104,6 +104,7 @@ The first full pass of record
 
 The layout above was an earlier pass of the same RTL, built before the flow's spare pool and clock tree stage
 changes. The checks were run again on the first full pass of record, and its figures are in
-``runs/f150-first-pass.rst``: every check passes there, the spare distance among them (spare gate 104.0 um and
-spare flop 107.1 um at worst, against 135.4 and 146.3 um above), and the clock slew at slow is 0.201 ns
-against 0.269 ns above. ``ir-split`` needs both levels' sign-off IR runs and was not run on this pass.
+``runs/f150-first-pass.rst``: every check passes there, the spare distance among them (spare gate 98.5 um and
+spare flop 103.8 um at worst, against 135.4 and 146.3 um above), the clock slew at slow is 0.179 ns
+against 0.269 ns above, and ``make ir-split`` passes (graupel_pte 0.348% of 2.50%, graupel_pair 0.060% of
+0.50%).

@@ -172,11 +172,10 @@ POWER_RUN=build/signoff/graupel_pte_f150`` gave:
 
 ::
 
-    macros                 9.438   3.299       3.661   3.672
-    sign-off power_mw 16.441, of which macros 3.672, rest 12.768
-    estimate 22.206 mW (rest 12.768 + macros by joint states 9.438), goal 22.7 mW
-    per clock of 6.666 ns: sign-off 109.6 pJ (macros 24.5), estimate 148.0 pJ (macros 62.9), goal 151.3 pJ
+    sign-off power_mw 16.610, of which macros 3.671, rest 12.939
+    estimate 22.377 mW (rest 12.939 + macros by joint states 9.438), goal 22.7 mW
+    per clock of 6.666 ns: sign-off 110.7 pJ (macros 24.5), estimate 149.2 pJ (macros 62.9), goal 151.3 pJ
     PASS power_estimate
 
-Against release 2.0's 152.4 pJ a clock by the estimate, the derivative takes 148.0 pJ, 2.9% less, and 0.49 mW
+Against release 2.0's 152.4 pJ a clock by the estimate, the derivative takes 149.2 pJ, 2.1% less, and 0.32 mW
 under the goal. The macros' counted states are those of the earlier pass, since the RTL is the same.

@@ -266,11 +266,19 @@ area without fill and macros.
      - 0 (13 edges by 15 tracks after the repair's reroute)
      - 0 markers
      - 431,141 (placed)
-   * - `release 3.0 first full pass, both levels signed off <f150-first-pass.rst>`_, RTL of acf9e6d
+   * - `release 3.0 first full pass, frozen outline, both levels signed off <f150-first-pass.rst>`_, RTL of acf9e6d
+     - sign-off
+     - +0.344 placed, +0.346 sign-off (graupel_pair +0.051 at its cho_ outputs)
+     - 0
+     - +0.083 sign-off
+     - 0 (4 edges by 4 tracks, no edge short of tracks)
+     - 0 markers, sign-off DRC clean at both levels
+     - 431,856 (placed), 456,610 final
+   * - `the first build of that pass, derived outline <f150-first-pass.rst>`_
      - sign-off
      - +0.346 placed, +0.399 sign-off (graupel_pair -0.142 at its cho_ outputs)
      - 0 (graupel_pair -2.893)
      - +0.091 sign-off
-     - 0 (13 edges by 15 tracks after the repair's reroute, all with free tracks)
-     - 0 markers, sign-off DRC clean at both levels
+     - 0 (13 edges by 15 tracks, all with free tracks)
+     - 0 markers
      - 431,141 (placed), 458,090 final

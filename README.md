@@ -40,35 +40,38 @@ template store split into two, only the addressed half enabled) and an outline o
 history into `build/r20` (`make r20-TARGET`); there its final DEF is byte for byte that of its release run.
 
 The derivative's RTL is frozen, with the outline fixed at 1,685.88 x 842.94 um (1,421,096 um²), derived from
-the frozen netlist at 53% starting utilization and 2:1 (52.6% at the first placement). The capture macros stand
+the frozen netlist at 53% starting utilization and 2:1 (52.7% at the first placement). The capture macros stand
 turned by 90 degrees between the template halves on the north and south edges, the only one of three
-arrangements that routed without overflow at that outline (`runs/floorplan-f150.rst`). It is not signed off:
-closure, views, the pair's sign-off and the release follow. The first full pass (`runs/f150-first-pass.rst`):
+arrangements that routed without overflow at that outline (`runs/floorplan-f150.rst`). Its first full pass
+(`runs/f150-first-pass.rst`, built with the frozen outline) gave **SIGNOFF PASS for graupel_pte_f150 and
+graupel_pair_f150**, and every own check passed. It is not released: closure of the thin margins, the committed
+views and the release run follow.
 
 | target | specification | release 3.0, first full pass | from |
 |---|---|---|---|
-| core clock, setup at slow corner (func) | 6.666 ns, slack >= 0 | +0.399 ns | sign-off of graupel_pte_f150 |
-| hold at fast corner, both modes | slack >= 0 | +0.091 ns | same |
-| scan shift at 25 MHz | slack >= 0 | +26.453 ns setup, +0.091 ns hold | same |
-| placed timing at the first placement | WNS no worse than -0.33 ns (5% of the period) | +0.346 ns (-1.252 ns before sizing) | flow, placement stage |
-| grounded-fill timing | setup at slow >= +0.10 ns, hold at fast >= 0.05 ns | +0.358 ns, +0.070 ns | `make fill-bound-pte` |
-| clk_core insertion, skew | 1.9 to 2.7 ns, 0.6 ns | 2.018 to 2.566 ns, 0.547 ns (SRAM pins 2.018 to 2.044 ns) | `make clock-insertion` |
-| clock transition | 0.30 ns | 0.201 ns at slow | `make clock-slew` |
-| power on the workload at 6.666 ns | at most 22.7 mW | 16.44 mW by sign-off, 22.21 mW by our estimate | sign-off power, `make power-estimate` |
-| spare cells | 120 um to a spare gate and a spare flop | 104.0 um and 107.1 um worst | `make spare-distance` |
-| static IR drop in the block | 2.5% | 0.240% VDD, 0.210% VSS | sign-off ir |
+| core clock, setup at slow corner (func) | 6.666 ns, slack >= 0 | +0.346 ns | sign-off of graupel_pte_f150 |
+| hold at fast corner, both modes | slack >= 0 | +0.083 ns | same |
+| scan shift at 25 MHz | slack >= 0 | +26.863 ns setup, +0.083 ns hold | same |
+| placed timing at the first placement | WNS no worse than -0.33 ns (5% of the period) | +0.344 ns (-0.919 ns before sizing) | flow, placement stage |
+| grounded-fill timing | setup at slow >= +0.10 ns, hold at fast >= 0.05 ns | +0.227 ns, +0.080 ns | `make fill-bound-pte` |
+| clk_core insertion, skew | 1.9 to 2.7 ns, 0.6 ns | 2.009 to 2.398 ns, 0.389 ns (SRAM pins 2.009 to 2.064 ns) | `make clock-insertion` |
+| clock transition | 0.30 ns | 0.179 ns at slow | `make clock-slew` |
+| power on the workload at 6.666 ns | at most 22.7 mW | 16.61 mW by sign-off, 22.38 mW by our estimate (149.2 pJ a clock, release 2.0 152.4) | sign-off power, `make power-estimate` |
+| spare cells | 120 um to a spare gate and a spare flop | 98.5 um and 103.8 um worst | `make spare-distance` |
+| static IR drop, block and pair | 2.5% and 0.5% | 0.348% and 0.060% | sign-off ir, `make ir-split` |
 | first report beat, L = 512 | at most 584 clocks | 442 | bench `test=workload` |
 | engine free after the take | at most 2L/LANES + 88 = L + 88 | L + 47 | engine record |
 | coverage, mutants | 90%, 85% and 70% | 99.8% and 98.3%; 27 of 30 and 20 of 20 | sign-off of graupel_pte_f150 |
-| graupel_pair setup with the views | slack >= 0 | **-0.142 ns at the cho_ outputs, open** | sign-off of graupel_pair_f150 |
+| graupel_pair setup and hold with the views | slack >= 0 | +0.051 ns at the cho_ outputs, +0.138 ns hold | sign-off of graupel_pair_f150 |
 | views against flat timing at the pair | within 100 ps | chain within 3 ps | `make pair-flat` |
-| `rst_core_n` setup arc in the slow view | about 1.5 ns (design review) | 0.53 to 0.98 ns (release 2.0: 2.45 ns) | the slow view |
+| `rst_core_n` setup arc in the slow view | about 1.5 ns (design review) | -0.04 to 0.29 ns (release 2.0: 2.45 ns) | the slow view |
 | function against release 2.0 | equal | 17 side-by-side runs matched, bad inputs caught, 8 units proved | `make side-by-side`, `equivalence-r20` |
 
-graupel_pte_f150 passed every sign-off check but `record`, since the run was made without `--record`.
-graupel_pair_f150 fails `slack` on the cho_ outputs: the pair's port budgets count from its clock port, and
-u_ch1's chain output registers are clocked 0.28 ns after the registers' mean, behind their clock gate. The item
-stands in `signoff/pending` with its cause.
+The pair's +0.051 ns at the cho_ outputs is thin: the pair's port budgets count from its clock port, and a first
+build of the same design with a derived outline, whose pins differed by one track, missed there by 0.142 ns
+because the tree put u_ch1's chain output registers 0.28 ns after the registers' mean. Closure is to take
+those registers onto an early branch of the tree. Release 2.0 built from its tree in this session gave its
+release run's final DEF and views again, and SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2.
 
 ## Targets and results of release 2.0
 
