@@ -120,7 +120,10 @@ Failures by class
 
 None at either level in the pass of record. In the first build: graupel_pair's cho_ output setup (-0.142 ns),
 and sign-off's ``record`` check, which needs a run with ``--record``. Open, not failures: the pair's +0.051 ns at
-the cho_ outputs, and the new survivor ``u_measure.read_used0``.
+the cho_ outputs, and the new survivors, ``u_measure.read_used0`` never reset at graupel_pte, and at
+graupel_pair ``u_ch1.u_tmpl.read_pending[1]`` stuck at 1 (the template wrapper's upper half) and
+``u_align.window_write`` stuck at 1 (drawn twice), beside release 2.0's ``guard_fill[2]``, two ``scan_back`` and
+``read_stage`` mutants. The benches are locked, so no test was added for them.
 
 RTL changes that the pass called for: none that held. The chain output register's clock gate was taken out and
 put back, as above. The RTL was frozen after this pass with the outline.
