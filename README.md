@@ -261,8 +261,8 @@ Each configuration is covered as follows:
   their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-`.ci/run` on a clean clone of eeceaf0 (the RTL freeze), with an empty `HOME` and `../shared` beside it, passed
-all 16 steps in about 20 minutes, nearly all of it the functions step (1,168 s), with the layout lane beside
-it, while two sign-off runs shared the machine. Earlier trials of the same CI took 17.3 to 19.2 minutes.
+`.ci/run` on a clean clone of 26dbbe7 (after the RTL freeze and the first full pass), with an empty `HOME`,
+passed all 16 steps in 18 minutes, nearly all of it the functions step (1,102 s), with the layout lane beside it.
+A clean clone of eeceaf0, the RTL freeze, took about 20 minutes beside two sign-off runs.
 
 The tool that runs each step is listed in `tools/README.rst`.
