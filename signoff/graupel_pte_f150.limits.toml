@@ -72,3 +72,8 @@ max = 584
 [[goal]]
 figure = "power_mw"
 max = 22.7
+
+[[goal]]
+figure = "die_area_um2"
+min = 1421094.7
+max = 1421096.7
