@@ -29,6 +29,9 @@ foreach bterm [$block getBTerms] {
 source $flow_dir/spares.tcl
 reserve_band_spares
 global_placement -timing_driven -skip_io -density $place_density
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] < 100.0} { odb::dbBlockage_destroy $blockage }
+}
 foreach inst $held { $inst setPlacementStatus PLACED }
 flow_hook global_placement
 place_spare_pool

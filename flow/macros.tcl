@@ -203,7 +203,8 @@ puts [format "macros: %s, chain channel %.2f to %.2f um, rings %.2f to %.2f um, 
 
 # HALOS AND CHANNEL MOUTHS
 # Rows are cut under each macro and its halo. Soft blockages at both ends of each pin channel keep the placer
-# from filling the mouths through which the outer macros' nets leave.
+# from filling the mouths through which the outer macros' nets leave. The capture columns' channels, where both
+# macros' pins face each other, also get a partial blockage between the mouths.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach mouth $mouths {
     lassign $mouth first second axis
@@ -227,5 +228,8 @@ foreach mouth $mouths {
         foreach box [list [list $x0 $y0 $x1 [expr {$y0 + $depth}]] [list $x0 [expr {$y1 - $depth}] $x1 $y1]] {
             [odb::dbBlockage_create $block {*}$box] setSoft
         }
+        # Between the mouths the placer may fill the channel only in part, since the repairs after it about double
+        # the cells there. The limit holds for global placement alone, which removes it.
+        [odb::dbBlockage_create $block $x0 [expr {$y0 + $depth}] $x1 [expr {$y1 - $depth}]] setMaxDensity $channel_density
     }
 }

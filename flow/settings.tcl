@@ -10,6 +10,10 @@ set macro_halo 20.0
 set ring_channel 100.0                  ;# between the two banks of a ring pair
 set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
 set mouth_depth 20.0                    ;# soft blockage at each end of a pin channel
+# The capture channels' cells at global placement, in percent. The repairs then took the middle of the first
+# capture channel from 56% to 93% of its area, the global route's tightest spot at 109% of what detailed
+# routing can fill. At 50% it ends near 53%.
+set channel_density 50.0
 set east_region_width 90.0              ;# register port and configuration beside the east pins
 
 # The capture and template macros sit west of the chain channel in one of three arrangements, named here or by
