@@ -170,6 +170,92 @@ puts "clock tree: trunk of $stages buffers, [llength $register_pins] loads on th
 clock_tree_synthesis -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_size $tree_cluster_size \
     -sink_clustering_max_diameter $tree_cluster_diameter {*}[tool_options clock_tree_synthesis]
 
+# CHAIN OUTPUT BRANCH
+# The registers that drive the chain's output pins take their clock from a branch of their own off the register
+# tap, so that they are clocked ahead of the registers' mean by design. graupel_pair's cho_ budget counts from its
+# clock port, and on the tap tree these registers came behind their clock gate and two levels of its tree, 0.28 ns
+# after the registers' mean in one build. Each register is found from the output pins, and the clock gate above
+# it, or the register itself where none is, is moved from the tap tree onto the branch and padded to the chain
+# aim below.
+proc register_clock_pin {cell} {
+    foreach edge [get_timing_edges -of_objects $cell] {
+        if {[string match "*Clk to Q*" [$edge role]]} { return [$edge from_pin] }
+    }
+    error "clock tree: no clock pin on [get_full_name $cell]"
+}
+
+# The group as a dictionary from each pin to be moved onto the branch to the register clock pins below it
+proc chain_output_group {} {
+    set group [dict create]
+    foreach port [get_ports {cho_valid cho_last cho_data[*]}] {
+        foreach register [get_fanin -to $port -startpoints_only -only_cells -flat] {
+            set clock_pin [register_clock_pin $register]
+            set member $clock_pin
+            set pin $clock_pin
+            while {1} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {$driver eq ""} break
+                set from ""
+                foreach edge [get_timing_edges -to $driver] {
+                    if {[$edge role] eq "combinational"} { set from [$edge from_pin] }
+                }
+                if {$from eq ""} break
+                if {[get_property [get_cells -of_objects $driver] ref_name] ni $::tree_cells} {
+                    set member $from
+                    break
+                }
+                set pin $from
+            }
+            set name [get_full_name $member]
+            if {![dict exists $group $name] || [get_full_name $clock_pin] ni [dict get $group $name]} {
+                dict lappend group $name [get_full_name $clock_pin]
+            }
+        }
+    }
+    if {[dict size $group] == 0} { error "clock tree: no register drives the chain's output pins" }
+    return $group
+}
+
+set chain_group [chain_output_group]
+set chain_sinks [concat {*}[dict values $chain_group]]
+set chain_net [add_net clk_core_chain]
+set chain_root [add_cell $chain_root_cell clk_core_chain_buffer $centre_x [expr {$centre_y - 2 * [[$tap getBBox] getDY]}]]
+[$chain_root findITerm A] connect [[$tap findITerm X] getNet]
+[$chain_root findITerm X] connect $chain_net
+set chain_pads {}
+dict for {name sinks} $chain_group {
+    set iterm [$block findITerm $name]
+    set left [$iterm getNet]
+    $iterm disconnect
+    if {$name in $sinks} {
+        # an ungated register gets a driver of its own, ahead of which it is padded
+        lassign [$iterm getAvgXY] found x y
+        set label [regsub -all {[^A-Za-z0-9]+} $name _]
+        set driver [add_cell $chain_driver_cell "clk_core_chain_${label}_buffer" $x $y]
+        set net [add_net "clk_core_chain_$label"]
+        $iterm connect $net
+        [$driver findITerm A] connect $chain_net
+        [$driver findITerm X] connect $net
+        set pad_pin [$driver findITerm A]
+    } else {
+        # a clock gate's own tree drives its registers
+        $iterm connect $chain_net
+        set pad_pin $iterm
+    }
+    lappend chain_pads $pad_pin [string map {[ \\[ ] \\]} [lindex $sinks 0]]
+    # a tree buffer left without loads goes, and so on up the tree
+    while {[llength [loads_of $left]] == 0} {
+        set above ""
+        foreach other [$left getITerms] { if {[$other isOutputSignal]} { set above [$other getInst] } }
+        if {$above eq "" || ![string match clkbuf_* [$above getName]]} break
+        set up [[$above findITerm A] getNet]
+        odb::dbInst_destroy $above
+        odb::dbNet_destroy $left
+        set left $up
+    }
+}
+puts "clock tree: [llength $chain_sinks] chain output registers under [dict size $chain_group] pins moved onto the chain branch"
+
 # SLEW BELOW THE TAPS
 # A clock pin over the slew aim gets a larger driver. A clock gate has one size, so where one drives the pin a
 # buffer beside the gate takes over its net; the first run with the aim left 0.231 ns behind a gate's weak
@@ -354,6 +440,14 @@ foreach {iterm driver} $sram_drivers {
     pad_clock [list before [$driver findITerm A]] macros $sram_latency_aim "[$driver getName]_pad" $pin
     set cells [lmap i [$block getInsts] { if {[string match "[$driver getName]_pad_*" [$i getName]]} { set i } else continue }]
     trim_clock [concat $cells $driver] macros $sram_latency_aim $pin
+}
+foreach {pad_pin sink} $chain_pads {
+    set prefix "clk_core_chain_[regsub -all {[^A-Za-z0-9]+} [[$pad_pin getInst] getName] _]_pad"
+    pad_clock [list before $pad_pin] registers $chain_latency_aim $prefix $sink
+    set cells [lmap i [$block getInsts] { if {[string match "${prefix}_*" [$i getName]]} { set i } else continue }]
+    set driver [$pad_pin getInst]
+    if {[[$driver getMaster] getName] in $trim_cells} { lappend cells $driver }
+    trim_clock $cells registers $chain_latency_aim $sink
 }
 detailed_placement
 flow_hook clock_tree

@@ -94,7 +94,9 @@ set spare_move_trials 4                 ;# nodes tried in each move, those misse
 set spare_move_passes 4
 
 # CLOCK TREE
-set trunk_spacing 130.0                 ;# between trunk buffers, east pin to core centre
+# The trunk is kept fast, so that the registers reach their aim by padding after the split. At 130 um between
+# buffers the tree alone came out 0.12 to 0.25 ns over the aim, which moved the cho_ outputs' hold floor with it.
+set trunk_spacing 260.0                 ;# between trunk buffers, east pin to core centre
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 set sram_root_cell sg13g2_buf_8
@@ -114,6 +116,12 @@ set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg
 # delay cells at 2.10 ns, and the SRAM clock pins are padded a little earlier for hold into the macros.
 set register_latency_aim 2.10
 set sram_latency_aim 1.98
+# The chain's output registers are clocked ahead of the registers, on a branch of their own, so that the pair's
+# cho_ outputs keep a margin that does not rest on where the tree puts them. Earlier than this, the cho_ outputs'
+# hold against the registers' mean costs hold buffers and gains nothing, and the window's 1.9 ns comes close.
+set chain_latency_aim 2.00
+set chain_root_cell sg13g2_buf_8
+set chain_driver_cell sg13g2_buf_4
 set pad_tolerance 0.02
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.06                    ;# at the fast corner
