@@ -64,9 +64,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # CLOCK FEED
-# Each clock port drives a root buffer at the pin, and the root a leaf buffer at each macro's clock pin. The
-# port lies halfway between the two clock pins, so both branches are equally long. Cells and nets take
-# different names, which the netlist and parasitics readers need.
+# Each clock port drives one root buffer at the pin, whose net reaches both macros' clock pins. The port lies
+# halfway between the two clock pins, so both branches are equally long. The chain's output arc and the pair's
+# cho_ budget both count from the port, so the feed is kept to this one stage; a leaf buffer beside each clock
+# pin cost 0.14 ns of the cho_ margin at the slow corner. Cells and nets take different names, which the
+# netlist and parasitics readers need.
 foreach clock {clk_core clk_reg} {
     set net [[$block findBTerm $clock] getNet]
     set sinks [macro_iterms $net]
@@ -77,19 +79,11 @@ foreach clock {clk_core clk_reg} {
     [$root findITerm A] connect $net
     [$root findITerm X] connect $trunk
     foreach sink $sinks {
-        set name feed_${clock}_[[$sink getInst] getName]
-        set leaf [add_cell $feed_leaf_cell $name {*}[beside_pin $sink [width_of $feed_leaf_cell]]]
-        set branch [odb::dbNet_create $block ${name}_branch]
         $sink disconnect
-        $sink connect $branch
-        [$leaf findITerm A] connect $trunk
-        [$leaf findITerm X] connect $branch
-        lappend held $leaf
+        $sink connect $trunk
     }
     lappend held $root
-    foreach net_name [list feed_${clock}_trunk feed_${clock}_u_ch0_branch feed_${clock}_u_ch1_branch] {
-        [$block findNet $net_name] setSigType CLOCK
-    }
+    $trunk setSigType CLOCK
 }
 
 # ANTENNA DIODES

@@ -33,7 +33,6 @@ set cap_margin 20
 
 # CLOCK FEED
 set feed_root_cell sg13g2_buf_16
-set feed_leaf_cell sg13g2_buf_16
 set feed_skew_limit 0.03                ;# ns between the two macros' clock pins, at every corner
 
 # ROUTING
