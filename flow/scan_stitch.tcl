@@ -139,6 +139,36 @@ proc output_net {inst} {
     return [$q getNet]
 }
 
+# A flop whose output reaches an output pin through one cell passes the chain on through a buffer of its own, so
+# that hold repair of the shift path lands on that branch and never on the pin's path. On the chain's output
+# registers such a repair once put a delay cell ahead of cho_data[1], 0.1 ns of the pair's cho_ margin.
+proc drives_output_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach other [[$iterm getInst] getITerms] {
+            if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+            foreach bterm [[$other getNet] getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { return 1 } }
+        }
+    }
+    return 0
+}
+
+proc scan_source {inst} {
+    set net [output_net $inst]
+    if {![drives_output_pin $net]} { return $net }
+    set block [ord::get_db_block]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_tap_[$inst getId]"]
+    set branch [odb::dbNet_create $block "scan_tap_[$inst getId]_out"]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $branch
+    set box [$inst getBBox]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus PLACED
+    incr ::scan_taps
+    return $branch
+}
+set scan_taps 0
+
 # The scan ports had nothing to buffer before, so each gets its port buffer at its pin now.
 proc port_buffer {bterm outer inner} {
     set block [ord::get_db_block]
@@ -169,7 +199,7 @@ for {set i 0} {$i < 8} {incr i} {
     port_buffer $scan_in $pin_net $net
     foreach inst $members {
         [$inst findITerm SCD] connect $net
-        set net [output_net $inst]
+        set net [scan_source $inst]
     }
 
     # the port was tied low until now
@@ -190,4 +220,4 @@ for {set i 0} {$i < 8} {incr i} {
 }
 close $report
 global_connect
-puts "scan stitch: [dict size $domain] flops in 8 chains, $skipped spare flops held in reset left out"
+puts "scan stitch: [dict size $domain] flops in 8 chains, $skipped spare flops held in reset left out, $scan_taps flops driving output pins tapped"
