@@ -89,5 +89,8 @@ activ_fill = squares.select_inside(room)
 top.shapes(layout.layer(1, 22)).insert(activ_fill)
 print("gds: %d Activ fill squares" % activ_fill.count())
 
-layout.write(gds_file)
+# No time of writing in the library and cell headers, so that a rebuild gives the same file byte for byte
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds: %s with %d cell layouts from %d files" % (gds_file, len(replaced), len(sources)))
