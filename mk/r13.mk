@@ -26,7 +26,7 @@ $(R13_TREE):
 	touch $@
 
 # make r13-TARGET runs TARGET of release 1.3's make files in that tree, and ECO 1 to ECO 3 keep their own
-# target names.
+# target names. That tree builds ECO 1's layout as make eco.
 .PHONY: r13-%
 r13-%: $(R13_TREE)
 	test -n "$(R13_SOURCE_COMMIT)"
@@ -35,7 +35,7 @@ r13-%: $(R13_TREE)
 .PHONY: eco1 eco2 eco3
 eco1 eco2 eco3: $(R13_TREE)
 	test -n "$(R13_SOURCE_COMMIT)"
-	$(R13_MAKE) $@
+	$(R13_MAKE) $(patsubst eco1,eco,$@)
 eco1-%: $(R13_TREE)
 	$(R13_MAKE) $@
 eco2-%: $(R13_TREE)
