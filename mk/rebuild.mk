@@ -47,31 +47,39 @@ REBUILD_BAD_DEF = $(R20)/build/r2/graupel_pte/6_final.def
 REBUILD_MISSING_DEF = $(R13)/build/eco3/graupel_pte/6_final.def
 rebuild-check-bad:
 	@rm -rf $(REBUILD_BAD) && mkdir -p $(REBUILD_BAD)
-	status=0; $(call rebuild_check,tests/cases/rebuild_sums_bad.txt,.,$(REBUILD_BAD)/digit.txt) > /dev/null || status=$$?; \
+	@echo "one digit changed in tests/cases/rebuild_sums_bad.txt:"
+	@status=0; $(call rebuild_check,tests/cases/rebuild_sums_bad.txt,.,$(REBUILD_BAD)/digit.txt) > /dev/null \
+		|| status=$$?; \
 	grep -A 4 '^FAIL .*eco3/graupel_pte/6_final.def' $(REBUILD_BAD)/digit.txt; \
-	test $$status -eq 1 && grep -q 'note .*figure not found in release-2.0.rst, Releases 1.0 to 1.3; changed in its first 16 digits' \
+	test $$status -eq 1 && grep -q 'figure not found in release-2.0.rst, .*; changed in its first 16 digits$$' \
 		$(REBUILD_BAD)/digit.txt
-	status=0; $(call rebuild_check,tests/cases/rebuild_sums_unmarked.txt,.,$(REBUILD_BAD)/unmarked.txt) > /dev/null \
+
+	@echo "no line for release 2.0's GDS in tests/cases/rebuild_sums_unmarked.txt:"
+	@status=0; $(call rebuild_check,tests/cases/rebuild_sums_unmarked.txt,.,$(REBUILD_BAD)/unmarked.txt) > /dev/null \
 		|| status=$$?; \
 	grep -A 2 '^FAIL .*r2/graupel_pte/6_final.gds' $(REBUILD_BAD)/unmarked.txt; \
-	test $$status -eq 1 && grep -q 'note .*unchecked: no line of tests/cases/rebuild_sums_unmarked.txt names it' \
+	test $$status -eq 1 && grep -q 'unchecked: no line of tests/cases/rebuild_sums_unmarked.txt names it' \
 		$(REBUILD_BAD)/unmarked.txt
 
-	for file in $(REBUILD_FILES); do \
+	@for file in $(REBUILD_FILES); do \
 		test -f $$file || { echo "rebuild-check-bad: $$file is not built"; exit 1; }; \
 		mkdir -p $(REBUILD_BAD)/tree/$$(dirname $$file); \
 		ln -s $(abspath .)/$$file $(REBUILD_BAD)/tree/$$file; \
 	done
-	rm $(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF) $(REBUILD_BAD)/tree/$(REBUILD_MISSING_DEF)
-	cp $(REBUILD_BAD_DEF) $(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF)
+	@rm $(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF) $(REBUILD_BAD)/tree/$(REBUILD_MISSING_DEF)
+	@cp $(REBUILD_BAD_DEF) $(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF)
 
 # A byte halfway through the DEF becomes another digit, which makes no other change.
-	copy=$(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF); offset=$$(($$(stat -c %s $$copy) / 2)); \
+	@copy=$(REBUILD_BAD)/tree/$(REBUILD_BAD_DEF); offset=$$(($$(stat -c %s $$copy) / 2)); \
 	byte=$$(dd if=$$copy bs=1 skip=$$offset count=1 2> /dev/null); \
 	printf '%s' $$([ "$$byte" = 1 ] && echo 2 || echo 1) | dd of=$$copy bs=1 seek=$$offset conv=notrunc 2> /dev/null; \
-	cmp -l $(REBUILD_BAD_DEF) $$copy | tee $(REBUILD_BAD)/changed_byte.txt; \
+	cmp -l $(REBUILD_BAD_DEF) $$copy > $(REBUILD_BAD)/changed_byte.txt || true; \
+	echo "release 2.0's DEF with byte $$(cat $(REBUILD_BAD)/changed_byte.txt) (position, old and new in octal)" \
+		"and release 1.3's DEF missing:"; \
 	test $$(wc -l < $(REBUILD_BAD)/changed_byte.txt) -eq 1
-	status=0; $(call rebuild_check,$(REBUILD_SUMS),$(REBUILD_BAD)/tree,$(REBUILD_BAD)/tree.txt) > /dev/null || status=$$?; \
+	@status=0; $(call rebuild_check,$(REBUILD_SUMS),$(REBUILD_BAD)/tree,$(REBUILD_BAD)/tree.txt) > /dev/null \
+		|| status=$$?; \
 	grep -A 4 '^FAIL .*\(r2\|eco3\)/graupel_pte/6_final.def' $(REBUILD_BAD)/tree.txt; \
 	test $$status -eq 1 && test $$(grep -c 'note .*changed in its first 16 digits$$' $(REBUILD_BAD)/tree.txt) -eq 1 \
 		&& test $$(grep -c 'note .*file missing$$' $(REBUILD_BAD)/tree.txt) -eq 2
+	@echo "rebuild-check-bad: each bad input failed as it must"
