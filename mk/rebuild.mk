@@ -51,7 +51,7 @@ rebuild-check-bad:
 	@status=0; $(call rebuild_check,tests/cases/rebuild_sums_bad.txt,.,$(REBUILD_BAD)/digit.txt) > /dev/null \
 		|| status=$$?; \
 	grep -A 4 '^FAIL .*eco3/graupel_pte/6_final.def' $(REBUILD_BAD)/digit.txt; \
-	test $$status -eq 1 && grep -q 'figure not found in release-2.0.rst, .*; changed in its first 16 digits$$' \
+	test $$status -eq 1 && grep -q 'figure not found in Release 2.0 run, .*; changed in its first 16 digits$$' \
 		$(REBUILD_BAD)/digit.txt
 
 	@echo "no line for release 2.0's GDS in tests/cases/rebuild_sums_unmarked.txt:"

@@ -98,9 +98,9 @@ def main():
         elif row["figure"] != NO_FIGURE:
             body = record["sections"].get(row["section"])
             if body is None:
-                notes.append(f"no section '{row['section']}' in {record['file']}")
+                notes.append(f"no section '{row['section']}' in {row['record']} ({record['file']})")
             elif not re.search(r"(?<![0-9a-fA-F])" + row["figure"], body, re.IGNORECASE):
-                notes.append(f"figure not found in {record['file']}, {row['section']}")
+                notes.append(f"figure not found in {row['record']}, {row['section']}")
         if row["file"] not in measured:
             measured[row["file"]] = sha256_of(path) if os.path.isfile(path) else None
         sha = measured[row["file"]]
