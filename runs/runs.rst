@@ -282,3 +282,11 @@ area without fill and macros.
      - 0 (13 edges by 15 tracks, all with free tracks)
      - 0 markers
      - 431,141 (placed), 458,090 final
+   * - `rebuild check of releases 1.0 to 2.0 <rebuild-check.rst>`_, 5060d23
+     - final DEF and GDS of graupel_pte for each release, rebuilt in its tree and held to its record's SHA-256
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
