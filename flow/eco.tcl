@@ -109,14 +109,34 @@ foreach name [dict keys $changed] {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} { lappend touched [$net getName] }
     }
 }
-foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The nets of any marker that the route stage left are routed again with them, and so are those of a marker
+# that this route leaves, for up to two more rounds. A Metal2 spacing marker between two tie nets at adjacent
+# BIST address pins of a turned capture macro outlasted the route stage's own rounds.
+proc marker_nets {report} {
+    set channel [open $report]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] { set name }]]
+    close $channel
+    return $names
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -output_drc $reports/eco_drc.rpt -verbose 1 {*}[tool_options detailed_route]
-set markers [router_markers $reports/eco_drc.rpt]
+foreach name [marker_nets $reports/route_drc.rpt] {
+    if {$name ni $touched && [$block findNet $name] ne "NULL"} { lappend touched $name }
+}
+set reroute $touched
+for {set round 0} {1} {incr round} {
+    foreach name $reroute {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+        -output_drc $reports/eco_drc.rpt -verbose 1 {*}[tool_options detailed_route]
+    set markers [router_markers $reports/eco_drc.rpt]
+    if {$markers == 0 || $round == 2} break
+    set reroute [lmap name [marker_nets $reports/eco_drc.rpt] { expr {[$block findNet $name] ne "NULL" ? $name : [continue]} }]
+    puts "eco: $markers router markers, their nets routed again: [join $reroute { }]"
+    foreach name $reroute { if {$name ni $touched} { lappend touched $name } }
+    global_route -start_incremental
+}
 save_stage 5_3_eco
 
 # COUNTS

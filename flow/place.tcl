@@ -67,7 +67,8 @@ foreach net $reset_nets { hold_reset_tree $net }
 # MACRO TIE PINS
 # Tie cells are copied next to each load. A macro's tied pins that stand next to each other along its pin edge
 # then share one cell, up to eight pins a cell, so that the router joins neighbouring pins of one net. Two tie
-# nets side by side at a turned macro's pins left a Metal2 spacing marker that the router did not clear.
+# nets side by side at a turned macro's pins left a Metal2 spacing marker that the router did not clear. The
+# shared nets are held, since the repairs below otherwise give each pin its own tie cell again.
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 proc tie_kind {iterm} {
@@ -81,6 +82,7 @@ proc tie_kind {iterm} {
     return ""
 }
 set merged 0
+set shared [dict create]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach inst $macros {
     set pins {}
@@ -106,6 +108,7 @@ foreach inst $macros {
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $net
             $iterm connect $run_net
+            dict set shared [$run_net getName] $run_net
             incr run_count
             incr merged
         } else {
@@ -115,7 +118,8 @@ foreach inst $macros {
         }
     }
 }
-puts "macro ties: $merged tie cells taken out, their pins joined to a neighbour's cell"
+dict for {name net} $shared { $net setDoNotTouch 1 }
+puts "macro ties: $merged tie cells taken out, their pins joined to a neighbour's cell, [dict size $shared] shared nets held"
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_before_sizing.txt
