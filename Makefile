@@ -105,7 +105,8 @@ $(BUILD)/2_3_grid.odb: $(BUILD)/grid.sum
 # PLACEMENT
 gplace: $(BUILD)/3_1_gplace.odb
 $(BUILD)/gplace.sum: $(BUILD)/2_3_grid.odb FORCE
-	$(call sum,,$(BUILD)/2_3_grid.def $(FLOW_COMMON) flow/gplace.tcl flow/spares.tcl flow/scan_stitch.tcl)
+	$(call sum,,$(BUILD)/2_3_grid.def $(FLOW_COMMON) flow/gplace.tcl flow/read_registers.tcl flow/spares.tcl \
+		flow/scan_stitch.tcl)
 $(BUILD)/3_1_gplace.odb: $(BUILD)/gplace.sum
 	$(PNR) flow/gplace.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
 

@@ -26,6 +26,7 @@ foreach bterm [$block getBTerms] {
         lappend held $inst
     }
 }
+source $flow_dir/read_registers.tcl
 source $flow_dir/spares.tcl
 reserve_band_spares
 global_placement -timing_driven -skip_io -density $place_density
