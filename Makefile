@@ -145,6 +145,17 @@ clock-stage-bad: $(BUILD)/3_2_place.checked
 	test $$status -ne 0 && grep -q 'clock pins over the slew aim' $(CLOCK_STAGE_BAD)/cts.log \
 		&& ! test -f $(CLOCK_STAGE_BAD)/4_1_cts.odb
 
+# READ BUSES
+# Each macro's read paths at placement and at global route: slack into and out of its read registers, their
+# wire lengths and the density of the rows beside its pins.
+.PHONY: read-bus
+read-bus: $(BUILD)/5_1_groute.odb
+	for stage in 3_2_place 5_1_groute; do \
+		READ_BUS_STAGE=$$stage $(PNR) scripts/read_bus.tcl > $(LOGS)/read_bus_$$stage.log 2>&1 \
+			|| { tail -20 $(LOGS)/read_bus_$$stage.log; exit 1; }; \
+		cat $(REPORTS)/read_bus_$$stage.txt; \
+	done
+
 # ROUTING
 groute: $(BUILD)/5_1_groute.odb
 $(BUILD)/groute.sum: $(BUILD)/4_1_cts.odb FORCE
