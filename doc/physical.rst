@@ -1443,8 +1443,11 @@ Open points of the floorplan:
   Metal3 tracks. Each turned macro is moved up by the fraction of a track pitch that puts a track inside the
   most of its pins (0.29 um for the lower halves, 0.13 um for the upper, a track in 104 of 186 pins), after
   one pin of ``u_cap0.u_macro_lower`` had left a spacing marker that four router calls could not clear.
-- The template's wrapper registers lie a mean 347 um from their pins, since they follow the alignment lanes.
-  Their read path is the worst at placement (+0.278 ns with ideal clocks), before the early SRAM clock.
+- The template's wrapper registers lay a mean 347 um from their pins, since they followed the alignment lanes,
+  and their read path was the worst at placement. Every macro's read registers are now fenced into a region
+  of rows along its pin edge, sized at 50% of the rows, with a placement weight on each output net, and lie
+  25 to 37 um from their pins (``flow/read_registers.tcl``, ``runs/template-read-registers.rst``). The fences
+  cost 5% more wire.
 - The bands above and below the columns are the densest rows, at about 80%.
 
 Release 3.0 spare pool

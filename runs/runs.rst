@@ -282,3 +282,11 @@ area without fill and macros.
      - 0 (13 edges by 15 tracks, all with free tracks)
      - 0 markers
      - 431,141 (placed), 458,090 final
+   * - `release 3.0 read registers fenced beside their macros <template-read-registers.rst>`_, 22292ad's netlist
+     - global route
+     - +0.534 placed, +0.345 clock tree, +0.314 global route (before +0.334, +0.351, +0.254)
+     - 0
+     - +0.064 (fast, global route)
+     - 0 (4 edges by 4 tracks, no edge short of tracks)
+     - 
+     - 430,720 (placed)
