@@ -164,6 +164,11 @@ group, and the capture channel, the tightest area before, is no longer the tight
 fences keep out went mostly to the chain channel and to the bands above and below the capture columns, which
 were already the densest rows.
 
+The placement stage's legalization moved the read registers 1.1 um on average and 3.5 um at most from where
+global placement had put them. Its total displacement rose from 88,819 to 129,061 um and its largest move
+from 160.7 to 180.3 um, and the largest move in the clock tree stage's legalization from 27.8 to 57.4 um, as
+cells that the fences turn away find rows beyond them.
+
 Other forms tried
 -----------------
 
@@ -215,5 +220,5 @@ What was not run
   legalization will keep hold buffers out of them.
 - Power was not measured. The 5% more wire costs switching power against a goal (22.7 mW) that the first pass
   met by 0.32 mW by our estimate.
-- Each form was placed once, with one seed. ``make floorplan-check`` passed all 18 checks on the placed layout,
-  and the early sign-off passed its four groups on the placed DEF.
+- Each form was placed once, with one seed. On the placed layout ``make floorplan-check`` passed all 18 checks,
+  ``make scan-sim`` shifted 256 bits through all eight chains, and the early sign-off passed its four groups.
