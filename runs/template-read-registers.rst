@@ -47,7 +47,7 @@ them to 25 to 37 um.
 Results
 -------
 
-Both layouts are the frozen netlist of 22292ad at the frozen outline. Before is the build of 22292ad, after
+Both layouts are the frozen netlist of 22292ad at the frozen outline. Before is the layout that make builds at 22292ad (its stage sums match), after
 is ``make place`` and ``make groute`` at b7a9b5f with ``THREADS=4`` in ``build/f150/graupel_pte``. WNS, hold
 and overflow are the flow's own reports. The read paths are ``make read-bus`` (``reports/read_bus_*.txt``),
 which times the saved databases again. At global route it reads the design's WNS 0.06 ns lower than the
@@ -182,11 +182,11 @@ changed for the run and not kept.
    * - form
      - WNS placed / tree / global route
      - wire length, tightest area
-     - read registers from their pins
+     - read registers from their pins, at global route
    * - fence alone, no weight (placement only)
      - +0.384 ns
      - 
-     - 52.0 to 92.8 um, up to 189.7 um
+     - 52.0 to 92.8 um, up to 189.7 um (placed)
    * - weight alone, no fence
      - +0.488 / +0.282 / +0.328 ns
      - 1,980,786 um, 98%
@@ -205,8 +205,8 @@ changed for the run and not kept.
      - 25.3 to 36.9 um, up to 48.7 um
 
 The same fences and weight made as inclusive rather than exclusive regions placed every read register at the
-same spot and gave +0.497, +0.304 and +0.421 ns, with +0.036 ns of hold at global route. That spread of 0.1
-ns between two runs of one placement is the scatter to allow for in the WNS figures, which puts all five forms
+same spot and gave +0.497, +0.304 and +0.421 ns, with +0.036 ns of hold at global route. That spread of up to
+0.11 ns between two runs of one placement is the scatter to allow for in the WNS figures, which puts all five forms
 level. We kept the fence on all ten macros because it keeps the rows beside every pin edge open through the
 clock tree and the repairs, and it takes the capture channel out of the tightest areas. Its price is the 5%
 of wire. The weight alone costs no wire and keeps the registers almost as close, but lets the clock tree and
