@@ -48,7 +48,6 @@ set chain_pin_budget 1.0                ;# pin to register and register to pin
 set capture_allowance 0.7               ;# uncertainty and the scan flop's setup
 set launch_allowance 0.24               ;# uncertainty
 set place_density 0.62
-set read_region_density 0.5             ;# read registers' area over the rows of their region
 set read_net_weight 4                   ;# placement weight of each macro data output net
 set tie_separation 5.0
 set max_tie_loads 8                   ;# the libraries' fanout limit
