@@ -207,10 +207,47 @@ changed for the run and not kept.
 The same fences and weight made as inclusive rather than exclusive regions placed every read register at the
 same spot and gave +0.497, +0.304 and +0.421 ns, with +0.036 ns of hold at global route. That spread of up to
 0.11 ns between two runs of one placement is the scatter to allow for in the WNS figures, which puts all five forms
-level. We kept the fence on all ten macros because it keeps the rows beside every pin edge open through the
-clock tree and the repairs, and it takes the capture channel out of the tightest areas. Its price is the 5%
-of wire. The weight alone costs no wire and keeps the registers almost as close, but lets the clock tree and
-repair fill the rows beside the pins.
+level. The fence on all ten macros keeps the rows beside every pin edge open through the clock tree and the repairs,
+and it takes the capture channel out of the tightest areas. Its price is the 5% of wire, against a power goal
+that the first pass met by 0.32 mW by our estimate. The weight alone costs no wire and keeps the registers
+almost as close, but lets the clock tree and repair fill the rows beside the pins.
+
+The form kept
+-------------
+
+The flow keeps the weight alone. The capture channels, whose rows the repairs filled, are held to 50% at
+global placement by a partial blockage of their own (``channel_density``, in the closure record
+``runs/closure-f150.rst``). The rows beside the ring pins fill to 92 to 98% once the tree and the repairs
+are in, but the global route's tightest area stays at 95%. ``flow/read_registers.tcl`` now only weights the output nets that reach a register. The layout of
+e81a192 (the frozen netlist with the closure's clock, tie and channel changes), built by ``make gds``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - 
+     - weight and channel limit (e81a192)
+     - first pass (26dbbe7)
+   * - WNS placed / after the ECO stage, slow
+     - +0.543 / +0.413 ns
+     - +0.344 / +0.344 ns
+   * - template lower: macro to register slack, placed / global route
+     - +0.666 / +0.632 ns
+     - +0.334 / +0.369 ns (at 22292ad)
+   * - template lower: distance to register, mean / longest
+     - 29.3 / 41.8 um
+     - 260 / 562 um (at 22292ad)
+   * - captures, rings: mean distance to register
+     - 25.5 to 41.8 um, 28.8 to 29.3 um
+     - 34 to 48 um, 66 to 77 um
+   * - rows within 20 um of the template / ring pins, placed and at global route
+     - 81 to 82% and 86%; 78 to 85% and 92 to 98%
+     - 
+   * - router wire length, tightest area
+     - 2,013,537 um, 95%
+     - 1,978,529 um, 102%
+
+The read figures and row densities are ``make read-bus`` on that layout.
 
 What was not run
 ----------------
