@@ -61,16 +61,27 @@ side-by-side-cases:
 	mkdir -p $(SIDE)
 	$(SIDE_ENV) tclsh tests/sidebyside/cases.tcl $(SIDE)/cases $(SIDE_RTL) $(SIDE_CASES) 2>&1 | tee $(SIDE)/cases.log
 
+# cases_bad NAME PATCH CASE: the cases on a patched copy of rtl/, which must fail CASE
+define cases_bad
+	rm -rf $(SIDE)/$(1)-src
+	mkdir -p $(SIDE)/$(1)-src/rtl
+	cp $(SIDE_RTL)/*.sv $(SIDE)/$(1)-src/rtl/
+	patch -d $(SIDE)/$(1)-src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(2)
+	status=0; $(SIDE_ENV) tclsh tests/sidebyside/cases.tcl $(SIDE)/$(1) $(SIDE)/$(1)-src/rtl $(SIDE_CASES) \
+		> $(SIDE)/$(1).log 2>&1 || status=$$?; \
+	cat $(SIDE)/$(1).log; \
+	test $$status -ne 0 && grep -q '^FAIL $(3) ' $(SIDE)/$(1).log
+endef
+
 # A detector that takes the due buffer as free in the clock of the engine's release, while STATUS still shows
 # it busy, must fail the case at the release.
 SIDE_CASES_BAD_PATCH = tests/cases/free_in_release_clock.patch
 .PHONY: side-by-side-cases-bad
 side-by-side-cases-bad:
-	rm -rf $(SIDE)/cases-bad-src
-	mkdir -p $(SIDE)/cases-bad-src/rtl
-	cp $(SIDE_RTL)/*.sv $(SIDE)/cases-bad-src/rtl/
-	patch -d $(SIDE)/cases-bad-src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(SIDE_CASES_BAD_PATCH)
-	status=0; $(SIDE_ENV) tclsh tests/sidebyside/cases.tcl $(SIDE)/cases-bad $(SIDE)/cases-bad-src/rtl $(SIDE_CASES) \
-		> $(SIDE)/cases-bad.log 2>&1 || status=$$?; \
-	cat $(SIDE)/cases-bad.log; \
-	test $$status -ne 0 && grep -q '^FAIL drop_at ' $(SIDE)/cases-bad.log
+	$(call cases_bad,cases-bad,$(SIDE_CASES_BAD_PATCH),drop_at)
+
+# A detector that counts the pair of the release clock as history must fail the case one clock after it.
+SIDE_CASES_HISTORY_PATCH = tests/cases/history_in_release_clock.patch
+.PHONY: side-by-side-cases-history-bad
+side-by-side-cases-history-bad:
+	$(call cases_bad,cases-history-bad,$(SIDE_CASES_HISTORY_PATCH),history_after)

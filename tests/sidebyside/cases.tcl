@@ -78,11 +78,11 @@ foreach line $lines {
     regexp -line {^case .*$} $text summary
     if {$status == 0 && [regexp -line {^BENCH PASS$} $text] && ![regexp -line {^BENCH FAIL$} $text]} {
         incr passed
-        puts [format "pass %-15s %s" $name $summary]
+        puts [format "pass %-18s %s" $name $summary]
     } else {
         set error [lindex [split [string trim $text] "\n"] end]
         regexp -line {^ERROR at .*$} $text error
-        puts [format "FAIL %-15s %s" $name $error]
+        puts [format "FAIL %-18s %s" $name $error]
     }
 }
 if {$total == 0} {

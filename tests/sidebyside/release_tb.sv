@@ -291,6 +291,7 @@ module release_tb;
   endtask
 
   longint origin;             // period of pulse A's first pair on the port
+  int     pretrigger;         // PRETRIGGER of every case but the rewrite
 
   // SET-UP
   task automatic start(bit report_enable, int template_length = 64);
@@ -313,7 +314,7 @@ module release_tb;
     reg_write(ADDR_SHIFT, SHIFT);
     reg_write(ADDR_OPEN_THRESHOLD, OPEN_LEVEL);
     reg_write(ADDR_CLOSE_THRESHOLD, CLOSE_LEVEL);
-    reg_write(ADDR_PRETRIGGER, 0);
+    reg_write(ADDR_PRETRIGGER, pretrigger);
     reg_write(ADDR_TAIL, 0);
     reg_write(ADDR_TEMPLATE_BASE, 0);
     reg_write(ADDR_TEMPLATE_BASE + 12'd1, 32'(template_length));
@@ -353,6 +354,8 @@ module release_tb;
   // CASE drop: a pulse whose pair reaches the detector OFFSET clocks after the clock of the engine's release
   // of pulse A's buffer. The rule: the pulse is dropped when both buffers read busy in the clock in which its
   // pair is judged, else it is taken. One clock before the release it must be dropped, one clock after taken.
+  // A taken pulse goes into A's buffer, whose history starts in the clock after the release, so it carries
+  // one history pair for each clock between that clock and its judgement, up to PRETRIGGER.
   int     detector_latency;   // periods from a pair on the port to the period that judges it
   longint release_after;      // periods from origin to the engine's release of A's buffer
 
@@ -383,6 +386,8 @@ module release_tb;
     longint release_period;
     longint period;
     logic [1:0] busy_at_judge;
+    logic [1:0] busy_after;
+    int history;
     bit dropped;
     bit taken;
     logic [31:0] value;
@@ -408,6 +413,7 @@ module release_tb;
     expect_true(high_periods.size() == 64 + 4 + 1 && high_periods[high_periods.size() - 1] == judge - detector_latency,
                 "pulse C is not on the port in its period");
     busy_at_judge = busy_log.exists(judge) ? busy_log[judge] : 2'bxx;
+    busy_after = busy_log.exists(judge + 1) ? busy_log[judge + 1] : 2'bxx;
     dropped = 0;
     taken = 0;
     foreach (drop_periods[n])
@@ -430,6 +436,11 @@ module release_tb;
       expect_true(dropped, "pulse C was taken before the engine released a buffer");
     if (offset >= 1)
       expect_true(taken, "pulse C was dropped after the engine released a buffer");
+    if (taken)
+      expect_true(busy_at_judge != 2'b11 && busy_after == 2'b11,
+                  $sformatf("pulse C was taken with buffers busy %b when judged and %b after", busy_at_judge,
+                            busy_after));
+    history = 2 * (judge - release_period - 1 < pretrigger ? int'(judge - release_period - 1) : pretrigger);
     wait_idle();
 
     // counters, status and records
@@ -443,16 +454,23 @@ module release_tb;
     expect_true(value[5:0] == (taken ? 6'd3 : 6'd2) && value[13:8] == 6'd0 && value[23:16] == (taken ? 8'd3 : 8'd2),
                 $sformatf("RING_STATUS reads %08h", value));
     expect_true(chain_records.size() == (taken ? 3 : 2), $sformatf("%0d records on the chain", chain_records.size()));
+    // A and B find their buffers free since the capture was enabled, so their history is whole
     foreach (chain_records[r]) begin
       int length;
-      length = r == 0 ? 128 : r == 1 ? 8 : 2;
+      int expected_history;
+      expected_history = r == 2 ? history : 2 * pretrigger;
+      length = (r == 0 ? 128 : r == 1 ? 8 : 2) + expected_history;
       expect_true(chain_records[r][0][31:24] == 8'(r) && chain_records[r][19][31:24] == 8'(r),
                   $sformatf("record %0d carries SEQ %0d and %0d", r, chain_records[r][0][31:24], chain_records[r][19][31:24]));
       expect_true(int'(chain_records[r][0][19:9]) == length,
                   $sformatf("record %0d has L = %0d, not %0d", r, chain_records[r][0][19:9], length));
+      expect_true(int'(chain_records[r][19][7:0]) == expected_history,
+                  $sformatf("record %0d has %0d history samples, not %0d", r, chain_records[r][19][7:0],
+                            expected_history));
     end
-    $display("case drop, offset %0d: pulse C judged in period %0d, the engine's release in period %0d: %s, buffers busy %b when judged",
-             offset, judge, release_period, dropped ? "dropped" : "taken", busy_at_judge);
+    $display("case drop, offset %0d: pulse C judged in period %0d, the engine's release in period %0d: %s, buffers busy %b when judged%s",
+             offset, judge, release_period, dropped ? "dropped" : "taken", busy_at_judge,
+             taken ? $sformatf(", %0d history samples of PRETRIGGER %0d", history, pretrigger) : "");
   endtask
 
   // CASE status: STATUS and RING_STATUS read back to back, the first read started START clocks before A's
@@ -619,6 +637,8 @@ module release_tb;
       last = 0;
     if (!$value$plusargs("step=%d", step))
       step = 1;
+    if (!$value$plusargs("pretrigger=%d", pretrigger))
+      pretrigger = 0;
     $timeformat(-9, 1, " ns", 0);
     cycle = 0;
     checks = 0;
