@@ -28,7 +28,8 @@ RELEASE_2_0_STEPS = $(call r20_steps,graupel_pte views graupel_pair handoff equi
 	ir-split-bad fill-bound-pte fill-bound-bad)
 RELEASE_3_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r20 equivalence-r20-bad side-by-side \
 	side-by-side-bad side-by-side-droop-bad side-by-side-half-bad side-by-side-late side-by-side-cases \
-	side-by-side-cases-bad signoff-graupel_pte_f150 signoff-graupel_pair_f150 \
+	side-by-side-cases-bad side-by-side-cases-history-bad bench-lanes bench-lanes-bad bench-take-late \
+	bench-take-late-bad signoff-graupel_pte_f150 signoff-graupel_pair_f150 \
 	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
@@ -102,7 +103,8 @@ release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
 release-equivalence-r20 release-equivalence-r20-bad release-side-by-side release-side-by-side-bad \
 release-side-by-side-droop-bad release-side-by-side-half-bad release-side-by-side-late release-side-by-side-cases \
-release-side-by-side-cases-bad \
+release-side-by-side-cases-bad release-side-by-side-cases-history-bad release-bench-lanes release-bench-lanes-bad \
+release-bench-take-late release-bench-take-late-bad \
 release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad: release-%:
 	$(MAKE) --no-print-directory $*
 
