@@ -179,6 +179,30 @@ which their captures closed, the buffer due next is busy only when both are, and
 ``PULSE_COUNT`` counts captures opened. ``CAPTURE_ENABLE`` = 0 stops new captures and lets an open one close
 normally.
 
+The engine releases a buffer in a single clock, once it has read the capture for the last time. In release 3.0
+that clock comes L + 39 clocks after the engine took the capture when every template position is tested (engine
+schedule of *graupel-pte specification*). The buffer is free from the next clock on, so its busy bit in
+``STATUS`` reads 0 and history is written into it from that clock. A pair is judged by the detector 4 clocks
+after it is on the sample port, and a pulse opens or is dropped in the clock that judges its first high pair.
+While the other buffer is busy, a pulse gets the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - first high pair judged
+     - outcome
+   * - in the release clock or earlier
+     - dropped and counted in ``DROP_COUNT``, because the buffer still reads busy
+   * - k clocks after the release (k >= 1)
+     - captured into the released buffer, with the valid pairs judged after the release clock as its history,
+       up to ``PRETRIGGER`` pairs. With a valid pair in every clock that is min(k - 1, ``PRETRIGGER``) pairs,
+       so a pulse judged in the first free clock has none.
+
+A pulse never goes into the other buffer. The cases at the engine release (``make side-by-side-cases``) cover
+these clocks: a pulse judged one clock before the release, in it, and one, two and four clocks after it, with
+``PRETRIGGER`` at 0 and at 3.
+
 Peak and top
 ~~~~~~~~~~~~
 
