@@ -3,7 +3,7 @@
 # proposed bench patch from tests/cases. The ring part of the registers run forbids drops but spaced its pulses
 # for two lanes, so it needs the spacing patch at one lane, and with it at two lanes when the engine takes longer
 # (a take held back 31 clocks). The workload run is left out at one lane, because one lane cannot meet its first
-# beat bound of L + 72 clocks.
+# beat bound of L + 72 clocks. LANES_TRACE=1 adds each run's drops and the engine's longest hold to the log.
 include tools/lanes.mk
 
 LANES_DIR = build/f150/lanes
