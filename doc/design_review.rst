@@ -399,7 +399,8 @@ the 22.7 mW goal and the room that release 2.0's engine leaves for added stages 
        clock either side of the engine release. Release 2.0's bad inputs and a wrapper that selects the wrong
        half must still fail the run.
      - ``make side-by-side`` with ``side-by-side-bad``, ``side-by-side-droop-bad``, ``side-by-side-half-bad``
-       and ``side-by-side-late``, ``make side-by-side-cases`` and ``side-by-side-cases-bad``
+       and ``side-by-side-late``, ``make side-by-side-cases`` with ``side-by-side-cases-bad`` and
+       ``side-by-side-cases-history-bad``
    * - D3
      - A stage designed to the first plan's 5.7 ns of logic takes nothing for gated captures that arrive up to
        0.33 ns ahead of the launch, the grounded fill's 0.17 ns or its 0.10 ns margin, so release 2.0's worst

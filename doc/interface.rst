@@ -180,11 +180,11 @@ which their captures closed, the buffer due next is busy only when both are, and
 normally.
 
 The engine releases a buffer in a single clock, once it has read the capture for the last time. In release 3.0
-that clock comes L + 39 clocks after the engine took the capture when every template position is tested (engine
-schedule of *graupel-pte specification*). The buffer is free from the next clock on, so its busy bit in
-``STATUS`` reads 0 and history is written into it from that clock. A pair is judged by the detector 4 clocks
-after it is on the sample port, and a pulse opens or is dropped in the clock that judges its first high pair.
-While the other buffer is busy, a pulse gets the following.
+that clock comes L + 39 clocks after the engine took the capture when the alignment steps through L template
+positions (N = L in the engine schedule of *graupel-pte specification*). The buffer is free from the next
+clock on, so its busy bit in ``STATUS`` reads 0 and history is written into it from that clock. A pair is judged
+by the detector 4 clocks after it is on the sample port, and a pulse opens or is dropped in the clock that judges
+its first high pair. While the other buffer is busy, a pulse gets the following.
 
 .. list-table::
    :header-rows: 1

@@ -211,6 +211,12 @@ judgement, and each case starts again from reset with the same stimulus.
        agree with the outcome.
      - dropped, dropped, taken, taken. In the release clock both buffers still read busy, so the pulse is
        dropped.
+   * - ``history_at``, ``history_after``, ``history_after_two``, ``history_whole``
+     - The same with ``PRETRIGGER`` 3, judged in the release clock and 1, 2 and 4 clocks after it. A taken
+       pulse goes into the released buffer (both busy bits set in the clock after its judgement), and its
+       record carries one history pair for each clock between the release and its judgement, up to 3. A's and
+       B's records carry their whole history.
+     - dropped, then taken with 0, 2 and 6 history samples
    * - ``status_release``
      - ``STATUS`` and ``RING_STATUS`` read back to back from 40 clocks before to 40 clocks after the release,
        one start per run. A busy bit never rises again, a buffer busy alone is B's (buffers are released in
@@ -224,9 +230,14 @@ judgement, and each case starts again from reset with the same stimulus.
      - 42 runs; 19 of the 20 words differ between the two records, and the first new word read fell on
        each of words 0 to 17 and 19 in some run, or on none (all old)
 
-``make side-by-side-cases-bad`` applies ``free_in_release_clock.patch``, a detector that takes the due buffer
-as free in the release clock while ``STATUS`` still shows it busy: ``drop_at`` fails (``pulse C was taken
-with buffers busy 11 in its judging period``) and the other five pass.
+``make side-by-side-cases-bad`` applies ``free_in_release_clock.patch``, a detector that takes the due buffer as
+free in the release clock while ``STATUS`` still shows it busy: ``drop_at`` fails (``pulse C was taken with
+buffers busy 11 in its judging period``), and so does ``history_at``. ``make side-by-side-cases-history-bad``
+applies ``history_in_release_clock.patch``, a detector that counts the pair of the release clock as history:
+``history_after`` fails (``record 2 has L = 4, not 2``), and so does ``history_after_two``. The other eight pass
+in each. With the history cases, ``make side-by-side-cases`` passes 10 cases on ``rtl/`` (unchanged since
+acf9e6d), and on release 2.0's RTL (``SIDE_RTL=build/r20/rtl``), where the release comes 3 clocks earlier and a
+pair is also judged 4 clocks after it is on the port.
 
 Busy bits are read from the status signals that feed ``STATUS`` (``sts_buffer_busy``), since a register read
 cannot sample one given clock. The status case judges the order of what the host reads, not the clock of
@@ -301,8 +312,8 @@ Times and targets
      - 81 s
    * - ``side-by-side-bad``, ``-droop-bad``, ``-half-bad``, ``-late``
      - 61 to 84 s each
-   * - ``side-by-side-cases``, ``side-by-side-cases-bad``
-     - 19 s each
+   * - ``side-by-side-cases``, ``side-by-side-cases-bad``, ``side-by-side-cases-history-bad``
+     - 19 s each with six cases, 22 s with ten
    * - ``equivalence-r20``, ``equivalence-r20-bad``
      - 5 s each
 
@@ -318,9 +329,11 @@ Open points
   ``open_capture``, ``drop_pulse`` and ``env_valid``. A rename stops the build, so it cannot pass unseen.
 - Under a longer engine fewer locked pulses are clear (with the 16-clock control, 11 of 32 in
   ``test=throughput`` at e6b85d0). The random trains stay fully compared.
-- With the take held back 31 clocks at e6b85d0, the locked bench's ``test=registers`` failed on record 18 (L 26
-  against the model's 22), and with 2, 4, 8 and 16 clocks it passed. We did not trace the bench's expectation.
-- The interface note says that a buffer is busy until the engine releases it, but not in which clock it is free.
-  The cases show that a pulse judged in the clock of ``eng_release`` is dropped.
+- With the take held back 31 clocks, the locked bench's ``test=registers`` fails with a record that differs,
+  record 18 at e6b85d0 and 15 on the frozen RTL. The block drops a pulse with both buffers busy, which the ring
+  part of that run does not allow although its pulses come closer than the engine's stated hold time (record
+  *Engine take held back 31 clocks*).
+- The interface note gives the clock in which a released buffer is free again and what a pulse judged around
+  it gets (section Detector), and the cases above cover it.
 - The proofs of single units leave out the crossings between clocks and the macros' contents. The 512-word
   wrappers and the top are not proved against release 2.0.

@@ -153,7 +153,8 @@ Still open:
   records `runs/release-1.0.rst` to `runs/release-2.0.rst`, `runs/power-baseline.rst`, `runs/power-changes.rst`,
   `runs/power-estimate.rst` and `runs/spares-r2.rst`, and release 3.0's `runs/rtl-f150-engine.rst`,
   `runs/rtl-f150-periphery.rst`, `runs/floorplan-f150.rst`, `runs/spares-clock-f150.rst`,
-  `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst` and `runs/f150-first-pass.rst`.
+  `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst`, `runs/f150-first-pass.rst`,
+  `runs/lanes1-registers.rst` and `runs/take-delay-31.rst`.
 - `views/r2/`: release 2.0's abstract, slow, typical and fast Liberty views and both levels' constraints, as
   handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same for releases 1.3 to 1.0.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
@@ -187,6 +188,7 @@ with the default, and a rebuild with it reproduces them.
 | `make views`, `make pair` | graupel_pte's views and graupel_pair in `build/f150/graupel_pair/` | 0.7 min |
 | `make arrangements` | the three floorplan arrangements placed and routed globally, with their reports and congestion maps | as in its record |
 | `make side-by-side`, `equivalence-r20` and their bad inputs | the derivative's RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
+| `make bench-lanes`, `bench-take-late` and their bad inputs | the locked bench on the RTL at one and two lanes with the proposed bench patch, and with a take held back 31 clocks | 2 min |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
