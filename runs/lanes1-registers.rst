@@ -109,10 +109,11 @@ Results
 
 ``make bench-lanes`` (the bench with both patches, 10 runs at one lane and 11 at two) passed on both RTLs in
 about 50 s each, as it did earlier with the first patch alone, and ``make bench-lanes-bad`` (the locked bench at
-one lane, which must fail ``registers``) failed the run on both, as it must. The trace gives the engine's
-longest hold, from the offer of a capture to its ``rec_done``, in every run. Against 2L/LANES + 88 it is closest
-at one lane for captures of 22 to 68 samples (2L + 46 on ``rtl/``, 2L + 42 on release 2.0's RTL), at two lanes
-for captures of 32 to 112 samples (L + 47 and L + 43), and the shortest captures stay at least 31 clocks inside.
+one lane, which must fail ``registers``) failed the run on both, as it must. With ``LANES_BENCH_PATCHES=`` (no
+patch) ``make bench-lanes`` itself fails at one lane on ``registers``. The trace gives the engine's longest
+hold, from the offer of a capture to its ``rec_done``, in every run. Against 2L/LANES + 88 it is closest at one
+lane for captures of 22 to 68 samples (2L + 46 on ``rtl/``, 2L + 42 on release 2.0's RTL), at two lanes for
+captures of 32 to 112 samples (L + 47 and L + 43), and the shortest captures stay at least 31 clocks inside.
 Records that wait for room in the ring in ``test=chain`` are left out. ``test=throughput``, which spaces
 captures at exactly that bound and allows no drop, passes at one lane on both RTLs.
 
