@@ -258,3 +258,4 @@ include mk/side_by_side.mk
 include mk/power.mk
 include mk/survivors.mk
 include mk/rebuild.mk
+include mk/lanes.mk
