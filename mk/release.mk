@@ -33,7 +33,7 @@ RELEASE_3_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r20 equiv
 	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
-	fill-bound-bad
+	fill-bound-bad power-estimate power-estimate-bad
 R13_LAYOUT_STEPS = $(call r13_steps,graupel_pte eco1-layout eco2-layout eco3-sources eco3)
 SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS)
 SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS) \
@@ -112,20 +112,20 @@ release-spare-distance release-spare-distance-bad release-fill-bound-pte release
 # SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-RELEASE_CONFIGS = graupel_pte_r2 graupel_pair_r2
-DERIVATIVE_CONFIGS = graupel_pte_f150 graupel_pair_f150
+RELEASE_CONFIGS = graupel_pte_r2 graupel_pair_r2 graupel_pte_f150 graupel_pair_f150
 EARLIER_CONFIGS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 \
 	graupel_pte_eco3 graupel_pair_eco3
-$(addprefix release-signoff-,$(RELEASE_CONFIGS) $(DERIVATIVE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
+$(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
-# After make signoff, each level of the handed-off release is run again against the release bars, in a folder
-# of its own, and nothing may be open. make release-all does the same for every release after make
-# signoff-all.
+# After make signoff, each level of the handed-off releases, 2.0 and 3.0, is run again against the release bars,
+# in a folder of its own, and nothing may be open. RELEASE_BARS may name some of them. make release-all does
+# the same for every release after make signoff-all.
 .PHONY: release release-all
+RELEASE_BARS ?= $(RELEASE_CONFIGS)
 release:
-	for config in $(RELEASE_CONFIGS); do \
+	for config in $(RELEASE_BARS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
@@ -145,6 +145,11 @@ release-clock-insertion release-clock-insertion-bad release-clock-slew release-c
 release-pair-tm2 release-pair-tm2-bad release-pair-flat release-pair-flat-bad release-ir-split release-ir-split-bad \
 release-handoff: release-%:
 	$(MAKE) --no-print-directory $*
+# The estimate reads the derivative's own sign-off run of this release run.
+release-power-estimate:
+	$(MAKE) --no-print-directory power-estimate POWER_RUN=$(SIGNOFF_OUT)/graupel_pte_f150 POWER_DIR=$(RELEASE_DIR)/power
+release-power-estimate-bad:
+	$(MAKE) --no-print-directory power-estimate-bad POWER_DIR=$(RELEASE_DIR)/power
 release-gated-flops release-gated-flops-bad release-scan-sim release-scan-sim-bad release-fourstate \
 release-fourstate-bad: release-%:
 	$(MAKE) --no-print-directory $* CHECKS_DIR=$(RELEASE_DIR)/checks
