@@ -245,3 +245,4 @@ include mk/equivalence.mk
 include mk/side_by_side.mk
 include mk/power.mk
 include mk/survivors.mk
+include mk/bench.mk
