@@ -6,6 +6,10 @@
 # neither a reset nor CAPTURE_ENABLE = 0 clears, and ring reads from the wrong bank) pass only when a run finds
 # one. The last two are aimed at the survivor bench's own checks, which run at graupel_pte alone. Release 2.0's
 # RTL is taken from its tree, the derivative's from rtl/.
+# The derivative's own survivors change registers that release 2.0 does not have, so their cases run at the
+# derivative's levels only, on the proposed benches of tests/bench (every locked run and the new ones) and the
+# survivor bench. read_used0 never reset and the template wrapper's read_pending[1] stuck at 1 change no output.
+# window_write stuck at 1 passes every locked run and must be caught by the new run windows.
 include tools/survivors.mk
 
 SURV = build/survivors
@@ -20,15 +24,19 @@ SURV_LEVELS = r20-pte r20-pair f150-pte f150-pair
 surv_rtl = $(if $(filter r20-%,$(1)),$(R20)/rtl,rtl)
 surv_design = designs/graupel_$(lastword $(subst -, ,$(1)))_$(if $(filter r20-%,$(1)),r2,f150).json
 
+SURV_F150_PATCHES = read_used_reset template_pending
+SURV_F150_LEVELS = f150-pte f150-pair
+
 SURV_GOOD = $(foreach l,$(SURV_LEVELS),$(SURV)/$(l)/rtl.result)
 SURV_BAD = $(foreach l,$(SURV_LEVELS),$(foreach p,$(SURV_PATCHES) control_guard_start,$(SURV)/$(l)/$(p).result)) \
-	$(foreach l,$(filter %-pte,$(SURV_LEVELS)),$(foreach p,control_history_kept control_ring_bank,$(SURV)/$(l)/$(p).result))
+	$(foreach l,$(filter %-pte,$(SURV_LEVELS)),$(foreach p,control_history_kept control_ring_bank,$(SURV)/$(l)/$(p).result)) \
+	$(foreach l,$(SURV_F150_LEVELS),$(foreach p,$(SURV_F150_PATCHES) window_write,$(SURV)/$(l)/$(p).result))
 
-# surv_case LEVEL PATCH EXPECT: one lockstep case, its last line kept as the result
+# surv_case LEVEL PATCH EXPECT [BENCHES]: one lockstep case, its last line kept as the result
 define surv_case
 	mkdir -p $(@D)
 	$(SURV_ENV) tclsh tests/survivors/run.tcl $(@D)/$(2) $(call surv_rtl,$(1)) \
-		$(if $(filter none,$(2)),none,tests/cases/survivor_$(2).patch) $(call surv_design,$(1)) $(3) \
+		$(if $(filter none,$(2)),none,tests/cases/survivor_$(2).patch) $(call surv_design,$(1)) $(3) $(4) \
 		2>&1 | tee $(@D)/$(2).log
 	tail -n 1 $(@D)/$(2).log > $@
 endef
@@ -39,7 +47,7 @@ survivors: $(SURV_GOOD)
 
 survivors-bad: $(SURV_BAD)
 	@for f in $^; do printf '%-44s %s\n' "$$(basename $$(dirname $$f))/$$(basename $$f .result)" "$$(cat $$f)"; done
-	@echo "SURVIVORS BAD: $(words $(SURV_PATCHES)) survivor patches change no output at $(words $(SURV_LEVELS)) levels, and the control patches are caught"
+	@echo "SURVIVORS BAD: $(words $(SURV_PATCHES)) survivor patches change no output at $(words $(SURV_LEVELS)) levels and $(words $(SURV_F150_PATCHES)) at the derivative's $(words $(SURV_F150_LEVELS)), window_write is caught by the proposed benches, and the control patches are caught"
 
 $(SURV)/%/rtl.result: $(R20_TREE) FORCE
 	$(call surv_case,$*,none,expect_match)
@@ -52,6 +60,15 @@ $(SURV)/%/control_history_kept.result: $(R20_TREE) FORCE
 
 $(SURV)/%/control_ring_bank.result: $(R20_TREE) FORCE
 	$(call surv_case,$*,control_ring_bank,expect_difference)
+
+$(SURV)/%/read_used_reset.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,read_used_reset,expect_match,proposed)
+
+$(SURV)/%/template_pending.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,template_pending,expect_match,proposed)
+
+$(SURV)/%/window_write.result: $(R20_TREE) FORCE
+	$(call surv_case,$*,window_write,expect_difference,proposed)
 
 $(SURV)/%.result: $(R20_TREE) FORCE
 	$(call surv_case,$(patsubst %/,%,$(dir $*)),$(notdir $*),expect_match)

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# usage: tclsh tests/survivors/run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON expect_match|expect_difference
+# usage: tclsh tests/survivors/run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON expect_match|expect_difference [locked|proposed]
 # SURV_BUILD and SURV_RUN come from the tools' make include, with @DIR@, @TOP@ and @LIST@ put in, and
 # SURV_MODELS lists the kit's cell and memory models.
 package require json
@@ -21,14 +21,21 @@ proc fill {template dir top list} {
     return [string map [list @DIR@ $dir @TOP@ $top @LIST@ $list] $template]
 }
 
-if {[llength $argv] != 5} {
-    fail "usage: run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON expect_match|expect_difference"
+if {[llength $argv] ni {5 6}} {
+    fail "usage: run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON expect_match|expect_difference \[locked|proposed\]"
 }
-lassign $argv folder rtl_folder patch design_file expect
+lassign $argv folder rtl_folder patch design_file expect bench_set
 if {$expect ni {expect_match expect_difference}} {
-    fail "the last argument is expect_match or expect_difference, not $expect"
+    fail "the fifth argument is expect_match or expect_difference, not $expect"
+}
+if {$bench_set eq ""} {
+    set bench_set locked
+}
+if {$bench_set ni {locked proposed}} {
+    fail "the benches are locked or proposed, not $bench_set"
 }
 set root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $root tests bench runs.tcl]
 set here [file join $root tests survivors]
 set build_template [setting SURV_BUILD]
 set run_template [setting SURV_RUN]
@@ -84,7 +91,13 @@ if {[lsearch $names graupel_pair.sv] >= 0} {
 }
 
 # BUILDS
-set benches [list design [dict get $bench top] [lmap file [dict get $bench files] {file join $root $file}]]
+# The proposed benches are the locked ones with new runs, from tests/bench.
+if {$bench_set eq "proposed"} {
+    set design_bench_files [lmap file [dict get $bench files] {proposed_file $root $file}]
+} else {
+    set design_bench_files [lmap file [dict get $bench files] {file join $root $file}]
+}
+set benches [list design [dict get $bench top] $design_bench_files]
 if {[dict get $design top] eq "graupel_pte"} {
     lappend benches survivors survivors_tb [list [file join $root tb pte_model_pkg.sv] \
         [file join $here survivors_tb.sv]]
@@ -108,6 +121,11 @@ foreach {kind top bench_files} $benches {
 set runs {}
 foreach plusargs [dict get $bench plusargs] {
     lappend runs design $plusargs
+}
+if {$bench_set eq "proposed"} {
+    foreach plusargs [dict get $proposed_runs [dict get $design top]] {
+        lappend runs design $plusargs
+    }
 }
 if {[dict get $design top] eq "graupel_pte"} {
     foreach plusargs {"+test=register_reset" "+test=register_reset +test_mode=1" "+test=core_reset" "+test=guard"
