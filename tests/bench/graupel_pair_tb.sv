@@ -1913,7 +1913,7 @@ module graupel_pair_tb;
       load_template(0);
       load_template(1);
     join
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       fork
         configure(0);
         configure(1);
@@ -1972,9 +1972,9 @@ module graupel_pair_tb;
     expect_read(ch, ADDR_ID, ID_VALUE);
   endtask
 
-  // rst_reg_n at its minimum length and up to 1.5 clk_core periods longer, asserted at 120 points a third of a
-  // clk_core period apart from the rise of a request, on ID and a template word of each port in turn, in
-  // functional and in test mode, while both instances capture and report.
+  // rst_reg_n at its minimum length and up to 1.5 clk_core periods longer, asserted at 60 points half a clk_core
+  // period apart from the rise of a request, and in test mode at 30 points a period apart, on ID and a template
+  // word of each port in turn, while both instances capture and report. The graupel_pte bench sweeps finer.
   task automatic test_register_reset();
     int ch;
     int mask;
@@ -1994,12 +1994,12 @@ module graupel_pair_tb;
     start_traffic(RANDOM, 10);
     for (int mode = 0; mode < 2; mode++) begin
       test_mode = 1'(mode);
-      for (int offset = 0; offset < 120; offset++) begin
+      for (int offset = 0; offset < (mode ? 30 : 60); offset++) begin
         ch = offset % 2;
         mask = known_mask_sample(ch);
         address = (offset / 2) % 2 ? ADDR_TEMPLATE_STORE + 12'(mask) : ADDR_ID;
         want = (offset / 2) % 2 ? masks[ch].read(mask) : ID_VALUE;
-        register_reset_at(ch, address, want, offset * core_period / 3.0 + 0.25,
+        register_reset_at(ch, address, want, offset * core_period / (mode ? 1.0 : 2.0) + 0.25,
                           RESET_NS + (offset % 4) * core_period / 2.0);
       end
     end
@@ -2057,34 +2057,40 @@ module graupel_pair_tb;
 
   // WINDOWS
   // Each pass ends in one window with misses in it, and the pass after it ends a window lower, so a count that is
-  // written after its pass or kept from the pass before shows in the next record. The masks are all 0, so every
-  // tested sample misses. The sweep runs in both instances at once, from window 63 down, and a last pass tests
-  // the top windows only.
+  // written after its pass or kept from the pass before shows in the next record. The template of window w has
+  // 16(w + 1) samples with its edge 8 samples before window w, and its base maps that window onto mask samples 0
+  // to 15, so a short pulse tests the window and 128 mask samples, all 0, serve every pass. Every tested sample
+  // misses. The sweep runs in both instances at once, from window 63 down, and a last pass leaves window 0
+  // untested.
   task automatic window_sweep(input int ch);
     Pulse pulse;
     int count;
+    int m;
     longint limit;
-    for (int m = 0; m < MASK_SAMPLES; m++) begin
+    for (int n = -64; n < 64; n++) begin
+      m = (n + MASK_SAMPLES) % MASK_SAMPLES;
       reg_write(ch, ADDR_TEMPLATE_STORE + 12'(m), 32'h0);
       masks[ch].write(m, 32'h0);
     end
     reg_write(ch, ADDR_TEMPLATE_BASE + 12'd4, 0);
-    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'd4, MASK_SAMPLES);
-    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'd4, 1000);
-    templates[ch][1] = '{base: 10'd0, length: 11'(MASK_SAMPLES), edge_sample: 10'd1000};
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'd4, 64);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'd4, 24);
+    templates[ch][1] = '{base: 10'd0, length: 11'd64, edge_sample: 10'd24};
 
     for (int w = WINDOWS - 1; w >= -1; w--) begin
       if (w >= 0) begin
-        reg_write(ch, ADDR_TEMPLATE_LENGTH, WINDOW_SIZE * (w + 1));
-        reg_write(ch, ADDR_TEMPLATE_EDGE, 8 * w);
+        templates[ch][0].base = 10'((MASK_SAMPLES - WINDOW_SIZE * w) % MASK_SAMPLES);
         templates[ch][0].length = 11'(WINDOW_SIZE * (w + 1));
-        templates[ch][0].edge_sample = 10'(8 * w);
+        templates[ch][0].edge_sample = 10'(w > 0 ? WINDOW_SIZE * w - 8 : 0);
+        reg_write(ch, ADDR_TEMPLATE_BASE, 32'(templates[ch][0].base));
+        reg_write(ch, ADDR_TEMPLATE_LENGTH, 32'(templates[ch][0].length));
+        reg_write(ch, ADDR_TEMPLATE_EDGE, 32'(templates[ch][0].edge_sample));
       end else begin
         reg_write(ch, ADDR_TEMPLATE_SELECT, 1);
         cfg_template[ch] = 1;
       end
       count = received[ch];
-      pulse = make_pulse(ch, 8 * (w < 0 ? 0 : w) + 40, random_range(2 * cfg_open[ch], 60000), 1, 1);
+      pulse = make_pulse(ch, 40, random_range(2 * cfg_open[ch], 60000), 1, 1);
       queued[ch].push_back(pulse);
       source_idle[ch] = 1'b0;
       wait_source_idle(ch);

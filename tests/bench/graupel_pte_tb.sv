@@ -3182,9 +3182,10 @@ module graupel_pte_tb;
 
   // WINDOWS
   // Each pass ends in one window, with misses in it, and the pass after it ends a window lower, so a count that
-  // is written after its pass or kept from the pass before shows in the next record. The masks are all 0, so
-  // every tested sample of a pulse misses. The sweep starts at window 63, and a last pass tests the top windows
-  // only.
+  // is written after its pass or kept from the pass before shows in the next record. The template of window w
+  // has 16(w + 1) samples with its edge 8 samples before window w, and its base maps that window onto mask
+  // samples 0 to 15, so a short pulse tests the window and 128 mask samples, all 0, serve every pass. Every
+  // tested sample of the pulse misses. The sweep starts at window 63, and a last pass leaves window 0 untested.
   task automatic test_windows();
     int values[$];
     int received;
@@ -3192,21 +3193,22 @@ module graupel_pte_tb;
     drive_samples = 1;
     noise_level = 0;
     setup_detector(0, 9000, 4000, 0, 0);
-    for (int m = 0; m < MASK_SAMPLES; m++)
-      reg_write(ADDR_TEMPLATE_STORE + 12'(m), 32'h0000_0000);
-    set_template(1, 0, MASK_SAMPLES, 1000);
+    for (int m = -64; m < 64; m++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'((m + MASK_SAMPLES) % MASK_SAMPLES), 32'h0000_0000);
+    set_template(1, 0, 64, 24);
     configure(ADDR_TEMPLATE_SELECT, 0);
     set_control(1, 1);
 
     for (int w = WINDOWS - 1; w >= -1; w--) begin
       if (w >= 0)
-        set_template(0, 0, WINDOW_SIZE * (w + 1), 8 * w);
+        set_template(0, (MASK_SAMPLES - WINDOW_SIZE * w) % MASK_SAMPLES, WINDOW_SIZE * (w + 1),
+                     w > 0 ? WINDOW_SIZE * w - 8 : 0);
       else
         configure(ADDR_TEMPLATE_SELECT, 1);
       received = local_received;
       values.delete();
       add_noise(values, 8);
-      make_pulse(values, 20000, 2, 8 * (w < 0 ? 0 : w) + 40, 2, 500, 0, 0);
+      make_pulse(values, 20000, 2, 40, 2, 500, 0, 0);
       add_noise(values, 16);
       push_samples(values);
       while (local_received == received)
