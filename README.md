@@ -73,6 +73,14 @@ because the tree put u_ch1's chain output registers 0.28 ns after the registers'
 those registers onto an early branch of the tree. Release 2.0 built from its tree in this session gave its
 release run's final DEF and views again, and SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2.
 
+The locked benches in `tb/` have a gap: a history count that a core reset does not clear
+(`tests/cases/survivor_control_history_kept.patch`) passes every locked run, and so does a window count that comes
+back in the next record, sign-off's surviving `window_write` mutant at graupel_pair. The proposed benches in
+`tests/bench/` are drop-in copies of the locked ones with new runs that catch both, and a register reset swept
+across a held access and ring reads of the newest records. They pass on release 2.0's and the derivative's RTL
+(`make bench-proposed`) and catch their control patches (`make bench-proposed-bad`). They are taken into the lock
+after this release (`runs/survivors-f150.rst`, which also argues the derivative's two other survivors).
+
 ## Targets and results of release 2.0
 
 Release 2.0's figures are from its release run (`runs/release-2.0.rst`), release 1.3's from its own
@@ -153,7 +161,8 @@ Still open:
   records `runs/release-1.0.rst` to `runs/release-2.0.rst`, `runs/power-baseline.rst`, `runs/power-changes.rst`,
   `runs/power-estimate.rst` and `runs/spares-r2.rst`, and release 3.0's `runs/rtl-f150-engine.rst`,
   `runs/rtl-f150-periphery.rst`, `runs/floorplan-f150.rst`, `runs/spares-clock-f150.rst`,
-  `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst` and `runs/f150-first-pass.rst`.
+  `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst`, `runs/f150-first-pass.rst` and
+  `runs/survivors-f150.rst`.
 - `views/r2/`: release 2.0's abstract, slow, typical and fast Liberty views and both levels' constraints, as
   handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same for releases 1.3 to 1.0.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
@@ -187,6 +196,7 @@ with the default, and a rebuild with it reproduces them.
 | `make views`, `make pair` | graupel_pte's views and graupel_pair in `build/f150/graupel_pair/` | 0.7 min |
 | `make arrangements` | the three floorplan arrangements placed and routed globally, with their reports and congestion maps | as in its record |
 | `make side-by-side`, `equivalence-r20` and their bad inputs | the derivative's RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
+| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and the derivative's RTL at both levels, and the new runs on their control patches | 45 s and 13 s on four processes |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
