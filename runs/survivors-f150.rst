@@ -2,7 +2,7 @@ Release 3.0: the mutants that survived sign-off
 ===============================================
 
 Sign-off's mutant check of the derivative's first full pass of record (``mutants/mutants.csv`` of
-graupel_pte_f150 and graupel_pair_f150, RTL of 364cade) met its bars, 27 of 30 and 20 of 20 at graupel_pte and 27
+graupel_pte_f150 and graupel_pair_f150, on ``rtl/`` as 364cade left it) met its bars, 27 of 30 and 20 of 20 at graupel_pte and 27
 of 30 and 16 of 20 at graupel_pair. Besides release 2.0's six survivors, which the release 2.0 survivor record
 argues, it left three that release 2.0's RTL does not have. Their registers are new in the derivative, so their
 cases run at the derivative's two levels only.
@@ -188,7 +188,9 @@ still finishes such an access. ``control_history_kept`` and ``control_ring_bank`
 ``+period_ns=8.0`` and on the derivative's (``rtl/`` of 364cade) at 6.666, at both levels, and passes only when
 all pass. ``make bench-proposed-bad`` runs, on each control patch, the new run aimed at it, at the four levels
 (``window_write`` at the derivative's two, since release 2.0 has no such register), and passes only when that run
-fails. Both use ``tests/bench/run.tcl`` and the simulator commands of the survivor runs.
+fails. Both use ``tests/bench/run.tcl`` and the simulator commands of the survivor runs. The new runs also passed
+in the simulator's four-state mode on the derivative's RTL, at both levels, since the power counts run the bench
+that way.
 
 .. list-table::
    :header-rows: 1
