@@ -1878,8 +1878,7 @@ module graupel_pair_tb;
   // HISTORY AFTER A CORE RESET
   // CAPTURE_ENABLE is cleared first, which a core reset has done already. With OPEN_THRESHOLD and CLOSE_THRESHOLD
   // at 0 every pair is high and none low, so a capture opens in the first clock of CAPTURE_ENABLE and closes
-  // truncated. Its record is held to its history alone, and the model of the
-  // stream starts afresh after it.
+  // truncated. Its record is held to its history alone, and the model of the stream starts afresh after it.
   task automatic open_at_enable(input int ch);
     int count;
     longint limit;
