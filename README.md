@@ -196,7 +196,7 @@ with the default, and a rebuild with it reproduces them.
 | `make views`, `make pair` | graupel_pte's views and graupel_pair in `build/f150/graupel_pair/` | 0.7 min |
 | `make arrangements` | the three floorplan arrangements placed and routed globally, with their reports and congestion maps | as in its record |
 | `make side-by-side`, `equivalence-r20` and their bad inputs | the derivative's RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
-| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and the derivative's RTL at both levels, and the new runs on their control patches | 45 s and 13 s on four processes |
+| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and the derivative's RTL at both levels, and the new runs on their control patches | 41 s and 7 s on four processes |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
