@@ -182,7 +182,9 @@ unchanged. The new runs, selected by ``+test=NAME``:
 
 ``control_template_abandon`` is new: it drops the template request once the register reset reaches the core half,
 so an access that the reset overtakes never finishes and the port hangs. It stands for the rule that the core half
-still finishes such an access. ``control_history_kept`` and ``control_ring_bank`` are release 2.0's.
+still finishes such an access. In lockstep on the locked benches it changes outputs in ``registers`` and
+``crossing`` at graupel_pte and in none of the 12 runs at graupel_pair, where ``register_reset`` is the first run
+that catches it. ``control_history_kept`` and ``control_ring_bank`` are release 2.0's.
 
 ``make bench-proposed`` runs every run of both proposed benches on release 2.0's RTL (``build/r20/rtl``, 84a9133) at
 ``+period_ns=8.0`` and on the derivative's (``rtl/`` of 364cade) at 6.666, at both levels, and passes only when
@@ -272,8 +274,7 @@ On four simulator processes (``SURV_THREADS=1 make -j4``), beside no other runs,
    * - ``make bench-proposed-bad``
      - 7 s, 14 cases
    * - ``make survivors survivors-bad``
-     - 10 min 17 s, 4 and 38 cases, measured before the ``windows`` run was shortened; the six cases that use the
-       proposed benches took 2 min 26 s again after it
+     - 10 min 20 s, 4 and 38 cases
 
 Not done and open
 -----------------
