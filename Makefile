@@ -259,3 +259,4 @@ include mk/power.mk
 include mk/survivors.mk
 include mk/rebuild.mk
 include mk/lanes.mk
+include mk/bench.mk
