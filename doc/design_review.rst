@@ -425,3 +425,83 @@ the 22.7 mW goal and the room that release 2.0's engine leaves for added stages 
      - CI runs the lock and the function checks of the derivative and of release 2.0. Those of releases 1.0
        to 1.3, fixed by their release commit, move to ``make signoff-all``.
      - CI's time on a clean clone: 16 steps in 18 minutes after the first full pass (README, Testing)
+
+Findings after release 3.0's first full pass
+--------------------------------------------
+
+The records of the first full pass (``runs/f150-first-pass.rst``) and the runs that followed it left eight
+points, each with a failing or thin case. They were settled as below before the release run, with the RTL
+frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - graupel_pair's cho_ outputs had +0.051 ns of setup at slow, and -0.142 ns in a build whose
+       ``rst_reg_n`` pin sat one track lower, since the tree put u_ch1's chain output registers behind their
+       gate and two levels of its tree. Moving them earlier alone gained 0.03 ns, because the block's cho_
+       outputs must hold against the registers' mean at fast, so the arc follows the mean insertion.
+     - high
+     - The chain output registers hang on a branch of their own off the register tap, padded to 2.00 ns; the
+       trunk is fast enough that the registers reach their aim by padding; the pair feeds both clock pins
+       from one root buffer; a flop that drives an output pin passes the scan chain on through a buffer of its
+       own.
+     - closure record of release 3.0, sign-off of ``graupel_pair_f150`` in the release run, ``make
+       clock-insertion``, ``make pair-flat``
+   * - F2
+     - The template's lower read registers stood a mean 260 um from their macro pins, so the macro's access and
+       a long wire sat in one path, the block's worst at placement (+0.334 ns).
+     - medium
+     - A placement weight on each macro data output net that reaches a register; fences along the pin edges
+       did the same for 5% more wire and were not kept.
+     - read-register record, ``make read-bus``
+   * - F3
+     - The global route's tightest area lay in the middle of u_cap0's pin channel at 102 to 109% of what
+       detailed routing can fill, where the repairs after global placement took the cells to 93% of the area.
+     - medium
+     - A partial blockage of 50% between the mouths of each capture channel, for global placement only.
+     - closure record of release 3.0, the global route's report in each build
+   * - F4
+     - The placement's repair gave each of 442 shared macro tie pins its own tie cell again, and two tie nets
+       side by side at u_cap0's BIST address pins left a Metal2 spacing marker that two more routes did not clear.
+     - medium
+     - The shared tie nets are held; the ECO stage routes the nets of any marker left again.
+     - closure record of release 3.0, the ECO stage's marker count
+   * - F5
+     - At one lane, which the requirements accept, the locked ``test=registers`` run fails on both RTLs with a
+       record that differs from the model's, and with takes held back 31 clocks it fails at two lanes too. The
+       pulses of its ring part come 83 to 91 clocks apart where no drop is allowed, while the engine may take
+       up to 2L/LANES + 88 clocks, so a legal drop is judged a fault. One lane also misses the first beat's
+       L + 72 clocks on ``test=workload`` (827 against 586).
+     - medium
+     - The bench's fault, not the RTL's: a patch that spaces those pulses by the engine's bound, proposed for
+       the lock. The first-beat bound needs two lanes, as the plan sets.
+     - ``make bench-lanes``, ``bench-lanes-bad``, ``bench-take-late``, ``bench-take-late-bad`` (one-lane and
+       late-take records)
+   * - F6
+     - The interface notes did not say in which clock a released capture buffer is free again, nor what a pulse
+       that ends in that clock gets.
+     - low
+     - The notes give it (section Detector), with cases one clock either side and their history.
+     - ``make side-by-side-cases``, ``side-by-side-cases-bad`` and ``side-by-side-cases-history-bad``
+   * - F7
+     - Sign-off's mutant run of the first pass left ``u_measure.read_used0`` never reset,
+       ``u_tmpl.read_pending[1]`` and ``u_align.window_write`` stuck at 1, and a history count that a core
+       reset does not clear passes every locked run.
+     - medium
+     - The first two are equal to the RTL at every port (argued and run in lockstep); a new ``windows`` run
+       catches the third; the proposed benches add it and the core reset, register reset and ring read runs.
+     - ``make survivors``, ``survivors-bad``, ``bench-proposed``, ``bench-proposed-bad`` (survivor record of
+       release 3.0)
+   * - F8
+     - The power goal of 22.7 mW was met by 0.32 mW by our estimate, and each layout change above moves wire
+       and buffers.
+     - low
+     - Sign-off's power and the estimate are read again on the release run's layout.
+     - sign-off power of ``graupel_pte_f150``, ``make power-estimate`` in ``make signoff``
