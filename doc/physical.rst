@@ -217,18 +217,28 @@ The flow draws a trunk and the register tap, has the tree builder build the regi
 and then adds the SRAM branch, each found by query from the port, the core and the macros. The figures below
 are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150.rst``).
 
-- A row of eight ``sg13g2_buf_16`` is drawn from the east pin to the core's centre, with the register tap
-  (``sg13g2_buf_16``) on the split net at the centre. The tree builder builds from the port. It puts a
-  buffer of its own beside the pin, which drives 939 um of wire to the centre, and it gathers the
-  row's buffers within about 25 um of the tap, so in the layout the trunk is one long wire and a chain of
-  stages at the centre. Releases 1.3 and 2.0 have the same gathered trunk, and in release 2.0 the builder
-  also made a copy of the tap 811 um from it (``runs/clock-tap-r2.rst``). No layout has the drawn row.
+- A row of ``sg13g2_buf_16`` is drawn from the east pin to the core's centre, 260 um apart (five in
+  release 3.0), with the register tap (``sg13g2_buf_16``) on the split net at the centre. The tree builder
+  builds from the port and puts a buffer of its own beside the pin. In releases 1.3 and 2.0 the row had 130 um
+  between buffers and the builder gathered it within about 25 um of the tap; in release 2.0 it also made a
+  copy of the tap 811 um from it (``runs/clock-tap-r2.rst``). With eight stages the derivative's tree alone
+  came out 0.12 to 0.25 ns over the registers' aim, so the aim was not reached by padding and the registers'
+  mean followed where the tree landed. With five it reaches the aim by padding (``runs/closure-f150.rst``).
 - Below the tap the builder balances every register and clock gate, with leaf clusters of at most 8 sinks
   (the libraries' fanout limit) within 100 um (60 um up to release 1.3) and a skew bound of 0.1 ns. Without
   the bound it spent skew on data paths, and the routed register spread came to 0.25 ns. In the derivative
   it copies no gate, so the tap stays one cell. In the last layout the tap drives the first level, five
   loads across 1,692 um, from (861, 833) um at the core's north edge, where the legalizer left it. clk_core
   has 788 leaf buffers.
+- In release 3.0 the registers that drive the chain's output pins (``cho_valid``, ``cho_last`` and the 32
+  ``cho_data`` registers behind ``u_chain.u_out_gate``) are found from those pins and moved, with their clock
+  gate, off the tap tree onto a branch of their own, ``clk_core_chain``, driven by a ``sg13g2_buf_8`` beside
+  the tap. The gate's own subtree drives its registers, and each ungated register gets a ``sg13g2_buf_4`` of its
+  own. graupel_pair's cho_ budget counts from its clock port, and on the tap tree these registers had landed up
+  to 0.28 ns after the registers' mean. Since the cho_ outputs must hold against the registers' mean at the fast
+  corner, an earlier branch only buys hold buffers, so the branch is padded towards 2.00 ns by the estimate.
+  The data registers reach it, about 0.1 ns ahead of the registers' mean, and ``cho_valid`` and ``cho_last``,
+  behind their own buffers, come to 2.07 to 2.09 ns.
 - The SRAM clock pins are kept off the tree while it is built, since it would balance them with the
   registers. After it, a root beside the tap (``sg13g2_buf_8``) feeds one ``sg13g2_buf_16`` for the macros
   west of the centre and one for those east of it, each at the middle of its macros' clock pins, and each
@@ -249,12 +259,13 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
   its driver if one is over the aim. ``make clock-stage-bad`` runs the stage with the buffer of the widest
   net between the port and the tap turned into a ``sg13g2_buf_1`` and must see it stop (in the last layout
   the tap, 2.015 ns at a first-level buffer).
-- The aims are 2.10 ns for the registers and 1.98 ns for the SRAM pins by the placement estimate, near the
-  low end of the window, since graupel_pair's chain output arc counts the insertion (with the registers at
-  2.4 ns the pair's ``cho_`` outputs missed by 0.13 ns). The trunk's shortest form gave the registers
-  2.21 ns in the last layout. The routed derivative, timed with maximum RC, reads the register tree 0.08
-  to 0.12 ns later than the estimate and the SRAM pins 0.01 to 0.06 ns later. Release 2.0 padded the
-  registers to 2.40 ns, and release 1.0's routed tree read 0.16 ns over its estimate (below).
+- The aims are 2.10 ns for the registers, 1.98 ns for the SRAM pins and 2.00 ns for the chain branch by the
+  placement estimate, near the low end of the window, since graupel_pair's chain output arc counts the
+  insertion (with the registers at 2.4 ns the pair's ``cho_`` outputs missed by 0.13 ns). With the five-stage
+  trunk the registers need no delay cells and land at 2.085 ns. The routed derivative, timed with maximum RC,
+  reads the register tree about 0.1 ns later than the estimate and the SRAM pins 0.01 to 0.06 ns later.
+  Release 2.0 padded the registers to 2.40 ns, and release 1.0's routed tree read 0.16 ns over its estimate
+  (below).
 
 ``clk_reg`` gets its own tree from the tree builder. Its 86 flops sit in the east region, and its latency is
 about 0.9 ns.
@@ -1517,51 +1528,56 @@ which has no spares. The scan shift simulation passes through all eight chains w
 Release 3.0 clock tree
 ----------------------
 
-The tree is built as the section Clocks describes, with the slew aim of 0.20 ns in the clock tree stage.
-The routed layout of 3e1f619, which holds the engine's and the periphery's RTL for 150 MHz (``make
-gds``, ``make clock-insertion``, and graupel_pte's half of ``make clock-slew``, since the pair's layout
-stopped in its ECO stage; ``runs/spares-clock-f150.rst``), at the slow corner with maximum RC:
+The tree is built as the section Clocks describes, with the five-stage trunk, the chain output branch and the
+slew aim of 0.20 ns in the clock tree stage. Release 3.0's layout (the release run, ``runs/release-3.0.rst``;
+``make clock-insertion`` and ``make clock-slew``), at the slow corner with maximum RC:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - quantity
-     - routed
+     - release 3.0
+     - first pass (26dbbe7)
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.018 to 2.566 ns
+     - 2.044 to 2.274 ns
+     - 2.009 to 2.398 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.547 ns
+     - 0.230 ns
+     - 0.389 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.315 ns, **0.484 ns**
+     - 2.200 ns, 0.197 ns
+     - 2.314 ns, 0.216 ns
      - spread at most 0.25 ns
+   * - chain output registers
+     - 2.030 to 2.135 ns
+     - 2.234 to 2.321 ns
+     - ahead of the registers' mean
    * - SRAM clock pins
-     - 2.018 to 2.044 ns
+     - 2.044 to 2.074 ns
+     - 2.009 to 2.064 ns
      - 2.0 to 2.2 ns
-   * - clock slew, clk_core (slow, typical, fast)
-     - 0.201, 0.150, 0.122 ns
-     - 0.30 ns
-   * - clock slew, clk_reg (slow, typical, fast)
-     - 0.132, 0.089, 0.061 ns
+   * - clock slew, worst at slow
+     - 0.188 ns (the chain branch, ahead of ``u_chain.u_out_gate``)
+     - 0.179 ns
      - 0.30 ns
 
-Both modes read the same slews. clk_core reaches 4,059 register clock pins, 80 of them spare flops, and the
-ten SRAM clock pins. The trunk, the tap's loads and the SRAM branch are at 0.191 ns or less by the estimate.
+clk_core reaches 4,059 register clock pins, 80 of them spare flops, and the ten SRAM clock pins. The trunk
+runs with five ``sg13g2_buf_16`` from the east pin to the tap, and the registers land at their 2.10 ns aim by
+the estimate (2.085 ns) with no delay cell behind the split. The chain output branch carries the 34 registers
+of the chain's output pins, 0.07 to 0.17 ns ahead of the registers' mean, so that graupel_pair's cho_ outputs
+keep +0.34 ns of setup in the pair's own timing (``runs/closure-f150.rst``).
 
 Open points of the clock tree:
 
-- The registers' spread is 0.484 ns against the aim of 0.25 ns, and the skew of 0.547 ns is close to its
-  limit. The stage put a buffer midway on the tap's first level for two loads and one beside the clock gate
-  ``u_measure.u_divisor_gate``, and nothing balances those branches again. On d29fae7's netlist, where no
-  such buffer was needed, the spread was 0.217 ns and the skew 0.403 ns, and on acf9e6d's, with the same two
-  buffers and the registers aimed at 2.35 ns, 0.319 and 0.548 ns. The first level must be kept under the
-  aim by the tree itself, or the other branches padded to match.
-- The tap drives the first level from the core's north edge, where the legalizer left it, across 1,692 um.
-- The routed clock slew came within 0.03 ns of the stage's estimate either way (0.201 ns routed against
-  0.191 ns here, 0.220 against 0.193 ns on acf9e6d), so the estimate is no bound.
+- The insertion of the registers is set by the tree's depth below the tap (about 0.9 ns) on top of the
+  trunk's 1.1 ns, and the cho_ outputs' hold floor at the fast corner follows it. A lower mean would widen the
+  pair's cho_ margin further, at the cost of the SRAM read paths' early clock.
+- The routed clock slew came within 0.03 ns of the stage's estimate either way in the first pass, so the
+  estimate is no bound.
 
 Worst paths
 -----------
