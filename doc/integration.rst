@@ -271,6 +271,53 @@ The hand-off files of release 2.0 are built by ``make handoff`` into ``build/r2/
 copies of the views are in ``views/r2``. Releases 1.0 to 1.3 stay buildable from release 1.3's release commit,
 and their views stay in ``views/``, ``views/eco1``, ``views/eco2`` and ``views/eco3``.
 
+Release 3.0 at 150 MHz
+----------------------
+
+Release 3.0 is a derivative of release 2.0 for a 300 MSPS channelizer. The function, the register map (revision
+3, ``ID`` 0x00030002), the records and the chain protocol are release 2.0's, and the chain still runs through two
+registers from ``chi_`` to ``cho_``. The engine takes more clocks where stages were added, within the
+specification's bounds (*graupel-pte specification*, section Engine schedule). For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - release 3.0
+   * - ``clk_core``
+     - 125 MHz (8.0 ns)
+     - 150 MHz (6.666 ns), same uncertainties
+   * - outline, column pitch
+     - 1,549.8 x 774.9 um
+     - 1,685.88 x 842.94 um
+   * - macros
+     - seven (two 512x32, one 512x64, four 256x32)
+     - ten 256-word macros (each capture buffer and the template store in two halves)
+   * - pins
+     - edges and order as below
+     - same edges and order, positions of the new outline; ``chi_`` and ``cho_`` at one x on Metal4
+   * - port budgets
+     - sample 3.6 ns, chain 2.8 ns, register port 20 ns
+     - the same in absolute time
+   * - clk_core insertion in the slow view, early to late
+     - as below
+     - 1.888 to 2.662 ns (typical 1.196 to 1.768 ns, fast 0.795 to 1.234 ns)
+   * - hand-off files
+     - ``build/r2/handoff``, ``views/r2``
+     - ``build/f150/handoff`` (``make handoff``), ``views/f150``
+
+The registers of the chain's output pins hang on a clock branch of their own, 0.07 to 0.17 ns ahead of the
+registers' mean at the slow corner, so that an abutted neighbour's ``chi_`` inputs get more of the period. The
+outputs still hold for the minimum delay of 0 ns against the mean, which the chain budgets below assume.
+
+Every timing view rests on the kit's SRAM Liberty models at its own corner, which the kit gives for the slow,
+typical and fast corners alike, so no view rests on a typical-only model. The block's abstract gives the
+SRAMs as the kit's LEF abstracts draw them and carries no antenna figures, so a chip must put diodes at the
+block's inputs as graupel_pair does. The power figures (``runs/release-3.0.rst``) are at the typical corner,
+and the macros' part of our estimate rests on the kit's typical access energies alone: they are estimates.
+
 Clocks
 ------
 

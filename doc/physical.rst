@@ -1455,10 +1455,15 @@ Open points of the floorplan:
   most of its pins (0.29 um for the lower halves, 0.13 um for the upper, a track in 104 of 186 pins), after
   one pin of ``u_cap0.u_macro_lower`` had left a spacing marker that four router calls could not clear.
 - The template's wrapper registers lay a mean 347 um from their pins, since they followed the alignment lanes,
-  and their read path was the worst at placement. Every macro's read registers are now fenced into a region
-  of rows along its pin edge, sized at 50% of the rows, with a placement weight on each output net, and lie
-  25 to 37 um from their pins (``flow/read_registers.tcl``, ``runs/template-read-registers.rst``). The fences
-  cost 5% more wire.
+  and their read path was the worst at placement. Each macro data output net that reaches a register now has
+  a placement weight of 4, and the read registers lie 25 to 42 um from their pins, the template's 29 um
+  (``flow/read_registers.tcl``, ``runs/template-read-registers.rst``). Fences along the pin edges did the same
+  for 5% more wire and were not kept.
+- The repairs after global placement filled the middle of u_cap0's pin channel to 93% of its area, the global
+  route's tightest spot (102 to 109% of what detailed routing can fill). A partial blockage of 50% between the
+  mouths of each capture channel holds the placer back there and is removed after global placement, and the
+  channel's middle ends near 53%. The tightest spot is now 95%, over a capture column
+  (``runs/closure-f150.rst``).
 - The bands above and below the columns are the densest rows, at about 80%.
 
 Release 3.0 spare pool
@@ -1493,16 +1498,18 @@ search now settles at 38 to 40.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 30 14 14 14 14 14
 
    * - final layout (``make spare-distance``)
      - first pool, e6b85d0
      - e6b85d0
      - d29fae7
      - 3e1f619
+     - release 3.0
    * - clusters, cells
      - 30, 360
      - 38, 456
+     - 40, 480
      - 40, 480
      - 40, 480
    * - worst reach of a node (the search's own figure)
@@ -1510,16 +1517,19 @@ search now settles at 38 to 40.
      - 105.2 um
      - 104.1 um
      - 105.3 um
+     - 105.8 um
    * - spare gate, mean and worst
      - 51.2, **129.9** um
      - 43.6, 100.3 um
      - 42.5, 102.2 um
      - 44.3, 104.0 um
+     - 45.3, 105.9 um
    * - spare flop, mean and worst
      - 59.9, **146.7** um
      - 50.6, 107.5 um
      - 49.8, 106.2 um
      - 50.9, 107.1 um
+     - 51.7, 107.1 um
 
 The pool of 3e1f619's layout is 2.4% of its 19,667 logic cells. ``make spare-distance-bad`` still fails on
 the same layout with the west third's spares cut from their ties (673.6 um) and on release 1.1's layout,
