@@ -179,3 +179,64 @@ POWER_RUN=build/signoff/graupel_pte_f150`` gave:
 
 Against release 2.0's 152.4 pJ a clock by the estimate, the derivative takes 149.2 pJ, 2.1% less, and 0.32 mW
 under the goal. The macros' counted states are those of the earlier pass, since the RTL is the same.
+
+Release 3.0
+-----------
+
+The closure changes (``runs/closure-f150.rst``) move wire and buffers: the five-stage trunk and the chain
+output branch, the pair's single feed buffer, 68 scan taps, 422 held tie nets, the capture channels' limit and
+the read registers' weight. On the closure layout of e81a192, ``make power-estimate
+POWER_RUN=build/signoff/dev1/graupel_pte_f150`` read sign-off's run of that layout and gave:
+
+::
+
+    sign-off power_mw 16.467, of which macros 3.668, rest 12.799
+    estimate 22.237 mW (rest 12.799 + macros by joint states 9.438), goal 22.7 mW
+    per clock of 6.666 ns: sign-off 109.8 pJ (macros 24.4), estimate 148.2 pJ (macros 62.9), goal 151.3 pJ
+    PASS power_estimate
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - graupel_pte, pJ a clock (mW)
+     - release 2.0
+     - first pass
+     - release 3.0
+     - goal
+   * - sign-off ``power_mw``
+     - 123.2 (15.400)
+     - 110.7 (16.610)
+     - 109.8 (16.467)
+     - 151.3 (22.7)
+   * - of which clock tree
+     - 24.7 (3.082)
+     - 30.9 (4.639)
+     - 30.5 (4.582)
+     - 
+   * - of which sequential, combinational
+     - 35.4, 11.0
+     - 41.5, 13.8 (6.226, 2.073)
+     - 41.1, 13.7 (6.165, 2.052)
+     - 
+   * - of which macros, sign-off's weighting
+     - 52.1 (6.508)
+     - 24.5 (3.671)
+     - 24.4 (3.668)
+     - 
+   * - macros by their counted joint enable states
+     - 81.3 (10.162)
+     - 62.9 (9.438)
+     - 62.9 (9.438)
+     - 
+   * - our estimate
+     - 152.4 (19.054)
+     - 149.2 (22.377)
+     - 148.2 (22.237)
+     - 151.3 (22.7)
+
+The closure took 0.14 mW off both figures (0.9 pJ a clock): the clock tree 0.06 mW, the registers 0.06 mW
+and the switching power 0.07 mW (3.989 against 4.055 mW), with 372 fewer placed cells (24,313 against 24,685,
+mostly tie cells now shared) and 1.1% more routed wire (1,556,149 against 1,539,692 um, sign-off's figures). The
+estimate meets the goal by 0.46 mW, and sign-off's figure by 6.2 mW. The release run's own figures are in
+``runs/release-3.0.rst``.
