@@ -298,3 +298,27 @@ area without fill and macros.
      - 0 (4 edges by 4 tracks, no edge short of tracks)
      - 
      - 430,720 (placed)
+   * - `release 3.0 closure: chain output branch, trunk, pair feed, tie nets, channels <closure-f150.rst>`_, e81a192
+     - sign-off (development)
+     - +0.543 placed, +0.413 ECO stage, +0.414 sign-off (graupel_pair's cho_ outputs +0.344 in the flow's timing)
+     - 0
+     - +0.090 sign-off
+     - 0 (tightest area 95%, 102% before)
+     - 0 markers after the ECO stage, sign-off DRC clean at graupel_pte
+     - 428,213 (placed), 455,093 final
+   * - `one lane and late takes on the locked bench <lanes1-registers.rst>`_, `take-delay-31.rst <take-delay-31.rst>`_
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `survivors of release 3.0's mutant run and the proposed benches <survivors-f150.rst>`_
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
