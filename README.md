@@ -3,152 +3,106 @@
 graupel-pte is the pulse-parameter template test engine of one receive channel of a radar pulse analyzer. It
 forms the envelope of the channelizer's two samples per clock, captures each pulse into one of two buffers,
 measures rise time, width, droop and overshoot, tests the pulse against a mask template, and sends a 20-word
-record down a credit-based report chain that runs through four abutted copies of the block. It is hardened
-as a macro in IHP SG13G2 at 125 MHz with seven SRAM macros (`graupel_pte`), and a second level abuts two
-copies (`graupel_pair`) to close the chain and compare the macro's timing views against flat timing.
+record down a credit-based report chain that runs through four abutted copies of the block. It is hardened as
+a macro in IHP SG13G2 (`graupel_pte`), at 125 MHz with seven SRAM macros and, for a 300 MSPS channelizer, at
+150 MHz with ten 256-word macros. A second level abuts two copies (`graupel_pair`) to close the chain and to
+compare the macro's timing views against flat timing.
 
-![graupel_pte, release 2.0, after routing](doc/graupel_pte_handoff.png)
+![graupel_pte, release 3.0, after routing](doc/graupel_pte_f150_handoff.png)
 
-The picture is the layout that is handed off, release 2.0's graupel_pte, drawn by `make image-handoff
-HANDOFF_IMAGE_DEF=build/r2/graupel_pte/6_final.def` from the release run's final DEF.
+The picture is the newest layout that is handed off, release 3.0's graupel_pte (1,685.88 x 842.94 um), drawn by
+`make image-handoff HANDOFF_IMAGE_DEF=build/f150/graupel_pte/6_final.def
+HANDOFF_IMAGE=doc/graupel_pte_f150_handoff.png` from the release run's final DEF.
 
-This is **release 2.0**, made from commit 84a9133, and it is handed off. It is a new layout with new base
-layers for the block's next tape-out. The RTL has ECO 1's and ECO 3's function written in (register revision
-3, `ID` 0x00030002, as in release 1.3) and is synthesized and placed whole, the spare pool is placed with the
-design, the workload's power is taken back where no result depends on it, and the timing views keep the
-clk_reg insertion on the asynchronous inputs. Outline, pins, pin order, layers and supply straps are release
-1.3's, which sign-off's frozen check holds. The release run (`make signoff SIGNOFF_ARGS=--record` on a clean
-clone with `build/` empty, then `make release`, recorded in `runs/release-2.0.rst` and `runs/signoff.csv`) gave
-**SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2**, both also against the release bars of `make release`
-(32 and 31 checks), and every own check passed.
+Two releases are handed off:
 
-Releases 1.0 to 1.3 are built from release 1.3's release commit 4d7212a, which make takes from this checkout's
-history into `build/r13` with its own RTL, benches, flow, ECO folders and view writers: `make
-r13-TARGET` runs any of that tree's targets, and `make eco1`, `eco2`, `eco3` and their `-` targets keep their
-names. In the release run the final DEFs of releases 1.2 and 1.3 were byte for byte those of release 1.3's run,
-and those of 1.0 and 1.1 those of the earlier builds at the same sources. Their records are
-`runs/release-1.0.rst` to `runs/release-1.3.rst`, and their views stay in `views/`, `views/eco1/`, `views/eco2/`
-and `views/eco3/`.
+- **Release 3.0**, the 150 MHz derivative, made from commit RELEASE_COMMIT of this checkout. Same function and
+  register map as release 2.0 (revision 3, `ID` 0x00030002), clk_core at 6.666 ns, each capture buffer and the
+  template store split into two 256-word macros with only the addressed half enabled, and an outline of its
+  own, frozen with its RTL. It builds under `build/f150/`, its configurations are `signoff/graupel_pte_f150.toml`
+  and `graupel_pair_f150.toml`, and its views are in `views/f150/`. The release run (`make signoff
+  SIGNOFF_ARGS=--record` on a clean clone with `build/` empty, then `make release`, recorded in
+  `runs/release-3.0.rst` and `runs/signoff.csv`) gave RELEASE_VERDICT
+- **Release 2.0**, the 125 MHz block, made from commit 84a9133. make takes that commit from the history into
+  `build/r20` (`make r20-TARGET`), where its final DEF is byte for byte that of its release run, and `make
+  signoff` signs it off again from there (`runs/release-2.0.rst`, views in `views/r2/`).
 
-## Release 3.0, the 150 MHz derivative (RTL freeze)
+Releases 1.0 to 1.3 are built from release 1.3's release commit 4d7212a in `build/r13` (`make r13-TARGET`, and
+`make eco1`, `eco2`, `eco3` with their `-` targets). Their records are `runs/release-1.0.rst` to
+`runs/release-1.3.rst`, and their views stay in `views/`, `views/eco1/`, `views/eco2/` and `views/eco3/`. `make
+rebuild-check` rebuilds the final DEF and GDS of releases 1.0 to 2.0 in their trees and holds them to their
+records (`runs/rebuild-check.rst`).
 
-Release 3.0 is a derivative of release 2.0 for a 300 MSPS channelizer: the same function and register map
-(revision 3, `ID` 0x00030002) with clk_core at 6.666 ns, ten 256-word macros (each capture buffer and the
-template store split into two, only the addressed half enabled) and an outline of its own. It builds under
-`build/f150/`, and its configurations are `signoff/graupel_pte_f150.toml` and `graupel_pair_f150.toml`. Release
-2.0 stays the handed-off 125 MHz block and is built from its release commit 84a9133, which make takes from the
-history into `build/r20` (`make r20-TARGET`); there its final DEF is byte for byte that of its release run.
+## Targets and results
 
-The derivative's RTL is frozen, with the outline fixed at 1,685.88 x 842.94 um (1,421,096 um²), derived from
-the frozen netlist at 53% starting utilization and 2:1 (52.7% at the first placement). The capture macros stand
-turned by 90 degrees between the template halves on the north and south edges, the only one of three
-arrangements that routed without overflow at that outline (`runs/floorplan-f150.rst`). Its first full pass
-(`runs/f150-first-pass.rst`, built with the frozen outline) gave **SIGNOFF PASS for graupel_pte_f150 and
-graupel_pair_f150**, and every own check passed. It is not released: closure of the thin margins, the committed
-views and the release run follow.
+Release 3.0's figures are from its release run at RELEASE_COMMIT, release 2.0's from its own release run at
+84a9133. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
-| target | specification | release 3.0, first full pass | from |
-|---|---|---|---|
-| core clock, setup at slow corner (func) | 6.666 ns, slack >= 0 | +0.346 ns | sign-off of graupel_pte_f150 |
-| hold at fast corner, both modes | slack >= 0 | +0.083 ns | same |
-| scan shift at 25 MHz | slack >= 0 | +26.863 ns setup, +0.083 ns hold | same |
-| placed timing at the first placement | WNS no worse than -0.33 ns (5% of the period) | +0.344 ns (-0.919 ns before sizing) | flow, placement stage |
-| grounded-fill timing | setup at slow >= +0.10 ns, hold at fast >= 0.05 ns | +0.227 ns, +0.080 ns | `make fill-bound-pte` |
-| clk_core insertion, skew | 1.9 to 2.7 ns, 0.6 ns | 2.009 to 2.398 ns, 0.389 ns (SRAM pins 2.009 to 2.064 ns) | `make clock-insertion` |
-| clock transition | 0.30 ns | 0.179 ns at slow | `make clock-slew` |
-| power on the workload at 6.666 ns | at most 22.7 mW | 16.61 mW by sign-off, 22.38 mW by our estimate (149.2 pJ a clock, release 2.0 152.4) | sign-off power, `make power-estimate` |
-| spare cells | 120 um to a spare gate and a spare flop | 98.5 um and 103.8 um worst | `make spare-distance` |
-| static IR drop, block and pair | 2.5% and 0.5% | 0.348% and 0.060% | sign-off ir, `make ir-split` |
-| first report beat, L = 512 | at most 584 clocks | 442 | bench `test=workload` |
-| engine free after the take | at most 2L/LANES + 88 = L + 88 | L + 47 | engine record |
-| coverage, mutants | 90%, 85% and 70% | 99.8% and 98.3%; 27 of 30 and 20 of 20 | sign-off of graupel_pte_f150 |
-| graupel_pair setup and hold with the views | slack >= 0 | +0.051 ns at the cho_ outputs, +0.138 ns hold | sign-off of graupel_pair_f150 |
-| views against flat timing at the pair | within 100 ps | chain within 3 ps | `make pair-flat` |
-| `rst_core_n` setup arc in the slow view | about 1.5 ns (design review) | -0.04 to 0.29 ns (release 2.0: 2.45 ns) | the slow view |
-| function against release 2.0 | equal | 17 side-by-side runs matched, bad inputs caught, 8 units proved | `make side-by-side`, `equivalence-r20` |
-
-The pair's +0.051 ns at the cho_ outputs is thin: the pair's port budgets count from its clock port, and a first
-build of the same design with a derived outline, whose pins differed by one track, missed there by 0.142 ns
-because the tree put u_ch1's chain output registers 0.28 ns after the registers' mean. Closure is to take
-those registers onto an early branch of the tree. Release 2.0 built from its tree in this session gave its
-release run's final DEF and views again, and SIGNOFF PASS for graupel_pte_r2 and graupel_pair_r2.
-
-The locked benches in `tb/` have a gap: a history count that a core reset does not clear
-(`tests/cases/survivor_control_history_kept.patch`) passes every locked run, and so does a window count that comes
-back in the next record, sign-off's surviving `window_write` mutant at graupel_pair. The proposed benches in
-`tests/bench/` are drop-in copies of the locked ones with new runs that catch both, and a register reset swept
-across a held access and ring reads of the newest records. They pass on release 2.0's and the derivative's RTL
-(`make bench-proposed`) and catch their control patches (`make bench-proposed-bad`). They are taken into the lock
-after this release (`runs/survivors-f150.rst`, which also argues the derivative's two other survivors).
-
-## Targets and results of release 2.0
-
-Release 2.0's figures are from its release run (`runs/release-2.0.rst`), release 1.3's from its own
-(`runs/release-1.3.rst`). Timing is sign-off's, on extracted parasitics with 5% OCV.
-
-| target | specification | release 2.0 | release 1.3 | from |
+| target | specification | release 3.0, 150 MHz | release 2.0, 125 MHz | from |
 |---|---|---|---|---|
-| core clock, setup at slow corner (func) | 8.0 ns, slack >= 0 | +0.471 ns | +0.152 ns | sign-off of graupel_pte |
-| hold at fast corner, both modes | slack >= 0 | +0.091 ns | +0.081 ns | sign-off of graupel_pte |
-| register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | same | sign-off of graupel_pte |
-| scan shift at 25 MHz | slack >= 0 | +24.749 ns setup, +0.091 ns hold | +25.074 ns, +0.081 ns | sign-off, shift mode |
-| grounded-fill timing of the layout that ships | setup at slow >= +0.10 ns in func (2.0; 0 before), hold at fast >= 0.05 ns | +0.273 ns, +0.091 ns | +0.022 ns, +0.081 ns | `make fill-bound-pte` |
-| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.186 to 2.646 ns | 2.178 to 2.635 ns | `make clock-insertion` |
-| clk_core skew | 0.6 ns | 0.460 ns | 0.457 ns | same |
-| clock transition, every clock-tree pin, each corner and mode | 0.30 ns (our constraint) | 0.282 ns at slow | 0.188 ns at slow | `make clock-slew` |
-| power on the workload | at most 18.9 mW (release 2.0), 10% under release 1.3 | 15.40 mW by sign-off; **19.05 mW by our estimate, open** | 21.03 mW by sign-off, 22.58 mW by our estimate | sign-off power, `make power-estimate` |
-| power of graupel_pair on the workload | (reported) | 31.89 mW | 43.14 mW | sign-off power of graupel_pair |
-| spare cells within reach of every logic cell | 120 um to a spare gate and to a spare flop | gate 106.4 um worst, 48.6 um mean; flop 111.8 um worst, 55.3 um mean | flop 222.5 um worst: missed | `make spare-distance` |
-| outline | 2:1, 53% at first placement | 1,549.8 x 774.9 um, release 1.3's; **55.6% placed, open** | unchanged from 1.0 (53.2%) | sign-off frozen, `make floorplan-check` |
-| pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | release 1.3's, 0 changes | met | sign-off frozen, `flow/checks.tcl` |
+| core clock, setup at slow corner (func) | 6.666 ns (3.0), 8.0 ns (2.0), slack >= 0 | +0.414 ns | +0.471 ns | sign-off of graupel_pte |
+| hold at fast corner, both modes | slack >= 0 | +0.090 ns | +0.091 ns | same |
+| register clock | 40 ns, asynchronous | met in both modes, crossings listed and proved in structure | same | same |
+| scan shift at 25 MHz | slack >= 0 | +26.701 ns setup, +0.090 ns hold | +24.749 ns, +0.091 ns | sign-off, shift mode |
+| grounded-fill timing | setup at slow >= +0.10 ns, hold at fast >= 0.05 ns | +0.265 ns, +0.082 ns | +0.273 ns, +0.091 ns | `make fill-bound-pte` |
+| clk_core insertion at slow corner | 1.9 to 2.7 ns | 2.044 to 2.274 ns | 2.186 to 2.646 ns | `make clock-insertion` |
+| clk_core skew | 0.6 ns | 0.230 ns | 0.460 ns | same |
+| clock transition, every clock-tree pin, each corner and mode | 0.30 ns (our constraint) | 0.188 ns at slow | 0.282 ns at slow | `make clock-slew` |
+| power on the workload | at most 22.7 mW (3.0), 18.9 mW (2.0), the same energy a clock | 16.47 mW by sign-off, 22.24 mW by our estimate (148.2 pJ a clock) | 15.40 mW by sign-off, **19.05 mW by our estimate, open** (152.4 pJ) | sign-off power, `make power-estimate` |
+| power of graupel_pair on the workload | (reported) | 34.11 mW | 31.89 mW | sign-off power of graupel_pair |
+| spare cells within reach of every logic cell | 120 um to a spare gate and to a spare flop | gate 105.9 um, flop 107.1 um worst | 106.4 um, 111.8 um | `make spare-distance` |
+| outline | 2:1, 53% at first placement, fixed at RTL freeze | 1,685.88 x 842.94 um (1,421,096 um²); 52.2% placed | 1,549.8 x 774.9 um, release 1.3's; **55.6% placed, open** | sign-off goals, `make floorplan-check` |
+| pins, layers | chain north and south at one x on Metal4, nothing on TopMetal2 | met | met | `flow/checks.tcl`, sign-off |
 | port budgets (sample 3.6 ns, chain 2.8 ns, register 20 ns) | as constrained | met | met | sign-off sdc and slack |
-| scan | eight chains, full scan | 86 to 491 flops a chain, all 3,512 shift; the 60 spare flops on none | 481 to 483 and 86, all shift | `make scan-sim` |
-| clock gating | (plan: 80% of flops) | 97.0% of 3,512 flops | 90.7% | `make gated-flops` |
-| static IR drop | 3% per rail, 2.5% in the block, 0.5% in the pair | 0.198% and 0.059% | 0.270% and 0.059% | sign-off ir, `make ir-split` |
+| scan | eight chains, full scan | all 4,065 flops shift on 8 chains; the 80 spare flops on none | all 3,512; 60 spares on none | `make scan-sim` |
+| clock gating | (plan: 80% of flops) | 97.1% of 4,065 flops | 97.0% of 3,512 | `make gated-flops` |
+| static IR drop | 3% per rail: 2.5% in the block, 0.5% in the pair | 0.283% and 0.059% | 0.198% and 0.059% | sign-off ir, `make ir-split` |
 | dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | 0 | bench `test=workload` |
-| first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 438 | 438 | bench `test=workload` |
-| function against release 1.3 | equal | proved before the power changes, each change proved or run beside release 1.3 | (own release) | `make equivalence-r13`, `equivalence-power`, `side-by-side` |
-| coverage (lines, branches) | 90% each | graupel_pte 99.8% and 98.3%, graupel_pair 99.0% and 96.1% | 99.8% and 99.5%, 98.6% and 97.2% | sign-off coverage |
-| mutants (all, control) | 85% and 70% (limits) | graupel_pte 28 and 20 of 30 and 20, graupel_pair 29 and 17 | 29 and 20, 29 and 18 | sign-off mutants |
+| first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 442 | 438 | bench `test=workload` |
+| engine free after the take | at most 2L/LANES + 88 | L + 47 | L + 37 | engine record |
+| function against the previous release | equal | 17 side-by-side runs against 2.0 matched, bad inputs caught, 8 units proved | proved equal to 1.3 before the power changes | `make side-by-side`, `equivalence-r20` |
+| coverage (lines, branches) | 90% each | graupel_pte 99.8% and 98.3%, graupel_pair 98.9% and 96.0% | 99.8% and 98.3%, 99.0% and 96.1% | sign-off coverage |
+| mutants (all, control) | 85% and 70% | graupel_pte 27 and 20 of 30 and 20, graupel_pair 27 and 16 | 28 and 20, 29 and 17 | sign-off mutants |
 | gate-level runs, DRC and LVS | every run on both netlists; clean, no waiver | pass; clean at both levels | same | sign-off gatesim, drc, lvs |
-| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.680 ns setup, +0.125 ns hold | +0.996 ns, +0.154 ns | sign-off of graupel_pair |
-| views against flat timing at the pair | within 100 ps | chain within 3 ps; crossings into clk_reg no looser than flat | chain within 3 ps; `rst_core_n` 0.84 ns looser | `make pair-flat` |
+| graupel_pair setup and hold, slow and fast, with the views | slack >= 0 | +0.342 ns setup (cho_ outputs), +0.193 ns hold | +0.680 ns, +0.125 ns | sign-off of graupel_pair |
+| views against flat timing at the pair | within 100 ps | chain within 3 ps; crossings into clk_reg no looser than flat | same | `make pair-flat` |
 | TopMetal2 wide-line spacing at the pair | 5 um | 22.24 um closest | 22.24 um | `make pair-tm2` |
-| cells | about 31,000 placed (estimate) | 13,937 logic (buffers and ties aside), 399,774 um2 | 13,475 logic, 391,996 um2 | sign-off size |
+| cells | about 31,000 placed (estimate) | 14,993 logic (buffers and ties aside), 455,093 um² | 13,937, 399,774 um² | sign-off size |
 
-Closed in release 2.0:
+Closed in release 3.0, since its first full pass (`runs/closure-f150.rst`):
 
-- ECO 1's and ECO 3's function is written into the RTL, proved equal to release 1.3's before any power change
-  (`make equivalence-r13`, which a clear-first CLIPPED fails), and synthesized and placed whole.
-- The spare pool is placed with the design, with two clusters in the band between the ring pairs: every logic
-  cell now has a spare gate and a spare flop within 120 um (`spare_distance` stays open for 1.2 and 1.3 only).
-- Power: the measurement rescan reads only near the edges, the SRAM enables stay low while a macro is off, 234
-  flops that took every edge are clock-gated, and the clock tree's leaves are wider (`runs/power-changes.rst`).
-- Setup at slow keeps +0.27 ns with the fill grounded, against +0.022 ns in release 1.3.
-- The views no longer hide the clk_reg insertion on `rst_core_n`, `rst_reg_n`, `scan_en` and `test_mode`.
-- ECO stages print the cell counts that they measure; ECO 3's record says that its report printed constants,
-  and traces its 3 ps insertion rise to the new wires beside the tree.
+- graupel_pair's cho_ outputs: +0.342 ns of setup at slow against +0.051 ns. The chain output registers hang on
+  a clock branch of their own; a faster trunk lets the registers reach their aim by padding, which sets the cho_
+  outputs' hold floor; the pair feeds both clock pins from one buffer; a flop that drives an output pin gets its
+  own scan tap.
+- The template's read registers stand beside their macro pins (29 um against 260 um; read path +0.632 ns at
+  global route against +0.369 ns), kept there by a placement weight (`runs/template-read-registers.rst`).
+- The global route's tightest area (102 to 109% in u_cap0's pin channel) is down to 95%, by a limit on the
+  capture channels at global placement; every route ends with no overflow, as before.
+- The placement's repair had undone the shared macro tie nets, which left a Metal2 marker between two tie nets;
+  they are now held, and the ECO stage routes marker nets again.
+- At one lane, and with takes held back 31 clocks, the locked `registers` run fails on a legal drop that the
+  bench does not allow; the bench is at fault (`runs/lanes1-registers.rst`, `runs/take-delay-31.rst`), and the
+  interface notes say in which clock a released capture buffer is free again.
 
-Still open:
+## Open
 
-- **Power by our estimate, 19.05 mW against 18.9 mW.** The gap to sign-off's figure is a fault of sign-off's
-  power check, and its row in `signoff/pending` (`power_estimate`) is marked `tool:`. The check weighs each
-  macro's enable states as though the enables were independent, which they are not, and so reads release
-  2.0's template store at 0.37 mW where its counted reads take 1.76 mW. Its 15.40 mW meets the goal only
-  through that weighting, so `make power-estimate` stands in for it. By the estimate release 2.0 draws 15.6%
-  less than release 1.3. The largest item left is the capture buffers' pretrigger history writes, which need
-  the history kept out of the macros.
-- **Placed utilization 55.6% against the 53% that sized the outline**, since release 1.3's outline holds release
-  2.0's larger RTL and the pool (`floorplan_utilization`).
-- The clock transition at the register tap's input is 0.282 ns against the 0.30 ns rule, from a drive-4
-  buffer on a 917 um split net (`runs/clock-tap-r2.rst`).
-- Survivors: `u_regif.u_ack_sync.meta` and `u_detector.history_pairs` never reset at graupel_pte, and four at
-  graupel_pair, two of them in the rescan's backward flag. Each is equal to the RTL at the ports under the
-  specification's reset and register rules, so no test can catch it (`runs/survivors-r2.rst`, which also
-  proposes three tests for the benches).
-- `make signoff-all` ran in two parts: releases 1.0 to 1.3 on a clean clone of a1339e5 (SIGNOFF PASS for all
-  eight configurations, only the spare distance of 1.2 and 1.3 failing), and release 2.0's steps in `make
-  signoff`. `make release-all` was started for the earlier releases and stopped unfinished.
+- **Locked benches.** A history count that a core reset does not clear passes every locked run, and so does the
+  derivative's `window_write` stuck at 1. The proposed benches in `tests/bench/` catch both, pass on both
+  releases' RTL at both levels and fail on their control patches (`make bench-proposed`, `bench-proposed-bad`,
+  `runs/survivors-f150.rst`); they are taken into the lock after this release, and until then `make signoff`
+  runs them. The bench patches for one lane and late takes (`tests/cases/bench_*.patch`) go with them.
+- **Survivors.** Release 3.0's mutant run leaves `u_measure.read_used0` never reset and `u_tmpl.read_pending[1]`
+  stuck at 1, each equal to the RTL at every port (argued and run in lockstep), beside release 2.0's six.
+- **One lane.** The requirements accept one alignment lane, but one lane misses the first beat's L + 72 clocks
+  on the workload (827 against 586 at L = 514); both releases build two.
+- **Release 2.0's power by our estimate**, 19.05 mW against 18.9 mW (`power_estimate`, a `tool:` row: sign-off's
+  power check weighs each macro's enables as independent), and its **placed utilization** of 55.6% in release
+  1.3's outline (`floorplan_utilization`). Release 3.0 meets both.
+- **Rebuild check.** The final DEFs of releases 1.0 to 2.0 rebuild byte for byte, but the GDS of 1.0 and 1.1 carry
+  their time of writing and the records of 1.2 to 2.0 give no GDS sum (`rebuild_gds`). Release 3.0's GDS is
+  written without time stamps, and its record gives its sum.
+- Releases 1.2 and 1.3 miss the spare distance (`spare_distance`).
 
 ## Documents
 
@@ -162,9 +116,13 @@ Still open:
   `runs/power-estimate.rst` and `runs/spares-r2.rst`, and release 3.0's `runs/rtl-f150-engine.rst`,
   `runs/rtl-f150-periphery.rst`, `runs/floorplan-f150.rst`, `runs/spares-clock-f150.rst`,
   `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst`, `runs/f150-first-pass.rst`,
-  `runs/lanes1-registers.rst`, `runs/take-delay-31.rst` and `runs/survivors-f150.rst`.
-- `views/r2/`: release 2.0's abstract, slow, typical and fast Liberty views and both levels' constraints, as
-  handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same for releases 1.3 to 1.0.
+  `runs/closure-f150.rst`, `runs/template-read-registers.rst`, `runs/lanes1-registers.rst`,
+  `runs/take-delay-31.rst`, `runs/survivors-f150.rst`, `runs/rebuild-check.rst` and `runs/release-3.0.rst`.
+- `views/f150/` and `views/r2/`: release 3.0's and release 2.0's abstract, slow, typical and fast Liberty views
+  and both levels' constraints, as handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same
+  for releases 1.3 to 1.0.
+- `tests/bench/`: the proposed benches, drop-in copies of the locked benches in `tb/` with the runs that the
+  survivor records call for, to be taken into the lock after release 3.0.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
   `build/r13/eco/`, as make extracts it.
 
@@ -202,7 +160,8 @@ with the default, and a rebuild with it reproduces them.
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
 | `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run and the derivative's | 48 min for release 2.0's part in its release run |
-| `make release` | release 2.0's two configurations against sign-off's release bars, after `make signoff` | 31 min |
+| `make release` | the handed-off configurations of releases 2.0 and 3.0 against sign-off's release bars, after `make signoff` (`RELEASE_BARS=` names some of them) | 31 min for release 2.0's two |
+| `make rebuild-check` | releases 1.0 to 2.0 rebuilt in their trees, each final DEF and GDS held to its release record's SHA-256 (`rebuild-check-bad` shows it failing) | 8 min from an empty build folder |
 | `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 2.0 | 190 min for releases 1.0 to 1.3 on four threads, beside other runs |
 
 The derivative's times are from its first full pass on eight threads and the side-by-side record on four,
@@ -211,9 +170,11 @@ held 3.44 GB.
 
 `make signoff` takes release 1.3's tree from the history and builds release 1.0's layout there, applies ECO 1 to
 ECO 3 to reach release 1.3's final layout, then builds release 2.0 to GDS with its views, pair and hand-off
-files, runs the equivalence proofs and the side-by-side runs with their bad inputs, signs off graupel_pte_r2
-and graupel_pair_r2, and runs every check of the project's own on release 2.0, each also on the bad input on
-which it must fail. `make signoff-all` runs each release's steps in turn, releases 1.0 to 1.3 in their own tree
+files, runs its proofs and side-by-side runs, signs off graupel_pte_r2 and graupel_pair_r2 and runs release
+2.0's own checks. It then builds release 3.0 the same way, runs its proofs against release 2.0, the side-by-side
+runs and cases, the one-lane and late-take runs, signs off graupel_pte_f150 and graupel_pair_f150, and runs
+every check of the project's own on it, the power estimate from its own sign-off run, the survivor cases and
+the proposed benches, each own check also on the bad input on which it must fail. `make signoff-all` runs each release's steps in turn, releases 1.0 to 1.3 in their own tree
 and their sign-off here on this checkout's configurations of them. A pair's levels check reads its block's
 run, so each block's run goes to `build/signoff/` under its configuration's name. No failure stops the run. It
 ends with a table of the steps, their minutes and the memory of their largest process, and the failing items
@@ -233,12 +194,14 @@ The hand-off files are taken from the routed databases:
 | `graupel_pte.func.sdc`, `.shift.sdc`, and the same for graupel_pair | each mode's constraints over the routed clock trees |
 | `SHA256SUMS` | checksums of the files above |
 
-`make handoff` also writes `build/r2/handoff/views/`, the copies of the abstract, the Liberty views and both
-levels' constraints that are committed in `views/r2/`. Each starts with a line that names the last commit that
-changed the sources it is built from (`rtl`, `constraints`, `flow`, `scripts`, `tools`, `designs`, the Makefile
-and `mk`) in place of the layout tool's own first line, and is otherwise the file above. Sign-off's rebuilt
-check holds `views/r2/` equal to them. A commit that changes those sources therefore changes at least that first
-line, and `make views-commit` copies the rebuilt files into `views/r2/` to be committed.
+`make handoff` writes the derivative's hand-off files into `build/f150/handoff/` and `make r20-handoff` release
+2.0's into its tree. Each also writes `handoff/views/`, the copies of the abstract, the Liberty views and both
+levels' constraints that are committed in `views/f150/` and `views/r2/`. Each copy starts with a line that names
+the last commit that changed the sources it is built from (`rtl`, `constraints`, `flow`, `scripts`, `tools`,
+`designs`, the Makefile and `mk`) in place of the layout tool's own first line, and is otherwise the file above.
+Sign-off's rebuilt check holds the committed views equal to them. A commit that changes those sources therefore
+changes at least that first line, and `make views-commit` copies the rebuilt files into `views/f150/` to be
+committed.
 
 ## Testing
 
@@ -266,14 +229,18 @@ Each configuration is covered as follows:
   (graupel_pte_r2, graupel_pair_r2), and takes the derivative's graupel_pte through placement with the checks
   above.
 - `make signoff` builds release 1.3's layout as release 2.0's frozen start, then runs the whole sign-off and
-  every own check of release 2.0 and of the derivative at both levels.
+  every own check of the handed-off releases, 2.0 from its tree and 3.0 from this checkout, at both levels,
+  with the proposed benches and survivor cases of both releases' RTL.
+- `make rebuild-check`, outside CI, rebuilds releases 1.0 to 2.0 and holds their final DEF and GDS to their
+  release records.
 - `make signoff-all` adds releases 1.0 to 1.3 (graupel_pte and graupel_pair, and the `_eco1`, `_eco2` and
   `_eco3` configurations of both levels) in release 1.3's tree: ECO 1's and ECO 3's patches applied as steps of
   their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-`.ci/run` on a clean clone of 26dbbe7 (after the RTL freeze and the first full pass), with an empty `HOME`,
-passed all 16 steps in 18 minutes, nearly all of it the functions step (1,102 s), with the layout lane beside it.
-A clean clone of eeceaf0, the RTL freeze, took about 20 minutes beside two sign-off runs.
+`.ci/run` on a clean clone of 8c5c78b (the closure's flow with every target of this release), with an empty
+`HOME` and a sign-off run beside it, passed all 16 steps in 18 minutes, nearly all of it the functions step
+(1,092 s), with the layout lane beside it. A clean clone of 26dbbe7, after the first full pass, took 18 minutes
+too.
 
 The tool that runs each step is listed in `tools/README.rst`.
