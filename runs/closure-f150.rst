@@ -78,6 +78,12 @@ With the aim at 2.00 ns, the final form keeps the group clear of the 1.9 ns end 
      - +0.166 ns
      - +0.204 ns
 
+The chain between the blocks stays met with the earlier launch. In the pair's views (``make pair-flat``'s
+model timing of e81a192) u_ch0's cho_ outputs reach u_ch1's chi_ pins with at least +4.439 ns of setup at slow and
++0.314 ns of hold at fast, and flat timing agrees within 3 ps. The development sign-off of the pair on e81a192's
+views (``build/signoff/dev1``) read +0.342 ns of setup at slow, the cho_ outputs the worst, and +0.193 ns of hold
+at fast on ``rst_reg_n``, with every check passing but ``record``, which needs a run with ``--record``.
+
 One build between these, with the scan taps but the trunk at 130 um, came out with the registers' mean at
 2.444 ns (2.346 ns by the estimate), and the pair's ECO stage stopped at -0.059 ns of setup at slow. Its reports
 were overwritten before the path was read, so the path is not given here.
