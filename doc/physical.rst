@@ -1589,6 +1589,67 @@ Open points of the clock tree:
 - The routed clock slew came within 0.03 ns of the stage's estimate either way in the first pass, so the
   estimate is no bound.
 
+Release 3.0 power
+-----------------
+
+On the workload at 6.666 ns, sign-off's ``power_mw`` of graupel_pte is 16.47 mW and our estimate, with each
+macro's part taken from the counted joint states of its enables, 22.24 mW against the goal of 22.7 mW (148.2 pJ a
+clock against release 2.0's 152.4 pJ). The split capture buffers take 18.4 pJ a clock less than release 2.0's
+512-word macros, and the added register stages and their clock tree take about 12 pJ more. The breakdown and
+the counts are in ``runs/power-f150.rst``.
+
+Release 3.0 worst paths
+-----------------------
+
+From sign-off's timing in the release run (``runs/release-3.0.rst``, folders ``graupel_pte_f150`` and
+``graupel_pair_f150`` under ``build/signoff``). Setup is read at the slow corner with maximum RC and hold at the
+fast corner with minimum RC. Both modes give the same hold paths at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 38 25
+
+   * - path
+     - slack (ns)
+     - cause
+     - next step
+   * - graupel_pte, setup, func: ``u_measure.top[1]`` to ``u_measure.ratio_ok``
+     - +0.414
+     - The ratio test of the rescan's top, 25 cells of logic (4.9 ns) from a register behind ``u_top_gate`` to
+       one behind ``u_prep_gate``, whose clock comes 0.16 ns earlier on another first-level branch. The
+       launching flop drives 95 fF through a ``sg13g2_buf_1`` fanout buffer (0.47 ns).
+     - A size-up of that fanout buffer, or the ratio's compare moved a stage later (an RTL change).
+   * - graupel_pte, setup, func: ``u_measure.prepare_job[0]`` to ``u_measure.denominator[15]``
+     - +0.454
+     - The divider's operand preparation, captured behind the measurement unit's gate.
+     - None.
+   * - graupel_pte, setup, shift: ``rst_reg_n`` to ``u_regif.reg_ack``
+     - +26.701
+     - The register reset's bypass in test mode on the 40 ns shift clock.
+     - None.
+   * - graupel_pte, hold, both modes: ``reg_wdata[23]`` to ``u_regif.held_wdata[23]``, ``scan_in[3]`` to
+       ``u_chain.g_entry[1].stored[17]``
+     - +0.090, +0.091
+     - Inputs with a minimum delay of 0 ns from the block's mean clock arrival into a register beside the pin,
+       padded to the ECO stage's 0.08 ns margin, as in every release.
+     - A chip that states a real minimum input delay gains that delay.
+   * - graupel_pair, setup, func: ``u_ch1`` to ``cho_last``, ``cho_valid`` and ``cho_data``
+     - +0.342 to +0.377
+     - The lower instance's chain output: the pair's one-buffer clock feed (0.20 ns), the view's arc from
+       ``clk_core`` to the pin (2.96 ns for ``cho_last``, its register on the chain branch at 2.07 ns) and the
+       pair's output buffer, against 6.666 - 0.24 - 2.8 ns. The arc is held up by the cho_ outputs' hold against
+       the block's mean clock at fast.
+     - A lower register insertion (the trunk and the tree's depth) lowers the hold floor and the arc with it.
+   * - graupel_pair, setup, shift: ``u_ch1`` to ``ch1_scan_out[1]``
+     - +26.147
+     - Chain 1's last flop to its output pin, on the 40 ns shift clock.
+     - None.
+   * - graupel_pair, hold, both modes: ``rst_reg_n`` and ``rst_core_n`` to both instances
+     - +0.193, +0.199
+     - The views' hold arcs on the resets (the synchronizers' removal behind the clock insertion at fast), which
+       the pair pads with four delay cells to its repair margin.
+     - None.
+
 Worst paths
 -----------
 
