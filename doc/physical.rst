@@ -1616,8 +1616,9 @@ fast corner with minimum RC. Both modes give the same hold paths at each level.
    * - graupel_pte, setup, func: ``u_measure.top[1]`` to ``u_measure.ratio_ok``
      - +0.414
      - The ratio test of the rescan's top, 25 cells of logic (4.9 ns) from a register behind ``u_top_gate`` to
-       one behind ``u_prep_gate``, whose clock comes 0.16 ns earlier on another first-level branch. The
-       launching flop drives 95 fF through a ``sg13g2_buf_1`` fanout buffer (0.47 ns).
+       one behind ``u_prep_gate``, whose clock comes 0.21 ns earlier with the derates, on another first-level
+       branch. The launching flop drives 95 fF (0.61 ns to Q), and a ``sg13g2_buf_1`` fanout buffer behind it
+       71 fF (0.47 ns).
      - A size-up of that fanout buffer, or the ratio's compare moved a stage later (an RTL change).
    * - graupel_pte, setup, func: ``u_measure.prepare_job[0]`` to ``u_measure.denominator[15]``
      - +0.454
