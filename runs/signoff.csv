@@ -66,19 +66,19 @@ graupel_pair_eco3,wire_length_um,29932.3
 graupel_pair_f150,bench_cycles,12503
 graupel_pair_f150,bench_first_beat_cycles,336
 graupel_pair_f150,bench_pulse_interval_cycles,600
-graupel_pair_f150,cell_area_um2,23004.8
+graupel_pair_f150,cell_area_um2,22424.2
 graupel_pair_f150,core_area_um2,3.01236e+06
 graupel_pair_f150,die_area_um2,3.11909e+06
 graupel_pair_f150,excepted_endpoints,16
 graupel_pair_f150,exceptions,4
-graupel_pair_f150,hold_slack_ns,0.137809
+graupel_pair_f150,hold_slack_ns,0.192667
 graupel_pair_f150,max_delays_ns,46.666
 graupel_pair_f150,period_ns,6.666
-graupel_pair_f150,power_mw,34.5101
-graupel_pair_f150,setup_slack_ns,0.051165
+graupel_pair_f150,power_mw,34.1052
+graupel_pair_f150,setup_slack_ns,0.342256
 graupel_pair_f150,synth_cells,0
 graupel_pair_f150,timed_endpoints,794
-graupel_pair_f150,wire_length_um,29213.6
+graupel_pair_f150,wire_length_um,28941.8
 graupel_pair_r2,bench_cycles,12499
 graupel_pair_r2,bench_first_beat_cycles,332
 graupel_pair_r2,bench_pulse_interval_cycles,600
@@ -172,19 +172,19 @@ graupel_pte_f150,bench_first_beat_cycles,442
 graupel_pte_f150,bench_reported_pulses,20
 graupel_pte_f150,bench_traffic_end_ns,177649
 graupel_pte_f150,bench_traffic_start_ns,97524
-graupel_pte_f150,cell_area_um2,456608
+graupel_pte_f150,cell_area_um2,455093
 graupel_pte_f150,core_area_um2,1.40183e+06
 graupel_pte_f150,die_area_um2,1.4211e+06
 graupel_pte_f150,excepted_endpoints,342
 graupel_pte_f150,exceptions,6
-graupel_pte_f150,hold_slack_ns,0.083422
+graupel_pte_f150,hold_slack_ns,0.089736
 graupel_pte_f150,max_delays_ns,46.666
 graupel_pte_f150,period_ns,6.666
-graupel_pte_f150,power_mw,16.6103
-graupel_pte_f150,setup_slack_ns,0.345659
+graupel_pte_f150,power_mw,16.4667
+graupel_pte_f150,setup_slack_ns,0.413893
 graupel_pte_f150,synth_cells,15506
 graupel_pte_f150,timed_endpoints,18356
-graupel_pte_f150,wire_length_um,1.53969e+06
+graupel_pte_f150,wire_length_um,1.55615e+06
 graupel_pte_r2,bench_dropped_pulses,0
 graupel_pte_r2,bench_first_beat_cycles,438
 graupel_pte_r2,bench_reported_pulses,20

@@ -16,7 +16,7 @@ HANDOFF_IMAGE=doc/graupel_pte_f150_handoff.png` from the release run's final DEF
 
 Two releases are handed off:
 
-- **Release 3.0**, the 150 MHz derivative, made from commit RELEASE_COMMIT of this checkout. Same function and
+- **Release 3.0**, the 150 MHz derivative, made from commit a000640 of this checkout. Same function and
   register map as release 2.0 (revision 3, `ID` 0x00030002), clk_core at 6.666 ns, each capture buffer and the
   template store split into two 256-word macros with only the addressed half enabled, and an outline of its
   own, frozen with its RTL. It builds under `build/f150/`, its configurations are `signoff/graupel_pte_f150.toml`
@@ -35,7 +35,7 @@ records (`runs/rebuild-check.rst`).
 
 ## Targets and results
 
-Release 3.0's figures are from its release run at RELEASE_COMMIT, release 2.0's from its own release run at
+Release 3.0's figures are from its release run at a000640, release 2.0's from its own release run at
 84a9133. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
 | target | specification | release 3.0, 150 MHz | release 2.0, 125 MHz | from |
@@ -59,7 +59,7 @@ Release 3.0's figures are from its release run at RELEASE_COMMIT, release 2.0's 
 | static IR drop | 3% per rail: 2.5% in the block, 0.5% in the pair | 0.283% and 0.059% | 0.198% and 0.059% | sign-off ir, `make ir-split` |
 | dropped pulses, workload of 512-sample pulses every 600 clocks | 0 | 0 | 0 | bench `test=workload` |
 | first report beat after pulse end, L = 512 | at most L + 72 = 584 clocks | 442 | 438 | bench `test=workload` |
-| engine free after the take | at most 2L/LANES + 88 | L + 47 | L + 37 | engine record |
+| engine free after the take | at most 2L/LANES + 88 | L + 47 | L + 37 (549 clocks at L = 512) | engine records, design review |
 | function against the previous release | equal | 17 side-by-side runs against 2.0 matched, bad inputs caught, 8 units proved | proved equal to 1.3 before the power changes | `make side-by-side`, `equivalence-r20` |
 | coverage (lines, branches) | 90% each | graupel_pte 99.8% and 98.3%, graupel_pair 98.9% and 96.0% | 99.8% and 98.3%, 99.0% and 96.1% | sign-off coverage |
 | mutants (all, control) | 85% and 70% | graupel_pte 27 and 20 of 30 and 20, graupel_pair 27 and 16 | 28 and 20, 29 and 17 | sign-off mutants |
