@@ -174,9 +174,26 @@ Each check ran on this run's layout and on its bad input, on which it failed as 
 Release bars
 ------------
 
-BARS_RESULTS
+``make release RELEASE_BARS="graupel_pte_f150 graupel_pair_f150"`` ran each configuration against the release
+bars into a folder of its own (``build/signoff/graupel_pte_f150-release`` and ``graupel_pair_f150-release``), in
+25 minutes::
+
+    SIGNOFF PASS graupel_pte_f150: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS graupel_pair_f150: 31 passed; not applicable: frozen, goals, faults
+
+Release 2.0's configurations passed the bars in its own release run and were not run against them again here.
 
 Failed or not done
 ------------------
 
-NOTDONE_RESULTS
+- Failed: nothing in the run. Open items stand in ``signoff/pending`` for releases 1.2 to 2.0 (``spare_distance``,
+  ``floorplan_utilization``, ``power_estimate``, ``rebuild_gds``); none is of release 3.0.
+- ``make signoff-all`` and ``make release-all`` were not run; releases 1.0 to 1.3 were built here only as far as
+  release 2.0's frozen start needs, and their final DEFs were held to their records by ``make rebuild-check``
+  (``runs/rebuild-check.rst``) rather than signed off again.
+- ``make rebuild-check`` is outside this run. It fails on the GDS of releases 1.0 and 1.1, which carry their
+  time of writing, and leaves the GDS of 1.2 to 2.0 unchecked for want of a sum in their records.
+- The proposed benches ran as ``make bench-proposed``, not under sign-off's bench, coverage and mutant checks,
+  which read the locked ``tb/``.
+- The power figures are at the typical corner, and the macros' part of the estimate rests on the kit's typical
+  access energies and on an RTL simulation of the workload.

@@ -22,7 +22,9 @@ Two releases are handed off:
   own, frozen with its RTL. It builds under `build/f150/`, its configurations are `signoff/graupel_pte_f150.toml`
   and `graupel_pair_f150.toml`, and its views are in `views/f150/`. The release run (`make signoff
   SIGNOFF_ARGS=--record` on a clean clone with `build/` empty, then `make release`, recorded in
-  `runs/release-3.0.rst` and `runs/signoff.csv`) gave RELEASE_VERDICT
+  `runs/release-3.0.rst` and `runs/signoff.csv`) gave **SIGNOFF PASS for graupel_pte_f150 and
+  graupel_pair_f150**, both also against the release bars of `make release` (31 checks each), and every own
+  check passed: 91 steps in 107 minutes, none failed. Its final DEF's SHA-256 is 17a2cab1de513273...
 - **Release 2.0**, the 125 MHz block, made from commit 84a9133. make takes that commit from the history into
   `build/r20` (`make r20-TARGET`), where its final DEF is byte for byte that of its release run, and `make
   signoff` signs it off again from there (`runs/release-2.0.rst`, views in `views/r2/`).
@@ -159,14 +161,14 @@ with the default, and a rebuild with it reproduces them.
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
-| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run and the derivative's | 48 min for release 2.0's part in its release run |
-| `make release` | the handed-off configurations of releases 2.0 and 3.0 against sign-off's release bars, after `make signoff` (`RELEASE_BARS=` names some of them) | 31 min for release 2.0's two |
+| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run and release 3.0's | 107 min, 91 steps, in release 3.0's run |
+| `make release` | the handed-off configurations of releases 2.0 and 3.0 against sign-off's release bars, after `make signoff` (`RELEASE_BARS=` names some of them) | 25 min for release 3.0's two, 31 min for release 2.0's |
 | `make rebuild-check` | releases 1.0 to 2.0 rebuilt in their trees, each final DEF and GDS held to its release record's SHA-256 (`rebuild-check-bad` shows it failing) | 8 min from an empty build folder |
 | `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 2.0 | 190 min for releases 1.0 to 1.3 on four threads, beside other runs |
 
-The derivative's times are from its first full pass on eight threads and the side-by-side record on four,
-beside other runs. The others are from the release 2.0 run on a clean clone on eight threads, beside other runs. Its largest process
-held 3.44 GB.
+The times of `make signoff` and `make release` are from release 3.0's run on a clean clone on eight threads, whose
+largest process held 3.21 GB, and the others from the derivative's first full pass and its records, beside
+other runs.
 
 `make signoff` takes release 1.3's tree from the history and builds release 1.0's layout there, applies ECO 1 to
 ECO 3 to reach release 1.3's final layout, then builds release 2.0 to GDS with its views, pair and hand-off
