@@ -322,3 +322,11 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `release 3.0 run <release-3.0.rst>`_, a000640 on a clean clone
+     - sign-off and release bars, both levels, with release 2.0 from its tree
+     - +0.414 sign-off (graupel_pair +0.342)
+     - 0
+     - +0.090 sign-off (graupel_pair +0.193)
+     - 0 (tightest area 95%)
+     - 0 markers, sign-off DRC and LVS clean at both levels
+     - 455,093 final
