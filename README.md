@@ -240,9 +240,9 @@ Each configuration is covered as follows:
   their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-`.ci/run` on a clean clone of 8c5c78b (the closure's flow with every target of this release), with an empty
-`HOME` and a sign-off run beside it, passed all 16 steps in 18 minutes, nearly all of it the functions step
-(1,092 s), with the layout lane beside it. A clean clone of 26dbbe7, after the first full pass, took 18 minutes
-too.
+`.ci/run` on a clean clone of bfa1954 (release 3.0's sources and records), with an empty `HOME`, passed all 16
+steps in 17 minutes, nearly all of it the functions step (996 s), with the layout lane beside it and release
+3.0's release bars running on the same machine. A clean clone of 8c5c78b took 18 minutes
+beside a sign-off run.
 
 The tool that runs each step is listed in `tools/README.rst`.
