@@ -260,3 +260,4 @@ include mk/survivors.mk
 include mk/rebuild.mk
 include mk/lanes.mk
 include mk/bench.mk
+include mk/area.mk
