@@ -22,3 +22,18 @@ cell-area-bad:
 	cat $(REPORTS)/cell_area_bad.txt; \
 	test $$status -ne 0 && grep -q '^FAILED: build final: 1 cells unclassified, first {split7 (sg13g2_buf_2)}' \
 		$(REPORTS)/cell_area_bad.txt
+
+# WEAK DRIVERS
+# Size-1 drivers on the worst setup paths of the routed layout at the slow corner, where they drive more than
+# WEAK_LOAD fF or WEAK_WIRE um of wire, with each stage's delay, slew, load and wire length.
+WEAK_PATHS ?= 20
+WEAK_LOAD ?= 30
+WEAK_WIRE ?= 200
+.PHONY: weak-drivers
+weak-drivers:
+	@mkdir -p $(REPORTS) $(LOGS)
+	WEAK_DB=$(BUILD)/6_final.odb WEAK_SPEF=$(BUILD)/parasitics/slow.spef WEAK_REPORT=$(REPORTS)/weak_drivers.txt \
+		WEAK_PATHS=$(WEAK_PATHS) WEAK_LOAD=$(WEAK_LOAD) WEAK_WIRE=$(WEAK_WIRE) \
+		$(PNR) scripts/weak_drivers.tcl > $(LOGS)/weak_drivers.log 2>&1 \
+		|| { tail -20 $(LOGS)/weak_drivers.log; exit 1; }
+	cat $(REPORTS)/weak_drivers.txt

@@ -211,7 +211,7 @@ foreach {class kind pattern note} $rules {
 if {[dict exists $results base]} {
     lappend lines "" "Against $::env(CELL_AREA_BASE) (base), um2:"
     foreach stage $stages {
-        lappend lines "" $stage [format "%-16s %7s %11s %7s %11s %11s %7s" class "base" "base um2" cells um2 change %]
+        lappend lines "" $stage [format "%-16s %10s %11s %7s %11s %11s %7s" class "base cells" "base um2" cells um2 change %]
         foreach class [concat $classes total] {
             set old [dict get $results base $stage]
             set new [dict get $results build $stage]
@@ -227,7 +227,7 @@ if {[dict exists $results base]} {
             lassign $values old_cells old_area new_cells new_area
             set change [expr {$new_area - $old_area}]
             set percent [expr {$old_area > 0 ? [format "%+.1f" [expr {100.0 * $change / $old_area}]] : "-"}]
-            lappend lines [format "%-16s %7d %11.1f %7d %11.1f %+11.1f %7s" $label $old_cells $old_area \
+            lappend lines [format "%-16s %10d %11.1f %7d %11.1f %+11.1f %7s" $label $old_cells $old_area \
                 $new_cells $new_area $change $percent]
         }
     }
