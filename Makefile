@@ -245,6 +245,7 @@ clean:
 	rm -rf $(BUILD)
 include mk/r13.mk
 include mk/r20.mk
+include mk/r30.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/pair.mk

@@ -1,7 +1,7 @@
 {
   "top": "graupel_pair",
   "files": [
-    "rtl/*.sv"
+    "build/r30/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,8 +36,8 @@
   "bench": {
     "top": "graupel_pair_tb",
     "files": [
-      "tb/pte_model_pkg.sv",
-      "tb/graupel_pair_tb.sv"
+      "build/r30/tb/pte_model_pkg.sv",
+      "build/r30/tb/graupel_pair_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,8 +57,8 @@
       "+test=clipped +period_ns=6.666"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/pte_model_pkg.sv",
+  "spec": "build/r30/doc/interface.rst",
+  "model": "build/r30/tb/pte_model_pkg.sv",
   "platform": "ihp-sg13g2",
   "flow": null,
   "goal": null,

@@ -1,22 +1,22 @@
 {
   "top": "graupel_pte",
   "files": [
-    "rtl/pte_clock_gate.sv",
-    "rtl/pte_sync.sv",
-    "rtl/pte_reset_sync.sv",
-    "rtl/pte_sram_512x32.sv",
-    "rtl/pte_sram_512x64.sv",
-    "rtl/pte_sram_256x32.sv",
-    "rtl/pte_sample_in.sv",
-    "rtl/pte_envelope.sv",
-    "rtl/pte_detector.sv",
-    "rtl/pte_divider.sv",
-    "rtl/pte_measure.sv",
-    "rtl/pte_align.sv",
-    "rtl/pte_record.sv",
-    "rtl/pte_chain.sv",
-    "rtl/pte_regif.sv",
-    "rtl/graupel_pte.sv"
+    "build/r30/rtl/pte_clock_gate.sv",
+    "build/r30/rtl/pte_sync.sv",
+    "build/r30/rtl/pte_reset_sync.sv",
+    "build/r30/rtl/pte_sram_512x32.sv",
+    "build/r30/rtl/pte_sram_512x64.sv",
+    "build/r30/rtl/pte_sram_256x32.sv",
+    "build/r30/rtl/pte_sample_in.sv",
+    "build/r30/rtl/pte_envelope.sv",
+    "build/r30/rtl/pte_detector.sv",
+    "build/r30/rtl/pte_divider.sv",
+    "build/r30/rtl/pte_measure.sv",
+    "build/r30/rtl/pte_align.sv",
+    "build/r30/rtl/pte_record.sv",
+    "build/r30/rtl/pte_chain.sv",
+    "build/r30/rtl/pte_regif.sv",
+    "build/r30/rtl/graupel_pte.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "graupel_pte_tb",
     "files": [
-      "tb/pte_model_pkg.sv",
-      "tb/graupel_pte_tb.sv"
+      "build/r30/tb/pte_model_pkg.sv",
+      "build/r30/tb/graupel_pte_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,8 +67,8 @@
       "+test=clipped +period_ns=6.666"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/pte_model_pkg.sv",
+  "spec": "build/r30/doc/interface.rst",
+  "model": "build/r30/tb/pte_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

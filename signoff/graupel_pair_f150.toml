@@ -5,10 +5,10 @@ design = "designs/graupel_pair_f150.json"
 # The pair's own layout, and graupel_pte's views and GDS from the block's final stage. A run against views
 # from another stage of the block names their folders with -D views=... -D block=...
 [vars]
-handoff = "build/f150/handoff/views"
-build = "build/f150/graupel_pair"
-block = "build/f150/graupel_pte"
-views = "build/f150/graupel_pte/views"
+handoff = "build/r30/build/f150/handoff/views"
+build = "build/r30/build/f150/graupel_pair"
+block = "build/r30/build/f150/graupel_pte"
+views = "build/r30/build/f150/graupel_pte/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -18,11 +18,11 @@ gds = "$build/5_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pair.func.sdc"]
+sdc = ["build/r30/constraints/graupel_pair.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pair.shift.sdc"]
+sdc = ["build/r30/constraints/graupel_pair.shift.sdc"]
 
 # TIMING
 [timing]
@@ -47,7 +47,7 @@ gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # COMMITTED VIEWS
-# The pair's constraints in views/f150/ must equal those that make handoff builds from this checkout.
+# The pair's constraints in views/f150/ must equal those that make r30-handoff builds in release 3.0's tree.
 [[rebuilt]]
 committed = "views/f150/graupel_pair.*.sdc"
 built = "$handoff/graupel_pair.*.sdc"

@@ -4,8 +4,8 @@ design = "designs/graupel_pte_f150.json"
 # LAYOUT
 # Checks that need no routing also run on the placed design with -D layout=3_2_place.
 [vars]
-handoff = "build/f150/handoff/views"
-build = "build/f150/graupel_pte"
+handoff = "build/r30/build/f150/handoff/views"
+build = "build/r30/build/f150/graupel_pte"
 layout = "6_final"
 
 [files]
@@ -16,11 +16,11 @@ gds = "$build/$layout.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/graupel_pte.func.sdc"]
+sdc = ["build/r30/constraints/graupel_pte.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/graupel_pte.shift.sdc"]
+sdc = ["build/r30/constraints/graupel_pte.shift.sdc"]
 
 # MACROS
 # The flow platform's copy of the 256x64 Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the
@@ -100,7 +100,7 @@ from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
 # COMMITTED VIEWS
-# The views in views/f150/ must equal those that make handoff builds from this checkout.
+# The views in views/f150/ must equal those that make r30-handoff builds in release 3.0's tree.
 [[rebuilt]]
 committed = "views/f150/graupel_pte.lef"
 built = "$handoff/graupel_pte.lef"
