@@ -7,17 +7,16 @@ include tools/tools.mk
 
 TOP = graupel_pte
 LANES ?= 2
-BUILD ?= build/f150/$(TOP)
+BUILD ?= build/r4/$(TOP)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-# The outline is fixed since release 3.0's RTL freeze at the width and height that the floorplan derived from
-# the frozen netlist's cell area at 53% starting utilization and 2:1. DIE_SIZE= derives it again.
-DIE_SIZE ?= 1685.88 842.94
+# The die is the chip's slot, fixed
+DIE_SIZE ?= 1620.00 810.00
 # The arrangement of the west macros, empty for the settings' own
 FLOORPLAN_ARRANGEMENT ?=
 
-DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_f150.json designs/graupel_pair_f150.json))
+DESIGN_JSON = $(firstword $(wildcard designs/$(TOP)_r4.json designs/graupel_pair_r4.json))
 RTL_FILES ?= $(sort $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(DESIGN_JSON) 2>/dev/null || echo rtl/*.sv)))
 SDC_FUNC = constraints/$(TOP).func.sdc
@@ -80,8 +79,8 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
 ARRANGEMENTS = pairs shared turned
 ARRANGEMENT_BUILD = $(BUILD)/arrangements
 .PHONY: arrangements
-arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_f150_$(name).png)
-doc/floorplan_f150_%.png: FORCE
+arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_r4_$(name).png)
+doc/floorplan_r4_%.png: FORCE
 	$(MAKE) --no-print-directory place BUILD=$(ARRANGEMENT_BUILD)/$* FLOORPLAN_ARRANGEMENT=$*
 	RESULTS_DIR=$(ARRANGEMENT_BUILD)/$* REPORTS_DIR=$(ARRANGEMENT_BUILD)/$*/reports FLOORPLAN_ARRANGEMENT=$* \
 		$(PNR) flow/arrangement.tcl 2>&1 | tee $(ARRANGEMENT_BUILD)/$*/logs/arrangement.log
@@ -239,7 +238,7 @@ $(BUILD)/lanes%/1_synth.v: FORCE
 
 # SIGN-OFF CONSTRAINTS ON THE PLACED LAYOUT
 early: $(BUILD)/3_2_place.odb
-	signoff run signoff/$(TOP)_f150.toml --early $(BUILD)/3_2_place.def
+	signoff run signoff/$(TOP)_r4.toml --early $(BUILD)/3_2_place.def
 
 clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-CHECKS_DIR ?= build/f150/checks
+CHECKS_DIR ?= build/r4/checks
 
 # GATED-FLOP SHARE
 # Flops clocked through a clock gate, against all flops, on the synthesized netlist.
@@ -48,7 +48,7 @@ PLACED_GROUPS = size,structure,crossings,equiv,placement,macros,grid
 
 .PHONY: signoff-placed
 signoff-placed: $(BUILD)/3_2_place.odb $(BUILD)/1_synth.v
-	signoff run signoff/$(TOP)_f150.toml -D build=$(BUILD) -D layout=3_2_place --only $(PLACED_GROUPS) \
+	signoff run signoff/$(TOP)_r4.toml -D build=$(BUILD) -D layout=3_2_place --only $(PLACED_GROUPS) \
 		--out $(CHECKS_DIR)/signoff_placed -j $(THREADS)
 
 # FOUR-STATE RESET RUN

@@ -8,7 +8,7 @@
 # a threshold write strobe from pte_regif), and pte_sram_512x32 and pte_sram_512x64, with the top that holds
 # them, other macros.
 EQ_R20_UNITS ?= pte_sample_in pte_divider pte_record pte_chain pte_sram_256x32 pte_clock_gate pte_sync pte_reset_sync
-EQ_R20 = build/f150/equivalence-r20
+EQ_R20 = build/r4/equivalence-r20
 
 # Inputs that a derivative unit adds, tied as the block ties them in functional mode, which the proofs hold:
 # the clock gates' reset term comes from the reset synchronizer's second stage ahead of the test-mode bypass,

@@ -3,7 +3,7 @@
 # Grounded fill must leave setup at slow at least +0.10 ns in the functional mode and non-negative in shift, and
 # hold at fast at least 0.05 ns in both modes. The databases are taken as they stand, since their own rules
 # would run the flow or an ECO again.
-FILL_BOUND = build/f150/fill-bound
+FILL_BOUND = build/r4/fill-bound
 FILL_BOUND_DB_pte = $(BUILD)/6_final.odb
 FILL_BOUND_DB_bad = $(FILL_BOUND_DB_pte)
 FILL_BOUND_CASE = tests/cases/fill_hold_buffer.tcl

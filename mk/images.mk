@@ -1,4 +1,4 @@
-IMAGE_WORK = build/f150/images
+IMAGE_WORK = build/r4/images
 
 # HAND-OFF PICTURE
 # The README's picture: the routed layout of the release that is handed off (release 2.0, from its tree), drawn

@@ -6,7 +6,7 @@
 # beat bound of L + 72 clocks. LANES_TRACE=1 adds each run's drops and the engine's longest hold to the log.
 include tools/lanes.mk
 
-LANES_DIR = build/f150/lanes
+LANES_DIR = build/r4/lanes
 LANES_RTL ?= rtl
 LANES_BENCH_PATCHES = tests/cases/bench_lanes1_ring_spacing.patch tests/cases/bench_engine_bound_spacing.patch
 LANES_LATE_PATCH = tests/cases/engine_late31.patch

@@ -9,7 +9,7 @@ include tools/pair.mk
 # the planned insertion delay at the slow corner, 2.45 ns for clk_core and 0.85 ns for the small clk_reg
 # tree, scaled to the other corners by the tree buffer's delay (0.70 at typical, 0.50 at fast), and its
 # parasitics are estimated from the placement.
-PTE_BUILD ?= build/f150/graupel_pte
+PTE_BUILD ?= build/r4/graupel_pte
 VIEW_STAGE ?= 6_final
 VIEW_SPEF ?= $(if $(filter 2_% 3_%,$(VIEW_STAGE)),,$(if $(filter 6_final,$(VIEW_STAGE)),$(PTE_BUILD)/parasitics/%.spef,\
 	$(PTE_BUILD)/$(VIEW_STAGE).spef))
@@ -55,7 +55,7 @@ $(PTE_VIEWS)/graupel_pte.lef: $(VIEW_DB) flow/views.tcl $(VIEW_SDC_FILES)
 		$(PNR) flow/views.tcl > $(PTE_VIEWS)/views_lef.log 2>&1 || { tail -20 $(PTE_VIEWS)/views_lef.log; false; }
 
 # GRAUPEL_PAIR
-PAIR_BUILD ?= build/f150/graupel_pair
+PAIR_BUILD ?= build/r4/graupel_pair
 PAIR_REPORTS = $(PAIR_BUILD)/reports
 PAIR_LOGS = $(PAIR_BUILD)/logs
 PAIR_LEF = $(PTE_VIEWS)/graupel_pte.lef

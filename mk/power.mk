@@ -1,4 +1,4 @@
-POWER_DIR ?= build/f150/power-baseline
+POWER_DIR ?= build/r4/power-baseline
 
 # POWER BY UNIT
 # A sign-off run folder whose power check has run. Cells without a unit in their name are placed by the
@@ -28,7 +28,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # The bench's workload run as the design file gives it, with its clock period
 workload_plusargs = $(shell python3 -c 'import json, sys; print(next(run for run in \
 	json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+test=workload" in run.split()))' $(1))
-MACRO_COUNT_DESIGN ?= designs/graupel_pte_f150.json
+MACRO_COUNT_DESIGN ?= designs/graupel_pte_r4.json
 MACRO_COUNT_DIR ?= $(POWER_DIR)/macro_counts
 RTL ?= $(call design_files,$(MACRO_COUNT_DESIGN),["files"])
 MACRO_COUNT_BENCH = $(call design_files,$(MACRO_COUNT_DESIGN),["bench"]["files"])
@@ -74,7 +74,7 @@ macro-counts-bad:
 # A_REN) state, and the rest is sign-off's power run less its ten macros. RTL_COMMIT takes the RTL, bench
 # and design file from a commit of the history. The goal is the derivative's.
 POWER_LIMIT_MW ?= 22.7
-DESIGN ?= designs/graupel_pte_f150.json
+DESIGN ?= designs/graupel_pte_r4.json
 ESTIMATE_DIR ?= $(POWER_DIR)/estimate
 ESTIMATE_SOURCE = $(if $(RTL_COMMIT),$(ESTIMATE_DIR)/source/)
 ESTIMATE_DESIGN = $(ESTIMATE_SOURCE)$(DESIGN)

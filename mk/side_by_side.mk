@@ -5,7 +5,7 @@
 # bad runs apply a patch to a copy of rtl/ (SIDE_RTL) and pass only when a run reports a difference.
 include tools/side_by_side.mk
 
-SIDE = build/f150/sidebyside
+SIDE = build/r4/sidebyside
 SIDE_RTL ?= rtl
 SIDE_SEEDS ?= 1 2 3 4 5 6
 SIDE_BAD_PATCH ?= tests/cases/rescan_stops_early_f150.patch

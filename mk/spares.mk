@@ -2,7 +2,7 @@
 # From every logic cell to the nearest placed spare gate and spare flop, on the final layout. The bad runs take
 # that layout once with the spares of the west third cut from their tie nets and once with the whole pool
 # removed. Each must fail for its own reason.
-SPARE_CHECKS ?= build/f150/spares
+SPARE_CHECKS ?= build/r4/spares
 SPARE_LAYOUT ?= $(BUILD)/6_final.def
 SPARE_REGION_CASE = tests/cases/spare_region_disconnected.tcl
 SPARE_NONE_CASE = tests/cases/spare_pool_removed.tcl

@@ -22,7 +22,7 @@ SURV_ENV = SURV_BUILD='$(SURV_BUILD)' SURV_RUN='$(SURV_RUN)' SURV_MODELS='$(SURV
 SURV_PATCHES = ack_meta_reset history_reset guard_fill scan_back_set scan_read read_load
 SURV_LEVELS = r20-pte r20-pair f150-pte f150-pair
 surv_rtl = $(if $(filter r20-%,$(1)),$(R20)/rtl,rtl)
-surv_design = designs/graupel_$(lastword $(subst -, ,$(1)))_$(if $(filter r20-%,$(1)),r2,f150).json
+surv_design = designs/graupel_$(lastword $(subst -, ,$(1)))_$(if $(filter r20-%,$(1)),r2,r4).json
 
 SURV_F150_PATCHES = read_used_reset template_pending
 SURV_F150_LEVELS = f150-pte f150-pair

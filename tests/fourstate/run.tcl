@@ -24,7 +24,7 @@ if {![info exists env(PDK_ROOT)]} {
 
 # DESIGN FILES
 # FOURSTATE_DESIGN may name another design file of the level, such as an ECO's patched copy.
-set design_file [file join $root designs ${level}_f150.json]
+set design_file [file join $root designs ${level}_r4.json]
 if {[info exists env(FOURSTATE_DESIGN)] && $env(FOURSTATE_DESIGN) ne ""} {
     set design_file [file join $root $env(FOURSTATE_DESIGN)]
 }

@@ -30,7 +30,7 @@ if {$mode ni {pass fail} || $lanes ni {1 2} || [llength $tests] == 0} {
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set run_limit 600
 
-set channel [open [file join $root designs graupel_pte_f150.json]]
+set channel [open [file join $root designs graupel_pte_r4.json]]
 set design [json::json2dict [read $channel]]
 close $channel
 set bench [dict get $design bench]

@@ -26,7 +26,7 @@ set here [file join $root tests sidebyside]
 set run_limit 300
 
 # SOURCES
-set channel [open [file join $root designs graupel_pte_f150.json]]
+set channel [open [file join $root designs graupel_pte_r4.json]]
 set design [json::json2dict [read $channel]]
 close $channel
 set period [dict get [lindex [dict get $design clocks] 0] period_ns]

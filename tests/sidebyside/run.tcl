@@ -46,7 +46,7 @@ proc design {name} {
     close $channel
     return $design
 }
-set design [design graupel_pte_f150]
+set design [design graupel_pte_r4]
 set names {}
 foreach file [dict get $design files] {
     lappend names [file tail $file]
