@@ -1751,6 +1751,27 @@ Sign-off's timing of the release 1.0 run (``runs/release-1.0.rst``):
      - +0.646, +0.140
      - Setup on ``rst_core_n`` as in release 1.1, hold from ``rst_reg_n`` into both instances.
 
+RTL changes since release 3.0
+-----------------------------
+
+Release 4.0 is release 3.0's RTL in the new outline. ``make rtl-check`` compares every file of ``rtl/`` with
+the same file at release 3.0's release commit (a000640) and fails on any file that differs, is added or is
+missing and is not listed below with its reason. A change needs a failing report of this outline as its
+reason. One that leaves every register's function alone is proved equal to release 3.0's unit with the
+equivalence tool, and one that moves a record or a read in time is run beside release 3.0's RTL. None is
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - file
+     - change
+     - reason
+   * - none
+     -
+     -
+
 Open points
 -----------
 

@@ -66,3 +66,36 @@ fourstate-bad:
 		> $(CHECKS_DIR)/fourstate_bad.log 2>&1 || status=$$?; \
 	tail -n 5 $(CHECKS_DIR)/fourstate_bad.log; \
 	test $$status -ne 0 && grep -q 'FOURSTATE FAIL' $(CHECKS_DIR)/fourstate_bad.log
+
+# RTL AGAINST RELEASE 3.0
+# rtl/ file by file against release 3.0's rtl/ from its tree. A file that differs, is added or is missing must
+# be listed with its reason in the physical notes.
+RTL_CHECK_DIR ?= build/r4/rtl-check
+RTL_CHECK_HEADING = RTL changes since release 3.0
+rtl_check = python3 scripts/rtl_check.py --reference $(R30)/rtl --rtl $(1) --notes $(2) \
+	--heading '$(RTL_CHECK_HEADING)' --report $(RTL_CHECK_DIR)/$(3).txt
+
+.PHONY: rtl-check rtl-check-bad
+rtl-check: $(R30_TREE)
+	@mkdir -p $(RTL_CHECK_DIR)
+	$(call rtl_check,rtl,doc/physical.rst,rtl_check)
+
+# A copy of rtl/ with one file changed and one added must fail on those two files alone, and the notes
+# without the table must fail however equal the RTL is.
+RTL_CHECK_PATCH = tests/cases/rtl_check_bad.patch
+RTL_CHECK_NOTES_BAD = tests/cases/rtl_notes_no_table.rst
+rtl-check-bad: $(R30_TREE)
+	rm -rf $(RTL_CHECK_DIR)/bad-src
+	mkdir -p $(RTL_CHECK_DIR)/bad-src
+	cp -r rtl $(RTL_CHECK_DIR)/bad-src/
+	patch -d $(RTL_CHECK_DIR)/bad-src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(RTL_CHECK_PATCH)
+	status=0; $(call rtl_check,$(RTL_CHECK_DIR)/bad-src/rtl,doc/physical.rst,rtl_check_bad) > /dev/null \
+		|| status=$$?; \
+	grep '^FAIL\|^rtl check' $(RTL_CHECK_DIR)/rtl_check_bad.txt; \
+	test $$status -eq 1 && test $$(grep -c '^FAIL ' $(RTL_CHECK_DIR)/rtl_check_bad.txt) -eq 2 \
+		&& grep -q '^FAIL rtl/pte_sync.sv: changed since release 3.0 and not listed' $(RTL_CHECK_DIR)/rtl_check_bad.txt \
+		&& grep -q '^FAIL rtl/pte_sync3.sv: added since release 3.0 and not listed' $(RTL_CHECK_DIR)/rtl_check_bad.txt
+	status=0; $(call rtl_check,rtl,$(RTL_CHECK_NOTES_BAD),rtl_check_no_table) > /dev/null || status=$$?; \
+	grep '^FAIL\|^rtl check' $(RTL_CHECK_DIR)/rtl_check_no_table.txt; \
+	test $$status -eq 1 && grep -q "^FAIL .*: no table under 'RTL changes since release 3.0'" \
+		$(RTL_CHECK_DIR)/rtl_check_no_table.txt
