@@ -21,8 +21,8 @@ floorplan-check: $(BUILD)/3_2_place.odb
 		$(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # CONTINUOUS INTEGRATION
-# Two lanes run side by side: the function checks of the derivative and of release 2.0, and the derivative's
-# flow through placement with the checks that read it. Each step runs in a make of its own with its own log,
+# Two lanes run side by side: the function checks of release 4.0 and of release 2.0 with the RTL check, and
+# release 4.0's flow through placement with the checks that read it. Each step runs in a make of its own with its own log,
 # every step runs, and the run fails if any step fails. A step that needs the placed design fails unrun once
 # the placement has failed, so that the flow is not started again for each of them. Coverage and mutants run
 # with the function checks (make ci CI_MUTANTS= leaves the mutants out).
@@ -34,7 +34,7 @@ CI_PLACE = $(CI_BUILD)/graupel_pte
 CI_PAIR = $(CI_BUILD)/graupel_pair
 ci_comma := ,
 CI_FUNCTION = lock,design,bench,coverage$(if $(CI_MUTANTS),$(ci_comma)mutants)
-CI_FUNCTION_STEPS = r20-tree functions
+CI_FUNCTION_STEPS = r20-tree r30-tree functions rtl-check rtl-check-bad
 CI_LAYOUT_STEPS = gated-flops-bad floorplan-bad fourstate fourstate-bad place equivalence early-graupel_pte \
 	early-graupel_pair floorplan gated-flops scan-sim scan-sim-bad
 CI_AFTER_PLACE = equivalence early-graupel_pte early-graupel_pair floorplan scan-sim scan-sim-bad
@@ -77,14 +77,21 @@ ci:
 	test $$failed -eq 0
 
 # Release 2.0's RTL and design files come from its release commit in this checkout's history, which must be
-# there.
+# there, and release 3.0's RTL for the RTL check from its own.
 ci-r20-tree:
 	$(MAKE) --no-print-directory r20-tree
 
-# The function checks of both levels of the derivative and of release 2.0 run side by side, each with a log of
-# its own and a share of the machine. Releases 1.0 to 1.3, whose sources are fixed by their release commit,
-# are checked by make signoff-all.
-CI_LEVELS = graupel_pte_f150 graupel_pair_f150 graupel_pte_r2 graupel_pair_r2
+ci-r30-tree:
+	$(MAKE) --no-print-directory r30-tree
+
+ci-rtl-check ci-rtl-check-bad: ci-%:
+	$(MAKE) --no-print-directory $* RTL_CHECK_DIR=$(CI_BUILD)/rtl-check
+
+# The function checks of both levels of release 4.0 and of release 2.0 run side by side, each with a log of
+# its own and a share of the machine. Release 3.0's RTL is release 4.0's, which the RTL check holds, so its
+# function checks run with its sign-off in make signoff. Releases 1.0 to 1.3, whose sources are fixed by their
+# release commit, are checked by make signoff-all.
+CI_LEVELS = graupel_pte_r4 graupel_pair_r4 graupel_pte_r2 graupel_pair_r2
 CI_LEVEL_JOBS ?= 2
 ci-functions:
 	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
@@ -108,7 +115,7 @@ ci-equivalence:
 
 ci-early-graupel_pte:
 	$(MAKE) --no-print-directory $(CI_PLACE)/3_2_place.odb BUILD=$(CI_PLACE)
-	signoff run signoff/graupel_pte_f150.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte_f150.early \
+	signoff run signoff/graupel_pte_r4.toml --early $(CI_PLACE)/3_2_place.def --out $(CI_BUILD)/signoff/graupel_pte_r4.early \
 		-j $(CI_JOBS)
 
 # The pair is synthesized with graupel_pte as a cell of its own, from views of the block's placed stage that
@@ -118,8 +125,8 @@ ci-early-graupel_pair:
 	$(MAKE) --no-print-directory views PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place
 	$(MAKE) --no-print-directory pair-synth PTE_BUILD=$(CI_PLACE) BUILD=$(CI_PLACE) VIEW_STAGE=3_2_place \
 		PAIR_BUILD=$(CI_PAIR)
-	signoff run signoff/graupel_pair_f150.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
-		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair_f150.early -j $(CI_JOBS)
+	signoff run signoff/graupel_pair_r4.toml --early $(CI_PAIR)/1_synth.v -D views=$(CI_VIEWS) -D block=$(CI_PLACE) \
+		-D build=$(CI_PAIR) --out $(CI_BUILD)/signoff/graupel_pair_r4.early -j $(CI_JOBS)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory floorplan-check BUILD=$(CI_PLACE)

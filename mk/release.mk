@@ -1,11 +1,12 @@
 # RELEASE RUN
 # make signoff builds release 1.3's layout on the way, since it is the start of release 2.0's frozen check,
-# then signs off the handed-off release 2.0 and the 150 MHz derivative at both levels and runs every own check
+# then signs off the handed-off releases 2.0 and 3.0 and release 4.0 at both levels and runs every own check
 # of each with its bad inputs. make signoff-all signs off every release in the order in which they were made.
-# Releases 1.0 to 1.3 are built and checked in release 1.3's tree (r13- steps) and release 2.0 in its own
-# (r20- steps), each through that tree's release- targets, and their sign-off runs here on this checkout's
-# configurations of them. A failed step stops nothing. Each block's run must stay in build/signoff under its
-# configuration's name, since the pair's levels check looks for it there.
+# Releases 1.0 to 1.3 are built and checked in release 1.3's tree (r13- steps), release 2.0 in its own (r20-
+# steps) and release 3.0 in its own (r30- steps), each through that tree's release- targets, and their sign-off
+# runs here on this checkout's configurations of them. Release 4.0 is this checkout's own. A failed step stops
+# nothing. Each block's run must stay in build/signoff under its configuration's name, since the pair's levels
+# check looks for it there.
 SIGNOFF_OUT = build/signoff
 RELEASE_DIR ?= build/release
 r13_steps = $(addprefix r13-,$(1))
@@ -26,18 +27,25 @@ RELEASE_2_0_STEPS = $(call r20_steps,graupel_pte views graupel_pair handoff equi
 	floorplan-check floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad \
 	spare-distance spare-distance-bad pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split \
 	ir-split-bad fill-bound-pte fill-bound-bad)
-RELEASE_3_0_STEPS = graupel_pte views graupel_pair handoff equivalence-r20 equivalence-r20-bad side-by-side \
-	side-by-side-bad side-by-side-droop-bad side-by-side-half-bad side-by-side-late side-by-side-cases \
+r30_steps = $(addprefix r30-,$(1))
+RELEASE_3_0_STEPS = $(call r30_steps,graupel_pte views graupel_pair handoff equivalence-r20 equivalence-r20-bad \
+	side-by-side side-by-side-bad side-by-side-droop-bad side-by-side-half-bad side-by-side-late side-by-side-cases \
 	side-by-side-cases-bad side-by-side-cases-history-bad bench-lanes bench-lanes-bad bench-take-late \
-	bench-take-late-bad signoff-graupel_pte_f150 signoff-graupel_pair_f150 \
+	bench-take-late-bad) signoff-graupel_pte_f150 signoff-graupel_pair_f150 \
+	$(call r30_steps,clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check \
+	floorplan-bad gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance \
+	spare-distance-bad pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad \
+	fill-bound-pte fill-bound-bad power-estimate power-estimate-bad)
+RELEASE_4_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte_r4 signoff-graupel_pair_r4 \
 	clock-insertion clock-insertion-bad clock-slew clock-slew-bad pin-checks floorplan-check floorplan-bad \
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
-	fill-bound-bad power-estimate power-estimate-bad survivors survivors-bad bench-proposed bench-proposed-bad
+	fill-bound-bad power-estimate power-estimate-bad rtl-check rtl-check-bad survivors survivors-bad \
+	bench-proposed bench-proposed-bad
 R13_LAYOUT_STEPS = $(call r13_steps,graupel_pte eco1-layout eco2-layout eco3-sources eco3)
-SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS)
+SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS) $(RELEASE_4_0_STEPS)
 SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS) \
-	$(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS)
+	$(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS) $(RELEASE_4_0_STEPS)
 
 # Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
 # process and verdict.
@@ -83,7 +91,7 @@ signoff:
 signoff-all:
 	$(call release_run,$(SIGNOFF_ALL_STEPS))
 
-# RELEASES 1.0 TO 2.0
+# RELEASES 1.0 TO 3.0
 release-r13-%: $(R13_TREE)
 	$(R13_MAKE) release-$*
 
@@ -93,6 +101,8 @@ release-eco1-patch release-eco3-patch: release-%-patch: $(R13_TREE)
 	$(R13_MAKE) $*-source
 release-r20-%: $(R20_TREE)
 	$(R20_MAKE) release-$*
+release-r30-%: $(R30_TREE)
+	$(R30_MAKE) release-$*
 
 # BUILD
 release-graupel_pte:
@@ -101,18 +111,16 @@ release-views:
 	$(MAKE) --no-print-directory views
 release-graupel_pair:
 	$(MAKE) --no-print-directory pair-final pair-gds
-release-equivalence-r20 release-equivalence-r20-bad release-side-by-side release-side-by-side-bad \
-release-side-by-side-droop-bad release-side-by-side-half-bad release-side-by-side-late release-side-by-side-cases \
-release-side-by-side-cases-bad release-side-by-side-cases-history-bad release-bench-lanes release-bench-lanes-bad \
-release-bench-take-late release-bench-take-late-bad \
-release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad: release-%:
+release-spare-distance release-spare-distance-bad release-fill-bound-pte release-fill-bound-bad release-rtl-check \
+release-rtl-check-bad: release-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
 # SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-RELEASE_CONFIGS = graupel_pte_r2 graupel_pair_r2 graupel_pte_f150 graupel_pair_f150
+HANDED_OFF_CONFIGS = graupel_pte_r2 graupel_pair_r2 graupel_pte_f150 graupel_pair_f150
+RELEASE_CONFIGS = $(HANDED_OFF_CONFIGS) graupel_pte_r4 graupel_pair_r4
 EARLIER_CONFIGS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 \
 	graupel_pte_eco3 graupel_pair_eco3
 $(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
@@ -120,17 +128,17 @@ $(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-sig
 
 # RELEASE BARS
 # After make signoff, each level of the handed-off releases, 2.0 and 3.0, is run again against the release bars,
-# in a folder of its own, and nothing may be open. RELEASE_BARS may name some of them. make release-all does
-# the same for every release after make signoff-all.
+# in a folder of its own, and nothing may be open. RELEASE_BARS may name some of them, or release 4.0's once it
+# is to be handed off. make release-all does the same for every handed-off release after make signoff-all.
 .PHONY: release release-all
-RELEASE_BARS ?= $(RELEASE_CONFIGS)
+RELEASE_BARS ?= $(HANDED_OFF_CONFIGS)
 release:
 	for config in $(RELEASE_BARS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
 release-all:
-	for config in $(EARLIER_CONFIGS) $(RELEASE_CONFIGS); do \
+	for config in $(EARLIER_CONFIGS) $(HANDED_OFF_CONFIGS); do \
 		signoff run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$config-release -j $(THREADS) || exit 1; \
 	done
 
@@ -149,9 +157,9 @@ release-handoff: release-%:
 release-survivors release-survivors-bad release-bench-proposed release-bench-proposed-bad: release-%:
 	$(MAKE) --no-print-directory -j4 $* SURV_THREADS=1
 
-# The estimate reads the derivative's own sign-off run of this release run.
+# The estimate reads release 4.0's own sign-off run of this release run.
 release-power-estimate:
-	$(MAKE) --no-print-directory power-estimate POWER_RUN=$(SIGNOFF_OUT)/graupel_pte_f150 POWER_DIR=$(RELEASE_DIR)/power
+	$(MAKE) --no-print-directory power-estimate POWER_RUN=$(SIGNOFF_OUT)/graupel_pte_r4 POWER_DIR=$(RELEASE_DIR)/power
 release-power-estimate-bad:
 	$(MAKE) --no-print-directory power-estimate-bad POWER_DIR=$(RELEASE_DIR)/power
 release-gated-flops release-gated-flops-bad release-scan-sim release-scan-sim-bad release-fourstate \
@@ -163,10 +171,10 @@ release-fourstate-bad: release-%:
 # to the 3% allowed on each rail and no more.
 IR_LIMIT_PCT = 3.0
 ir_split = python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) \
-	--level graupel_pte signoff/graupel_pte_f150.limits.toml $(1)/graupel_pte$(2) \
-	--level graupel_pair signoff/graupel_pair_f150.limits.toml $(1)/graupel_pair$(2)
+	--level graupel_pte signoff/graupel_pte_r4.limits.toml $(1)/graupel_pte$(2) \
+	--level graupel_pair signoff/graupel_pair_r4.limits.toml $(1)/graupel_pair$(2)
 ir-split:
-	$(call ir_split,$(SIGNOFF_OUT),_f150/report.json)
+	$(call ir_split,$(SIGNOFF_OUT),_r4/report.json)
 
 # The split must fail on a block over its share and on a run without the figure.
 ir-split-bad:
@@ -180,7 +188,7 @@ ir-split-bad:
 # Collected from the routed databases of both levels. The block's parasitics are its corner extractions, as
 # sign-off extracts it. The constraints are written by the layout tool from each mode over the routed clock
 # trees at the slow corner, so they need none of the project's sourced files.
-HANDOFF = build/f150/handoff
+HANDOFF = build/r4/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF)/, graupel_pte.gds graupel_pte.lef graupel_pte.v \
 	$(foreach c,$(VIEW_CORNERS),graupel_pte_$(c).lib graupel_pte_$(c).spef) graupel_pte.func.sdc graupel_pte.shift.sdc \
 	graupel_pair.gds graupel_pair.v graupel_pair.func.sdc graupel_pair.shift.sdc)
@@ -211,9 +219,9 @@ $(HANDOFF)/views/%: $(HANDOFF)/%
 
 .PHONY: views-commit
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views/f150
-	cp $^ views/f150/
-	@ls -l views/f150
+	@mkdir -p views/r4
+	cp $^ views/r4/
+	@ls -l views/r4
 
 $(HANDOFF)/graupel_pte.gds: $(PTE_GDS)
 	@mkdir -p $(@D)
