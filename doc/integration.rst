@@ -306,7 +306,7 @@ specification's bounds (*graupel-pte specification*, section Engine schedule). F
      - 1.888 to 2.662 ns (typical 1.196 to 1.768 ns, fast 0.795 to 1.234 ns)
    * - hand-off files
      - ``build/r2/handoff``, ``views/r2``
-     - ``build/f150/handoff`` (``make handoff``), ``views/f150``
+     - ``build/r30/build/f150/handoff`` (``make r30-handoff``), ``views/f150``
 
 The registers of the chain's output pins hang on a clock branch of their own, 0.07 to 0.17 ns ahead of the
 registers' mean at the slow corner, so that an abutted neighbour's ``chi_`` inputs get more of the period. The

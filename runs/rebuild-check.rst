@@ -123,6 +123,48 @@ The check's last lines::
     rebuild-check: 10 figures compared, 8 passed, 2 failed, 3 files unchecked (no figure in the record)
     rebuild-check: FAILED
 
+Release 3.0
+-----------
+
+Release 3.0 joined the check with ``r30-gds``, which builds its layout from its release commit (a000640) in
+``build/r30``. Its record gives full sums of the final DEF and GDS (Release 3.0 run, section Layouts), and its
+GDS is written without time stamps, so both files are compared whole. We ran ``make r30-gds THREADS=6`` on an
+empty build folder (2.6 minutes, synthesis to GDS), then ``make rebuild-check THREADS=6``, which rebuilt
+releases 1.0 to 2.0 in 6.9 minutes and found release 3.0 built. A second run at f1a7671 rebuilt nothing in 14
+seconds and gave the same sums and verdicts. Release 3.0's two files pass, and the check still ends FAILED on
+the GDS of releases 1.0 and 1.1 alone, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 22 30 12
+
+   * - release
+     - file
+     - expected (record, section)
+     - measured
+     - result
+   * - 3.0
+     - ``r30/build/f150/graupel_pte/6_final.def``
+     - 17a2cab1de5132734676895ef7b4c2f2b903843fad1983ba5af4430ab27ba9f3 (Release 3.0 run, Layouts)
+     - 17a2cab1de5132734676895ef7b4c2f2b903843fad1983ba5af4430ab27ba9f3
+     - pass
+   * - 3.0
+     - ``r30/build/f150/graupel_pte/6_final.gds``
+     - 4c48b06f1a1f91ccdeafa8f69bd1bf0b8e8d279bbd6f2b5cb1f02781b5d246ce (Release 3.0 run, Layouts)
+     - 4c48b06f1a1f91ccdeafa8f69bd1bf0b8e8d279bbd6f2b5cb1f02781b5d246ce
+     - pass
+
+The last line of the check is now ``rebuild-check: 12 figures compared, 10 passed, 2 failed, 3 files unchecked
+(no figure in the record)``. The DEF sums of releases 1.0 to 2.0 measured in this run equal those in the
+table above, and their GDS sums differ from it, since the dates change with each build. ``make rebuild-check-bad`` at f1a7671 failed each bad input
+for its own reason, and release 3.0's lines pass in all three.
+
+``make r30-handoff THREADS=6`` then built release 3.0's views, graupel_pair and the hand-off files in the same
+tree in 0.5 minutes. The pair's final DEF and GDS equal the record's sums (9a6c4df3... and 350f6d3b...), the
+views equal those committed in ``views/f150``, and ``signoff run signoff/graupel_pte_f150.toml --only
+lock,rebuilt`` and the same for graupel_pair_f150 passed against them. Release 3.0's sign-off and own checks
+were not run in the tree here.
+
 Why the GDS figures fail
 ------------------------
 

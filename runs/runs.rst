@@ -330,3 +330,11 @@ area without fill and macros.
      - 0 (tightest area 95%)
      - 0 markers, sign-off DRC and LVS clean at both levels
      - 455,093 final
+   * - `rebuild check with release 3.0 from its tree <rebuild-check.rst>`_, f1a7671
+     - final DEF and GDS of graupel_pte for releases 1.0 to 3.0, release 3.0's both equal to its record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
