@@ -2,8 +2,8 @@
 # Release 3.0 is built from the sources of its release commit, taken from this checkout's history into a tree
 # of its own under build/r30, with that tree's build folder, as release 2.0 is from its own. Release 4.0's
 # changes to the outline, the flow and the make files then reach none of its layouts and views. That tree's
-# make keeps trees of releases 1.0 to 2.0 inside its own build folder, which its release steps here never use.
-# A checkout without the commit stops here.
+# make keeps a tree of release 2.0 of its own inside its build folder, from which its proofs and side-by-side
+# runs take release 2.0's RTL. A checkout without the commit stops here.
 R30_COMMIT = a000640
 R30 = build/r30
 R30_TREE = $(R30)/.tree-$(R30_COMMIT)
