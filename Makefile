@@ -77,11 +77,11 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
 # Each arrangement of the west macros is placed in a folder of its own at the outline that the netlist gives,
 # routed globally without the clock tree, and reported: overflow, read buses, timing, region density and a
 # congestion map, which is cut to 32 colours for doc/.
-ARRANGEMENTS = pairs shared turned
+ARRANGEMENTS = turned shared_rings turned_rings
 ARRANGEMENT_BUILD = $(BUILD)/arrangements
 .PHONY: arrangements
-arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_f150_$(name).png)
-doc/floorplan_f150_%.png: FORCE
+arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_r4_$(name).png)
+doc/floorplan_r4_%.png: FORCE
 	$(MAKE) --no-print-directory place BUILD=$(ARRANGEMENT_BUILD)/$* FLOORPLAN_ARRANGEMENT=$*
 	RESULTS_DIR=$(ARRANGEMENT_BUILD)/$* REPORTS_DIR=$(ARRANGEMENT_BUILD)/$*/reports FLOORPLAN_ARRANGEMENT=$* \
 		$(PNR) flow/arrangement.tcl 2>&1 | tee $(ARRANGEMENT_BUILD)/$*/logs/arrangement.log

@@ -8,7 +8,11 @@ proc note {text} {
     puts $text
 }
 proc um {value} { expr {$value / double($::dbu)} }
-note "arrangement $macro_arrangement"
+set arrangement_name [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""
+    ? $::env(FLOORPLAN_ARRANGEMENT) : "settings"}]
+note "arrangement $arrangement_name: west side $macro_arrangement, ring $ring_arrangement,\
+    capture channel $capture_channel um, ring channel $ring_channel um, halos $macro_pin_halo um on the pin edge\
+    and $macro_side_halo um elsewhere"
 set core [$block getCoreArea]
 set die [$block getDieArea]
 note [format "die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
@@ -42,11 +46,13 @@ foreach line [split $text \n] {
     }
 }
 if {[llength $overflow] == 0} { error "arrangement: no usage table in $log" }
+if {![regexp -line {Tightest area (.*)$} $text -> tightest]} { error "arrangement: no tightest area in $log" }
 foreach entry $overflow {
     lassign $entry layer resource demand usage total
     note [format "global route %-9s resource %6d, demand %6d, usage %5.2f%%, overflow %d" $layer $resource $demand \
         $usage $total]
 }
+note "global route tightest area $tightest"
 estimate_parasitics -global_routing
 with_output_to_variable text { report_worst_slack -max -digits 3; report_tns -digits 3 }
 note "global-route timing at slow: [string map {\n {, }} [string trim $text]]"
@@ -115,7 +121,7 @@ proc wrapper_register {iterm} {
     return {"" 0}
 }
 
-foreach {group pattern} {capture u_cap* template u_tmpl*} {
+foreach {group pattern} {capture u_cap* template u_tmpl* ring u_ring*} {
     set first {}
     set whole {}
     foreach inst [$block getInsts] {
@@ -175,6 +181,47 @@ dict for {name boxes} $regions {
     set scale [expr {double($dbu) * $dbu}]
     note [format "region %-34s rows %8.0f um2, cells %8.0f um2, density %5.1f%%" $name [expr {$row_area / $scale}] \
         [expr {$cell_area / $scale}] [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]
+}
+
+# PLACEABLE ROWS
+# Row area outside the hard blockages of the pin halos, against the cells placed
+set row_total 0.0
+foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set row_total [expr {$row_total + double($rx1 - $rx0) * ($ry1 - $ry0)}]
+}
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set b [$blockage getBBox]
+    foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        set dx [expr {min([$b xMax], $rx1) - max([$b xMin], $rx0)}]
+        set dy [expr {min([$b yMax], $ry1) - max([$b yMin], $ry0)}]
+        if {$dx > 0 && $dy > 0} { set blocked [expr {$blocked + double($dx) * $dy}] }
+    }
+}
+set cells_total [tcl::mathop::+ {*}[lmap cell $placed { lindex $cell 2 }]]
+set scale [expr {double($dbu) * $dbu}]
+note [format "placeable rows %.0f um2 (%.0f um2 of rows less %.0f um2 under pin halos), cells %.0f um2, density %.1f%%" \
+    [expr {($row_total - $blocked) / $scale}] [expr {$row_total / $scale}] [expr {$blocked / $scale}] \
+    [expr {$cells_total / $scale}] [expr {100.0 * $cells_total / ($row_total - $blocked)}]]
+
+# CLOCK ENTRY
+# Distance along x and y from the clk_core pin to each SRAM clock pin, the length that the tree must cover
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+set clock_xy [list [$clock_box xCenter] [$clock_box yCenter]]
+set entries {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    if {$iterm eq "NULL"} { error "arrangement: [$inst getName] has no A_CLK" }
+    lappend entries [list [$inst getName] [um [distance $clock_xy [pin_xy $iterm]]] [macro_pin_edge $inst]]
+}
+foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry name length edge
+    note [format "clock entry %-22s %7.1f um from clk_core, pins on its %s edge" $name $length $edge]
 }
 close $summary
 

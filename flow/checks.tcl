@@ -18,13 +18,12 @@ if {[string trim $setup_text] ne ""} {
     lappend failures "check_setup reports [llength [split [string trim $setup_text] \n]] lines, see check_setup.txt"
 }
 
-# macros: fixed, inside the core, on the grid, apart by two halos, no cell in a halo
+# macros: fixed, inside the core, on the grid, their keep-outs apart, no cell in a keep-out
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 set grid [expr {round(0.005 * $dbu)}]
-set halo [expr {round($macro_halo * $dbu)}]
 foreach macro $macros {
     set name [$macro getName]
     set box [$macro getBBox]
@@ -35,27 +34,26 @@ foreach macro $macros {
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "macro $name is off the manufacturing grid" }
     if {[$macro getOrient] ni {R0 MX R90 R270}} { lappend failures "macro $name is turned [$macro getOrient]" }
+    lassign [macro_keepout $macro] x0 y0 x1 y1
     foreach other $macros {
         if {$other eq $macro} continue
-        set o [$other getBBox]
-        set gap [expr {max([$o xMin] - [$box xMax], [$box xMin] - [$o xMax], [$o yMin] - [$box yMax],
-            [$box yMin] - [$o yMax])}]
-        if {$gap < 2 * $halo} { lappend failures "macro $name is [expr {$gap / double($dbu)}] um from [$other getName]" }
+        lassign [macro_keepout $other] ox0 oy0 ox1 oy1
+        if {$x1 > $ox0 && $x0 < $ox1 && $y1 > $oy0 && $y0 < $oy1} {
+            lappend failures "macro $name and [$other getName] overlap in their halos"
+        }
     }
 }
+set keepouts [lmap macro $macros { macro_keepout $macro }]
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set b [$inst getBBox]
-    foreach macro $macros {
-        set m [$macro getBBox]
-        if {[$b xMax] > [$m xMin] - $halo && [$b xMin] < [$m xMax] + $halo
-            && [$b yMax] > [$m yMin] - $halo && [$b yMin] < [$m yMax] + $halo} {
-            incr intruders
-        }
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} { incr intruders }
     }
 }
-if {$intruders > 0} { lappend failures "$intruders cells inside a macro halo" }
+if {$intruders > 0} { lappend failures "$intruders cells inside a macro keep-out" }
 
 # pins: inside the die on their own edge, and each cho_ pin at its chi_ twin's x and layer
 set die [$block getDieArea]

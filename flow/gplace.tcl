@@ -31,7 +31,8 @@ source $flow_dir/spares.tcl
 reserve_band_spares
 global_placement -timing_driven -skip_io -density $place_density
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] < 100.0} { odb::dbBlockage_destroy $blockage }
+    set density [$blockage getMaxDensity]
+    if {![$blockage isSoft] && $density > 0.0 && $density < 100.0} { odb::dbBlockage_destroy $blockage }
 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 flow_hook global_placement

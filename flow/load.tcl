@@ -22,6 +22,38 @@ proc scan_twin {name} {
     return ""
 }
 
+# Edge of a macro that its signal pins lie on, by their mean position
+proc macro_pin_edge {inst} {
+    set box [$inst getBBox]
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+    }
+    if {$count == 0} { error "macro [$inst getName] has no placed signal pins" }
+    set fx [expr {($sx / $count - [$box xMin]) / double([$box getDX])}]
+    set fy [expr {($sy / $count - [$box yMin]) / double([$box getDY])}]
+    expr {$fy < 0.1 ? "south" : $fy > 0.9 ? "north" : $fx < 0.1 ? "west" : $fx > 0.9 ? "east" : "inside"}
+}
+
+# Keep-out of a macro in database units, x0 y0 x1 y1: the pin halo on its pin edge and the side halo on the
+# other three
+proc macro_keepout {inst} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set pin [expr {round($::macro_pin_halo * $dbu)}]
+    set side [expr {round($::macro_side_halo * $dbu)}]
+    set box [$inst getBBox]
+    set edge [macro_pin_edge $inst]
+    list [expr {[$box xMin] - ($edge eq "west" ? $pin : $side)}] [expr {[$box yMin] - ($edge eq "south" ? $pin : $side)}] \
+        [expr {[$box xMax] + ($edge eq "east" ? $pin : $side)}] [expr {[$box yMax] + ($edge eq "north" ? $pin : $side)}]
+}
+
 proc read_views {} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)

@@ -1,7 +1,6 @@
 # MACRO PLACEMENT
-# The ring's four banks stand in a column east of the chain channel, as two pairs on the north and south edges
-# whose outer banks face a channel and whose inner banks face the band between the pairs. The capture and
-# template macros fill the west side in the arrangement that the settings name. Positions are derived from the
+# The ring's four banks stand east of the chain channel, and the capture and template macros fill the west
+# side, each in the arrangement that the settings name. Positions are derived from the
 # core, the macro sizes and the settings, so a new outline moves them without edits.
 proc macro_named {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -87,31 +86,101 @@ lassign [macro_size $template_lower] template_width template_height
 lassign [macro_size [lindex $rings 0]] ring_width ring_height
 
 # RING AND CHAIN CHANNEL
-# Placed from the east edge inwards, so the west side takes what the outline leaves.
+# Placed from the east edge inwards, so the west side takes what the outline leaves. In pairs, two pairs stand on
+# the north and south edges, each outer bank facing a channel of its own and the inner banks facing the band
+# between the pairs. In shared, both banks of a pair face one channel and the pairs stand back to back. In
+# turned, the four banks stand turned by 90 degrees in the middle of the core, two by two facing a channel.
 set east_x [expr {$core_x1 - $east_region_width}]
-set ring_x [expr {$east_x - $macro_halo - $ring_width}]
-set ring_x [expr {$core_x0 + floor(($ring_x - $core_x0) / $site_width) * $site_width}]
-set channel_x1 [expr {$ring_x - $macro_halo}]
-set channel_x [expr {$channel_x1 - $chain_channel}]
-set west_limit [expr {$channel_x - $macro_halo}]
-
-set ring0_y [expr {$core_y1 - $ring_height}]
-set ring1_y [expr {$ring0_y - $ring_channel - $ring_height}]
-set ring2_y [expr {$core_y0 + $ring_height + $ring_channel}]
-put_macro [lindex $rings 0] $ring_x $ring0_y R0
-put_macro [lindex $rings 1] $ring_x $ring1_y R0
-put_macro [lindex $rings 2] $ring_x $ring2_y MX
-put_macro [lindex $rings 3] $ring_x $core_y0 MX
-if {$ring1_y - $macro_halo < $ring2_y + $ring_height + $macro_halo} {
-    error "macros: the core is too low for two ring pairs and their channels"
-}
 set mouths {}
-lappend mouths [list [lindex $rings 1] [lindex $rings 0] x] [list [lindex $rings 3] [lindex $rings 2] x]
+set ring_regions {}
+switch -- $ring_arrangement {
+    pairs - shared {
+        set ring_x [expr {$east_x - $macro_side_halo - $ring_width}]
+        set ring_x [expr {$core_x0 + floor(($ring_x - $core_x0) / $site_width) * $site_width}]
+        set ring_x1 [expr {$ring_x + $ring_width}]
+        set channel_x1 [expr {$ring_x - $macro_side_halo}]
+    }
+    turned {
+        set ring_group_width [expr {4 * $ring_height + 2 * $ring_channel + 2 * $macro_side_halo + 3 * $site_width}]
+        set ring_x [expr {$east_x - $macro_side_halo - $ring_group_width}]
+        set ring_x [expr {$core_x0 + floor(($ring_x - $core_x0) / $site_width) * $site_width}]
+        set ring_x1 [expr {$ring_x + $ring_group_width}]
+        set channel_x1 [expr {$ring_x - $macro_side_halo}]
+    }
+    default { error "macros: no ring arrangement $ring_arrangement" }
+}
+set channel_x [expr {$channel_x1 - $chain_channel}]
+set west_limit [expr {$channel_x - $macro_side_halo}]
+
+switch -- $ring_arrangement {
+    pairs {
+        set ring0_y [expr {$core_y1 - $ring_height}]
+        set ring1_y [expr {$ring0_y - $ring_channel - $ring_height}]
+        set ring2_y [expr {$core_y0 + $ring_height + $ring_channel}]
+        put_macro [lindex $rings 0] $ring_x $ring0_y R0
+        put_macro [lindex $rings 1] $ring_x $ring1_y R0
+        put_macro [lindex $rings 2] $ring_x $ring2_y MX
+        put_macro [lindex $rings 3] $ring_x $core_y0 MX
+        if {$ring1_y - $macro_pin_halo < $ring2_y + $ring_height + $macro_pin_halo} {
+            error "macros: the core is too low for two ring pairs and their channels"
+        }
+        lappend mouths [list [lindex $rings 1] [lindex $rings 0] x] [list [lindex $rings 3] [lindex $rings 2] x]
+        lappend ring_regions \
+            [list "ring channels" $channel_x1 [expr {$ring1_y + $ring_height}] $east_x $ring0_y] \
+            [list "ring channels" $channel_x1 [expr {$core_y0 + $ring_height}] $east_x $ring2_y] \
+            [list "band between the ring pairs" $channel_x1 [expr {$ring2_y + $ring_height}] $east_x $ring1_y] \
+            [list "ring rows beside the macros" $channel_x1 $ring0_y $east_x $core_y1] \
+            [list "ring rows beside the macros" $channel_x1 $ring1_y $east_x [expr {$ring1_y + $ring_height}]] \
+            [list "ring rows beside the macros" $channel_x1 $ring2_y $east_x [expr {$ring2_y + $ring_height}]] \
+            [list "ring rows beside the macros" $channel_x1 $core_y0 $east_x [expr {$core_y0 + $ring_height}]]
+    }
+    shared {
+        # The channels take the height that the banks and their backs leave, split evenly and kept to rows.
+        set shared_channel [expr {floor(($core_height - 4 * $ring_height - 2 * $macro_side_halo) / 2.0 / $row_height) * $row_height}]
+        set ring0_y [expr {$core_y1 - $ring_height}]
+        set ring1_y [expr {$ring0_y - $shared_channel - $ring_height}]
+        set ring2_y [expr {$core_y0 + $ring_height + $shared_channel}]
+        put_macro [lindex $rings 0] $ring_x $ring0_y R0
+        put_macro [lindex $rings 1] $ring_x $ring1_y MX
+        put_macro [lindex $rings 2] $ring_x $ring2_y R0
+        put_macro [lindex $rings 3] $ring_x $core_y0 MX
+        if {$ring1_y - 2 * $macro_side_halo < $ring2_y + $ring_height} {
+            error "macros: the core is too low for two ring pairs back to back"
+        }
+        lappend mouths [list [lindex $rings 1] [lindex $rings 0] x] [list [lindex $rings 3] [lindex $rings 2] x]
+        lappend ring_regions \
+            [list "ring channels" $channel_x1 [expr {$ring1_y + $ring_height}] $east_x $ring0_y] \
+            [list "ring channels" $channel_x1 [expr {$core_y0 + $ring_height}] $east_x $ring2_y] \
+            [list "ring rows beside the macros" $channel_x1 $ring0_y $east_x $core_y1] \
+            [list "ring rows beside the macros" $channel_x1 $ring2_y $east_x [expr {$ring1_y + $ring_height}]] \
+            [list "ring rows beside the macros" $channel_x1 $core_y0 $east_x [expr {$core_y0 + $ring_height}]]
+    }
+    turned {
+        # Each pair's first bank faces east and its second west, across the channel between them, as the capture
+        # columns do. The columns are centred on the core's height.
+        set column_y [expr {$core_y0 + round((($core_height - $ring_width) / 2.0) / $row_height) * $row_height}]
+        set column_y1 [expr {$column_y + $ring_width}]
+        set x $ring_x
+        foreach {first second} $rings {
+            put_macro $first $x $column_y R90
+            align_pins_to_tracks $first
+            set x [expr {[[$first getBBox] xMax] / double($dbu) + $ring_channel}]
+            put_macro $second $x $column_y R270
+            align_pins_to_tracks $second
+            set x [expr {[[$second getBBox] xMax] / double($dbu) + 2 * $macro_side_halo}]
+            lappend mouths [list $first $second y]
+        }
+        lappend ring_regions \
+            [list "ring channels and columns" $channel_x1 $column_y $east_x $column_y1] \
+            [list "rows above the rings" $channel_x1 $column_y1 $east_x $core_y1] \
+            [list "rows below the rings" $channel_x1 $core_y0 $east_x $column_y]
+    }
+}
 
 # WEST SIDE
 # pairs and shared: the capture stack on the north edge, the template stack on the south edge. Each stack is an
 # outer row flush with the edge and an inner row one channel in. The upper halves take the outer rows.
-set capture_span [expr {2 * $capture_width + 2 * $macro_halo}]
+set capture_span [expr {2 * $capture_width + 2 * $macro_side_halo}]
 switch -- $macro_arrangement {
     pairs - shared {
         if {max($capture_span, $template_width) > $west_limit - $core_x0} {
@@ -123,7 +192,7 @@ switch -- $macro_arrangement {
         set template_inner_y [expr {$core_y0 + $template_height + $template_channel}]
         set inner_capture [expr {$macro_arrangement eq "pairs" ? "R0" : "MX"}]
         set inner_template [expr {$macro_arrangement eq "pairs" ? "MX" : "R0"}]
-        foreach upper $capture_upper lower $capture_lower x [list $core_x0 [expr {$core_x0 + $capture_width + 2 * $macro_halo}]] {
+        foreach upper $capture_upper lower $capture_lower x [list $core_x0 [expr {$core_x0 + $capture_width + 2 * $macro_side_halo}]] {
             put_macro $upper $x $capture_outer_y R0
             put_macro $lower $x $capture_inner_y $inner_capture
         }
@@ -153,20 +222,20 @@ switch -- $macro_arrangement {
         set band_y1 [expr {$core_y1 - $template_height}]
         set column_height $capture_width
         set column_width $capture_height
-        if {$column_height + 2 * $macro_halo > $band_y1 - $band_y0} {
+        if {$column_height + 2 * $macro_side_halo > $band_y1 - $band_y0 - 2 * $macro_pin_halo} {
             error "macros: the band between the template halves is too low for a turned capture macro"
         }
         set column_y [expr {$core_y0 + round((($band_y0 + $band_y1 - $column_height) / 2.0 - $core_y0) / $row_height) * $row_height}]
-        set group_width [expr {4 * $column_width + 2 * $capture_channel + 2 * $macro_halo}]
+        set group_width [expr {4 * $column_width + 2 * $capture_channel + 2 * $macro_side_halo + 3 * $site_width}]
         set x [expr {$core_x0 + floor(($west_limit - $group_width - $core_x0) / $site_width) * $site_width}]
         set group_x $x
         foreach lower $capture_lower upper $capture_upper {
             put_macro $lower $x $column_y R90
             align_pins_to_tracks $lower
-            set x [expr {$x + $column_width + $capture_channel}]
+            set x [expr {[[$lower getBBox] xMax] / double($dbu) + $capture_channel}]
             put_macro $upper $x $column_y R270
             align_pins_to_tracks $upper
-            set x [expr {$x + $column_width + 2 * $macro_halo}]
+            set x [expr {[[$upper getBBox] xMax] / double($dbu) + 2 * $macro_side_halo}]
             lappend mouths [list $lower $upper y]
         }
         set column_y1 [expr {$column_y + $column_height}]
@@ -183,14 +252,7 @@ switch -- $macro_arrangement {
 set sample_band [list $band_y0 $band_y1]
 
 add_region "chain channel" $channel_x $core_y0 $channel_x1 $core_y1
-set ring_x1 [expr {$ring_x + $ring_width}]
-add_region "ring channels" $channel_x1 [expr {$ring1_y + $ring_height}] $east_x $ring0_y
-add_region "ring channels" $channel_x1 [expr {$core_y0 + $ring_height}] $east_x $ring2_y
-add_region "band between the ring pairs" $channel_x1 [expr {$ring2_y + $ring_height}] $east_x $ring1_y
-add_region "ring rows beside the macros" $channel_x1 $ring0_y $east_x $core_y1
-add_region "ring rows beside the macros" $channel_x1 $ring1_y $east_x [expr {$ring1_y + $ring_height}]
-add_region "ring rows beside the macros" $channel_x1 $ring2_y $east_x [expr {$ring2_y + $ring_height}]
-add_region "ring rows beside the macros" $channel_x1 $core_y0 $east_x [expr {$core_y0 + $ring_height}]
+foreach region $ring_regions { add_region {*}$region }
 add_region "east region" $east_x $core_y0 $core_x1 $core_y1
 set channel [open $reports/floorplan_regions.txt w]
 foreach region $floorplan_regions {
@@ -198,14 +260,28 @@ foreach region $floorplan_regions {
     puts $channel [format "%.3f %.3f %.3f %.3f %s" $x0 $y0 $x1 $y1 $name]
 }
 close $channel
-puts [format "macros: %s, chain channel %.2f to %.2f um, rings %.2f to %.2f um, east region from %.2f um" \
-    $macro_arrangement $channel_x $channel_x1 $ring_x $ring_x1 $east_x]
+puts [format "macros: %s with the ring in %s, chain channel %.2f to %.2f um, rings %.2f to %.2f um, east region from %.2f um" \
+    $macro_arrangement $ring_arrangement $channel_x $channel_x1 $ring_x $ring_x1 $east_x]
 
 # HALOS AND CHANNEL MOUTHS
-# Rows are cut under each macro and its halo. Soft blockages at both ends of each pin channel keep the placer
-# from filling the mouths through which the outer macros' nets leave. The capture columns' channels, where both
-# macros' pins face each other, also get a partial blockage between the mouths.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut under each macro and its side halo, and a hard blockage keeps cells out of the rest of the pin
+# halo. Soft blockages at both ends of each pin channel keep the placer from filling the mouths through which
+# the outer macros' nets leave. The capture columns' channels, where both macros' pins face each other, also
+# get a partial blockage between the mouths.
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_side_halo
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [macro_keepout $inst] x0 y0 x1 y1
+    set box [$inst getBBox]
+    switch -- [macro_pin_edge $inst] {
+        south { set strip [list $x0 $y0 $x1 [$box yMin]] }
+        north { set strip [list $x0 [$box yMax] $x1 $y1] }
+        west { set strip [list $x0 $y0 [$box xMin] $y1] }
+        east { set strip [list [$box xMax] $y0 $x1 $y1] }
+        default { error "macros: [$inst getName] has its pins inside" }
+    }
+    odb::dbBlockage_create $block {*}$strip
+}
 foreach mouth $mouths {
     lassign $mouth first second axis
     set a [$first getBBox]

@@ -7,6 +7,7 @@ apply_pin_budgets
 # limits, and late paths are sized and buffered before the cells are legalized.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 source $flow_dir/scan_enable.tcl
 
 # RESET TREES
@@ -118,13 +119,60 @@ foreach inst $macros {
         }
     }
 }
-dict for {name net} $shared { $net setDoNotTouch 1 }
 puts "macro ties: $merged tie cells taken out, their pins joined to a neighbour's cell, [dict size $shared] shared nets held"
+
+# CELL TIE PINS
+# Every flop without a reset in the RTL is a scan flop with its reset pin tied high, and the tie repair gives
+# each one a cell of its own. Loads of one kind in a square of tie_share_reach share the cell nearest their
+# middle, up to eight loads a cell, which takes out most of these cells. The spare pool keeps its own ties.
+set groups [dict create]
+set reach [expr {round($tie_share_reach * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master] || [string match spare_* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [dict exists $shared [$net getName]] || [llength [$net getITerms]] != 2} continue
+    set load [lindex [lmap iterm [$net getITerms] { expr {$iterm ne $output ? $iterm : [continue]} }] 0]
+    set other [$load getInst]
+    if {[[$other getMaster] isBlock] || [string match spare_* [$other getName]]} continue
+    set box [$other getBBox]
+    set key [list $master [expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]]
+    dict lappend groups $key [list [$box xCenter] [$box yCenter] $load $inst $net]
+}
+set tie_cells_removed 0
+set tie_nets_shared 0
+dict for {key loads} $groups {
+    set loads [lsort -real -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $max_tie_loads} {
+        set group [lrange $loads $first [expr {$first + $max_tie_loads - 1}]]
+        if {[llength $group] < 2} continue
+        set mx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group])}]
+        set my [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])}]
+        set keep [lindex [lsort -real -index 0 [lmap load $group {
+            list [expr {abs([lindex $load 0] - $mx) + abs([lindex $load 1] - $my)}] $load }]] 0 1]
+        set keep_net [lindex $keep 4]
+        foreach load $group {
+            if {$load eq $keep} continue
+            lassign $load x y iterm cell net
+            $iterm disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            $iterm connect $keep_net
+            incr tie_cells_removed
+        }
+        dict set shared [$keep_net getName] $keep_net
+        incr tie_nets_shared
+    }
+}
+puts "cell ties: $tie_cells_removed tie cells taken out, $tie_nets_shared shared nets"
+dict for {name net} $shared { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_before_sizing.txt
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 detailed_placement
 flow_hook placement
 save_stage 3_2_place

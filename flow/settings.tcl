@@ -3,10 +3,17 @@ set die_size {}                         ;# width and height once the outline is 
 if {[info exists ::env(DIE_SIZE)]} { set die_size $::env(DIE_SIZE) }
 set core_utilization 0.53               ;# standard-cell area over core area outside the macros
 set placement_growth 1.17               ;# first-placement cell area over the scan netlist's, as measured
+# The die is the chip's slot, so the core outside the macros is filled to what the frozen netlist's cell area
+# and release 4.0's placement growth of 1.11 (shared tie cells) give in it (physical notes), not to 53%.
+set outline_utilization 57.8            ;# percent
 set die_aspect 2.0                      ;# width over height
 set core_margin_x 3.84                  ;# eight sites
 set core_margin_y 3.78                  ;# one row
-set macro_halo 20.0
+# Each macro keeps the pin halo on its pin edge, where the read buses and the grid's macro connections need
+# room, and the side halo on its other three edges: the SRAM grid's 2 um halo, inside which the rails get no
+# via, and 3 um more so that the first cells keep their pins clear of the macro's Metal1 to Metal4 blockage.
+set macro_pin_halo 20.0
+set macro_side_halo 5.0
 set ring_channel 100.0                  ;# between the two banks of a ring pair
 set chain_channel 100.0                 ;# macro-free strip from chi_ to cho_
 set mouth_depth 20.0                    ;# soft blockage at each end of a pin channel
@@ -21,12 +28,23 @@ set east_region_width 90.0              ;# register port and configuration besid
 # channel of their own. In shared, the two rows of a stack face one channel between them and turn their backs to
 # the middle band. In turned, the template halves lie on the north and south edges facing the middle band, and
 # the capture macros stand turned by 90 degrees in it, two by two facing a channel.
+# The ring's banks stand in pairs, shared or turned (flow/macros.tcl). FLOORPLAN_ARRANGEMENT names one of the
+# combinations compared for the 1,620 x 810 um outline, each with its channel widths.
 set macro_arrangement turned
-if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} {
-    set macro_arrangement $::env(FLOORPLAN_ARRANGEMENT)
-}
-set capture_channel 100.0               ;# pin channel of a capture stack or a column pair
+set ring_arrangement shared
+set capture_channel 70.0                ;# pin channel of a capture stack or a column pair
 set template_channel 100.0              ;# pin channel of the template stack
+array set arrangements {
+    turned        {macro_arrangement turned ring_arrangement pairs capture_channel 100.0 ring_channel 100.0}
+    shared_rings  {macro_arrangement turned ring_arrangement shared capture_channel 70.0 ring_channel 0.0}
+    turned_rings  {macro_arrangement turned ring_arrangement turned capture_channel 70.0 ring_channel 70.0}
+}
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} {
+    if {![info exists arrangements($::env(FLOORPLAN_ARRANGEMENT))]} {
+        error "settings: no arrangement $::env(FLOORPLAN_ARRANGEMENT)"
+    }
+    foreach {name value} $arrangements($::env(FLOORPLAN_ARRANGEMENT)) { set $name $value }
+}
 
 # PINS
 set pin_layer_ns Metal4
@@ -51,6 +69,7 @@ set place_density 0.62
 set read_net_weight 4                   ;# placement weight of each macro data output net
 set tie_separation 5.0
 set max_tie_loads 8                   ;# the libraries' fanout limit
+set tie_share_reach 30.0                ;# um, side of the square whose loads share a tie cell
 set reset_root_cell sg13g2_buf_16
 set slew_margin 40                      ;# percent below each slew limit, the constraints' 1.5 ns on most nets
 set cap_margin 20

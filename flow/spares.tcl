@@ -90,6 +90,11 @@ proc tie_cluster {prefix} {
 # The band lies between the inner banks of the two ring pairs, less their halos. Its nodes are spread evenly
 # along its middle, since nothing is placed yet to weigh them by.
 proc reserve_band_spares {} {
+    if {$::ring_arrangement ne "pairs"} {
+        set ::spare_band_nodes {}
+        puts "spares: no band between the ring pairs in the $::ring_arrangement arrangement"
+        return
+    }
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set banks {}
@@ -100,7 +105,7 @@ proc reserve_band_spares {} {
     }
     if {[llength $banks] != 4} { error "spares: expected 4 ring banks, found [llength $banks]" }
     set banks [lmap pair [lsort -integer -index 0 $banks] { lindex $pair 1 }]
-    set halo [expr {round($::macro_halo * $dbu)}]
+    set halo [expr {round($::macro_pin_halo * $dbu)}]
     set south [[lindex $banks 1] getBBox]
     set north [[lindex $banks 2] getBBox]
     set x0 [expr {max([$south xMin], [$north xMin])}]

@@ -62,7 +62,7 @@ set rules {
     {clock gates} master {^sg13g2_s?lgcp_}                          {clock gates}
     {port buffers} name {^(input|output)[0-9]+$}                    {port buffers}
     {reset trees} name {^reset_tree_}                               {reset trees and their roots}
-    {repair buffers} name {^(rebuffer|load_slew|fanout)[0-9]+$}     {buffers and inverters of the repairs}
+    {repair buffers} name {^(rebuffer|load_slew|fanout|wire|split)[0-9]+$}     {buffers and inverters of the repairs}
     logic    name   {^remap[0-9]+$}                                 {gates that the setup repair rebuilt}
     logic    name   {^_[0-9]+_$}                                    {the netlist's gates}
     logic    name   {\.}                                            {the netlist's flops and named cells}

@@ -164,7 +164,7 @@ proc density {boxes} {
     set scale [expr {double($::dbu) * $::dbu}]
     list [expr {$row_area / $scale}] [expr {$cell_area / $scale}] [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
 }
-set halo [expr {round($macro_halo * $dbu)}]
+set halo [expr {round($macro_pin_halo * $dbu)}]
 foreach depth {20 40} {
     set reach [expr {round($depth * $dbu)}]
     foreach inst [$block getInsts] {
