@@ -74,14 +74,16 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
 	NETLIST=$(BUILD)/1_synth.v $(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 # ARRANGEMENTS
-# Each arrangement of the west macros is placed in a folder of its own at the outline that the netlist gives,
-# routed globally without the clock tree, and reported: overflow, read buses, timing, region density and a
-# congestion map, which is cut to 32 colours for doc/.
+# Each arrangement of the macros is placed in a folder of its own at the fixed outline, routed globally
+# without the clock tree, and reported: overflow, read buses, timing, region density, row area, the clock
+# entry to each SRAM and a congestion map, cut to 32 colours. The chosen arrangement's map is kept in doc/.
 ARRANGEMENTS = turned shared_rings turned_rings
+ARRANGEMENT_CHOSEN = shared_rings
 ARRANGEMENT_BUILD = $(BUILD)/arrangements
 .PHONY: arrangements
-arrangements: $(foreach name,$(ARRANGEMENTS),doc/floorplan_r4_$(name).png)
-doc/floorplan_r4_%.png: FORCE
+arrangements: $(foreach name,$(ARRANGEMENTS),$(ARRANGEMENT_BUILD)/$(name)/congestion.png)
+	cp $(ARRANGEMENT_BUILD)/$(ARRANGEMENT_CHOSEN)/congestion.png doc/floorplan_r4_$(ARRANGEMENT_CHOSEN).png
+$(ARRANGEMENT_BUILD)/%/congestion.png: FORCE
 	$(MAKE) --no-print-directory place BUILD=$(ARRANGEMENT_BUILD)/$* FLOORPLAN_ARRANGEMENT=$*
 	RESULTS_DIR=$(ARRANGEMENT_BUILD)/$* REPORTS_DIR=$(ARRANGEMENT_BUILD)/$*/reports FLOORPLAN_ARRANGEMENT=$* \
 		$(PNR) flow/arrangement.tcl 2>&1 | tee $(ARRANGEMENT_BUILD)/$*/logs/arrangement.log

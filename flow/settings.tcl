@@ -82,7 +82,7 @@ set setup_margin 0.3
 # logic cell is as near to one as it can be, and two that split the clusters serving the most logic cells.
 # Clusters are added from the least count up until every logic cell lies within the node reach of a node,
 # which leaves about 12 um inside the 120 um rule for the spread of a cluster's cells.
-set spare_clusters 34
+set spare_clusters 24
 set spare_clusters_max 44
 set spare_node_reach 106.0              ;# um
 set spare_band_clusters 3
