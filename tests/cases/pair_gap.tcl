@@ -1,4 +1,5 @@
-# Lifts u_ch0 by one site off u_ch1, so that the instances no longer abut and the north margin shrinks.
+# Lifts u_ch0 by 5 um off u_ch1, so that the instances no longer abut and the north margin, which the rows'
+# rounding leaves 1.62 um over its least at 1,620 x 810 um, falls under it.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(PAIR_MACRO_LEF)
@@ -6,6 +7,6 @@ read_db $::env(PAIR_GOOD_DB)
 set inst [[ord::get_db_block] findInst u_ch0]
 lassign [$inst getLocation] x y
 $inst setPlacementStatus PLACED
-$inst setLocation $x [expr {$y + 480}]
+$inst setLocation $x [expr {$y + 5000}]
 $inst setPlacementStatus FIRM
 write_db $::env(PAIR_RESULTS)/4_1_eco.odb
