@@ -1751,6 +1751,266 @@ Sign-off's timing of the release 1.0 run (``runs/release-1.0.rst``):
      - +0.646, +0.140
      - Setup on ``rst_core_n`` as in release 1.1, hold from ``rst_reg_n`` into both instances.
 
+Release 4.0 floorplan
+---------------------
+
+Release 4.0 is release 3.0's netlist in the chip's slot for one receive channel, a die of exactly 1,620.00 x
+810.00 um. The west side keeps release 3.0's turned arrangement: template halves on the north and south
+edges, the four capture macros standing turned by 90 degrees as two column pairs in the middle band. The ring
+banks now stand back to back in two pairs east of the chain channel, each pair facing one shared channel.
+
+.. image:: floorplan_r4_shared_rings.png
+   :alt: release 4.0 floorplan after global route, congestion map with the macros outlined
+
+The picture is the congestion map of ``make arrangements`` for this floorplan, drawn as for release 3.0.
+
+Outline
+~~~~~~~
+
+The die is fixed by the chip, not derived from the netlist, so the utilization follows from it. The figures
+are those of the first full pass (``runs/r4-first-pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - die
+     - 1,620.00 x 810.00 um, 1,312,200 um²
+     - the chip's slot
+   * - core, inset 3.84 um and 3.78 um, whole sites and rows
+     - 1,612.32 x 801.36 um, 1,292,057 um²
+     - 3,359 sites, 212 rows
+   * - macro area A\ :sub:`m`, its share of the core
+     - 582,269 um², 45.1%
+     - 41.0% in release 3.0
+   * - core outside the macros
+     - 709,788 um²
+     -
+   * - synthesized cell area, every flop at its scan twin's size
+     - 369,796 um²
+     - release 3.0's frozen netlist
+   * - growth to the first placement
+     - 1.11
+     - 408,715 / 369,796, with the shared tie cells (release 3.0: 1.17)
+   * - utilization of the core outside the macros, 1.11 x 369,796 / 709,788
+     - 57.8% (placed 57.6%)
+     - release 3.0's first placement would fill 60.3%
+   * - rows, less the pin halos' blockages
+     - 652,883 um², 580,951 um² placeable
+     -
+   * - density of the placeable rows, first placement and final
+     - 70.4%, 75.0%
+     - 408,715 and 435,979 um² of cells
+
+The requirements' starting utilization of 53% is not met. At 53% the netlist would need a core of about
+1,356,000 um² outside any margin, 5% more than the slot gives. The miss is listed in ``signoff/pending``
+for graupel_pte_r4, and the floorplan check holds the placed figure to this outline's 57.8% within its 2
+points (``outline_utilization`` in the settings).
+
+Halos
+~~~~~
+
+Each macro keeps 20 um on its pin edge, where the read buses leave and the SRAM grid's straps join the
+macro, and 5 um on its other three edges. The 5 um are the SRAM grid's 2 um halo, inside which the rails get
+no via from the straps, and 3 um so that the first cell column keeps its pins clear of the macro's
+blockage on Metal1 to Metal4. The front-end rules ask less: the SRAM layouts keep Activ 0.24 um and GatPoly
+0.61 um inside their edges, and the kit's well rules reach 0.62 um. Rows are cut at 5 um, and a hard
+placement blockage covers the rest of each pin halo. The flow's placement checks hold cells and macros to
+these keep-outs. The narrow halos are what let two banks stand back to back 10 um apart and the capture
+channels shrink to 70 um.
+
+Bands and regions
+~~~~~~~~~~~~~~~~~
+
+West to east, in um of the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - region
+     - x
+     - contents
+   * - west of the captures
+     - 3.8 to 367.7
+     - sample input registers at the west pins, envelope, detector, between the template halves' pin halos
+   * - capture columns
+     - 367.7 to 993.8
+     - u_cap0 lower (R90) and upper (R270) at 367.7 and 556.8, u_cap1 at 685.9 and 875.0, 416.64 high from
+       y 196.9; each pair faces a 70 um channel (30 um of rows), the pairs stand 10 um apart back to back
+   * - bands above and below the columns
+     - 367.7 to 999.5
+     - 73 um between a column's end and a template half, 48 um of rows; measurement and alignment
+   * - template halves
+     - 3.8 to 788.3
+     - u_tmpl upper on the north edge (R0), lower on the south edge (MX)
+   * - chain channel
+     - 999.5 to 1,099.5
+     - ``chi_`` and ``cho_`` pins at one x, chain registers, buffer and merge
+   * - ring
+     - 1,104.5 to 1,521.1
+     - u_ring0 on the north edge (R0) and u_ring1 (MX) face one channel of 155 um (115 um of rows),
+       u_ring2 (R0) and u_ring3 on the south edge (MX) another; u_ring1 and u_ring2 stand back to back
+       16.3 um apart
+   * - east region
+     - 1,526.2 to 1,616.2
+     - register port and configuration, the east pins
+
+The middle band between the template halves is 563.8 um high. Region densities at first placement are in
+``runs/floorplan-r4.rst``: 55 to 73% by region, the chain channel and the east region densest.
+
+Choice of arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+We compared three arrangements through global route and the whole flow at this outline
+(``runs/floorplan-r4.rst``): release 3.0's turned arrangement with the narrower halos, the same with the ring
+banks facing shared channels and 70 um capture channels (shared_rings), and the ring banks turned as well
+(turned_rings). All three route without markers and close timing. We took shared_rings for the least
+routed wire (1,489 mm against 1,543 and 1,520 mm), the shortest template and ring buses to the engine, and
+global routes under 100% everywhere. turned_rings keeps 0.17 ns more setup slack but doubles the ring's
+bus to the record and chain logic, and its tightest global-route area, over 100%, is the chain channel's
+south mouth. ``FLOORPLAN_ARRANGEMENT`` builds any of the three, and ``make arrangements`` repeats the
+comparison.
+
+Release 4.0 cell area
+---------------------
+
+``make cell-area`` sorts every cell of a build by class at synthesis, first placement, after the tree and
+final (``scripts/cell_area.tcl``; ``make cell-area-bad`` fails on a cell that no rule names). Release 4.0's
+first pass against release 3.0's release build, in um²:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - class
+     - release 3.0, placed
+     - release 4.0, placed
+     - release 3.0, final
+     - release 4.0, final
+   * - logic
+     - 301,007
+     - 300,733
+     - 301,031
+     - 300,510
+   * - scan (over the plain flops)
+     - 62,098
+     - 62,764
+     - 62,174
+     - 62,829
+   * - clock gates
+     - 5,953
+     - 5,953
+     - 5,953
+     - 5,953
+   * - port buffers and reset trees
+     - 3,208
+     - 3,143
+     - 2,889
+     - 2,665
+   * - repair buffers
+     - 15,493
+     - 16,364
+     - 16,444
+     - 18,688
+   * - hold cells
+     - 0
+     - 0
+     - 9,194
+     - 9,165
+   * - clock tree
+     - 0
+     - 0
+     - 16,956
+     - 16,409
+   * - ties
+     - 31,309
+     - 11,300
+     - 31,309
+     - 11,300
+   * - spare pool
+     - 9,145
+     - 8,459
+     - 9,145
+     - 8,459
+   * - cell area
+     - 428,213
+     - 408,715
+     - 455,093
+     - 435,979
+
+The final cell area is 4.2% under release 3.0's, short of the 5% aimed at. What was recovered:
+
+- Ties. Every flop without a reset in the RTL is a scan flop with its reset pin tied high, and the tie
+  repair gave each its own cell: 3,575 single-load ``sg13g2_tiehi``. Loads of one kind in a 30 um square now
+  share the cell nearest their middle, up to the libraries' fanout limit of eight (``flow/place.tcl``), and
+  2,757 cells go, 20,009 um².
+- Spare pool. Its count follows from the reach: starting from 24 clusters, the search needs 37 to bring
+  every logic cell within its node reach, against 40 in release 3.0's larger die.
+- Tried and not kept: the setup repair's area recovery after placement changed no cell size and rebuilt 32
+  cones of logic; a slew margin of 20% in place of 40% took 3,470 um² of repair buffers out but left three
+  pins at 1.593 ns against the 1.5 ns limit at sign-off (``runs/r4-first-pass.rst``).
+- Left: most hold cells stand on the SRAMs' data, mask and address pins, whose hold time at the fast corner
+  is 0.30 to 0.36 ns against the launching registers' clock to output of about 0.1 ns with the SRAM clock
+  pins already 0.13 to 0.19 ns ahead of the registers' mean. A clock that took them away would put the SRAM pins
+  under the insertion window or the launching registers on a late branch, so they stay.
+
+Release 4.0 clock tree
+----------------------
+
+The trunk from the east pin to the tap is 66 um shorter than release 3.0's and keeps its five
+``sg13g2_buf_16`` at 260 um. By the tree stage's estimate the registers land at 2.119 ns against their 2.10
+ns aim with no delay cell behind the split (release 3.0: 2.085 ns, none), each SRAM clock pin takes one delay
+cell and is trimmed to 1.997 to 2.045 ns against 1.98 ns, and the chain output branch takes one delay cell at
+two of its three clock pins, to 2.05 and 2.06 ns against 2.00 ns. So the shorter trunk needs no padding at the tap, and the lower bound of 1.9 ns
+keeps 0.13 ns. Routed, at the slow corner with maximum RC (``make clock-insertion``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - release 4.0
+     - release 3.0
+     - target
+   * - insertion, all register and SRAM clock pins
+     - 2.029 to 2.304 ns
+     - 2.044 to 2.274 ns
+     - 1.9 to 2.7 ns
+   * - skew
+     - 0.275 ns
+     - 0.230 ns
+     - 0.6 ns
+   * - registers, mean and spread
+     - 2.218 ns, 0.207 ns
+     - 2.200 ns, 0.197 ns
+     - spread at most 0.25 ns
+   * - chain output registers
+     - 2.048 to 2.091 ns
+     - 2.030 to 2.135 ns
+     - ahead of the registers' mean
+   * - SRAM clock pins
+     - 2.029 to 2.089 ns
+     - 2.044 to 2.074 ns
+     - 2.0 to 2.2 ns
+   * - clock slew, worst at slow
+     - 0.218 ns (``clkbuf_0__00510_/A``)
+     - 0.188 ns
+     - 0.30 ns
+
+Release 4.0 power grid
+----------------------
+
+The grid is release 3.0's drawn again over the new core: Metal1 rails under the rows, TopMetal1 straps of
+2.2 um at a pitch of 75.6 um from 13.6 um (43 straps across 1,612 um), and the SRAM grid's Metal5 straps with
+its 2 um halo, inside the 5 um side halos, so that the rail beside each macro still gets its vias. The pair's
+TopMetal2 straps run across the TopMetal1 straps and join them by vias alone, so any TopMetal1 pitch serves
+them; their spacing, 22.24 um between wide lines, is measured by ``make pair-tm2``. The static drop is in
+``runs/r4-first-pass.rst``.
+
 RTL changes since release 3.0
 -----------------------------
 
