@@ -224,9 +224,9 @@ clock-insertion-bad: $(BUILD)/6_final.odb
 		&& grep -q '^FAILED: .* SRAM clock pins on clk_core, for .* macros' $(REPORTS)/clock_insertion_bad.txt
 
 # PICTURES
-image: doc/$(TOP)_routed.png
+image: doc/$(TOP)_r4_routed.png
 # The routed picture is cut to 32 colours to keep it small.
-doc/$(TOP)_routed.png: $(BUILD)/6_final.odb flow/image.tcl
+doc/$(TOP)_r4_routed.png: $(BUILD)/6_final.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=$(abspath $(REPORTS))/routed_full.png IMAGE_WIDTH=640 IMAGE_ROUTES=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 	pngquant --force --output $@ 32 $(REPORTS)/routed_full.png
