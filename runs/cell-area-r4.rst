@@ -55,7 +55,7 @@ the script fails on exactly that cell.
      - name ``reset_tree_*``
      - the reset trees at placement
    * - repair buffers
-     - names ``rebufferN``, ``load_slewN`` and ``fanoutN``
+     - names ``rebufferN``, ``load_slewN``, ``fanoutN``, ``wireN`` and ``splitN``
      - design and setup repair at every stage
    * - logic
      - names ``remapN``, ``_N_`` and names with a hierarchy dot
@@ -275,3 +275,119 @@ Not run
 - Weak drivers were read in the functional mode at the slow corner only, on setup paths. The shift mode, the
   fast corner and hold were not read.
 - The sharing of tie cells is a bound from the counts, not a trial of the tie repair.
+
+Release 4.0, first full pass
+----------------------------
+
+``make cell-area CELL_AREA_BASE=<release 3.0's build>`` on the first full pass (``runs/r4-first-pass.rst``),
+in um². A wire buffer of the repair (``wireN``) first met no rule on a trial layout, and the rule for repair
+buffers now names ``wireN`` and ``splitN`` as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - class
+     - synthesis
+     - placement
+     - clock tree
+     - final
+     - release 3.0 final
+     - change
+   * - logic
+     - 304,824.6
+     - 300,733.2
+     - 300,441.1
+     - 300,510.0
+     - 301,030.7
+     - -520.7
+   * - scan
+     - 0.0
+     - 62,763.7
+     - 62,043.4
+     - 62,829.0
+     - 62,174.0
+     - +655.0
+   * - clock gates
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 0.0
+   * - port buffers
+     - 0.0
+     - 2,052.1
+     - 1,616.6
+     - 1,574.9
+     - 1,798.1
+     - -223.2
+   * - reset trees
+     - 0.0
+     - 1,090.5
+     - 1,090.5
+     - 1,090.5
+     - 1,090.5
+     - 0.0
+   * - repair buffers
+     - 0.0
+     - 16,364.1
+     - 15,188.3
+     - 18,688.3
+     - 16,443.9
+     - +2,244.4
+   * - hold cells
+     - 0.0
+     - 0.0
+     - 8,262.8
+     - 9,164.5
+     - 9,193.6
+     - -29.0
+   * - clock tree
+     - 0.0
+     - 0.0
+     - 16,409.4
+     - 16,409.4
+     - 16,955.6
+     - -546.1
+   * - ties
+     - 14.5
+     - 11,300.1
+     - 11,300.1
+     - 11,300.1
+     - 31,309.3
+     - -20,009.2
+   * - spare pool
+     - 0.0
+     - 8,458.7
+     - 8,458.7
+     - 8,458.7
+     - 9,144.6
+     - -685.8
+   * - cell area
+     - 310,792.2
+     - 408,715.4
+     - 430,764.0
+     - 435,978.5
+     - 455,093.3
+     - -19,114.7 (-4.2%)
+
+The ties carry the recovery: the placement stage now lets loads of one kind within a 30 um square share one
+tie cell, up to eight, and takes 2,757 cells out. The repair buffers grow by 2,244 um², mostly in the ECO
+stage, where the longer wires of the narrower rows meet the 0.30 ns setup margin. Trials not kept are in the
+physical notes (release 4.0 cell area).
+
+Weak drivers on release 4.0's worst paths
+-----------------------------------------
+
+``make weak-drivers`` on the first pass (20 worst setup endpoints, functional mode, slow corner, over 30 fF
+or 200 um): 124 stages, 103 driven by size-1 cells, 8 stages from 6 drivers over the bounds. The worst path,
++0.369 ns from ``u_measure.prepare_job[1]`` to ``u_measure.denominator[15]``, passes an
+``sg13g2_nand2b_1`` driving 61.8 fF over 318 um (0.582 ns) and an ``sg13g2_buf_1`` fanout buffer at 34.8 fF
+(0.248 ns). The next, +0.525 ns through the ratio test from ``u_measure.top[1]``, passes release 3.0's kind of
+``sg13g2_buf_1`` fanout buffer at 48.7 fF (0.420 ns). Paths 5 to 20 are ring read paths with no weak stage.
+
+The repair leaves them because it sizes only paths under its setup margin, 0.30 ns at placement and in the
+ECO stage, and these paths had more at each stage that repaired; the design repair acts only on slews over
+60% of the 1.5 ns limit, and the worst of these is 0.58 ns. A larger margin would size them up at the cost of
+the cell area recovered above.
