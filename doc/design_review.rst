@@ -505,3 +505,64 @@ frozen.
      - low
      - Sign-off's power and the estimate are read again on the release run's layout.
      - sign-off power of ``graupel_pte_f150``, ``make power-estimate`` in ``make signoff``
+
+Review of release 4.0
+---------------------
+
+The plan of release 4.0, release 3.0's block in the chip's slot of 1,620 x 810 um, was read against the
+requirements and the whole plan. No flow was run for the review, and its figures were recomputed from the
+plan's own numbers. It was held on a first draft with a 1,600 x 800 um outline. Three high and two medium
+faults were found. The 7.7% cut in die area, the ring column's height, the power goal at the same energy per
+clock and the shorter trunk, which padding at the tap can make up within the insertion window, were also
+checked and are sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Release 3.0's regions placed at 67 to 79% while the core outside the macros was 52.7% full, so halos,
+       channel mouths and blockages took at least 175,000 um² of it. The macros and their 20 um halos do not
+       shrink with the outline, so at 1,600 x 800 um the rows would hold cells at about 86% at first placement.
+     - high
+     - A die of 1,620 x 810 um; 20 um halos on the pin edges only and 5 um on the others; the cell area
+       recovered in the netlist and layout to no more than release 3.0's 455,093 um²; the row area and the
+       density of each region derived for every arrangement.
+     - ``make arrangements`` and the floorplan record of release 4.0 (580,951 um² of placeable rows, 70.4% at
+       first placement, global routes with every gcell edge within its tracks); ``make cell-area`` (435,979 um²
+       final)
+   * - A2
+     - The first draft put graupel_pair_r4 in exactly two instances' footprint, with no room for the pair's
+       port buffers, the hold padding of the resets, the shared clock feed and the ring.
+     - high
+     - The pair's die is derived from the instances' LEF size and margins, as release 3.0's pair derives it
+       (1,704.48 x 1,697.22 um).
+     - sign-off of ``graupel_pair_r4``, ``make pair-flat``, ``pair-tm2``, ``pair-final-bad``
+   * - A3
+     - The outline fills the core outside the macros to about 60.7% against the requirements' 53%, and the
+       draft set the requirement aside, so the floorplan check would either fail on every run or hold no
+       figure.
+     - high
+     - The 53% stands, the miss is listed for graupel_pte_r4 with its figure and cause (the chip's slot), and
+       the floorplan check holds the figure that the outline's derivation gives (57.8%) within 2 points.
+     - ``make floorplan-check`` (57.6% placed), ``floorplan-bad``, the open item
+       ``floorplan_utilization_r4``
+   * - A4
+     - A check that compares ``rtl/`` with release 3.0's file by file would contradict the plan's allowance
+       for an RTL change with a reason, and a change that moves cycle timing would be covered by no proof.
+     - medium
+     - The check fails on any file that differs and is not listed with its reason in the physical notes; a
+       change that keeps every register's function is proved equal, and one that moves a record or a read in
+       time is run beside release 3.0's RTL.
+     - ``make rtl-check`` and ``rtl-check-bad`` (no change listed)
+   * - A5
+     - "At most 22.7 mW both ways" did not say what the project's estimate covers.
+     - medium
+     - The estimate is sign-off's power with each macro's part taken from the counted joint states of its
+       enables, held to 22.7 mW like sign-off's ``power_mw``.
+     - sign-off power of ``graupel_pte_r4``, ``make power-estimate`` and ``power-estimate-bad``

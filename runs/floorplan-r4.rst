@@ -97,6 +97,11 @@ Results
      - 435,979 um², 0
      - 433,812 um², 0
 
+Overflow counts the gcell edges over the capacity that the layer adjustments leave; the router notes that
+each of them still had free tracks. In the chosen arrangement's full flow, the first global route ends with 14
+such edges and the incremental route after the repair with 3, again all with free tracks, and detailed
+routing ends without markers.
+
 Densities by region at first placement (cells over rows, cells counted by their centre):
 
 .. list-table::
