@@ -1,32 +1,41 @@
 # PROPOSED BENCHES
-# tests/bench holds copies of the locked benches with every locked run unchanged and the new runs listed in
-# tests/bench/runs.tcl, to replace tb/ at the next lock change. bench-proposed runs every run of them on release
-# 2.0's RTL at 8.0 ns and on the derivative's at 6.666 ns, at both levels, and passes only when all pass.
-# bench-proposed-bad runs the new run aimed at each control patch and passes only when that run fails. The
-# window patch changes registers that release 2.0 does not have, so it runs on the derivative alone. The
-# simulator commands are those of the survivor runs (tools/survivors.mk).
+# tests/bench holds copies of the locked benches, to replace tb/ at the next lock change. They keep the design
+# files' runs, and each check that they add is a part of one of those runs, after its locked part (the parts
+# are listed in tests/bench/runs.tcl). bench-proposed runs every run of them on release 2.0's RTL at 8.0 ns and
+# on the derivative's at 6.666 ns, at both levels, and passes only when all pass. bench-proposed-bad applies
+# each control patch and runs the part aimed at it alone and the run that holds it, and passes only when both
+# fail, with the given word in the first error where one is named. The window patch changes registers that
+# release 2.0 does not have, so it runs on the derivative alone. The simulator commands are those of the
+# survivor runs (tools/survivors.mk).
 BENCH = build/bench
 BENCH_LEVELS = r20-pte r20-pair f150-pte f150-pair
 BENCH_ENV = SURV_BUILD='$(SURV_BUILD)' SURV_RUN='$(SURV_RUN)' SURV_MODELS='$(SURV_MODELS)'
 bench_period = $(if $(filter r20-%,$(1)),8.0,6.666)
 
-# Each control patch with the new run that must catch it, by level
-BENCH_CONTROLS_pte = control_history_kept:core_reset control_template_abandon:register_reset \
-	control_ring_bank:ring_reads window_write:windows
-BENCH_CONTROLS_pair = control_history_kept:history_reset control_template_abandon:register_reset \
-	control_ring_bank:ring_reads window_write:windows
+# Each control patch with the tests that must catch it (TEST or TEST:WORD), by level
+BENCH_CONTROLS_pte = survivor_control_history_kept=core_reset,resets \
+	survivor_control_template_abandon=register_reset,crossing \
+	read_stale_after_reset=register_reset:returned,crossing \
+	survivor_control_ring_bank=ring_reads,chain \
+	survivor_window_write=windows,lengths
+BENCH_CONTROLS_pair = survivor_control_history_kept=history_reset,core_reset \
+	survivor_control_template_abandon=register_reset,reg_reset \
+	read_stale_after_reset=register_reset:returned,reg_reset \
+	survivor_control_ring_bank=ring_reads,stall \
+	survivor_window_write=windows,shapes
 bench_controls = $(foreach c,$(BENCH_CONTROLS_$(lastword $(subst -, ,$(1)))),\
-	$(if $(and $(filter r20-%,$(1)),$(filter window_write:%,$(c))),,$(c)))
-bench_run = $(word 2,$(subst :, ,$(filter $(2):%,$(call bench_controls,$(1)))))
+	$(if $(and $(filter r20-%,$(1)),$(filter survivor_window_write=%,$(c))),,$(c)))
+bench_tests = $(subst $(bench_comma), ,$(word 2,$(subst =, ,$(filter $(2)=%,$(call bench_controls,$(1))))))
+bench_comma := ,
 
 BENCH_GOOD = $(foreach l,$(BENCH_LEVELS),$(BENCH)/$(l)/rtl.result)
-BENCH_BAD = $(foreach l,$(BENCH_LEVELS),$(foreach c,$(call bench_controls,$(l)),$(BENCH)/$(l)/$(firstword $(subst :, ,$(c))).result))
+BENCH_BAD = $(foreach l,$(BENCH_LEVELS),$(foreach c,$(call bench_controls,$(l)),$(BENCH)/$(l)/$(firstword $(subst =, ,$(c))).result))
 
-# bench_case LEVEL PATCH EXPECT RUNS: one case, its last line kept as the result
+# bench_case LEVEL PATCH EXPECT TESTS: one case, its last line kept as the result
 define bench_case
 	mkdir -p $(@D)
 	$(BENCH_ENV) tclsh tests/bench/run.tcl $(@D)/$(2) $(call surv_rtl,$(1)) \
-		$(if $(filter none,$(2)),none,tests/cases/survivor_$(2).patch) $(call surv_design,$(1)) \
+		$(if $(filter none,$(2)),none,tests/cases/$(2).patch) $(call surv_design,$(1)) \
 		$(call bench_period,$(1)) $(3) $(4) 2>&1 | tee $(@D)/$(2).log
 	tail -n 1 $(@D)/$(2).log > $@
 endef
@@ -38,10 +47,10 @@ bench-proposed: $(BENCH_GOOD)
 
 bench-proposed-bad: $(BENCH_BAD)
 	@for f in $^; do printf '%-44s %s\n' "$$(basename $$(dirname $$f))/$$(basename $$f .result)" "$$(cat $$f)"; done
-	@echo "BENCH PROPOSED BAD: each control patch is caught by its new run"
+	@echo "BENCH PROPOSED BAD: each control patch is caught by its part alone and by the run that holds it"
 
 $(BENCH)/%/rtl.result: $(R20_TREE) FORCE
 	$(call bench_case,$*,none,expect_pass)
 
 $(BENCH)/%.result: $(R20_TREE) FORCE
-	$(call bench_case,$(patsubst %/,%,$(dir $*)),$(notdir $*),expect_caught,+test=$(call bench_run,$(patsubst %/,%,$(dir $*)),$(notdir $*)))
+	$(call bench_case,$(patsubst %/,%,$(dir $*)),$(notdir $*),expect_caught,$(call bench_tests,$(patsubst %/,%,$(dir $*)),$(notdir $*)))

@@ -234,6 +234,7 @@ module graupel_pair_tb;
   bit source_idle [2] = '{1'b1, 1'b1};
   int valid_gap_percent = 0;
   bit gap_after_pulse [2] = '{1'b0, 1'b0};   // smp_valid stays low once the queue is empty
+  bit zero_source [2] = '{1'b0, 1'b0};       // zero samples in place of noise between pulses
 
   function automatic int clamp_sample(input real value);
     int result;
@@ -346,6 +347,9 @@ module graupel_pair_tb;
           sample_i[s] = pulse.wave_i[position];
           sample_q[s] = pulse.wave_q[position];
           position++;
+        end else if (zero_source[ch]) begin
+          sample_i[s] = 0;
+          sample_q[s] = 0;
         end else begin
           sample_i[s] = random_range(-40, 40);
           sample_q[s] = random_range(-40, 40);
@@ -647,6 +651,38 @@ module graupel_pair_tb;
     fail($sformatf("u_ch%0d SEQ %0d matches no pulse of the stream", source, words[0][31:24]));
   endfunction
 
+  // The capture that opens with the first enabled pair of a zero stream holds 1,024 zero samples, no history, and
+  // is truncated. Its record must equal the model's in every word.
+  function automatic void compare_probe(input int source, input record_t words);
+    capture zeros;
+    measurement result;
+    logic [31:0] model_words [RECORD_WORDS];
+    int differences;
+    string text;
+    zeros = new();
+    for (int i = 0; i < CAPTURE_MAX; i++)
+      zeros.samples.push_back(0);
+    zeros.history = 0;
+    zeros.body_length = CAPTURE_MAX;
+    zeros.truncated = 1'b1;
+    zeros.cut = 1'b0;
+    result = measure(zeros, templates[source][cfg_template[source]], masks[source]);
+    result.pack(int'(words[0][31:24]), cfg_channel[source], cfg_template[source], model_words);
+    if (result.unknown_mask)
+      fail("bench: the model aligned against a mask sample that was never written");
+    differences = 0;
+    text = "";
+    for (int w = 0; w < RECORD_WORDS; w++)
+      if (words[w] != model_words[w]) begin
+        differences++;
+        if (differences <= 4)
+          text = {text, $sformatf(" word %0d 0x%08h (model 0x%08h)", w, words[w], model_words[w])};
+      end
+    if (differences != 0)
+      fail($sformatf("u_ch%0d SEQ %0d of the capture opened with the first enabled pair differs from the model in %0d words:%s",
+                     source, words[0][31:24], differences, text));
+  endfunction
+
   function automatic void check_record(input record_t words, input longint first_cycle, input bit gapless);
     int channel;
     int seq;
@@ -690,6 +726,7 @@ module graupel_pair_tb;
       if (pretrigger != 0)
         fail($sformatf("u_ch%0d SEQ %0d reports %0d history samples in the capture that opened with the first enabled pair",
                        source, seq, pretrigger));
+      compare_probe(source, words);
       return;
     end
     if (int'(words[0][21:20]) != cfg_template[source])
@@ -1875,16 +1912,55 @@ module graupel_pair_tb;
     expect_status(1, 32'h00, "after rst_core_n");
   endtask
 
+  // PARTS AFTER A LOCKED RUN
+  // The checks below follow a locked run in the same simulation, each from the bench settings that it would
+  // have at the start of a run. Each part resets the pair itself.
+  task automatic fresh_start();
+    streams_on = 1'b0;
+    traffic_on = '{1'b0, 1'b0};
+    wait_port_free(0);
+    wait_port_free(1);
+    drops_possible = 1'b0;
+    latency_checked = 1'b0;
+    latency_slack = 0;
+    gapless_required = 1'b0;
+    valid_gap_percent = 0;
+    gap_after_pulse = '{1'b0, 1'b0};
+    sender_gap_percent = 0;
+    stall_percent = 0;
+    receiver_stopped = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
   // HISTORY AFTER A CORE RESET
   // CAPTURE_ENABLE is cleared first, which a core reset has done already. With OPEN_THRESHOLD and CLOSE_THRESHOLD
   // at 0 every pair is high and none low, so a capture opens in the first clock of CAPTURE_ENABLE and closes
-  // truncated. Its record is held to its history alone, and the model of the stream starts afresh after it.
+  // truncated. The source gives zeros meanwhile, so the record is known whichever clock each write acts in.
+  // The model of the stream starts afresh after it.
   task automatic open_at_enable(input int ch);
     int count;
     longint limit;
+    int t;
+    int base;
+    int length;
+    int edge_sample;
+    int first;
+    zero_source[ch] = 1'b1;
     reg_write(ch, ADDR_CONTROL, 32'h2);
     capture_on[ch] = 1'b0;
     reg_write(ch, ADDR_CHANNEL, cfg_channel[ch]);
+
+    // TEMPLATE, WHICH A CORE RESET CLEARS
+    t = cfg_template[ch];
+    template_layout(t, base, length, edge_sample, first);
+    reg_write(ch, ADDR_TEMPLATE_BASE + 12'(4 * t), base);
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'(4 * t), length);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'(4 * t), edge_sample);
+    reg_write(ch, ADDR_TEMPLATE_SELECT, t);
+    templates[ch][t].base = 10'(base);
+    templates[ch][t].length = 11'(length);
+    templates[ch][t].edge_sample = 10'(edge_sample);
+
     reg_write(ch, ADDR_PRETRIGGER, 31);
     reg_write(ch, ADDR_OPEN_THRESHOLD, 0);
     reg_write(ch, ADDR_CLOSE_THRESHOLD, 0);
@@ -1899,6 +1975,7 @@ module graupel_pair_tb;
     if (received[ch] == count)
       fail($sformatf("u_ch%0d sent no record for the capture opened with CAPTURE_ENABLE", ch));
     stream[ch].clear();
+    zero_source[ch] = 1'b0;
   endtask
 
   // rst_core_n at its minimum length in the middle of captures with the history full, or in odd rounds
@@ -1956,8 +2033,10 @@ module graupel_pair_tb;
     bit done;
     fork
       reg_access(ch, 1'b0, address, '0, data, done);
+      // The host raises its request with a nonblocking assignment, which the sign-off simulator may carry out
+      // at once, before this branch starts. A wait on the level sees it either way.
       begin
-        @(posedge reg_req[ch]);
+        wait (reg_req[ch] === 1'b1);
         #(delay_ns);
         rst_reg_n = 1'b0;
         #(length_ns);
@@ -2135,11 +2214,27 @@ module graupel_pair_tb;
     case (test_name)
       "chain": test_chain();
       "workload": test_workload();
-      "stall": test_stall();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
+      "stall": begin
+        test_stall();
+        fresh_start();
+        test_ring_reads();
+      end
+      "core_reset": begin
+        test_core_reset();
+        fresh_start();
+        test_history_reset();
+      end
+      "reg_reset": begin
+        test_reg_reset();
+        fresh_start();
+        test_register_reset();
+      end
       "release": test_release();
-      "shapes": test_shapes();
+      "shapes": begin
+        test_shapes();
+        fresh_start();
+        test_windows();
+      end
       "turns": test_turns();
       "test_mode": test_test_mode();
       "clipped": test_clipped();

@@ -3030,6 +3030,35 @@ module graupel_pte_tb;
     expect_clipped(0, "after both resets");
   endtask
 
+  // PARTS AFTER A LOCKED RUN
+  // The checks below follow a locked run in the same simulation. Both resets and the bench's own settings
+  // give each of them the start that it would have after power-on, apart from the template store.
+  task automatic fresh_start();
+    logic [31:0] word;
+    stop_background();
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
+    test_mode = 0;
+    forget_unsent_slots();
+    both_resets(shortest_reset);
+    for (int s = 0; s < RING_SLOTS; s++) begin
+      ring_known[s] = 0;
+      ring_previous_known[s] = 0;
+    end
+    gap_percent = 0;
+    source_stall_percent = 0;
+    pure_forwarding = 0;
+    receiver_drain_percent = 100;
+    receiver_stop = 0;
+    drops_possible = 0;
+    check_first_beat = 0;
+    check_turns = 0;
+    template_pinned = 0;
+    ring_reader_checks = 1;
+    noise_level = 0;
+    reg_read(ADDR_ID, word);
+  endtask
+
   // HISTORY AFTER A CORE RESET
   // The capture that opens with the first enabled pair has no history. OPEN_THRESHOLD and CLOSE_THRESHOLD at 0
   // make every pair high and none low, so the capture opens in the first clock of CAPTURE_ENABLE and closes
@@ -3323,11 +3352,27 @@ module graupel_pte_tb;
       "workload": test_workload();
       "throughput": test_throughput();
       "random": test_random();
-      "lengths": test_lengths();
+      "lengths": begin
+        test_lengths();
+        fresh_start();
+        test_windows();
+      end
       "registers": test_registers();
-      "chain": test_chain();
-      "resets": test_resets();
-      "crossing": test_crossing();
+      "chain": begin
+        test_chain();
+        fresh_start();
+        test_ring_reads();
+      end
+      "resets": begin
+        test_resets();
+        fresh_start();
+        test_core_reset();
+      end
+      "crossing": begin
+        test_crossing();
+        fresh_start();
+        test_register_reset();
+      end
       "counters": test_counters();
       "clipped": test_clipped();
       "core_reset": test_core_reset();

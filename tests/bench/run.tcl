@@ -1,5 +1,7 @@
 #!/usr/bin/env tclsh
-# usage: tclsh tests/bench/run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught [RUN ...]
+# usage: tclsh tests/bench/run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught [TEST[:WORD] ...]
+# expect_caught runs each TEST, with the design file's plusargs where it has a run of that name, and passes when
+# every one fails, with WORD in its first error where one is given.
 # SURV_BUILD and SURV_RUN come from the tools' make include, with @DIR@, @TOP@ and @LIST@ put in, and
 # SURV_MODELS lists the kit's cell and memory models.
 package require json
@@ -29,7 +31,7 @@ if {$expect ni {expect_pass expect_caught}} {
     fail "the expectation is expect_pass or expect_caught, not $expect"
 }
 if {$expect eq "expect_caught" && [llength $runs_asked] == 0} {
-    fail "expect_caught needs the runs that must catch the patch"
+    fail "expect_caught needs the tests that must catch the patch"
 }
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root tests bench runs.tcl]
@@ -50,8 +52,8 @@ set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
 set bench [dict get $design bench]
-if {![dict exists $proposed_runs $top]} {
-    fail "no proposed runs for $top"
+if {![dict exists $proposed_parts $top]} {
+    fail "no proposed parts for $top"
 }
 set bench_files [lmap file [dict get $bench files] {proposed_file $root $file}]
 
@@ -90,15 +92,29 @@ puts [format "built %s bench in %.1f s" $top [expr {([clock milliseconds] - $sta
 
 # RUNS
 # Every run gets the period asked for, in place of any that the design file gives.
+set words {}
 if {$expect eq "expect_pass"} {
-    set runs [concat [dict get $bench plusargs] [dict get $proposed_runs $top]]
+    set runs [dict get $bench plusargs]
+    set words [lrepeat [llength $runs] ""]
 } else {
-    set runs $runs_asked
+    set runs {}
+    foreach asked $runs_asked {
+        lassign [split $asked :] test word
+        set plusargs "+test=$test"
+        foreach design_run [dict get $bench plusargs] {
+            if {[lsearch -exact $design_run "+test=$test"] >= 0} {
+                set plusargs $design_run
+            }
+        }
+        lappend runs $plusargs
+        lappend words $word
+    }
 }
 set passed 0
 set failed 0
 set broken 0
-foreach plusargs $runs {
+set wrong 0
+foreach plusargs $runs word $words {
     set plusargs [concat [lsearch -all -inline -not -glob $plusargs "+period_ns=*"] +period_ns=$period]
     set name [string map {+ "" = - " " _} $plusargs]
     set log [file join $dir $name.log]
@@ -115,6 +131,10 @@ foreach plusargs $runs {
         set verdict "fail"
         incr failed
         regexp -line {^ERROR.*$} $text first
+        if {$word ne "" && [string first $word $first] < 0} {
+            set verdict "other"
+            incr wrong
+        }
     } elseif {$status == 0 && [regexp -line {^BENCH PASS$} $text]} {
         set verdict "pass"
         incr passed
@@ -138,6 +158,9 @@ if {$expect eq "expect_pass"} {
 } else {
     if {$passed > 0} {
         fail "$passed of $total runs passed with [file tail $patch]"
+    }
+    if {$wrong > 0} {
+        fail "$wrong of $total runs failed on another check than the one named"
     }
     puts "BENCH RUN PASS: [file tail $patch] caught by $total of $total runs"
 }

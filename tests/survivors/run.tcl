@@ -91,7 +91,7 @@ if {[lsearch $names graupel_pair.sv] >= 0} {
 }
 
 # BUILDS
-# The proposed benches are the locked ones with new runs, from tests/bench.
+# The proposed benches are the locked ones with new parts in their runs, from tests/bench.
 if {$bench_set eq "proposed"} {
     set design_bench_files [lmap file [dict get $bench files] {proposed_file $root $file}]
 } else {
@@ -121,11 +121,6 @@ foreach {kind top bench_files} $benches {
 set runs {}
 foreach plusargs [dict get $bench plusargs] {
     lappend runs design $plusargs
-}
-if {$bench_set eq "proposed"} {
-    foreach plusargs [dict get $proposed_runs [dict get $design top]] {
-        lappend runs design $plusargs
-    }
 }
 if {[dict get $design top] eq "graupel_pte"} {
     foreach plusargs {"+test=register_reset" "+test=register_reset +test_mode=1" "+test=core_reset" "+test=guard"
