@@ -17,12 +17,14 @@ BENCH_CONTROLS_pte = survivor_control_history_kept=core_reset,resets \
 	survivor_control_template_abandon=register_reset,crossing \
 	read_stale_after_reset=register_reset:returned,crossing \
 	survivor_control_ring_bank=ring_reads,chain \
-	survivor_window_write=windows,lengths
+	survivor_window_write=windows,lengths \
+	drop_free_buffer=chain,resets
 BENCH_CONTROLS_pair = survivor_control_history_kept=history_reset,core_reset \
 	survivor_control_template_abandon=register_reset,reg_reset \
 	read_stale_after_reset=register_reset:returned,reg_reset \
 	survivor_control_ring_bank=ring_reads,stall \
-	survivor_window_write=windows,shapes
+	survivor_window_write=windows,shapes \
+	drop_free_buffer=chain
 bench_controls = $(foreach c,$(BENCH_CONTROLS_$(lastword $(subst -, ,$(1)))),\
 	$(if $(and $(filter r20-%,$(1)),$(filter survivor_window_write=%,$(c))),,$(c)))
 bench_tests = $(subst $(bench_comma), ,$(word 2,$(subst =, ,$(filter $(2)=%,$(call bench_controls,$(1))))))

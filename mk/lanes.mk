@@ -1,15 +1,19 @@
-# LOCKED BENCH AT ONE AND TWO LANES
-# The locked bench of graupel_pte runs on a copy of the RTL whose LANES default is 1 or 2, with or without the
-# proposed bench patches from tests/cases. Parts of the registers, chain and resets runs forbid drops but space
-# their pulses for the two-lane engine's actual hold time, below its stated one. At one lane the registers run
-# needs the first patch, and an engine that holds each take back 18 to 31 clocks needs both. The workload run is left out at one lane, because one lane cannot meet its first
-# beat bound of L + 72 clocks. LANES_TRACE=1 adds each run's drops and the engine's longest hold to the log.
+# PROPOSED BENCH AT ONE AND TWO LANES
+# The proposed bench of graupel_pte runs on a copy of the RTL whose LANES default is 1 or 2. Its scoreboard
+# accepts a drop only where the engine may still hold both buffers by its stated hold of 2L/LANES + 88 clocks,
+# so the locked spacing of the registers, chain and resets runs stands at either lane count, and with an engine
+# that holds each take back 31 clocks. The workload run is left out at one lane, because one lane cannot meet
+# its first beat bound of L + 72 clocks. The bad inputs drop a pulse while a buffer is free, which the same runs
+# must catch at both lane counts and with the late take. LANES_TRACE=1 adds each run's drops and the engine's
+# longest hold to the log.
 include tools/lanes.mk
 
 LANES_DIR = build/f150/lanes
 LANES_RTL ?= rtl
-LANES_BENCH_PATCHES = tests/cases/bench_lanes1_ring_spacing.patch tests/cases/bench_engine_bound_spacing.patch
+LANES_BENCH = tb/pte_model_pkg.sv tests/bench/graupel_pte_tb.sv
 LANES_LATE_PATCH = tests/cases/engine_late31.patch
+LANES_DROP_PATCH = tests/cases/drop_free_buffer.patch
+LANES_DROP_RUNS = registers chain resets
 LANES_ONE_RUNS = throughput random lengths registers chain resets crossing counters clipped
 LANES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LANES_MODELS = $(LANES_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LANES_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -35,19 +39,22 @@ endef
 
 .PHONY: bench-lanes bench-lanes-bad bench-take-late bench-take-late-bad
 bench-lanes:
-	$(call lanes_copy,fixed,tb,tb/*.sv,$(LANES_BENCH_PATCHES))
-	$(call lanes_run,fixed,$(LANES_RTL),$(LANES_DIR)/fixed/tb,1,pass,$(LANES_ONE_RUNS))
-	$(call lanes_run,fixed,$(LANES_RTL),$(LANES_DIR)/fixed/tb,2,pass,all)
+	$(call lanes_copy,proposed,tb,$(LANES_BENCH),)
+	$(call lanes_run,proposed,$(LANES_RTL),$(LANES_DIR)/proposed/tb,1,pass,$(LANES_ONE_RUNS))
+	$(call lanes_run,proposed,$(LANES_RTL),$(LANES_DIR)/proposed/tb,2,pass,all)
 
-# The locked bench as it is must fail the registers run at one lane
 bench-lanes-bad:
-	$(call lanes_run,locked,$(LANES_RTL),tb,1,fail,registers)
+	$(call lanes_copy,drop,rtl,$(LANES_RTL)/*.sv,$(LANES_DROP_PATCH))
+	$(call lanes_copy,drop,tb,$(LANES_BENCH),)
+	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_DIR)/drop/tb,1,fail,$(LANES_DROP_RUNS))
+	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_DIR)/drop/tb,2,fail,$(LANES_DROP_RUNS))
 
 bench-take-late:
 	$(call lanes_copy,late,rtl,$(LANES_RTL)/*.sv,$(LANES_LATE_PATCH))
-	$(call lanes_copy,late,tb,tb/*.sv,$(LANES_BENCH_PATCHES))
+	$(call lanes_copy,late,tb,$(LANES_BENCH),)
 	$(call lanes_run,late,$(LANES_DIR)/late/rtl,$(LANES_DIR)/late/tb,2,pass,all)
 
 bench-take-late-bad:
-	$(call lanes_copy,late-locked,rtl,$(LANES_RTL)/*.sv,$(LANES_LATE_PATCH))
-	$(call lanes_run,late-locked,$(LANES_DIR)/late-locked/rtl,tb,2,fail,registers)
+	$(call lanes_copy,late-drop,rtl,$(LANES_RTL)/*.sv,$(LANES_LATE_PATCH) $(LANES_DROP_PATCH))
+	$(call lanes_copy,late-drop,tb,$(LANES_BENCH),)
+	$(call lanes_run,late-drop,$(LANES_DIR)/late-drop/rtl,$(LANES_DIR)/late-drop/tb,2,fail,$(LANES_DROP_RUNS))

@@ -578,6 +578,7 @@ module graupel_pte_tb;
   end
 
   // SCOREBOARD
+  localparam int JUDGE_CLOCKS = 4;  // from the sample port to the detector's decision on a pair
   int records_since_reset;        // local records written since core reset: SEQ and slot
   int drops_seen;
   longint taken_arrival[$];       // first beat of each captured pulse's record, or the end of time
@@ -588,6 +589,7 @@ module graupel_pte_tb;
   bit check_first_beat;           // chain idle: first beat within L + 72
   bit check_turns;                // forwarded and local records must take turns when both wait
   longint engine_bound;           // latest clock by which the last local record was ready to go
+  longint hold_bound[$];          // latest release of each taken capture by the engine's stated hold
   typedef struct {
     bit local_record;
     longint start;
@@ -609,14 +611,20 @@ module graupel_pte_tb;
     taken_open_cycle.delete();
     record_log.delete();
     engine_bound = 0;
+    hold_bound.delete();
     forward_expected.delete();
     source_queue.delete();
     credit_pulses_seen = 0;
   endfunction
 
+  // A pulse may be dropped when its first high pair is judged while the engine may still hold the older of the
+  // two captures before it. A part that stops the chain until the ring fills also allows a drop while two
+  // records have not reached the receiver, because the engine then waits for room for as long as the stop lasts.
   function automatic bit drop_allowed(int open_pair);
     longint when;
     int busy;
+    if (hold_bound.size() >= 2 && hold_bound[hold_bound.size() - 2] >= pair_cycle[open_pair] + JUDGE_CLOCKS)
+      return 1;
     if (!drops_possible)
       return 0;
     when = pair_cycle[open_pair];
@@ -675,6 +683,8 @@ module graupel_pte_tb;
     bit have_first;
     string first_problem;
     longint pulse_end;
+    longint offer;
+    bit closes_on_next;
 
     history = int'(words[19][7:0]);
     have_first = 0;
@@ -719,6 +729,15 @@ module graupel_pte_tb;
       end
     end
     stream.take(c);
+
+    // latest release by the engine's stated hold
+    // The engine may take a capture from the clock after its close, or after the release of the one before. A
+    // capture without a tail, or cut by a high pair, closes when the pair after its last one is judged.
+    closes_on_next = !c.truncated && (c.cut || c.samples.size() == c.history + c.body_length);
+    offer = pair_cycle[closes_on_next ? c.last_pair + 1 : c.last_pair] + JUDGE_CLOCKS + 1;
+    if (hold_bound.size() > 0 && hold_bound[hold_bound.size() - 1] > offer)
+      offer = hold_bound[hold_bound.size() - 1];
+    hold_bound.push_back(offer + 2 * c.samples.size() / lanes + 88);
 
     // full history where the buffer was known to be free long enough
     if (c.history != 2 * stream.pretrigger[open_pair] && open_pair >= stream.pretrigger[open_pair] + 64) begin
@@ -1872,6 +1891,13 @@ module graupel_pte_tb;
     settle_and_check();
     for (int s = 0; s < 4; s++)
       check_ring_slot(random_range(0, RING_SLOTS - 1));
+
+    // An engine that takes its full stated hold drops pulses above, so the ring may not have come round yet.
+    // Records are added until the slot to be rewritten holds one that the bench knows.
+    while (!ring_known[records_since_reset % RING_SLOTS]) begin
+      short_pulse();
+      settle_and_check();
+    end
     slot = records_since_reset % RING_SLOTS;
     short_pulse();
     wait_samples();
