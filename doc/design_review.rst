@@ -480,10 +480,10 @@ frozen.
        up to 2L/LANES + 88 clocks, so a legal drop is judged a fault. One lane also misses the first beat's
        L + 72 clocks on ``test=workload`` (827 against 586).
      - medium
-     - The bench's fault, not the RTL's: a patch that spaces those pulses by the engine's bound, proposed for
-       the lock. The first-beat bound needs two lanes, as the plan sets.
+     - The bench's fault, not the RTL's. The proposed bench keeps the gaps and accepts a drop only where the
+       engine may still hold both buffers by its bound. The first-beat bound needs two lanes, as the plan sets.
      - ``make bench-lanes``, ``bench-lanes-bad``, ``bench-take-late``, ``bench-take-late-bad`` (one-lane and
-       late-take records)
+       late-take records, record of the proposed benches under sign-off's bench)
    * - F6
      - The interface notes did not say in which clock a released capture buffer is free again, nor what a pulse
        that ends in that clock gets.
@@ -495,10 +495,11 @@ frozen.
        ``u_tmpl.read_pending[1]`` and ``u_align.window_write`` stuck at 1, and a history count that a core
        reset does not clear passes every locked run.
      - medium
-     - The first two are equal to the RTL at every port (argued and run in lockstep); a new ``windows`` run
-       catches the third; the proposed benches add it and the core reset, register reset and ring read runs.
+     - The first two are equal to the RTL at every port (argued and run in lockstep); a new window check
+       catches the third; the proposed benches add it and the core reset, register reset and ring read checks
+       inside the locked runs, within sign-off's twelve runs.
      - ``make survivors``, ``survivors-bad``, ``bench-proposed``, ``bench-proposed-bad`` (survivor record of
-       release 3.0)
+       release 3.0, record of the proposed benches under sign-off's bench)
    * - F8
      - The power goal of 22.7 mW was met by 0.32 mW by our estimate, and each layout change above moves wire
        and buffers.

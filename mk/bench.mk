@@ -3,10 +3,11 @@
 # files' runs, and each check that they add is a part of one of those runs, after its locked part (the parts
 # are listed in tests/bench/runs.tcl). bench-proposed runs every run of them on release 2.0's RTL at 8.0 ns and
 # on the derivative's at 6.666 ns, at both levels, and passes only when all pass. bench-proposed-bad applies
-# each control patch and runs the part aimed at it alone and the run that holds it, and passes only when both
-# fail, with the given word in the first error where one is named. The window patch changes registers that
-# release 2.0 does not have, so it runs on the derivative alone. The simulator commands are those of the
-# survivor runs (tools/survivors.mk).
+# each control patch and runs the tests named for it, and passes only when every one fails, with the given word
+# in the first error where one is named. They are the part aimed at the patch, alone, and the run that holds it,
+# or for drop_free_buffer the runs whose gaps leave the engine busy when a pulse opens. The window patch changes
+# registers that release 2.0 does not have, so it runs on the derivative alone. The simulator commands are those
+# of the survivor runs (tools/survivors.mk).
 BENCH = build/bench
 BENCH_LEVELS = r20-pte r20-pair f150-pte f150-pair
 BENCH_ENV = SURV_BUILD='$(SURV_BUILD)' SURV_RUN='$(SURV_RUN)' SURV_MODELS='$(SURV_MODELS)'
@@ -49,7 +50,7 @@ bench-proposed: $(BENCH_GOOD)
 
 bench-proposed-bad: $(BENCH_BAD)
 	@for f in $^; do printf '%-44s %s\n' "$$(basename $$(dirname $$f))/$$(basename $$f .result)" "$$(cat $$f)"; done
-	@echo "BENCH PROPOSED BAD: each control patch is caught by its part alone and by the run that holds it"
+	@echo "BENCH PROPOSED BAD: each control patch is caught by every test named for it"
 
 $(BENCH)/%/rtl.result: $(R20_TREE) FORCE
 	$(call bench_case,$*,none,expect_pass)

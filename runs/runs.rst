@@ -330,3 +330,11 @@ area without fill and macros.
      - 0 (tightest area 95%)
      - 0 markers, sign-off DRC and LVS clean at both levels
      - 455,093 final
+   * - `proposed benches under sign-off's own bench <proposed-benches.rst>`_, both levels on release 3.0's RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

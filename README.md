@@ -92,8 +92,11 @@ Closed in release 3.0, since its first full pass (`runs/closure-f150.rst`):
 - **Locked benches.** A history count that a core reset does not clear passes every locked run, and so does the
   derivative's `window_write` stuck at 1. The proposed benches in `tests/bench/` catch both, pass on both
   releases' RTL at both levels and fail on their control patches (`make bench-proposed`, `bench-proposed-bad`,
-  `runs/survivors-f150.rst`); they are taken into the lock after this release, and until then `make signoff`
-  runs them. The bench patches for one lane and late takes (`tests/cases/bench_*.patch`) go with them.
+  `runs/survivors-f150.rst`). They keep the design files' runs (11 at graupel_pte, 12 at graupel_pair) with the
+  new checks inside them, pass under sign-off's own bench in a copy with them in `tb/`, and accept a drop only
+  where the engine may still hold both buffers by its stated hold, so they also pass at one lane and with late
+  takes without changed gaps (`runs/proposed-benches.rst`). They are taken into the lock after this release, and
+  until then `make signoff` runs them.
 - **Survivors.** Release 3.0's mutant run leaves `u_measure.read_used0` never reset and `u_tmpl.read_pending[1]`
   stuck at 1, each equal to the RTL at every port (argued and run in lockstep), beside release 2.0's six.
 - **One lane.** The requirements accept one alignment lane, but one lane misses the first beat's L + 72 clocks
@@ -119,12 +122,13 @@ Closed in release 3.0, since its first full pass (`runs/closure-f150.rst`):
   `runs/rtl-f150-periphery.rst`, `runs/floorplan-f150.rst`, `runs/spares-clock-f150.rst`,
   `runs/sidebyside-f150.rst`, `runs/power-f150.rst`, `runs/checks-f150.rst`, `runs/f150-first-pass.rst`,
   `runs/closure-f150.rst`, `runs/template-read-registers.rst`, `runs/lanes1-registers.rst`,
-  `runs/take-delay-31.rst`, `runs/survivors-f150.rst`, `runs/rebuild-check.rst` and `runs/release-3.0.rst`.
+  `runs/take-delay-31.rst`, `runs/survivors-f150.rst`, `runs/rebuild-check.rst`, `runs/release-3.0.rst` and
+  `runs/proposed-benches.rst`.
 - `views/f150/` and `views/r2/`: release 3.0's and release 2.0's abstract, slow, typical and fast Liberty views
   and both levels' constraints, as handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same
   for releases 1.3 to 1.0.
-- `tests/bench/`: the proposed benches, drop-in copies of the locked benches in `tb/` with the runs that the
-  survivor records call for, to be taken into the lock after release 3.0.
+- `tests/bench/`: the proposed benches, drop-in copies of the locked benches in `tb/` with the checks that the
+  survivor records call for inside the locked runs, to be taken into the lock after release 3.0.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
   `build/r13/eco/`, as make extracts it.
 
@@ -156,8 +160,8 @@ with the default, and a rebuild with it reproduces them.
 | `make views`, `make pair` | graupel_pte's views and graupel_pair in `build/f150/graupel_pair/` | 0.7 min |
 | `make arrangements` | the three floorplan arrangements placed and routed globally, with their reports and congestion maps | as in its record |
 | `make side-by-side`, `equivalence-r20` and their bad inputs | the derivative's RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
-| `make bench-lanes`, `bench-take-late` and their bad inputs | the locked bench on the RTL at one and two lanes with the proposed bench patch, and with a take held back 31 clocks | 2 min |
-| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and the derivative's RTL at both levels, and the new runs on their control patches | 41 s and 7 s on four processes |
+| `make bench-lanes`, `bench-take-late` and their bad inputs | the proposed graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and the same runs failing on a pulse dropped while a buffer is free | 2 min |
+| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and the derivative's RTL at both levels, and the new checks and the runs that hold them on their control patches | 39 s and 25 s on four processes |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r20-TARGET` | a target of release 2.0 in its own tree under `build/r20` (`make r20-gds`, `r20-handoff`) | as in its record |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
