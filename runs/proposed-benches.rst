@@ -217,11 +217,59 @@ passed in 12 min 46 s on three processes. Its lockstep cases on the proposed ben
 runs alone: ``window_write`` changes an output in ``lengths`` at graupel_pte and in both ``shapes`` runs at
 graupel_pair, and ``read_used_reset`` and ``template_pending`` change none in 17 and 12 runs.
 
+Coverage and mutants
+--------------------
+
+In the same copy (6e5ec0a, whose bench files are unchanged since) we also ran ``--only coverage,mutants`` at
+both levels. Both passed. Against release 3.0's run of record on the locked benches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - lines
+     - branches
+     - mutants
+     - control mutants
+   * - graupel_pte, locked
+     - 99.8%
+     - 98.3%
+     - 27 of 30
+     - 20 of 20
+   * - graupel_pte, proposed
+     - 99.813%
+     - 98.545%
+     - 27 of 30
+     - 20 of 20
+   * - graupel_pair, locked
+     - 98.9%
+     - 96.0%
+     - 27 of 30
+     - 16 of 20
+   * - graupel_pair, proposed
+     - 99.064%
+     - 96.881%
+     - 28 of 30
+     - 17 of 20
+
+The pair's ``window_write`` mutants are caught now. The survivors left are ones that the survivor records of
+releases 2.0 and 3.0 argue and run in lockstep::
+
+    graupel_pte   survivor 3:   rtl/pte_measure.sv:580: u_measure.read_used0 is never reset
+                  survivor 12:  rtl/pte_sync.sv:15: u_regif.u_ack_sync.meta is never reset
+                  survivor 25:  rtl/pte_detector.sv:250: u_detector.history_pairs is never reset
+    graupel_pair  survivor 12:  rtl/pte_sram_512x64.sv:78: u_ch1.u_tmpl.read_pending[1] stuck at 1
+                  survivor 18:  rtl/pte_detector.sv:363: u_ch0.u_detector.guard_fill[2] stuck at 1
+                  survivor 98:  rtl/pte_measure.sv:363: the value after 'scan_back <= 1'b1;' stuck at 0
+                  survivor 102: rtl/pte_measure.sv:494: u_ch1.u_measure.scan_back inverted in 'scan_back && falling_done'
+                  survivor 108: rtl/pte_record.sv:227: 'read_stage == 3'd0' stuck at 1
+
 Not checked and open
 --------------------
 
-- Only ``--only design,bench`` was run under sign-off. Its coverage, mutant and gate-level checks were not run
-  with the proposed benches, so their figures with them are not known.
+- Sign-off's gate-level check was not run with the proposed benches, since the copy holds no synthesized or
+  final netlist. The lock check was left out in the copy.
 - The new rule allows a drop from the engine's stated bound, counted from the later of the close and the
   previous capture's latest release. An engine that holds a capture longer than that only where the bench spaces
   pulses widely would still pass. In the parts that stop the chain the old rule, records not yet at the
