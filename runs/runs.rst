@@ -338,3 +338,11 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `proposed benches under sign-off's own bench <proposed-benches.rst>`_, both levels on release 3.0's RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -578,6 +578,7 @@ module graupel_pte_tb;
   end
 
   // SCOREBOARD
+  localparam int JUDGE_CLOCKS = 4;  // from the sample port to the detector's decision on a pair
   int records_since_reset;        // local records written since core reset: SEQ and slot
   int drops_seen;
   longint taken_arrival[$];       // first beat of each captured pulse's record, or the end of time
@@ -588,6 +589,7 @@ module graupel_pte_tb;
   bit check_first_beat;           // chain idle: first beat within L + 72
   bit check_turns;                // forwarded and local records must take turns when both wait
   longint engine_bound;           // latest clock by which the last local record was ready to go
+  longint hold_bound[$];          // latest release of each taken capture by the engine's stated hold
   typedef struct {
     bit local_record;
     longint start;
@@ -609,14 +611,20 @@ module graupel_pte_tb;
     taken_open_cycle.delete();
     record_log.delete();
     engine_bound = 0;
+    hold_bound.delete();
     forward_expected.delete();
     source_queue.delete();
     credit_pulses_seen = 0;
   endfunction
 
+  // A pulse may be dropped when its first high pair is judged while the engine may still hold the older of the
+  // two captures before it. A part that stops the chain until the ring fills also allows a drop while two
+  // records have not reached the receiver, because the engine then waits for room for as long as the stop lasts.
   function automatic bit drop_allowed(int open_pair);
     longint when;
     int busy;
+    if (hold_bound.size() >= 2 && hold_bound[hold_bound.size() - 2] >= pair_cycle[open_pair] + JUDGE_CLOCKS)
+      return 1;
     if (!drops_possible)
       return 0;
     when = pair_cycle[open_pair];
@@ -675,6 +683,8 @@ module graupel_pte_tb;
     bit have_first;
     string first_problem;
     longint pulse_end;
+    longint offer;
+    bit closes_on_next;
 
     history = int'(words[19][7:0]);
     have_first = 0;
@@ -719,6 +729,15 @@ module graupel_pte_tb;
       end
     end
     stream.take(c);
+
+    // latest release by the engine's stated hold
+    // The engine may take a capture from the clock after its close, or after the release of the one before. A
+    // capture without a tail, or cut by a high pair, closes when the pair after its last one is judged.
+    closes_on_next = !c.truncated && (c.cut || c.samples.size() == c.history + c.body_length);
+    offer = pair_cycle[closes_on_next ? c.last_pair + 1 : c.last_pair] + JUDGE_CLOCKS + 1;
+    if (hold_bound.size() > 0 && hold_bound[hold_bound.size() - 1] > offer)
+      offer = hold_bound[hold_bound.size() - 1];
+    hold_bound.push_back(offer + 2 * c.samples.size() / lanes + 88);
 
     // full history where the buffer was known to be free long enough
     if (c.history != 2 * stream.pretrigger[open_pair] && open_pair >= stream.pretrigger[open_pair] + 64) begin
@@ -1872,6 +1891,13 @@ module graupel_pte_tb;
     settle_and_check();
     for (int s = 0; s < 4; s++)
       check_ring_slot(random_range(0, RING_SLOTS - 1));
+
+    // An engine that takes its full stated hold drops pulses above, so the ring may not have come round yet.
+    // Records are added until the slot to be rewritten holds one that the bench knows.
+    while (!ring_known[records_since_reset % RING_SLOTS]) begin
+      short_pulse();
+      settle_and_check();
+    end
     slot = records_since_reset % RING_SLOTS;
     short_pulse();
     wait_samples();
@@ -3030,6 +3056,35 @@ module graupel_pte_tb;
     expect_clipped(0, "after both resets");
   endtask
 
+  // PARTS AFTER A LOCKED RUN
+  // The checks below follow a locked run in the same simulation. Both resets and the bench's own settings
+  // give each of them the start that it would have after power-on, apart from the template store.
+  task automatic fresh_start();
+    logic [31:0] word;
+    stop_background();
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
+    test_mode = 0;
+    forget_unsent_slots();
+    both_resets(shortest_reset);
+    for (int s = 0; s < RING_SLOTS; s++) begin
+      ring_known[s] = 0;
+      ring_previous_known[s] = 0;
+    end
+    gap_percent = 0;
+    source_stall_percent = 0;
+    pure_forwarding = 0;
+    receiver_drain_percent = 100;
+    receiver_stop = 0;
+    drops_possible = 0;
+    check_first_beat = 0;
+    check_turns = 0;
+    template_pinned = 0;
+    ring_reader_checks = 1;
+    noise_level = 0;
+    reg_read(ADDR_ID, word);
+  endtask
+
   // HISTORY AFTER A CORE RESET
   // The capture that opens with the first enabled pair has no history. OPEN_THRESHOLD and CLOSE_THRESHOLD at 0
   // make every pair high and none low, so the capture opens in the first clock of CAPTURE_ENABLE and closes
@@ -3323,11 +3378,27 @@ module graupel_pte_tb;
       "workload": test_workload();
       "throughput": test_throughput();
       "random": test_random();
-      "lengths": test_lengths();
+      "lengths": begin
+        test_lengths();
+        fresh_start();
+        test_windows();
+      end
       "registers": test_registers();
-      "chain": test_chain();
-      "resets": test_resets();
-      "crossing": test_crossing();
+      "chain": begin
+        test_chain();
+        fresh_start();
+        test_ring_reads();
+      end
+      "resets": begin
+        test_resets();
+        fresh_start();
+        test_core_reset();
+      end
+      "crossing": begin
+        test_crossing();
+        fresh_start();
+        test_register_reset();
+      end
       "counters": test_counters();
       "clipped": test_clipped();
       "core_reset": test_core_reset();
