@@ -48,10 +48,13 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-# u_ch1 sits on the south margin and u_ch0 directly on top of it, so that u_ch0's cho_ pins touch u_ch1's
-# chi_ pins. Both keep R0, which puts their clock pins at the same x.
+# u_ch0 sits under the north margin and u_ch1 directly under it, so that u_ch0's cho_ pins touch u_ch1's
+# chi_ pins. Both keep R0, which puts their clock pins at the same x. The rows' rounding goes to the south
+# margin: with the top edge on a row, the first row above u_ch0, where the chi_ inputs' hold cells stand, keeps
+# both rails on the margin's straps (a top edge 1.62 um off the rows left its VDD rail without a via and the
+# pair at 0.42% of static drop).
 set macro_x [expr {$core_x0 + $margin_west}]
-set macro_y [expr {$core_y0 + $margin_south}]
+set macro_y [expr {$core_y1 - $margin_north - 2 * $macro_height}]
 place_macro -macro_name u_ch1 -location [list $macro_x $macro_y] -orientation R0 -exact
 place_macro -macro_name u_ch0 -location [list $macro_x [expr {$macro_y + $macro_height}]] -orientation R0 -exact
 foreach name {u_ch0 u_ch1} { [dict get $channels $name] setPlacementStatus FIRM }

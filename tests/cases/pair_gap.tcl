@@ -1,5 +1,5 @@
-# Lifts u_ch0 by 5 um off u_ch1, so that the instances no longer abut and the north margin, which the rows'
-# rounding leaves 1.62 um over its least at 1,620 x 810 um, falls under it.
+# Lifts u_ch0 by 5 um off u_ch1, so that the instances no longer abut and the north margin falls under its
+# least.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(PAIR_MACRO_LEF)
