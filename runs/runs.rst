@@ -346,3 +346,36 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `release 4.0 arrangements at 1,620 x 810 um <floorplan-r4.rst>`_: turned, shared_rings, turned_rings,
+       each through the whole flow at a508f25
+     - final
+     - +0.334, +0.369, +0.535 (global route before repair -0.897, -0.712, +0.663)
+     - 0
+     - +0.090, +0.091, +0.091
+     - 2, 2, 1 (tightest 91%, 95%, 99%)
+     - 0 markers each
+     - 436,436, 435,979, 433,812 final
+   * - `release 4.0 cell area by class <cell-area-r4.rst>`_, release 3.0's and the first pass
+     - synthesis to final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 455,093 (release 3.0) to 435,979, -4.2%
+   * - trial: slew margin 20% in place of 40% (physical notes, release 4.0 cell area)
+     - final, sign-off slack and electrical
+     - +0.506 sign-off
+     - 0
+     - +0.089 sign-off
+     - 
+     - 3 pins over the 1.5 ns slew limit at sign-off, not kept
+     - 430,771 final
+   * - `release 4.0 first full pass <r4-first-pass.rst>`_, 4885823, SIGNOFF PASS at both levels
+     - sign-off, both levels
+     - +0.369 sign-off (graupel_pair cho\_ +0.348)
+     - 0
+     - +0.092 sign-off (graupel_pair +0.190)
+     - 14 over the adjusted capacity, all with free tracks, 3 after the repair (tightest 99%)
+     - 0 markers, sign-off DRC and LVS clean at both levels
+     - 408,715 placed, 435,979 final
