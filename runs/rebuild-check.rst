@@ -162,8 +162,15 @@ for its own reason, and release 3.0's lines pass in all three.
 ``make r30-handoff THREADS=6`` then built release 3.0's views, graupel_pair and the hand-off files in the same
 tree in 0.5 minutes. The pair's final DEF and GDS equal the record's sums (9a6c4df3... and 350f6d3b...), the
 views equal those committed in ``views/f150``, and ``signoff run signoff/graupel_pte_f150.toml --only
-lock,rebuilt`` and the same for graupel_pair_f150 passed against them. Release 3.0's sign-off and own checks
-were not run in the tree here.
+lock,rebuilt`` and the same for graupel_pair_f150 passed against them.
+
+We then ran release 3.0's part of the release run alone at 5baa392, ``make signoff
+SIGNOFF_STEPS='$(RELEASE_3_0_STEPS)' THREADS=6``, on the tree built above. Its 46 steps passed in 49 minutes,
+with SIGNOFF PASS for graupel_pte_f150 (31 checks, 21.7 minutes) and graupel_pair_f150 (31 checks, 16.5
+minutes). Sign-off's worst slacks are release 3.0's (+0.414 ns setup and +0.090 ns hold for the block, +0.342 ns
+and +0.193 ns for the pair), its record check found every main figure within 2% of ``runs/signoff.csv``, and the
+power estimate from the tree is 22.237 mW, as in the release. The proofs against release 2.0 proved 8 of 8
+units. Releases 2.0 and 4.0 were not part of this run.
 
 Why the GDS figures fail
 ------------------------
