@@ -318,6 +318,17 @@ SRAMs as the kit's LEF abstracts draw them and carries no antenna figures, so a 
 block's inputs as graupel_pair does. The power figures (``runs/release-3.0.rst``) are at the typical corner,
 and the macros' part of our estimate rests on the kit's typical access energies alone: they are estimates.
 
+Release 4.0 in the chip's slot
+------------------------------
+
+Release 4.0, in progress, is release 3.0 in the slot that the next analyzer chip gives the column of four
+receive channels, 1,620 x 3,240 um: each instance is exactly 1,620.00 x 810.00 um, and four stack without a gap.
+Ports, pin edges and order, clocks, budgets, insertion window and the chain's two registers are release 3.0's,
+and the RTL is release 3.0's file for file. Inside, the ring banks stand back to back facing two shared
+channels. graupel_pair_r4, two instances abutted with the pair's margins, is 1,704.48 x 1,697.22 um. Its first
+full pass signs off at both levels (``runs/r4-first-pass.rst``); its views are not handed off yet, so a chip
+must not plan on them before the release.
+
 Clocks
 ------
 
