@@ -47,6 +47,13 @@ moves everything without edits.
      - 1,634.40 x 1,625.40
      - core and two ring bands
 
+For release 4.0 (1,620.00 x 810.00 um) the same rules give a core of 1,673.76 x 1,666.98 um and a die of
+1,704.48 x 1,697.22 um. Its core height rounds up by 1.62 um to whole rows, where release 2.0's and 3.0's came
+out whole. The instances stack down from the north margin, so that ``u_ch0``'s top edge lies on a row and the
+1.62 um go to the south margin: with them in the north margin, the first row above ``u_ch0``, where the
+``chi_`` inputs' hold cells stand, had its VDD rail below the ends of the margin's straps and the pair read
+0.42% of static drop against its 0.5% (``runs/r4-first-pass.rst``).
+
 The margins are sized from what each edge carries:
 
 - West: each instance's 49 sample inputs get a buffer, an antenna diode and about five delay cells of hold
