@@ -60,14 +60,14 @@ Results
      - 2, 91%
      - 2, 95%
      - 1, 99% at the chain channel's south mouth
-   * - placed WNS
-     - +0.561 ns
-     - +0.461 ns
-     - +0.665 ns
-   * - global-route WNS before repair
-     - -0.897 ns (ring bank enables)
-     - -0.712 ns (record group count)
-     - +0.663 ns
+   * - placed WNS, worst endpoint
+     - +0.561 ns, ``u_measure.numerator[15]``
+     - +0.461 ns, ``u_measure.numerator[15]``
+     - +0.665 ns, the template read registers
+   * - global-route WNS before repair, worst endpoint
+     - -0.897 ns, ``u_record.g_bank[3].enable``
+     - -0.712 ns, ``u_record.group[8]``
+     - +0.663 ns, ``u_ring1.rdata[28]``
    * - capture bus: to register, to engine (mean / longest)
      - 31 / 49, 884 / 1,359 um
      - 39 / 70, 809 / 1,385 um
