@@ -12,7 +12,9 @@ both levels of the pass of record. Final DEF of graupel_pte
 5262d52ea99b8fc85fb0d404e4d2d7373496a6b7198cd7aad7986b47e8d57d7b, GDS 05d68ea7...; graupel_pair DEF
 5f422a4e..., GDS 53108422....
 
-Both levels give **SIGNOFF PASS** (29 checks each) with the margins that release 4.0 asks for.
+Both levels give **SIGNOFF PASS** (29 checks each) with the margins that release 4.0 asks for. A clean clone
+of d45feb2 rebuilt both levels (``make gds views pair-final pair-gds``) with final DEF and GDS equal to these
+byte for byte.
 
 Block
 -----

@@ -270,6 +270,9 @@ Each configuration is covered as follows:
   their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-CI_TIME_LINE
+`.ci/run` on a clean clone of d45feb2 (release 4.0's first-pass sources), with an empty `HOME`, passed all 19
+steps in 17 minutes, nearly all of it the functions step (997 s) with the layout lane beside it. The same
+clone then rebuilt both levels of release 4.0 (`make gds views pair-final pair-gds`), whose final DEF and GDS
+equal those of the first pass byte for byte.
 
 The tool that runs each step is listed in `tools/README.rst`.
