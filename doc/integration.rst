@@ -267,7 +267,7 @@ from release 2.0's layout. Two things differ in them:
   timing. Release 1.3's views were 0.69 to 0.84 ns optimistic on these four at the slow corner.
 - The block draws less on the workload (``runs/release-2.0.rst``).
 
-The hand-off files of release 2.0 are built by ``make handoff`` into ``build/r2/handoff``, and the committed
+The hand-off files of release 2.0 are built by ``make r20-handoff`` into ``build/r20/build/r2/handoff``, and the committed
 copies of the views are in ``views/r2``. Releases 1.0 to 1.3 stay buildable from release 1.3's release commit,
 and their views stay in ``views/``, ``views/eco1``, ``views/eco2`` and ``views/eco3``.
 
