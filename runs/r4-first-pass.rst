@@ -16,6 +16,15 @@ Both levels give **SIGNOFF PASS** (29 checks each) with the margins that release
 of d45feb2 rebuilt both levels (``make gds views pair-final pair-gds``) with final DEF and GDS equal to these
 byte for byte.
 
+``make signoff THREADS=8`` then ran on a clean clone of 8c06bb7 with an empty build folder: release 1.3's layout,
+release 2.0's steps from its tree, release 3.0's from its tree and release 4.0's from the checkout, 125 steps,
+none failed, in 141 minutes, the largest process 3.38 GB. All six configurations gave SIGNOFF PASS:
+graupel_pte_r2 (32 checks), graupel_pair_r2, graupel_pte_f150 and graupel_pair_f150 (31 each),
+graupel_pte_r4 and graupel_pair_r4 (30 each, sign-off's record check now comparing their figures with
+``runs/signoff.csv``: 20 of 20 within its bounds for the block). Release 4.0's layouts in that run have the
+same final DEF sums as above; its two sign-offs took 16.7 and 13.1 minutes. The run was not recorded
+(no ``--record``).
+
 Block
 -----
 

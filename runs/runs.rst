@@ -379,3 +379,12 @@ area without fill and macros.
      - 14 over the adjusted capacity, all with free tracks, 3 after the repair (tightest 99%)
      - 0 markers, sign-off DRC and LVS clean at both levels
      - 408,715 placed, 435,979 final
+   * - `make signoff on a clean clone <r4-first-pass.rst>`_, 8c06bb7: releases 2.0, 3.0 and 4.0, 125 steps in
+       141 minutes, SIGNOFF PASS for all six configurations
+     - sign-off, six configurations
+     - +0.369 (graupel_pte_r4), as the first pass
+     - 0
+     - +0.092
+     - as the first pass
+     - 0 markers, sign-off DRC and LVS clean
+     - 435,979 final (graupel_pte_r4)

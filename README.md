@@ -186,14 +186,14 @@ with the default, and a rebuild with it reproduces them.
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r30-TARGET`, `make r20-TARGET` | a target of release 3.0 or 2.0 in its own tree under `build/r30` or `build/r20` (`make r30-gds`, `r30-handoff`) | as in their records |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
-| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run, release 3.0's and release 4.0's | 107 min for releases 2.0 and 3.0 in release 3.0's run; release 3.0's steps alone 49 min; release 4.0's two sign-offs 18 and 16 min |
+| `make signoff` | release 1.3's layout (the frozen start), then release 2.0's run, release 3.0's and release 4.0's | 141 min, 125 steps, on a clean clone of 8c06bb7 |
 | `make release` | the handed-off configurations of releases 2.0 and 3.0 against sign-off's release bars, after `make signoff` (`RELEASE_BARS=` names some of them) | 25 min for release 3.0's two, 31 min for release 2.0's |
 | `make rebuild-check` | releases 1.0 to 3.0 rebuilt in their trees, each final DEF and GDS held to its release record's SHA-256 (`rebuild-check-bad` shows it failing) | 7 to 10 min from an empty build folder |
 | `make signoff-all`, `make release-all` | every release's steps and configurations, releases 1.0 to 3.0 | 190 min for releases 1.0 to 1.3 on four threads, beside other runs |
 
-The times of `make signoff` and `make release` for releases 2.0 and 3.0 are from release 3.0's run on a clean
-clone on eight threads, whose largest process held 3.21 GB; release 4.0's are from its first full pass, and
-the others from the records named, beside other runs.
+`make signoff`'s time is from its run on a clean clone of 8c06bb7 on eight threads, whose largest process held
+3.38 GB (`runs/r4-first-pass.rst`), `make release`'s from release 3.0's release run, and the others from the
+records named, beside other runs.
 
 `make signoff` takes release 1.3's tree from the history and builds release 1.0's layout there, applies ECO 1 to
 ECO 3 to reach release 1.3's final layout, then builds release 2.0 to GDS with its views, pair and hand-off
@@ -273,6 +273,7 @@ Each configuration is covered as follows:
 `.ci/run` on a clean clone of d45feb2 (release 4.0's first-pass sources), with an empty `HOME`, passed all 19
 steps in 17 minutes, nearly all of it the functions step (997 s) with the layout lane beside it. The same
 clone then rebuilt both levels of release 4.0 (`make gds views pair-final pair-gds`), whose final DEF and GDS
-equal those of the first pass byte for byte.
+equal those of the first pass byte for byte. `make signoff` on a clean clone of 8c06bb7 passed all 125 steps in 141 minutes, with SIGNOFF PASS for the six
+configurations of releases 2.0, 3.0 and 4.0.
 
 The tool that runs each step is listed in `tools/README.rst`.
