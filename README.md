@@ -273,7 +273,7 @@ Each configuration is covered as follows:
 `.ci/run` on a clean clone of d45feb2 (release 4.0's first-pass sources), with an empty `HOME`, passed all 19
 steps in 17 minutes, nearly all of it the functions step (997 s) with the layout lane beside it. The same
 clone then rebuilt both levels of release 4.0 (`make gds views pair-final pair-gds`), whose final DEF and GDS
-equal those of the first pass byte for byte. `make signoff` on a clean clone of 8c06bb7 passed all 125 steps in 141 minutes, with SIGNOFF PASS for the six
-configurations of releases 2.0, 3.0 and 4.0.
+equal those of the first pass byte for byte. `make signoff` on a clean clone of 8c06bb7 passed all 125 steps in
+141 minutes, with SIGNOFF PASS for the six configurations of releases 2.0, 3.0 and 4.0.
 
 The tool that runs each step is listed in `tools/README.rst`.
