@@ -196,6 +196,7 @@ module graupel_pair_tb;
   bit latency_checked = 1'b0;
   int latency_slack = 0;         // clocks that records from above may add to the first-beat bound
   bit gapless_required = 1'b0;
+  bit history_probe [2] = '{1'b0, 1'b0};  // the next record opened with the first enabled pair
   Pulse expected [2][$];
   int next_seq [2] = '{0, 0};
   int received [2] = '{0, 0};
@@ -233,6 +234,7 @@ module graupel_pair_tb;
   bit source_idle [2] = '{1'b1, 1'b1};
   int valid_gap_percent = 0;
   bit gap_after_pulse [2] = '{1'b0, 1'b0};   // smp_valid stays low once the queue is empty
+  bit zero_source [2] = '{1'b0, 1'b0};       // zero samples in place of noise between pulses
 
   function automatic int clamp_sample(input real value);
     int result;
@@ -345,6 +347,9 @@ module graupel_pair_tb;
           sample_i[s] = pulse.wave_i[position];
           sample_q[s] = pulse.wave_q[position];
           position++;
+        end else if (zero_source[ch]) begin
+          sample_i[s] = 0;
+          sample_q[s] = 0;
         end else begin
           sample_i[s] = random_range(-40, 40);
           sample_q[s] = random_range(-40, 40);
@@ -646,6 +651,38 @@ module graupel_pair_tb;
     fail($sformatf("u_ch%0d SEQ %0d matches no pulse of the stream", source, words[0][31:24]));
   endfunction
 
+  // The capture that opens with the first enabled pair of a zero stream holds 1,024 zero samples, no history, and
+  // is truncated. Its record must equal the model's in every word.
+  function automatic void compare_probe(input int source, input record_t words);
+    capture zeros;
+    measurement result;
+    logic [31:0] model_words [RECORD_WORDS];
+    int differences;
+    string text;
+    zeros = new();
+    for (int i = 0; i < CAPTURE_MAX; i++)
+      zeros.samples.push_back(0);
+    zeros.history = 0;
+    zeros.body_length = CAPTURE_MAX;
+    zeros.truncated = 1'b1;
+    zeros.cut = 1'b0;
+    result = measure(zeros, templates[source][cfg_template[source]], masks[source]);
+    result.pack(int'(words[0][31:24]), cfg_channel[source], cfg_template[source], model_words);
+    if (result.unknown_mask)
+      fail("bench: the model aligned against a mask sample that was never written");
+    differences = 0;
+    text = "";
+    for (int w = 0; w < RECORD_WORDS; w++)
+      if (words[w] != model_words[w]) begin
+        differences++;
+        if (differences <= 4)
+          text = {text, $sformatf(" word %0d 0x%08h (model 0x%08h)", w, words[w], model_words[w])};
+      end
+    if (differences != 0)
+      fail($sformatf("u_ch%0d SEQ %0d of the capture opened with the first enabled pair differs from the model in %0d words:%s",
+                     source, words[0][31:24], differences, text));
+  endfunction
+
   function automatic void check_record(input record_t words, input longint first_cycle, input bit gapless);
     int channel;
     int seq;
@@ -684,6 +721,14 @@ module graupel_pair_tb;
     length = int'(words[0][19:9]);
     pretrigger = int'(words[19][7:0]);
     flags = words[0][8:0];
+    if (history_probe[source]) begin
+      history_probe[source] = 1'b0;
+      if (pretrigger != 0)
+        fail($sformatf("u_ch%0d SEQ %0d reports %0d history samples in the capture that opened with the first enabled pair",
+                       source, seq, pretrigger));
+      compare_probe(source, words);
+      return;
+    end
     if (int'(words[0][21:20]) != cfg_template[source])
       fail($sformatf("u_ch%0d SEQ %0d used template %0d, %0d selected", source, seq, words[0][21:20],
                      cfg_template[source]));
@@ -1867,6 +1912,293 @@ module graupel_pair_tb;
     expect_status(1, 32'h00, "after rst_core_n");
   endtask
 
+  // PARTS AFTER A LOCKED RUN
+  // The checks below follow a locked run in the same simulation, each from the bench settings that it would
+  // have at the start of a run. Each part resets the pair itself.
+  task automatic fresh_start();
+    streams_on = 1'b0;
+    traffic_on = '{1'b0, 1'b0};
+    wait_port_free(0);
+    wait_port_free(1);
+    drops_possible = 1'b0;
+    latency_checked = 1'b0;
+    latency_slack = 0;
+    gapless_required = 1'b0;
+    valid_gap_percent = 0;
+    gap_after_pulse = '{1'b0, 1'b0};
+    sender_gap_percent = 0;
+    stall_percent = 0;
+    receiver_stopped = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  // HISTORY AFTER A CORE RESET
+  // CAPTURE_ENABLE is cleared first, which a core reset has done already. With OPEN_THRESHOLD and CLOSE_THRESHOLD
+  // at 0 every pair is high and none low, so a capture opens in the first clock of CAPTURE_ENABLE and closes
+  // truncated. The source gives zeros meanwhile, so the record is known whichever clock each write acts in.
+  // The model of the stream starts afresh after it.
+  task automatic open_at_enable(input int ch);
+    int count;
+    longint limit;
+    int t;
+    int base;
+    int length;
+    int edge_sample;
+    int first;
+    zero_source[ch] = 1'b1;
+    reg_write(ch, ADDR_CONTROL, 32'h2);
+    capture_on[ch] = 1'b0;
+    reg_write(ch, ADDR_CHANNEL, cfg_channel[ch]);
+
+    // TEMPLATE, WHICH A CORE RESET CLEARS
+    t = cfg_template[ch];
+    template_layout(t, base, length, edge_sample, first);
+    reg_write(ch, ADDR_TEMPLATE_BASE + 12'(4 * t), base);
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'(4 * t), length);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'(4 * t), edge_sample);
+    reg_write(ch, ADDR_TEMPLATE_SELECT, t);
+    templates[ch][t].base = 10'(base);
+    templates[ch][t].length = 11'(length);
+    templates[ch][t].edge_sample = 10'(edge_sample);
+
+    reg_write(ch, ADDR_PRETRIGGER, 31);
+    reg_write(ch, ADDR_OPEN_THRESHOLD, 0);
+    reg_write(ch, ADDR_CLOSE_THRESHOLD, 0);
+    count = received[ch];
+    history_probe[ch] = 1'b1;
+    started[ch]++;
+    reg_write(ch, ADDR_CONTROL, 32'h3);
+    reg_write(ch, ADDR_CONTROL, 32'h2);
+    limit = cycle + 6000;
+    while (received[ch] == count && cycle < limit)
+      @(posedge clk_core);
+    if (received[ch] == count)
+      fail($sformatf("u_ch%0d sent no record for the capture opened with CAPTURE_ENABLE", ch));
+    stream[ch].clear();
+    zero_source[ch] = 1'b0;
+  endtask
+
+  // rst_core_n at its minimum length in the middle of captures with the history full, or in odd rounds
+  // CAPTURE_ENABLE cleared and set again, before a capture that opens with the first enabled pair.
+  task automatic test_history_reset();
+    choose_settings(0, 1);
+    for (int ch = 0; ch < 2; ch++)
+      cfg_pretrigger[ch] = 31;
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    for (int round = 0; round < 4; round++) begin
+      fork
+        configure(0);
+        configure(1);
+      join
+      stall_percent = 10;
+      start_traffic(RANDOM, 4);
+      repeat (random_range(1000, 2500)) @(posedge clk_core);
+      if (round % 2 == 0) begin
+        wait_mid_record();
+        assert_core_reset();
+        #(RESET_NS);
+        release_core_reset(1, 0);
+        @(posedge clk_reg);
+        fork
+          expect_reset_state(0);
+          expect_reset_state(1);
+        join
+        streams_on = 1'b0;
+        stream_generation++;
+      end else begin
+        drain_and_account();
+      end
+      fork
+        open_at_enable(0);
+        open_at_enable(1);
+      join
+    end
+    fork
+      configure(0);
+      configure(1);
+    join
+    drain_and_account();
+  endtask
+
+  // REGISTER RESET ACROSS A TRANSFER
+  // One port holds a read across rst_reg_n, asserted a given time after its request rose. The read must be
+  // served afresh with its own data, and the next accesses too.
+  task automatic register_reset_at(input int ch, input logic [11:0] address, input logic [31:0] want,
+                                   input real delay_ns, input real length_ns);
+    logic [31:0] data;
+    bit done;
+    fork
+      reg_access(ch, 1'b0, address, '0, data, done);
+      // The host raises its request with a nonblocking assignment, which the sign-off simulator may carry out
+      // at once, before this branch starts. A wait on the level sees it either way.
+      begin
+        wait (reg_req[ch] === 1'b1);
+        #(delay_ns);
+        rst_reg_n = 1'b0;
+        #(length_ns);
+        rst_reg_n = 1'b1;
+      end
+    join
+    if (!done || data !== want)
+      fail($sformatf("ch%0d read of 0x%03h returned 0x%08h across a register reset %0.2f ns after the request, expected 0x%08h",
+                     ch, address, data, delay_ns, want));
+    expect_read(ch, ADDR_CHANNEL, cfg_channel[ch]);
+    expect_read(ch, ADDR_ID, ID_VALUE);
+  endtask
+
+  // rst_reg_n at its minimum length and up to 1.5 clk_core periods longer, asserted at 60 points half a clk_core
+  // period apart from the rise of a request, and in test mode at 30 points a period apart, on ID and a template
+  // word of each port in turn, while both instances capture and report. The graupel_pte bench sweeps finer.
+  task automatic test_register_reset();
+    int ch;
+    int mask;
+    logic [11:0] address;
+    logic [31:0] want;
+    choose_settings(0, 1);
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    stall_percent = 10;
+    start_traffic(RANDOM, 10);
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      for (int offset = 0; offset < (mode ? 30 : 60); offset++) begin
+        ch = offset % 2;
+        mask = known_mask_sample(ch);
+        address = (offset / 2) % 2 ? ADDR_TEMPLATE_STORE + 12'(mask) : ADDR_ID;
+        want = (offset / 2) % 2 ? masks[ch].read(mask) : ID_VALUE;
+        register_reset_at(ch, address, want, offset * core_period / (mode ? 1.0 : 2.0) + 0.25,
+                          RESET_NS + (offset % 4) * core_period / 2.0);
+      end
+    end
+    test_mode = 1'b0;
+    drain_and_account();
+  endtask
+
+  // RING READS AGAINST THE WRITER AND THE REPORTER
+  // Each port reads words of its three newest records while both instances capture and report under random
+  // stalls, so that register reads meet the writer and the reporter on every bank. Each word must equal the
+  // word that the chain carried.
+  task automatic newest_ring_reads(input int ch, input int accesses);
+    logic [31:0] data;
+    int slot;
+    int w;
+    for (int n = 0; n < accesses; n++) begin
+      if (received[ch] < 3) begin
+        reg_read(ch, ADDR_ID, data);
+        continue;
+      end
+      slot = (received[ch] - 1 - random_below(3)) % RING_SLOTS;
+      w = random_below(RECORD_WORDS);
+      reg_read(ch, ADDR_RING + 12'(32 * slot + w), data);
+      if (ring_known[ch][slot] && data !== ring_copy[ch][slot][w])
+        fail($sformatf("u_ch%0d ring slot %0d word %0d reads 0x%08h among the newest records, the chain carried 0x%08h",
+                       ch, slot, w, data, ring_copy[ch][slot][w]));
+    end
+  endtask
+
+  task automatic test_ring_reads();
+    choose_settings(0, 1);
+    for (int ch = 0; ch < 2; ch++) begin
+      cfg_pretrigger[ch] = random_range(1, 8);
+      cfg_tail[ch] = random_range(0, 8);
+    end
+    start_up();
+    fork
+      load_template(0);
+      load_template(1);
+    join
+    fork
+      configure(0);
+      configure(1);
+    join
+    drops_possible = 1'b1;
+    stall_percent = 30;
+    sender_gap_percent = 10;
+    start_traffic(DENSE, 20);
+    fork
+      newest_ring_reads(0, 300);
+      newest_ring_reads(1, 300);
+    join
+    drain_and_account();
+  endtask
+
+  // WINDOWS
+  // Each pass ends in one window with misses in it, and the pass after it ends a window lower, so a count that is
+  // written after its pass or kept from the pass before shows in the next record. The template of window w has
+  // 16(w + 1) samples with its edge 8 samples before window w, and its base maps that window onto mask samples 0
+  // to 15, so a short pulse tests the window and 128 mask samples, all 0, serve every pass. Every tested sample
+  // misses. The sweep runs in both instances at once, from window 63 down, and a last pass leaves window 0
+  // untested.
+  task automatic window_sweep(input int ch);
+    Pulse pulse;
+    int count;
+    int m;
+    longint limit;
+    for (int n = -64; n < 64; n++) begin
+      m = (n + MASK_SAMPLES) % MASK_SAMPLES;
+      reg_write(ch, ADDR_TEMPLATE_STORE + 12'(m), 32'h0);
+      masks[ch].write(m, 32'h0);
+    end
+    reg_write(ch, ADDR_TEMPLATE_BASE + 12'd4, 0);
+    reg_write(ch, ADDR_TEMPLATE_LENGTH + 12'd4, 64);
+    reg_write(ch, ADDR_TEMPLATE_EDGE + 12'd4, 24);
+    templates[ch][1] = '{base: 10'd0, length: 11'd64, edge_sample: 10'd24};
+
+    for (int w = WINDOWS - 1; w >= -1; w--) begin
+      if (w >= 0) begin
+        templates[ch][0].base = 10'((MASK_SAMPLES - WINDOW_SIZE * w) % MASK_SAMPLES);
+        templates[ch][0].length = 11'(WINDOW_SIZE * (w + 1));
+        templates[ch][0].edge_sample = 10'(w > 0 ? WINDOW_SIZE * w - 8 : 0);
+        reg_write(ch, ADDR_TEMPLATE_BASE, 32'(templates[ch][0].base));
+        reg_write(ch, ADDR_TEMPLATE_LENGTH, 32'(templates[ch][0].length));
+        reg_write(ch, ADDR_TEMPLATE_EDGE, 32'(templates[ch][0].edge_sample));
+      end else begin
+        reg_write(ch, ADDR_TEMPLATE_SELECT, 1);
+        cfg_template[ch] = 1;
+      end
+      count = received[ch];
+      pulse = make_pulse(ch, 40, random_range(2 * cfg_open[ch], 60000), 1, 1);
+      queued[ch].push_back(pulse);
+      source_idle[ch] = 1'b0;
+      wait_source_idle(ch);
+      limit = cycle + 3000;
+      while (received[ch] == count && cycle < limit)
+        @(posedge clk_core);
+      if (received[ch] == count)
+        fail($sformatf("u_ch%0d sent no record for the pass ending in window %0d", ch, w));
+    end
+  endtask
+
+  task automatic test_windows();
+    choose_settings(0, 1);
+    for (int ch = 0; ch < 2; ch++) begin
+      cfg_pretrigger[ch] = 2;
+      cfg_tail[ch] = 2;
+      cfg_template[ch] = 0;
+    end
+    start_up();
+    fork
+      configure(0);
+      configure(1);
+    join
+    fork
+      window_sweep(0);
+      window_sweep(1);
+    join
+    drain_and_account();
+  endtask
+
   // WATCHDOG AND MAIN
   initial begin
     #(1_500_000.0);
@@ -1882,14 +2214,34 @@ module graupel_pair_tb;
     case (test_name)
       "chain": test_chain();
       "workload": test_workload();
-      "stall": test_stall();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
+      "stall": begin
+        test_stall();
+        fresh_start();
+        test_ring_reads();
+      end
+      "core_reset": begin
+        test_core_reset();
+        fresh_start();
+        test_history_reset();
+      end
+      "reg_reset": begin
+        test_reg_reset();
+        fresh_start();
+        test_register_reset();
+      end
       "release": test_release();
-      "shapes": test_shapes();
+      "shapes": begin
+        test_shapes();
+        fresh_start();
+        test_windows();
+      end
       "turns": test_turns();
       "test_mode": test_test_mode();
       "clipped": test_clipped();
+      "history_reset": test_history_reset();
+      "register_reset": test_register_reset();
+      "ring_reads": test_ring_reads();
+      "windows": test_windows();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();

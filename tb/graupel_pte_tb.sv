@@ -578,6 +578,7 @@ module graupel_pte_tb;
   end
 
   // SCOREBOARD
+  localparam int JUDGE_CLOCKS = 4;  // from the sample port to the detector's decision on a pair
   int records_since_reset;        // local records written since core reset: SEQ and slot
   int drops_seen;
   longint taken_arrival[$];       // first beat of each captured pulse's record, or the end of time
@@ -588,6 +589,7 @@ module graupel_pte_tb;
   bit check_first_beat;           // chain idle: first beat within L + 72
   bit check_turns;                // forwarded and local records must take turns when both wait
   longint engine_bound;           // latest clock by which the last local record was ready to go
+  longint hold_bound[$];          // latest release of each taken capture by the engine's stated hold
   typedef struct {
     bit local_record;
     longint start;
@@ -609,14 +611,20 @@ module graupel_pte_tb;
     taken_open_cycle.delete();
     record_log.delete();
     engine_bound = 0;
+    hold_bound.delete();
     forward_expected.delete();
     source_queue.delete();
     credit_pulses_seen = 0;
   endfunction
 
+  // A pulse may be dropped when its first high pair is judged while the engine may still hold the older of the
+  // two captures before it. A part that stops the chain until the ring fills also allows a drop while two
+  // records have not reached the receiver, because the engine then waits for room for as long as the stop lasts.
   function automatic bit drop_allowed(int open_pair);
     longint when;
     int busy;
+    if (hold_bound.size() >= 2 && hold_bound[hold_bound.size() - 2] >= pair_cycle[open_pair] + JUDGE_CLOCKS)
+      return 1;
     if (!drops_possible)
       return 0;
     when = pair_cycle[open_pair];
@@ -675,6 +683,8 @@ module graupel_pte_tb;
     bit have_first;
     string first_problem;
     longint pulse_end;
+    longint offer;
+    bit closes_on_next;
 
     history = int'(words[19][7:0]);
     have_first = 0;
@@ -719,6 +729,15 @@ module graupel_pte_tb;
       end
     end
     stream.take(c);
+
+    // latest release by the engine's stated hold
+    // The engine may take a capture from the clock after its close, or after the release of the one before. A
+    // capture without a tail, or cut by a high pair, closes when the pair after its last one is judged.
+    closes_on_next = !c.truncated && (c.cut || c.samples.size() == c.history + c.body_length);
+    offer = pair_cycle[closes_on_next ? c.last_pair + 1 : c.last_pair] + JUDGE_CLOCKS + 1;
+    if (hold_bound.size() > 0 && hold_bound[hold_bound.size() - 1] > offer)
+      offer = hold_bound[hold_bound.size() - 1];
+    hold_bound.push_back(offer + 2 * c.samples.size() / lanes + 88);
 
     // full history where the buffer was known to be free long enough
     if (c.history != 2 * stream.pretrigger[open_pair] && open_pair >= stream.pretrigger[open_pair] + 64) begin
@@ -1872,6 +1891,13 @@ module graupel_pte_tb;
     settle_and_check();
     for (int s = 0; s < 4; s++)
       check_ring_slot(random_range(0, RING_SLOTS - 1));
+
+    // An engine that takes its full stated hold drops pulses above, so the ring may not have come round yet.
+    // Records are added until the slot to be rewritten holds one that the bench knows.
+    while (!ring_known[records_since_reset % RING_SLOTS]) begin
+      short_pulse();
+      settle_and_check();
+    end
     slot = records_since_reset % RING_SLOTS;
     short_pulse();
     wait_samples();
@@ -3030,6 +3056,222 @@ module graupel_pte_tb;
     expect_clipped(0, "after both resets");
   endtask
 
+  // PARTS AFTER A LOCKED RUN
+  // The checks below follow a locked run in the same simulation. Both resets and the bench's own settings
+  // give each of them the start that it would have after power-on, apart from the template store.
+  task automatic fresh_start();
+    logic [31:0] word;
+    stop_background();
+    ring_reader_on = 0;
+    wait (!ring_reader_running);
+    test_mode = 0;
+    forget_unsent_slots();
+    both_resets(shortest_reset);
+    for (int s = 0; s < RING_SLOTS; s++) begin
+      ring_known[s] = 0;
+      ring_previous_known[s] = 0;
+    end
+    gap_percent = 0;
+    source_stall_percent = 0;
+    pure_forwarding = 0;
+    receiver_drain_percent = 100;
+    receiver_stop = 0;
+    drops_possible = 0;
+    check_first_beat = 0;
+    check_turns = 0;
+    template_pinned = 0;
+    ring_reader_checks = 1;
+    noise_level = 0;
+    reg_read(ADDR_ID, word);
+  endtask
+
+  // HISTORY AFTER A CORE RESET
+  // The capture that opens with the first enabled pair has no history. OPEN_THRESHOLD and CLOSE_THRESHOLD at 0
+  // make every pair high and none low, so the capture opens in the first clock of CAPTURE_ENABLE and closes
+  // truncated. The port carries zeros meanwhile, so the clock in which each write acts does not change the record.
+  task automatic open_at_enable();
+    noise_level = 0;
+    settle_and_check();
+    configure(ADDR_PRETRIGGER, 31);
+    configure(ADDR_OPEN_THRESHOLD, 0);
+    configure(ADDR_CLOSE_THRESHOLD, 0);
+    set_control(1, 1);
+    set_control(0, 1);
+    settle_and_check();
+    configure(ADDR_OPEN_THRESHOLD, 9000);
+    configure(ADDR_CLOSE_THRESHOLD, 4000);
+  endtask
+
+  // rst_core_n at its minimum length in the middle of captures with the history full, or in odd rounds
+  // CAPTURE_ENABLE cleared and set again, before a capture that opens with the first enabled pair.
+  task automatic test_core_reset();
+    watchdog_ns = 3_000_000;
+    kept_word = random32();
+    reg_write(ADDR_TEMPLATE_STORE + 12'd1000, kept_word);
+    for (int m = 0; m < 64; m++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'(m), random32());
+
+    for (int round = 0; round < 16; round++) begin
+      start_traffic(2, 31, 3);
+      start_background();
+      repeat (random_range(300, 2500)) @(posedge clk_core);
+      #(random_range(0, int'(core_period * 1000.0) - 1) / 1000.0);
+      traffic_on = 0;
+      if (round % 2 == 0) begin
+        forget_unsent_slots();
+        core_reset(shortest_reset);
+        stop_background();
+        check_reset_values();
+      end else begin
+        stop_background();
+        set_control(0, 1);
+      end
+      drive_samples = 1;
+      open_at_enable();
+    end
+  endtask
+
+  // REGISTER RESET ACROSS A TRANSFER
+  // The host holds a read across rst_reg_n, which is asserted a given time after the request rose. The read
+  // must be served afresh with its own data, and the next accesses too.
+  task automatic register_reset_at(logic [11:0] addr, logic [31:0] want, real delay_ns, real length_ns,
+                                   string what);
+    logic [31:0] word;
+    fork
+      reg_read(addr, word);
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        reg_reset(length_ns);
+      end
+    join
+    if (word !== want)
+      fail($sformatf("read of %03h returned %08h across a register reset %s, expected %08h", addr, word, what,
+                     want));
+    reg_expect(ADDR_PRETRIGGER, configuration_value(ADDR_PRETRIGGER), {"after a register reset ", what});
+    reg_expect(ADDR_ID, ID_REVISION | 32'(lanes), {"after a register reset ", what});
+  endtask
+
+  // rst_reg_n at its minimum length and up to 1.5 clk_core periods longer, asserted at 120 points a third of a
+  // clk_core period apart from the rise of the request, on ID and on a template word, once in functional mode
+  // and once in test mode, where the pin drives the reset directly. Then eight resets land while a template
+  // read waits for the end of an alignment pass.
+  task automatic test_register_reset();
+    logic [11:0] addr;
+    logic [31:0] want;
+    longint pulse_end;
+    watchdog_ns = 3_000_000;
+    drive_samples = 1;
+    noise_level = 0;
+    setup_detector(1, 10000, 4000, 2, 2);
+    set_template(3, 512, 256, 4);
+    for (int n = 0; n < 256; n++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'(512 + n), 32'hFFFF_0000);
+    for (int n = 0; n < 8; n++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'(612 + n), 32'hC0DE_0000 | 32'(n));
+    configure(ADDR_TEMPLATE_SELECT, 3);
+    noise_level = 1500;
+    set_control(1, 1);
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      for (int offset = 0; offset < 120; offset++) begin
+        addr = offset % 2 ? ADDR_TEMPLATE_STORE + 12'(612 + offset % 8) : ADDR_ID;
+        want = offset % 2 ? masks.read(612 + offset % 8) : ID_REVISION | 32'(lanes);
+        register_reset_at(addr, want, offset * core_period / 3.0 + 0.25, shortest_reset + (offset % 4) * core_period / 2.0,
+                          $sformatf("at offset %0d in mode %0d", offset, mode));
+      end
+    end
+    test_mode = 0;
+
+    for (int n = 0; n < 8; n++) begin
+      push_noise(20);
+      push_samples('{4000, 6000, 12000, 20000});
+      for (int p = 0; p < 496; p++)
+        pair_queue.push_back(pair_for(random_range(18000, 22000), random_range(18000, 22000)));
+      push_samples('{7000, 6000, 2000, 1000});
+      wait_samples();
+      pulse_end = cycle;
+      while (cycle < pulse_end + 1000 / lanes)
+        @(posedge clk_core);
+      register_reset_at(ADDR_TEMPLATE_STORE + 12'(612 + n), masks.read(612 + n), 30.0 + 120.0 * n, shortest_reset,
+                        $sformatf("during an alignment pass, %0d ns after the request", 30 + 120 * n));
+      settle_and_check();
+    end
+  endtask
+
+  // RING READS AGAINST THE WRITER AND THE REPORTER
+  // Host reads of the three newest records while short pulses keep the writer and the reporter on every bank,
+  // with the receiver draining at random. Each word must equal the word that the chain carried.
+  task automatic test_ring_reads();
+    logic [31:0] word;
+    int slot;
+    int w;
+    watchdog_ns = 3_000_000;
+    for (int m = 0; m < 64; m++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'(m), random32());
+    start_traffic(2, 6, 4);
+    receiver_drain_percent = 70;
+    traffic_on = 1;
+    fork
+      pulse_generator();
+    join_none
+    #0;
+    for (int access = 0; access < 600; access++) begin
+      if (records_since_reset < 3) begin
+        reg_read(ADDR_ID, word);
+        continue;
+      end
+      slot = (records_since_reset - 1 - random_range(0, 2)) % RING_SLOTS;
+      w = random_range(0, RECORD_WORDS - 1);
+      reg_read(ADDR_RING + 12'(32 * slot + w), word);
+      if (ring_known[slot] && word !== ring_shadow[slot][w])
+        fail($sformatf("ring slot %0d word %0d reads %08h among the newest records, the chain carried %08h", slot, w,
+                       word, ring_shadow[slot][w]));
+    end
+    traffic_on = 0;
+    while (generator_running)
+      @(posedge clk_core);
+    settle_and_check();
+  endtask
+
+  // WINDOWS
+  // Each pass ends in one window, with misses in it, and the pass after it ends a window lower, so a count that
+  // is written after its pass or kept from the pass before shows in the next record. The template of window w
+  // has 16(w + 1) samples with its edge 8 samples before window w, and its base maps that window onto mask
+  // samples 0 to 15, so a short pulse tests the window and 128 mask samples, all 0, serve every pass. Every
+  // tested sample of the pulse misses. The sweep starts at window 63, and a last pass leaves window 0 untested.
+  task automatic test_windows();
+    int values[$];
+    int received;
+    watchdog_ns = 3_000_000;
+    drive_samples = 1;
+    noise_level = 0;
+    setup_detector(0, 9000, 4000, 0, 0);
+    for (int m = -64; m < 64; m++)
+      reg_write(ADDR_TEMPLATE_STORE + 12'((m + MASK_SAMPLES) % MASK_SAMPLES), 32'h0000_0000);
+    set_template(1, 0, 64, 24);
+    configure(ADDR_TEMPLATE_SELECT, 0);
+    set_control(1, 1);
+
+    for (int w = WINDOWS - 1; w >= -1; w--) begin
+      if (w >= 0)
+        set_template(0, (MASK_SAMPLES - WINDOW_SIZE * w) % MASK_SAMPLES, WINDOW_SIZE * (w + 1),
+                     w > 0 ? WINDOW_SIZE * w - 8 : 0);
+      else
+        configure(ADDR_TEMPLATE_SELECT, 1);
+      received = local_received;
+      values.delete();
+      add_noise(values, 8);
+      make_pulse(values, 20000, 2, 40, 2, 500, 0, 0);
+      add_noise(values, 16);
+      push_samples(values);
+      while (local_received == received)
+        @(posedge clk_core);
+    end
+    settle_and_check();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3136,13 +3378,33 @@ module graupel_pte_tb;
       "workload": test_workload();
       "throughput": test_throughput();
       "random": test_random();
-      "lengths": test_lengths();
+      "lengths": begin
+        test_lengths();
+        fresh_start();
+        test_windows();
+      end
       "registers": test_registers();
-      "chain": test_chain();
-      "resets": test_resets();
-      "crossing": test_crossing();
+      "chain": begin
+        test_chain();
+        fresh_start();
+        test_ring_reads();
+      end
+      "resets": begin
+        test_resets();
+        fresh_start();
+        test_core_reset();
+      end
+      "crossing": begin
+        test_crossing();
+        fresh_start();
+        test_register_reset();
+      end
       "counters": test_counters();
       "clipped": test_clipped();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "ring_reads": test_ring_reads();
+      "windows": test_windows();
       default: fail({"unknown test ", test_name});
     endcase
 
