@@ -8,12 +8,28 @@ and scan, joins their TopMetal1 supply pins with its own TopMetal2 grid, and tak
 channels from the bottom instance into its report FIFO. What is seen at the ports is specified in
 *graupel-pte interface*, and these notes refer to its sections by title.
 
-Unless a line says otherwise, every figure comes from the release 1.0 run (``runs/release-1.0.rst``), which
-is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit d4785ff. Figures read from the timing
-views and the abstract come from the views that the same build wrote (``make views``).
+Release 4.0's section gives its own figures. Elsewhere, unless a line says otherwise, every figure comes from
+the release 1.0 run (``runs/release-1.0.rst``), which is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of commit d4785ff, and figures read from the timing views and the abstract come from the views that the
+same build wrote (``make views``). The sections of earlier releases are marked with their release.
 
-Column
-------
+Release 4.0 in the chip's slot
+------------------------------
+
+Release 4.0 is release 3.0 in the slot that the next analyzer chip gives the column of four receive channels,
+1,620 x 3,240 um. Each instance is exactly 1,620.00 x 810.00 um, and four stack without a gap. The function,
+the register map (revision 3, ``ID`` 0x00030002), the records, the ports with their edges, layers and order, the
+clocks, the port budgets, the insertion window and the chain's two registers from ``chi_`` to ``cho_`` are
+release 3.0's, and the RTL is release 3.0's file for file. Inside, the ring banks stand back to back facing two
+shared channels.
+
+Release 4.0 is in progress. The figures in this section come from its first full pass, commit 4885823, and
+from the abstract and views that ``make handoff`` wrote there (run record *Release 4.0 first full pass*). Both
+levels give SIGNOFF PASS, but the views are not handed off yet, so a chip must not plan on them before the
+release run.
+
+Outline and column
+~~~~~~~~~~~~~~~~~~
 
 All four instances are placed in R0, one directly on the next, at a pitch equal to the die height.
 
@@ -24,54 +40,232 @@ All four instances are placed in R0, one directly on the next, at a pitch equal 
    * - quantity
      - value
    * - instance outline (W x H)
-     - 1,549.8 x 774.9 um
+     - 1,620.00 x 810.00 um
    * - column outline
-     - 1,549.8 x 3,099.6 um
+     - 1,620.00 x 3,240.00 um
    * - vertical pitch
-     - 774.9 um (205 rows of 3.78 um)
+     - 810.00 um
    * - orientation
      - R0 for every instance
    * - origin grid
-     - a multiple of 0.48 um in x and 3.78 um in y
+     - a multiple of 0.48 um in x (the width is 3,375 sites)
 
-R0 is the only orientation that works. A mirrored instance would put its ``chi_`` pins on the south edge or
-move the chain off the column's common x, and the east-edge pins of the four instances line up only in R0.
-With every origin on the placement grid, as graupel_pair places its two instances, the pins stay on the chip's
-routing tracks.
+We call the instances ``u_ch0`` (top) to ``u_ch3`` (bottom), as graupel_pair does for its two. Only R0 keeps
+the ``chi_`` pins on the north edge, the chain on one x through the column and the east pins of
+the four instances in line. Unlike release 3.0's 842.94 um (223 rows), 810 um is not a whole number of rows of
+3.78 um or of Metal3 tracks of 0.42 um. At most one instance of the column can therefore sit on the chip's row
+grid with its east and west pins on the chip's Metal3 tracks. graupel_pair_r4 places ``u_ch1`` at y = 39.42 um
+and ``u_ch0`` at 849.42 um, so that ``u_ch0``'s north edge lies on a row, and neither origin is on its 0.42 um
+track grid. Its router still reaches every pin without a marker (*graupel_pair physical design*, section
+Outline).
 
-We call the instances ``u_ch0`` (top) to ``u_ch3`` (bottom) below, as graupel_pair does for its two.
-
-What the abutment joins
-~~~~~~~~~~~~~~~~~~~~~~~
+Pins
+~~~~
 
 The chain pins lie on Metal4, 0.2 um wide and 1 um long, with one end on the die edge. The ``chi_`` pins sit on
-the north edge at x = 914.40 to 979.68 um (centres, 1.92 um pitch, in the order ``chi_valid``, ``chi_last``,
+the north edge at x = 1,016.64 to 1,081.92 um (centres, 1.92 um pitch, in the order ``chi_valid``, ``chi_last``,
 ``chi_data[0]`` to ``chi_data[31]``, ``chi_credit``), and each ``cho_`` pin sits on the south edge at the x of
-its twin. Two abutted instances therefore meet pin to pin on 35 nets.
+its twin. Two abutted instances therefore meet pin to pin on 35 nets. The pins touch only edge to edge and the
+router adds nothing to these nets, so the chip must draw a 0.5 um Metal4 stub across each junction, inside both
+pins, as graupel_pair does. The abutment joins nothing else.
+
+The other signal pins are on Metal3 at a 3.36 um pitch. Their centres, measured from the instance's south
+edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 30 15 55
 
-   * - upper instance, south edge
-     - lower instance, north edge
-     - direction
-   * - ``cho_valid``, ``cho_last``, ``cho_data[31:0]``
-     - ``chi_valid``, ``chi_last``, ``chi_data[31:0]``
-     - down
-   * - ``cho_credit`` (input)
-     - ``chi_credit`` (output)
-     - up
+   * - ports
+     - edge
+     - y (um)
+   * - ``smp_*`` (49 inputs)
+     - west
+     - 323.82 to 485.10
+   * - ``reg_*`` (79 pins)
+     - east
+     - 476.28 to 738.36
+   * - clocks and resets
+     - east
+     - 399.84 to 409.92 (``clk_reg`` 403.20, ``clk_core`` 406.56)
+   * - ``scan_*`` and ``test_mode``
+     - east
+     - 173.88 to 231.00
 
-The pins touch only edge to edge. The router adds nothing to these nets, so graupel_pair draws a 0.5 um
-Metal4 stub across each junction, inside both pins, and extraction and LVS then see each link joined. The chip
-must do the same. The chain paths between two instances are timed by the views alone and need no buffer of
-the chip (see Clocks).
+Supply pins and the chip's TopMetal2 grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abutment joins nothing else. The TopMetal1 supply straps stop 3.15 to 3.56 um short of the north and south
-edges, so the supplies of two instances meet only through the chip's TopMetal2 grid. Clocks, resets, the
-register port, the sample port and scan have pins of their own on the east and west edges of every instance,
-and no net passes through an instance from one to the next.
+The block has one supply pair, VDD and VSS, and both SRAM supplies join VDD inside. Its supply pins are the
+TopMetal1 straps of its core grid, which run north to south over the whole core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TopMetal1 strap pins
+     - value
+   * - width
+     - 2.2 um
+   * - pitch of each net
+     - 75.6 um, VDD and VSS alternating every 37.8 um
+   * - VSS, 22 straps
+     - centres at x = 17.44 + 75.6 k um (k = 0 to 21)
+   * - VDD, 21 straps
+     - centres at x = 55.24 + 75.6 k um (k = 0 to 20)
+   * - extent
+     - y = 3.56 to 805.36 um (six VSS straps from 3.15 um to 805.77 um)
+
+The straps stop 3.15 to 4.64 um short of the north and south edges, so the supplies of two instances meet only
+through the chip's grid. The chip's TopMetal2 straps run east to west across every TopMetal1 strap of the
+column, with vias wherever they cross a strap of the same net, so the TopMetal1 pitch decides only where the
+vias land. What the chip's grid must meet is the kit's wide-line rule for TopMetal2 (TM2.bR): 5 um between two
+lines where one is wider than 5 um and they run side by side for over 50 um, in straps and rings as much as in
+signals. graupel_pair_r4 uses 8 um straps in VDD and VSS pairs at a 60.48 um pitch, 22.24 um apart, and keeps
+over 20 um to its 4 um ring (``make pair-tm2`` reads 22.24 um as the closest of its 58 TopMetal2 lines). The
+same pattern, continued over the 3,240 um column, suits the chip.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
+draws 16.12 mW on the testbench's workload (sign-off's power check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - share
+     - measured
+   * - inside graupel_pte, from its TopMetal1 pins
+     - 2.5%
+     - 0.194% on VDD, 0.167% on VSS
+   * - the chip's grid, to each instance's TopMetal1 pins
+     - 0.5%
+     - graupel_pair_r4's TopMetal2 grid, 0.036% on VDD, 0.072% on VSS
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 150 MHz (6.666 ns) and ``clk_reg`` at 25 MHz, asynchronous to it, with release 3.0's
+uncertainties. The four ``clk_core`` pins of the column get the same arrival, as graupel_pair holds its two
+within 30 ps. The report FIFO's input register is clocked no later than the registers behind the ``cho_`` pins
+(section Report chain at the ends of the column, Chain budgets), and chip logic that drives the sample port at
+the arrival of the registers at the sample pins, so that each keeps its budget. Every instance shares
+``rst_core_n`` with the FIFO, which is released no earlier than the bottom instance.
+
+Insertion from the ``clk_core`` pin, without the 5% derates, from the early end at zero transition to the late
+end at the end of the slew table (1.5 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``clk_core`` tree
+     - slow
+     - typical
+     - fast
+   * - release 4.0 views
+     - 1.916 to 2.649 ns
+     - 1.200 to 1.739 ns
+     - 0.802 to 1.197 ns
+   * - release 3.0 views, read the same way
+     - 1.888 to 2.662 ns
+     - 1.196 to 1.768 ns
+     - 0.795 to 1.234 ns
+
+On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins span 2.029 to 2.304
+ns with 0.275 ns of skew, and the registers behind the chain's output pins are clocked at 2.048 to 2.091 ns,
+ahead of the registers' mean of 2.218 ns (``make clock-insertion``). The hand-off SDC of each mode limits the
+transition to 0.30 ns on every clock path and to 1.5 ns on every other pin, and the 0.30 ns limit is the clock
+design rule for the chip's feeds up to each instance's clock pins. The views do not carry the block's bound on
+paths between the clocks, so the chip's constraints must bound paths from ``clk_core`` to ``clk_reg`` at one
+``clk_core`` period (6.666 ns) without clock latency and cut their hold check, as graupel_pair's do. The reset
+window that the views set is derived in section Resets (Reset window at 150 MHz).
+
+Timing views
+~~~~~~~~~~~~
+
+``make handoff`` writes the hand-off files into ``build/r4/handoff/`` with their checksums in ``SHA256SUMS``,
+written and derated as for every release (section Hand-off files). ``make views-commit`` copies the views of
+the first four rows into ``views/r4/``, where they are committed with the release run and its [[rebuilt]]
+entries. None is committed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``graupel_pte.lef``
+     - abstract, Metal1 to TopMetal1 blocked over the whole outline
+   * - ``graupel_pte_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAMs at -55 C), 5% derates inside
+   * - ``graupel_pte.func.sdc``, ``graupel_pte.shift.sdc``
+     - each mode's constraints over the routed clock trees, with the budgets and clock rules that the chip
+       inherits
+   * - ``graupel_pair.func.sdc``, ``graupel_pair.shift.sdc``
+     - the same for the pair, with no derate on ``u_ch0`` and ``u_ch1``
+   * - ``graupel_pte.v``, ``graupel_pair.v``
+     - final netlists
+   * - ``graupel_pte_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the final layout's extraction with capacitance at 1.12, 1.0 and 0.88 times nominal
+   * - ``graupel_pte.gds``, ``graupel_pair.gds``
+     - layouts merged with the kit's cells and SRAMs
+
+Every view rests on the kit's SRAM Liberty models at its own corner. Between two abutted instances with these
+views, graupel_pair_r4 reads +0.348 ns of setup on the ``cho_`` outputs at the slow corner (at least +0.15 ns
+is asked) and +0.190 ns of hold at the fast corner, and the chain paths agree with flat timing within 3 ps,
+with the crossings into ``clk_reg`` no looser than flat (``make pair-flat``).
+
+What differs from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 3.0
+     - release 4.0
+   * - outline
+     - 1,685.88 x 842.94 um, 223 rows
+     - 1,620.00 x 810.00 um, not a whole number of rows
+   * - column of four
+     - 1,685.88 x 3,371.76 um
+     - 1,620.00 x 3,240.00 um
+   * - chain pins
+     - x = 1,052.16 to 1,117.44 um
+     - x = 1,016.64 to 1,081.92 um
+   * - ``clk_core`` pin
+     - y = 423.36 um
+     - y = 406.56 um
+   * - TopMetal1 strap pins
+     - 47 (23 VSS, 24 VDD), up to y = 839.79 um
+     - 43 (22 VSS, 21 VDD), up to y = 805.77 um
+   * - ``clk_core`` insertion, routed, slow
+     - 2.044 to 2.274 ns, skew 0.230 ns
+     - 2.029 to 2.304 ns, skew 0.275 ns
+   * - power on the workload, sign-off
+     - 16.47 mW
+     - 16.12 mW
+   * - static drop inside the block
+     - 0.283%
+     - 0.194%
+   * - graupel_pair die
+     - 1,770.72 x 1,761.48 um
+     - 1,704.48 x 1,697.22 um
+   * - views
+     - ``views/f150/``, handed off
+     - ``views/r4/`` with the release run
+
+The strap width, pitch and first offset, the pin edges, layers, order and pitches, the register map and the
+chain protocol are unchanged, so a chip's plan for release 3.0 carries over once the outline, the pin positions
+and the strap count are updated.
+
+Known limits of release 4.0:
+
+- Release 4.0 is not handed off. Its views, closure and release run follow the first pass.
+- The 53% starting utilization is not met (57.6% placed), because the chip's slot fixes the die.
+- The power figures are at the typical corner, and the macros' part of our estimate (21.89 mW) rests on the
+  kit's typical access energies alone, so they are estimates.
 
 Report chain at the ends of the column
 --------------------------------------
@@ -180,220 +374,6 @@ a record is written, so the chip must write it again after every core reset.
 
 The register map is in *graupel-pte interface*, section Register map.
 
-Release 1.1 and register revision 2
------------------------------------
-
-Release 1.1 is release 1.0 with ECO 1 applied to its signed-off layout. Its ports, pin shapes and order,
-outline, clock tree and the place of every released cell are those of release 1.0, which sign-off's frozen
-check of ``graupel_pte_eco1`` confirms, so a chip floorplanned for 1.0 takes 1.1 in the same place.
-
-At the ports only the register map changes. ``ID`` reads 0x00020002, and a write of V to ``PULSE_COUNT``
-(0x021) or ``DROP_COUNT`` (0x022) takes V out of the count together with that clock's event
-(*graupel-pte interface*, sections Counters and Where requests meet). A release 1.0 instance acknowledges
-and ignores these writes. Software that reads a counter and later writes back the value that it read gets
-the count of each interval without a core reset, and software for both releases can tell them apart by
-``ID``. A counter write is not idempotent, so the chip's register master should not retry it blindly after an
-aborted access or a reset of either domain.
-
-The hand-off files of release 1.1 are built by ``make eco1-handoff`` into ``build/eco1/handoff``, with the same
-names, corners and derates as those of release 1.0 below. The committed copies of the views are in
-``views/eco1``. The abstract is equal to release 1.0's byte for byte. The Liberty views and the hand-off SDC
-are written again from the ECO's final layout by the same rules.
-
-Release 1.2 and the spare pool
-------------------------------
-
-Release 1.2 is release 1.1 with ECO 2 applied to its signed-off layout. It adds 360 spare cells in 30
-clusters (two scan flops with reset, tie cells and eight gates each) for later changes in metal alone, and
-5 hold buffers. The function, the register map and ``ID`` (0x00020002) are those of release 1.1. Ports, pin
-shapes and order, outline and the place of every released cell are unchanged, which sign-off's frozen check
-of ``graupel_pte_eco2`` confirms, and the abstract equals release 1.1's byte for byte.
-
-The clock tree gains the spare flops as 60 sinks of its leaves, with no tree cell added or moved. The spare
-flops are held in reset with their outputs open, so the chip sees no change of behaviour, and the Liberty
-views and hand-off SDC are written again from the ECO's final layout by the same rules. A later metal-only
-change that puts a spare flop to use will join it to a scan chain, which changes the chain lengths given in
-the physical notes (*graupel_pte physical design*, section Spare pool).
-
-The hand-off files of release 1.2 are built by ``make eco2-handoff`` into ``build/eco2/handoff``, and the
-committed copies of the views are in ``views/eco2``.
-
-Release 1.3 and the clipped-envelope status
--------------------------------------------
-
-Release 1.3 is release 1.2 with ECO 3 applied to its signed-off layout in the metal layers alone. It adds
-STATUS bit 5, CLIPPED, and raises ``ID`` to 0x00030002 (register revision 3, *graupel-pte interface*, section
-Register map). Every cell, filler and base layer, the ports, pin shapes and order, the outline and the clock
-tree are those of release 1.2, which sign-off's frozen check of ``graupel_pte_eco3`` confirms. Sixteen spare
-cells of release 1.2 now carry the change, among them one spare flop that has become the register behind
-CLIPPED.
-
-Software sees the following:
-
-- CLIPPED is set whenever a sample pair whose I²+Q², after SHIFT, lies above 0xFFFF reaches the envelope's
-  last stage, in either lane. It stays set until software writes STATUS with bit 5 set, or until
-  ``rst_core_n``. A clip in the clock of the clearing write wins, so a host that clears and reads again sees
-  the bit set if the input still clips. ``rst_reg_n`` alone leaves it, and reads never clear it.
-- At SHIFT 8 no input can clip. At SHIFT 7 only both inputs of a lane at -2048 clip.
-- Records and the report chain are unchanged: a record carries no clip flag.
-- Software that tells releases apart reads ``ID``: 0x00020002 for releases 1.1 and 1.2, 0x00030002 for 1.3.
-
-For the chip, the views change little. The abstract is equal to release 1.2's byte for byte. The Liberty views
-and hand-off SDC are written again from the ECO's final layout by the same rules, so arcs move by the few
-picoseconds that the new wires and their neighbours add. The scan chain that takes the new register is one
-flop longer (*graupel_pte physical design*, section Metal-only ECO). The masks to make are Metal1 to Metal5
-and Via1 to Via4. The base layers, TopVia1 and TopMetal1 are those of release 1.2.
-
-The hand-off files of release 1.3 are built by ``make eco3-handoff`` into ``build/eco3/handoff``, and the
-committed copies of the views are in ``views/eco3``.
-
-Release 2.0 and new base layers
--------------------------------
-
-Release 2.0 is a new layout of the block for the next tape-out, placed and routed whole from RTL that has ECO 1's
-and ECO 3's function written in, so that every mask is new. For software nothing changes: the register map is
-revision 3, ``ID`` reads 0x00030002, and records, the report chain, the first-beat bound and the workload's
-throughput are release 1.3's. The RTL with the ECOs written in was proved equal to release 1.3's, and each power
-change was proved equal to the RTL before it or run beside release 1.3's RTL with every record word, register
-read and chain word compared in order.
-
-For the chip the block is the same: outline, pins, pin order and their layers, and the TopMetal1 supply straps
-are release 1.3's (sign-off's frozen check of ``graupel_pte_r2`` against release 1.3's final DEF). The abstract
-differs from release 1.3's only in the pins' antenna figures. The Liberty views and the hand-off SDC are written
-from release 2.0's layout. Two things differ in them:
-
-- The setup arcs from ``rst_core_n``, ``rst_reg_n``, ``scan_en`` and ``test_mode`` into ``clk_reg`` keep the
-  clk_reg insertion that the writer takes off an arc, so a bound set through the views is no looser than flat
-  timing. Release 1.3's views were 0.69 to 0.84 ns optimistic on these four at the slow corner.
-- The block draws less on the workload (``runs/release-2.0.rst``).
-
-The hand-off files of release 2.0 are built by ``make r20-handoff`` into ``build/r20/build/r2/handoff``, and the committed
-copies of the views are in ``views/r2``. Releases 1.0 to 1.3 stay buildable from release 1.3's release commit,
-and their views stay in ``views/``, ``views/eco1``, ``views/eco2`` and ``views/eco3``.
-
-Release 3.0 at 150 MHz
-----------------------
-
-Release 3.0 is a derivative of release 2.0 for a 300 MSPS channelizer. The function, the register map (revision
-3, ``ID`` 0x00030002), the records and the chain protocol are release 2.0's, and the chain still runs through two
-registers from ``chi_`` to ``cho_``. The engine takes more clocks where stages were added, within the
-specification's bounds (*graupel-pte specification*, section Engine schedule). For the chip:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - item
-     - release 2.0
-     - release 3.0
-   * - ``clk_core``
-     - 125 MHz (8.0 ns)
-     - 150 MHz (6.666 ns), same uncertainties
-   * - outline, column pitch
-     - 1,549.8 x 774.9 um
-     - 1,685.88 x 842.94 um
-   * - macros
-     - seven (two 512x32, one 512x64, four 256x32)
-     - ten 256-word macros (each capture buffer and the template store in two halves)
-   * - pins
-     - edges and order as below
-     - same edges and order, positions of the new outline; ``chi_`` and ``cho_`` at one x on Metal4
-   * - port budgets
-     - sample 3.6 ns, chain 2.8 ns, register port 20 ns
-     - the same in absolute time
-   * - clk_core insertion in the slow view, early to late
-     - as below
-     - 1.888 to 2.662 ns (typical 1.196 to 1.768 ns, fast 0.795 to 1.234 ns)
-   * - hand-off files
-     - ``build/r2/handoff``, ``views/r2``
-     - ``build/r30/build/f150/handoff`` (``make r30-handoff``), ``views/f150``
-
-The registers of the chain's output pins hang on a clock branch of their own, 0.07 to 0.17 ns ahead of the
-registers' mean at the slow corner, so that an abutted neighbour's ``chi_`` inputs get more of the period. The
-outputs still hold for the minimum delay of 0 ns against the mean, which the chain budgets below assume.
-
-Every timing view rests on the kit's SRAM Liberty models at its own corner, which the kit gives for the slow,
-typical and fast corners alike, so no view rests on a typical-only model. The block's abstract gives the
-SRAMs as the kit's LEF abstracts draw them and carries no antenna figures, so a chip must put diodes at the
-block's inputs as graupel_pair does. The power figures (``runs/release-3.0.rst``) are at the typical corner,
-and the macros' part of our estimate rests on the kit's typical access energies alone: they are estimates.
-
-Release 4.0 in the chip's slot
-------------------------------
-
-Release 4.0, in progress, is release 3.0 in the slot that the next analyzer chip gives the column of four
-receive channels, 1,620 x 3,240 um: each instance is exactly 1,620.00 x 810.00 um, and four stack without a gap.
-Ports, pin edges and order, clocks, budgets, insertion window and the chain's two registers are release 3.0's,
-and the RTL is release 3.0's file for file. Inside, the ring banks stand back to back facing two shared
-channels. graupel_pair_r4, two instances abutted with the pair's margins, is 1,704.48 x 1,697.22 um. Its first
-full pass signs off at both levels (``runs/r4-first-pass.rst``); its views are not handed off yet, so a chip
-must not plan on them before the release.
-
-Clocks
-------
-
-``clk_core`` (125 MHz) and ``clk_reg`` (25 MHz) enter every instance on the east edge, on Metal3, at 388.92 um
-and 385.56 um above the instance's south edge. The two clocks are asynchronous, and every crossing between them
-is inside the block. The chip may share ``clk_reg`` among the instances or give each its own.
-
-The insertion delay from the ``clk_core`` pin, as the views give it, is below. The chip's timer reads the
-derated values. The tables rise with the transition at the clock pin, and at the slow corner the late end moves
-from 2.658 ns at zero transition to 2.717 ns at 0.097 ns and 2.754 ns at 0.174 ns. The early end is the
-falling edge's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 13 23 22 22 20
-
-   * - corner
-     - ``clk_core`` tree, early to late, as the view gives it (ns)
-     - the same without the 5% derates (ns)
-     - registers at the chain and sample pins, without derates (ns)
-     - ``clk_reg`` tree, as the view gives it (ns)
-   * - slow, 1.08 V, 125 C
-     - 1.891 to 2.658
-     - 1.991 to 2.531
-     - 2.43 to 2.52
-     - 0.722 to 0.907
-   * - typical, 1.20 V, 25 C
-     - 1.187 to 1.683
-     - 1.250 to 1.603
-     - 1.54 to 1.59
-     - 0.458 to 0.579
-   * - fast, 1.32 V, -40 C
-     - 0.791 to 1.127
-     - 0.833 to 1.073
-     - 1.03 to 1.06
-     - 0.306 to 0.399
-
-``chi_valid`` is the exception among the chain and sample pins. It feeds a clock gate, which is clocked
-earlier (1.75 ns at the slow corner, 0.74 ns at the fast corner).
-
-On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins alone span 2.172 to
-2.620 ns, with 0.448 ns of skew, against the target window of 1.9 to 2.7 ns and 0.6 ns (``make
-clock-insertion``).
-
-The chip's ``clk_core`` is balanced as follows:
-
-- The four ``clk_core`` pins of the column get the same arrival. graupel_pair feeds its two pins from a root
-  halfway between them with a ``sg13g2_buf_16`` beside each pin, holds them within 30 ps, and measures 0.2 ps
-  on the release build. A lower instance clocked later than the one above it loses that time from the
-  0.280 ns of chain hold.
-- The report FIFO's input register is clocked at the arrival of the instances' registers behind the ``cho_``
-  pins, or earlier (see Chain budgets).
-- Chip logic that drives the sample port is clocked at the arrival of the registers at the sample pins
-  (2.44 to 2.47 ns after the ``clk_core`` pin at the slow corner), so that it has its 3.6 ns budget.
-
-The hand-off SDC of each mode limits the transition to 0.30 ns on every clock path (``set_max_transition
--clock_path 0.3000`` on ``clk_core`` and ``clk_reg``) and to 1.5 ns on every other pin. The 0.30 ns limit is
-the clock design rule for the chip's feeds up to each instance's ``clk_core`` and ``clk_reg`` pins.
-
-The view writer leaves out path exceptions given with ``-through`` or ``-to``, so the views do not carry the
-block's bound on paths between the clocks. The resets and test ports, which are timed against ``clk_core``, also
-reach ``clk_reg`` registers inside each instance. The chip's constraints must therefore bound paths from
-``clk_core`` to ``clk_reg`` at one ``clk_core`` period without clock latency and cut their hold check, as
-graupel_pair's constraints do, because a synchronizer takes each of them.
-
 Resets
 ------
 
@@ -484,55 +464,6 @@ may do the same.
 
 ``make scan-sim`` traces the chains in the stitched netlist and shifts 256 pattern bits through each of them in
 shift mode.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, and both SRAM supplies join VDD inside. Its supply pins are the
-TopMetal1 straps of its core grid, which run north to south over the whole core.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - TopMetal1 strap pins
-     - value
-   * - width
-     - 2.2 um
-   * - pitch of each net
-     - 75.6 um, VDD and VSS alternating every 37.8 um
-   * - VSS, 21 straps
-     - centres at x = 17.44 + 75.6 k um (k = 0 to 20)
-   * - VDD, 20 straps
-     - centres at x = 55.24 + 75.6 k um (k = 0 to 19)
-   * - extent
-     - y = 3.56 to 771.34 um (a few straps from 3.15 um or to 771.75 um)
-
-The first strap lies 13.6 um inside the core, whose edge is 3.84 um inside the die.
-
-The chip's TopMetal2 grid joins the column. Its straps run east to west across every TopMetal1 strap of the four
-instances, with vias wherever they cross a strap of the same net. The kit's wide-line rule for TopMetal2 (TM2.bR)
-asks for 5 um between two lines where one is wider than 5 um and they run side by side for over 50 um, and this
-holds for straps and rings as much as for signals. graupel_pair uses 8 um straps in VDD and VSS pairs at a
-60.48 um pitch with 22.24 um between straps, and keeps over 20 um to its ring (``make pair-tm2`` reads 22.24 um
-as the closest). The same pattern, continued over the column, suits the chip.
-
-The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
-draws 20.92 mW on the testbench's workload (sign-off's power check).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - level
-     - share
-     - measured
-   * - inside graupel_pte, from its TopMetal1 pins
-     - 2.5%
-     - 0.152% on VDD, 0.258% on VSS
-   * - the chip's grid, to each instance's TopMetal1 pins
-     - 0.5%
-     - graupel_pair's TopMetal2 grid, 0.059%
 
 Ports
 -----
@@ -756,8 +687,321 @@ release 1.0 run). ``make handoff`` writes them into ``build/handoff/views``, ``m
 into ``views/``, and sign-off's rebuilt check fails unless each committed file equals its copy in
 ``build/handoff/views``, which a release run builds before sign-off.
 
-Known limits
-------------
+Release 3.0: 150 MHz
+--------------------
+
+Release 3.0 is a derivative of release 2.0 for a 300 MSPS channelizer. The function, the register map (revision
+3, ``ID`` 0x00030002), the records and the chain protocol are release 2.0's, and the chain still runs through two
+registers from ``chi_`` to ``cho_``. The engine takes more clocks where stages were added, within the
+specification's bounds (*graupel-pte specification*, section Engine schedule). For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - release 3.0
+   * - ``clk_core``
+     - 125 MHz (8.0 ns)
+     - 150 MHz (6.666 ns), same uncertainties
+   * - outline, column pitch
+     - 1,549.8 x 774.9 um
+     - 1,685.88 x 842.94 um
+   * - macros
+     - seven (two 512x32, one 512x64, four 256x32)
+     - ten 256-word macros (each capture buffer and the template store in two halves)
+   * - pins
+     - edges and order as in section Ports
+     - same edges and order, positions of the new outline; ``chi_`` and ``cho_`` at one x on Metal4
+   * - port budgets
+     - sample 3.6 ns, chain 2.8 ns, register port 20 ns
+     - the same in absolute time
+   * - clk_core insertion in the slow view, early to late
+     - as below
+     - 1.888 to 2.662 ns (typical 1.196 to 1.768 ns, fast 0.795 to 1.234 ns)
+   * - hand-off files
+     - ``build/r2/handoff``, ``views/r2``
+     - ``build/r30/build/f150/handoff`` (``make r30-handoff``), ``views/f150``
+
+The registers of the chain's output pins hang on a clock branch of their own, 0.07 to 0.17 ns ahead of the
+registers' mean at the slow corner, so that an abutted neighbour's ``chi_`` inputs get more of the period. The
+outputs still hold for the minimum delay of 0 ns against the mean, which the chain budgets assume.
+
+Every timing view rests on the kit's SRAM Liberty models at its own corner, which the kit gives for the slow,
+typical and fast corners alike, so no view rests on a typical-only model. The block's abstract gives the
+SRAMs as the kit's LEF abstracts draw them and carries no antenna figures, so a chip must put diodes at the
+block's inputs as graupel_pair does. The power figures (``runs/release-3.0.rst``) are at the typical corner,
+and the macros' part of our estimate rests on the kit's typical access energies alone: they are estimates.
+
+Release 2.0: new base layers
+----------------------------
+
+Release 2.0 is a new layout of the block for the next tape-out, placed and routed whole from RTL that has ECO 1's
+and ECO 3's function written in, so that every mask is new. For software nothing changes: the register map is
+revision 3, ``ID`` reads 0x00030002, and records, the report chain, the first-beat bound and the workload's
+throughput are release 1.3's. The RTL with the ECOs written in was proved equal to release 1.3's, and each power
+change was proved equal to the RTL before it or run beside release 1.3's RTL with every record word, register
+read and chain word compared in order.
+
+For the chip the block is the same: outline, pins, pin order and their layers, and the TopMetal1 supply straps
+are release 1.3's (sign-off's frozen check of ``graupel_pte_r2`` against release 1.3's final DEF). The abstract
+differs from release 1.3's only in the pins' antenna figures. The Liberty views and the hand-off SDC are written
+from release 2.0's layout. Two things differ in them:
+
+- The setup arcs from ``rst_core_n``, ``rst_reg_n``, ``scan_en`` and ``test_mode`` into ``clk_reg`` keep the
+  clk_reg insertion that the writer takes off an arc, so a bound set through the views is no looser than flat
+  timing. Release 1.3's views were 0.69 to 0.84 ns optimistic on these four at the slow corner.
+- The block draws less on the workload (``runs/release-2.0.rst``).
+
+The hand-off files of release 2.0 are built by ``make r20-handoff`` into ``build/r20/build/r2/handoff``, and the committed
+copies of the views are in ``views/r2``. Releases 1.0 to 1.3 stay buildable from release 1.3's release commit,
+and their views stay in ``views/``, ``views/eco1``, ``views/eco2`` and ``views/eco3``.
+
+Release 1.3: the clipped-envelope status
+----------------------------------------
+
+Release 1.3 is release 1.2 with ECO 3 applied to its signed-off layout in the metal layers alone. It adds
+STATUS bit 5, CLIPPED, and raises ``ID`` to 0x00030002 (register revision 3, *graupel-pte interface*, section
+Register map). Every cell, filler and base layer, the ports, pin shapes and order, the outline and the clock
+tree are those of release 1.2, which sign-off's frozen check of ``graupel_pte_eco3`` confirms. Sixteen spare
+cells of release 1.2 now carry the change, among them one spare flop that has become the register behind
+CLIPPED.
+
+Software sees the following:
+
+- CLIPPED is set whenever a sample pair whose I²+Q², after SHIFT, lies above 0xFFFF reaches the envelope's
+  last stage, in either lane. It stays set until software writes STATUS with bit 5 set, or until
+  ``rst_core_n``. A clip in the clock of the clearing write wins, so a host that clears and reads again sees
+  the bit set if the input still clips. ``rst_reg_n`` alone leaves it, and reads never clear it.
+- At SHIFT 8 no input can clip. At SHIFT 7 only both inputs of a lane at -2048 clip.
+- Records and the report chain are unchanged: a record carries no clip flag.
+- Software that tells releases apart reads ``ID``: 0x00020002 for releases 1.1 and 1.2, 0x00030002 for 1.3.
+
+For the chip, the views change little. The abstract is equal to release 1.2's byte for byte. The Liberty views and
+hand-off SDC are written again from the ECO's final layout by the same rules, so arcs move by the few picoseconds
+that the new wires and their neighbours add. The scan chain that takes the new register is one flop longer
+(*graupel-pte physical design*, section Release 1.3: metal-only ECO). The masks to make are Metal1 to Metal5 and
+Via1 to Via4. The base layers, TopVia1 and TopMetal1 are those of release 1.2.
+
+The hand-off files of release 1.3 are built by ``make eco3-handoff`` into ``build/eco3/handoff``, and the
+committed copies of the views are in ``views/eco3``.
+
+Release 1.2: the spare pool
+---------------------------
+
+Release 1.2 is release 1.1 with ECO 2 applied to its signed-off layout. It adds 360 spare cells in 30
+clusters (two scan flops with reset, tie cells and eight gates each) for later changes in metal alone, and
+5 hold buffers. The function, the register map and ``ID`` (0x00020002) are those of release 1.1. Ports, pin
+shapes and order, outline and the place of every released cell are unchanged, which sign-off's frozen check
+of ``graupel_pte_eco2`` confirms, and the abstract equals release 1.1's byte for byte.
+
+The clock tree gains the spare flops as 60 sinks of its leaves, with no tree cell added or moved. The spare
+flops are held in reset with their outputs open, so the chip sees no change of behaviour, and the Liberty
+views and hand-off SDC are written again from the ECO's final layout by the same rules. A later metal-only
+change that puts a spare flop to use will join it to a scan chain, which changes the chain lengths given in
+the physical notes (*graupel-pte physical design*, section Release 1.2: spare pool).
+
+The hand-off files of release 1.2 are built by ``make eco2-handoff`` into ``build/eco2/handoff``, and the
+committed copies of the views are in ``views/eco2``.
+
+Release 1.1: register revision 2
+--------------------------------
+
+Release 1.1 is release 1.0 with ECO 1 applied to its signed-off layout. Its ports, pin shapes and order,
+outline, clock tree and the place of every released cell are those of release 1.0, which sign-off's frozen
+check of ``graupel_pte_eco1`` confirms, so a chip floorplanned for 1.0 takes 1.1 in the same place.
+
+At the ports only the register map changes. ``ID`` reads 0x00020002, and a write of V to ``PULSE_COUNT``
+(0x021) or ``DROP_COUNT`` (0x022) takes V out of the count together with that clock's event
+(*graupel-pte interface*, sections Counters and Where requests meet). A release 1.0 instance acknowledges
+and ignores these writes. Software that reads a counter and later writes back the value that it read gets
+the count of each interval without a core reset, and software for both releases can tell them apart by
+``ID``. A counter write is not idempotent, so the chip's register master should not retry it blindly after an
+aborted access or a reset of either domain.
+
+The hand-off files of release 1.1 are built by ``make eco1-handoff`` into ``build/eco1/handoff``, with the same
+names, corners and derates as those of release 1.0 (section Hand-off files). The committed copies of the views are
+in ``views/eco1``. The abstract is equal to release 1.0's byte for byte. The Liberty views and the hand-off SDC are
+written again from the ECO's final layout by the same rules.
+
+Release 1.0: column
+-------------------
+
+All four instances are placed in R0, one directly on the next, at a pitch equal to the die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - quantity
+     - value
+   * - instance outline (W x H)
+     - 1,549.8 x 774.9 um
+   * - column outline
+     - 1,549.8 x 3,099.6 um
+   * - vertical pitch
+     - 774.9 um (205 rows of 3.78 um)
+   * - orientation
+     - R0 for every instance
+   * - origin grid
+     - a multiple of 0.48 um in x and 3.78 um in y
+
+R0 is the only orientation that works. A mirrored instance would put its ``chi_`` pins on the south edge or
+move the chain off the column's common x, and the east-edge pins of the four instances line up only in R0.
+With every origin on the placement grid, as graupel_pair places its two instances, the pins stay on the chip's
+routing tracks.
+
+We call the instances ``u_ch0`` (top) to ``u_ch3`` (bottom), as graupel_pair does for its two.
+
+What the abutment joins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain pins lie on Metal4, 0.2 um wide and 1 um long, with one end on the die edge. The ``chi_`` pins sit on
+the north edge at x = 914.40 to 979.68 um (centres, 1.92 um pitch, in the order ``chi_valid``, ``chi_last``,
+``chi_data[0]`` to ``chi_data[31]``, ``chi_credit``), and each ``cho_`` pin sits on the south edge at the x of
+its twin. Two abutted instances therefore meet pin to pin on 35 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - upper instance, south edge
+     - lower instance, north edge
+     - direction
+   * - ``cho_valid``, ``cho_last``, ``cho_data[31:0]``
+     - ``chi_valid``, ``chi_last``, ``chi_data[31:0]``
+     - down
+   * - ``cho_credit`` (input)
+     - ``chi_credit`` (output)
+     - up
+
+The pins touch only edge to edge. The router adds nothing to these nets, so graupel_pair draws a 0.5 um
+Metal4 stub across each junction, inside both pins, and extraction and LVS then see each link joined. The chip
+must do the same. The chain paths between two instances are timed by the views alone and need no buffer of
+the chip (see Release 1.0: clocks).
+
+The abutment joins nothing else. The TopMetal1 supply straps stop 3.15 to 3.56 um short of the north and south
+edges, so the supplies of two instances meet only through the chip's TopMetal2 grid. Clocks, resets, the
+register port, the sample port and scan have pins of their own on the east and west edges of every instance,
+and no net passes through an instance from one to the next.
+
+Release 1.0: clocks
+-------------------
+
+``clk_core`` (125 MHz) and ``clk_reg`` (25 MHz) enter every instance on the east edge, on Metal3, at 388.92 um
+and 385.56 um above the instance's south edge. The two clocks are asynchronous, and every crossing between them
+is inside the block. The chip may share ``clk_reg`` among the instances or give each its own.
+
+The insertion delay from the ``clk_core`` pin, as the views give it, is below. The chip's timer reads the
+derated values. The tables rise with the transition at the clock pin, and at the slow corner the late end moves
+from 2.658 ns at zero transition to 2.717 ns at 0.097 ns and 2.754 ns at 0.174 ns. The early end is the
+falling edge's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 23 22 22 20
+
+   * - corner
+     - ``clk_core`` tree, early to late, as the view gives it (ns)
+     - the same without the 5% derates (ns)
+     - registers at the chain and sample pins, without derates (ns)
+     - ``clk_reg`` tree, as the view gives it (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.891 to 2.658
+     - 1.991 to 2.531
+     - 2.43 to 2.52
+     - 0.722 to 0.907
+   * - typical, 1.20 V, 25 C
+     - 1.187 to 1.683
+     - 1.250 to 1.603
+     - 1.54 to 1.59
+     - 0.458 to 0.579
+   * - fast, 1.32 V, -40 C
+     - 0.791 to 1.127
+     - 0.833 to 1.073
+     - 1.03 to 1.06
+     - 0.306 to 0.399
+
+``chi_valid`` is the exception among the chain and sample pins. It feeds a clock gate, which is clocked
+earlier (1.75 ns at the slow corner, 0.74 ns at the fast corner).
+
+On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins alone span 2.172 to
+2.620 ns, with 0.448 ns of skew, against the target window of 1.9 to 2.7 ns and 0.6 ns (``make
+clock-insertion``).
+
+The chip's ``clk_core`` is balanced as follows:
+
+- The four ``clk_core`` pins of the column get the same arrival. graupel_pair feeds its two pins from a root
+  halfway between them with a ``sg13g2_buf_16`` beside each pin, holds them within 30 ps, and measures 0.2 ps
+  on the release build. A lower instance clocked later than the one above it loses that time from the
+  0.280 ns of chain hold.
+- The report FIFO's input register is clocked at the arrival of the instances' registers behind the ``cho_``
+  pins, or earlier (see Chain budgets).
+- Chip logic that drives the sample port is clocked at the arrival of the registers at the sample pins
+  (2.44 to 2.47 ns after the ``clk_core`` pin at the slow corner), so that it has its 3.6 ns budget.
+
+The hand-off SDC of each mode limits the transition to 0.30 ns on every clock path (``set_max_transition
+-clock_path 0.3000`` on ``clk_core`` and ``clk_reg``) and to 1.5 ns on every other pin. The 0.30 ns limit is
+the clock design rule for the chip's feeds up to each instance's ``clk_core`` and ``clk_reg`` pins.
+
+The view writer leaves out path exceptions given with ``-through`` or ``-to``, so the views do not carry the
+block's bound on paths between the clocks. The resets and test ports, which are timed against ``clk_core``, also
+reach ``clk_reg`` registers inside each instance. The chip's constraints must therefore bound paths from
+``clk_core`` to ``clk_reg`` at one ``clk_core`` period without clock latency and cut their hold check, as
+graupel_pair's constraints do, because a synchronizer takes each of them.
+
+Release 1.0: power
+------------------
+
+The block has one supply pair, VDD and VSS, and both SRAM supplies join VDD inside. Its supply pins are the
+TopMetal1 straps of its core grid, which run north to south over the whole core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TopMetal1 strap pins
+     - value
+   * - width
+     - 2.2 um
+   * - pitch of each net
+     - 75.6 um, VDD and VSS alternating every 37.8 um
+   * - VSS, 21 straps
+     - centres at x = 17.44 + 75.6 k um (k = 0 to 20)
+   * - VDD, 20 straps
+     - centres at x = 55.24 + 75.6 k um (k = 0 to 19)
+   * - extent
+     - y = 3.56 to 771.34 um (a few straps from 3.15 um or to 771.75 um)
+
+The first strap lies 13.6 um inside the core, whose edge is 3.84 um inside the die.
+
+The chip's TopMetal2 grid joins the column. Its straps run east to west across every TopMetal1 strap of the four
+instances, with vias wherever they cross a strap of the same net. The kit's wide-line rule for TopMetal2 (TM2.bR)
+asks for 5 um between two lines where one is wider than 5 um and they run side by side for over 50 um, and this
+holds for straps and rings as much as for signals. graupel_pair uses 8 um straps in VDD and VSS pairs at a
+60.48 um pitch with 22.24 um between straps, and keeps over 20 um to its ring (``make pair-tm2`` reads 22.24 um
+as the closest). The same pattern, continued over the column, suits the chip.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
+draws 20.92 mW on the testbench's workload (sign-off's power check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - share
+     - measured
+   * - inside graupel_pte, from its TopMetal1 pins
+     - 2.5%
+     - 0.152% on VDD, 0.258% on VSS
+   * - the chip's grid, to each instance's TopMetal1 pins
+     - 0.5%
+     - graupel_pair's TopMetal2 grid, 0.059%
+
+Known limits of earlier releases
+--------------------------------
 
 - Hold at the fast corner keeps the ECO stage's margin of 0.08 ns and little more. Sign-off, at the fast
   corner with minimum RC and 5% OCV, reads +0.082 ns at graupel_pte after the ECO stage. At graupel_pair the
@@ -769,8 +1013,8 @@ Known limits
   sign-off's does not. ``make clock-insertion`` reads the late end of the slow insertion about 0.09 ns later
   than the view (2.620 ns against 2.531 ns without derates at zero transition), and about 0.03 ns of that is
   the fill, which its extraction counts.
-- The insertion window and skew are measured only at the slow corner. The typical and fast figures above come
-  from the views alone.
+- The insertion window and skew are measured only at the slow corner. The typical and fast figures of the clocks
+  come from the views alone.
 - Only the functional and shift modes are constrained and signed off. A capture cycle (``scan_en`` low,
   ``test_mode`` high) has no mode of its own, and the hand-off holds no test patterns.
 - The fast views take the SRAMs at -55 C, the kit's nearest corner, and the standard cells at -40 C.
@@ -778,12 +1022,11 @@ Known limits
   crossing into ``clk_reg`` (the synchronizer ``u_regif.u_core_alive_sync``), and by 0.69 to 0.83 ns at slow on
   ``rst_reg_n``, ``scan_en`` and ``test_mode``. The view takes the clk_reg insertion off the arc, and
   graupel_pair's bound on that crossing ignores clock latency, so it is never added back. Release 2.0's views
-  keep that insertion (above).
+  keep that insertion (section Release 2.0: new base layers).
 - In release 2.0 every logic cell has a spare gate and a spare flop within 120 um. Every logic cell of release
   1.2 has a spare gate within 120 um, but 823 have no spare flop that near, most
-  of them in the band between the ring pairs, where the nearest is up to 222.5 um away (*graupel_pte
-  physical design*, section Spare pool). Release 1.3 leaves 59 spare flops and 225 spare gates, with the same
-  reach.
+  of them in the band between the ring pairs, where the nearest is up to 222.5 um away (*graupel-pte
+  physical design*, section Release 1.2: spare pool). Release 1.3 leaves 59 spare flops and 225 spare gates,
+  with the same reach.
 - Release 1.3 changes Metal5 and Via4 as well as Metal1 to Metal4 and their vias, so a further metal-only
   change of the block needs the same nine masks. TopMetal1, TopVia1 and every base layer are release 1.2's.
-
