@@ -57,7 +57,7 @@ the four instances in line. Unlike release 3.0's 842.94 um (223 rows), 810 um is
 grid with its east and west pins on the chip's Metal3 tracks. graupel_pair_r4 places ``u_ch1`` at y = 39.42 um
 and ``u_ch0`` at 849.42 um, so that ``u_ch0``'s north edge lies on a row, and neither origin is on its 0.42 um
 track grid. Its router still reaches every pin without a marker (*graupel_pair physical design*, section
-Outline).
+Release 4.0 pair, Outline).
 
 Pins
 ~~~~

@@ -9,14 +9,19 @@ grid over both instances carries the supplies. We use the pair to close the chai
 slow and fast corners with graupel_pte's timing views, and to show that those views agree with flat timing.
 
 .. image:: graupel_pair.png
-   :alt: graupel_pair after routing
+   :alt: graupel_pair of release 1.0 after routing
+
+The picture is release 1.0's pair, whose layout the later pairs repeat around their own instances.
+
+Release 4.0 pair
+----------------
+
+graupel_pair_r4 abuts two release 4.0 instances of 1,620.00 x 810.00 um. Its margins, ring, grid and clock
+feeds are those of the earlier pairs, and its outline is derived again from the instances' LEF size, so the
+rules below are the same as in section Release 1.0: outline.
 
 Outline
--------
-
-Both instances keep R0, so their clock pins, register ports and scan ports line up on the east edge. The outline
-is derived from the macro's LEF size, the margins and the ring band below, so a new outline of graupel_pte
-moves everything without edits.
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -26,45 +31,81 @@ moves everything without edits.
      - value (um)
      - source
    * - macro, W x H
-     - 1,549.80 x 774.90
-     - graupel_pte's LEF abstract
+     - 1,620.00 x 810.00
+     - graupel_pte's LEF abstract (``SIZE 1620 BY 810``)
    * - west margin, core edge to ``u_ch0`` and ``u_ch1``
      - 23.04
      - 48 sites
    * - east margin
-     - 30.84
-     - 64 sites, rounded up to whole sites
-   * - south and north margins
+     - 30.72
+     - 64 sites; the macro is 3,375 sites wide, so no rounding is needed
+   * - north margin
      - 22.68
      - 6 rows
+   * - south margin
+     - 24.30
+     - 6 rows and the rounding of the core height
    * - ring band, die edge to core
      - 15.36 (x), 15.12 (y)
      - ring of 2 + 4 + 3 + 4 um, and 2 um to the edge
    * - core
-     - 1,603.68 x 1,595.16
-     - 23.04 + W + 30.72 (rounded up to whole sites) by 22.68 + 2H + 22.68
+     - 1,673.76 x 1,666.98
+     - 23.04 + W + 30.72 (3,487 sites) by 22.68 + 2H + 22.68 = 1,665.36, rounded up to 441 rows
    * - die
-     - 1,634.40 x 1,625.40
+     - 1,704.48 x 1,697.22
      - core and two ring bands
 
-For release 4.0 (1,620.00 x 810.00 um) the same rules give a core of 1,673.76 x 1,666.98 um and a die of
-1,704.48 x 1,697.22 um. Its core height rounds up by 1.62 um to whole rows, where release 2.0's and 3.0's came
-out whole. The instances stack down from the north margin, so that ``u_ch0``'s top edge lies on a row and the
-1.62 um go to the south margin: with them in the north margin, the first row above ``u_ch0``, where the
-``chi_`` inputs' hold cells stand, had its VDD rail below the ends of the margin's straps and the pair read
-0.42% of static drop against its 0.5% (``runs/r4-first-pass.rst``).
+The core height rounds up by 1.62 um to whole rows, where release 2.0's and 3.0's came out whole, because 810 um
+is not a whole number of rows. The instances stack down from the north margin, so that ``u_ch0``'s top edge lies
+on a row and the 1.62 um go to the south margin: ``u_ch0`` is placed at (38.40, 849.42) um and ``u_ch1`` at
+(38.40, 39.42) um. With the 1.62 um in the north margin, the first row above ``u_ch0``, where the ``chi_``
+inputs' hold cells stand, had its VDD rail below the ends of the margin's straps, which stop 8.5 um above the
+block's edge. That rail got no via and was fed along the row from afar, and the pair read 0.423% of static drop
+against its 0.5% (run record *Release 4.0 first full pass*, section Pair). The first row below ``u_ch1`` now
+starts 1.62 um off that block's edge in the same way, but it holds fewer cells.
 
-The margins are sized from what each edge carries:
+The TopMetal2 grid is drawn as for every pair (section Power grid): 54 straps of 8 um, VDD and VSS in pairs at
+a 60.48 um pitch, with centres from y = 43.25 to 1,645.97 um, and a ring of 4 um sides. ``make pair-tm2``
+counts 58 TopMetal2 lines and reads 22.24 um as the closest wide-line neighbour.
 
-- West: each instance's 49 sample inputs get a buffer, an antenna diode and about five delay cells of hold
-  padding, 10,000 um² for both instances, which fill 27% of the margin's rows. The margin also holds a VDD and
-  a VSS TopMetal1 strap.
-- East: 79 register and 16 scan ports per instance, the four shared resets and test ports, and both clock feeds,
-  9,200 um² or 19% of the rows. It is wider than the west margin because the shared nets and the clock feeds run
-  390 um up and down it.
-- North and south: the 35 chain ports sit at a 1.92 um pitch over 65 um, with a buffer and a diode each, and
-  the north one also holds the chain inputs' 170 delay cells. Six rows take them with room for legalization.
-- The macros' halo is 0.96 um, so that no cell covers a pin edge.
+Results
+~~~~~~~
+
+Sign-off of graupel_pair_r4 in the first full pass (commit 4885823), with the views of release 4.0's first pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - first build (blocks from the south margin)
+     - pass of record
+     - bound
+   * - setup at slow, ``cho_`` outputs
+     - +0.353 ns
+     - +0.348 ns (``cho_data[26]``)
+     - +0.15 ns
+   * - hold at fast
+     - +0.193 ns
+     - +0.190 ns (``rst_reg_n`` into ``u_ch1``)
+     - 0
+   * - static drop in the pair's grid, VDD and VSS
+     - 0.423%, 0.079%
+     - 0.036%, 0.072%
+     - 0.5%
+   * - power on the workload
+     - 33.39 mW
+     - 33.40 mW
+     -
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     -
+
+In the pass of record the chain paths agree with flat timing within 3 ps at both corners, with the crossings into
+``clk_reg`` no looser than flat (``make pair-flat``), and the pair's own cells take 22,480 um² (1,695 placed
+cells, sign-off's figures). Its coverage is 98.876% of lines and 96.05% of branches, and its mutants 27 of 30
+and 16 of 20.
 
 Pins
 ----
@@ -135,52 +176,6 @@ Before graupel_pte has a clock tree, its views stand for the tree with the plann
 views, and flat through each level's final netlist and parasitics (each instance's with ``read_spef -path``). It
 fails where the two differ by more than 100 ps.
 
-Results
--------
-
-The figures come from the release 1.0 run (``runs/release-1.0.rst``), with views written from the final
-stage of graupel_pte (``make views pair``), except the static drop (see Open points). The slacks are the ECO
-stage's, which times the pair as sign-off does:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - figure
-     - result
-     - bound
-   * - setup slack, slow, func
-     - +0.646 ns
-     - 0
-   * - hold slack, fast, func
-     - +0.140 ns
-     - 0
-   * - clock feed skew, both clocks, slow and fast
-     - 0.2 ps
-     - 30 ps
-   * - chain paths, views against flat, setup and hold
-     - within 3 ps
-     - 100 ps
-   * - static drop in the pair's grid, VDD and VSS
-     - 0.059%, 0.036%
-     - 0.5%
-   * - closest TopMetal2 neighbour of a wide strap
-     - 22.24 um
-     - 5 um
-   * - cells of the pair (362 port buffers, 370 diodes, 986 delay cells, 15 buffers of hold padding, 6 feed
-       buffers)
-     - 1,739
-     -
-   * - router violations
-     - 0
-     - 0
-
-On the flow's own extraction, the final stage reads +0.612 ns of setup at the slow corner and +0.162 ns of hold
-at the fast corner, where the worst hold paths run from the ``rst_reg_n`` port into both instances. The ECO
-stage found nothing under its margins and wrote the routed pair through unchanged. The chain paths between the
-instances have +5.727 ns of setup at the slow corner and +0.280 ns of hold at the fast corner (``make
-pair-flat``).
-
 Flow
 ----
 
@@ -232,8 +227,102 @@ Each check is also run on an input that breaks it, and the target passes only if
   north margin fail.
 - ``make pair-flat-bad``: one chain path 150 ps apart and one that flat timing lacks. Both fail.
 
-Open points
------------
+Release 1.0: outline
+--------------------
+
+Both instances keep R0, so their clock pins, register ports and scan ports line up on the east edge. The outline
+is derived from the macro's LEF size, the margins and the ring band below, so a new outline of graupel_pte
+moves everything without edits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - quantity
+     - value (um)
+     - source
+   * - macro, W x H
+     - 1,549.80 x 774.90
+     - graupel_pte's LEF abstract
+   * - west margin, core edge to ``u_ch0`` and ``u_ch1``
+     - 23.04
+     - 48 sites
+   * - east margin
+     - 30.84
+     - 64 sites, rounded up to whole sites
+   * - south and north margins
+     - 22.68
+     - 6 rows
+   * - ring band, die edge to core
+     - 15.36 (x), 15.12 (y)
+     - ring of 2 + 4 + 3 + 4 um, and 2 um to the edge
+   * - core
+     - 1,603.68 x 1,595.16
+     - 23.04 + W + 30.72 (rounded up to whole sites) by 22.68 + 2H + 22.68
+   * - die
+     - 1,634.40 x 1,625.40
+     - core and two ring bands
+
+The margins are sized from what each edge carries:
+
+- West: each instance's 49 sample inputs get a buffer, an antenna diode and about five delay cells of hold
+  padding, 10,000 um² for both instances, which fill 27% of the margin's rows. The margin also holds a VDD and
+  a VSS TopMetal1 strap.
+- East: 79 register and 16 scan ports per instance, the four shared resets and test ports, and both clock feeds,
+  9,200 um² or 19% of the rows. It is wider than the west margin because the shared nets and the clock feeds run
+  390 um up and down it.
+- North and south: the 35 chain ports sit at a 1.92 um pitch over 65 um, with a buffer and a diode each, and
+  the north one also holds the chain inputs' 170 delay cells. Six rows take them with room for legalization.
+- The macros' halo is 0.96 um, so that no cell covers a pin edge.
+
+Release 1.0: results
+--------------------
+
+The figures come from the release 1.0 run (``runs/release-1.0.rst``), with views written from the final stage of
+graupel_pte (``make views pair``), except the static drop (see Release 1.0: open points). The slacks are the ECO
+stage's, which times the pair as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - result
+     - bound
+   * - setup slack, slow, func
+     - +0.646 ns
+     - 0
+   * - hold slack, fast, func
+     - +0.140 ns
+     - 0
+   * - clock feed skew, both clocks, slow and fast
+     - 0.2 ps
+     - 30 ps
+   * - chain paths, views against flat, setup and hold
+     - within 3 ps
+     - 100 ps
+   * - static drop in the pair's grid, VDD and VSS
+     - 0.059%, 0.036%
+     - 0.5%
+   * - closest TopMetal2 neighbour of a wide strap
+     - 22.24 um
+     - 5 um
+   * - cells of the pair (362 port buffers, 370 diodes, 986 delay cells, 15 buffers of hold padding, 6 feed
+       buffers)
+     - 1,739
+     -
+   * - router violations
+     - 0
+     - 0
+
+On the flow's own extraction, the final stage reads +0.612 ns of setup at the slow corner and +0.162 ns of hold
+at the fast corner, where the worst hold paths run from the ``rst_reg_n`` port into both instances. The ECO
+stage found nothing under its margins and wrote the routed pair through unchanged. The chain paths between the
+instances have +5.727 ns of setup at the slow corner and +0.280 ns of hold at the fast corner (``make
+pair-flat``).
+
+Release 1.0: open points
+------------------------
 
 - The static drop in the pair's grid, in the table and under Power grid, comes from an earlier build of the
   pair, before the ECO stage and the metal fill, read with 34.5 mW set for each instance. In the release 1.0
