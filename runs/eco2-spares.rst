@@ -4,7 +4,7 @@ ECO 2: spare cells for metal-only changes
 ECO 2 adds a pool of 360 spare cells in 30 clusters to release 1.1's final layout, so that a later change of
 the function can be made in the metal layers alone. The function stays revision 2. ``make eco2`` runs
 ``eco/eco2/eco.tcl`` on ``build/eco1/graupel_pte/6_final`` as make builds it. The method and the pool's size are
-in the physical notes, section Spare pool. Figures below are from ``make eco2`` at commit 95c2a4c, the own
+in the physical notes, section Release 1.2: spare pool. Figures below are from ``make eco2`` at commit 95c2a4c, the own
 checks of ``make eco2-checks``, and ``signoff run signoff/graupel_pte_eco2.toml`` on the ECO of commit fa1f417
 (first run) and ``--only clocks,slack`` on that of 95c2a4c, unless a line says otherwise. The release run
 repeats them in ``runs/release-1.2.rst``.
@@ -159,7 +159,7 @@ clocks,slack`` on the ECO of 95c2a4c):
      - +0.081
      - +0.081
 
-The worst paths are those of release 1.1 (physical notes, section Worst paths). With every fill shape
+The worst paths are those of release 1.1 (physical notes, section Release 1.1: worst paths). With every fill shape
 grounded, ``make fill-bound-eco2`` reads::
 
     PASS setup func_slow +0.0231 ns (at least 0.00), u_regif.cfg_capture_enable$_DFF_PP0_/Q to u_detector.sts_drop_count[13]$_DFF_PP0_/D

@@ -3,7 +3,7 @@ ECO 3: the clipped-envelope status in metal
 
 ECO 3 adds STATUS bit 5 (CLIPPED) and ID revision 3 to release 1.2's final layout in the metal layers alone,
 from the spare pool of ECO 2. ``make eco3`` runs ``eco/eco3/eco.tcl`` on ``build/eco2/graupel_pte/6_final``;
-the method is in the physical notes, section Metal-only ECO. The figures below are from ``make eco3`` at
+the method is in the physical notes, section Release 1.3: metal-only ECO. The figures below are from ``make eco3`` at
 commit 0695885 (the ECO's DEF has the same SHA-256, f61adc43..., as at 7eea7a0 and in the release run), its
 report ``build/eco3/graupel_pte/reports/eco3.txt``, and ``signoff run signoff/graupel_pte_eco3.toml`` on that
 layout, but for the masks, which are from the release run (``runs/release-1.3.rst``).

@@ -4,7 +4,7 @@ ECO 1: counters reduced by a register write
 ECO 1 makes ``PULSE_COUNT`` and ``DROP_COUNT`` writable: a write of V takes V out of the count, together with
 that clock's event, and ``ID`` reads revision 2 (*graupel-pte interface*, sections Counters and Where requests
 meet). It is applied by ``make eco`` to release 1.0's final layout, which ``make gds`` builds from the frozen
-sources. The method is in the physical notes, section Functional ECO. Figures below are from ``make eco`` at
+sources. The method is in the physical notes, section Release 1.1: functional ECO. Figures below are from ``make eco`` at
 commit 960c13a and ``signoff run signoff/graupel_pte_eco1.toml --only logic,timing,layout,decks,goals``
 on its result, unless a line says otherwise.
 

@@ -108,7 +108,8 @@ By sign-off's figure release 2.0 draws 26.8% less than release 1.3 and meets the
 estimate it draws 15.6% less, and 19.054 mW is above 18.9 mW. Most of the enables' change (2.14 mW by
 sign-off) is the check's reading: by the joint states it saves 0.02 mW in the capture buffers, which are seldom off,
 and 0.18 mW in the template store and the rings together. The largest item left is the capture
-buffers' pretrigger history writes (physical notes, section Release 2.0).
+buffers' pretrigger history writes (physical notes, section Release 2.0: new base
+layers).
 
 Rescan reads only near the edges
 --------------------------------

@@ -3,7 +3,8 @@ Worst paths of release 2.0
 
 The worst-path table of the physical notes was release 1.1's. We read release 2.0's worst paths from
 sign-off's timing of the release run at 84a9133, and split the worst setup paths into cells, wire and clock
-with our own timing of the same layout. The table is in the physical notes, section Release 2.0, Worst paths.
+with our own timing of the same layout. The table is in the physical notes, section Release 2.0: new
+base layers, Worst paths.
 
 Runs
 ----
