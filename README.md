@@ -10,9 +10,10 @@ copies to close the chain and to compare the macro's timing views with flat timi
 ![graupel_pte, release 4.0, after routing](doc/graupel_pte_r4_routed.png)
 
 Release 4.0 puts release 3.0's function, RTL, clocks and timing into the chip's slot for one channel, a die of
-exactly 1,620.00 x 810.00 um. **Its figures below are those of its first full pass, commit 4885823**, which gives
-SIGNOFF PASS for `graupel_pte_r4` and `graupel_pair_r4`. Release 4.0 is not handed off yet. Releases 3.0 and
-2.0 are the handed-off blocks, each built from its own release commit in a tree of its own:
+exactly 1,620.00 x 810.00 um. **Its figures below are those of its first full pass, commit 4885823**, which
+gives SIGNOFF PASS for `graupel_pte_r4` and `graupel_pair_r4`. Its RTL is release 3.0's file for file, which
+`make rtl-check` holds, and its floorplan is drawn anew for the smaller die. Release 4.0 is not handed off yet.
+Releases 3.0 and 2.0 are the handed-off blocks, each built from its own release commit in a tree of its own:
 
 | release | clk_core | die (um) | built from | state |
 |---|---|---|---|---|
@@ -121,4 +122,5 @@ sign-off, and `make ci` and `make signoff` need it. A level is signed off only w
 - `doc/integration.rst`: stacking four instances in a chip, and the hand-off views.
 - `doc/releases.rst`: every release, its tree, sums, targets, results and CI.
 - `doc/design_review.rst`: findings against the plan and the tests that cover them.
-- `runs/runs.rst`: the table of runs and the record of each run that decided something.
+- `runs/runs.rst`: the table of runs and the record of each run that decided something, among them
+  `runs/r4-first-pass.rst`, the first full pass whose figures the table above gives.
