@@ -48,13 +48,14 @@ SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEP
 	$(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS) $(RELEASE_4_0_STEPS)
 
 # Each step runs in a make of its own with its own log, and a summary gives its result, time, largest
-# process and verdict.
+# process and verdict, in RUN_DIR.
+RUN_DIR = $(RELEASE_DIR)
 define release_run
-	@mkdir -p $(RELEASE_DIR)/logs
-	@rm -f $(RELEASE_DIR)/summary.txt
+	@mkdir -p $(RUN_DIR)/logs
+	@rm -f $(RUN_DIR)/summary.txt
 	@start=$$(date +%s); failed=0; failed_steps=; \
 	for step in $(1); do \
-		log=$(RELEASE_DIR)/logs/$$step.log; \
+		log=$(RUN_DIR)/logs/$$step.log; \
 		echo "$$(date +%H:%M:%S) $$step"; \
 		status=0; /usr/bin/time -f '%e %M' -o $$log.time \
 			$(MAKE) --no-print-directory release-$$step > $$log 2>&1 || status=$$?; \
@@ -64,29 +65,54 @@ define release_run
 		[ $$status -eq 0 ] || { failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; }; \
 		awk -v step=$$step -v result=$$result -v seconds="$$seconds" -v kilobytes="$$kilobytes" -v verdict="$$verdict" \
 			'BEGIN { printf "%-26s %-5s %8.1f %9.2f  %s\n", step, result, seconds / 60, kilobytes / 1048576, \
-			verdict == "" ? "" : "SIGNOFF " verdict }' >> $(RELEASE_DIR)/summary.txt; \
+			verdict == "" ? "" : "SIGNOFF " verdict }' >> $(RUN_DIR)/summary.txt; \
 	done; \
 	echo; \
 	printf '%-26s %-5s %8s %9s  %s\n' step result minutes "RSS GB" verdict; \
-	cat $(RELEASE_DIR)/summary.txt; \
+	cat $(RUN_DIR)/summary.txt; \
 	for level in $(patsubst signoff-%,%,$(filter signoff-%,$(1))); do \
 		echo; echo "$$level, failing checks and items:"; \
-		grep -E '^(FAIL|ERROR) +[a-z]|^ +(fail|error) |^SIGNOFF ' $(RELEASE_DIR)/logs/signoff-$$level.log 2> /dev/null \
+		grep -E '^(FAIL|ERROR) +[a-z]|^ +(fail|error) |^SIGNOFF ' $(RUN_DIR)/logs/signoff-$$level.log 2> /dev/null \
 			|| echo "  no sign-off output"; \
 	done; \
 	for step in $$failed_steps; do \
 		case $$step in signoff-*) continue;; esac; \
-		echo; echo "$$step, end of $(RELEASE_DIR)/logs/$$step.log:"; \
-		tail -n 8 $(RELEASE_DIR)/logs/$$step.log | sed 's/^/  /'; \
+		echo; echo "$$step, end of $(RUN_DIR)/logs/$$step.log:"; \
+		tail -n 8 $(RUN_DIR)/logs/$$step.log | sed 's/^/  /'; \
 	done; \
 	echo; \
-	echo "make $@: $$(grep -c . $(RELEASE_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
+	echo "make $@: $$(grep -c . $(RUN_DIR)/summary.txt) steps, $$failed failed, $$((($$(date +%s) - start) / 60)) minutes"; \
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-all handoff ir-split ir-split-bad
+.PHONY: signoff signoff-all signoff-earlier signoff-head handoff ir-split ir-split-bad
 signoff:
+ifeq ($(SIGNOFF_LANES),1)
 	$(call release_run,$(SIGNOFF_STEPS))
+else
+	@mkdir -p $(RELEASE_DIR)
+	$(MAKE) --no-print-directory r13-tree r20-tree r30-tree
+	@echo "$$(date +%H:%M:%S) two lanes: releases 2.0 and 3.0 in $(RELEASE_DIR)/earlier.txt, 4.0 in $(RELEASE_DIR)/head.txt"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -j1 --no-print-directory signoff-earlier > $(RELEASE_DIR)/earlier.txt 2>&1 & earlier=$$!; \
+	$(MAKE) -j1 --no-print-directory signoff-head > $(RELEASE_DIR)/head.txt 2>&1 & head=$$!; \
+	wait $$earlier || status=1; wait $$head || status=1; \
+	cat $(RELEASE_DIR)/earlier.txt $(RELEASE_DIR)/head.txt; \
+	echo; echo "make signoff: two lanes, $$((($$(date +%s) - start) / 60)) minutes"; \
+	exit $$status
+endif
+
+# The lanes of make signoff. Release 4.0's steps read release 2.0's and 3.0's trees but none of their builds,
+# so they run beside the earlier releases' steps once the trees are made. SIGNOFF_LANES=1 runs every step in
+# one lane, in the order of SIGNOFF_STEPS.
+SIGNOFF_LANES ?= 2
+signoff-earlier: RUN_DIR = $(RELEASE_DIR)/earlier
+signoff-earlier:
+	$(call release_run,$(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS))
+
+signoff-head: RUN_DIR = $(RELEASE_DIR)/head
+signoff-head:
+	$(call release_run,$(RELEASE_4_0_STEPS))
 
 signoff-all:
 	$(call release_run,$(SIGNOFF_ALL_STEPS))
