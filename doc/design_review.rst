@@ -424,7 +424,7 @@ the 22.7 mW goal and the room that release 2.0's engine leaves for added stages 
      - medium
      - CI runs the lock and the function checks of the derivative and of release 2.0. Those of releases 1.0
        to 1.3, fixed by their release commit, move to ``make signoff-all``.
-     - CI's time on a clean clone: 16 steps in 18 minutes after the first full pass (README, Testing)
+     - CI's time on a clean clone, in the releases document (Continuous integration)
 
 Findings after release 3.0's first full pass
 --------------------------------------------

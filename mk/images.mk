@@ -1,9 +1,8 @@
 IMAGE_WORK = build/r4/images
 
 # HAND-OFF PICTURE
-# The README's picture: the routed layout of the release that is handed off (release 2.0, from its tree), drawn
-# as the image target draws a routed layout. It has no prerequisites, so that drawing it never starts a layout
-# build.
+# Release 2.0's routed layout, from its tree, drawn as the image target draws a routed layout. It has no
+# prerequisites, so that drawing it never starts a layout build.
 HANDOFF_IMAGE_DEF ?= build/r20/build/r2/graupel_pte/6_final.def
 HANDOFF_IMAGE ?= doc/graupel_pte_handoff.png
 
