@@ -123,10 +123,10 @@ puts "macro ties: $merged tie cells taken out, their pins joined to a neighbour'
 
 # CELL TIE PINS
 # Every flop without a reset in the RTL is a scan flop with its reset pin tied high, and the tie repair gives
-# each one a cell of its own. Loads of one kind in a square of tie_share_reach share the cell nearest their
-# middle, up to eight loads a cell, which takes out most of these cells. The spare pool keeps its own ties.
-set groups [dict create]
-set reach [expr {round($tie_share_reach * $dbu)}]
+# each one a cell of its own. These loads are grouped by kind and nearest neighbour. From the westmost load
+# not yet grouped, its nearest free loads join while the group still fits in a square of tie_share_reach, up to
+# max_tie_loads, and the group keeps the tie cell nearest its middle. The spare pool keeps its own ties.
+set tie_loads [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master] || [string match spare_* [$inst getName]]} continue
@@ -137,35 +137,72 @@ foreach inst [$block getInsts] {
     set other [$load getInst]
     if {[[$other getMaster] isBlock] || [string match spare_* [$other getName]]} continue
     set box [$other getBBox]
-    set key [list $master [expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]]
-    dict lappend groups $key [list [$box xCenter] [$box yCenter] $load $inst $net]
+    dict lappend tie_loads $master [list [$box xCenter] [$box yCenter] $load $inst $net]
 }
-set tie_cells_removed 0
-set tie_nets_shared 0
-dict for {key loads} $groups {
-    set loads [lsort -real -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $max_tie_loads} {
-        set group [lrange $loads $first [expr {$first + $max_tie_loads - 1}]]
-        if {[llength $group] < 2} continue
-        set mx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group])}]
-        set my [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])}]
-        set keep [lindex [lsort -real -index 0 [lmap load $group {
-            list [expr {abs([lindex $load 0] - $mx) + abs([lindex $load 1] - $my)}] $load }]] 0 1]
-        set keep_net [lindex $keep 4]
-        foreach load $group {
-            if {$load eq $keep} continue
-            lassign $load x y iterm cell net
-            $iterm disconnect
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $net
-            $iterm connect $keep_net
-            incr tie_cells_removed
+
+set reach [expr {round($tie_share_reach * $dbu)}]
+set tie_groups {}
+dict for {master loads} $tie_loads {
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set bins [dict create]
+    for {set index 0} {$index < [llength $loads]} {incr index} {
+        lassign [lindex $loads $index] x y
+        dict lappend bins [list [expr {$x / $reach}] [expr {$y / $reach}]] $index
+    }
+    set grouped [lrepeat [llength $loads] 0]
+    for {set seed 0} {$seed < [llength $loads]} {incr seed} {
+        if {[lindex $grouped $seed]} continue
+        lassign [lindex $loads $seed] x0 y0
+
+        # Free loads within one reach of the seed on either axis, nearest first
+        set near {}
+        foreach column [list [expr {$x0 / $reach - 1}] [expr {$x0 / $reach}] [expr {$x0 / $reach + 1}]] {
+            foreach row [list [expr {$y0 / $reach - 1}] [expr {$y0 / $reach}] [expr {$y0 / $reach + 1}]] {
+                if {![dict exists $bins [list $column $row]]} continue
+                foreach index [dict get $bins [list $column $row]] {
+                    if {$index == $seed || [lindex $grouped $index]} continue
+                    lassign [lindex $loads $index] x y
+                    if {abs($x - $x0) > $reach || abs($y - $y0) > $reach} continue
+                    lappend near [list [expr {abs($x - $x0) + abs($y - $y0)}] $index]
+                }
+            }
         }
-        dict set shared [$keep_net getName] $keep_net
-        incr tie_nets_shared
+
+        set group [list $seed]
+        lassign [list $x0 $x0 $y0 $y0] x_min x_max y_min y_max
+        foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $near]] {
+            if {[llength $group] >= $max_tie_loads} break
+            set index [lindex $candidate 1]
+            lassign [lindex $loads $index] x y
+            if {max($x_max, $x) - min($x_min, $x) > $reach || max($y_max, $y) - min($y_min, $y) > $reach} continue
+            lassign [list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] [expr {min($y_min, $y)}] \
+                [expr {max($y_max, $y)}]] x_min x_max y_min y_max
+            lappend group $index
+        }
+        foreach index $group { lset grouped $index 1 }
+        if {[llength $group] > 1} { lappend tie_groups [lmap index $group { lindex $loads $index }] }
     }
 }
-puts "cell ties: $tie_cells_removed tie cells taken out, $tie_nets_shared shared nets"
+
+set tie_cells_removed 0
+foreach group $tie_groups {
+    set mx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group])}]
+    set my [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])}]
+    set keep [lindex [lsort -real -index 0 [lmap load $group {
+        list [expr {abs([lindex $load 0] - $mx) + abs([lindex $load 1] - $my)}] $load }]] 0 1]
+    set keep_net [lindex $keep 4]
+    foreach load $group {
+        if {$load eq $keep} continue
+        lassign $load x y iterm cell net
+        $iterm disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $iterm connect $keep_net
+        incr tie_cells_removed
+    }
+    dict set shared [$keep_net getName] $keep_net
+}
+puts "cell ties: $tie_cells_removed tie cells taken out, [llength $tie_groups] shared nets"
 dict for {name net} $shared { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -69,7 +69,10 @@ set place_density 0.62
 set read_net_weight 4                   ;# placement weight of each macro data output net
 set tie_separation 5.0
 set max_tie_loads 8                   ;# the libraries' fanout limit
-set tie_share_reach 30.0                ;# um, side of the square whose loads share a tie cell
+# The loads of a shared tie cell fit in a square of this side. Their reset pins are constant, so only the wire
+# counts: eight loads at most about 60 um from the cell keep the net well under the 0.3 pF limit, and the
+# square of the first placement's fixed grid keeps the longest tie net of the first pass.
+set tie_share_reach 30.0                ;# um
 set reset_root_cell sg13g2_buf_16
 set slew_margin 40                      ;# percent below each slew limit, the constraints' 1.5 ns on most nets
 set cap_margin 20
