@@ -391,3 +391,185 @@ The repair leaves them because it sizes only paths under its setup margin, 0.30 
 ECO stage, and these paths had more at each stage that repaired; the design repair acts only on slews over
 60% of the 1.5 ns limit, and the worst of these is 0.58 ns. A larger margin would size them up at the cost of
 the cell area recovered above.
+
+Release 4.0, tie cells grouped by nearest neighbour
+---------------------------------------------------
+
+The first pass shared the scan flops' reset ties by a fixed grid of 30 um squares. Loads on either side of a
+grid line went to different cells, so 3,577 single-load ``sg13g2_tiehi`` loads kept 824 cells, 4.3 loads a
+cell against the libraries' eight, and 126 loads stayed alone.
+
+The placement stage (``flow/place.tcl``) now groups these loads by nearest neighbour. From the westmost load
+not yet grouped, the nearest free loads of the same kind join while the group still fits in a square of
+``tie_share_reach``, up to eight, and the group keeps the tie cell nearest its middle. The square now lies
+where the loads are, not on a grid. The macros' tie sharing and the spare pool's own ties are unchanged.
+
+The loads are ``RESET_B`` pins held high by a constant in both modes, so they carry no timing: no recovery or
+removal check and no slew. Only the wire counts. The tie output has the libraries' default limits of 0.3 pF and
+eight loads. Within a 30 um square each load lies at most 60 um from its cell, so a net has at most 480 um of
+star wire, 83 fF at the estimate's 0.173 fF/um, and 38.6 fF of pins: 41% of the limit. We kept 30 um, since a
+larger square only lengthens asynchronous reset nets whose coupling no check measures. On the first pass's
+placement a scratch script of the same grouping, not kept, counted (single-load ``sg13g2_tiehi`` only, star
+wire from each kept cell):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - grouping
+     - cells kept
+     - star wire, mm
+     - farthest load, um
+   * - fixed 30 um grid (first pass)
+     - 824
+     - 46.6
+     - 43.6
+   * - nearest neighbour, 25 um square
+     - 703
+     - 48.8
+     - 42.7
+   * - nearest neighbour, 30 um square
+     - 586
+     - 53.9
+     - 45.4
+   * - nearest neighbour, 40 um square
+     - 502
+     - 58.7
+     - 69.1
+   * - fanout bound, eight loads a cell
+     - 448
+     -
+     -
+
+A pass that dissolved small groups into their neighbours took only 4 more cells at 30 um and was not kept.
+
+Run at 50991fb with ``make gds THREADS=4`` in an empty build folder (``build/r4/graupel_pte``), then again
+after the commit, with the same final DEF (SHA-256 e69bef5a...). The placement log reads::
+
+    macro ties: 442 tie cells taken out, their pins joined to a neighbour's cell, 422 shared nets held
+    cell ties: 2994 tie cells taken out, 568 shared nets
+
+against 2,757 cells and 701 nets in the first pass, which the same folder rebuilt byte for byte from
+e91c0ef's sources at four threads (final DEF 5262d52e...). ``make cell-area`` with ``CELL_AREA_BASE`` on that
+rebuild, in um²:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - class
+     - first pass, placed
+     - now, placed
+     - first pass, final
+     - now, final
+     - release 3.0 final
+     - now against release 3.0
+   * - logic
+     - 300,733.2
+     - 300,640.6
+     - 300,510.0
+     - 300,473.7
+     - 301,030.7
+     - -557.0
+   * - scan
+     - 62,763.7
+     - 62,250.2
+     - 62,829.0
+     - 62,119.6
+     - 62,174.0
+     - -54.4
+   * - clock gates
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 5,953.0
+     - 0.0
+   * - port buffers
+     - 2,052.1
+     - 2,070.2
+     - 1,574.9
+     - 1,348.1
+     - 1,798.1
+     - -450.0
+   * - reset trees
+     - 1,090.5
+     - 1,090.5
+     - 1,090.5
+     - 1,090.5
+     - 1,090.5
+     - 0.0
+   * - repair buffers
+     - 16,364.1
+     - 15,524.0
+     - 18,688.3
+     - 16,331.4
+     - 16,443.9
+     - -112.5
+   * - hold cells
+     - 0.0
+     - 0.0
+     - 9,164.5
+     - 9,643.5
+     - 9,193.6
+     - +449.9
+   * - clock tree
+     - 0.0
+     - 0.0
+     - 16,409.4
+     - 15,467.8
+     - 16,955.6
+     - -1,487.8
+   * - ties
+     - 11,300.1
+     - 9,580.0
+     - 11,300.1
+     - 9,580.0
+     - 31,309.3
+     - -21,729.3
+   * - spare pool
+     - 8,458.7
+     - 8,458.7
+     - 8,458.7
+     - 8,458.7
+     - 9,144.6
+     - -685.9
+   * - cell area
+     - 408,715.4
+     - 405,567.4
+     - 435,978.5
+     - 430,466.4
+     - 455,093.3
+     - -24,626.9 (-5.41%)
+
+The final cell area is 430,466 um², 5.41% under release 3.0's 455,093 um², which meets the 5% aim (432,338 um²)
+by 1,872 um². Only the ties' 1,720 um² come from the grouping itself. The other 3,792 um² are the repairs
+landing differently on the changed placement: 2,357 um² fewer repair buffers (from the first placement to the
+final layout the later repairs added 807 um² of them, against 2,324 um² in the first pass), 942 um² less clock
+tree, 709 um² less scan enable tree, 263 um² less port buffers and logic, and 479 um² more hold cells. The flow
+rebuilds these figures exactly, but they are not a designed gain, and a later change of the placement can move
+them by as much either way. With the ties alone the final area would be 434,258 um², 4.58% under release 3.0's.
+
+Routed, the 1,320 tie nets carry 57.6 mm of wire (first pass 56.6 mm). The longest is 104.5 um with eight
+loads (first pass 113.4 um), and the largest wire capacitance on one is 21.3 fF, 60 fF with its pins
+(``6_final.spef``).
+
+Checks on this build:
+
+- ``signoff run ... --only slack,electrical --out build/signoff/q -j 4``: setup +0.527 ns at slow
+  (first pass +0.369 ns), hold +0.090 ns at fast (+0.092 ns), shift +26.773 ns and +0.090 ns; electrical 19 of
+  19.
+- ``signoff run ... --only routing,antenna,drc,lvs,placement,structure,equiv --out build/signoff/rules -j 4``:
+  all seven pass (DRC without density, the SRAMs as black boxes, as sign-off notes).
+- ``make fill-bound-pte``: with the fill grounded, setup +0.331 ns at slow (at least +0.10; first pass
+  +0.191 ns) and hold +0.076 ns at fast (at least 0.05; first pass +0.081 ns). Grounding took 0.196 ns of
+  setup here, more than the 0.17 ns that the settings' setup margin allows for.
+- ``make floorplan-check``: 18 of 18, 57.1% placed against the outline's 57.8% (2 points).
+- ``make spare-distance``: spare gate 100.2 um worst, spare flop 108.3 um worst (120 um), 37 clusters.
+- ``make scan-sim``: all 8 chains shift on the routed netlist, 4,065 flops.
+- ``make fourstate``: passes at both levels. It runs the RTL, which did not change.
+- ``make clock-insertion``: 2.025 to 2.239 ns, skew 0.213 ns. ``make clock-slew``: worst 0.206 ns at slow.
+
+Not run: the whole sign-off (bench, coverage, mutants, power, static drop, record and the rest), the views and
+graupel_pair's sign-off. The square's size rests on the capacitance limit and the routed figures above. The
+coupling onto the tie nets was not analysed, since no check of the flow or of sign-off measures it.
