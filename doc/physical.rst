@@ -1879,8 +1879,9 @@ Release 4.0 cell area
 ---------------------
 
 ``make cell-area`` sorts every cell of a build by class at synthesis, first placement, after the tree and
-final (``scripts/cell_area.tcl``; ``make cell-area-bad`` fails on a cell that no rule names). Release 4.0's
-first pass against release 3.0's release build, in um²:
+final (``scripts/cell_area.tcl``; ``make cell-area-bad`` fails on a cell that no rule names). Release 4.0
+with the tie cells grouped by nearest neighbour (``runs/cell-area-r4.rst``) against release 3.0's release
+build, in um²:
 
 .. list-table::
    :header-rows: 1
@@ -1893,14 +1894,14 @@ first pass against release 3.0's release build, in um²:
      - release 4.0, final
    * - logic
      - 301,007
-     - 300,733
+     - 300,641
      - 301,031
-     - 300,510
+     - 300,474
    * - scan (over the plain flops)
      - 62,098
-     - 62,764
+     - 62,250
      - 62,174
-     - 62,829
+     - 62,120
    * - clock gates
      - 5,953
      - 5,953
@@ -1908,29 +1909,29 @@ first pass against release 3.0's release build, in um²:
      - 5,953
    * - port buffers and reset trees
      - 3,208
-     - 3,143
+     - 3,161
      - 2,889
-     - 2,665
+     - 2,439
    * - repair buffers
      - 15,493
-     - 16,364
+     - 15,524
      - 16,444
-     - 18,688
+     - 16,331
    * - hold cells
      - 0
      - 0
      - 9,194
-     - 9,165
+     - 9,644
    * - clock tree
      - 0
      - 0
      - 16,956
-     - 16,409
+     - 15,468
    * - ties
      - 31,309
-     - 11,300
+     - 9,580
      - 31,309
-     - 11,300
+     - 9,580
    * - spare pool
      - 9,145
      - 8,459
@@ -1938,16 +1939,19 @@ first pass against release 3.0's release build, in um²:
      - 8,459
    * - cell area
      - 428,213
-     - 408,715
+     - 405,567
      - 455,093
-     - 435,979
+     - 430,466
 
-The final cell area is 4.2% under release 3.0's, short of the 5% aimed at. What was recovered:
+The final cell area is 5.4% under release 3.0's and meets the 5% aimed at by 1,872 um². Of the 5,512 um²
+gained over the first pass (4.2% under), 1,720 um² are tie cells, and the rest is the repairs landing
+differently on the changed placement, which a later change can move either way. What was recovered:
 
 - Ties. Every flop without a reset in the RTL is a scan flop with its reset pin tied high, and the tie
-  repair gave each its own cell: 3,575 single-load ``sg13g2_tiehi``. Loads of one kind in a 30 um square now
-  share the cell nearest their middle, up to the libraries' fanout limit of eight (``flow/place.tcl``), and
-  2,757 cells go, 20,009 um².
+  repair gave each its own cell: 3,575 single-load ``sg13g2_tiehi``. Loads of one kind that fit in a
+  30 um square, placed where the loads are, share the cell nearest their middle, up to the libraries' fanout
+  limit of eight (``flow/place.tcl``), and 2,994 cells go, 21,729 um². The first pass's fixed grid of 30 um
+  squares took 2,757.
 - Spare pool. Its count follows from the reach: starting from 24 clusters, the search needs 37 to bring
   every logic cell within its node reach, against 40 in release 3.0's larger die.
 - Tried and not kept: the setup repair's area recovery after placement changed no cell size and rebuilt 32
