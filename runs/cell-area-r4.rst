@@ -406,7 +406,7 @@ where the loads are, not on a grid. The macros' tie sharing and the spare pool's
 
 The loads are ``RESET_B`` pins held high by a constant in both modes, so they carry no timing: no recovery or
 removal check and no slew. Only the wire counts. The tie output has the libraries' default limits of 0.3 pF and
-eight loads. Within a 30 um square each load lies at most 60 um from its cell, so a net has at most 480 um of
+eight loads. Within a 30 um square each load lies about 60 um at most from its cell, so a net has at most 480 um of
 star wire, 83 fF at the estimate's 0.173 fF/um, and 38.6 fF of pins: 41% of the limit. We kept 30 um, since a
 larger square only lengthens asynchronous reset nets whose coupling no check measures. On the first pass's
 placement a scratch script of the same grouping, not kept, counted (single-load ``sg13g2_tiehi`` only, star
@@ -443,15 +443,15 @@ wire from each kept cell):
 
 A pass that dissolved small groups into their neighbours took only 4 more cells at 30 um and was not kept.
 
-Run at 50991fb with ``make gds THREADS=4`` in an empty build folder (``build/r4/graupel_pte``), then again
-after the commit, with the same final DEF (SHA-256 e69bef5a...). The placement log reads::
+Built with ``make gds THREADS=4`` from an empty build folder (``build/r4/graupel_pte``), and again at 50991fb
+once the change was committed, with the same final DEF (SHA-256 e69bef5a...). The placement log reads::
 
     macro ties: 442 tie cells taken out, their pins joined to a neighbour's cell, 422 shared nets held
     cell ties: 2994 tie cells taken out, 568 shared nets
 
-against 2,757 cells and 701 nets in the first pass, which the same folder rebuilt byte for byte from
-e91c0ef's sources at four threads (final DEF 5262d52e...). ``make cell-area`` with ``CELL_AREA_BASE`` on that
-rebuild, in um²:
+against 2,757 cells and 701 nets in the first pass. The first pass was rebuilt from 01a7af9 at four threads
+in a folder of its own, with its final DEF byte for byte (5262d52e...). ``make cell-area`` with
+``CELL_AREA_BASE`` on that rebuild, in um²:
 
 .. list-table::
    :header-rows: 1
