@@ -20,6 +20,8 @@ set ring_spacing 3.0
 set ring_offset 2.0                     ;# core edge to the inner ring
 set margin_strap_width 2.2              ;# TopMetal1, in the margins only
 set margin_strap_pitch 15.36
+set stitch_width 1.0                    ;# Metal4, beside every other pair of margin straps
+set stitch_gap 0.5
 set top_strap_width 8.0                 ;# TopMetal2, wider than the 5 um of the wide-line rule
 set top_strap_pitch 60.48
 set top_strap_spacing 22.24             ;# VDD to VSS, over 5 um
