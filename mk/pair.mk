@@ -1,6 +1,6 @@
 include tools/pair.mk
 .PHONY: views pair pair-synth pair-floorplan pair-grid pair-place pair-route pair-eco pair-final pair-gds pair-image \
-	pair-final-bad pair-flat pair-flat-bad pair-tm2 pair-tm2-bad
+	pair-final-bad pair-flat pair-flat-bad pair-tm2 pair-tm2-bad pair-ir-margins pair-ir-margins-bad
 
 # GRAUPEL_PTE VIEWS
 # A LEF abstract and a Liberty view for each corner, written from one stage of graupel_pte, each corner in a
@@ -145,6 +145,20 @@ pair-tm2-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
 	status=0; $(PAIR_TM2_CHECK) tests/cases/tm2_spacing_bad.def > $(PAIR_LOGS)/tm2_spacing_bad.log 2>&1 || status=$$?; \
 	grep -v '^Warning' $(PAIR_LOGS)/tm2_spacing_bad.log; \
 	test $$status -eq 1 && grep -q '^tm2 spacing: 1 violations' $(PAIR_LOGS)/tm2_spacing_bad.log
+
+# STATIC DROP BY MARGIN
+# The drop on the rails next to the instances and the worst cell of each margin, from a sign-off run of the
+# pair whose ir check has run. A cut-off node list must fail.
+PAIR_IR_RUN ?= build/signoff/graupel_pair_r4
+pair-ir-margins: scripts/ir_margins.py
+	@mkdir -p $(PAIR_LOGS)
+	python3 scripts/ir_margins.py --run $(PAIR_IR_RUN) --lef $(PAIR_LEF) 2>&1 | tee $(PAIR_LOGS)/ir_margins.log
+pair-ir-margins-bad: scripts/ir_margins.py tests/cases/ir_margins_truncated/ir/VSS.voltage.csv
+	@mkdir -p $(PAIR_LOGS)
+	status=0; python3 scripts/ir_margins.py --run tests/cases/ir_margins_truncated \
+		--lef tests/cases/ir_margins_truncated/graupel_pte.lef > $(PAIR_LOGS)/ir_margins_bad.log 2>&1 || status=$$?; \
+	cat $(PAIR_LOGS)/ir_margins_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL .*VSS.voltage.csv line 5' $(PAIR_LOGS)/ir_margins_bad.log
 
 # CHAIN TIMING WITH THE VIEWS AGAINST FLAT TIMING
 # The paths between the instances, timed at each corner with graupel_pte's views and flat through each

@@ -1,0 +1,4 @@
+MACRO graupel_pte
+  CLASS BLOCK ;
+  SIZE 1620 BY 810 ;
+END graupel_pte
