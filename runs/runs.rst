@@ -388,3 +388,13 @@ area without fill and macros.
      - as the first pass
      - 0 markers, sign-off DRC and LVS clean
      - 435,979 final (graupel_pte_r4)
+   * - `pair grid of release 4.0 <pair-grid-r4.rst>`_, Metal4 stitches in the margins: graupel_pair_r4 0.031% and
+       0.049% static drop (0.036% and 0.072% before), 0.028% and 0.051% with the south stacking (0.423% and
+       0.079% before), SIGNOFF PASS
+     - sign-off, graupel_pair_r4
+     - +0.348 sign-off (graupel_pair cho\_), as before
+     - 0
+     - +0.190 sign-off, as before
+     - 
+     - 0 markers, sign-off DRC and LVS clean
+     - 22,480 (graupel_pair_r4)
