@@ -91,6 +91,13 @@ Power grid
 - A ring of 4 um TopMetal2 (north, south) and TopMetal1 (east, west) sides lies 2 um outside the core.
 - TopMetal1 straps of 2.2 um every 7.68 um run up the margins, from ring to ring, and are cut at the
   instances. They feed the Metal1 rails of the margin rows.
+- Metal4 stitches of 1 um run up the margins 0.5 um beside every other pair of TopMetal1 straps, so that each
+  net has one every 30.72 um. A TopMetal1 strap stays 1.64 um off an instance and its via to Metal1 is 1.26 um
+  tall, so it gives no via to a rail within 2.3 um of an instance's edge. The rows come to 0.96 um of the
+  instances, and the rounding of the core's height to whole rows decides whether a rail falls in that band. The
+  stitches reach up to the instances and join every rail that they cross to the next rails of its net, so no
+  point of a margin rail lies over 17 um from a via whatever the rounding. On Metal4 they leave the cells'
+  places free, where Metal2 stitches would crowd the margin rows.
 - The TopMetal2 straps are wider than 5 um, so each keeps 5 um to every other TopMetal2 line beside which it
   runs for over 50 um. The gap between straps is 22.24 um, and the pattern is centred in the core so that the
   outer straps stay over 20 um from the ring's 4 um sides. ``make pair-tm2`` measures it on the pair's GDS.
@@ -98,6 +105,9 @@ Power grid
 The static drop of 3% per rail is shared as 2.5% inside graupel_pte and 0.5% in this grid. With each instance
 drawing 34.5 mW (graupel_pte's placement figure) and the grid fed at its TopMetal2 pins, the drop in the pair's
 grid is 0.059% on VDD (0.71 mV, at the ``clk_core`` feed root) and 0.036% on VSS, against its share of 0.5%.
+In release 4.0 sign-off reads 0.031% on VDD and 0.049% on VSS in the pair's grid, both at the ``clk_core``
+feed root in the east margin, and 0.028% and 0.051% with the instances stacked from the south margin instead
+(Pair grid of release 4.0, in the run records).
 
 Clock feeds
 -----------
