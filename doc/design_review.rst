@@ -498,8 +498,8 @@ frozen.
      - The first two are equal to the RTL at every port (argued and run in lockstep); a new window check
        catches the third; the proposed benches add it and the core reset, register reset and ring read checks
        inside the locked runs, within sign-off's twelve runs.
-     - ``make survivors``, ``survivors-bad``, ``bench-proposed``, ``bench-proposed-bad`` (survivor record of
-       release 3.0, record of the proposed benches under sign-off's bench)
+     - ``make survivors``, ``survivors-bad``, ``bench-parts``, ``bench-parts-bad`` (survivor record of
+       release 3.0, record of the proposed benches under sign-off's bench); the benches are locked in ``tb/``
    * - F8
      - The power goal of 22.7 mW was met by 0.32 mW by our estimate, and each layout change above moves wire
        and buffers.

@@ -1,5 +1,5 @@
-# PROPOSED BENCH AT ONE AND TWO LANES
-# The proposed bench of graupel_pte runs on a copy of the RTL whose LANES default is 1 or 2. Its scoreboard
+# LOCKED BENCH AT ONE AND TWO LANES
+# The locked bench of graupel_pte runs on a copy of the RTL whose LANES default is 1 or 2. Its scoreboard
 # accepts a drop only where the engine may still hold both buffers by its stated hold of 2L/LANES + 88 clocks,
 # so the locked spacing of the registers, chain and resets runs stands at either lane count, and with an engine
 # that holds each take back 31 clocks. The workload run is left out at one lane, because one lane cannot meet
@@ -10,7 +10,7 @@ include tools/lanes.mk
 
 LANES_DIR = build/r4/lanes
 LANES_RTL ?= rtl
-LANES_BENCH = tb/pte_model_pkg.sv tests/bench/graupel_pte_tb.sv
+LANES_TB = tb
 LANES_LATE_PATCH = tests/cases/engine_late31.patch
 LANES_DROP_PATCH = tests/cases/drop_free_buffer.patch
 LANES_DROP_RUNS = registers chain resets
@@ -39,22 +39,18 @@ endef
 
 .PHONY: bench-lanes bench-lanes-bad bench-take-late bench-take-late-bad
 bench-lanes:
-	$(call lanes_copy,proposed,tb,$(LANES_BENCH),)
-	$(call lanes_run,proposed,$(LANES_RTL),$(LANES_DIR)/proposed/tb,1,pass,$(LANES_ONE_RUNS))
-	$(call lanes_run,proposed,$(LANES_RTL),$(LANES_DIR)/proposed/tb,2,pass,all)
+	$(call lanes_run,locked,$(LANES_RTL),$(LANES_TB),1,pass,$(LANES_ONE_RUNS))
+	$(call lanes_run,locked,$(LANES_RTL),$(LANES_TB),2,pass,all)
 
 bench-lanes-bad:
 	$(call lanes_copy,drop,rtl,$(LANES_RTL)/*.sv,$(LANES_DROP_PATCH))
-	$(call lanes_copy,drop,tb,$(LANES_BENCH),)
-	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_DIR)/drop/tb,1,fail,$(LANES_DROP_RUNS))
-	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_DIR)/drop/tb,2,fail,$(LANES_DROP_RUNS))
+	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_TB),1,fail,$(LANES_DROP_RUNS))
+	$(call lanes_run,drop,$(LANES_DIR)/drop/rtl,$(LANES_TB),2,fail,$(LANES_DROP_RUNS))
 
 bench-take-late:
 	$(call lanes_copy,late,rtl,$(LANES_RTL)/*.sv,$(LANES_LATE_PATCH))
-	$(call lanes_copy,late,tb,$(LANES_BENCH),)
-	$(call lanes_run,late,$(LANES_DIR)/late/rtl,$(LANES_DIR)/late/tb,2,pass,all)
+	$(call lanes_run,late,$(LANES_DIR)/late/rtl,$(LANES_TB),2,pass,all)
 
 bench-take-late-bad:
 	$(call lanes_copy,late-drop,rtl,$(LANES_RTL)/*.sv,$(LANES_LATE_PATCH) $(LANES_DROP_PATCH))
-	$(call lanes_copy,late-drop,tb,$(LANES_BENCH),)
-	$(call lanes_run,late-drop,$(LANES_DIR)/late-drop/rtl,$(LANES_DIR)/late-drop/tb,2,fail,$(LANES_DROP_RUNS))
+	$(call lanes_run,late-drop,$(LANES_DIR)/late-drop/rtl,$(LANES_TB),2,fail,$(LANES_DROP_RUNS))

@@ -7,9 +7,9 @@
 # one. The last two are aimed at the survivor bench's own checks, which run at graupel_pte alone. Release 2.0's
 # RTL is taken from its tree, the derivative's from rtl/.
 # The derivative's own survivors change registers that release 2.0 does not have, so their cases run at the
-# derivative's levels only, on the proposed benches of tests/bench (every locked run and the new ones) and the
-# survivor bench. read_used0 never reset and the template wrapper's read_pending[1] stuck at 1 change no output.
-# window_write stuck at 1 passes every locked run and must be caught by the new run windows.
+# derivative's levels only, on the locked benches of tb/ and the survivor bench. read_used0 never reset and the
+# template wrapper's read_pending[1] stuck at 1 change no output. window_write stuck at 1 must be caught by the
+# windows part of the locked benches, which release 2.0's benches do not have.
 include tools/survivors.mk
 
 SURV = build/survivors
@@ -47,7 +47,7 @@ survivors: $(SURV_GOOD)
 
 survivors-bad: $(SURV_BAD)
 	@for f in $^; do printf '%-44s %s\n' "$$(basename $$(dirname $$f))/$$(basename $$f .result)" "$$(cat $$f)"; done
-	@echo "SURVIVORS BAD: $(words $(SURV_PATCHES)) survivor patches change no output at $(words $(SURV_LEVELS)) levels and $(words $(SURV_F150_PATCHES)) at the derivative's $(words $(SURV_F150_LEVELS)), window_write is caught by the proposed benches, and the control patches are caught"
+	@echo "SURVIVORS BAD: $(words $(SURV_PATCHES)) survivor patches change no output at $(words $(SURV_LEVELS)) levels and $(words $(SURV_F150_PATCHES)) at the derivative's $(words $(SURV_F150_LEVELS)), window_write is caught by the locked benches, and the control patches are caught"
 
 $(SURV)/%/rtl.result: $(R20_TREE) FORCE
 	$(call surv_case,$*,none,expect_match)
@@ -62,13 +62,13 @@ $(SURV)/%/control_ring_bank.result: $(R20_TREE) FORCE
 	$(call surv_case,$*,control_ring_bank,expect_difference)
 
 $(SURV)/%/read_used_reset.result: $(R20_TREE) FORCE
-	$(call surv_case,$*,read_used_reset,expect_match,proposed)
+	$(call surv_case,$*,read_used_reset,expect_match,locked)
 
 $(SURV)/%/template_pending.result: $(R20_TREE) FORCE
-	$(call surv_case,$*,template_pending,expect_match,proposed)
+	$(call surv_case,$*,template_pending,expect_match,locked)
 
 $(SURV)/%/window_write.result: $(R20_TREE) FORCE
-	$(call surv_case,$*,window_write,expect_difference,proposed)
+	$(call surv_case,$*,window_write,expect_difference,locked)
 
 $(SURV)/%.result: $(R20_TREE) FORCE
 	$(call surv_case,$(patsubst %/,%,$(dir $*)),$(notdir $*),expect_match)

@@ -278,3 +278,13 @@ Not checked and open
   bound itself and was not run at one lane.
 - ``drop_free_buffer`` passes ``throughput``, ``registers`` at two lanes and graupel_pair's ``workload``,
   whose pulses find the other buffer already free.
+
+Taken into the lock
+-------------------
+
+The two proposed files are now the locked benches in ``tb/``, byte for byte, and ``tests/bench`` keeps no copy of
+them. The design files of release 4.0 read them, while those of releases 2.0 and 3.0 still read their own trees'
+benches. ``make bench-parts`` and ``bench-parts-bad`` (formerly ``bench-proposed`` and ``bench-proposed-bad``),
+``bench-lanes`` and ``bench-take-late`` now run the files in ``tb/``. With them, on four simulator processes,
+``make bench-parts`` passed 46 runs on release 2.0's RTL and on ``rtl/`` in 26 s and ``make bench-parts-bad``
+caught all 22 cases in 18 s.

@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# usage: tclsh tests/bench/run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught [TEST[:WORD] ...]
+# usage: tclsh tests/bench/run.tcl FOLDER RTL_FOLDER BENCH_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught [TEST[:WORD] ...]
+# The bench files are the design file's, taken from BENCH_FOLDER where it holds them and from tb/ otherwise.
 # expect_caught runs each TEST, with the design file's plusargs where it has a run of that name, and passes when
 # every one fails, with WORD in its first error where one is given.
 # SURV_BUILD and SURV_RUN come from the tools' make include, with @DIR@, @TOP@ and @LIST@ put in, and
@@ -23,10 +24,10 @@ proc fill {template dir top list} {
     return [string map [list @DIR@ $dir @TOP@ $top @LIST@ $list] $template]
 }
 
-if {[llength $argv] < 6} {
-    fail "usage: run.tcl FOLDER RTL_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught \[RUN ...\]"
+if {[llength $argv] < 7} {
+    fail "usage: run.tcl FOLDER RTL_FOLDER BENCH_FOLDER PATCH|none DESIGN_JSON PERIOD_NS expect_pass|expect_caught \[RUN ...\]"
 }
-set runs_asked [lassign $argv folder rtl_folder patch design_file period expect]
+set runs_asked [lassign $argv folder rtl_folder bench_folder patch design_file period expect]
 if {$expect ni {expect_pass expect_caught}} {
     fail "the expectation is expect_pass or expect_caught, not $expect"
 }
@@ -52,10 +53,10 @@ set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
 set bench [dict get $design bench]
-if {![dict exists $proposed_parts $top]} {
-    fail "no proposed parts for $top"
+if {![dict exists $bench_parts $top]} {
+    fail "no bench parts for $top"
 }
-set bench_files [lmap file [dict get $bench files] {proposed_file $root $file}]
+set bench_files [lmap file [dict get $bench files] {bench_file $root $bench_folder $file}]
 
 # RTL COPY
 set rtl_files [lsort [glob -nocomplain [file join $rtl_folder *.sv]]]
@@ -154,7 +155,7 @@ if {$expect eq "expect_pass"} {
     if {$failed > 0} {
         fail "$failed of $total runs failed"
     }
-    puts "BENCH RUN PASS: $total runs of the proposed $top bench pass at $period ns"
+    puts "BENCH RUN PASS: $total runs of the $top bench of [file tail $bench_folder] pass at $period ns"
 } else {
     if {$passed > 0} {
         fail "$passed of $total runs passed with [file tail $patch]"

@@ -1,15 +1,15 @@
-# The proposed benches run the design files' runs as they stand. Each check that they add is a part of the run
-# named beside it, after that run's locked part, and can also be run alone with +test=PART.
-set proposed_parts {
+# The locked benches run the design files' runs as they stand. The checks taken in with them at the lock change
+# are parts of the run named beside them, after that run's first part, and can also be run alone with +test=PART.
+set bench_parts {
     graupel_pte  {core_reset resets register_reset crossing ring_reads chain windows lengths}
     graupel_pair {history_reset core_reset register_reset reg_reset ring_reads stall windows shapes}
 }
 
-# The locked bench file of the same name, or its proposed copy where one exists
-proc proposed_file {root file} {
-    set copy [file join $root tests bench [file tail $file]]
+# The bench file of the same name in FOLDER where it holds one, else the locked one in tb/
+proc bench_file {root folder file} {
+    set copy [file join $folder [file tail $file]]
     if {[file exists $copy]} {
-        return $copy
+        return [file normalize $copy]
     }
-    return [file join $root $file]
+    return [file join $root tb [file tail $file]]
 }

@@ -91,9 +91,9 @@ if {[lsearch $names graupel_pair.sv] >= 0} {
 }
 
 # BUILDS
-# The proposed benches are the locked ones with new parts in their runs, from tests/bench.
+# A proposed bench in tests/bench takes the place of the locked file of its name.
 if {$bench_set eq "proposed"} {
-    set design_bench_files [lmap file [dict get $bench files] {proposed_file $root $file}]
+    set design_bench_files [lmap file [dict get $bench files] {bench_file $root [file join $root tests bench] $file}]
 } else {
     set design_bench_files [lmap file [dict get $bench files] {file join $root $file}]
 }

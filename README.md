@@ -93,8 +93,8 @@ Done in release 4.0's first part:
 - graupel_pair_r4's die derived from the instances' LEF size and margins (1,704.48 x 1,697.22 um); its blocks
   stack from the north margin, which took its static drop from 0.423% to 0.072%.
 - Release 3.0 built from a000640 in `build/r30`, byte for byte its release run, and its steps signed off again
-  from there; the RTL check; the proposed benches reworked so that each keeps sign-off's twelve runs, passing
-  under sign-off's own bench at both levels (`runs/proposed-benches.rst`).
+  from there; the RTL check; the benches reworked so that each keeps sign-off's twelve runs, passing under
+  sign-off's own bench at both levels, and locked in `tb/` (`runs/proposed-benches.rst`).
 
 ## Open
 
@@ -106,14 +106,12 @@ Done in release 4.0's first part:
 - **Release 4.0's cell area** is 4.2% under release 3.0's, short of the 5% aimed at. Most hold cells left stand
   on the SRAMs' data and address pins, whose hold time at the fast corner the insertion window leaves no clock
   to absorb (physical notes, release 4.0 cell area).
-- **Locked benches.** A history count that a core reset does not clear passes every locked run, and so does the
-  derivative's `window_write` stuck at 1. The proposed benches in `tests/bench/` catch both, pass on both
-  releases' RTL at both levels and fail on their control patches (`make bench-proposed`, `bench-proposed-bad`,
+- **Locked benches.** A history count that a core reset does not clear passed every run of the earlier benches,
+  and so did the derivative's `window_write` stuck at 1. The benches locked in `tb/` catch both, pass on both
+  releases' RTL at both levels and fail on their control patches (`make bench-parts`, `bench-parts-bad`,
   `runs/survivors-f150.rst`). They keep the design files' runs (11 at graupel_pte, 12 at graupel_pair) with the
-  new checks inside them, pass under sign-off's own bench in a copy with them in `tb/`, and accept a drop only
-  where the engine may still hold both buffers by its stated hold, so they also pass at one lane and with late
-  takes without changed gaps (`runs/proposed-benches.rst`). They are to be taken into the lock, and until then
-  `make signoff` runs them.
+  new checks inside them, and accept a drop only where the engine may still hold both buffers by its stated
+  hold, so they also pass at one lane and with late takes without changed gaps (`runs/proposed-benches.rst`).
 - **Survivors.** Release 3.0's mutant run, and release 4.0's on the same RTL, leave `u_measure.read_used0`
   never reset and `u_tmpl.read_pending[1]` stuck at 1, each equal to the RTL at every port (argued and run in
   lockstep), beside release 2.0's six.
@@ -146,8 +144,8 @@ Done in release 4.0's first part:
 - `views/f150/` and `views/r2/`: release 3.0's and release 2.0's abstract, slow, typical and fast Liberty views
   and both levels' constraints, as handed off. `views/eco3/`, `views/eco2/`, `views/eco1/` and `views/`: the same
   for releases 1.3 to 1.0.
-- `tests/bench/`: the proposed benches, drop-in copies of the locked benches in `tb/` with the checks that the
-  survivor records call for inside the locked runs, to be taken into the lock.
+- `tests/bench/`: the runs of the locked benches on both releases' RTL and on their control patches, and the
+  parts that each run holds.
 - The ECO scripts and patches of releases 1.1 to 1.3 (`eco/eco1/` to `eco/eco3/`) are in release 1.3's tree,
   `build/r13/eco/`, as make extracts it.
 
@@ -181,8 +179,8 @@ with the default, and a rebuild with it reproduces them.
 | `make cell-area`, `cell-area-bad`, `weak-drivers` | the cell area by class at each stage (`CELL_AREA_BASE=` a second build beside it), and the size-1 drivers on the worst paths | seconds |
 | `make rtl-check`, `rtl-check-bad` | `rtl/` against release 3.0's, file by file | seconds |
 | `make side-by-side`, `equivalence-r20` and their bad inputs | the RTL beside release 2.0's, and its units proved equal to release 2.0's | 7 min |
-| `make bench-lanes`, `bench-take-late` and their bad inputs | the proposed graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and the same runs failing on a pulse dropped while a buffer is free | 2 min |
-| `make bench-proposed`, `bench-proposed-bad` | every run of the proposed benches on release 2.0's and release 3.0's RTL at both levels, and the new checks and the runs that hold them on their control patches | 39 s and 25 s on four processes |
+| `make bench-lanes`, `bench-take-late` and their bad inputs | the locked graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and the same runs failing on a pulse dropped while a buffer is free | 2 min |
+| `make bench-parts`, `bench-parts-bad` | every run of the locked benches on release 2.0's RTL and on `rtl/` at both levels, and the parts taken in at the lock change and the runs that hold them on their control patches | 26 s and 18 s on four processes |
 | `make power-estimate` | the block's power with each macro's part from the joint states of its enables (`POWER_RUN=` a sign-off run) | 2 min |
 | `make r30-TARGET`, `make r20-TARGET` | a target of release 3.0 or 2.0 in its own tree under `build/r30` or `build/r20` (`make r30-gds`, `r30-handoff`) | as in their records |
 | `make r13-TARGET`, `make eco1` and the other ECO targets | a target of releases 1.0 to 1.3, in release 1.3's tree under `build/r13` | as in their records |
@@ -203,7 +201,7 @@ against release 2.0, the side-by-side runs and cases, the one-lane and late-take
 graupel_pte_f150 and graupel_pair_f150 here, and runs every check of the project's own on it with the power
 estimate from its own sign-off run. Last it builds release 4.0 from this checkout, signs off graupel_pte_r4
 and graupel_pair_r4, and runs its own checks, the RTL check, the power estimate, the survivor cases and the
-proposed benches, each own check also on the bad input on which it must fail. `make signoff-all` runs each release's steps in turn, releases 1.0 to 1.3 in their own tree
+locked benches on both releases' RTL, each own check also on the bad input on which it must fail. `make signoff-all` runs each release's steps in turn, releases 1.0 to 1.3 in their own tree
 and their sign-off here on this checkout's configurations of them. A pair's levels check reads its block's
 run, so each block's run goes to `build/signoff/` under its configuration's name. No failure stops the run. It
 ends with a table of the steps, their minutes and the memory of their largest process, and the failing items
@@ -262,7 +260,7 @@ Each configuration is covered as follows:
   function checks run in `make signoff` from its tree.
 - `make signoff` builds release 1.3's layout as release 2.0's frozen start, then runs the whole sign-off and
   every own check of releases 2.0 and 3.0 from their trees and of release 4.0 from this checkout, at both
-  levels, with the proposed benches and survivor cases.
+  levels, with the locked benches on both releases' RTL and the survivor cases.
 - `make rebuild-check`, outside CI, rebuilds releases 1.0 to 3.0 and holds their final DEF and GDS to their
   release records.
 - `make signoff-all` adds releases 1.0 to 1.3 (graupel_pte and graupel_pair, and the `_eco1`, `_eco2` and
