@@ -1,4 +1,4 @@
-# PROPOSED BENCH AT EITHER LANE COUNT
+# LOCKED BENCH AT EITHER LANE COUNT
 # The simulator's Verilator front end, as sign-off runs the bench. The run script puts in @DIR@ (build folder),
 # @TOP@ and @LIST@ (file list); LANES_RUN starts the built bench, and the script adds the run's plusargs.
 LANES_THREADS ?= 3
