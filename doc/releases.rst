@@ -406,13 +406,13 @@ with the default, and a rebuild with it reproduces them.
      - the RTL beside release 2.0's, and its units proved equal to release 2.0's
      - 7 min
    * - ``make bench-lanes``, ``bench-take-late`` and their bad inputs
-     - the proposed graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and
+     - the locked graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and
        the same runs failing on a pulse dropped while a buffer is free
      - 2 min
-   * - ``make bench-proposed``, ``bench-proposed-bad``
-     - every run of the proposed benches on release 2.0's and release 3.0's RTL at both levels, and the new
-       checks and the runs that hold them on their control patches
-     - 39 s and 25 s on four processes
+   * - ``make bench-parts``, ``bench-parts-bad``
+     - every run of the locked benches on release 2.0's RTL and on ``rtl/`` at both levels, and the parts
+       taken in at the lock change and the runs that hold them on their control patches
+     - 26 s and 18 s on four processes
    * - ``make power-estimate``
      - the block's power with each macro's part from the joint states of its enables (``POWER_RUN=`` a
        sign-off run)
@@ -454,7 +454,9 @@ against release 2.0, the side-by-side runs and cases, the one-lane and late-take
 graupel_pte_f150 and graupel_pair_f150 here, and runs every check of the project's own on it with the power
 estimate from its own sign-off run. Last it builds release 4.0 from this checkout, signs off graupel_pte_r4
 and graupel_pair_r4, and runs its own checks, the RTL check, the power estimate, the survivor cases and the
-proposed benches, each own check also on the bad input on which it must fail.
+locked benches on both releases' RTL, each own check also on the bad input on which it must fail. Release
+4.0's steps run in a lane of their own beside those of releases 2.0 and 3.0 (``SIGNOFF_LANES=1`` runs them
+all in one).
 
 ``make signoff-all`` runs each release's steps in turn, releases 1.0 to 1.3 in their own tree and their
 sign-off here on this checkout's configurations of them. A pair's levels check reads its block's run, so each
@@ -556,7 +558,7 @@ Which run covers which configuration
   function checks run in ``make signoff`` from its tree.
 - ``make signoff`` builds release 1.3's layout as release 2.0's frozen start, then runs the whole sign-off and
   every own check of releases 2.0 and 3.0 from their trees and of release 4.0 from this checkout, at both
-  levels, with the proposed benches and survivor cases.
+  levels, with the locked benches on both releases' RTL and the survivor cases.
 - ``make rebuild-check``, outside CI, rebuilds releases 1.0 to 3.0 and holds their final DEF and GDS to their
   release records.
 - ``make signoff-all`` adds releases 1.0 to 1.3 (graupel_pte and graupel_pair, and the ``_eco1``, ``_eco2`` and
