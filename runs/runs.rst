@@ -388,3 +388,11 @@ area without fill and macros.
      - as the first pass
      - 0 markers, sign-off DRC and LVS clean
      - 435,979 final (graupel_pte_r4)
+   * - `survivors of release 4.0's mutant runs with the locked benches <survivors-r4.rst>`_, proofs from reset
+     - equivalence proofs of units and simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
