@@ -81,7 +81,8 @@ that the survivor records of releases 2.0 and 3.0 call equal to the RTL at every
 
 No proof and no run found a difference that the specification lets reach a port, so no test is proposed and
 ``tests/bench`` holds no proposed bench. Every difference that the equivalence tool found needs an input that
-the specification rules out, or lies at a macro's pins, as below.
+the specification rules out, or comes from the tool's view of a macro (its pins compared, its output free in
+every clock), as below.
 
 Proofs
 ------
@@ -89,8 +90,8 @@ Proofs
 Each patch was proved against the RTL with the equivalence tool, at the unit that holds the changed register
 (``tools/survivor_proof.tcl``). The golden is the tool's reference of ``rtl/``, the candidate the netlist of
 the patched copy, synthesized with registers kept. Both sit in the same wrapper, which puts the block's core
-reset synchronizer (``pte_reset_sync``) in front of the unit's ``rst_n`` and ``rst_gate_n`` and holds
-``scan_en`` and ``test_mode`` low. The detector's ``cfg_capture_enable`` is ANDed with ``rst_n``, since the
+reset synchronizer (``pte_reset_sync``) in front of the unit's ``rst_n`` and ``rst_gate_n`` where it has them,
+and holds ``scan_en`` and ``test_mode`` low. The detector's ``cfg_capture_enable`` is ANDed with ``rst_n``, since the
 register block clears ``CAPTURE_ENABLE`` with the same reset.
 
 The proof is a sequential equivalence from reset: the reset pin is held low for the first two clock edges, and
