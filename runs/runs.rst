@@ -398,3 +398,11 @@ area without fill and macros.
      - 
      - 0 markers, sign-off DRC and LVS clean
      - 22,480 (graupel_pair_r4)
+   * - `survivors of release 4.0's mutant runs with the locked benches <survivors-r4.rst>`_, proofs from reset
+     - equivalence proofs of units and simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
