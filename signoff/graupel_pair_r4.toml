@@ -46,6 +46,12 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# COMMITTED VIEWS
+# The pair's constraints in views/r4/ must equal those that make handoff builds from its final database.
+[[rebuilt]]
+committed = "views/r4/graupel_pair.*.sdc"
+built = "$handoff/graupel_pair.*.sdc"
+
 # DECKS
 # The kit's extra rules run on one core each over both filled instances, which took over an hour, and each
 # instance's GDS passes them in the block's own run. The pair leaves them out, as a release run does.

@@ -99,6 +99,20 @@ workload = "test=workload,period_ns=6.666"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
+# COMMITTED VIEWS
+# The views in views/r4/ must equal those that make handoff builds from the final database.
+[[rebuilt]]
+committed = "views/r4/graupel_pte.lef"
+built = "$handoff/graupel_pte.lef"
+
+[[rebuilt]]
+committed = "views/r4/graupel_pte_*.lib"
+built = "$handoff/graupel_pte_*.lib"
+
+[[rebuilt]]
+committed = "views/r4/graupel_pte.*.sdc"
+built = "$handoff/graupel_pte.*.sdc"
+
 # DECKS
 # The kit's density rules are die rules, and on the block alone they ask 25% of TopMetal2, which the
 # specification leaves to the chip. They are judged at graupel_pair, whose DRC reads this GDS whole, twice,
