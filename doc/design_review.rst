@@ -567,3 +567,45 @@ checked and are sound.
      - The estimate is sign-off's power with each macro's part taken from the counted joint states of its
        enables, held to 22.7 mW like sign-off's ``power_mw``.
      - sign-off power of ``graupel_pte_r4``, ``make power-estimate`` and ``power-estimate-bad``
+
+Findings after release 4.0's first full pass
+--------------------------------------------
+
+The first full pass of release 4.0 (``runs/r4-first-pass.rst``) was read against the requirements and the
+plan. Three points were settled before the release run, with the RTL and the outline unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The pair's TopMetal1 margin straps stop 1.64 um short of the instances, so a margin row whose rail
+       lies within about 2.3 um of an instance edge gets no via to them. Where the rows' rounding put a rail
+       there, the first build read 0.423% of the pair's 0.5% share on VDD, and stacking the blocks from the
+       north margin only moved the gap to the rail below u_ch1.
+     - medium
+     - Metal4 stitches beside every other pair of margin straps run up to the instances and take a via to
+       every rail that they cross, one every 30.72 um on each net, so no rail depends on the rows' rounding.
+     - sign-off static drop of ``graupel_pair_r4``, ``make pair-ir-margins`` and ``pair-ir-margins-bad``, and
+       the pair grid record's build of the old stacking (0.028% against 0.423%)
+   * - B2
+     - Flop reset ties shared by a fixed grid of 30 um squares left loads that a square's edge parts from
+       their neighbours, about 240 tie cells more than a grouping by nearest neighbour.
+     - low
+     - Loads of one kind that fit in a 30 um square placed where they are share the tie cell nearest their
+       middle, up to eight a cell.
+     - ``make cell-area`` on the release run, sign-off's electrical and routing checks, ``make scan-sim`` and
+       ``fourstate``
+   * - B3
+     - The physical notes opened with earlier releases, so a reader of the released design found release 4.0's
+       floorplan, clock tree, grid and margins after them, and the weak drivers on the worst path were named
+       only in a run record.
+     - low
+     - Release 4.0's sections come first and earlier releases' sections are marked in their headings. The
+       worst path's size-1 drivers on long nets are named with their slack and the reason they stay.
+     - the physical notes, sections Release 4.0 floorplan to Release 4.0 cell area
