@@ -23,10 +23,9 @@ clocks, the port budgets, the insertion window and the chain's two registers fro
 release 3.0's, and the RTL is release 3.0's file for file. Inside, the ring banks stand back to back facing two
 shared channels.
 
-Release 4.0 is in progress. The figures in this section come from its first full pass, commit 4885823, and
-from the abstract and views that ``make handoff`` wrote there (run record *Release 4.0 first full pass*). Both
-levels give SIGNOFF PASS, but the views are not handed off yet, so a chip must not plan on them before the
-release run.
+The figures in this section come from release 4.0's release run, a clean clone of commit af6a09e, and from
+the abstract and views that ``make handoff`` wrote there (run record *Release 4.0 run*). Both levels give
+SIGNOFF PASS, also against sign-off's release bars, and the views are handed off in ``views/r4/``.
 
 Outline and column
 ~~~~~~~~~~~~~~~~~~
@@ -125,7 +124,7 @@ over 20 um to its 4 um ring (``make pair-tm2`` reads 22.24 um as the closest of 
 same pattern, continued over the 3,240 um column, suits the chip.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. Each instance
-draws 16.12 mW on the testbench's workload (sign-off's power check).
+draws 16.07 mW on the testbench's workload (sign-off's power check).
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +135,10 @@ draws 16.12 mW on the testbench's workload (sign-off's power check).
      - measured
    * - inside graupel_pte, from its TopMetal1 pins
      - 2.5%
-     - 0.194% on VDD, 0.167% on VSS
+     - 0.210% on VDD, 0.102% on VSS
    * - the chip's grid, to each instance's TopMetal1 pins
      - 0.5%
-     - graupel_pair_r4's TopMetal2 grid, 0.036% on VDD, 0.072% on VSS
+     - graupel_pair_r4's TopMetal2 grid, 0.025% on VDD, 0.038% on VSS
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -163,17 +162,17 @@ end at the end of the slew table (1.5 ns):
      - typical
      - fast
    * - release 4.0 views
-     - 1.916 to 2.649 ns
-     - 1.200 to 1.739 ns
-     - 0.802 to 1.197 ns
+     - 1.875 to 2.668 ns
+     - 1.180 to 1.770 ns
+     - 0.783 to 1.226 ns
    * - release 3.0 views, read the same way
      - 1.888 to 2.662 ns
      - 1.196 to 1.768 ns
      - 0.795 to 1.234 ns
 
-On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins span 2.029 to 2.304
-ns with 0.275 ns of skew, and the registers behind the chain's output pins are clocked at 2.048 to 2.091 ns,
-ahead of the registers' mean of 2.218 ns (``make clock-insertion``). The hand-off SDC of each mode limits the
+On the routed layout with maximum RC at the slow corner, the register and SRAM clock pins span 2.025 to 2.239
+ns with 0.213 ns of skew, and the registers behind the chain's output pins are clocked at 2.003 to 2.096 ns,
+ahead of the registers' mean of 2.177 ns (``make clock-insertion``). The hand-off SDC of each mode limits the
 transition to 0.30 ns on every clock path and to 1.5 ns on every other pin, and the 0.30 ns limit is the clock
 design rule for the chip's feeds up to each instance's clock pins. The views do not carry the block's bound on
 paths between the clocks, so the chip's constraints must bound paths from ``clk_core`` to ``clk_reg`` at one
@@ -185,8 +184,9 @@ Timing views
 
 ``make handoff`` writes the hand-off files into ``build/r4/handoff/`` with their checksums in ``SHA256SUMS``,
 written and derated as for every release (section Hand-off files). ``make views-commit`` copies the views of
-the first four rows into ``views/r4/``, where they are committed with the release run and its [[rebuilt]]
-entries. None is committed yet.
+the first four rows into ``views/r4/``, where they are committed, and the [[rebuilt]] entries of both
+configurations hold them equal to the build. The netlists, parasitics and GDS stay in the build folder, since
+the project commits none.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,8 @@ entries. None is committed yet.
      - layouts merged with the kit's cells and SRAMs
 
 Every view rests on the kit's SRAM Liberty models at its own corner. Between two abutted instances with these
-views, graupel_pair_r4 reads +0.348 ns of setup on the ``cho_`` outputs at the slow corner (at least +0.15 ns
-is asked) and +0.190 ns of hold at the fast corner, and the chain paths agree with flat timing within 3 ps,
+views, graupel_pair_r4 reads +0.313 ns of setup on the ``cho_`` outputs at the slow corner (at least +0.15 ns
+is asked) and +0.225 ns of hold at the fast corner, and the chain paths agree with flat timing within 3 ps,
 with the crossings into ``clk_reg`` no looser than flat (``make pair-flat``).
 
 What differs from release 3.0
@@ -242,19 +242,19 @@ What differs from release 3.0
      - 43 (22 VSS, 21 VDD), up to y = 805.77 um
    * - ``clk_core`` insertion, routed, slow
      - 2.044 to 2.274 ns, skew 0.230 ns
-     - 2.029 to 2.304 ns, skew 0.275 ns
+     - 2.025 to 2.239 ns, skew 0.213 ns
    * - power on the workload, sign-off
      - 16.47 mW
-     - 16.12 mW
+     - 16.07 mW
    * - static drop inside the block
      - 0.283%
-     - 0.194%
+     - 0.210%
    * - graupel_pair die
      - 1,770.72 x 1,761.48 um
      - 1,704.48 x 1,697.22 um
    * - views
      - ``views/f150/``, handed off
-     - ``views/r4/`` with the release run
+     - ``views/r4/``, handed off
 
 The strap width, pitch and first offset, the pin edges, layers, order and pitches, the register map and the
 chain protocol are unchanged, so a chip's plan for release 3.0 carries over once the outline, the pin positions
@@ -262,9 +262,8 @@ and the strap count are updated.
 
 Known limits of release 4.0:
 
-- Release 4.0 is not handed off. Its views, closure and release run follow the first pass.
-- The 53% starting utilization is not met (57.6% placed), because the chip's slot fixes the die.
-- The power figures are at the typical corner, and the macros' part of our estimate (21.89 mW) rests on the
+- The 53% starting utilization is not met (57.1% placed), because the chip's slot fixes the die.
+- The power figures are at the typical corner, and the macros' part of our estimate (21.84 mW) rests on the
   kit's typical access energies alone, so they are estimates.
 
 Report chain at the ends of the column

@@ -58,11 +58,13 @@ Outline
 The core height rounds up by 1.62 um to whole rows, where release 2.0's and 3.0's came out whole, because 810 um
 is not a whole number of rows. The instances stack down from the north margin, so that ``u_ch0``'s top edge lies
 on a row and the 1.62 um go to the south margin: ``u_ch0`` is placed at (38.40, 849.42) um and ``u_ch1`` at
-(38.40, 39.42) um. With the 1.62 um in the north margin, the first row above ``u_ch0``, where the ``chi_``
-inputs' hold cells stand, had its VDD rail below the ends of the margin's straps, which stop 8.5 um above the
-block's edge. That rail got no via and was fed along the row from afar, and the pair read 0.423% of static drop
-against its 0.5% (run record *Release 4.0 first full pass*, section Pair). The first row below ``u_ch1`` now
-starts 1.62 um off that block's edge in the same way, but it holds fewer cells.
+(38.40, 39.42) um. With the 1.62 um in the north margin, as in the first build, the first row above
+``u_ch0``, where the ``chi_`` inputs' hold cells stand, had its VDD rail within 2.3 um of the block's edge,
+where the margin's TopMetal1 straps give no via. It was fed along the row from afar, and the pair read 0.423%
+of static drop against its 0.5% (run record *Release 4.0 first full pass*, section Pair). Stacking from the
+north only moved the gap to the first row below ``u_ch1``. The Metal4 stitches of the margin grid (section
+Power grid) now reach every rail, and the same layout built with the old stacking reads 0.028% on VDD, so the
+drop no longer depends on where the rounding falls (run record *Pair grid of release 4.0*).
 
 The TopMetal2 grid is drawn as for every pair (section Power grid): 54 straps of 8 um, VDD and VSS in pairs at
 a 60.48 um pitch, with centres from y = 43.25 to 1,645.97 um, and a ring of 4 um sides. ``make pair-tm2``
@@ -71,41 +73,41 @@ counts 58 TopMetal2 lines and reads 22.24 um as the closest wide-line neighbour.
 Results
 ~~~~~~~
 
-Sign-off of graupel_pair_r4 in the first full pass (commit 4885823), with the views of release 4.0's first pass:
+Sign-off of graupel_pair_r4 in the release run (commit af6a09e), with the views of the release, beside the
+first full pass (commit 4885823):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - figure
-     - first build (blocks from the south margin)
-     - pass of record
+     - first full pass
+     - release run
      - bound
    * - setup at slow, ``cho_`` outputs
-     - +0.353 ns
      - +0.348 ns (``cho_data[26]``)
+     - +0.313 ns (``cho_data[4]``)
      - +0.15 ns
    * - hold at fast
-     - +0.193 ns
      - +0.190 ns (``rst_reg_n`` into ``u_ch1``)
+     - +0.225 ns (``ch0_scan_in[0]`` into ``u_ch0``)
      - 0
-   * - static drop in the pair's grid, VDD and VSS
-     - 0.423%, 0.079%
-     - 0.036%, 0.072%
+   * - static drop in the pair's grid, worst rail
+     - 0.072% (VSS)
+     - 0.038% (VSS, at the clock feed's root buffer in the east margin)
      - 0.5%
    * - power on the workload
-     - 33.39 mW
      - 33.40 mW
+     - 33.29 mW
      -
    * - sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS
+     - SIGNOFF PASS
      -
 
-In the pass of record the chain paths agree with flat timing within 3 ps at both corners, with the crossings into
-``clk_reg`` no looser than flat (``make pair-flat``), and the pair's own cells take 22,480 um² (1,695 placed
-cells, sign-off's figures). Its coverage is 98.876% of lines and 96.05% of branches, and its mutants 27 of 30
-and 16 of 20.
+In the release run the chain paths agree with flat timing within 3 ps at both corners, with the crossings into
+``clk_reg`` no looser than flat (``make pair-flat``). With the locked benches the pair's coverage is 99.064% of
+lines and 96.881% of branches, and its mutants 28 of 30 and 17 of 20.
 
 Pins
 ----

@@ -12,8 +12,10 @@ east region holds the register port's own logic beside its pins.
 .. image:: graupel_pte_r4_routed.png
    :alt: graupel_pte release 4.0 routed, signal and clock wires over the macros
 
-The release 4.0 figures in these notes come from its first full pass, commit 4885823 (run record *Release 4.0
-first full pass*), and the picture is its final layout. The flow that every release shares follows release
+The release 4.0 figures in these notes come from its release run at commit af6a09e (run record *Release 4.0
+run*), and the picture is its final layout. The floorplan's derivation and the arrangements were settled in the
+first full pass (commit 4885823, run record *Release 4.0 first full pass*), whose figures they keep where a
+table says so. The flow that every release shares follows release
 4.0's sections, and the sections of earlier releases come last, each marked with its release.
 
 Release 4.0 floorplan
@@ -33,8 +35,9 @@ The picture is the congestion map of ``make arrangements`` for this floorplan, d
 Outline
 ~~~~~~~
 
-The die is fixed by the chip, not derived from the netlist, so the utilization follows from it. The figures
-are those of the first full pass (``runs/r4-first-pass.rst``).
+The die is fixed by the chip, not derived from the netlist, so the utilization follows from it. The growth
+and the target of 57.8% were set from the first full pass (run record *Release 4.0 first full pass*), and the
+placed figures are those of the release run, whose tie grouping takes 3,148 um² more out at first placement.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +65,14 @@ are those of the first full pass (``runs/r4-first-pass.rst``).
      - 1.11
      - 408,715 / 369,796, with the shared tie cells (release 3.0: 1.17)
    * - utilization of the core outside the macros, 1.11 x 369,796 / 709,788
-     - 57.8% (placed 57.6%)
+     - 57.8% (placed 57.1%, first pass 57.6%)
      - release 3.0's first placement would fill 60.3%
    * - rows, less the pin halos' blockages
      - 652,883 um², 580,951 um² placeable
      -
    * - density of the placeable rows, first placement and final
-     - 70.4%, 75.0%
-     - 408,715 and 435,979 um² of cells
+     - 69.8%, 74.1%
+     - 405,567 and 430,466 um² of cells (first pass 70.4% and 75.0%)
 
 The requirements' starting utilization of 53% is not met. At 53% the netlist would need a core of about
 1,356,000 um² outside any margin, 5% more than the slot gives. The miss is listed in ``signoff/pending``
@@ -132,7 +135,7 @@ Pins
 ~~~~
 
 The pins keep release 3.0's edges, layers, order and pitches, placed again for the new outline. The positions
-are pin centres in die coordinates, read from the abstract of the first full pass.
+are pin centres in die coordinates, read from the abstract (``views/r4/graupel_pte.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +206,10 @@ The trunk from the east pin to the tap is 66 um shorter than release 3.0's and k
 ``sg13g2_buf_16`` at 260 um. By the tree stage's estimate the registers land at 2.119 ns against their 2.10
 ns aim with no delay cell behind the split (release 3.0: 2.085 ns, none), each SRAM clock pin takes one delay
 cell and is trimmed to 1.997 to 2.045 ns against 1.98 ns, and the chain output branch takes one delay cell at
-two of its three clock pins, to 2.05 and 2.06 ns against 2.00 ns. So the shorter trunk needs no padding at the tap, and the lower bound of 1.9 ns
-keeps 0.13 ns. Routed, at the slow corner with maximum RC (``make clock-insertion``):
+two of its three clock pins, to 2.05 and 2.06 ns against 2.00 ns. So the shorter trunk needs no padding at
+the tap, and the lower bound of 1.9 ns keeps 0.13 ns. Routed, at the slow corner with maximum RC (``make
+clock-insertion`` and ``make clock-slew`` in the release run; the chain output registers from a timing query
+of the same layout):
 
 .. list-table::
    :header-rows: 1
@@ -215,29 +220,32 @@ keeps 0.13 ns. Routed, at the slow corner with maximum RC (``make clock-insertio
      - release 3.0
      - target
    * - insertion, all register and SRAM clock pins
-     - 2.029 to 2.304 ns
+     - 2.025 to 2.239 ns
      - 2.044 to 2.274 ns
      - 1.9 to 2.7 ns
    * - skew
-     - 0.275 ns
+     - 0.213 ns
      - 0.230 ns
      - 0.6 ns
    * - registers, mean and spread
-     - 2.218 ns, 0.207 ns
+     - 2.177 ns, 0.204 ns
      - 2.200 ns, 0.197 ns
      - spread at most 0.25 ns
    * - chain output registers
-     - 2.048 to 2.091 ns
+     - 2.003 to 2.096 ns
      - 2.030 to 2.135 ns
      - ahead of the registers' mean
    * - SRAM clock pins
-     - 2.029 to 2.089 ns
+     - 2.025 to 2.106 ns
      - 2.044 to 2.074 ns
      - 2.0 to 2.2 ns
    * - clock slew, worst at slow
-     - 0.218 ns (``clkbuf_0__00510_/A``)
+     - 0.206 ns (``clkbuf_0__00510_/A``)
      - 0.188 ns
      - 0.30 ns
+
+The first full pass read 2.029 to 2.304 ns, 0.275 ns of skew and 0.218 ns of slew. The tie grouping of the
+release moved the placement, and the tree came out 65 ps shorter at its late end.
 
 Release 4.0 power grid
 ----------------------
@@ -246,15 +254,17 @@ The grid is release 3.0's drawn again over the new core: Metal1 rails under the 
 2.2 um at a pitch of 75.6 um from 13.6 um (43 straps across 1,612 um), and the SRAM grid's Metal5 straps with
 its 2 um halo, inside the 5 um side halos, so that the rail beside each macro still gets its vias. The pair's
 TopMetal2 straps run across the TopMetal1 straps and join them by vias alone, so any TopMetal1 pitch serves
-them; their spacing, 22.24 um between wide lines, is measured by ``make pair-tm2``. The static drop is in
-``runs/r4-first-pass.rst``.
+them; their spacing, 22.24 um between wide lines, is measured by ``make pair-tm2``. On the workload sign-off
+reads a static drop of 0.210% in the block against its share of 2.5% and 0.038% in graupel_pair against 0.5%
+(``make ir-split`` in the release run). The pair's margin grid is in *graupel_pair physical design*, section
+Release 4.0 pair.
 
 Release 4.0 margins
 -------------------
 
 Release 4.0 keeps release 3.0's targets and the margins that the flow holds beyond them. Setup is read at the
-slow corner with maximum RC and hold at the fast corner with minimum RC, as sign-off reads them, and the first
-full pass's figures are sign-off's.
+slow corner with maximum RC and hold at the fast corner with minimum RC, as sign-off reads them, and the
+figures are those of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -264,42 +274,43 @@ full pass's figures are sign-off's.
      - target
      - margin in the flow
      - derivation
-     - first pass
+     - release run
    * - setup, func
      - slack >= 0
      - 0.30 ns at placement, after the tree, at global route and in the ECO stage
      - The global route's repair moved the worst paths by 0.14 to 0.41 ns from one layout to the next, and
        grounded fill takes up to 0.17 ns, after which 0.10 ns must be left (next row).
-     - +0.369 ns
+     - +0.527 ns
    * - setup with the fill grounded
      - at least +0.10 ns
      - none of its own
-     - The 0.30 ns cover the fill's 0.17 ns and the 0.10 ns bound with 0.03 ns to spare. The first pass loses
-       0.178 ns of its worst slack to the grounded fill, a little more than the fill's allowance, and keeps
-       0.091 ns above the bound.
-     - +0.191 ns
+     - The 0.30 ns cover the fill's 0.17 ns and the 0.10 ns bound with 0.03 ns to spare. The release loses
+       0.196 ns of its worst slack to the grounded fill, a little more than the fill's allowance (the first
+       pass lost 0.178 ns), and keeps 0.231 ns above the bound, since its worst path ends well above the
+       repair's margin.
+     - +0.331 ns
    * - hold
      - slack >= 0
      - 0.06 ns after the tree, 0.08 ns in the ECO stage, repaired 0.01 ns past it
      - 0.03 ns for the chip's clock feed (graupel_pair holds its two clock pins within 30 ps), 0.02 ns for the
        chip's own extraction, 0.03 ns held back for the metal fill, which the ECO stage does not see
-     - +0.092 ns
+     - +0.090 ns
    * - hold with the fill grounded
      - at least 0.05 ns
      - none of its own
      - the ECO stage's 0.08 ns less the 0.03 ns held back for the fill
-     - +0.081 ns
+     - +0.076 ns
    * - graupel_pair, ``cho_`` setup
      - at least +0.15 ns
      - chain output branch aimed at 2.00 ns
      - The pair's chain output arc counts the insertion of the registers behind the ``cho_`` pins, so that
        branch runs ahead of the registers' mean (section Release 4.0 clock tree).
-     - +0.348 ns
+     - +0.313 ns
    * - graupel_pair, hold
      - slack >= 0
      - 0.15 ns at placement
      - The step from estimated to extracted wires takes up to 0.1 ns of the inputs' hold padding.
-     - +0.190 ns
+     - +0.225 ns
    * - data transition
      - 1.5 ns
      - repaired 40% below each limit, to about 0.9 ns
@@ -311,21 +322,20 @@ full pass's figures are sign-off's.
      - 0.20 ns by the placement estimate
      - two thirds of the limit, since the routed slew came within 0.03 ns of the estimate either way in
        release 3.0's first pass
-     - 0.218 ns
+     - 0.206 ns
    * - insertion
      - 1.9 to 2.7 ns
      - registers 2.10 ns, SRAM clock pins 1.98 ns, chain branch 2.00 ns, by the placement estimate
      - near the low end, because the pair's ``cho_`` arc counts the insertion, and the routed tree reads
        about 0.1 ns later than the estimate
-     - 2.029 to 2.304 ns
+     - 2.025 to 2.239 ns
 
 Worst paths
 ~~~~~~~~~~~
 
-From sign-off's timing of the first full pass (folders ``graupel_pte_r4`` and ``graupel_pair_r4`` under
+From sign-off's timing of the release run (folders ``graupel_pte_r4`` and ``graupel_pair_r4`` under
 ``build/signoff``), with the drivers that ``make weak-drivers`` finds on the 20 worst setup paths (size-1 cells
-over 30 fF or 200 um of routed wire; run record *Cell area by class and weak drivers of release 3.0*, section
-Weak drivers on release 4.0's worst paths).
+over 30 fF or 200 um of routed wire).
 
 .. list-table::
    :header-rows: 1
@@ -335,39 +345,44 @@ Weak drivers on release 4.0's worst paths).
      - slack (ns)
      - cause
      - next step
-   * - graupel_pte, setup, func: ``u_measure.prepare_job[1]`` to ``u_measure.denominator[15]``
-     - +0.369
-     - The divider's operand preparation. It passes an ``sg13g2_nand2b_1`` that drives 61.8 fF over 318 um
-       of wire (0.582 ns) and an ``sg13g2_buf_1`` fanout buffer at 34.8 fF (0.248 ns).
-     - None. The setup repair sizes only paths under its 0.30 ns margin, and this path had more at every stage
-       that repairs. The design repair acts only on slews over 60% of the 1.5 ns limit, and the worst slew here
-       is 0.58 ns. A larger setup margin would size both drivers up at the cost of the cell area recovered.
    * - graupel_pte, setup, func: ``u_measure.top[1]`` to ``u_measure.numerator[15]``
-     - +0.526
-     - The ratio test of the rescan's top, through release 3.0's kind of ``sg13g2_buf_1`` fanout buffer at
-       48.7 fF (0.420 ns).
-     - None, for the same reason.
-   * - graupel_pte, setup, shift: ``reg_req`` to the enable of ``u_regif.u_held_gate``
-     - +26.325
-     - The register port's request into its clock gate, on the 40 ns shift clock.
+     - +0.527
+     - The ratio test of the rescan's top. The launching register, an ``sg13g2_sdfrbpq_1``, drives 48.4 fF
+       over 226 um of wire at a fanout of 4 (0.571 ns), and is the one weak driver on the 20 worst paths. The
+       same register starts the second worst path, to ``u_measure.ratio_ok`` (+0.603 ns).
+     - None. The setup repair sizes only paths under its 0.30 ns margin, and this path ends 0.23 ns above it.
+       A stronger register would add area and clock-pin load for slack that the path does not need.
+   * - graupel_pte, setup, func: SRAM read data into the wrapper registers (``u_ring1``, ``u_cap0``)
+     - +0.618 to +0.628
+     - Paths 3 to 20: the macros' access time at the slow corner into the register beside the pins, with no
+       weak stage.
      - None.
-   * - graupel_pte, hold, both modes: ``chi_data[8]`` to ``u_chain.in_data[8]``
-     - +0.092
-     - An input with a minimum delay of 0 ns from the block's mean clock arrival into a register beside the
-       pin, padded to the ECO stage's 0.08 ns margin, as in every release.
-     - A chip that states a real minimum input delay gains that delay.
-   * - graupel_pair, setup, func: ``u_ch1`` to ``cho_data[26]``
-     - +0.348
+   * - graupel_pte, setup, func: ``u_measure.prepare_job[1]`` to ``u_measure.denominator[15]``
+     - +0.629 (timing query)
+     - The first pass's worst path (+0.369 ns), through an ``sg13g2_nand2b_1`` at 61.8 fF over 318 um of wire
+       there. On the release layout it passes two ``sg13g2_buf_1`` repair buffers at 23 and 29 fF and is no
+       longer among the 20 worst.
+     - None.
+   * - graupel_pte, setup, shift: ``rst_reg_n`` to ``u_regif.reg_ack``
+     - +26.772
+     - The register reset into the register port's acknowledge, on the 40 ns shift clock.
+     - None.
+   * - graupel_pte, hold, both modes: ``u_measure.u_ratio.divisor[5]`` to ``u_ratio.remainder[3]``, and
+       ``smp_q1[7]`` to ``u_sample_in.sample_q1[7]``
+     - +0.090
+     - A register-to-register step of the ratio divider, and an input with a minimum delay of 0 ns from the
+       block's mean clock arrival into a register beside the pin, each padded to the ECO stage's 0.08 ns
+       margin.
+     - A chip that states a real minimum input delay gains that delay on the input.
+   * - graupel_pair, setup, func: ``u_ch1`` to ``cho_data[4]``
+     - +0.313
      - The lower instance's chain output, through the view's arc from ``clk_core`` to the pin and the pair's
        output buffer, against 6.666 - 0.24 - 2.8 ns.
      - None.
-   * - graupel_pair, hold, func: ``rst_reg_n`` to ``u_ch1``
-     - +0.190
-     - The view's hold arc on the reset (the synchronizer's removal behind the clock insertion at fast), which
-       the pair pads for hold.
+   * - graupel_pair, hold, func: ``ch0_scan_in[0]`` to ``u_ch0``
+     - +0.225
+     - A scan input through the pair's port buffer into the view's hold arc, which the pair pads for hold.
      - None.
-
-Paths 5 to 20 of the weak-driver run are ring read paths with no weak stage.
 
 Release 4.0 cell area
 ---------------------

@@ -1,9 +1,9 @@
 graupel-pte releases
 ====================
 
-graupel_pte has been handed off as a 125 MHz block with seven SRAM macros (releases 1.0 to 2.0) and as a
-150 MHz derivative with ten 256-word macros (release 3.0). Release 4.0, which puts release 3.0 into the chip's
-slot for one receive channel, is built from the head of this checkout. Every earlier release is built from its
+graupel_pte has been handed off as a 125 MHz block with seven SRAM macros (releases 1.0 to 2.0), as a 150 MHz
+derivative with ten 256-word macros (release 3.0), and as that derivative in the chip's slot for one receive
+channel (release 4.0), which is built from the head of this checkout. Every earlier release is built from its
 own release commit, which make takes from the history into a tree of its own under ``build/``, so that its
 sources never mix with the head's.
 
@@ -21,10 +21,11 @@ Releases
      - final DEF of graupel_pte (SHA-256)
    * - 4.0
      - release 3.0's function, RTL, clocks and timing in a die of exactly 1,620.00 x 810.00 um (7.7% less
-       area); not handed off yet
-     - head, ``build/r4/``; first full pass at 4885823
-     - ``graupel_pte_r4``, ``graupel_pair_r4``; ``views/r4/`` at the release
-     - 5262d52ea99b8fc85fb0d404e4d2d7373496a6b7198cd7aad7986b47e8d57d7b (first full pass)
+       area)
+     - head, ``build/r4/``; release run at af6a09e
+     - ``graupel_pte_r4``, ``graupel_pair_r4``; ``views/r4/``
+     - e69bef5a46041242125f4f201018c181bd44617194b0bef7bc5a793c55aa8d3c, GDS
+       5c133afe4aeedd477d033dccd00cee0816130df7bbd975cd861cd3230bffd58b
    * - 3.0
      - 150 MHz derivative: clk_core at 6.666 ns, each capture buffer and the template store split into two
        256-word macros with only the addressed half enabled, outline 1,685.88 x 842.94 um
@@ -67,28 +68,33 @@ Release 4.0
 
 Release 4.0 is release 3.0's function, RTL, clocks and timing in the chip's slot for one channel, built from
 head under ``build/r4/`` with the configurations ``signoff/graupel_pte_r4.toml`` and ``graupel_pair_r4.toml``.
-Its first full pass, at 4885823, gives SIGNOFF PASS for graupel_pte_r4 and graupel_pair_r4 with every own check
-passing (run record *Release 4.0 first full pass*). The RTL is release 3.0's file for file (``make rtl-check``).
-The floorplan keeps the turned capture columns and stands the ring banks back to back facing two shared
-channels, with 20 um halos on the macros' pin edges and 5 um on the others (run record *Release 4.0: floorplan
-arrangements at 1,620 x 810 um*). Its views, the closure and the release run follow, and until then it is not
-handed off.
+Its release run, a clean clone of af6a09e with an empty build folder, gives SIGNOFF PASS for graupel_pte_r4 and
+graupel_pair_r4, also against sign-off's release bars, with every own check passing (run record *Release 4.0
+run*). The RTL is release 3.0's file for file (``make rtl-check``). The floorplan keeps the turned capture
+columns and stands the ring banks back to back facing two shared channels, with 20 um halos on the macros'
+pin edges and 5 um on the others (run record *Release 4.0: floorplan arrangements at 1,620 x 810 um*). The
+views in ``views/r4/`` are held to the build by [[rebuilt]] entries in both configurations.
 
-Done in the first part of release 4.0:
+Done in release 4.0:
 
 - The 1,620 x 810 um floorplan. Three arrangements were compared through global route and the whole flow, each
-  answering the last one's congestion map. The chosen one, shared_rings, has the least wire (1,489 mm) and
-  global routes under 100% everywhere. Halos are 20 um on the pin edges and 5 um elsewhere, which the
-  floorplan check holds with the outline's derived 57.8% utilization.
+  answering the last one's congestion map. The chosen one, shared_rings, has the least wire (1,489 mm in the
+  comparison) and global routes under 100% everywhere. Halos are 20 um on the pin edges and 5 um elsewhere,
+  which the floorplan check holds with the outline's derived 57.8% utilization.
 - Cell area by class at every stage beside release 3.0's (``make cell-area``, run record *Cell area by class
-  and weak drivers of release 3.0*). The flops' reset ties now share a cell up to eight loads, 20,009 um² less,
-  and the final cell area is 4.2% under release 3.0's.
-- graupel_pair_r4's die, derived from the instances' LEF size and margins (1,704.48 x 1,697.22 um). Its blocks
-  stack from the north margin, which took its static drop from 0.423% to 0.072%.
+  and weak drivers of release 3.0*). The flops' reset ties share a cell up to eight loads, grouped by nearest
+  neighbour in 30 um squares, 21,729 um² less, and the final cell area is 5.4% under release 3.0's.
+- graupel_pair_r4's die, derived from the instances' LEF size and margins (1,704.48 x 1,697.22 um), and its
+  margin grid, whose Metal4 stitches reach every margin rail, so its drop no longer depends on the rows'
+  rounding (run record *Pair grid of release 4.0*).
 - Release 3.0 built from a000640 in ``build/r30``, byte for byte its release run, and its steps signed off again
-  from there. The RTL check. The proposed benches reworked so that each keeps sign-off's twelve runs, passing
-  under sign-off's own bench at both levels (run record *Proposed benches under sign-off's own bench*). Since
-  01a7af9 they are the locked benches in ``tb/``.
+  from there. The RTL check.
+- The benches locked in ``tb/`` (01a7af9), which fold the survivor checks of release 3.0 into the existing
+  runs. Sign-off's bench, coverage, mutant and gate-level checks pass on them at both levels, and ``make
+  bench-parts``, ``bench-lanes`` and ``bench-take-late`` run them on both releases' RTL, at one and two lanes
+  and with late takes (run record *Proposed benches under sign-off's own bench*).
+- The survivors under the locked benches (run record *Release 4.0: the mutants that survived the locked
+  benches*).
 
 Release 3.0
 ~~~~~~~~~~~
@@ -133,7 +139,7 @@ their time of writing, and the records of 1.2 to 2.0 give no GDS sum (``rebuild_
 Results by release
 ------------------
 
-Release 4.0's figures are from its first full pass at 4885823, release 3.0's from its release run at a000640,
+Release 4.0's figures are from its release run at af6a09e, release 3.0's from its release run at a000640,
 release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
 .. list-table::
@@ -142,19 +148,19 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
 
    * - target
      - specification
-     - release 4.0, first pass
+     - release 4.0
      - release 3.0, 150 MHz
      - release 2.0, 125 MHz
      - from
    * - core clock, setup at slow corner (func)
      - 6.666 ns (4.0, 3.0), 8.0 ns (2.0), slack >= 0
-     - +0.369 ns
+     - +0.527 ns
      - +0.414 ns
      - +0.471 ns
      - sign-off of graupel_pte
    * - hold at fast corner, both modes
      - slack >= 0
-     - +0.092 ns
+     - +0.090 ns
      - +0.090 ns
      - +0.091 ns
      - same
@@ -166,55 +172,55 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
      - same
    * - scan shift at 25 MHz
      - slack >= 0
-     - +26.325 ns setup, +0.092 ns hold
+     - +26.773 ns setup, +0.090 ns hold
      - +26.701 ns, +0.090 ns
      - +24.749 ns, +0.091 ns
      - sign-off, shift mode
    * - grounded-fill timing
      - setup at slow >= +0.10 ns, hold at fast >= 0.05 ns
-     - +0.191 ns, +0.081 ns
+     - +0.331 ns, +0.076 ns
      - +0.265 ns, +0.082 ns
      - +0.273 ns, +0.091 ns
      - ``make fill-bound-pte``
    * - clk_core insertion at slow corner
      - 1.9 to 2.7 ns
-     - 2.029 to 2.304 ns
+     - 2.025 to 2.239 ns
      - 2.044 to 2.274 ns
      - 2.186 to 2.646 ns
      - ``make clock-insertion``
    * - clk_core skew
      - 0.6 ns
-     - 0.275 ns
+     - 0.213 ns
      - 0.230 ns
      - 0.460 ns
      - same
    * - clock transition, every clock-tree pin, each corner and mode
      - 0.30 ns (our constraint)
-     - 0.218 ns at slow
+     - 0.206 ns at slow
      - 0.188 ns
      - 0.282 ns
      - ``make clock-slew``
    * - power on the workload
      - at most 22.7 mW (4.0, 3.0), 18.9 mW (2.0), the same energy a clock
-     - 16.12 mW by sign-off, 21.89 mW by our estimate (145.9 pJ a clock)
+     - 16.07 mW by sign-off, 21.84 mW by our estimate (145.6 pJ a clock)
      - 16.47 mW, 22.24 mW (148.2 pJ)
      - 15.40 mW, 19.05 mW by our estimate, open (152.4 pJ)
      - sign-off power, ``make power-estimate``
    * - power of graupel_pair on the workload
      - (reported)
-     - 33.40 mW
+     - 33.29 mW
      - 34.11 mW
      - 31.89 mW
      - sign-off power of graupel_pair
    * - spare cells within reach of every logic cell
      - 120 um to a spare gate and to a spare flop
-     - gate 102.2 um, flop 108.3 um worst
+     - gate 100.2 um, flop 108.3 um worst
      - 105.9 um, 107.1 um
      - 106.4 um, 111.8 um
      - ``make spare-distance``
    * - outline
      - 2:1, 53% at first placement, fixed at RTL freeze; 4.0: 1,620.00 x 810.00 um
-     - 1,620.00 x 810.00 um (1,312,200 um²), 57.6% placed, open
+     - 1,620.00 x 810.00 um (1,312,200 um²), 57.1% placed, open
      - 1,685.88 x 842.94 um, 52.2% placed
      - 1,549.8 x 774.9 um, 55.6% placed, open
      - sign-off goals, ``make floorplan-check``
@@ -244,7 +250,7 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
      - ``make gated-flops``
    * - static IR drop
      - 3% per rail: 2.5% in the block, 0.5% in the pair
-     - 0.194% and 0.072%
+     - 0.210% and 0.038%
      - 0.283% and 0.059%
      - 0.198% and 0.059%
      - sign-off ir, ``make ir-split``
@@ -274,13 +280,13 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
      - ``make rtl-check``, ``side-by-side``, ``equivalence-r20``
    * - coverage (lines, branches)
      - 90% each
-     - graupel_pte 99.8% and 98.3%, graupel_pair 98.9% and 96.1%
+     - graupel_pte 99.8% and 98.5%, graupel_pair 99.1% and 96.9% (benches locked in ``tb/``)
      - 99.8% and 98.3%, 98.9% and 96.0%
      - 99.8% and 98.3%, 99.0% and 96.1%
      - sign-off coverage
    * - mutants (all, control)
      - 85% and 70%
-     - graupel_pte 27 and 20 of 30 and 20, graupel_pair 27 and 16
+     - graupel_pte 27 and 20 of 30 and 20, graupel_pair 28 and 17
      - 27 and 20, 27 and 16
      - 28 and 20, 29 and 17
      - sign-off mutants
@@ -292,7 +298,7 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
      - sign-off gatesim, drc, lvs
    * - graupel_pair setup and hold, slow and fast, with the views
      - slack >= 0; 4.0: cho\_ setup at slow at least +0.15 ns
-     - +0.348 ns setup (cho\_ outputs), +0.190 ns hold
+     - +0.313 ns setup (cho\_ outputs), +0.225 ns hold
      - +0.342 ns, +0.193 ns
      - +0.680 ns, +0.125 ns
      - sign-off of graupel_pair
@@ -310,7 +316,7 @@ release 2.0's from its own release run at 84a9133. Timing is sign-off's, on extr
      - ``make pair-tm2``
    * - cells
      - about 31,000 placed (estimate); 4.0: at most release 3.0's 455,093 um², aim 5% less
-     - 14,993 logic (buffers and ties aside), 435,979 um² (-4.2%)
+     - 14,993 logic (buffers and ties aside), 430,466 um² (-5.4%)
      - 14,993, 455,093 um²
      - 13,937, 399,774 um²
      - sign-off size, ``make cell-area``
@@ -320,35 +326,24 @@ Open items
 
 Each miss that sign-off or an own check reports stands in ``signoff/pending`` with its figure and cause:
 
-- ``floorplan_utilization_r4``. The chip's slot fills release 4.0's core outside the macros to 57.6% at first
+- ``floorplan_utilization_r4``. The chip's slot fills release 4.0's core outside the macros to 57.1% at first
   placement against the requirements' 53%. At 53% the core would need 5% more area than the slot gives.
 - ``floorplan_utilization_r2``. Release 2.0 places at 55.6% in release 1.3's outline, which the chip keeps.
 - ``power_estimate``, a ``tool:`` row. Sign-off's power check weighs each macro's enables as independent. By our
   estimate release 2.0 draws 19.05 mW against its 18.9 mW. Releases 3.0 and 4.0 meet the power goal both ways.
-- ``rebuild_gds``. The final DEFs of releases 1.0 to 3.0 rebuild byte for byte, and release 3.0's GDS too, but
-  the GDS of 1.0 and 1.1 carry their time of writing and the records of 1.2 to 2.0 give no GDS sum.
+  Tried again with sign-off 1.6d at release 4.0, with the same figures.
+- ``rebuild_gds``. The final DEFs of releases 1.0 to 4.0 rebuild byte for byte, and the GDS of releases 3.0 and
+  4.0 too, but the GDS of 1.0 and 1.1 carry their time of writing and the records of 1.2 to 2.0 give no GDS
+  sum.
 - ``spare_distance``. Releases 1.2 and 1.3 miss the spare flop distance in the band between the ring pairs.
 
 Open besides them:
 
-- Release 4.0 is not handed off yet. Its views (``views/r4/``) with their rebuilt entries, the closure and the
-  release run follow the first pass.
-- Release 4.0's cell area is 4.2% under release 3.0's, short of the 5% aimed at. Most hold cells left stand on
-  the SRAMs' data and address pins, whose hold time at the fast corner the insertion window leaves no clock to
-  absorb (*graupel-pte physical design*, section Release 4.0 cell area).
-- Benches. A history count that a core reset does not clear passed every earlier locked run, and so did the
-  derivative's ``window_write`` stuck at 1. The benches of ``tests/bench/`` catch both, pass on both releases'
-  RTL at both levels and fail on their control patches (``make bench-proposed``, ``bench-proposed-bad``, run
-  record *Release 3.0: the mutants that survived sign-off*). They keep the design files' runs (11 at
-  graupel_pte, 12 at graupel_pair) with the new checks inside them, pass under sign-off's own bench in a copy
-  with them in ``tb/``, and accept a drop only where the engine may still hold both buffers by its stated hold,
-  so they also pass at one lane and with late takes without changed gaps (run record *Proposed benches under
-  sign-off's own bench*). Since 01a7af9 ``tb/`` holds them as the locked benches. The first full pass and the
-  ``make signoff`` run at 8c06bb7 ran on the benches before them, and ``make signoff`` still runs the copies
-  in ``tests/bench/``.
-- Survivors. Release 3.0's mutant run, and release 4.0's on the same RTL, leave ``u_measure.read_used0`` never
-  reset and ``u_tmpl.read_pending[1]`` stuck at 1, each equal to the RTL at every port (argued and run in
-  lockstep), beside release 2.0's six.
+- Survivors. Of the eight mutants that survive the locked benches, ``u_measure.read_used0`` never reset (in
+  functional mode) and ``u_detector.history_pairs`` never reset are proved equal to the RTL from reset with the
+  equivalence tool (``make survivor-proofs``). The proof of ``guard_fill[2]`` stuck at 1 is undecided, and the
+  other five lie beyond what the tool can express, so each of the six rests on the argument of the survivor
+  records (run record *Release 4.0: the mutants that survived the locked benches*).
 - One lane. The requirements accept one alignment lane, but one lane misses the first beat's L + 72 clocks on
   the workload (827 against 586 at L = 514), so every release builds two.
 

@@ -392,5 +392,5 @@ first pass tried was taken back, since it gained nothing. The outline of graupel
 first placement fills 52.7% of the core outside the macros. From then on an RTL change needs a reason from a
 report, a review finding or a failing test.
 Release 4.0 keeps release 3.0's frozen RTL file for file in the chip's slot of 1,620.00 x 810.00 um, an outline
-that the chip fixes rather than the netlist (57.6% at first placement). An RTL change needs a failing report of
+that the chip fixes rather than the netlist (57.1% at first placement in the release run). An RTL change needs a failing report of
 that outline as its reason and is listed in the physical notes, which ``make rtl-check`` reads.
