@@ -1,19 +1,21 @@
 # REBUILD CHECK
-# make rebuild-check builds the final layout of releases 1.0 to 3.0 in their trees, as make signoff does, and
-# holds the SHA-256 of each final DEF and GDS to the figures of the release records in runs/rebuild_sums.txt.
+# make rebuild-check builds the final layout of releases 1.0 to 3.0 in their trees and of release 4.0 from this
+# checkout, as make signoff does, and holds the SHA-256 of each final DEF and GDS to the figures of the release
+# records in runs/rebuild_sums.txt.
 # It runs outside CI. On an empty build folder it rebuilds everything, and on a full one it checks the files
 # that are there.
 REBUILD_SUMS = runs/rebuild_sums.txt
 REBUILD_DIR = build/rebuild
-REBUILD_RELEASES = 1.0 1.1 1.2 1.3 2.0 3.0
+REBUILD_RELEASES = 1.0 1.1 1.2 1.3 2.0 3.0 4.0
 REBUILD_TARGETS_1.0 = r13-gds
 REBUILD_TARGETS_1.1 = r13-eco r13-eco1-gds
 REBUILD_TARGETS_1.2 = r13-eco2 r13-eco2-gds
 REBUILD_TARGETS_1.3 = r13-eco3 r13-eco3-gds
 REBUILD_TARGETS_2.0 = r20-gds
 REBUILD_TARGETS_3.0 = r30-gds
+REBUILD_TARGETS_4.0 = gds
 REBUILD_LAYOUTS = $(R13)/build/graupel_pte $(R13)/build/eco1/graupel_pte $(R13)/build/eco2/graupel_pte \
-	$(R13)/build/eco3/graupel_pte $(R20)/build/r2/graupel_pte $(R30)/build/f150/graupel_pte
+	$(R13)/build/eco3/graupel_pte $(R20)/build/r2/graupel_pte $(R30)/build/f150/graupel_pte build/r4/graupel_pte
 REBUILD_FILES = $(foreach layout,$(REBUILD_LAYOUTS),$(layout)/6_final.def $(layout)/6_final.gds)
 
 # Every file above must have a line in the table, with a figure or marked as having none in its record.

@@ -146,17 +146,17 @@ release-rtl-check-bad: release-%:
 # SIGNOFF OPEN exits 0, so a level whose only misses are pending completes its step. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-HANDED_OFF_CONFIGS = graupel_pte_r2 graupel_pair_r2 graupel_pte_f150 graupel_pair_f150
-RELEASE_CONFIGS = $(HANDED_OFF_CONFIGS) graupel_pte_r4 graupel_pair_r4
+HANDED_OFF_CONFIGS = graupel_pte_r2 graupel_pair_r2 graupel_pte_f150 graupel_pair_f150 graupel_pte_r4 graupel_pair_r4
+RELEASE_CONFIGS = $(HANDED_OFF_CONFIGS)
 EARLIER_CONFIGS = graupel_pte graupel_pair graupel_pte_eco1 graupel_pair_eco1 graupel_pte_eco2 graupel_pair_eco2 \
 	graupel_pte_eco3 graupel_pair_eco3
 $(addprefix release-signoff-,$(RELEASE_CONFIGS) $(EARLIER_CONFIGS)): release-signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
-# After make signoff, each level of the handed-off releases, 2.0 and 3.0, is run again against the release bars,
-# in a folder of its own, and nothing may be open. RELEASE_BARS may name some of them, or release 4.0's once it
-# is to be handed off. make release-all does the same for every handed-off release after make signoff-all.
+# After make signoff, each level of the handed-off releases, 2.0, 3.0 and 4.0, is run again against the release
+# bars, in a folder of its own, and nothing may be open. RELEASE_BARS may name some of them. make release-all
+# does the same for every handed-off release after make signoff-all.
 .PHONY: release release-all
 RELEASE_BARS ?= $(HANDED_OFF_CONFIGS)
 release:
