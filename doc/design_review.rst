@@ -535,8 +535,8 @@ checked and are sound.
        recovered in the netlist and layout to no more than release 3.0's 455,093 um²; the row area and the
        density of each region derived for every arrangement.
      - ``make arrangements`` and the floorplan record of release 4.0 (580,951 um² of placeable rows, 70.4% at
-       first placement, global routes with every gcell edge within its tracks); ``make cell-area`` (435,979 um²
-       final)
+       first placement, global routes with every gcell edge within its tracks); ``make cell-area`` in the release
+       run (430,466 um² final, 5.4% under release 3.0's)
    * - A2
      - The first draft put graupel_pair_r4 in exactly two instances' footprint, with no room for the pair's
        port buffers, the hold padding of the resets, the shared clock feed and the ring.
@@ -551,7 +551,7 @@ checked and are sound.
      - high
      - The 53% stands, the miss is listed for graupel_pte_r4 with its figure and cause (the chip's slot), and
        the floorplan check holds the figure that the outline's derivation gives (57.8%) within 2 points.
-     - ``make floorplan-check`` (57.6% placed), ``floorplan-bad``, the open item
+     - ``make floorplan-check`` (57.1% placed in the release run), ``floorplan-bad``, the open item
        ``floorplan_utilization_r4``
    * - A4
      - A check that compares ``rtl/`` with release 3.0's file by file would contradict the plan's allowance

@@ -421,21 +421,22 @@ with the default, and a rebuild with it reproduces them.
      - as in their records
    * - ``make signoff``
      - release 1.3's layout (the frozen start), then release 2.0's run, release 3.0's and release 4.0's
-     - 141 min, 125 steps, on a clean clone of 8c06bb7
+     - 69 min in two lanes, 133 steps, on a clean clone of af6a09e
    * - ``make release``
-     - the handed-off configurations of releases 2.0 and 3.0 against sign-off's release bars, after ``make
-       signoff`` (``RELEASE_BARS=`` names some of them)
-     - 25 min for release 3.0's two, 31 min for release 2.0's
+     - the handed-off configurations of releases 2.0, 3.0 and 4.0 against sign-off's release bars, after
+       ``make signoff`` (``RELEASE_BARS=`` names some of them)
+     - 21 min for release 4.0's two, 25 min for release 3.0's, 31 min for release 2.0's
    * - ``make rebuild-check``
-     - releases 1.0 to 3.0 rebuilt in their trees, each final DEF and GDS held to its release record's SHA-256
+     - releases 1.0 to 3.0 rebuilt in their trees and 4.0 from this checkout, each final DEF and GDS held to
+       its release record's SHA-256
        (``rebuild-check-bad`` shows it failing)
      - 7 to 10 min from an empty build folder
    * - ``make signoff-all``, ``make release-all``
      - every release's steps and configurations, releases 1.0 to 3.0
      - 190 min for releases 1.0 to 1.3 on four threads, beside other runs
 
-``make signoff``'s time is from its run on a clean clone of 8c06bb7 on eight threads, whose largest process
-held 3.38 GB (run record *Release 4.0 first full pass*), ``make release``'s from release 3.0's release run, and
+``make signoff``'s time is from release 4.0's release run on a clean clone of af6a09e on eight threads a lane,
+whose largest process held 3.96 GB (run record *Release 4.0 run*), ``make release``'s from the release runs, and
 the others from the records named, beside other runs.
 
 Sign-off of every release
@@ -564,6 +565,7 @@ Which run covers which configuration
 ``.ci/run`` on a clean clone of d45feb2 (release 4.0's first-pass sources), with an empty ``HOME``, passed all
 19 steps in 17 minutes, nearly all of it the functions step (997 s) with the layout lane beside it. The same
 clone then rebuilt both levels of release 4.0 (``make gds views pair-final pair-gds``), whose final DEF and
-GDS equal those of the first pass byte for byte. ``make signoff`` on a clean clone of 8c06bb7 passed all 125
-steps in 141 minutes, with SIGNOFF PASS for the six configurations of releases 2.0, 3.0 and 4.0. The tool that
+GDS equal those of the first pass byte for byte. ``make signoff`` on a clean clone of af6a09e, release 4.0's
+release run, passed all 133 steps in 69 minutes in two lanes, with SIGNOFF PASS for the six configurations of
+releases 2.0, 3.0 and 4.0. The tool that
 runs each step is listed in ``tools/README.rst``.

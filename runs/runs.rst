@@ -388,6 +388,15 @@ area without fill and macros.
      - as the first pass
      - 0 markers, sign-off DRC and LVS clean
      - 435,979 final (graupel_pte_r4)
+   * - `tie cells grouped by nearest neighbour <cell-area-r4.rst>`_, 50991fb: 2,994 tie cells out (2,757 by
+       the fixed grid), final cell area 5.4% under release 3.0's
+     - GDS, sign-off slack, electrical and rules
+     - +0.527 sign-off
+     - 0
+     - +0.090 sign-off
+     - 0
+     - 0 markers, sign-off DRC and LVS clean
+     - 405,567 placed, 430,466 final
    * - `pair grid of release 4.0 <pair-grid-r4.rst>`_, Metal4 stitches in the margins: graupel_pair_r4 0.031% and
        0.049% static drop (0.036% and 0.072% before), 0.028% and 0.051% with the south stacking (0.423% and
        0.079% before), SIGNOFF PASS
@@ -406,3 +415,12 @@ area without fill and macros.
      - 
      - 
      - 
+   * - `release 4.0 run <release-4.0.rst>`_, af6a09e on a clean clone: releases 2.0, 3.0 and 4.0, 133 steps
+       in 69 minutes in two lanes, SIGNOFF PASS for all six configurations
+     - sign-off and release bars, both levels, with releases 2.0 and 3.0 from their trees
+     - +0.527 sign-off (graupel_pair cho\_ +0.313)
+     - 0
+     - +0.090 sign-off (graupel_pair +0.225)
+     - 0
+     - 0 markers, sign-off DRC and LVS clean at both levels
+     - 405,567 placed, 430,466 final

@@ -98,19 +98,19 @@ graupel_pair_r2,wire_length_um,29430.8
 graupel_pair_r4,bench_cycles,12503
 graupel_pair_r4,bench_first_beat_cycles,336
 graupel_pair_r4,bench_pulse_interval_cycles,600
-graupel_pair_r4,cell_area_um2,22480.4
+graupel_pair_r4,cell_area_um2,22690.9
 graupel_pair_r4,core_area_um2,2.79012e+06
 graupel_pair_r4,die_area_um2,2.89288e+06
 graupel_pair_r4,excepted_endpoints,16
 graupel_pair_r4,exceptions,4
-graupel_pair_r4,hold_slack_ns,0.190311
+graupel_pair_r4,hold_slack_ns,0.224878
 graupel_pair_r4,max_delays_ns,46.666
 graupel_pair_r4,period_ns,6.666
-graupel_pair_r4,power_mw,33.3981
-graupel_pair_r4,setup_slack_ns,0.348378
+graupel_pair_r4,power_mw,33.2866
+graupel_pair_r4,setup_slack_ns,0.312639
 graupel_pair_r4,synth_cells,0
 graupel_pair_r4,timed_endpoints,794
-graupel_pair_r4,wire_length_um,28781.7
+graupel_pair_r4,wire_length_um,29043.4
 graupel_pte,bench_dropped_pulses,0
 graupel_pte,bench_first_beat_cycles,438
 graupel_pte,bench_reported_pulses,20
@@ -224,16 +224,16 @@ graupel_pte_r4,bench_first_beat_cycles,442
 graupel_pte_r4,bench_reported_pulses,20
 graupel_pte_r4,bench_traffic_end_ns,177649
 graupel_pte_r4,bench_traffic_start_ns,97524
-graupel_pte_r4,cell_area_um2,435984
+graupel_pte_r4,cell_area_um2,430477
 graupel_pte_r4,core_area_um2,1.29205e+06
 graupel_pte_r4,die_area_um2,1.3122e+06
 graupel_pte_r4,excepted_endpoints,342
 graupel_pte_r4,exceptions,6
-graupel_pte_r4,hold_slack_ns,0.091779
+graupel_pte_r4,hold_slack_ns,0.090258
 graupel_pte_r4,max_delays_ns,46.666
 graupel_pte_r4,period_ns,6.666
-graupel_pte_r4,power_mw,16.12
-graupel_pte_r4,setup_slack_ns,0.369488
+graupel_pte_r4,power_mw,16.0672
+graupel_pte_r4,setup_slack_ns,0.52719
 graupel_pte_r4,synth_cells,15506
 graupel_pte_r4,timed_endpoints,18356
-graupel_pte_r4,wire_length_um,1.48997e+06
+graupel_pte_r4,wire_length_um,1.49951e+06
