@@ -132,8 +132,9 @@ and ``make eco1``, ``eco2``, ``eco3`` with their ``-`` targets). The ECO scripts
 are *Release 1.0 run* to *Release 1.3 run*, and their views stay in ``views/``, ``views/eco1/``, ``views/eco2/``
 and ``views/eco3/``.
 
-``make rebuild-check`` rebuilds the final DEF and GDS of releases 1.0 to 3.0 in their trees and holds them to
-their records. Every final DEF rebuilds byte for byte, and release 3.0's GDS too. The GDS of 1.0 and 1.1 carry
+``make rebuild-check`` rebuilds the final DEF and GDS of releases 1.0 to 3.0 in their trees and of release 4.0
+from this checkout, and holds them to their records. Every final DEF rebuilds byte for byte, and the GDS of
+releases 3.0 and 4.0 too (run record *Release 4.0 run*, section Rebuild check). The GDS of 1.0 and 1.1 carry
 their time of writing, and the records of 1.2 to 2.0 give no GDS sum (``rebuild_gds`` in ``signoff/pending``).
 
 Results by release
@@ -555,7 +556,7 @@ Which run covers which configuration
 - ``make signoff`` builds release 1.3's layout as release 2.0's frozen start, then runs the whole sign-off and
   every own check of releases 2.0 and 3.0 from their trees and of release 4.0 from this checkout, at both
   levels, with the locked benches on both releases' RTL and the survivor cases.
-- ``make rebuild-check``, outside CI, rebuilds releases 1.0 to 3.0 and holds their final DEF and GDS to their
+- ``make rebuild-check``, outside CI, rebuilds releases 1.0 to 4.0 and holds their final DEF and GDS to their
   release records.
 - ``make signoff-all`` adds releases 1.0 to 1.3 (graupel_pte and graupel_pair, and the ``_eco1``, ``_eco2`` and
   ``_eco3`` configurations of both levels) in release 1.3's tree: ECO 1's and ECO 3's patches applied as steps

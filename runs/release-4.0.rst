@@ -234,12 +234,32 @@ minutes, beside the last steps of the earlier releases' lane::
 
 Releases 2.0 and 3.0 passed the bars in their own release runs and were not run against them again here.
 
+Rebuild check
+-------------
+
+After the run, the same clone was brought to af5892e, whose make files and records add release 4.0 to the
+check, and ``make rebuild-check`` held the files that the run had built to the release records' sums (no
+layout was built again, since every stage was current)::
+
+    PASS      4.0  build/r4/graupel_pte/6_final.def
+    PASS      4.0  build/r4/graupel_pte/6_final.gds
+    PASS      3.0  build/r30/build/f150/graupel_pte/6_final.def
+    PASS      3.0  build/r30/build/f150/graupel_pte/6_final.gds
+    FAIL      1.0  build/r13/build/graupel_pte/6_final.gds
+    FAIL      1.1  build/r13/build/eco1/graupel_pte/6_final.gds
+    rebuild-check: 14 figures compared, 12 passed, 2 failed, 3 files unchecked (no figure in the record)
+
+Every final DEF of releases 1.0 to 4.0 equals its record's sum, and so do the GDS of releases 3.0 and 4.0. The
+two failures are the GDS of releases 1.0 and 1.1, whose writer put the time of writing into them, and the GDS
+of 1.2 to 2.0 have no sum in their records; both stand in ``rebuild_gds`` in ``signoff/pending``, as before.
+
 Failed or not done
 ------------------
 
-- Failed: nothing in the run. Open items stand in ``signoff/pending``: ``floorplan_utilization_r4`` (57.1% placed
-  against 53%, the chip's slot), and for releases 1.2 to 2.0 ``spare_distance``, ``floorplan_utilization_r2``,
-  ``power_estimate`` and ``rebuild_gds``.
+- Failed: nothing in the run. ``make rebuild-check`` fails on the GDS of releases 1.0 and 1.1, as listed. Open
+  items stand in ``signoff/pending``: ``floorplan_utilization_r4`` (57.1% placed against 53%, the chip's slot),
+  and for releases 1.0 to 2.0 ``spare_distance``, ``floorplan_utilization_r2``, ``power_estimate`` and
+  ``rebuild_gds``.
 - ``make signoff-all`` and ``make release-all`` were not run; releases 1.0 to 1.3 were built here only as far as
   release 2.0's frozen start needs.
 - Six of the eight survivors rest on the survivor records' arguments: ``guard_fill[2]``'s proof is undecided and
