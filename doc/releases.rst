@@ -404,7 +404,15 @@ with the default, and a rebuild with it reproduces them.
    * - ``make bench-lanes``, ``bench-take-late`` and their bad inputs
      - the locked graupel_pte bench on the RTL at one and two lanes, and with a take held back 31 clocks, and
        the same runs failing on a pulse dropped while a buffer is free
-     - 2 min
+     - 1.4 min
+   * - ``make survivors``, ``survivors-bad``, ``survivor-proofs``, ``survivor-proofs-bad``
+     - the lockstep survivor cases of releases 2.0 and 4.0, and the survivors that the equivalence tool can
+       express proved equal to the RTL from reset, with control patches that must differ
+     - 9 min and 1 min
+   * - ``make pair-ir-margins``, ``pair-ir-margins-bad``
+     - the static drop of the pair's rails next to the instances and the worst cell of each margin, from the
+       pair's sign-off run
+     - seconds
    * - ``make bench-parts``, ``bench-parts-bad``
      - every run of the locked benches on release 2.0's RTL and on ``rtl/`` at both levels, and the parts
        taken in at the lock change and the runs that hold them on their control patches
