@@ -443,9 +443,9 @@ frozen.
      - fix
      - covered by
    * - F1
-     - graupel_pair's cho_ outputs had +0.051 ns of setup at slow, and -0.142 ns in a build whose
+     - graupel_pair's ``cho_`` outputs had +0.051 ns of setup at slow, and -0.142 ns in a build whose
        ``rst_reg_n`` pin sat one track lower, since the tree put u_ch1's chain output registers behind their
-       gate and two levels of its tree. Moving them earlier alone gained 0.03 ns, because the block's cho_
+       gate and two levels of its tree. Moving them earlier alone gained 0.03 ns, because the block's ``cho_``
        outputs must hold against the registers' mean at fast, so the arc follows the mean insertion.
      - high
      - The chain output registers hang on a branch of their own off the register tap, padded to 2.00 ns; the

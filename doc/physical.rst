@@ -533,8 +533,8 @@ are those of the derivative's last layout (release 3.0, ``runs/spares-clock-f150
   ``cho_data`` registers behind ``u_chain.u_out_gate``) are found from those pins and moved, with their clock
   gate, off the tap tree onto a branch of their own, ``clk_core_chain``, driven by a ``sg13g2_buf_8`` beside
   the tap. The gate's own subtree drives its registers, and each ungated register gets a ``sg13g2_buf_4`` of its
-  own. graupel_pair's cho_ budget counts from its clock port, and on the tap tree these registers had landed up
-  to 0.28 ns after the registers' mean. Since the cho_ outputs must hold against the registers' mean at the fast
+  own. graupel_pair's ``cho_`` budget counts from its clock port, and on the tap tree these registers had landed up
+  to 0.28 ns after the registers' mean. Since the ``cho_`` outputs must hold against the registers' mean at the fast
   corner, an earlier branch only buys hold buffers, so the branch is padded towards 2.00 ns by the estimate.
   The data registers reach it, about 0.1 ns ahead of the registers' mean, and ``cho_valid`` and ``cho_last``,
   behind their own buffers, come to 2.07 to 2.09 ns.
@@ -1332,14 +1332,14 @@ slew aim of 0.20 ns in the clock tree stage. Release 3.0's layout (the release r
 clk_core reaches 4,059 register clock pins, 80 of them spare flops, and the ten SRAM clock pins. The trunk
 runs with five ``sg13g2_buf_16`` from the east pin to the tap, and the registers land at their 2.10 ns aim by
 the estimate (2.085 ns) with no delay cell behind the split. The chain output branch carries the 34 registers
-of the chain's output pins, 0.07 to 0.17 ns ahead of the registers' mean, so that graupel_pair's cho_ outputs
+of the chain's output pins, 0.07 to 0.17 ns ahead of the registers' mean, so that graupel_pair's ``cho_`` outputs
 keep +0.34 ns of setup in the pair's own timing (``runs/closure-f150.rst``).
 
 Open points of the clock tree:
 
 - The insertion of the registers is set by the tree's depth below the tap (about 0.9 ns) on top of the
-  trunk's 1.1 ns, and the cho_ outputs' hold floor at the fast corner follows it. A lower mean would widen the
-  pair's cho_ margin further, at the cost of the SRAM read paths' early clock.
+  trunk's 1.1 ns, and the ``cho_`` outputs' hold floor at the fast corner follows it. A lower mean would widen the
+  pair's ``cho_`` margin further, at the cost of the SRAM read paths' early clock.
 - The routed clock slew came within 0.03 ns of the stage's estimate either way in the first pass, so the
   estimate is no bound.
 
@@ -1392,7 +1392,7 @@ fast corner with minimum RC. Both modes give the same hold paths at each level.
      - +0.342 to +0.377
      - The lower instance's chain output: the pair's one-buffer clock feed (0.20 ns), the view's arc from
        ``clk_core`` to the pin (2.96 ns for ``cho_last``, its register on the chain branch at 2.07 ns) and the
-       pair's output buffer, against 6.666 - 0.24 - 2.8 ns. The arc is held up by the cho_ outputs' hold against
+       pair's output buffer, against 6.666 - 0.24 - 2.8 ns. The arc is held up by the ``cho_`` outputs' hold against
        the block's mean clock at fast.
      - A lower register insertion (the trunk and the tree's depth) lowers the hold floor and the arc with it.
    * - graupel_pair, setup, shift: ``u_ch1`` to ``ch1_scan_out[1]``

@@ -268,7 +268,7 @@ area without fill and macros.
      - 431,141 (placed)
    * - `release 3.0 first full pass, frozen outline, both levels signed off <f150-first-pass.rst>`_, RTL of acf9e6d
      - sign-off
-     - +0.344 placed, +0.346 sign-off (graupel_pair +0.051 at its cho_ outputs)
+     - +0.344 placed, +0.346 sign-off (graupel_pair +0.051 at its ``cho_`` outputs)
      - 0
      - +0.083 sign-off
      - 0 (4 edges by 4 tracks, no edge short of tracks)
@@ -276,7 +276,7 @@ area without fill and macros.
      - 431,856 (placed), 456,610 final
    * - `the first build of that pass, derived outline <f150-first-pass.rst>`_
      - sign-off
-     - +0.346 placed, +0.399 sign-off (graupel_pair -0.142 at its cho_ outputs)
+     - +0.346 placed, +0.399 sign-off (graupel_pair -0.142 at its ``cho_`` outputs)
      - 0 (graupel_pair -2.893)
      - +0.091 sign-off
      - 0 (13 edges by 15 tracks, all with free tracks)
@@ -300,7 +300,7 @@ area without fill and macros.
      - 430,720 (placed)
    * - `release 3.0 closure: chain output branch, trunk, pair feed, tie nets, channels <closure-f150.rst>`_, e81a192
      - sign-off (development)
-     - +0.543 placed, +0.413 ECO stage, +0.414 sign-off (graupel_pair's cho_ outputs +0.344 in the flow's timing)
+     - +0.543 placed, +0.413 ECO stage, +0.414 sign-off (graupel_pair's ``cho_`` outputs +0.344 in the flow's timing)
      - 0
      - +0.090 sign-off
      - 0 (tightest area 95%, 102% before)

@@ -1,5 +1,5 @@
 Release 4.0: the mutants that survived the locked benches
-========================================================
+=========================================================
 
 Sign-off's coverage and mutant checks ran on both levels of release 4.0 with the benches now locked in ``tb/``
 (01a7af9) and ``rtl/`` as 364cade left it, which is release 3.0's. Both passed, with the figures that the
