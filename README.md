@@ -54,8 +54,9 @@ Timing is sign-off's, on extracted parasitics with 5% OCV, setup at the slow cor
 | TopMetal2 wide-line spacing | 5 um | 22.24 um | 22.24 um | `make pair-tm2` |
 | cell area | at most 455,093 um², aim 5% less | 430,466 um² (-5.4%) | 455,093 um² | `make cell-area` |
 
-Release 4.0's coverage and mutants are those of the benches locked in `tb/`, which fold the survivor checks of
-release 3.0 into the existing runs. Release 3.0's are those of its own release run.
+Release 4.0 is signed off with the benches locked in `tb/`, which fold the survivor checks of release 3.0 into
+the existing runs. Releases 3.0 and 2.0 are signed off with the benches of their own trees, release 2.0's
+locked benches, which release 3.0 runs at 6.666 ns.
 
 ## Closed and open
 
