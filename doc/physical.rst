@@ -1,7 +1,7 @@
 graupel-pte physical design
 ===========================
 
-graupel_pte is a flat block of about 21,500 placed cells and ten 256-word SRAM macros on IHP SG13G2, in a die of
+graupel_pte is a flat block of about 21,100 placed cells and ten 256-word SRAM macros on IHP SG13G2, in a die of
 exactly 1,620.00 x 810.00 um that the chip's slot for one receive channel fixes. The two 256x64 template halves
 lie on the north and south edges and face the middle band, where the sample path, the envelope, the detector,
 the measurement and the alignment engine are placed around the four 256x32 capture macros, which stand turned
@@ -15,8 +15,8 @@ east region holds the register port's own logic beside its pins.
 The release 4.0 figures in these notes come from its release run at commit af6a09e (run record *Release 4.0
 run*), and the picture is its final layout. The floorplan's derivation and the arrangements were settled in the
 first full pass (commit 4885823, run record *Release 4.0 first full pass*), whose figures they keep where a
-table says so. The flow that every release shares follows release
-4.0's sections, and the sections of earlier releases come last, each marked with its release.
+table says so. The flow that every release shares follows release 4.0's sections, and the sections of earlier
+releases come last, each marked with its release.
 
 Release 4.0 floorplan
 ---------------------
