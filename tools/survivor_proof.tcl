@@ -13,6 +13,7 @@
 #                    with its own input rst_core_n and test_mode tied to MODE
 #   ties=LIST        PORT=EXPRESSION for inputs that the wrapper drives; the expression may use the unit's ports
 #   open=LIST        outputs left unconnected and not compared
+#   until=wrapper    stop once the sources and wrappers are written, for a check by other tools
 # LIB_SLOW, TECH_LEF and THREADS come from make, SURV_PROOF_WALL_S gives the search budget in seconds.
 # Exit 0 when proved equal, 1 when a difference is found, 2 for no answer or anything else.
 package require json
@@ -26,7 +27,7 @@ set options [lassign $argv folder unit patch]
 if {$patch eq ""} {
     fail "usage: survivor_proof.tcl FOLDER UNIT PATCH|none \[KEY=VALUE ...\]"
 }
-array set setting {clocks clk resets rst_n cycles 2 sync {} ties {} open {}}
+array set setting {clocks clk resets rst_n cycles 2 sync {} ties {} open {} until {}}
 foreach option $options {
     set at [string first = $option]
     set key [string range $option 0 [expr {$at - 1}]]
@@ -128,6 +129,11 @@ foreach side {golden changed} {
     set channel [open [file join $folder $side survivor_proof.sv] w]
     puts -nonewline $channel $wrapper
     close $channel
+}
+if {$setting(until) eq "wrapper"} {
+    exit 0
+} elseif {$setting(until) ne ""} {
+    fail "until takes wrapper, not $setting(until)"
 }
 
 # REFERENCE AND NETLIST
