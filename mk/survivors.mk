@@ -110,3 +110,40 @@ $(addprefix $(SURV_PROOF_DIR)/,$(addsuffix .result,$(SURV_PROOFS))): $(SURV_PROO
 
 $(addprefix $(SURV_PROOF_DIR)/,$(addsuffix .result,$(SURV_PROOF_CONTROLS))): $(SURV_PROOF_DIR)/%.result: FORCE
 	$(call surv_proof,$*,1)
+
+# SURVIVOR BOUNDED CHECKS
+# Where the equivalence tool finds no relation, the open formal tools check the same wrappers to a fixed depth from
+# reset: a miter of the RTL and the patched copy, the clock toggling in every step and the other inputs changing
+# while it is low, with the registers that have no reset starting at 0 in both copies. A pass says no output
+# differs within SURV_BOUNDED_DEPTH steps (two to a clock cycle, the first five under reset), and no more.
+SURV_BOUNDED_DIR = build/r4/survivor-bounded
+SURV_BOUNDED = guard_fill
+SURV_BOUNDED_CONTROLS = control_guard_start
+SURV_BOUNDED_DEPTH ?= 26
+
+# surv_bounded NAME EXPECTED_EXIT: one bounded check, its verdict kept as the result
+define surv_bounded
+	mkdir -p $(SURV_BOUNDED_DIR)
+	$(SURV_PROOF) $(SURV_BOUNDED_DIR)/$(1) $(call surv_proof_unit,$(1)) tests/cases/survivor_$(1).patch \
+		resets=rst_core_n sync=clk:1\'b0 "ties=$(call surv_proof_ties,$(1))" until=wrapper
+	status=0; python3 scripts/survivor_bounded.py $(SURV_BOUNDED_DIR)/$(1) --depth $(SURV_BOUNDED_DEPTH) \
+		> $(SURV_BOUNDED_DIR)/$(1).log 2>&1 || status=$$?; \
+	cat $(SURV_BOUNDED_DIR)/$(1).log; \
+	sed -e 's/^/$(1): /' $(SURV_BOUNDED_DIR)/$(1).log | head -n 1 > $@; \
+	test $$status -eq $(2)
+endef
+
+.PHONY: survivor-bounded survivor-bounded-bad
+survivor-bounded: $(foreach p,$(SURV_BOUNDED),$(SURV_BOUNDED_DIR)/$(p).result)
+	@for f in $^; do cat $$f; done
+	@echo "SURVIVOR BOUNDED: $(words $^) survivors equal to rtl/ of $$(git log -1 --format=%h -- rtl) for $(SURV_BOUNDED_DEPTH) steps from reset"
+
+survivor-bounded-bad: $(foreach p,$(SURV_BOUNDED_CONTROLS),$(SURV_BOUNDED_DIR)/$(p).result)
+	@for f in $^; do cat $$f; done
+	@echo "SURVIVOR BOUNDED BAD: $(words $^) control patches found different"
+
+$(addprefix $(SURV_BOUNDED_DIR)/,$(addsuffix .result,$(SURV_BOUNDED))): $(SURV_BOUNDED_DIR)/%.result: FORCE
+	$(call surv_bounded,$*,0)
+
+$(addprefix $(SURV_BOUNDED_DIR)/,$(addsuffix .result,$(SURV_BOUNDED_CONTROLS))): $(SURV_BOUNDED_DIR)/%.result: FORCE
+	$(call surv_bounded,$*,1)
