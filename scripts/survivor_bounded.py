@@ -109,18 +109,23 @@ def main():
     write_top(work)
     write_job(work, args.depth, args.engine)
 
+    # Stop the run with SIGTERM, since SymbiYosys ends its solvers only then.
+    run = subprocess.Popen(['sby', '-f', '-d', str(work / 'run'), str(work / 'check.sby')], stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True)
     try:
-        run = subprocess.run(['sby', '-f', '-d', str(work / 'run'), str(work / 'check.sby')], capture_output=True,
-                             text=True, timeout=args.timeout)
-        log = run.stdout + run.stderr
-    except subprocess.TimeoutExpired as expired:
-        log = (expired.stdout or b'').decode() if isinstance(expired.stdout, bytes) else (expired.stdout or '')
+        log, _ = run.communicate(timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        run.terminate()
+        log, _ = run.communicate()
         run = None
     (work / 'run.log').write_text(log)
     status = re.search(r'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT), rc=(\d+)\)', log)
     failed = re.search(r'failed assertion .* step (\d+)', log)
-    if run is None or status is None:
+    if run is None:
         print(f'survivor check: no verdict within {args.timeout} s')
+        return 2
+    if status is None:
+        print(f'survivor check: no verdict in {work / "run.log"}')
         return 2
     if status.group(1) == 'PASS' and run.returncode == 0:
         if args.engine == 'pdr':
