@@ -62,7 +62,7 @@ that the survivor records of releases 2.0 and 3.0 call equal to the RTL at every
      - graupel_pair
      - ``pte_detector.sv:363``, ``u_ch0.u_detector.guard_fill[2]`` stuck at 1
      - ``survivor_guard_fill``
-     - argument only, proof undecided
+     - argument and bounded check, proof undecided
    * - 98
      - graupel_pair
      - ``pte_measure.sv:363``, the value after ``scan_back <= 1'b1;`` stuck at 0
@@ -134,6 +134,10 @@ their pins.
      - ``pte_detector``
      - undecided: no relation found
      - 273 s, 4 threads
+   * - ``guard_fill``
+     - ``pte_detector``, budget 1500 s and 1800 s
+     - undecided: no relation found, the search ended by itself
+     - 4 min 15 s on 4 threads, 3 min 11 s on 5
    * - ``scan_back_set``, ``scan_read``
      - ``pte_measure``
      - different at ``eng_read_addr`` in frame 59
@@ -142,6 +146,14 @@ their pins.
      - ``pte_measure``, ``eng_read_en`` and ``eng_read_addr`` left open
      - undecided: no relation found
      - 585 s and 771 s, 4 threads
+   * - ``scan_back_set``
+     - the same, budget 1500 s
+     - undecided: no relation found, the search ended by itself
+     - 7 min 49 s, 4 threads
+   * - ``scan_read``
+     - the same, budget 1500 s
+     - undecided: no relation found, the search ended by itself
+     - 13 min 16 s, 3 threads
    * - ``read_load``
      - ``pte_record``
      - different at ``ring_mem_addr`` in frame 16
@@ -184,9 +196,10 @@ The differences found all take an input or a behavior that the design's setting 
 - **``scan_back`` (98 and 102).** The difference is the extra capture-buffer reads that the argument names. They
   leave the unit at ``eng_read_en`` and ``eng_read_addr`` and reach only the capture macros, whose pins the tool
   compares. With those two outputs left open and the read data shared by both sides, both proofs were
-  undecided: no relation found after 585 s (``scan_back_set``) and 771 s (``scan_read``) on four threads. Such a
-  proof would also leave out that the RTL uses no read data of a clock in which it did not read, which holds
-  the two designs' data apart after an extra read.
+  undecided: no relation found after 585 s (``scan_back_set``) and 771 s (``scan_read``) on four threads. With a
+  budget of 1500 s they were undecided again, the search ending by itself after 7 min 49 s on four threads and
+  13 min 16 s on three. Such a proof would also leave out that the RTL uses no read data of a clock in which
+  it did not read, which holds the two designs' data apart after an extra read.
 - **``read_load`` (108).** The extra ring reads differ at the ring macros' pins. With those left open the witness
   holds ``ring_req`` high for about seven clocks on end, so that the repeated read's ``ring_done`` is taken. The
   register block holds ``ring_req`` until ``ring_done`` and one clock beyond, and raises it again only after a
@@ -194,8 +207,62 @@ The differences found all take an input or a behavior that the design's setting 
   know. A proof with the register block in it would need the clocks' ratio, as for ``u_ack_sync.meta``.
 - **``guard_fill[2]``** is undecided: the tool found no relation between the registers and no run that parts the
   designs. The golden's ``guard_fill[2]`` has no partner, and the relation needs the detector's state
-  (the count is read only in the body, which every opening enters with a load of 1). An undecided proof is not
-  a pass, so it rests on release 2.0's argument.
+  (the count is read only in the body, which every opening enters with a load of 1). With a budget of 1500 s on
+  four threads and 1800 s on five the search ended by itself after about three minutes with the same verdict,
+  so a larger budget does not help. The relation it lacks is that in ``BODY`` the candidate's two count bits
+  equal the golden's and the golden's ``guard_fill[2]`` is set exactly when both are 0. The tool takes such a
+  relation as hints, but its hint language is described only in pages that are not installed on this machine,
+  and no hint that we wrote was read as one, so no hinted run was made. An undecided proof is not a pass, so
+  the unbounded claim rests on release 2.0's argument, and the bounded check below covers the first clocks.
+
+Bounded checks
+--------------
+
+Where the equivalence tool finds no relation, Yosys and SymbiYosys check the same wrappers to a fixed depth
+(``scripts/survivor_bounded.py``). The RTL and the patched copy are read whole, the kit's clock gate as a latch
+and an AND (``scripts/survivor_clock_gate.v``), and joined in a miter whose outputs are compared in every step
+once the reset is over. The clock toggles in every step, so a clock cycle is two steps, and the other inputs
+change only while the clock is low. ``rst_core_n`` is held low for the first five steps (two rising edges) and
+is free after them, as in the proofs. The capture macros' read data is an input shared by both copies.
+Registers without a reset start at 0 in both, which is one power-up, not all of them.
+
+A pass is SymbiYosys's ``PASS`` of mode ``bmc`` at the stated depth and says nothing beyond it. The bounded
+check of ``guard_fill`` covers the opening of a capture and the first body pairs, where the guard count runs
+from 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 30 18
+
+   * - patch
+     - setting
+     - verdict
+     - time
+   * - ``guard_fill``
+     - ``pte_detector``, 26 steps (13 clock cycles)
+     - no difference (``PASS``), bounded
+     - 3 min 20 s, one thread
+   * - ``guard_fill``
+     - the same, 32 steps
+     - no verdict, stopped with steps 0 to 28 searched
+     - 19 min
+   * - ``guard_fill``
+     - the same, unbounded (mode ``prove``, ABC's ``pdr``)
+     - no answer, stopped at the time-out
+     - 15 min
+   * - ``control_guard_start``
+     - ``pte_detector``, 26 steps
+     - different in step 19
+     - 9 s
+   * - ``scan_back_set``
+     - ``pte_measure``, ``eng_read_en`` and ``eng_read_addr`` left open, 30 steps
+     - no verdict, stopped with steps 0 to 20 searched
+     - 18 min
+
+The 26-step pass and the control come from ``make survivor-bounded`` and ``survivor-bounded-bad`` on ``rtl/`` of
+364cade, each check on one thread beside the equivalence runs above. The unbounded attempt ran the same miter
+from a scratch folder. ``make survivor-bounded`` runs the ``guard_fill`` check at ``SURV_BOUNDED_DEPTH`` (26 by
+default) and ``survivor-bounded-bad`` the control ``control_guard_start``, which must be found different.
 
 Lockstep runs
 -------------
@@ -239,9 +306,12 @@ Not done and open
 
 - Six of the eight rest on the arguments of the release 2.0 and release 3.0 survivor records, with the lockstep
   runs showing only that the runs named there see no difference. ``guard_fill[2]`` is one of them, since its
-  proof is undecided.
+  proof is undecided, and its bounded check covers only 13 clock cycles from one power-up.
+- The tool's hints, which could state the relation that ``guard_fill[2]`` lacks, were not used.
+- ``scan_back_set`` and ``scan_read`` stay undecided with the larger budgets, and the bounded check of
+  ``scan_back_set`` reached no verdict, so both rest on release 2.0's argument. ``scan_read`` had no bounded run.
 - The two proofs hold at the unit, in functional mode, with the wrappers above. The history proof takes
   ``CAPTURE_ENABLE`` low while ``rst_n`` is low as given, from the register block's reset, and does not prove
   it in the same run.
 - Sign-off's mutant check will keep reporting all eight while they are drawn.
-- ``survivor-proofs`` is not among the steps of ``make signoff``.
+- ``survivor-proofs`` and ``survivor-bounded`` are not among the steps of ``make signoff``.
