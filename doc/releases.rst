@@ -409,6 +409,10 @@ with the default, and a rebuild with it reproduces them.
      - the lockstep survivor cases of releases 2.0 and 4.0, and the survivors that the equivalence tool can
        express proved equal to the RTL from reset, with control patches that must differ
      - 9 min and 1 min
+   * - ``make survivor-bounded``, ``survivor-bounded-bad``
+     - ``guard_fill[2]`` checked against the RTL for 26 steps (13 clock cycles) from reset by the open formal
+       tools, and a control patch that must differ
+     - 3.5 min
    * - ``make pair-ir-margins``, ``pair-ir-margins-bad``
      - the static drop of the pair's rails next to the instances and the worst cell of each margin, from the
        pair's sign-off run
