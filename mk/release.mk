@@ -41,8 +41,8 @@ RELEASE_4_0_STEPS = graupel_pte views graupel_pair handoff signoff-graupel_pte_r
 	gated-flops gated-flops-bad scan-sim scan-sim-bad fourstate fourstate-bad spare-distance spare-distance-bad \
 	pair-final-bad pair-tm2 pair-tm2-bad pair-flat pair-flat-bad ir-split ir-split-bad fill-bound-pte \
 	fill-bound-bad power-estimate power-estimate-bad rtl-check rtl-check-bad survivors survivors-bad \
-	survivor-proofs survivor-proofs-bad bench-parts bench-parts-bad bench-lanes bench-lanes-bad bench-take-late \
-	bench-take-late-bad pair-ir-margins pair-ir-margins-bad
+	survivor-proofs survivor-proofs-bad survivor-bounded survivor-bounded-bad bench-parts bench-parts-bad \
+	bench-lanes bench-lanes-bad bench-take-late bench-take-late-bad pair-ir-margins pair-ir-margins-bad
 R13_LAYOUT_STEPS = $(call r13_steps,graupel_pte eco1-layout eco2-layout eco3-sources eco3)
 SIGNOFF_STEPS = $(R13_LAYOUT_STEPS) $(RELEASE_2_0_STEPS) $(RELEASE_3_0_STEPS) $(RELEASE_4_0_STEPS)
 SIGNOFF_ALL_STEPS = $(RELEASE_1_0_STEPS) $(RELEASE_1_1_STEPS) $(RELEASE_1_2_STEPS) $(RELEASE_1_3_STEPS) \
@@ -179,7 +179,8 @@ release-floorplan-bad:
 release-clock-insertion release-clock-insertion-bad release-clock-slew release-clock-slew-bad release-floorplan-check release-pair-final-bad \
 release-pair-tm2 release-pair-tm2-bad release-pair-flat release-pair-flat-bad release-ir-split release-ir-split-bad \
 release-handoff release-bench-lanes release-bench-lanes-bad release-bench-take-late release-bench-take-late-bad \
-release-pair-ir-margins release-pair-ir-margins-bad release-survivor-proofs release-survivor-proofs-bad: release-%:
+release-pair-ir-margins release-pair-ir-margins-bad release-survivor-proofs release-survivor-proofs-bad \
+release-survivor-bounded release-survivor-bounded-bad: release-%:
 	$(MAKE) --no-print-directory $*
 # The survivor cases and the locked benches' runs on both releases' RTL run four at a time.
 release-survivors release-survivors-bad release-bench-parts release-bench-parts-bad: release-%:
