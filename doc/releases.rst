@@ -342,9 +342,10 @@ Open besides them:
 
 - Survivors. Of the eight mutants that survive the locked benches, ``u_measure.read_used0`` never reset (in
   functional mode) and ``u_detector.history_pairs`` never reset are proved equal to the RTL from reset with the
-  equivalence tool (``make survivor-proofs``). The proof of ``guard_fill[2]`` stuck at 1 is undecided, and the
-  other five lie beyond what the tool can express, so each of the six rests on the argument of the survivor
-  records (run record *Release 4.0: the mutants that survived the locked benches*).
+  equivalence tool (``make survivor-proofs``). The proof of ``guard_fill[2]`` stuck at 1 is undecided, and
+  the open formal tools find no output difference for 26 steps (13 clock cycles) from reset, a bounded check
+  only (``make survivor-bounded``). The other five lie beyond what the tool can express, so each of the six
+  rests on the argument of the survivor records (run record *Release 4.0: the mutants that survived the locked benches*).
 - One lane. The requirements accept one alignment lane, but one lane misses the first beat's L + 72 clocks on
   the workload (827 against 586 at L = 514), so every release builds two.
 

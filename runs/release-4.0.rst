@@ -17,7 +17,8 @@ configurations gave SIGNOFF PASS.
 against the release bars (below).
 
 The commits after af6a09e change the documents and records, make the release bars and ``make rebuild-check``
-cover release 4.0, and give the committed views the header line of those sources. No flow script, constraint,
+cover release 4.0, add a bounded check of one survivor to ``make signoff``, and give the committed views the
+header line of those sources. No flow script, constraint,
 RTL or bench changed.
 
 Layouts
@@ -263,6 +264,7 @@ Failed or not done
 - ``make signoff-all`` and ``make release-all`` were not run; releases 1.0 to 1.3 were built here only as far as
   release 2.0's frozen start needs.
 - Six of the eight survivors rest on the survivor records' arguments: ``guard_fill[2]``'s proof is undecided and
-  five lie beyond what the equivalence tool can express.
+  five lie beyond what the equivalence tool can express. The bounded check of ``guard_fill[2]`` (26 steps from
+  reset, ``make survivor-bounded``) was added after this run and is not part of it.
 - The power figures are at the typical corner, and the macros' part of the estimate rests on the kit's typical
   access energies and on an RTL simulation of the workload.

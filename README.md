@@ -86,8 +86,8 @@ Listed in `signoff/pending`:
   their records.
 - `spare_distance`: releases 1.2 and 1.3 miss the spare flop reach.
 
-Also open: six survivors that rest on an argument and one proof left undecided (`guard_fill[2]`), and one
-alignment lane, which misses the first-beat bound and is not built. `doc/releases.rst` gives each with its
+Also open: six survivors that rest on an argument, one of them (`guard_fill[2]`) also checked to 13 clock
+cycles from reset, and one alignment lane, which misses the first-beat bound and is not built. `doc/releases.rst` gives each with its
 figures.
 
 ## Build and test
