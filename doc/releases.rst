@@ -576,8 +576,8 @@ Which run covers which configuration
   of their own, and a whole sign-off of each configuration, whose bench, coverage and mutants run on that
   release's own RTL and bench.
 
-``.ci/run`` on a clean clone of 491deda (release 4.0's sources and records after its release run), with an
-empty ``HOME``, passed all 19 steps in 14 minutes, nearly all of it the functions step (834 s, the lock,
+``.ci/run`` on a clean clone of 2b2bbe2 (release 4.0's sources and records after its release run), with an
+empty ``HOME``, passed all 19 steps in 14 minutes, nearly all of it the functions step (774 s, the lock,
 design, bench, coverage and mutant checks of graupel_pte_r4, graupel_pair_r4, graupel_pte_r2 and
 graupel_pair_r2 on the locked benches) with the layout lane beside it. At the first pass, a clean clone of
 d45feb2 passed the same 19 steps in 17 minutes and then rebuilt both levels of release 4.0 byte for byte.
