@@ -148,8 +148,8 @@ The detector works on sample pairs (e0 earlier, e1 later). A pair is *high* when
    * - state
      - behaviour for each pair
    * - armed
-     - A high pair opens a capture if ``CAPTURE_ENABLE`` is 1. If no capture buffer is free, the pulse is
-       dropped instead: ``DROP_COUNT`` counts it and the detector goes to blocked.
+     - A high pair opens a capture if ``CAPTURE_ENABLE`` is 1, and does nothing if it is 0. If no capture buffer
+       is free, the pulse is dropped instead: ``DROP_COUNT`` counts it and the detector goes to blocked.
    * - body
      - The pair is captured. A low pair ends the body and starts the tail with that pair. A capture that
        reaches 1,024 samples closes there with the flag *truncated*, and the detector goes to blocked.
@@ -157,7 +157,7 @@ The detector works on sample pairs (e0 earlier, e1 later). A pair is *high* when
      - The tail captures ``TAIL`` pairs, starting with the low pair, then the capture closes and the detector
        returns to armed. A high pair during the tail is not captured: it closes the capture as it stands (flag
        *cut*) and is treated as in armed in the same clock. With ``TAIL`` = 0 the low pair is not captured and
-       the capture closes at once.
+       the capture closes at once. The detector is armed from the next pair on.
    * - blocked
      - A low pair returns the detector to armed from the next pair on.
 
@@ -173,9 +173,10 @@ only while ``CAPTURE_ENABLE`` is 1. Pulse end is the clock in which the last cap
 ``PRETRIGGER`` and ``TAIL`` are taken when the capture opens, thresholds and ``SHIFT`` from the next pair that
 reaches the detector after a write.
 
-The two buffers alternate: a capture goes to the buffer that the previous capture did not use. A buffer is busy
-from its capture's open until the engine releases it. Because the engine releases the buffers in the order in
-which their captures closed, the buffer due next is busy only when both are, and the pulse is then dropped.
+The two buffers alternate: a capture goes to the buffer that the previous capture did not use. After
+``rst_core_n`` the first capture goes to buffer 0. A buffer is busy from its capture's open until the engine
+releases it. Because the engine releases the buffers in the order in which their captures closed, the buffer due
+next is busy only when both are, and the pulse is then dropped.
 ``PULSE_COUNT`` counts captures opened. ``CAPTURE_ENABLE`` = 0 stops new captures and lets an open one close
 normally.
 
@@ -369,16 +370,18 @@ Ring
 ----
 
 Records are written into slots 0, 1, ... 47, 0, ... of the ring. Word w of slot s lies in bank w mod 4 at bank
-address 5 s + w div 4. ``RING_STATUS`` gives the next slot to write and the number of records not yet sent.
+address 5 s + w div 4. ``RING_STATUS`` gives the next slot to write and the number of records waiting to be
+reported. A record counts as sent, and its slot is free, once its word 19 has been read for the chain, 4 clocks
+before beat 19 is on ``cho_``.
 
 While ``REPORT_ENABLE`` is 1 the engine never overwrites a record that has not been sent. With 48 unsent records
 the engine waits with its record, the capture buffers fill, and further pulses are dropped and counted. With
 ``REPORT_ENABLE`` at 0 the ring simply keeps the last 48 records.
 
 Clearing ``REPORT_ENABLE`` takes effect at a record boundary: a record already started on the chain is finished,
-its slot stays protected until its last beat, and every other unsent record is then dropped from the report
-queue. If ``REPORT_ENABLE`` is set again before that boundary, nothing is dropped. After ``REPORT_ENABLE`` is set
-again, reporting starts with the next record written.
+its slot stays protected until its word 19 has been read, and every other unsent record is then dropped from the
+report queue. If ``REPORT_ENABLE`` is set again before that boundary, nothing is dropped. After ``REPORT_ENABLE``
+is set again, reporting starts with the next record written.
 
 Report chain
 ------------
@@ -393,6 +396,8 @@ receiver buffer of 8 beats and runs on credits:
   consecutive clocks, and after that one pulse for each beat that leaves its buffer.
 - A beat entering on ``chi_`` leaves on ``cho_`` after exactly two ``clk_core`` edges when the buffer is empty and
   a credit is available.
+- A record waiting for credit sends its next beat 2 clocks after the credit pulse if it comes from above, and no
+  more than 6 clocks after it if it is the block's own.
 
 Records from above and the block's own records are merged whole: a record once started is sent to its last beat
 before another starts. When both are waiting, they take turns. Beats of a record are never reordered, and records
@@ -425,12 +430,14 @@ acknowledged as usual.
 
 If the host lowers ``reg_req`` before ``reg_ack`` (after a reset, for example), the access has been done once or not
 at all, never with other data, and ``reg_ack`` does not rise for it. A new request is then served only after the
-aborted one has been wound up in both domains.
+aborted one has been wound up in both domains. A request lowered in the clock in which ``reg_ack`` rises has been
+done, and ``reg_ack`` falls at the next edge.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Registers reset by ``rst_core_n``.
+Addresses are word addresses. Registers reset by ``rst_core_n``. Bits outside the fields read 0. Writes to them
+and to R words are acknowledged and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +512,9 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
      - ``STATUS``
      - R, bit 5 W1C
      - 0
-     - 0 capture open, 1 buffer 0 busy, 2 buffer 1 busy, 3 engine busy, 4 report in progress (a record of this
-       block is being sent on the chain), 5 ``CLIPPED`` (see Clipped envelope)
+     - 0 capture open, 1 buffer 0 busy, 2 buffer 1 busy, 3 engine busy (from the take of a capture until its
+       record is in the ring), 4 report in progress (a record of this block is being sent on the chain), 5
+       ``CLIPPED`` (see Clipped envelope)
    * - 0x021
      - ``PULSE_COUNT``
      - RW
@@ -521,7 +529,8 @@ Addresses are word addresses. Registers reset by ``rst_core_n``.
      - ``RING_STATUS``
      - R
      - 0
-     - 5:0 next slot to write, 13:8 unsent records (0 to 48), 23:16 next ``SEQ``
+     - 5:0 next slot to write, 13:8 records waiting to be reported (0 to 48, 0 while reporting is off), 23:16
+       next ``SEQ``
    * - 0x400 to 0x7FF
      - template store
      - RW
@@ -634,8 +643,8 @@ completes, and ``reg_ack`` falls at a ``clk_reg`` edge. An acknowledge that was 
        their contents. The register crossing is cleared in both halves: ``reg_ack`` falls, and a request that the
        host still holds is served afresh once both halves are out of reset.
    * - ``rst_reg_n`` alone
-     - The register crossing is cleared in both halves, as above. The core keeps running with its configuration,
-       its counters and ``CLIPPED``.
+     - The register crossing is cleared in both halves, as above, and ``reg_ack`` falls at once. The core keeps
+       running with its configuration, its counters and ``CLIPPED``.
    * - both
      - As ``rst_core_n``.
 
@@ -650,5 +659,5 @@ Throughput
 
 An L-sample capture holds the measurement and alignment engine for at most 2L/LANES + 88 clocks, where LANES is
 the number of alignment lanes (2, given in ``ID``). One 512-sample pulse every 600 clocks is therefore measured
-without a drop. The first beat of a record leaves on
-``cho_`` no more than L + 72 clocks after pulse end when the chain is idle.
+without a drop. The first beat of a record leaves on ``cho_`` no more than L + 72 clocks after pulse end when the
+chain is idle, plus any clocks with ``smp_valid`` low before the next pair.

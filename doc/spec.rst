@@ -284,7 +284,7 @@ template samples 0 to T-1, cut to the range in which k + d lies inside the captu
    * - reporter read, bank register, macro, wrapper register and output register
      - 5
    * - first report beat on ``cho_`` with the chain idle
-     - at most L + 57, against L + 72
+     - at most L + 57, or L/2 + 68 where that is larger, against L + 72
 
 The engine raises ``eng_release`` L + 39 clocks after the take when N = L, and is free for the next job L + 47
 clocks after it, against 2L/LANES + 88 (L + 88). For a capture shorter than about 24 samples the record waits
@@ -328,9 +328,9 @@ The minimum reset length of 4 ``clk_reg`` periods (160 ns) follows from the slow
 - After ``rst_core_n`` is asserted, the ``clk_reg`` half sees it within 3 ``clk_reg`` edges (two synchronizer stages
   and a missed setup) and lowers its request at the next one, at most 3 periods (120 ns) after the assertion. The
   core half leaves reset 2 ``clk_core`` clocks after release, so with 160 ns of reset it samples the request line
-  no earlier than 176 ns after the assertion, when the request of the aborted access has been low for more than
+  no earlier than 173.3 ns after the assertion, when the request of the aborted access has been low for more than
   50 ns. A reset shorter than one ``clk_reg`` period could be missed by the ``clk_reg`` half altogether.
-- After ``rst_reg_n`` is asserted, the core half sees it within 3 ``clk_core`` clocks (24 ns). After release the
+- After ``rst_reg_n`` is asserted, the core half sees it within 3 ``clk_core`` clocks (20 ns). After release the
   ``clk_reg`` half waits 2 edges of its own synchronizer and 2 of the core synchronizer before it raises a
   request, by which time the core acknowledge of the aborted access has fallen.
 - Every instance of a column and the receiver below share ``rst_core_n``, and the chain registers are reset
