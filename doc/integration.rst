@@ -311,11 +311,11 @@ same reason every instance of the column shares ``rst_core_n``.
 Chain budgets
 ~~~~~~~~~~~~~
 
-Each chain port has 2.8 ns of the 8.0 ns clock outside the block, for input and for output, and a minimum delay
-of 0 ns. The constraints count these budgets from a register clocked near the block's mean insertion delay, so
-the chip's part of each path has 2.8 ns against a clock that arrives with the block's registers. Inside, the
-block keeps its pin-to-register and register-to-pin paths under 1.0 ns, which leaves two abutted instances a
-wide margin.
+Each chain port has 2.8 ns of the 6.666 ns clock outside the block (of the 8.0 ns clock in releases 1.0 to
+2.0), for input and for output, and a minimum delay of 0 ns. The constraints count these budgets from a
+register clocked near the block's mean insertion delay, so the chip's part of each path has 2.8 ns against a
+clock that arrives with the block's registers. Inside, the block's part of each path is short, which leaves
+two abutted instances a wide margin. Release 4.0's views give these figures.
 
 .. list-table::
    :header-rows: 1
@@ -325,22 +325,27 @@ wide margin.
      - slow
      - fast
    * - ``cho_*`` outputs switch (late at slow, early at fast)
-     - 3.12 to 3.33 ns
-     - 1.16 to 1.24 ns
+     - 2.76 to 2.97 ns
+     - 1.02 to 1.10 ns
+   * - ``chi_*`` inputs and ``cho_credit``, setup requirement
+     - -1.25 to -0.98 ns
+     - -0.57 to -0.47 ns
    * - ``chi_*`` inputs and ``cho_credit``, hold requirement
-     - 1.68 to 2.04 ns
-     - 0.79 to 0.86 ns
+     - 1.33 to 1.62 ns
+     - 0.62 to 0.71 ns
    * - registers behind the ``cho_`` pins, insertion without derates
-     - 2.46 to 2.52 ns
-     - 1.03 to 1.06 ns
+     - 1.96 to 2.08 ns
+     - 0.81 to 0.88 ns
 
 The figures are taken at zero transition on the clock and the smallest load of each table. Between two
-abutted instances with balanced clock pins, graupel_pair reads a worst chain setup slack of +5.73 ns at the
-slow corner and a worst chain hold slack of +0.280 ns at the fast corner, and the views agree with flat timing
-within 3 ps (``make pair-flat`` on the release build).
+abutted release 4.0 instances with balanced clock pins, graupel_pair reads a worst chain setup slack
+of +4.507 ns at the slow corner (``u_ch1/chi_data[21]``) and a worst chain hold slack of +0.312 ns at the fast
+corner (``u_ch1/chi_data[31]``), and the views agree with flat timing within 3 ps (``make pair-flat`` on the
+release 4.0 build). In release 1.0 the outputs switched at 3.12 to 3.33 ns (slow) and 1.16 to 1.24 ns (fast),
+and the chain setup slack was +5.73 ns against the 8.0 ns clock.
 
-For the FIFO the tight side is hold at the fast corner. ``cho_`` switches 1.16 ns after the edge at the
-``clk_core`` pin, at least 0.12 ns after the registers behind those pins are clocked. The FIFO's input register
+For the FIFO the tight side is hold at the fast corner. ``cho_`` switches 1.02 ns after the edge at the
+``clk_core`` pin, at least 0.21 ns after the registers behind those pins are clocked. The FIFO's input register
 should therefore be clocked no later than those registers (the insertion in the table). Clocking it earlier
 costs little, since the setup side has several nanoseconds to spare at the slow corner.
 
@@ -403,7 +408,7 @@ receiver waits 4 clocks after its own release before it grants credit.
 In functional operation the chip may assert and release both resets at any time. The views still carry setup
 and hold arcs on the reset pins in every mode, because ``test_mode`` takes the resets straight to the flops and
 a view cannot follow the block's case analysis. graupel_pair times the resets against ``clk_core`` with the
-block's budget of 2.0 ns, and the chip can do the same.
+block's budget of 1.667 ns (a quarter of the clock period), and the chip can do the same.
 
 Reset window at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,20 +451,20 @@ and ``test_mode`` are on the east edge, centred at a quarter of the height.
 
    * - chains
      - clock
-     - flops each (``make scan-sim``)
+     - flops each, releases 3.0 and 4.0 (``make scan-sim``)
    * - 0 to 6
      - ``clk_core``
-     - 481 to 482
+     - 568 to 569 (481 to 482 in release 1.0)
    * - 7
      - ``clk_reg``
      - 86
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high and both resets held high, since
-``test_mode`` gives the resets straight to every flop. ``scan_en`` disables every SRAM, so shift writes no
-memory. A full load of the longest chain takes 482 clocks (19.3 us). No chain changes clock and the block has
-no lockup latch, so a chip that joins chains of different instances adds what its own skew needs. In functional
-operation ``scan_en`` and ``test_mode`` are held low. graupel_pair shares both among its instances, and the chip
-may do the same.
+``test_mode`` gives the resets straight to every flop. ``scan_en`` disables every SRAM, so shift writes no memory.
+A full load of the longest chain takes 569 clocks (22.8 us), 482 clocks in release 1.0. No chain changes clock and
+the block has no lockup latch, so a chip that joins chains of different instances adds what its own skew needs. In
+functional operation ``scan_en`` and ``test_mode`` are held low. graupel_pair shares both among its instances, and
+the chip may do the same.
 
 ``make scan-sim`` traces the chains in the stitched netlist and shifts 256 pattern bits through each of them in
 shift mode.
@@ -507,18 +512,20 @@ and 10 fF on each output.
    * - ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``test_mode``
      - east, Metal3
      - ``clk_core``
-     - input 2.0 ns, 0 ns
+     - input 1.667 ns (a quarter of the clock period), 0 ns
      - 10 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - east, Metal3
      - ``clk_core``
-     - 2.0 ns, 0 ns
+     - 1.667 ns (a quarter of the clock period), 0 ns
      - 10 ns
    * - ``scan_in[7]``, ``scan_out[7]``
      - east, Metal3
      - ``clk_reg``
      - 10 ns, 0 ns
      - 10 ns
+
+In releases 1.0 to 2.0, at 125 MHz, a quarter of the ``clk_core`` period is 2.0 ns.
 
 The Liberty views hold no driving cell, because a driver in the view would be counted into every arc. Their
 input arcs are tables on the transition at the pin, and their output arcs are tables on the load. The slow
@@ -714,8 +721,10 @@ specification's bounds (*graupel-pte specification*, section Engine schedule). F
      - edges and order as in section Ports
      - same edges and order, positions of the new outline; ``chi_`` and ``cho_`` at one x on Metal4
    * - port budgets
-     - sample 3.6 ns, chain 2.8 ns, register port 20 ns
-     - the same in absolute time
+     - sample 3.6 ns, chain 2.8 ns, register port 20 ns; resets, test ports and ``scan_*[6:0]`` a quarter of
+       the ``clk_core`` period, 2.0 ns
+     - sample, chain and register port the same in absolute time; resets, test ports and ``scan_*[6:0]`` a
+       quarter of the period, 1.667 ns
    * - clk_core insertion in the slow view, early to late
      - as below
      - 1.888 to 2.662 ns (typical 1.196 to 1.768 ns, fast 0.795 to 1.234 ns)
