@@ -88,11 +88,11 @@ ci-rtl-check ci-rtl-check-bad: ci-%:
 	$(MAKE) --no-print-directory $* RTL_CHECK_DIR=$(CI_BUILD)/rtl-check
 
 # The function checks of both levels of release 4.0 and of release 2.0 run side by side, each with a log of
-# its own and a share of the machine. Release 3.0's RTL is release 4.0's, which the RTL check holds, so its
-# function checks run with its sign-off in make signoff. Releases 1.0 to 1.3, whose sources are fixed by their
-# release commit, are checked by make signoff-all.
+# its own and three jobs, which with the layout lane's four threads fill a 15-core machine. Release 3.0's RTL
+# is release 4.0's, which the RTL check holds, so its function checks run with its sign-off in make signoff.
+# Releases 1.0 to 1.3, whose sources are fixed by their release commit, are checked by make signoff-all.
 CI_LEVELS = graupel_pte_r4 graupel_pair_r4 graupel_pte_r2 graupel_pair_r2
-CI_LEVEL_JOBS ?= 2
+CI_LEVEL_JOBS ?= 3
 ci-functions:
 	status=0; $(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) $(addprefix ci-function-log-,$(CI_LEVELS)) \
 		|| status=$$?; \
