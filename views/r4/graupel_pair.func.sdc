@@ -1,4 +1,4 @@
-# graupel_pair.func.sdc built by make handoff from the sources of commit 5911388
+# graupel_pair.func.sdc built by make handoff from the sources of commit edbef77
 # libraries: sg13g2_stdcell_slow_1p08V_125C.lib, graupel_pte_slow.lib
 ###############################################################################
 # Created by write_sdc

@@ -1,4 +1,4 @@
-# graupel_pte.shift.sdc built by make handoff from the sources of commit 5911388
+# graupel_pte.shift.sdc built by make handoff from the sources of commit edbef77
 # libraries: sg13g2_stdcell_slow_1p08V_125C.lib, RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib, RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 ###############################################################################
 # Created by write_sdc
