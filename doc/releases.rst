@@ -579,7 +579,9 @@ Which run covers which configuration
 ``.ci/run`` on a clean clone of 2b2bbe2 (release 4.0's sources and records after its release run), with an
 empty ``HOME``, passed all 19 steps in 14 minutes, nearly all of it the functions step (774 s, the lock,
 design, bench, coverage and mutant checks of graupel_pte_r4, graupel_pair_r4, graupel_pte_r2 and
-graupel_pair_r2 on the locked benches) with the layout lane beside it. At the first pass, a clean clone of
+graupel_pair_r2 on the locked benches) with the layout lane beside it. On a later 15-core machine the same
+steps took 29 minutes on a clean clone of 7d2de54, the bench's compile taking 8 minutes a level at two jobs.
+With three jobs a level a clean clone of b4306a3 passed all 19 steps in 20 minutes (functions 1,190 s). At the first pass, a clean clone of
 d45feb2 passed the same 19 steps in 17 minutes and then rebuilt both levels of release 4.0 byte for byte.
 ``make signoff`` on a clean clone of af6a09e, release 4.0's release run, passed all 133 steps in 69 minutes in
 two lanes, with SIGNOFF PASS for the six configurations of releases 2.0, 3.0 and 4.0. The tool that runs each

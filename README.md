@@ -111,9 +111,9 @@ make --no-print-directory ci
 ```
 
 It runs the function checks of releases 4.0 and 2.0, the RTL check, and release 4.0's flow through placement
-with the equivalence proof, the early sign-off and the floorplan, scan and four-state checks, in about 14
-minutes (19 steps on a clean clone of 2b2bbe2). Each step writes its log to `build/ci/logs/`, and the command fails when any step fails. `make
-signoff` and `make rebuild-check` run outside CI.
+with the equivalence proof, the early sign-off and the floorplan, scan and four-state checks, in about 20
+minutes on 15 cores (19 steps on a clean clone of b4306a3). Each step writes its log to `build/ci/logs/`, and the
+command fails when any step fails. `make signoff` and `make rebuild-check` run outside CI.
 
 ## Tools
 
